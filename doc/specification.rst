@@ -1,0 +1,709 @@
+Fulda-ASRC specification
+========================
+
+Fulda-ASRC converts 16 audio channels that arrive on an asynchronous serial
+input to an output frame rate that is locked to the house video reference and
+to PTP time. It is one flat block, ``asrc``, on sky130hd (sky130_fd_sc_hd) with
+ten sky130_sram_2kbyte_1rw1r_32x512_8 macros and a 75 MHz core clock. Each
+output frame carries its presentation time, so a downstream mixer can align
+the audio with video to the sample.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The ports and registers are listed in
+*Fulda-ASRC interface* (doc/interface.rst).
+
+Data flow
+---------
+
+A sample enters on ``ain_*`` in the clk_ain domain and crosses into clk_core
+through an 8-entry FIFO. The input capture unit pops it, stamps the start of
+each input frame with the 32-bit core time, and pushes the sample into the
+write queue of its history SRAM. Eight history SRAMs each hold two channels of
+256 input frames.
+
+A numerically controlled oscillator, the frame timer, marks the output frames.
+At each frame tick the controller adds the phase increment to the 56-bit read
+position and hands the position to the MAC array. The MAC array reads 64
+history frames of every channel, multiplies them by coefficients interpolated
+from a 64-tap, 32-phase prototype and accumulates each channel in its own lane.
+The output stage sends the 16 results as one frame of valid/ready beats with
+the frame's presentation time.
+
+Between frames the controller runs two loops. The ratio loop compares the read
+position with the input time stamps and steers the phase increment so that the
+read position stays a fixed number of input frames behind the writer. The phase
+loop compares the frame timer with ``ref_pulse`` and slews the frame timer onto
+the video reference.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Contents
+   * - clk_core
+     - port ``clk_core``
+     - 13.333 ns
+     - 0.400 ns
+     - everything not listed below
+   * - clk_cfg
+     - clock gate on clk_core, open on alternate cycles
+     - 26.667 ns
+     - 0.800 ns
+     - AXI4-Lite slave and register file
+   * - clk_cfg_out
+     - clk_cfg forwarded on port ``clk_cfg_out``
+     - 26.667 ns
+     - 0.800 ns
+     - the AXI master outside the block
+   * - clk_ain
+     - port ``clk_ain``
+     - 40.690 ns
+     - 1.221 ns
+     - input sample register and FIFO write side
+
+Hold uncertainty is 0.050 ns on every clock. The setup uncertainties are 3% of
+each period. Every rising edge of clk_cfg is also a rising edge of clk_core, so
+paths between the two are timed as synchronous paths. clk_ain is asynchronous
+to both, and only the input FIFO and the reset synchronizers cross from it.
+
+clk_cfg is made by a clock gate whose enable toggles on every clk_core edge.
+The toggle register is cleared only while ``rst_core_n`` and ``rst_cfg_n`` are
+both asserted, seen through a synchronizer on clk_core. A reset of one domain
+alone therefore never stops or speeds up clk_cfg or ``clk_cfg_out``. While
+both resets are asserted, the internal clk_cfg runs at the clk_core rate, so
+that the synchronous resets of the configuration registers take effect even
+when both resets end together, and ``clk_cfg_out`` stays low. Only the
+reset chains of the configuration domain change state in that time, and their
+flop-to-flop paths are far shorter than 13.3 ns. ``clk_cfg_out`` has its own
+gate with the same toggle, so the port is not a sink of the internal tree.
+
+Modes
+-----
+
+``func`` is the functional mode. ``shift`` is scan shift at 25 MHz (40.0 ns
+period, 1.200 ns setup uncertainty). In shift mode ``test_mode`` is high, which
+opens every clock gate through its test enable, so clk_cfg equals clk_core, and
+passes each reset port straight through its synchronizer. ``clk_core`` and
+``clk_ain`` both run at 40 ns. The shift SDC holds the reset ports inactive.
+Capture at speed is not a mode of this block.
+
+There are eight scan chains: seven on clk_core and clk_cfg, and one on
+clk_ain. No chain ends on the first stage of a synchronizer.
+
+Long-life grade
+---------------
+
+The grade is applied by a script to run-time copies of the kit's views, and
+only tightens the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Late derate at ss_100C_1v60, data and clock cells
+     - 1.05 x 1.08 = 1.134
+   * - Early derate at ss_100C_1v60, cells
+     - 0.95
+   * - Net derate, early and late
+     - 0.95 and 1.05
+   * - Maximum transition, data nets
+     - 0.75 ns
+   * - Maximum transition, clock nets
+     - 0.40 ns
+   * - Clock nets from a clock port through the root clock gates to the first
+       tree buffer
+     - met3 and met4 only, twice minimum width and spacing
+
+Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
+
+Numeric formats
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - input sample, output sample
+     - signed 24-bit integer
+     - history word bits 23:0, bits 31:24 written as zero
+   * - coefficient
+     - signed 16-bit, Q1.15
+     - two per 32-bit window word
+   * - interpolation fraction f
+     - unsigned 12-bit, f/4096
+     -
+   * - interpolated coefficient
+     - signed 16-bit, Q1.15
+     -
+   * - lane accumulator
+     - signed 48-bit
+     - product x c is 40 bits
+   * - read position R
+     - unsigned 16.40 (56 bits)
+     - rd_ptr[15:0] and acc[39:0], in input frames
+   * - phase increment incr
+     - unsigned 3.40 (43 bits)
+     - input frames per output frame
+   * - core time
+     - unsigned 32-bit, clk_core cycles
+     - free running, wraps
+   * - frame timer phase
+     - unsigned 0.32
+     - fraction of an output frame
+   * - loop error e
+     - signed 8.24 (32 bits)
+     - input frames
+   * - presentation time
+     - unsigned 64-bit, nanoseconds of the PTP epoch
+     -
+
+Input capture
+-------------
+
+Samples arrive on ``ain_valid``, ``ain_chan`` and ``ain_data`` at the rising
+edge of clk_ain. An input frame is 16 samples in channel order 0 to 15. The
+sender places at least one idle clk_ain cycle between two samples and sends no
+more than one input frame every 128 clk_ain cycles (192 kHz). A sample whose
+channel is not the one expected is dropped with the rest of its frame, the
+sticky bit ``capture_error`` is set, and capture waits for the next channel 0.
+The expected channel starts at 0 after every reset.
+
+The FIFO is 8 entries of 28 bits (channel and data) with Gray-coded pointers.
+It is written on clk_ain and read on clk_core. The core side pops at most one
+sample per cycle and pushes it into the write queue of SRAM ``chan mod 8``.
+When that queue is full the sample is dropped and ``queue_overflow`` is set;
+with the sender limits above this cannot happen. A full FIFO drops the new
+sample and sets ``fifo_overflow``.
+
+Input frames are numbered by the 16-bit write frame index ``wr_frame``. A
+sample of channel ``c`` in frame ``j`` is written to SRAM ``c mod 8`` at
+address ``{c[3], j[7:0]}``. ``wr_frame`` advances when channel 15 is popped.
+When the channel-0 sample of frame ``j`` is popped, the core time of that
+cycle is the frame's time stamp ``s_j``. The newest complete frame is the last
+frame whose channel-15 sample has been written to its SRAM. Because every
+queue drains at the same rate and samples are pushed in channel order, all
+other channels of that frame are written by then.
+
+The input period counter counts clk_core cycles across 16 consecutive input
+frames, from one stamp to the stamp 16 frames later, and reports the count as
+``T16`` (20 bits, saturating).
+
+History write queues
+--------------------
+
+Each history SRAM has a 4-entry queue of address and data. A queue writes its
+oldest entry through port 0 in any cycle in which no pass reads that SRAM. In a
+frame the history reads occupy cycles 3 to 130, so at least 259 of the 390
+cycles of a 192 kHz output frame are free. Channels ``k`` and ``k+8`` reach the
+same queue at least 16 clk_ain cycles (48 clk_core cycles) apart, so no more
+than three entries can wait through the 128 busy cycles, and four entries are
+enough.
+
+Frame timer and output frames
+-----------------------------
+
+The frame timer adds ``FRAME_STEP`` to its 32-bit phase every clk_core cycle.
+A carry out of the phase is a frame tick. For 48 kHz ``FRAME_STEP`` is
+round(2^32 x 48000 / 75e6) = 2748779 (0x0029F16B). Supported output rates are
+44.1 kHz to 192 kHz.
+
+The cycle after a tick is cycle 0 of the frame. ``out_wck_strobe`` is high for
+exactly that cycle, in every frame, including idle and muted ones.
+
+Read position and phase accumulator
+-----------------------------------
+
+At each tick the controller advances the read position by the increment:
+``{rd_ptr, acc} = {rd_ptr, acc} + incr``. The 40-bit fraction add, its carry
+and the 16-bit integer add close in one cycle. The only other change of the
+read position is a re-centring, described under Stream states.
+
+The top 5 bits of ``acc`` are the phase ``p`` and the next 12 bits are the
+interpolation fraction ``f``: ``p = acc[39:35]``, ``f = acc[34:23]``.
+
+Filter
+------
+
+The prototype ``h[m]``, m = 0 to 2047, is a lowpass at 32 times the input rate.
+Coefficient ``c[p][j]`` of phase ``p`` and tap ``j`` is ``h[32 j + p]``. The
+neighbour phase of ``p = 31`` is phase 0 of the next tap, ``c[32][j] =
+c[0][j+1]``, and ``c[32][63] = 0``.
+
+For each channel the output sample at read position ``R = n + mu`` is
+
+.. code-block:: text
+
+   c_j  = (c[p][j] * 4096 + f * (c[p+1][j] - c[p][j]) + 2048) >>> 12
+   sum  = 2^14 + d + sum over j = 0..63 of x[n - j] * c_j
+   y    = saturate_24(sum >>> 15)
+
+where ``x[i]`` is the channel's sample in history frame ``i mod 256``, ``d`` is
+the lane's dither value and ``>>>`` is an arithmetic shift. ``saturate_24``
+clamps to -8388608 and 8388607. The filter's group delay is 32 input frames.
+
+Coefficient store
+-----------------
+
+Bank E holds the even phases and bank O the odd ones. Phase ``p`` and word
+index ``t`` (0 to 31) are at address ``(p >> 1) * 32 + t`` of bank ``p[0]``.
+The word holds tap ``t`` in bits 15:0 and tap ``t + 32`` in bits 31:16.
+
+A pass runs its taps in the order 0, 32, 1, 33 and so on up to 31, 63. Both
+banks are read in the same cycle, every other cycle: phase ``p`` from one bank
+and phase ``p+1`` from the other, at word ``t`` each. For ``p = 31`` the
+neighbour is phase 0 at word ``t + 1``, so bank E is addressed one word ahead.
+For ``t = 31`` at ``p = 31`` the neighbour of tap 31 is bits 31:16 of word 0
+of bank E (tap 32 of phase 0), and the neighbour of tap 63 is zero.
+
+The coefficient window (upper 4 KB of the AXI space) reads and writes the
+banks through port 0 in cycles in which the sequencer does not read that bank.
+Outside passes every cycle is free, and during a pass every other cycle is.
+
+Frame schedule
+--------------
+
+Cycle ``c`` of a frame is the clock period that starts at its rising edge
+``c``. A register that is loaded in cycle ``c`` shows its new value from cycle
+``c + 1``. An address that is on an SRAM's pins in cycle ``c`` is latched at the
+end of that cycle, and the data comes after the falling edge of cycle ``c + 1``.
+
+With ``LANES = 8`` a frame runs two passes of 64 taps. Pass ``q`` serves
+channels ``8q`` to ``8q+7``, and lane ``k`` reads only history SRAM ``k``, at
+address ``{q, (n - j)[7:0]}``. Tap ``i`` of the frame (``i = 64 q + m``, tap
+``j`` = ``m/2`` for even ``m`` and ``m/2 + 32`` for odd ``m``) moves through
+the pipeline as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - i
+     - coefficient address at both banks, for even ``m``
+   * - i + 1
+     - coefficient word captured
+   * - i + 2
+     - interpolator difference and product
+   * - i + 3
+     - interpolated coefficient; history address at every SRAM
+   * - i + 4
+     - sample captured from ``dout0`` with no logic before the flop;
+       coefficient in the lane's register
+   * - i + 5
+     - product reduced to carry-save form
+   * - i + 6
+     - accumulated; for ``m = 0`` the accumulator is loaded with
+       ``2^14 + d`` plus the product
+
+The last tap of pass 0 accumulates in cycle 69 and the last of pass 1 in cycle
+133. In cycle 70 (pass 0) and 134 (pass 1) each lane rounds and saturates its
+accumulator into its result register. The MAC array hands the eight results of
+a pass to the output stage one per cycle, in channel order: lane 0's rounded
+value directly in cycle 70 and lanes 1 to 7 from their result registers in
+cycles 71 to 77. The output register takes each one in the same cycle, so with
+``out_ready`` high channels 0 to 7 are on the port in cycles 71 to 78 and
+channels 8 to 15 in cycles 135 to 142.
+
+``frame_cycles`` counts from cycle 0 to the cycle of the last beat, inclusive:
+143 cycles against the limit of 16 x 64 / 8 + 16 = 144. From a history address
+to the lane's registered result is 4 cycles, against the limit of 10, and it is
+the same for every channel and frame, so the presentation time includes it.
+With ``LANES = 4`` a frame runs four passes, lane ``k`` reads SRAM ``k`` in
+passes 0 and 2 and SRAM ``k + 4`` in passes 1 and 3, and a frame takes 267
+cycles against the limit of 272.
+
+Dither
+------
+
+The dither source has two linear feedback shift registers, reset to
+``A = 0x12345678`` and ``B = 0x2345678``:
+
+.. code-block:: text
+
+   A (32 bits): A = {A[30:0], A[31] ^ A[21] ^ A[1] ^ A[0]}
+   B (31 bits): B = {B[29:0], B[30] ^ B[27]}
+
+One dither value is made by stepping both registers 15 times and taking
+``d = A[14:0] - B[14:0]`` (signed, -32767 to 32767, triangular). Every frame
+in which the MAC array runs takes 16 values, in channel order, whether the
+frame is muted, dropped or played. Lane ``k`` in pass ``q`` gets value
+``8 q + k`` of its frame. When ``CTRL.dither`` is 0 the lanes get zero, but the
+registers still advance. The MAC array runs in every frame except in idle.
+
+Ratio loop
+----------
+
+After each tick ``n`` (core time ``t_n``) the controller computes the loop
+error from the newest time stamp ``s_j`` of input frame ``j``:
+
+.. code-block:: text
+
+   dt_out = min(((t_n - s_j)[15:0] * FRAME_STEP) >> 8, 2^28 - 1)   unsigned 4.24
+   dt_in  = (dt_out * incr) >> 40                                  unsigned 7.24
+   P      = j + dt_in                                              16.24
+   e      = saturate_8.24(P - TARGET_DELAY - R)                     R truncated to 16.24
+
+``P`` is where the writer stands at the tick, in input frames. ``e`` is
+positive when the read position lags the target. The differences of the
+16-bit frame indices are taken modulo 2^16 and read as signed.
+
+The loop filter is a second-order loop on the increment:
+
+.. code-block:: text
+
+   I      = I + ((e <<< 16) >>> KI)
+   target = I + ((e <<< 16) >>> KP)
+   incr   = incr + clamp(target - incr, -SLEW, +SLEW)
+   incr   = clamp(incr, RATIO_MIN, RATIO_MAX)
+
+with ``RATIO_MIN = 0.229`` and ``RATIO_MAX = 4.36`` as 3.40 constants
+(0x3A9FBE76C9 and 0x45C28F5C28F). ``I`` is a 3.40 value held in a signed
+44-bit register and clamped the same way. ``KP``, ``KI`` and ``SLEW`` come from
+``LOOP_GAIN`` and ``LOOP_SLEW``. With ``CTRL.manual`` set, ``target`` is the
+``RATIO`` register and the integrator follows the increment.
+
+When the stream starts, the increment is set from the measured input period:
+
+.. code-block:: text
+
+   incr = clamp(2^76 / (FRAME_STEP * T16), RATIO_MIN, RATIO_MAX)
+
+This is the only step of the increment, and it is made while the output is
+muted. In every other frame the increment moves by at most ``SLEW``.
+
+Lock: the loop is locked after 16 consecutive frames with ``|e|`` below
+``LOCK_TOL`` (1/16 input frame, 0x00100000 in 8.24).
+
+Stream states
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Output
+     - Leaves when
+   * - STOPPED
+     - muted
+     - 17 input frames have been stamped since entry: set the increment from
+       ``T16``, re-centre, note ``first_frame``, go to LOCKING
+   * - LOCKING
+     - muted
+     - ``|e| >= 2`` frames: re-centre and stay; locked: go to FILL
+   * - FILL
+     - muted
+     - ``rd_ptr - 63 >= first_frame``: go to PLAY
+   * - PLAY
+     - played
+     - the window becomes invalid: go to STOPPED
+   * - IDLE
+     - muted, no MAC pass
+     - an input sample is pending: go to STOPPED
+
+Re-centring sets ``R = P - TARGET_DELAY``. ``first_frame`` is the index of the
+first input frame stamped after entering STOPPED. The window of a frame at
+read position ``R`` covers input frames ``rd_ptr - 63`` to ``rd_ptr``. It is
+invalid when ``rd_ptr`` is newer than the newest complete frame, or when
+``wr_frame - rd_ptr >= 193``, which would let the writer overwrite the oldest
+tap. An invalid window in any state but IDLE latches the mute and sets the
+sticky bit ``window_lost``, and the output plays again only through the whole
+start sequence with its re-centring, however short the gap was. A state change
+takes effect at the next tick.
+
+From any state the block goes to IDLE after ``IDLE_FRAMES`` consecutive frame
+ticks with no sample popped from the FIFO. With ``CTRL.enable`` low the state
+is STOPPED and the loop holds its increment.
+
+Example: input and output at 48 kHz, ``TARGET_DELAY`` of 96. The stream starts
+after reset, 17 input frames later the increment is set near 1.0 and the read
+position is re-centred 96 frames behind the writer. About 16 frames later the
+loop is locked, and the output plays once ``rd_ptr - 63`` reaches the first
+frame, about 160 input frames after the first sample.
+
+Phase loop and presentation time
+--------------------------------
+
+``ref_pulse`` is sampled on clk_core. At its rising edge the controller
+captures the core time, ``ref_timecode`` and ``ref_ptp_time``, and the phase
+error ``REF_PHASE - phase`` of the frame timer as a signed 32-bit value. With
+``CTRL.ref_align`` set, the error is removed at the ticks that follow: at each
+tick the frame timer's phase is moved by the remaining error, clamped to
+``PHASE_SLEW``. In STOPPED, LOCKING and IDLE the whole error is applied at the
+next tick.
+
+The presentation time of frame ``n`` is
+
+.. code-block:: text
+
+   out_time = ref_ptp + (((t_n - ref_core_time) * NS_PER_CYCLE) >> 24) + LATENCY_NS
+
+where ``NS_PER_CYCLE`` is unsigned 8.24 (13.333 ns is 0x0D555555) and
+``ref_ptp`` and ``ref_core_time`` are those of the last reference pulse (zero
+before the first). It is the same for the 16 beats of a frame.
+
+Output stage
+------------
+
+Every tick produces one output frame of 16 beats, channel 0 first, with
+``out_last`` on channel 15. A beat is held stable while ``out_valid`` is high
+and ``out_ready`` is low. Muted and idle frames carry zero data and no dither.
+
+The output buffer holds one frame. When the first result of a new frame is
+ready (cycle 70) and beats of the previous frame are still waiting, the new
+frame is dropped whole: none of its beats is sent, the held beats stay stable,
+the read position, loops and times advance as usual, and the sticky bit
+``frame_dropped`` is set. A frame is never cut or mixed with another.
+
+Idle and clock gating
+---------------------
+
+The clk_core logic is split among root clock gates at the clock entry. Each
+gate opens for its wake events and stays open while its unit is busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Units behind it
+     - Opens for
+   * - control
+     - controller loops and time computation, status registers
+     - frame tick, reference pulse, busy
+   * - input
+     - FIFO read side, stamps, write queues
+     - FIFO not empty, queue not empty
+   * - array
+     - sequencer, MAC lanes, history SRAM clocks
+     - frame tick when not idle, pass running, queue not empty
+   * - coefficient
+     - coefficient banks, interpolator
+     - pass running, window access pending
+   * - output
+     - dither source, output buffer, output beats
+     - frame tick, beats pending
+
+Always clocked are the core time counter, the frame timer, the clk_core side of
+the input and reset synchronizers, the idle detector and the gate enables,
+about a hundred flops. Registers that load on events sit behind enable gates
+that synthesis infers, so that at least 85% of the flops are behind a clock
+gate. In idle the SRAMs are deselected and their clocks stop.
+
+Resets
+------
+
+There are three resets, ``rst_core_n``, ``rst_ain_n`` and ``rst_cfg_n``. Each
+is asserted asynchronously and released through its own two-stage synchronizer
+on its domain's clock. A reset must be held for at least 8 clk_ain cycles with
+all clocks running. At power-up all three are asserted together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - Controller, input capture core side, MAC array, output stage and
+       coefficient path are reset. ``out_valid`` is low. The input FIFO is
+       flushed as one unit. The AXI slave holds its ready signals low, and an
+       access it has accepted completes with SLVERR. The register file keeps
+       its values. clk_cfg keeps running. SRAM contents are kept, but the
+       history counts as empty.
+   * - ``rst_ain_n``
+     - The clk_ain side of input capture is reset and the FIFO is flushed as
+       one unit. Samples that arrive during the reset are dropped, and capture
+       restarts at the next channel 0. The core side sees the input stop, so
+       the output mutes and restarts through the start sequence.
+   * - ``rst_cfg_n``
+     - The AXI slave and the register file return to their reset values, so
+       the controller sees ``CTRL.enable`` low and stops. No transfer is
+       accepted during the reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+The FIFO resets as one unit without any asynchronous clear of a register that
+the other domain reads. Each side blocks the crossing first and clears its
+pointers afterwards:
+
+* On clk_core, a two-stage synchronizer of ``rst_ain_n`` blocks pops and holds
+  the read side clear.
+* On clk_ain, a two-stage synchronizer of ``rst_core_n`` blocks pushes and
+  holds the write side clear.
+* The write pointer is cleared by a three-stage synchronizer of ``rst_ain_n``
+  on clk_ain, at least two clk_ain periods (81 ns) after the assertion, so the
+  core side has blocked (at most three clk_core periods, 40 ns) before the
+  changed pointer reaches it. The read pointer is cleared four clk_core cycles
+  after the core reset is asserted, at least one clk_ain period after
+  the clk_ain side has blocked.
+* Each side leaves the flush only when both resets have ended.
+
+Registers that the other synchronous domain reads (core status read by the AXI
+slave, register file fields read by the core) change only at clock edges: their
+reset is applied synchronously, so an asynchronous reset of one domain never
+changes the other domain's inputs between edges.
+
+Configuration
+-------------
+
+The AXI4-Lite slave has 13-bit byte addresses and 32-bit data, without prot.
+Registers occupy the lower 4 KB and the coefficient window the upper 4 KB. The
+slave serves one access at a time. When a write (address and data) and a read
+are both valid in the same cycle, the write is served first. Writes honour
+``cfg_wstrb`` for registers and for the window. Register writes take effect at
+the clk_cfg edge that completes them, and the core sees the new value one
+clk_core cycle later. Unmapped register addresses read zero and ignore writes,
+with an OKAY response.
+
+A window access waits for a free cycle of its bank. A write during a pass
+changes the coefficients for the reads that follow it, so a frame can use some
+old and some new words. Software loads coefficients while the output is muted.
+
+Unit boundaries
+---------------
+
+The top module ``asrc`` names every signal between the units. The clk_core
+units pass them as follows; cycle numbers are those of the frame schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Behaviour
+   * - ``frame_start``
+     - controller to MAC array and output stage
+     - one-cycle pulse in cycle -1 of every frame, with ``frame_run``,
+       ``frame_mute``, ``frame_rd_ptr``, ``frame_phase`` and
+       ``frame_fraction``, which hold until the next pulse; ``frame_run`` is
+       low in idle
+   * - ``frame_time``
+     - controller to output stage
+     - presentation time of the frame, valid from cycle 64 of its frame to
+       cycle 63 of the next
+   * - ``coef_read``, ``coef_address_*``
+     - MAC array to coefficient store
+     - both banks' addresses on the pins in cycles 0, 2, 4 and so on to
+       126; port 0 is free for the window in every other cycle
+   * - ``coef_data_*``, ``hist_data``
+     - memories to MAC array
+     - the SRAMs' ``dout0`` pins, captured with no logic in front
+   * - ``hist_read``, ``hist_address``
+     - MAC array to history store
+     - one read enable and address per SRAM, in cycles 3 to 130
+   * - ``dither``, ``dither_take``
+     - output stage to MAC array
+     - eight dither values, zero when ``CTRL.dither`` is low; the lanes take
+       them in the cycle of ``dither_take`` (cycles 6 and 70), and the next
+       eight are there before the next take
+   * - ``result_valid``, ``result_channel``, ``result_data``
+     - MAC array to output stage
+     - one result per cycle, cycles 70 to 77 and 134 to 141, in channel order
+   * - ``hist_push``
+     - input capture to history store
+     - one-cycle pulse with SRAM, address, sample and a flag for channel 15
+   * - ``complete_frame``
+     - history store to controller
+     - index of the newest complete input frame, 0xFFFF after reset,
+       advanced when a channel-15 sample is written
+   * - ``wr_frame``, ``stamp_*``, ``input_period*``
+     - input capture to controller
+     - registers; ``stamp_valid`` and ``input_period_valid`` rise once the
+       first stamp and the first ``T16`` are taken after a reset or flush
+   * - ``input_pending``
+     - input capture to controller and gates
+     - the FIFO holds a sample, from the free-running clk_core side
+   * - ``window_*``
+     - configuration and coefficient store
+     - a toggle handshake: the slave inverts ``window_request`` with the
+       access fields held, and the store inverts ``window_acknowledge`` when
+       the access is done, with the read data held
+   * - ``events``
+     - units to configuration
+     - each sticky event inverts its toggle, which holds while its clock is
+       stopped; the slave sets the STICKY bit when a toggle differs from its
+       copy
+   * - ``clock_enable``, ``busy``
+     - units to root gates
+     - each gate is open in a cycle where its unit has a wake event or work
+       in progress; every enable is decoded from registers
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle whose area puts the standard cells after
+synthesis with scan flops, plus the macros, at 45% of it. The ten SRAMs cover
+10 x 683.1 x 416.54 um = 2.845 mm2, so the core is about 3,330 x 2,220 um. The
+die is fixed at RTL freeze.
+
+.. code-block:: text
+
+        north: ref_*, clk_core, rst_core_n
+   +-------+--------+--------+--------+--------+
+   |       |  H0    |  H1    |  H2    |  H3    |   R0, pins face south
+   | ctrl  +--------+--------+--------+--------+
+   |       | lane0    lane1    lane2    lane3   |
+   | input |  C0 (R0)                           | out    east: out_*
+   | cap-  |  interpolator, sequencer           | stage
+   | ture  |  C1 (MX)                           |
+   | cfg   | lane4    lane5    lane6    lane7   |
+   |       +--------+--------+--------+--------+
+   |       |  H4    |  H5    |  H6    |  H7    |   MX, pins face north
+   +-------+--------+--------+--------+--------+
+ west: ain_*            south: cfg_*, scan
+
+The history SRAMs form a north row and a south row, inset 15 um from the core
+edges so that port 1 can be tied off, with their port-0 edges facing the
+central channel and 40 to 60 um between neighbours. The west column, about 450
+um wide, holds the controller, input capture and configuration. The two
+coefficient banks stand unrotated at the west end of the channel, C0 above C1,
+port-0 edges facing each other across the interpolator. Each lane is guided to
+the mouth of its SRAM, with its capture flops within about 100 um of the
+``dout0`` pins, since those pins drive at most 27.6 fF. The output stage sits
+at the east end of the channel. The core clock enters on the north edge
+between H1 and H2, and the root clock gates sit at the channel centre below it.
+
+Power
+-----
+
+met1 rails, met4 straps in the standard-cell areas, and met5 straps across the
+block, joined to the SRAMs' met4 supply stripes. Signals route on met1 to met4.
+The met4 straps leave corridors for the clock trunk. The supply pins are the
+met5 strap ends on the west and east edges, and static IR drop is analysed with
+feed points there only. The limit is 3% of the supply on each rail, with 5 mW
+for every active SRAM. Idle standard-cell power must be at most 15% of the
+power at full load (16 channels at 48 kHz in and out), both measured from the
+testbench's activity with the gating used in operation.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+   * - MAC array, 8 lanes
+     - 24,000
+   * - ratio and phase controller
+     - 5,000
+   * - input capture
+     - 2,000
+   * - interpolator and coefficient sequencer
+     - 2,000
+   * - output stage
+     - 2,500
+   * - configuration
+     - 1,500
+   * - total
+     - 37,000
+
+``LANES`` in the package takes 4 or 8, the values in the required range that
+divide the 16 channels evenly.
