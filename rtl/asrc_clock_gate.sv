@@ -1,0 +1,16 @@
+// Root or enable clock gate, the kit's latch-based cell with test enable
+module asrc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_mode),
+    .GCLK(gated_clk)
+  );
+
+endmodule
