@@ -193,9 +193,11 @@ frame whose channel-15 sample has been written to its SRAM. Because every
 queue drains at the same rate and samples are pushed in channel order, all
 other channels of that frame are written by then.
 
-The input period counter counts clk_core cycles across 16 consecutive input
-frames, from one stamp to the stamp 16 frames later, and reports the count as
-``T16`` (20 bits, saturating).
+The input period is measured as ``T16``, the difference of two stamps 16 input
+frames apart (20 bits, saturating), in back-to-back windows of 16 frames. A
+gap of more than two input frame periods between two stamps (more than 4,096
+cycles while no ``T16`` is known yet) restarts the window and clears the
+measurement, so that a restart never uses a period measured across a gap.
 
 History write queues
 --------------------
@@ -342,8 +344,9 @@ registers still advance. The MAC array runs in every frame except in idle.
 Ratio loop
 ----------
 
-After each tick ``n`` (core time ``t_n``) the controller computes the loop
-error from the newest time stamp ``s_j`` of input frame ``j``:
+After each tick ``n`` the controller computes the loop error from the newest
+time stamp ``s_j`` of input frame ``j``. ``t_n`` is the core time in cycle -1
+of the frame, the cycle of ``frame_start``.
 
 .. code-block:: text
 
@@ -366,8 +369,10 @@ The loop filter is a second-order loop on the increment:
    incr   = clamp(incr, RATIO_MIN, RATIO_MAX)
 
 with ``RATIO_MIN = 0.229`` and ``RATIO_MAX = 4.36`` as 3.40 constants
-(0x3A9FBE76C9 and 0x45C28F5C28F). ``I`` is a 3.40 value held in a signed
-44-bit register and clamped the same way. ``KP``, ``KI`` and ``SLEW`` come from
+(0x3A9FBE76C9 and 0x45C28F5C28F). ``I`` is a 3.40 value, clamped the same way
+as the increment. The error is computed in every frame, but the filter runs
+only in LOCKING, FILL and PLAY with ``CTRL.enable`` set. At the stream start
+the integrator is set to the start-up increment. ``KP``, ``KI`` and ``SLEW`` come from
 ``LOOP_GAIN`` and ``LOOP_SLEW``. With ``CTRL.manual`` set, ``target`` is the
 ``RATIO`` register and the integrator follows the increment.
 
@@ -414,8 +419,8 @@ first input frame stamped after entering STOPPED. The window of a frame at
 read position ``R`` covers input frames ``rd_ptr - 63`` to ``rd_ptr``. It is
 invalid when ``rd_ptr`` is newer than the newest complete frame, or when
 ``wr_frame - rd_ptr >= 193``, which would let the writer overwrite the oldest
-tap. An invalid window in any state but IDLE latches the mute and sets the
-sticky bit ``window_lost``, and the output plays again only through the whole
+tap. An invalid window in LOCKING, FILL or PLAY latches the mute, sets the
+sticky bit ``window_lost`` and returns to STOPPED, and the output plays again only through the whole
 start sequence with its re-centring, however short the gap was. A state change
 takes effect at the next tick.
 
@@ -438,7 +443,9 @@ error ``REF_PHASE - phase`` of the frame timer as a signed 32-bit value. With
 ``CTRL.ref_align`` set, the error is removed at the ticks that follow: at each
 tick the frame timer's phase is moved by the remaining error, clamped to
 ``PHASE_SLEW``. In STOPPED, LOCKING and IDLE the whole error is applied at the
-next tick.
+next tick. A correction never makes a frame shorter than half a frame period,
+and a negative correction that takes the phase below zero delays the next
+tick by the borrow instead of firing one at once.
 
 The presentation time of frame ``n`` is
 
@@ -540,9 +547,10 @@ pointers afterwards:
 * The write pointer is cleared by a three-stage synchronizer of ``rst_ain_n``
   on clk_ain, at least two clk_ain periods (81 ns) after the assertion, so the
   core side has blocked (at most three clk_core periods, 40 ns) before the
-  changed pointer reaches it. The read pointer is cleared four clk_core cycles
-  after the core reset is asserted, at least one clk_ain period after
-  the clk_ain side has blocked.
+  changed pointer reaches it. The read pointer is cleared at the fifth
+  clk_core edge after the core reset is asserted (two stages behind the
+  synchronous core reset), at least one clk_ain period after the clk_ain side
+  has blocked.
 * Each side leaves the flush only when both resets have ended.
 
 Registers that the other synchronous domain reads (core status read by the AXI

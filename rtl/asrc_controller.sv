@@ -1,0 +1,319 @@
+// Ratio and phase controller.
+// Every frame tick advances the read position and starts a fixed sequence on
+// the gated clock: the shared multiplier forms the presentation time, the
+// divisor of the start-up increment, dt_out and dt_in, and the ratio loop and
+// stream state machine follow. The frame time is loaded in cycle 63 of the
+// frame, so it is valid from cycle 64 up to cycle 63 of the next frame.
+module asrc_controller
+  import asrc_pkg::*;
+(
+  input  logic                  clk_core,
+  input  logic                  gclk_control,
+  input  logic                  core_reset_n,
+  input  logic                  core_sreset_n,
+  input  config_t               config_fields,
+  input  logic                  ref_pulse,
+  input  logic [31:0]           ref_timecode,
+  input  logic [63:0]           ref_ptp_time,
+  input  logic                  input_pending,
+  input  logic [FRAME_W-1:0]    wr_frame,
+  input  logic [FRAME_W-1:0]    complete_frame,
+  input  logic [FRAME_W-1:0]    stamp_frame,
+  input  logic [31:0]           stamp_time,
+  input  logic                  stamp_valid,
+  input  logic [19:0]           input_period,
+  input  logic                  input_period_valid,
+  output logic [31:0]           core_time,
+  output logic                  frame_start,
+  output logic                  frame_run,
+  output logic                  frame_mute,
+  output logic [7:0]            frame_rd_ptr,
+  output logic [4:0]            frame_phase,
+  output logic [FRACTION_W-1:0] frame_fraction,
+  output logic [63:0]           frame_time,
+  output status_t               status,
+  output logic                  event_window_lost,
+  output logic                  clock_enable
+);
+
+  // Step s of the sequence is cycle s - 1 of the frame. The frame time must
+  // be loaded exactly in cycle 63.
+  localparam logic [6:0] STEP_CAPTURE = 7'd0;
+  localparam logic [6:0] STEP_TIME_SUM = 7'd17;
+  localparam logic [6:0] STEP_TIME_CARRY = 7'd18;
+  localparam logic [6:0] STEP_DIVIDE = 7'd28;
+  localparam logic [6:0] STEP_DT_OUT = 7'd37;
+  localparam logic [6:0] STEP_DT_IN = 7'd60;
+  localparam logic [6:0] STEP_FRAME_TIME = 7'd64;
+
+  logic [31:0]       timer_phase;
+  logic              tick;
+  logic [31:0]       correction;
+  logic              ref_event;
+  logic [31:0]       ref_timecode_captured;
+  logic [63:0]       ref_ptp_captured;
+  logic [31:0]       ref_core_time_captured;
+  logic              ref_seen;
+
+  logic [6:0]        step;
+  logic              running;
+  logic              multiply_load;
+  logic              multiply_step;
+  logic [31:0]       multiplicand;
+  logic [43:0]       multiplier;
+  logic [51:0]       product;
+  logic [39:0]       product_slice;
+  logic [27:0]       dt_out;
+
+  logic [15:0]       stamp_age;
+  logic [15:0]       frame_index;
+  logic [33:0]       time_low;
+  logic [31:0]       time_high;
+  logic              divide_valid;
+  logic [31:0]       frame_count;
+
+  logic [39:0]       read_position;
+  logic [31:0]       frame_pos;
+  logic [INCR_W-1:0] incr;
+  logic [31:0]       loop_error;
+  logic [39:0]       writer_position;
+  logic              start_valid;
+  logic              loop_busy;
+  logic              loop_done;
+
+  stream_state_t     state;
+  logic              locked;
+  logic              frame_runs_next;
+  logic              filter_enable;
+  logic              stopped;
+  logic              whole_now;
+  logic              whole_next;
+  logic              recentre;
+  logic              start_load;
+
+  asrc_frame_timer u_timer (
+    .clk_core(clk_core),
+    .core_reset_n(core_reset_n),
+    .frame_step(config_fields.frame_step),
+    .correction(correction),
+    .core_time(core_time),
+    .phase(timer_phase),
+    .tick(tick),
+    .frame_start(frame_start)
+  );
+
+  asrc_phase_loop u_phase (
+    .clk_core(clk_core),
+    .gclk_control(gclk_control),
+    .core_reset_n(core_reset_n),
+    .core_sreset_n(core_sreset_n),
+    .ref_pulse(ref_pulse),
+    .ref_timecode(ref_timecode),
+    .ref_ptp_time(ref_ptp_time),
+    .core_time(core_time),
+    .timer_phase(timer_phase),
+    .ref_align(config_fields.ref_align),
+    .ref_phase(config_fields.ref_phase),
+    .phase_slew(config_fields.phase_slew),
+    .tick(tick),
+    .frame_start(frame_start),
+    .update(loop_done),
+    .whole_now(whole_now),
+    .whole_next(whole_next),
+    .ref_event(ref_event),
+    .correction(correction),
+    .ref_timecode_captured(ref_timecode_captured),
+    .ref_ptp_captured(ref_ptp_captured),
+    .ref_core_time_captured(ref_core_time_captured),
+    .ref_seen(ref_seen)
+  );
+
+  asrc_read_position u_position (
+    .gclk_control(gclk_control),
+    .core_reset_n(core_reset_n),
+    .core_sreset_n(core_sreset_n),
+    .tick(tick),
+    .incr(incr),
+    .frame_runs(frame_runs_next),
+    .recentre(recentre),
+    .recentre_position(writer_position),
+    .read_position(read_position),
+    .frame_pos(frame_pos)
+  );
+
+  // frame sequence
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      running <= 1'b0;
+      step <= 7'd0;
+    end else if (tick) begin
+      running <= 1'b1;
+      step <= STEP_CAPTURE;
+    end else if (running) begin
+      step <= step + 7'd1;
+      if (step == STEP_FRAME_TIME) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // multiplier schedule
+  assign multiply_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_DIVIDE) || (step == STEP_DT_OUT));
+  assign multiply_step = running && !multiply_load && (step < STEP_DT_IN);
+  assign product_slice = product[51:12];
+  assign dt_out = (product_slice[39:28] != 12'd0) ? 28'hFFF_FFFF : product_slice[27:0];
+
+  always_comb begin
+    case (step)
+      STEP_CAPTURE: begin
+        multiplicand = config_fields.ns_per_cycle;
+        multiplier = {12'd0, core_time - ref_core_time_captured};
+      end
+      STEP_TIME_SUM: begin
+        multiplicand = config_fields.frame_step;
+        multiplier = {24'd0, input_period};
+      end
+      STEP_DIVIDE: begin
+        multiplicand = config_fields.frame_step;
+        multiplier = {28'd0, stamp_age};
+      end
+      default: begin
+        multiplicand = {4'd0, dt_out};
+        multiplier = {1'b0, incr};
+      end
+    endcase
+  end
+
+  asrc_sequential_multiplier u_multiplier (
+    .clk(gclk_control),
+    .load(multiply_load),
+    .step(multiply_step),
+    .multiplicand(multiplicand),
+    .multiplier(multiplier),
+    .product(product)
+  );
+
+  // stamp and reference taken at the start of the sequence
+  always_ff @(posedge gclk_control) begin
+    if (running && step == STEP_CAPTURE) begin
+      stamp_age <= core_time[15:0] - stamp_time[15:0];
+      frame_index <= stamp_frame;
+    end
+  end
+
+  // presentation time ref_ptp + LATENCY_NS + ((t_n - ref_core_time) * NS_PER_CYCLE >> 24)
+  always_ff @(posedge gclk_control) begin
+    if (running && step == STEP_CAPTURE) begin
+      time_low <= {2'b00, ref_ptp_captured[31:0]} + {2'b00, config_fields.latency_ns};
+      time_high <= ref_ptp_captured[63:32];
+    end else if (running && step == STEP_TIME_SUM) begin
+      time_low <= {1'b0, time_low[32:0]} + {2'b00, product_slice[31:0]};
+      time_high <= time_high + {24'd0, product_slice[39:32]};
+    end else if (running && step == STEP_TIME_CARRY) begin
+      time_high <= time_high + {30'd0, time_low[33:32]};
+    end
+  end
+
+  always_ff @(posedge gclk_control) begin
+    if (running && step == STEP_FRAME_TIME) begin
+      frame_time <= {time_high, time_low[31:0]};
+    end
+  end
+
+  // the divisor is formed only in STOPPED with a valid T16
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      divide_valid <= 1'b0;
+    end else if (running && step == STEP_TIME_SUM) begin
+      divide_valid <= stopped && input_period_valid;
+    end
+  end
+
+  asrc_ratio_loop u_ratio (
+    .gclk_control(gclk_control),
+    .core_reset_n(core_reset_n),
+    .core_sreset_n(core_sreset_n),
+    .manual(config_fields.manual),
+    .kp(config_fields.kp),
+    .ki(config_fields.ki),
+    .loop_slew(config_fields.loop_slew),
+    .ratio(config_fields.ratio),
+    .target_delay(config_fields.target_delay),
+    .start(running && step == STEP_DT_IN),
+    .dt_in(product[46:16]),
+    .frame_index(frame_index),
+    .read_position(read_position),
+    .filter_enable(filter_enable),
+    .divide_start(running && step == STEP_DIVIDE && divide_valid),
+    .divisor_product(product),
+    .start_load(start_load),
+    .incr(incr),
+    .loop_error(loop_error),
+    .writer_position(writer_position),
+    .start_valid(start_valid),
+    .busy(loop_busy),
+    .done(loop_done)
+  );
+
+  asrc_stream_control u_stream (
+    .clk_core(clk_core),
+    .gclk_control(gclk_control),
+    .core_reset_n(core_reset_n),
+    .core_sreset_n(core_sreset_n),
+    .enable(config_fields.enable),
+    .idle_frames(config_fields.idle_frames),
+    .tick(tick),
+    .input_pending(input_pending),
+    .update(loop_done),
+    .loop_error(loop_error),
+    .start_valid(start_valid),
+    .frame_index(frame_index),
+    .stamp_valid(stamp_valid),
+    .stamp_frame(stamp_frame),
+    .wr_frame(wr_frame),
+    .complete_frame(complete_frame),
+    .read_pointer(read_position[39:24]),
+    .state(state),
+    .locked(locked),
+    .frame_run(frame_run),
+    .frame_mute(frame_mute),
+    .frame_runs_next(frame_runs_next),
+    .filter_enable(filter_enable),
+    .stopped(stopped),
+    .whole_now(whole_now),
+    .whole_next(whole_next),
+    .recentre(recentre),
+    .start_load(start_load),
+    .event_window_lost(event_window_lost)
+  );
+
+  always_ff @(posedge gclk_control) begin
+    if (!core_sreset_n) begin
+      frame_count <= 32'd0;
+    end else if (tick) begin
+      frame_count <= frame_count + 32'd1;
+    end
+  end
+
+  // frame position for the MAC array
+  assign frame_rd_ptr = frame_pos[24:17];
+  assign frame_phase = frame_pos[16:12];
+  assign frame_fraction = frame_pos[11:0];
+
+  // status
+  assign status.state = state;
+  assign status.locked = locked;
+  assign status.muted = frame_mute;
+  assign status.ref_seen = ref_seen;
+  assign status.frame_pos = frame_pos;
+  assign status.incr = incr;
+  assign status.loop_error = loop_error;
+  assign status.frame_count = frame_count;
+  assign status.ref_timecode = ref_timecode_captured;
+  assign status.ref_ptp = ref_ptp_captured;
+  assign status.ref_core_time = ref_core_time_captured;
+
+  // every source is a register
+  assign clock_enable = tick || ref_event || running || loop_busy || !core_sreset_n;
+
+endmodule

@@ -1,0 +1,124 @@
+// Reference pulse capture and the slewed phase correction of the frame timer.
+// The rising edge of ref_pulse captures the reference times and the phase
+// error on the free clock. The error is then handed out to the frame timer
+// at the following ticks, whole or limited to PHASE_SLEW a frame.
+module asrc_phase_loop (
+  input  logic        clk_core,
+  input  logic        gclk_control,
+  input  logic        core_reset_n,
+  input  logic        core_sreset_n,
+  input  logic        ref_pulse,
+  input  logic [31:0] ref_timecode,
+  input  logic [63:0] ref_ptp_time,
+  input  logic [31:0] core_time,
+  input  logic [31:0] timer_phase,
+  input  logic        ref_align,
+  input  logic [31:0] ref_phase,
+  input  logic [31:0] phase_slew,
+  input  logic        tick,
+  input  logic        frame_start,
+  input  logic        update,
+  input  logic        whole_now,
+  input  logic        whole_next,
+  output logic        ref_event,
+  output logic [31:0] correction,
+  output logic [31:0] ref_timecode_captured,
+  output logic [63:0] ref_ptp_captured,
+  output logic [31:0] ref_core_time_captured,
+  output logic        ref_seen
+);
+
+  logic        ref_level;
+  logic        ref_rise;
+  logic [31:0] phase_error;
+  logic [31:0] remaining;
+  logic        take_error;
+  logic [31:0] limit_input;
+  logic        limit_whole;
+  logic        above_slew;
+  logic        below_slew;
+  logic [31:0] limited;
+
+  // pulse edge
+  assign ref_rise = ref_pulse && !ref_level;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ref_level <= 1'b0;
+      ref_event <= 1'b0;
+    end else begin
+      ref_level <= ref_pulse;
+      ref_event <= ref_rise;
+    end
+  end
+
+  // captures at the edge
+  always_ff @(posedge clk_core) begin
+    if (!core_sreset_n) begin
+      ref_timecode_captured <= 32'd0;
+      ref_ptp_captured <= 64'd0;
+      ref_core_time_captured <= 32'd0;
+    end else if (ref_rise) begin
+      ref_timecode_captured <= ref_timecode;
+      ref_ptp_captured <= ref_ptp_time;
+      ref_core_time_captured <= core_time;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (ref_rise) begin
+      phase_error <= ref_phase - timer_phase;
+    end
+  end
+
+  // correction limit
+  assign take_error = ref_event && ref_align;
+  assign limit_input = take_error ? phase_error : remaining;
+  assign limit_whole = update ? whole_next : whole_now;
+  assign above_slew = !limit_input[31] && (limit_input > phase_slew);
+  assign below_slew = limit_input[31] && (~limit_input >= phase_slew);
+
+  always_comb begin
+    if (!ref_align) begin
+      limited = 32'd0;
+    end else if (limit_whole) begin
+      limited = limit_input;
+    end else if (above_slew) begin
+      limited = phase_slew;
+    end else if (below_slew) begin
+      limited = -phase_slew;
+    end else begin
+      limited = limit_input;
+    end
+  end
+
+  // The error was measured before the correction of a tick in this or the
+  // previous cycle reached the phase, so that correction is taken off. The
+  // sequence started by that tick sets the next correction.
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      remaining <= 32'd0;
+      correction <= 32'd0;
+    end else if (take_error) begin
+      if (tick || frame_start) begin
+        remaining <= phase_error - correction;
+      end else begin
+        remaining <= phase_error;
+        correction <= limited;
+      end
+    end else if (tick) begin
+      remaining <= remaining - correction;
+    end else if (update) begin
+      correction <= limited;
+    end
+  end
+
+  always_ff @(posedge gclk_control) begin
+    if (!core_sreset_n) begin
+      ref_seen <= 1'b0;
+    end else if (ref_event) begin
+      ref_seen <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,210 @@
+// Stream state machine with its idle, lock and window checks.
+// The state moves once a frame, when the ratio loop has finished, and the
+// frame flags for the MAC array and output stage follow it at the next tick.
+// The idle detector counts frame ticks without input on the free clock, so
+// it sees the input come back while the control clock is stopped.
+module asrc_stream_control
+  import asrc_pkg::*;
+(
+  input  logic          clk_core,
+  input  logic          gclk_control,
+  input  logic          core_reset_n,
+  input  logic          core_sreset_n,
+  input  logic          enable,
+  input  logic [15:0]   idle_frames,
+  input  logic          tick,
+  input  logic          input_pending,
+  input  logic          update,
+  input  logic [31:0]   loop_error,
+  input  logic          start_valid,
+  input  logic [15:0]   frame_index,
+  input  logic          stamp_valid,
+  input  logic [15:0]   stamp_frame,
+  input  logic [15:0]   wr_frame,
+  input  logic [15:0]   complete_frame,
+  input  logic [15:0]   read_pointer,
+  output stream_state_t state,
+  output logic          locked,
+  output logic          frame_run,
+  output logic          frame_mute,
+  output logic          frame_runs_next,
+  output logic          filter_enable,
+  output logic          stopped,
+  output logic          whole_now,
+  output logic          whole_next,
+  output logic          recentre,
+  output logic          start_load,
+  output logic          event_window_lost
+);
+
+  localparam logic [4:0] LOCK_FRAMES = 5'd16;
+  localparam logic [15:0] WINDOW_SPAN = 16'd193;
+
+  logic [15:0]   idle_count;
+  logic          input_seen;
+  logic          wake;
+  logic          idle_now;
+
+  stream_state_t next_state;
+  logic          streaming;
+  logic          streaming_next;
+  logic          enter_recentre;
+  logic          enter_start;
+  logic          window_lost;
+  logic [4:0]    lock_count;
+  logic [4:0]    lock_next;
+  logic [15:0]   first_frame;
+  logic [15:0]   frames_stamped;
+  logic          start_ready;
+  logic [15:0]   ahead_of_writer;
+  logic [15:0]   behind_writer;
+  logic          window_invalid;
+  logic [15:0]   fill_margin;
+  logic          filled;
+  logic          error_small;
+  logic          error_large;
+
+  // idle detector
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      idle_count <= 16'd0;
+      input_seen <= 1'b0;
+    end else begin
+      input_seen <= input_pending || (input_seen && !tick);
+      if (tick) begin
+        if (input_seen || input_pending) begin
+          idle_count <= 16'd0;
+        end else if (idle_count != 16'hFFFF) begin
+          idle_count <= idle_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign wake = input_seen || (idle_count == 16'd0);
+  assign idle_now = !wake && (idle_count >= idle_frames);
+
+  // loop error checks, 8.24
+  assign error_small = ($signed(loop_error) < $signed(LOCK_TOL)) && ($signed(loop_error) > -$signed(LOCK_TOL));
+  assign error_large = !((loop_error[31:25] == 7'h00) || ((loop_error[31:25] == 7'h7F) && (loop_error[24:0] != 25'd0)));
+
+  // frame index differences are read as signed
+  assign frames_stamped = frame_index - first_frame;
+  assign start_ready = start_valid && stamp_valid && ($signed(frames_stamped) >= 16);
+  assign ahead_of_writer = read_pointer - complete_frame;
+  assign behind_writer = wr_frame - read_pointer;
+  assign window_invalid = (!ahead_of_writer[15] && (ahead_of_writer != 16'd0)) || (!behind_writer[15] && (behind_writer >= WINDOW_SPAN));
+  assign fill_margin = read_pointer - 16'd63 - first_frame;
+  assign filled = $signed(fill_margin) >= 0;
+
+  assign streaming = (state == STATE_LOCKING) || (state == STATE_FILL) || (state == STATE_PLAY);
+  assign lock_next = error_small ? ((lock_count == LOCK_FRAMES) ? LOCK_FRAMES : lock_count + 5'd1) : 5'd0;
+
+  // next state
+  always_comb begin
+    next_state = state;
+    enter_recentre = 1'b0;
+    enter_start = 1'b0;
+    window_lost = 1'b0;
+    if (state == STATE_IDLE) begin
+      if (wake) begin
+        next_state = STATE_STOPPED;
+      end
+    end else if (idle_now) begin
+      next_state = STATE_IDLE;
+    end else if (!enable) begin
+      next_state = STATE_STOPPED;
+    end else if (state == STATE_STOPPED) begin
+      if (start_ready) begin
+        enter_start = 1'b1;
+        enter_recentre = 1'b1;
+        next_state = STATE_LOCKING;
+      end
+    end else if (window_invalid) begin
+      window_lost = 1'b1;
+      next_state = STATE_STOPPED;
+    end else if (state == STATE_LOCKING) begin
+      if (error_large) begin
+        enter_recentre = 1'b1;
+      end else if (lock_next == LOCK_FRAMES) begin
+        next_state = STATE_FILL;
+      end
+    end else if (state == STATE_FILL) begin
+      if (filled) begin
+        next_state = STATE_PLAY;
+      end
+    end
+  end
+
+  assign streaming_next = (next_state == STATE_LOCKING) || (next_state == STATE_FILL) || (next_state == STATE_PLAY);
+  assign recentre = update && enter_recentre;
+  assign start_load = update && enter_start;
+
+  always_ff @(posedge gclk_control) begin
+    if (!core_sreset_n) begin
+      state <= STATE_STOPPED;
+    end else if (update) begin
+      state <= next_state;
+    end
+  end
+
+  // lock detector
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      lock_count <= 5'd0;
+    end else if (update) begin
+      if (streaming && streaming_next && !enter_recentre) begin
+        lock_count <= lock_next;
+      end else begin
+        lock_count <= 5'd0;
+      end
+    end
+  end
+
+  assign locked = lock_count == LOCK_FRAMES;
+
+  // first frame stamped after entering STOPPED
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      first_frame <= 16'd0;
+    end else if (update && next_state == STATE_STOPPED && state != STATE_STOPPED) begin
+      if (stamp_valid && stamp_frame == wr_frame) begin
+        first_frame <= wr_frame + 16'd1;
+      end else begin
+        first_frame <= wr_frame;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_control) begin
+    if (!core_sreset_n) begin
+      event_window_lost <= 1'b0;
+    end else if (update && window_lost) begin
+      event_window_lost <= !event_window_lost;
+    end
+  end
+
+  // frame flags, taken at the tick
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_run <= 1'b0;
+    end else if (tick) begin
+      frame_run <= frame_runs_next;
+    end
+  end
+
+  always_ff @(posedge gclk_control) begin
+    if (!core_sreset_n) begin
+      frame_mute <= 1'b1;
+    end else if (tick) begin
+      frame_mute <= state != STATE_PLAY;
+    end
+  end
+
+  assign frame_runs_next = state != STATE_IDLE;
+  assign filter_enable = enable && streaming;
+  assign stopped = state == STATE_STOPPED;
+  assign whole_now = !((state == STATE_FILL) || (state == STATE_PLAY));
+  assign whole_next = !((next_state == STATE_FILL) || (next_state == STATE_PLAY));
+
+endmodule
