@@ -1,0 +1,70 @@
+# Layout settings for the stock flow, by stage
+
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+GRADE := $(PROJECT)/build/grade
+
+export DESIGN_NAME = asrc
+export DESIGN_NICKNAME = asrc
+export PLATFORM = sky130hd
+export WORK_HOME = $(PROJECT)/build/asrc/flow
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Netlist, constraints and views
+# The long-life copies of the kit's views stand in for the stock ones.
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/asrc/synth/asrc.v
+export SDC_FILE = $(PROJECT)/constraints/asrc_func.sdc
+export ADDITIONAL_LEFS = $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_long_life.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(GRADE)/sky130_fd_sc_hd__ss_100C_1v60_long_life.lib \
+  $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_long_life.lib
+export FAST_LIB_FILES = $(GRADE)/sky130_fd_sc_hd__ff_n40C_1v95_long_life.lib \
+  $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_long_life.lib
+export ADDITIONAL_LIBS = $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_long_life.lib
+
+# Floorplan
+# The core is 1.5:1 and sized so that the cells of the scan netlist and the
+# ten SRAMs fill 45% of it: 339,786 um2 of cells with every flop at its scan
+# twin's area, plus 2,845,385 um2 of SRAMs, over 7,080,930 um2 of core
+# (scripts/floorplan_size.py on the synthesized netlist). Core and die edges
+# lie on the site and row grid, with a margin of about 10 um for the pins.
+export CORE_AREA = 10.12 10.88 3268.30 2184.16
+export DIE_AREA = 0 0 3278.42 2195.04
+
+# Macros and guides
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+export MACRO_INSET = 15
+export MACRO_GAP = 40
+export MACRO_HALO = 5
+export LANE_BAND = 140
+export HISTORY_SRAM_REGEX = ^u_history/[^0-9]*([0-9]+)
+export COEF_EVEN_REGEX = ^u_coef/.*even
+export COEF_ODD_REGEX = ^u_coef/.*odd
+export LANE_REGEX = ^u_array/[^/]*lane[^0-9/]*([0-9]+)
+export FLOP_REGEX = __s?e?df
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export SYNC_FIRST_REGEX = stages\[0\]
+
+# Taps, grid and pins
+export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/pdn_pins.tcl
+export CLOCK_CORRIDOR = 10
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grade/clock_rule.tcl

@@ -1,0 +1,199 @@
+# Macro rows, channel blockages and placement guides
+
+global block dbu core_x0 pitch top_offset height
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set inset $::env(MACRO_INSET)
+set gap $::env(MACRO_GAP)
+set band $::env(LANE_BAND)
+set pitch 6.9
+set top_offset 1.15
+
+# Instances by query
+set history {}
+set coefficient {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $::env(HISTORY_SRAM_REGEX) $name -> index]} {
+    lappend history [list $index $inst]
+  } elseif {[regexp $::env(COEF_EVEN_REGEX) $name]} {
+    set bank_even $inst
+  } elseif {[regexp $::env(COEF_ODD_REGEX) $name]} {
+    set bank_odd $inst
+  } else {
+    utl::error FLW 901 "macro $name belongs to no row"
+  }
+}
+set history [lsort -integer -index 0 $history]
+if {[llength $history] != 8 || ![info exists bank_even] || ![info exists bank_odd]} {
+  utl::error FLW 902 "expected eight history SRAMs and two coefficient banks"
+}
+
+set master [[lindex $history 0 1] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+
+proc snap_x {x} {
+  global core_x0
+  return [expr {$core_x0 + 0.46 * floor(($x - $core_x0) / 0.46 + 1e-6)}]
+}
+
+# Top edge moved onto the nearest 6.9 um line plus the offset, so that the
+# pins' tracks line up with the upper routing grid.
+proc bottom_for_top {top} {
+  global pitch top_offset height
+  set line [expr {round(($top - $top_offset) / $pitch)}]
+  return [expr {$line * $pitch + $top_offset - $height}]
+}
+
+proc put {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# History rows, east-aligned
+set north_y [bottom_for_top [expr {$core_y1 - $inset}]]
+set south_y [bottom_for_top [expr {$core_y0 + $inset + $height}]]
+set row_x {}
+for {set column 3} {$column >= 0} {incr column -1} {
+  set x [snap_x [expr {$core_x1 - $inset - $width - (3 - $column) * ($width + $gap)}]]
+  set row_x [linsert $row_x 0 $x]
+}
+foreach entry $history {
+  lassign $entry index inst
+  set column [expr {$index % 4}]
+  if {$index < 4} {
+    put $inst [lindex $row_x $column] $north_y R0
+  } else {
+    put $inst [lindex $row_x $column] $south_y MX
+  }
+}
+
+# Coefficient banks at the west end of the channel, port-0 edges facing
+set channel_x0 [lindex $row_x 0]
+set channel_y0 [expr {$south_y + $height}]
+set channel_y1 $north_y
+set even_y [bottom_for_top [expr {$channel_y1 - $band}]]
+set odd_y [bottom_for_top [expr {$channel_y0 + $band + $height}]]
+put $bank_even $channel_x0 $even_y R0
+put $bank_odd $channel_x0 $odd_y MX
+utl::info FLW 903 [format "channel %.1f to %.1f um, slot between banks %.1f um" \
+  $channel_y0 $channel_y1 [expr {$even_y - $odd_y - $height}]]
+
+# Soft blockages in the gaps of each row
+foreach y [list $north_y $south_y] {
+  for {set column 0} {$column < 3} {incr column} {
+    set x0 [expr {[lindex $row_x $column] + $width}]
+    set x1 [lindex $row_x [expr {$column + 1}]]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
+# Placement guides
+# Members stay in their boxes, and the placer keeps other cells out of them,
+# so each box covers only what its members need.
+proc guide {name box insts} {
+  global block dbu
+  if {![llength $insts]} { utl::error FLW 904 "guide $name matches no cell" }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+  utl::info FLW 905 [format "guide %s: %d cells in %.0f x %.0f um" $name [llength $insts] \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+set middle_y [expr {($channel_y0 + $channel_y1) / 2.0}]
+set capture_depth 60
+set lane_depth 260
+set half_gap [expr {$gap / 2.0}]
+set lanes [dict create]
+set slot {}
+set output {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $::env(LANE_REGEX) $name -> lane]} {
+    dict lappend lanes $lane $inst
+  } elseif {[string match u_array/* $name] || [string match u_coef/* $name]} {
+    lappend slot $inst
+  } elseif {[string match u_output/* $name]} {
+    lappend output $inst
+  } elseif {[regexp {^u_clocks/u_[a-z_]+_gate/u_cell$} $name]} {
+    lappend gates $inst
+  }
+}
+
+# Capture flops of each history SRAM sit close to its dout0 pins, since
+# those pins drive at most 27.6 fF.
+set capture [dict create]
+foreach entry $history {
+  lassign $entry index inst
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      if {$cell ne $inst && [regexp $::env(FLOP_REGEX) [[$cell getMaster] getName]]} { lappend flops $cell }
+    }
+  }
+  dict set capture $index [lsort -unique $flops]
+}
+
+foreach entry $history {
+  lassign $entry index inst
+  set column [expr {$index % 4}]
+  set x [lindex $row_x $column]
+  set x0 [expr {max($channel_x0, $x - $half_gap)}]
+  set x1 [expr {min($core_x1 - $inset, $x + $width + $half_gap)}]
+  set flops [dict get $capture $index]
+  if {$index < 4} {
+    set capture_box [list $x0 [expr {$north_y - $capture_depth}] $x1 $north_y]
+    set lane_y0 [expr {$index == 0 ? $even_y + $height : $north_y - $lane_depth}]
+    set lane_box [list $x0 $lane_y0 $x1 [expr {$north_y - $capture_depth}]]
+  } else {
+    set capture_box [list $x0 $channel_y0 $x1 [expr {$channel_y0 + $capture_depth}]]
+    set lane_y1 [expr {$index == 4 ? $odd_y : $channel_y0 + $lane_depth}]
+    set lane_box [list $x0 [expr {$channel_y0 + $capture_depth}] $x1 $lane_y1]
+  }
+  if {[llength $flops]} { guide capture_$index $capture_box $flops }
+  if {[dict exists $lanes $index]} {
+    set members {}
+    foreach cell [dict get $lanes $index] {
+      if {$cell ni $flops} { lappend members $cell }
+    }
+    guide lane_$index $lane_box $members
+  }
+}
+
+set slot_box [list $channel_x0 [expr {$odd_y + $height}] [expr {$channel_x0 + $width + $gap}] $even_y]
+set captured [concat {*}[dict values $capture]]
+set members {}
+foreach cell $slot {
+  if {$cell ni $captured} { lappend members $cell }
+}
+guide interpolator $slot_box $members
+set east_x1 [expr {$core_x1 - $inset}]
+guide output [list [expr {$east_x1 - 400}] [expr {$middle_y - 250}] $east_x1 [expr {$middle_y + 250}]] $output
+
+# Root clock gates below the clock entry, between H1 and H2
+set entry_x [expr {([lindex $row_x 1] + $width + [lindex $row_x 2]) / 2.0}]
+guide root_gates [list [expr {$entry_x - 40}] [expr {$middle_y - 40}] [expr {$entry_x + 40}] [expr {$middle_y + 40}]] $gates

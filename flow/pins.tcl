@@ -1,0 +1,49 @@
+# Pins by edge, as the port table places them
+
+global block dbu
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+
+proc ports {pattern} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  if {![llength $names]} { utl::error FLW 931 "no port matches $pattern" }
+  return $names
+}
+
+# Clock entries on the upper routing layers
+# clk_core comes in from the north between the second and third history
+# SRAMs, right above the root gates.
+set gap_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [regexp $::env(HISTORY_SRAM_REGEX) [string map {\\ {}} [$inst getName]]]} {
+    set box [$inst getBBox]
+    if {[$box yMin] > [[$block getCoreArea] yCenter]} { lappend gap_x [list [$box xMin] [$box xMax]] }
+  }
+}
+set gap_x [lsort -integer -index 0 $gap_x]
+set entry_x [expr {([lindex $gap_x 1 1] + [lindex $gap_x 2 0]) / 2.0 / $dbu}]
+place_pin -pin_name clk_core -layer met4 -location [list $entry_x $die_y1] -force_to_die_boundary
+place_pin -pin_name clk_cfg_out -layer met4 -location [list $entry_x 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names clk_ain -region left:*
+
+# West: audio in
+set_io_pin_constraint -pin_names [concat [ports ain_*] rst_ain_n] -region left:*
+
+# North: reference
+set_io_pin_constraint -pin_names [concat [ports ref_*] rst_core_n] -region top:*
+
+# East: output frames
+set_io_pin_constraint -pin_names [ports out_*] -region right:*
+
+# South: test in the west part, configuration east of it
+set_io_pin_constraint -pin_names [concat [ports scan_*] test_mode] -region bottom:20-200
+set_io_pin_constraint -pin_names [concat [ports cfg_*] rst_cfg_n] \
+  -region bottom:220-[format %.2f [expr {$die_x1 - 20}]]
