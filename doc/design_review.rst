@@ -80,7 +80,7 @@ in this repository that covers it. Bench runs are named by their plusargs
        0.23, so the loop clamps and the history laps every 4.3 s.
      - medium
      - Supported ratios are 0.229 to 4.36.
-     - ``test=rates_up``, ``test=rates_down`` (sources 1000 ppm off)
+     - ``test=rate_up``, ``test=rate_down`` (sources 1000 ppm off)
    * - R9
      - Port-1 pins lie on the macros' top edges, which sit on the core
        boundary, so their tie-offs cannot be routed.

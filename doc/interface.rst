@@ -240,7 +240,8 @@ free cycle of their bank, at most four clk_cfg cycles during a pass.
      - every access that completes normally, including unmapped register
        addresses, which read zero and ignore writes
    * - SLVERR (2)
-     - an accepted access during which the core domain enters reset
+     - an accepted access during which the core domain enters reset; the
+       response is given once the core domain has left its reset
 
 While ``rst_cfg_n`` or ``rst_core_n`` holds its domain in reset, and until its
 synchronizer has released it, ``cfg_awready``, ``cfg_wready`` and
@@ -344,8 +345,9 @@ what was written in their defined bits; other bits read zero.
      - RO
      -
      - position of the latest frame that ran the MAC array: bits 31:25
-       sequence number (counts such frames), 24:17 rd_ptr[7:0], 16:12 p,
-       11:0 f
+       sequence number (the count of such frames since the core reset,
+       including this one), 24:17 rd_ptr[7:0], 16:12 p, 11:0 f; updated at
+       the frame's tick
    * - 0x044
      - INCR_LO
      - RO

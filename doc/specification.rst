@@ -175,7 +175,9 @@ sender places at least one idle clk_ain cycle between two samples and sends no
 more than one input frame every 128 clk_ain cycles (192 kHz). A sample whose
 channel is not the one expected is dropped with the rest of its frame, the
 sticky bit ``capture_error`` is set, and capture waits for the next channel 0.
-The expected channel starts at 0 after every reset.
+The expected channel starts at 0 after every reset and flush. Samples of
+channels other than 0 that arrive before the first channel 0 after a reset or
+flush are dropped without setting ``capture_error``.
 
 The FIFO is 8 entries of 28 bits (channel and data) with Gray-coded pointers.
 It is written on clk_ain and read on clk_core. The core side pops at most one
@@ -350,7 +352,7 @@ of the frame, the cycle of ``frame_start``.
 
 .. code-block:: text
 
-   dt_out = min(((t_n - s_j)[15:0] * FRAME_STEP) >> 8, 2^28 - 1)   unsigned 4.24
+   dt_out = min((min(t_n - s_j, 65535) * FRAME_STEP) >> 8, 2^28 - 1)   unsigned 4.24
    dt_in  = (dt_out * incr) >> 40                                  unsigned 7.24
    P      = j + dt_in                                              16.24
    e      = saturate_8.24(P - TARGET_DELAY - R)                     R truncated to 16.24
@@ -383,7 +385,8 @@ When the stream starts, the increment is set from the measured input period:
    incr = clamp(2^76 / (FRAME_STEP * T16), RATIO_MIN, RATIO_MAX)
 
 This is the only step of the increment, and it is made while the output is
-muted. In every other frame the increment moves by at most ``SLEW``.
+muted. In every other frame the increment moves by at most ``SLEW``. The
+re-centring that goes with it computes ``P`` with the new increment.
 
 Lock: the loop is locked after 16 consecutive frames with ``|e|`` below
 ``LOCK_TOL`` (1/16 input frame, 0x00100000 in 8.24).
@@ -414,19 +417,25 @@ Stream states
      - muted, no MAC pass
      - an input sample is pending: go to STOPPED
 
-Re-centring sets ``R = P - TARGET_DELAY``. ``first_frame`` is the index of the
+Re-centring sets ``R = P - TARGET_DELAY``, with ``P`` computed from the
+increment that the frame ends with. ``first_frame`` is the index of the
 first input frame stamped after entering STOPPED. The window of a frame at
 read position ``R`` covers input frames ``rd_ptr - 63`` to ``rd_ptr``. It is
 invalid when ``rd_ptr`` is newer than the newest complete frame, or when
 ``wr_frame - rd_ptr >= 193``, which would let the writer overwrite the oldest
-tap. An invalid window in LOCKING, FILL or PLAY latches the mute, sets the
-sticky bit ``window_lost`` and returns to STOPPED, and the output plays again only through the whole
-start sequence with its re-centring, however short the gap was. A state change
-takes effect at the next tick.
+tap. The window is checked for every frame as soon as its read position is
+set, and a frame whose own window is invalid is muted. An invalid window in
+LOCKING, FILL or PLAY also sets the sticky bit ``window_lost`` and returns the
+state to STOPPED, so the output plays again only through the whole start
+sequence with its re-centring, however short the gap was. In the same states,
+losing the input period measurement (a flush of the input FIFO by either
+reset, or a gap between stamps) mutes the next frame and returns the state to
+STOPPED. Other state changes take effect at the next tick.
 
 From any state the block goes to IDLE after ``IDLE_FRAMES`` consecutive frame
 ticks with no sample popped from the FIFO. With ``CTRL.enable`` low the state
-is STOPPED and the loop holds its increment.
+is STOPPED and the loop holds its increment, unless the block is idle: IDLE
+takes priority.
 
 Example: input and output at 48 kHz, ``TARGET_DELAY`` of 96. The stream starts
 after reset, 17 input frames later the increment is set near 1.0 and the read
