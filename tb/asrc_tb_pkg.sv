@@ -1059,7 +1059,7 @@ package asrc_tb_pkg;
           return;
         end
         error = $signed(tick_status[tick - back].loop_error);
-        if (error >= $signed(LOCK_TOL) || error <= -$signed(LOCK_TOL)) begin
+        if (error >= $signed(asrc_model_pkg::LOCK_TOL) || error <= -$signed(asrc_model_pkg::LOCK_TOL)) begin
           asrc_errors::report($sformatf("FILL entered at tick %0d, but the loop error was %0.4f frames at tick %0d",
                                         tick, real'(error) / 16777216.0, tick - back));
           return;
@@ -1199,7 +1199,7 @@ package asrc_tb_pkg;
                                       tick, pointer, record.write_frame[31:16], record.write_frame[15:0]));
       end
       window_segment = -1;
-      for (int tap = 0; tap < TAPS; tap++) begin
+      for (int tap = 0; tap < asrc_model_pkg::TAPS; tap++) begin
         index = (pointer - tap) & 16'hFFFF;
         if (!index_source.exists(index)) begin
           asrc_errors::report($sformatf("frame of tick %0d plays a window (read pointer %0d, newest complete frame %0d, wr_frame %0d) holding input frame %0d, not written since the core reset",
