@@ -3,14 +3,18 @@
 // Each partial product has its sign bit inverted instead of extended, so all
 // rows are unsigned and the sum and carry rows add up exactly to
 // multiplicand * multiplier + addend + BIAS modulo 2^PRODUCT_W, with
-// BIAS = 2^MULTIPLICAND_W * (4^(MULTIPLIER_W/2) - 1) / 3. We take BIAS off in
-// the adder behind the pipeline registers, which keeps constant bits out of
-// them. The addend is the last row, and with eight digits it meets only the
-// last 3:2 level.
+// BIAS = 2^MULTIPLICAND_W * (4^DIGITS - 1) / 3. We take BIAS off in the adder
+// behind the pipeline registers, which keeps constant bits out of them. The
+// +1 of each negative digit rides in a free bit of another row, so eight
+// digits and the addend make nine rows and four 3:2 levels. With RECODED set
+// the multiplier comes in as Booth digits, three bits each (single, double
+// and negative from bit 0 up), so that the caller can recode in front of its
+// register.
 module asrc_booth_multiplier #(
   parameter int MULTIPLICAND_W = 24,
   parameter int MULTIPLIER_W = 16,
-  parameter int PRODUCT_W = 40
+  parameter int PRODUCT_W = 40,
+  parameter bit RECODED = 1'b0
 ) (
   input  logic [MULTIPLICAND_W-1:0] multiplicand,
   input  logic [MULTIPLIER_W-1:0]   multiplier,
@@ -19,11 +23,9 @@ module asrc_booth_multiplier #(
   output logic [PRODUCT_W-1:0]      carry
 );
 
-  localparam int DIGITS = MULTIPLIER_W / 2;
+  localparam int DIGITS = RECODED ? MULTIPLIER_W / 3 : MULTIPLIER_W / 2;
   localparam int PARTIAL_W = MULTIPLICAND_W + 1;
-
-  // the correction bit of the top digit and the addend take a row each
-  localparam int ROWS = DIGITS + 2;
+  localparam int ROWS = DIGITS + 1;
 
   function automatic int rows_at(input int level);
     int count;
@@ -59,33 +61,36 @@ module asrc_booth_multiplier #(
   logic [TOTAL_ROWS-1:0][PRODUCT_W-1:0] rows;
 
   // digit recoding and partial products
-  logic [MULTIPLIER_W:0] window;
   logic [DIGITS-1:0] negative;
 
-  assign window = {multiplier, 1'b0};
-
   for (genvar digit = 0; digit < DIGITS; digit++) begin : gen_digit
-    logic [2:0] bits;
     logic single;
     logic double;
     logic [PARTIAL_W-1:0] magnitude;
     logic [PARTIAL_W-1:0] partial;
     logic [PRODUCT_W-1:0] unsigned_partial;
 
-    assign bits = window[2*digit +: 3];
-    assign single = bits[1] ^ bits[0];
-    assign double = (bits[2] ^ bits[1]) && !single;
-    assign negative[digit] = bits[2];
+    if (RECODED) begin : gen_recoded
+      assign single = multiplier[3*digit];
+      assign double = multiplier[3*digit + 1];
+      assign negative[digit] = multiplier[3*digit + 2];
+    end else begin : gen_recode
+      logic [2:0] bits;
 
-    always_comb begin
-      if (single) begin
-        magnitude = {multiplicand[MULTIPLICAND_W-1], multiplicand};
-      end else if (double) begin
-        magnitude = {multiplicand, 1'b0};
-      end else begin
-        magnitude = '0;
+      if (digit == 0) begin : gen_first
+        assign bits = {multiplier[1:0], 1'b0};
+      end else begin : gen_next
+        assign bits = multiplier[2*digit-1 +: 3];
       end
+
+      assign single = bits[1] ^ bits[0];
+      assign double = bits[2] ? !(bits[1] || bits[0]) : bits[1] && bits[0];
+      assign negative[digit] = bits[2];
     end
+
+    // single and double never meet, so the magnitude is a plain AND-OR
+    assign magnitude = ({PARTIAL_W{single}} & {multiplicand[MULTIPLICAND_W-1], multiplicand})
+                     | ({PARTIAL_W{double}} & {multiplicand, 1'b0});
 
     assign partial = magnitude ^ {PARTIAL_W{negative[digit]}};
     assign unsigned_partial = PRODUCT_W'({!partial[PARTIAL_W-1], partial[PARTIAL_W-2:0]});
@@ -100,9 +105,10 @@ module asrc_booth_multiplier #(
     end
   end
 
-  // correction bit of the top digit, and the addend last
-  assign rows[DIGITS] = PRODUCT_W'(negative[DIGITS-1]) << (2 * DIGITS - 2);
-  assign rows[DIGITS + 1] = addend;
+  // The top digit has no next row, so its +1 is added to the addend. The
+  // lane's addend is 16 bits wide and the interpolator's is zero, so the add
+  // is a short increment, and the row it saves is a level of the tree.
+  assign rows[DIGITS] = addend + (PRODUCT_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
 
   // 3:2 compressor levels
   for (genvar level = 0; level < LEVELS; level++) begin : gen_level

@@ -1,9 +1,10 @@
 // One MAC lane: history read, 24x16 multiply, 48-bit accumulate, saturation
 //
 // The lane sits at the mouth of its history SRAM. It registers the broadcast
-// address and coefficient from the sequencer and interpolator, captures the
-// sample from dout0 in the cycle after the read, reduces the product to two
-// carry-save rows in the next cycle and accumulates them in the cycle after.
+// address and the Booth digits of the coefficient from the sequencer and
+// interpolator, captures the sample from dout0 in the cycle after the read,
+// reduces the product to two carry-save rows in the next cycle and
+// accumulates them in the cycle after.
 // With two sources (four lanes) the lane reads one of two SRAMs in each pass
 // and picks the capture after the capture flops.
 module asrc_mac_lane
@@ -37,27 +38,43 @@ module asrc_mac_lane
 
   localparam int PRODUCT_W = SAMPLE_W + COEF_W;
   localparam int DIGITS = COEF_W / 2;
-  localparam int DITHER_W = COEF_W + 1;
 
   // The multiplier's rows carry a bias of 2^24 * (4^8 - 1) / 3 for each of
   // the 64 taps, and the dither row an offset of 2^15 that keeps it
-  // positive. The accumulator starts from minus both.
+  // positive. The accumulator starts from the rounding constant 2^14 less
+  // both.
   localparam logic [ACC_W-1:0] PRODUCT_BIAS = ACC_W'(((64'd1 << (2 * DIGITS)) - 1) / 3) << SAMPLE_W;
   localparam logic [ACC_W-1:0] DITHER_OFFSET = ACC_W'(1) << 15;
-  localparam logic [ACC_W-1:0] START = -(ACC_W'(TAPS) * PRODUCT_BIAS) - DITHER_OFFSET;
+  localparam logic [ACC_W-1:0] ROUNDING = ACC_W'(1) << 14;
+  localparam logic [ACC_W-1:0] START = ROUNDING - ACC_W'(TAPS) * PRODUCT_BIAS - DITHER_OFFSET;
 
-  // rounding constant 2^14 and the offset
-  localparam logic [DITHER_W-1:0] DITHER_BASE = DITHER_W'(3) << 14;
+  // Booth digits of the coefficient
+  // The coefficient is recoded in front of its register, where the broadcast
+  // has time to spare, so that the multiplier stage starts from the digit
+  // selects.
+  logic [COEF_W:0] coefficient_window;
+  logic [DIGITS-1:0][2:0] digits;
+
+  assign coefficient_window = {coefficient, 1'b0};
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : gen_digit
+    logic [2:0] bits;
+
+    assign bits = coefficient_window[2*digit +: 3];
+    assign digits[digit][0] = bits[1] ^ bits[0];
+    assign digits[digit][1] = bits[2] ? !(bits[1] || bits[0]) : bits[1] && bits[0];
+    assign digits[digit][2] = bits[2];
+  end
 
   // broadcast registers
-  logic [COEF_W-1:0] coefficient_held;
+  logic [DIGITS-1:0][2:0] digits_held;
   logic first_held;
   logic accumulate_held;
   logic round_held;
 
   always_ff @(posedge gclk_array) begin
     memory_address <= address;
-    coefficient_held <= coefficient;
+    digits_held <= digits;
   end
 
   always_ff @(posedge gclk_array or negedge core_reset_n) begin
@@ -98,25 +115,26 @@ module asrc_mac_lane
   end
 
   // product in carry-save form
-  // The rounding constant and the dither join the product of tap 1, which is
-  // reduced in the cycle in which tap 0 is accumulated. Added in front of the
-  // accumulator they would put the long dither nets from the output stage on
-  // the lane's slowest path.
-  logic [DITHER_W-1:0] dither_row;
+  // The dither joins the product of tap 1, which is reduced in the cycle in
+  // which tap 0 is accumulated. Added in front of the accumulator it would
+  // put the long dither nets from the output stage on the lane's slowest
+  // path.
+  logic [COEF_W-1:0] dither_row;
   logic [PRODUCT_W-1:0] product_sum;
   logic [PRODUCT_W-1:0] product_carry;
   logic [PRODUCT_W-1:0] sum_held;
   logic [PRODUCT_W-1:1] carry_held;
 
-  assign dither_row = first_held ? DITHER_BASE + DITHER_W'(signed'(dither)) : '0;
+  assign dither_row = first_held ? {!dither[COEF_W-1], dither[COEF_W-2:0]} : '0;
 
   asrc_booth_multiplier #(
     .MULTIPLICAND_W(SAMPLE_W),
-    .MULTIPLIER_W(COEF_W),
-    .PRODUCT_W(PRODUCT_W)
+    .MULTIPLIER_W(3 * DIGITS),
+    .PRODUCT_W(PRODUCT_W),
+    .RECODED(1'b1)
   ) u_multiplier (
     .multiplicand(sample),
-    .multiplier(coefficient_held),
+    .multiplier(digits_held),
     .addend(PRODUCT_W'(dither_row)),
     .sum(product_sum),
     .carry(product_carry)
@@ -133,27 +151,63 @@ module asrc_mac_lane
   assign unused_carry_bit = product_carry[0];
 
   // accumulate, from the start value on tap 0
+  // The saturation flag of the new sum is found next to the adder, from its
+  // carry-save rows and the carry into bit 38, so that lane 0's result needs
+  // no compare in front of its long trip to the output stage.
+  localparam int LOW_W = SAMPLE_W + 14;
+  localparam int HIGH_W = ACC_W - LOW_W;
+
+  function automatic logic sums_to(input logic [HIGH_W-1:0] a,
+                                   input logic [HIGH_W-1:0] b,
+                                   input logic [HIGH_W-1:0] value);
+    logic [HIGH_W-1:0] needed;
+    needed = ((a & b) | ((a | b) & ~value)) << 1;
+    return (a ^ b ^ value) == needed;
+  endfunction
+
   logic [ACC_W-1:0] accumulator;
   logic [ACC_W-1:0] base;
+  logic [ACC_W-1:0] compressed_sum;
+  logic [ACC_W-1:0] compressed_carry;
+  logic [LOW_W:0] low_total;
+  logic [HIGH_W-1:0] high_total;
+  logic [HIGH_W-1:0] high_sum;
+  logic [HIGH_W-1:0] high_carry;
+  logic fits_alone;
+  logic fits_with_carry;
+  logic overflow_next;
+  logic overflow;
 
   assign base = first_held ? START : accumulator;
 
+  // one 3:2 level, then the adder split at bit 38
+  assign compressed_sum = base ^ ACC_W'(sum_held) ^ ACC_W'({carry_held, 1'b0});
+  assign compressed_carry = ((base & ACC_W'(sum_held)) | (base & ACC_W'({carry_held, 1'b0}))
+                            | (ACC_W'(sum_held) & ACC_W'({carry_held, 1'b0}))) << 1;
+
+  assign low_total = (LOW_W + 1)'(compressed_sum[LOW_W-1:0]) + (LOW_W + 1)'(compressed_carry[LOW_W-1:0]);
+  assign high_sum = compressed_sum[ACC_W-1:LOW_W];
+  assign high_carry = compressed_carry[ACC_W-1:LOW_W];
+  assign high_total = high_sum + high_carry + HIGH_W'(low_total[LOW_W]);
+
+  // the top bits must come out all zero or all one
+  assign fits_alone = sums_to(high_sum, high_carry, '0) || sums_to(high_sum, high_carry, '1);
+  assign fits_with_carry = sums_to(high_sum, high_carry, '1) || sums_to(high_sum, high_carry, -HIGH_W'(2));
+  assign overflow_next = low_total[LOW_W] ? !fits_with_carry : !fits_alone;
+
   always_ff @(posedge gclk_array) begin
     if (accumulate_held) begin
-      accumulator <= base + ACC_W'(sum_held) + ACC_W'({carry_held, 1'b0});
+      accumulator <= {high_total, low_total[LOW_W-1:0]};
+      overflow <= overflow_next;
     end
   end
 
   // round and saturate
-  logic overflow;
-
-  assign overflow = accumulator[ACC_W-1:38] != {(ACC_W - 38){accumulator[ACC_W-1]}};
-
   always_comb begin
     if (overflow) begin
       rounded = {accumulator[ACC_W-1], {(SAMPLE_W - 1){!accumulator[ACC_W-1]}}};
     end else begin
-      rounded = accumulator[38:15];
+      rounded = accumulator[LOW_W:15];
     end
   end
 
