@@ -657,8 +657,11 @@ Floorplan
 
 The core is a 1.5:1 rectangle whose area puts the standard cells after
 synthesis with scan flops, plus the macros, at 45% of it. The ten SRAMs cover
-10 x 683.1 x 416.54 um = 2.845 mm2, so the core is about 3,330 x 2,220 um. The
-die is fixed at RTL freeze.
+10 x 683.1 x 416.54 um = 2.845 mm2. With the first full synthesis the cells,
+every flop counted at its scan twin's area, take 0.340 mm2, so the core is
+(2.845 + 0.340) / 0.45 = 7.08 mm2, which is 3,258.2 x 2,173.3 um, inside a die
+of 3,278.4 x 2,195.0 um with about 10 um for the pins. These figures follow the
+netlist until RTL freeze, when the die is fixed.
 
 .. code-block:: text
 
@@ -678,8 +681,9 @@ die is fixed at RTL freeze.
 
 The history SRAMs form a north row and a south row, inset 15 um from the core
 edges so that port 1 can be tied off, with their port-0 edges facing the
-central channel and 40 to 60 um between neighbours. The west column, about 450
-um wide, holds the controller, input capture and configuration. The two
+central channel and 40 um between neighbours. Aligned to the east edge, the
+rows leave a west column about 386 um wide, which holds the controller, input
+capture and configuration. The two
 coefficient banks stand unrotated at the west end of the channel, C0 above C1,
 port-0 edges facing each other across the interpolator. Each lane is guided to
 the mouth of its SRAM, with its capture flops within about 100 um of the
@@ -702,25 +706,48 @@ testbench's activity with the gating used in operation.
 Size
 ----
 
+The plan estimated 37,000 cells. The first synthesis at the real clock, with
+the slow corner and the long-life grade, came out at about 26,000, mainly
+because a lane of 24x16 Booth multiplier, carry-save accumulator and capture
+registers is about 1,430 cells rather than 3,000. ``LANES = 4`` would give
+about 20,500, so 8 stays the nearer value, and the planned size is corrected
+to the synthesized one.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Estimated cells
-   * - MAC array, 8 lanes
-     - 24,000
-   * - ratio and phase controller
+     - Planned cells
+     - Synthesized cells
+   * - MAC array with interpolator and sequencer, 8 lanes (u_array)
+     - 26,000
+     - 12,638
+   * - history store with write queues (u_history)
+     - in the MAC array
+     - 2,227
+   * - coefficient store (u_coef)
+     - in the MAC array
+     - 218
+   * - ratio and phase controller (u_control)
      - 5,000
-   * - input capture
+     - 6,341
+   * - input capture (u_input)
      - 2,000
-   * - interpolator and coefficient sequencer
-     - 2,000
-   * - output stage
+     - 1,425
+   * - output stage (u_output)
      - 2,500
-   * - configuration
+     - 1,531
+   * - configuration (u_config)
      - 1,500
+     - 1,567
+   * - clocks, resets and top level
+     -
+     - 65
    * - total
      - 37,000
+     - 26,012
 
-``LANES`` in the package takes 4 or 8, the values in the required range that
-divide the 16 channels evenly.
+The synthesized figures are those of the run recorded in *Fulda-ASRC runs*
+(synthesis after the multiplier change), with 5,926 flops, 91.4% of them
+behind a clock gate. ``LANES`` in the package takes 4 or 8, the values in the
+required range that divide the 16 channels evenly.
