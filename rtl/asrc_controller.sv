@@ -1,9 +1,10 @@
 // Ratio and phase controller.
-// Every frame tick advances the read position and starts a fixed sequence on
-// the gated clock: the shared multiplier forms the presentation time, the
-// divisor of the start-up increment, dt_out and dt_in, and the ratio loop and
-// stream state machine follow. The frame time is loaded in cycle 63 of the
-// frame, so it is valid from cycle 64 up to cycle 63 of the next frame.
+// Every frame tick advances the read position, the next cycle checks its
+// window, and frame_start starts a fixed sequence on the gated clock: the
+// shared multiplier forms the presentation time, the divisor of the start-up
+// increment, dt_out and dt_in, and the ratio loop and stream state machine
+// follow. The frame time is loaded in cycle 63 of the frame, so it is valid
+// from cycle 64 up to cycle 63 of the next frame.
 module asrc_controller
   import asrc_pkg::*;
 (
@@ -46,8 +47,15 @@ module asrc_controller
   localparam logic [6:0] STEP_DT_IN = 7'd60;
   localparam logic [6:0] STEP_FRAME_TIME = 7'd64;
 
+  // In a frame that runs the divider, dt_out waits in the multiplier for the
+  // quotient (43 cycles), so that a stream start can form dt_in with the new
+  // increment.
+  localparam logic [6:0] STEP_DT_OUT_LATE = 7'd72;
+  localparam logic [6:0] STEP_DT_IN_LATE = 7'd95;
+
   logic [31:0]       timer_phase;
   logic              tick;
+  logic              frame_check;
   logic [31:0]       correction;
   logic              ref_event;
   logic [31:0]       ref_timecode_captured;
@@ -57,7 +65,10 @@ module asrc_controller
 
   logic [6:0]        step;
   logic              running;
+  logic [6:0]        step_dt_in;
+  logic [6:0]        step_last;
   logic              multiply_load;
+  logic              multiply_hold;
   logic              multiply_step;
   logic [31:0]       multiplicand;
   logic [43:0]       multiplier;
@@ -65,6 +76,7 @@ module asrc_controller
   logic [39:0]       product_slice;
   logic [27:0]       dt_out;
 
+  logic [31:0]       stamp_difference;
   logic [15:0]       stamp_age;
   logic [15:0]       frame_index;
   logic [33:0]       time_low;
@@ -75,6 +87,8 @@ module asrc_controller
   logic [39:0]       read_position;
   logic [31:0]       frame_pos;
   logic [INCR_W-1:0] incr;
+  logic [INCR_W-1:0] start_increment;
+  logic [INCR_W-1:0] dt_in_increment;
   logic [31:0]       loop_error;
   logic [39:0]       writer_position;
   logic              start_valid;
@@ -89,6 +103,7 @@ module asrc_controller
   logic              whole_now;
   logic              whole_next;
   logic              recentre;
+  logic              start_next;
   logic              start_load;
 
   asrc_frame_timer u_timer (
@@ -99,6 +114,7 @@ module asrc_controller
     .core_time(core_time),
     .phase(timer_phase),
     .tick(tick),
+    .frame_check(frame_check),
     .frame_start(frame_start)
   );
 
@@ -116,7 +132,7 @@ module asrc_controller
     .ref_phase(config_fields.ref_phase),
     .phase_slew(config_fields.phase_slew),
     .tick(tick),
-    .frame_start(frame_start),
+    .frame_check(frame_check),
     .update(loop_done),
     .whole_now(whole_now),
     .whole_next(whole_next),
@@ -133,6 +149,7 @@ module asrc_controller
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .tick(tick),
+    .frame_check(frame_check),
     .incr(incr),
     .frame_runs(frame_runs_next),
     .recentre(recentre),
@@ -141,27 +158,32 @@ module asrc_controller
     .frame_pos(frame_pos)
   );
 
-  // frame sequence
+  // frame sequence, step 0 in the cycle of frame_start
+  assign step_dt_in = divide_valid ? STEP_DT_IN_LATE : STEP_DT_IN;
+  assign step_last = divide_valid ? STEP_DT_IN_LATE : STEP_FRAME_TIME;
+
   always_ff @(posedge gclk_control or negedge core_reset_n) begin
     if (!core_reset_n) begin
       running <= 1'b0;
       step <= 7'd0;
-    end else if (tick) begin
+    end else if (frame_check) begin
       running <= 1'b1;
       step <= STEP_CAPTURE;
     end else if (running) begin
       step <= step + 7'd1;
-      if (step == STEP_FRAME_TIME) begin
+      if (step == step_last) begin
         running <= 1'b0;
       end
     end
   end
 
   // multiplier schedule
-  assign multiply_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_DIVIDE) || (step == STEP_DT_OUT));
-  assign multiply_step = running && !multiply_load && (step < STEP_DT_IN);
+  assign multiply_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_DIVIDE) || (step == (divide_valid ? STEP_DT_OUT_LATE : STEP_DT_OUT)));
+  assign multiply_hold = divide_valid && (step >= STEP_DT_OUT) && (step < STEP_DT_OUT_LATE);
+  assign multiply_step = running && !multiply_load && !multiply_hold && (step < step_dt_in);
   assign product_slice = product[51:12];
   assign dt_out = (product_slice[39:28] != 12'd0) ? 28'hFFF_FFFF : product_slice[27:0];
+  assign dt_in_increment = start_next ? start_increment : incr;
 
   always_comb begin
     case (step)
@@ -179,7 +201,7 @@ module asrc_controller
       end
       default: begin
         multiplicand = {4'd0, dt_out};
-        multiplier = {1'b0, incr};
+        multiplier = {1'b0, dt_in_increment};
       end
     endcase
   end
@@ -193,10 +215,12 @@ module asrc_controller
     .product(product)
   );
 
-  // stamp and reference taken at the start of the sequence
+  // stamp and reference taken at the start of the sequence, the age saturating
+  assign stamp_difference = core_time - stamp_time;
+
   always_ff @(posedge gclk_control) begin
     if (running && step == STEP_CAPTURE) begin
-      stamp_age <= core_time[15:0] - stamp_time[15:0];
+      stamp_age <= (stamp_difference[31:16] != 16'd0) ? 16'hFFFF : stamp_difference[15:0];
       frame_index <= stamp_frame;
     end
   end
@@ -239,7 +263,7 @@ module asrc_controller
     .loop_slew(config_fields.loop_slew),
     .ratio(config_fields.ratio),
     .target_delay(config_fields.target_delay),
-    .start(running && step == STEP_DT_IN),
+    .start(running && step == step_dt_in),
     .dt_in(product[46:16]),
     .frame_index(frame_index),
     .read_position(read_position),
@@ -247,6 +271,7 @@ module asrc_controller
     .divide_start(running && step == STEP_DIVIDE && divide_valid),
     .divisor_product(product),
     .start_load(start_load),
+    .start_increment(start_increment),
     .incr(incr),
     .loop_error(loop_error),
     .writer_position(writer_position),
@@ -263,7 +288,10 @@ module asrc_controller
     .enable(config_fields.enable),
     .idle_frames(config_fields.idle_frames),
     .tick(tick),
+    .frame_check(frame_check),
     .input_pending(input_pending),
+    .input_period_valid(input_period_valid),
+    .start_check(running && step == STEP_DT_OUT_LATE && divide_valid),
     .update(loop_done),
     .loop_error(loop_error),
     .start_valid(start_valid),
@@ -283,6 +311,7 @@ module asrc_controller
     .whole_now(whole_now),
     .whole_next(whole_next),
     .recentre(recentre),
+    .start_next(start_next),
     .start_load(start_load),
     .event_window_lost(event_window_lost)
   );
@@ -314,6 +343,6 @@ module asrc_controller
   assign status.ref_core_time = ref_core_time_captured;
 
   // every source is a register
-  assign clock_enable = tick || ref_event || running || loop_busy || !core_sreset_n;
+  assign clock_enable = tick || frame_check || ref_event || running || loop_busy || !core_sreset_n;
 
 endmodule

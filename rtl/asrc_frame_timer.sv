@@ -7,6 +7,7 @@ module asrc_frame_timer (
   output logic [31:0] core_time,
   output logic [31:0] phase,
   output logic        tick,
+  output logic        frame_check,
   output logic        frame_start
 );
 
@@ -27,7 +28,6 @@ module asrc_frame_timer (
       phase <= 32'd0;
       tick <= 1'b0;
       borrow <= 1'b0;
-      frame_start <= 1'b0;
     end else begin
       core_time <= core_time + 32'd1;
       phase <= phase_sum[31:0];
@@ -37,7 +37,18 @@ module asrc_frame_timer (
       end else if (phase_sum[32]) begin
         borrow <= 1'b0;
       end
-      frame_start <= tick;
+    end
+  end
+
+  // The read position moves at the tick and its window is checked in the
+  // frame_check cycle, so frame_start follows with the frame flags ready.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_check <= 1'b0;
+      frame_start <= 1'b0;
+    end else begin
+      frame_check <= tick;
+      frame_start <= frame_check;
     end
   end
 

@@ -16,7 +16,7 @@ module asrc_phase_loop (
   input  logic [31:0] ref_phase,
   input  logic [31:0] phase_slew,
   input  logic        tick,
-  input  logic        frame_start,
+  input  logic        frame_check,
   input  logic        update,
   input  logic        whole_now,
   input  logic        whole_next,
@@ -100,7 +100,7 @@ module asrc_phase_loop (
       remaining <= 32'd0;
       correction <= 32'd0;
     end else if (take_error) begin
-      if (tick || frame_start) begin
+      if (tick || frame_check) begin
         remaining <= phase_error - correction;
       end else begin
         remaining <= phase_error;

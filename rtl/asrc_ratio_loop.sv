@@ -23,6 +23,7 @@ module asrc_ratio_loop
   input  logic              divide_start,
   input  logic [51:0]       divisor_product,
   input  logic              start_load,
+  output logic [INCR_W-1:0] start_increment,
   output logic [INCR_W-1:0] incr,
   output logic [31:0]       loop_error,
   output logic [39:0]       writer_position,
@@ -86,7 +87,6 @@ module asrc_ratio_loop
   logic [INCR_W-1:0] quotient;
   logic              divisor_small;
   logic              divisor_large;
-  logic [INCR_W-1:0] start_increment;
 
   assign writer_position = {writer_frame, writer_fraction};
 

@@ -6,6 +6,7 @@ module asrc_read_position
   input  logic              core_reset_n,
   input  logic              core_sreset_n,
   input  logic              tick,
+  input  logic              frame_check,
   input  logic [INCR_W-1:0] incr,
   input  logic              frame_runs,
   input  logic              recentre,
@@ -36,8 +37,8 @@ module asrc_read_position
   always_ff @(posedge gclk_control) begin
     if (!core_sreset_n) begin
       frame_pos <= 32'd0;
-    end else if (tick && frame_runs) begin
-      frame_pos <= {frame_pos[31:25] + 7'd1, pointer_sum[7:0], fraction_sum[POS_FRAC_W-1:23]};
+    end else if (frame_check && frame_runs) begin
+      frame_pos <= {frame_pos[31:25] + 7'd1, position[POS_FRAC_W+7:23]};
     end
   end
 

@@ -1,6 +1,8 @@
 // Stream state machine with its idle, lock and window checks.
-// The state moves once a frame, when the ratio loop has finished, and the
-// frame flags for the MAC array and output stage follow it at the next tick.
+// The state moves once a frame, when the ratio loop has finished. The frame
+// flags for the MAC array and output stage are set in the frame_check cycle
+// after each tick, where a frame whose new window is invalid, or that comes
+// without an input period measurement, is muted and later stops the stream.
 // The idle detector counts frame ticks without input on the free clock, so
 // it sees the input come back while the control clock is stopped.
 module asrc_stream_control
@@ -13,7 +15,10 @@ module asrc_stream_control
   input  logic          enable,
   input  logic [15:0]   idle_frames,
   input  logic          tick,
+  input  logic          frame_check,
   input  logic          input_pending,
+  input  logic          input_period_valid,
+  input  logic          start_check,
   input  logic          update,
   input  logic [31:0]   loop_error,
   input  logic          start_valid,
@@ -33,6 +38,7 @@ module asrc_stream_control
   output logic          whole_now,
   output logic          whole_next,
   output logic          recentre,
+  output logic          start_next,
   output logic          start_load,
   output logic          event_window_lost
 );
@@ -59,6 +65,9 @@ module asrc_stream_control
   logic [15:0]   ahead_of_writer;
   logic [15:0]   behind_writer;
   logic          window_invalid;
+  logic          frame_window_invalid;
+  logic          frame_period_lost;
+  logic          start_chosen;
   logic [15:0]   fill_margin;
   logic          filled;
   logic          error_small;
@@ -115,13 +124,15 @@ module asrc_stream_control
     end else if (!enable) begin
       next_state = STATE_STOPPED;
     end else if (state == STATE_STOPPED) begin
-      if (start_ready) begin
+      if (start_ready && start_chosen) begin
         enter_start = 1'b1;
         enter_recentre = 1'b1;
         next_state = STATE_LOCKING;
       end
-    end else if (window_invalid) begin
+    end else if (frame_window_invalid) begin
       window_lost = 1'b1;
+      next_state = STATE_STOPPED;
+    end else if (frame_period_lost) begin
       next_state = STATE_STOPPED;
     end else if (state == STATE_LOCKING) begin
       if (error_large) begin
@@ -139,6 +150,21 @@ module asrc_stream_control
   assign streaming_next = (next_state == STATE_LOCKING) || (next_state == STATE_FILL) || (next_state == STATE_PLAY);
   assign recentre = update && enter_recentre;
   assign start_load = update && enter_start;
+
+  // The ratio loop forms P for the re-centring with the start-up increment
+  // only when the start is due at start_check. A start that becomes due
+  // later in the frame waits for the next frame, whose P is right.
+  assign start_next = (state == STATE_STOPPED) && !idle_now && enable && start_ready;
+
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      start_chosen <= 1'b0;
+    end else if (start_check) begin
+      start_chosen <= start_next;
+    end else if (update) begin
+      start_chosen <= 1'b0;
+    end
+  end
 
   always_ff @(posedge gclk_control) begin
     if (!core_sreset_n) begin
@@ -184,20 +210,24 @@ module asrc_stream_control
     end
   end
 
-  // frame flags, taken at the tick
+  // frame flags and the checks of the new read position
   always_ff @(posedge gclk_control or negedge core_reset_n) begin
     if (!core_reset_n) begin
       frame_run <= 1'b0;
-    end else if (tick) begin
+      frame_window_invalid <= 1'b0;
+      frame_period_lost <= 1'b0;
+    end else if (frame_check) begin
       frame_run <= frame_runs_next;
+      frame_window_invalid <= window_invalid;
+      frame_period_lost <= !input_period_valid;
     end
   end
 
   always_ff @(posedge gclk_control) begin
     if (!core_sreset_n) begin
       frame_mute <= 1'b1;
-    end else if (tick) begin
-      frame_mute <= state != STATE_PLAY;
+    end else if (frame_check) begin
+      frame_mute <= (state != STATE_PLAY) || window_invalid || !input_period_valid;
     end
   end
 
