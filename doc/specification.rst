@@ -220,8 +220,11 @@ A carry out of the phase is a frame tick. For 48 kHz ``FRAME_STEP`` is
 round(2^32 x 48000 / 75e6) = 2748779 (0x0029F16B). Supported output rates are
 44.1 kHz to 192 kHz.
 
-The cycle after a tick is cycle 0 of the frame. ``out_wck_strobe`` is high for
-exactly that cycle, in every frame, including idle and muted ones.
+The read position advances in the tick cycle. The next cycle judges the new
+position's window and sets the frame's mute, and the one after that carries
+``frame_start`` (cycle -1). Cycle 0 of the frame is therefore the third cycle
+after the tick. ``out_wck_strobe`` is high for exactly cycle 0, in every
+frame, including idle and muted ones.
 
 Read position and phase accumulator
 -----------------------------------

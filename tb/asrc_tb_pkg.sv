@@ -1603,7 +1603,8 @@ package asrc_tb_pkg;
       longint travelled;
       longint integrator;
       logic [42:0] increment;
-      travelled = incr >>> 23;
+      // only the fraction of a frame moves p and f
+      travelled = (incr >>> 23) & 64'h1FFFF;
       integrator = incr;
       increment = 43'(incr);
       for (int frame = 0; frame < 64; frame++) begin
@@ -1617,7 +1618,7 @@ package asrc_tb_pkg;
         if (incr == slow) begin
           return 1'b1;
         end
-        travelled += incr >>> 23;
+        travelled += (incr >>> 23) & 64'h1FFFF;
       end
       return 1'b0;
     endfunction
