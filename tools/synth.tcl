@@ -33,7 +33,10 @@ set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 3
 read_rtl -top $::env(SYNTH_TOP) -blackbox sky130_sram_2kbyte_1rw1r_32x512_8 $::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The inner stages and hints guide the equivalence check and leave the
+# netlist as it is.
+synthesize -effort medium -stages $reports/hints
+write_hints $reports/hints
 
 report_results > $reports/results.txt
 report_estimate -path_count 4 > $reports/estimate.txt

@@ -1,4 +1,5 @@
-# Team tools: synthesis by gatesyn, layout by laypnr under the stock flow
+# Team tools: synthesis by gatesyn, layout by laypnr under the stock flow,
+# equivalence by eqcheck
 
 SYNTH_TOOL := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
@@ -32,3 +33,29 @@ LAYOUT_ENV := OPENROAD_EXE=$(LAYOUT_EXE) 'CLOCK_TREE_OPTIONS=-max_skew 0.3 -max_
 # Simulation
 # Poppy runs the checks' benches in four states from an unknown start.
 SIMULATE := tools/simulate.sh
+
+# Equivalence
+# eqcheck proves a stage's netlist against a reference that gatesyn writes
+# from the RTL, guided by the stages and hints of synthesis. The scan
+# enable and test mode are held at 0, and the scan outputs are cut.
+EQUIV_EXE := eqcheck
+EQUIV_THREADS := 4
+EQUIV_BUDGET := 300
+define run_equivalence
+	STAGE_ODB=$(1) \
+	EQUIV_DIR=$(2) \
+	EQUIV_TOP=$(DESIGN) \
+	EQUIV_FILES="$(RTL_FILES)" \
+	EQUIV_LIBS="$(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)" \
+	EQUIV_BOXES=sky130_sram_2kbyte_1rw1r_32x512_8 \
+	EQUIV_HINTS=$(STAGES)/synth/hints \
+	EQUIV_CLOCKS="clk_core clk_ain" \
+	EQUIV_HOLD="scan_en test_mode" \
+	EQUIV_CUT_PORTS=scan_out \
+	EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	EQUIV_EXE=$(EQUIV_EXE) \
+	SYNTH_TOOL=$(SYNTH_TOOL) \
+	LAYOUT_EXE=$(LAYOUT_EXE) \
+	bash tools/equiv.sh
+endef
