@@ -30,8 +30,14 @@ FLOW_REPORTS := $(STAGES)/flow/reports/sky130hd/$(DESIGN)/base
 FLOW_LOGS := $(STAGES)/flow/logs/sky130hd/$(DESIGN)/base
 FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl flow/fastroute.tcl
 PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl
+CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
+GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
+  flow/antennas.tcl
+FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
+FINAL := $(STAGES)/final
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 
-.PHONY: grade synth floorplan place ci-flow picture clean-flow
+.PHONY: grade synth floorplan place cts global-route route final signoff ci-flow picture clean-flow
 
 # Long-life grade
 grade:
@@ -79,10 +85,91 @@ stage-copy:
 	STAGE_ODB=$(STAGES)/$(STAGE)/$(DESIGN).odb STAGE_DEF=$(STAGES)/$(STAGE)/$(DESIGN).def \
 	  $(LAYOUT_EXE) -exit flow/write_def.tcl > $(STAGES)/$(STAGE)/write_def.log 2>&1
 
+PICTURE_STAGE ?= place
+PICTURE_PNG ?= runs/asrc_placed.png
 picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_GRADE_LEF) \
-	  PICTURE_DEF=$(STAGES)/place/$(DESIGN).def PICTURE_PNG=runs/asrc_placed.png \
-	  $(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(STAGES)/place/picture.log 2>&1
+	  PICTURE_DEF=$(STAGES)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(PICTURE_PNG) \
+	  $(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(STAGES)/$(PICTURE_STAGE)/picture.log 2>&1
+
+# Clock tree, with timing repair behind it
+cts: place
+	@$(IF_CHANGED) $(STAGES)/cts/inputs.sha256 $(STAGES)/place/inputs.sha256 $(FUNC_SDC) $(CTS_HOOKS) \
+	  -- $(MAKE) --no-print-directory cts-run
+
+.PHONY: cts-run
+cts-run:
+	$(FLOW) do-cts
+	$(MAKE) --no-print-directory stage-copy STAGE=cts ODB=4_cts.odb
+	$(MAKE) --no-print-directory stage-timing STAGE=cts
+
+# Global routing with repair and antennas, then detailed routing and fill cells
+global-route: cts
+	@$(IF_CHANGED) $(STAGES)/global_route/inputs.sha256 $(STAGES)/cts/inputs.sha256 $(GLOBAL_ROUTE_HOOKS) \
+	  -- $(MAKE) --no-print-directory global-route-run
+
+.PHONY: global-route-run
+global-route-run:
+	$(FLOW) do-5_1_grt
+	$(MAKE) --no-print-directory stage-copy STAGE=global_route ODB=5_1_grt.odb
+	$(MAKE) --no-print-directory stage-timing STAGE=global_route
+
+route: global-route
+	@$(IF_CHANGED) $(STAGES)/route/inputs.sha256 $(STAGES)/global_route/inputs.sha256 \
+	  -- $(MAKE) --no-print-directory route-run
+
+.PHONY: route-run
+route-run:
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory stage-copy STAGE=route ODB=5_route.odb
+
+# Metal fill, final report and the GDS
+# The stream takes a copy of the kit's technology with the fill layers
+# mapped, and the pins are then copied to the drawing datatype.
+final: route
+	@$(IF_CHANGED) $(FINAL)/inputs.sha256 $(STAGES)/route/inputs.sha256 $(FINAL_HOOKS) \
+	  -- $(MAKE) --no-print-directory final-run
+
+.PHONY: final-run
+final-run:
+	mkdir -p $(FINAL)
+	$(PYTHON_EXE) flow/gds_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(abspath $(FINAL))/sky130hd_fill.lyt
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW) KLAYOUT_TECH_FILE=$(abspath $(FINAL))/sky130hd_fill.lyt do-gds
+	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
+	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
+	$(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory clock-route-fault
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png
+
+# Root clock nets of a routed DEF: met3 and met4 only, at double width
+.PHONY: clock-route-report
+clock-route-report:
+	python3 scripts/clock_route_report.py $(DEF) $(TECH_LEF) > $(dir $(DEF))clock_route_report.txt \
+	  || { cat $(dir $(DEF))clock_route_report.txt; exit 1; }
+	cat $(dir $(DEF))clock_route_report.txt
+
+# The report must fail on a copy of the DEF with one trunk wire on met2
+.PHONY: clock-route-fault
+clock-route-fault:
+	python3 scripts/clock_route_fault.py $(FINAL)/$(DESIGN).def $(TECH_LEF) $(FINAL)/$(DESIGN)_met2_fault.def
+
+# Sign-off of the routed design, then the project's own checks
+# Four jobs keep a whole run of this size within about 24 GB.
+SIGNOFF_JOBS := 4
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Timing of a stage's database behind the tree: setup at the slow corner, hold at the fast one
+.PHONY: stage-timing
+stage-timing:
+	STAGE_ODB=$(STAGES)/$(STAGE)/$(DESIGN).odb LIBS="$(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)" SDC=$(FUNC_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TREE=1 $(LAYOUT_EXE) -exit flow/report_timing.tcl > $(STAGES)/$(STAGE)/timing_slow.txt 2>&1
+	STAGE_ODB=$(STAGES)/$(STAGE)/$(DESIGN).odb LIBS="$(FAST_GRADE_LIB) $(SRAM_GRADE_LIB)" SDC=$(FUNC_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TREE=1 SIGNOFF_ROLE=fast $(LAYOUT_EXE) -exit flow/report_timing.tcl \
+	  > $(STAGES)/$(STAGE)/timing_fast.txt 2>&1
+	grep -E "^(tns|wns|worst)" $(STAGES)/$(STAGE)/timing_slow.txt $(STAGES)/$(STAGE)/timing_fast.txt
 
 # CI: through global placement, then the flow and floorplan checks
 ci-flow: floorplan
@@ -116,4 +203,80 @@ place-timing:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -exit flow/report_timing.tcl > $(STAGES)/place/timing_slow.txt 2>&1
 
 clean-flow:
-	rm -rf $(STAGES)/flow $(STAGES)/floorplan $(STAGES)/global_place $(STAGES)/place
+	rm -rf $(STAGES)/flow $(STAGES)/floorplan $(STAGES)/global_place $(STAGES)/place $(STAGES)/cts \
+	  $(STAGES)/global_route $(STAGES)/route $(FINAL)
+
+# Checks of scan shift, power-up, clock gating and idle power
+# Each runs on the netlists that exist: the synthesized one and the latest
+# layout stage, written out afresh when its database changes.
+CHECKS := $(BUILD)/checks
+KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+SYNTH_NETLIST := $(STAGES)/synth/$(DESIGN).v
+LAYOUT_STAGE = $(firstword $(foreach stage,final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
+LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
+LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
+TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: checks check-scan check-xprop check-gating check-power layout-netlist layout-netlist-run
+checks: check-scan check-xprop check-gating check-power
+
+layout-netlist:
+	@test -n "$(LAYOUT_STAGE)" || { echo "FAIL: no layout database in $(STAGES)"; exit 1; }
+	@mkdir -p $(CHECKS)/layout
+	@test -f $(LAYOUT_NETLIST) -a -f $(LAYOUT_DEF) || rm -f $(CHECKS)/layout/inputs.sha256
+	@$(IF_CHANGED) $(CHECKS)/layout/inputs.sha256 $(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
+	  -- $(MAKE) --no-print-directory layout-netlist-run
+	@echo "layout netlist of stage $$(cat $(CHECKS)/layout/stage.txt): $(LAYOUT_NETLIST)"
+
+layout-netlist-run:
+	rm -f $(CHECKS)/layout/stage.txt
+	STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb STAGE_NETLIST=$(LAYOUT_NETLIST) STAGE_DEF=$(LAYOUT_DEF) \
+	  $(LAYOUT_EXE) -exit scripts/write_netlist.tcl > $(CHECKS)/layout/write_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
+	echo $(LAYOUT_STAGE) > $(CHECKS)/layout/stage.txt
+
+check-scan: layout-netlist
+	python3 scripts/check_scan.py --netlist $(LAYOUT_NETLIST) --kit-models $(KIT_MODELS) \
+	  --macro-models $(SRAM_MODEL) --workdir $(CHECKS)/scan --simulate $(SIMULATE)
+
+check-xprop:
+	SIMULATE=$(SIMULATE) scripts/check_xprop.sh $(CHECKS)/xprop "$(KIT_MODELS)" $(SRAM_MODEL) \
+	  -- "rtl=$(RTL_FILES)" "synth=$(SYNTH_NETLIST)"
+
+check-gating: layout-netlist
+	python3 scripts/check_gating.py --report $(CHECKS)/gating.txt \
+	  synth=$(SYNTH_NETLIST) layout=$(LAYOUT_NETLIST)
+	cat $(CHECKS)/gating.txt
+
+# Power runs on the latest layout netlist, or on the synthesized one while
+# there is no layout.
+POWER_NETLIST = $(if $(LAYOUT_STAGE),$(LAYOUT_NETLIST),$(SYNTH_NETLIST))
+POWER_SPEF = $(wildcard $(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).spef)
+
+check-power: $(if $(LAYOUT_STAGE),layout-netlist)
+	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	  POWER_LIBS="$(TYPICAL_LIB) $(SRAM_GRADE_LIB)" POWER_LEFS="$(CELL_LEF) $(SRAM_GRADE_LEF)" \
+	  POWER_DEF=$(if $(LAYOUT_STAGE),$(LAYOUT_DEF)) POWER_SPEF=$(POWER_SPEF) POWER_NETLIST=$(POWER_NETLIST) \
+	  POWER_SDC=$(FUNC_SDC) \
+	  python3 scripts/check_power.py --netlist $(POWER_NETLIST) --stage $(or $(LAYOUT_STAGE),synth) --rtl $(RTL_FILES) --kit-models $(KIT_MODELS) \
+	  --macro-models $(SRAM_MODEL) --workdir $(CHECKS)/power --simulate $(SIMULATE) --sta openroad \
+	  $(if $(POWER_BENCH),--bench $(POWER_BENCH))
+
+# CI: the scan netlist after global placement against the RTL, then the
+# whole CI run, step by step
+CI := $(BUILD)/ci
+CI_STEP := scripts/ci_step.sh $(CI)/summary.txt
+
+.PHONY: ci-equiv ci
+ci-equiv: ci-flow
+	$(call run_equivalence,$(STAGES)/global_place/$(DESIGN).odb,$(STAGES)/equiv)
+
+# The equivalence step takes the flow of the step before it as it stands.
+ci:
+	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
+	@$(CI_STEP) function signoff run signoff/asrc.toml --only lock,design,bench --out $(CI)/function
+	@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
+	@$(CI_STEP) equivalence $(MAKE) --no-print-directory -o ci-flow ci-equiv
+	@$(CI_STEP) early signoff run signoff/asrc.toml --early $(STAGES)/global_place/$(DESIGN).def --out $(CI)/early
+	@echo && cat $(CI)/summary.txt

@@ -7,7 +7,7 @@ export DESIGN_NAME = asrc
 export DESIGN_NICKNAME = asrc
 export PLATFORM = sky130hd
 export WORK_HOME = $(PROJECT)/build/asrc/flow
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # Netlist, constraints and views
@@ -67,4 +67,10 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grade/clock_rule.tcl
+
+# Later stages
+# Each stage's settings stand in their own file, so that a change there
+# restarts the build from that stage.
+include $(PROJECT)/flow/config_cts.mk
+include $(PROJECT)/flow/config_route.mk
+include $(PROJECT)/flow/config_final.mk

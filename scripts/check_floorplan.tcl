@@ -149,7 +149,7 @@ if {[dict size $history] == 8} {
 proc next_scan_input {net chain} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach current $nets {
       foreach bterm [$current getBTerms] {

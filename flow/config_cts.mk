@@ -1,0 +1,26 @@
+# Clock tree settings
+
+# Clock entry and trees
+export CORE_CLOCK_PORT = clk_core
+export OTHER_CLOCK_PORTS = clk_ain
+export FORWARDED_CLOCK_PORTS = clk_cfg_out
+export CLOCK_ENTRY_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
+# The entry buffer stands far enough below the met4 pin that the port net
+# runs down on met4 and not on the router's short way over met2.
+export CLOCK_ENTRY_DEPTH = 40
+export PRE_CTS_TCL = $(PROJECT)/flow/clock_entry.tcl
+export CTS_BUF_DISTANCE = 300
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 80
+
+# Repair behind the tree
+# The flow's own repair would time the ports against the SDC read before
+# the tree; post_cts.tcl reads it again first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export FUNC_SDC = $(PROJECT)/constraints/asrc_func.sdc
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
