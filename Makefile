@@ -138,8 +138,6 @@ final-run:
 	$(FLOW) KLAYOUT_TECH_FILE=$(abspath $(FINAL))/sky130hd_fill.lyt do-gds
 	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
-	$(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def
-	$(MAKE) --no-print-directory clock-route-fault
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png
 
 # Root clock nets of a routed DEF: met3 and met4 only, at double width
@@ -159,7 +157,10 @@ clock-route-fault:
 SIGNOFF_JOBS := 4
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def || status=1; \
+	  $(MAKE) --no-print-directory clock-route-fault || status=1; \
+	  exit $$status
 
 # Timing of a stage's database behind the tree: setup at the slow corner, hold at the fast one
 .PHONY: stage-timing
@@ -275,7 +276,7 @@ ci-equiv: ci-flow
 # The equivalence step takes the flow of the step before it as it stands.
 ci:
 	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
-	@$(CI_STEP) function signoff run signoff/asrc.toml --only lock,design,bench --out $(CI)/function
+	@$(CI_STEP) function signoff run signoff/asrc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
 	@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) equivalence $(MAKE) --no-print-directory -o ci-flow ci-equiv
 	@$(CI_STEP) early signoff run signoff/asrc.toml --early $(STAGES)/global_place/$(DESIGN).def --out $(CI)/early

@@ -245,9 +245,13 @@ free cycle of their bank, at most four clk_cfg cycles during a pass.
 
 While ``rst_cfg_n`` or ``rst_core_n`` holds its domain in reset, and until its
 synchronizer has released it, ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` are low, and ``cfg_bvalid`` and ``cfg_rvalid`` are low. An
-access offered in the first cycle after the ready signals rise is served
-normally.
+``cfg_arready`` are low, and ``cfg_bvalid`` and ``cfg_rvalid`` are low. The
+slave sees a core reset through a two-stage synchronizer on clk_core, so that
+no register of the slave changes between clock edges. An access that
+completes within the first two clk_core cycles after ``rst_core_n`` falls is
+therefore still answered OKAY, and its valid signal can rise in those two
+cycles. An access offered in the first cycle after the ready signals rise is
+served normally.
 
 Register map
 ------------

@@ -1718,6 +1718,116 @@ package asrc_tb_pkg;
       repeat (2) @(negedge vif.clk_ain);
     endtask
 
+    // Every RW register is written with its own value and then rewritten in
+    // turn, and all of them are read back after each write. Each value has
+    // its own byte 1, so a write that lands in another register shows.
+    task check_register_isolation();
+      logic [12:0] addresses [12];
+      logic [31:0] masks [12];
+      logic [31:0] first_values [12];
+      logic [31:0] second_values [12];
+      logic [31:0] expected [12];
+      logic [12:0] foreign [7];
+      addresses = '{CTRL_ADDRESS, FRAME_STEP_ADDRESS, TARGET_DELAY_ADDRESS, IDLE_FRAMES_ADDRESS, LOOP_GAIN_ADDRESS,
+                    LOOP_SLEW_ADDRESS, RATIO_LO_ADDRESS, RATIO_HI_ADDRESS, REF_PHASE_ADDRESS, PHASE_SLEW_ADDRESS,
+                    NS_PER_CYCLE_ADDRESS, LATENCY_NS_ADDRESS};
+      masks = '{32'h0000_000F, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h0000_FFFF, 32'h0000_1F1F, 32'hFFFF_FFFF,
+                32'hFFFF_FFFF, 32'h0000_07FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      // CTRL.enable stays low and FRAME_STEP within 44.1 kHz to 192 kHz
+      first_values = '{32'h6E6E_F10A, 32'h0030_1D2E, 32'h0000_5240, 32'h0000_0321, 32'h0000_0B05, 32'h0123_4567,
+                       32'h89AB_CDEF, 32'h0000_0102, 32'h1357_9BDF, 32'h0246_8ACE, 32'h0D12_3456, 32'h0000_2710};
+      second_values = '{32'h3C3C_E404, 32'h0050_2A17, 32'h0000_6018, 32'h0000_0765, 32'h0000_0903, 32'h7654_C310,
+                        32'h0F1E_2D3C, 32'h0000_0213, 32'hECA8_A920, 32'h0004_B70F, 32'h0E38_E38E, 32'h0001_86A0};
+      foreign = '{ID_ADDRESS, STATUS_ADDRESS, FRAME_POS_ADDRESS, WRITE_FRAME_ADDRESS, 13'h03C, 13'h070, 13'hFFC};
+
+      for (int index = 0; index < 12; index++) begin
+        reg_write(addresses[index], first_values[index]);
+        expected[index] = first_values[index] & masks[index];
+      end
+      expect_registers(addresses, expected, "after writing every RW register");
+
+      for (int index = 0; index < 12; index++) begin
+        reg_write(addresses[index], second_values[index]);
+        expected[index] = second_values[index] & masks[index];
+        expect_registers(addresses, expected, $sformatf("after rewriting 0x%03h", addresses[index]));
+      end
+
+      // RO registers and unmapped addresses
+      for (int index = 0; index < 7; index++) begin
+        reg_write(foreign[index], 32'hA55A_7EE7 ^ (32'(index) << 8));
+      end
+      expect_registers(addresses, expected, "after writes to RO and unmapped addresses");
+
+      reg_write(CTRL_ADDRESS, 32'h0);
+      reg_write(FRAME_STEP_ADDRESS, 32'h0029_F16B);
+    endtask
+
+    task expect_registers(logic [12:0] addresses [12], logic [31:0] expected [12], string when);
+      logic [31:0] data;
+      for (int index = 0; index < 12; index++) begin
+        reg_read(addresses[index], data);
+        if (data !== expected[index]) begin
+          asrc_errors::report($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h %s", addresses[index], data,
+                                        expected[index], when));
+        end
+      end
+    endtask
+
+    // Channels 5 to 15, 0 to 15 and 0 to 5 back to back, all pushed while
+    // the MAC array reads the history SRAMs (cycles 3 to 130). The queue of
+    // SRAM 5 gets five samples and every other queue at most four, so
+    // queue_overflow must come from that queue alone.
+    task overflow_one_queue();
+      wait_next_tick();
+      wait_frame_cycle(300);
+      send_channels(0, 4, 1'b1);
+
+      // A sample reaches its queue about 15 cycles after it is driven and
+      // the 33 pushes span about 100 cycles, so a start in cycle 2 leaves
+      // some 14 cycles of margin at either end of the reads.
+      wait_next_tick();
+      wait_frame_cycle(2);
+      for (int count = 0; count < 33; count++) begin
+        manual_samples.push_back({1'b0, 4'((5 + count) % 16), 24'(count * 777)});
+      end
+      while (manual_samples.size() > 0) begin
+        @(negedge vif.clk_ain);
+      end
+      repeat (200) @(negedge vif.clk_core);
+      expect_sticky(2, 1'b1, 1'b1);
+    endtask
+
+    // A window read is cut by a core reset in each of its first cycles after
+    // the handshake. It must answer SLVERR, and the word must be unchanged.
+    // The reads start in cycle 300, clear of the passes, so that the store
+    // takes them at once and each reset meets the same step of the access.
+    task cut_window_reads();
+      logic [31:0] data;
+      logic [1:0] response;
+      int words [3];
+      words = '{511, 1023, 0};
+      axi.timeout_cycles = 2000;
+      for (int delay = 0; delay < 3; delay++) begin
+        wait_next_tick();
+        wait_frame_cycle(300);
+        axi.read_start(13'(WINDOW_EVEN + 4 * words[delay]));
+        repeat (delay) @(posedge vif.clk_core);
+        vif.drive_rst_core_n = 1'b0;
+        repeat (10) @(negedge vif.clk_ain);
+        release_reset(3'b001);
+        core_reset_done();
+        axi.read_finish(data, response);
+        if (response != SLVERR) begin
+          asrc_errors::report($sformatf("window read with the core reset %0d cycles after its handshake answered %0d, not SLVERR",
+                                        delay, response));
+        end
+        verify_coefficients(words[delay], 1);
+        expect_register(WRITE_FRAME_ADDRESS, 32'hFFFF_0000, "WRITE_FRAME after the core reset");
+      end
+      axi.timeout_cycles = 400;
+      verify_coefficients(511, 2);
+    endtask
+
     task test_registers();
       logic [31:0] data;
       logic [1:0] response;
@@ -1749,6 +1859,7 @@ package asrc_tb_pkg;
       reg_write(FRAME_STEP_ADDRESS, 32'h005A_5A5A);
       expect_register(FRAME_STEP_ADDRESS, 32'h005A_5A5A, "FRAME_STEP");
       reg_write(FRAME_STEP_ADDRESS, 32'h0029_F16B);
+      check_register_isolation();
 
       // RO registers, byte strobes, address bits 1:0
       reg_write(ID_ADDRESS, 32'h0);
@@ -1831,6 +1942,8 @@ package asrc_tb_pkg;
       repeat (200) @(negedge vif.clk_core);
       expect_sticky(2, 1'b1, 1'b1);
       expect_register(STICKY_ADDRESS, 32'h0, "STICKY after clearing queue_overflow");
+      overflow_one_queue();
+      cut_window_reads();
     endtask
 
     // back-pressure on out_ready
