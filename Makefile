@@ -281,3 +281,55 @@ ci:
 	@$(CI_STEP) equivalence $(MAKE) --no-print-directory -o ci-flow ci-equiv
 	@$(CI_STEP) early signoff run signoff/asrc.toml --early $(STAGES)/global_place/$(DESIGN).def --out $(CI)/early
 	@echo && cat $(CI)/summary.txt
+
+# Hand-off views of the routed block, each written again when the database,
+# its script or its inputs change
+# Each corner's parasitics and timing model come from a session of its own,
+# since with several corners loaded every model gets the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_ODB := $(FINAL)/$(DESIGN).odb
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+LIBS_ss_100C_1v60 := $(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)
+LIBS_tt_025C_1v80 := $(abspath $(TYPICAL_LIB)) $(SRAM_GRADE_LIB)
+LIBS_ff_n40C_1v95 := $(FAST_GRADE_LIB) $(SRAM_GRADE_LIB)
+ROLE_ss_100C_1v60 := slow
+ROLE_tt_025C_1v80 := typical
+ROLE_ff_n40C_1v95 := fast
+HANDOFF_RUN = $(LAYOUT_EXE) -exit $(1) > $(HANDOFF)/$(2).log 2>&1 || { tail -20 $(HANDOFF)/$(2).log; exit 1; }
+
+.PHONY: handoff handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS)) handoff-check
+handoff: final
+	@mkdir -p $(HANDOFF)
+	@$(IF_CHANGED) $(HANDOFF)/gds.sha256 $(FINAL)/$(DESIGN).gds -- cp $(FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
+	@$(IF_CHANGED) $(HANDOFF)/sdc.sha256 $(FUNC_SDC) -- cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN).sdc
+	@$(IF_CHANGED) $(HANDOFF)/abstract.sha256 $(HANDOFF_ODB) flow/handoff_abstract.tcl \
+	  -- $(MAKE) --no-print-directory handoff-abstract
+	@$(MAKE) --no-print-directory -j 3 $(addprefix handoff-,$(HANDOFF_CORNERS))
+	@$(IF_CHANGED) $(HANDOFF)/routed_sdc.sha256 $(HANDOFF)/ss_100C_1v60.sha256 flow/handoff_sdc.tcl \
+	  -- sh -c 'STAGE_ODB=$(HANDOFF_ODB) LIBS="$(LIBS_ss_100C_1v60)" SPEF=$(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef \
+	  SDC=$(FUNC_SDC) WRITTEN_SDC=$(HANDOFF)/$(DESIGN)_routed.sdc $(call HANDOFF_RUN,flow/handoff_sdc.tcl,routed_sdc)'
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-abstract:
+	STAGE_ODB=$(HANDOFF_ODB) LEF=$(HANDOFF)/$(DESIGN).lef NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  PG_NETLIST=$(HANDOFF)/$(DESIGN).pg.v $(call HANDOFF_RUN,flow/handoff_abstract.tcl,abstract)
+
+$(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%:
+	@$(IF_CHANGED) $(HANDOFF)/$*_spef.sha256 $(HANDOFF_ODB) flow/handoff_spef.tcl $(RC_RULES).$(RC_$*).calibre \
+	  -- sh -c 'STAGE_ODB=$(HANDOFF_ODB) RC_RULES=$(RC_RULES).$(RC_$*).calibre SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
+	  $(call HANDOFF_RUN,flow/handoff_spef.tcl,spef_$*)'
+	@$(IF_CHANGED) $(HANDOFF)/$*.sha256 $(HANDOFF)/$*_spef.sha256 flow/handoff_model.tcl $(FUNC_SDC) $(LIBS_$*) \
+	  -- sh -c 'STAGE_ODB=$(HANDOFF_ODB) LIBS="$(LIBS_$*)" SDC=$(FUNC_SDC) SIGNOFF_ROLE=$(ROLE_$*) \
+	  SPEF=$(HANDOFF)/$(DESIGN)_$*.spef MODEL_SDC=$(HANDOFF)/model_$*.sdc MODEL=$(HANDOFF)/$(DESIGN)_$*.lib \
+	  MODEL_NAME=$(DESIGN)_$* $(call HANDOFF_RUN,flow/handoff_model.tcl,model_$*)'
+
+handoff-check:
+	python3 scripts/check_handoff.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --lef $(HANDOFF)/$(DESIGN).lef \
+	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+	  --netlist $(HANDOFF)/$(DESIGN).v --pg-netlist $(HANDOFF)/$(DESIGN).pg.v \
+	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	  --other $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_routed.sdc
