@@ -32,7 +32,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcel
 PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
-  flow/antennas.tcl
+  flow/global_route_repair.tcl
 FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
@@ -87,9 +87,10 @@ stage-copy:
 
 PICTURE_STAGE ?= place
 PICTURE_PNG ?= runs/asrc_placed.png
+PICTURE_WIDTH ?= 640
 picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_GRADE_LEF) \
-	  PICTURE_DEF=$(STAGES)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(PICTURE_PNG) \
+	  PICTURE_DEF=$(STAGES)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(STAGES)/$(PICTURE_STAGE)/picture.log 2>&1
 
 # Clock tree, with timing repair behind it
@@ -138,7 +139,7 @@ final-run:
 	$(FLOW) KLAYOUT_TECH_FILE=$(abspath $(FINAL))/sky130hd_fill.lyt do-gds
 	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png PICTURE_WIDTH=400
 
 # Root clock nets of a routed DEF: met3 and met4 only, at double width
 .PHONY: clock-route-report
@@ -147,10 +148,11 @@ clock-route-report:
 	  || { cat $(dir $(DEF))clock_route_report.txt; exit 1; }
 	cat $(dir $(DEF))clock_route_report.txt
 
-# The report must fail on a copy of the DEF with one trunk wire on met2
+# The report must flag a root clock wire moved to met2 in a copy of the DEF
 .PHONY: clock-route-fault
 clock-route-fault:
 	python3 scripts/clock_route_fault.py $(FINAL)/$(DESIGN).def $(TECH_LEF) $(FINAL)/$(DESIGN)_met2_fault.def
+	rm -f $(FINAL)/$(DESIGN)_met2_fault.def
 
 # Sign-off of the routed design, then the project's own checks
 # Four jobs keep a whole run of this size within about 24 GB.

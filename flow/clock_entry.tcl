@@ -34,6 +34,7 @@ set port_box [$port getBBox]
 set core [$block getCoreArea]
 set entry_x [expr {[$port_box xCenter] / double($dbu)}]
 set entry_y [expr {[$core yMax] / double($dbu) - $::env(CLOCK_ENTRY_DEPTH)}]
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -108,6 +109,8 @@ foreach name $::env(OTHER_CLOCK_PORTS) {
 }
 utl::info FLW 962 "trees on [llength $tree_nets] nets: $tree_nets"
 
-set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
+# The trees get no wide rule of their own: the grade asks it only of the
+# root nets, and wide tree wires crowd the channel mouths at the SRAMs.
+set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -apply_ndr none -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)] $::env(CLOCK_TREE_OPTIONS)]

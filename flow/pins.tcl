@@ -38,7 +38,12 @@ set_io_pin_constraint -pin_names clk_ain -region left:*
 set_io_pin_constraint -pin_names [concat [ports ain_*] rst_ain_n] -region left:*
 
 # North: reference
-set_io_pin_constraint -pin_names [concat [ports ref_*] rst_core_n] -region top:*
+# The history SRAMs cover the north edge east of the west column, and the
+# pin placer gathered the reference pins over the gap that also carries the
+# clock trunk, where global routing then overflowed. They stand over the
+# west column, where the controller takes them.
+set west_column [format %.2f [expr {[lindex $gap_x 0 0] / double($dbu) - 10}]]
+set_io_pin_constraint -pin_names [concat [ports ref_*] rst_core_n] -region top:10-$west_column
 
 # East: output frames
 set_io_pin_constraint -pin_names [ports out_*] -region right:*

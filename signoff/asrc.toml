@@ -92,3 +92,36 @@ sources.VSS = [
   ["met5", 1.0, 2018.78], ["met5", 3277.42, 2018.78], ["met5", 1.0, 2060.18], ["met5", 3277.42, 2060.18],
   ["met5", 1.0, 2101.58], ["met5", 3277.42, 2101.58], ["met5", 1.0, 2142.98], ["met5", 3277.42, 2142.98],
 ]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers and window words are 32 bits wide, so the byte offset within a word is ignored"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.u_fifo.write_pointer", "u_input.u_fifo.read_pointer"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.u_fifo.overflow_ain"]
+reason = "FIFO overflow event as a toggle, held until the next event, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input.u_fifo.entries"]
+reason = "FIFO words are read only once the synchronized Gray write pointer shows them written, and are not written again before the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_ain_n", "rst_cfg_n"]
+reason = "each reset port reaches only its reset synchronizer and the two-stage synchronizers that block the FIFO and the clk_cfg divider in the other domains"

@@ -1,0 +1,10 @@
+run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,notes
+cts-1,2026-12-20,cts,0.22,0.00,0.10,,,3336147,flow view of both corners; clk_cfg_out at 3.20 ns transition (2026-12-20_cts_clock_entry.rst)
+cts-2,2026-12-20,cts,-1.73,-564.86,0.11,,,3338753,rewritten MAC lane; tree latency 1.5 to 4.7 ns at 150 um buffer distance (2026-12-20_cts_tree_latency.rst)
+cts-3,2026-12-20,cts,0.40,0.00,0.10,,,3331878,trial at 400 um buffer distance; leaf transitions to 0.41 ns (2026-12-20_cts_tree_latency.rst)
+cts-4,2026-12-20,cts,0.03,0.00,0.11,,,3332523,300 um buffer distance adopted; 112 clock pins over 0.40 ns (2026-12-20_cts_buffer_distance.rst)
+route-1,2026-12-20,route,-0.08,-1.07,0.11,1235,0,3332523,WNS and TNS at global route; overflow against adjusted capacity with free tracks; 23 root clock wires off met3/met4 (2026-12-20_route_clock_layers.rst)
+route-2,2026-12-20,global_route,0.27,0.00,0.13,4395,,3333387,failed GRT-0232 at the H1/H2 gap; root nets marked as clocks (2026-12-20_route_corridor_congestion.rst)
+route-3,2026-12-20,global_route,0.11,0.00,0.13,3339,,3333387,failed GRT-0232; tree rules off; 99 north pins over the gap (2026-12-20_route_corridor_congestion.rst)
+route-4,2026-12-20,final,0.402,0.00,0.124,563,0,3372583,whole sign-off (WNS and hold from it): FAIL on equiv rtl structure crossings slack(shift) clocks electrical record; DRC LVS routing antenna IR 0.20% pass (2026-12-20_final_signoff.rst)
+route-5,2026-12-20,final,0.204,0.00,0.117,772,0,3364564,repair at global route without the footprint rule; quick loop only (slack electrical clocks): 36 slew pins (from 73) (2026-12-20_route_repair_footprint.rst)
