@@ -52,7 +52,8 @@ Clocks
      - 0.400 ns
      - everything not listed below
    * - clk_cfg
-     - clock gate on clk_core, open on alternate cycles
+     - clock gate on clk_core, open on alternate cycles, then the activity
+       gate
      - 26.667 ns
      - 0.800 ns
      - AXI4-Lite slave and register file
@@ -82,6 +83,14 @@ when both resets end together, and ``clk_cfg_out`` stays low. Only the
 reset chains of the configuration domain change state in that time, and their
 flop-to-flop paths are far shorter than 13.3 ns. ``clk_cfg_out`` has its own
 gate with the same toggle, so the port is not a sink of the internal tree.
+
+The divided clock drives only the two configuration reset synchronizers and a
+second gate, the activity gate, which makes the internal clk_cfg. Because the
+activity gate is clocked by the divided clock, its enable is an ordinary
+clk_cfg path with a whole clk_cfg period to settle, and the AXI inputs reach
+it within their 12 ns budget. During the joint reset its enable is held high
+by the configuration reset, so the fast edges of that time need no timing of
+it.
 
 Modes
 -----
@@ -220,8 +229,11 @@ A carry out of the phase is a frame tick. For 48 kHz ``FRAME_STEP`` is
 round(2^32 x 48000 / 75e6) = 2748779 (0x0029F16B). Supported output rates are
 44.1 kHz to 192 kHz.
 
-The cycle after a tick is cycle 0 of the frame. ``out_wck_strobe`` is high for
-exactly that cycle, in every frame, including idle and muted ones.
+The read position advances in the tick cycle. The next cycle judges the new
+position's window and sets the frame's mute, and the one after that carries
+``frame_start`` (cycle -1). Cycle 0 of the frame is therefore the third cycle
+after the tick. ``out_wck_strobe`` is high for exactly cycle 0, in every
+frame, including idle and muted ones.
 
 Read position and phase accumulator
 -----------------------------------
@@ -483,35 +495,82 @@ Idle and clock gating
 ---------------------
 
 The clk_core logic is split among root clock gates at the clock entry. Each
-gate opens for its wake events and stays open while its unit is busy.
+gate opens for its wake events and stays open while its unit is busy. Two
+more root gates serve clk_cfg and clk_ain, so that in idle only the frame
+timer, the synchronizers and the gate enables see a clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
+     - Clock
      - Units behind it
      - Opens for
    * - control
-     - controller loops and time computation, status registers
-     - frame tick, reference pulse, busy
+     - clk_core
+     - controller loops and time computation, idle detector, status registers
+     - frame tick, registered reference pulse, first pending sample after a
+       tick, busy
+   * - reference
+     - clk_core
+     - reference captures and phase error
+     - ``ref_pulse`` rising, core reset
    * - input
+     - clk_core
      - FIFO read side, stamps, write queues
      - FIFO not empty, queue not empty
    * - array
+     - clk_core
      - sequencer, MAC lanes, history SRAM clocks
      - frame tick when not idle, pass running, queue not empty
    * - coefficient
+     - clk_core
      - coefficient banks, interpolator
      - pass running, window access pending
    * - output
+     - clk_core
      - dither source, output buffer, output beats
      - frame tick, beats pending
+   * - configuration activity
+     - divided clk_cfg
+     - AXI slave, register file
+     - AXI valid offered, access or response in progress, window access
+       pending, STICKY toggle changed, either reset settling
+   * - audio input
+     - clk_ain
+     - sample register, FIFO storage, write pointer, read pointer
+       synchronizer
+     - ``ain_valid``, sample held, FIFO not seen empty, write side clear
 
-Always clocked are the core time counter, the frame timer, the clk_core side of
-the input and reset synchronizers, the idle detector and the gate enables,
-about a hundred flops. Registers that load on events sit behind enable gates
-that synthesis infers, so that at least 85% of the flops are behind a clock
-gate. In idle the SRAMs are deselected and their clocks stop.
+Every root gate enable is decoded from registers, with two exceptions that are
+wakes on a local input change. The reference gate opens on the rising edge of
+``ref_pulse`` in the same cycle, so the captures take ``ref_timecode`` and
+``ref_ptp_time`` exactly at the edge, and the sender need not hold them
+afterwards. The audio input gate opens on ``ain_valid`` for the edge that
+takes the sample. Both terms come through the input budgets (5.3 ns and
+18 ns), well inside their periods.
+
+The audio input gate stays open until the write side sees the FIFO empty
+through its read pointer synchronizer. When it closes, the synchronized read
+pointer equals the write pointer, and the read side can only move its pointer
+by a flush, which also clears the write side and reopens the gate. A stopped
+write side therefore always holds the true read pointer, and ``full`` is the
+same as with a free clock. The idle detector sits behind the control gate,
+which opens for the first pending sample after each tick. It needs no other
+edges, because its count only moves at ticks.
+
+Always clocked are the core time counter, the frame timer, the reference pulse
+edge, the clock divider, the clk_core synchronizers of the input FIFO and the
+resets, and on clk_ain the reset and flush synchronizers, 98 flops in all.
+The two configuration reset synchronizers run on the divided clock ahead of
+the activity gate. Registers that load on events sit behind enable gates that
+synthesis infers where it can, and at least 85% of the flops must be behind a
+clock gate. Synthesis leaves the output buffer and the dither generator with
+enable multiplexers, so each has a local gate behind the output gate, opened
+by a stored beat (``out_ready`` is in that enable) and by the fill of the lane
+values. The output gate opens in every frame, idle frames included, and these
+two are most of its flops. In idle the SRAMs are deselected and their clocks
+stop.
 
 Resets
 ------
@@ -650,7 +709,16 @@ units pass them as follows; cycle numbers are those of the frame schedule.
    * - ``clock_enable``, ``busy``
      - units to root gates
      - each gate is open in a cycle where its unit has a wake event or work
-       in progress; every enable is decoded from registers
+       in progress; every enable is decoded from registers, except the
+       pulse edge in ``reference_enable`` and ``ain_valid`` in
+       ``ain_clock_enable``
+   * - ``reference_enable``
+     - controller to the reference gate
+     - ``ref_pulse`` rising or core reset, from the free-running clk_core side
+   * - ``ain_clock_enable``, ``gclk_ain``
+     - input capture to the audio input gate and back
+     - the gated clk_ain for the sample register and the FIFO write side;
+       the flush synchronizers stay on the free clk_ain
 
 Floorplan
 ---------

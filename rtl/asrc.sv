@@ -65,6 +65,8 @@ module asrc
   logic gclk_array;
   logic gclk_coef;
   logic gclk_output;
+  logic gclk_reference;
+  logic gclk_ain;
   logic core_reset_n;
   logic core_sreset_n;
   logic ain_reset_n;
@@ -75,6 +77,9 @@ module asrc
   logic enable_array;
   logic enable_coef;
   logic enable_output;
+  logic enable_reference;
+  logic enable_ain;
+  logic enable_config;
 
   // configuration and status
   config_t config_fields;
@@ -154,6 +159,9 @@ module asrc
     .enable_array(enable_array),
     .enable_coef(enable_coef),
     .enable_output(enable_output),
+    .enable_reference(enable_reference),
+    .enable_ain(enable_ain),
+    .enable_config(enable_config),
     .clk_cfg(clk_cfg),
     .clk_cfg_out(clk_cfg_out),
     .gclk_control(gclk_control),
@@ -161,6 +169,8 @@ module asrc
     .gclk_array(gclk_array),
     .gclk_coef(gclk_coef),
     .gclk_output(gclk_output),
+    .gclk_reference(gclk_reference),
+    .gclk_ain(gclk_ain),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .ain_reset_n(ain_reset_n),
@@ -170,6 +180,7 @@ module asrc
 
   asrc_input_capture u_input (
     .clk_ain(clk_ain),
+    .gclk_ain(gclk_ain),
     .ain_reset_n(ain_reset_n),
     .rst_ain_n(rst_ain_n),
     .clk_core(clk_core),
@@ -183,6 +194,7 @@ module asrc
     .core_time(core_time),
     .input_pending(input_pending),
     .clock_enable(enable_input),
+    .ain_clock_enable(enable_ain),
     .hist_push(hist_push),
     .hist_push_sram(hist_push_sram),
     .hist_push_address(hist_push_address),
@@ -218,6 +230,7 @@ module asrc
   asrc_controller u_control (
     .clk_core(clk_core),
     .gclk_control(gclk_control),
+    .gclk_reference(gclk_reference),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .config_fields(config_fields),
@@ -242,7 +255,8 @@ module asrc
     .frame_time(frame_time),
     .status(status),
     .event_window_lost(events[EVENT_WINDOW_LOST]),
-    .clock_enable(enable_control)
+    .clock_enable(enable_control),
+    .reference_enable(enable_reference)
   );
 
   asrc_mac_array u_array (
@@ -291,6 +305,7 @@ module asrc
 
   asrc_output_stage u_output (
     .gclk_output(gclk_output),
+    .test_mode(test_mode),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .frame_start(frame_start),
@@ -319,6 +334,7 @@ module asrc
     .cfg_reset_n(cfg_reset_n),
     .cfg_sreset_n(cfg_sreset_n),
     .core_sreset_n(core_sreset_n),
+    .clock_enable(enable_config),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),
     .cfg_awaddr(cfg_awaddr),

@@ -36,7 +36,8 @@ module asrc_axi_slave (
   output logic [31:0] access_data,
   output logic [3:0]  access_strobe,
   input  logic        access_done,
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+  output logic        busy
 );
 
   logic write_ready;
@@ -54,6 +55,9 @@ module asrc_axi_slave (
 
   assign idle = !(write_ready || read_ready || waiting || cfg_bvalid || cfg_rvalid);
   assign write_offered = cfg_awvalid && cfg_wvalid;
+
+  // clk_cfg activity, an offer or an access in progress
+  assign busy = cfg_awvalid || cfg_wvalid || cfg_arvalid || !idle;
 
   // The master holds its valid signals until the handshake, so the cycle
   // after an offer is always a handshake.

@@ -11,6 +11,9 @@ module asrc_clocks (
   input  logic enable_array,
   input  logic enable_coef,
   input  logic enable_output,
+  input  logic enable_reference,
+  input  logic enable_ain,
+  input  logic enable_config,
   output logic clk_cfg,
   output logic clk_cfg_out,
   output logic gclk_control,
@@ -18,6 +21,8 @@ module asrc_clocks (
   output logic gclk_array,
   output logic gclk_coef,
   output logic gclk_output,
+  output logic gclk_reference,
+  output logic gclk_ain,
   output logic core_reset_n,
   output logic core_sreset_n,
   output logic ain_reset_n,
@@ -35,6 +40,7 @@ module asrc_clocks (
   logic both_in_reset_sync;
   logic cfg_phase;
   logic cfg_enable;
+  logic clk_cfg_free;
 
   assign both_in_reset = !rst_core_n && !rst_cfg_n;
 
@@ -58,6 +64,15 @@ module asrc_clocks (
   asrc_clock_gate u_cfg_gate (
     .clk(clk_core),
     .enable(cfg_enable),
+    .test_mode(test_mode),
+    .gated_clk(clk_cfg_free)
+  );
+
+  // The activity gate sits behind the divider gate, so its enable is timed
+  // to the divided clock and has the whole clk_cfg period to settle.
+  asrc_clock_gate u_cfg_activity_gate (
+    .clk(clk_cfg_free),
+    .enable(enable_config),
     .test_mode(test_mode),
     .gated_clk(clk_cfg)
   );
@@ -106,6 +121,21 @@ module asrc_clocks (
     .gated_clk(gclk_output)
   );
 
+  asrc_clock_gate u_reference_gate (
+    .clk(clk_core),
+    .enable(enable_reference),
+    .test_mode(test_mode),
+    .gated_clk(gclk_reference)
+  );
+
+  // clk_ain root gate for the sample register and the FIFO write side
+  asrc_clock_gate u_ain_gate (
+    .clk(clk_ain),
+    .enable(enable_ain),
+    .test_mode(test_mode),
+    .gated_clk(gclk_ain)
+  );
+
   // reset synchronizers
   asrc_reset_sync u_core_reset (
     .clk(clk_core),
@@ -121,8 +151,9 @@ module asrc_clocks (
     .sync_reset_n(ain_reset_n)
   );
 
+  // the clk_cfg synchronizers run on the divided clock ahead of the activity gate
   asrc_reset_sync u_cfg_reset (
-    .clk(clk_cfg),
+    .clk(clk_cfg_free),
     .reset_n(rst_cfg_n),
     .test_mode(test_mode),
     .sync_reset_n(cfg_reset_n)
@@ -137,7 +168,7 @@ module asrc_clocks (
   );
 
   asrc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_cfg_sreset (
-    .clk(clk_cfg),
+    .clk(clk_cfg_free),
     .reset_n(1'b1),
     .d(rst_cfg_n),
     .q(cfg_sreset_n)

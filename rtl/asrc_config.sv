@@ -1,4 +1,5 @@
-// Configuration unit: AXI4-Lite slave and register file on clk_cfg
+// Configuration unit: AXI4-Lite slave and register file on clk_cfg, with the
+// enable of the clk_cfg activity gate
 module asrc_config
   import asrc_pkg::*;
 (
@@ -6,6 +7,7 @@ module asrc_config
   input  logic        cfg_reset_n,
   input  logic        cfg_sreset_n,
   input  logic        core_sreset_n,
+  output logic        clock_enable,
 
   // AXI4-Lite
   input  logic        cfg_awvalid,
@@ -52,6 +54,8 @@ module asrc_config
   logic [3:0] access_strobe;
   logic access_done;
   logic [31:0] read_data;
+  logic slave_busy;
+  logic registers_busy;
 
   asrc_axi_slave u_slave (
     .clk_cfg(clk_cfg),
@@ -80,7 +84,8 @@ module asrc_config
     .access_data(access_data),
     .access_strobe(access_strobe),
     .access_done(access_done),
-    .read_data(read_data)
+    .read_data(read_data),
+    .busy(slave_busy)
   );
 
   asrc_register_file u_registers (
@@ -107,7 +112,10 @@ module asrc_config
     .window_write_data(window_write_data),
     .window_write_mask(window_write_mask),
     .window_acknowledge(window_acknowledge),
-    .window_read_data(window_read_data)
+    .window_read_data(window_read_data),
+    .busy(registers_busy)
   );
+
+  assign clock_enable = slave_busy || registers_busy || !cfg_reset_n;
 
 endmodule

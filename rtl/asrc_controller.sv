@@ -10,6 +10,7 @@ module asrc_controller
 (
   input  logic                  clk_core,
   input  logic                  gclk_control,
+  input  logic                  gclk_reference,
   input  logic                  core_reset_n,
   input  logic                  core_sreset_n,
   input  config_t               config_fields,
@@ -34,7 +35,8 @@ module asrc_controller
   output logic [63:0]           frame_time,
   output status_t               status,
   output logic                  event_window_lost,
-  output logic                  clock_enable
+  output logic                  clock_enable,
+  output logic                  reference_enable
 );
 
   // Step s of the sequence is cycle s - 1 of the frame. The frame time must
@@ -62,6 +64,7 @@ module asrc_controller
   logic [63:0]       ref_ptp_captured;
   logic [31:0]       ref_core_time_captured;
   logic              ref_seen;
+  logic              input_arrival;
 
   logic [6:0]        step;
   logic              running;
@@ -121,6 +124,7 @@ module asrc_controller
   asrc_phase_loop u_phase (
     .clk_core(clk_core),
     .gclk_control(gclk_control),
+    .gclk_reference(gclk_reference),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .ref_pulse(ref_pulse),
@@ -137,6 +141,7 @@ module asrc_controller
     .whole_now(whole_now),
     .whole_next(whole_next),
     .ref_event(ref_event),
+    .capture_enable(reference_enable),
     .correction(correction),
     .ref_timecode_captured(ref_timecode_captured),
     .ref_ptp_captured(ref_ptp_captured),
@@ -281,7 +286,6 @@ module asrc_controller
   );
 
   asrc_stream_control u_stream (
-    .clk_core(clk_core),
     .gclk_control(gclk_control),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
@@ -313,7 +317,8 @@ module asrc_controller
     .recentre(recentre),
     .start_next(start_next),
     .start_load(start_load),
-    .event_window_lost(event_window_lost)
+    .event_window_lost(event_window_lost),
+    .input_arrival(input_arrival)
   );
 
   always_ff @(posedge gclk_control) begin
@@ -343,6 +348,6 @@ module asrc_controller
   assign status.ref_core_time = ref_core_time_captured;
 
   // every source is a register
-  assign clock_enable = tick || frame_check || ref_event || running || loop_busy || !core_sreset_n;
+  assign clock_enable = tick || frame_check || ref_event || running || loop_busy || input_arrival || !core_sreset_n;
 
 endmodule

@@ -3,6 +3,7 @@ module asrc_dither
   import asrc_pkg::*;
 (
   input  logic clk,
+  input  logic test_mode,
   input  logic core_reset_n,
   input  logic dither_enable,
   input  logic dither_take,
@@ -23,6 +24,7 @@ module asrc_dither
   logic [COEF_W-1:0] value;
   logic [INDEX_W-1:0] fill_index;
   logic [LANES-1:0][COEF_W-1:0] values;
+  logic gclk_fill;
 
   // fifteen steps per value
   always_comb begin
@@ -37,7 +39,15 @@ module asrc_dither
   assign value = {1'b0, next_a[14:0]} - {1'b0, next_b[14:0]};
   assign filling = fill_index != FULL;
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  // generator clock, only while the lane values fill
+  asrc_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(filling),
+    .test_mode(test_mode),
+    .gated_clk(gclk_fill)
+  );
+
+  always_ff @(posedge gclk_fill or negedge core_reset_n) begin
     if (!core_reset_n) begin
       lfsr_a <= LFSR_A_RESET;
       lfsr_b <= LFSR_B_RESET;
@@ -60,7 +70,7 @@ module asrc_dither
 
   // lane values
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_fill) begin
       if (filling && fill_index == INDEX_W'(lane)) begin
         values[lane] <= value;
       end

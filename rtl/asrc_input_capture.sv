@@ -6,6 +6,7 @@ module asrc_input_capture
   import asrc_pkg::*;
 (
   input  logic                   clk_ain,
+  input  logic                   gclk_ain,
   input  logic                   ain_reset_n,
   input  logic                   rst_ain_n,
   input  logic                   clk_core,
@@ -19,6 +20,7 @@ module asrc_input_capture
   input  logic [31:0]            core_time,
   output logic                   input_pending,
   output logic                   clock_enable,
+  output logic                   ain_clock_enable,
   output logic                   hist_push,
   output logic [2:0]             hist_push_sram,
   output logic [SRAM_ADDR_W-1:0] hist_push_address,
@@ -41,6 +43,7 @@ module asrc_input_capture
   logic [27:0]         read_data;
   logic                flush;
   logic                overflow_toggle;
+  logic                write_busy;
   logic                overflow_seen;
   logic                overflow_new;
   logic [3:0]          channel;
@@ -58,7 +61,10 @@ module asrc_input_capture
   logic                frame_begins;
 
   // sample register
-  always_ff @(posedge clk_ain or negedge ain_reset_n) begin
+  // ain_valid opens the clk_ain gate for the edge that takes the sample.
+  assign ain_clock_enable = ain_valid || write_busy;
+
+  always_ff @(posedge gclk_ain or negedge ain_reset_n) begin
     if (!ain_reset_n) begin
       sample_valid <= 1'b0;
     end else begin
@@ -66,7 +72,7 @@ module asrc_input_capture
     end
   end
 
-  always_ff @(posedge clk_ain) begin
+  always_ff @(posedge gclk_ain) begin
     if (ain_valid) begin
       sample_chan <= ain_chan;
       sample_data <= ain_data;
@@ -75,6 +81,7 @@ module asrc_input_capture
 
   asrc_input_fifo u_fifo (
     .clk_ain(clk_ain),
+    .gclk_ain(gclk_ain),
     .rst_ain_n(rst_ain_n),
     .clk_core(clk_core),
     .gclk_input(gclk_input),
@@ -85,7 +92,8 @@ module asrc_input_capture
     .read_valid(read_valid),
     .read_data(read_data),
     .flush(flush),
-    .overflow_toggle(overflow_toggle)
+    .overflow_toggle(overflow_toggle),
+    .write_busy(write_busy)
   );
 
   // channel order

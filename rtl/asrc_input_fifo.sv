@@ -1,9 +1,13 @@
 // Input FIFO from clk_ain to clk_core, 8 entries with Gray pointers.
 // Each side blocks the crossing before it clears its own pointer, so neither
 // pointer is ever cleared asynchronously, and each side leaves the flush only
-// when both resets have ended.
+// when both resets have ended. The write side runs on the gated clk_ain,
+// which stays open until the synchronized read pointer has caught up with
+// the write pointer, so a stopped write side always holds the true read
+// pointer.
 module asrc_input_fifo (
   input  logic        clk_ain,
+  input  logic        gclk_ain,
   input  logic        rst_ain_n,
   input  logic        clk_core,
   input  logic        gclk_input,
@@ -14,7 +18,8 @@ module asrc_input_fifo (
   output logic        read_valid,
   output logic [27:0] read_data,
   output logic        flush,
-  output logic        overflow_toggle
+  output logic        overflow_toggle,
+  output logic        write_busy
 );
 
   logic [27:0] entries [8];
@@ -55,12 +60,15 @@ module asrc_input_fifo (
 
   assign write_clear = !ain_running_write || !core_running_write;
 
+  // write side clock enable, without the new sample, which input capture adds
+  assign write_busy = write_valid || write_clear || (write_pointer != read_pointer_ain);
+
   // write side
   genvar bit_index;
   generate
     for (bit_index = 0; bit_index < 4; bit_index++) begin : g_read_pointer_sync
       asrc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_sync (
-        .clk(clk_ain),
+        .clk(gclk_ain),
         .reset_n(1'b1),
         .d(read_pointer[bit_index]),
         .q(read_pointer_ain[bit_index])
@@ -73,7 +81,7 @@ module asrc_input_fifo (
   assign full = write_pointer == {~read_pointer_ain[3:2], read_pointer_ain[1:0]};
   assign push = write_valid && !full && !write_clear;
 
-  always_ff @(posedge clk_ain) begin
+  always_ff @(posedge gclk_ain) begin
     if (write_clear) begin
       write_pointer <= 4'd0;
     end else if (push) begin
@@ -81,14 +89,14 @@ module asrc_input_fifo (
     end
   end
 
-  always_ff @(posedge clk_ain) begin
+  always_ff @(posedge gclk_ain) begin
     if (push) begin
       entries[write_binary[2:0]] <= write_data;
     end
   end
 
   // a full FIFO drops the sample and inverts the overflow toggle
-  always_ff @(posedge clk_ain) begin
+  always_ff @(posedge gclk_ain) begin
     if (write_clear) begin
       overflow_ain <= 1'b0;
     end else if (write_valid && full) begin

@@ -8,6 +8,7 @@ module asrc_output_stage
   import asrc_pkg::*;
 (
   input  logic gclk_output,
+  input  logic test_mode,
   input  logic core_reset_n,
   input  logic core_sreset_n,
   input  logic frame_start,
@@ -58,6 +59,7 @@ module asrc_output_stage
   logic load_slot;
   logic load_beat;
   logic store;
+  logic gclk_held;
   logic [SAMPLE_W-1:0] held_data [1:15];
   logic [SAMPLE_W-1:0] held_beat;
   logic dither_filling;
@@ -126,8 +128,16 @@ module asrc_output_stage
   assign load_beat = load_held || load_slot;
   assign store = slot_take && !load_slot;
 
+  // buffer clock, only for the cycles that store a beat
+  asrc_clock_gate u_held_gate (
+    .clk(gclk_output),
+    .enable(store),
+    .test_mode(test_mode),
+    .gated_clk(gclk_held)
+  );
+
   for (genvar channel = 1; channel < 16; channel++) begin : g_held
-    always_ff @(posedge gclk_output) begin
+    always_ff @(posedge gclk_held) begin
       if (store && slot_channel == 4'(channel)) begin
         held_data[channel] <= slot_data;
       end
@@ -188,6 +198,7 @@ module asrc_output_stage
   // dither source
   asrc_dither u_dither (
     .clk(gclk_output),
+    .test_mode(test_mode),
     .core_reset_n(core_reset_n),
     .dither_enable(dither_enable),
     .dither_take(dither_take),

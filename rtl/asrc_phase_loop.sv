@@ -1,10 +1,12 @@
 // Reference pulse capture and the slewed phase correction of the frame timer.
 // The rising edge of ref_pulse captures the reference times and the phase
-// error on the free clock. The error is then handed out to the frame timer
-// at the following ticks, whole or limited to PHASE_SLEW a frame.
+// error behind the reference gate, which that edge opens in its own cycle.
+// The error is then handed out to the frame timer at the following ticks,
+// whole or limited to PHASE_SLEW a frame.
 module asrc_phase_loop (
   input  logic        clk_core,
   input  logic        gclk_control,
+  input  logic        gclk_reference,
   input  logic        core_reset_n,
   input  logic        core_sreset_n,
   input  logic        ref_pulse,
@@ -21,6 +23,7 @@ module asrc_phase_loop (
   input  logic        whole_now,
   input  logic        whole_next,
   output logic        ref_event,
+  output logic        capture_enable,
   output logic [31:0] correction,
   output logic [31:0] ref_timecode_captured,
   output logic [63:0] ref_ptp_captured,
@@ -53,7 +56,11 @@ module asrc_phase_loop (
   end
 
   // captures at the edge
-  always_ff @(posedge clk_core) begin
+  // The reference gate opens on ref_rise itself, a term from the port, so
+  // the captures take the inputs of the edge cycle and need no hold of them.
+  assign capture_enable = ref_rise || !core_sreset_n;
+
+  always_ff @(posedge gclk_reference) begin
     if (!core_sreset_n) begin
       ref_timecode_captured <= 32'd0;
       ref_ptp_captured <= 64'd0;
@@ -65,7 +72,7 @@ module asrc_phase_loop (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge gclk_reference) begin
     if (ref_rise) begin
       phase_error <= ref_phase - timer_phase;
     end

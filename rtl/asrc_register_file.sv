@@ -35,7 +35,8 @@ module asrc_register_file
   output logic [SRAM_DATA_W-1:0] window_write_data,
   output logic [3:0] window_write_mask,
   input  logic window_acknowledge,
-  input  logic [SRAM_DATA_W-1:0] window_read_data
+  input  logic [SRAM_DATA_W-1:0] window_read_data,
+  output logic busy
 );
 
   localparam logic [11:0] ID = 12'h000;
@@ -310,6 +311,9 @@ module asrc_register_file
   end
 
   assign read_data = window_busy ? window_read_data : register_data;
+
+  // clk_cfg activity, a new event, a window access or a reset that settles
+  assign busy = event_change != '0 || window_busy || !cfg_sreset_n || !core_sreset_n || !core_running;
   assign access_done = (access_write || access_read) && !window_select || window_finished;
 
 endmodule

@@ -3,12 +3,12 @@
 // flags for the MAC array and output stage are set in the frame_check cycle
 // after each tick, where a frame whose new window is invalid, or that comes
 // without an input period measurement, is muted and later stops the stream.
-// The idle detector counts frame ticks without input on the free clock, so
-// it sees the input come back while the control clock is stopped.
+// The idle detector counts frame ticks without input on the control clock,
+// which opens for the first pending sample after each tick, so it sees the
+// input come back while that clock is otherwise stopped.
 module asrc_stream_control
   import asrc_pkg::*;
 (
-  input  logic          clk_core,
   input  logic          gclk_control,
   input  logic          core_reset_n,
   input  logic          core_sreset_n,
@@ -40,7 +40,8 @@ module asrc_stream_control
   output logic          recentre,
   output logic          start_next,
   output logic          start_load,
-  output logic          event_window_lost
+  output logic          event_window_lost,
+  output logic          input_arrival
 );
 
   localparam logic [4:0] LOCK_FRAMES = 5'd16;
@@ -74,7 +75,9 @@ module asrc_stream_control
   logic          error_large;
 
   // idle detector
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  assign input_arrival = input_pending && !input_seen;
+
+  always_ff @(posedge gclk_control or negedge core_reset_n) begin
     if (!core_reset_n) begin
       idle_count <= 16'd0;
       input_seen <= 1'b0;
