@@ -245,9 +245,9 @@ check-xprop:
 	SIMULATE=$(SIMULATE) scripts/check_xprop.sh $(CHECKS)/xprop "$(KIT_MODELS)" $(SRAM_MODEL) \
 	  -- "rtl=$(RTL_FILES)" "synth=$(SYNTH_NETLIST)"
 
-check-gating: layout-netlist
+check-gating: $(if $(LAYOUT_STAGE),layout-netlist)
 	python3 scripts/check_gating.py --report $(CHECKS)/gating.txt \
-	  synth=$(SYNTH_NETLIST) layout=$(LAYOUT_NETLIST)
+	  synth=$(SYNTH_NETLIST) $(if $(LAYOUT_STAGE),layout=$(LAYOUT_NETLIST))
 	cat $(CHECKS)/gating.txt
 
 # Power runs on the latest layout netlist, or on the synthesized one while
