@@ -518,7 +518,7 @@ timer, the synchronizers and the gate enables see a clock.
    * - input
      - clk_core
      - FIFO read side, stamps, write queues
-     - FIFO not empty, queue not empty
+     - FIFO not empty, queue not empty, core reset
    * - array
      - clk_core
      - sequencer, MAC lanes, history SRAM clocks
@@ -559,14 +559,45 @@ same as with a free clock. The idle detector sits behind the control gate,
 which opens for the first pending sample after each tick. It needs no other
 edges, because its count only moves at ticks.
 
-Always clocked are the core time counter, the frame timer, the reference pulse
-edge, the clock divider, the clk_core synchronizers of the input FIFO and the
-resets, and on clk_ain the reset and flush synchronizers, 98 flops in all.
-The two configuration reset synchronizers run on the divided clock ahead of
-the activity gate. Registers that load on events sit behind enable gates that
-synthesis infers where it can, and at least 85% of the flops must be behind a
-clock gate. Synthesis leaves the output buffer and the dither generator with
-enable multiplexers, so each has a local gate behind the output gate, opened
+Always clocked are the low four bits of the core time, the frame timer's
+phase with its tick, borrow, ``frame_check`` and ``frame_start`` registers, the
+reference pulse edge, the clock divider, the clk_core synchronizers of the
+input FIFO and of the resets, and on clk_ain the reset and flush
+synchronizers, 68 flops in all. The upper 28 bits of the core time sit behind
+a local gate that opens when the low bits are about to carry, so they see one
+edge in 16. The two-stage delay of the core reset in front of the FIFO flush
+is not a crossing, and it runs on the input gate, which the core reset opens
+and the flush holds open. The two configuration reset synchronizers run on
+the divided clock ahead of the activity gate.
+
+Two more local gates sit behind the control gate, because the control gate
+stays open for the whole frame sequence while most of its registers load in
+a few cycles of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Opens for
+   * - loop
+     - ratio loop and divider
+     - loop start, loop or divider busy, divider start, start load, core reset
+   * - correction
+     - phase correction, remaining error, ``ref_seen``
+     - registered reference event, tick, loop update, core reset
+
+In idle the core time and the timer phase still change on every clock, so no
+subtractor may take them directly. The core time reaches the t_n subtractors
+only in the ``frame_start`` cycle and the stamp subtractors only while the
+FIFO offers a sample, and is zero otherwise. The phase error is formed from
+the phase and ``REF_PHASE`` captured at the pulse edge, rather than captured
+itself, because a subtractor in front of the capture would follow the phase.
+
+Registers that load on events sit behind enable gates that synthesis infers
+where it can, and at least 85% of the flops must be behind a clock gate.
+Synthesis leaves the output buffer and the dither generator with enable
+multiplexers, so each has a local gate behind the output gate, opened
 by a stored beat (``out_ready`` is in that enable) and by the fill of the lane
 values. The output gate opens in every frame, idle frames included, and these
 two are most of its flops. In idle the SRAMs are deselected and their clocks

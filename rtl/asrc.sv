@@ -233,6 +233,7 @@ module asrc
     .gclk_reference(gclk_reference),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
+    .test_mode(test_mode),
     .config_fields(config_fields),
     .ref_pulse(ref_pulse),
     .ref_timecode(ref_timecode),

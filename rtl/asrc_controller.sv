@@ -13,6 +13,7 @@ module asrc_controller
   input  logic                  gclk_reference,
   input  logic                  core_reset_n,
   input  logic                  core_sreset_n,
+  input  logic                  test_mode,
   input  config_t               config_fields,
   input  logic                  ref_pulse,
   input  logic [31:0]           ref_timecode,
@@ -79,6 +80,7 @@ module asrc_controller
   logic [39:0]       product_slice;
   logic [27:0]       dt_out;
 
+  logic [31:0]       frame_core_time;
   logic [31:0]       stamp_difference;
   logic [15:0]       stamp_age;
   logic [15:0]       frame_index;
@@ -112,6 +114,7 @@ module asrc_controller
   asrc_frame_timer u_timer (
     .clk_core(clk_core),
     .core_reset_n(core_reset_n),
+    .test_mode(test_mode),
     .frame_step(config_fields.frame_step),
     .correction(correction),
     .core_time(core_time),
@@ -127,6 +130,7 @@ module asrc_controller
     .gclk_reference(gclk_reference),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
+    .test_mode(test_mode),
     .ref_pulse(ref_pulse),
     .ref_timecode(ref_timecode),
     .ref_ptp_time(ref_ptp_time),
@@ -163,6 +167,11 @@ module asrc_controller
     .frame_pos(frame_pos)
   );
 
+  // t_n, the core time of the frame_start cycle
+  // It is held at zero in every other cycle, so the subtractors behind it
+  // stay still while the core time counts.
+  assign frame_core_time = frame_start ? core_time : 32'd0;
+
   // frame sequence, step 0 in the cycle of frame_start
   assign step_dt_in = divide_valid ? STEP_DT_IN_LATE : STEP_DT_IN;
   assign step_last = divide_valid ? STEP_DT_IN_LATE : STEP_FRAME_TIME;
@@ -194,7 +203,7 @@ module asrc_controller
     case (step)
       STEP_CAPTURE: begin
         multiplicand = config_fields.ns_per_cycle;
-        multiplier = {12'd0, core_time - ref_core_time_captured};
+        multiplier = {12'd0, frame_core_time - ref_core_time_captured};
       end
       STEP_TIME_SUM: begin
         multiplicand = config_fields.frame_step;
@@ -221,7 +230,7 @@ module asrc_controller
   );
 
   // stamp and reference taken at the start of the sequence, the age saturating
-  assign stamp_difference = core_time - stamp_time;
+  assign stamp_difference = frame_core_time - stamp_time;
 
   always_ff @(posedge gclk_control) begin
     if (running && step == STEP_CAPTURE) begin
@@ -261,6 +270,7 @@ module asrc_controller
   asrc_ratio_loop u_ratio (
     .gclk_control(gclk_control),
     .core_reset_n(core_reset_n),
+    .test_mode(test_mode),
     .core_sreset_n(core_sreset_n),
     .manual(config_fields.manual),
     .kp(config_fields.kp),

@@ -53,6 +53,7 @@ module asrc_input_capture
   logic                mismatch;
   logic                period_started;
   logic [3:0]          period_frames;
+  logic [31:0]         arrival_time;
   logic [31:0]         period_base;
   logic [31:0]         period_cycles;
   logic [31:0]         stamp_gap;
@@ -143,9 +144,13 @@ module asrc_input_capture
   end
 
   // frame stamp
+  // The core time passes only with a sample, so the stamp subtractors below
+  // stay still while the input is idle.
+  assign arrival_time = read_valid ? core_time : 32'd0;
+
   always_ff @(posedge gclk_input) begin
     if (frame_begins) begin
-      stamp_time <= core_time;
+      stamp_time <= arrival_time;
       stamp_frame <= wr_frame;
     end
   end
@@ -169,8 +174,8 @@ module asrc_input_capture
   localparam logic [31:0] GAP_LIMIT_START = 32'd4096;
 
   assign frame_begins = accept && channel == 4'd0;
-  assign period_cycles = core_time - period_base;
-  assign stamp_gap = core_time - stamp_time;
+  assign period_cycles = arrival_time - period_base;
+  assign stamp_gap = arrival_time - stamp_time;
   assign gap_limit = input_period_valid ? {15'd0, input_period[19:3]} : GAP_LIMIT_START;
   assign input_resumed = !stamp_valid || (stamp_gap > gap_limit);
 
@@ -203,7 +208,7 @@ module asrc_input_capture
 
   always_ff @(posedge gclk_input) begin
     if (frame_begins && (input_resumed || !period_started || period_frames == 4'd15)) begin
-      period_base <= core_time;
+      period_base <= arrival_time;
     end
   end
 
@@ -243,6 +248,6 @@ module asrc_input_capture
   end
 
   assign input_pending = read_valid;
-  assign clock_enable = read_valid || hist_push || flush || (overflow_toggle != overflow_seen);
+  assign clock_enable = read_valid || hist_push || flush || (overflow_toggle != overflow_seen) || !core_sreset_n;
 
 endmodule

@@ -112,8 +112,10 @@ module asrc_input_fifo (
     .q(ain_running_read)
   );
 
+  // The core reset is of this domain, so its delay runs on the input gate,
+  // which a core reset opens and the flush holds open.
   asrc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_core_release_read (
-    .clk(clk_core),
+    .clk(gclk_input),
     .reset_n(1'b1),
     .d(core_sreset_n),
     .q(core_running_read)

@@ -1,6 +1,7 @@
 // Reference pulse capture and the slewed phase correction of the frame timer.
-// The rising edge of ref_pulse captures the reference times and the phase
-// error behind the reference gate, which that edge opens in its own cycle.
+// The rising edge of ref_pulse captures the reference times, the timer phase
+// and REF_PHASE behind the reference gate, which that edge opens in its own
+// cycle.
 // The error is then handed out to the frame timer at the following ticks,
 // whole or limited to PHASE_SLEW a frame.
 module asrc_phase_loop (
@@ -9,6 +10,7 @@ module asrc_phase_loop (
   input  logic        gclk_reference,
   input  logic        core_reset_n,
   input  logic        core_sreset_n,
+  input  logic        test_mode,
   input  logic        ref_pulse,
   input  logic [31:0] ref_timecode,
   input  logic [63:0] ref_ptp_time,
@@ -31,8 +33,12 @@ module asrc_phase_loop (
   output logic        ref_seen
 );
 
+  logic        correction_clock_enable;
+  logic        gclk_correction;
   logic        ref_level;
   logic        ref_rise;
+  logic [31:0] edge_phase;
+  logic [31:0] edge_ref_phase;
   logic [31:0] phase_error;
   logic [31:0] remaining;
   logic        take_error;
@@ -72,11 +78,17 @@ module asrc_phase_loop (
     end
   end
 
+  // The error is formed from captures rather than captured itself, because
+  // the timer phase changes on every clock and would keep a subtractor in
+  // front of the capture toggling.
   always_ff @(posedge gclk_reference) begin
     if (ref_rise) begin
-      phase_error <= ref_phase - timer_phase;
+      edge_phase <= timer_phase;
+      edge_ref_phase <= ref_phase;
     end
   end
+
+  assign phase_error = edge_ref_phase - edge_phase;
 
   // correction limit
   assign take_error = ref_event && ref_align;
@@ -99,10 +111,20 @@ module asrc_phase_loop (
     end
   end
 
+  // correction clock, for the few cycles of a frame that move the correction
+  assign correction_clock_enable = ref_event || tick || update || !core_sreset_n;
+
+  asrc_clock_gate u_correction_gate (
+    .clk(gclk_control),
+    .enable(correction_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(gclk_correction)
+  );
+
   // The error was measured before the correction of a tick in this or the
   // previous cycle reached the phase, so that correction is taken off. The
   // sequence started by that tick sets the next correction.
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+  always_ff @(posedge gclk_correction or negedge core_reset_n) begin
     if (!core_reset_n) begin
       remaining <= 32'd0;
       correction <= 32'd0;
@@ -120,7 +142,7 @@ module asrc_phase_loop (
     end
   end
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_correction) begin
     if (!core_sreset_n) begin
       ref_seen <= 1'b0;
     end else if (ref_event) begin

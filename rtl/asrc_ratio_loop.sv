@@ -8,6 +8,7 @@ module asrc_ratio_loop
 (
   input  logic              gclk_control,
   input  logic              core_reset_n,
+  input  logic              test_mode,
   input  logic              core_sreset_n,
   input  logic              manual,
   input  logic [4:0]        kp,
@@ -50,6 +51,8 @@ module asrc_ratio_loop
   // 2^76 / D has a quotient inside the ratio range only for 2^33 < D < 2^39
   localparam logic [38:0] DIVIDEND_HIGH = 39'h02_0000_0000;
 
+  logic              loop_clock_enable;
+  logic              gclk_loop;
   logic [3:0]        stage;
   logic              active;
   logic [15:0]       writer_frame;
@@ -87,6 +90,19 @@ module asrc_ratio_loop
   logic [INCR_W-1:0] quotient;
   logic              divisor_small;
   logic              divisor_large;
+
+  // loop clock
+  // The loop works for a few cycles of each frame sequence, and the divider
+  // only at a stream start, so the loop has its own gate behind the control
+  // gate. Every register of the loop loads only under one of these terms.
+  assign loop_clock_enable = start || active || divider_busy || divide_start || start_load || !core_sreset_n;
+
+  asrc_clock_gate u_loop_gate (
+    .clk(gclk_control),
+    .enable(loop_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(gclk_loop)
+  );
 
   assign writer_position = {writer_frame, writer_fraction};
 
@@ -150,7 +166,7 @@ module asrc_ratio_loop
   assign slew_below = alu[47] && ((alu[46:32] != 15'h7FFF) || (~alu[31:0] >= loop_slew));
 
   // stage sequence
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+  always_ff @(posedge gclk_loop or negedge core_reset_n) begin
     if (!core_reset_n) begin
       active <= 1'b0;
       stage <= 4'd0;
@@ -172,7 +188,7 @@ module asrc_ratio_loop
   assign busy = active || divider_busy;
 
   // writer position and the fraction of the error
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_loop) begin
     if (start) begin
       writer_frame <= frame_index + {9'd0, dt_in[30:24]} - {8'd0, target_delay};
       writer_fraction <= dt_in[23:0];
@@ -180,7 +196,7 @@ module asrc_ratio_loop
     end
   end
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_loop) begin
     if (!core_sreset_n) begin
       loop_error <= 32'd0;
     end else if (active && stage == STAGE_ERROR) begin
@@ -189,7 +205,7 @@ module asrc_ratio_loop
   end
 
   // shifted error, later the slew-limited step
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_loop) begin
     if (stage == STAGE_SHIFT_I || stage == STAGE_CLAMP_I) begin
       shifted <= error_limited;
     end else if (stage == STAGE_SLEW) begin
@@ -204,7 +220,7 @@ module asrc_ratio_loop
     end
   end
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_loop) begin
     if (alu_low) begin
       alu[23:0] <= low_sum[23:0];
       alu_carry <= low_sum[24];
@@ -214,7 +230,7 @@ module asrc_ratio_loop
   end
 
   // integrator, clamped like the increment
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+  always_ff @(posedge gclk_loop or negedge core_reset_n) begin
     if (!core_reset_n) begin
       integrator <= RATIO_ONE;
     end else if (start_load) begin
@@ -226,7 +242,7 @@ module asrc_ratio_loop
     end
   end
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_loop) begin
     if (!core_sreset_n) begin
       incr <= RATIO_ONE;
     end else if (start_load) begin
@@ -241,7 +257,7 @@ module asrc_ratio_loop
     .DIVISOR_W(39),
     .QUOTIENT_W(INCR_W)
   ) u_divider (
-    .clk(gclk_control),
+    .clk(gclk_loop),
     .core_reset_n(core_reset_n),
     .start(divide_start),
     .remainder_start(DIVIDEND_HIGH),
@@ -250,7 +266,7 @@ module asrc_ratio_loop
     .quotient(quotient)
   );
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_loop) begin
     if (divide_start) begin
       divisor_small <= (divisor_product[51:34] == 18'd0) && !(divisor_product[33] && (divisor_product[32:0] != 33'd0));
       divisor_large <= divisor_product[51:39] != 13'd0;
@@ -272,7 +288,7 @@ module asrc_ratio_loop
   end
 
   // a division result is good for the frame that ran it
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+  always_ff @(posedge gclk_loop or negedge core_reset_n) begin
     if (!core_reset_n) begin
       start_valid <= 1'b0;
     end else if (divide_start) begin
