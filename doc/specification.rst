@@ -229,6 +229,36 @@ A carry out of the phase is a frame tick. For 48 kHz ``FRAME_STEP`` is
 round(2^32 x 48000 / 75e6) = 2748779 (0x0029F16B). Supported output rates are
 44.1 kHz to 192 kHz.
 
+The timer does not actually add on every cycle, because a 32-bit add and
+register toggling at 75 MHz would be most of the idle power. We split time
+into blocks of 16 cycles that follow the low four bits of the core time. The
+held phase is the phase at the start of the block, so in cycle ``j`` of a
+block the phase is the held phase plus ``j x FRAME_STEP``. The held phase
+moves by 16 steps at the end of each block. A block in which a carry can fall
+(the held phase plus 16 steps reaches 2^32) runs the add on every cycle
+instead, as does every block with a tick or a change of ``FRAME_STEP`` at its
+end. When ``FRAME_STEP`` changes inside a block, the block so far is folded
+into the held phase with the old step, and the rest of the block runs on every
+cycle. Ticks, borrows and corrections therefore land on exactly the same
+cycles as with an add on every cycle, for any ``FRAME_STEP`` and correction.
+At 48 kHz a frame of 1562.5 cycles runs about 18 of them with an add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+   * - held phase
+     - 32
+     - phase gate: end of a block, ``FRAME_STEP`` changed, block on every cycle
+   * - held step, borrow, every-cycle flag
+     - 34
+     - phase gate
+   * - tick, ``frame_check``, ``frame_start``
+     - 3
+     - clk_core
+
 The read position advances in the tick cycle. The next cycle judges the new
 position's window and sets the frame's mute, and the one after that carries
 ``frame_start`` (cycle -1). Cycle 0 of the frame is therefore the third cycle
@@ -560,12 +590,13 @@ which opens for the first pending sample after each tick. It needs no other
 edges, because its count only moves at ticks.
 
 Always clocked are the low four bits of the core time, the frame timer's
-phase with its tick, borrow, ``frame_check`` and ``frame_start`` registers, the
-reference pulse edge, the clock divider, the clk_core synchronizers of the
-input FIFO and of the resets, and on clk_ain the reset and flush
-synchronizers, 68 flops in all. The upper 28 bits of the core time sit behind
-a local gate that opens when the low bits are about to carry, so they see one
-edge in 16. The two-stage delay of the core reset in front of the FIFO flush
+tick, ``frame_check`` and ``frame_start`` registers, the reference pulse edge,
+the clock divider, the clk_core synchronizers of the input FIFO and of the
+resets, and on clk_ain the reset and flush synchronizers, 35 flops in all. The
+upper 28 bits of the core time sit behind a local gate that opens when the low
+bits are about to carry, so they see one edge in 16. The frame timer's held
+phase has a gate of its own, which opens at the same edge, when
+``FRAME_STEP`` changes and for the blocks that run on every cycle. The two-stage delay of the core reset in front of the FIFO flush
 is not a crossing, and it runs on the input gate, which the core reset opens
 and the flush holds open. The two configuration reset synchronizers run on
 the divided clock ahead of the activity gate.
@@ -587,12 +618,14 @@ a few cycles of it:
      - phase correction, remaining error, ``ref_seen``
      - registered reference event, tick, loop update, core reset
 
-In idle the core time and the timer phase still change on every clock, so no
-subtractor may take them directly. The core time reaches the t_n subtractors
-only in the ``frame_start`` cycle and the stamp subtractors only while the
-FIFO offers a sample, and is zero otherwise. The phase error is formed from
-the phase and ``REF_PHASE`` captured at the pulse edge, rather than captured
-itself, because a subtractor in front of the capture would follow the phase.
+In idle the core time still changes on every clock, so no subtractor may take
+it directly. The core time reaches the t_n subtractors only in the
+``frame_start`` cycle and the stamp subtractors only while the FIFO offers a
+sample, and is zero otherwise. The timer phase is never formed in the frame
+timer, because the product of the block offset and ``FRAME_STEP`` would follow
+the core time. The pulse edge captures the held phase, the held step, the low
+four bits of the core time, the every-cycle flag and ``REF_PHASE``, and the
+phase and its error are formed from these captures.
 
 Registers that load on events sit behind enable gates that synthesis infers
 where it can, and at least 85% of the flops must be behind a clock gate.

@@ -56,7 +56,9 @@ module asrc_controller
   localparam logic [6:0] STEP_DT_OUT_LATE = 7'd72;
   localparam logic [6:0] STEP_DT_IN_LATE = 7'd95;
 
-  logic [31:0]       timer_phase;
+  logic [31:0]       phase_held;
+  logic [31:0]       step_held;
+  logic              every_edge;
   logic              tick;
   logic              frame_check;
   logic [31:0]       correction;
@@ -118,7 +120,9 @@ module asrc_controller
     .frame_step(config_fields.frame_step),
     .correction(correction),
     .core_time(core_time),
-    .phase(timer_phase),
+    .phase_held(phase_held),
+    .step_held(step_held),
+    .every_edge(every_edge),
     .tick(tick),
     .frame_check(frame_check),
     .frame_start(frame_start)
@@ -135,7 +139,9 @@ module asrc_controller
     .ref_timecode(ref_timecode),
     .ref_ptp_time(ref_ptp_time),
     .core_time(core_time),
-    .timer_phase(timer_phase),
+    .phase_held(phase_held),
+    .step_held(step_held),
+    .every_edge(every_edge),
     .ref_align(config_fields.ref_align),
     .ref_phase(config_fields.ref_phase),
     .phase_slew(config_fields.phase_slew),

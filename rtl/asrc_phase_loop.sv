@@ -1,7 +1,7 @@
 // Reference pulse capture and the slewed phase correction of the frame timer.
-// The rising edge of ref_pulse captures the reference times, the timer phase
-// and REF_PHASE behind the reference gate, which that edge opens in its own
-// cycle.
+// The rising edge of ref_pulse captures the reference times, the parts of the
+// timer phase and REF_PHASE behind the reference gate, which that edge opens
+// in its own cycle.
 // The error is then handed out to the frame timer at the following ticks,
 // whole or limited to PHASE_SLEW a frame.
 module asrc_phase_loop (
@@ -15,7 +15,9 @@ module asrc_phase_loop (
   input  logic [31:0] ref_timecode,
   input  logic [63:0] ref_ptp_time,
   input  logic [31:0] core_time,
-  input  logic [31:0] timer_phase,
+  input  logic [31:0] phase_held,
+  input  logic [31:0] step_held,
+  input  logic        every_edge,
   input  logic        ref_align,
   input  logic [31:0] ref_phase,
   input  logic [31:0] phase_slew,
@@ -37,6 +39,12 @@ module asrc_phase_loop (
   logic        gclk_correction;
   logic        ref_level;
   logic        ref_rise;
+  logic [31:0] edge_held;
+  logic [3:0]  edge_time;
+  logic        edge_every_cycle;
+  logic [3:0]  edge_offset;
+  logic [31:0] edge_step;
+  logic [35:0] edge_fold;
   logic [31:0] edge_phase;
   logic [31:0] edge_ref_phase;
   logic [31:0] phase_error;
@@ -78,16 +86,22 @@ module asrc_phase_loop (
     end
   end
 
-  // The error is formed from captures rather than captured itself, because
-  // the timer phase changes on every clock and would keep a subtractor in
-  // front of the capture toggling.
+  // The timer phase is rebuilt from captures of its held phase, step and the
+  // offset in its block, because forming it in the timer would keep a
+  // multiplier there toggling on every clock.
   always_ff @(posedge gclk_reference) begin
     if (ref_rise) begin
-      edge_phase <= timer_phase;
+      edge_held <= phase_held;
+      edge_step <= step_held;
+      edge_time <= core_time[3:0];
+      edge_every_cycle <= every_edge;
       edge_ref_phase <= ref_phase;
     end
   end
 
+  assign edge_offset = edge_every_cycle ? 4'd0 : edge_time;
+  assign edge_fold = edge_offset * edge_step;
+  assign edge_phase = edge_held + edge_fold[31:0];
   assign phase_error = edge_ref_phase - edge_phase;
 
   // correction limit
