@@ -10,8 +10,10 @@ module asrc_controller
 (
   input  logic                  clk_core,
   input  logic                  gclk_control,
+  input  logic                  gclk_reference,
   input  logic                  core_reset_n,
   input  logic                  core_sreset_n,
+  input  logic                  test_mode,
   input  config_t               config_fields,
   input  logic                  ref_pulse,
   input  logic [31:0]           ref_timecode,
@@ -34,7 +36,8 @@ module asrc_controller
   output logic [63:0]           frame_time,
   output status_t               status,
   output logic                  event_window_lost,
-  output logic                  clock_enable
+  output logic                  clock_enable,
+  output logic                  reference_enable
 );
 
   // Step s of the sequence is cycle s - 1 of the frame. The frame time must
@@ -53,7 +56,9 @@ module asrc_controller
   localparam logic [6:0] STEP_DT_OUT_LATE = 7'd72;
   localparam logic [6:0] STEP_DT_IN_LATE = 7'd95;
 
-  logic [31:0]       timer_phase;
+  logic [31:0]       phase_held;
+  logic [31:0]       step_held;
+  logic              every_edge;
   logic              tick;
   logic              frame_check;
   logic [31:0]       correction;
@@ -62,6 +67,7 @@ module asrc_controller
   logic [63:0]       ref_ptp_captured;
   logic [31:0]       ref_core_time_captured;
   logic              ref_seen;
+  logic              input_arrival;
 
   logic [6:0]        step;
   logic              running;
@@ -76,6 +82,7 @@ module asrc_controller
   logic [39:0]       product_slice;
   logic [27:0]       dt_out;
 
+  logic [31:0]       frame_core_time;
   logic [31:0]       stamp_difference;
   logic [15:0]       stamp_age;
   logic [15:0]       frame_index;
@@ -109,10 +116,13 @@ module asrc_controller
   asrc_frame_timer u_timer (
     .clk_core(clk_core),
     .core_reset_n(core_reset_n),
+    .test_mode(test_mode),
     .frame_step(config_fields.frame_step),
     .correction(correction),
     .core_time(core_time),
-    .phase(timer_phase),
+    .phase_held(phase_held),
+    .step_held(step_held),
+    .every_edge(every_edge),
     .tick(tick),
     .frame_check(frame_check),
     .frame_start(frame_start)
@@ -121,13 +131,17 @@ module asrc_controller
   asrc_phase_loop u_phase (
     .clk_core(clk_core),
     .gclk_control(gclk_control),
+    .gclk_reference(gclk_reference),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
+    .test_mode(test_mode),
     .ref_pulse(ref_pulse),
     .ref_timecode(ref_timecode),
     .ref_ptp_time(ref_ptp_time),
     .core_time(core_time),
-    .timer_phase(timer_phase),
+    .phase_held(phase_held),
+    .step_held(step_held),
+    .every_edge(every_edge),
     .ref_align(config_fields.ref_align),
     .ref_phase(config_fields.ref_phase),
     .phase_slew(config_fields.phase_slew),
@@ -137,6 +151,7 @@ module asrc_controller
     .whole_now(whole_now),
     .whole_next(whole_next),
     .ref_event(ref_event),
+    .capture_enable(reference_enable),
     .correction(correction),
     .ref_timecode_captured(ref_timecode_captured),
     .ref_ptp_captured(ref_ptp_captured),
@@ -157,6 +172,11 @@ module asrc_controller
     .read_position(read_position),
     .frame_pos(frame_pos)
   );
+
+  // t_n, the core time of the frame_start cycle
+  // It is held at zero in every other cycle, so the subtractors behind it
+  // stay still while the core time counts.
+  assign frame_core_time = frame_start ? core_time : 32'd0;
 
   // frame sequence, step 0 in the cycle of frame_start
   assign step_dt_in = divide_valid ? STEP_DT_IN_LATE : STEP_DT_IN;
@@ -189,7 +209,7 @@ module asrc_controller
     case (step)
       STEP_CAPTURE: begin
         multiplicand = config_fields.ns_per_cycle;
-        multiplier = {12'd0, core_time - ref_core_time_captured};
+        multiplier = {12'd0, frame_core_time - ref_core_time_captured};
       end
       STEP_TIME_SUM: begin
         multiplicand = config_fields.frame_step;
@@ -216,7 +236,7 @@ module asrc_controller
   );
 
   // stamp and reference taken at the start of the sequence, the age saturating
-  assign stamp_difference = core_time - stamp_time;
+  assign stamp_difference = frame_core_time - stamp_time;
 
   always_ff @(posedge gclk_control) begin
     if (running && step == STEP_CAPTURE) begin
@@ -256,6 +276,7 @@ module asrc_controller
   asrc_ratio_loop u_ratio (
     .gclk_control(gclk_control),
     .core_reset_n(core_reset_n),
+    .test_mode(test_mode),
     .core_sreset_n(core_sreset_n),
     .manual(config_fields.manual),
     .kp(config_fields.kp),
@@ -281,7 +302,6 @@ module asrc_controller
   );
 
   asrc_stream_control u_stream (
-    .clk_core(clk_core),
     .gclk_control(gclk_control),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
@@ -313,7 +333,8 @@ module asrc_controller
     .recentre(recentre),
     .start_next(start_next),
     .start_load(start_load),
-    .event_window_lost(event_window_lost)
+    .event_window_lost(event_window_lost),
+    .input_arrival(input_arrival)
   );
 
   always_ff @(posedge gclk_control) begin
@@ -343,6 +364,6 @@ module asrc_controller
   assign status.ref_core_time = ref_core_time_captured;
 
   // every source is a register
-  assign clock_enable = tick || frame_check || ref_event || running || loop_busy || !core_sreset_n;
+  assign clock_enable = tick || frame_check || ref_event || running || loop_busy || input_arrival || !core_sreset_n;
 
 endmodule

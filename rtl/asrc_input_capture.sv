@@ -6,6 +6,7 @@ module asrc_input_capture
   import asrc_pkg::*;
 (
   input  logic                   clk_ain,
+  input  logic                   gclk_ain,
   input  logic                   ain_reset_n,
   input  logic                   rst_ain_n,
   input  logic                   clk_core,
@@ -19,6 +20,7 @@ module asrc_input_capture
   input  logic [31:0]            core_time,
   output logic                   input_pending,
   output logic                   clock_enable,
+  output logic                   ain_clock_enable,
   output logic                   hist_push,
   output logic [2:0]             hist_push_sram,
   output logic [SRAM_ADDR_W-1:0] hist_push_address,
@@ -41,6 +43,7 @@ module asrc_input_capture
   logic [27:0]         read_data;
   logic                flush;
   logic                overflow_toggle;
+  logic                write_busy;
   logic                overflow_seen;
   logic                overflow_new;
   logic [3:0]          channel;
@@ -50,6 +53,7 @@ module asrc_input_capture
   logic                mismatch;
   logic                period_started;
   logic [3:0]          period_frames;
+  logic [31:0]         arrival_time;
   logic [31:0]         period_base;
   logic [31:0]         period_cycles;
   logic [31:0]         stamp_gap;
@@ -58,7 +62,10 @@ module asrc_input_capture
   logic                frame_begins;
 
   // sample register
-  always_ff @(posedge clk_ain or negedge ain_reset_n) begin
+  // ain_valid opens the clk_ain gate for the edge that takes the sample.
+  assign ain_clock_enable = ain_valid || write_busy;
+
+  always_ff @(posedge gclk_ain or negedge ain_reset_n) begin
     if (!ain_reset_n) begin
       sample_valid <= 1'b0;
     end else begin
@@ -66,7 +73,7 @@ module asrc_input_capture
     end
   end
 
-  always_ff @(posedge clk_ain) begin
+  always_ff @(posedge gclk_ain) begin
     if (ain_valid) begin
       sample_chan <= ain_chan;
       sample_data <= ain_data;
@@ -75,6 +82,7 @@ module asrc_input_capture
 
   asrc_input_fifo u_fifo (
     .clk_ain(clk_ain),
+    .gclk_ain(gclk_ain),
     .rst_ain_n(rst_ain_n),
     .clk_core(clk_core),
     .gclk_input(gclk_input),
@@ -85,7 +93,8 @@ module asrc_input_capture
     .read_valid(read_valid),
     .read_data(read_data),
     .flush(flush),
-    .overflow_toggle(overflow_toggle)
+    .overflow_toggle(overflow_toggle),
+    .write_busy(write_busy)
   );
 
   // channel order
@@ -135,9 +144,13 @@ module asrc_input_capture
   end
 
   // frame stamp
+  // The core time passes only with a sample, so the stamp subtractors below
+  // stay still while the input is idle.
+  assign arrival_time = read_valid ? core_time : 32'd0;
+
   always_ff @(posedge gclk_input) begin
     if (frame_begins) begin
-      stamp_time <= core_time;
+      stamp_time <= arrival_time;
       stamp_frame <= wr_frame;
     end
   end
@@ -161,8 +174,8 @@ module asrc_input_capture
   localparam logic [31:0] GAP_LIMIT_START = 32'd4096;
 
   assign frame_begins = accept && channel == 4'd0;
-  assign period_cycles = core_time - period_base;
-  assign stamp_gap = core_time - stamp_time;
+  assign period_cycles = arrival_time - period_base;
+  assign stamp_gap = arrival_time - stamp_time;
   assign gap_limit = input_period_valid ? {15'd0, input_period[19:3]} : GAP_LIMIT_START;
   assign input_resumed = !stamp_valid || (stamp_gap > gap_limit);
 
@@ -195,7 +208,7 @@ module asrc_input_capture
 
   always_ff @(posedge gclk_input) begin
     if (frame_begins && (input_resumed || !period_started || period_frames == 4'd15)) begin
-      period_base <= core_time;
+      period_base <= arrival_time;
     end
   end
 
@@ -235,6 +248,6 @@ module asrc_input_capture
   end
 
   assign input_pending = read_valid;
-  assign clock_enable = read_valid || hist_push || flush || (overflow_toggle != overflow_seen);
+  assign clock_enable = read_valid || hist_push || flush || (overflow_toggle != overflow_seen) || !core_sreset_n;
 
 endmodule

@@ -1,17 +1,23 @@
 // Reference pulse capture and the slewed phase correction of the frame timer.
-// The rising edge of ref_pulse captures the reference times and the phase
-// error on the free clock. The error is then handed out to the frame timer
-// at the following ticks, whole or limited to PHASE_SLEW a frame.
+// The rising edge of ref_pulse captures the reference times, the parts of the
+// timer phase and REF_PHASE behind the reference gate, which that edge opens
+// in its own cycle.
+// The error is then handed out to the frame timer at the following ticks,
+// whole or limited to PHASE_SLEW a frame.
 module asrc_phase_loop (
   input  logic        clk_core,
   input  logic        gclk_control,
+  input  logic        gclk_reference,
   input  logic        core_reset_n,
   input  logic        core_sreset_n,
+  input  logic        test_mode,
   input  logic        ref_pulse,
   input  logic [31:0] ref_timecode,
   input  logic [63:0] ref_ptp_time,
   input  logic [31:0] core_time,
-  input  logic [31:0] timer_phase,
+  input  logic [31:0] phase_held,
+  input  logic [31:0] step_held,
+  input  logic        every_edge,
   input  logic        ref_align,
   input  logic [31:0] ref_phase,
   input  logic [31:0] phase_slew,
@@ -21,6 +27,7 @@ module asrc_phase_loop (
   input  logic        whole_now,
   input  logic        whole_next,
   output logic        ref_event,
+  output logic        capture_enable,
   output logic [31:0] correction,
   output logic [31:0] ref_timecode_captured,
   output logic [63:0] ref_ptp_captured,
@@ -28,8 +35,18 @@ module asrc_phase_loop (
   output logic        ref_seen
 );
 
+  logic        correction_clock_enable;
+  logic        gclk_correction;
   logic        ref_level;
   logic        ref_rise;
+  logic [31:0] edge_held;
+  logic [3:0]  edge_time;
+  logic        edge_every_cycle;
+  logic [3:0]  edge_offset;
+  logic [31:0] edge_step;
+  logic [35:0] edge_fold;
+  logic [31:0] edge_phase;
+  logic [31:0] edge_ref_phase;
   logic [31:0] phase_error;
   logic [31:0] remaining;
   logic        take_error;
@@ -53,7 +70,11 @@ module asrc_phase_loop (
   end
 
   // captures at the edge
-  always_ff @(posedge clk_core) begin
+  // The reference gate opens on ref_rise itself, a term from the port, so
+  // the captures take the inputs of the edge cycle and need no hold of them.
+  assign capture_enable = ref_rise || !core_sreset_n;
+
+  always_ff @(posedge gclk_reference) begin
     if (!core_sreset_n) begin
       ref_timecode_captured <= 32'd0;
       ref_ptp_captured <= 64'd0;
@@ -65,11 +86,23 @@ module asrc_phase_loop (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The timer phase is rebuilt from captures of its held phase, step and the
+  // offset in its block, because forming it in the timer would keep a
+  // multiplier there toggling on every clock.
+  always_ff @(posedge gclk_reference) begin
     if (ref_rise) begin
-      phase_error <= ref_phase - timer_phase;
+      edge_held <= phase_held;
+      edge_step <= step_held;
+      edge_time <= core_time[3:0];
+      edge_every_cycle <= every_edge;
+      edge_ref_phase <= ref_phase;
     end
   end
+
+  assign edge_offset = edge_every_cycle ? 4'd0 : edge_time;
+  assign edge_fold = edge_offset * edge_step;
+  assign edge_phase = edge_held + edge_fold[31:0];
+  assign phase_error = edge_ref_phase - edge_phase;
 
   // correction limit
   assign take_error = ref_event && ref_align;
@@ -92,10 +125,20 @@ module asrc_phase_loop (
     end
   end
 
+  // correction clock, for the few cycles of a frame that move the correction
+  assign correction_clock_enable = ref_event || tick || update || !core_sreset_n;
+
+  asrc_clock_gate u_correction_gate (
+    .clk(gclk_control),
+    .enable(correction_clock_enable),
+    .test_mode(test_mode),
+    .gated_clk(gclk_correction)
+  );
+
   // The error was measured before the correction of a tick in this or the
   // previous cycle reached the phase, so that correction is taken off. The
   // sequence started by that tick sets the next correction.
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+  always_ff @(posedge gclk_correction or negedge core_reset_n) begin
     if (!core_reset_n) begin
       remaining <= 32'd0;
       correction <= 32'd0;
@@ -113,7 +156,7 @@ module asrc_phase_loop (
     end
   end
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_correction) begin
     if (!core_sreset_n) begin
       ref_seen <= 1'b0;
     end else if (ref_event) begin
