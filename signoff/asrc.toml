@@ -26,10 +26,10 @@ name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
 reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell of the kit"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in after synthesis"
+reason = "scan flops and chains are put in after synthesis, and the scan step ties the test enables of the clock gates that synthesis inferred to test_mode"
 
 # Feed points
 # The chip's grid joins the block only at the west and east ends of the met5
