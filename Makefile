@@ -156,9 +156,11 @@ clock-route-fault:
 
 # Sign-off of the routed design, then the project's own checks
 # Four jobs keep a whole run of this size within about 24 GB.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def || status=1; \
 	  $(MAKE) --no-print-directory clock-route-fault || status=1; \

@@ -31,6 +31,14 @@ set_clock_uncertainty -hold 0.050 [get_clocks clk_ain]
 # bypasses only for scan shift.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan enable off at sign-off
+# The flow leaves scan_en free so that repair sees the shift paths too. The
+# sign-off run holds it low, as in operation, so that only the real port
+# paths count for port timing and skew.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Boundary drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

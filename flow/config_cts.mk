@@ -11,8 +11,12 @@ export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_ENTRY_DEPTH = 40
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_entry.tcl
 export CTS_BUF_DISTANCE = 300
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 80
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 60
+# Strong inverters drive the sink clusters. The tree builder's own choice,
+# down to inv_1, left leaf edges of 0.38 ns at the slow corner in the MAC
+# array's tree, where clkinv_8 and clkinv_16 give 0.17 ns.
+export CTS_LEAF_CELLS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 
 # Repair behind the tree
 # The flow's own repair would time the ports against the SDC read before

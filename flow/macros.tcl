@@ -1,6 +1,6 @@
 # Macro rows, channel blockages and placement guides
 
-global block dbu core_x0 pitch top_offset height
+global block dbu core_x0 pitch top_offset height segment
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -119,13 +119,15 @@ proc guide {name box insts} {
 }
 
 set middle_y [expr {($channel_y0 + $channel_y1) / 2.0}]
-set capture_depth 60
+set capture_depth 30
+set segment 50
 set lane_depth 260
 set half_gap [expr {$gap / 2.0}]
 set lanes [dict create]
 set slot {}
 set output {}
 set gates {}
+set core_clock [[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set name [string map {\\ {}} [$inst getName]]
@@ -135,46 +137,66 @@ foreach inst [$block getInsts] {
     lappend slot $inst
   } elseif {[string match u_output/* $name]} {
     lappend output $inst
-  } elseif {[regexp {^u_clocks/u_[a-z_]+_gate/u_cell$} $name]} {
+  } elseif {[regexp {^u_clocks/u_[a-z_]+_gate/u_cell$} $name] && [[$inst findITerm CLK] getNet] eq $core_clock} {
     lappend gates $inst
   }
 }
 
-# Capture flops of each history SRAM sit close to its dout0 pins, since
-# those pins drive at most 27.6 fF.
-set capture [dict create]
-foreach entry $history {
-  lassign $entry index inst
-  set flops {}
+# Read capture
+# Each SRAM output pin drives at most 27.6 fF, so the flops that take its
+# dout0 stand in strips along the pin edge, one for every 50 um of pins,
+# which keeps each flop within about 60 um of its pin.
+proc capture_flops {inst} {
+  set flops [dict create]
   foreach iterm [$inst getITerms] {
     if {![string match dout0* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    set pin_x [expr {[[$iterm getBBox] xCenter] / double($::dbu)}]
     foreach sink [$net getITerms] {
       set cell [$sink getInst]
-      if {$cell ne $inst && [regexp $::env(FLOP_REGEX) [[$cell getMaster] getName]]} { lappend flops $cell }
+      if {$cell ne $inst && [regexp $::env(FLOP_REGEX) [[$cell getMaster] getName]]} {
+        dict lappend flops $pin_x $cell
+      }
     }
   }
-  dict set capture $index [lsort -unique $flops]
+  return $flops
 }
 
+proc capture_guides {name inst y0 y1} {
+  global segment
+  set x0 [expr {[[$inst getBBox] xMin] / double($::dbu)}]
+  set strips [dict create]
+  dict for {pin_x cells} [capture_flops $inst] {
+    dict lappend strips [expr {int(($pin_x - $x0) / $segment)}] {*}$cells
+  }
+  set captured {}
+  foreach index [lsort -integer [dict keys $strips]] {
+    set cells [lsort -unique [dict get $strips $index]]
+    set strip_x0 [expr {$x0 + $index * $segment}]
+    guide ${name}_$index [list $strip_x0 $y0 [expr {$strip_x0 + $segment}] $y1] $cells
+    lappend captured {*}$cells
+  }
+  return $captured
+}
+
+set captured {}
 foreach entry $history {
   lassign $entry index inst
   set column [expr {$index % 4}]
   set x [lindex $row_x $column]
   set x0 [expr {max($channel_x0, $x - $half_gap)}]
   set x1 [expr {min($core_x1 - $inset, $x + $width + $half_gap)}]
-  set flops [dict get $capture $index]
   if {$index < 4} {
-    set capture_box [list $x0 [expr {$north_y - $capture_depth}] $x1 $north_y]
+    set flops [capture_guides capture_$index $inst [expr {$north_y - $capture_depth}] $north_y]
     set lane_y0 [expr {$index == 0 ? $even_y + $height : $north_y - $lane_depth}]
     set lane_box [list $x0 $lane_y0 $x1 [expr {$north_y - $capture_depth}]]
   } else {
-    set capture_box [list $x0 $channel_y0 $x1 [expr {$channel_y0 + $capture_depth}]]
+    set flops [capture_guides capture_$index $inst $channel_y0 [expr {$channel_y0 + $capture_depth}]]
     set lane_y1 [expr {$index == 4 ? $odd_y : $channel_y0 + $lane_depth}]
     set lane_box [list $x0 [expr {$channel_y0 + $capture_depth}] $x1 $lane_y1]
   }
-  if {[llength $flops]} { guide capture_$index $capture_box $flops }
+  lappend captured {*}$flops
   if {[dict exists $lanes $index]} {
     set members {}
     foreach cell [dict get $lanes $index] {
@@ -184,8 +206,24 @@ foreach entry $history {
   }
 }
 
-set slot_box [list $channel_x0 [expr {$odd_y + $height}] [expr {$channel_x0 + $width + $gap}] $even_y]
-set captured [concat {*}[dict values $capture]]
+# Slot between the coefficient banks
+# Both banks' read captures line their pin edges. The configuration
+# registers that drive the banks' din0 join the slot, since their long nets
+# there broke the transition limit.
+set slot_y0 [expr {$odd_y + $height}]
+lappend captured {*}[capture_guides coef_even $bank_even [expr {$even_y - $capture_depth}] $even_y]
+lappend captured {*}[capture_guides coef_odd $bank_odd $slot_y0 [expr {$slot_y0 + $capture_depth}]]
+foreach bank [list $bank_even $bank_odd] {
+  foreach iterm [$bank getITerms] {
+    if {![string match din0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[regexp $::env(FLOP_REGEX) [[$cell getMaster] getName]] && $cell ni $slot} { lappend slot $cell }
+  }
+}
+set slot_box [list $channel_x0 [expr {$slot_y0 + $capture_depth}] [expr {$channel_x0 + $width + $gap}] \
+  [expr {$even_y - $capture_depth}]]
 set members {}
 foreach cell $slot {
   if {$cell ni $captured} { lappend members $cell }
@@ -195,5 +233,18 @@ set east_x1 [expr {$core_x1 - $inset}]
 guide output [list [expr {$east_x1 - 400}] [expr {$middle_y - 250}] $east_x1 [expr {$middle_y + 250}]] $output
 
 # Root clock gates below the clock entry, between H1 and H2
+# Each clk_core gate gets a box of its own, 100 um from the next, which no
+# other cell enters. The router tapers a root wire in the routing cells
+# around each pin, so the gates stand several cells apart and the wires
+# between them keep to met3 and met4.
+# The clk_ain gate and the configuration activity gate stay free and go to
+# their own registers.
 set entry_x [expr {([lindex $row_x 1] + $width + [lindex $row_x 2]) / 2.0}]
-guide root_gates [list [expr {$entry_x - 40}] [expr {$middle_y - 40}] [expr {$entry_x + 40}] [expr {$middle_y + 40}]] $gates
+set columns 4
+set number 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set x [expr {$entry_x + ($number % $columns - ($columns - 1) / 2.0) * 100}]
+  set y [expr {$middle_y + ($number / $columns - 0.5) * 100}]
+  guide root_gate_$number [list [expr {$x - 7}] [expr {$y - 5.5}] [expr {$x + 7}] [expr {$y + 5.5}]] [list $gate]
+  incr number
+}
