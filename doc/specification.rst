@@ -879,7 +879,9 @@ to the synthesized one.
      - 37,000
      - 26,012
 
-The synthesized figures are those of the run recorded in *Fulda-ASRC runs*
-(synthesis after the multiplier change), with 5,926 flops, 91.4% of them
-behind a clock gate. ``LANES`` in the package takes 4 or 8, the values in the
+The synthesized figures are those of the synthesis after the multiplier
+change, with 5,926 flops, 91.4% of them behind a clock gate. The idle-power
+rework that followed added about 2,200 cells, mostly in the controller, for
+28,217 in all at the second whole sign-off, with 99.4% of the flops behind a
+clock gate. ``LANES`` in the package takes 4 or 8, the values in the
 required range that divide the 16 channels evenly.

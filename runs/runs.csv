@@ -10,3 +10,4 @@ route-4,2026-12-20,final,0.402,0.00,0.124,563,0,3372583,whole sign-off (WNS and 
 route-5,2026-12-20,final,0.204,0.00,0.117,772,0,3364564,repair at global route without the footprint rule; quick loop only (slack electrical clocks): 36 slew pins (from 73) (2026-12-20_route_repair_footprint.rst)
 route-6,2026-12-20,final,0.264,0.00,0.112,1562,0,,idle-power RTL; capture strips at the SRAM pins; quick loop only (slack electrical clocks): 0 slew and 9 capacitance pins; 441 clock pins over 150 ps (2026-12-20_route_idle_power_rtl.rst)
 route-7,2026-12-20,final,0.214,0.00,0.115,1735,0,3404707,leaf inverters named; halfway buffers on small clock nets; quick loop only: 0 capacitance and 0 clock-slew pins; port skew 1.705 ns (2026-12-20_route_idle_power_rtl.rst)
+route-8,2026-12-20,final,0.191,0.00,0.115,1561,0,3400480,whole sign-off (WNS and hold from it): only port skew fails (1.695 ns); DRC LVS routing antennas gatesim equiv rtl pass; idle power 20.0% (2026-12-20_second_signoff.rst)

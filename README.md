@@ -14,32 +14,33 @@ transitions, root clock nets on met3 and met4 at double width).
 
 ![Routed layout](runs/asrc_routed.png)
 
-**Status: not signed off.** The first whole sign-off ended SIGNOFF FAIL with
-the misses listed in `signoff/pending`; the block is not yet at RTL freeze.
+**Status: not signed off.** The second whole sign-off, on route-8 of the
+idle-power RTL, leaves one real miss, the port-register skew, which stands
+in `signoff/pending` with the idle power and the root clock wires. The block
+is not yet at RTL freeze.
 
 ## Targets and results
 
 Figures name their run (records in `runs/`) and the commit they come from.
-The whole sign-off ran on route-4, whose RTL is that of commit 69049be; the
-idle-power rework (merge f12fb14) came after it and has been measured only
-on its synthesized netlist so far.
+The second whole sign-off ran on route-8, the idle-power RTL (merge f12fb14)
+with the flow of commit 208013f.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60, OCV and aging derate | slack >= 0 | +0.402 ns | sign-off of route-4, 69049be |
-| Hold, ff_n40C_1v95 | slack >= 0 | +0.124 ns | sign-off of route-4, 69049be |
-| Scan shift setup at 25 MHz | slack >= 0 | -12.696 ns (open) | sign-off of route-4, 69049be |
+| clk_core setup, ss_100C_1v60, OCV and aging derate | slack >= 0 | +0.191 ns | sign-off of route-8, 208013f |
+| Hold, ff_n40C_1v95 | slack >= 0 | +0.115 ns | sign-off of route-8, 208013f |
+| Scan shift setup at 25 MHz | slack >= 0 | +4.019 ns | sign-off of route-8, 208013f |
 | Frame time, 16 x 64 / lanes + 16 cycles | <= 144 cycles | 143 cycles, 8 lanes | bench workload, b2da02d |
 | History address to registered sample | <= 10 cycles, constant | 4 cycles, constant | bench workload, b2da02d |
-| Data transition, long-life grade | <= 0.75 ns | 73 pins over, worst 2.848 ns (open) | sign-off of route-4, 69049be |
-| Clock-pin transition at tt | <= 150 ps | 303 ps, 839 pins over (open) | sign-off of route-4, 69049be |
-| Port-register skew, ss | <= 0.5 ns | 1.545 ns (open) | sign-off of route-4, 69049be |
-| Root clock nets on met3/met4 at double width | 0 faults | 19 short wires off (open) | `make clock-route-report`, route-4 |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.20% | sign-off of route-4, 69049be |
-| Idle standard-cell power | <= 15% of full load | 53.6% on the layout before the rework; 12.8% on the synthesized netlist after it | `make check-power`, 69049be and f12fb14 |
-| Flops behind clock gates | >= 85% | 91.3% on the layout; 99.4% synthesized after the rework | `make check-gating`, 69049be and f12fb14 |
-| Starting utilization, 1.5:1 outline | 45% | 45.0% after synthesis, 46.9% placed | floorplan check, a3c1416 |
-| DRC, LVS, routing, antennas | clean | 0 markers, clean, 0 violations, 0 | sign-off of route-4, 69049be |
+| Data transition and load, long-life grade | <= 0.75 ns, Liberty loads | 0 pins over | sign-off of route-8, 208013f |
+| Clock-pin transition at tt | <= 150 ps | 114 ps | sign-off of route-8, 208013f |
+| Port-register skew, ss | <= 0.5 ns | 1.695 ns (open) | sign-off of route-8, 208013f |
+| Root clock nets on met3/met4 at double width | 0 faults | 41 wires off (open) | `make clock-route-report`, route-8 |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.20% | sign-off of route-8, 208013f |
+| Idle standard-cell power | <= 15% of full load | 20.0% on the layout (open); 12.8% on the synthesized netlist | `make check-power`, route-8 and f12fb14 |
+| Flops behind clock gates | >= 85% | 99.4% on the layout | `make check-gating`, route-8 |
+| Starting utilization, 1.5:1 outline | 45% | 45.0% after the first synthesis (a3c1416); 48.0% routed with taps and repair | floorplan check; sign-off of route-8, 208013f |
+| DRC, LVS, routing, antennas | clean | 0 markers, clean, 0 violations, 0 | sign-off of route-8, 208013f |
 | Coverage, lines and branches | >= 90% | 98.2% and 95.9% | CI function checks, b2da02d |
 | Mutants, all and control logic | >= 26 of 30, >= 14 of 20 | 27 and 18 | CI function checks, b2da02d |
 
@@ -51,13 +52,17 @@ corners, DRC, LVS, routing, antennas, IR drop, gate-level simulation,
 coverage, mutants, the scan shift simulation through all eight chains, the
 power-up check of the control outputs, and the hand-off views.
 
-Open, each with its figure and cause in `signoff/pending`: equivalence of 28
-input-sample registers (the scan step's test-enable rewiring, now held at 0
-in the configuration), scan-shift setup, clock skew and clock-pin transition,
-data transition and SRAM output load, the root clock wires around the root
-gates, the first `runs/signoff.csv` row, and the idle power target, which the
-rework meets on the synthesized netlist but which has not yet been measured
-on a layout of the new RTL. RTL freeze is not declared.
+Also closed in the second round: equivalence with the synthesized netlist
+and the RTL, scan-shift setup, clock-pin transition, data transition and
+SRAM output load, and the first `runs/signoff.csv` row.
+
+Open, each with its figure and cause in `signoff/pending`: the port-register
+skew of clk_core (the gated trees are built one by one and not balanced
+against each other), the idle power on the layout (the tree of the ungated
+registers spans the die), and the root clock wires that the router tapers
+near the pins. The locked limits also carry a planned size of 74,000 cells,
+twice the requirements' 37,000; this stands as an open item of its own. RTL
+freeze is not declared.
 
 ## Building and testing
 
