@@ -1,4 +1,7 @@
 run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,notes
+synth-1,2026-12-20,synthesis,,,,,,307771,26218 cells; LANES stays 8 (2026-12-20_synthesis_first.rst)
+place-1,2026-12-20,place,-0.77,-5.95,,,,,lane 5 multiplier stage 13.25 ns (2026-12-20_placement_lane_multiplier.rst)
+place-2,2026-12-20,place,0.44,0.00,,,,,four compressor levels and recoding before the register (2026-12-20_placement_lane_multiplier.rst)
 cts-1,2026-12-20,cts,0.22,0.00,0.10,,,3336147,flow view of both corners; clk_cfg_out at 3.20 ns transition (2026-12-20_cts_clock_entry.rst)
 cts-2,2026-12-20,cts,-1.73,-564.86,0.11,,,3338753,rewritten MAC lane; tree latency 1.5 to 4.7 ns at 150 um buffer distance (2026-12-20_cts_tree_latency.rst)
 cts-3,2026-12-20,cts,0.40,0.00,0.10,,,3331878,trial at 400 um buffer distance; leaf transitions to 0.41 ns (2026-12-20_cts_tree_latency.rst)
