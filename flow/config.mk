@@ -24,12 +24,13 @@ export ADDITIONAL_LIBS = $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_
 
 # Floorplan
 # The core is 1.5:1 and sized so that the cells of the scan netlist and the
-# ten SRAMs fill 45% of it: 339,786 um2 of cells with every flop at its scan
-# twin's area, plus 2,845,385 um2 of SRAMs, over 7,080,930 um2 of core
-# (scripts/floorplan_size.py on the synthesized netlist). Core and die edges
-# lie on the site and row grid, with a margin of about 10 um for the pins.
-export CORE_AREA = 10.12 10.88 3268.30 2184.16
-export DIE_AREA = 0 0 3278.42 2195.04
+# ten SRAMs fill 45% of it: 361,515 um2 of cells with every flop at its scan
+# twin's area, plus 2,845,385 um2 of SRAMs, over 7,123,717 um2 of core
+# (scripts/floorplan_size.py on the synthesized netlist of the RTL freeze).
+# Core and die edges lie on the site and row grid, with a margin of about
+# 10 um for the pins.
+export CORE_AREA = 10.12 10.88 3279.80 2189.60
+export DIE_AREA = 0 0 3289.92 2200.48
 
 # Macros and guides
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
@@ -54,6 +55,11 @@ export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/pdn_pins.tcl
 export CLOCK_CORRIDOR = 10
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
+# Clock pins, width and length in um; clk_ain's, on the west edge, in x
+# and y, and the height of its centre
+export CLOCK_PIN_SIZE = 0.6 2.0
+export CLOCK_AIN_PIN_SIZE = 2.0 4.0
+export CLOCK_AIN_PIN_Y = 1405.22
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 

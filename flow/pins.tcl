@@ -30,9 +30,16 @@ foreach inst [$block getInsts] {
 }
 set gap_x [lsort -integer -index 0 $gap_x]
 set entry_x [expr {([lindex $gap_x 1 1] + [lindex $gap_x 2 0]) / 2.0 / $dbu}]
-place_pin -pin_name clk_core -layer met4 -location [list $entry_x $die_y1] -force_to_die_boundary
+# The two clock inputs have pins of twice the minimum width, as wide as
+# the root clock rule's wires, which otherwise narrowed to the pin for 1.2
+# to 1.5 um. clk_ain enters from the west beside the audio inputs.
+place_pin -pin_name clk_core -layer met4 -location [list $entry_x $die_y1] -pin_size $::env(CLOCK_PIN_SIZE) \
+  -force_to_die_boundary
 place_pin -pin_name clk_cfg_out -layer met4 -location [list $entry_x 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names clk_ain -region left:*
+# clk_ain's pin reaches over the rows of its entry buffer, so that its wire
+# leaves the pin on met3 and not by a jog of single-width met4.
+place_pin -pin_name clk_ain -layer met3 -location [list 0 $::env(CLOCK_AIN_PIN_Y)] \
+  -pin_size $::env(CLOCK_AIN_PIN_SIZE) -force_to_die_boundary
 
 # West: audio in
 set_io_pin_constraint -pin_names [concat [ports ain_*] rst_ain_n] -region left:*

@@ -31,66 +31,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the scan step ties the test enables of the clock gates that synthesis inferred to test_mode"
 
-# Feed points
 # The chip's grid joins the block only at the west and east ends of the met5
-# straps, 52 for each rail at a pitch of 41.4 um, so drop is analysed from
-# there alone.
+# straps, at a pitch of 41.4 um for each rail, so drop is analysed from there
+# alone.
+# Feed points (written by scripts/power_sources.py from the floorplan DEF)
 [power]
 sources.VDD = [
-  ["met5", 1.0, 52.28], ["met5", 3277.42, 52.28], ["met5", 1.0, 93.68], ["met5", 3277.42, 93.68],
-  ["met5", 1.0, 135.08], ["met5", 3277.42, 135.08], ["met5", 1.0, 176.48], ["met5", 3277.42, 176.48],
-  ["met5", 1.0, 217.88], ["met5", 3277.42, 217.88], ["met5", 1.0, 259.28], ["met5", 3277.42, 259.28],
-  ["met5", 1.0, 300.68], ["met5", 3277.42, 300.68], ["met5", 1.0, 342.08], ["met5", 3277.42, 342.08],
-  ["met5", 1.0, 383.48], ["met5", 3277.42, 383.48], ["met5", 1.0, 424.88], ["met5", 3277.42, 424.88],
-  ["met5", 1.0, 466.28], ["met5", 3277.42, 466.28], ["met5", 1.0, 507.68], ["met5", 3277.42, 507.68],
-  ["met5", 1.0, 549.08], ["met5", 3277.42, 549.08], ["met5", 1.0, 590.48], ["met5", 3277.42, 590.48],
-  ["met5", 1.0, 631.88], ["met5", 3277.42, 631.88], ["met5", 1.0, 673.28], ["met5", 3277.42, 673.28],
-  ["met5", 1.0, 714.68], ["met5", 3277.42, 714.68], ["met5", 1.0, 756.08], ["met5", 3277.42, 756.08],
-  ["met5", 1.0, 797.48], ["met5", 3277.42, 797.48], ["met5", 1.0, 838.88], ["met5", 3277.42, 838.88],
-  ["met5", 1.0, 880.28], ["met5", 3277.42, 880.28], ["met5", 1.0, 921.68], ["met5", 3277.42, 921.68],
-  ["met5", 1.0, 963.08], ["met5", 3277.42, 963.08], ["met5", 1.0, 1004.48], ["met5", 3277.42, 1004.48],
-  ["met5", 1.0, 1045.88], ["met5", 3277.42, 1045.88], ["met5", 1.0, 1087.28], ["met5", 3277.42, 1087.28],
-  ["met5", 1.0, 1128.68], ["met5", 3277.42, 1128.68], ["met5", 1.0, 1170.08], ["met5", 3277.42, 1170.08],
-  ["met5", 1.0, 1211.48], ["met5", 3277.42, 1211.48], ["met5", 1.0, 1252.88], ["met5", 3277.42, 1252.88],
-  ["met5", 1.0, 1294.28], ["met5", 3277.42, 1294.28], ["met5", 1.0, 1335.68], ["met5", 3277.42, 1335.68],
-  ["met5", 1.0, 1377.08], ["met5", 3277.42, 1377.08], ["met5", 1.0, 1418.48], ["met5", 3277.42, 1418.48],
-  ["met5", 1.0, 1459.88], ["met5", 3277.42, 1459.88], ["met5", 1.0, 1501.28], ["met5", 3277.42, 1501.28],
-  ["met5", 1.0, 1542.68], ["met5", 3277.42, 1542.68], ["met5", 1.0, 1584.08], ["met5", 3277.42, 1584.08],
-  ["met5", 1.0, 1625.48], ["met5", 3277.42, 1625.48], ["met5", 1.0, 1666.88], ["met5", 3277.42, 1666.88],
-  ["met5", 1.0, 1708.28], ["met5", 3277.42, 1708.28], ["met5", 1.0, 1749.68], ["met5", 3277.42, 1749.68],
-  ["met5", 1.0, 1791.08], ["met5", 3277.42, 1791.08], ["met5", 1.0, 1832.48], ["met5", 3277.42, 1832.48],
-  ["met5", 1.0, 1873.88], ["met5", 3277.42, 1873.88], ["met5", 1.0, 1915.28], ["met5", 3277.42, 1915.28],
-  ["met5", 1.0, 1956.68], ["met5", 3277.42, 1956.68], ["met5", 1.0, 1998.08], ["met5", 3277.42, 1998.08],
-  ["met5", 1.0, 2039.48], ["met5", 3277.42, 2039.48], ["met5", 1.0, 2080.88], ["met5", 3277.42, 2080.88],
-  ["met5", 1.0, 2122.28], ["met5", 3277.42, 2122.28], ["met5", 1.0, 2163.68], ["met5", 3277.42, 2163.68],
+  ["met5", 1.00, 52.28], ["met5", 3288.92, 52.28], ["met5", 1.00, 93.68], ["met5", 3288.92, 93.68],
+  ["met5", 1.00, 135.08], ["met5", 3288.92, 135.08], ["met5", 1.00, 176.48], ["met5", 3288.92, 176.48],
+  ["met5", 1.00, 217.88], ["met5", 3288.92, 217.88], ["met5", 1.00, 259.28], ["met5", 3288.92, 259.28],
+  ["met5", 1.00, 300.68], ["met5", 3288.92, 300.68], ["met5", 1.00, 342.08], ["met5", 3288.92, 342.08],
+  ["met5", 1.00, 383.48], ["met5", 3288.92, 383.48], ["met5", 1.00, 424.88], ["met5", 3288.92, 424.88],
+  ["met5", 1.00, 466.28], ["met5", 3288.92, 466.28], ["met5", 1.00, 507.68], ["met5", 3288.92, 507.68],
+  ["met5", 1.00, 549.08], ["met5", 3288.92, 549.08], ["met5", 1.00, 590.48], ["met5", 3288.92, 590.48],
+  ["met5", 1.00, 631.88], ["met5", 3288.92, 631.88], ["met5", 1.00, 673.28], ["met5", 3288.92, 673.28],
+  ["met5", 1.00, 714.68], ["met5", 3288.92, 714.68], ["met5", 1.00, 756.08], ["met5", 3288.92, 756.08],
+  ["met5", 1.00, 797.48], ["met5", 3288.92, 797.48], ["met5", 1.00, 838.88], ["met5", 3288.92, 838.88],
+  ["met5", 1.00, 880.28], ["met5", 3288.92, 880.28], ["met5", 1.00, 921.68], ["met5", 3288.92, 921.68],
+  ["met5", 1.00, 963.08], ["met5", 3288.92, 963.08], ["met5", 1.00, 1004.48], ["met5", 3288.92, 1004.48],
+  ["met5", 1.00, 1045.88], ["met5", 3288.92, 1045.88], ["met5", 1.00, 1087.28], ["met5", 3288.92, 1087.28],
+  ["met5", 1.00, 1128.68], ["met5", 3288.92, 1128.68], ["met5", 1.00, 1170.08], ["met5", 3288.92, 1170.08],
+  ["met5", 1.00, 1211.48], ["met5", 3288.92, 1211.48], ["met5", 1.00, 1252.88], ["met5", 3288.92, 1252.88],
+  ["met5", 1.00, 1294.28], ["met5", 3288.92, 1294.28], ["met5", 1.00, 1335.68], ["met5", 3288.92, 1335.68],
+  ["met5", 1.00, 1377.08], ["met5", 3288.92, 1377.08], ["met5", 1.00, 1418.48], ["met5", 3288.92, 1418.48],
+  ["met5", 1.00, 1459.88], ["met5", 3288.92, 1459.88], ["met5", 1.00, 1501.28], ["met5", 3288.92, 1501.28],
+  ["met5", 1.00, 1542.68], ["met5", 3288.92, 1542.68], ["met5", 1.00, 1584.08], ["met5", 3288.92, 1584.08],
+  ["met5", 1.00, 1625.48], ["met5", 3288.92, 1625.48], ["met5", 1.00, 1666.88], ["met5", 3288.92, 1666.88],
+  ["met5", 1.00, 1708.28], ["met5", 3288.92, 1708.28], ["met5", 1.00, 1749.68], ["met5", 3288.92, 1749.68],
+  ["met5", 1.00, 1791.08], ["met5", 3288.92, 1791.08], ["met5", 1.00, 1832.48], ["met5", 3288.92, 1832.48],
+  ["met5", 1.00, 1873.88], ["met5", 3288.92, 1873.88], ["met5", 1.00, 1915.28], ["met5", 3288.92, 1915.28],
+  ["met5", 1.00, 1956.68], ["met5", 3288.92, 1956.68], ["met5", 1.00, 1998.08], ["met5", 3288.92, 1998.08],
+  ["met5", 1.00, 2039.48], ["met5", 3288.92, 2039.48], ["met5", 1.00, 2080.88], ["met5", 3288.92, 2080.88],
+  ["met5", 1.00, 2122.28], ["met5", 3288.92, 2122.28], ["met5", 1.00, 2163.68], ["met5", 3288.92, 2163.68],
 ]
 sources.VSS = [
-  ["met5", 1.0, 31.58], ["met5", 3277.42, 31.58], ["met5", 1.0, 72.98], ["met5", 3277.42, 72.98],
-  ["met5", 1.0, 114.38], ["met5", 3277.42, 114.38], ["met5", 1.0, 155.78], ["met5", 3277.42, 155.78],
-  ["met5", 1.0, 197.18], ["met5", 3277.42, 197.18], ["met5", 1.0, 238.58], ["met5", 3277.42, 238.58],
-  ["met5", 1.0, 279.98], ["met5", 3277.42, 279.98], ["met5", 1.0, 321.38], ["met5", 3277.42, 321.38],
-  ["met5", 1.0, 362.78], ["met5", 3277.42, 362.78], ["met5", 1.0, 404.18], ["met5", 3277.42, 404.18],
-  ["met5", 1.0, 445.58], ["met5", 3277.42, 445.58], ["met5", 1.0, 486.98], ["met5", 3277.42, 486.98],
-  ["met5", 1.0, 528.38], ["met5", 3277.42, 528.38], ["met5", 1.0, 569.78], ["met5", 3277.42, 569.78],
-  ["met5", 1.0, 611.18], ["met5", 3277.42, 611.18], ["met5", 1.0, 652.58], ["met5", 3277.42, 652.58],
-  ["met5", 1.0, 693.98], ["met5", 3277.42, 693.98], ["met5", 1.0, 735.38], ["met5", 3277.42, 735.38],
-  ["met5", 1.0, 776.78], ["met5", 3277.42, 776.78], ["met5", 1.0, 818.18], ["met5", 3277.42, 818.18],
-  ["met5", 1.0, 859.58], ["met5", 3277.42, 859.58], ["met5", 1.0, 900.98], ["met5", 3277.42, 900.98],
-  ["met5", 1.0, 942.38], ["met5", 3277.42, 942.38], ["met5", 1.0, 983.78], ["met5", 3277.42, 983.78],
-  ["met5", 1.0, 1025.18], ["met5", 3277.42, 1025.18], ["met5", 1.0, 1066.58], ["met5", 3277.42, 1066.58],
-  ["met5", 1.0, 1107.98], ["met5", 3277.42, 1107.98], ["met5", 1.0, 1149.38], ["met5", 3277.42, 1149.38],
-  ["met5", 1.0, 1190.78], ["met5", 3277.42, 1190.78], ["met5", 1.0, 1232.18], ["met5", 3277.42, 1232.18],
-  ["met5", 1.0, 1273.58], ["met5", 3277.42, 1273.58], ["met5", 1.0, 1314.98], ["met5", 3277.42, 1314.98],
-  ["met5", 1.0, 1356.38], ["met5", 3277.42, 1356.38], ["met5", 1.0, 1397.78], ["met5", 3277.42, 1397.78],
-  ["met5", 1.0, 1439.18], ["met5", 3277.42, 1439.18], ["met5", 1.0, 1480.58], ["met5", 3277.42, 1480.58],
-  ["met5", 1.0, 1521.98], ["met5", 3277.42, 1521.98], ["met5", 1.0, 1563.38], ["met5", 3277.42, 1563.38],
-  ["met5", 1.0, 1604.78], ["met5", 3277.42, 1604.78], ["met5", 1.0, 1646.18], ["met5", 3277.42, 1646.18],
-  ["met5", 1.0, 1687.58], ["met5", 3277.42, 1687.58], ["met5", 1.0, 1728.98], ["met5", 3277.42, 1728.98],
-  ["met5", 1.0, 1770.38], ["met5", 3277.42, 1770.38], ["met5", 1.0, 1811.78], ["met5", 3277.42, 1811.78],
-  ["met5", 1.0, 1853.18], ["met5", 3277.42, 1853.18], ["met5", 1.0, 1894.58], ["met5", 3277.42, 1894.58],
-  ["met5", 1.0, 1935.98], ["met5", 3277.42, 1935.98], ["met5", 1.0, 1977.38], ["met5", 3277.42, 1977.38],
-  ["met5", 1.0, 2018.78], ["met5", 3277.42, 2018.78], ["met5", 1.0, 2060.18], ["met5", 3277.42, 2060.18],
-  ["met5", 1.0, 2101.58], ["met5", 3277.42, 2101.58], ["met5", 1.0, 2142.98], ["met5", 3277.42, 2142.98],
+  ["met5", 1.00, 31.58], ["met5", 3288.92, 31.58], ["met5", 1.00, 72.98], ["met5", 3288.92, 72.98],
+  ["met5", 1.00, 114.38], ["met5", 3288.92, 114.38], ["met5", 1.00, 155.78], ["met5", 3288.92, 155.78],
+  ["met5", 1.00, 197.18], ["met5", 3288.92, 197.18], ["met5", 1.00, 238.58], ["met5", 3288.92, 238.58],
+  ["met5", 1.00, 279.98], ["met5", 3288.92, 279.98], ["met5", 1.00, 321.38], ["met5", 3288.92, 321.38],
+  ["met5", 1.00, 362.78], ["met5", 3288.92, 362.78], ["met5", 1.00, 404.18], ["met5", 3288.92, 404.18],
+  ["met5", 1.00, 445.58], ["met5", 3288.92, 445.58], ["met5", 1.00, 486.98], ["met5", 3288.92, 486.98],
+  ["met5", 1.00, 528.38], ["met5", 3288.92, 528.38], ["met5", 1.00, 569.78], ["met5", 3288.92, 569.78],
+  ["met5", 1.00, 611.18], ["met5", 3288.92, 611.18], ["met5", 1.00, 652.58], ["met5", 3288.92, 652.58],
+  ["met5", 1.00, 693.98], ["met5", 3288.92, 693.98], ["met5", 1.00, 735.38], ["met5", 3288.92, 735.38],
+  ["met5", 1.00, 776.78], ["met5", 3288.92, 776.78], ["met5", 1.00, 818.18], ["met5", 3288.92, 818.18],
+  ["met5", 1.00, 859.58], ["met5", 3288.92, 859.58], ["met5", 1.00, 900.98], ["met5", 3288.92, 900.98],
+  ["met5", 1.00, 942.38], ["met5", 3288.92, 942.38], ["met5", 1.00, 983.78], ["met5", 3288.92, 983.78],
+  ["met5", 1.00, 1025.18], ["met5", 3288.92, 1025.18], ["met5", 1.00, 1066.58], ["met5", 3288.92, 1066.58],
+  ["met5", 1.00, 1107.98], ["met5", 3288.92, 1107.98], ["met5", 1.00, 1149.38], ["met5", 3288.92, 1149.38],
+  ["met5", 1.00, 1190.78], ["met5", 3288.92, 1190.78], ["met5", 1.00, 1232.18], ["met5", 3288.92, 1232.18],
+  ["met5", 1.00, 1273.58], ["met5", 3288.92, 1273.58], ["met5", 1.00, 1314.98], ["met5", 3288.92, 1314.98],
+  ["met5", 1.00, 1356.38], ["met5", 3288.92, 1356.38], ["met5", 1.00, 1397.78], ["met5", 3288.92, 1397.78],
+  ["met5", 1.00, 1439.18], ["met5", 3288.92, 1439.18], ["met5", 1.00, 1480.58], ["met5", 3288.92, 1480.58],
+  ["met5", 1.00, 1521.98], ["met5", 3288.92, 1521.98], ["met5", 1.00, 1563.38], ["met5", 3288.92, 1563.38],
+  ["met5", 1.00, 1604.78], ["met5", 3288.92, 1604.78], ["met5", 1.00, 1646.18], ["met5", 3288.92, 1646.18],
+  ["met5", 1.00, 1687.58], ["met5", 3288.92, 1687.58], ["met5", 1.00, 1728.98], ["met5", 3288.92, 1728.98],
+  ["met5", 1.00, 1770.38], ["met5", 3288.92, 1770.38], ["met5", 1.00, 1811.78], ["met5", 3288.92, 1811.78],
+  ["met5", 1.00, 1853.18], ["met5", 3288.92, 1853.18], ["met5", 1.00, 1894.58], ["met5", 3288.92, 1894.58],
+  ["met5", 1.00, 1935.98], ["met5", 3288.92, 1935.98], ["met5", 1.00, 1977.38], ["met5", 3288.92, 1977.38],
+  ["met5", 1.00, 2018.78], ["met5", 3288.92, 2018.78], ["met5", 1.00, 2060.18], ["met5", 3288.92, 2060.18],
+  ["met5", 1.00, 2101.58], ["met5", 3288.92, 2101.58], ["met5", 1.00, 2142.98], ["met5", 3288.92, 2142.98],
+  ["met5", 1.00, 2184.38], ["met5", 3288.92, 2184.38],
 ]
 
 # Structure
