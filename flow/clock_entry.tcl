@@ -1,6 +1,6 @@
 # Clock entry and the nets that get trees
 
-global block dbu
+global block dbu kept
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -69,8 +69,41 @@ foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
   if {[regexp {^u_clocks/u_[a-z_]+_gate/u_cell/} [get_full_name $pin]]} continue
   lappend free_pins $pin
 }
+# Always-on registers
+# The registers that no root gate serves switch in idle too. Placed by
+# their logic, they lay over the whole die (the input FIFO's synchronizers
+# 1.3 mm west of the gates), and their tree drew 0.38 mW of the 1.0 mW of
+# idle power. They are gathered in rows beside the root gates, so that their
+# tree stays short; the paths to and from them are repaired behind the tree.
+# That took the idle clock power from 0.58 to 0.30 mW (run10).
+# The frame timer's low count stays by its logic: it runs in idle too, and
+# gathered, its wires to the capture registers drew about 0.08 mW.
+set gathered {}
+foreach pin $free_pins {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[regexp $::env(GATHER_EXCLUDE) [string map {\\ {}} [$inst getName]]]} continue
+  if {$inst ni $gathered} { lappend gathered $inst }
+}
+set columns [expr {int(ceil(sqrt([llength $gathered] / 2.0)))}]
+set pitch_x [expr {int($::env(GATHER_PITCH_X) * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set pitch_y [expr {2 * [$row_height getHeight]}]
+set index 0
+foreach inst $gathered {
+  set x [expr {int(($gate_x + $::env(GATHER_OFFSET_X)) * $dbu) + ($index % $columns) * $pitch_x}]
+  set y [expr {int(($gate_y - $::env(GATHER_OFFSET_Y)) * $dbu) - ($index / $columns) * $pitch_y}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+utl::info FLW 964 "[llength $gathered] always-on registers and gates gathered beside the root gates"
+
+set cluster_x [expr {$gate_x + $::env(GATHER_OFFSET_X) + $columns * $::env(GATHER_PITCH_X) / 2.0}]
+set cluster_y [expr {$gate_y - $::env(GATHER_OFFSET_Y) - ($index / $columns) * $pitch_y / 2.0 / $dbu}]
 insert_buffer -load_pins $free_pins -buffer_cell $::env(CLOCK_ENTRY_CELL) \
-  -location [list [expr {$gate_x + 20.0}] $gate_y] -buffer_name clock_free -net_name clock_free
+  -location [list $cluster_x $cluster_y] -buffer_name clock_free -net_name clock_free
 set free [named_inst clock_free]
 set_dont_touch [list [$entry getName] [$repeater getName] [$free getName]]
 utl::info FLW 961 "clock entry at ($entry_x, $entry_y), [llength $gates] root gates, [llength $free_pins] ungated sinks"
@@ -184,6 +217,73 @@ foreach name $::env(OTHER_CLOCK_PORTS) {
   lappend kept [$buffer getName]
   lappend port_nets [output_net $buffer]
 }
+
+# Own trees
+# The output stage's held-data gate hangs in the output gate's tree, and
+# the tree builder gave its 360 registers, all on port paths, a tree of
+# 1.65 ns with 0.38 ns edges inside a region of 250 um, which put them
+# 0.9 ns after the mean clock arrival at the slow corner. Such a gate gets
+# a tree of three levels here: a buffer for each group of registers, the
+# groups cut from columns of the region, a middle buffer for each group of
+# those, and one trunk buffer at the centre of the middle buffers.
+# Groups of {x y pin} entries, at most size each, cut from columns of the
+# given width
+proc pin_groups {entries size column} {
+  set columns {}
+  foreach entry $entries { dict lappend columns [expr {int([lindex $entry 0] / $column)}] $entry }
+  set groups {}
+  foreach key [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -real -index 1 [dict get $columns $key]]
+    set count [expr {int(ceil([llength $sorted] / double($size)))}]
+    set each [expr {int(ceil([llength $sorted] / double($count)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $each} {
+      lappend groups [lrange $sorted $first [expr {$first + $each - 1}]]
+    }
+  }
+  return $groups
+}
+
+# One buffer for each group, at the group's centre; returns the buffers'
+# input pins as {x y pin} entries.
+proc buffer_groups {groups cell name} {
+  global dbu kept
+  set inputs {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+    insert_buffer -load_pins [lmap entry $group { lindex $entry 2 }] -buffer_cell $cell \
+      -location [list $x $y] -buffer_name $name -net_name $name
+    set buffer [[[sta::sta_to_db_pin [lindex $group 0 2]] getNet] getFirstOutput]
+    lappend kept [[$buffer getInst] getName]
+    set input [sta::db_to_sta_pin [[$buffer getInst] findITerm A]]
+    lappend inputs [list $x $y $input]
+  }
+  return $inputs
+}
+
+proc own_tree {gate} {
+  global dbu
+  set net [output_net $gate]
+  set placed {}
+  foreach pin [get_pins -of_objects [get_nets [string map {\\ {}} [$net getName]]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend placed [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] $pin]
+  }
+  set leaves [buffer_groups [pin_groups $placed $::env(OWN_TREE_GROUP) $::env(OWN_TREE_COLUMN)] \
+    $::env(OWN_TREE_LEAF_CELL) own_tree_leaf_]
+  set mids [buffer_groups [pin_groups $leaves $::env(OWN_TREE_FANOUT) $::env(OWN_TREE_MID_COLUMN)] \
+    $::env(OWN_TREE_MID_CELL) own_tree_mid_]
+  buffer_groups [list $mids] $::env(OWN_TREE_TRUNK_CELL) own_tree_trunk_
+  utl::info FLW 965 "own tree for [string map {\\ {}} [$gate getName]]: [llength $placed] sinks,\
+    [llength $leaves] leaf, [llength $mids] middle buffers and one trunk buffer"
+}
+set kept_own {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(OWN_TREE_GATES) [string map {\\ {}} [$inst getName]]]} { lappend kept_own $inst }
+}
+if {[llength $kept_own] == 0} { utl::error FLW 966 "no gate matches $::env(OWN_TREE_GATES)" }
+foreach gate $kept_own { own_tree $gate }
 
 # Tree nets
 # Every other net that a clock gate, the ungated buffer or a port buffer

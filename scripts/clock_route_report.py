@@ -15,6 +15,9 @@ ALLOWED_LAYERS = ("met3", "met4")
 # A single-width wire of at most this length at a pin is the router's way
 # into the pin, which lies on li1, and is listed but not counted.
 PIN_ACCESS_UM = 1.0
+# Wire inside a clock port's own pin shape, on the pin's layer, is pin metal:
+# the pin is as wide as the rule's wires, and only the length outside it
+# counts.
 
 
 def lef_layers(path):
@@ -90,8 +93,42 @@ def parse_nets(statements):
     return nets
 
 
-def wire_segments(wiring, units):
-    """(layer, length in microns, tapered) for each routed segment; vias and patches are skipped."""
+def port_shapes(statements, units):
+    """{net: [(layer, x0, y0, x1, y1)]} of the pin shapes of each port, in database units."""
+    shapes = defaultdict(list)
+    for statement in statements:
+        match = re.match(r"-\s*(\S+)\s+\+\s*NET\s+(\S+)", statement)
+        if not match:
+            continue
+        net = unescape(match.group(2))
+        for port in re.finditer(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                                r"\s+\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement):
+            layer = port.group(1)
+            ax, ay, bx, by, px, py = (int(port.group(i)) for i in range(2, 8))
+            if port.group(8) in ("E", "W", "FE", "FW"):
+                ax, ay, bx, by = ay, ax, by, bx
+            shapes[net].append((layer, px + min(ax, bx), py + min(ay, by), px + max(ax, bx), py + max(ay, by)))
+    return shapes
+
+
+def outside(layer, start, end, shapes):
+    """Length of an axis-parallel segment outside the shapes on its layer, in database units."""
+    total = abs(start[0] - end[0]) + abs(start[1] - end[1])
+    for shape_layer, x0, y0, x1, y1 in shapes:
+        if shape_layer != layer:
+            continue
+        if start[1] == end[1] and y0 <= start[1] <= y1:
+            low, high = sorted((start[0], end[0]))
+            total -= max(0, min(high, x1) - max(low, x0))
+        elif start[0] == end[0] and x0 <= start[0] <= x1:
+            low, high = sorted((start[1], end[1]))
+            total -= max(0, min(high, y1) - max(low, y0))
+    return total
+
+
+def wire_segments(wiring, units, shapes=()):
+    """(layer, length in microns, tapered) for each routed segment outside the net's port pin shapes;
+    vias and patches are skipped."""
     segments = []
     for piece in re.split(r"\bNEW\b", wiring):
         words = piece.split()
@@ -104,7 +141,7 @@ def wire_segments(wiring, units):
             last = points[-1] if points else (0, 0)
             points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
         for start, end in zip(points, points[1:]):
-            length = (abs(start[0] - end[0]) + abs(start[1] - end[1])) / units
+            length = outside(layer, start, end, shapes) / units
             if length > 0:
                 segments.append((layer, length, tapered))
     return segments
@@ -148,6 +185,7 @@ def main():
     units, sections = def_sections(sys.argv[1])
     rules = parse_rules(sections["NONDEFAULTRULES"], units)
     nets = parse_nets(sections["NETS"])
+    shapes = port_shapes(sections["PINS"], units)
     pins_by_port = {}
     for statement in sections["PINS"]:
         match = re.match(r"-\s*(\S+)\s+\+\s*NET\s+(\S+)", statement)
@@ -177,7 +215,7 @@ def main():
             if width < 2 * minimum["width"] - 1e-6 or spacing is None or spacing < 2 * minimum["spacing"] - 1e-6:
                 faults.append(f"{name}: rule {net['rule']} gives {layer} width {width} and spacing {spacing}")
         lengths = defaultdict(float)
-        for layer, length, tapered in wire_segments(net["wiring"], units):
+        for layer, length, tapered in wire_segments(net["wiring"], units, shapes.get(name, ())):
             default = layers.get(layer, {}).get("width", 0.0)
             width = default if tapered else rule.get(layer, (default, None))[0]
             lengths[(layer, width)] += length
