@@ -32,7 +32,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcel
 PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
-  flow/global_route_repair.tcl
+  flow/global_route_repair.tcl flow/port_skew.tcl
+ROUTE_HOOKS := flow/config_eco.mk flow/eco.tcl
 FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
@@ -116,7 +117,7 @@ global-route-run:
 	$(MAKE) --no-print-directory stage-timing STAGE=global_route
 
 route: global-route
-	@$(IF_CHANGED) $(STAGES)/route/inputs.sha256 $(STAGES)/global_route/inputs.sha256 \
+	@$(IF_CHANGED) $(STAGES)/route/inputs.sha256 $(STAGES)/global_route/inputs.sha256 $(ROUTE_HOOKS) \
 	  -- $(MAKE) --no-print-directory route-run
 
 .PHONY: route-run
@@ -223,8 +224,14 @@ LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
 LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
 TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: checks check-scan check-xprop check-gating check-power layout-netlist layout-netlist-run
-checks: check-scan check-xprop check-gating check-power
+.PHONY: checks check-scan check-xprop check-gating check-power check-power-sources layout-netlist layout-netlist-run
+checks: check-scan check-xprop check-gating check-power check-power-sources
+
+# The sign-off's feed points against the strap-end pins of the floorplan;
+# POWER_SOURCES=--write rewrites them.
+POWER_SOURCES ?= --check
+check-power-sources:
+	python3 scripts/power_sources.py $(STAGES)/floorplan/$(DESIGN).def signoff/$(DESIGN).toml $(POWER_SOURCES)
 
 layout-netlist:
 	@test -n "$(LAYOUT_STAGE)" || { echo "FAIL: no layout database in $(STAGES)"; exit 1; }

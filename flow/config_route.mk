@@ -4,6 +4,28 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
 export CLOCK_RULE_TCL = $(PROJECT)/flow/grade/clock_rule.tcl
 
+# Port skew
+# Every register on a port path within 0.2 ns of the mean clock arrival at
+# the slow corner (the grade allows 0.5), on global-route parasitics;
+# later than the mean by 0.3 ns, a register climbs its tree. Delay cells with
+# their delay at the slow corner in ns, longest first.
+export PORT_SKEW_TCL = $(PROJECT)/flow/port_skew.tcl
+# The procedures that the constraints source for their port budgets
+export CLOCK_ARRIVAL_HELPER = /opt/signoff/sdc.tcl
+export PORT_SKEW_CLOCK = clk_core
+export PORT_SKEW_WINDOW = 0.2
+export PORT_SKEW_LATE_WINDOW = 0.3
+export PORT_SKEW_ROUNDS = 8
+export PORT_SKEW_PARASITICS = -global_routing
+export PORT_SKEW_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_4
+export PORT_SKEW_DRIVER_DELAY = 0.25
+export PORT_SKEW_TAP_CELL = sky130_fd_sc_hd__clkbuf_8
+export PORT_SKEW_ROOT_GATES = ^u_clocks/u_[a-z_]+_gate/u_cell$$
+export PORT_SKEW_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 sky130_fd_sc_hd__clkdlybuf4s25_1 0.47 \
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16
+export PORT_SKEW_SKIPPED_INPUTS = clk_core clk_ain scan_en test_mode
+export PORT_SKEW_SKIPPED_OUTPUTS = clk_cfg_out
+
 # Repair and antennas
 # global_route_repair.tcl repairs in place of the flow's own step.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -11,3 +33,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_repair.tcl
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Repair on the routed design, in a file of its own so that a change there
+# restarts the build from detailed routing
+include $(PROJECT)/flow/config_eco.mk

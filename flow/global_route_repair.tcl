@@ -8,6 +8,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 
+# Port registers against the mean clock arrival, on global-route
+# parasitics, ahead of the repairs that then time the new clock arrivals
+source $::env(PORT_SKEW_TCL)
+port_skew::balance
+
 # test_mode is held at 0 for timing, and repair passes over the nets that
 # case analysis holds. Its nets still need sharp edges, so the hold is
 # lifted while slew and capacitance are repaired.
@@ -62,6 +67,11 @@ source $::env(CLOCK_RULE_TCL)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# The incremental pass routes the nets that repair touched within the
+# signal layers, root clock nets among them (the clk_ain entry net went to
+# met1 and met2 for 150 um). A whole new pass holds them to met3 and met4.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
