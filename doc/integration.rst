@@ -2,7 +2,7 @@ Fulda-ASRC integration
 ======================
 
 Fulda-ASRC is one hardened block, ``asrc``, on sky130hd. It is placed in the
-chip as a macro of 3,278.42 x 2,195.04 um that contains its own clock trees,
+chip as a macro of 3,289.92 x 2,200.48 um that contains its own clock trees,
 ten SRAMs and a power grid up to met5. This note is for the chip's integrator.
 The ports and their behaviour are specified in *Fulda-ASRC interface*, and the
 floorplan and supply plan in *Fulda-ASRC specification* (Floorplan, Power).
@@ -132,9 +132,10 @@ Supplies
 
 The block has one supply pair, VDD and VSS, at 1.8 V. Its pins are the ends of
 the met5 straps on the west and east edges, the last 4 um of each 3.2 um
-strap. There
-are 52 straps on each rail at a pitch of 41.4 um, the first VSS strap centred
-at y = 31.58 um and the first VDD strap at y = 52.28 um. The chip's grid must
+strap. There are 52 VDD and 53 VSS straps at a pitch of 41.4 um on each
+rail, the first VSS strap centred at y = 31.58 um and the first VDD strap at
+y = 52.28 um; the sign-off configuration lists them, written from the
+floorplan by scripts/power_sources.py. The chip's grid must
 join the block at these strap ends only, on both edges. The block's own static
 drop, from the strap ends to its cells, is held within 3% of the supply on each
 rail with 5 mW for every active SRAM, and it is analysed with feed points at

@@ -789,11 +789,11 @@ Floorplan
 
 The core is a 1.5:1 rectangle whose area puts the standard cells after
 synthesis with scan flops, plus the macros, at 45% of it. The ten SRAMs cover
-10 x 683.1 x 416.54 um = 2.845 mm2. With the first full synthesis the cells,
-every flop counted at its scan twin's area, take 0.340 mm2, so the core is
-(2.845 + 0.340) / 0.45 = 7.08 mm2, which is 3,258.2 x 2,173.3 um, inside a die
-of 3,278.4 x 2,195.0 um with about 10 um for the pins. These figures follow the
-netlist until RTL freeze, when the die is fixed.
+10 x 683.1 x 416.54 um = 2.845 mm2. At RTL freeze the synthesized netlist
+(28,217 cells) takes 0.362 mm2 with every flop counted at its scan twin's
+area, so the core is (2.845 + 0.362) / 0.45 = 7.12 mm2, which is 3,269.7 x
+2,178.7 um, inside a die of 3,289.92 x 2,200.48 um with about 10 um for the
+pins (scripts/floorplan_size.py). The die is fixed from RTL freeze on.
 
 .. code-block:: text
 

@@ -76,8 +76,9 @@ foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
 # idle power. They are gathered in rows beside the root gates, so that their
 # tree stays short; the paths to and from them are repaired behind the tree.
 # That took the idle clock power from 0.58 to 0.30 mW (run10).
-# The frame timer's low count stays by its logic: it runs in idle too, and
-# gathered, its wires to the capture registers drew about 0.08 mW.
+# The frame timer's registers stay by their logic: its low count runs in
+# idle too, and gathered, its wires to the capture registers drew about
+# 0.08 mW (run10).
 set gathered {}
 foreach pin $free_pins {
   set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -223,9 +224,9 @@ foreach name $::env(OTHER_CLOCK_PORTS) {
 # the tree builder gave its 360 registers, all on port paths, a tree of
 # 1.65 ns with 0.38 ns edges inside a region of 250 um, which put them
 # 0.9 ns after the mean clock arrival at the slow corner. Such a gate gets
-# a tree of three levels here: a buffer for each group of registers, the
-# groups cut from columns of the region, a middle buffer for each group of
-# those, and one trunk buffer at the centre of the middle buffers.
+# a tree of two levels here, or three: a buffer for each group of
+# registers, the groups cut from columns of the region, middle buffers for
+# groups of those if asked for, and one trunk buffer at the centre.
 # Groups of {x y pin} entries, at most size each, cut from columns of the
 # given width
 proc pin_groups {entries size column} {
@@ -272,11 +273,14 @@ proc own_tree {gate} {
   }
   set leaves [buffer_groups [pin_groups $placed $::env(OWN_TREE_GROUP) $::env(OWN_TREE_COLUMN)] \
     $::env(OWN_TREE_LEAF_CELL) own_tree_leaf_]
-  set mids [buffer_groups [pin_groups $leaves $::env(OWN_TREE_FANOUT) $::env(OWN_TREE_MID_COLUMN)] \
-    $::env(OWN_TREE_MID_CELL) own_tree_mid_]
+  set mids $leaves
+  if {$::env(OWN_TREE_FANOUT) > 0} {
+    set mids [buffer_groups [pin_groups $leaves $::env(OWN_TREE_FANOUT) $::env(OWN_TREE_MID_COLUMN)] \
+      $::env(OWN_TREE_MID_CELL) own_tree_mid_]
+  }
   buffer_groups [list $mids] $::env(OWN_TREE_TRUNK_CELL) own_tree_trunk_
   utl::info FLW 965 "own tree for [string map {\\ {}} [$gate getName]]: [llength $placed] sinks,\
-    [llength $leaves] leaf, [llength $mids] middle buffers and one trunk buffer"
+    [llength $leaves] leaf buffers, [expr {$mids eq $leaves ? 0 : [llength $mids]}] middle buffers, one trunk buffer"
 }
 set kept_own {}
 foreach inst [$block getInsts] {

@@ -9,19 +9,18 @@ export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
 # The entry buffer stands far enough below the met4 pin that the port net
 # runs down on met4 and not on the router's short way over met2.
 export CLOCK_ENTRY_DEPTH = 40
-# Gates whose registers get a tree of three levels from the flow, in place
-# of the tree builder's: a leaf buffer for each group of at most
-# OWN_TREE_GROUP registers, cut from columns OWN_TREE_COLUMN um wide, a
-# middle buffer for each OWN_TREE_FANOUT leaf buffers, and a trunk buffer.
-# One trunk buffer for 33 leaf buffers left 0.50 ns edges at the slow
-# corner, against the grade's 0.40.
+# Gates whose registers get a tree from the flow, in place of the tree
+# builder's: a leaf buffer for each group of at most OWN_TREE_GROUP
+# registers, cut from columns OWN_TREE_COLUMN um wide, and one trunk buffer;
+# with OWN_TREE_FANOUT above 0, a middle buffer for each OWN_TREE_FANOUT
+# leaf buffers between them.
 export OWN_TREE_GATES = ^u_output/u_held_gate/u_cell$$
 export OWN_TREE_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export OWN_TREE_MID_CELL = sky130_fd_sc_hd__clkbuf_16
 export OWN_TREE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
 export OWN_TREE_GROUP = 12
 export OWN_TREE_COLUMN = 40
-export OWN_TREE_FANOUT = 8
+export OWN_TREE_FANOUT = 0
 export OWN_TREE_MID_COLUMN = 120
 # The always-on registers stand in rows below the root gates, in um from
 # the gates' centre.
@@ -29,7 +28,7 @@ export GATHER_OFFSET_X = -60
 export GATHER_OFFSET_Y = 40
 export GATHER_PITCH_X = 16
 # Registers left where placement put them
-export GATHER_EXCLUDE = ^u_control/u_timer/time_low
+export GATHER_EXCLUDE = ^u_control/u_timer/
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_entry.tcl
 export CTS_BUF_DISTANCE = 300
 export CTS_CLUSTER_SIZE = 12

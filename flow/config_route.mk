@@ -25,6 +25,14 @@ export PORT_SKEW_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 sky130_fd_s
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16
 export PORT_SKEW_SKIPPED_INPUTS = clk_core clk_ain scan_en test_mode
 export PORT_SKEW_SKIPPED_OUTPUTS = clk_cfg_out
+# Registers held to the mean besides the port registers: the clk_core reset
+# synchronizers
+export PORT_SKEW_ALSO = ^u_clocks/u_(core_reset|core_sreset|both_reset_sync)/
+
+# Hold margin of the repair at global routing. At 0.05 (route-17) the
+# repair still put in about 1,300 hold buffers on this placement, and global
+# routing failed at the first two history SRAMs.
+export GRT_HOLD_SLACK_MARGIN = 0.1
 
 # Repair and antennas
 # global_route_repair.tcl repairs in place of the flow's own step.

@@ -20,7 +20,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
 
 # Hold cells on long nets, such as those into the coefficient banks' din0,
 # gave slow edges, so slew and capacitance are repaired once more, and
@@ -28,7 +28,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
 
 # Port buffers
 # Logic that repair rebuilt can take an input straight from its port. Such

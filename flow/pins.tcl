@@ -36,8 +36,6 @@ set entry_x [expr {([lindex $gap_x 1 1] + [lindex $gap_x 2 0]) / 2.0 / $dbu}]
 place_pin -pin_name clk_core -layer met4 -location [list $entry_x $die_y1] -pin_size $::env(CLOCK_PIN_SIZE) \
   -force_to_die_boundary
 place_pin -pin_name clk_cfg_out -layer met4 -location [list $entry_x 0] -force_to_die_boundary
-# clk_ain's pin reaches over the rows of its entry buffer, so that its wire
-# leaves the pin on met3 and not by a jog of single-width met4.
 place_pin -pin_name clk_ain -layer met3 -location [list 0 $::env(CLOCK_AIN_PIN_Y)] \
   -pin_size $::env(CLOCK_AIN_PIN_SIZE) -force_to_die_boundary
 

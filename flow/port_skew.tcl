@@ -90,8 +90,9 @@ proc port_skew::arrival {pin} {
   utl::error FLW 987 "port skew: no arrival of $clock at [get_full_name $pin]"
 }
 
-# Clock pins of the registers on port paths: the endpoints of the data
-# inputs and the startpoints of the outputs, as sign-off counts them.
+# Clock pins of the registers held to the mean: those on port paths, the
+# endpoints of the data inputs and the startpoints of the outputs, as
+# sign-off counts them, and the registers named in PORT_SKEW_ALSO.
 # Clock, reset, scan enable and test mode ports are held or bounded at
 # sign-off and are left out.
 proc port_skew::port_pins {times} {
@@ -119,6 +120,14 @@ proc port_skew::port_pins {times} {
   }
   foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
     if {[dict exists $times [get_full_name $pin]]} { dict set found [get_full_name $pin] $pin }
+  }
+  # The reset synchronizers join them: their release reaches every register
+  # as a recovery and removal check, and from the short tree of the ungated
+  # registers, 2.3 ns ahead of the MAC array's, the removal checks drew two
+  # nanoseconds of hold cells onto the reset tree, which then missed
+  # recovery (route-18, -6.8 ns).
+  dict for {name time} $times {
+    if {[regexp $::env(PORT_SKEW_ALSO) $name]} { dict set found $name [get_pins $name] }
   }
   return $found
 }
