@@ -28,7 +28,10 @@ endef
 # and aims at the clock-path transition limit unless -max_slew sets a
 # sharper edge. The leaves aim at 0.2 ns and stop at 0.25 ns at the slow
 # corner, which keeps clock pins under 0.15 ns at the typical one.
-LAYOUT_ENV := OPENROAD_EXE=$(LAYOUT_EXE) \
+# The hooks in flow/ call the procedures of layout_commands.tcl where a step
+# needs laypnr's own commands.
+LAYOUT_COMMANDS := $(abspath tools/layout_commands.tcl)
+LAYOUT_ENV := OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_COMMANDS=$(LAYOUT_COMMANDS) \
   'CLOCK_TREE_OPTIONS=-max_skew 0.4 -useful_skew 0 -max_slew 0.2 -max_sink_slew 0.25'
 
 # Simulation

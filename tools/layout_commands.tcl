@@ -1,0 +1,21 @@
+# Layout steps that use laypnr's own commands
+#
+# The flow's hooks in flow/ keep to OpenROAD's commands. Where a step needs a
+# command or option that only laypnr has, the hook calls one of these
+# procedures, which tools.mk makes known through LAYOUT_COMMANDS. Another
+# layout tool takes these steps by a file of its own in place of this one.
+
+# Routing layers of single nets. laypnr's global router holds its clock layer
+# range (set_routing_layers -clock) only for nets that reach no register or
+# gate clock pin, so each root clock net gets the range of its own.
+proc layout_net_layers {nets range} {
+  set_net_routing -layers $range $nets
+}
+
+# Timing and limits repaired on the routed design: laypnr repairs on
+# extracted parasitics, routes the touched nets again, extracts again and
+# undoes a round that loses. Hold is left to sign-off.
+proc layout_routed_repair {rounds setup_margin rules} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $rules]
+}
