@@ -32,8 +32,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcel
 PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
-  flow/global_route_repair.tcl flow/port_skew.tcl
-ROUTE_HOOKS := flow/config_eco.mk flow/eco.tcl
+  flow/global_route_repair.tcl flow/port_skew.tcl tools/layout_commands.tcl
+ROUTE_HOOKS := flow/config_eco.mk flow/eco.tcl tools/layout_commands.tcl
 FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)

@@ -4,10 +4,10 @@
 # of a nanosecond either way, so the last setup misses and slow edges are
 # mended here, on extracted parasitics: the repair resizes and buffers,
 # routes the touched nets again and extracts again, and undoes any round
-# that loses. The scan enable is held low, as in the functional mode of
-# sign-off, so that the repair spends nothing on shift paths, which the
-# shift mode times at its own period. Hold is not repaired here; sign-off
-# times it at the fast corner.
+# that loses (tools/layout_commands.tcl). The scan enable is held low, as
+# in the functional mode of sign-off, so that the repair spends nothing on
+# shift paths, which the shift mode times at its own period. Hold is not
+# repaired here; sign-off times it at the fast corner.
 
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
@@ -21,13 +21,9 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 define_process_corner -ext_model_index 0 X
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
-utl::info FLW 995 "before the routed repair:"
-report_worst_slack -max
-report_check_types -max_slew -max_capacitance -violators
-
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
-  -extract_args [list -ext_model_file $::env(ECO_RC_RULES)]
+# The repair itself, with the tool layer's procedure
+source $::env(LAYOUT_COMMANDS)
+layout_routed_repair $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_RC_RULES)
 
 utl::info FLW 996 "after the routed repair:"
 report_worst_slack -max

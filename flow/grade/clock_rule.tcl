@@ -68,11 +68,12 @@ foreach net $root {
   $net setSigType CLOCK
 }
 set_routing_layers -clock met3-met4
-# The clock range above holds only nets that reach no register or gate
-# clock pin, which leaves the trunk into the root gates and the nets of
-# the ungated registers and small clocks to the signal layers. Each root
-# net gets the range of its own.
-set_net_routing -layers met3-met4 [lmap net $root { sta::db_net_to_sta $net }]
+# The router holds the clock range above only for nets that reach no
+# register or gate clock pin, which leaves the trunk into the root gates and
+# the nets of the ungated registers and small clocks to the signal layers.
+# Each root net gets the range of its own, by the tool layer's procedure.
+source $::env(LAYOUT_COMMANDS)
+layout_net_layers [lmap net $root { sta::db_net_to_sta $net }] met3-met4
 
 # Check
 # Each root net must carry the rule, or the routers give it single width.
