@@ -14,3 +14,14 @@ route-5,2026-12-20,final,0.204,0.00,0.117,772,0,3364564,repair at global route w
 route-6,2026-12-20,final,0.264,0.00,0.112,1562,0,,idle-power RTL; capture strips at the SRAM pins; quick loop only (slack electrical clocks): 0 slew and 9 capacitance pins; 441 clock pins over 150 ps (2026-12-20_route_idle_power_rtl.rst)
 route-7,2026-12-20,final,0.214,0.00,0.115,1735,0,3404707,leaf inverters named; halfway buffers on small clock nets; quick loop only: 0 capacitance and 0 clock-slew pins; port skew 1.705 ns (2026-12-20_route_idle_power_rtl.rst)
 route-8,2026-12-20,final,0.191,0.00,0.115,1561,0,3400480,whole sign-off (WNS and hold from it): only port skew fails (1.695 ns); DRC LVS routing antennas gatesim equiv rtl pass; idle power 20.0% (2026-12-20_second_signoff.rst)
+route-10,2026-12-20,final,,,,,0,,always-on registers gathered beside the root gates; first port-skew step; idle 17.5% (clock 0.300 mW); clock-route report 76 faults (2026-12-20_port_skew.rst)
+route-12,2026-12-20,global_route,-5.39,-669.84,0.08,,,,die of the RTL freeze; whole gated trees lifted; reset tree took hold cells and missed recovery (2026-12-20_port_skew.rst)
+route-13,2026-12-20,final,-0.071,,0.144,,0,,sign-off slack/clocks/electrical only: port skew 0.236 ns; 4 SRAM din0 pins over 0.75 ns; idle 19.7% (2026-12-20_port_skew.rst)
+route-14,2026-12-20,final,0.234,0.00,0.133,,0,,routed-design repair added; sign-off slack/clocks/electrical only: port skew 0.238 ns, all limits met (2026-12-20_port_skew.rst)
+route-15,2026-12-20,global_route,,,,,,,4 um clk_ain pin; failed GRT-0232 below the first two history SRAMs after 1560 hold cells (2026-12-20_port_skew.rst)
+route-16,2026-12-20,global_route,,,,,,,as route-15 with leaves at 0.22 ns; failed GRT-0232 (2026-12-20_port_skew.rst)
+route-17,2026-12-20,global_route,,,,,,,as route-16 with a hold margin of 0.05 ns; failed GRT-0232 (2026-12-20_port_skew.rst)
+route-18,2026-12-20,global_route,-6.83,,0.08,,,,placement of route-12 again; reset tree missed recovery (2026-12-20_port_skew.rst)
+route-19,2026-12-20,final,,,,,0,,reset synchronizers held to the mean; sign-off without DRC: setup and hold met; clocks failed on one port register (0.546 ns) and one clock pin (152.1 ps) (2026-12-20_port_skew.rst)
+route-20,2026-12-20,final,-11.756,,,,0,,taps beside few pins and a tighter late window: rst_core_n path through a chain of about 100 buffers; sign-off slack/clocks/electrical failed (2026-12-20_port_skew.rst)
+route-21,2026-12-20,final,0.187,0.00,0.143,,0,508011,third whole sign-off: FAIL on clocks only (port skew 0.545 ns at one register; 152.1 ps at one clock pin); DRC LVS IR 0.19% pass; idle 20.3% (2026-12-20_port_skew.rst)
