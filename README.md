@@ -66,7 +66,8 @@ at every corner, scan-shift timing, equivalence with the synthesized netlist
 and the RTL, DRC, LVS, routing, antennas, IR drop, gate-level simulation,
 coverage, mutants, data transition and load, the scan shift simulation
 through all eight chains, the power-up check of the control outputs, the
-clock-gating share, the feed-point check and the hand-off views.
+clock-gating share, the feed-point check and the hand-off views (written
+again from route-21 by `make handoff`, whose port check passed 9 of 9).
 
 Closed in this round: the port skew of the gated trees (1.695 ns to 0.545 ns,
 `flow/port_skew.tcl`), the root clock wires taken to met1 and met2 by the
