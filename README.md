@@ -15,12 +15,14 @@ transitions, root clock nets on met3 and met4 at double width).
 ![Routed layout](runs/asrc_routed.png)
 
 **Status: not signed off.** The third whole sign-off, on route-21 (flow of
-commit 8f2cd1c), ended SIGNOFF FAIL on the clocks check alone: 28 checks passed, among them setup, hold, DRC, LVS, IR drop, equivalence and gate-level simulation. The port-register skew fell from 1.695 ns
-(route-8) to 0.545 ns, with one register of 710 over the 0.5 ns limit, and one
-clock pin of 6,007 is at 152 ps against 150 ps; both are scan-chain ends that
-the port-skew step moved behind a buffer far from them. Both now stand in
-`signoff/pending`, added after the run; a run of the clocks check alone then
-read them as open. Idle power and the clock-route report stay open too. RTL
+commit 8f2cd1c), ended SIGNOFF FAIL on the clocks check alone: 28 checks
+passed, among them setup, hold, DRC, LVS, IR drop, equivalence and gate-level
+simulation. The port-register skew fell from 1.695 ns (route-8) to 0.545 ns,
+with one register of 710 over the 0.5 ns limit, and one clock pin of 6,007 is
+at 152 ps against 150 ps; both are scan-chain ends that the port-skew step
+moved behind a buffer far from them. After the run the port-skew row of
+`signoff/pending` was renewed and a row for the clock-pin transition added; a
+run of the clocks check alone then read both as open. Idle power and the clock-route report stay open too. RTL
 freeze is declared (below).
 
 ## RTL freeze
