@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned 37,000 cells, held at twice that
-cells = 74000
+# planned 37,000 cells; synthesis may reach 1.5 times that
+cells = 37000
 
 # ss at 1.60 V and 100 C for setup, ff for hold
 [[corner]]
@@ -117,3 +117,9 @@ max = 0
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# outline fixed at RTL freeze, 1.5:1 at 45% starting utilization
+# (3,289.92 x 2,200.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7239404

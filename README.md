@@ -81,8 +81,7 @@ over the skew limit and one clock pin over the transition limit, both behind
 taps of the port-skew step placed halfway to far scan-chain ends; idle power
 (the ungated tree, the frame timer's low count and the port-skew delay cells
 of the reference-pulse registers); the clock-route report's remaining faults,
-where the router narrows a root wire at a pin; and the locked limits' planned
-size of 74,000 cells, twice the requirements' 37,000.
+and where the router narrows a root wire at a pin.
 
 Weaknesses left listed: five mutants survive the bench in the sign-off of
 route-21 (three of the sample of all logic, two of the control sample): an
