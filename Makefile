@@ -222,9 +222,11 @@ SYNTH_NETLIST := $(STAGES)/synth/$(DESIGN).v
 LAYOUT_STAGE = $(firstword $(foreach stage,final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
 LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
 LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
+# Parasitics of a routed layout at the typical corner, for power
+LAYOUT_SPEF := $(CHECKS)/layout/$(DESIGN)_tt_025C_1v80.spef
 TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: checks check-scan check-xprop check-gating check-power check-power-sources layout-netlist layout-netlist-run
+.PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
@@ -242,10 +244,14 @@ layout-netlist:
 	@echo "layout netlist of stage $$(cat $(CHECKS)/layout/stage.txt): $(LAYOUT_NETLIST)"
 
 layout-netlist-run:
-	rm -f $(CHECKS)/layout/stage.txt
+	rm -f $(CHECKS)/layout/stage.txt $(LAYOUT_SPEF)
 	STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb STAGE_NETLIST=$(LAYOUT_NETLIST) STAGE_DEF=$(LAYOUT_DEF) \
 	  $(LAYOUT_EXE) -exit scripts/write_netlist.tcl > $(CHECKS)/layout/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
+	$(if $(filter final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
+	  RC_RULES=$(RC_RULES).nom.calibre SPEF=$(LAYOUT_SPEF) \
+	  $(LAYOUT_EXE) -exit flow/handoff_spef.tcl > $(CHECKS)/layout/extract.log 2>&1 \
+	  || { tail -20 $(CHECKS)/layout/extract.log; exit 1; })
 	echo $(LAYOUT_STAGE) > $(CHECKS)/layout/stage.txt
 
 check-scan: layout-netlist
@@ -264,7 +270,7 @@ check-gating: $(if $(LAYOUT_STAGE),layout-netlist)
 # Power runs on the latest layout netlist, or on the synthesized one while
 # there is no layout.
 POWER_NETLIST = $(if $(LAYOUT_STAGE),$(LAYOUT_NETLIST),$(SYNTH_NETLIST))
-POWER_SPEF = $(wildcard $(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).spef)
+POWER_SPEF = $(if $(filter final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
 
 check-power: $(if $(LAYOUT_STAGE),layout-netlist)
 	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
@@ -274,6 +280,13 @@ check-power: $(if $(LAYOUT_STAGE),layout-netlist)
 	  python3 scripts/check_power.py --netlist $(POWER_NETLIST) --stage $(or $(LAYOUT_STAGE),synth) --rtl $(RTL_FILES) --kit-models $(KIT_MODELS) \
 	  --macro-models $(SRAM_MODEL) --workdir $(CHECKS)/power --simulate $(SIMULATE) --sta openroad \
 	  $(if $(POWER_BENCH),--bench $(POWER_BENCH))
+
+# Each run's power by clock group, always-on registers, their fan-out and
+# leakage, from the cell-by-cell figures that check-power leaves
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) \
+	  --run idle=$(CHECKS)/power/idle_cells.json --run workload=$(CHECKS)/power/workload_cells.json \
+	  --report $(CHECKS)/power/breakdown.txt
 
 # CI: the scan netlist after global placement against the RTL, then the
 # whole CI run, step by step

@@ -70,8 +70,8 @@ def escape_scopes(source, target):
         shutil.copyfileobj(vcd, out)
 
 
-def power(args, vcd, log):
-    environment = dict(os.environ, POWER_VCD=vcd, POWER_SCOPE=SCOPE)
+def power(args, vcd, log, cells_json):
+    environment = dict(os.environ, POWER_VCD=vcd, POWER_SCOPE=SCOPE, POWER_INSTANCES=cells_json)
     with open(log, "w") as handle:
         status = subprocess.call([args.sta, "-no_init", "-no_splash", "-exit", "scripts/report_power.tcl"],
                                  stdout=handle, stderr=subprocess.STDOUT, env=environment)
@@ -120,7 +120,11 @@ def main():
     # the bench imports the RTL's packages, which the netlist lacks
     packages = [file for file in args.rtl if re.search(r"^\s*package\s", open(file).read(), re.M)]
     write_filelist(gate_list, args.kit_models + args.macro_models + packages + [args.netlist] + bench + [window_module])
-    print(f"netlist of stage {args.stage}: {args.netlist}")
+    spef = os.environ.get("POWER_SPEF", "")
+    if spef and not os.path.isfile(spef):
+        fail(f"missing parasitics {spef}")
+    wires = f"parasitics {spef}" if spef else "wires estimated from placement"
+    print(f"netlist of stage {args.stage}: {args.netlist}, {wires}")
 
     runs = [("workload", "play_start_ns", "play_end_ns"), ("idle", "idle_start_ns", "idle_end_ns")]
     results = {}
@@ -149,7 +153,8 @@ def main():
         vcd = os.path.join(args.workdir, f"{test}.vcd")
         escape_scopes(raw, vcd)
         os.remove(raw)
-        cells, groups, share = power(args, vcd, os.path.join(args.workdir, f"{test}_power.log"))
+        cells, groups, share = power(args, vcd, os.path.join(args.workdir, f"{test}_power.log"),
+                                     os.path.join(args.workdir, f"{test}_cells.json"))
         if share < args.min_annotated_pct:
             fail(f"{test}: activity on {share:.1f}% of pins only")
         results[test] = (cells, groups, share, window[start], window[end])
@@ -165,7 +170,7 @@ def main():
     ratio = 100.0 * results["idle"][0] / results["workload"][0]
     lines.append(f"idle standard-cell power {ratio:.1f}% of full load (limit {args.max_ratio_pct:.0f}%)")
     report = "\n".join(lines)
-    open(os.path.join(args.workdir, "power.txt"), "w").write(f"netlist of stage {args.stage}: {args.netlist}\n{report}\n")
+    open(os.path.join(args.workdir, "power.txt"), "w").write(f"netlist of stage {args.stage}: {args.netlist}, {wires}\n{report}\n")
     print(report)
     if ratio > args.max_ratio_pct:
         fail(f"idle standard-cell power is {ratio:.1f}% of full load")

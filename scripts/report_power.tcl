@@ -27,3 +27,8 @@ if {$::env(POWER_SPEF) ne ""} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 6
+
+# cell by cell, for the breakdown by clock group
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] -digits 9 -format json > $::env(POWER_INSTANCES)
+}
