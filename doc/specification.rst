@@ -9,8 +9,9 @@ output frame carries its presentation time, so a downstream mixer can align
 the audio with video to the sample.
 
 This document is the specification that the RTL, the reference model and the
-testbench are written from. The ports and registers are listed in
-*Fulda-ASRC interface* (doc/interface.rst).
+testbench are written from, and the plan of the block as it was built. The
+ports and registers are specified in *Fulda-ASRC interface*. Figures of the
+built block stand in tables, and each table names the run that gave them.
 
 Data flow
 ---------
@@ -108,29 +109,101 @@ clk_ain. No chain ends on the first stage of a synchronizer.
 Long-life grade
 ---------------
 
-The grade is applied by a script to run-time copies of the kit's views, and
-only tightens the kit.
+The grade only tightens the installed kit. Nothing in the kit is edited,
+and the flow and the sign-off read the kit's files or run-time copies of
+them. These files apply it:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
+     - Applied by
    * - Late derate at ss_100C_1v60, data and clock cells
-     - 1.05 x 1.08 = 1.134
-   * - Early derate at ss_100C_1v60, cells
-     - 0.95
-   * - Net derate, early and late
-     - 0.95 and 1.05
+     - 1.05 x 1.08 = 1.134 (5% OCV and 8% aging)
+     - ``constraints/asrc_func.sdc`` and ``constraints/asrc_shift.sdc``
+   * - Late derate at tt_025C_1v80 and ff_n40C_1v95, cells
+     - 1.05 (OCV only)
+     - the same two SDC files
+   * - Early derate, cells; net derate, early and late
+     - 0.95; 0.95 and 1.05 at every corner
+     - the same two SDC files
+   * - SRAM derate (the SRAM has a typical view only)
+     - late 1.10, at ss 1.10 x 1.08 = 1.188; early 0.90
+     - the same two SDC files
    * - Maximum transition, data nets
-     - 0.75 ns
+     - 0.75 ns, down from the kit's 1.5 ns
+     - the SDC files for timing; ``flow/grade/long_life.tcl`` writes Liberty
+       copies at ss and ff with the limit, which the flow's repair reads
    * - Maximum transition, clock nets
      - 0.40 ns
-   * - Clock nets from a clock port through the root clock gates to the first
-       tree buffer
+     - the SDC files (``-clock_path``); the Liberty copies for the pins of
+       clock buffers, inverters and gates and for clock inputs
+   * - Clock nets from each clock port through the root clock gates, and
+       each gate's output net to its first tree buffer
      - met3 and met4 only, twice minimum width and spacing
+     - ``flow/grade/clock_rule.tcl``, after the clock tree: rule
+       ``CLOCK_ROOT`` (0.6 um width and spacing on met3 and met4) and the
+       layer range on each of these nets; ``scripts/clock_route_report.py``
+       checks the routed nets
 
-Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
+The derates are written once in each SDC and chosen by the corner's role,
+so the flow times setup with the slow-corner figures at both of its corners.
+The Liberty copies only lower limits that lie above the grade's. One change
+goes the other way: the copy of the SRAM's timing view drops the kit's
+0.04 ns transition limit on the address and mask pins, which no cell of the
+kit can meet, and the 0.75 ns data limit holds those pins instead. The
+sign-off configuration lists the same pins with that reason. The copy of the
+SRAM abstract adds a gate area to each input pin, so that antenna repair
+sees the nets into the macros.
+
+The sign-off writes the constraints as it read them and the views it used
+for each mode and corner (``effective.sdc`` and ``sta.tcl`` in its timing
+folder). The sign-off of route-21 read the kit's own Liberty files of each
+corner and the kit's typical SRAM view, with parasitics of its own
+extraction, the routed DEF of route-21 and the grade's SRAM abstract. So the
+derates and limits that it applied came from the two SDC files, and the
+Liberty copies served the flow alone.
+
+.. list-table:: The grade as the sign-off of route-21 read it
+   :header-rows: 1
+
+   * - Corner, both modes
+     - Late, cells
+     - Late, SRAM
+     - Early, cells and SRAM
+     - Late, nets
+     - Maximum transition, data and clock paths
+   * - ss_100C_1v60
+     - 1.134
+     - 1.188
+     - 0.95 and 0.90
+     - 1.05
+     - 0.75 ns and 0.40 ns
+   * - tt_025C_1v80
+     - 1.05
+     - 1.10
+     - 0.95 and 0.90
+     - 1.05
+     - 0.75 ns and 0.40 ns
+   * - ff_n40C_1v95
+     - 1.05
+     - 1.10
+     - 0.95 and 0.90
+     - 1.05
+     - 0.75 ns and 0.40 ns
+
+Its SDC check found the derates and limits in force at all three corners of
+both modes, and its electrical check found no pin over them (worst data
+transition 0.636 ns at a coefficient bank's ``wmask0`` pin at ss). The
+routed DEF of route-21 carries ``CLOCK_ROOT`` on all 19 root clock nets. The
+clock-route report of route-21 still finds four pieces at single width: a
+1.62 um met4 jog where the ``clk_ain`` wire leaves its pin, and 1.23, 3.52
+and 4.76 um of met3 where the router narrows the output root gate's net at
+its clock output. That item is open.
+
+Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
+ff_n40C_1v95.
 
 Numeric formats
 ---------------
@@ -627,14 +700,36 @@ the core time. The pulse edge captures the held phase, the held step, the low
 four bits of the core time, the every-cycle flag and ``REF_PHASE``, and the
 phase and its error are formed from these captures.
 
-Registers that load on events sit behind enable gates that synthesis infers
-where it can, and at least 85% of the flops must be behind a clock gate.
-Synthesis leaves the output buffer and the dither generator with enable
-multiplexers, so each has a local gate behind the output gate, opened
-by a stored beat (``out_ready`` is in that enable) and by the fill of the lane
+At least 85% of the flops must be behind a clock gate. Synthesis infers no
+gates of its own, so registers that load on events keep their enable
+multiplexers behind the root and local gates. The output buffer and the
+dither generator have a local gate each behind the output gate, opened by a
+stored beat (``out_ready`` is in that enable) and by the fill of the lane
 values. The output gate opens in every frame, idle frames included, and these
 two are most of its flops. In idle the SRAMs are deselected and their clocks
-stop.
+stop. All 16 gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root
+gates and six local ones.
+
+.. list-table:: Clock gating of route-21 (``make check-gating`` on the routed netlist)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - Flops behind a clock gate
+     - 5,972 of 6,007 (99.4%)
+     - at least 85%
+   * - Always clocked on clk_core
+     - 28: clock divider and reset synchronizers 7, frame timer 7,
+       reference pulse edge 2, write pointer, release and overflow
+       synchronizers of the input FIFO 12
+     -
+   * - Always clocked on clk_ain
+     - 7: reset synchronizer 2, FIFO release synchronizers 5
+     -
+   * - Idle standard-cell power
+     - 20.3% of full load (see Power)
+     - at most 15%, open
 
 Resets
 ------
@@ -791,9 +886,10 @@ The core is a 1.5:1 rectangle whose area puts the standard cells after
 synthesis with scan flops, plus the macros, at 45% of it. The ten SRAMs cover
 10 x 683.1 x 416.54 um = 2.845 mm2. At RTL freeze the synthesized netlist
 (28,217 cells) takes 0.362 mm2 with every flop counted at its scan twin's
-area, so the core is (2.845 + 0.362) / 0.45 = 7.12 mm2, which is 3,269.7 x
-2,178.7 um, inside a die of 3,289.92 x 2,200.48 um with about 10 um for the
-pins (scripts/floorplan_size.py). The die is fixed from RTL freeze on.
+area, so the core is (2.845 + 0.362) / 0.45 = 7.12 mm2, which is 3,269.68 x
+2,178.72 um. The die adds about 10 um on each side for the pins and comes to
+3,289.92 x 2,200.48 um (``scripts/floorplan_size.py``). The die is fixed from
+RTL freeze on.
 
 .. code-block:: text
 
@@ -814,26 +910,296 @@ pins (scripts/floorplan_size.py). The die is fixed from RTL freeze on.
 The history SRAMs form a north row and a south row, inset 15 um from the core
 edges so that port 1 can be tied off, with their port-0 edges facing the
 central channel and 40 um between neighbours. Aligned to the east edge, the
-rows leave a west column about 386 um wide, which holds the controller, input
-capture and configuration. The two
-coefficient banks stand unrotated at the west end of the channel, C0 above C1,
-port-0 edges facing each other across the interpolator. Each lane is guided to
-the mouth of its SRAM, with its capture flops within about 100 um of the
-``dout0`` pins, since those pins drive at most 27.6 fF. The output stage sits
-at the east end of the channel. The core clock enters on the north edge
-between H1 and H2, and the root clock gates sit at the channel centre below it.
+rows leave a west column about 400 um wide, which holds the controller, input
+capture and configuration. The two coefficient banks stand unrotated at the
+west end of the channel, C0 above C1, port-0 edges facing each other across
+the interpolator. Each lane is guided to the mouth of its SRAM. The flops that
+take an SRAM's ``dout0`` stand in strips 50 um wide and 30 um deep along its
+pin edge, which keeps each flop within about 60 um of its pin, since those
+pins drive at most 27.6 fF. The output stage sits at the east end of the
+channel. ``flow/macros.tcl`` finds the macros and the members of each guide
+by name and places them from these rules.
+
+.. list-table:: Floorplan of route-21 (um, from the layout database)
+   :header-rows: 1
+
+   * - Item
+     - Place or size
+     - Margin
+   * - die and core
+     - die 3,289.92 x 2,200.48, core 3,269.68 x 2,178.72 from (10.12, 10.88)
+     - 10.1 to 10.9 for the pins
+   * - north history row, H0 to H3 (R0)
+     - y 1,758.11 to 2,174.65
+     - 14.95 below the core's top edge
+   * - south history row, H4 to H7 (MX)
+     - y 26.21 to 442.75
+     - 15.33 above the core's bottom edge
+   * - row columns
+     - x 412.16, 1,135.28, 1,858.40 and 2,581.52
+     - 40.02 between neighbours, 15.18 inside the core's east edge
+   * - west column
+     - x 10.12 to 412.16
+     - 402.04 wide
+   * - channel
+     - y 442.75 to 1,758.11
+     - 1,315.36 high
+   * - coefficient banks, x 412.16
+     - C1 (MX) y 585.11 to 1,001.65, C0 (R0) y 1,199.21 to 1,615.75
+     - 197.56 slot between them, 142.36 lane bands above C0 and below C1
+   * - lane guides
+     - lanes 0 and 4 703 x 112, the others 703 or 723 x 230
+     -
+   * - output stage guide
+     - 400 x 500 at the east end of the channel
+     -
+   * - root clock gates
+     - eight boxes of 14 x 11 in two rows of four, 100 apart, centred at
+       (1,838.4, 1,100.4)
+     -
+   * - utilization
+     - 45.0% at the start, 48.0% routed (508,011 um2 in 45,804 cells)
+     -
+
+Two margins show that the capture strips work. In the sign-off of route-21
+the largest load on an SRAM output is 16.13 fF (``dout0[8]`` of C1 at ss)
+against the pins' 27.56 fF, and the slowest data edge anywhere is 0.636 ns
+(``wmask0[2]`` of the banks at ss) against the grade's 0.75 ns.
+
+Pins are placed by ``flow/pins.tcl`` by edge. ``clk_core`` comes in on met4
+at the north edge over the gap between H1 and H2 (x = 1,838.4 um), and
+``clk_cfg_out`` leaves at the same x on the south edge. ``clk_ain`` enters on
+met3 at the west edge at y = 1,405.22 um, next to the audio inputs. Both clock
+input pins are 0.6 um wide, as wide as the clock rule's wires. The reference
+inputs and ``rst_core_n`` stand on the north edge over the west column (10 to
+402 um), where the controller takes them, since the history SRAMs cover the
+rest of that edge. The scan ports and ``test_mode`` take the south edge from
+20 to 200 um and the configuration ports from 220 um eastwards. The output
+frames leave on the east edge and the audio inputs enter on the west edge.
+
+Clock structure
+---------------
+
+``clk_core`` enters at the north edge straight above the root gates. A
+clkbuf_16 40 um inside the edge drives the trunk down the clock corridor,
+a 10 um strip that the power grid keeps free of met4 straps, and a second
+clkbuf_16 halfway down keeps the edge sharp over the 1 mm to the eight
+clk_core root gates at the channel centre. The registers that no root gate
+serves hang on a clkbuf_16 beside the gates, and the always-on ones among
+them stand in rows next to it (``flow/clock_entry.tcl``). The frame timer is
+the exception and stays by its logic, because its low count drives long
+wires to the capture registers. The forwarded ``clk_cfg_out`` leaves its own
+gate through a clkbuf_16 halfway and a clkbuf_8 at the pin. ``clk_ain``
+enters at the west edge, and its root gate sits with its own registers.
+
+Each gate drives a tree of its own. The tree builder makes them with
+clkinv_8 and clkinv_16 at the leaves, which give 0.17 ns leaf edges at the
+slow corner where its own choice left 0.38 ns, with buffers every 300 um and
+clusters of up to 12 sinks within 60 um. The 360 held output words get a tree
+from the flow instead, 33 clkbuf_8 leaves behind one clkbuf_16, since the
+tree builder gave them 1.65 ns of tree in a 250 um region. Behind global
+routing, ``flow/port_skew.tcl`` draws every register on a port path towards
+the mean clock arrival: a late register climbs to an earlier net of its tree
+behind a buffer of its own, and an early one gets delay cells. The clk_core
+reset synchronizers are held to the mean the same way.
+
+.. list-table:: Clock trees of route-21 (clock-tree stage)
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Sinks
+   * - array
+     - clk_core
+     - 2,893
+   * - output
+     - clk_core
+     - 479, with the held words (360) and the dither fill (191) behind
+       local gates
+   * - control
+     - clk_core
+     - 448, with the loop (417) and correction (65) gates behind it
+   * - configuration activity, behind the divider gate
+     - clk_cfg
+     - 373
+   * - coefficient
+     - clk_core
+     - 351
+   * - audio input
+     - clk_ain
+     - 266
+   * - reference
+     - clk_core
+     - 229
+   * - input
+     - clk_core
+     - 175
+   * - none (always-on registers)
+     - clk_core
+     - 30, with the frame timer's phase (66) and core time (28) gates
+       behind it
+
+Port budgets count from the mean clock arrival at the registers on the
+port paths, so these means are the block's clock latencies as the chip sees
+them. The sign-off allows each port register 0.5 ns from the mean on
+clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
+
+.. list-table:: Clock latency at the port registers, sign-off of route-21
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean arrival at ss, tt, ff
+     - Largest distance from the mean at ss, tt, ff
+   * - clk_core
+     - 710
+     - 4.422, 2.342 and 1.553 ns
+     - 0.545 (over 0.5, open), 0.256 and 0.164 ns
+   * - clk_cfg
+     - 366
+     - 3.751, 1.948 and 1.287 ns
+     - 0.036, 0.021 and 0.018 ns
+   * - clk_ain
+     - 31
+     - 2.235, 1.179 and 0.776 ns
+     - 0.028, 0.016 and 0.011 ns
+   * - clk_cfg_out at its pin
+     -
+     - 2.493, 1.305 and 0.866 ns
+     -
+
+The one clk_core register over the limit is the last flop of scan chain 6
+(``u_array/gen_lane[7].u_lane/captured[22]``), which drives ``scan_out[6]``
+in the functional mode. The port-skew step moved it behind a clkbuf_8 placed
+315 um away. The slowest clock edge at a register pin is 152.1 ps at tt, on
+one of 6,007 pins (the sign-off's limit is 150 ps), at another chain end
+moved in the same way. Both stand open in ``signoff/pending``.
+
+Power grid
+----------
+
+The grid has met1 rails along the cell rows, met4 straps in the
+standard-cell areas and met5 straps across the whole block
+(``flow/pdn.tcl``). The SRAMs' own met4 supply stripes run north to south in
+both orientations and join the met5 straps. Signals route on met1 to met4,
+and the met4 straps leave the clock corridor free. The block's supply pins
+are the last 4 um at the west and east ends of every met5 strap, where the
+chip's grid joins (``flow/pdn_pins.tcl``). The sign-off analyses static drop
+with feed points there only, which ``scripts/power_sources.py`` writes into
+the sign-off configuration from the floorplan and checks again.
+
+.. list-table:: Power grid of route-21
+   :header-rows: 1
+
+   * - Layer or item
+     - Figure
+   * - met1 rails
+     - 0.48 um, on every row
+   * - met4 straps
+     - 1.6 um at a pitch of 55.2 um, outside the SRAMs
+   * - met5 straps
+     - 3.2 um at a pitch of 41.4 um on each rail, 52 VDD from y = 52.28 um
+       and 53 VSS from y = 31.58 um
+   * - supply pins and feed points
+     - 104 VDD and 106 VSS, both ends of each met5 strap
+   * - static drop, sign-off
+     - VDD 3.49 mV (0.194%) at H5, VSS 3.43 mV (0.191%) at H1, against
+       54 mV (3% of 1.8 V)
+
+The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
+the die and 1,477 um from the west feeds. The analysis takes each instance's
+power from the sign-off's own power check over the whole workload run, 58.1 mW
+in all, with every SRAM at 5.25 mW (the 5 mW of the requirements plus its
+typical view's own figure). The block's own drop uses 0.19 points of the 3%,
+so the chip's grid has 2.8% up to the strap ends.
+
+Scan chains
+-----------
+
+Every flop is a scan flop. ``flow/scan_swap.tcl`` swaps the flops for their
+scan twins after the floorplan, and ``flow/scan_stitch.tcl`` stitches eight
+chains by placement after the first global placement. Chain 7 holds the
+clk_ain registers, and chains 0 to 6 split the clk_core and clk_cfg
+registers evenly. The clk_cfg registers shift on clk_core, since
+``test_mode`` holds every gate open. No chain ends on the first stage of a
+synchronizer.
+
+.. list-table:: Scan chains of route-21
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - clk_core and clk_cfg
+     - 819 each
+   * - 6
+     - clk_core and clk_cfg
+     - 820
+   * - 7
+     - clk_ain
+     - 273
+   * - all
+     -
+     - 6,007
+
+At 25 MHz a full load of the longest chain takes 820 cycles, 32.8 us. The
+scan shift simulation of route-21 (``make check-scan``) shifted 1,680 bits of
+ones, 0011 and 0101 through each chain of the routed netlist, and the
+sign-off of route-21 met shift setup with +4.940 ns at ss and hold with
++0.143 ns at ff. Both SDCs hold ``scan_en`` by case analysis at sign-off, so
+the ``scan_en`` tree to the scan multiplexers is timed in the flow only.
 
 Power
 -----
 
-met1 rails, met4 straps in the standard-cell areas, and met5 straps across the
-block, joined to the SRAMs' met4 supply stripes. Signals route on met1 to met4.
-The met4 straps leave corridors for the clock trunk. The supply pins are the
-met5 strap ends on the west and east edges, and static IR drop is analysed with
-feed points there only. The limit is 3% of the supply on each rail, with 5 mW
-for every active SRAM. Idle standard-cell power must be at most 15% of the
-power at full load (16 channels at 48 kHz in and out), both measured from the
-testbench's activity with the gating used in operation.
+Idle standard-cell power must be at most 15% of the power at full load (16
+channels at 48 kHz in and out). Both come from the testbench's activity on
+the routed netlist, with the gating that the design uses in operation.
+``make check-power`` runs each bench run on the RTL to find its window,
+runs it again on the routed netlist and writes the activity of the window,
+and reads it into the timing tool at the typical corner. The full-load window
+is the 16 checked frames of ``test=workload`` (48 kHz in and out, dither on)
+and the idle window is 8 frames of ``test=idle`` after the block has gone
+idle and the coefficients have been loaded and read back.
+
+.. list-table:: Standard-cell power of route-21 (``make check-power``)
+   :header-rows: 1
+
+   * - Run and window
+     - Cells
+     - Clock
+     - Registers
+     - Logic
+     - Leakage
+   * - ``test=workload``, 1,711,830 to 2,045,156 ns
+     - 5.093 mW
+     - 1.501 mW (29.5%)
+     - 1.841 mW (36.1%)
+     - 1.751 mW (34.4%)
+     - 0.2 uW
+   * - ``test=idle``, 479,641 to 646,304 ns
+     - 1.032 mW (20.3%)
+     - 0.536 mW (51.9%)
+     - 0.260 mW (25.2%)
+     - 0.236 mW (22.8%)
+     - 0.2 uW
+
+The corner is tt_025C_1v80 with the kit's typical library. The netlist is
+the routed one of route-21 and every one of its 155,881 cell pins carries
+activity. The wire loads are estimated from the placement, because the flow
+of route-21 wrote no extracted parasitics for the final stage. Clock means
+the tree buffers, inverters, delay cells and gates, registers the flops with
+their clock pins, and logic everything else. The idle figure is over the
+15% limit and open. Half of it is clock power (0.536 mW), mostly the trunk to
+the root gates and the tree of the always-on registers, which reaches across
+the die to the frame timer.
+
+The SRAMs are counted apart, at 5 mW for each active SRAM as the
+requirements set it, so 50 mW for the ten at full load. In idle they are
+deselected and their clocks stop. Their typical-only timing view gives
+2.412 mW for the ten over the full-load window and 0.177 mW of leakage in
+idle, and those two figures are estimates.
 
 Size
 ----
@@ -842,46 +1208,55 @@ The plan estimated 37,000 cells. The first synthesis at the real clock, with
 the slow corner and the long-life grade, came out at about 26,000, mainly
 because a lane of 24x16 Booth multiplier, carry-save accumulator and capture
 registers is about 1,430 cells rather than 3,000. ``LANES = 4`` would give
-about 20,500, so 8 stays the nearer value, and the planned size is corrected
-to the synthesized one.
+about 20,500, so 8 stays the nearer value. The idle-power rework added about
+2,200 cells, mostly in the controller. ``LANES`` in the package takes 4 or 8,
+the values in the required range that divide the 16 channels evenly.
 
-.. list-table::
+.. list-table:: Size by unit, synthesis of route-21 (RTL of the freeze)
    :header-rows: 1
 
    * - Unit
      - Planned cells
      - Synthesized cells
+     - Area um2
    * - MAC array with interpolator and sequencer, 8 lanes (u_array)
      - 26,000
-     - 12,638
+     - 12,591
+     - 138,067
    * - history store with write queues (u_history)
      - in the MAC array
-     - 2,227
+     - 2,182
+     - 42,010
    * - coefficient store (u_coef)
      - in the MAC array
-     - 218
+     - 217
+     - 2,860
    * - ratio and phase controller (u_control)
      - 5,000
-     - 6,341
+     - 8,507
+     - 80,248
    * - input capture (u_input)
      - 2,000
-     - 1,425
+     - 1,543
+     - 18,009
    * - output stage (u_output)
      - 2,500
-     - 1,531
+     - 1,491
+     - 25,262
    * - configuration (u_config)
      - 1,500
-     - 1,567
+     - 1,563
+     - 16,338
    * - clocks, resets and top level
      -
-     - 65
+     - 123
+     - 944
    * - total
      - 37,000
-     - 26,012
+     - 28,217
+     - 323,739
 
-The synthesized figures are those of the synthesis after the multiplier
-change, with 5,926 flops, 91.4% of them behind a clock gate. The idle-power
-rework that followed added about 2,200 cells, mostly in the controller, for
-28,217 in all at the second whole sign-off, with 99.4% of the flops behind a
-clock gate. ``LANES`` in the package takes 4 or 8, the values in the
-required range that divide the 16 channels evenly.
+The synthesized netlist has 6,032 flops. After scan, the clock tree, repair
+and routing the block holds 45,804 cells with 6,007 flops. The flow removed
+the 25 flops of lane 0's result register, which drive nothing, because lane 0
+hands its rounded value to the output stage directly.
