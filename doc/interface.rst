@@ -1,8 +1,15 @@
 Fulda-ASRC interface
 ====================
 
-This is what the block shows at its ports and registers. The numeric formats,
-loops and frame schedule behind them are in *Fulda-ASRC specification*.
+Fulda-ASRC takes audio samples on its own clock at the west edge, a video
+reference and PTP time at the north edge, and sends resampled output frames
+at the east edge. Software sets it up over an AXI4-Lite slave at the south
+edge. This is what the block shows at those ports and in its registers,
+including what happens where two requests meet and around each reset. The
+numeric formats, loops and frame schedule behind it are in *Fulda-ASRC
+specification*. Bench runs are named by their plusargs (``test=NAME``), and
+every run named here passed on the RTL and, in the sign-off of route-21, on
+the synthesized and routed netlists.
 
 Ports
 -----
@@ -186,12 +193,23 @@ Audio input
 -----------
 
 A sample is taken at a rising edge of ``clk_ain`` with ``ain_valid`` high. An
-input frame is 16 samples in channel order. Between two samples there is at
-least one clk_ain cycle with ``ain_valid`` low, and input frames start at least
-128 clk_ain cycles apart. A sample out of channel order drops the frame and
-sets ``STICKY.capture_error``. The input has no back-pressure: a sample taken
-while ``rst_ain_n`` or ``rst_core_n`` holds the FIFO in its flush is dropped,
-and capture starts again at the next channel 0.
+input frame is 16 samples in channel order 0 to 15. Between two samples there
+is at least one clk_ain cycle with ``ain_valid`` low, and input frames start
+at least 128 clk_ain cycles apart (192 kHz). The input has no back-pressure.
+A sample whose channel breaks the order of a frame in progress drops that
+frame and sets ``STICKY.capture_error``, and capture waits for the next
+channel 0. Samples of other channels that come before the first channel 0
+after a reset are dropped without an error.
+
+Reference input
+---------------
+
+``ref_pulse`` is sampled on clk_core, and a cycle in which it is high after a
+cycle in which it was low is a pulse edge. The block takes ``ref_timecode``,
+``ref_ptp_time`` and its core time in the edge cycle itself, so these inputs
+need only be valid in that cycle. ``ref_pulse`` must be low for at least one
+cycle between pulses. The captures show in ``REF_TIMECODE``, ``REF_PTP_LO``,
+``REF_PTP_HI`` and ``REF_CORE_TIME``, and ``STATUS.ref_seen`` is set.
 
 Output frames
 -------------
@@ -205,31 +223,27 @@ never waits for ``out_ready``.
 ``out_wck_strobe`` is high for one cycle at cycle 0 of every frame. With
 ``out_ready`` held high, channel ``c`` of the frame is on the port in cycle
 ``71 + c`` for ``c < 8`` and ``127 + c`` for ``c >= 8``, so channel 15 is in
-cycle 142 and a frame takes 143 cycles.
-
-When the first sample of a frame is ready in cycle 70 and beats of the previous
-frame are still waiting, the new frame is dropped whole and
-``STICKY.frame_dropped`` is set.
-
-Muted and idle frames are sent on the same schedule with zero data.
+cycle 142 and a frame takes 143 cycles. Muted and idle frames are sent on
+the same schedule with zero data and no dither.
 
 Configuration bus
 -----------------
 
 The AXI4-Lite slave runs on clk_cfg, which leaves the block on
-``clk_cfg_out``. Addresses are byte addresses; bits 1:0 are ignored. The slave
-takes one access at a time:
+``clk_cfg_out``. Addresses are byte addresses, and bits 1:0 are ignored. The
+slave takes one access at a time:
 
-* A write is accepted when ``cfg_awvalid`` and ``cfg_wvalid`` are both high;
-  ``cfg_awready`` and ``cfg_wready`` are high together for one cycle. The
-  response follows on ``cfg_b*``, and the next access is accepted only after
-  ``cfg_bready``.
-* A read is accepted with ``cfg_arready``, and the data follows on ``cfg_r*``.
-* When a write and a read are both offered in one cycle, the write is taken
-  first and the read after its response.
+* A write is taken when ``cfg_awvalid`` and ``cfg_wvalid`` are both high, and
+  ``cfg_awready`` and ``cfg_wready`` are then high together for one cycle.
+* A read is taken with ``cfg_arready``.
+* The slave takes the next access only after the response of the last one
+  has been accepted with ``cfg_bready`` or ``cfg_rready``.
 
-Register accesses complete in two clk_cfg cycles. Window accesses wait for a
-free cycle of their bank, at most four clk_cfg cycles during a pass.
+A master that raises its valid signals in clk_cfg cycle ``n`` while the
+slave is free sees the ready signals high in cycle ``n + 1``. The response of
+a register access is valid from cycle ``n + 2``. A window access answers two
+cycles later, or three when the store must wait for a read of the sequencer
+(see Coefficient window).
 
 .. list-table::
    :header-rows: 1
@@ -240,24 +254,21 @@ free cycle of their bank, at most four clk_cfg cycles during a pass.
      - every access that completes normally, including unmapped register
        addresses, which read zero and ignore writes
    * - SLVERR (2)
-     - an accepted access during which the core domain enters reset; the
-       response is given once the core domain has left its reset
+     - an access that the core reset meets before its response (see Resets);
+       the response is given once the core domain has left its reset
 
-While ``rst_cfg_n`` or ``rst_core_n`` holds its domain in reset, and until its
-synchronizer has released it, ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` are low, and ``cfg_bvalid`` and ``cfg_rvalid`` are low. The
-slave sees a core reset through a two-stage synchronizer on clk_core, so that
-no register of the slave changes between clock edges. An access that
-completes within the first two clk_core cycles after ``rst_core_n`` falls is
-therefore still answered OKAY, and its valid signal can rise in those two
-cycles. An access offered in the first cycle after the ready signals rise is
-served normally.
+Writes honour ``cfg_wstrb`` byte by byte, for registers and for the window.
+A register write takes effect at the clk_cfg edge that completes the
+handshake, and the core sees the new value from the next clk_core edge. A
+read returns the register as it is at that edge.
 
 Register map
 ------------
 
 Offsets are from 0x0000. Every register is 32 bits. RW registers read back
-what was written in their defined bits; other bits read zero.
+what was written in their defined bits, and other bits read zero. RW
+registers and STICKY reset with the configuration domain, RO registers with
+the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -280,14 +291,15 @@ what was written in their defined bits; other bits read zero.
    * - 0x008
      - STATUS
      - RO
-     -
+     - 0x00000010
      - bits 2:0 state, bit 3 locked, bit 4 muted, bit 5 ref_seen
    * - 0x00C
      - STICKY
      - W1C
      - 0x00000000
      - bit 0 frame_dropped, 1 fifo_overflow, 2 queue_overflow,
-       3 capture_error, 4 window_lost
+       3 capture_error, 4 window_lost; a write acts only with
+       ``cfg_wstrb[0]`` high
    * - 0x010
      - FRAME_STEP
      - RW
@@ -347,7 +359,7 @@ what was written in their defined bits; other bits read zero.
    * - 0x040
      - FRAME_POS
      - RO
-     -
+     - 0x00000000
      - position of the latest frame that ran the MAC array: bits 31:25
        sequence number (the count of such frames since the core reset,
        including this one), 24:17 rd_ptr[7:0], 16:12 p, 11:0 f; updated at
@@ -355,58 +367,59 @@ what was written in their defined bits; other bits read zero.
    * - 0x044
      - INCR_LO
      - RO
-     -
+     - 0x00000000
      - current increment, bits 31:0
    * - 0x048
      - INCR_HI
      - RO
-     -
+     - 0x00000100
      - current increment, bits 42:32 in bits 10:0
    * - 0x04C
      - LOOP_ERROR
      - RO
-     -
+     - 0x00000000
      - loop error ``e`` of the latest frame, signed 8.24
    * - 0x050
      - FRAME_COUNT
      - RO
-     -
+     - 0x00000000
      - frame ticks since the core reset
    * - 0x054
      - REF_TIMECODE
      - RO
-     -
+     - 0x00000000
      - ``ref_timecode`` at the latest reference pulse
    * - 0x058
      - REF_PTP_LO
      - RO
-     -
+     - 0x00000000
      - ``ref_ptp_time`` bits 31:0 at the latest reference pulse
    * - 0x05C
      - REF_PTP_HI
      - RO
-     -
+     - 0x00000000
      - ``ref_ptp_time`` bits 63:32 at the latest reference pulse
    * - 0x060
      - REF_CORE_TIME
      - RO
-     -
+     - 0x00000000
      - core time at the latest reference pulse
    * - 0x064
      - INPUT_PERIOD
      - RO
-     -
+     - 0x00000000
      - bits 19:0, clk_core cycles per 16 input frames (``T16``)
    * - 0x068
      - WRITE_FRAME
      - RO
-     -
+     - 0xFFFF0000
      - bits 31:16 newest complete input frame, bits 15:0 ``wr_frame``
 
-The state field reads 0 STOPPED, 1 LOCKING, 2 FILL, 3 PLAY and 4 IDLE. RO
-registers reset with the core domain; RW registers and STICKY reset with the
-configuration domain. Writing 1 to a STICKY bit clears it. An event in the same
-cycle as the clearing write sets the bit again.
+The state field reads 0 STOPPED, 1 LOCKING, 2 FILL, 3 PLAY and 4 IDLE.
+Writing 1 to a STICKY bit clears it. FRAME_POS, INCR, LOOP_ERROR,
+FRAME_COUNT and the state, locked and muted bits of STATUS are stable from
+cycle 110 of a frame to its next tick. The REF registers and
+``STATUS.ref_seen`` change only after a pulse edge.
 
 Coefficient window
 ------------------
@@ -422,40 +435,213 @@ Coefficient window
      - bank O word ``w``, 0 to 511 (odd phases)
 
 Word ``(p >> 1) * 32 + t`` of bank ``p[0]`` holds tap ``t`` of phase ``p`` in
-bits 15:0 and tap ``t + 32`` in bits 31:16. ``cfg_wstrb`` masks bytes of a
-window write. The SRAMs are not cleared by any reset, so the window reads
-what was last written, or unknown values after power-up.
+bits 15:0 and tap ``t + 32`` in bits 31:16. The SRAMs are not cleared by any
+reset, so the window reads what was last written, or unknown values after
+power-up. A window access takes port 0 of its bank in a cycle in which the
+sequencer does not read that bank. The sequencer reads both banks in every
+other cycle of a pass (cycles 0 to 126), so an access waits one clk_core
+cycle at most. Outside passes, and in idle, every cycle is free. Software
+loads coefficients while the output is muted, because a frame that runs
+during the load can use some old and some new words.
+
+Resets
+------
+
+There are three resets, ``rst_core_n``, ``rst_ain_n`` and ``rst_cfg_n``, all
+active low. Each is asserted asynchronously and released through a two-stage
+synchronizer on its domain's clock, so each domain leaves reset at the second
+edge of its own clock after its reset port rises. A reset must be held for at
+least 8 clk_ain cycles with all clocks running. At power-up all three are
+asserted together. No port accepts a transfer while the logic behind it is in
+reset. A reset of one domain alone never stops or speeds up ``clk_cfg_out``.
+It stays low only while ``rst_core_n`` and ``rst_cfg_n`` are both asserted,
+as seen two clk_core edges late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset alone
+     - While it is asserted
+     - Traffic that it meets
+     - First cycles after it ends
+   * - ``rst_core_n``
+     - ``out_valid`` and ``out_wck_strobe`` are low from the fall of the
+       reset, and ``out_ready`` is ignored. Samples on ``ain_*`` are dropped
+       (the input FIFO is flushed as one unit). The AXI slave sees the reset
+       two clk_core edges late, so its ready and valid signals can rise at
+       clk_cfg edges up to the second clk_core edge after the fall and not
+       after it. RW registers, STICKY and the SRAM contents are kept, and the
+       history counts as empty.
+     - A beat on the output port is withdrawn without a transfer. A register
+       access whose handshake completes by the second clk_core edge after
+       the fall is performed and answered OKAY. An access taken after that
+       edge is not performed, and it answers SLVERR, as does a window access
+       still waiting for its bank or its acknowledge. A window write that
+       meets the reset may or may not have reached the SRAM. The input frame
+       in progress is lost. Events in the core are not recorded in STICKY.
+     - The core leaves reset at the second clk_core edge after the rise, and
+       the RO registers read their reset values. A pending SLVERR is given at
+       the next clk_cfg edge, and a new access is taken after it is accepted.
+       A sample at the first clk_ain edge after the rise is dropped, and from
+       the second edge samples enter, starting at the next channel 0. The
+       frame timer starts again at phase 0, so the first ``out_wck_strobe``
+       comes about one frame period later. A ``ref_pulse`` that is high as the
+       reset ends counts as a pulse edge in the first cycle.
+   * - ``rst_ain_n``
+     - Samples on ``ain_*`` are dropped, and the FIFO is flushed as one unit.
+       The core loses its input period measurement, so the next frame is
+       muted and the stream returns to STOPPED. Output frames (silent) and the
+       AXI slave go on.
+     - The input frame in progress is lost.
+     - Samples at the first two clk_ain edges after the rise are dropped, and
+       from the third edge samples enter, starting at the next channel 0. The
+       output plays again through the start sequence.
+   * - ``rst_cfg_n``
+     - The AXI ready and valid signals are low from the fall. RW registers,
+       STICKY and the window state take their reset values at the third
+       clk_cfg edge after the fall. The core then sees ``CTRL.enable`` low,
+       so the stream returns to STOPPED at the next frame update (IDLE stays
+       IDLE) and the output is muted, and the frame rate follows the reset
+       ``FRAME_STEP`` (48 kHz). Core status and SRAM contents are kept.
+     - An AXI access in progress is dropped without a response. A window
+       access already passed to the coefficient store completes there.
+       Events during the reset are not recorded in STICKY.
+     - The ready signals can rise at the third ``clk_cfg_out`` edge after the
+       rise, and the registers read their reset values.
+
+The slave sees the core reset only through a two-stage synchronizer, so that
+no register that the other domain reads changes between clock edges. The one
+exception is ``STATUS.locked``, which clears as soon as ``rst_core_n`` falls.
+
+The testbench applies the resets as follows. Every run starts with all three
+asserted together, and in every run the bench checks that no AXI ready or
+valid signal is high while ``rst_core_n`` or ``rst_cfg_n`` is low, that
+``out_valid`` and ``out_wck_strobe`` stay low during ``rst_core_n``, and that
+``clk_cfg_out`` keeps its 26.666 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Reset
+     - Run
+     - In mid-traffic
+     - First access after it ends
+   * - ``rst_core_n``
+     - ``test=reset_core``
+     - A stream of 192 kHz in and 176.4 kHz out plays, an input frame is at
+       channel 3, and a window read has just been taken. The read answers
+       SLVERR, the coefficient words are unchanged, and no sample is lost
+       beyond those of the reset, duplicated or invented.
+     - A read of WRITE_FRAME, offered as the reset ends, answers OKAY with
+       0xFFFF0000 once the SLVERR is accepted. Channel 0 is driven at the
+       first clk_ain edge after the rise, and the bench accepts that frame
+       kept or lost. The output plays again through the start sequence.
+   * - ``rst_core_n``
+     - ``test=registers``
+     - Window reads cut by the reset 0, 1 and 2 clk_core cycles after their
+       handshake answer SLVERR and leave the word unchanged.
+     - WRITE_FRAME reads 0xFFFF0000.
+   * - ``rst_ain_n``
+     - ``test=reset_ain``
+     - The same stream plays and an input frame is at channel 5.
+     - Channel 0 is driven at the first clk_ain edge after the rise, and the
+       bench accepts that frame kept or lost. A window read right after the
+       reset answers OKAY with the loaded word.
+   * - ``rst_cfg_n``
+     - ``test=reset_cfg``
+     - The same stream plays, but no AXI access is in progress at the fall.
+       FRAME_COUNT and a coefficient word are kept, and the state is STOPPED
+       two frames later.
+     - A read of CTRL, offered during the reset, answers OKAY with 0 once
+       the ready signals rise. STICKY, FRAME_STEP, TARGET_DELAY, LOOP_SLEW
+       and RATIO_HI read their reset values.
+
+No run asserts ``rst_core_n`` with a beat on the output port or a register
+access in the two cycles after the fall, cuts a window write, asserts
+``rst_cfg_n`` during an AXI access, holds ``ref_pulse`` high across a reset,
+or checks at which clk_ain edge the first sample is taken.
 
 Where requests meet
 -------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 46 30
 
    * - Requests
      - Outcome
-   * - AXI write and read in the same cycle, any addresses
-     - the write completes first; a read of the same register returns the
-       new value
-   * - register write and a loop or status update of the same register
-     - RW registers are written only by the bus; RO registers are written
-       only by the core, and a read returns the value before or after the
-       update, never a mix of bits within one register
-   * - STICKY clear and a new event of the same bit in one cycle
-     - the bit stays set
-   * - window access and a MAC read of the same bank
-     - the MAC read has the cycle; the window access takes the next free
-       cycle of that bank
-   * - window write during a pass
-     - reads of that word later in the pass return the new data; earlier
-       ones returned the old
-   * - history write and MAC read of the same SRAM
-     - the MAC read has the cycle; the write waits in its queue
-   * - access in the first cycle after ``rst_cfg_n`` ends
-     - accepted once the ready signals rise, and served normally; RW
-       registers hold their reset values
-   * - access in the first cycle after ``rst_core_n`` ends
-     - accepted once the ready signals rise, and served normally; RO
-       registers hold their reset values
-   * - sample in the first clk_ain cycle after ``rst_ain_n`` ends
-     - dropped unless the flush has ended and it is a channel 0 sample
+     - Bench run
+   * - AXI write and read offered in the same cycle
+     - The write is taken first, and the read after the write's response
+       has been accepted, so a read of the same register returns the new
+       value.
+     - ``test=registers`` (PHASE_SLEW), ``test=reset_cfg`` (CTRL)
+   * - AXI read offered with only one of ``cfg_awvalid`` and ``cfg_wvalid``
+     - The read is taken, and the write waits until both are high.
+     - none
+   * - A new offer while a response waits for ``cfg_bready`` or
+       ``cfg_rready``
+     - Not taken until the response is accepted. The response holds still.
+     - ``test=registers`` (bready held low for 3 cycles), and the read held
+       behind the write in the two runs above
+   * - Bus write and a core update of one register
+     - Cannot happen outside STICKY (next row). RW registers are written
+       only by the bus and RO registers only by the core, and writes to RO
+       and unmapped addresses are ignored.
+     - ``test=registers`` (every RW register rewritten and all read back,
+       writes to ID, STATUS, FRAME_POS, WRITE_FRAME and unmapped addresses)
+   * - STICKY clear and a new event of the same bit in one clk_cfg cycle
+     - The bit stays set.
+     - none
+   * - Read of an RO register while the core updates it
+     - The register is read whole at one clk_cfg edge, so it holds the value
+       from before or after the update. A value in two registers
+       (INCR_LO and INCR_HI, REF_PTP_LO and REF_PTP_HI) can come from two
+       updates when one falls between the two reads.
+     - Every stream run reads the per-frame status from cycle 150 and checks
+       it against the frame. No run reads during an update.
+   * - Write of FRAME_STEP while the frame timer runs
+     - The new step counts from the next clk_core cycle, and ticks fall on
+       the same cycles as with an add in every cycle.
+     - Every run writes FRAME_STEP with the timer running, and
+       ``test=reference`` checks the intervals of later frames. No run
+       checks the tick cycles around the write itself.
+   * - Window access and a sequencer read of the same bank in one cycle
+     - The sequencer has the cycle and the access takes the next one.
+     - Runs that load coefficients after the reset (``test=workload`` and the
+       other stream runs, ``test=registers``) make window accesses while the
+       muted frames run passes, and read words back. No run aims an access at
+       a chosen cycle.
+   * - Window write during a pass
+     - Reads of that word later in the pass return the new word, earlier
+       ones the old.
+     - none (the loads fall in muted frames)
+   * - Window access while idle
+     - The coefficient gate opens for the access alone, and the access is
+       served at once.
+     - ``test=idle`` (1,024 words written and read back in IDLE, with no
+       MAC pass)
+   * - History write and a MAC read of the same SRAM
+     - The MAC read has the cycle, and the write waits in its SRAM's
+       4-entry queue. A fifth waiting sample is dropped and sets
+       ``STICKY.queue_overflow``.
+     - ``test=registers`` (33 samples pushed across the reads, and three
+       frames back to back); the runs at 192 kHz in and 176.4 kHz out move
+       the input across the reads and check the played samples against the
+       model
+   * - A sample at a full input FIFO
+     - The sample is dropped and ``STICKY.fifo_overflow`` is set.
+     - none
+   * - A sample out of channel order
+     - The frame is dropped and ``STICKY.capture_error`` is set.
+     - ``test=registers``
+   * - The first beat of a frame (cycle 70) while beats of the previous
+       frame still wait, on the port or in the buffer
+     - The new frame is dropped whole, the held beats stay stable, and
+       ``STICKY.frame_dropped`` is set.
+     - ``test=backpressure``
+   * - A pulse edge in a tick cycle or the cycle after it
+     - The phase error is measured net of that tick's correction.
+     - none (``test=reference`` sends its pulses near cycles 220 and 250)
