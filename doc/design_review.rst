@@ -6,7 +6,9 @@ requirements and working concrete cases through it. A second reading of the
 plan raised five more cases (S1 to S5). Each row below gives the failing case,
 its severity, the fix that the specification now carries, and the test or run
 in this repository that covers it. Bench runs are named by their plusargs
-(``test=NAME``).
+(``test=NAME``). Every bench run named here passed on the RTL and, in the
+sign-off of route-21, on the synthesized and the routed netlist. Where a run
+covers only part of a case, the row says which part.
 
 .. list-table::
    :header-rows: 1
@@ -26,24 +28,30 @@ in this repository that covers it. Bench runs are named by their plusargs
      - A pending window access opens the coefficient gate alone, and in idle
        every cycle is free for it. An access that meets a core reset
        completes with SLVERR.
-     - ``test=idle`` (full load and read-back while idle), ``test=reset_core``
-       (window access in flight across ``rst_core_n``)
+     - ``test=idle`` writes and reads back all 1,024 words in IDLE, and the
+       state and the MAC sequence number stay put. ``test=reset_core`` and
+       ``test=registers`` cut window reads with ``rst_core_n`` alone (0, 1
+       and 2 cycles after the handshake) and get SLVERR. No run cuts a
+       window write.
    * - R2
      - Every flop is scanned, so the second stage of each reset synchronizer
        shifts chain data, and a 0 there resets its domain in mid-shift.
      - high
      - With ``test_mode`` high each synchronizer passes its reset port
        straight through, and the shift SDC holds the reset ports inactive.
-     - scan shift simulation with 0011 and 0101 patterns through every chain;
-       sign-off in the shift mode
+     - ``make check-scan`` on the routed netlist of route-21 (ones, 0011 and
+       0101, 1,680 bits through each of the eight chains); the sign-off of
+       route-21 in the shift mode, with the reset ports held inactive
+       (setup +4.940 ns, hold +0.143 ns)
    * - R3
      - Rotated coefficient banks are 416.5 um wide, which cuts off the west
        column, and their met4 supply stripes run parallel to the met5 straps.
      - high
      - The banks stand unrotated, C0 (R0) above C1 (MX), at the west end of
        the channel with the west column holding standard cells only.
-     - floorplan check in CI (orientations, keep-outs, pin sides); early
-       sign-off on the placed design
+     - the floorplan check in CI (orientations, halos, pin sides, chains)
+       and the early sign-off of the placed design; the sign-off of route-21
+       (macros and grid pass, static drop 0.19%)
    * - R4
      - Input and output at 48 kHz, the stream stops for one second. The read
        pointer runs on 128 places, so on restart the window straddles the
@@ -52,14 +60,20 @@ in this repository that covers it. Bench runs are named by their plusargs
      - The output mutes as soon as the window reaches past the newest complete
        frame or the writer would overtake it. On restart the read position is
        re-centred while muted.
-     - ``test=restart``
+     - ``test=restart`` stops the stream for 24 frames and, later, for 60
+       frames into idle, and restarts it; ``test=reset_core`` applies
+       ``rst_core_n`` alone in mid-stream. Both check that no played frame
+       holds input of an earlier stream. No run stops for a whole second,
+       and presentation times after a restart are not checked (only
+       ``test=reference`` checks them).
    * - R5
      - With taps 2m and 2m+1 in one word, tap 2m+1 at p = 31 needs phase 0 of
        the next word, so every odd tap is interpolated toward itself.
      - medium
      - A word holds taps t and t + 32, passes run 0, 32, 1, 33 and so on, bank
        E is addressed one word ahead at p = 31, and tap 63 takes zero.
-     - ``test=phase31`` (f near 0 and near 4095)
+     - ``test=phase31`` (frames at p = 31 with f below 256 and from 3,840,
+       against the model)
    * - R6
      - Writer at 9, reader at 5, ``rst_core_n`` alone: the Gray read pointer
        jumps two bits at once and the reader later pops used entries again.
@@ -67,33 +81,41 @@ in this repository that covers it. Bench runs are named by their plusargs
      - The FIFO resets as one unit. Each side blocks the crossing before any
        pointer that the other side reads is cleared, and leaves the flush only
        when both resets have ended.
-     - ``test=reset_core``, ``test=reset_ain``
+     - ``test=reset_core`` and ``test=reset_ain`` reset one side in the
+       middle of an input frame. The frames captured after it equal those
+       sent, or one fewer for the frame that meets the release, and the
+       played samples match the model.
    * - R7
      - A one-cycle interpolator (bank select, 17-bit subtract, product and a
        29-bit add) needs about 12.6 ns at the slow corner against 10.3 ns.
      - medium
      - Two interpolator stages. The lane hands its product to the
        accumulator in carry-save form, so the frame stays at 143 cycles.
-     - placed timing at ss_100C_1v60; ``test=workload`` (frame_cycles)
+     - the sign-off of route-21 (setup +0.187 ns at ss_100C_1v60 with the
+       aging derate); ``test=workload`` (143 cycles a frame)
    * - R8
      - 44.1 kHz in and 192 kHz out is a ratio of 0.2297, below the planned
        0.23, so the loop clamps and the history laps every 4.3 s.
      - medium
      - Supported ratios are 0.229 to 4.36.
-     - ``test=rate_up``, ``test=rate_down`` (sources 1000 ppm off)
+     - ``test=rate_up`` (44.1 kHz + 1000 ppm in, 192 kHz out) and
+       ``test=rate_down`` (192 kHz - 1000 ppm in, 44.1 kHz out), the ratio
+       within 5 x 10^-4
    * - R9
      - Port-1 pins lie on the macros' top edges, which sit on the core
        boundary, so their tie-offs cannot be routed.
      - low
      - Each SRAM row is inset about 15 um from the core edge.
-     - floorplan check in CI; routing of the first full pass
+     - the floorplan check in CI; the sign-off of route-21 (rows 14.95 and
+       15.33 um inside the core, no opens, LVS clean)
    * - R10
      - Two banks of 512 words fill a 12-bit byte address space, leaving no
        room for registers.
      - low
      - 13-bit addresses, registers in the lower 4 KB, the window in the upper
        4 KB.
-     - ``test=registers`` (both ends of each half)
+     - ``test=registers`` (registers and unmapped addresses from 0x000 to
+       0xFFC, window words 0, 511, 512 and 1023 with byte strobes)
    * - S1
      - ``rst_ain_n`` alone falls just before a clk_core edge and clears the
        FIFO pointers asynchronously. The core-side empty flag and read data
@@ -104,8 +126,12 @@ in this repository that covers it. Bench runs are named by their plusargs
        FIFO pointers are cleared by synchronizers after the other side has
        blocked, and registers read across the clk_core and clk_cfg boundary
        take their reset synchronously.
-     - ``test=reset_ain``, ``test=reset_core``, ``test=reset_cfg``; the
-       crossings check of sign-off
+     - ``test=reset_ain``, ``test=reset_core`` and ``test=reset_cfg`` show
+       the behaviour, but a fault inside a setup window cannot show in
+       simulation. The crossings check of route-21's sign-off checks the
+       structure only. One register that the slave reads still clears
+       at once: the lock count behind ``STATUS.locked``, one bit, which no
+       run reads in the two cycles after ``rst_core_n`` falls.
    * - S2
      - The clk_cfg divider's toggle sits in the core domain, so
        ``rst_core_n`` alone stops clk_cfg during an AXI access, and no
@@ -114,8 +140,9 @@ in this repository that covers it. Bench runs are named by their plusargs
      - The toggle is cleared only while both ``rst_core_n`` and
        ``rst_cfg_n`` are asserted, seen through a clk_core synchronizer. A
        reset of one domain alone leaves clk_cfg running at half rate.
-     - ``test=reset_core`` (SLVERR returned during the core reset),
-       ``test=reset_cfg``
+     - ``test=reset_core`` and ``test=reset_cfg`` (the bench checks the
+       period of ``clk_cfg_out`` at every edge); ``test=reset_core`` gets
+       SLVERR for the window read once the core reset ends
    * - S3
      - The input returns at 192 kHz after running at 48 kHz. The output
        unmutes on a frame count before the held increment of 1.0 has moved
@@ -124,7 +151,8 @@ in this repository that covers it. Bench runs are named by their plusargs
      - On a restart the increment is set from the measured input period
        while muted, the loop must lock before the read position is used, and
        the output plays only once the whole window holds new frames.
-     - ``test=restart`` (restart at another rate)
+     - ``test=restart`` (restart at 144 kHz + 300 ppm after 192 kHz, the
+       ratio within 5 x 10^-4)
    * - S4
      - A gap of 100 frames, shorter than the idle count: 8-bit pointers show
        a legal lag again once the read pointer has lapped, so old audio
@@ -132,11 +160,24 @@ in this repository that covers it. Bench runs are named by their plusargs
      - medium
      - Frame indices are 16 bits wide, an invalid window latches the mute,
        and only the whole start sequence with its re-centring releases it.
-     - ``test=restart`` (short gap)
+     - ``test=restart`` (a 24-frame gap sets ``window_lost`` and stops
+       the stream, and no old audio plays after it). The gap is shorter than
+       the 100 frames of the case, and no run holds a longer gap without
+       going idle.
    * - S5
      - ``out_ready`` stays low for 500 cycles at 192 kHz, so frame n is still
        in the buffer when frame n + 1 is ready. No rule says what happens.
      - medium
      - The new frame is dropped whole, held beats stay stable, phase and
        time advance as usual, and ``STICKY.frame_dropped`` records it.
-     - ``test=backpressure``
+     - ``test=backpressure`` (a stall longer than a frame drops the next
+       frame whole and sets ``frame_dropped``); every run checks that held
+       beats stay stable
+
+The plan's review also noted, not as a fault, that the idle ratio rests on
+what stays clocked. It is still open: 20.3% of full load on the routed
+netlist of route-21 against 15%. Two mutants that survive the bench touch
+it, ``frame_pass`` held at 1 and one history SRAM's chip select held
+active, so no run yet shows that idle stops the MAC array and deselects the
+SRAMs. The idle-power rework after the review changed what runs in idle and
+has had no review of its own yet.
