@@ -57,6 +57,8 @@ package asrc_tb_pkg;
   localparam int MAX_SOURCE_FRAMES = 2048;
   localparam int MAX_SEGMENTS = 16;
   localparam real AIN_HZ = 24.576e6;
+  localparam int LONG_IDLE_FRAMES = 4100;
+  localparam logic [31:0] BURST_STEP = 32'h4000_0000;
 
   class asrc_errors;
     static int count = 0;
@@ -1395,6 +1397,78 @@ package asrc_tb_pkg;
       if (silent_frames < 20) begin
         asrc_errors::report($sformatf("only %0d silent frames seen", silent_frames));
       end
+      long_idle_count();
+    endtask
+
+    // IDLE_FRAMES above 4,096, counted from a single sample that wakes the
+    // block. Most of the count runs with a tick every 4 cycles, far above the
+    // supported output rates, so that the run stays short. The frame timer
+    // and the idle detector are specified for any FRAME_STEP, and frames that
+    // short carry no beats. The last frames before the limit run at 192 kHz,
+    // where every frame's state is read.
+    task long_idle_count();
+      logic [31:0] normal_step;
+      logic [31:0] wake_count;
+      logic [31:0] count;
+      int since;
+      int idle_at;
+      tick_status_t record;
+      normal_step = 32'($rtoi(4294967296.0 * 192000.0 / 75.0e6 + 0.5));
+      frame_step = normal_step;
+      reg_write(FRAME_STEP_ADDRESS, frame_step);
+      reg_write(IDLE_FRAMES_ADDRESS, 32'(LONG_IDLE_FRAMES));
+      wait_next_tick();
+      wait_next_tick();
+
+      // the sample arrives after this tick, so the next one restarts the count
+      manual_samples.push_back({1'b0, 4'd0, 24'h00_1234});
+      run_frames(1);
+      run_frames(1);
+      wake_count = tick_status[last_status_tick].frame_count;
+      run_frames(2);
+      if (tick_status[last_status_tick].status[2:0] != STOPPED) begin
+        asrc_errors::report($sformatf("state %s after a sample in idle, expected STOPPED",
+                                      state_name(tick_status[last_status_tick].status[2:0])));
+      end
+
+      // fast ticks up to some 30 frames short of the limit
+      reg_read(FRAME_COUNT_ADDRESS, count);
+      frame_step = BURST_STEP;
+      reg_write(FRAME_STEP_ADDRESS, frame_step);
+      repeat (4 * (LONG_IDLE_FRAMES - 30 - int'(count - wake_count))) @(negedge vif.clk_core);
+      frame_step = normal_step;
+      reg_write(FRAME_STEP_ADDRESS, frame_step);
+      wait_next_tick();
+      wait_next_tick();
+      reg_read(FRAME_COUNT_ADDRESS, count);
+      since = int'(count - wake_count);
+      if (since < LONG_IDLE_FRAMES - 60 || since > LONG_IDLE_FRAMES - 10) begin
+        asrc_errors::report($sformatf("fast ticks ended %0d ticks after the sample, not near %0d", since,
+                                      LONG_IDLE_FRAMES - 30));
+      end
+
+      // IDLE exactly from the tick that brings the count to IDLE_FRAMES
+      idle_at = 0;
+      for (int frame = 0; frame < 60 && idle_at == 0; frame++) begin
+        run_frames(1);
+        record = tick_status[last_status_tick];
+        since = int'(record.frame_count - wake_count);
+        if ((record.status[2:0] == IDLE) != (since >= LONG_IDLE_FRAMES)) begin
+          asrc_errors::report($sformatf("state %s %0d ticks after the last sample, IDLE_FRAMES %0d",
+                                        state_name(record.status[2:0]), since, LONG_IDLE_FRAMES));
+          return;
+        end
+        if (record.status[2:0] == IDLE) begin
+          idle_at = since;
+        end
+      end
+      if (idle_at == 0) begin
+        asrc_errors::report($sformatf("no IDLE within %0d ticks of the last sample, IDLE_FRAMES %0d", since,
+                                      LONG_IDLE_FRAMES));
+        return;
+      end
+
+      $display("long idle count: IDLE %0d ticks after the last sample", idle_at);
     endtask
 
     // conversion near the ends of the supported ratio
