@@ -386,6 +386,9 @@ package asrc_tb_pkg;
     bit strobe_before = 1'b0;
     int ready_mode = 0;
     int ready_low_percent = 30;
+    bit last_beat_held = 1'b0;
+    int last_beat_tick = 0;
+    int ready_return_cycle = 0;
     bit ready_now = 1'b1;
     bit frame_open = 1'b0;
     int frame_tick = 0;
@@ -624,9 +627,18 @@ package asrc_tb_pkg;
         asrc_errors::report("output beat changed while out_ready was low");
       end
       ready_now = vif.out_ready;
+      // Mode 3 holds channel 15 of a frame on the port until out_ready
+      // returns in cycle ready_return_cycle of the next frame. What is
+      // driven here is on the port in the next cycle.
+      if (ready_mode == 3 && !last_beat_held && vif.out_valid && ready_now && vif.out_chan == 4'd14) begin
+        last_beat_held = 1'b1;
+        last_beat_tick = tick_count;
+      end
       case (ready_mode)
         0: vif.drive_out_ready = 1'b1;
         1: vif.drive_out_ready = ($urandom % 100) >= ready_low_percent;
+        3: vif.drive_out_ready = !last_beat_held || (tick_count > last_beat_tick
+                                 && vif.core_cycle + 1 - tick_cycle[tick_count] >= longint'(ready_return_cycle));
         default: vif.drive_out_ready = 1'b0;
       endcase
       beat_held = vif.out_valid && !ready_now;
@@ -2051,6 +2063,54 @@ package asrc_tb_pkg;
       end
       expect_sticky(STICKY_FRAME_DROPPED, 1'b1, 1'b1);
       run_frames(4);
+
+      // the last beat leaves exactly as the next frame's first result is
+      // ready (cycle 70), or one cycle too late
+      take_on_first_slot(RESULT_CYCLE, 1'b1);
+      take_on_first_slot(RESULT_CYCLE + 1, 1'b0);
+    endtask
+
+    // Channel 15 of one frame waits on the port from its own cycle 142 to
+    // cycle return_cycle - 1 of the next frame. With out_ready back in cycle
+    // 70 that beat is taken in the cycle where the next frame's first
+    // result is ready, so nothing is left waiting and that frame is sent
+    // whole with its own presentation time. One cycle later the frame is
+    // dropped whole.
+    task take_on_first_slot(int return_cycle, bit taken);
+      int held_tick;
+      run_frames(1);
+      wait_next_tick();
+      held_tick = tick_count;
+      ready_return_cycle = return_cycle;
+      last_beat_held = 1'b0;
+      ready_mode = 3;
+      frame_reads();
+      while (!(last_beat_held && tick_count > held_tick && vif.core_cycle - tick_cycle[tick_count] > return_cycle + 2)) begin
+        @(negedge vif.clk_core);
+      end
+      if (last_beat_tick != held_tick) begin
+        asrc_errors::report($sformatf("channel 15 of tick %0d was held, not of tick %0d", last_beat_tick, held_tick));
+      end
+      ready_mode = 0;
+      last_beat_held = 1'b0;
+      frame_reads();
+      run_frames(2);
+      if (taken) begin
+        if (!frame_times.exists(held_tick + 1) || !frame_times.exists(held_tick)) begin
+          asrc_errors::report($sformatf("frame of tick %0d dropped, though the last beat before it left in cycle %0d",
+                                        held_tick + 1, return_cycle));
+        end else if (frame_times[held_tick + 1] == frame_times[held_tick]) begin
+          asrc_errors::report($sformatf("frame of tick %0d carries the presentation time of the frame before",
+                                        held_tick + 1));
+        end
+        expect_sticky(STICKY_FRAME_DROPPED, 1'b0, 1'b0);
+      end else begin
+        if (frame_samples.exists(held_tick + 1)) begin
+          asrc_errors::report($sformatf("frame of tick %0d sent, though the last beat before it left in cycle %0d",
+                                        held_tick + 1, return_cycle));
+        end
+        expect_sticky(STICKY_FRAME_DROPPED, 1'b1, 1'b1);
+      end
     endtask
 
     // reference pulse, presentation time and phase alignment
