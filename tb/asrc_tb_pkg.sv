@@ -60,6 +60,10 @@ package asrc_tb_pkg;
   localparam int LONG_IDLE_FRAMES = 4100;
   localparam logic [31:0] BURST_STEP = 32'h4000_0000;
 
+  // Set while the block must be idle with no window access, so that every
+  // SRAM is deselected and its clock stopped (asrc_tb_sram_watch).
+  bit srams_quiet = 1'b0;
+
   class asrc_errors;
     static int count = 0;
     static string test_name = "";
@@ -1395,6 +1399,7 @@ package asrc_tb_pkg;
       verify_coefficients(0, 1024);
       expect_state(IDLE);
       wait_next_tick();
+      srams_quiet = 1'b1;
       $display("FIGURE idle_start_ns %0.1f", $realtime);
       repeat (8) wait_next_tick();
       $display("FIGURE idle_end_ns %0.1f", $realtime);
@@ -1405,6 +1410,7 @@ package asrc_tb_pkg;
                                       position_after[31:25]));
       end
       expect_state(IDLE);
+      srams_quiet = 1'b0;
       settle_frames(1'b1);
       if (silent_frames < 20) begin
         asrc_errors::report($sformatf("only %0d silent frames seen", silent_frames));
@@ -1480,6 +1486,12 @@ package asrc_tb_pkg;
         return;
       end
 
+      // the SRAMs stay quiet in this idle too
+      wait_next_tick();
+      srams_quiet = 1'b1;
+      repeat (4) wait_next_tick();
+      expect_state(IDLE);
+      srams_quiet = 1'b0;
       $display("long idle count: IDLE %0d ticks after the last sample", idle_at);
     endtask
 
