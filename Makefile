@@ -250,7 +250,7 @@ layout-netlist-run:
 	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
 	$(if $(filter final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
 	  RC_RULES=$(RC_RULES).nom.calibre SPEF=$(LAYOUT_SPEF) \
-	  $(LAYOUT_EXE) -exit flow/handoff_spef.tcl > $(CHECKS)/layout/extract.log 2>&1 \
+	  $(LAYOUT_EXE) -exit scripts/extract_parasitics.tcl > $(CHECKS)/layout/extract.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/extract.log; exit 1; })
 	echo $(LAYOUT_STAGE) > $(CHECKS)/layout/stage.txt
 

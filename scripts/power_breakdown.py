@@ -149,8 +149,10 @@ def classify(netlist, network, gates_of_interest):
 
 
 def load_power(path):
+    # The timer writes escaped instance names with single backslashes, which
+    # JSON does not allow; no name holds a quote.
     try:
-        entries = json.load(open(path))
+        entries = json.loads(open(path).read().replace("\\", "\\\\"))
     except (OSError, ValueError) as error:
         fail(f"{path}: {error}")
     if not entries:

@@ -1,0 +1,15 @@
+# Parasitics of a routed layout at one RC corner, for the power check
+
+read_db $::env(STAGE_ODB)
+
+# Via resistance
+# The extraction rules carry no via resistance, so each cut layer gets the
+# resistance per cut of the kit's Magic technology file, in ohms.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(SPEF)
