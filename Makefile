@@ -306,13 +306,23 @@ ci:
 	@$(CI_STEP) early signoff run signoff/asrc.toml --early $(STAGES)/global_place/$(DESIGN).def --out $(CI)/early
 	@echo && cat $(CI)/summary.txt
 
-# Hand-off views of the routed block, each written again when the database,
-# its script or its inputs change
-# Each corner's parasitics and timing model come from a session of its own,
-# since with several corners loaded every model gets the slow clock-to-output.
+# Hand-off views of the routed block
+# Every view comes from the routed DEF, as the sign-off reads it, and is
+# written again only when the DEF, its script or its inputs change. The
+# abstract, the netlists and the timing models come from the layout tool.
+# Parasitics come from openroad and the constraints from sta, since the
+# layout tool's extraction and timer were seen to differ from the sign-off's
+# (integration notes, Views). Each corner has sessions of its own, because
+# with several corners loaded every model gets the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_ODB := $(FINAL)/$(DESIGN).odb
+HANDOFF_DEF := $(FINAL)/$(DESIGN).def
+HANDOFF_GDS := $(FINAL)/$(DESIGN).gds
+HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)
+OPENROAD := openroad -no_splash -no_init -threads 1 -exit
+STA := sta -no_splash -threads 1 -exit
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 RC_ss_100C_1v60 := max
 RC_tt_025C_1v80 := nom
@@ -323,37 +333,68 @@ LIBS_ff_n40C_1v95 := $(FAST_GRADE_LIB) $(SRAM_GRADE_LIB)
 ROLE_ss_100C_1v60 := slow
 ROLE_tt_025C_1v80 := typical
 ROLE_ff_n40C_1v95 := fast
-HANDOFF_RUN = $(LAYOUT_EXE) -exit $(1) > $(HANDOFF)/$(2).log 2>&1 || { tail -20 $(HANDOFF)/$(2).log; exit 1; }
+SDC_func := $(FUNC_SDC)
+SDC_shift := $(SHIFT_SDC)
+HANDOFF_RUN = $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+HANDOFF_SESSION = DESIGN=$(DESIGN) LIBS="$(LIBS_$(1))" NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef \
+  SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(ROLE_$(1))
 
-.PHONY: handoff handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS)) handoff-check
+# Constraints of one corner and mode: for the netlist and for the model
+handoff_sdc = $(IF_CHANGED) $(HANDOFF_WORK)/$(1)_$(2).sha256 $(HANDOFF_WORK)/$(1)_spef.sha256 $(HANDOFF)/$(DESIGN).v \
+  flow/handoff_sdc.tcl $(SDC_$(2)) $(LIBS_$(1)) -- sh -c '$(call HANDOFF_SESSION,$(1)) SIGNOFF_MODE=$(2) SDC=$(SDC_$(2)) \
+  WRITTEN_SDC=$(HANDOFF_WORK)/written_$(2)_$(1).sdc HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$(2)_$(1).sdc \
+  MODEL_CONTEXT_SDC=$(HANDOFF)/$(DESIGN)_model_$(2)_$(1).sdc $(call HANDOFF_RUN,$(STA) flow/handoff_sdc.tcl,sdc_$(2)_$(1))'
+
+.PHONY: handoff handoff-views handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS)) handoff-check handoff-timing
 handoff: final
-	@mkdir -p $(HANDOFF)
-	@$(IF_CHANGED) $(HANDOFF)/gds.sha256 $(FINAL)/$(DESIGN).gds -- cp $(FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
-	@$(IF_CHANGED) $(HANDOFF)/sdc.sha256 $(FUNC_SDC) -- cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN).sdc
-	@$(IF_CHANGED) $(HANDOFF)/abstract.sha256 $(HANDOFF_ODB) flow/handoff_abstract.tcl \
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(IF_CHANGED) $(HANDOFF_WORK)/gds.sha256 $(HANDOFF_GDS) -- cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
+	@$(IF_CHANGED) $(HANDOFF_WORK)/abstract.sha256 $(HANDOFF_DEF) flow/handoff_abstract.tcl \
 	  -- $(MAKE) --no-print-directory handoff-abstract
 	@$(MAKE) --no-print-directory -j 3 $(addprefix handoff-,$(HANDOFF_CORNERS))
-	@$(IF_CHANGED) $(HANDOFF)/routed_sdc.sha256 $(HANDOFF)/ss_100C_1v60.sha256 flow/handoff_sdc.tcl \
-	  -- sh -c 'STAGE_ODB=$(HANDOFF_ODB) LIBS="$(LIBS_ss_100C_1v60)" SPEF=$(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef \
-	  SDC=$(FUNC_SDC) WRITTEN_SDC=$(HANDOFF)/$(DESIGN)_routed.sdc $(call HANDOFF_RUN,flow/handoff_sdc.tcl,routed_sdc)'
 	@$(MAKE) --no-print-directory handoff-check
 
 handoff-abstract:
-	STAGE_ODB=$(HANDOFF_ODB) LEF=$(HANDOFF)/$(DESIGN).lef NETLIST=$(HANDOFF)/$(DESIGN).v \
-	  PG_NETLIST=$(HANDOFF)/$(DESIGN).pg.v $(call HANDOFF_RUN,flow/handoff_abstract.tcl,abstract)
+	LEFS="$(HANDOFF_LEFS)" ROUTED_DEF=$(HANDOFF_DEF) LEF=$(HANDOFF)/$(DESIGN).lef NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  PG_NETLIST=$(HANDOFF)/$(DESIGN).pg.v $(call HANDOFF_RUN,$(LAYOUT_EXE) -exit flow/handoff_abstract.tcl,abstract)
 
 $(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%:
-	@$(IF_CHANGED) $(HANDOFF)/$*_spef.sha256 $(HANDOFF_ODB) flow/handoff_spef.tcl $(RC_RULES).$(RC_$*).calibre \
-	  -- sh -c 'STAGE_ODB=$(HANDOFF_ODB) RC_RULES=$(RC_RULES).$(RC_$*).calibre SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
-	  $(call HANDOFF_RUN,flow/handoff_spef.tcl,spef_$*)'
-	@$(IF_CHANGED) $(HANDOFF)/$*.sha256 $(HANDOFF)/$*_spef.sha256 flow/handoff_model.tcl $(FUNC_SDC) $(LIBS_$*) \
-	  -- sh -c 'STAGE_ODB=$(HANDOFF_ODB) LIBS="$(LIBS_$*)" SDC=$(FUNC_SDC) SIGNOFF_ROLE=$(ROLE_$*) \
-	  SPEF=$(HANDOFF)/$(DESIGN)_$*.spef MODEL_SDC=$(HANDOFF)/model_$*.sdc MODEL=$(HANDOFF)/$(DESIGN)_$*.lib \
-	  MODEL_NAME=$(DESIGN)_$* $(call HANDOFF_RUN,flow/handoff_model.tcl,model_$*)'
+	@$(IF_CHANGED) $(HANDOFF_WORK)/$*_spef.sha256 $(HANDOFF_DEF) flow/handoff_spef.tcl $(RC_RULES).$(RC_$*).calibre \
+	  -- sh -c 'LEFS="$(HANDOFF_LEFS)" ROUTED_DEF=$(HANDOFF_DEF) RC_RULES=$(RC_RULES).$(RC_$*).calibre \
+	  SPEF=$(HANDOFF)/$(DESIGN)_$*.spef $(call HANDOFF_RUN,$(OPENROAD) flow/handoff_spef.tcl,spef_$*)'
+	@$(IF_CHANGED) $(HANDOFF_WORK)/$*_model.sha256 $(HANDOFF_WORK)/$*_spef.sha256 $(HANDOFF_DEF) \
+	  flow/handoff_model.tcl $(FUNC_SDC) $(LIBS_$*) \
+	  -- sh -c '$(call HANDOFF_SESSION,$*) LEFS="$(HANDOFF_LEFS)" ROUTED_DEF=$(HANDOFF_DEF) SDC=$(FUNC_SDC) \
+	  MODEL_SDC=$(HANDOFF_WORK)/model_$*.sdc MODEL=$(HANDOFF)/$(DESIGN)_$*.lib MODEL_NAME=$(DESIGN)_$* \
+	  $(call HANDOFF_RUN,$(LAYOUT_EXE) -exit flow/handoff_model.tcl,model_$*)'
+	@$(call handoff_sdc,$*,func)
+	@$(call handoff_sdc,$*,shift)
 
+# Ports of every view against the RTL, then every SDC read alone by sta
 handoff-check:
 	python3 scripts/check_handoff.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --lef $(HANDOFF)/$(DESIGN).lef \
 	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
 	  --netlist $(HANDOFF)/$(DESIGN).v --pg-netlist $(HANDOFF)/$(DESIGN).pg.v \
 	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	  --other $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_routed.sdc
+	  --other $(HANDOFF)/$(DESIGN).gds
+	python3 scripts/check_handoff_sdc.py --views $(HANDOFF) --work $(HANDOFF_WORK)/sdc_check --top $(DESIGN) \
+	  --modes $(HANDOFF_MODES) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBS_$(corner))) \
+	  --faults
+
+# Port paths of the timing models against flat timing of the netlist with
+# the sign-off's constraints, at the slow and fast corners. With
+# DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN it also rewrites the
+# document's pin and port timing tables from the views of that run;
+# HANDOFF_TIMING_FLAGS=--saved reads the last sessions' logs again.
+HANDOFF_TIMING_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_TIMING_FLAGS ?=
+handoff-timing:
+	python3 scripts/handoff_timing.py --views $(HANDOFF) --work $(HANDOFF_WORK)/timing --top $(DESIGN) --sdc $(FUNC_SDC) \
+	  $(HANDOFF_TIMING_FLAGS) \
+	  $(foreach corner,$(HANDOFF_TIMING_CORNERS),--corner $(corner) $(ROLE_$(corner)) $(LIBS_$(corner))) \
+	  $(if $(DOC),--doc $(DOC) --run $(HANDOFF_RUN_NAME))
+	$(if $(DOC),python3 scripts/handoff_pins.py --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) \
+	  --run $(HANDOFF_RUN_NAME) --doc $(DOC))

@@ -1,11 +1,29 @@
 # Abstract and netlists of the routed block
 
-read_db $::env(STAGE_ODB)
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(ROUTED_DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-write_verilog $::env(NETLIST)
+# Instance and net names as the parasitics have them
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+}
+
+# Netlists
+# Cells with supply and well pins only (taps, fill and decap) have no
+# timing view, so only the netlist with supply connections keeps them.
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
+  set signals [lmap pin [$master getMTerms] {
+    if {[$pin getSigType] in {POWER GROUND} || [$pin getName] in {VPB VNB}} continue
+    $pin getName
+  }]
+  if {![llength $signals]} { lappend physical [$master getName] }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)
 write_verilog -include_pwr_gnd $::env(PG_NETLIST)
+utl::info FLW 952 "[llength $physical] masters with supply pins only left out of the netlist"
 
 # Abstract
 # Layers up to met4 are blocked over the whole die. On met5 only the supply

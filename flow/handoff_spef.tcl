@@ -1,6 +1,15 @@
 # Parasitics of the routed block at one RC corner
 
-read_db $::env(STAGE_ODB)
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(ROUTED_DEF)
+
+# Instance and net names as the netlist has them
+# The DEF escapes the slashes of names under the kept modules, and the
+# netlist does not, so the parasitics would match no net.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+}
 
 # Via resistance
 # The extraction rules carry no via resistance, so each cut layer gets the
