@@ -1,86 +1,148 @@
 Fulda-ASRC integration
 ======================
 
-Fulda-ASRC is one hardened block, ``asrc``, on sky130hd. It is placed in the
-chip as a macro of 3,289.92 x 2,200.48 um that contains its own clock trees,
-ten SRAMs and a power grid up to met5. This note is for the chip's integrator.
-The ports and their behaviour are specified in *Fulda-ASRC interface*, and the
-floorplan and supply plan in *Fulda-ASRC specification* (Floorplan, Power).
+Fulda-ASRC is one hardened block, ``asrc``, on sky130hd. It goes into the chip
+as a macro of 3,289.92 x 2,200.48 um that contains its own clock trees, ten
+SRAMs and a power grid up to met5. The chip can time it flat, from its netlist
+and parasitics, or through its Liberty timing models. The ports and their
+behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
+structure and power grid in *Fulda-ASRC specification*.
 
-Views
------
+The figures in this note come from route-21, the routed database of the third
+whole sign-off. That sign-off failed its clocks check alone: one port register
+stands 0.545 ns from the mean clock arrival at ss (0.5 ns allowed), and one
+clock pin has a 152.1 ps edge at tt (150 ps allowed). The block is therefore
+not signed off yet. The tables that scripts write name the run they were
+written from, and a later run replaces them.
 
-``make handoff`` writes every view from the routed database of the final stage
-into ``build/handoff/``. A view is written again only when the database, its
-script or its inputs change. Each corner's parasitics and timing model come
-from a session of their own with only that corner loaded. At the end, a check
-compares the ports of the LEF, every Liberty model, both netlists and every
-SPEF with the ports of ``rtl/asrc.sv``, and fails on a missing, empty or
-mismatched view.
+Clocks
+------
 
-.. list-table::
+The chip provides two clocks. ``clk_core`` runs at 75 MHz (13.333 ns) and
+enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
+on the west edge and may be asynchronous to ``clk_core``. The constraints
+assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
+input. Inside the block the registers on port paths see ``clk_core`` 4.422 ns
+after its edge at the port at ss, 2.342 ns at tt and 1.553 ns at ff, and
+``clk_ain`` 2.235, 1.179 and 0.776 ns after its edge (means over the port
+registers, sign-off of route-21).
+
+The block divides ``clk_core`` by two for its configuration bus and sends that
+clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
+rising edges follow every second rising edge of ``clk_core``, late by the
+latency in the table under `Port timing`_. The AXI4-Lite master must be
+clocked from ``clk_cfg_out``, because every budget of the ``cfg_*`` ports
+counts from the rising edge of ``clk_cfg_out`` at the block's pin:
+
+* The master's outputs must reach the block's pins within 12.0 ns of that
+  edge. Its own clock insertion delay behind ``clk_cfg_out`` counts into
+  these 12.0 ns. They may change right after the edge, since the block's hold
+  is met with no external delay.
+* The block's outputs reach its pins so that 12.0 ns of the period remain for
+  the master's wires and setup, with the master's clock insertion delay in
+  its favour. They change no earlier than the edge at the pin, so the
+  master's hold time, plus its clock insertion delay, less its wire delay,
+  must not exceed 0 ns.
+* ``clk_cfg_out`` stops low while ``rst_core_n`` and ``rst_cfg_n`` are both
+  asserted (as the block sees them, two ``clk_core`` edges late). A reset of
+  one domain alone never stops it. The master gets no clock edge during the
+  joint reset, so it must reset asynchronously or stay in reset until
+  ``clk_cfg_out`` runs again.
+
+Resets
+------
+
+The three resets ``rst_core_n`` (north), ``rst_ain_n`` (west) and
+``rst_cfg_n`` (south) are active low. Each is asserted asynchronously and
+released through a two-stage synchronizer on its own domain's clock, so the
+chip needs no synchronizer of its own and may drive them from any clock or
+none. A reset must be held for at least 8 ``clk_ain`` cycles (326 ns) with
+all clocks running, and at power-up all three are asserted together. Each
+domain leaves reset at the second edge of its own clock after its port rises.
+The AXI ready signals can rise at the third ``clk_cfg_out`` edge after
+``rst_cfg_n`` rises. What each reset alone does, and the first cycles after
+it, are given in *Fulda-ASRC interface* (Resets).
+
+The constraints give each reset port no hold check and a bound of 13.333 ns
+from the pin to its synchronizers, counted without clock latency. The chip
+need not time the resets against a clock. In test mode the resets pass
+straight through their synchronizers, so they must stay high while the
+chains shift.
+
+Pins
+----
+
+The pins stand on the edge that faces the logic behind them: the audio input
+on the west, the reference inputs and ``rst_core_n`` on the north edge over
+the west column, the output frames on the east, and the test ports and the
+configuration bus on the south. ``clk_core`` enters on met4 over the gap
+between the second and third north history SRAMs, right above the root clock
+gates, and ``clk_cfg_out`` leaves on met4 at the same x on the south edge.
+``clk_core`` and ``clk_ain`` have pins 0.6 um wide, twice the minimum width,
+to take clock wires at the double width of the long-life clock rule. The chip
+should route both clocks at that width.
+
+.. Pins: written by scripts/handoff_pins.py, do not edit by hand.
+
+.. list-table:: Signal pins of route-21 (um, from the abstract)
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``asrc.gds``
-     - the block's GDS with the SRAMs merged, pins on the drawing datatype
-   * - ``asrc.lef``
-     - abstract: signal pins, the VDD and VSS pins on met5, blockage of the
-       wells and li1 to met4 over the whole die, and the met5 straps as
-       blockage
-   * - ``asrc.v``, ``asrc.pg.v``
-     - routed netlist, without and with the supply connections
-   * - ``asrc_ss_100C_1v60.spef``
-     - parasitics with the kit's maximum RC rules
-   * - ``asrc_tt_025C_1v80.spef``
-     - parasitics with the nominal RC rules
-   * - ``asrc_ff_n40C_1v95.spef``
-     - parasitics with the minimum RC rules
-   * - ``asrc_ss_100C_1v60.lib``
-     - timing model at the slow corner, on the long-life grade (8% aging on
-       top of the 5% OCV)
-   * - ``asrc_tt_025C_1v80.lib``, ``asrc_ff_n40C_1v95.lib``
-     - timing models at the typical and fast corners, with the 5% OCV
-   * - ``asrc.sdc``
-     - the block's functional constraints as kept in ``constraints/``
-   * - ``asrc_routed.sdc``
-     - the same constraints written out from the routed block, with the port
-       budgets tied to reference pins of the built tree
+   * - Edge
+     - Ports
+     - Layer and pin size
+     - From, to
+     - Least pitch
+   * - north
+     - 99: ``rst_core_n``, ``ref_timecode``, ``ref_pulse``, ``ref_ptp_time``, ``clk_core``
+     - met2 0.14 x 0.49 (98), met4 0.6 x 2 (1)
+     - 312.11 to 1,838.62
+     - 0.92
+   * - east
+     - 96: ``out_data``, ``out_valid``, ``out_last``, ``out_ready``, ``out_wck_strobe``, ``out_chan``, ``out_time``
+     - met3 0.8 x 0.3 (96)
+     - 1,044.82 to 1,373.94
+     - 1.36
+   * - south
+     - 128: ``test_mode``, ``scan_out``, ``scan_in``, ``scan_en``, ``cfg_wdata``, ``cfg_wstrb``, ``cfg_awaddr``, ``cfg_araddr``, ``cfg_rdata``, ``cfg_awready``, ``cfg_rresp``, ``cfg_bresp``, ``cfg_bready``, ``cfg_bvalid``, ``cfg_rvalid``, ``cfg_arready``, ``cfg_awvalid``, ``cfg_wvalid``, ``cfg_arvalid``, ``cfg_rready``, ``cfg_wready``, ``clk_cfg_out``, ``rst_cfg_n``
+     - met2 0.14 x 0.48 (127), met4 0.3 x 0.8 (1)
+     - 184.23 to 3,266.23
+     - 0.92
+   * - west
+     - 31: ``ain_chan``, ``ain_data``, ``rst_ain_n``, ``clk_ain``, ``ain_valid``
+     - met3 0.8 x 0.3 (30), met3 2 x 0.6 (1)
+     - 1,391.62 to 1,497.70
+     - 1.36
 
-The RC rules are the kit's OpenRCX rules in their Calibre-derived form
-(``rules.openrcx.sky130A.{max,nom,min}.calibre``). The rules hold no via
-resistance, so the cut layers take the values per cut of the kit's Magic
-technology file. The models are written from the constraints without their
-``set_driving_cell`` line, because the model would otherwise count the clock
-port's driving cell into every arc. The models leave out the exceptions that
-end at a clock (the clk_ain crossings), which can only make them tighter. The
-SRAMs have a typical view only, so the models' figures at the slow and fast
-corners are estimates.
+.. list-table:: Supply pins of route-21 (um, from the abstract)
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Net
+     - Pins
+     - Layer and pin size
+     - Centres, lowest first
+     - Pitch
+   * - VDD
+     - 104: 52 west, 52 east
+     - met5 4 x 3.2
+     - 52.28 to 2,163.68
+     - 41.4
+   * - VSS
+     - 106: 53 west, 53 east
+     - met5 4 x 3.2
+     - 31.58 to 2,184.38
+     - 41.4
 
-The chip must provide two clocks and three resets. ``clk_core`` runs at
-75 MHz (13.333 ns). ``clk_ain`` runs at 24.576 MHz (40.690 ns) and may be
-asynchronous to ``clk_core``. The block divides ``clk_core`` by two for its
-configuration bus and sends that clock out on ``clk_cfg_out`` (37.5 MHz). The
-AXI4-Lite master must be clocked from ``clk_cfg_out``, because the bus budgets
-count from that pin.
+.. End of the pins.
 
-``rst_core_n``, ``rst_ain_n`` and ``rst_cfg_n`` are active low. Each is
-asserted asynchronously and released through a two-stage synchronizer inside
-the block, so the chip needs no synchronizer of its own. A reset must be held
-for at least 8 clk_ain cycles with all clocks running, and at power-up all
-three are asserted together. ``test_mode`` and ``scan_en`` must be held low
-in operation, as the SDC and the timing models assume.
+Port timing
+-----------
 
-Ports and budgets
------------------
-
-Every input is assumed to be driven by sky130_fd_sc_hd__buf_4, and every
-output to drive 20 fF. A budget is the external delay that the chip may use,
-counted from the mean clock arrival at the block's registers.
+Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives 20 fF.
+A budget is the external delay that the chip may use. It counts from the mean
+clock arrival at the block's port registers, which is the block's clock
+latency (under `Clocks`_) after the edge at its clock pin. Chip registers on
+these ports that are clocked earlier or later than that gain or lose the
+difference.
 
 .. list-table::
    :header-rows: 1
@@ -88,72 +150,539 @@ counted from the mean clock arrival at the block's registers.
    * - Ports
      - Edge
      - Clock
-     - Budget
+     - Budget, max and min
    * - ``ain_valid``, ``ain_chan``, ``ain_data``
      - west
      - clk_ain
-     - input 18.0 ns
-   * - ``clk_ain``, ``rst_ain_n``
-     - west
-     -
-     -
+     - input 18.0 and 0.0 ns
    * - ``ref_pulse``, ``ref_timecode``, ``ref_ptp_time``
      - north
      - clk_core
-     - input 5.3 ns
-   * - ``clk_core``, ``rst_core_n``
-     - north
-     -
-     -
+     - input 5.3 and 0.0 ns
    * - ``out_valid``, ``out_chan``, ``out_data``, ``out_last``, ``out_time``,
        ``out_wck_strobe``
      - east
      - clk_core
-     - output 6.7 ns
+     - output 6.7 and 0.0 ns
    * - ``out_ready``
      - east
      - clk_core
-     - input 6.7 ns
+     - input 6.7 and 0.0 ns
    * - ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``, ``cfg_r*``
      - south
-     - clk_cfg_out
-     - input and output 12.0 ns
-   * - ``clk_cfg_out``, ``rst_cfg_n``, ``test_mode``
-     - south
-     -
-     -
+     - clk_cfg_out at its pin
+     - input and output 12.0 and 0.0 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - shift clock
-     - half the 40 ns shift period
+     - clk_core, clk_ain for chain 7
+     - half the period: 6.667 ns in operation, 20.0 ns in shift
+
+The hand-off SDC writes each budget as a plain number that counts from the
+clock edge at the port. An input's -max delay is the budget plus the late
+clock arrival at the port register nearest the mean, and its -min delay the
+budget plus the early arrival there. An output's delays take the same
+arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.806 ns
+give 10.106 ns. The numbers therefore differ by corner, and each corner has an
+SDC of its own. Flat timing of the netlist with these SDCs gave the slack of
+the sign-off's own constraints on every port, to the picosecond (table below).
+
+The timing models are checked against flat timing of the routed netlist with
+its parasitics and the sign-off's constraints, one corner loaded per session
+(``make handoff-timing``). The model is read there through a wrapper netlist,
+with its own hand-off SDC. The flat sessions traced every path of every port,
+and no port path of route-21 passes through an SRAM, so none of these figures
+rests on the SRAMs' typical-only view. The script wrote the tables below.
+
+.. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
+
+.. list-table:: Port slack of route-21 in ns, mode func: flat timing of the netlist and the timing model
+   :header-rows: 1
+
+   * - Interface
+     - Port
+     - Corner
+     - Setup, flat
+     - Setup, model
+     - Hold, flat
+     - Hold, model
+   * - west
+     - ``ain_valid``
+     - ss_100C_1v60
+     - 15.852
+     - 15.859
+     - 2.694
+     - 2.704
+   * - west
+     - ``ain_valid``
+     - ff_n40C_1v95
+     - 19.727
+     - 19.730
+     - 0.926
+     - 0.931
+   * - west
+     - ``ain_data[23]``
+     - ss_100C_1v60
+     - 17.994
+     - 17.999
+     - 1.684
+     - 1.687
+   * - west
+     - ``ain_data[23]``
+     - ff_n40C_1v95
+     - 20.467
+     - 20.469
+     - 0.559
+     - 0.560
+   * - west
+     - ``rst_ain_n``
+     - ss_100C_1v60
+     - 0.187
+     - 1.980
+     - no path
+     - no path
+   * - west
+     - ``rst_ain_n``
+     - ff_n40C_1v95
+     - 9.111
+     - 9.767
+     - no path
+     - no path
+   * - north
+     - ``ref_pulse``
+     - ss_100C_1v60
+     - 0.248
+     - 0.252
+     - 0.847
+     - 0.849
+   * - north
+     - ``ref_pulse``
+     - ff_n40C_1v95
+     - 5.370
+     - 5.372
+     - 0.388
+     - 0.389
+   * - north
+     - ``rst_core_n``
+     - ss_100C_1v60
+     - 0.207
+     - 4.192
+     - no path
+     - no path
+   * - north
+     - ``rst_core_n``
+     - ff_n40C_1v95
+     - 9.114
+     - 10.553
+     - no path
+     - no path
+   * - east
+     - ``out_ready``
+     - ss_100C_1v60
+     - 0.700
+     - 0.705
+     - 0.673
+     - 0.675
+   * - east
+     - ``out_ready``
+     - ff_n40C_1v95
+     - 4.569
+     - 4.571
+     - 0.293
+     - 0.294
+   * - east
+     - ``out_data[23]``
+     - ss_100C_1v60
+     - 4.740
+     - 4.732
+     - 1.014
+     - 1.019
+   * - east
+     - ``out_data[23]``
+     - ff_n40C_1v95
+     - 5.843
+     - 5.842
+     - 0.298
+     - 0.299
+   * - south
+     - ``cfg_awvalid``
+     - ss_100C_1v60
+     - 9.194
+     - 9.015
+     - 1.659
+     - 1.498
+   * - south
+     - ``cfg_awvalid``
+     - ff_n40C_1v95
+     - 12.501
+     - 12.465
+     - 0.625
+     - 0.593
+   * - south
+     - ``cfg_rdata[0]``
+     - ss_100C_1v60
+     - 9.656
+     - 9.466
+     - 2.559
+     - 2.377
+   * - south
+     - ``cfg_rdata[0]``
+     - ff_n40C_1v95
+     - 12.679
+     - 12.642
+     - 0.864
+     - 0.826
+   * - south
+     - ``rst_cfg_n``
+     - ss_100C_1v60
+     - 6.637
+     - 9.602
+     - no path
+     - no path
+   * - south
+     - ``rst_cfg_n``
+     - ff_n40C_1v95
+     - 11.141
+     - 12.166
+     - no path
+     - no path
+   * - scan
+     - ``scan_in[0]``
+     - ss_100C_1v60
+     - 2.424
+     - 2.425
+     - 1.517
+     - 1.536
+   * - scan
+     - ``scan_in[0]``
+     - ff_n40C_1v95
+     - 5.131
+     - 5.131
+     - 0.659
+     - 0.665
+   * - scan
+     - ``scan_out[7]``
+     - ss_100C_1v60
+     - 15.686
+     - 15.669
+     - 2.788
+     - 2.789
+   * - scan
+     - ``scan_out[7]``
+     - ff_n40C_1v95
+     - 18.032
+     - 18.032
+     - 0.927
+     - 0.929
+
+.. list-table:: Slack differences over every timed port of route-21, ns
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Flat, hand-off SDC against the sign-off's, largest
+     - Model better than flat, most, bounded ports aside
+     - Model worse than flat, most
+     - Model better than flat, bounded ports
+   * - ss_100C_1v60
+     - setup
+     - 0.000
+     - 0.009 (``scan_in[7]``)
+     - 0.196 (``cfg_bvalid``)
+     - 3.985 (``rst_core_n``)
+   * - ss_100C_1v60
+     - hold
+     - 0.000
+     - 0.022 (``ref_ptp_time[28]``)
+     - 0.186 (``cfg_awaddr[8]``)
+     - none
+   * - ff_n40C_1v95
+     - setup
+     - 0.000
+     - 0.004 (``ain_chan[2]``)
+     - 0.042 (``cfg_wvalid``)
+     - 1.439 (``rst_core_n``)
+   * - ff_n40C_1v95
+     - hold
+     - 0.000
+     - 0.007 (``ref_ptp_time[28]``)
+     - 0.039 (``cfg_rdata[1]``)
+     - none
+
+.. list-table:: Rising edge of clk_cfg_out at its pin in route-21, ns after the clk_core edge
+   :header-rows: 1
+
+   * - Corner
+     - Early
+     - Late
+   * - ss_100C_1v60
+     - 2.277
+     - 2.709
+   * - ff_n40C_1v95
+     - 0.823
+     - 0.910
+
+.. list-table:: Port delays of the functional hand-off SDC of route-21, max and min in ns
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``ain_valid``
+     - clk_ain
+     - 20.442, 2.057
+     - 19.244, 1.125
+     - 18.818, 0.740
+   * - ``ref_pulse``
+     - clk_core
+     - 10.106, 4.037
+     - 7.760, 2.225
+     - 6.930, 1.475
+   * - ``out_ready``
+     - clk_core
+     - 11.506, 4.037
+     - 9.159, 2.225
+     - 8.330, 1.475
+   * - ``out_valid``
+     - clk_core
+     - 1.894, -4.037
+     - 4.240, -2.225
+     - 5.070, -1.475
+   * - ``cfg_awvalid``
+     - clk_cfg_out
+     - 12.000, 0.000
+     - 12.000, 0.000
+     - 12.000, 0.000
+   * - ``cfg_rdata[0]``
+     - clk_cfg_out
+     - 12.000, 0.000
+     - 12.000, 0.000
+     - 12.000, 0.000
+   * - ``scan_in[0]``
+     - clk_core
+     - 11.473, 4.037
+     - 9.127, 2.225
+     - 8.297, 1.475
+   * - ``scan_out[7]``
+     - clk_ain
+     - 17.903, -2.057
+     - 19.101, -1.125
+     - 19.527, -0.740
+
+.. End of the port timing.
+
+On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
+model is at most 0.022 ns better and 0.032 ns worse than flat timing. The two
+differ in three places, each for a known reason:
+
+* The resets. Their bound of 13.333 ns counts without clock latency, while
+  the model has the clock latency of the synchronizers folded into its setup
+  arcs, so the model reads better than flat timing by about that latency (up
+  to 3.985 ns at ss). Use flat timing for the resets, or treat them as
+  asynchronous at the chip, as the block does.
+* The configuration ports. Inside the block their registers run on the
+  divided clock, which the model cannot show: it relates them to
+  ``clk_core``. Its SDC gives back the divided period with multicycle paths
+  and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
+  Flat timing also takes back the pessimism of the ``clk_core`` trunk that
+  ``clk_cfg_out`` and the divided clock share (0.180 ns on ``cfg_awvalid`` at
+  ss), which the model cannot, so the model is worse by up to 0.196 ns at ss
+  and 0.042 ns at ff.
+* The outputs, before a correction. Both model writers that were tried left
+  the aging and OCV derates out of the clock-to-output and clock arcs, though
+  their setup and hold arcs carry them. On route-21 that made the models up
+  to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
+  therefore puts the corner's cell derates on the model's delay arcs, which
+  brings the outputs to within 0.032 ns of flat timing.
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, at 1.8 V. Its pins are the ends of
-the met5 straps on the west and east edges, the last 4 um of each 3.2 um
-strap. There are 52 VDD and 53 VSS straps at a pitch of 41.4 um on each
-rail, the first VSS strap centred at y = 31.58 um and the first VDD strap at
-y = 52.28 um; the sign-off configuration lists them, written from the
-floorplan by scripts/power_sources.py. The chip's grid must
-join the block at these strap ends only, on both edges. The block's own static
-drop, from the strap ends to its cells, is held within 3% of the supply on each
-rail with 5 mW for every active SRAM, and it is analysed with feed points at
-the strap ends alone. The chip's drop up to the strap ends adds to this, so
-the chip's own budget must leave those 3% to the block.
+The block has one supply pair, VDD and VSS, at 1.8 V. Its supply pins are the
+last 4 um of each met5 strap at the west and east edges (table under
+`Pins`_), and the chip's grid must join the block there, on both edges and at
+every strap. The sign-off analysed the block's static drop with its feed
+points at these strap ends alone (``signoff/asrc.toml``, written from the
+floorplan by ``scripts/power_sources.py``). It took each instance's power from
+the workload run at tt, 58.1 mW in all (32.3 mA), with every SRAM at 5.25 mW:
+the 5 mW that the requirements set for an active SRAM plus its typical view's
+own figure.
+
+.. list-table:: Static drop from the strap ends, sign-off of route-21
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Worst point
+     - Left for the chip's grid, of 3% (54 mV)
+   * - VDD
+     - 3.49 mV (0.194%)
+     - history SRAM H5, (1,476.83, 234.48) um
+     - 50.5 mV (2.81%)
+   * - VSS
+     - 3.43 mV (0.191%)
+     - history SRAM H1, (1,476.83, 1,966.38) um
+     - 50.6 mV (2.81%)
+
+The drops add, so the chip's grid must hold every strap end within the
+remainder on each rail, with the block's current drawn there.
+
+Keep-outs
+---------
+
+The abstract blocks the wells, li1 and met1 to met4 over the whole die, so
+the chip places no cell and routes no signal below met5 over the block. On
+met5 only the 105 supply straps are blocked, 3.2 um wide and running east to
+west from x = 4 um to x = 3,285.92 um, with VDD and VSS alternating every
+20.7 um. The chip's met5 may run east to west in the 17.5 um gaps between
+them. The chip's own met4 straps must stop at the die edge. The signal pins
+are reached from outside the die on their own layer (table under `Pins`_). No
+chip-level route to the pins has been tried.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. It is low in operation, as the functional
+constraints and the timing models assume. High, it opens every clock gate
+through its test enable, so the configuration clock equals ``clk_core``, and
+it passes each reset port straight through its synchronizer. ``scan_en`` is
+low in operation and selects shift when high.
+
+A test runs with ``test_mode`` high, every reset port high, and ``clk_core``
+and ``clk_ain`` both at 25 MHz (40 ns) from the tester. ``scan_en`` is high
+while the chains shift and low for a capture cycle at the same rate. The
+shift mode is signed off with ``scan_en`` held high. Capture at speed is not
+a mode of this block, and no mode times the paths that ``test_mode`` changes.
+Scan inputs and outputs have half the shift period, 20.0 ns, as budgets
+against the mean clock arrival, and the hand-off's shift SDCs write them as
+numbers like the functional ones.
+
+.. list-table:: Scan chains of route-21 (*Fulda-ASRC specification*, Scan chains)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock in shift
+     - Flops
+   * - 0 to 5
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - clk_core (clk_core and clk_cfg registers)
+     - 819 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - clk_core (clk_core and clk_cfg registers)
+     - 820
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - clk_ain
+     - 273
+
+A full load of the longest chain takes 820 cycles, 32.8 us at 25 MHz. The
+scan ports stand on the south edge between x = 184 um and x = 200 um.
+
+Views
+-----
+
+``make handoff`` writes every view from the routed DEF of the final stage,
+the database that the sign-off reads, into ``build/handoff/``. A view is
+written again only when the DEF, its script or its inputs change, and each
+corner has sessions of its own with only that corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``asrc.gds``
+     - the block's GDS with the SRAMs merged, pins on the drawing datatype
+     - the flow's stream
+   * - ``asrc.lef``
+     - abstract: signal pins, the VDD and VSS pins at the strap ends, and the
+       blockages under `Keep-outs`_
+     - the layout tool
+   * - ``asrc.v``, ``asrc.pg.v``
+     - routed netlist without and with supply connections; only the second
+       keeps the tap, fill and decap cells
+     - the layout tool
+   * - ``asrc_CORNER.spef``
+     - parasitics with the kit's maximum (ss), nominal (tt) or minimum (ff)
+       RC rules
+     - openroad
+   * - ``asrc_CORNER.lib``
+     - timing model at ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, with the
+       grade's derates in its setup and hold arcs
+     - the layout tool
+   * - ``asrc_MODE_CORNER.sdc``
+     - the block's constraints for the netlist in mode func or shift, as the
+       sign-off read them, with port delays as numbers
+     - sta
+   * - ``asrc_model_MODE_CORNER.sdc``
+     - the same constraints for the model: clocks at its ports, the derates
+       on its delay arcs, and the multicycle paths of the divided clock
+     - sta
+
+The RC rules are the kit's OpenRCX rules in their Calibre-derived form. They
+hold no via resistance, so the cut layers take the values per cut of the
+kit's Magic technology file, as in the sign-off. The models are written from
+the functional constraints without their ``set_driving_cell`` line, because
+the model would otherwise count the clock port's driving cell into every arc.
+They leave out the exceptions that end at a clock (the ``clk_ain``
+crossings), which can only make them tighter.
+
+The parasitics and constraints come from openroad and sta because the layout
+tool was seen to differ from the sign-off on route-21. Its extraction gave
+698.1 pF of wire capacitance at ss where the sign-off's gave 648.2 pF on the
+same nets, and setup slack of -0.032 ns where the sign-off found +0.187 ns.
+With the sign-off's parasitics its timer read a removal check (from the
+``clk_ain`` reset synchronizer to ``sample_valid``) at 0.307 ns that the
+sign-off read at 0.825 ns. The openroad extraction of
+the hand-off gave the sign-off's capacitance on each of the 48,021 nets of
+route-21 at all three corners, and flat timing in sta with the hand-off's
+netlist and parasitics gave the sign-off's worst slacks: setup +0.187 ns at
+ss and hold +0.143 ns at ff.
+
+At the end, ``make handoff`` checks the views. The port check compares the
+ports of the LEF, every model, both netlists and every SPEF with those of
+``rtl/asrc.sv``. The SDC check reads each of the twelve hand-off SDCs in a
+plain sta session, with the netlist and the cell Liberty of its corner or
+with the model and a wrapper netlist, and fails on any warning or error while
+reading, and on any SDC that sources a file, reads the environment or names
+the sign-off's installation. It also reads two spoiled copies, one that
+sources the sign-off's helper and one with a misspelt port, and fails unless
+both fail. On route-21 the port check passed 9 of 9 views, the SDC check read
+12 of 12 files alone, and both spoiled copies failed.
+
+``make handoff-timing DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN``
+writes the pin and port timing tables of this note again from the views of
+that run.
+
+SRAM timing views
+-----------------
+
+The kit gives sky130_sram_2kbyte_1rw1r_32x512_8 a Liberty view at
+TT_1p8V_25C only. Every corner, the sign-off's and the hand-off's, uses that
+view with 10% of OCV derate on the SRAMs and the 8% aging on top at ss, so
+any figure of a path through an SRAM at ss or ff is an estimate. The run-time
+copy of the view drops the kit's 0.04 ns transition limit on the address and
+mask pins, which no cell of the kit meets, and the SDC's 0.75 ns limit holds
+there instead. No port path of route-21 passes through an SRAM, so the models'
+arcs do not depend on that view, but the block's internal timing at ss and
+ff does.
 
 What must not change
 --------------------
 
-* The chip routes no signal over the block on met1 to met4. On met5 it may
-  route between the straps, as the abstract shows.
-* The supply feeds stay at the strap ends on the west and east edges.
-  Feeding the straps elsewhere, or leaving one edge out, changes the drop
-  that the block was signed off with.
+* The chip routes no signal over the block on met1 to met4 and places no
+  cell on it. On met5 it may route between the straps, as the abstract shows.
+* The supply feeds stay at the strap ends on both edges. Feeding the straps
+  elsewhere, or leaving one edge out, changes the drop that the block was
+  signed off with.
 * The port budgets, drive and load above are what the block was closed
   against. A chip that needs more time at a port must have the block closed
   again, not the budget in the SDC changed.
 * The AXI4-Lite master is clocked from ``clk_cfg_out``, and ``test_mode``
   and ``scan_en`` stay low outside test.
-* The block's views are used as written by ``make handoff``. A change to the
+* The block's views are used as ``make handoff`` writes them. A change to the
   block, its constraints or its views goes through its own flow and sign-off.
