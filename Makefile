@@ -227,7 +227,17 @@ LAYOUT_SPEF := $(CHECKS)/layout/$(DESIGN)_tt_025C_1v80.spef
 TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
-checks: check-scan check-xprop check-gating check-power check-power-sources
+checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof
+
+# Mutants that the sign-off's bench cannot catch from the ports: the idle run
+# with the SRAM macros watched (sign-off mutants 20 and 23), and the proof
+# that mutant 19 equals the design
+.PHONY: check-idle-srams check-mutant-proof
+check-idle-srams:
+	SIMULATE=$(SIMULATE) tests/idle_srams.sh $(CHECKS)/idle_srams "$(KIT_MODELS)" $(SRAM_MODEL)
+
+check-mutant-proof:
+	tests/interpolator_mutant_proof.sh $(CHECKS)/mutant_proof
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
 # POWER_SOURCES=--write rewrites them.
