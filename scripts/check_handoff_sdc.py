@@ -2,6 +2,7 @@
 """Each hand-off SDC read alone by sta, with the hand-off netlist or timing model"""
 
 import argparse
+import glob
 import os
 import re
 import subprocess
@@ -131,11 +132,19 @@ def main():
             jobs.append((os.path.join(args.views, f"{args.top}_{mode}_{name}.sdc"), libs, netlist, args.top))
             jobs.append((os.path.join(args.views, f"{args.top}_model_{mode}_{name}.sdc"), [libs[0], model],
                          wrapper, wrapper_top))
+    failed = 0
     if args.sdc:
         name, *libs = args.corner[0]
         jobs = [(sdc, libs, netlist, args.top) for sdc in args.sdc]
+    else:
+        # An SDC that this flow did not write would reach the chip unchecked
+        written = {os.path.abspath(sdc) for sdc, *_ in jobs}
+        for extra in sorted(glob.glob(os.path.join(args.views, "*.sdc"))):
+            if os.path.abspath(extra) not in written:
+                print(f"FAIL: {extra} is no view of this flow; remove it")
+                failed += 1
 
-    failed = 0
+    unread = 0
     for sdc, libs, design, top in jobs:
         missing = [path for path in [sdc, *libs, design] if not os.path.isfile(path)]
         label = os.path.splitext(os.path.basename(sdc))[0]
@@ -143,8 +152,9 @@ def main():
         print(f"{'FAIL' if faults else 'ok'}: {sdc}" + ("" if faults else f", read alone on {os.path.basename(design)}"))
         for fault in faults[:10]:
             print(f"  {fault}")
-        failed += bool(faults)
-    print(f"{len(jobs) - failed} of {len(jobs)} SDC files read alone")
+        unread += bool(faults)
+    print(f"{len(jobs) - unread} of {len(jobs)} SDC files read alone")
+    failed += unread
 
     # Spoiled copies of the first SDC: one that sources the sign-off's helper
     # and one whose port is misspelt. Each must fail.
