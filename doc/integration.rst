@@ -648,8 +648,8 @@ ports of the LEF, every model, both netlists and every SPEF with those of
 ``rtl/asrc.sv``. The SDC check reads each of the twelve hand-off SDCs in a
 plain sta session, with the netlist and the cell Liberty of its corner or
 with the model and a wrapper netlist, and fails on any warning or error while
-reading, and on any SDC that sources a file, reads the environment or names
-the sign-off's installation. It also reads two spoiled copies, one that
+reading, on any SDC that sources a file, reads the environment or names the
+sign-off's installation, and on any SDC in the folder that it did not write. It also reads two spoiled copies, one that
 sources the sign-off's helper and one with a misspelt port, and fails unless
 both fail. On route-21 the port check passed 9 of 9 views, the SDC check read
 12 of 12 files alone, and both spoiled copies failed.
