@@ -15,7 +15,8 @@ proc layout_net_layers {nets range} {
 # Timing and limits repaired on the routed design: laypnr repairs on
 # extracted parasitics, routes the touched nets again, extracts again and
 # undoes a round that loses. Hold is left to sign-off.
-proc layout_routed_repair {rounds setup_margin rules} {
+proc layout_routed_repair {rounds setup_margin rules slew_margin cap_margin} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
