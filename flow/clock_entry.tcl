@@ -57,12 +57,10 @@ insert_buffer -net [$port getNet] -buffer_cell $::env(CLOCK_ENTRY_CELL) \
   -location [list $entry_x $entry_y] -buffer_name clock_entry -net_name clock_trunk
 set entry [named_inst clock_entry]
 
-# A repeater halfway down keeps the edge at the root gates sharp, since the
-# trunk runs about 1 mm from the entry to the gates.
-insert_buffer -net [output_net $entry] -buffer_cell $::env(CLOCK_ENTRY_CELL) \
-  -location [list $entry_x [expr {($entry_y + $gate_y) / 2.0}]] -buffer_name clock_repeater -net_name clock_root
-set repeater [named_inst clock_repeater]
-set trunk_net [output_net $repeater]
+# The entry buffer drives the whole trunk, about 1 mm of the root rule's
+# met4, to the root gates. A repeater halfway (route-23) drew 80 uW in idle
+# for an edge that the trunk's resistance hardly slows.
+set trunk_net [output_net $entry]
 set free_pins {}
 foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
   if {[get_property $pin direction] ne "input"} continue
@@ -76,8 +74,9 @@ foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
 # idle power. They are gathered in rows beside the root gates, so that their
 # tree stays short; the paths to and from them are repaired behind the tree.
 # That took the idle clock power from 0.58 to 0.30 mW (run10).
-# The frame timer's registers stay by their logic: its low count runs in
-# idle too, and gathered, its wires to the capture registers drew about
+# The frame timer's registers stay in the timer's own box beside these
+# rows (flow/macros.tcl): its low count runs in idle too, and gathered
+# apart from its logic, its wires to the capture registers drew about
 # 0.08 mW (run10).
 set gathered {}
 foreach pin $free_pins {
@@ -97,6 +96,39 @@ foreach inst $gathered {
   $inst setPlacementStatus PLACED
   incr index
 }
+# A register that enables root gates, such as the clk_cfg divider's
+# toggle, stands between those gates instead: its output switches on every
+# other edge, and from the rows its nets to the two gates, with their
+# repair buffers, drew 51 uW in idle (route-23).
+foreach inst $gathered {
+  set enabled {}
+  set nets [list [output_net $inst]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {$load in $gates && [[$iterm getMTerm] getName] eq "GATE"} {
+          if {$load ni $enabled} { lappend enabled $load }
+        } elseif {![regexp $::env(FLOP_REGEX) [[$load getMaster] getName]]} {
+          lappend next [output_net $load]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $enabled] < 2} continue
+  set x 0
+  set y 0
+  foreach gate $enabled {
+    set x [expr {$x + [[$gate getBBox] xCenter]}]
+    set y [expr {$y + [[$gate getBBox] yCenter]}]
+  }
+  $inst setLocation [expr {int($x / [llength $enabled])}] [expr {int($y / [llength $enabled])}]
+  utl::info FLW 967 "[string map {\\ {}} [$inst getName]] placed between the [llength $enabled] root gates it enables"
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 utl::info FLW 964 "[llength $gathered] always-on registers and gates gathered beside the root gates"
@@ -106,7 +138,10 @@ set cluster_y [expr {$gate_y - $::env(GATHER_OFFSET_Y) - ($index / $columns) * $
 insert_buffer -load_pins $free_pins -buffer_cell $::env(CLOCK_ENTRY_CELL) \
   -location [list $cluster_x $cluster_y] -buffer_name clock_free -net_name clock_free
 set free [named_inst clock_free]
-set_dont_touch [list [$entry getName] [$repeater getName] [$free getName]]
+set_dont_touch [list [$entry getName] [$free getName]]
+# Clock net repair put a clkbuf_16 on the trunk beside its driver, which
+# drew 24 uW in idle (route-21); the trunk keeps its one driver.
+set_dont_touch [list [$trunk_net getName]]
 utl::info FLW 961 "clock entry at ($entry_x, $entry_y), [llength $gates] root gates, [llength $free_pins] ungated sinks"
 
 # Forwarded clock
@@ -182,6 +217,22 @@ proc halfway_buffer {net name} {
     }
   }
   if {[llength $gate_pins] && [llength $other_pins]} {
+    # Such registers that the placer left far from the gate join it: one
+    # clk_ain synchronizer stage 660 um away had a 282 ps edge (route-24).
+    set gate_box [[[sta::sta_to_db_pin [lindex $gate_pins 0]] getInst] getBBox]
+    set moved 0
+    foreach pin $other_pins {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set box [$inst getBBox]
+      set distance [expr {hypot([$box xCenter] - [$gate_box xCenter], [$box yCenter] - [$gate_box yCenter]) / $dbu}]
+      if {$distance <= $::env(GATHER_RADIUS)} continue
+      $inst setLocation [expr {[$gate_box xMin] - int($::env(GATHER_RADIUS) / 2 * $dbu)}] [$gate_box yMin]
+      incr moved
+    }
+    if {$moved} {
+      detailed_placement
+      utl::info FLW 968 "$moved registers beside [[[sta::sta_to_db_pin [lindex $gate_pins 0]] getInst] getName] moved to it"
+    }
     set x 0
     set y 0
     set count 0
@@ -290,12 +341,14 @@ if {[llength $kept_own] == 0} { utl::error FLW 966 "no gate matches $::env(OWN_T
 foreach gate $kept_own { own_tree $gate }
 
 # Tree nets
-# Every other net that a clock gate, the ungated buffer or a port buffer
-# drives gets a tree.
+# Every other net that a clock gate or a port buffer drives gets a tree.
+# The ungated buffer drives its registers, gathered within about 100 um,
+# on its own: the tree builder gave them an inv_16 root and two levels of
+# leaves, which drew 0.16 mW in idle (route-22).
 set tree_nets {}
 set candidates $port_nets
 foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]] && $inst ne $free} continue
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
   set net [output_net $inst]
   if {$net ne "NULL"} { lappend candidates $net }
 }

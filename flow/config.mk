@@ -43,6 +43,12 @@ export COEF_EVEN_REGEX = ^u_coef/.*even
 export COEF_ODD_REGEX = ^u_coef/.*odd
 export LANE_REGEX = ^u_array/[^/]*lane[^0-9/]*([0-9]+)
 export FLOP_REGEX = __s?e?df
+# Frame timer's box: its north-east corner in um from the centre of the
+# root gates, and the share of the box that its cells fill
+export TIMER_OFFSET_X = -70
+export TIMER_OFFSET_Y = -60
+export TIMER_DENSITY = 0.5
+export TIMER_LOW_COUNT = ^u_control/u_timer/time_low
 
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl

@@ -29,6 +29,9 @@ export GATHER_OFFSET_Y = 40
 export GATHER_PITCH_X = 16
 # Registers left where placement put them
 export GATHER_EXCLUDE = ^u_control/u_timer/
+# Ungated registers on a small clock net farther than this from its gate,
+# in um, are moved to the gate
+export GATHER_RADIUS = 100
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_entry.tcl
 export CTS_BUF_DISTANCE = 300
 export CTS_CLUSTER_SIZE = 12

@@ -18,6 +18,9 @@ export PORT_SKEW_LATE_WINDOW = 0.3
 export PORT_SKEW_ROUNDS = 8
 export PORT_SKEW_PARASITICS = -global_routing
 export PORT_SKEW_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_4
+# Driver of an early group of more registers than this
+export PORT_SKEW_DRIVER_SINKS = 6
+export PORT_SKEW_LARGE_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_8
 export PORT_SKEW_DRIVER_DELAY = 0.25
 export PORT_SKEW_TAP_CELL = sky130_fd_sc_hd__clkbuf_8
 export PORT_SKEW_ROOT_GATES = ^u_clocks/u_[a-z_]+_gate/u_cell$$
@@ -26,8 +29,10 @@ export PORT_SKEW_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 sky130_fd_s
 export PORT_SKEW_SKIPPED_INPUTS = clk_core clk_ain scan_en test_mode
 export PORT_SKEW_SKIPPED_OUTPUTS = clk_cfg_out
 # Registers held to the mean besides the port registers: the clk_core reset
-# synchronizers
-export PORT_SKEW_ALSO = ^u_clocks/u_(core_reset|core_sreset|both_reset_sync)/
+# synchronizers and the frame timer's ungated registers, and the timer's
+# own clock gates with the registers behind them
+export PORT_SKEW_ALSO = ^u_clocks/u_(core_reset|core_sreset|both_reset_sync)/|^u_control/u_timer/(time_low|tick|frame_check|frame_start)
+export PORT_SKEW_ALSO_GATES = ^u_control/u_timer/u_(time|phase)_gate/u_cell$$
 
 # Hold margin of the repair at global routing. At 0.05 (route-17) the
 # repair still put in about 1,300 hold buffers on this placement, and global

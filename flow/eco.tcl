@@ -23,7 +23,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The repair itself, with the tool layer's procedure
 source $::env(LAYOUT_COMMANDS)
-layout_routed_repair $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_RC_RULES)
+layout_routed_repair $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_RC_RULES) \
+  $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
 
 utl::info FLW 996 "after the routed repair:"
 report_worst_slack -max

@@ -146,6 +146,10 @@ foreach inst [$block getInsts] {
 # Each SRAM output pin drives at most 27.6 fF, so the flops that take its
 # dout0 stand in strips along the pin edge, one for every 50 um of pins,
 # which keeps each flop within about 60 um of its pin.
+# A read net whose loads are all such flops is left as it is by every
+# repair. Buffers that repair put on two of them could not stand in the
+# strips, were legalized 150 to 300 um away, and the SRAM pins then drove
+# 37 to 41 fF (route-23 and route-24).
 proc capture_flops {inst} {
   set flops [dict create]
   foreach iterm [$inst getITerms] {
@@ -153,12 +157,17 @@ proc capture_flops {inst} {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set pin_x [expr {[[$iterm getBBox] xCenter] / double($::dbu)}]
+    set only_flops 1
     foreach sink [$net getITerms] {
       set cell [$sink getInst]
-      if {$cell ne $inst && [regexp $::env(FLOP_REGEX) [[$cell getMaster] getName]]} {
+      if {$cell eq $inst} continue
+      if {[regexp $::env(FLOP_REGEX) [[$cell getMaster] getName]]} {
         dict lappend flops $pin_x $cell
+      } else {
+        set only_flops 0
       }
     }
+    if {$only_flops} { $net setDoNotTouch 1 }
   }
   return $flops
 }
@@ -248,3 +257,50 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   guide root_gate_$number [list [expr {$x - 7}] [expr {$y - 5.5}] [expr {$x + 7}] [expr {$y + 5.5}]] [list $gate]
   incr number
 }
+
+# Frame timer beside the root gates
+# The timer's low count, its tick and its two gates run in idle. Left to
+# the placer, the timer stood 500 um west of the root gates, and its
+# always-on branch drew 0.12 mW of the 1.03 mW of idle power (route-21).
+# Its box lies south-west of the gate columns, next to the rows of gathered
+# always-on registers, at half density for its cells.
+set timer {}
+set timer_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_control/u_timer/* [string map {\\ {}} [$inst getName]]]} continue
+  lappend timer $inst
+  set master [$inst getMaster]
+  set timer_area [expr {$timer_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+# The cells that take the low count join the box, so that the count's
+# nets stay inside it: placed by their other logic, they spread over
+# 250 um, and the low count's nets with their repair buffers drew 0.19 mW
+# in idle (route-22). Each passes the count on only when it selects it.
+set low_count {}
+foreach inst $timer {
+  if {[regexp $::env(TIMER_LOW_COUNT) [string map {\\ {}} [$inst getName]]]} { lappend low_count [[$inst findITerm Q] getNet] }
+}
+if {![llength $low_count]} { utl::error FLW 906 "no frame timer register matches $::env(TIMER_LOW_COUNT)" }
+set takers 0
+while {[llength $low_count]} {
+  set low_count [lassign $low_count net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst in $timer || [[$inst getMaster] getType] ne "CORE"} continue
+    lappend timer $inst
+    incr takers
+    set master [$inst getMaster]
+    set timer_area [expr {$timer_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[regexp {__(buf|inv|clkbuf|clkinv)_} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend low_count [$output getNet] }
+      }
+    }
+  }
+}
+utl::info FLW 907 "$takers cells take the frame timer's low count"
+set timer_side [expr {sqrt($timer_area / $::env(TIMER_DENSITY))}]
+set timer_x1 [expr {$entry_x + $::env(TIMER_OFFSET_X)}]
+set timer_y1 [expr {$middle_y + $::env(TIMER_OFFSET_Y)}]
+guide frame_timer [list [expr {$timer_x1 - $timer_side}] [expr {$timer_y1 - $timer_side}] $timer_x1 $timer_y1] $timer

@@ -72,7 +72,38 @@ proc port_skew::latencies {{label ""}} {
   dict for {corner pins} $found {
     dict for {pin time} $pins { dict set all $corner [get_full_name $pin] $time }
   }
-  return [list $best [dict get $all $slow] $means $all]
+  return [list $best [gate_times [dict get $all $slow]] $means $all]
+}
+
+# Clock gates held to the mean as a whole stand in the times with the
+# latest register behind them, found through the repeaters of their tree.
+proc port_skew::gate_times {times} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $::env(PORT_SKEW_ALSO_GATES) [string map {\\ {}} [$inst getName]]]} continue
+    set late ""
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[is_repeater $load]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+          continue
+        }
+        set name [get_full_name [sta::db_to_sta_pin $iterm]]
+        if {[dict exists $times $name]} {
+          set time [dict get $times $name]
+          if {$late eq "" || $time > $late} { set late $time }
+        }
+      }
+    }
+    if {$late eq ""} { utl::error FLW 991 "port skew: no registers behind clock gate [$inst getName]" }
+    dict set times [get_full_name [sta::db_to_sta_pin [$inst findITerm CLK]]] $late
+  }
+  return $times
 }
 
 # Arrival of the clock's rising edge at any pin of its tree, at the slow
@@ -129,6 +160,17 @@ proc port_skew::port_pins {times} {
   dict for {name time} $times {
     if {[regexp $::env(PORT_SKEW_ALSO) $name]} { dict set found $name [get_pins $name] }
   }
+  # So do the frame timer's own clock gates, and with them the timer's
+  # gated registers. Its core time is captured by port registers on
+  # reference pulses, and from the short tree of the always-on set the
+  # timer launched 1.8 ns ahead of them at the slow corner: hold repair put
+  # 3.8 ns of delay cells behind the capture's input select, on the
+  # reference pulse's path too, which missed setup by 0.024 ns (route-22).
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $::env(PORT_SKEW_ALSO_GATES) [string map {\\ {}} [$inst getName]]]} continue
+    set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    dict set found [get_full_name $pin] $pin
+  }
   return $found
 }
 
@@ -162,6 +204,7 @@ proc port_skew::report {label names means all} {
     set high -1e9
     set count 0
     foreach name $names {
+      if {![dict exists $times $name]} continue
       set t [dict get $times $name]
       set low [expr {min($low, $t)}]
       set high [expr {max($high, $t)}]
@@ -222,18 +265,13 @@ proc port_skew::climb {iterm target {root 0}} {
   return [list "" ""]
 }
 
-# Moves sta pins onto a net behind a driver of their own, halfway between
-# the net's driver and the pins; returns the new driver.
+# Moves sta pins onto a net behind a driver of their own, placed beside
+# the pins; returns the new driver. Placed halfway to the net's driver
+# (route-21), a tap left 315 and 400 um of wire to single scan-chain ends,
+# which came out 0.55 ns late and with 152 ps edges at sign-off.
 proc port_skew::move {pins net} {
   variable tap_cell
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set source [[$net getFirstOutput] getInst]
-  set box [$source getBBox]
-  set source_x [expr {[$box xCenter] / double($dbu)}]
-  set source_y [expr {[$box yCenter] / double($dbu)}]
   lassign [location $pins] x y
-  set x [expr {($x + $source_x) / 2.0}]
-  set y [expr {($y + $source_y) / 2.0}]
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
@@ -264,6 +302,7 @@ proc port_skew::balance {} {
   set root_gates $::env(PORT_SKEW_ROOT_GATES)
   set behind {}
   dict for {name pin} $ports {
+    if {[is_gate [[sta::sta_to_db_pin $pin] getInst]]} continue
     set gate [gate_of [sta::sta_to_db_pin $pin]]
     if {$gate eq "" || ![is_gate $gate] || [regexp $root_gates [string map {\\ {}} [$gate getName]]]} continue
     dict lappend behind [$gate getName] [dict get $times $name]
@@ -318,10 +357,17 @@ proc port_skew::balance {} {
       if {[dict get $times $name] >= $mean - $window} continue
       set driver [driver $pin]
       if {[dict exists $heads [$driver getName]]} continue
-      dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+      # gates go apart from registers, since the tree behind a gate adds
+      # its own latency
+      set key [[[sta::sta_to_db_pin $pin] getNet] getName]
+      if {[is_gate [[sta::sta_to_db_pin $pin] getInst]]} { append key /gates }
+      dict lappend groups $key $pin
     }
     dict for {net pins} $groups {
-      insert_buffer -load_pins $pins -buffer_cell $driver_cell -location [location $pins] \
+      # A clkbuf_4 across the always-on group of 15 registers in two boxes
+      # left edges of 272 ps at the typical corner (route-23).
+      set cell [expr {[llength $pins] > $::env(PORT_SKEW_DRIVER_SINKS) ? $::env(PORT_SKEW_LARGE_DRIVER_CELL) : $driver_cell}]
+      insert_buffer -load_pins $pins -buffer_cell $cell -location [location $pins] \
         -buffer_name port_skew_driver_ -net_name port_skew_
       set head [driver [lindex $pins 0]]
       dict set heads [$head getName] [lmap pin $pins { get_full_name $pin }]
