@@ -162,10 +162,28 @@ SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def || status=1; \
 	  $(MAKE) --no-print-directory clock-route-fault || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown scan-enable-timing || status=1; \
 	  exit $$status
+
+# Sign-off holds scan_en by case analysis in both modes, so its tree to the
+# scan-mux selects is timed here: the shift constraints with scan_en free,
+# on the sign-off's parasitics at the slow and fast corners.
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	@mkdir -p $(CHECKS)/scan_enable
+	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)" \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SDC=$(SHIFT_SDC) PATH_DELAY=max \
+	  $(LAYOUT_EXE) -exit scripts/scan_enable_timing.tcl > $(CHECKS)/scan_enable/ss_100C_1v60.log 2>&1 \
+	  || { tail -5 $(CHECKS)/scan_enable/ss_100C_1v60.log; exit 1; }
+	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(FAST_GRADE_LIB) $(SRAM_GRADE_LIB)" \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef SDC=$(SHIFT_SDC) PATH_DELAY=min \
+	  $(LAYOUT_EXE) -exit scripts/scan_enable_timing.tcl > $(CHECKS)/scan_enable/ff_n40C_1v95.log 2>&1 \
+	  || { tail -5 $(CHECKS)/scan_enable/ff_n40C_1v95.log; exit 1; }
+	grep -h "^scan_en:" $(CHECKS)/scan_enable/ss_100C_1v60.log $(CHECKS)/scan_enable/ff_n40C_1v95.log \
+	  | tee $(CHECKS)/scan_enable/summary.txt
 
 # Timing of a stage's database behind the tree: setup at the slow corner, hold at the fast one
 .PHONY: stage-timing
