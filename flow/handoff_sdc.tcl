@@ -116,55 +116,93 @@ foreach command $block_lines {
 
 # Ports behind a divided clock
 # Inside the block the registers behind these ports run on a clock divided
-# from the clock port's, and the model knows only the clock port. The
-# multicycle paths give back the divided clock's period. Paths under a
+# from the clock port's, and the model knows only the clock port. Where the
+# other end of the path runs at the divided rate (the forwarded clock),
+# multicycle paths give back the divided period, and the divided clock's
+# uncertainty goes between the two clocks. Where it runs on the clock port's
+# own clock, the timer pairs the same edges as inside the block, and only the
+# difference in uncertainty goes into the port's delay. Paths under a
 # set_max_delay, such as those of the resets, keep their bound.
 proc clock_name {clock} { expr {$clock in {NULL {}} ? "" : [get_name $clock]} }
+proc period {clock} { get_property [get_clocks $clock] period }
 
 # clk_core and clk_ain are unrelated, which every search below would report
 suppress_msg 1010
 
 foreach {clock master} $inner {
-  set divide [expr {round([get_property [get_clocks $clock] period] / [get_property [get_clocks $master] period])}]
-  if {$divide < 2} continue
-  set inputs {}
-  set outputs {}
-  set launches {}
+  set divide [expr {round([period $clock] / [period $master])}]
+  set slower {inputs {} outputs {} launches {}}
+  set shifted {}
   foreach port [get_ports *] {
     set direction [get_property $port direction]
     if {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-      set clocks [lmap end $ends { if {[$end is_path_delay]} continue; clock_name [$end target_clk] }]
-      if {$clock in $clocks} {
-        foreach end $ends { lappend launches [clock_name [get_property $end startpoint_clock]] }
-      }
     } elseif {$direction eq "output"} {
       set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-      set clocks [lmap end $ends { if {[$end is_path_delay]} continue; clock_name [get_property $end startpoint_clock] }]
     } else {
       continue
     }
-    set clocks [lsort -unique [lsearch -all -inline -not $clocks {}]]
-    if {$clock ni $clocks} continue
-    if {[llength $clocks] > 1} { error "[get_full_name $port] has paths on $clock and on [lsearch -all -inline -not $clocks $clock]" }
-    if {$direction eq "input"} { lappend inputs [get_full_name $port] } else { lappend outputs [get_full_name $port] }
+    set pairs {}
+    foreach end $ends {
+      if {[$end is_path_delay]} continue
+      lappend pairs [list [clock_name [get_property $end startpoint_clock]] [clock_name [$end target_clk]]]
+    }
+    set inside [lsort -unique [lmap pair $pairs { lindex $pair [expr {$direction eq "input" ? 1 : 0}] }]]
+    if {$clock ni $inside} continue
+    if {[llength $inside] > 1} { error "[get_full_name $port] has paths on $clock and on [lsearch -all -inline -not $inside $clock]" }
+    set name [get_full_name $port]
+    foreach other [lsort -unique [lmap pair $pairs { lindex $pair [expr {$direction eq "input" ? 0 : 1}] }]] {
+      if {$other eq $master} {
+        if {$direction eq "input"} { dict lappend shifted $master $name }
+      } elseif {abs([period $other] - [period $clock]) < 1e-6} {
+        dict lappend slower [expr {$direction eq "input" ? "inputs" : "outputs"}] $name
+        if {$direction eq "input"} { dict lappend slower launches $other }
+      } else {
+        error "$name pairs $clock inside the block with $other, which the model can't show"
+      }
+    }
   }
-  lappend model_lines "# $clock runs at 1/$divide of $master behind these ports"
+
+  set inputs [lsort -unique [dict get $slower inputs]]
+  set outputs [lsort -unique [dict get $slower outputs]]
+  if {$divide >= 2 && ([llength $inputs] || [llength $outputs])} {
+    lappend model_lines "# $clock runs at 1/$divide of $master behind these ports"
+    if {[llength $inputs]} {
+      lappend model_lines "set_multicycle_path -setup -end $divide -from \[get_ports {$inputs}\]"
+      lappend model_lines "set_multicycle_path -hold -end [expr {$divide - 1}] -from \[get_ports {$inputs}\]"
+    }
+    if {[llength $outputs]} {
+      lappend model_lines "set_multicycle_path -setup -start $divide -to \[get_ports {$outputs}\]"
+      lappend model_lines "set_multicycle_path -hold -start [expr {$divide - 1}] -to \[get_ports {$outputs}\]"
+    }
+  }
   if {[llength $inputs]} {
-    lappend model_lines "set_multicycle_path -setup -end $divide -from \[get_ports {[lsort $inputs]}\]"
-    lappend model_lines "set_multicycle_path -hold -end [expr {$divide - 1}] -from \[get_ports {[lsort $inputs]}\]"
-    lappend model_lines "# The model captures them on $master, so they take the uncertainty of $clock"
-    foreach launch [lsort -unique [lsearch -all -inline -not $launches {}]] {
+    lappend model_lines "# The model captures [llength $inputs] inputs on $master, so they take the uncertainty of $clock"
+    foreach launch [lsort -unique [dict get $slower launches]] {
       foreach side {setup hold} {
         lappend model_lines "set_clock_uncertainty -$side [dict get $uncertainty $clock $side] -from \[get_clocks {$launch}\] -to \[get_clocks {$master}\]"
       }
     }
   }
-  if {[llength $outputs]} {
-    lappend model_lines "set_multicycle_path -setup -start $divide -to \[get_ports {[lsort $outputs]}\]"
-    lappend model_lines "set_multicycle_path -hold -start [expr {$divide - 1}] -to \[get_ports {[lsort $outputs]}\]"
+
+  # Inputs launched on the master and captured on the divided clock
+  set late [expr {[dict get $uncertainty $clock setup] - [dict get $uncertainty $master setup]}]
+  set early [expr {[dict get $uncertainty $clock hold] - [dict get $uncertainty $master hold]}]
+  set ports [lsort -unique [concat {*}[dict values $shifted]]]
+  if {[llength $ports] && ($late != 0 || $early != 0)} {
+    set model_lines [lmap command $model_lines {
+      if {[regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(max|min) (.*)\[get_ports \{(\S+)\}\]$} $command \
+             -> delay launch side middle port] && $launch eq $master && $port in $ports} {
+        set delay [expr {$side eq "max" ? $delay + $late : $delay - $early}]
+        set command [format "set_input_delay %.4f -clock \[get_clocks {%s}\] -%s %s\[get_ports {%s}\]" $delay $launch $side $middle $port]
+      }
+      set command
+    }]
+    lappend model_lines "# [join $ports {, }] are captured on $clock inside the block and on $master in the model:" \
+      "# their input delays above carry the difference of the two clocks' uncertainties"
   }
-  puts "handoff_sdc: $clock is 1/$divide of $master behind [llength $inputs] inputs and [llength $outputs] outputs"
+  puts "handoff_sdc: $clock is 1/$divide of $master behind [llength $inputs] inputs and [llength $outputs] outputs\
+    on the divided rate, and [llength $ports] inputs on $master"
 }
 
 set model_header [list \
