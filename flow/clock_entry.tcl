@@ -144,6 +144,76 @@ set_dont_touch [list [$entry getName] [$free getName]]
 set_dont_touch [list [$trunk_net getName]]
 utl::info FLW 961 "clock entry at ($entry_x, $entry_y), [llength $gates] root gates, [llength $free_pins] ungated sinks"
 
+# Reset inputs
+# Each reset port reaches its synchronizers through one strong buffer at the
+# port, and no repair buffers the net after that. Repair treats a net ahead
+# of reset pins as open to its neighbours' switching and cuts it into pieces
+# at every stage; the guides of the captures and the interpolator kept the
+# new buffers out, so they piled up at the boxes' edges, and rst_core_n
+# reached its synchronizer through 51 to about 100 buffers, 12.5 ns of its
+# 13.3 ns (route-20, route-21, route-27).
+foreach name $::env(RESET_PORTS) {
+  set net [[$block findBTerm $name] getNet]
+  set port_buffer ""
+  set chain {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+      if {$current eq $net && $port_buffer eq ""} {
+        set port_buffer $inst
+      } else {
+        lappend chain [$inst getName]
+      }
+      lappend nets [output_net $inst]
+    }
+  }
+  if {$port_buffer eq ""} { utl::error FLW 969 "no input buffer on $name" }
+  if {[llength $chain]} { remove_buffers {*}$chain }
+  $port_buffer swapMaster [[ord::get_db] findMaster $::env(RESET_INPUT_CELL)]
+
+  # Repeaters on the straight line to the loads, about RESET_REPEATER_SPACING
+  # apart: one buffer alone left edges of 1.15 ns at the slow corner across
+  # the 2.6 mm to rst_core_n's synchronizers (route-29).
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[output_net $port_buffer] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set x [expr {$x + [[[$iterm getInst] getBBox] xCenter]}]
+    set y [expr {$y + [[[$iterm getInst] getBBox] yCenter]}]
+    incr count
+  }
+  set box [$port_buffer getBBox]
+  set start_x [expr {[$box xCenter] / double($dbu)}]
+  set start_y [expr {[$box yCenter] / double($dbu)}]
+  set end_x [expr {$x / $count / double($dbu)}]
+  set end_y [expr {$y / $count / double($dbu)}]
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set repeaters [expr {int($length / $::env(RESET_REPEATER_SPACING))}]
+  set kept_reset [list [$port_buffer getName]]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set share [expr {$index / double($repeaters + 1)}]
+    insert_buffer -net [output_net $port_buffer] -buffer_cell $::env(RESET_INPUT_CELL) \
+      -location [list [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]] \
+      -buffer_name reset_repeater_ -net_name reset_repeater_
+    foreach iterm [[output_net $port_buffer] getITerms] {
+      if {[$iterm isInputSignal]} { lappend kept_reset [[$iterm getInst] getName] }
+    }
+  }
+  set nets {}
+  foreach inst_name $kept_reset {
+    lappend nets [[output_net [$block findInst $inst_name]] getName]
+  }
+  set_dont_touch [concat $kept_reset $nets]
+  utl::info FLW 970 [format "%s: %d buffers removed, %d repeaters over %.0f um" $name [llength $chain] $repeaters $length]
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # Forwarded clock
 # The forwarded copy leaves the root gates for a port on the far edge. Its
 # port buffer goes next to the port and one repeater halfway, so that the

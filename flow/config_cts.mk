@@ -32,6 +32,10 @@ export GATHER_EXCLUDE = ^u_control/u_timer/
 # Ungated registers on a small clock net farther than this from its gate,
 # in um, are moved to the gate
 export GATHER_RADIUS = 100
+# Reset ports, each driven to its synchronizers by one buffer of this cell
+export RESET_PORTS = rst_core_n rst_ain_n rst_cfg_n
+export RESET_INPUT_CELL = sky130_fd_sc_hd__buf_16
+export RESET_REPEATER_SPACING = 600
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_entry.tcl
 export CTS_BUF_DISTANCE = 300
 export CTS_CLUSTER_SIZE = 12

@@ -18,9 +18,11 @@ export PORT_SKEW_LATE_WINDOW = 0.3
 export PORT_SKEW_ROUNDS = 8
 export PORT_SKEW_PARASITICS = -global_routing
 export PORT_SKEW_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_4
-# Driver of an early group of more registers than this
+# Driver of an early group of more registers than this. The always-on
+# group, 15 registers in the timer's box and the rows beside it, had edges
+# of 159 ps at the typical corner behind a clkbuf_8 (route-27).
 export PORT_SKEW_DRIVER_SINKS = 6
-export PORT_SKEW_LARGE_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_8
+export PORT_SKEW_LARGE_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_16
 export PORT_SKEW_DRIVER_DELAY = 0.25
 export PORT_SKEW_TAP_CELL = sky130_fd_sc_hd__clkbuf_8
 export PORT_SKEW_ROOT_GATES = ^u_clocks/u_[a-z_]+_gate/u_cell$$

@@ -365,7 +365,8 @@ proc port_skew::balance {} {
     }
     dict for {net pins} $groups {
       # A clkbuf_4 across the always-on group of 15 registers in two boxes
-      # left edges of 272 ps at the typical corner (route-23).
+      # left edges of 272 ps at the typical corner (route-23), a clkbuf_8
+      # 159 ps (route-27).
       set cell [expr {[llength $pins] > $::env(PORT_SKEW_DRIVER_SINKS) ? $::env(PORT_SKEW_LARGE_DRIVER_CELL) : $driver_cell}]
       insert_buffer -load_pins $pins -buffer_cell $cell -location [location $pins] \
         -buffer_name port_skew_driver_ -net_name port_skew_
