@@ -9,3 +9,6 @@ export ECO_SETUP_MARGIN = 0.1
 # repair's own had it under 0.75 (route-25).
 export ECO_SLEW_MARGIN = 3
 export ECO_CAP_MARGIN = 5
+# Data edge limit during the repair, and the grade's limit after it, in ns
+export ECO_DATA_SLEW = 0.70
+export GRADE_DATA_SLEW = 0.75

@@ -12,6 +12,12 @@
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
+# Data edges get a tighter limit for the repair alone. The repair's
+# extraction had one history SRAM's data input inside 0.75 ns where the
+# sign-off read 0.7527 and 0.7513 ns (route-25, route-30), and the repair's
+# slew rounds run only where a limit is broken.
+set_max_transition $::env(ECO_DATA_SLEW) [current_design]
+
 # Via resistance of the kit's Magic technology file, in ohms a cut, which
 # the extraction rules lack
 set tech [ord::get_db_tech]
@@ -25,6 +31,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $::env(LAYOUT_COMMANDS)
 layout_routed_repair $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_RC_RULES) \
   $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
+
+set_max_transition $::env(GRADE_DATA_SLEW) [current_design]
 
 utl::info FLW 996 "after the routed repair:"
 report_worst_slack -max

@@ -25,3 +25,13 @@ route-18,2026-12-20,global_route,-6.83,,0.08,,,,placement of route-12 again; res
 route-19,2026-12-20,final,,,,,0,,reset synchronizers held to the mean; sign-off without DRC: setup and hold met; clocks failed on one port register (0.546 ns) and one clock pin (152.1 ps) (2026-12-20_port_skew.rst)
 route-20,2026-12-20,final,-11.756,,,,0,,taps beside few pins and a tighter late window: rst_core_n path through a chain of about 100 buffers; sign-off slack/clocks/electrical failed (2026-12-20_port_skew.rst)
 route-21,2026-12-20,final,0.187,0.00,0.143,,0,508011,third whole sign-off: FAIL on clocks only (port skew 0.545 ns at one register; 152.1 ps at one clock pin); DRC LVS IR 0.19% pass; idle 20.3% (2026-12-20_port_skew.rst)
+route-22,2026-12-21,final,-0.024,-0.028,0.114,,,,taps beside their sinks; frame timer boxed beside the root gates; trunk without repair buffer: port skew 0.305 ns; clock pin 114.9 ps; setup missed on ref_pulse through hold cells; idle 19.5% on extracted parasitics (2026-12-21_closure.rst)
+route-23,2026-12-21,final,0.213,0.00,0.132,,,,ungated buffer without tree; low-count takers in the timer box; timer and its gates held to the mean: port skew 0.160 ns; clock pins 272.2 ps (always-on group on a clkbuf_4); two SRAM read pins at 41 fF; idle 17.5% (2026-12-21_closure.rst)
+route-24,2026-12-21,final,,,,,,,no trunk repeater; clkbuf_8 for early groups over six registers: slack met; two SRAM read pins at 41 fF behind repair buffers legalized 150 to 300 um away; idle 17.5% (2026-12-21_closure.rst)
+route-25,2026-12-21,final,0.244,0.00,0.136,,,,clk_cfg toggle between its two gates; SRAM read nets left alone by repair: one SRAM data input at 0.7527 ns; a clk_ain synchronizer 660 um from its gate at 307 ps; idle 17.5% (2026-12-21_closure.rst)
+route-26,2026-12-21,global_route,,,,,,,ungated registers on small clock nets moved to their gate; not signed off, route-27 followed at once (2026-12-21_closure.rst)
+route-27,2026-12-21,final,0.382,0.00,0.138,,,,routed repair with 3% slew and 5% load margins: always-on group at 159 ps behind a clkbuf_8; rst_core_n through 51 buffers (12.54 ns, +0.38 ns); idle 17.5% (2026-12-21_closure.rst)
+route-28,2026-12-21,route,,,,,,,clkbuf_16 for large early groups; stopped in detailed routing for route-29 (2026-12-21_closure.rst)
+route-29,2026-12-21,final,0.372,0.00,0.138,,,,reset inputs on one buf_16 that no repair touches: port skew 0.273 ns; clock pins 125.7 ps; reset loads at 1.154 ns transition; idle 17.2% (2026-12-21_closure.rst)
+route-30,2026-12-21,final,0.290,0.00,0.134,,,,three repeaters on rst_core_n and two on each other reset input, all dont_touch: reset edges met; one SRAM data input at 0.7513 ns; idle 17.5% (2026-12-21_closure.rst)
+route-31,2026-12-21,final,0.299,0.00,0.134,,0,,routed repair on a 0.70 ns data edge limit: slack, clocks, electrical and antennas pass in sign-off (port skew and clock pins within the pending rows' margins); idle 17.3%; clock-route report 6 faults (2026-12-21_closure.rst)
