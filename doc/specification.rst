@@ -159,13 +159,13 @@ sees the nets into the macros.
 
 The sign-off writes the constraints as it read them and the views it used
 for each mode and corner (``effective.sdc`` and ``sta.tcl`` in its timing
-folder). The sign-off of route-21 read the kit's own Liberty files of each
-corner and the kit's typical SRAM view, with parasitics of its own
-extraction, the routed DEF of route-21 and the grade's SRAM abstract. So the
-derates and limits that it applied came from the two SDC files, and the
-Liberty copies served the flow alone.
+folder). The sign-off of route-31 (slack, clocks, electrical and antennas)
+read the kit's own Liberty files of each corner and the kit's typical SRAM
+view, with parasitics of its own extraction, the routed DEF of route-31 and
+the grade's SRAM abstract. So the derates and limits that it applied came
+from the two SDC files, and the Liberty copies served the flow alone.
 
-.. list-table:: The grade as the sign-off of route-21 read it
+.. list-table:: The grade as the sign-off of route-31 read it
    :header-rows: 1
 
    * - Corner, both modes
@@ -193,14 +193,35 @@ Liberty copies served the flow alone.
      - 1.05
      - 0.75 ns and 0.40 ns
 
-Its SDC check found the derates and limits in force at all three corners of
-both modes, and its electrical check found no pin over them (worst data
-transition 0.636 ns at a coefficient bank's ``wmask0`` pin at ss). The
-routed DEF of route-21 carries ``CLOCK_ROOT`` on all 19 root clock nets. The
-clock-route report of route-21 still finds four pieces at single width: a
-1.62 um met4 jog where the ``clk_ain`` wire leaves its pin, and 1.23, 3.52
-and 4.76 um of met3 where the router narrows the output root gate's net at
-its clock output. That item is open.
+The table is read from the ``effective.sdc`` of each corner and mode of
+that run. The sign-off's own SDC check did not run on route-31. It last ran
+in the whole sign-off of route-21, where it found the derates and limits in
+force at all three corners of both modes.
+
+The electrical check of route-31 found no pin over its limits. The slowest
+data edges at ss are 0.658 ns at the input of a repair buffer and 0.639 ns
+at ``din0[12]`` of history SRAM 6, and the slowest SRAM address edge is
+0.460 ns (``addr0[4]`` of C1). The routed repair works to 0.70 ns so that
+these stay under 0.75 ns in the sign-off's own extraction (route-30 read
+0.7513 ns at an SRAM data input).
+
+That check does not hold the clock trees to 0.40 ns, though. The timing
+tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
+so every pin there is held to the 0.75 ns design limit. Reading the slews
+of route-31 with the sign-off's views, constraints and parasitics, we find
+90 of the 9,783 clock-network pins above 0.40 ns at ss and 4 at tt (at
+most 0.406 ns). At ss the trunk reaches the root gates with 0.49 ns edges,
+the 33 leaf buffers of the held output words' tree see 0.50 ns, and a few
+branches of the array tree and two port-skew taps reach 0.62 to 0.66 ns. All of them are inputs of tree buffers and gates, and no
+register clock pin is among them. The clock limit on the tree nets is not
+met on route-31 and is open.
+
+The routed DEF of route-31 carries ``CLOCK_ROOT`` on all 17 root clock
+nets. The clock-route report of route-31 still finds six short pieces off
+the rule: 1.54 and 1.84 um of met4 at single width where the ``clk_core``
+and ``clk_ain`` wires leave their pins, and four met2 pieces of 1.02 to
+1.87 um where the router steps down to the cell pins on the trunk and on
+the ungated buffer's net. That item is open.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -710,7 +731,7 @@ two are most of its flops. In idle the SRAMs are deselected and their clocks
 stop. All 16 gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root
 gates and six local ones.
 
-.. list-table:: Clock gating of route-21 (``make check-gating`` on the routed netlist)
+.. list-table:: Clock gating of route-31 (``scripts/check_gating.py`` on the routed netlist)
    :header-rows: 1
 
    * - Figure
@@ -728,7 +749,7 @@ gates and six local ones.
      - 7: reset synchronizer 2, FIFO release synchronizers 5
      -
    * - Idle standard-cell power
-     - 20.3% of full load (see Power)
+     - 17.3% of full load (see Power)
      - at most 15%, open
 
 Resets
@@ -920,7 +941,7 @@ pins drive at most 27.6 fF. The output stage sits at the east end of the
 channel. ``flow/macros.tcl`` finds the macros and the members of each guide
 by name and places them from these rules.
 
-.. list-table:: Floorplan of route-21 (um, from the layout database)
+.. list-table:: Floorplan of route-31 (um, from the routed DEF)
    :header-rows: 1
 
    * - Item
@@ -957,14 +978,31 @@ by name and places them from these rules.
      - eight boxes of 14 x 11 in two rows of four, 100 apart, centred at
        (1,838.4, 1,100.4)
      -
+   * - frame timer box
+     - 86.1 x 86.1 from (1,682.25, 954.29) to (1,768.39, 1,040.43), 173
+       cells
+     - north-east corner 70 west and 60 south of the root gates' centre
+   * - always-on registers and gates outside the timer
+     - 21, in four columns 16 apart from 60 west and 40 south of the root
+       gates' centre; their buffer at (1,819.8, 1,039.0)
+     -
    * - utilization
-     - 45.0% at the start, 48.0% routed (508,011 um2 in 45,804 cells)
+     - 45.0% at the start, 48.0% routed with the macros and tap cells
+       (504,668 um2 in 44,876 other cells)
      -
 
-Two margins show that the capture strips work. In the sign-off of route-21
-the largest load on an SRAM output is 16.13 fF (``dout0[8]`` of C1 at ss)
-against the pins' 27.56 fF, and the slowest data edge anywhere is 0.636 ns
-(``wmask0[2]`` of the banks at ss) against the grade's 0.75 ns.
+The capture strips keep the SRAM read pins well inside their load limit.
+In the sign-off of route-31 the largest load on an SRAM output is 14.74 fF
+(``dout0[1]`` of C1 at ss) against the pins' 27.56 fF. Those read nets are
+left alone by every repair: buffers that repair put on two of them could
+not stand in the strips, were legalized 150 to 300 um away, and the pins
+then drove 37 to 41 fF (route-23 and route-24).
+
+The frame timer has a box of its own beside the root gates. Its low count,
+tick and two clock gates run in idle, and left to the placer it stood
+500 um west of the gates, where its clock branch and the wires of its low
+count drew power in every idle cycle. The box takes the timer's own cells
+and the 70 cells that take the low count, at half density.
 
 Pins are placed by ``flow/pins.tcl`` by edge. ``clk_core`` comes in on met4
 at the north edge over the gap between H1 and H2 (x = 1,838.4 um), and
@@ -981,29 +1019,61 @@ Clock structure
 ---------------
 
 ``clk_core`` enters at the north edge straight above the root gates. A
-clkbuf_16 40 um inside the edge drives the trunk down the clock corridor,
-a 10 um strip that the power grid keeps free of met4 straps, and a second
-clkbuf_16 halfway down keeps the edge sharp over the 1 mm to the eight
-clk_core root gates at the channel centre. The registers that no root gate
-serves hang on a clkbuf_16 beside the gates, and the always-on ones among
-them stand in rows next to it (``flow/clock_entry.tcl``). The frame timer is
-the exception and stays by its logic, because its low count drives long
-wires to the capture registers. The forwarded ``clk_cfg_out`` leaves its own
-gate through a clkbuf_16 halfway and a clkbuf_8 at the pin. ``clk_ain``
-enters at the west edge, and its root gate sits with its own registers.
+clkbuf_16 40 um inside the edge drives the whole trunk, about 1 mm of the
+root rule's met4 down the clock corridor (a 10 um strip that the power grid
+keeps free of met4 straps), to the eight clk_core root gates at the channel
+centre. The trunk has no repeater and no repair buffer, and the flow marks
+it dont_touch: a repeater halfway drew 80 uW in idle (route-23), and clock
+net repair had put a second clkbuf_16 beside the entry buffer (route-21).
+The price is a slower edge at the root gates (0.49 ns at ss, see Long-life
+grade). ``flow/clock_entry.tcl`` builds all of this before the tree.
+
+The 30 clk_core sinks that no root gate serves hang on one clkbuf_16 beside
+the gates, with no tree of their own (the tree builder had given them an
+inv_16 root and two levels of leaves, which drew 0.16 mW in idle in
+route-22). That buffer drives the input FIFO's synchronizers and the clk_cfg
+divider's toggle directly. The toggle stands between the two root gates
+that it enables, and the other always-on registers stand in rows next to
+the buffer. The frame timer's seven ungated registers and its two clock
+gates stand in the timer's box (see Floorplan). The port-skew step holds
+the timer's registers and gates, the reset synchronizers and the reference
+pulse edge to the mean clock arrival, since the timer's core time is
+captured by port registers on reference pulses. Behind so short a path
+these arrive early, so the step puts the registers behind a clkbuf_16 with
+delay cells in front of it, and the two gates behind a buffer of their own.
+
+The forwarded ``clk_cfg_out`` leaves its own gate through a clkbuf_16
+halfway and a clkbuf_8 at the pin. ``clk_ain`` enters at the west edge and
+gets a clkbuf_16 40 um inside it, and its root gate sits with its own
+registers. A clock net with ten sinks or fewer gets one clkbuf_16 halfway
+to its sinks in place of a tree. This holds for the clk_ain net to its gate
+and ungated synchronizers, and for the divided clock to the configuration
+activity gate and the two configuration reset synchronizers. The registers
+beside such a gate hang on a clkbuf_8 of their own, so that the root net
+reaches the gate alone, and the flow moves any of them that stands more
+than 100 um from its gate to the gate. One clk_ain synchronizer stage had
+been left 660 um away with a 282 ps edge (route-24).
 
 Each gate drives a tree of its own. The tree builder makes them with
 clkinv_8 and clkinv_16 at the leaves, which give 0.17 ns leaf edges at the
 slow corner where its own choice left 0.38 ns, with buffers every 300 um and
 clusters of up to 12 sinks within 60 um. The 360 held output words get a tree
 from the flow instead, 33 clkbuf_8 leaves behind one clkbuf_16, since the
-tree builder gave them 1.65 ns of tree in a 250 um region. Behind global
-routing, ``flow/port_skew.tcl`` draws every register on a port path towards
-the mean clock arrival: a late register climbs to an earlier net of its tree
-behind a buffer of its own, and an early one gets delay cells. The clk_core
-reset synchronizers are held to the mean the same way.
+tree builder gave them 1.65 ns of tree in a 250 um region.
 
-.. list-table:: Clock trees of route-21 (clock-tree stage)
+Behind global routing, ``flow/port_skew.tcl`` draws every register on a
+port path towards the mean clock arrival. A late group of registers on one
+leaf net climbs to an earlier net of its tree behind a clkbuf_8 of its
+own, placed at the centre of the registers. Placed halfway to the tree
+(route-21), such a buffer left 315 um of wire to a scan-chain end, which
+came out 0.545 ns late with a 152 ps edge. An early group gets a buffer of
+its own, a clkbuf_4 or, for more than six registers, a clkbuf_16, and delay
+cells in front of it until it reaches the mean. In route-31 the step added
+322 cells on 114 groups and brought its 723 registers from -2.881 to
++1.006 ns around the mean to -0.098 to +0.089 ns, at ss on global-route
+parasitics.
+
+.. list-table:: Clock trees of route-31 (clock-tree stage)
    :header-rows: 1
 
    * - Gate
@@ -1034,7 +1104,7 @@ reset synchronizers are held to the mean the same way.
    * - input
      - clk_core
      - 175
-   * - none (always-on registers)
+   * - none (the ungated buffer, no tree)
      - clk_core
      - 30, with the frame timer's phase (66) and core time (28) gates
        behind it
@@ -1044,7 +1114,7 @@ port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of route-21
+.. list-table:: Clock latency at the port registers, sign-off of route-31
    :header-rows: 1
 
    * - Clock
@@ -1052,28 +1122,36 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Mean arrival at ss, tt, ff
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
-     - 710
-     - 4.422, 2.342 and 1.553 ns
-     - 0.545 (over 0.5, open), 0.256 and 0.164 ns
+     - 708
+     - 4.187, 2.200 and 1.453 ns
+     - 0.175, 0.220 and 0.162 ns
    * - clk_cfg
-     - 366
-     - 3.751, 1.948 and 1.287 ns
-     - 0.036, 0.021 and 0.018 ns
+     - 367
+     - 3.200, 1.652 and 1.082 ns
+     - 0.044, 0.032 and 0.020 ns
    * - clk_ain
      - 31
-     - 2.235, 1.179 and 0.776 ns
-     - 0.028, 0.016 and 0.011 ns
+     - 2.325, 1.238 and 0.826 ns
+     - 1.064, 0.548 and 0.364 ns
    * - clk_cfg_out at its pin
      -
-     - 2.493, 1.305 and 0.866 ns
+     - 2.133, 1.115 and 0.735 ns
      -
 
-The one clk_core register over the limit is the last flop of scan chain 6
-(``u_array/gen_lane[7].u_lane/captured[22]``), which drives ``scan_out[6]``
-in the functional mode. The port-skew step moved it behind a clkbuf_8 placed
-315 um away. The slowest clock edge at a register pin is 152.1 ps at tt, on
-one of 6,007 pins (the sign-off's limit is 150 ps), at another chain end
-moved in the same way. Both stand open in ``signoff/pending``.
+Every port register is inside its limit at every corner. The latest
+clk_core register at ss is ``u_output/held_data[5][4]``, 0.175 ns after the
+mean. The clk_ain figure is a single register, the first stage of
+``u_input/u_fifo/u_core_release_write``, which takes ``rst_core_n`` on
+clk_ain. It hangs with the other ungated clk_ain registers on the clkbuf_8
+beside the clk_ain gate, ahead of the gate's tree, and arrives 1.064 ns
+before the mean at ss, 0.157 ns inside the 1.221 ns allowed. The port-skew
+step balances clk_core only.
+
+The slowest clock edge at a register pin is 124.5 ps at tt, at
+``u_array/u_interpolator/neighbour_sum_held[19]``, against the sign-off's
+150 ps on all 6,007 register clock pins. The two misses of route-21 at
+scan-chain ends (0.545 ns and 152.1 ps) are gone, now that the taps stand
+beside their registers, and their rows have left ``signoff/pending``.
 
 Power grid
 ----------
@@ -1088,7 +1166,7 @@ chip's grid joins (``flow/pdn_pins.tcl``). The sign-off analyses static drop
 with feed points there only, which ``scripts/power_sources.py`` writes into
 the sign-off configuration from the floorplan and checks again.
 
-.. list-table:: Power grid of route-21
+.. list-table:: Power grid of route-31, with the static drop of route-21
    :header-rows: 1
 
    * - Layer or item
@@ -1102,9 +1180,15 @@ the sign-off configuration from the floorplan and checks again.
        and 53 VSS from y = 31.58 um
    * - supply pins and feed points
      - 104 VDD and 106 VSS, both ends of each met5 strap
-   * - static drop, sign-off
+   * - static drop, sign-off of route-21
      - VDD 3.49 mV (0.194%) at H5, VSS 3.43 mV (0.191%) at H1, against
        54 mV (3% of 1.8 V)
+
+The grid script and the macro positions are the same in route-21 and
+route-31, and ``make check-power-sources`` finds the sign-off's feed points
+equal to the strap-end pins of the floorplan of route-31. The sign-off's
+grid, drop, DRC and LVS checks have not been run on route-31 yet, so the
+drop in the table and the figures below are those of route-21.
 
 The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
 the die and 1,477 um from the west feeds. The analysis takes each instance's
@@ -1124,7 +1208,7 @@ registers evenly. The clk_cfg registers shift on clk_core, since
 ``test_mode`` holds every gate open. No chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Scan chains of route-21
+.. list-table:: Scan chains of route-31
    :header-rows: 1
 
    * - Chain
@@ -1144,11 +1228,14 @@ synchronizer.
      - 6,007
 
 At 25 MHz a full load of the longest chain takes 820 cycles, 32.8 us. The
-scan shift simulation of route-21 (``make check-scan``) shifted 1,680 bits of
-ones, 0011 and 0101 through each chain of the routed netlist, and the
-sign-off of route-21 met shift setup with +4.940 ns at ss and hold with
-+0.143 ns at ff. Both SDCs hold ``scan_en`` by case analysis at sign-off, so
-the ``scan_en`` tree to the scan multiplexers is timed in the flow only.
+scan shift simulation (``scripts/check_scan.py``, which ``make check-scan``
+runs) shifted 1,680 bits of ones, 0011 and 0101 through each chain of the
+routed netlist of route-31, and the sign-off of route-31 met shift setup
+with +4.329 ns at ss and hold with +0.134 ns at ff. Both SDCs hold
+``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to the
+scan multiplexers is timed by the flow and by
+``scripts/scan_enable_timing.tcl`` under ``make signoff``, which has not
+run on route-31 yet.
 
 Power
 -----
@@ -1159,11 +1246,11 @@ the routed netlist, with the gating that the design uses in operation.
 ``make check-power`` runs each bench run on the RTL to find its window,
 runs it again on the routed netlist and writes the activity of the window,
 and reads it into the timing tool at the typical corner. The full-load window
-is the 16 checked frames of ``test=workload`` (48 kHz in and out, dither on)
-and the idle window is 8 frames of ``test=idle`` after the block has gone
-idle and the coefficients have been loaded and read back.
+is 16 frames of ``test=workload`` once the output plays (48 kHz in and out,
+dither on), and the idle window is 8 frames of ``test=idle`` after the block
+has gone idle and the coefficients have been loaded and read back.
 
-.. list-table:: Standard-cell power of route-21 (``make check-power``)
+.. list-table:: Standard-cell power of route-31 (``make check-power``)
    :header-rows: 1
 
    * - Run and window
@@ -1173,27 +1260,68 @@ idle and the coefficients have been loaded and read back.
      - Logic
      - Leakage
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 5.093 mW
-     - 1.501 mW (29.5%)
-     - 1.841 mW (36.1%)
-     - 1.751 mW (34.4%)
+     - 5.523 mW
+     - 1.979 mW (35.8%)
+     - 1.843 mW (33.4%)
+     - 1.701 mW (30.8%)
      - 0.2 uW
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 1.032 mW (20.3%)
-     - 0.536 mW (51.9%)
-     - 0.260 mW (25.2%)
-     - 0.236 mW (22.8%)
+     - 0.957 mW (17.3%)
+     - 0.517 mW (54.0%)
+     - 0.260 mW (27.1%)
+     - 0.180 mW (18.8%)
      - 0.2 uW
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
-the routed one of route-21 and every one of its 155,881 cell pins carries
-activity. The wire loads are estimated from the placement, because the flow
-of route-21 wrote no extracted parasitics for the final stage. Clock means
-the tree buffers, inverters, delay cells and gates, registers the flops with
-their clock pins, and logic everything else. The idle figure is over the
-15% limit and open. Half of it is clock power (0.536 mW), mostly the trunk to
-the root gates and the tree of the always-on registers, which reaches across
-the die to the frame timer.
+the routed one of route-31, and every one of its 153,905 cell pins carries
+activity. The wires are those of the routed layout, extracted at the
+typical RC corner (``scripts/extract_parasitics.tcl``, 47,190 nets).
+Route-21 was measured at 20.3% on wire loads estimated from the placement,
+before the check read extracted parasitics. On the same extraction route-21
+reads 22.2%, since the coupling of the clock nets and the double-width root
+rule add 0.26 mW to its idle clock. Clock means the tree buffers, inverters,
+delay cells and gates, registers the flops with their clock pins, and logic
+everything else. Leakage is part of each of the three and is shown apart
+only for scale.
+
+The idle figure is over the 15% limit and open. ``make power-breakdown``
+splits it by clock group, traced from the clock ports:
+
+.. list-table:: Idle standard-cell power of route-31 by clock group
+   :header-rows: 1
+
+   * - Group
+     - Idle
+   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
+     - 0.231 mW
+   * - gated registers
+     - 0.153 mW
+   * - free clk_core trunk and its buffers up to the gates
+     - 0.150 mW
+   * - fan-out of the always-on registers up to the next register
+     - 0.150 mW
+   * - always-on registers
+     - 0.107 mW
+   * - tree of the ungated clk_core registers (port-skew buffer and delays)
+     - 0.060 mW
+   * - gates on the free clocks (the eight clk_core root gates, the clk_ain
+       gate and the timer's two gates)
+     - 0.040 mW
+   * - clk_ain trunk and ungated tree
+     - 0.036 mW
+   * - other logic
+     - 0.030 mW
+
+In idle the clock still runs down the free trunk, about 1 mm from the
+clock entry to the root gates, and the output and control gates open in
+every frame, idle ones included. The forwarded configuration clock and the
+clk_cfg divider run on, as do the always-on registers and the cells that
+the frame timer's low count drives. On the same extraction, the layout
+rounds after route-21 took the ratio from 22.2% to 17.3%. Route-22 boxed
+the frame timer beside the root gates, and route-23 to route-31 put the
+always-on set on one driver, moved the low count's takers into the timer's
+box and removed the trunk repeater. The rest needs a change in the RTL,
+such as idle frames that skip the output stage's slot walk.
 
 The SRAMs are counted apart, at 5 mW for each active SRAM as the
 requirements set it, so 50 mW for the ten at full load. In idle they are
@@ -1212,7 +1340,7 @@ about 20,500, so 8 stays the nearer value. The idle-power rework added about
 2,200 cells, mostly in the controller. ``LANES`` in the package takes 4 or 8,
 the values in the required range that divide the 16 channels evenly.
 
-.. list-table:: Size by unit, synthesis of route-21 (RTL of the freeze)
+.. list-table:: Size by unit, synthesis of the RTL freeze (used by route-21 to route-31)
    :header-rows: 1
 
    * - Unit
@@ -1257,6 +1385,7 @@ the values in the required range that divide the 16 channels evenly.
      - 323,739
 
 The synthesized netlist has 6,032 flops. After scan, the clock tree, repair
-and routing the block holds 45,804 cells with 6,007 flops. The flow removed
+and routing, route-31 holds 44,876 cells besides the fill and tap cells
+(route-21 held 45,804), with 6,007 flops. The flow removed
 the 25 flops of lane 0's result register, which drive nothing, because lane 0
 hands its rounded value to the output stage directly.
