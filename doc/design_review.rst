@@ -6,9 +6,13 @@ requirements and working concrete cases through it. A second reading of the
 plan raised five more cases (S1 to S5). Each row below gives the failing case,
 its severity, the fix that the specification now carries, and the test or run
 in this repository that covers it. Bench runs are named by their plusargs
-(``test=NAME``). Every bench run named here passed on the RTL and, in the
-sign-off of route-21, on the synthesized and the routed netlist. Where a run
-covers only part of a case, the row says which part.
+(``test=NAME``). Every bench run named here, with the longer idle and
+backpressure runs, passed on the RTL in the sign-off's bench check at commit
+00ae55b, and in its gate-level check on the synthesized netlist and the
+routed netlist of route-23. On the routed netlist of route-31 only the
+workload and idle runs have run so far, up to the end of their power
+windows in ``make check-power``. Where a run covers only part of a case,
+the row says which part.
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +43,10 @@ covers only part of a case, the row says which part.
      - high
      - With ``test_mode`` high each synchronizer passes its reset port
        straight through, and the shift SDC holds the reset ports inactive.
-     - ``make check-scan`` on the routed netlist of route-21 (ones, 0011 and
-       0101, 1,680 bits through each of the eight chains); the sign-off of
-       route-21 in the shift mode, with the reset ports held inactive
-       (setup +4.940 ns, hold +0.143 ns)
+     - the scan shift check of ``make check-scan`` on the routed netlist
+       of route-31 (ones, 0011 and 0101, 1,680 bits through each of the
+       eight chains); the sign-off of route-31 in the shift mode, with the
+       reset ports held inactive (setup +4.329 ns, hold +0.134 ns)
    * - R3
      - Rotated coefficient banks are 416.5 um wide, which cuts off the west
        column, and their met4 supply stripes run parallel to the met5 straps.
@@ -51,7 +55,8 @@ covers only part of a case, the row says which part.
        the channel with the west column holding standard cells only.
      - the floorplan check in CI (orientations, halos, pin sides, chains)
        and the early sign-off of the placed design; the sign-off of route-21
-       (macros and grid pass, static drop 0.19%)
+       (macros and grid pass, static drop 0.19%), not yet rerun on route-31,
+       which places the macros at the same positions
    * - R4
      - Input and output at 48 kHz, the stream stops for one second. The read
        pointer runs on 128 places, so on restart the window straddles the
@@ -91,7 +96,7 @@ covers only part of a case, the row says which part.
      - medium
      - Two interpolator stages. The lane hands its product to the
        accumulator in carry-save form, so the frame stays at 143 cycles.
-     - the sign-off of route-21 (setup +0.187 ns at ss_100C_1v60 with the
+     - the sign-off of route-31 (setup +0.299 ns at ss_100C_1v60 with the
        aging derate); ``test=workload`` (143 cycles a frame)
    * - R8
      - 44.1 kHz in and 192 kHz out is a ratio of 0.2297, below the planned
@@ -106,8 +111,9 @@ covers only part of a case, the row says which part.
        boundary, so their tie-offs cannot be routed.
      - low
      - Each SRAM row is inset about 15 um from the core edge.
-     - the floorplan check in CI; the sign-off of route-21 (rows 14.95 and
-       15.33 um inside the core, no opens, LVS clean)
+     - the floorplan check in CI; the routed DEF of route-31 (rows 14.95
+       and 15.33 um inside the core); the sign-off of route-21 (no opens,
+       LVS clean), whose routing and LVS checks have not run on route-31
    * - R10
      - Two banks of 512 words fill a 12-bit byte address space, leaving no
        room for registers.
@@ -162,8 +168,11 @@ covers only part of a case, the row says which part.
        and only the whole start sequence with its re-centring releases it.
      - ``test=restart`` (a 24-frame gap sets ``window_lost`` and stops
        the stream, and no old audio plays after it). The gap is shorter than
-       the 100 frames of the case, and no run holds a longer gap without
-       going idle.
+       the 100 frames of the case. ``test=idle`` now holds 4,099 frames
+       without input short of idle (``IDLE_FRAMES`` 4,100, IDLE from
+       exactly the 4,100th tick), but it starts from a single sample and not
+       from a played stream, so no run shows old audio held back after a
+       gap that long.
    * - S5
      - ``out_ready`` stays low for 500 cycles at 192 kHz, so frame n is still
        in the buffer when frame n + 1 is ready. No rule says what happens.
@@ -171,13 +180,23 @@ covers only part of a case, the row says which part.
      - The new frame is dropped whole, held beats stay stable, phase and
        time advance as usual, and ``STICKY.frame_dropped`` records it.
      - ``test=backpressure`` (a stall longer than a frame drops the next
-       frame whole and sets ``frame_dropped``); every run checks that held
-       beats stay stable
+       frame whole and sets ``frame_dropped``; the last beat of a frame held
+       until cycle 70 of the next lets that frame go whole with its own
+       presentation time, and held until cycle 71 drops it whole); every
+       run checks that held beats stay stable
 
 The plan's review also noted, not as a fault, that the idle ratio rests on
-what stays clocked. It is still open: 20.3% of full load on the routed
-netlist of route-21 against 15%. Two mutants that survive the bench touch
+what stays clocked. It is still open: 17.3% of full load on the routed
+netlist of route-31 with parasitics extracted at the typical corner, against
+15% (route-21 reads 22.2% on the same extraction). Two mutants that touch
 it, ``frame_pass`` held at 1 and one history SRAM's chip select held
-active, so no run yet shows that idle stops the MAC array and deselects the
-SRAMs. The idle-power rework after the review changed what runs in idle and
-has had no review of its own yet.
+active, survive the sign-off's bench. ``make check-idle-srams``
+(``tests/idle_srams.sh``) now catches both. It runs ``test=idle`` on the
+RTL with a watch on the SRAM macros that fails when any SRAM is clocked or
+selected while the block is idle, so that run shows that idle stops the
+SRAM clocks of the MAC array and the coefficient store and deselects the
+SRAMs. The watch sits outside the sign-off's bench, which may not reach
+inside the design, so the sign-off still counts both mutants as survivors.
+No check holds the output gates or the history write path closed in idle.
+The idle-power rework after the review changed what runs in idle and has
+had no review of its own yet.
