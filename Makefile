@@ -165,8 +165,25 @@ signoff: final
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def || status=1; \
 	  $(MAKE) --no-print-directory clock-route-fault || status=1; \
-	  $(MAKE) --no-print-directory power-breakdown scan-enable-timing || status=1; \
+	  $(MAKE) --no-print-directory -k check-clock-slew power-breakdown scan-enable-timing || status=1; \
 	  exit $$status
+
+# Clock-network transitions against the grade's 0.40 ns at each corner, on
+# the sign-off's parasitics. It stands in for the sign-off, whose electrical
+# check holds the pins of a propagated clock tree to the data limit only.
+CLOCK_SLEW_LIMIT := 0.40
+.PHONY: check-clock-slew $(addprefix check-clock-slew-,$(HANDOFF_CORNERS))
+check-clock-slew: $(addprefix check-clock-slew-,$(HANDOFF_CORNERS))
+
+$(addprefix check-clock-slew-,$(HANDOFF_CORNERS)): check-clock-slew-%:
+	@mkdir -p $(CHECKS)/clock_slew
+	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(LIBS_$*)" SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef SDC=$(FUNC_SDC) \
+	  SIGNOFF_ROLE=$(ROLE_$*) SIGNOFF_CORNER=$* CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(LAYOUT_EXE) -exit scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew/$*.log 2>&1 \
+	  || { tail -5 $(CHECKS)/clock_slew/$*.log; exit 1; }
+	@grep "^clock-network pins" $(CHECKS)/clock_slew/$*.log | sed 's/^/$*: /'
+	@grep -q "over $(CLOCK_SLEW_LIMIT) ns: 0$$" $(CHECKS)/clock_slew/$*.log \
+	  || { grep "^OVER" $(CHECKS)/clock_slew/$*.log | head -5; echo "FAIL: clock-network transitions over $(CLOCK_SLEW_LIMIT) ns at $*"; exit 1; }
 
 # Sign-off holds scan_en by case analysis in both modes, so its tree to the
 # scan-mux selects is timed here: the shift constraints with scan_en free,
