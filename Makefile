@@ -172,10 +172,11 @@ signoff: final
 # the sign-off's parasitics. It stands in for the sign-off, whose electrical
 # check holds the pins of a propagated clock tree to the data limit only.
 CLOCK_SLEW_LIMIT := 0.40
-.PHONY: check-clock-slew $(addprefix check-clock-slew-,$(HANDOFF_CORNERS))
-check-clock-slew: $(addprefix check-clock-slew-,$(HANDOFF_CORNERS))
+CLOCK_SLEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: check-clock-slew $(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS))
+check-clock-slew: $(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS))
 
-$(addprefix check-clock-slew-,$(HANDOFF_CORNERS)): check-clock-slew-%:
+$(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS)): check-clock-slew-%:
 	@mkdir -p $(CHECKS)/clock_slew
 	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(LIBS_$*)" SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef SDC=$(FUNC_SDC) \
 	  SIGNOFF_ROLE=$(ROLE_$*) SIGNOFF_CORNER=$* CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
