@@ -165,3 +165,169 @@ routed repair prices most nets quickly (about 2% off, 5% on small nets,
 ``RCX-0920``) and runs its slew rounds only where a limit is broken, so the
 margins of route-27 never came into play. ``flow/eco.tcl`` now sets a data
 edge limit of 0.70 ns for the repair and the grade's 0.75 ns after it.
+
+Idle power by clock group
+-------------------------
+
+``make power-breakdown`` on the idle and workload runs of ``make
+check-power``, both on parasitics extracted at the typical corner. Dynamic
+power of the standard cells in uW; leakage of the standard cells is 0.2 uW in
+both builds, and the SRAMs' 177 uW of leakage is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - route-21 idle
+     - route-31 idle
+     - route-31 full load
+   * - Free trunk from the clock entry to the root gates
+     - 309
+     - 150
+     - 150
+   * - Tree of the ungated registers
+     - 176
+     - 60
+     - 60
+   * - Root gates, with the timer's two gates
+     - 38
+     - 39
+     - 42
+   * - Gated trees (output 88, control 68, forwarded clock 35, clk_cfg 20, timer 21 in route-31)
+     - 229
+     - 231
+     - 1,674
+   * - Always-on registers
+     - 107
+     - 106
+     - 106
+   * - Cells that the always-on registers drive, up to the next register
+     - 214
+     - 150
+     - 168
+   * - Gated registers
+     - 154
+     - 153
+     - 1,736
+   * - clk_ain entry, gate, ungated buffer and gated tree
+     - 43
+     - 37
+     - 53
+   * - Other logic
+     - 35
+     - 30
+     - 1,533
+   * - Standard cells in all (``make check-power``)
+     - 1,305
+     - 957
+     - 5,523
+   * - Idle share
+     - 22.2%
+     - 17.3%
+     -
+
+The always-on set went from 0.81 mW to 0.47 mW (trunk, ungated tree,
+registers and their fan-out). What is left is clocked by design in idle
+frames: the output root gate is open for 9.2% of the idle cycles, while the
+output stage walks its frame cycle through the 141 result slots to send
+silent beats, and the control root gate for 4.3%, while the loops run once a
+frame; together their trees and registers draw 0.27 mW. The free trunk is
+1 mm of double-width met4 from the north-edge entry to the root gates at the
+channel centre, where the plan puts the clock entry beside the gates. The
+forwarded configuration clock runs on every other edge for the AXI master.
+The requirement's 15% and the closure issue's 13% are not met; idle power
+stays in ``signoff/pending`` with this cause. The next step is in the RTL:
+idle frames that skip the slot walk, and a root gate of their own for the
+loops' registers.
+
+Scan enable
+-----------
+
+Both modes of sign-off hold ``scan_en`` by case analysis, so its tree to the
+scan-mux selects is timed in the flow only. ``make scan-enable-timing`` times
+it under the shift constraints with ``scan_en`` free, on the sign-off's
+parasitics. On the release build:
+
+.. code-block:: text
+
+    scan_en: 6007 selects of 6008 endpoints, port to select 1.065 to 4.858 ns (max), shift period 40.000 ns
+    scan_en: 5734 selects of 6008 endpoints, port to select 0.522 to 1.567 ns (min), shift period 40.000 ns
+
+The latest select sees ``scan_en`` 4.858 ns after the port at the slow
+corner, against a 40 ns shift period of which the tester budget leaves the
+port 20 ns; the earliest 0.522 ns after it at the fast corner.
+
+Clock-route report
+------------------
+
+The report of the release build (``make clock-route-report``), whose fault
+case flagged a wire moved to met2 (8.16 um) as it must:
+
+.. code-block:: text
+
+    FAIL clk_core: 1.54 um on met4 at width 0.3
+    FAIL clk_ain: 1.84 um on met4 at width 0.3
+    FAIL clock_free12133: 1.02 um on met2
+    FAIL clock_trunk12132: 1.19 um on met2
+    FAIL clock_trunk12132: 1.87 um on met2
+    FAIL clock_trunk12132: 1.19 um on met2
+    17 root clock nets, 6 faults
+
+The met4 pieces are the router's taper into the clock ports' pins: the last
+1.5 to 1.8 um before the pin shape at default width. The met2 pieces are its
+access to the li1 pins of the root gates and the ungated buffer, where via2
+stands one to six tracks from via1. No step of this round changed either, and
+the count moved between 4 and 7 from run to run with the placement of the
+gates. The row stays in ``signoff/pending``; the next steps are longer clock
+pins, so that the taper falls inside the pin shape, and a stage on the routed
+database that widens the tapered pieces, checked by DRC.
+
+The release build
+-----------------
+
+A fresh clone of commit 5f4554e with an empty ``build/`` ran ``make signoff
+SIGNOFF_FLAGS=--record`` and ``make handoff``. Its routed DEF equals
+route-31's byte for byte.
+
+.. code-block:: text
+
+    PASS  clocks       22 of 22 items passed
+    PASS  drc          3 of 3 items passed, 3634 s
+    SIGNOFF PASS asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL: idle standard-cell power is 17.3% of full load
+    ss_100C_1v60: clock-network pins: 9783, over 0.40 ns: 90
+
+The project's checks that passed: scan shift through all eight chains, X
+propagation, clock gating (99.4%), feed points (55 lines), the idle SRAM
+watch and the proof of mutant 19. Idle power, the clock-route report and the
+clock-network transitions did not.
+
+Clock-network transitions
+-------------------------
+
+The grade holds clock nets to 0.40 ns. The sign-off's electrical check passed
+every route of this round and named no clock-network pin: its timer holds
+the pins of a propagated clock tree to the data limit and applies
+``set_max_transition -clock_path`` to none of them, and its clock check
+judges register clock pins only (150 ps at tt). ``make check-clock-slew``
+(``scripts/check_clock_slew.tcl``, on the sign-off's parasitics) stands in.
+On route-31 it reads:
+
+.. code-block:: text
+
+    OVER 0.657 ns clkbuf_15_118__f__1298_/A
+    OVER 0.617 ns port_skew_tap_19341/A
+    OVER 0.507 ns own_tree_leaf_12155/A
+    clock-network pins: 9783, over 0.40 ns: 90
+
+With a limit of 0.70 ns the same run reads 0 pins over, so the check passes
+where nothing breaks its limit. Four causes: two deep branches of the MAC
+array's tree; a tree net that took two port-skew taps, which since route-22
+stand beside their registers and leave the long wire on the climbed net;
+the held output words' own tree, whose one trunk buffer drives 33 leaf
+buffers; and the 1 mm trunk to the root gates without its repeater since
+route-24 (0.49 ns). No register clock pin is over. The miss was found after
+route-31 and stays open in ``signoff/pending``; the fixes (a repeater on the
+trunk again, a middle level in the own tree, a second buffer halfway on a
+tap's long wire, and a slew bound on the tree builder's inner nets) have not
+been run.

@@ -35,3 +35,4 @@ route-28,2026-12-21,route,,,,,,,clkbuf_16 for large early groups; stopped in det
 route-29,2026-12-21,final,0.372,0.00,0.138,,,,reset inputs on one buf_16 that no repair touches: port skew 0.273 ns; clock pins 125.7 ps; reset loads at 1.154 ns transition; idle 17.2% (2026-12-21_closure.rst)
 route-30,2026-12-21,final,0.290,0.00,0.134,,,,three repeaters on rst_core_n and two on each other reset input, all dont_touch: reset edges met; one SRAM data input at 0.7513 ns; idle 17.5% (2026-12-21_closure.rst)
 route-31,2026-12-21,final,0.299,0.00,0.134,,0,,routed repair on a 0.70 ns data edge limit: slack, clocks, electrical and antennas pass in sign-off (port skew and clock pins within the pending rows' margins); idle 17.3%; clock-route report 6 faults (2026-12-21_closure.rst)
+release-1.0,2026-12-21,final,0.299,0.00,0.134,,0,504668,fresh clone of 5f4554e with empty build: same routed DEF as route-31; SIGNOFF PASS (29 checks); make checks: idle power 17.3% fails; clock-route report 6 faults; 90 clock-network pins over 0.40 ns at ss (2026-12-21_closure.rst)
