@@ -194,9 +194,9 @@ from the two SDC files, and the Liberty copies served the flow alone.
      - 0.75 ns and 0.40 ns
 
 The table is read from the ``effective.sdc`` of each corner and mode of
-that run. The sign-off's own SDC check did not run on route-31. It last ran
-in the whole sign-off of route-21, where it found the derates and limits in
-force at all three corners of both modes.
+that run. The sign-off's own SDC check ran in the whole sign-off of the
+release build, which reproduced route-31's layout exactly, and found the
+derates and limits in force at all three corners of both modes.
 
 The electrical check of route-31 found no pin over its limits. The slowest
 data edges at ss are 0.658 ns at the input of a repair buffer and 0.639 ns
@@ -1166,7 +1166,7 @@ chip's grid joins (``flow/pdn_pins.tcl``). The sign-off analyses static drop
 with feed points there only, which ``scripts/power_sources.py`` writes into
 the sign-off configuration from the floorplan and checks again.
 
-.. list-table:: Power grid of route-31, with the static drop of route-21
+.. list-table:: Power grid of route-31, with the static drop of the release build
    :header-rows: 1
 
    * - Layer or item
@@ -1180,15 +1180,16 @@ the sign-off configuration from the floorplan and checks again.
        and 53 VSS from y = 31.58 um
    * - supply pins and feed points
      - 104 VDD and 106 VSS, both ends of each met5 strap
-   * - static drop, sign-off of route-21
-     - VDD 3.49 mV (0.194%) at H5, VSS 3.43 mV (0.191%) at H1, against
+   * - static drop, sign-off of the release build
+     - VDD 3.48 mV (0.194%) at H5, VSS 3.44 mV (0.191%) at H1, against
        54 mV (3% of 1.8 V)
 
-The grid script and the macro positions are the same in route-21 and
-route-31, and ``make check-power-sources`` finds the sign-off's feed points
-equal to the strap-end pins of the floorplan of route-31. The sign-off's
-grid, drop, DRC and LVS checks have not been run on route-31 yet, so the
-drop in the table and the figures below are those of route-21.
+``make check-power-sources`` finds the sign-off's feed points equal to the
+strap-end pins of the floorplan of route-31. The release build, a clean
+build of commit 5f4554e whose routed DEF equals route-31's, passed the
+sign-off's grid, drop, DRC and LVS checks; the drop in the table is its
+own, and the figures below are those of route-21, whose grid and macro
+positions are the same.
 
 The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
 the die and 1,477 um from the west feeds. The analysis takes each instance's
