@@ -60,8 +60,8 @@ def render(run, width, height, shapes):
             sys.exit(f"FAIL: pin {shape[0]} does not touch the die edge")
         (supplies if shape[0] in ("VDD", "VSS") else signals)[edge].append((place, shape))
 
-    lines = [BEGIN, "", f".. list-table:: Signal pins of {run} (um, from the abstract)", "   :header-rows: 1", "",
-             "   * - Edge", "     - Ports", "     - Layer and pin size", "     - From, to", "     - Least pitch"]
+    lines = [BEGIN, "", f".. list-table:: Signal pins of {run}, um, from the abstract", "   :header-rows: 1", "",
+             "   * - Edge", "     - Ports", "     - Layer and pin size", "     - From, to", "     - Least pitch on one layer"]
     for edge in EDGES:
         pins = sorted(signals[edge])
         if not pins:
@@ -71,13 +71,17 @@ def render(run, width, height, shapes):
                                     for _, shape in pins)
         kinds = ", ".join(f"{layer} {w:g} x {h:g} ({count})" for (layer, w, h), count in sizes.most_common())
         places = [place for place, _ in pins]
-        steps = [round(b - a, 2) for a, b in zip(places, places[1:])]
+        # A pin on another layer may stand closer than the pitch, as clk_cfg_out does between met2 pins
+        steps = []
+        for layer in {shape[1] for _, shape in pins}:
+            column = [place for place, shape in pins if shape[1] == layer]
+            steps += [round(b - a, 2) for a, b in zip(column, column[1:])]
         common = collections.Counter(steps).most_common(1)[0][0] if steps else None
         pitch = "" if not steps else f"{min(steps):g}" + ("" if common == min(steps) else f", mostly {common:g}")
         lines += [f"   * - {edge}", f"     - {len(pins)}: {', '.join(groups)}", f"     - {kinds}",
                   f"     - {places[0]:,.2f} to {places[-1]:,.2f}", f"     - {pitch}"]
 
-    lines += ["", f".. list-table:: Supply pins of {run} (um, from the abstract)", "   :header-rows: 1", "",
+    lines += ["", f".. list-table:: Supply pins of {run}, um, from the abstract", "   :header-rows: 1", "",
               "   * - Net", "     - Pins", "     - Layer and pin size", "     - Centres, lowest first", "     - Pitch"]
     for net in ("VDD", "VSS"):
         # The abstract gives each strap end as two overlapping shapes
