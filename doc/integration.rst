@@ -8,12 +8,19 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from route-21, the routed database of the third
-whole sign-off. That sign-off failed its clocks check alone: one port register
-stands 0.545 ns from the mean clock arrival at ss (0.5 ns allowed), and one
-clock pin has a 152.1 ps edge at tt (150 ps allowed). The block is therefore
-not signed off yet. The tables that scripts write name the run they were
-written from, and a later run replaces them.
+The figures in this note come from the release build (commit 5f4554e,
+route-31), a clean build of that commit whose routed DEF is byte for byte
+that of route-31, and from the hand-off views that it wrote. Its sign-off
+passed every check that it ran, including grid, static drop, DRC and LVS.
+Three known misses stay open in ``signoff/pending``. Idle power of the
+standard cells is 17.3% of full load against 15%. The clock-route report finds
+six pieces of 1.0 to 1.9 um on the root clock nets at default width or on
+met2, where the router tapers ``clk_core`` and ``clk_ain`` into their pins and
+reaches the trunk's gates. The check of clock-network transitions, added
+after this commit, finds 90 clock-network pins over the grade's 0.40 ns at ss
+on the same layout, none of them a register clock pin. The tables that
+scripts write name the run they were written from, and a later run replaces
+them.
 
 Clocks
 ------
@@ -22,10 +29,10 @@ The chip provides two clocks. ``clk_core`` runs at 75 MHz (13.333 ns) and
 enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
-input. Inside the block the registers on port paths see ``clk_core`` 4.422 ns
-after its edge at the port at ss, 2.342 ns at tt and 1.553 ns at ff, and
-``clk_ain`` 2.235, 1.179 and 0.776 ns after its edge (means over the port
-registers, sign-off of route-21).
+input. Inside the block the registers on port paths see ``clk_core`` 4.187 ns
+after its edge at the port at ss, 2.200 ns at tt and 1.453 ns at ff, and
+``clk_ain`` 2.325, 1.238 and 0.826 ns after its edge (means over the port
+registers, sign-off of the release build).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
 clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
@@ -82,38 +89,44 @@ gates, and ``clk_cfg_out`` leaves on met4 at the same x on the south edge.
 to take clock wires at the double width of the long-life clock rule. The chip
 should route both clocks at that width.
 
+The chip must take the pin positions from the release build's abstract. Its
+placement moved 234 of the 354 signal pins against route-21: the outputs on
+the east edge, the configuration bus on the south edge, and the audio input
+and ``rst_ain_n`` on the west edge. The north pins, the clock pins and the
+test ports stay where they were.
+
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of route-21 (um, from the abstract)
+.. list-table:: Signal pins of the release build (commit 5f4554e, route-31), um, from the abstract
    :header-rows: 1
 
    * - Edge
      - Ports
      - Layer and pin size
      - From, to
-     - Least pitch
+     - Least pitch on one layer
    * - north
      - 99: ``rst_core_n``, ``ref_timecode``, ``ref_pulse``, ``ref_ptp_time``, ``clk_core``
      - met2 0.14 x 0.49 (98), met4 0.6 x 2 (1)
      - 312.11 to 1,838.62
      - 0.92
    * - east
-     - 96: ``out_data``, ``out_valid``, ``out_last``, ``out_ready``, ``out_wck_strobe``, ``out_chan``, ``out_time``
+     - 96: ``out_time``, ``out_wck_strobe``, ``out_chan``, ``out_ready``, ``out_data``, ``out_valid``, ``out_last``
      - met3 0.8 x 0.3 (96)
-     - 1,044.82 to 1,373.94
+     - 661.30 to 1,172.66
      - 1.36
    * - south
-     - 128: ``test_mode``, ``scan_out``, ``scan_in``, ``scan_en``, ``cfg_wdata``, ``cfg_wstrb``, ``cfg_awaddr``, ``cfg_araddr``, ``cfg_rdata``, ``cfg_awready``, ``cfg_rresp``, ``cfg_bresp``, ``cfg_bready``, ``cfg_bvalid``, ``cfg_rvalid``, ``cfg_arready``, ``cfg_awvalid``, ``cfg_wvalid``, ``cfg_arvalid``, ``cfg_rready``, ``cfg_wready``, ``clk_cfg_out``, ``rst_cfg_n``
+     - 128: ``test_mode``, ``scan_out``, ``scan_in``, ``scan_en``, ``cfg_wdata``, ``cfg_araddr``, ``cfg_awaddr``, ``cfg_awready``, ``cfg_rresp``, ``cfg_bresp``, ``cfg_rdata``, ``rst_cfg_n``, ``cfg_rvalid``, ``cfg_arready``, ``cfg_bready``, ``cfg_bvalid``, ``cfg_arvalid``, ``cfg_rready``, ``cfg_wstrb``, ``clk_cfg_out``, ``cfg_wvalid``, ``cfg_awvalid``, ``cfg_wready``
      - met2 0.14 x 0.48 (127), met4 0.3 x 0.8 (1)
-     - 184.23 to 3,266.23
+     - 184.23 to 3,269.91
      - 0.92
    * - west
-     - 31: ``ain_chan``, ``ain_data``, ``rst_ain_n``, ``clk_ain``, ``ain_valid``
+     - 31: ``rst_ain_n``, ``ain_data``, ``ain_chan``, ``clk_ain``, ``ain_valid``
      - met3 0.8 x 0.3 (30), met3 2 x 0.6 (1)
-     - 1,391.62 to 1,497.70
+     - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of route-21 (um, from the abstract)
+.. list-table:: Supply pins of the release build (commit 5f4554e, route-31), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -181,8 +194,8 @@ The hand-off SDC writes each budget as a plain number that counts from the
 clock edge at the port. An input's -max delay is the budget plus the late
 clock arrival at the port register nearest the mean, and its -min delay the
 budget plus the early arrival there. An output's delays take the same
-arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.806 ns
-give 10.106 ns. The numbers therefore differ by corner, and each corner has an
+arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.551 ns
+give 9.851 ns. The numbers therefore differ by corner, and each corner has an
 SDC of its own. Flat timing of the netlist with these SDCs gave the slack of
 the sign-off's own constraints on every port, to the picosecond (table below).
 
@@ -190,12 +203,13 @@ The timing models are checked against flat timing of the routed netlist with
 its parasitics and the sign-off's constraints, one corner loaded per session
 (``make handoff-timing``). The model is read there through a wrapper netlist,
 with its own hand-off SDC. The flat sessions traced every path of every port,
-and no port path of route-21 passes through an SRAM, so none of these figures
-rests on the SRAMs' typical-only view. The script wrote the tables below.
+and no port path of the release build passes through an SRAM, so none of
+these figures rests on the SRAMs' typical-only view. The script wrote the
+tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of route-21 in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build (commit 5f4554e, route-31) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -208,173 +222,173 @@ rests on the SRAMs' typical-only view. The script wrote the tables below.
    * - west
      - ``ain_valid``
      - ss_100C_1v60
-     - 15.852
-     - 15.859
-     - 2.694
-     - 2.704
+     - 15.892
+     - 15.897
+     - 0.606
+     - 0.609
    * - west
      - ``ain_valid``
      - ff_n40C_1v95
-     - 19.727
-     - 19.730
-     - 0.926
-     - 0.931
-   * - west
-     - ``ain_data[23]``
-     - ss_100C_1v60
-     - 17.994
-     - 17.999
-     - 1.684
-     - 1.687
-   * - west
-     - ``ain_data[23]``
-     - ff_n40C_1v95
-     - 20.467
-     - 20.469
-     - 0.559
-     - 0.560
-   * - west
-     - ``rst_ain_n``
-     - ss_100C_1v60
-     - 0.187
-     - 1.980
-     - no path
-     - no path
-   * - west
-     - ``rst_ain_n``
-     - ff_n40C_1v95
-     - 9.111
-     - 9.767
-     - no path
-     - no path
-   * - north
-     - ``ref_pulse``
-     - ss_100C_1v60
-     - 0.248
-     - 0.252
-     - 0.847
-     - 0.849
-   * - north
-     - ``ref_pulse``
-     - ff_n40C_1v95
-     - 5.370
-     - 5.372
-     - 0.388
-     - 0.389
-   * - north
-     - ``rst_core_n``
-     - ss_100C_1v60
-     - 0.207
-     - 4.192
-     - no path
-     - no path
-   * - north
-     - ``rst_core_n``
-     - ff_n40C_1v95
-     - 9.114
-     - 10.553
-     - no path
-     - no path
-   * - east
-     - ``out_ready``
-     - ss_100C_1v60
-     - 0.700
-     - 0.705
-     - 0.673
-     - 0.675
-   * - east
-     - ``out_ready``
-     - ff_n40C_1v95
-     - 4.569
-     - 4.571
-     - 0.293
+     - 19.675
+     - 19.677
      - 0.294
+     - 0.295
+   * - west
+     - ``ain_data[23]``
+     - ss_100C_1v60
+     - 19.396
+     - 19.402
+     - 0.632
+     - 0.642
+   * - west
+     - ``ain_data[23]``
+     - ff_n40C_1v95
+     - 20.902
+     - 20.904
+     - 0.201
+     - 0.204
+   * - west
+     - ``rst_ain_n``
+     - ss_100C_1v60
+     - 11.446
+     - 12.427
+     - no path
+     - no path
+   * - west
+     - ``rst_ain_n``
+     - ff_n40C_1v95
+     - 12.636
+     - 13.002
+     - no path
+     - no path
+   * - north
+     - ``ref_pulse``
+     - ss_100C_1v60
+     - 0.845
+     - 0.844
+     - 1.159
+     - 1.181
+   * - north
+     - ``ref_pulse``
+     - ff_n40C_1v95
+     - 5.386
+     - 5.389
+     - 0.396
+     - 0.406
+   * - north
+     - ``rst_core_n``
+     - ss_100C_1v60
+     - 9.955
+     - 12.933
+     - no path
+     - no path
+   * - north
+     - ``rst_core_n``
+     - ff_n40C_1v95
+     - 12.241
+     - 13.193
+     - no path
+     - no path
+   * - east
+     - ``out_ready``
+     - ss_100C_1v60
+     - 1.354
+     - 1.359
+     - 0.561
+     - 0.563
+   * - east
+     - ``out_ready``
+     - ff_n40C_1v95
+     - 4.749
+     - 4.751
+     - 0.202
+     - 0.203
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 4.740
-     - 4.732
-     - 1.014
-     - 1.019
+     - 4.419
+     - 4.407
+     - 1.409
+     - 1.414
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
-     - 5.843
-     - 5.842
-     - 0.298
-     - 0.299
+     - 5.645
+     - 5.644
+     - 0.440
+     - 0.442
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 9.194
-     - 9.015
-     - 1.659
-     - 1.498
+     - 8.480
+     - 8.381
+     - 1.644
+     - 1.555
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
-     - 12.501
-     - 12.465
-     - 0.625
-     - 0.593
+     - 12.393
+     - 12.372
+     - 0.538
+     - 0.519
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.656
-     - 9.466
-     - 2.559
-     - 2.377
+     - 8.274
+     - 8.172
+     - 3.571
+     - 3.471
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.679
-     - 12.642
-     - 0.864
-     - 0.826
+     - 12.272
+     - 12.253
+     - 1.206
+     - 1.184
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 6.637
-     - 9.602
+     - 8.504
+     - 11.169
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.141
-     - 12.166
+     - 11.752
+     - 12.621
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 2.424
-     - 2.425
-     - 1.517
-     - 1.536
+     - 1.382
+     - 1.387
+     - 2.303
+     - 2.313
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
-     - 5.131
-     - 5.131
-     - 0.659
-     - 0.665
+     - 4.903
+     - 4.905
+     - 0.848
+     - 0.851
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
-     - 15.686
-     - 15.669
-     - 2.788
-     - 2.789
+     - 16.274
+     - 16.254
+     - 2.262
+     - 2.266
    * - scan
      - ``scan_out[7]``
      - ff_n40C_1v95
-     - 18.032
-     - 18.032
-     - 0.927
-     - 0.929
+     - 18.185
+     - 18.186
+     - 0.741
+     - 0.743
 
-.. list-table:: Slack differences over every timed port of route-21, ns
+.. list-table:: Slack differences over every timed port of the release build (commit 5f4554e, route-31), ns
    :header-rows: 1
 
    * - Corner
@@ -386,42 +400,42 @@ rests on the SRAMs' typical-only view. The script wrote the tables below.
    * - ss_100C_1v60
      - setup
      - 0.000
-     - 0.009 (``scan_in[7]``)
-     - 0.196 (``cfg_bvalid``)
-     - 3.985 (``rst_core_n``)
+     - 0.010 (``scan_in[2]``)
+     - 0.137 (``cfg_wdata[11]``)
+     - 2.978 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
-     - 0.022 (``ref_ptp_time[28]``)
-     - 0.186 (``cfg_awaddr[8]``)
+     - 0.041 (``ref_ptp_time[27]``)
+     - 0.103 (``cfg_rdata[3]``)
      - none
    * - ff_n40C_1v95
      - setup
      - 0.000
-     - 0.004 (``ain_chan[2]``)
-     - 0.042 (``cfg_wvalid``)
-     - 1.439 (``rst_core_n``)
+     - 0.005 (``ref_ptp_time[6]``)
+     - 0.039 (``cfg_wdata[11]``)
+     - 0.952 (``rst_core_n``)
    * - ff_n40C_1v95
      - hold
      - 0.000
-     - 0.007 (``ref_ptp_time[28]``)
-     - 0.039 (``cfg_rdata[1]``)
+     - 0.015 (``ref_ptp_time[25]``)
+     - 0.029 (``cfg_wstrb[2]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in route-21, ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build (commit 5f4554e, route-31), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - ss_100C_1v60
-     - 2.277
-     - 2.709
+     - 1.950
+     - 2.316
    * - ff_n40C_1v95
-     - 0.823
-     - 0.910
+     - 0.698
+     - 0.771
 
-.. list-table:: Port delays of the functional hand-off SDC of route-21, max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build (commit 5f4554e, route-31), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -431,24 +445,24 @@ rests on the SRAMs' typical-only view. The script wrote the tables below.
      - ff_n40C_1v95
    * - ``ain_valid``
      - clk_ain
-     - 20.442, 2.057
-     - 19.244, 1.125
-     - 18.818, 0.740
+     - 20.525, 2.125
+     - 19.300, 1.176
+     - 18.868, 0.785
    * - ``ref_pulse``
      - clk_core
-     - 10.106, 4.037
-     - 7.760, 2.225
-     - 6.930, 1.475
+     - 9.851, 3.823
+     - 7.611, 2.090
+     - 6.826, 1.380
    * - ``out_ready``
      - clk_core
-     - 11.506, 4.037
-     - 9.159, 2.225
-     - 8.330, 1.475
+     - 11.251, 3.823
+     - 9.011, 2.090
+     - 8.226, 1.380
    * - ``out_valid``
      - clk_core
-     - 1.894, -4.037
-     - 4.240, -2.225
-     - 5.070, -1.475
+     - 2.149, -3.823
+     - 4.389, -2.090
+     - 5.174, -1.380
    * - ``cfg_awvalid``
      - clk_cfg_out
      - 12.000, 0.000
@@ -461,40 +475,41 @@ rests on the SRAMs' typical-only view. The script wrote the tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 11.473, 4.037
-     - 9.127, 2.225
-     - 8.297, 1.475
+     - 11.218, 3.823
+     - 8.977, 2.090
+     - 8.193, 1.380
    * - ``scan_out[7]``
      - clk_ain
-     - 17.903, -2.057
-     - 19.101, -1.125
-     - 19.527, -0.740
+     - 17.820, -2.125
+     - 19.045, -1.176
+     - 19.477, -0.785
 
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most 0.022 ns better and 0.032 ns worse than flat timing. The two
+model is at most 0.041 ns better and 0.040 ns worse than flat timing. The two
 differ in three places, each for a known reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to 3.985 ns at ss). Use flat timing for the resets, or treat them as
+  to 2.978 ns at ss). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
   divided clock, which the model cannot show: it relates them to
   ``clk_core``. Its SDC gives back the divided period with multicycle paths
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
-  ``clk_cfg_out`` and the divided clock share (0.180 ns on ``cfg_awvalid`` at
-  ss), which the model cannot, so the model is worse by up to 0.196 ns at ss
-  and 0.042 ns at ff.
+  ``clk_cfg_out`` and the divided clock share (0.098 ns on ``cfg_awvalid`` at
+  ss), which the model cannot. The model is therefore worse on these ports,
+  by 0.094 to 0.137 ns in setup at ss and by up to 0.039 ns at ff.
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
   to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
   therefore puts the corner's cell derates on the model's delay arcs, which
-  brings the outputs to within 0.032 ns of flat timing.
+  brings the outputs of the release build to within 0.040 ns of flat
+  timing.
 
 Supplies
 --------
@@ -505,11 +520,12 @@ last 4 um of each met5 strap at the west and east edges (table under
 every strap. The sign-off analysed the block's static drop with its feed
 points at these strap ends alone (``signoff/asrc.toml``, written from the
 floorplan by ``scripts/power_sources.py``). It took each instance's power from
-the workload run at tt, 58.1 mW in all (32.3 mA), with every SRAM at 5.25 mW:
+the workload run at tt, 57.7 mW in all (32.1 mA), with every SRAM at 5.25 mW:
 the 5 mW that the requirements set for an active SRAM plus its typical view's
-own figure.
+own figure. The ten SRAMs thus make 52.5 mW of the total by a set figure
+rather than a measured one, so the drop below is an estimate.
 
-.. list-table:: Static drop from the strap ends, sign-off of route-21
+.. list-table:: Static drop from the strap ends, sign-off of the release build (commit 5f4554e, route-31), estimate
    :header-rows: 1
 
    * - Rail
@@ -517,11 +533,11 @@ own figure.
      - Worst point
      - Left for the chip's grid, of 3% (54 mV)
    * - VDD
-     - 3.49 mV (0.194%)
+     - 3.48 mV (0.19%)
      - history SRAM H5, (1,476.83, 234.48) um
      - 50.5 mV (2.81%)
    * - VSS
-     - 3.43 mV (0.191%)
+     - 3.44 mV (0.19%)
      - history SRAM H1, (1,476.83, 1,966.38) um
      - 50.6 mV (2.81%)
 
@@ -558,7 +574,7 @@ Scan inputs and outputs have half the shift period, 20.0 ns, as budgets
 against the mean clock arrival, and the hand-off's shift SDCs write them as
 numbers like the functional ones.
 
-.. list-table:: Scan chains of route-21 (*Fulda-ASRC specification*, Scan chains)
+.. list-table:: Scan chains of the release build (commit 5f4554e, route-31), from its scan shift check
    :header-rows: 1
 
    * - Chain
@@ -638,10 +654,10 @@ same nets, and setup slack of -0.032 ns where the sign-off found +0.187 ns.
 With the sign-off's parasitics its timer read a removal check (from the
 ``clk_ain`` reset synchronizer to ``sample_valid``) at 0.307 ns that the
 sign-off read at 0.825 ns. The openroad extraction of
-the hand-off gave the sign-off's capacitance on each of the 48,021 nets of
-route-21 at all three corners, and flat timing in sta with the hand-off's
-netlist and parasitics gave the sign-off's worst slacks: setup +0.187 ns at
-ss and hold +0.143 ns at ff.
+the hand-off gave the sign-off's capacitance on each of the 47,186 nets of
+the release build at all three corners (611.3 pF of wire at ss), and flat
+timing in sta with the hand-off's netlist and parasitics gave the sign-off's
+worst slacks: setup +0.299 ns at ss and hold +0.134 ns at ff.
 
 At the end, ``make handoff`` checks the views. The port check compares the
 ports of the LEF, every model, both netlists and every SPEF with those of
@@ -651,12 +667,16 @@ with the model and a wrapper netlist, and fails on any warning or error while
 reading, on any SDC that sources a file, reads the environment or names the
 sign-off's installation, and on any SDC in the folder that it did not write. It also reads two spoiled copies, one that
 sources the sign-off's helper and one with a misspelt port, and fails unless
-both fail. On route-21 the port check passed 9 of 9 views, the SDC check read
-12 of 12 files alone, and both spoiled copies failed.
+both fail. On the release build the port check passed 9 of 9 views (354 port
+bits), the SDC check read 12 of 12 files alone, and both spoiled copies
+failed.
 
 ``make handoff-timing DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN``
 writes the pin and port timing tables of this note again from the views of
-that run.
+that run. For this note ``HANDOFF`` named the release build's views and
+``HANDOFF_WORK`` a folder of its own, and the run name was quoted twice
+(``HANDOFF_RUN_NAME="'the release build (commit 5f4554e, route-31)'"``),
+because the rule passes it to the scripts unquoted.
 
 SRAM timing views
 -----------------
@@ -667,9 +687,9 @@ view with 10% of OCV derate on the SRAMs and the 8% aging on top at ss, so
 any figure of a path through an SRAM at ss or ff is an estimate. The run-time
 copy of the view drops the kit's 0.04 ns transition limit on the address and
 mask pins, which no cell of the kit meets, and the SDC's 0.75 ns limit holds
-there instead. No port path of route-21 passes through an SRAM, so the models'
-arcs do not depend on that view, but the block's internal timing at ss and
-ff does.
+there instead. No port path of the release build passes through an SRAM, so the
+models' arcs do not depend on that view, but the block's internal timing at
+ss and ff does.
 
 What must not change
 --------------------
