@@ -17,8 +17,9 @@ standard cells is 17.3% of full load against 15%. The clock-route report finds
 six pieces of 1.0 to 1.9 um on the root clock nets at default width or on
 met2, where the router tapers ``clk_core`` and ``clk_ain`` into their pins and
 reaches the trunk's gates. The check of clock-network transitions, added
-after this commit, finds 90 clock-network pins over the grade's 0.40 ns at ss
-on the same layout, none of them a register clock pin. The tables that
+after this commit and run on the release build, finds 90 clock-network pins
+over the grade's 0.40 ns at ss and 4 at tt (0.406 ns), none of them a register
+clock pin. The tables that
 scripts write name the run they were written from, and a later run replaces
 them.
 
