@@ -331,3 +331,37 @@ route-31 and stays open in ``signoff/pending``; the fixes (a repeater on the
 trunk again, a middle level in the own tree, a second buffer halfway on a
 tap's long wire, and a slew bound on the tree builder's inner nets) have not
 been run.
+
+Route-32: a first try at the clock-network transitions (not released)
+----------------------------------------------------------------------
+
+After the release build, a clone of the release flow ran three of the fixes
+named above: the repeater halfway down the trunk again, a middle level of six
+buffers in the held output words' own tree, and port-skew taps halfway to
+their registers as ``clkbuf_16``. ``make check-clock-slew`` on its own
+sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release build (route-31)
+     - Route-32
+   * - ss_100C_1v60
+     - 90 pins over, worst 0.658 ns
+     - 52 pins over, worst 0.843 ns
+   * - tt_025C_1v80
+     - 4 pins over, worst 0.406 ns
+     - 5 pins over, worst 0.492 ns
+   * - ff_n40C_1v95
+     - 0
+     - 0
+
+The own tree's leaves and the taps' inputs came under the limit. What is
+left: the eight root gates' clock pins (the halfway repeater does not bring
+the 600 um below it under 0.40 ns), 32 inner and leaf buffers of the MAC
+array's tree, and a gate that antenna repair hung on one of that tree's nets
+as a load (``antload73``, 0.843 ns). The next run needs the trunk split into
+shorter pieces or a stronger repeater near the gates, a slew bound on the
+tree builder's inner nets, and antenna repair kept off clock nets. The
+change was not committed to the flow, and the release stays on route-31.

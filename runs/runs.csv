@@ -36,3 +36,4 @@ route-29,2026-12-21,final,0.372,0.00,0.138,,,,reset inputs on one buf_16 that no
 route-30,2026-12-21,final,0.290,0.00,0.134,,,,three repeaters on rst_core_n and two on each other reset input, all dont_touch: reset edges met; one SRAM data input at 0.7513 ns; idle 17.5% (2026-12-21_closure.rst)
 route-31,2026-12-21,final,0.299,0.00,0.134,,0,,routed repair on a 0.70 ns data edge limit: slack, clocks, electrical and antennas pass in sign-off (port skew and clock pins within the pending rows' margins); idle 17.3%; clock-route report 6 faults (2026-12-21_closure.rst)
 release-1.0,2026-12-21,final,0.299,0.00,0.134,,0,504668,fresh clone of 5f4554e with empty build: same routed DEF as route-31; SIGNOFF PASS (29 checks); make checks: idle power 17.3% fails; clock-route report 6 faults; 90 clock-network pins over 0.40 ns at ss (2026-12-21_closure.rst)
+route-32,2026-12-21,final,,,,,,,not released: trunk repeater again, middle level in the held output words' tree, taps halfway as clkbuf_16: clock-network pins over 0.40 ns at ss 90 to 52, worst 0.843 ns behind an antenna load on the array tree (2026-12-21_closure.rst)
