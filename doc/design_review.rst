@@ -7,11 +7,10 @@ plan raised five more cases (S1 to S5). Each row below gives the failing case,
 its severity, the fix that the specification now carries, and the test or run
 in this repository that covers it. Bench runs are named by their plusargs
 (``test=NAME``). Every bench run named here, with the longer idle and
-backpressure runs, passed on the RTL in the sign-off's bench check at commit
-00ae55b, and in its gate-level check on the synthesized netlist and the
-routed netlist of route-23. On the routed netlist of route-31 only the
-workload and idle runs have run so far, up to the end of their power
-windows in ``make check-power``. Where a run covers only part of a case,
+backpressure runs, passed on the RTL in the sign-off's bench check of the
+release build (commit 5f4554e), and in its gate-level check (24 items) on
+the synthesized netlist and the routed netlist of the release build, which
+equals route-31's. Where a run covers only part of a case,
 the row says which part.
 
 .. list-table::
@@ -54,9 +53,9 @@ the row says which part.
      - The banks stand unrotated, C0 (R0) above C1 (MX), at the west end of
        the channel with the west column holding standard cells only.
      - the floorplan check in CI (orientations, halos, pin sides, chains)
-       and the early sign-off of the placed design; the sign-off of route-21
-       (macros and grid pass, static drop 0.19%), not yet rerun on route-31,
-       which places the macros at the same positions
+       and the early sign-off of the placed design; the sign-off of the
+       release build, a clean build of route-31 (macros and grid pass,
+       static drop 0.19%)
    * - R4
      - Input and output at 48 kHz, the stream stops for one second. The read
        pointer runs on 128 places, so on restart the window straddles the
@@ -112,8 +111,8 @@ the row says which part.
      - low
      - Each SRAM row is inset about 15 um from the core edge.
      - the floorplan check in CI; the routed DEF of route-31 (rows 14.95
-       and 15.33 um inside the core); the sign-off of route-21 (no opens,
-       LVS clean), whose routing and LVS checks have not run on route-31
+       and 15.33 um inside the core); the sign-off of the release build
+       (no opens, LVS clean)
    * - R10
      - Two banks of 512 words fill a 12-bit byte address space, leaving no
        room for registers.
@@ -134,8 +133,8 @@ the row says which part.
        take their reset synchronously.
      - ``test=reset_ain``, ``test=reset_core`` and ``test=reset_cfg`` show
        the behaviour, but a fault inside a setup window cannot show in
-       simulation. The crossings check of route-21's sign-off checks the
-       structure only. One register that the slave reads still clears
+       simulation. The crossings check of the release build's
+       sign-off checks the structure only. One register that the slave reads still clears
        at once: the lock count behind ``STATUS.locked``, one bit, which no
        run reads in the two cycles after ``rst_core_n`` falls.
    * - S2
