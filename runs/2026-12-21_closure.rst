@@ -361,7 +361,9 @@ The own tree's leaves and the taps' inputs came under the limit. What is
 left: the eight root gates' clock pins (the halfway repeater does not bring
 the 600 um below it under 0.40 ns), 32 inner and leaf buffers of the MAC
 array's tree, and a gate that antenna repair hung on one of that tree's nets
-as a load (``antload73``, 0.843 ns). The next run needs the trunk split into
+as a load (``antload73``, 0.843 ns). Its sign-off of slack, clocks and electrical passed the first two (setup
++0.234 ns, hold +0.138 ns) and failed electrical on that antenna load, whose
+0.843 ns breaks the data limit as well. The next run needs the trunk split into
 shorter pieces or a stronger repeater near the gates, a slew bound on the
 tree builder's inner nets, and antenna repair kept off clock nets. The
 change was not committed to the flow, and the release stays on route-31.
