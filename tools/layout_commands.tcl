@@ -20,3 +20,20 @@ proc layout_routed_repair {rounds setup_margin rules slew_margin cap_margin} {
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# Routing rule violations of the routed design, counted by laypnr's router,
+# which routes nothing with -check_only; the report lists one violation in
+# each block that begins with "violation type".
+proc layout_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Opens, dead ends and rings of the wiring, by metal alone, counted by
+# laypnr's wiring check
+proc layout_wiring_faults {} {
+  return [check_wiring]
+}
