@@ -57,10 +57,15 @@ insert_buffer -net [$port getNet] -buffer_cell $::env(CLOCK_ENTRY_CELL) \
   -location [list $entry_x $entry_y] -buffer_name clock_entry -net_name clock_trunk
 set entry [named_inst clock_entry]
 
-# The entry buffer drives the whole trunk, about 1 mm of the root rule's
-# met4, to the root gates. A repeater halfway (route-23) drew 80 uW in idle
-# for an edge that the trunk's resistance hardly slows.
-set trunk_net [output_net $entry]
+# The entry buffer drives the trunk, about 1 mm of the root rule's met4,
+# down to one repeater at the centre of the root gates, which drives the
+# branches to the gates. With the entry buffer driving all 0.27 pF, the gates'
+# clock pins saw 0.49 ns edges at the slow corner, over the grade's 0.40 ns
+# (route-31), and a repeater halfway left 0.42 ns below it (route-32).
+insert_buffer -net [output_net $entry] -buffer_cell $::env(CLOCK_ENTRY_CELL) \
+  -location [list $gate_x $gate_y] -buffer_name clock_repeater -net_name clock_root
+set repeater [named_inst clock_repeater]
+set trunk_net [output_net $repeater]
 set free_pins {}
 foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
   if {[get_property $pin direction] ne "input"} continue
@@ -138,10 +143,10 @@ set cluster_y [expr {$gate_y - $::env(GATHER_OFFSET_Y) - ($index / $columns) * $
 insert_buffer -load_pins $free_pins -buffer_cell $::env(CLOCK_ENTRY_CELL) \
   -location [list $cluster_x $cluster_y] -buffer_name clock_free -net_name clock_free
 set free [named_inst clock_free]
-set_dont_touch [list [$entry getName] [$free getName]]
+set_dont_touch [list [$entry getName] [$repeater getName] [$free getName]]
 # Clock net repair put a clkbuf_16 on the trunk beside its driver, which
-# drew 24 uW in idle (route-21); the trunk keeps its one driver.
-set_dont_touch [list [$trunk_net getName]]
+# drew 24 uW in idle (route-21); both trunk nets keep their drivers.
+set_dont_touch [list [[output_net $entry] getName] [$trunk_net getName]]
 utl::info FLW 961 "clock entry at ($entry_x, $entry_y), [llength $gates] root gates, [llength $free_pins] ungated sinks"
 
 # Reset inputs
@@ -440,5 +445,6 @@ utl::info FLW 962 "trees on [llength $tree_nets] nets, single buffers on $number
 # root nets, and wide tree wires crowd the channel mouths at the SRAMs.
 set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -apply_ndr none -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -sink_clustering_buffer $::env(CTS_LEAF_CELLS)] \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -sink_clustering_buffer $::env(CTS_LEAF_CELLS) -buf_list $::env(CTS_TREE_CELLS) \
+  -sink_buffer_max_cap_derate $::env(CTS_CAP_SHARE)] \
   $::env(CLOCK_TREE_OPTIONS)]

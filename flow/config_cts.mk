@@ -20,7 +20,9 @@ export OWN_TREE_MID_CELL = sky130_fd_sc_hd__clkbuf_16
 export OWN_TREE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
 export OWN_TREE_GROUP = 12
 export OWN_TREE_COLUMN = 40
-export OWN_TREE_FANOUT = 0
+# One trunk buffer drove all 34 leaf buffers with 0.51 ns edges at the
+# slow corner (route-31).
+export OWN_TREE_FANOUT = 8
 export OWN_TREE_MID_COLUMN = 120
 # The always-on registers stand in rows below the root gates, in um from
 # the gates' centre.
@@ -44,6 +46,17 @@ export CTS_CLUSTER_DIAMETER = 60
 # down to inv_1, left leaf edges of 0.38 ns at the slow corner in the MAC
 # array's tree, where clkinv_8 and clkinv_16 give 0.17 ns.
 export CTS_LEAF_CELLS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# Inner cells of the trees. Picked from all buffers and inverters, the
+# tree builder put buf_2, inv_1 and inv_2 on 200 to 430 um nets of the MAC
+# array's tree, with edges up to 0.66 ns at the slow corner (route-31).
+export CTS_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 \
+  sky130_fd_sc_hd__clkinv_16
+# Share of each tree cell's capacitance limit that it may drive. A fifth
+# keeps the edges of the cells above under about 0.33 ns at the slow corner;
+# with the whole limit a clkbuf_4 left 0.41 ns on a 390 um net (route-33).
+export CTS_CAP_SHARE = 0.2
+# Longest way from a clock gate to its tree's first buffer, in um
+export CTS_ROOT_DISTANCE = 60
 
 # Repair behind the tree
 # The flow's own repair would time the ports against the SDC read before

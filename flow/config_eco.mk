@@ -12,3 +12,5 @@ export ECO_CAP_MARGIN = 5
 # Data edge limit during the repair, and the grade's limit after it, in ns
 export ECO_DATA_SLEW = 0.70
 export GRADE_DATA_SLEW = 0.75
+# Narrow pieces of the root clock wires widened after the repair
+export CLOCK_WIDEN_TCL = $(PROJECT)/flow/clock_widen.tcl

@@ -12,7 +12,7 @@ export CLOCK_RULE_TCL = $(PROJECT)/flow/grade/clock_rule.tcl
 export PORT_SKEW_TCL = $(PROJECT)/flow/port_skew.tcl
 # The procedures that the constraints source for their port budgets
 export CLOCK_ARRIVAL_HELPER = /opt/signoff/sdc.tcl
-export PORT_SKEW_CLOCK = clk_core
+export PORT_SKEW_CLOCKS = clk_core clk_ain
 export PORT_SKEW_WINDOW = 0.2
 export PORT_SKEW_LATE_WINDOW = 0.3
 export PORT_SKEW_ROUNDS = 8
@@ -25,16 +25,21 @@ export PORT_SKEW_DRIVER_SINKS = 6
 export PORT_SKEW_LARGE_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_16
 export PORT_SKEW_DRIVER_DELAY = 0.25
 export PORT_SKEW_TAP_CELL = sky130_fd_sc_hd__clkbuf_8
+export PORT_SKEW_HUB_TAPS = 6
 export PORT_SKEW_ROOT_GATES = ^u_clocks/u_[a-z_]+_gate/u_cell$$
 export PORT_SKEW_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 sky130_fd_sc_hd__clkdlybuf4s25_1 0.47 \
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16
 export PORT_SKEW_SKIPPED_INPUTS = clk_core clk_ain scan_en test_mode
 export PORT_SKEW_SKIPPED_OUTPUTS = clk_cfg_out
-# Registers held to the mean besides the port registers: the clk_core reset
-# synchronizers and the frame timer's ungated registers, and the timer's
-# own clock gates with the registers behind them
-export PORT_SKEW_ALSO = ^u_clocks/u_(core_reset|core_sreset|both_reset_sync)/|^u_control/u_timer/(time_low|tick|frame_check|frame_start)
-export PORT_SKEW_ALSO_GATES = ^u_control/u_timer/u_(time|phase)_gate/u_cell$$
+# Registers held to the mean besides the port registers, for each clock: the
+# clk_core reset synchronizers and the frame timer's ungated registers, and
+# the timer's own clock gates with the registers behind them; on clk_ain,
+# the write side's synchronizer of the core reset release, which the core
+# reset clears and which stood 1.40 ns ahead of the mean at the slow corner
+# (route-33)
+export PORT_SKEW_ALSO_clk_core = ^u_clocks/u_(core_reset|core_sreset|both_reset_sync)/|^u_control/u_timer/(time_low|tick|frame_check|frame_start)
+export PORT_SKEW_ALSO_GATES_clk_core = ^u_control/u_timer/u_(time|phase)_gate/u_cell$$
+export PORT_SKEW_ALSO_clk_ain = ^u_input/u_fifo/u_core_release_write/
 
 # Hold margin of the repair at global routing. At 0.05 (route-17) the
 # repair still put in about 1,300 hold buffers on this placement, and global

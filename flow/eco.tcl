@@ -39,3 +39,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 unset_case_analysis [get_ports scan_en]
+
+# Root clock wires at the rule's width, after the last routing
+source $::env(CLOCK_WIDEN_TCL)

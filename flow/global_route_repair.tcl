@@ -11,7 +11,9 @@ global_route -start_incremental
 # Port registers against the mean clock arrival, on global-route
 # parasitics, ahead of the repairs that then time the new clock arrivals
 source $::env(PORT_SKEW_TCL)
-port_skew::balance
+foreach ::port_skew::clock $::env(PORT_SKEW_CLOCKS) {
+  port_skew::balance
+}
 
 # test_mode is held at 0 for timing, and repair passes over the nets that
 # case analysis holds. Its nets still need sharp edges, so the hold is

@@ -25,7 +25,7 @@
 # corner.
 
 namespace eval port_skew {
-  variable clock $::env(PORT_SKEW_CLOCK)
+  variable clock [lindex $::env(PORT_SKEW_CLOCKS) 0]
   # Window around the mean that a group must reach, in ns at the slow corner
   variable window $::env(PORT_SKEW_WINDOW)
   # Registers later than the mean by more than this climb their tree
@@ -43,6 +43,15 @@ namespace eval port_skew {
   # -placement behind the tree, -global_routing behind global routing
   variable parasitics $::env(PORT_SKEW_PARASITICS)
   variable slow ""
+}
+
+# Whether a register or a gate is held to the mean besides the port
+# registers, by the clock's PORT_SKEW_ALSO_<clock> or PORT_SKEW_ALSO_GATES_<clock>
+proc port_skew::also {kind name} {
+  variable clock
+  set key [expr {$kind eq "GATES" ? "PORT_SKEW_ALSO_GATES_$clock" : "PORT_SKEW_ALSO_$clock"}]
+  if {![info exists ::env($key)] || $::env($key) eq ""} { return 0 }
+  return [regexp $::env($key) $name]
 }
 
 # {mean times} at the slow corner, times by clock pin name in ns; the
@@ -79,7 +88,7 @@ proc port_skew::latencies {{label ""}} {
 # latest register behind them, found through the repeaters of their tree.
 proc port_skew::gate_times {times} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp $::env(PORT_SKEW_ALSO_GATES) [string map {\\ {}} [$inst getName]]]} continue
+    if {![also GATES [string map {\\ {}} [$inst getName]]]} continue
     set late ""
     set nets [list [[$inst findITerm GCLK] getNet]]
     while {[llength $nets]} {
@@ -123,7 +132,7 @@ proc port_skew::arrival {pin} {
 
 # Clock pins of the registers held to the mean: those on port paths, the
 # endpoints of the data inputs and the startpoints of the outputs, as
-# sign-off counts them, and the registers named in PORT_SKEW_ALSO.
+# sign-off counts them, and the registers named in PORT_SKEW_ALSO_<clock>.
 # Clock, reset, scan enable and test mode ports are held or bounded at
 # sign-off and are left out.
 proc port_skew::port_pins {times} {
@@ -158,7 +167,7 @@ proc port_skew::port_pins {times} {
   # nanoseconds of hold cells onto the reset tree, which then missed
   # recovery (route-18, -6.8 ns).
   dict for {name time} $times {
-    if {[regexp $::env(PORT_SKEW_ALSO) $name]} { dict set found $name [get_pins $name] }
+    if {[also REGISTERS $name]} { dict set found $name [get_pins $name] }
   }
   # So do the frame timer's own clock gates, and with them the timer's
   # gated registers. Its core time is captured by port registers on
@@ -167,7 +176,7 @@ proc port_skew::port_pins {times} {
   # 3.8 ns of delay cells behind the capture's input select, on the
   # reference pulse's path too, which missed setup by 0.024 ns (route-22).
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp $::env(PORT_SKEW_ALSO_GATES) [string map {\\ {}} [$inst getName]]]} continue
+    if {![also GATES [string map {\\ {}} [$inst getName]]]} continue
     set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
     dict set found [get_full_name $pin] $pin
   }
@@ -282,6 +291,44 @@ proc port_skew::move {pins net} {
   return [driver [lindex $pins 0]]
 }
 
+# Taps that climbed to one net share a driver of their own, a hub for each
+# group of at most PORT_SKEW_HUB_TAPS taps, cut from the taps sorted by x.
+# Eighteen late groups of the output stage's tree climbed to one clkbuf_8
+# net, which then drove 770 um of wire with 0.60 ns edges at the slow corner
+# (route-34), and 0.38 ns with three hubs behind it (route-35). A hub adds
+# about 0.2 ns, which keeps a group that climbed to 0.1 ns ahead of the mean
+# within the window. Returns the hubs.
+proc port_skew::hubs {taps} {
+  set limit $::env(PORT_SKEW_HUB_TAPS)
+  if {[llength $taps] <= $limit} { return {} }
+  set placed {}
+  foreach tap $taps {
+    set box [$tap getBBox]
+    lappend placed [list [$box xCenter] [sta::db_to_sta_pin [$tap findITerm A]]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+
+  # The net's own driver takes the strongest cell of its kind, since it
+  # drives the hubs' wires besides its own loads
+  set driver [[[[lindex $taps 0] findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set strong [regsub {_[0-9]+$} [[[$driver getInst] getMaster] getName] _16]
+    set master [[ord::get_db] findMaster $strong]
+    if {$master ne "NULL"} { [$driver getInst] swapMaster $master }
+  }
+  set count [expr {int(ceil([llength $placed] / double($limit)))}]
+  set each [expr {int(ceil([llength $placed] / double($count)))}]
+  set hubs {}
+  for {set first 0} {$first < [llength $placed]} {incr first $each} {
+    set pins [lmap entry [lrange $placed $first [expr {$first + $each - 1}]] { lindex $entry 1 }]
+    insert_buffer -load_pins $pins -buffer_cell $::env(PORT_SKEW_LARGE_DRIVER_CELL) -location [location $pins] \
+      -buffer_name port_skew_hub_ -net_name port_skew_
+    lappend hubs [[driver [lindex $pins 0]] getName]
+  }
+  utl::info FLW 992 "port skew: [llength $taps] taps on one net behind [llength $hubs] hubs"
+  return $hubs
+}
+
 proc port_skew::balance {} {
   variable window
   variable late_window
@@ -295,6 +342,7 @@ proc port_skew::balance {} {
   report before [dict keys $ports] $means $all
   set heads {}
   set added {}
+  set climbed {}
 
   # Clock gates: where the port registers behind a gate that is not a
   # root gate are late on the whole, the gate's clock pin climbs its
@@ -345,8 +393,13 @@ proc port_skew::balance {} {
       }
       set head [move $pins $tap]
       dict set heads [$head getName] [lmap pin $pins { get_full_name $pin }]
+      dict lappend climbed [$tap getName] $head
       lappend added [$head getName]
     }
+    dict for {net taps} $climbed {
+      lappend added {*}[hubs $taps]
+    }
+    set climbed {}
     estimate_parasitics $port_skew::parasitics
     lassign [latencies] mean times means all
 
