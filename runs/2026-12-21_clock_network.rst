@@ -148,5 +148,29 @@ Route-35's idle power, on ``make check-power``, was 17.7% of full load
 mW). The power breakdown by clock group was not run for it. Idle power stays
 open.
 
-Route-36's flow is commit 4bc1f8a. The release build from a fresh clone of
-that commit follows in the run table.
+The release build
+-----------------
+
+Route-36's flow is commit 4bc1f8a. A fresh clone of that commit with an
+empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record`` and ``make
+handoff``. Its routed DEF equals route-36's byte for byte, and it replaces
+the build of route-31 as the release build.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL: idle standard-cell power is 17.5% of full load
+    18 root clock nets, 2 faults
+    ss_100C_1v60: clock-network pins: 8849, over 0.40 ns: 0
+    tt_025C_1v80: clock-network pins: 8849, over 0.40 ns: 0
+    ff_n40C_1v95: clock-network pins: 8849, over 0.40 ns: 0
+    scan_en: 6007 selects of 6007 endpoints, port to select 1.153 to 5.759 ns (max), shift period 40.000 ns
+
+Setup +0.350 ns at ss_100C_1v60, hold +0.137 ns at ff_n40C_1v95, shift
+setup +4.370 ns, port skew 0.222 ns (clk_ain 0.090 ns), clock pins 100.8 ps
+at tt, IR drop 0.193% on VDD. Idle power is 0.949 against 5.420 mW. The
+clock-network pins nearest the limit are 15 pins on two tree nets between
+0.36 and 0.370 ns at ss. The hand-off views passed their port check (9 of
+9) and every hand-off SDC read alone (12 of 12). ``runs/2026-12-21_release_signoff.txt``
+and ``runs/2026-12-21_clock_route_report.txt`` hold excerpts.

@@ -35,7 +35,7 @@ route-28,2026-12-21,route,,,,,,,clkbuf_16 for large early groups; stopped in det
 route-29,2026-12-21,final,0.372,0.00,0.138,,,,reset inputs on one buf_16 that no repair touches: port skew 0.273 ns; clock pins 125.7 ps; reset loads at 1.154 ns transition; idle 17.2% (2026-12-21_closure.rst)
 route-30,2026-12-21,final,0.290,0.00,0.134,,,,three repeaters on rst_core_n and two on each other reset input, all dont_touch: reset edges met; one SRAM data input at 0.7513 ns; idle 17.5% (2026-12-21_closure.rst)
 route-31,2026-12-21,final,0.299,0.00,0.134,,0,,routed repair on a 0.70 ns data edge limit: slack, clocks, electrical and antennas pass in sign-off (port skew and clock pins within the pending rows' margins); idle 17.3%; clock-route report 6 faults (2026-12-21_closure.rst)
-release-1.0,2026-12-21,final,0.299,0.00,0.134,,0,504668,fresh clone of 5f4554e with empty build: same routed DEF as route-31; SIGNOFF PASS (29 checks); make checks: idle power 17.3% fails; clock-route report 6 faults; 90 clock-network pins over 0.40 ns at ss (2026-12-21_closure.rst)
+release-build-31,2026-12-21,final,0.299,0.00,0.134,,0,504668,first release build, not released: fresh clone of 5f4554e with empty build: same routed DEF as route-31; SIGNOFF PASS (29 checks); make checks: idle power 17.3% fails; clock-route report 6 faults; 90 clock-network pins over 0.40 ns at ss (2026-12-21_closure.rst)
 route-32,2026-12-21,final,,,,,,,not released: trunk repeater again, middle level in the held output words' tree, taps halfway as clkbuf_16: clock-network pins over 0.40 ns at ss 90 to 52, worst 0.843 ns behind an antenna load on the array tree (2026-12-21_closure.rst)
 route-33,2026-12-21,final,0.240,0.00,0.131,,,,tree cells of strength 4 to 16 and a repeater at the root gates: clock-network pins over 0.40 ns at ss 90 to 2; clk_ain port skew 1.404 ns fails (2026-12-21_clock_network.rst)
 route-33b,2026-12-21,final,,,,,,,clock port pins 6 um long on route-31's flow: clock-route report 12 faults; not kept (2026-12-21_clock_network.rst)
@@ -43,3 +43,4 @@ route-34,2026-12-21,final,0.323,0.00,0.089,,,,tree cells at a fifth of their loa
 route-35,2026-12-21,final,0.329,0.00,0.146,,,,hubs for taps on one net: no clock-network pin over 0.40 ns (worst 0.383); port skew 0.244 ns; idle 17.7%; clock-route report 4 faults (2026-12-21_clock_network.rst)
 route-36,2026-12-21,final,0.350,0.00,0.137,,,,tree roots beside their gates: worst clock-network pin 0.370 ns; port skew 0.222 ns; clock pins 100.8 ps; clock-route report 2 faults (2026-12-21_clock_network.rst)
 rebuild-31,2026-12-21,final,0.299,0.00,0.134,,0,,fresh clone of 081e2ef (route-31's flow) with signoff 1.6d: SIGNOFF PASS (29 checks); electrical again names no clock-network pin; 90 clock-network pins over 0.40 ns at ss (2026-12-21_clock_network.rst)
+release-1.0,2026-12-21,final,0.350,0.00,0.137,,0,495167,fresh clone of 4bc1f8a with empty build: same routed DEF as route-36; SIGNOFF PASS (29 checks); make checks: idle power 17.5% fails; clock-route report 2 faults; 0 clock-network pins over 0.40 ns at any corner (2026-12-21_clock_network.rst)
