@@ -8,10 +8,9 @@ its severity, the fix that the specification now carries, and the test or run
 in this repository that covers it. Bench runs are named by their plusargs
 (``test=NAME``). Every bench run named here, with the longer idle and
 backpressure runs, passed on the RTL in the sign-off's bench check of the
-release build (commit 5f4554e), and in its gate-level check (24 items) on
-the synthesized netlist and the routed netlist of the release build, which
-equals route-31's. Where a run covers only part of a case,
-the row says which part.
+release build (commit 4bc1f8a, route-36), and in its gate-level check (24
+items) on the synthesized netlist and on the routed netlist of that build.
+Where a run covers only part of a case, the row says which part.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +42,10 @@ the row says which part.
      - With ``test_mode`` high each synchronizer passes its reset port
        straight through, and the shift SDC holds the reset ports inactive.
      - the scan shift check of ``make check-scan`` on the routed netlist
-       of route-31 (ones, 0011 and 0101, 1,680 bits through each of the
-       eight chains); the sign-off of route-31 in the shift mode, with the
-       reset ports held inactive (setup +4.329 ns, hold +0.134 ns)
+       of the release build (ones, 0011 and 0101, 1,680 bits through each
+       of the eight chains); the sign-off of the release build in the shift
+       mode, with the reset ports held inactive (setup +4.370 ns, hold
+       +0.137 ns)
    * - R3
      - Rotated coefficient banks are 416.5 um wide, which cuts off the west
        column, and their met4 supply stripes run parallel to the met5 straps.
@@ -54,8 +54,7 @@ the row says which part.
        the channel with the west column holding standard cells only.
      - the floorplan check in CI (orientations, halos, pin sides, chains)
        and the early sign-off of the placed design; the sign-off of the
-       release build, a clean build of route-31 (macros and grid pass,
-       static drop 0.19%)
+       release build (macros and grid pass, static drop 0.19%)
    * - R4
      - Input and output at 48 kHz, the stream stops for one second. The read
        pointer runs on 128 places, so on restart the window straddles the
@@ -95,8 +94,8 @@ the row says which part.
      - medium
      - Two interpolator stages. The lane hands its product to the
        accumulator in carry-save form, so the frame stays at 143 cycles.
-     - the sign-off of route-31 (setup +0.299 ns at ss_100C_1v60 with the
-       aging derate); ``test=workload`` (143 cycles a frame)
+     - the sign-off of the release build (setup +0.350 ns at ss_100C_1v60
+       with the aging derate); ``test=workload`` (143 cycles a frame)
    * - R8
      - 44.1 kHz in and 192 kHz out is a ratio of 0.2297, below the planned
        0.23, so the loop clamps and the history laps every 4.3 s.
@@ -110,9 +109,9 @@ the row says which part.
        boundary, so their tie-offs cannot be routed.
      - low
      - Each SRAM row is inset about 15 um from the core edge.
-     - the floorplan check in CI; the routed DEF of route-31 (rows 14.95
-       and 15.33 um inside the core); the sign-off of the release build
-       (no opens, LVS clean)
+     - the floorplan check in CI; the routed DEF of the release build
+       (rows 14.95 and 15.33 um inside the core); the sign-off of the
+       release build (no opens, LVS clean)
    * - R10
      - Two banks of 512 words fill a 12-bit byte address space, leaving no
        room for registers.
@@ -133,10 +132,10 @@ the row says which part.
        take their reset synchronously.
      - ``test=reset_ain``, ``test=reset_core`` and ``test=reset_cfg`` show
        the behaviour, but a fault inside a setup window cannot show in
-       simulation. The crossings check of the release build's
-       sign-off checks the structure only. One register that the slave reads still clears
-       at once: the lock count behind ``STATUS.locked``, one bit, which no
-       run reads in the two cycles after ``rst_core_n`` falls.
+       simulation. The crossings check of the release build's sign-off
+       checks the structure only. One register that the slave reads still
+       clears at once: the lock count behind ``STATUS.locked``, one bit,
+       which no run reads in the two cycles after ``rst_core_n`` falls.
    * - S2
      - The clk_cfg divider's toggle sits in the core domain, so
        ``rst_core_n`` alone stops clk_cfg during an AXI access, and no
@@ -185,17 +184,19 @@ the row says which part.
        run checks that held beats stay stable
 
 The plan's review also noted, not as a fault, that the idle ratio rests on
-what stays clocked. It is still open: 17.3% of full load on the routed
-netlist of route-31 with parasitics extracted at the typical corner, against
-15% (route-21 reads 22.2% on the same extraction). Two mutants that touch
-it, ``frame_pass`` held at 1 and one history SRAM's chip select held
-active, survive the sign-off's bench. ``make check-idle-srams``
-(``tests/idle_srams.sh``) now catches both. It runs ``test=idle`` on the
-RTL with a watch on the SRAM macros that fails when any SRAM is clocked or
-selected while the block is idle, so that run shows that idle stops the
-SRAM clocks of the MAC array and the coefficient store and deselects the
-SRAMs. The watch sits outside the sign-off's bench, which may not reach
-inside the design, so the sign-off still counts both mutants as survivors.
-No check holds the output gates or the history write path closed in idle.
-The idle-power rework after the review changed what runs in idle and has
-had no review of its own yet.
+what stays clocked. It is still open: 17.5% of full load on the routed
+netlist of the release build with parasitics extracted at the typical
+corner, against 15% (route-31 read 17.3% and route-21 22.2% on the same
+extraction). Two mutants that touch it, ``frame_pass`` held at 1 and one
+history SRAM's chip select held active, survive the sign-off's bench of the
+release build. ``make check-idle-srams`` (``tests/idle_srams.sh``) caught
+both when they were applied for the run record *Better tests for the five
+surviving mutants*, and it passed on the release build. It runs
+``test=idle`` on the RTL with a watch on the SRAM macros that fails when any
+SRAM is clocked or selected while the block is idle, so that run shows that
+idle stops the SRAM clocks of the MAC array and the coefficient store and
+deselects the SRAMs. The watch sits outside the sign-off's bench, which may
+not reach inside the design, so the sign-off still counts both mutants as
+survivors. No check holds the output gates or the history write path closed
+in idle. The idle-power rework after the review changed what runs in idle
+and has had no review of its own yet.

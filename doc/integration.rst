@@ -8,20 +8,18 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from the release build (commit 5f4554e,
-route-31), a clean build of that commit whose routed DEF is byte for byte
-that of route-31, and from the hand-off views that it wrote. Its sign-off
-passed every check that it ran, including grid, static drop, DRC and LVS.
-Three known misses stay open in ``signoff/pending``. Idle power of the
-standard cells is 17.3% of full load against 15%. The clock-route report finds
-six pieces of 1.0 to 1.9 um on the root clock nets at default width or on
-met2, where the router tapers ``clk_core`` and ``clk_ain`` into their pins and
-reaches the trunk's gates. The check of clock-network transitions, added
-after this commit and run on the release build, finds 90 clock-network pins
-over the grade's 0.40 ns at ss and 4 at tt (0.406 ns), none of them a register
-clock pin. The tables that
-scripts write name the run they were written from, and a later run replaces
-them.
+The figures in this note come from the release build (commit 4bc1f8a,
+route-36), a fresh clone of that commit built from an empty build folder,
+whose routed DEF is identical to that of route-36, and from the hand-off
+views that it wrote. Its sign-off passed every check that it ran, including
+grid, static drop, DRC and LVS. Two targets stay open. Idle power of the
+standard cells is 17.5% of full load against 15%, and the clock-route report
+finds two met2 pieces of 1.02 um on the root clock nets, where the router
+reaches the li1 pins of root gates. The sign-off's electrical check does not
+hold the clock trees to the grade's 0.40 ns, so the project's own check of
+clock-network transitions stands in for it. That check finds none of the
+8,849 clock-network pins over 0.40 ns at any corner. The tables that scripts
+write name the run they were written from, and a later run replaces them.
 
 Clocks
 ------
@@ -30,9 +28,9 @@ The chip provides two clocks. ``clk_core`` runs at 75 MHz (13.333 ns) and
 enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
-input. Inside the block the registers on port paths see ``clk_core`` 4.187 ns
-after its edge at the port at ss, 2.200 ns at tt and 1.453 ns at ff, and
-``clk_ain`` 2.325, 1.238 and 0.826 ns after its edge (means over the port
+input. Inside the block the registers on port paths see ``clk_core`` 3.974 ns
+after its edge at the port at ss, 2.131 ns at tt and 1.436 ns at ff, and
+``clk_ain`` 3.085, 1.658 and 1.104 ns after its edge (means over the port
 registers, sign-off of the release build).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
@@ -90,15 +88,17 @@ gates, and ``clk_cfg_out`` leaves on met4 at the same x on the south edge.
 to take clock wires at the double width of the long-life clock rule. The chip
 should route both clocks at that width.
 
-The chip must take the pin positions from the release build's abstract. Its
-placement moved 234 of the 354 signal pins against route-21: the outputs on
-the east edge, the configuration bus on the south edge, and the audio input
-and ``rst_ain_n`` on the west edge. The north pins, the clock pins and the
-test ports stay where they were.
+The chip must take the pin positions from the release build's abstract.
+Every signal pin of the release build stands where it stood in route-31,
+the previous release, as a comparison of the two routed DEFs shows. Against
+route-21 that placement moved 234 of the 354 signal pins: the outputs on the
+east edge, the configuration bus on the south edge, and the audio input and
+``rst_ain_n`` on the west edge. The north pins, the clock pins and the test
+ports stay where they were.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build (commit 5f4554e, route-31), um, from the abstract
+.. list-table:: Signal pins of the release build (commit 4bc1f8a, route-36), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -127,7 +127,7 @@ test ports stay where they were.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build (commit 5f4554e, route-31), um, from the abstract
+.. list-table:: Supply pins of the release build (commit 4bc1f8a, route-36), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -195,8 +195,8 @@ The hand-off SDC writes each budget as a plain number that counts from the
 clock edge at the port. An input's -max delay is the budget plus the late
 clock arrival at the port register nearest the mean, and its -min delay the
 budget plus the early arrival there. An output's delays take the same
-arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.551 ns
-give 9.851 ns. The numbers therefore differ by corner, and each corner has an
+arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.322 ns
+give 9.622 ns. The numbers therefore differ by corner, and each corner has an
 SDC of its own. Flat timing of the netlist with these SDCs gave the slack of
 the sign-off's own constraints on every port, to the picosecond (table below).
 
@@ -210,7 +210,7 @@ tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build (commit 5f4554e, route-31) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build (commit 4bc1f8a, route-36) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -223,173 +223,173 @@ tables below.
    * - west
      - ``ain_valid``
      - ss_100C_1v60
-     - 15.892
-     - 15.897
-     - 0.606
-     - 0.609
+     - 13.764
+     - 13.769
+     - 0.724
+     - 0.726
    * - west
      - ``ain_valid``
      - ff_n40C_1v95
-     - 19.675
-     - 19.677
-     - 0.294
-     - 0.295
+     - 18.930
+     - 18.931
+     - 0.345
+     - 0.346
    * - west
      - ``ain_data[23]``
      - ss_100C_1v60
-     - 19.396
-     - 19.402
-     - 0.632
-     - 0.642
+     - 19.286
+     - 19.284
+     - 0.625
+     - 0.645
    * - west
      - ``ain_data[23]``
      - ff_n40C_1v95
-     - 20.902
-     - 20.904
-     - 0.201
-     - 0.204
+     - 20.888
+     - 20.887
+     - 0.206
+     - 0.213
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.446
-     - 12.427
+     - 11.342
+     - 12.561
      - no path
      - no path
    * - west
      - ``rst_ain_n``
      - ff_n40C_1v95
-     - 12.636
-     - 13.002
+     - 12.579
+     - 13.042
      - no path
      - no path
    * - north
      - ``ref_pulse``
      - ss_100C_1v60
-     - 0.845
-     - 0.844
-     - 1.159
-     - 1.181
+     - 1.501
+     - 1.486
+     - 0.857
+     - 0.892
    * - north
      - ``ref_pulse``
      - ff_n40C_1v95
-     - 5.386
-     - 5.389
-     - 0.396
-     - 0.406
+     - 5.555
+     - 5.555
+     - 0.376
+     - 0.387
    * - north
      - ``rst_core_n``
      - ss_100C_1v60
-     - 9.955
-     - 12.933
+     - 10.299
+     - 13.972
      - no path
      - no path
    * - north
      - ``rst_core_n``
      - ff_n40C_1v95
-     - 12.241
-     - 13.193
+     - 12.313
+     - 13.715
      - no path
      - no path
    * - east
      - ``out_ready``
      - ss_100C_1v60
-     - 1.354
-     - 1.359
-     - 0.561
-     - 0.563
+     - 0.618
+     - 0.624
+     - 0.716
+     - 0.717
    * - east
      - ``out_ready``
      - ff_n40C_1v95
-     - 4.749
-     - 4.751
-     - 0.202
-     - 0.203
+     - 4.565
+     - 4.567
+     - 0.326
+     - 0.327
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 4.419
-     - 4.407
-     - 1.409
-     - 1.414
+     - 3.553
+     - 3.546
+     - 2.001
+     - 2.004
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
-     - 5.645
-     - 5.644
-     - 0.440
-     - 0.442
+     - 5.486
+     - 5.485
+     - 0.591
+     - 0.593
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 8.480
-     - 8.381
-     - 1.644
-     - 1.555
+     - 8.592
+     - 8.426
+     - 1.463
+     - 1.304
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
-     - 12.393
-     - 12.372
-     - 0.538
-     - 0.519
+     - 12.400
+     - 12.365
+     - 0.520
+     - 0.487
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 8.274
-     - 8.172
-     - 3.571
-     - 3.471
+     - 9.076
+     - 8.902
+     - 3.440
+     - 3.271
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.272
-     - 12.253
-     - 1.206
-     - 1.184
+     - 12.377
+     - 12.343
+     - 1.150
+     - 1.114
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.504
-     - 11.169
+     - 8.623
+     - 11.134
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.752
-     - 12.621
+     - 11.737
+     - 12.616
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 1.382
-     - 1.387
-     - 2.303
-     - 2.313
+     - 3.121
+     - 3.127
+     - 0.956
+     - 0.964
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
-     - 4.903
-     - 4.905
-     - 0.848
-     - 0.851
+     - 5.430
+     - 5.432
+     - 0.355
+     - 0.359
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
-     - 16.274
-     - 16.254
-     - 2.262
-     - 2.266
+     - 16.150
+     - 16.130
+     - 2.377
+     - 2.380
    * - scan
      - ``scan_out[7]``
      - ff_n40C_1v95
-     - 18.185
-     - 18.186
-     - 0.741
-     - 0.743
+     - 18.166
+     - 18.166
+     - 0.814
+     - 0.815
 
-.. list-table:: Slack differences over every timed port of the release build (commit 5f4554e, route-31), ns
+.. list-table:: Slack differences over every timed port of the release build (commit 4bc1f8a, route-36), ns
    :header-rows: 1
 
    * - Corner
@@ -401,42 +401,42 @@ tables below.
    * - ss_100C_1v60
      - setup
      - 0.000
-     - 0.010 (``scan_in[2]``)
-     - 0.137 (``cfg_wdata[11]``)
-     - 2.978 (``rst_core_n``)
+     - 0.012 (``ref_ptp_time[51]``)
+     - 0.209 (``cfg_wdata[26]``)
+     - 3.674 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
-     - 0.041 (``ref_ptp_time[27]``)
-     - 0.103 (``cfg_rdata[3]``)
+     - 0.035 (``ref_pulse``)
+     - 0.178 (``cfg_wstrb[2]``)
      - none
    * - ff_n40C_1v95
      - setup
      - 0.000
-     - 0.005 (``ref_ptp_time[6]``)
-     - 0.039 (``cfg_wdata[11]``)
-     - 0.952 (``rst_core_n``)
+     - 0.004 (``ref_ptp_time[47]``)
+     - 0.052 (``cfg_wdata[19]``)
+     - 1.401 (``rst_core_n``)
    * - ff_n40C_1v95
      - hold
      - 0.000
-     - 0.015 (``ref_ptp_time[25]``)
-     - 0.029 (``cfg_wstrb[2]``)
+     - 0.012 (``ref_pulse``)
+     - 0.043 (``cfg_wstrb[2]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build (commit 5f4554e, route-31), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build (commit 4bc1f8a, route-36), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - ss_100C_1v60
-     - 1.950
-     - 2.316
+     - 2.184
+     - 2.598
    * - ff_n40C_1v95
-     - 0.698
-     - 0.771
+     - 0.792
+     - 0.875
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build (commit 5f4554e, route-31), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build (commit 4bc1f8a, route-36), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -446,24 +446,24 @@ tables below.
      - ff_n40C_1v95
    * - ``ain_valid``
      - clk_ain
-     - 20.525, 2.125
-     - 19.300, 1.176
-     - 18.868, 0.785
+     - 21.357, 2.823
+     - 19.744, 1.578
+     - 19.162, 1.051
    * - ``ref_pulse``
      - clk_core
-     - 9.851, 3.823
-     - 7.611, 2.090
-     - 6.826, 1.380
+     - 9.622, 3.629
+     - 7.537, 2.024
+     - 6.807, 1.364
    * - ``out_ready``
      - clk_core
-     - 11.251, 3.823
-     - 9.011, 2.090
-     - 8.226, 1.380
+     - 11.022, 3.629
+     - 8.937, 2.024
+     - 8.207, 1.364
    * - ``out_valid``
      - clk_core
-     - 2.149, -3.823
-     - 4.389, -2.090
-     - 5.174, -1.380
+     - 2.378, -3.629
+     - 4.463, -2.024
+     - 5.193, -1.364
    * - ``cfg_awvalid``
      - clk_cfg_out
      - 12.000, 0.000
@@ -476,40 +476,41 @@ tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 11.218, 3.823
-     - 8.977, 2.090
-     - 8.193, 1.380
+     - 10.989, 3.629
+     - 8.904, 2.024
+     - 8.174, 1.364
    * - ``scan_out[7]``
      - clk_ain
-     - 17.820, -2.125
-     - 19.045, -1.176
-     - 19.477, -0.785
+     - 16.988, -2.823
+     - 18.601, -1.578
+     - 19.183, -1.051
 
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most 0.041 ns better and 0.040 ns worse than flat timing. The two
+model is at most 0.035 ns better and 0.037 ns worse than flat timing. The two
 differ in three places, each for a known reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to 2.978 ns at ss). Use flat timing for the resets, or treat them as
+  to 3.674 ns at ss). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
   divided clock, which the model cannot show: it relates them to
   ``clk_core``. Its SDC gives back the divided period with multicycle paths
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
-  ``clk_cfg_out`` and the divided clock share (0.098 ns on ``cfg_awvalid`` at
-  ss), which the model cannot. The model is therefore worse on these ports,
-  by 0.094 to 0.137 ns in setup at ss and by up to 0.039 ns at ff.
+  ``clk_cfg_out`` and the divided clock share, which the model cannot. The
+  model is therefore worse on these ports, by 0.160 to 0.209 ns in setup
+  and 0.107 to 0.178 ns in hold at ss, and by up to 0.052 ns at ff
+  (route-31 had at most 0.137 ns at ss).
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
   to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
   therefore puts the corner's cell derates on the model's delay arcs, which
-  brings the outputs of the release build to within 0.040 ns of flat
+  brings the outputs of the release build to within 0.037 ns of flat
   timing.
 
 Supplies
@@ -521,12 +522,12 @@ last 4 um of each met5 strap at the west and east edges (table under
 every strap. The sign-off analysed the block's static drop with its feed
 points at these strap ends alone (``signoff/asrc.toml``, written from the
 floorplan by ``scripts/power_sources.py``). It took each instance's power from
-the workload run at tt, 57.7 mW in all (32.1 mA), with every SRAM at 5.25 mW:
+the workload run at tt, 57.6 mW in all (32.0 mA), with every SRAM at 5.25 mW:
 the 5 mW that the requirements set for an active SRAM plus its typical view's
 own figure. The ten SRAMs thus make 52.5 mW of the total by a set figure
 rather than a measured one, so the drop below is an estimate.
 
-.. list-table:: Static drop from the strap ends, sign-off of the release build (commit 5f4554e, route-31), estimate
+.. list-table:: Static drop from the strap ends, sign-off of the release build (commit 4bc1f8a, route-36), estimate
    :header-rows: 1
 
    * - Rail
@@ -538,7 +539,7 @@ rather than a measured one, so the drop below is an estimate.
      - history SRAM H5, (1,476.83, 234.48) um
      - 50.5 mV (2.81%)
    * - VSS
-     - 3.44 mV (0.19%)
+     - 3.43 mV (0.19%)
      - history SRAM H1, (1,476.83, 1,966.38) um
      - 50.6 mV (2.81%)
 
@@ -575,7 +576,7 @@ Scan inputs and outputs have half the shift period, 20.0 ns, as budgets
 against the mean clock arrival, and the hand-off's shift SDCs write them as
 numbers like the functional ones.
 
-.. list-table:: Scan chains of the release build (commit 5f4554e, route-31), from its scan shift check
+.. list-table:: Scan chains of the release build (commit 4bc1f8a, route-36), from its scan shift check
    :header-rows: 1
 
    * - Chain
@@ -654,11 +655,11 @@ tool was seen to differ from the sign-off on route-21. Its extraction gave
 same nets, and setup slack of -0.032 ns where the sign-off found +0.187 ns.
 With the sign-off's parasitics its timer read a removal check (from the
 ``clk_ain`` reset synchronizer to ``sample_valid``) at 0.307 ns that the
-sign-off read at 0.825 ns. The openroad extraction of
-the hand-off gave the sign-off's capacitance on each of the 47,186 nets of
-the release build at all three corners (611.3 pF of wire at ss), and flat
-timing in sta with the hand-off's netlist and parasitics gave the sign-off's
-worst slacks: setup +0.299 ns at ss and hold +0.134 ns at ff.
+sign-off read at 0.825 ns. The openroad extraction of the hand-off gave the
+sign-off's capacitance on each of the 45,763 nets of the release build at
+all three corners (595.6 pF of wire at ss), and flat timing in sta with the
+hand-off's netlist and parasitics gave the sign-off's worst slacks: setup
++0.350 ns at ss and hold +0.137 ns at ff.
 
 At the end, ``make handoff`` checks the views. The port check compares the
 ports of the LEF, every model, both netlists and every SPEF with those of
@@ -666,17 +667,19 @@ ports of the LEF, every model, both netlists and every SPEF with those of
 plain sta session, with the netlist and the cell Liberty of its corner or
 with the model and a wrapper netlist, and fails on any warning or error while
 reading, on any SDC that sources a file, reads the environment or names the
-sign-off's installation, and on any SDC in the folder that it did not write. It also reads two spoiled copies, one that
-sources the sign-off's helper and one with a misspelt port, and fails unless
-both fail. On the release build the port check passed 9 of 9 views (354 port
-bits), the SDC check read 12 of 12 files alone, and both spoiled copies
-failed.
+sign-off's installation, and on any SDC in the folder that it did not
+write. It also reads two spoiled copies, one that sources the sign-off's
+helper and one with a misspelt port, and fails unless both fail. On the
+release build the port check passed 9 of 9 views (354 port bits). The SDC
+check's sessions read each of the 12 files without a warning, the copy
+with the misspelt port drew one, and the copy that sources the helper was
+refused before reading.
 
 ``make handoff-timing DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN``
 writes the pin and port timing tables of this note again from the views of
-that run. For this note ``HANDOFF`` named the release build's views and
-``HANDOFF_WORK`` a folder of its own, and the run name was quoted twice
-(``HANDOFF_RUN_NAME="'the release build (commit 5f4554e, route-31)'"``),
+that run. For this note it ran in the release build's own checkout, on its
+views, with ``DOC`` naming this file, and the run name was quoted twice
+(``HANDOFF_RUN_NAME="'the release build (commit 4bc1f8a, route-36)'"``),
 because the rule passes it to the scripts unquoted.
 
 SRAM timing views

@@ -12,6 +12,9 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from, and the plan of the block as it was built. The
 ports and registers are specified in *Fulda-ASRC interface*. Figures of the
 built block stand in tables, and each table names the run that gave them.
+Most come from the release build (commit 4bc1f8a, route-36), a fresh clone
+of that commit built from an empty build folder through sign-off and the
+project's checks. Its routed DEF is identical to that of route-36.
 
 Data flow
 ---------
@@ -142,10 +145,11 @@ them. These files apply it:
    * - Clock nets from each clock port through the root clock gates, and
        each gate's output net to its first tree buffer
      - met3 and met4 only, twice minimum width and spacing
-     - ``flow/grade/clock_rule.tcl``, after the clock tree: rule
-       ``CLOCK_ROOT`` (0.6 um width and spacing on met3 and met4) and the
-       layer range on each of these nets; ``scripts/clock_route_report.py``
-       checks the routed nets
+     - ``flow/grade/clock_rule.tcl`` sets rule ``CLOCK_ROOT`` (0.6 um
+       width and spacing on met3 and met4) and the layer range on each of
+       these nets after the clock tree. ``flow/clock_widen.tcl`` widens the
+       router's narrow pieces after the routed repair, and
+       ``scripts/clock_route_report.py`` checks the routed nets.
 
 The derates are written once in each SDC and chosen by the corner's role,
 so the flow times setup with the slow-corner figures at both of its corners.
@@ -159,13 +163,13 @@ sees the nets into the macros.
 
 The sign-off writes the constraints as it read them and the views it used
 for each mode and corner (``effective.sdc`` and ``sta.tcl`` in its timing
-folder). The sign-off of route-31 (slack, clocks, electrical and antennas)
-read the kit's own Liberty files of each corner and the kit's typical SRAM
-view, with parasitics of its own extraction, the routed DEF of route-31 and
-the grade's SRAM abstract. So the derates and limits that it applied came
-from the two SDC files, and the Liberty copies served the flow alone.
+folder). The whole sign-off of the release build read the kit's own
+Liberty files of each corner and the kit's typical SRAM view, with
+parasitics of its own extraction, the routed DEF and the grade's SRAM
+abstract. So the derates and limits that it applied came from the two SDC
+files, and the Liberty copies served the flow alone.
 
-.. list-table:: The grade as the sign-off of route-31 read it
+.. list-table:: The grade as the sign-off of the release build read it
    :header-rows: 1
 
    * - Corner, both modes
@@ -194,34 +198,41 @@ from the two SDC files, and the Liberty copies served the flow alone.
      - 0.75 ns and 0.40 ns
 
 The table is read from the ``effective.sdc`` of each corner and mode of
-that run. The sign-off's own SDC check ran in the whole sign-off of the
-release build, which reproduced route-31's layout exactly, and found the
-derates and limits in force at all three corners of both modes.
+that run. The sign-off's own SDC check found the same derates and limits
+in force at all three corners of both modes.
 
-The electrical check of route-31 found no pin over its limits. The slowest
-data edges at ss are 0.658 ns at the input of a repair buffer and 0.639 ns
-at ``din0[12]`` of history SRAM 6, and the slowest SRAM address edge is
-0.460 ns (``addr0[4]`` of C1). The routed repair works to 0.70 ns so that
-these stay under 0.75 ns in the sign-off's own extraction (route-30 read
-0.7513 ns at an SRAM data input).
+The electrical check of the release build found no pin over its limits.
+The slowest edges that it names at ss are SRAM address inputs, 0.590 ns at
+``addr0[8]`` of C0 and 0.541 ns at ``addr0[4]`` of H0. The routed repair
+works to a 0.70 ns data limit, so that data edges stay under 0.75 ns in the
+sign-off's own extraction (route-30 read 0.7513 ns at an SRAM data
+input).
 
 That check does not hold the clock trees to 0.40 ns, though. The timing
 tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
-so every pin there is held to the 0.75 ns design limit. Reading the slews
-of route-31 with the sign-off's views, constraints and parasitics, we find
-90 of the 9,783 clock-network pins above 0.40 ns at ss and 4 at tt (at
-most 0.406 ns). At ss the trunk reaches the root gates with 0.49 ns edges,
-the 33 leaf buffers of the held output words' tree see 0.50 ns, and a few
-branches of the array tree and two port-skew taps reach 0.62 to 0.66 ns. All of them are inputs of tree buffers and gates, and no
-register clock pin is among them. The clock limit on the tree nets is not
-met on route-31 and is open.
+so every pin there is held to the 0.75 ns design limit.
+``make check-clock-slew`` stands in for it. It reads the slew of every
+clock-network pin with the sign-off's views, constraints and parasitics and
+holds it to 0.40 ns. On the release build none of the 8,849 clock-network
+pins is over 0.40 ns at ss, tt or ff. The check names no slowest pin when
+none is over, so that figure is route-36's, whose routed DEF is the same,
+0.370 ns at ss. Route-31, whose trunk had no repeater and whose trees took
+cells from the whole library, had 90 of 9,783 pins over at ss (up to
+0.658 ns).
 
-The routed DEF of route-31 carries ``CLOCK_ROOT`` on all 17 root clock
-nets. The clock-route report of route-31 still finds six short pieces off
-the rule: 1.54 and 1.84 um of met4 at single width where the ``clk_core``
-and ``clk_ain`` wires leave their pins, and four met2 pieces of 1.02 to
-1.87 um where the router steps down to the cell pins on the trunk and on
-the ungated buffer's net. That item is open.
+The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The
+router narrows a wire of the rule to the default width for its last 1.5 to
+1.8 um into a pin. ``flow/clock_widen.tcl`` runs after the routed repair and
+writes each narrow met3 or met4 piece of a root clock net again under the
+rule, one at a time. It keeps a piece narrow only where widening it adds a
+rule violation or a wiring fault. In the release build it widened 10 pieces
+and left none narrow. The clock-route report still finds two faults, both
+1.02 um pieces of met2 on the trunk's branches where the router reaches the
+li1 pins of root gates. There via2 stands one or two met3 tracks from via1,
+just over the report's 1.0 um pin-access allowance. Pin access on met2 is
+the router's choice and no stage of the flow changes it, so that item is
+open. Route-31 had six, among them the two single-width met4 pieces at the
+clock pins that the widening stage now removes.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -731,7 +742,7 @@ two are most of its flops. In idle the SRAMs are deselected and their clocks
 stop. All 16 gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root
 gates and six local ones.
 
-.. list-table:: Clock gating of route-31 (``scripts/check_gating.py`` on the routed netlist)
+.. list-table:: Clock gating of the release build (``scripts/check_gating.py`` on the routed netlist)
    :header-rows: 1
 
    * - Figure
@@ -749,7 +760,7 @@ gates and six local ones.
      - 7: reset synchronizer 2, FIFO release synchronizers 5
      -
    * - Idle standard-cell power
-     - 17.3% of full load (see Power)
+     - 17.5% of full load (see Power)
      - at most 15%, open
 
 Resets
@@ -941,7 +952,7 @@ pins drive at most 27.6 fF. The output stage sits at the east end of the
 channel. ``flow/macros.tcl`` finds the macros and the members of each guide
 by name and places them from these rules.
 
-.. list-table:: Floorplan of route-31 (um, from the routed DEF)
+.. list-table:: Floorplan of the release build (um, from the routed DEF)
    :header-rows: 1
 
    * - Item
@@ -978,25 +989,28 @@ by name and places them from these rules.
      - eight boxes of 14 x 11 in two rows of four, 100 apart, centred at
        (1,838.4, 1,100.4)
      -
+   * - trunk repeater
+     - a clkbuf_16 at (1,833.1, 1,096.2)
+     - within 3 of the root gates' centre
    * - frame timer box
      - 86.1 x 86.1 from (1,682.25, 954.29) to (1,768.39, 1,040.43), 173
        cells
      - north-east corner 70 west and 60 south of the root gates' centre
    * - always-on registers and gates outside the timer
      - 21, in four columns 16 apart from 60 west and 40 south of the root
-       gates' centre; their buffer at (1,819.8, 1,039.0)
+       gates' centre; their buffer at (1,828.5, 1,049.9)
      -
    * - utilization
-     - 45.0% at the start, 48.0% routed with the macros and tap cells
-       (504,668 um2 in 44,876 other cells)
+     - 45.0% at the start, 47.9% routed with the macros and tap cells
+       (495,167 um2 in 43,422 other cells)
      -
 
 The capture strips keep the SRAM read pins well inside their load limit.
-In the sign-off of route-31 the largest load on an SRAM output is 14.74 fF
-(``dout0[1]`` of C1 at ss) against the pins' 27.56 fF. Those read nets are
-left alone by every repair: buffers that repair put on two of them could
-not stand in the strips, were legalized 150 to 300 um away, and the pins
-then drove 37 to 41 fF (route-23 and route-24).
+In the sign-off of the release build the largest load on an SRAM output is
+17.16 fF (``dout0[30]`` of C0 at ss) against the pins' 27.56 fF. Those read
+nets are left alone by every repair, because buffers that repair put on two
+of them could not stand in the strips, were legalized 150 to 300 um away,
+and left the pins driving 37 to 41 fF (route-23 and route-24).
 
 The frame timer has a box of its own beside the root gates. Its low count,
 tick and two clock gates run in idle, and left to the placer it stood
@@ -1019,14 +1033,17 @@ Clock structure
 ---------------
 
 ``clk_core`` enters at the north edge straight above the root gates. A
-clkbuf_16 40 um inside the edge drives the whole trunk, about 1 mm of the
-root rule's met4 down the clock corridor (a 10 um strip that the power grid
-keeps free of met4 straps), to the eight clk_core root gates at the channel
-centre. The trunk has no repeater and no repair buffer, and the flow marks
-it dont_touch: a repeater halfway drew 80 uW in idle (route-23), and clock
-net repair had put a second clkbuf_16 beside the entry buffer (route-21).
-The price is a slower edge at the root gates (0.49 ns at ss, see Long-life
-grade). ``flow/clock_entry.tcl`` builds all of this before the tree.
+clkbuf_16 40 um inside the edge drives the trunk, about 1 mm of the root
+rule's met4 down the clock corridor (a 10 um strip that the power grid keeps
+free of met4 straps), to a second clkbuf_16, the repeater, at the centre of
+the eight clk_core root gates in the middle of the channel. The repeater
+drives the short branches to the gates and to the ungated buffer. With the
+entry buffer driving all of it, 0.27 pF, the gates' clock pins saw 0.49 ns
+edges at ss (route-31), and a repeater halfway down the trunk still left
+0.42 ns (route-32). At the gates the repeater's branches are short enough
+for the grade's 0.40 ns. Both buffers and both trunk nets are dont_touch,
+because clock net repair had put a second clkbuf_16 beside the entry buffer
+(route-21). ``flow/clock_entry.tcl`` builds all of this before the tree.
 
 The 30 clk_core sinks that no root gate serves hang on one clkbuf_16 beside
 the gates, with no tree of their own (the tree builder had given them an
@@ -1057,23 +1074,53 @@ been left 660 um away with a 282 ps edge (route-24).
 Each gate drives a tree of its own. The tree builder makes them with
 clkinv_8 and clkinv_16 at the leaves, which give 0.17 ns leaf edges at the
 slow corner where its own choice left 0.38 ns, with buffers every 300 um and
-clusters of up to 12 sinks within 60 um. The 360 held output words get a tree
-from the flow instead, 33 clkbuf_8 leaves behind one clkbuf_16, since the
-tree builder gave them 1.65 ns of tree in a 250 um region.
+clusters of up to 12 sinks within 60 um. Inside the trees it may use only
+clkbuf_8, clkbuf_16, clkinv_8 and clkinv_16, each loaded to at most a fifth
+of its capacitance limit. Given the whole library, it had put buf_2, inv_1
+and inv_2 on nets of 200 to 430 um in the MAC array's tree, with edges of up
+to 0.66 ns at ss (route-31). The tree builder places a tree's first buffer
+at the centre of its sinks, and a gate, at most an sdlclkp_4, then drove up
+to 240 um of wire to it (0.36 ns at ss in route-35). So the flow moves every
+first buffer that stands farther than 60 um from its gate onto the line
+between them, 60 um from the gate. The release build moved six. The 360
+held output words get a tree from the flow instead, since the tree builder
+gave them 1.65 ns of tree in a 250 um region. Their tree has 33 clkbuf_8
+leaves behind six clkbuf_16 middle buffers and one clkbuf_16 trunk buffer,
+because the trunk buffer alone drove the leaves with 0.51 ns edges
+(route-31).
 
 Behind global routing, ``flow/port_skew.tcl`` draws every register on a
-port path towards the mean clock arrival. A late group of registers on one
-leaf net climbs to an earlier net of its tree behind a clkbuf_8 of its
-own, placed at the centre of the registers. Placed halfway to the tree
-(route-21), such a buffer left 315 um of wire to a scan-chain end, which
-came out 0.545 ns late with a 152 ps edge. An early group gets a buffer of
-its own, a clkbuf_4 or, for more than six registers, a clkbuf_16, and delay
-cells in front of it until it reaches the mean. In route-31 the step added
-322 cells on 114 groups and brought its 723 registers from -2.881 to
-+1.006 ns around the mean to -0.098 to +0.089 ns, at ss on global-route
-parasitics.
+port path of clk_core, and then of clk_ain, towards the mean clock arrival
+of its clock. A late group of registers on one leaf net climbs to an earlier
+net of its tree behind a clkbuf_8 of its own, placed at the centre of the
+registers. Placed halfway to the tree (route-21), such a buffer left 315 um
+of wire to a scan-chain end, which came out 0.545 ns late with a 152 ps
+edge. Where more than six of these taps climb to one net, they share hubs,
+one clkbuf_16 for every six, and the net's driver takes the strongest cell
+of its kind. Eighteen taps on one clkbuf_8 net had left 0.60 ns edges on
+773 um of wire (route-34). An early group gets a buffer of its own, a
+clkbuf_4 or, for more than six registers, a clkbuf_16, and delay cells in
+front of it until it reaches the mean. Results of the step in the release
+build, at ss on global-route parasitics, are given below. No net took more
+than six taps, so it placed no hub.
 
-.. list-table:: Clock trees of route-31 (clock-tree stage)
+.. list-table:: Port-skew step of the release build, ss, global-route parasitics
+   :header-rows: 1
+
+   * - Clock
+     - Registers held to the mean
+     - Spread around the mean, before and after
+     - Cells added
+   * - clk_core
+     - 723
+     - -2.518 to +0.459 ns, -0.174 to +0.272 ns
+     - 149 on 59 groups
+   * - clk_ain
+     - 32
+     - -1.979 to +0.075 ns, -0.064 to +0.061 ns
+     - 3 on one group
+
+.. list-table:: Clock trees of the release build (clock-tree stage)
    :header-rows: 1
 
    * - Gate
@@ -1114,7 +1161,7 @@ port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of route-31
+.. list-table:: Clock latency at the port registers, sign-off of the release build
    :header-rows: 1
 
    * - Clock
@@ -1123,32 +1170,32 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
      - 708
-     - 4.187, 2.200 and 1.453 ns
-     - 0.175, 0.220 and 0.162 ns
+     - 3.974, 2.131 and 1.436 ns
+     - 0.222, 0.131 and 0.109 ns
    * - clk_cfg
      - 367
-     - 3.200, 1.652 and 1.082 ns
-     - 0.044, 0.032 and 0.020 ns
+     - 3.520, 1.846 and 1.228 ns
+     - 0.050, 0.028 and 0.019 ns
    * - clk_ain
      - 31
-     - 2.325, 1.238 and 0.826 ns
-     - 1.064, 0.548 and 0.364 ns
+     - 3.085, 1.658 and 1.104 ns
+     - 0.090, 0.102 and 0.069 ns
    * - clk_cfg_out at its pin
      -
-     - 2.133, 1.115 and 0.735 ns
+     - 2.391, 1.254 and 0.834 ns
      -
 
 Every port register is inside its limit at every corner. The latest
-clk_core register at ss is ``u_output/held_data[5][4]``, 0.175 ns after the
-mean. The clk_ain figure is a single register, the first stage of
+clk_core register at ss is ``u_output/taking``, 0.222 ns after the mean. On
+clk_ain the largest distance at every corner belongs to the first stage of
 ``u_input/u_fifo/u_core_release_write``, which takes ``rst_core_n`` on
-clk_ain. It hangs with the other ungated clk_ain registers on the clkbuf_8
-beside the clk_ain gate, ahead of the gate's tree, and arrives 1.064 ns
-before the mean at ss, 0.157 ns inside the 1.221 ns allowed. The port-skew
-step balances clk_core only.
+clk_ain and hangs with the other ungated clk_ain registers ahead of the
+gate's tree. With only clk_core balanced it arrived 1.064 ns before the mean
+at ss (route-31). The port-skew step now holds it to the clk_ain mean as
+well, and it arrives 0.090 ns after it.
 
-The slowest clock edge at a register pin is 124.5 ps at tt, at
-``u_array/u_interpolator/neighbour_sum_held[19]``, against the sign-off's
+The slowest clock edge at a register pin is 100.8 ps at tt, at
+``u_array/u_interpolator/neighbour_carry_held[15]``, against the sign-off's
 150 ps on all 6,007 register clock pins. The two misses of route-21 at
 scan-chain ends (0.545 ns and 152.1 ps) are gone, now that the taps stand
 beside their registers, and their rows have left ``signoff/pending``.
@@ -1166,7 +1213,7 @@ chip's grid joins (``flow/pdn_pins.tcl``). The sign-off analyses static drop
 with feed points there only, which ``scripts/power_sources.py`` writes into
 the sign-off configuration from the floorplan and checks again.
 
-.. list-table:: Power grid of route-31, with the static drop of the release build
+.. list-table:: Power grid of the release build, with its static drop
    :header-rows: 1
 
    * - Layer or item
@@ -1181,22 +1228,21 @@ the sign-off configuration from the floorplan and checks again.
    * - supply pins and feed points
      - 104 VDD and 106 VSS, both ends of each met5 strap
    * - static drop, sign-off of the release build
-     - VDD 3.48 mV (0.194%) at H5, VSS 3.44 mV (0.191%) at H1, against
+     - VDD 3.48 mV (0.193%) at H5, VSS 3.43 mV (0.191%) at H1, against
        54 mV (3% of 1.8 V)
 
 ``make check-power-sources`` finds the sign-off's feed points equal to the
-strap-end pins of the floorplan of route-31. The release build, a clean
-build of commit 5f4554e whose routed DEF equals route-31's, passed the
-sign-off's grid, drop, DRC and LVS checks; the drop in the table is its
-own, and the figures below are those of route-21, whose grid and macro
-positions are the same.
+strap-end pins of the floorplan of the release build. That build passed
+the sign-off's grid, drop, DRC and LVS checks, and every figure in the
+table is its own.
 
 The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
 the die and 1,477 um from the west feeds. The analysis takes each instance's
-power from the sign-off's own power check over the whole workload run, 58.1 mW
-in all, with every SRAM at 5.25 mW (the 5 mW of the requirements plus its
-typical view's own figure). The block's own drop uses 0.19 points of the 3%,
-so the chip's grid has 2.8% up to the strap ends.
+power from the sign-off's own power check over the whole workload run,
+57.6 mW in all, with every SRAM at 5.25 mW (the 5 mW of the requirements
+plus its typical view's own figure). Since 52.5 mW of that is set rather than
+measured, the drop is an estimate. The block's own drop uses 0.19 points of
+the 3%, so the chip's grid has 2.8% up to the strap ends.
 
 Scan chains
 -----------
@@ -1209,7 +1255,7 @@ registers evenly. The clk_cfg registers shift on clk_core, since
 ``test_mode`` holds every gate open. No chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Scan chains of route-31
+.. list-table:: Scan chains of the release build
    :header-rows: 1
 
    * - Chain
@@ -1231,12 +1277,14 @@ synchronizer.
 At 25 MHz a full load of the longest chain takes 820 cycles, 32.8 us. The
 scan shift simulation (``scripts/check_scan.py``, which ``make check-scan``
 runs) shifted 1,680 bits of ones, 0011 and 0101 through each chain of the
-routed netlist of route-31, and the sign-off of route-31 met shift setup
-with +4.329 ns at ss and hold with +0.134 ns at ff. Both SDCs hold
-``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to the
-scan multiplexers is timed by the flow and by
-``scripts/scan_enable_timing.tcl`` under ``make signoff``, which has not
-run on route-31 yet.
+routed netlist of the release build, and the sign-off of that build met
+shift setup with +4.370 ns at ss and hold with +0.137 ns at ff. Both SDCs
+hold ``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to
+the scan multiplexers is timed by the flow and by
+``scripts/scan_enable_timing.tcl`` under ``make signoff``. On the release
+build, with the shift constraints and ``scan_en`` free, it reaches the
+6,007 scan selects 1.153 to 5.759 ns after the port at ss and 0.570 to
+1.745 ns after it at ff, against the 40 ns shift period.
 
 Power
 -----
@@ -1251,7 +1299,7 @@ is 16 frames of ``test=workload`` once the output plays (48 kHz in and out,
 dither on), and the idle window is 8 frames of ``test=idle`` after the block
 has gone idle and the coefficients have been loaded and read back.
 
-.. list-table:: Standard-cell power of route-31 (``make check-power``)
+.. list-table:: Standard-cell power of the release build (``make check-power``)
    :header-rows: 1
 
    * - Run and window
@@ -1261,55 +1309,57 @@ has gone idle and the coefficients have been loaded and read back.
      - Logic
      - Leakage
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 5.523 mW
-     - 1.979 mW (35.8%)
-     - 1.843 mW (33.4%)
-     - 1.701 mW (30.8%)
+     - 5.420 mW
+     - 1.908 mW (35.2%)
+     - 1.844 mW (34.0%)
+     - 1.668 mW (30.8%)
      - 0.2 uW
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 0.957 mW (17.3%)
-     - 0.517 mW (54.0%)
-     - 0.260 mW (27.1%)
-     - 0.180 mW (18.8%)
+     - 0.949 mW (17.5%)
+     - 0.508 mW (53.5%)
+     - 0.262 mW (27.6%)
+     - 0.179 mW (18.9%)
      - 0.2 uW
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
-the routed one of route-31, and every one of its 153,905 cell pins carries
-activity. The wires are those of the routed layout, extracted at the
-typical RC corner (``scripts/extract_parasitics.tcl``, 47,190 nets).
+the routed one of the release build, and every one of its 150,762 cell pins
+carries activity. The wires are those of the routed layout, extracted at
+the typical RC corner (``scripts/extract_parasitics.tcl``, 45,767 nets).
 Route-21 was measured at 20.3% on wire loads estimated from the placement,
 before the check read extracted parasitics. On the same extraction route-21
 reads 22.2%, since the coupling of the clock nets and the double-width root
-rule add 0.26 mW to its idle clock. Clock means the tree buffers, inverters,
-delay cells and gates, registers the flops with their clock pins, and logic
-everything else. Leakage is part of each of the three and is shown apart
-only for scale.
+rule add 0.26 mW to its idle clock. Route-31, the release before this one,
+read 17.3% (0.957 against 5.523 mW). Clock means the tree buffers,
+inverters, delay cells and gates, registers the flops with their clock
+pins, and logic everything else. Leakage is part of each of the three and
+is shown apart only for scale.
 
 The idle figure is over the 15% limit and open. ``make power-breakdown``
 splits it by clock group, traced from the clock ports:
 
-.. list-table:: Idle standard-cell power of route-31 by clock group
+.. list-table:: Idle standard-cell power of the release build by clock group
    :header-rows: 1
 
    * - Group
      - Idle
    * - clk_core gated trees, with the forwarded ``clk_cfg_out``
-     - 0.231 mW
+     - 0.204 mW
+   * - free clk_core trunk, with the entry buffer, the repeater and the
+       other buffers up to the gates
+     - 0.168 mW
    * - gated registers
      - 0.153 mW
-   * - free clk_core trunk and its buffers up to the gates
-     - 0.150 mW
    * - fan-out of the always-on registers up to the next register
-     - 0.150 mW
+     - 0.149 mW
    * - always-on registers
-     - 0.107 mW
+     - 0.109 mW
    * - tree of the ungated clk_core registers (port-skew buffer and delays)
-     - 0.060 mW
+     - 0.054 mW
    * - gates on the free clocks (the eight clk_core root gates, the clk_ain
        gate and the timer's two gates)
-     - 0.040 mW
+     - 0.041 mW
    * - clk_ain trunk and ungated tree
-     - 0.036 mW
+     - 0.041 mW
    * - other logic
      - 0.030 mW
 
@@ -1318,11 +1368,20 @@ clock entry to the root gates, and the output and control gates open in
 every frame, idle ones included. The forwarded configuration clock and the
 clk_cfg divider run on, as do the always-on registers and the cells that
 the frame timer's low count drives. On the same extraction, the layout
-rounds after route-21 took the ratio from 22.2% to 17.3%. Route-22 boxed
-the frame timer beside the root gates, and route-23 to route-31 put the
-always-on set on one driver, moved the low count's takers into the timer's
-box and removed the trunk repeater. The rest needs a change in the RTL,
-such as idle frames that skip the output stage's slot walk.
+rounds after route-21 took the ratio from 22.2% to 17.3% (route-31).
+Route-22 boxed the frame timer beside the root gates, and route-23 to
+route-31 put the always-on set on one driver, moved the low count's takers
+into the timer's box and removed the repeater halfway down the trunk.
+
+The repeater at the root gates, which the grade's 0.40 ns clock limit
+needs, draws 0.060 mW in idle. The entry buffer, which now drives only the
+trunk down to the repeater, fell from 0.088 to 0.051 mW, so the trunk group
+rose by 0.018 mW against route-31. The gated trees, built from stronger
+cells loaded to at most a fifth of their limit, fell by 0.028 mW. Idle
+power thus fell a little, from 0.957 to 0.949 mW, but full load fell more,
+from 5.523 to 5.420 mW, and the ratio rose from 17.3% to 17.5%. Closing the
+rest of the gap to 15% needs a change in the RTL, such as idle frames that
+skip the output stage's slot walk.
 
 The SRAMs are counted apart, at 5 mW for each active SRAM as the
 requirements set it, so 50 mW for the ten at full load. In idle they are
@@ -1341,7 +1400,7 @@ about 20,500, so 8 stays the nearer value. The idle-power rework added about
 2,200 cells, mostly in the controller. ``LANES`` in the package takes 4 or 8,
 the values in the required range that divide the 16 channels evenly.
 
-.. list-table:: Size by unit, synthesis of the RTL freeze (used by route-21 to route-31)
+.. list-table:: Size by unit, synthesis of the RTL freeze (used by every run since route-21)
    :header-rows: 1
 
    * - Unit
@@ -1386,7 +1445,7 @@ the values in the required range that divide the 16 channels evenly.
      - 323,739
 
 The synthesized netlist has 6,032 flops. After scan, the clock tree, repair
-and routing, route-31 holds 44,876 cells besides the fill and tap cells
-(route-21 held 45,804), with 6,007 flops. The flow removed
+and routing, the release build holds 43,422 cells besides the fill and tap
+cells (route-31 held 44,876), with 6,007 flops. The flow removed
 the 25 flops of lane 0's result register, which drive nothing, because lane 0
 hands its rounded value to the output stage directly.
