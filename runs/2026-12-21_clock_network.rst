@@ -172,5 +172,9 @@ setup +4.370 ns, port skew 0.222 ns (clk_ain 0.090 ns), clock pins 100.8 ps
 at tt, IR drop 0.193% on VDD. Idle power is 0.949 against 5.420 mW. The
 clock-network pins nearest the limit are 15 pins on two tree nets between
 0.36 and 0.370 ns at ss. The hand-off views passed their port check (9 of
-9) and every hand-off SDC read alone (12 of 12). ``runs/2026-12-21_release_signoff.txt``
+9) and every hand-off SDC read alone (12 of 12). ``signoff run
+signoff/asrc.toml --release`` on the same build then ended ``SIGNOFF PASS
+asrc: 30 passed``, the record of ``runs/signoff.csv`` among them. Its bars
+judge the sign-off's own checks, and the project's rows in
+``signoff/pending`` stay open beside it. ``runs/2026-12-21_release_signoff.txt``
 and ``runs/2026-12-21_clock_route_report.txt`` hold excerpts.

@@ -43,4 +43,4 @@ route-34,2026-12-21,final,0.323,0.00,0.089,,,,tree cells at a fifth of their loa
 route-35,2026-12-21,final,0.329,0.00,0.146,,,,hubs for taps on one net: no clock-network pin over 0.40 ns (worst 0.383); port skew 0.244 ns; idle 17.7%; clock-route report 4 faults (2026-12-21_clock_network.rst)
 route-36,2026-12-21,final,0.350,0.00,0.137,,,,tree roots beside their gates: worst clock-network pin 0.370 ns; port skew 0.222 ns; clock pins 100.8 ps; clock-route report 2 faults (2026-12-21_clock_network.rst)
 rebuild-31,2026-12-21,final,0.299,0.00,0.134,,0,,fresh clone of 081e2ef (route-31's flow) with signoff 1.6d: SIGNOFF PASS (29 checks); electrical again names no clock-network pin; 90 clock-network pins over 0.40 ns at ss (2026-12-21_clock_network.rst)
-release-1.0,2026-12-21,final,0.350,0.00,0.137,,0,495167,fresh clone of 4bc1f8a with empty build: same routed DEF as route-36; SIGNOFF PASS (29 checks); make checks: idle power 17.5% fails; clock-route report 2 faults; 0 clock-network pins over 0.40 ns at any corner (2026-12-21_clock_network.rst)
+release-1.0,2026-12-21,final,0.350,0.00,0.137,,0,495167,fresh clone of 4bc1f8a with empty build: same routed DEF as route-36; SIGNOFF PASS (29 checks); make checks: idle power 17.5% fails; clock-route report 2 faults; 0 clock-network pins over 0.40 ns at any corner; --release: SIGNOFF PASS (30 checks) (2026-12-21_clock_network.rst)
