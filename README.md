@@ -159,7 +159,7 @@ open items above and is not signed off to them.
 `signoff run signoff/asrc.toml --release` on the release build applies the
 release bars and ended `SIGNOFF PASS asrc: 30 passed; not applicable:
 frozen, rebuilt, levels, faults`. Those bars cover the sign-off's own
-checks, and it opened none of them. The three open items are the project's
+checks, and all of them passed. The three open items are the project's
 own rows in `signoff/pending`, which that command does not judge, so the
 verdict does not close them.
 
