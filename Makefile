@@ -11,7 +11,7 @@ RTL_FILES ?= rtl/asrc_pkg.sv $(filter-out rtl/asrc_pkg.sv,$(sort $(wildcard rtl/
 FUNC_SDC := constraints/asrc_func.sdc
 SHIFT_SDC := constraints/asrc_shift.sdc
 UNIT_MODULES := asrc_input_capture asrc_history_store asrc_controller asrc_mac_array asrc_coef_store \
-  asrc_output_stage asrc_config asrc_clocks asrc_mac_lane
+  asrc_output_stage asrc_config asrc_clocks asrc_mac_lane asrc_time_isolation
 
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef

@@ -30,6 +30,7 @@
     "rtl/asrc_sram.sv",
     "rtl/asrc_stream_control.sv",
     "rtl/asrc_sync.sv",
+    "rtl/asrc_time_isolation.sv",
     "rtl/asrc_write_queue.sv",
     "rtl/asrc.sv"
   ],

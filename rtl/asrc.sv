@@ -103,7 +103,8 @@ module asrc
   logic queue_busy;
 
   // controller to MAC array and output stage
-  logic [31:0] core_time;
+  logic [31:0] input_core_time;
+  logic input_time_request;
   logic frame_start;
   logic frame_run;
   logic frame_mute;
@@ -191,7 +192,8 @@ module asrc
     .ain_valid(ain_valid),
     .ain_chan(ain_chan),
     .ain_data(ain_data),
-    .core_time(core_time),
+    .core_time(input_core_time),
+    .time_request(input_time_request),
     .input_pending(input_pending),
     .clock_enable(enable_input),
     .ain_clock_enable(enable_ain),
@@ -239,6 +241,7 @@ module asrc
     .ref_timecode(ref_timecode),
     .ref_ptp_time(ref_ptp_time),
     .input_pending(input_pending),
+    .input_time_request(input_time_request),
     .wr_frame(wr_frame),
     .complete_frame(complete_frame),
     .stamp_frame(stamp_frame),
@@ -246,7 +249,7 @@ module asrc
     .stamp_valid(stamp_valid),
     .input_period(input_period),
     .input_period_valid(input_period_valid),
-    .core_time(core_time),
+    .input_core_time(input_core_time),
     .frame_start(frame_start),
     .frame_run(frame_run),
     .frame_mute(frame_mute),

@@ -19,6 +19,7 @@ module asrc_controller
   input  logic [31:0]           ref_timecode,
   input  logic [63:0]           ref_ptp_time,
   input  logic                  input_pending,
+  input  logic                  input_time_request,
   input  logic [FRAME_W-1:0]    wr_frame,
   input  logic [FRAME_W-1:0]    complete_frame,
   input  logic [FRAME_W-1:0]    stamp_frame,
@@ -26,7 +27,7 @@ module asrc_controller
   input  logic                  stamp_valid,
   input  logic [19:0]           input_period,
   input  logic                  input_period_valid,
-  output logic [31:0]           core_time,
+  output logic [31:0]           input_core_time,
   output logic                  frame_start,
   output logic                  frame_run,
   output logic                  frame_mute,
@@ -59,6 +60,9 @@ module asrc_controller
   logic [31:0]       phase_held;
   logic [31:0]       step_held;
   logic              every_edge;
+  logic [31:0]       frame_core_time;
+  logic [31:0]       reference_core_time;
+  logic              ref_rise;
   logic              tick;
   logic              frame_check;
   logic [31:0]       correction;
@@ -82,7 +86,6 @@ module asrc_controller
   logic [39:0]       product_slice;
   logic [27:0]       dt_out;
 
-  logic [31:0]       frame_core_time;
   logic [31:0]       stamp_difference;
   logic [15:0]       stamp_age;
   logic [15:0]       frame_index;
@@ -90,6 +93,10 @@ module asrc_controller
   logic [31:0]       time_high;
   logic              divide_valid;
   logic [31:0]       frame_count;
+  logic              presentation_load;
+  logic              gclk_presentation;
+  logic              position_load;
+  logic              gclk_position;
 
   logic [39:0]       read_position;
   logic [31:0]       frame_pos;
@@ -119,7 +126,11 @@ module asrc_controller
     .test_mode(test_mode),
     .frame_step(config_fields.frame_step),
     .correction(correction),
-    .core_time(core_time),
+    .input_take(input_time_request),
+    .reference_take(ref_rise),
+    .frame_core_time(frame_core_time),
+    .input_core_time(input_core_time),
+    .reference_core_time(reference_core_time),
     .phase_held(phase_held),
     .step_held(step_held),
     .every_edge(every_edge),
@@ -138,7 +149,7 @@ module asrc_controller
     .ref_pulse(ref_pulse),
     .ref_timecode(ref_timecode),
     .ref_ptp_time(ref_ptp_time),
-    .core_time(core_time),
+    .edge_core_time(reference_core_time),
     .phase_held(phase_held),
     .step_held(step_held),
     .every_edge(every_edge),
@@ -150,6 +161,7 @@ module asrc_controller
     .update(loop_done),
     .whole_now(whole_now),
     .whole_next(whole_next),
+    .ref_rise(ref_rise),
     .ref_event(ref_event),
     .capture_enable(reference_enable),
     .correction(correction),
@@ -159,8 +171,21 @@ module asrc_controller
     .ref_seen(ref_seen)
   );
 
+  // Position clock
+  // The read position, the frame position and the frame count load only at
+  // the tick, the frame check and a recentre, so they sit behind a gate of
+  // their own instead of seeing every edge of the frame sequence.
+  assign position_load = tick || frame_check || recentre || !core_sreset_n;
+
+  asrc_clock_gate u_position_gate (
+    .clk(gclk_control),
+    .enable(position_load),
+    .test_mode(test_mode),
+    .gated_clk(gclk_position)
+  );
+
   asrc_read_position u_position (
-    .gclk_control(gclk_control),
+    .gclk_position(gclk_position),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .tick(tick),
@@ -172,11 +197,6 @@ module asrc_controller
     .read_position(read_position),
     .frame_pos(frame_pos)
   );
-
-  // t_n, the core time of the frame_start cycle
-  // It is held at zero in every other cycle, so the subtractors behind it
-  // stay still while the core time counts.
-  assign frame_core_time = frame_start ? core_time : 32'd0;
 
   // frame sequence, step 0 in the cycle of frame_start
   assign step_dt_in = divide_valid ? STEP_DT_IN_LATE : STEP_DT_IN;
@@ -235,10 +255,24 @@ module asrc_controller
     .product(product)
   );
 
+  // Presentation time clock
+  // The stamp, the time sum and the frame time load in four steps of the
+  // sequence, and only this gate clocks them.
+  assign presentation_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_TIME_CARRY) || (step == STEP_FRAME_TIME));
+
+  asrc_clock_gate u_presentation_gate (
+    .clk(gclk_control),
+    .enable(presentation_load),
+    .test_mode(test_mode),
+    .gated_clk(gclk_presentation)
+  );
+
   // stamp and reference taken at the start of the sequence, the age saturating
+  // t_n, the core time of the frame_start cycle, comes from the timer and is
+  // zero in every other cycle.
   assign stamp_difference = frame_core_time - stamp_time;
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_presentation) begin
     if (running && step == STEP_CAPTURE) begin
       stamp_age <= (stamp_difference[31:16] != 16'd0) ? 16'hFFFF : stamp_difference[15:0];
       frame_index <= stamp_frame;
@@ -246,7 +280,7 @@ module asrc_controller
   end
 
   // presentation time ref_ptp + LATENCY_NS + ((t_n - ref_core_time) * NS_PER_CYCLE >> 24)
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_presentation) begin
     if (running && step == STEP_CAPTURE) begin
       time_low <= {2'b00, ref_ptp_captured[31:0]} + {2'b00, config_fields.latency_ns};
       time_high <= ref_ptp_captured[63:32];
@@ -258,7 +292,7 @@ module asrc_controller
     end
   end
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_presentation) begin
     if (running && step == STEP_FRAME_TIME) begin
       frame_time <= {time_high, time_low[31:0]};
     end
@@ -337,7 +371,7 @@ module asrc_controller
     .input_arrival(input_arrival)
   );
 
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_position) begin
     if (!core_sreset_n) begin
       frame_count <= 32'd0;
     end else if (tick) begin

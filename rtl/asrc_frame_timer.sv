@@ -11,7 +11,11 @@ module asrc_frame_timer (
   input  logic        test_mode,
   input  logic [31:0] frame_step,
   input  logic [31:0] correction,
-  output logic [31:0] core_time,
+  input  logic        input_take,
+  input  logic        reference_take,
+  output logic [31:0] frame_core_time,
+  output logic [31:0] input_core_time,
+  output logic [31:0] reference_core_time,
   output logic [31:0] phase_held,
   output logic [31:0] step_held,
   output logic        every_edge,
@@ -20,6 +24,7 @@ module asrc_frame_timer (
   output logic        frame_start
 );
 
+  logic [31:0] core_time;
   logic [3:0]  time_low;
   logic [27:0] time_high;
   logic        time_carry;
@@ -129,6 +134,17 @@ module asrc_frame_timer (
       tick <= carry && !tick && !borrow;
     end
   end
+
+  // core time for the takers outside the timer
+  asrc_time_isolation u_time_isolation (
+    .core_time(core_time),
+    .frame_start(frame_start),
+    .input_take(input_take),
+    .reference_take(reference_take),
+    .frame_core_time(frame_core_time),
+    .input_core_time(input_core_time),
+    .reference_core_time(reference_core_time)
+  );
 
   // The read position moves at the tick and its window is checked in the
   // frame_check cycle, so frame_start follows with the frame flags ready.

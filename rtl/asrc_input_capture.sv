@@ -18,6 +18,7 @@ module asrc_input_capture
   input  logic [3:0]             ain_chan,
   input  logic [SAMPLE_W-1:0]    ain_data,
   input  logic [31:0]            core_time,
+  output logic                   time_request,
   output logic                   input_pending,
   output logic                   clock_enable,
   output logic                   ain_clock_enable,
@@ -144,9 +145,11 @@ module asrc_input_capture
   end
 
   // frame stamp
-  // The core time passes only with a sample, so the stamp subtractors below
+  // The frame timer passes the core time only while the FIFO offers a
+  // sample and holds it at zero otherwise, so the stamp subtractors below
   // stay still while the input is idle.
-  assign arrival_time = read_valid ? core_time : 32'd0;
+  assign time_request = read_valid;
+  assign arrival_time = core_time;
 
   always_ff @(posedge gclk_input) begin
     if (frame_begins) begin

@@ -60,6 +60,8 @@ module asrc_output_stage
   logic load_beat;
   logic store;
   logic gclk_held;
+  logic gclk_beat;
+  logic gclk_out_time;
   logic [SAMPLE_W-1:0] held_data [1:15];
   logic [SAMPLE_W-1:0] held_beat;
   logic dither_filling;
@@ -161,7 +163,24 @@ module asrc_output_stage
     end
   end
 
-  always_ff @(posedge gclk_output or negedge core_reset_n) begin
+  // The output word loads 16 times in a frame and its time once, so both
+  // have a clock of their own. The output gate stays open for the whole
+  // slot walk, idle frames included.
+  asrc_clock_gate u_beat_gate (
+    .clk(gclk_output),
+    .enable(load_beat),
+    .test_mode(test_mode),
+    .gated_clk(gclk_beat)
+  );
+
+  asrc_clock_gate u_out_time_gate (
+    .clk(gclk_output),
+    .enable(frame_take),
+    .test_mode(test_mode),
+    .gated_clk(gclk_out_time)
+  );
+
+  always_ff @(posedge gclk_beat or negedge core_reset_n) begin
     if (!core_reset_n) begin
       send_channel <= '0;
       out_chan <= '0;
@@ -182,14 +201,14 @@ module asrc_output_stage
     end
   end
 
-  always_ff @(posedge gclk_output) begin
+  always_ff @(posedge gclk_beat) begin
     if (load_beat) begin
       out_data <= load_held ? held_beat : slot_data;
     end
   end
 
   // frame_time is valid from cycle 64, and the first beat loads in cycle 70
-  always_ff @(posedge gclk_output) begin
+  always_ff @(posedge gclk_out_time) begin
     if (frame_take) begin
       out_time <= frame_time;
     end

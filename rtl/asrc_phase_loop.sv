@@ -14,7 +14,7 @@ module asrc_phase_loop (
   input  logic        ref_pulse,
   input  logic [31:0] ref_timecode,
   input  logic [63:0] ref_ptp_time,
-  input  logic [31:0] core_time,
+  input  logic [31:0] edge_core_time,
   input  logic [31:0] phase_held,
   input  logic [31:0] step_held,
   input  logic        every_edge,
@@ -26,6 +26,7 @@ module asrc_phase_loop (
   input  logic        update,
   input  logic        whole_now,
   input  logic        whole_next,
+  output logic        ref_rise,
   output logic        ref_event,
   output logic        capture_enable,
   output logic [31:0] correction,
@@ -38,7 +39,6 @@ module asrc_phase_loop (
   logic        correction_clock_enable;
   logic        gclk_correction;
   logic        ref_level;
-  logic        ref_rise;
   logic [31:0] edge_held;
   logic [3:0]  edge_time;
   logic        edge_every_cycle;
@@ -82,7 +82,7 @@ module asrc_phase_loop (
     end else if (ref_rise) begin
       ref_timecode_captured <= ref_timecode;
       ref_ptp_captured <= ref_ptp_time;
-      ref_core_time_captured <= core_time;
+      ref_core_time_captured <= edge_core_time;
     end
   end
 
@@ -93,7 +93,7 @@ module asrc_phase_loop (
     if (ref_rise) begin
       edge_held <= phase_held;
       edge_step <= step_held;
-      edge_time <= core_time[3:0];
+      edge_time <= edge_core_time[3:0];
       edge_every_cycle <= every_edge;
       edge_ref_phase <= ref_phase;
     end

@@ -2,7 +2,7 @@
 module asrc_read_position
   import asrc_pkg::*;
 (
-  input  logic              gclk_control,
+  input  logic              gclk_position,
   input  logic              core_reset_n,
   input  logic              core_sreset_n,
   input  logic              tick,
@@ -23,7 +23,7 @@ module asrc_read_position
   assign fraction_sum = {1'b0, position[POS_FRAC_W-1:0]} + {1'b0, incr[POS_FRAC_W-1:0]};
   assign pointer_sum = position[55:POS_FRAC_W] + {13'd0, incr[INCR_W-1:POS_FRAC_W]} + {15'd0, fraction_sum[POS_FRAC_W]};
 
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
+  always_ff @(posedge gclk_position or negedge core_reset_n) begin
     if (!core_reset_n) begin
       position <= 56'd0;
     end else if (tick) begin
@@ -34,7 +34,7 @@ module asrc_read_position
   end
 
   // sequence number, rd_ptr[7:0], p and f of the latest frame that runs
-  always_ff @(posedge gclk_control) begin
+  always_ff @(posedge gclk_position) begin
     if (!core_sreset_n) begin
       frame_pos <= 32'd0;
     end else if (frame_check && frame_runs) begin
