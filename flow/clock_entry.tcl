@@ -105,8 +105,13 @@ foreach inst $gathered {
 # toggle, stands between those gates instead: its output switches on every
 # other edge, and from the rows its nets to the two gates, with their
 # repair buffers, drew 51 uW in idle (route-23).
+# The logic between the toggle and the gates goes with it: left where
+# global placement put it, the enable's OR with the joint reset stood 280 um
+# west, and that net with its repair buffers drew 49 uW in idle (release
+# 1.0).
 foreach inst $gathered {
   set enabled {}
+  set between {}
   set nets [list [output_net $inst]]
   for {set level 0} {$level < 4} {incr level} {
     set next {}
@@ -118,6 +123,7 @@ foreach inst $gathered {
         if {$load in $gates && [[$iterm getMTerm] getName] eq "GATE"} {
           if {$load ni $enabled} { lappend enabled $load }
         } elseif {![regexp $::env(FLOP_REGEX) [[$load getMaster] getName]]} {
+          if {$load ni $between} { lappend between $load }
           lappend next [output_net $load]
         }
       }
@@ -131,8 +137,15 @@ foreach inst $gathered {
     set x [expr {$x + [[$gate getBBox] xCenter]}]
     set y [expr {$y + [[$gate getBBox] yCenter]}]
   }
-  $inst setLocation [expr {int($x / [llength $enabled])}] [expr {int($y / [llength $enabled])}]
-  utl::info FLW 967 "[string map {\\ {}} [$inst getName]] placed between the [llength $enabled] root gates it enables"
+  set x [expr {int($x / [llength $enabled])}]
+  set y [expr {int($y / [llength $enabled])}]
+  $inst setLocation $x $y
+  foreach cell $between {
+    if {[$cell getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 967 "[string map {\\ {}} [$inst getName]] and [llength $between] cells of its enables placed between the [llength $enabled] root gates it enables"
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -140,7 +153,7 @@ utl::info FLW 964 "[llength $gathered] always-on registers and gates gathered be
 
 set cluster_x [expr {$gate_x + $::env(GATHER_OFFSET_X) + $columns * $::env(GATHER_PITCH_X) / 2.0}]
 set cluster_y [expr {$gate_y - $::env(GATHER_OFFSET_Y) - ($index / $columns) * $pitch_y / 2.0 / $dbu}]
-insert_buffer -load_pins $free_pins -buffer_cell $::env(CLOCK_ENTRY_CELL) \
+insert_buffer -load_pins $free_pins -buffer_cell $::env(CLOCK_FREE_CELL) \
   -location [list $cluster_x $cluster_y] -buffer_name clock_free -net_name clock_free
 set free [named_inst clock_free]
 set_dont_touch [list [$entry getName] [$repeater getName] [$free getName]]
