@@ -29,7 +29,7 @@ FLOW_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/base
 FLOW_REPORTS := $(STAGES)/flow/reports/sky130hd/$(DESIGN)/base
 FLOW_LOGS := $(STAGES)/flow/logs/sky130hd/$(DESIGN)/base
 FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl flow/fastroute.tcl
-PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl
+PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl flow/pins_release_1_0.tsv
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
   flow/global_route_repair.tcl flow/port_skew.tcl tools/layout_commands.tcl

@@ -60,15 +60,10 @@ export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/pdn_pins.tcl
 export CLOCK_CORRIDOR = 10
+# Every signal pin is fixed at its release 1.0 position before the stock
+# pin placement, which then finds nothing left to place.
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
-# Clock pins, width and length in um; clk_ain's, on the west edge, in x
-# and y, and the height of its centre. A clk_ain pin 4 um high (route-15)
-# gave a placement whose global route failed after repair.
-export CLOCK_PIN_SIZE = 0.6 2.0
-export CLOCK_AIN_PIN_SIZE = 2.0 0.6
-export CLOCK_AIN_PIN_Y = 1405.22
-export IO_PLACER_H = met3
-export IO_PLACER_V = met2
+export PIN_TABLE = $(PROJECT)/flow/pins_release_1_0.tsv
 
 # Placement
 export PLACE_DENSITY = 0.55

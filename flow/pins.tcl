@@ -1,59 +1,48 @@
-# Pins by edge, as the port table places them
+# Signal pins at the positions of release 1.0
 
-global block dbu
 set block [ord::get_db_block]
+
+# Pin table
+set rows [dict create]
+set table [open $::env(PIN_TABLE)]
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign [split $line \t] name direction layer x0 y0 x1 y1
+  if {$name eq "pin"} continue
+  dict set rows $name [list $layer $x0 $y0 $x1 $y1]
+}
+close $table
+
+# Ports against the table
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $rows [$bterm getName]]} { lappend unlisted [$bterm getName] }
+}
+if {[llength $unlisted]} {
+  utl::error FLW 932 "[llength $unlisted] ports not in $::env(PIN_TABLE): [lrange $unlisted 0 9]"
+}
+set absent {}
+foreach name [dict keys $rows] {
+  if {[$block findBTerm $name] eq "NULL"} { lappend absent $name }
+}
+if {[llength $absent]} {
+  utl::error FLW 933 "[llength $absent] pins of $::env(PIN_TABLE) are no ports of the design: [lrange $absent 0 9]"
+}
+
+# Placement
+# place_pin centres a pin on the database grid, so the met2 pins of 0.485 um
+# (the least length for met2's area) came out 2 nm outside the die. Each
+# box is therefore set to the table's rect once the pin is placed.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-
-proc ports {pattern} {
-  global block
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-  }
-  if {![llength $names]} { utl::error FLW 931 "no port matches $pattern" }
-  return $names
+dict for {name row} $rows {
+  lassign $row layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [format %.4f [expr {($x0 + $x1) / 2.0}]] [format %.4f [expr {($y0 + $y1) / 2.0}]]] \
+    -pin_size [list [format %.4f [expr {$x1 - $x0}]] [format %.4f [expr {$y1 - $y0}]]]
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set tech_layer [$box getTechLayer]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $tech_layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
 }
-
-# Clock entries on the upper routing layers
-# clk_core comes in from the north between the second and third history
-# SRAMs, right above the root gates.
-set gap_x {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [regexp $::env(HISTORY_SRAM_REGEX) [string map {\\ {}} [$inst getName]]]} {
-    set box [$inst getBBox]
-    if {[$box yMin] > [[$block getCoreArea] yCenter]} { lappend gap_x [list [$box xMin] [$box xMax]] }
-  }
-}
-set gap_x [lsort -integer -index 0 $gap_x]
-set entry_x [expr {([lindex $gap_x 1 1] + [lindex $gap_x 2 0]) / 2.0 / $dbu}]
-# The two clock inputs have pins of twice the minimum width, as wide as
-# the root clock rule's wires, which otherwise narrowed to the pin for 1.2
-# to 1.5 um. clk_ain enters from the west beside the audio inputs.
-place_pin -pin_name clk_core -layer met4 -location [list $entry_x $die_y1] -pin_size $::env(CLOCK_PIN_SIZE) \
-  -force_to_die_boundary
-place_pin -pin_name clk_cfg_out -layer met4 -location [list $entry_x 0] -force_to_die_boundary
-place_pin -pin_name clk_ain -layer met3 -location [list 0 $::env(CLOCK_AIN_PIN_Y)] \
-  -pin_size $::env(CLOCK_AIN_PIN_SIZE) -force_to_die_boundary
-
-# West: audio in
-set_io_pin_constraint -pin_names [concat [ports ain_*] rst_ain_n] -region left:*
-
-# North: reference
-# The history SRAMs cover the north edge east of the west column, and the
-# pin placer gathered the reference pins over the gap that also carries the
-# clock trunk, where global routing then overflowed. They stand over the
-# west column, where the controller takes them.
-set west_column [format %.2f [expr {[lindex $gap_x 0 0] / double($dbu) - 10}]]
-set_io_pin_constraint -pin_names [concat [ports ref_*] rst_core_n] -region top:10-$west_column
-
-# East: output frames
-set_io_pin_constraint -pin_names [ports out_*] -region right:*
-
-# South: test in the west part, configuration east of it
-set_io_pin_constraint -pin_names [concat [ports scan_*] test_mode] -region bottom:20-200
-set_io_pin_constraint -pin_names [concat [ports cfg_*] rst_cfg_n] \
-  -region bottom:220-[format %.2f [expr {$die_x1 - 20}]]
