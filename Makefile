@@ -419,9 +419,12 @@ $(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%:
 	@$(call handoff_sdc,$*,func)
 	@$(call handoff_sdc,$*,shift)
 
-# Ports of every view against the RTL, then every SDC read alone by sta
+# Ports of every view against the RTL and pins of the abstract against
+# release 1.0's pin table, then every SDC read alone by sta
+PIN_TABLE := flow/pins_release_1_0.tsv
 handoff-check:
 	python3 scripts/check_handoff.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --lef $(HANDOFF)/$(DESIGN).lef \
+	  --pin-table $(PIN_TABLE) --faults \
 	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
 	  --netlist $(HANDOFF)/$(DESIGN).v --pg-netlist $(HANDOFF)/$(DESIGN).pg.v \
 	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \

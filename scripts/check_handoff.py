@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Ports of the hand-off views against the RTL top"""
+"""Ports of the hand-off views against the RTL top, and pins against the pin table"""
 
 import argparse
 import os
 import re
 import sys
+import tempfile
+
+from pin_table import LefError, read_macro, read_table
 
 SUPPLIES = {"VDD": "inout", "VSS": "inout"}
+PIN_TOLERANCE = 0.005
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
               "I": "input", "O": "output", "B": "inout"}
 
@@ -121,22 +125,85 @@ def compare(view, found, expected, faults):
     return not (missing or extra or turned)
 
 
+def pin_faults(lef, top, table):
+    """Signal pins of an abstract against the pin table: names, layers and rects."""
+    try:
+        wanted = read_table(table)
+        _, pins = read_macro(lef, top)
+    except (LefError, OSError) as error:
+        return [f"can't compare the pins: {line}" for line in str(error).splitlines()]
+    found = {pin["name"]: pin["shapes"] for pin in pins if pin["use"] not in ("POWER", "GROUND")}
+    faults = [f"pin {name} is missing" for name in sorted(set(wanted) - set(found))]
+    faults += [f"pin {name} is not in the table" for name in sorted(set(found) - set(wanted))]
+    for name in sorted(set(wanted) & set(found)):
+        layer, rect, _ = wanted[name]
+        if len(found[name]) != 1:
+            faults.append(f"pin {name} has {len(found[name])} shapes, not one")
+            continue
+        shape_layer, text, shape = found[name][0]
+        if shape_layer != layer:
+            faults.append(f"pin {name} on {shape_layer}, not {layer}")
+        if any(abs(value - expected) > PIN_TOLERANCE + 1e-9 for value, expected in zip(shape, rect)):
+            faults.append(f"pin {name} at {' '.join(text)}, not {' '.join(str(round(value, 4)) for value in rect)}")
+    return faults
+
+
+def spoiled_pin_copies(lef, table, folder):
+    """Copies of the abstract with the table's first pin moved 0.5 um along its edge, on another layer, or left out."""
+    name, (layer, _, side) = next(iter(read_table(table).items()))
+    lines = open(lef).read().splitlines(keepends=True)
+    start = next((index for index, line in enumerate(lines) if line.split()[:2] == ["PIN", name]), None)
+    if start is None:
+        return name, {}
+    end = next((index for index in range(start, len(lines)) if lines[index].split()[:2] == ["END", name]), None)
+    if end is None:
+        return name, {}
+    block = "".join(lines[start:end + 1])
+    other = {"met2": "met3", "met3": "met2", "met4": "met3"}.get(layer, "met2")
+    step = (0, 0.5) if side in ("west", "east") else (0.5, 0)
+
+    def move(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        moved = (x0 + step[0], y0 + step[1], x1 + step[0], y1 + step[1])
+        return match.group(1) + " ".join(f"{value:.4f}" for value in moved) + " ;"
+
+    texts = {
+        "moved": re.sub(r"(RECT\s+)(\S+\s+\S+\s+\S+\s+\S+)\s*;", move, block, count=1),
+        "relayered": re.sub(rf"(PORT\s+LAYER\s+){layer}\b", rf"\g<1>{other}", block, count=1),
+        "dropped": "",
+    }
+    copies = {}
+    head, tail = "".join(lines[:start]), "".join(lines[end + 1:])
+    for label, text in texts.items():
+        if text == block:
+            continue
+        path = os.path.join(folder, f"spoiled_{label}.lef")
+        with open(path, "w") as out:
+            out.write(head + text + tail)
+        copies[label] = path
+    return name, copies
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--pin-table", help="signal pins of the abstract, as scripts/pin_table.py writes them")
+    parser.add_argument("--lib", nargs="*", default=[])
+    parser.add_argument("--netlist")
     parser.add_argument("--pg-netlist")
     parser.add_argument("--spef", nargs="*", default=[])
     parser.add_argument("--other", nargs="*", default=[], help="views checked only for being there")
+    parser.add_argument("--faults", action="store_true",
+                        help="also compare three spoiled copies of the abstract with the pin table, which must fail")
     args = parser.parse_args()
+    if args.faults and not args.pin_table:
+        parser.error("--faults needs --pin-table")
 
     faults = []
-    views = [args.lef, *args.lib, args.netlist, *args.spef, *args.other]
-    if args.pg_netlist:
-        views.append(args.pg_netlist)
+    views = [args.lef, *args.lib, *args.spef, *args.other]
+    views += [path for path in (args.netlist, args.pg_netlist, args.pin_table) if path]
     for path in views:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             faults.append(f"{path}: missing or empty")
@@ -149,19 +216,50 @@ def main():
     with_supplies = {**expected, **SUPPLIES}
     checks = [(args.lef, lef_pins(args.lef, args.top), with_supplies)]
     checks += [(lib, liberty_pins(lib, args.top), expected) for lib in args.lib]
-    checks.append((args.netlist, netlist_ports(args.netlist, args.top), expected))
+    if args.netlist:
+        checks.append((args.netlist, netlist_ports(args.netlist, args.top), expected))
     if args.pg_netlist:
         checks.append((args.pg_netlist, netlist_ports(args.pg_netlist, args.top), with_supplies))
     checks += [(spef, spef_ports(spef), expected) for spef in args.spef]
 
+    passed = 0
     for view, found, wanted in checks:
         if compare(view, found, wanted, faults):
             print(f"ok: {view}: {len(found)} ports")
+            passed += 1
+    failed = len(checks) - passed
+
+    # Pins against the table
+    if args.pin_table:
+        differences = pin_faults(args.lef, args.top, args.pin_table)
+        faults += [f"{args.lef}: {difference}" for difference in differences]
+        if differences:
+            failed += 1
+        else:
+            print(f"ok: {args.lef}: {len(read_table(args.pin_table))} signal pins as in {args.pin_table}")
+            passed += 1
+
+    # Spoiled copies of the abstract, each of which must differ from the table
+    if args.faults:
+        with tempfile.TemporaryDirectory() as folder:
+            try:
+                name, copies = spoiled_pin_copies(args.lef, args.pin_table, folder)
+            except (LefError, OSError) as error:
+                name, copies = None, {}
+                print(f"FAIL: no spoiled copies: {error}")
+            for label in ("moved", "relayered", "dropped"):
+                differences = pin_faults(copies[label], args.top, args.pin_table) if label in copies else []
+                if any(f"pin {name} " in difference for difference in differences):
+                    print(f"ok: the {label} copy fails ({differences[0]})")
+                    passed += 1
+                else:
+                    faults.append(f"the {label} copy of {args.lef} " +
+                                  ("could not be made" if label not in copies else f"does not fail on pin {name}"))
+                    failed += 1
+
     for fault in faults:
         print(f"FAIL: {fault}")
-    print(f"{len(checks) - len({fault.split(':')[0] for fault in faults})} passed, "
-          f"{len({fault.split(':')[0] for fault in faults})} failed: "
-          f"{len(expected)} port bits of {args.top} in {args.rtl}")
+    print(f"{passed} passed, {failed} failed: {len(expected)} port bits of {args.top} in {args.rtl}")
     return 1 if faults else 0
 
 

@@ -181,7 +181,7 @@ def signal_pins(path, macro):
 
 
 def read_table(path):
-    """Rows of a pin table by pin name, with the rect in um."""
+    """Rows of a pin table by pin name: layer, rect in um and edge."""
     rows = {}
     header = None
     with open(path) as table:
@@ -198,7 +198,7 @@ def read_table(path):
                 raise LefError(f"{path}:{number}: {len(fields)} columns")
             name, direction, layer, *rect, side = fields
             try:
-                rows[name] = (layer, [float(value) for value in rect])
+                rows[name] = (layer, [float(value) for value in rect], side)
             except ValueError:
                 raise LefError(f"{path}:{number}: a rect that is not numbers")
     if not rows:
