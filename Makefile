@@ -29,7 +29,7 @@ FLOW_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/base
 FLOW_REPORTS := $(STAGES)/flow/reports/sky130hd/$(DESIGN)/base
 FLOW_LOGS := $(STAGES)/flow/logs/sky130hd/$(DESIGN)/base
 FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl flow/fastroute.tcl
-PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl
+PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl flow/pins_release_1_0.tsv
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
   flow/global_route_repair.tcl flow/port_skew.tcl tools/layout_commands.tcl
@@ -419,9 +419,12 @@ $(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%:
 	@$(call handoff_sdc,$*,func)
 	@$(call handoff_sdc,$*,shift)
 
-# Ports of every view against the RTL, then every SDC read alone by sta
+# Ports of every view against the RTL and pins of the abstract against
+# release 1.0's pin table, then every SDC read alone by sta
+PIN_TABLE := flow/pins_release_1_0.tsv
 handoff-check:
 	python3 scripts/check_handoff.py --top $(DESIGN) --rtl rtl/$(DESIGN).sv --lef $(HANDOFF)/$(DESIGN).lef \
+	  --pin-table $(PIN_TABLE) --faults \
 	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
 	  --netlist $(HANDOFF)/$(DESIGN).v --pg-netlist $(HANDOFF)/$(DESIGN).pg.v \
 	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
