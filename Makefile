@@ -263,7 +263,8 @@ LAYOUT_SPEF := $(CHECKS)/layout/$(DESIGN)_tt_025C_1v80.spef
 TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
-checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof
+checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
+  check-port-trace
 
 # Mutants that the sign-off's bench cannot catch from the ports: the idle run
 # with the SRAM macros watched (sign-off mutants 20 and 23), and the proof
@@ -274,6 +275,13 @@ check-idle-srams:
 
 check-mutant-proof:
 	tests/interpolator_mutant_proof.sh $(CHECKS)/mutant_proof
+
+# Port function against release 1.0: each run of the sign-off's bench is
+# traced at the design's ports on the RTL of 1.0 and on the working RTL, and
+# the traces must agree in every value.
+.PHONY: check-port-trace
+check-port-trace:
+	tests/port_trace.sh $(CHECKS)/port_trace
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
 # POWER_SOURCES=--write rewrites them.
