@@ -278,10 +278,14 @@ check-mutant-proof:
 
 # Port function against release 1.0: each run of the sign-off's bench is
 # traced at the design's ports on the RTL of 1.0 and on the working RTL, and
-# the traces must agree in every value.
-.PHONY: check-port-trace
+# the traces must agree in every value. The fault target shows the check
+# failing on a scratch copy with out_chan[0] inverted outside its beats.
+.PHONY: check-port-trace check-port-trace-fault
 check-port-trace:
 	tests/port_trace.sh $(CHECKS)/port_trace
+
+check-port-trace-fault:
+	tests/port_trace_fault.sh $(CHECKS)/port_trace_fault
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
 # POWER_SOURCES=--write rewrites them.
