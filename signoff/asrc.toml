@@ -19,6 +19,21 @@ sdc = ["constraints/asrc_func.sdc"]
 name = "shift"
 sdc = ["constraints/asrc_shift.sdc"]
 
+# Runs at the edges of idle: samples as the input gates close, reference
+# pulses around ticks, resets and register access in idle, and long idle
+[[extra_bench]]
+top = "asrc_idle_tb"
+files = ["model/asrc_model_pkg.sv", "tb/asrc_tb_if.sv", "tb/asrc_tb_pkg.sv", "tests/asrc_idle_tb.sv"]
+plusargs = [
+  "+test=idle_wake +limit_ns=1200000",
+  "+test=idle_reference +limit_ns=800000",
+  "+test=idle_resets +limit_ns=600000",
+  "+test=idle_registers +limit_ns=800000",
+  "+test=idle_resume +limit_ns=2500000",
+  "+test=idle_hold +limit_ns=2500000",
+  "+test=test_mode +limit_ns=100000",
+]
+
 # The kit's SRAM Liberty limits the address and mask slew to 0.04 ns, which
 # no driving cell meets; the long-life copy drops it and the SDC's limits hold.
 [[timing.macro_pin]]
