@@ -570,7 +570,7 @@ package asrc_idle_tb_pkg;
       vif.drive_cfg_wvalid = 1'b0;
       vif.drive_cfg_arvalid = 1'b0;
       if (!taken) begin
-        asrc_errors::report($sformatf("AXI %s of 0x%04h not accepted", write ? "write" : "read", address));
+        asrc_errors::report($sformatf("AXI access to 0x%04h not accepted", address));
         return;
       end
       access.handshake_cycle = vif.core_cycle;
@@ -604,12 +604,11 @@ package asrc_idle_tb_pkg;
       handshake = access.handshake_cycle;
       response_due = address >= WINDOW_EVEN ? 3 : 1;
       if (access.response != OKAY) begin
-        asrc_errors::report($sformatf("%s: %s of 0x%04h answered %0d", when, write ? "write" : "read", address,
-                                      access.response));
+        asrc_errors::report($sformatf("%s: access to 0x%04h answered %0d", when, address, access.response));
       end
       if (access.ready_edges != 2 || access.response_edges != response_due) begin
-        asrc_errors::report($sformatf("%s: %s of 0x%04h offered in clk_cfg cycle n (clk_core cycle %0d): ready in n+%0d and the response from n+%0d, expected n+1 and n+%0d",
-                                      when, write ? "write" : "read", address, access.offer_cycle,
+        asrc_errors::report($sformatf("%s: access to 0x%04h offered in clk_cfg cycle n (clk_core cycle %0d): ready in n+%0d and the response from n+%0d, expected n+1 and n+%0d",
+                                      when, address, access.offer_cycle,
                                       access.ready_edges - 1, access.ready_edges + access.response_edges - 1,
                                       response_due + 1));
       end
@@ -929,17 +928,20 @@ package asrc_idle_tb_pkg;
     function void check_periods(int first_tick, int last_tick, real frame_period_ain, string when);
       real expected;
       int seen;
+      int reports;
       expected = 16.0 * frame_period_ain * ain_period / core_period;
       seen = 0;
+      reports = 0;
       for (int tick = first_tick; tick <= last_tick; tick++) begin
         if (!tick_status.exists(tick) || tick_status[tick].input_period == 0) begin
           continue;
         end
         seen++;
-        if (real'(tick_status[tick].input_period) < $floor(expected)
-            || real'(tick_status[tick].input_period) > $ceil(expected)) begin
+        if ((real'(tick_status[tick].input_period) < $floor(expected)
+             || real'(tick_status[tick].input_period) > $ceil(expected)) && reports < 4) begin
           asrc_errors::report($sformatf("%s: tick %0d: INPUT_PERIOD %0d, the sender gives %0.2f", when, tick,
                                         tick_status[tick].input_period, expected));
+          reports++;
         end
       end
       if (seen < 3) begin
@@ -1693,6 +1695,11 @@ package asrc_idle_tb_pkg;
       for (int id = first_id; id < source_count && locking_tick > 0; id++) begin
         if (core_edge_after(source_stamp[id], 1) > entry_cycle) begin
           stamped++;
+          if (stamped == 16 || stamped == 17) begin
+            $display("resume: input frame %0d since the STOPPED tick of cycle %0d taken in cycle %0d, LOCKING from the tick of cycle %0d",
+                     stamped, entry_cycle, core_edge_after(source_stamp[id], 1),
+                     tick_cycle[locking_tick] - STROBE_AFTER_TICK);
+          end
           if (stamped == 17) begin
             if (!(tick_cycle[locking_tick] - STROBE_AFTER_TICK >= core_edge_after(source_stamp[id], 1) - 2
                   && tick_cycle[locking_tick - 1] - STROBE_AFTER_TICK <= core_edge_after(source_stamp[id], 1) + 12)) begin
