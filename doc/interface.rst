@@ -9,7 +9,9 @@ including what happens where two requests meet and around each reset. The
 numeric formats, loops and frame schedule behind it are in *Fulda-ASRC
 specification*. Bench runs are named by their plusargs (``test=NAME``), and
 every run named here passed on the RTL and, in the sign-off of route-21, on
-the synthesized and routed netlists.
+the synthesized and routed netlists. The runs whose names begin with
+``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``), which the
+sign-off runs on the RTL only.
 
 Ports
 -----
@@ -559,9 +561,13 @@ valid signal is high while ``rst_core_n`` or ``rst_cfg_n`` is low, that
        and RATIO_HI read their reset values.
 
 No run asserts ``rst_core_n`` with a beat on the output port or a register
-access in the two cycles after the fall, cuts a window write, asserts
-``rst_cfg_n`` during an AXI access, holds ``ref_pulse`` high across a reset,
-or checks at which clk_ain edge the first sample is taken.
+access in the two cycles after the fall, cuts a window write, or asserts
+``rst_cfg_n`` during an AXI access. ``test=idle_resets`` applies each reset
+alone in idle. It holds ``ref_pulse`` high as ``rst_core_n`` ends, and the
+edge is captured in the first cycle out of reset. It places channel 0 at the
+first and then the second clk_ain edge after ``rst_core_n`` rises (dropped,
+then taken), and at the second and then the third after ``rst_ain_n`` rises
+(dropped, then taken).
 
 Where requests meet
 -------------------
@@ -606,8 +612,10 @@ Where requests meet
      - The new step counts from the next clk_core cycle, and ticks fall on
        the same cycles as with an add in every cycle.
      - Every run writes FRAME_STEP with the timer running, and
-       ``test=reference`` checks the intervals of later frames. No run
-       checks the tick cycles around the write itself.
+       ``test=reference`` checks the intervals of later frames.
+       ``test=idle_registers`` and ``test=idle_resets`` check every tick
+       after a write in idle and after the configuration reset against an
+       add in every cycle.
    * - Window access and a sequencer read of the same bank in one cycle
      - The sequencer has the cycle and the access takes the next one.
      - Runs that load coefficients after the reset (``test=workload`` and the
@@ -622,7 +630,8 @@ Where requests meet
      - The coefficient gate opens for the access alone, and the access is
        served at once.
      - ``test=idle`` (1,024 words written and read back in IDLE, with no
-       MAC pass)
+       MAC pass); ``test=idle_registers`` (words around ticks, answered two
+       clk_cfg cycles after a register access would be)
    * - History write and a MAC read of the same SRAM
      - The MAC read has the cycle, and the write waits in its SRAM's
        4-entry queue. A fifth waiting sample is dropped and sets
@@ -644,4 +653,5 @@ Where requests meet
      - ``test=backpressure``
    * - A pulse edge in a tick cycle or the cycle after it
      - The phase error is measured net of that tick's correction.
-     - none (``test=reference`` sends its pulses near cycles 220 and 250)
+     - ``test=idle_reference`` (in idle, edges from two cycles before to
+       two cycles after the tick that applies a correction)
