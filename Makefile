@@ -267,8 +267,9 @@ checks: check-scan check-xprop check-gating check-power check-power-sources chec
   check-port-trace
 
 # Mutants that the sign-off's bench cannot catch from the ports: the idle run
-# with the SRAM macros watched (sign-off mutants 20 and 23), and the proof
-# that mutant 19 equals the design
+# with the SRAM macros watched (sign-off mutants 21 and 24 of the draw of
+# release 1.1), and the proof
+# that mutant 20 equals the design
 .PHONY: check-idle-srams check-mutant-proof
 check-idle-srams:
 	SIMULATE=$(SIMULATE) tests/idle_srams.sh $(CHECKS)/idle_srams "$(KIT_MODELS)" $(SRAM_MODEL)

@@ -198,5 +198,95 @@ idle stops the SRAM clocks of the MAC array and the coefficient store and
 deselects the SRAMs. The watch sits outside the sign-off's bench, which may
 not reach inside the design, so the sign-off still counts both mutants as
 survivors. No check holds the output gates or the history write path closed
-in idle. The idle-power rework after the review changed what runs in idle
-and has had no review of its own yet.
+in idle. The idle-power rework of release 1.0 (the frame timer's box, the
+always-on registers gathered beside the root gates) changed only the layout.
+The idle change of release 1.1, which changes the RTL, had the review below.
+
+Review of the idle change
+-------------------------
+
+Release 1.1 adds four local clock gates (presentation and position behind
+the control gate, beat and output time behind the output gate) and an
+isolation unit that hands the core time to its takers only while they may
+load it. Before the RTL was written, the changed plan was reviewed against
+the requirements alone, with the cases that the change touches worked
+through cycle by cycle: ``ain_valid`` and ``ref_pulse`` as a gate closes and
+in the cycle after, a reset of each domain in idle, configuration accesses
+in idle, the first frame after idle, the loops' hold across a long idle, and
+scan and ``test_mode`` with the new gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A core reset in idle, between two frame sequences: the position
+       gate opens for the synchronous reset, but the plan listed no reset
+       term for the control gate above it, so ``FRAME_COUNT`` and
+       ``FRAME_POS`` would keep their old values after the reset.
+     - high
+     - The control gate opens for the core reset (its enable always had
+       the term; the plan now lists it), and the rule is stated: every gate
+       above a register with a synchronous core reset opens for that
+       reset.
+     - ``test=idle_resets`` of the idle bench (``tests/asrc_idle_tb.sv``):
+       each reset alone in idle, with the RO and RW values read after it
+       and an access in the first cycle after it; it passes on the RTL of
+       release 1.1 and of 1.0
+   * - I2
+     - The change was not shown to reach 15%: every saving in the active
+       frames also lowers full load, so the idle cut must be 0.160 mW, and
+       the reviewer's estimate was 0.127 mW (15.5%).
+     - high
+     - Measured on the routed netlist instead of estimated; the scan
+       stitch and repair buffers of the always-on outputs and the root
+       gates' spacing were taken in as layout steps of the same change.
+     - ``make check-power`` and ``make power-breakdown`` on the routed
+       netlist of each run, route-37 to route-41 (run record *Route-37 to
+       route-41: idle power under 15% for release 1.1*)
+   * - I3
+     - Registers of the output stage that load neither with a beat nor with
+       a taken frame (``out_wck_strobe``, the frame-dropped toggle, the take
+       flag) would lose their loads behind the new gates.
+     - medium
+     - They stay on the output gate itself, and the plan names them.
+     - ``test=backpressure`` (frame dropped), every run's strobe check,
+       and the port-trace comparison (``make check-port-trace``)
+   * - I4
+     - A reference pulse inside the frame sequence could pair the old
+       ``ref_core_time`` with the new ``ref_ptp`` if the time sum read
+       ``REF_PTP`` at step 17.
+     - medium
+     - No fault in the design: both are read in the ``frame_start`` cycle
+       with t_n; the plan now says so and defines step 0 as that cycle.
+     - ``test=idle_reference`` of the idle bench: 59 pulse edges from two
+       cycles before a tick to 400 after it, with ``out_time`` of every
+       frame predicted to the nanosecond; passes on the RTL of 1.1 and 1.0
+   * - I5
+     - The presentation gate opens only at steps 0, 17, 18 and 64, so a
+       register behind it with a reset would miss it; "step" was undefined.
+     - low
+     - Those registers have no reset and load before use in every frame;
+       step 0 is the ``frame_start`` cycle.
+     - the bench runs and the four-state simulation of ``make check-xprop``
+   * - I6
+     - 93 output port registers move one gate deeper, about 0.35 to 0.45 ns
+       later at ss, against the 0.5 ns port-skew limit.
+     - low
+     - The port-skew step moves a late nested gate's clock pin up its
+       parent tree.
+     - the sign-off's port-skew check of each run (0.159 to 0.269 ns at ss
+       on route-37 to route-41, 0 of 708 to 710 port registers over)
+
+The review found no fault in: ``ain_valid`` at the audio input gate's
+closing and the cycle after, the input stamp copy keyed on the same FIFO
+signal as the pop, ``ref_pulse`` at the reference gate's closing and after a
+reset, ``rst_ain_n`` and ``rst_cfg_n`` alone in idle, AXI reads in idle,
+the first frame after idle, the wraps of the frame count and the core time
+in a long idle, scan shift with all 20 gates open by ``test_mode``, the
+enable timing of the local gates, and the cycles of the idle beats.

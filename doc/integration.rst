@@ -88,13 +88,11 @@ gates, and ``clk_cfg_out`` leaves on met4 at the same x on the south edge.
 to take clock wires at the double width of the long-life clock rule. The chip
 should route both clocks at that width.
 
-The chip must take the pin positions from the release build's abstract.
-Every signal pin of the release build stands where it stood in route-31,
-the previous release, as a comparison of the two routed DEFs shows. Against
-route-21 that placement moved 234 of the 354 signal pins: the outputs on the
-east edge, the configuration bus on the south edge, and the audio input and
-``rst_ain_n`` on the west edge. The north pins, the clock pins and the test
-ports stay where they were.
+Every signal pin keeps release 1.0's position, layer and size. The flow
+places each pin from a table written from release 1.0's abstract
+(``flow/pins_release_1_0.tsv``), and ``make handoff-check`` compares the
+abstract of each build with that table to 0.005 um, so a chip routed to
+release 1.0's abstract connects to release 1.1 unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 

@@ -611,7 +611,9 @@ The presentation time of frame ``n`` is
 
 where ``NS_PER_CYCLE`` is unsigned 8.24 (13.333 ns is 0x0D555555) and
 ``ref_ptp`` and ``ref_core_time`` are those of the last reference pulse (zero
-before the first). It is the same for the 16 beats of a frame.
+before the first). Both are read in the ``frame_start`` cycle, together with
+t_n, so a pulse later in the frame's sequence counts from the next frame on.
+It is the same for the 16 beats of a frame.
 
 Output stage
 ------------
@@ -645,7 +647,7 @@ timer, the synchronizers and the gate enables see a clock.
      - clk_core
      - controller loops and time computation, idle detector, status registers
      - frame tick, registered reference pulse, first pending sample after a
-       tick, busy
+       tick, busy, core reset
    * - reference
      - clk_core
      - reference captures and phase error
@@ -706,9 +708,15 @@ is not a crossing, and it runs on the input gate, which the core reset opens
 and the flush holds open. The two configuration reset synchronizers run on
 the divided clock ahead of the activity gate.
 
-Two more local gates sit behind the control gate, because the control gate
+Four more local gates sit behind the control gate, because the control gate
 stays open for the whole frame sequence while most of its registers load in
-a few cycles of it:
+a few cycles of it. Each opens in every cycle in which one of its registers
+loads, so its registers see the same loads as on the control gate. The
+sequence counts its steps from the ``frame_start`` cycle, which is step 0
+(cycle -1 of the frame), so the frame time loads at step 64 in cycle 63. The
+registers behind the presentation gate have no reset, and each loads before
+it is used in every frame. Every gate above a register with a synchronous
+core reset opens for that reset, the control gate included.
 
 .. list-table::
    :header-rows: 1
@@ -722,25 +730,49 @@ a few cycles of it:
    * - correction
      - phase correction, remaining error, ``ref_seen``
      - registered reference event, tick, loop update, core reset
+   * - presentation
+     - presentation time sum, frame time, stamp age, frame index
+     - sequence steps 0, 17, 18 and 64 (capture, time sum, time carry,
+       frame time), while the sequence runs
+   * - position
+     - read position, frame position, frame count
+     - tick, ``frame_check``, recentre, core synchronous reset
 
-In idle the core time still changes on every clock, so no subtractor may take
-it directly. The core time reaches the t_n subtractors only in the
-``frame_start`` cycle and the stamp subtractors only while the FIFO offers a
-sample, and is zero otherwise. The timer phase is never formed in the frame
-timer, because the product of the block offset and ``FRAME_STEP`` would follow
-the core time. The pulse edge captures the held phase, the held step, the low
-four bits of the core time, the every-cycle flag and ``REF_PHASE``, and the
-phase and its error are formed from these captures.
+In idle the core time still changes on every clock, so no logic outside the
+frame timer may take it directly. A small isolation unit beside the timer,
+which synthesis keeps as a unit of its own, hands the core time on to three
+takers and holds each copy at zero otherwise: to the t_n subtractors in the
+``frame_start`` cycle, to the stamp and period subtractors of the input
+capture while the FIFO offers a sample, and to the reference captures while
+``ref_pulse`` is high, which covers the cycle of its rising edge. Each taker
+loads the core time only in those cycles, so the copies change nothing that a
+register sees. The reference copy follows ``ref_pulse`` and not its edge term,
+because that term also opens the reference gate within the 5.3 ns input
+budget, and with the 32 selections on it that path kept 0.012 ns of slack at
+ss, against more than 0.35 ns in release 1.0 (route-37). Without the unit,
+synthesis merged the selection into the takers' arithmetic, and the low
+count's nets with their buffers ran to about 30 gates each over the controller
+and drew about 0.09 mW in idle (release 1.0). The timer phase is never formed
+in the frame timer, because the product of the block offset and ``FRAME_STEP``
+would follow the core time. The pulse edge captures the held phase, the held
+step, the low four bits of the core time, the every-cycle flag and
+``REF_PHASE``, and the phase and its error are formed from these captures.
 
 At least 85% of the flops must be behind a clock gate. Synthesis infers no
 gates of its own, so registers that load on events keep their enable
-multiplexers behind the root and local gates. The output buffer and the
-dither generator have a local gate each behind the output gate, opened by a
+multiplexers behind the root and local gates. Behind the output gate, the
+output buffer and the dither generator have a local gate each, opened by a
 stored beat (``out_ready`` is in that enable) and by the fill of the lane
-values. The output gate opens in every frame, idle frames included, and these
-two are most of its flops. In idle the SRAMs are deselected and their clocks
-stop. All 16 gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root
-gates and six local ones.
+values. Two more take the output register and the frame's presentation time:
+the beat gate opens when a beat loads into the output register, and the
+output time gate when a frame is taken at its first beat. The output gate
+opens in every frame, idle frames included, for the slot walk that places
+the 16 zero beats of an idle frame on the same cycles as in a run frame, and
+behind it only the slot count, the buffer count, the handshake flags, the
+take flag, ``out_wck_strobe`` and the frame-dropped event toggle see every
+edge. In idle the SRAMs are deselected and their clocks stop. All 20
+gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root gates and ten
+local ones.
 
 .. list-table:: Clock gating of the release build (``scripts/check_gating.py`` on the routed netlist)
    :header-rows: 1
@@ -1018,8 +1050,13 @@ tick and two clock gates run in idle, and left to the placer it stood
 count drew power in every idle cycle. The box takes the timer's own cells
 and the 70 cells that take the low count, at half density.
 
-Pins are placed by ``flow/pins.tcl`` by edge. ``clk_core`` comes in on met4
-at the north edge over the gap between H1 and H2 (x = 1,838.4 um), and
+Every signal pin stands where it stood in release 1.0, since the chip routes
+to that abstract. ``flow/pins.tcl`` places each pin with its layer and shape
+from a table written from release 1.0's LEF (``flow/pins_release_1_0.tsv``, by
+``scripts/pin_table.py``), and stops the flow when a port is missing from the
+table or the table names a pin that the design lacks. The hand-off check
+compares the new abstract's pins with the same table. ``clk_core`` comes in on
+met4 at the north edge over the gap between H1 and H2 (x = 1,838.4 um), and
 ``clk_cfg_out`` leaves at the same x on the south edge. ``clk_ain`` enters on
 met3 at the west edge at y = 1,405.22 um, next to the audio inputs. Both clock
 input pins are 0.6 um wide, as wide as the clock rule's wires. The reference

@@ -2,7 +2,8 @@
 # Equivalence proof of a mutation of the interpolator's stage-2 add
 #   tests/interpolator_mutant_proof.sh WORK_DIR
 #
-# Sign-off mutant 19 inverts bit 8 of the four-row sum in front of the add
+# One sign-off mutant (19 in the draw of release 1.0, 20 in that of 1.1)
+# inverts bit 8 of the four-row sum in front of the add
 # of CORRECTION (bit 8 of 28). CORRECTION is 0x800 in its low 12 bits, so
 # the carry into bit 12 is bit 11 of that sum alone, and we expect the kept
 # bits 27:12 never to change. The same inversion on phase_sum_held alone
@@ -76,7 +77,7 @@ control=$?
 grep -h "Found .* \$equiv cells\|Of those cells\|unproven" "$work/interpolator_mutant_19.log" "$work/interpolator_control.log" | sed 's/^/  /'
 
 if [ "$mutant" -ne 0 ]; then
-  echo "FAIL: mutant 19 is not proved equal to the interpolator (see $work/interpolator_mutant_19.log)"
+  echo "FAIL: the bit-8 mutant is not proved equal to the interpolator (see $work/interpolator_mutant_19.log)"
   exit 1
 fi
 if [ "$control" -eq 0 ]; then
@@ -87,4 +88,4 @@ if ! grep -q "Found a total of [1-9][0-9]* unproven" "$work/interpolator_control
   echo "FAIL: the control proof stopped before its verdict (see $work/interpolator_control.log)"
   exit 1
 fi
-echo "PASS: mutant 19 is proved equal to the interpolator; the control mutation is not"
+echo "PASS: the bit-8 mutant is proved equal to the interpolator; the control mutation is not"
