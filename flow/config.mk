@@ -49,6 +49,8 @@ export TIMER_OFFSET_X = -70
 export TIMER_OFFSET_Y = -60
 export TIMER_DENSITY = 0.5
 export TIMER_LOW_COUNT = ^u_control/u_timer/time_low
+# Distance between the root clock gates' boxes, in um
+export ROOT_GATE_SPACING = 50
 
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl

@@ -242,19 +242,41 @@ set east_x1 [expr {$core_x1 - $inset}]
 guide output [list [expr {$east_x1 - 400}] [expr {$middle_y - 250}] $east_x1 [expr {$middle_y + 250}]] $output
 
 # Root clock gates below the clock entry, between H1 and H2
-# Each clk_core gate gets a box of its own, 100 um from the next, which no
-# other cell enters. The router tapers a root wire in the routing cells
-# around each pin, so the gates stand several cells apart and the wires
-# between them keep to met3 and met4.
+# Each clk_core gate gets a box of its own, ROOT_GATE_SPACING um from the
+# next, which no other cell enters. The router tapers a root wire in the
+# routing cells around each pin, so the gates stand several cells apart and
+# the wires between them keep to met3 and met4. At 100 um the repeater's
+# branches to the gates took 1.05 mm of the root rule's met4 (release 1.0).
+# Each box is one row of the flipped orientation, 24 um long so that a tap
+# leaves room for the gate. There the gate's clock pin lies under a met3
+# track, and the router reaches it from met3 with a 0.17 um step on met2;
+# in the other rows the step was 0.85 to 1.19 um, over the clock-route
+# report's 1.0 um at two gates (release 1.0).
 # The clk_ain gate and the configuration activity gate stay free and go to
 # their own registers.
+proc flipped_row {y} {
+  global block dbu
+  set best ""
+  foreach row [$block getRows] {
+    if {[$row getOrient] ne "MX"} continue
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  if {$best eq ""} { utl::error FLW 908 "no flipped row near $y" }
+  return [lrange $best 1 2]
+}
+
 set entry_x [expr {([lindex $row_x 1] + $width + [lindex $row_x 2]) / 2.0}]
 set columns 4
+set spacing $::env(ROOT_GATE_SPACING)
 set number 0
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-  set x [expr {$entry_x + ($number % $columns - ($columns - 1) / 2.0) * 100}]
-  set y [expr {$middle_y + ($number / $columns - 0.5) * 100}]
-  guide root_gate_$number [list [expr {$x - 7}] [expr {$y - 5.5}] [expr {$x + 7}] [expr {$y + 5.5}]] [list $gate]
+  set x [expr {$entry_x + ($number % $columns - ($columns - 1) / 2.0) * $spacing}]
+  lassign [flipped_row [expr {$middle_y + ($number / $columns - 0.5) * $spacing}]] y0 y1
+  guide root_gate_$number [list [expr {$x - 12}] $y0 [expr {$x + 12}] $y1] [list $gate]
   incr number
 }
 
