@@ -62,7 +62,6 @@ module asrc_controller
   logic              every_edge;
   logic [31:0]       frame_core_time;
   logic [31:0]       reference_core_time;
-  logic              ref_rise;
   logic              tick;
   logic              frame_check;
   logic [31:0]       correction;
@@ -127,7 +126,7 @@ module asrc_controller
     .frame_step(config_fields.frame_step),
     .correction(correction),
     .input_take(input_time_request),
-    .reference_take(ref_rise),
+    .reference_take(ref_pulse),
     .frame_core_time(frame_core_time),
     .input_core_time(input_core_time),
     .reference_core_time(reference_core_time),
@@ -161,7 +160,6 @@ module asrc_controller
     .update(loop_done),
     .whole_now(whole_now),
     .whole_next(whole_next),
-    .ref_rise(ref_rise),
     .ref_event(ref_event),
     .capture_enable(reference_enable),
     .correction(correction),

@@ -26,7 +26,6 @@ module asrc_phase_loop (
   input  logic        update,
   input  logic        whole_now,
   input  logic        whole_next,
-  output logic        ref_rise,
   output logic        ref_event,
   output logic        capture_enable,
   output logic [31:0] correction,
@@ -39,6 +38,7 @@ module asrc_phase_loop (
   logic        correction_clock_enable;
   logic        gclk_correction;
   logic        ref_level;
+  logic        ref_rise;
   logic [31:0] edge_held;
   logic [3:0]  edge_time;
   logic        edge_every_cycle;

@@ -1,9 +1,14 @@
 // Copies of the core time for its takers outside the frame timer
 // The core time changes on every clock, idle included. Each copy follows it
-// only in the cycles in which its taker loads it and is zero otherwise, so
-// the wires and subtractors behind it stay still. Synthesis keeps this unit
-// apart, because merged into the takers' logic the selection moved to the
-// far end of the wires.
+// only while its taker may load it and is zero otherwise, so the wires and
+// subtractors behind it stay still. Synthesis keeps this unit apart,
+// because merged into the takers' logic the selection moved to the far end
+// of the wires.
+//
+// The reference captures load at the rising edge of ref_pulse. Their copy
+// follows the core time while ref_pulse is high, so that the edge term,
+// which also wakes the reference gate within the port budget, carries no
+// load of ours.
 module asrc_time_isolation (
   input  logic [31:0] core_time,
   input  logic        frame_start,
