@@ -162,6 +162,26 @@ set_dont_touch [list [$entry getName] [$repeater getName] [$free getName]]
 set_dont_touch [list [[output_net $entry] getName] [$trunk_net getName]]
 utl::info FLW 961 "clock entry at ($entry_x, $entry_y), [llength $gates] root gates, [llength $free_pins] ungated sinks"
 
+# Outputs that switch on every idle cycle
+# The low count and the clk_cfg toggle drive only the timer's box and the
+# gates beside them. Repair buffered them at the driver for the hold of far
+# loads, so that the buffers switched with them: a clkbuf_8 hold buffer on
+# the lowest bit drew 11 uW in idle (route-37). These nets keep no buffer,
+# and the repairs fix such paths behind the takers, where the nets stand
+# still in idle.
+foreach inst [$block getInsts] {
+  if {![regexp $::env(IDLE_SWITCHING_REGISTERS) [string map {\\ {}} [$inst getName]]]} continue
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} { lappend buffers [$load getName] }
+  }
+  if {[llength $buffers]} { remove_buffers {*}$buffers }
+  set_dont_touch [list [$net getName]]
+}
+
 # Reset inputs
 # Each reset port reaches its synchronizers through one strong buffer at the
 # port, and no repair buffers the net after that. Repair treats a net ahead

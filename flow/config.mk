@@ -56,6 +56,9 @@ export ROOT_GATE_SPACING = 50
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SYNC_FIRST_REGEX = stages\[0\]
+# Always-on flops that switch in idle, in their order at the head of their
+# chain: the low count, the rest of the frame timer, the clk_cfg toggle
+export SCAN_ALWAYS_ON_ORDER = ^u_control/u_timer/time_low ^u_control/u_timer/ ^u_clocks/cfg_phase
 
 # Taps, grid and pins
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl

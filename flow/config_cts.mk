@@ -37,6 +37,9 @@ export GATHER_EXCLUDE = ^u_control/u_timer/
 # Ungated registers on a small clock net farther than this from its gate,
 # in um, are moved to the gate
 export GATHER_RADIUS = 100
+# Registers whose outputs switch on every idle cycle and keep no repair
+# buffer
+export IDLE_SWITCHING_REGISTERS = ^u_control/u_timer/time_low|^u_clocks/cfg_phase
 # Reset ports, each driven to its synchronizers by one buffer of this cell
 export RESET_PORTS = rst_core_n rst_ain_n rst_cfg_n
 export RESET_INPUT_CELL = sky130_fd_sc_hd__buf_16

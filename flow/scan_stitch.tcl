@@ -79,15 +79,39 @@ proc u_turn {flops} {
   return [concat [serpentine [lrange $by_x 0 [expr {$half - 1}]] 1] [serpentine [lrange $by_x $half end] 0]]
 }
 
+# Whether a clock pin's net comes from a port through buffers alone
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # Flops by domain
 set core_flops {}
 set ain_flops {}
+set always_on {}
 foreach inst [$block getInsts] {
   if {![regexp {__se?df} [[$inst getMaster] getName]]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   switch -- $port {
     clk_ain { lappend ain_flops $inst }
-    clk_core { lappend core_flops $inst }
+    clk_core {
+      if {[ungated [[$inst findITerm CLK] getNet]]} {
+        lappend always_on $inst
+      } else {
+        lappend core_flops $inst
+      }
+    }
     default { utl::error FLW 921 "[$inst getName] is clocked from '$port'" }
   }
 }
@@ -102,6 +126,41 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [u_turn [lrange $by_x $first $last]]
 }
 lappend chains [u_turn $ain_flops]
+
+# Always-on flops
+# The clk_core flops that no gate serves are clocked in idle, and the
+# clock step gathers them beside the root gates after this stitch. Stitched
+# by their placement here, their outputs ran to far neighbours: the clk_cfg
+# toggle's to a stamp register with three hold buffers and a slew buffer,
+# which drew 34 uW in idle, and the low count's took hold buffers too
+# (route-37). They form one segment at the head of the chain of their
+# stripe. Those that switch in idle come first, in the order of
+# SCAN_ALWAYS_ON_ORDER, so that each feeds a near neighbour on the same
+# clock net; the synchronizers, which stand still in idle, follow and lead
+# out of the segment.
+if {[llength $always_on]} {
+  set by_name [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $always_on]
+  set segment {}
+  foreach pattern $::env(SCAN_ALWAYS_ON_ORDER) {
+    foreach inst $by_name {
+      if {$inst ni $segment && [regexp $pattern [string map {\\ {}} [$inst getName]]]} { lappend segment $inst }
+    }
+  }
+  foreach inst $by_name {
+    if {$inst ni $segment} { lappend segment $inst }
+  }
+  set mean_x 0
+  foreach inst $segment { incr mean_x [lindex [centre $inst] 0] }
+  set mean_x [expr {$mean_x / [llength $segment]}]
+  set host 0
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    foreach inst [lindex $chains $chain] {
+      if {[lindex [centre $inst] 0] <= $mean_x} { set host $chain }
+    }
+  }
+  lset chains $host [concat $segment [lindex $chains $host]]
+  utl::info FLW 924 "[llength $segment] always-on flops at the head of chain $host"
+}
 
 # No chain ends on the first stage of a synchronizer, whose output would
 # then reach a port.
