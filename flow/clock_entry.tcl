@@ -169,8 +169,12 @@ utl::info FLW 961 "clock entry at ($entry_x, $entry_y), [llength $gates] root ga
 # the lowest bit drew 11 uW in idle (route-37). These nets keep no buffer,
 # and the repairs fix such paths behind the takers, where the nets stand
 # still in idle.
+set switching {}
 foreach inst [$block getInsts] {
-  if {![regexp $::env(IDLE_SWITCHING_REGISTERS) [string map {\\ {}} [$inst getName]]]} continue
+  if {[regexp $::env(IDLE_SWITCHING_REGISTERS) [string map {\\ {}} [$inst getName]]]} { lappend switching $inst }
+}
+if {![llength $switching]} { utl::error FLW 970 "no register matches $::env(IDLE_SWITCHING_REGISTERS)" }
+foreach inst $switching {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} continue
   set buffers {}
