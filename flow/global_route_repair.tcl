@@ -66,6 +66,30 @@ utl::info FLW 971 "buffers restored at $restored input ports"
 # the clock rule before they are routed.
 source $::env(CLOCK_RULE_TCL)
 
+# Root clock sinks in flipped rows
+# A clock pin of a gate, buffer or flop in a row of the unflipped
+# orientation lies between the root rule's met3 tracks, and the router
+# reached it through a met2 step of 1.02 um, over the clock-route report's
+# 1.0 um (route-37, route-39); in a flipped row the step is 0.17 um. Each
+# cell on a root net that stands in an unflipped row moves one row up, or
+# down at the top of the core, before the cells are legalized.
+set row_height [[[lindex [$top_block getRows] 0] getSite] getHeight]
+set core_top [[$top_block getCoreArea] yMax]
+set flipped 0
+foreach net $root {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getOrient] ni {R0 MY}} continue
+    lassign [$inst getLocation] x y
+    set step [expr {$y + 2 * $row_height > $core_top ? -$row_height : $row_height}]
+    $inst setLocation $x [expr {$y + $step}]
+    $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MX" : "R180"}]
+    incr flipped
+  }
+}
+utl::info FLW 978 "$flipped root clock sinks moved into flipped rows"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
