@@ -57,8 +57,13 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SYNC_FIRST_REGEX = stages\[0\]
 # Always-on flops that switch in idle, in their order at the head of their
-# chain: the low count, the rest of the frame timer, the clk_cfg toggle
-export SCAN_ALWAYS_ON_ORDER = ^u_control/u_timer/time_low ^u_control/u_timer/ ^u_clocks/cfg_phase
+# chain: the low count, the rest of the frame timer, the clk_cfg toggle, and
+# then the input FIFO's synchronizers, which share the toggle's clock net.
+# The rest follow by name. The port-skew step delays the timer and the reset
+# synchronizers to the mean clock arrival, so the toggle's output, which
+# keeps no hold buffer, fed a reset synchronizer 2.5 ns later in shift
+# (route-39).
+export SCAN_ALWAYS_ON_ORDER = ^u_control/u_timer/time_low ^u_control/u_timer/ ^u_clocks/cfg_phase ^u_input/u_fifo/
 
 # Taps, grid and pins
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl

@@ -3,7 +3,10 @@
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.1
+# Setup margin of the repair: its extraction read +0.11 ns on the path from
+# out_ready to the output stage's take flag where the sign-off read -0.143
+# ns (route-39).
+export ECO_SETUP_MARGIN = 0.3
 # Slew and capacitance margins of the repair, in percent of each limit: the
 # sign-off's extraction read an SRAM data pin at 0.7527 ns where the
 # repair's own had it under 0.75 (route-25).
