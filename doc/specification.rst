@@ -743,20 +743,20 @@ frame timer may take it directly. A small isolation unit beside the timer,
 which synthesis keeps as a unit of its own, hands the core time on to three
 takers and holds each copy at zero otherwise: to the t_n subtractors in the
 ``frame_start`` cycle, to the stamp and period subtractors of the input
-capture while the FIFO offers a sample, and to the reference captures in the
-cycle of the ``ref_pulse`` rising edge. Each taker loads the core time only in
-those cycles, so the copies change nothing that a register sees. The reference
-copy's selections load the edge term, which also opens the reference gate
-within the 5.3 ns input budget, so that path's slack depends on the placement:
-0.012 ns at ss on route-37, and above the worst path's 0.302 ns on route-38,
-from which release 1.1 is built. Without the unit, synthesis merged the
-selection into the takers' arithmetic, and the low count's nets with their
-buffers ran to about 30 gates each over the controller and drew about 0.09 mW
-in idle (release 1.0). The timer phase is never formed in the frame timer,
-because the product of the block offset and ``FRAME_STEP`` would follow the
-core time. The pulse edge captures the held phase, the held step, the low four
-bits of the core time, the every-cycle flag and ``REF_PHASE``, and the phase
-and its error are formed from these captures.
+capture while the FIFO offers a sample, and to the reference captures while
+``ref_pulse`` is high, which covers the cycle of its rising edge. Each taker
+loads the core time only in those cycles, so the copies change nothing that a
+register sees. The reference copy follows ``ref_pulse`` and not its edge term,
+because that term also opens the reference gate within the 5.3 ns input
+budget, and with the 32 selections on it that path kept 0.012 ns of slack at
+ss, against more than 0.35 ns in release 1.0 (route-37). Without the unit,
+synthesis merged the selection into the takers' arithmetic, and the low
+count's nets with their buffers ran to about 30 gates each over the controller
+and drew about 0.09 mW in idle (release 1.0). The timer phase is never formed
+in the frame timer, because the product of the block offset and ``FRAME_STEP``
+would follow the core time. The pulse edge captures the held phase, the held
+step, the low four bits of the core time, the every-cycle flag and
+``REF_PHASE``, and the phase and its error are formed from these captures.
 
 At least 85% of the flops must be behind a clock gate. Synthesis infers no
 gates of its own, so registers that load on events keep their enable
