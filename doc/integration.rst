@@ -8,17 +8,19 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from the release build (commit 4bc1f8a,
-route-36), a fresh clone of that commit built from an empty build folder,
-whose routed DEF is identical to that of route-36, and from the hand-off
-views that it wrote. Its sign-off passed every check that it ran, including
-grid, static drop, DRC and LVS. Two targets stay open. Idle power of the
-standard cells is 17.5% of full load against 15%, and the clock-route report
-finds two met2 pieces of 1.02 um on the root clock nets, where the router
-reaches the li1 pins of root gates. The sign-off's electrical check does not
-hold the clock trees to the grade's 0.40 ns, so the project's own check of
-clock-network transitions stands in for it. That check finds none of the
-8,849 clock-network pins over 0.40 ns at any corner. The tables that scripts
+The figures in this note come from the release build of 1.1 (commit
+216fea5, route-41), a fresh clone of that commit built from an empty build
+folder, whose routed DEF is identical to that of route-41, and from the
+hand-off views that it wrote. Its sign-off passed every check that it ran,
+including grid, static drop, DRC and LVS, and idle power of the standard
+cells is 13.4% of full load against 15%. One target stays open: the
+clock-route report finds three pin-access pieces of 1.02 to 1.16 um on the
+root clock nets, at cells where the router reaches their li1 pins. The
+sign-off's electrical check does not hold the clock trees to the grade's
+0.40 ns, so the project's own check of clock-network transitions stands in
+for it. That check finds none of the 8,957 clock-network pins over 0.40 ns
+at any corner. Release 1.1 keeps every pin of release 1.0, and its
+function at the ports is that of 1.0 in every bench run traced. The tables that scripts
 write name the run they were written from, and a later run replaces them.
 
 Clocks
@@ -28,10 +30,11 @@ The chip provides two clocks. ``clk_core`` runs at 75 MHz (13.333 ns) and
 enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
-input. Inside the block the registers on port paths see ``clk_core`` 3.974 ns
-after its edge at the port at ss, 2.131 ns at tt and 1.436 ns at ff, and
-``clk_ain`` 3.085, 1.658 and 1.104 ns after its edge (means over the port
-registers, sign-off of the release build).
+input. Inside the block the registers on port paths see ``clk_core`` 3.769 ns
+after its edge at the port at ss, 2.019 ns at tt and 1.360 ns at ff, and
+``clk_ain`` 2.455, 1.313 and 0.880 ns after its edge (means over the port
+registers, sign-off of the release build of 1.1; release 1.0 had 3.974,
+2.131 and 1.436 ns, and 3.085, 1.658 and 1.104 ns).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
 clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
@@ -96,7 +99,7 @@ release 1.0's abstract connects to release 1.1 unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build (commit 4bc1f8a, route-36), um, from the abstract
+.. list-table:: Signal pins of the release build of 1.1 (commit 216fea5, route-41), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -125,7 +128,7 @@ release 1.0's abstract connects to release 1.1 unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build (commit 4bc1f8a, route-36), um, from the abstract
+.. list-table:: Supply pins of the release build of 1.1 (commit 216fea5, route-41), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -208,7 +211,7 @@ tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build (commit 4bc1f8a, route-36) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 1.1 (commit 216fea5, route-41) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -221,173 +224,173 @@ tables below.
    * - west
      - ``ain_valid``
      - ss_100C_1v60
-     - 13.764
-     - 13.769
-     - 0.724
-     - 0.726
+     - 15.167
+     - 15.172
+     - 0.791
+     - 0.793
    * - west
      - ``ain_valid``
      - ff_n40C_1v95
-     - 18.930
-     - 18.931
-     - 0.345
-     - 0.346
+     - 19.509
+     - 19.511
+     - 0.335
+     - 0.336
    * - west
      - ``ain_data[23]``
      - ss_100C_1v60
-     - 19.286
-     - 19.284
-     - 0.625
-     - 0.645
+     - 19.213
+     - 19.220
+     - 0.994
+     - 1.008
    * - west
      - ``ain_data[23]``
      - ff_n40C_1v95
-     - 20.888
-     - 20.887
-     - 0.206
-     - 0.213
+     - 20.817
+     - 20.820
+     - 0.328
+     - 0.333
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.342
-     - 12.561
+     - 11.484
+     - 12.613
      - no path
      - no path
    * - west
      - ``rst_ain_n``
      - ff_n40C_1v95
-     - 12.579
-     - 13.042
+     - 12.642
+     - 13.077
      - no path
      - no path
    * - north
      - ``ref_pulse``
      - ss_100C_1v60
-     - 1.501
-     - 1.486
-     - 0.857
-     - 0.892
+     - 1.432
+     - 1.437
+     - 1.408
+     - 1.417
    * - north
      - ``ref_pulse``
      - ff_n40C_1v95
-     - 5.555
-     - 5.555
-     - 0.376
-     - 0.387
+     - 5.469
+     - 5.471
+     - 0.564
+     - 0.568
    * - north
      - ``rst_core_n``
      - ss_100C_1v60
-     - 10.299
-     - 13.972
+     - 10.358
+     - 13.793
      - no path
      - no path
    * - north
      - ``rst_core_n``
      - ff_n40C_1v95
-     - 12.313
-     - 13.715
+     - 12.352
+     - 13.672
      - no path
      - no path
    * - east
      - ``out_ready``
      - ss_100C_1v60
-     - 0.618
-     - 0.624
-     - 0.716
-     - 0.717
+     - 1.291
+     - 1.296
+     - 0.858
+     - 0.859
    * - east
      - ``out_ready``
      - ff_n40C_1v95
-     - 4.565
-     - 4.567
-     - 0.326
-     - 0.327
+     - 4.798
+     - 4.799
+     - 0.331
+     - 0.332
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 3.553
-     - 3.546
-     - 2.001
-     - 2.004
+     - 3.569
+     - 3.562
+     - 1.962
+     - 1.967
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
-     - 5.486
      - 5.485
-     - 0.591
-     - 0.593
+     - 5.484
+     - 0.599
+     - 0.600
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 8.592
-     - 8.426
-     - 1.463
-     - 1.304
+     - 8.450
+     - 8.273
+     - 1.427
+     - 1.324
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
-     - 12.400
-     - 12.365
-     - 0.520
+     - 12.355
+     - 12.309
+     - 0.498
      - 0.487
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.076
-     - 8.902
-     - 3.440
-     - 3.271
+     - 9.773
+     - 9.616
+     - 2.496
+     - 2.346
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.377
-     - 12.343
-     - 1.150
-     - 1.114
+     - 12.714
+     - 12.683
+     - 0.835
+     - 0.803
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.623
-     - 11.134
+     - 8.603
+     - 11.019
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.737
-     - 12.616
+     - 11.751
+     - 12.567
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 3.121
-     - 3.127
-     - 0.956
-     - 0.964
+     - 3.282
+     - 3.288
+     - 0.930
+     - 0.931
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
-     - 5.430
-     - 5.432
-     - 0.355
-     - 0.359
+     - 5.434
+     - 5.436
+     - 0.354
+     - 0.356
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
-     - 16.150
-     - 16.130
-     - 2.377
-     - 2.380
+     - 16.575
+     - 16.557
+     - 1.961
+     - 1.964
    * - scan
      - ``scan_out[7]``
      - ff_n40C_1v95
-     - 18.166
-     - 18.166
-     - 0.814
-     - 0.815
+     - 18.312
+     - 18.312
+     - 0.643
+     - 0.645
 
-.. list-table:: Slack differences over every timed port of the release build (commit 4bc1f8a, route-36), ns
+.. list-table:: Slack differences over every timed port of the release build of 1.1 (commit 216fea5, route-41), ns
    :header-rows: 1
 
    * - Corner
@@ -399,42 +402,42 @@ tables below.
    * - ss_100C_1v60
      - setup
      - 0.000
-     - 0.012 (``ref_ptp_time[51]``)
-     - 0.209 (``cfg_wdata[26]``)
-     - 3.674 (``rst_core_n``)
+     - 0.012 (``ref_timecode[15]``)
+     - 0.198 (``cfg_wdata[13]``)
+     - 3.435 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
-     - 0.035 (``ref_pulse``)
-     - 0.178 (``cfg_wstrb[2]``)
+     - 0.033 (``ref_timecode[20]``)
+     - 0.151 (``cfg_rdata[23]``)
      - none
    * - ff_n40C_1v95
      - setup
      - 0.000
-     - 0.004 (``ref_ptp_time[47]``)
-     - 0.052 (``cfg_wdata[19]``)
-     - 1.401 (``rst_core_n``)
+     - 0.003 (``ref_timecode[7]``)
+     - 0.051 (``cfg_wdata[13]``)
+     - 1.319 (``rst_core_n``)
    * - ff_n40C_1v95
      - hold
      - 0.000
-     - 0.012 (``ref_pulse``)
-     - 0.043 (``cfg_wstrb[2]``)
+     - 0.015 (``ref_timecode[20]``)
+     - 0.033 (``cfg_rdata[8]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build (commit 4bc1f8a, route-36), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 1.1 (commit 216fea5, route-41), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - ss_100C_1v60
-     - 2.184
-     - 2.598
+     - 2.069
+     - 2.461
    * - ff_n40C_1v95
-     - 0.792
-     - 0.875
+     - 0.760
+     - 0.841
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build (commit 4bc1f8a, route-36), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 1.1 (commit 216fea5, route-41), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -444,24 +447,24 @@ tables below.
      - ff_n40C_1v95
    * - ``ain_valid``
      - clk_ain
-     - 21.357, 2.823
-     - 19.744, 1.578
-     - 19.162, 1.051
+     - 20.666, 2.244
+     - 19.379, 1.248
+     - 18.924, 0.836
    * - ``ref_pulse``
      - clk_core
-     - 9.622, 3.629
-     - 7.537, 2.024
-     - 6.807, 1.364
+     - 9.398, 3.441
+     - 7.420, 1.918
+     - 6.728, 1.292
    * - ``out_ready``
      - clk_core
-     - 11.022, 3.629
-     - 8.937, 2.024
-     - 8.207, 1.364
+     - 10.798, 3.441
+     - 8.820, 1.918
+     - 8.128, 1.292
    * - ``out_valid``
      - clk_core
-     - 2.378, -3.629
-     - 4.463, -2.024
-     - 5.193, -1.364
+     - 2.602, -3.441
+     - 4.580, -1.918
+     - 5.272, -1.292
    * - ``cfg_awvalid``
      - clk_cfg_out
      - 12.000, 0.000
@@ -474,25 +477,25 @@ tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 10.989, 3.629
-     - 8.904, 2.024
-     - 8.174, 1.364
+     - 10.765, 3.441
+     - 8.787, 1.918
+     - 8.095, 1.292
    * - ``scan_out[7]``
      - clk_ain
-     - 16.988, -2.823
-     - 18.601, -1.578
-     - 19.183, -1.051
+     - 17.679, -2.244
+     - 18.966, -1.248
+     - 19.421, -0.836
 
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most 0.035 ns better and 0.037 ns worse than flat timing. The two
+model is at most 0.033 ns better and 0.037 ns worse than flat timing. The two
 differ in three places, each for a known reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to 3.674 ns at ss). Use flat timing for the resets, or treat them as
+  to 3.435 ns at ss). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
   divided clock, which the model cannot show: it relates them to
@@ -500,9 +503,9 @@ differ in three places, each for a known reason:
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
   ``clk_cfg_out`` and the divided clock share, which the model cannot. The
-  model is therefore worse on these ports, by 0.160 to 0.209 ns in setup
-  and 0.107 to 0.178 ns in hold at ss, and by up to 0.052 ns at ff
-  (route-31 had at most 0.137 ns at ss).
+  model is therefore worse on these ports, by 0.137 to 0.198 ns in setup
+  and 0.079 to 0.151 ns in hold at ss, and by up to 0.051 ns at ff
+  (release 1.0 had up to 0.209 ns at ss).
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
@@ -520,12 +523,12 @@ last 4 um of each met5 strap at the west and east edges (table under
 every strap. The sign-off analysed the block's static drop with its feed
 points at these strap ends alone (``signoff/asrc.toml``, written from the
 floorplan by ``scripts/power_sources.py``). It took each instance's power from
-the workload run at tt, 57.6 mW in all (32.0 mA), with every SRAM at 5.25 mW:
+the workload run at tt, 57.4 mW in all (31.9 mA), with every SRAM at 5.25 mW:
 the 5 mW that the requirements set for an active SRAM plus its typical view's
 own figure. The ten SRAMs thus make 52.5 mW of the total by a set figure
 rather than a measured one, so the drop below is an estimate.
 
-.. list-table:: Static drop from the strap ends, sign-off of the release build (commit 4bc1f8a, route-36), estimate
+.. list-table:: Static drop from the strap ends, sign-off of the release builds of 1.0 and 1.1, estimate
    :header-rows: 1
 
    * - Rail

@@ -12,9 +12,13 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from, and the plan of the block as it was built. The
 ports and registers are specified in *Fulda-ASRC interface*. Figures of the
 built block stand in tables, and each table names the run that gave them.
-Most come from the release build (commit 4bc1f8a, route-36), a fresh clone
-of that commit built from an empty build folder through sign-off and the
-project's checks. Its routed DEF is identical to that of route-36.
+A table that names release 1.1 comes from its release build, a fresh clone
+of commit 216fea5 built from an empty build folder through sign-off and the
+project's checks, whose routed DEF is identical to that of route-41. A table
+that names release 1.0 comes from that release's build (commit 4bc1f8a,
+route-36). Release 1.1 changed the idle scheme's RTL, the root gates'
+spacing and the scan order of the always-on flops, so the cells and places
+of the two layouts differ in detail.
 
 Data flow
 ---------
@@ -163,13 +167,13 @@ sees the nets into the macros.
 
 The sign-off writes the constraints as it read them and the views it used
 for each mode and corner (``effective.sdc`` and ``sta.tcl`` in its timing
-folder). The whole sign-off of the release build read the kit's own
+folder). The whole sign-off of each release build read the kit's own
 Liberty files of each corner and the kit's typical SRAM view, with
 parasitics of its own extraction, the routed DEF and the grade's SRAM
 abstract. So the derates and limits that it applied came from the two SDC
 files, and the Liberty copies served the flow alone.
 
-.. list-table:: The grade as the sign-off of the release build read it
+.. list-table:: The grade as the sign-off of release 1.0's build read it
    :header-rows: 1
 
    * - Corner, both modes
@@ -201,7 +205,8 @@ The table is read from the ``effective.sdc`` of each corner and mode of
 that run. The sign-off's own SDC check found the same derates and limits
 in force at all three corners of both modes.
 
-The electrical check of the release build found no pin over its limits.
+The electrical checks of the release builds of 1.0 and 1.1 found no pin over
+its limits.
 The slowest edges that it names at ss are SRAM address inputs, 0.590 ns at
 ``addr0[8]`` of C0 and 0.541 ns at ``addr0[4]`` of H0. The routed repair
 works to a 0.70 ns data limit, so that data edges stay under 0.75 ns in the
@@ -213,10 +218,13 @@ tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
 so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
-holds it to 0.40 ns. On the release build none of the 8,849 clock-network
-pins is over 0.40 ns at ss, tt or ff. The check names no slowest pin when
-none is over, so that figure is route-36's, whose routed DEF is the same,
-0.370 ns at ss. Route-31, whose trunk had no repeater and whose trees took
+holds it to 0.40 ns. On the release build of 1.1 none of the 8,957
+clock-network pins is over 0.40 ns at ss, tt or ff. The check names no
+slowest pin when none is over, so the check was run once more with a limit
+of 0.30 ns for the figure: the slowest is 0.357 ns at ss, at the leaf
+buffers of the ratio loop's gate (release 1.0: 0.370 ns of 8,849 pins).
+Route-38 had 5 pins over, up to 0.409 ns, at port-skew delay cells and one
+tree net, and was not released. Route-31, whose trunk had no repeater and whose trees took
 cells from the whole library, had 90 of 9,783 pins over at ss (up to
 0.658 ns).
 
@@ -225,14 +233,18 @@ router narrows a wire of the rule to the default width for its last 1.5 to
 1.8 um into a pin. ``flow/clock_widen.tcl`` runs after the routed repair and
 writes each narrow met3 or met4 piece of a root clock net again under the
 rule, one at a time. It keeps a piece narrow only where widening it adds a
-rule violation or a wiring fault. In the release build it widened 10 pieces
-and left none narrow. The clock-route report still finds two faults, both
-1.02 um pieces of met2 on the trunk's branches where the router reaches the
-li1 pins of root gates. There via2 stands one or two met3 tracks from via1,
-just over the report's 1.0 um pin-access allowance. Pin access on met2 is
-the router's choice and no stage of the flow changes it, so that item is
-open. Route-31 had six, among them the two single-width met4 pieces at the
-clock pins that the widening stage now removes.
+rule violation or a wiring fault. In the release build of 1.1 it widened 5
+pieces and left none narrow. The root gates stand in rows of the flipped
+orientation, where their clock pins lie under a met3 track, and no gate has
+had a fault since (route-38 to route-41). The clock-route report of release
+1.1 still finds three faults at other cells of the root nets: 1.02 um pieces
+of met2 at a port-skew delay cell and at the clk_ain synchronizers' buffer,
+and a 1.16 um piece of met1 at the configuration clock gate's output. There
+the root rule's double spacing keeps the via off the nearer met3 tracks
+beside other met3 wires, just over the report's 1.0 um pin-access
+allowance. Pin access is the router's choice and moved between 1 and 3
+faults with the placement of route-37 to route-42, so that item is open.
+Release 1.0 had two, at root gates in unflipped rows, and route-31 six.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -774,7 +786,7 @@ edge. In idle the SRAMs are deselected and their clocks stop. All 20
 gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root gates and ten
 local ones.
 
-.. list-table:: Clock gating of the release build (``scripts/check_gating.py`` on the routed netlist)
+.. list-table:: Clock gating of release 1.1's build (``scripts/check_gating.py`` on the routed netlist)
    :header-rows: 1
 
    * - Figure
@@ -792,8 +804,8 @@ local ones.
      - 7: reset synchronizer 2, FIFO release synchronizers 5
      -
    * - Idle standard-cell power
-     - 17.5% of full load (see Power)
-     - at most 15%, open
+     - 13.4% of full load (see Power)
+     - at most 15%
 
 Resets
 ------
@@ -984,7 +996,7 @@ pins drive at most 27.6 fF. The output stage sits at the east end of the
 channel. ``flow/macros.tcl`` finds the macros and the members of each guide
 by name and places them from these rules.
 
-.. list-table:: Floorplan of the release build (um, from the routed DEF)
+.. list-table:: Floorplan of release 1.0's build (um, from the routed DEF)
    :header-rows: 1
 
    * - Item
@@ -1038,7 +1050,7 @@ by name and places them from these rules.
      -
 
 The capture strips keep the SRAM read pins well inside their load limit.
-In the sign-off of the release build the largest load on an SRAM output is
+In the sign-off of release 1.0's build the largest load on an SRAM output is
 17.16 fF (``dout0[30]`` of C0 at ss) against the pins' 27.56 fF. Those read
 nets are left alone by every repair, because buffers that repair put on two
 of them could not stand in the strips, were legalized 150 to 300 um away,
@@ -1119,7 +1131,7 @@ to 0.66 ns at ss (route-31). The tree builder places a tree's first buffer
 at the centre of its sinks, and a gate, at most an sdlclkp_4, then drove up
 to 240 um of wire to it (0.36 ns at ss in route-35). So the flow moves every
 first buffer that stands farther than 60 um from its gate onto the line
-between them, 60 um from the gate. The release build moved six. The 360
+between them, 60 um from the gate. Release 1.0's build moved six. The 360
 held output words get a tree from the flow instead, since the tree builder
 gave them 1.65 ns of tree in a 250 um region. Their tree has 33 clkbuf_8
 leaves behind six clkbuf_16 middle buffers and one clkbuf_16 trunk buffer,
@@ -1141,7 +1153,7 @@ front of it until it reaches the mean. Results of the step in the release
 build, at ss on global-route parasitics, are given below. No net took more
 than six taps, so it placed no hub.
 
-.. list-table:: Port-skew step of the release build, ss, global-route parasitics
+.. list-table:: Port-skew step of release 1.0's build, ss, global-route parasitics
    :header-rows: 1
 
    * - Clock
@@ -1157,7 +1169,7 @@ than six taps, so it placed no hub.
      - -1.979 to +0.075 ns, -0.064 to +0.061 ns
      - 3 on one group
 
-.. list-table:: Clock trees of the release build (clock-tree stage)
+.. list-table:: Clock trees of release 1.0's build (clock-tree stage)
    :header-rows: 1
 
    * - Gate
@@ -1198,7 +1210,7 @@ port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of the release build
+.. list-table:: Clock latency at the port registers, sign-off of release 1.0's build
    :header-rows: 1
 
    * - Clock
@@ -1250,7 +1262,7 @@ chip's grid joins (``flow/pdn_pins.tcl``). The sign-off analyses static drop
 with feed points there only, which ``scripts/power_sources.py`` writes into
 the sign-off configuration from the floorplan and checks again.
 
-.. list-table:: Power grid of the release build, with its static drop
+.. list-table:: Power grid of the release builds, with their static drop
    :header-rows: 1
 
    * - Layer or item
@@ -1264,14 +1276,14 @@ the sign-off configuration from the floorplan and checks again.
        and 53 VSS from y = 31.58 um
    * - supply pins and feed points
      - 104 VDD and 106 VSS, both ends of each met5 strap
-   * - static drop, sign-off of the release build
-     - VDD 3.48 mV (0.193%) at H5, VSS 3.43 mV (0.191%) at H1, against
-       54 mV (3% of 1.8 V)
+   * - static drop, sign-off of the release builds of 1.0 and 1.1
+     - VDD 3.48 mV (0.193%) at H5, VSS 3.43 mV (0.191%) at H1 in both,
+       against 54 mV (3% of 1.8 V)
 
 ``make check-power-sources`` finds the sign-off's feed points equal to the
-strap-end pins of the floorplan of the release build. That build passed
+strap-end pins of the floorplan of each release build. Both builds passed
 the sign-off's grid, drop, DRC and LVS checks, and every figure in the
-table is its own.
+table holds for both.
 
 The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
 the die and 1,477 um from the west feeds. The analysis takes each instance's
@@ -1292,18 +1304,21 @@ registers evenly. The clk_cfg registers shift on clk_core, since
 ``test_mode`` holds every gate open. No chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Scan chains of the release build
+.. list-table:: Scan chains of release 1.1's build
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0 to 5
+   * - 0 to 3 and 5
      - clk_core and clk_cfg
-     - 819 each
+     - 815 each
+   * - 4
+     - clk_core and clk_cfg, with the 28 always-on flops at its head
+     - 843
    * - 6
      - clk_core and clk_cfg
-     - 820
+     - 816
    * - 7
      - clk_ain
      - 273
@@ -1311,17 +1326,20 @@ synchronizer.
      -
      - 6,007
 
-At 25 MHz a full load of the longest chain takes 820 cycles, 32.8 us. The
-scan shift simulation (``scripts/check_scan.py``, which ``make check-scan``
-runs) shifted 1,680 bits of ones, 0011 and 0101 through each chain of the
-routed netlist of the release build, and the sign-off of that build met
-shift setup with +4.370 ns at ss and hold with +0.137 ns at ff. Both SDCs
-hold ``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to
-the scan multiplexers is timed by the flow and by
-``scripts/scan_enable_timing.tcl`` under ``make signoff``. On the release
-build, with the shift constraints and ``scan_en`` free, it reaches the
-6,007 scan selects 1.153 to 5.759 ns after the port at ss and 0.570 to
-1.745 ns after it at ff, against the 40 ns shift period.
+The always-on flops form one segment at the head of chain 4, the clock
+gates' enable toggle and the low count first, so that the outputs that
+switch in idle feed near neighbours on their own clock net and keep no
+repair buffer. At 25 MHz a full load of the longest chain takes 843
+cycles, 33.7 us. The scan shift simulation (``scripts/check_scan.py``,
+which ``make check-scan`` runs) shifted 1,728 bits of ones, 0011 and 0101
+through each chain of the routed netlist of release 1.1's build, and the
+sign-off of that build met shift setup with +4.565 ns at ss and hold with
++0.135 ns at ff. Both SDCs hold ``scan_en`` by case analysis at sign-off, so
+the ``scan_en`` tree to the scan multiplexers is timed by the flow and by
+``scripts/scan_enable_timing.tcl`` under ``make signoff``. On release 1.1's
+build, with the shift constraints and ``scan_en`` free, it reaches the 6,007
+scan selects 1.028 to 4.506 ns after the port at ss and 0.456 to 1.413 ns
+after it at ff, against the 40 ns shift period.
 
 Power
 -----
@@ -1336,7 +1354,7 @@ is 16 frames of ``test=workload`` once the output plays (48 kHz in and out,
 dither on), and the idle window is 8 frames of ``test=idle`` after the block
 has gone idle and the coefficients have been loaded and read back.
 
-.. list-table:: Standard-cell power of the release build (``make check-power``)
+.. list-table:: Standard-cell power of release 1.1's build (``make check-power``)
    :header-rows: 1
 
    * - Run and window
@@ -1346,79 +1364,80 @@ has gone idle and the coefficients have been loaded and read back.
      - Logic
      - Leakage
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 5.420 mW
-     - 1.908 mW (35.2%)
-     - 1.844 mW (34.0%)
-     - 1.668 mW (30.8%)
+     - 5.167 mW
+     - 1.867 mW (36.1%)
+     - 1.775 mW (34.4%)
+     - 1.524 mW (29.5%)
      - 0.2 uW
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 0.949 mW (17.5%)
-     - 0.508 mW (53.5%)
-     - 0.262 mW (27.6%)
-     - 0.179 mW (18.9%)
+     - 0.692 mW (13.4%)
+     - 0.412 mW (59.5%)
+     - 0.195 mW (28.2%)
+     - 0.085 mW (12.3%)
      - 0.2 uW
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
-the routed one of the release build, and every one of its 150,762 cell pins
-carries activity. The wires are those of the routed layout, extracted at
-the typical RC corner (``scripts/extract_parasitics.tcl``, 45,767 nets).
-Route-21 was measured at 20.3% on wire loads estimated from the placement,
-before the check read extracted parasitics. On the same extraction route-21
-reads 22.2%, since the coupling of the clock nets and the double-width root
-rule add 0.26 mW to its idle clock. Route-31, the release before this one,
-read 17.3% (0.957 against 5.523 mW). Clock means the tree buffers,
-inverters, delay cells and gates, registers the flops with their clock
-pins, and logic everything else. Leakage is part of each of the three and
-is shown apart only for scale.
+the routed one of the release build, and every one of its cell pins carries
+activity. The wires are those of the routed layout, extracted at the
+typical RC corner (``scripts/extract_parasitics.tcl``). Clock means the
+tree buffers, inverters, delay cells and gates, registers the flops with
+their clock pins, and logic everything else. Leakage is part of each of the
+three and is shown apart only for scale. Release 1.0 read 17.5% (0.949
+against 5.420 mW) with the same measurement. The local gates also lower full
+load, and full load moves by up to 4% between layouts of the same RTL, so
+the ratio moved between 13.4% and 14.6% over route-37 to route-41.
 
-The idle figure is over the 15% limit and open. ``make power-breakdown``
-splits it by clock group, traced from the clock ports:
+``make power-breakdown`` splits the idle figure by clock group, traced from
+the clock ports:
 
-.. list-table:: Idle standard-cell power of the release build by clock group
+.. list-table:: Idle standard-cell power by clock group (``make power-breakdown``)
    :header-rows: 1
 
    * - Group
-     - Idle
+     - Release 1.0
+     - Release 1.1
    * - clk_core gated trees, with the forwarded ``clk_cfg_out``
      - 0.204 mW
+     - 0.142 mW
    * - free clk_core trunk, with the entry buffer, the repeater and the
        other buffers up to the gates
      - 0.168 mW
+     - 0.138 mW
    * - gated registers
      - 0.153 mW
+     - 0.079 mW
    * - fan-out of the always-on registers up to the next register
      - 0.149 mW
+     - 0.060 mW
    * - always-on registers
      - 0.109 mW
+     - 0.116 mW
    * - tree of the ungated clk_core registers (port-skew buffer and delays)
      - 0.054 mW
+     - 0.053 mW
    * - gates on the free clocks (the eight clk_core root gates, the clk_ain
        gate and the timer's two gates)
      - 0.041 mW
+     - 0.037 mW
    * - clk_ain trunk and ungated tree
      - 0.041 mW
+     - 0.042 mW
    * - other logic
      - 0.030 mW
+     - 0.025 mW
 
-In idle the clock still runs down the free trunk, about 1 mm from the
-clock entry to the root gates, and the output and control gates open in
-every frame, idle ones included. The forwarded configuration clock and the
-clk_cfg divider run on, as do the always-on registers and the cells that
-the frame timer's low count drives. On the same extraction, the layout
-rounds after route-21 took the ratio from 22.2% to 17.3% (route-31).
-Route-22 boxed the frame timer beside the root gates, and route-23 to
-route-31 put the always-on set on one driver, moved the low count's takers
-into the timer's box and removed the repeater halfway down the trunk.
-
-The repeater at the root gates, which the grade's 0.40 ns clock limit
-needs, draws 0.060 mW in idle. The entry buffer, which now drives only the
-trunk down to the repeater, fell from 0.088 to 0.051 mW, so the trunk group
-rose by 0.018 mW against route-31. The gated trees, built from stronger
-cells loaded to at most a fifth of their limit, fell by 0.028 mW. Idle
-power thus fell a little, from 0.957 to 0.949 mW, but full load fell more,
-from 5.523 to 5.420 mW, and the ratio rose from 17.3% to 17.5%. Closing the
-rest of the gap to 15% needs a change in the RTL, such as idle frames that
-skip the output stage's slot walk.
+The local gates behind the control and output gates took the registers of
+the frame sequence and the slot walk off the edges they do not load on, and
+with them half of the gated registers' power and a third of the gated trees'.
+The core-time isolation, the always-on scan segment and the outputs of the
+low count and the toggle kept free of repair buffers took the fan-out of the
+always-on registers from 0.149 to 0.060 mW. The root gates, 50 um apart
+instead of 100 um, shortened the repeater's branches. What stays clocked in
+idle is the free trunk, about 1 mm from the clock entry to the root gates,
+the output and control gates' own trees for the slot walk and the sequence
+of every frame, the forwarded configuration clock and the clk_cfg divider,
+and the always-on registers. Gating the trunk at the entry is the next step
+(run record *Route-37 to route-41: idle power under 15% for release 1.1*).
 
 The SRAMs are counted apart, at 5 mW for each active SRAM as the
 requirements set it, so 50 mW for the ten at full load. In idle they are
@@ -1434,10 +1453,12 @@ the slow corner and the long-life grade, came out at about 26,000, mainly
 because a lane of 24x16 Booth multiplier, carry-save accumulator and capture
 registers is about 1,430 cells rather than 3,000. ``LANES = 4`` would give
 about 20,500, so 8 stays the nearer value. The idle-power rework added about
-2,200 cells, mostly in the controller. ``LANES`` in the package takes 4 or 8,
+2,200 cells, mostly in the controller, and the local gates and the
+core-time isolation of release 1.1 about 200 more. ``LANES`` in the package
+takes 4 or 8,
 the values in the required range that divide the 16 channels evenly.
 
-.. list-table:: Size by unit, synthesis of the RTL freeze (used by every run since route-21)
+.. list-table:: Size by unit, synthesis of the RTL of release 1.1
    :header-rows: 1
 
    * - Unit
@@ -1446,43 +1467,43 @@ the values in the required range that divide the 16 channels evenly.
      - Area um2
    * - MAC array with interpolator and sequencer, 8 lanes (u_array)
      - 26,000
-     - 12,591
-     - 138,067
+     - 12,671
+     - 138,448
    * - history store with write queues (u_history)
      - in the MAC array
-     - 2,182
-     - 42,010
+     - 2,186
+     - 42,117
    * - coefficient store (u_coef)
      - in the MAC array
-     - 217
-     - 2,860
+     - 208
+     - 2,853
    * - ratio and phase controller (u_control)
      - 5,000
-     - 8,507
-     - 80,248
+     - 8,760
+     - 81,446
    * - input capture (u_input)
      - 2,000
-     - 1,543
-     - 18,009
+     - 1,484
+     - 17,830
    * - output stage (u_output)
      - 2,500
-     - 1,491
-     - 25,262
+     - 1,522
+     - 25,354
    * - configuration (u_config)
      - 1,500
-     - 1,563
-     - 16,338
+     - 1,545
+     - 16,062
    * - clocks, resets and top level
      -
-     - 123
-     - 944
+     - 58
+     - 699
    * - total
      - 37,000
-     - 28,217
-     - 323,739
+     - 28,434
+     - 324,807
 
 The synthesized netlist has 6,032 flops. After scan, the clock tree, repair
-and routing, the release build holds 43,422 cells besides the fill and tap
+and routing, release 1.0's build held 43,422 cells besides the fill and tap
 cells (route-31 held 44,876), with 6,007 flops. The flow removed
 the 25 flops of lane 0's result register, which drive nothing, because lane 0
 hands its rounded value to the output stage directly.

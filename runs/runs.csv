@@ -44,3 +44,10 @@ route-35,2026-12-21,final,0.329,0.00,0.146,,,,hubs for taps on one net: no clock
 route-36,2026-12-21,final,0.350,0.00,0.137,,,,tree roots beside their gates: worst clock-network pin 0.370 ns; port skew 0.222 ns; clock pins 100.8 ps; clock-route report 2 faults (2026-12-21_clock_network.rst)
 rebuild-31,2026-12-21,final,0.299,0.00,0.134,,0,,fresh clone of 081e2ef (route-31's flow) with signoff 1.6d: SIGNOFF PASS (29 checks); electrical again names no clock-network pin; 90 clock-network pins over 0.40 ns at ss (2026-12-21_clock_network.rst)
 release-1.0,2026-12-21,final,0.350,0.00,0.137,,0,495167,fresh clone of 4bc1f8a with empty build: same routed DEF as route-36; SIGNOFF PASS (29 checks); make checks: idle power 17.5% fails; clock-route report 2 faults; 0 clock-network pins over 0.40 ns at any corner; --release: SIGNOFF PASS (30 checks) (2026-12-21_clock_network.rst)
+route-37,2026-12-21,final,0.012,0.00,0.124,,,,RTL of release 1.1 (four local gates and the core-time isolation) with pins fixed from release 1.0's table: idle 14.6%; setup held by the ref_pulse wake path; clock-route report 3 faults (2026-12-21_idle_power_release_1_1.rst)
+route-38,2026-12-21,final,0.302,0.00,0.142,,,,root gates 50 um apart in flipped rows: idle 13.5%; clock-route report 1 fault; 5 clock-network pins over 0.40 ns at ss (worst 0.409); not released (2026-12-21_idle_power_release_1_1.rst)
+route-39,2026-12-21,final,-0.143,-0.14,-0.986,,,,always-on scan segment; idle-switching outputs without repair buffers; reference copy keyed on ref_pulse: idle 13.7%; hold missed on the clk_cfg toggle's scan path (-2.535 ns at ss, -0.986 at ff); clock-route report 2 faults (2026-12-21_idle_power_release_1_1.rst)
+route-40,2026-12-21,final,,,,,,,root clock sinks moved into flipped rows: undone by the legalizer; routed DEF equal to route-39's; not kept (2026-12-21_idle_power_release_1_1.rst)
+route-41,2026-12-21,final,0.568,0.00,0.135,,,,input FIFO synchronizers after the toggle in the scan segment; routed repair with 0.3 ns setup margin: idle 13.4%; 0 clock-network pins over 0.40 ns (worst 0.357); clock-route report 3 faults (2026-12-21_idle_power_release_1_1.rst)
+route-42,2026-12-21,final,,,,,,,flow of route-38 with the RTL of route-39: clock-route report 3 faults; not measured further (2026-12-21_idle_power_release_1_1.rst)
+release-1.1,2026-12-21,final,0.568,0.00,0.135,,0,493277,fresh clone of 216fea5 with empty build: same routed DEF as route-41; SIGNOFF PASS (29 checks); make checks pass with idle power 13.4%; clock-route report 3 faults; 0 clock-network pins over 0.40 ns at any corner; 354 pins equal to release 1.0's table; --release: SIGNOFF PASS (30 checks) (2026-12-21_idle_power_release_1_1.rst)

@@ -5,17 +5,17 @@ asrc,bench_idle_start_ns,479641
 asrc,bench_lanes,8
 asrc,bench_play_end_ns,2.04516e+06
 asrc,bench_play_start_ns,1.71183e+06
-asrc,cell_area_um2,495167
+asrc,cell_area_um2,493277
 asrc,core_area_um2,7.12372e+06
 asrc,die_area_um2,7.2394e+06
 asrc,excepted_endpoints,858
 asrc,exceptions,15
 asrc,frame_cycles_over_bound,-1
-asrc,hold_slack_ns,0.136586
+asrc,hold_slack_ns,0.13461
 asrc,max_delays_ns,13.333
 asrc,period_ns,13.333
-asrc,power_mw,57.6352
-asrc,setup_slack_ns,0.350202
-asrc,synth_cells,28217
-asrc,timed_endpoints,31537
-asrc,wire_length_um,3.4224e+06
+asrc,power_mw,57.3874
+asrc,setup_slack_ns,0.568036
+asrc,synth_cells,28434
+asrc,timed_endpoints,31545
+asrc,wire_length_um,3.38517e+06
