@@ -87,7 +87,15 @@ power breakdown before and after it, the tries that were not kept, and the
 next step for the free trunk. The review of the idle change is in *Fulda-ASRC
 design review*.
 
-## What is open
+## What is closed and what is open
+
+Closed: every target in the table above but the clock-route report, idle
+power among them since this release; the specification, interface,
+reference model and the twelve-run testbench, now with an idle bench of
+seven runs and a port-trace comparison that finds the ports of every bench
+run equal to release 1.0's; the RTL of release 1.1 with the review of its
+idle change; the hand-off views with release 1.0's pins. Open, each with
+its figure and cause in `signoff/pending`:
 
 - The clock-route report: 3 pin-access pieces over its 1.0 um allowance,
   at a port-skew delay cell and the clk_ain synchronizers' buffer (1.02 um
