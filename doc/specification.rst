@@ -173,7 +173,7 @@ parasitics of its own extraction, the routed DEF and the grade's SRAM
 abstract. So the derates and limits that it applied came from the two SDC
 files, and the Liberty copies served the flow alone.
 
-.. list-table:: The grade as the sign-off of release 1.0's build read it
+.. list-table:: The grade as the sign-offs of the release builds read it (the constraints are the same for 1.0 and 1.1)
    :header-rows: 1
 
    * - Corner, both modes
@@ -996,7 +996,7 @@ pins drive at most 27.6 fF. The output stage sits at the east end of the
 channel. ``flow/macros.tcl`` finds the macros and the members of each guide
 by name and places them from these rules.
 
-.. list-table:: Floorplan of release 1.0's build (um, from the routed DEF)
+.. list-table:: Floorplan of release 1.1's build (um, from the routed DEF)
    :header-rows: 1
 
    * - Item
@@ -1030,28 +1030,29 @@ by name and places them from these rules.
      - 400 x 500 at the east end of the channel
      -
    * - root clock gates
-     - eight boxes of 14 x 11 in two rows of four, 100 apart, centred at
-       (1,838.4, 1,100.4)
-     -
+     - eight boxes of 24 x 2.72, each one row of the flipped orientation, in
+       two rows of four, 50 apart, centred at (1,838.4, 1,100.4)
+     - release 1.0: 14 x 11 boxes, 100 apart
    * - trunk repeater
-     - a clkbuf_16 at (1,833.1, 1,096.2)
+     - a clkbuf_16 at (1,835.4, 1,101.6)
      - within 3 of the root gates' centre
    * - frame timer box
-     - 86.1 x 86.1 from (1,682.25, 954.29) to (1,768.39, 1,040.43), 173
-       cells
+     - 88 x 88 with its north-east corner at (1,768.4, 1,040.4), 266 cells,
+       35 of them taking the low count
      - north-east corner 70 west and 60 south of the root gates' centre
    * - always-on registers and gates outside the timer
      - 21, in four columns 16 apart from 60 west and 40 south of the root
-       gates' centre; their buffer at (1,828.5, 1,049.9)
+       gates' centre; their clkbuf_8 at (1,808.3, 1,044.5)
      -
    * - utilization
      - 45.0% at the start, 47.9% routed with the macros and tap cells
-       (495,167 um2 in 43,422 other cells)
+       (493,277 um2 in 43,489 other cells)
      -
 
 The capture strips keep the SRAM read pins well inside their load limit.
-In the sign-off of release 1.0's build the largest load on an SRAM output is
-17.16 fF (``dout0[30]`` of C0 at ss) against the pins' 27.56 fF. Those read
+In the sign-off of release 1.1's build the largest load on an SRAM output is
+15.63 fF (``dout0[20]`` of the odd bank at ss) against the pins' 27.56 fF
+(release 1.0: 17.16 fF). Those read
 nets are left alone by every repair, because buffers that repair put on two
 of them could not stand in the strips, were legalized 150 to 300 um away,
 and left the pins driving 37 to 41 fF (route-23 and route-24).
@@ -1060,7 +1061,8 @@ The frame timer has a box of its own beside the root gates. Its low count,
 tick and two clock gates run in idle, and left to the placer it stood
 500 um west of the gates, where its clock branch and the wires of its low
 count drew power in every idle cycle. The box takes the timer's own cells
-and the 70 cells that take the low count, at half density.
+with the core-time isolation unit, and the cells that take the low count
+(35 in release 1.1, against 70 before the isolation unit), at half density.
 
 Every signal pin stands where it stood in release 1.0, since the chip routes
 to that abstract. ``flow/pins.tcl`` places each pin with its layer and shape
@@ -1153,7 +1155,7 @@ front of it until it reaches the mean. Results of the step in the release
 build, at ss on global-route parasitics, are given below. No net took more
 than six taps, so it placed no hub.
 
-.. list-table:: Port-skew step of release 1.0's build, ss, global-route parasitics
+.. list-table:: Port-skew step of release 1.1's build, ss, global-route parasitics
    :header-rows: 1
 
    * - Clock
@@ -1161,15 +1163,15 @@ than six taps, so it placed no hub.
      - Spread around the mean, before and after
      - Cells added
    * - clk_core
-     - 723
-     - -2.518 to +0.459 ns, -0.174 to +0.272 ns
-     - 149 on 59 groups
+     - 724
+     - -2.435 to +1.325 ns, -0.105 to +0.181 ns
+     - 127 on 45 groups
    * - clk_ain
-     - 32
-     - -1.979 to +0.075 ns, -0.064 to +0.061 ns
+     - 33
+     - -1.234 to +0.061 ns, +0.015 to +0.052 ns
      - 3 on one group
 
-.. list-table:: Clock trees of release 1.0's build (clock-tree stage)
+.. list-table:: Clock trees of release 1.1's build (clock-tree stage)
    :header-rows: 1
 
    * - Gate
@@ -1180,11 +1182,8 @@ than six taps, so it placed no hub.
      - 2,893
    * - output
      - clk_core
-     - 479, with the held words (360) and the dither fill (191) behind
-       local gates
-   * - control
-     - clk_core
-     - 448, with the loop (417) and correction (65) gates behind it
+     - 384, with the held words (360), the dither fill (191), the beat (33)
+       and the output time (64) behind local gates
    * - configuration activity, behind the divider gate
      - clk_cfg
      - 373
@@ -1200,6 +1199,10 @@ than six taps, so it placed no hub.
    * - input
      - clk_core
      - 175
+   * - control
+     - clk_core
+     - 168, with the loop (417), presentation (162), position (120) and
+       correction (65) gates behind it
    * - none (the ungated buffer, no tree)
      - clk_core
      - 30, with the frame timer's phase (66) and core time (28) gates
@@ -1210,7 +1213,7 @@ port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of release 1.0's build
+.. list-table:: Clock latency at the port registers, sign-off of release 1.1's build
    :header-rows: 1
 
    * - Clock
@@ -1218,30 +1221,31 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Mean arrival at ss, tt, ff
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
-     - 708
-     - 3.974, 2.131 and 1.436 ns
-     - 0.222, 0.131 and 0.109 ns
+     - 710
+     - 3.769, 2.019 and 1.360 ns
+     - 0.186, 0.104 and 0.075 ns
    * - clk_cfg
-     - 367
-     - 3.520, 1.846 and 1.228 ns
-     - 0.050, 0.028 and 0.019 ns
+     - 366
+     - 3.267, 1.711 and 1.140 ns
+     - 0.060, 0.030 and 0.017 ns
    * - clk_ain
      - 31
-     - 3.085, 1.658 and 1.104 ns
-     - 0.090, 0.102 and 0.069 ns
-   * - clk_cfg_out at its pin
+     - 2.455, 1.313 and 0.880 ns
+     - 0.031, 0.016 and 0.011 ns
+   * - clk_cfg_out at its pin, late edge
      -
-     - 2.391, 1.254 and 0.834 ns
+     - 2.461 ns at ss and 0.841 ns at ff
      -
 
 Every port register is inside its limit at every corner. The latest
-clk_core register at ss is ``u_output/taking``, 0.222 ns after the mean. On
-clk_ain the largest distance at every corner belongs to the first stage of
+clk_core register at ss is a capture register of lane 5
+(``u_array/gen_lane[5].u_lane/captured[0]``), 0.186 ns after the mean
+(release 1.0: ``u_output/taking``, 0.222 ns). On clk_ain the first stage of
 ``u_input/u_fifo/u_core_release_write``, which takes ``rst_core_n`` on
 clk_ain and hangs with the other ungated clk_ain registers ahead of the
-gate's tree. With only clk_core balanced it arrived 1.064 ns before the mean
-at ss (route-31). The port-skew step now holds it to the clk_ain mean as
-well, and it arrives 0.090 ns after it.
+gate's tree, arrived 1.064 ns before the mean at ss with only clk_core
+balanced (route-31). The port-skew step holds it to the clk_ain mean as
+well, and the largest distance on clk_ain is now 0.031 ns at ss.
 
 The slowest clock edge at a register pin is 100.8 ps at tt, at
 ``u_array/u_interpolator/neighbour_carry_held[15]``, against the sign-off's
@@ -1503,7 +1507,7 @@ the values in the required range that divide the 16 channels evenly.
      - 324,807
 
 The synthesized netlist has 6,032 flops. After scan, the clock tree, repair
-and routing, release 1.0's build held 43,422 cells besides the fill and tap
-cells (route-31 held 44,876), with 6,007 flops. The flow removed
+and routing, release 1.1's build holds 43,489 cells besides the fill and tap
+cells (release 1.0 held 43,422), with 6,007 flops. The flow removed
 the 25 flops of lane 0's result register, which drive nothing, because lane 0
 hands its rounded value to the output stage directly.

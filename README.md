@@ -130,9 +130,6 @@ Weaknesses left listed:
   watch (`make check-idle-srams`) catches 21 and 24, and 20 is proved equal
   to the design (`make check-mutant-proof`); both run outside the sign-off,
   which still counts them.
-- Tables of the specification that name release 1.0 (floorplan, port-skew
-  step, clock trees, clock latency, grade) were not rebuilt from release
-  1.1's build; the integration notes give 1.1's port latencies.
 
 ## Release 1.1
 
