@@ -142,18 +142,26 @@ final-run:
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png PICTURE_WIDTH=400
 
-# Root clock nets of a routed DEF: met3 and met4 only, at double width
+# Root clock nets of a routed layout: met3 and met4 only, at double width
+# (from the DEF), and at double spacing to every other shape on the layer
+# (measured on the GDS, fill included, and against the SRAMs' obstructions).
+# DEF and GDS name the layout; both default to the sign-off's.
+DEF ?= $(FINAL)/$(DESIGN).def
+GDS ?= $(basename $(DEF)).gds
 .PHONY: clock-route-report
 clock-route-report:
-	python3 scripts/clock_route_report.py $(DEF) $(TECH_LEF) > $(dir $(DEF))clock_route_report.txt \
-	  || { cat $(dir $(DEF))clock_route_report.txt; exit 1; }
+	$(PYTHON_EXE) scripts/clock_route_report.py $(DEF) $(GDS) $(TECH_LEF) $(SRAM_GRADE_LEF) \
+	  > $(dir $(DEF))clock_route_report.txt || { cat $(dir $(DEF))clock_route_report.txt; exit 1; }
 	cat $(dir $(DEF))clock_route_report.txt
 
-# The report must flag a root clock wire moved to met2 in a copy of the DEF
+# The report must flag a root clock wire moved to met2 in a copy of the DEF,
+# and a fill shape and a signal wire moved beside root nets in a copy of
+# the GDS; it compares with the layout's own report.
 .PHONY: clock-route-fault
 clock-route-fault:
-	python3 scripts/clock_route_fault.py $(FINAL)/$(DESIGN).def $(TECH_LEF) $(FINAL)/$(DESIGN)_met2_fault.def
-	rm -f $(FINAL)/$(DESIGN)_met2_fault.def
+	@test -f $(dir $(DEF))clock_route_report.txt || { echo "FAIL: no clock-route report of $(DEF)"; exit 1; }
+	PYTHON_EXE=$(PYTHON_EXE) $(PYTHON_EXE) scripts/clock_route_fault.py $(dir $(DEF))clock_route_report.txt \
+	  $(DEF) $(GDS) $(TECH_LEF) $(SRAM_GRADE_LEF) $(BUILD)/clock_route_fault
 
 # Sign-off of the routed design, then the project's own checks
 # Four jobs keep a whole run of this size within about 24 GB.
@@ -163,7 +171,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
-	  $(MAKE) --no-print-directory clock-route-report DEF=$(FINAL)/$(DESIGN).def || status=1; \
+	  $(MAKE) --no-print-directory clock-route-report || status=1; \
 	  $(MAKE) --no-print-directory clock-route-fault || status=1; \
 	  $(MAKE) --no-print-directory -k check-clock-slew power-breakdown scan-enable-timing || status=1; \
 	  exit $$status

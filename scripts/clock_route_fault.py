@@ -1,40 +1,147 @@
 #!/usr/bin/env python3
-"""The clock route report must flag a root clock wire moved from met3 or met4 to met2."""
+"""The clock route report must flag faults put into scratch copies of the layout.
+
+1. A root clock wire moved from met3 or met4 to met2 in a copy of the DEF.
+2. In a copy of the GDS, a fill shape moved to 0.40 um beside a root net's
+   longest met4 wire, and a signal wire moved to 0.45 um beside a root net's
+   longest met3 wire: both under the rule's 0.60 um spacing.
+
+usage: clock_route_fault.py REPORT DEF GDS TECH_LEF MACRO_LEF SCRATCH_DIR
+REPORT is the report of the unchanged layout, which each faulty copy's
+report is compared with.
+"""
+import os
 import re
 import subprocess
 import sys
 
+PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
+FILL_GAP = 400     # database units between the moved fill shape and the wire's edge
+WIRE_GAP = 450     # the same for the moved signal wire
 
-def report(definition, technology):
-    result = subprocess.run([sys.executable, "scripts/clock_route_report.py", definition, technology],
+
+def report(definition, gds, technology, macro_lef):
+    result = subprocess.run([PYTHON, "scripts/clock_route_report.py", definition, gds, technology, macro_lef],
                             capture_output=True, text=True)
+    if "Traceback" in result.stderr:
+        sys.exit(f"the report crashed:\n{result.stderr}")
     return result.returncode, result.stdout.splitlines()
 
 
-source, technology, target = sys.argv[1:4]
-_, lines = report(source, technology)
+def longest_segment(text, net, layer):
+    """Longest straight piece of a net's wiring on a layer: (x0, y0, x1, y1) in database units."""
+    match = re.search(rf"^\s*- {re.escape(net)} .*?;\s*$", text, re.S | re.M)
+    if not match:
+        sys.exit(f"no net {net} in the DEF")
+    best = None
+    for x0, y0, x1, y1 in re.findall(rf"(?:ROUTED|NEW) {layer} \( (\d+) (\d+) \) \( (\S+) (\S+) \)", match.group(0)):
+        x0, y0 = int(x0), int(y0)
+        x1 = x0 if x1 == "*" else int(x1)
+        y1 = y0 if y1 == "*" else int(y1)
+        if best is None or abs(x1 - x0) + abs(y1 - y0) > abs(best[2] - best[0]) + abs(best[3] - best[1]):
+            best = (x0, y0, x1, y1)
+    if best is None:
+        sys.exit(f"{net} has no straight piece on {layer}")
+    return best
 
-# The root net with the longest wire on met3 or met4
-rows = [line.split() for line in lines if re.match(r"^\S+\s+\S+\s+met[34]\s+[\d.]+\s+[\d.]+$", line)]
-if not rows:
-    sys.exit(f"{source}: the report lists no root clock wire on met3 or met4")
-net = max(rows, key=lambda row: float(row[4]))[0]
 
-# Its first routed met3 or met4 segment goes to met2.
-text = open(source).read()
-match = re.search(rf"^\s*- {re.escape(net)} .*?;\s*$", text, re.S | re.M)
-if not match:
-    sys.exit(f"{source}: no net {net}")
-statement = match.group(0)
-moved, count = re.subn(r"(ROUTED|NEW) met[34] ((?:TAPER )?\( \S+ \S+ \) \( \S+ \S+ \))", r"\1 met2 \2", statement, count=1)
-if count != 1:
-    sys.exit(f"{source}: {net} has no met3 or met4 segment")
-open(target, "w").write(text.replace(statement, moved))
+def beside(segment, width, length, gap):
+    """A box beside a segment of a 0.6 um wire, its edge gap away, running along it."""
+    x0, y0, x1, y1 = segment
+    if y0 == y1:   # horizontal: the box lies above it
+        cx = (x0 + x1) // 2
+        bottom = y0 + 300 + gap
+        return cx - length // 2, bottom, cx + length // 2, bottom + width
+    cy = (y0 + y1) // 2
+    left = x0 + 300 + gap
+    return left, cy - length // 2, left + width, cy + length // 2
 
-status, moved_lines = report(target, technology)
-new = [line for line in moved_lines if line.startswith("FAIL") and line not in lines]
-print(f"moved one wire of {net} to met2")
-print("\n".join(new))
-if status == 0 or not any(net in line and "met2" in line for line in new):
-    sys.exit("the report did not flag the moved wire")
-print("the report flagged the moved wire, as it must")
+
+def main():
+    baseline, source, gds, technology, macro_lef, scratch = sys.argv[1:7]
+    os.makedirs(scratch, exist_ok=True)
+    lines = open(baseline).read().splitlines()
+    rows = [line.split() for line in lines if re.match(r"^\S+\s+\S+\s+met[34]\s+[\d.]+\s+[\d.]+$", line)]
+    if not rows:
+        sys.exit(f"{baseline}: the report lists no root clock wire on met3 or met4")
+    failures = []
+
+    # 1. A root wire on met2
+    net = max(rows, key=lambda row: float(row[4]))[0]
+    text = open(source).read()
+    match = re.search(rf"^\s*- {re.escape(net)} .*?;\s*$", text, re.S | re.M)
+    statement = match.group(0)
+    moved, count = re.subn(r"(ROUTED|NEW) met[34] ((?:TAPER )?\( \S+ \S+ \) \( \S+ \S+ \))", r"\1 met2 \2",
+                           statement, count=1)
+    if count != 1:
+        sys.exit(f"{source}: {net} has no met3 or met4 segment")
+    target = os.path.join(scratch, "met2_fault.def")
+    open(target, "w").write(text.replace(statement, moved))
+    status, moved_lines = report(target, gds, technology, macro_lef)
+    os.remove(target)
+    new = [line for line in moved_lines if line.startswith("FAIL") and line not in lines]
+    print(f"1. moved one wire of {net} to met2 in a copy of the DEF")
+    print("\n".join(new))
+    if status == 0 or not any(net in line and "met2" in line for line in new):
+        failures.append("the report did not flag the wire moved to met2")
+
+    # 2. Fill and a signal wire beside root nets, in a copy of the GDS
+    import klayout.db as db
+    met4_net = max((row for row in rows if row[2] == "met4"), key=lambda row: float(row[4]))[0]
+    met3_net = max((row for row in rows if row[2] == "met3"), key=lambda row: float(row[4]))[0]
+    met4_wire = longest_segment(text, met4_net, "met4")
+    met3_wire = longest_segment(text, met3_net, "met3")
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cells()[0]
+    expected = []
+    for layer, datatype, wire, net, gap, kind in ((71, 28, met4_wire, met4_net, FILL_GAP, "fill"),
+                                                  (70, 20, met3_wire, met3_net, WIRE_GAP, "signal wire")):
+        # fill lies in a cell of its own, placed once at the origin, and wires in the top cell
+        holder = top
+        if kind == "fill":
+            holders = [cell for cell in layout.each_cell() if cell.name.endswith("_DEF_FILL")]
+            if len(holders) != 1:
+                sys.exit(f"{gds}: {len(holders)} fill cells")
+            holder = holders[0]
+        shapes = holder.shapes(layout.find_layer(layer, datatype))
+        # the shape nearest the wire's middle, 0.3 um wide if a wire, that is moved
+        middle = db.Point((wire[0] + wire[2]) // 2, (wire[1] + wire[3]) // 2)
+        chosen = None
+        for shape in shapes.each_overlapping(db.Box(middle, middle).enlarged(20000, 20000)):
+            box = shape.bbox()
+            if kind == "signal wire" and min(box.width(), box.height()) != 300:
+                continue
+            if kind == "signal wire" and box.enlarged(700, 700).contains(middle):
+                continue
+            if chosen is None or box.center().distance(middle) < chosen.bbox().center().distance(middle):
+                chosen = shape
+        if chosen is None:
+            sys.exit(f"no {kind} shape on {layer}/{datatype} within 20 um of {net}'s wire")
+        box = chosen.bbox()
+        x0, y0, x1, y1 = beside(wire, min(box.width(), box.height()), max(box.width(), box.height()), gap)
+        new_box = db.Box(x0, y0, x1, y1)
+        shapes.erase(chosen)
+        shapes.insert(new_box)
+        expected.append((net, f"met{layer - 67}", gap / 1000, kind))
+        print(f"2. moved a {kind} shape of {layer}/{datatype} from {box} to {new_box}, "
+              f"{gap / 1000:.2f} um beside {net}")
+    target = os.path.join(scratch, "spacing_fault.gds")
+    layout.write(target)
+    status, moved_lines = report(source, target, technology, macro_lef)
+    os.remove(target)
+    new = [line for line in moved_lines if line.startswith("FAIL") and line not in lines]
+    print("\n".join(new))
+    for net, layer, gap, kind in expected:
+        pattern = rf"^FAIL {re.escape(net)}: {layer} spacing {gap:.3f} um to "
+        if kind == "fill":
+            pattern += "fill "
+        if status == 0 or not any(re.match(pattern, line) for line in new):
+            failures.append(f"the report did not flag the {kind} moved beside {net} on {layer}")
+    if failures:
+        sys.exit("\n".join(failures))
+    print("the report flagged every fault, as it must")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,5 +1,18 @@
 #!/usr/bin/env python3
-"""Routed layers and widths of the root clock nets in a DEF."""
+"""Routed layers, widths and spacing of the root clock nets.
+
+The nets, their rule and their layers and widths come from the routed DEF.
+Their spacing is measured on the GDS, the layout that the sign-off reads,
+fill included: every met3 and met4 shape of a root net, wire, via pad or
+pin, against every shape of another net, fill, pin or macro metal on the
+same layer in the GDS, and against the macros' obstructions in their LEF,
+each at the spacing that the net's rule declares. A root net is found in
+the GDS from its own wiring in the DEF: each of its wire centre lines and
+via points on met3 and met4 must lie in GDS metal, or the GDS is not the
+DEF's layout and the report fails.
+
+usage: clock_route_report.py DEF GDS TECH_LEF [MACRO_LEF ...]
+"""
 import re
 import sys
 from collections import defaultdict
@@ -55,7 +68,7 @@ def def_sections(path):
     text = open(path).read()
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     sections = {}
-    for name in ("NONDEFAULTRULES", "COMPONENTS", "PINS", "NETS"):
+    for name in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "NETS"):
         match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
         body = match.group(1) if match else ""
         sections[name] = [statement.strip() for statement in re.split(r";\s*(?=-|\Z)", body) if statement.strip()]
@@ -178,11 +191,227 @@ def root_nets(nets, pins_by_port, masters):
     return found
 
 
+# Spacing on the GDS
+METAL_GDS = {"met3": 70, "met4": 71}   # sky130 layer numbers
+DRAWN, PIN, FILL = 20, 16, 28          # datatypes: drawing, pin, fill
+ROUTING_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
+
+
+def via_layers(tech_lef, def_vias):
+    """{via name: metal layers it touches}, from the LEF's vias and the DEF's own."""
+    layers = {}
+    name = None
+    for line in open(tech_lef):
+        words = line.split("#")[0].replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "VIA":
+            name = words[1]
+            layers[name] = []
+        elif name and words[:1] == ["END"]:
+            name = None
+        elif name and len(words) >= 2 and words[0] == "LAYER" and words[1] in ROUTING_LAYERS:
+            layers[name].append(words[1])
+    for statement in def_vias:
+        match = re.match(r"-\s*(\S+).*?\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        if match:
+            layers[match.group(1)] = [match.group(2), match.group(3)]
+    return layers
+
+
+def wire_seeds(wiring, vias):
+    """Points that lie in a net's metal, as (layer, x0, y0, x1, y1) boxes in database
+    units: each segment's centre line, each via's point on both its metals, each patch's centre."""
+    seeds = []
+    for piece in re.split(r"\bNEW\b", wiring):
+        words = piece.split()
+        if not words:
+            continue
+        layer = words[0]
+        patch = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", piece)
+        body = re.sub(r"RECT\s*\([^)]*\)", "", piece)
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", body):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        if not points:
+            raise ValueError(f"unread wiring piece: {piece.strip()[:80]}")
+        for start, end in zip(points, points[1:]):
+            seeds.append((layer, min(start[0], end[0]) - 1, min(start[1], end[1]) - 1,
+                          max(start[0], end[0]) + 1, max(start[1], end[1]) + 1))
+        tail = body[body.rfind(")") + 1:].split()
+        x, y = points[-1]
+        if patch:
+            a, b, c, d = (int(patch.group(i)) for i in range(1, 5))
+            cx, cy = x + (a + c) // 2, y + (b + d) // 2
+            seeds.append((layer, cx - 1, cy - 1, cx + 1, cy + 1))
+        if tail:
+            if tail[0] not in vias:
+                raise ValueError(f"unknown via {tail[0]} in: {piece.strip()[:80]}")
+            for via_layer in vias[tail[0]]:
+                seeds.append((via_layer, x - 1, y - 1, x + 1, y + 1))
+    return seeds
+
+
+def macro_obstructions(lef_paths, components, units):
+    """{layer: [boxes]} of the OBS of each placed macro of the given LEFs, in database units."""
+    import klayout.db as db
+    obstructions = defaultdict(list)
+    bounds = {}
+    for path in lef_paths:
+        macro = None
+        layer = None
+        in_obs = False
+        for line in open(path):
+            words = line.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"name": words[1], "obs": defaultdict(list), "size": None}
+            elif macro and words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "OBS":
+                in_obs = True
+            elif macro and in_obs and words[0] == "LAYER":
+                layer = words[1]
+            elif macro and in_obs and words[0] == "RECT":
+                macro["obs"][layer].append(tuple(float(value) for value in words[1:5]))
+            elif macro and in_obs and words[0] == "END" and len(words) == 1:
+                in_obs = False
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro["name"]:
+                bounds[macro["name"]] = macro
+                macro = None
+    for inst, (master, x, y, orient) in components.items():
+        if master not in bounds:
+            continue
+        macro = bounds[master]
+        width, height = (round(value * units) for value in macro["size"])
+        codes = {"N": db.Trans.R0, "S": db.Trans.R180, "FN": db.Trans.M90, "FS": db.Trans.M0,
+                 "W": db.Trans.R90, "E": db.Trans.R270, "FW": db.Trans.M45, "FE": db.Trans.M135}
+        if orient not in codes:
+            raise ValueError(f"{inst}: orientation {orient}")
+        rotate = db.Trans(codes[orient], 0, 0)
+        box = rotate * db.Box(0, 0, width, height)
+        place = db.Trans(x - box.left, y - box.bottom) * rotate
+        for layer, rects in macro["obs"].items():
+            for rect in rects:
+                obstructions[layer].append(place * db.Box(*(round(value * units) for value in rect)))
+        obstructions["_bbox"].append((inst, place * db.Box(0, 0, width, height)))
+    return obstructions
+
+
+def spacing_faults(gds_path, nets, found, rules, layers, vias, obstructions, units):
+    """Faults and figures of the root nets' spacing on met3 and met4 of the GDS."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(gds_path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ValueError(f"{gds_path}: {len(tops)} top cells")
+    top = tops[0]
+    scale = round(1.0 / layout.dbu) / units
+    if scale != 1:
+        raise ValueError(f"{gds_path}: database unit {layout.dbu} um, DEF {1.0 / units} um")
+    faults = []
+    lines = [f"spacing read from {gds_path} (top cell {top.name}), fill, pins and macro metal included, "
+             f"and the macros' LEF obstructions"]
+    seeds_by_net = {name: wire_seeds(nets[name]["wiring"], vias) for name in found}
+    macro_boxes = obstructions.get("_bbox", [])
+
+    # Every net's met3 and met4 wire points, to name a neighbour
+    index = defaultdict(list)
+    def build_index():
+        for name, net in nets.items():
+            for layer, x0, y0, x1, y1 in wire_seeds(net["wiring"], vias):
+                if layer in METAL_GDS:
+                    for gx in range(x0 // 10000, x1 // 10000 + 1):
+                        for gy in range(y0 // 10000, y1 // 10000 + 1):
+                            index[(layer, gx, gy)].append((name, db.Box(x0, y0, x1, y1)))
+
+    def neighbour(layer, polygons, edge):
+        """What the shape on the far side of a shortfall is."""
+        box = edge.bbox().enlarged(1, 1)
+        for inst, bbox in macro_boxes:
+            if bbox.contains(edge.p1) and bbox.contains(edge.p2):
+                return f"metal of macro {inst}"
+        if not index:
+            build_index()
+        for polygon in polygons.interacting(db.Region(box)).each():
+            pbox = polygon.bbox()
+            for gx in range(pbox.left // 10000, pbox.right // 10000 + 1):
+                for gy in range(pbox.bottom // 10000, pbox.top // 10000 + 1):
+                    for name, seed in index.get((layer, gx, gy), ()):
+                        if polygon.inside(seed.center()):
+                            return f"net {name}"
+        return "supply or other unnamed metal"
+
+    for layer, number in METAL_GDS.items():
+        drawn = db.Region()
+        for datatype in (DRAWN, PIN):
+            index_gds = layout.find_layer(number, datatype)
+            if index_gds is None:
+                raise ValueError(f"{gds_path}: no layer {number}/{datatype} ({layer})")
+            drawn.insert(top.begin_shapes_rec(index_gds))
+        index_fill = layout.find_layer(number, FILL)
+        if index_fill is None:
+            raise ValueError(f"{gds_path}: no fill layer {number}/{FILL} ({layer})")
+        fill = db.Region(top.begin_shapes_rec(index_fill))
+        obstruction = db.Region()
+        for box in obstructions.get(layer, ()):
+            obstruction.insert(box)
+        drawn_count, fill_count = drawn.count(), fill.count()
+        drawn.merge()
+        minimum = layers[layer]["spacing"]
+        compared = {"root": 0, "metal": 0, "fill": 0, "obstruction": 0}
+        for name in found:
+            rule = rules.get(nets[name]["rule"], {}) if nets[name]["rule"] else {}
+            declared = rule.get(layer, (None, None))[1] or 0.0
+            spacing = max(declared, 2 * minimum)
+            distance = round(spacing * units)
+            seeds = db.Region()
+            for seed_layer, x0, y0, x1, y1 in seeds_by_net[name]:
+                if seed_layer == layer:
+                    seeds.insert(db.Box(x0, y0, x1, y1))
+            if seeds.is_empty():
+                continue
+            missing = seeds.not_interacting(drawn)
+            if not missing.is_empty():
+                box = missing.bbox()
+                raise ValueError(f"{name}: {missing.count()} wire points on {layer} have no metal in the GDS, "
+                                 f"first near ({box.center().x / units:.3f}, {box.center().y / units:.3f})")
+            mine = drawn.interacting(seeds)
+            halo = mine.sized(distance)
+            others = drawn.interacting(halo).not_interacting(seeds)
+            fill_near = fill.interacting(halo)
+            obstruction_near = obstruction.interacting(halo)
+            compared["root"] += mine.count()
+            compared["metal"] += others.count()
+            compared["fill"] += fill_near.count()
+            compared["obstruction"] += obstruction_near.count()
+            for kind, near in (("metal", others), ("fill", fill_near), ("obstruction", obstruction_near)):
+                if kind != "metal":
+                    overlap = mine & near
+                    for polygon in overlap.each():
+                        centre = polygon.bbox().center()
+                        faults.append(f"{name}: {layer} {kind} overlaps the net at "
+                                      f"({centre.x / units:.3f}, {centre.y / units:.3f})")
+                for pair in mine.separation_check(near, distance).each():
+                    centre = pair.bbox().center()
+                    what = neighbour(layer, others, pair.second) if kind == "metal" else kind
+                    faults.append(f"{name}: {layer} spacing {pair.distance() / units:.3f} um to {what} at "
+                                  f"({centre.x / units:.3f}, {centre.y / units:.3f}), rule {spacing:.2f} um")
+        lines.append(f"{layer}: {drawn_count} drawn and pin shapes and {fill_count} fill shapes read; "
+                     f"{compared['root']} root-net shapes compared with {compared['metal']} shapes of other nets, "
+                     f"pins and macro metal, {compared['fill']} fill shapes and {compared['obstruction']} "
+                     f"obstructions within the rule's spacing")
+    return faults, lines
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: clock_route_report.py DEF TECH_LEF")
-    layers = lef_layers(sys.argv[2])
-    units, sections = def_sections(sys.argv[1])
+    if len(sys.argv) < 4:
+        sys.exit("usage: clock_route_report.py DEF GDS TECH_LEF [MACRO_LEF ...]")
+    def_path, gds_path, tech_lef = sys.argv[1:4]
+    macro_lefs = sys.argv[4:]
+    layers = lef_layers(tech_lef)
+    units, sections = def_sections(def_path)
     rules = parse_rules(sections["NONDEFAULTRULES"], units)
     nets = parse_nets(sections["NETS"])
     shapes = port_shapes(sections["PINS"], units)
@@ -193,10 +422,14 @@ def main():
             pins_by_port[unescape(match.group(1))] = unescape(match.group(2))
 
     masters = {}
+    placed = {}
     for statement in sections["COMPONENTS"]:
         words = statement.split()
         if len(words) >= 3:
             masters[unescape(words[1])] = words[2]
+        place = re.search(r"\+\s*(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if place:
+            placed[unescape(words[1])] = (words[2], int(place.group(1)), int(place.group(2)), place.group(3))
     found = root_nets(nets, pins_by_port, masters)
     faults = []
     if not any(ROOT_GATE.match(inst) for inst in masters):
@@ -228,6 +461,18 @@ def main():
         for (layer, width), length in sorted(lengths.items()):
             print(f"{name:40} {str(net['rule']):12} {layer:6} {width:9.3f} {length:10.1f}")
 
+    print()
+    print(f"layers and widths read from {def_path}")
+    try:
+        vias = via_layers(tech_lef, sections["VIAS"])
+        obstructions = macro_obstructions(macro_lefs, placed, units)
+        if macro_lefs and not obstructions.get("_bbox"):
+            raise ValueError(f"no macro of {' '.join(macro_lefs)} is placed in the DEF")
+        spacing, lines = spacing_faults(gds_path, nets, found, rules, layers, vias, obstructions, units)
+    except (ValueError, OSError, RuntimeError, ImportError) as error:
+        spacing, lines = [f"spacing not measured: {error}"], []
+    print("\n".join(lines))
+    faults += spacing
     print()
     for fault in faults:
         print(f"FAIL {fault}")
