@@ -38,7 +38,7 @@ FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 
-.PHONY: grade synth floorplan place cts global-route route final signoff ci-flow picture clean-flow
+.PHONY: grade synth floorplan place cts global-route route final eco signoff ci-flow picture clean-flow
 
 # Long-life grade
 grade:
@@ -142,11 +142,56 @@ final-run:
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png PICTURE_WIDTH=400
 
+# Metal-only ECO of release 1.1
+# It starts from the rebuilt database of release 1.1, whose routed DEF must
+# match the one recorded for the release, edits root clock wires and the
+# fill around them, and writes the database, DEF and GDS that the sign-off
+# reads. Cells, places, netlist, tree and pins stay as in 1.1.
+ECO := $(STAGES)/eco
+ECO_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/eco
+ECO_HOOKS := flow/eco_clock_access.py flow/eco_database.tcl flow/release_1_1_def.sha256 flow/gds_tech.py flow/gds_pins.py
+.PHONY: eco eco-run
+eco: final
+	@$(IF_CHANGED) $(ECO)/inputs.sha256 $(FINAL)/inputs.sha256 $(FINAL)/$(DESIGN).def $(ECO_HOOKS) \
+	  -- $(MAKE) --no-print-directory eco-run
+
+eco-run:
+	rm -rf $(ECO) $(ECO_RESULTS)
+	mkdir -p $(ECO) $(ECO_RESULTS) $(STAGES)/flow/logs/sky130hd/$(DESIGN)/eco
+	python3 flow/eco_clock_access.py --start $(FINAL)/$(DESIGN).def --start-sha256 flow/release_1_1_def.sha256 \
+	  --out $(ECO)/edited.def | tee $(ECO)/eco.log
+	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)" ECO_EDITED_DEF=$(ECO)/edited.def \
+	  ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_DEF=$(ECO_RESULTS)/6_final.def \
+	  $(LAYOUT_EXE) -exit flow/eco_database.tcl > $(ECO)/database.log 2>&1 || { tail -20 $(ECO)/database.log; exit 1; }
+	rm -f $(ECO)/edited.def
+	$(PYTHON_EXE) flow/gds_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(abspath $(ECO))/sky130hd_fill.lyt
+	$(FLOW) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(abspath $(ECO))/sky130hd_fill.lyt do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO)/$(DESIGN).odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/$(DESIGN).def
+	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO)/$(DESIGN).gds $(DESIGN)
+
+# The ECO must refuse a start whose routed DEF is not release 1.1's: a copy
+# with one coordinate changed.
+.PHONY: eco-start-fault
+eco-start-fault:
+	@mkdir -p $(BUILD)/eco_start_fault
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 5 )/' $(FINAL)/$(DESIGN).def > $(BUILD)/eco_start_fault/$(DESIGN).def
+	! python3 flow/eco_clock_access.py --start $(BUILD)/eco_start_fault/$(DESIGN).def \
+	  --start-sha256 flow/release_1_1_def.sha256 --out $(BUILD)/eco_start_fault/edited.def \
+	  > $(BUILD)/eco_start_fault/eco.log 2>&1 || { cat $(BUILD)/eco_start_fault/eco.log; exit 1; }
+	cat $(BUILD)/eco_start_fault/eco.log
+	grep -q "^FAIL: .* has SHA-256" $(BUILD)/eco_start_fault/eco.log
+	rm -rf $(BUILD)/eco_start_fault
+	@echo "the ECO refused a start DEF that is not release 1.1's, as it must"
+
+# The layout that the sign-off, the checks and the hand-off views read
+LAYOUT := $(ECO)
+
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer
 # (measured on the GDS, fill included, and against the SRAMs' obstructions).
 # DEF and GDS name the layout; both default to the sign-off's.
-DEF ?= $(FINAL)/$(DESIGN).def
+DEF ?= $(LAYOUT)/$(DESIGN).def
 GDS ?= $(basename $(DEF)).gds
 .PHONY: clock-route-report
 clock-route-report:
@@ -168,11 +213,12 @@ clock-route-fault:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: eco
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report || status=1; \
 	  $(MAKE) --no-print-directory clock-route-fault || status=1; \
+	  $(MAKE) --no-print-directory eco-start-fault || status=1; \
 	  $(MAKE) --no-print-directory -k check-clock-slew power-breakdown scan-enable-timing || status=1; \
 	  exit $$status
 
@@ -186,7 +232,7 @@ check-clock-slew: $(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS))
 
 $(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS)): check-clock-slew-%:
 	@mkdir -p $(CHECKS)/clock_slew
-	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(LIBS_$*)" SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef SDC=$(FUNC_SDC) \
+	STAGE_ODB=$(LAYOUT)/$(DESIGN).odb LIBS="$(LIBS_$*)" SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef SDC=$(FUNC_SDC) \
 	  SIGNOFF_ROLE=$(ROLE_$*) SIGNOFF_CORNER=$* CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	  $(LAYOUT_EXE) -exit scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew/$*.log 2>&1 \
 	  || { tail -5 $(CHECKS)/clock_slew/$*.log; exit 1; }
@@ -200,11 +246,11 @@ $(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS)): check-clock-slew-%:
 .PHONY: scan-enable-timing
 scan-enable-timing:
 	@mkdir -p $(CHECKS)/scan_enable
-	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)" \
+	STAGE_ODB=$(LAYOUT)/$(DESIGN).odb LIBS="$(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SDC=$(SHIFT_SDC) PATH_DELAY=max \
 	  $(LAYOUT_EXE) -exit scripts/scan_enable_timing.tcl > $(CHECKS)/scan_enable/ss_100C_1v60.log 2>&1 \
 	  || { tail -5 $(CHECKS)/scan_enable/ss_100C_1v60.log; exit 1; }
-	STAGE_ODB=$(FINAL)/$(DESIGN).odb LIBS="$(FAST_GRADE_LIB) $(SRAM_GRADE_LIB)" \
+	STAGE_ODB=$(LAYOUT)/$(DESIGN).odb LIBS="$(FAST_GRADE_LIB) $(SRAM_GRADE_LIB)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef SDC=$(SHIFT_SDC) PATH_DELAY=min \
 	  $(LAYOUT_EXE) -exit scripts/scan_enable_timing.tcl > $(CHECKS)/scan_enable/ff_n40C_1v95.log 2>&1 \
 	  || { tail -5 $(CHECKS)/scan_enable/ff_n40C_1v95.log; exit 1; }
@@ -254,7 +300,7 @@ place-timing:
 
 clean-flow:
 	rm -rf $(STAGES)/flow $(STAGES)/floorplan $(STAGES)/global_place $(STAGES)/place $(STAGES)/cts \
-	  $(STAGES)/global_route $(STAGES)/route $(FINAL)
+	  $(STAGES)/global_route $(STAGES)/route $(FINAL) $(ECO)
 
 # Checks of scan shift, power-up, clock gating and idle power
 # Each runs on the netlists that exist: the synthesized one and the latest
@@ -263,7 +309,7 @@ CHECKS := $(BUILD)/checks
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 SYNTH_NETLIST := $(STAGES)/synth/$(DESIGN).v
-LAYOUT_STAGE = $(firstword $(foreach stage,final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
+LAYOUT_STAGE = $(firstword $(foreach stage,eco final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
 LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
 LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
 # Parasitics of a routed layout at the typical corner, for power
@@ -315,7 +361,7 @@ layout-netlist-run:
 	STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb STAGE_NETLIST=$(LAYOUT_NETLIST) STAGE_DEF=$(LAYOUT_DEF) \
 	  $(LAYOUT_EXE) -exit scripts/write_netlist.tcl > $(CHECKS)/layout/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
-	$(if $(filter final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
+	$(if $(filter eco final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
 	  RC_RULES=$(RC_RULES).nom.calibre SPEF=$(LAYOUT_SPEF) \
 	  $(LAYOUT_EXE) -exit scripts/extract_parasitics.tcl > $(CHECKS)/layout/extract.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/extract.log; exit 1; })
@@ -337,7 +383,7 @@ check-gating: $(if $(LAYOUT_STAGE),layout-netlist)
 # Power runs on the latest layout netlist, or on the synthesized one while
 # there is no layout.
 POWER_NETLIST = $(if $(LAYOUT_STAGE),$(LAYOUT_NETLIST),$(SYNTH_NETLIST))
-POWER_SPEF = $(if $(filter final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
+POWER_SPEF = $(if $(filter eco final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
 
 check-power: $(if $(LAYOUT_STAGE),layout-netlist)
 	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
@@ -382,8 +428,8 @@ ci:
 # (integration notes, Views). Each corner has sessions of its own, because
 # with several corners loaded every model gets the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_DEF := $(FINAL)/$(DESIGN).def
-HANDOFF_GDS := $(FINAL)/$(DESIGN).gds
+HANDOFF_DEF := $(LAYOUT)/$(DESIGN).def
+HANDOFF_GDS := $(LAYOUT)/$(DESIGN).gds
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -413,7 +459,7 @@ handoff_sdc = $(IF_CHANGED) $(HANDOFF_WORK)/$(1)_$(2).sha256 $(HANDOFF_WORK)/$(1
   MODEL_CONTEXT_SDC=$(HANDOFF)/$(DESIGN)_model_$(2)_$(1).sdc $(call HANDOFF_RUN,$(STA) flow/handoff_sdc.tcl,sdc_$(2)_$(1))'
 
 .PHONY: handoff handoff-views handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS)) handoff-check handoff-timing
-handoff: final
+handoff: eco
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:

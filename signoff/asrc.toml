@@ -3,8 +3,18 @@ design = "design.json"
 
 [files]
 synth = "build/asrc/synth/asrc.v"
-def = "build/asrc/final/asrc.def"
-gds = "build/asrc/final/asrc.gds"
+def = "build/asrc/eco/asrc.def"
+gds = "build/asrc/eco/asrc.gds"
+
+# Release 1.2 is a metal-only ECO of release 1.1: its start is 1.1's routed
+# DEF as rebuilt, which the ECO stage checks against the recorded hash
+# (flow/release_1_1_def.sha256). The layers listed here must not change, so
+# the ECO's wires and vias stay on met1, via, met2, via2 and met3.
+[frozen]
+start = "build/asrc/final/asrc.def"
+keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["li1", "mcon", "via3", "met4", "via4", "met5"]
+reason = "metal-only ECO of release 1.1 at the root clock nets' pin accesses and one line end"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
