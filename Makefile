@@ -38,7 +38,7 @@ FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 
-.PHONY: grade synth floorplan place cts global-route route final eco signoff ci-flow picture clean-flow
+.PHONY: grade synth floorplan place cts global-route route final eco signoff ci-flow clean-flow
 
 # Long-life grade
 grade:
@@ -77,7 +77,6 @@ place-run:
 	$(FLOW) place
 	$(MAKE) --no-print-directory stage-copy STAGE=global_place ODB=3_3_place_gp.odb
 	$(MAKE) --no-print-directory stage-copy STAGE=place ODB=3_place.odb
-	$(MAKE) --no-print-directory picture
 
 .PHONY: stage-copy
 stage-copy:
@@ -85,14 +84,6 @@ stage-copy:
 	cp $(FLOW_RESULTS)/$(ODB) $(STAGES)/$(STAGE)/$(DESIGN).odb
 	STAGE_ODB=$(STAGES)/$(STAGE)/$(DESIGN).odb STAGE_DEF=$(STAGES)/$(STAGE)/$(DESIGN).def \
 	  $(LAYOUT_EXE) -exit flow/write_def.tcl > $(STAGES)/$(STAGE)/write_def.log 2>&1
-
-PICTURE_STAGE ?= place
-PICTURE_PNG ?= runs/asrc_placed.png
-PICTURE_WIDTH ?= 640
-picture:
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_GRADE_LEF) \
-	  PICTURE_DEF=$(STAGES)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  $(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(STAGES)/$(PICTURE_STAGE)/picture.log 2>&1
 
 # Clock tree, with timing repair behind it
 cts: place
@@ -140,7 +131,6 @@ final-run:
 	$(FLOW) KLAYOUT_TECH_FILE=$(abspath $(FINAL))/sky130hd_fill.lyt do-gds
 	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=final PICTURE_PNG=runs/asrc_routed.png PICTURE_WIDTH=400
 
 # Metal-only ECO of release 1.1
 # It starts from the rebuilt database of release 1.1, whose routed DEF must
@@ -169,6 +159,7 @@ eco-run:
 	cp $(ECO_RESULTS)/6_final.odb $(ECO)/$(DESIGN).odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO)/$(DESIGN).def
 	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO)/$(DESIGN).gds $(DESIGN)
+	$(MAKE) --no-print-directory pictures
 
 # The ECO must refuse a start whose routed DEF is not release 1.1's: a copy
 # with one coordinate changed.
@@ -186,6 +177,19 @@ eco-start-fault:
 
 # The layout that the sign-off, the checks and the hand-off views read
 LAYOUT := $(ECO)
+
+# Pictures of the signed-off layout: the block by unit, the root clock nets,
+# and each ECO site before and after
+ECO_SITES := --site free_sink 1754.21 1008.0 --site ain_entry 1238.09 1142.7 \
+  --site cfg_gate 1811.0 1074.8 --site free_port_skew 1818.0 1040.74
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/layout_pictures.py units $(LAYOUT)/$(DESIGN).def $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF) \
+	  runs/asrc_units.png
+	$(PYTHON_EXE) scripts/layout_pictures.py clock $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) \
+	  runs/asrc_clock.png
+	$(PYTHON_EXE) scripts/layout_pictures.py sites $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
+	  $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) runs $(ECO_SITES)
 
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer
