@@ -3,7 +3,6 @@
 
 SYNTH_TOOL := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
-PICTURE_EXE := openroad
 
 # Synthesis
 # gatesyn runs a Tcl script; its settings come from the environment.
