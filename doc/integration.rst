@@ -8,20 +8,24 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from the release build of 1.1 (commit
-216fea5, route-41), a fresh clone of that commit built from an empty build
-folder, whose routed DEF is identical to that of route-41, and from the
-hand-off views that it wrote. Its sign-off passed every check that it ran,
-including grid, static drop, DRC and LVS, and idle power of the standard
-cells is 13.4% of full load against 15%. One target stays open: the
-clock-route report finds three pin-access pieces of 1.02 to 1.16 um on the
-root clock nets, at cells where the router reaches their li1 pins. The
-sign-off's electrical check does not hold the clock trees to the grade's
-0.40 ns, so the project's own check of clock-network transitions stands in
-for it. That check finds none of the 8,957 clock-network pins over 0.40 ns
-at any corner. Release 1.1 keeps every pin of release 1.0, and its
-function at the ports is that of 1.0 in every bench run traced. The tables that scripts
-write name the run they were written from, and a later run replaces them.
+The figures in this note come from the release build of 1.2 (commit
+bd61baa), a fresh clone of that commit built from an empty build folder,
+and from the hand-off views that it wrote. Release 1.2 is a metal-only ECO
+of release 1.1 at three pin accesses and one wire end of the root clock
+nets: its cells, places, netlist, clock trees and pins are those of 1.1, which the
+sign-off's frozen check confirms, and three nets were rerouted on met1 to
+met3. Its sign-off passed every check that it ran, including grid, static
+drop, DRC and LVS, idle power of the standard cells is 13.4% of full load
+against 15%, and the clock-route report finds no fault in the width or the
+spacing of the root clock nets. The sign-off's electrical check does not
+hold the clock trees to the grade's 0.40 ns, so the project's own check of
+clock-network transitions stands in for it. That check finds none of the
+8,957 clock-network pins over 0.40 ns at any corner. Release 1.2 keeps
+every pin of release 1.0, and its function at the ports is that of 1.0 in
+every bench run traced. The drop table names the release builds of 1.0
+and 1.1, whose figures the sign-off of 1.2 repeats (0.193% and 0.191%).
+The tables that scripts write name the run they were written from, and a
+later run replaces them.
 
 Clocks
 ------
@@ -32,9 +36,10 @@ on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
 input. Inside the block the registers on port paths see ``clk_core`` 3.769 ns
 after its edge at the port at ss, 2.019 ns at tt and 1.360 ns at ff, and
-``clk_ain`` 2.455, 1.313 and 0.880 ns after its edge (means over the port
-registers, sign-off of the release build of 1.1; release 1.0 had 3.974,
-2.131 and 1.436 ns, and 3.085, 1.658 and 1.104 ns).
+``clk_ain`` 2.456, 1.314 and 0.880 ns after its edge (means over the port
+registers, sign-off of the release build of 1.2; release 1.1 had 2.455 and
+1.313 ns for ``clk_ain`` and the rest as 1.2; release 1.0 had 3.974, 2.131
+and 1.436 ns, and 3.085, 1.658 and 1.104 ns).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
 clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
@@ -99,7 +104,7 @@ release 1.0's abstract connects to release 1.1 unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build of 1.1 (commit 216fea5, route-41), um, from the abstract
+.. list-table:: Signal pins of the release build of 1.2 (commit bd61baa, ECO of route-41), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -128,7 +133,7 @@ release 1.0's abstract connects to release 1.1 unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build of 1.1 (commit 216fea5, route-41), um, from the abstract
+.. list-table:: Supply pins of the release build of 1.2 (commit bd61baa, ECO of route-41), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -211,7 +216,7 @@ tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build of 1.1 (commit 216fea5, route-41) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 1.2 (commit bd61baa, ECO of route-41) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -253,7 +258,7 @@ tables below.
      - ``rst_ain_n``
      - ss_100C_1v60
      - 11.484
-     - 12.613
+     - 12.614
      - no path
      - no path
    * - west
@@ -316,13 +321,13 @@ tables below.
      - ``out_data[23]``
      - ff_n40C_1v95
      - 5.485
-     - 5.484
+     - 5.485
      - 0.599
      - 0.600
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 8.450
+     - 8.449
      - 8.273
      - 1.427
      - 1.324
@@ -343,7 +348,7 @@ tables below.
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.714
+     - 12.715
      - 12.683
      - 0.835
      - 0.803
@@ -351,13 +356,13 @@ tables below.
      - ``rst_cfg_n``
      - ss_100C_1v60
      - 8.603
-     - 11.019
+     - 11.018
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.751
+     - 11.750
      - 12.567
      - no path
      - no path
@@ -366,13 +371,13 @@ tables below.
      - ss_100C_1v60
      - 3.282
      - 3.288
-     - 0.930
+     - 0.929
      - 0.931
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
      - 5.434
-     - 5.436
+     - 5.435
      - 0.354
      - 0.356
    * - scan
@@ -390,7 +395,7 @@ tables below.
      - 0.643
      - 0.645
 
-.. list-table:: Slack differences over every timed port of the release build of 1.1 (commit 216fea5, route-41), ns
+.. list-table:: Slack differences over every timed port of the release build of 1.2 (commit bd61baa, ECO of route-41), ns
    :header-rows: 1
 
    * - Corner
@@ -424,7 +429,7 @@ tables below.
      - 0.033 (``cfg_rdata[8]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 1.1 (commit 216fea5, route-41), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 1.2 (commit bd61baa, ECO of route-41), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
@@ -434,10 +439,10 @@ tables below.
      - 2.069
      - 2.461
    * - ff_n40C_1v95
-     - 0.760
+     - 0.761
      - 0.841
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build of 1.1 (commit 216fea5, route-41), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 1.2 (commit bd61baa, ECO of route-41), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -448,7 +453,7 @@ tables below.
    * - ``ain_valid``
      - clk_ain
      - 20.666, 2.244
-     - 19.379, 1.248
+     - 19.380, 1.248
      - 18.924, 0.836
    * - ``ref_pulse``
      - clk_core
@@ -483,7 +488,7 @@ tables below.
    * - ``scan_out[7]``
      - clk_ain
      - 17.679, -2.244
-     - 18.966, -1.248
+     - 18.965, -1.248
      - 19.421, -0.836
 
 .. End of the port timing.

@@ -152,8 +152,10 @@ them. These files apply it:
      - ``flow/grade/clock_rule.tcl`` sets rule ``CLOCK_ROOT`` (0.6 um
        width and spacing on met3 and met4) and the layer range on each of
        these nets after the clock tree. ``flow/clock_widen.tcl`` widens the
-       router's narrow pieces after the routed repair, and
-       ``scripts/clock_route_report.py`` checks the routed nets.
+       router's narrow pieces after the routed repair,
+       ``flow/eco_clock_access.py`` mends three pin accesses and a wire
+       end of release 1.1 in metal, and ``scripts/clock_route_report.py`` checks the
+       routed nets' layers, widths and spacing.
 
 The derates are written once in each SDC and chosen by the corner's role,
 so the flow times setup with the slow-corner figures at both of its corners.
@@ -236,15 +238,17 @@ rule, one at a time. It keeps a piece narrow only where widening it adds a
 rule violation or a wiring fault. In the release build of 1.1 it widened 5
 pieces and left none narrow. The root gates stand in rows of the flipped
 orientation, where their clock pins lie under a met3 track, and no gate has
-had a fault since (route-38 to route-41). The clock-route report of release
-1.1 still finds three faults at other cells of the root nets: 1.02 um pieces
-of met2 at a port-skew delay cell and at the clk_ain synchronizers' buffer,
-and a 1.16 um piece of met1 at the configuration clock gate's output. There
-the root rule's double spacing keeps the via off the nearer met3 tracks
-beside other met3 wires, just over the report's 1.0 um pin-access
-allowance. Pin access is the router's choice and moved between 1 and 3
-faults with the placement of route-37 to route-42, so that item is open.
-Release 1.0 had two, at root gates in unflipped rows, and route-31 six.
+had a fault since (route-38 to route-41). The clock-route report also
+measures spacing on the GDS, fill included: every met3 and met4 shape of a
+root net must stand 0.6 um from every other shape on its layer. On release
+1.1 it found three single-width pieces of 1.02 to 1.16 um where the router
+reached a cell's li1 pin from a track 1.5 pitches away, and one line end at
+0.550 um. Release 1.2 mends all four in metal (``make eco``): the via2 of
+two sinks moves onto a jog of the root wire, the configuration gate's
+output is reached by a via stack from a wire one track up, and the root
+wire's end at one via stops at the via's pad. The report finds no fault on
+release 1.2. Release 1.0 had two, at root gates in unflipped rows, and
+route-31 six.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.

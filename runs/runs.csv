@@ -51,3 +51,5 @@ route-40,2026-12-21,final,,,,,,,root clock sinks moved into flipped rows: undone
 route-41,2026-12-21,final,0.568,0.00,0.135,,,,input FIFO synchronizers after the toggle in the scan segment; routed repair with 0.3 ns setup margin: idle 13.4%; 0 clock-network pins over 0.40 ns (worst 0.357); clock-route report 3 faults (2026-12-21_idle_power_release_1_1.rst)
 route-42,2026-12-21,final,,,,,,,flow of route-38 with the RTL of route-39: clock-route report 3 faults; not measured further (2026-12-21_idle_power_release_1_1.rst)
 release-1.1,2026-12-21,final,0.568,0.00,0.135,,0,493277,fresh clone of 216fea5 with empty build: same routed DEF as route-41; SIGNOFF PASS (29 checks); make checks pass with idle power 13.4%; clock-route report 3 faults; 0 clock-network pins over 0.40 ns at any corner; 354 pins equal to release 1.0's table; --release: SIGNOFF PASS (30 checks) (2026-12-21_idle_power_release_1_1.rst)
+eco-1,2026-12-21,eco,,,,,,,metal-only ECO of release 1.1's rebuilt database at 4 sites: clock-route report 4 faults (3 width and 1 spacing) to 0; kit DRC deck on 16 um clips of the sites shows no marker that 1.1's clips lack; frozen failed with the changed layers listed and passed with the unchanged ones (2026-12-21_release_1_2_metal_eco.rst)
+release-1.2,2026-12-21,eco,0.568,0.00,0.135,,0,493277,fresh clone of bd61baa with empty build: 1.1's routed DEF rebuilt byte for byte and the ECO's DEF equal to eco-1; SIGNOFF PASS (30 checks with frozen: 0 cells changed and 3 nets rerouted); clock-route report 0 faults; make signoff exit 0 with idle power 13.4%; 354 pins equal to release 1.0's table; --release: SIGNOFF PASS (31 checks) (2026-12-21_release_1_2_metal_eco.rst)

@@ -15,7 +15,7 @@ asrc,hold_slack_ns,0.13461
 asrc,max_delays_ns,13.333
 asrc,period_ns,13.333
 asrc,power_mw,57.3874
-asrc,setup_slack_ns,0.568036
+asrc,setup_slack_ns,0.568031
 asrc,synth_cells,28434
 asrc,timed_endpoints,31545
 asrc,wire_length_um,3.38517e+06
