@@ -454,10 +454,61 @@ active low. Each is asserted asynchronously and released through a two-stage
 synchronizer on its domain's clock, so each domain leaves reset at the second
 edge of its own clock after its reset port rises. A reset must be held for at
 least 8 clk_ain cycles with all clocks running. At power-up all three are
-asserted together. No port accepts a transfer while the logic behind it is in
-reset. A reset of one domain alone never stops or speeds up ``clk_cfg_out``.
-It stays low only while ``rst_core_n`` and ``rst_cfg_n`` are both asserted,
-as seen two clk_core edges late.
+asserted together. A reset of one domain alone never stops or speeds up
+``clk_cfg_out``. It stays low only while ``rst_core_n`` and ``rst_cfg_n`` are
+both asserted, as seen two clk_core edges late.
+
+No port accepts a transfer while the logic behind it is in reset. The logic
+behind the west port is the clk_ain capture and the input FIFO, which both
+``rst_ain_n`` and ``rst_core_n`` reset. The logic behind the east port is the
+core. The logic behind the south port is the configuration slave and, for
+every access, the core, since RO registers and the window are core state.
+Every port therefore refuses transfers from the first edge of its clock
+after the fall of each reset that resets its logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Port
+     - ``rst_core_n``
+     - ``rst_ain_n``
+     - ``rst_cfg_n``
+   * - West, ``ain_*``
+     - No sample is taken from the first clk_ain edge after the fall. A
+       sample at the first clk_ain edge after the rise is dropped, and from
+       the second edge samples enter, starting at the next channel 0.
+     - No sample is taken from the first clk_ain edge after the fall.
+       Samples at the first two clk_ain edges after the rise are dropped,
+       and from the third edge samples enter, starting at the next
+       channel 0.
+     - Not affected.
+   * - East, ``out_*``
+     - ``out_valid`` and ``out_wck_strobe`` are low from the fall, and
+       ``out_ready`` is ignored. The frame timer starts again at phase 0 as
+       the core leaves reset, so the first ``out_wck_strobe`` comes about one
+       frame period later.
+     - Not affected. Frames go on, silent once the stream stops.
+     - Not affected. Frames go on, silent once the stream stops.
+   * - South, AXI
+     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low from the
+       fall. A response that waits at the fall holds, and ``cfg_bvalid`` or
+       ``cfg_rvalid`` rises during the reset only to answer a window access
+       that the coefficient store acknowledged before the fall. The ready
+       signals can rise again at the first ``clk_cfg_out`` edge after the
+       core leaves reset.
+     - Not affected.
+     - Every ready and valid signal is low from the fall. The ready signals
+       can rise at the third ``clk_cfg_out`` edge after the rise.
+
+A fall counts from a clock edge when it comes at least the recovery time of
+the flops before that edge. A fall closer to the edge
+counts from that edge or from the next one, and for the south port the
+handshake at that one edge is then undefined. The integration notes say how
+the chip asserts the resets to avoid it.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -468,59 +519,133 @@ as seen two clk_core edges late.
      - Traffic that it meets
      - First cycles after it ends
    * - ``rst_core_n``
-     - ``out_valid`` and ``out_wck_strobe`` are low from the fall of the
-       reset, and ``out_ready`` is ignored. Samples on ``ain_*`` are dropped
-       (the input FIFO is flushed as one unit). The AXI slave sees the reset
-       two clk_core edges late, so its ready and valid signals can rise at
-       clk_cfg edges up to the second clk_core edge after the fall and not
-       after it. RW registers, STICKY and the SRAM contents are kept, and the
-       history counts as empty.
-     - A beat on the output port is withdrawn without a transfer. A register
-       access whose handshake completes by the second clk_core edge after
-       the fall is performed and answered OKAY. An access taken after that
-       edge is not performed, and it answers SLVERR, as does a window access
-       still waiting for its bank or its acknowledge. A window write that
-       meets the reset may or may not have reached the SRAM. The input frame
-       in progress is lost. Events in the core are not recorded in STICKY.
+     - Samples on ``ain_*`` are dropped, and the input FIFO is flushed as one
+       unit. RW registers, STICKY and the SRAM contents are kept, and the
+       history counts as empty. The RO registers take their reset values at
+       the second clk_core edge after the fall, all together.
+     - A beat on the east port is withdrawn without a transfer. The input
+       frame in progress is lost. An AXI access is handled as the next table
+       says. Events in the core are not recorded in STICKY.
      - The core leaves reset at the second clk_core edge after the rise, and
-       the RO registers read their reset values. A pending SLVERR is given at
-       the next clk_cfg edge, and a new access is taken after it is accepted.
-       A sample at the first clk_ain edge after the rise is dropped, and from
-       the second edge samples enter, starting at the next channel 0. The
-       frame timer starts again at phase 0, so the first ``out_wck_strobe``
-       comes about one frame period later. A ``ref_pulse`` that is high as the
-       reset ends counts as a pulse edge in the first cycle.
+       the RO registers read their reset values. A pending SLVERR is given
+       at the next ``clk_cfg_out`` edge, and a new access is taken after it
+       has been accepted. A ``ref_pulse`` that is high as the reset ends
+       counts as a pulse edge in the first cycle.
    * - ``rst_ain_n``
      - Samples on ``ain_*`` are dropped, and the FIFO is flushed as one unit.
        The core loses its input period measurement, so the next frame is
-       muted and the stream returns to STOPPED. Output frames (silent) and the
-       AXI slave go on.
+       muted and the stream returns to STOPPED. Output frames (silent) and
+       the AXI slave go on.
      - The input frame in progress is lost.
-     - Samples at the first two clk_ain edges after the rise are dropped, and
-       from the third edge samples enter, starting at the next channel 0. The
-       output plays again through the start sequence.
+     - The output plays again through the start sequence.
    * - ``rst_cfg_n``
-     - The AXI ready and valid signals are low from the fall. RW registers,
-       STICKY and the window state take their reset values at the third
-       clk_cfg edge after the fall. The core then sees ``CTRL.enable`` low,
-       so the stream returns to STOPPED at the next frame update (IDLE stays
-       IDLE) and the output is muted, and the frame rate follows the reset
-       ``FRAME_STEP`` (48 kHz). Core status and SRAM contents are kept.
-     - An AXI access in progress is dropped without a response. A window
-       access already passed to the coefficient store completes there.
-       Events during the reset are not recorded in STICKY.
-     - The ready signals can rise at the third ``clk_cfg_out`` edge after the
-       rise, and the registers read their reset values.
+     - RW registers, STICKY and the window state take their reset values at
+       the third clk_cfg edge after the fall. The core then sees
+       ``CTRL.enable`` low, so the stream returns to STOPPED at the next
+       frame update (IDLE stays IDLE) and the output is muted, and the frame
+       rate follows the reset ``FRAME_STEP`` (48 kHz). Core status and SRAM
+       contents are kept.
+     - An AXI access is handled as the next table says. Events during the
+       reset are not recorded in STICKY.
+     - The registers read their reset values.
 
-The slave sees the core reset only through a two-stage synchronizer, so that
-no register that the other domain reads changes between clock edges. The one
-exception is ``STATUS.locked``, which clears as soon as ``rst_core_n`` falls.
+AXI accesses cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench applies the resets as follows. Every run starts with all three
-asserted together, and in every run the bench checks that no AXI ready or
-valid signal is high while ``rst_core_n`` or ``rst_cfg_n`` is low, that
-``out_valid`` and ``out_wck_strobe`` stay low during ``rst_core_n``, and that
-``clk_cfg_out`` keeps its 26.666 ns period.
+The slave takes the write address and the write data in one handshake, so a
+write has no step with only one of them taken. An access is in one of four
+steps when a reset falls: offered and not yet handshaken (its ready signal
+low or high), handshaken with the response not yet given (a window access
+waiting for its bank or its acknowledge), or handshaken with the response
+waiting for ``cfg_bready`` or ``cfg_rready``. A register access is performed
+in its handshake cycle and answers at the next edge, so only a window access
+can be in the third step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Step at the fall
+     - ``rst_core_n``
+     - ``rst_cfg_n``
+   * - Offered, ready low or high
+     - No handshake during the reset. The master holds the access, which is
+       taken once the core has left reset and is answered normally (a
+       register read returns the reset value of an RO register).
+     - No handshake during the reset. An offer still held after it is taken
+       from the third ``clk_cfg_out`` edge after the rise.
+   * - Register access handshaken, response waiting
+     - The access was performed before the fall. The response (OKAY, with
+       the read data of the handshake cycle) holds until it is accepted.
+     - The response is dropped at the fall. A register write was performed,
+       and then takes the reset value with the other registers.
+   * - Window access handshaken, response not yet given
+     - Answered SLVERR at the first ``clk_cfg_out`` edge after the core
+       leaves reset, or OKAY when the coefficient store acknowledged it
+       before the fall (in the last two clk_core cycles before its normal
+       response). A window write always reaches its SRAM before the core
+       sees the reset, so the word is the new one. A window read leaves the
+       word unchanged, and the data of a SLVERR response is undefined.
+     - No response. The store completes the access, so a window write
+       leaves the new word.
+   * - Window access, response waiting
+     - As for a register access.
+     - The response is dropped at the fall. A window write has left the new
+       word.
+
+A coefficient word is written by one SRAM write of all four bytes at a clock
+edge, so an access cut by either reset leaves the old or the new word, never
+a mix of the two. The master repeats a window read answered SLVERR. It need
+not repeat a window write answered SLVERR, although doing so is harmless.
+The master of the configuration bus is normally reset with ``rst_cfg_n``, as
+AXI masters and slaves share a reset. It must treat every access without an
+accepted response as lost and issue it again after the reset.
+
+A register access offered in any cycle from the fall of ``rst_core_n`` to the
+end of the core reset therefore never reads a core register in reset. It is
+taken after the reset and reads STATUS as 0x00000010 and every other RO
+register as its reset value. One handshaken before the fall reads the values
+from before the fall, STATUS included, whose state, locked and muted bits
+clear together at the second clk_core edge after the fall.
+
+Frames cut by the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame on the east port whose beats are not all transferred when
+``rst_core_n`` falls ends there, without ``out_last``. A beat that waits with
+``out_valid`` high and ``out_ready`` low is withdrawn as ``out_valid`` falls,
+and is not transferred. After the reset the first beat on the port is channel
+0 of a new frame, and every frame is whole again: 16 beats, channels 0 to 15
+in order, ``out_last`` on channel 15 and one ``out_time``. A receiver tells a
+cut frame by a channel 0 that arrives before the ``out_last`` of the frame in
+progress, and drops the beats of the cut frame. No other case gives a frame
+of fewer than 16 beats, since a frame dropped for backpressure is dropped
+whole.
+
+Release 1.2 and the reset patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the slave saw ``rst_core_n`` only through the two-stage
+synchronizer of ``core_sreset_n``. Its ready signals could therefore still
+rise, and handshakes complete, at the first two clk_core edges after the
+fall. Those accesses were performed and answered OKAY, with the RO registers
+still holding their values from before the fall, and a window write taken
+there could miss its SRAM. The lock count behind ``STATUS.locked`` was
+cleared at once by the fall, so a STATUS read there could show a locked bit
+of 0 beside a state of PLAY. The reset patch of release 1.3 closes both. The
+ready flops of the slave are cleared asynchronously by the core reset (its
+synchronizer output, ``core_reset_n``, combined with the configuration
+reset), and the lock count takes its reset synchronously from
+``core_sreset_n``, like every other register that the slave reads.
+
+Bench runs
+~~~~~~~~~~
+
+Every run of the testbench starts with all three resets asserted together,
+and in every run the bench checks that no AXI ready or valid signal is high
+while ``rst_core_n`` or ``rst_cfg_n`` is low (no run makes a response wait
+across a reset), that ``out_valid`` and ``out_wck_strobe`` stay low
+during ``rst_core_n``, and that ``clk_cfg_out`` keeps its 26.666 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -560,14 +685,18 @@ valid signal is high while ``rst_core_n`` or ``rst_cfg_n`` is low, that
        the ready signals rise. STICKY, FRAME_STEP, TARGET_DELAY, LOOP_SLEW
        and RATIO_HI read their reset values.
 
-No run asserts ``rst_core_n`` with a beat on the output port or a register
-access in the two cycles after the fall, cuts a window write, or asserts
-``rst_cfg_n`` during an AXI access. ``test=idle_resets`` applies each reset
-alone in idle. It holds ``ref_pulse`` high as ``rst_core_n`` ends, and the
-edge is captured in the first cycle out of reset. It places channel 0 at the
-first and then the second clk_ain edge after ``rst_core_n`` rises (dropped,
-then taken), and at the second and then the third after ``rst_ain_n`` rises
-(dropped, then taken).
+``test=idle_resets`` applies each reset alone in idle. It holds
+``ref_pulse`` high as ``rst_core_n`` ends, and the edge is captured in the
+first cycle out of reset. It places channel 0 at the first and then the
+second clk_ain edge after ``rst_core_n`` rises (dropped, then taken), and at
+the second and then the third after ``rst_ain_n`` rises (dropped, then
+taken).
+
+The reset bench (``tests/asrc_reset_tb.sv``) places each reset alone in
+mid-traffic at every port, at offsets of 0 to 3 cycles from the handshake
+or beat that it cuts, and checks every port in the reset window and after
+it against the tables above. Its runs are listed in the run record of
+release 1.3 with the cases that each covers.
 
 Where requests meet
 -------------------
