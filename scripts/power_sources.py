@@ -3,7 +3,7 @@
 
 The chip's grid joins the block only at the west and east ends of the met5
 straps, where flow/pdn_pins.tcl puts the VDD and VSS pins. This script reads
-those pins from a DEF and writes the [power] sources of signoff/asrc.toml,
+those pins from a DEF and writes the [power] sources of signoff/asrc_common.toml,
 one point 1 um inside the die edge at the centre of each strap end.
 
     power_sources.py DEF TOML --write   rewrites the block in TOML
