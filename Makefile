@@ -276,6 +276,8 @@ pictures:
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer
 # (measured on the GDS, fill included, and against the SRAMs' obstructions).
+# The other nets of the root rule, the port-skew nets, are held to its width
+# and spacing on met3 and met4.
 # DEF and GDS name the layout; both default to the sign-off's.
 DEF ?= $(LAYOUT)/$(DESIGN).def
 GDS ?= $(basename $(DEF)).gds
@@ -286,8 +288,9 @@ clock-route-report:
 	cat $(dir $(DEF))clock_route_report.txt
 
 # The report must flag a root clock wire moved to met2 in a copy of the DEF,
-# and a fill shape and a signal wire moved beside root nets in a copy of
-# the GDS; it compares with the layout's own report.
+# a fill shape and a signal wire moved beside root nets in a copy of the
+# GDS, and a signal wire moved beside a port-skew net in another; it
+# compares with the layout's own report.
 .PHONY: clock-route-fault
 clock-route-fault:
 	@test -f $(dir $(DEF))clock_route_report.txt || { echo "FAIL: no clock-route report of $(DEF)"; exit 1; }

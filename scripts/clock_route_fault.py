@@ -5,6 +5,9 @@
 2. In a copy of the GDS, a fill shape moved to 0.40 um beside a root net's
    longest met4 wire, and a signal wire moved to 0.45 um beside a root net's
    longest met3 wire: both under the rule's 0.60 um spacing.
+3. In another copy of the GDS, a signal wire moved to 0.50 um beside the
+   longest met3 or met4 wire of the other nets of the root rule (the
+   port-skew nets), which the report must flag in their own section.
 
 usage: clock_route_fault.py REPORT DEF GDS TECH_LEF MACRO_LEF SCRATCH_DIR
 REPORT is the report of the unchanged layout, which each faulty copy's
@@ -16,8 +19,11 @@ import subprocess
 import sys
 
 PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
-FILL_GAP = 400     # database units between the moved fill shape and the wire's edge
-WIRE_GAP = 450     # the same for the moved signal wire
+FILL_GAP = 400      # database units between the moved fill shape and the wire's edge
+WIRE_GAP = 450      # the same for the moved signal wire
+RULE_NET_GAP = 500  # the same beside another net of the root rule
+METAL_GDS = {"met3": 70, "met4": 71}
+ROW = re.compile(r"^\S+\s+\S+\s+met\d\s+[\d.]+\s+[\d.]+$")
 
 
 def report(definition, gds, technology, macro_lef):
@@ -26,6 +32,29 @@ def report(definition, gds, technology, macro_lef):
     if "Traceback" in result.stderr:
         sys.exit(f"the report crashed:\n{result.stderr}")
     return result.returncode, result.stdout.splitlines()
+
+
+def tables(lines):
+    """Rows of each net table of a report: the root nets', then the other nets of the rule."""
+    found = []
+    rows = None
+    for line in lines:
+        if line.split()[:3] == ["net", "rule", "layer"]:
+            rows = []
+            found.append(rows)
+        elif rows is not None and ROW.match(line):
+            rows.append(line.split())
+        else:
+            rows = None
+    return found
+
+
+def section_faults(lines):
+    """FAIL lines of the root nets' section, and of the other nets' of the rule."""
+    end = next((number for number, line in enumerate(lines) if re.match(r"^\d+ root clock nets, \d+ faults$", line)),
+               len(lines))
+    return ([line for line in lines[:end] if line.startswith("FAIL")],
+            [line for line in lines[end:] if line.startswith("FAIL")])
 
 
 def longest_segment(text, net, layer):
@@ -57,13 +86,49 @@ def beside(segment, width, length, gap):
     return left, cy - length // 2, left + width, cy + length // 2
 
 
+def move_beside(layout, layer, datatype, wire, gap, kind):
+    """Move the fill shape or the 0.3 um signal wire nearest a wire's middle to gap beside the wire;
+    the moved shape's old and new boxes."""
+    import klayout.db as db
+    # fill lies in a cell of its own, placed once at the origin, and wires in the top cell
+    holder = layout.top_cells()[0]
+    if kind == "fill":
+        holders = [cell for cell in layout.each_cell() if cell.name.endswith("_DEF_FILL")]
+        if len(holders) != 1:
+            sys.exit(f"{len(holders)} fill cells in the GDS")
+        holder = holders[0]
+    shapes = holder.shapes(layout.find_layer(layer, datatype))
+    middle = db.Point((wire[0] + wire[2]) // 2, (wire[1] + wire[3]) // 2)
+    chosen = None
+    for shape in shapes.each_overlapping(db.Box(middle, middle).enlarged(20000, 20000)):
+        box = shape.bbox()
+        if kind == "signal wire" and min(box.width(), box.height()) != 300:
+            continue
+        if kind == "signal wire" and box.enlarged(700, 700).contains(middle):
+            continue
+        if chosen is None or box.center().distance(middle) < chosen.bbox().center().distance(middle):
+            chosen = shape
+    if chosen is None:
+        return None, None
+    box = chosen.bbox()
+    x0, y0, x1, y1 = beside(wire, min(box.width(), box.height()), max(box.width(), box.height()), gap)
+    new_box = db.Box(x0, y0, x1, y1)
+    shapes.erase(chosen)
+    shapes.insert(new_box)
+    return box, new_box
+
+
 def main():
     baseline, source, gds, technology, macro_lef, scratch = sys.argv[1:7]
     os.makedirs(scratch, exist_ok=True)
     lines = open(baseline).read().splitlines()
-    rows = [line.split() for line in lines if re.match(r"^\S+\s+\S+\s+met[34]\s+[\d.]+\s+[\d.]+$", line)]
+    found = tables(lines)
+    rows = [row for row in (found[0] if found else []) if row[2] in METAL_GDS]
     if not rows:
         sys.exit(f"{baseline}: the report lists no root clock wire on met3 or met4")
+    rule_rows = [row for row in (found[1] if len(found) > 1 else []) if row[2] in METAL_GDS]
+    if not rule_rows:
+        sys.exit(f"{baseline}: the report lists no wire on met3 or met4 of another net of the root rule")
     failures = []
 
     # 1. A root wire on met2
@@ -79,7 +144,7 @@ def main():
     open(target, "w").write(text.replace(statement, moved))
     status, moved_lines = report(target, gds, technology, macro_lef)
     os.remove(target)
-    new = [line for line in moved_lines if line.startswith("FAIL") and line not in lines]
+    new = [line for line in section_faults(moved_lines)[0] if line not in lines]
     print(f"1. moved one wire of {net} to met2 in a copy of the DEF")
     print("\n".join(new))
     if status == 0 or not any(net in line and "met2" in line for line in new):
@@ -93,36 +158,12 @@ def main():
     met3_wire = longest_segment(text, met3_net, "met3")
     layout = db.Layout()
     layout.read(gds)
-    top = layout.top_cells()[0]
     expected = []
     for layer, datatype, wire, net, gap, kind in ((71, 28, met4_wire, met4_net, FILL_GAP, "fill"),
                                                   (70, 20, met3_wire, met3_net, WIRE_GAP, "signal wire")):
-        # fill lies in a cell of its own, placed once at the origin, and wires in the top cell
-        holder = top
-        if kind == "fill":
-            holders = [cell for cell in layout.each_cell() if cell.name.endswith("_DEF_FILL")]
-            if len(holders) != 1:
-                sys.exit(f"{gds}: {len(holders)} fill cells")
-            holder = holders[0]
-        shapes = holder.shapes(layout.find_layer(layer, datatype))
-        # the shape nearest the wire's middle, 0.3 um wide if a wire, that is moved
-        middle = db.Point((wire[0] + wire[2]) // 2, (wire[1] + wire[3]) // 2)
-        chosen = None
-        for shape in shapes.each_overlapping(db.Box(middle, middle).enlarged(20000, 20000)):
-            box = shape.bbox()
-            if kind == "signal wire" and min(box.width(), box.height()) != 300:
-                continue
-            if kind == "signal wire" and box.enlarged(700, 700).contains(middle):
-                continue
-            if chosen is None or box.center().distance(middle) < chosen.bbox().center().distance(middle):
-                chosen = shape
-        if chosen is None:
+        box, new_box = move_beside(layout, layer, datatype, wire, gap, kind)
+        if box is None:
             sys.exit(f"no {kind} shape on {layer}/{datatype} within 20 um of {net}'s wire")
-        box = chosen.bbox()
-        x0, y0, x1, y1 = beside(wire, min(box.width(), box.height()), max(box.width(), box.height()), gap)
-        new_box = db.Box(x0, y0, x1, y1)
-        shapes.erase(chosen)
-        shapes.insert(new_box)
         expected.append((net, f"met{layer - 67}", gap / 1000, kind))
         print(f"2. moved a {kind} shape of {layer}/{datatype} from {box} to {new_box}, "
               f"{gap / 1000:.2f} um beside {net}")
@@ -130,7 +171,7 @@ def main():
     layout.write(target)
     status, moved_lines = report(source, target, technology, macro_lef)
     os.remove(target)
-    new = [line for line in moved_lines if line.startswith("FAIL") and line not in lines]
+    new = [line for line in section_faults(moved_lines)[0] if line not in lines]
     print("\n".join(new))
     for net, layer, gap, kind in expected:
         pattern = rf"^FAIL {re.escape(net)}: {layer} spacing {gap:.3f} um to "
@@ -138,6 +179,28 @@ def main():
             pattern += "fill "
         if status == 0 or not any(re.match(pattern, line) for line in new):
             failures.append(f"the report did not flag the {kind} moved beside {net} on {layer}")
+
+    # 3. A signal wire beside another net of the root rule, in another copy of the GDS
+    longest = max(rule_rows, key=lambda row: float(row[4]))
+    net, layer = longest[0], longest[2]
+    wire = longest_segment(text, net, layer)
+    layout = db.Layout()
+    layout.read(gds)
+    box, new_box = move_beside(layout, METAL_GDS[layer], 20, wire, RULE_NET_GAP, "signal wire")
+    if box is None:
+        sys.exit(f"no signal wire on {layer} within 20 um of {net}'s wire")
+    print(f"3. moved a signal wire shape of {METAL_GDS[layer]}/20 from {box} to {new_box}, "
+          f"{RULE_NET_GAP / 1000:.2f} um beside {net}")
+    target = os.path.join(scratch, "rule_net_fault.gds")
+    layout.write(target)
+    status, moved_lines = report(source, target, technology, macro_lef)
+    os.remove(target)
+    new = [line for line in section_faults(moved_lines)[1] if line not in lines]
+    print("\n".join(new))
+    pattern = rf"^FAIL {re.escape(net)}: {layer} spacing {RULE_NET_GAP / 1000:.3f} um to "
+    if status == 0 or not any(re.match(pattern, line) for line in new):
+        failures.append(f"the report did not flag the signal wire moved beside {net} on {layer}")
+
     if failures:
         sys.exit("\n".join(failures))
     print("the report flagged every fault, as it must")
