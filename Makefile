@@ -408,7 +408,7 @@ TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
-  check-port-trace
+  check-port-trace check-reset-bench check-slave-reads
 
 # Mutants that the sign-off's bench cannot catch from the ports: the idle run
 # with the SRAM macros watched (sign-off mutants 21 and 24 of the draw of
@@ -431,6 +431,28 @@ check-port-trace: reset-rtl
 
 check-port-trace-fault:
 	tests/port_trace_fault.sh $(CHECKS)/port_trace_fault
+
+# The reset bench on the patched RTL, its synthesized netlist and the routed
+# netlist of the reset ECO, in four states; the sign-off runs it on the RTL
+# only. The RTL target alone serves the faults of the configuration.
+RESET_BENCH = SIMULATE=$(SIMULATE) tests/reset_bench.sh $(CHECKS)/reset_bench "$(KIT_MODELS)" $(SRAM_MODEL) \
+  signoff/$(SIGNOFF_CONFIG).toml --
+.PHONY: check-reset-bench check-reset-bench-rtl
+check-reset-bench: reset-synth layout-netlist
+	$(RESET_BENCH) "rtl=$(CHECK_RTL_FILES)" "synth=$(SYNTH_NETLIST)" "layout=$(LAYOUT_NETLIST)"
+
+check-reset-bench-rtl: reset-rtl
+	$(RESET_BENCH) "rtl=$(CHECK_RTL_FILES)"
+
+# Registers that the configuration slave reads: none on a core clock may be
+# cleared asynchronously, on the synthesized and the routed netlist. The
+# synthesized one alone serves the faults of the configuration.
+.PHONY: check-slave-reads check-slave-reads-synth
+check-slave-reads: reset-synth layout-netlist
+	python3 scripts/check_slave_reads.py "synth=$(SYNTH_NETLIST)" "layout=$(LAYOUT_NETLIST)"
+
+check-slave-reads-synth: reset-synth
+	python3 scripts/check_slave_reads.py "synth=$(SYNTH_NETLIST)"
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
 # POWER_SOURCES=--write rewrites them.

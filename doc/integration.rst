@@ -79,7 +79,14 @@ it, are given in *Fulda-ASRC interface* (Resets).
 
 The constraints give each reset port no hold check and a bound of 13.333 ns
 from the pin to its synchronizers, counted without clock latency. The chip
-need not time the resets against a clock. In test mode the resets pass
+need not time the release of a reset against a clock. The fall is seen at
+once, and from release 1.3 the core reset's fall also withdraws the AXI
+ready signals. A fall of ``rst_core_n`` or ``rst_cfg_n`` within the recovery
+time of a ``clk_cfg_out`` edge leaves the handshake at that edge undefined,
+so the master may see a transfer that the block did not take. The chip
+avoids this by asserting those two resets from a flop on ``clk_core`` or on
+``clk_cfg_out``, or only while the AXI master has no access in progress,
+as an AXI master in its own reset has none. In test mode the resets pass
 straight through their synchronizers, so they must stay high while the
 chains shift.
 

@@ -495,17 +495,19 @@ after the fall of each reset that resets its logic:
        fall. A response that waits at the fall holds, and ``cfg_bvalid`` or
        ``cfg_rvalid`` rises during the reset only to answer a window access
        that the coefficient store acknowledged before the fall. The ready
-       signals can rise again at the first ``clk_cfg_out`` edge after the
-       core leaves reset.
+       signals rise again, for an offer that waits, at the first
+       ``clk_cfg_out`` edge after the clk_core edge at which the core leaves
+       reset.
      - Not affected.
      - Every ready and valid signal is low from the fall. The ready signals
-       can rise at the third ``clk_cfg_out`` edge after the rise.
+       rise, for an offer that waits, at the third ``clk_cfg_out`` edge after
+       the rise.
 
 A fall counts from a clock edge when it comes at least the recovery time of
 the flops before that edge. A fall closer to the edge
 counts from that edge or from the next one, and for the south port the
-handshake at that one edge is then undefined. The integration notes say how
-the chip asserts the resets to avoid it.
+handshake at that one edge is then undefined. *Fulda-ASRC integration*
+(Resets) says how the chip asserts the resets to avoid it.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -581,11 +583,13 @@ can be in the third step.
        and then takes the reset value with the other registers.
    * - Window access handshaken, response not yet given
      - Answered SLVERR at the first ``clk_cfg_out`` edge after the core
-       leaves reset, or OKAY when the coefficient store acknowledged it
-       before the fall (in the last two clk_core cycles before its normal
-       response). A window write always reaches its SRAM before the core
-       sees the reset, so the word is the new one. A window read leaves the
-       word unchanged, and the data of a SLVERR response is undefined.
+       leaves reset when the fall comes 0 to 3 clk_core cycles after the
+       handshake. A fall in the fourth cycle, the last before the normal
+       response, finds the access acknowledged by the coefficient store,
+       and it answers OKAY at its normal time, a read with the word. A
+       window write always reaches its SRAM before the core sees the reset,
+       so the word is the new one. A window read leaves the word unchanged,
+       and the data of a SLVERR response is undefined.
      - No response. The store completes the access, so a window write
        leaves the new word.
    * - Window access, response waiting
@@ -626,13 +630,15 @@ Release 1.2 and the reset patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 1.2 the slave saw ``rst_core_n`` only through the two-stage
-synchronizer of ``core_sreset_n``. Its ready signals could therefore still
-rise, and handshakes complete, at the first two clk_core edges after the
-fall. Those accesses were performed and answered OKAY, with the RO registers
-still holding their values from before the fall, and a window write taken
-there could miss its SRAM. The lock count behind ``STATUS.locked`` was
-cleared at once by the fall, so a STATUS read there could show a locked bit
-of 0 beside a state of PLAY. The reset patch of release 1.3 closes both. The
+synchronizer of ``core_sreset_n``, so handshakes still completed at the
+first two clk_core edges after the fall. An access whose ready signal was
+already high at the fall was performed and answered OKAY during the reset,
+with the RO registers still holding their values from before the fall. One
+whose ready signal rose at the second edge was taken but not performed, and
+answered SLVERR after the reset, so a register or window write offered just
+after the fall was lost. The lock count behind ``STATUS.locked`` was cleared
+at once by the fall, so a STATUS read there showed a locked bit of 0 beside
+a state of PLAY (0x00000023). The reset patch of release 1.3 closes both. The
 ready flops of the slave are cleared asynchronously by the core reset (its
 synchronizer output, ``core_reset_n``, combined with the configuration
 reset), and the lock count takes its reset synchronously from

@@ -13,18 +13,7 @@ gds = "build/asrc/reset_eco/asrc.gds"
 [frozen]
 start = "build/asrc/eco/asrc.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-  "FILLER_384_3826",
-  "FILLER_398_3423",
-  "FILLER_402_3451",
-  "FILLER_407_3453",
-  "FILLER_407_3461",
-  "FILLER_397_3461",
-  "FILLER_387_3393",
-  "FILLER_387_3401",
-  "FILLER_382_3511",
-]
-reason = "functional ECO of release 1.2: seven new cells in the filler of rows beside the AXI slave's ready flops and the lock-count flops; the fillers listed under except were taken out where the new cells stand, and no other start cell moved"
+reason = "functional ECO of release 1.2: seven new cells in the filler of rows beside the AXI slave's ready flops and the lock-count flops, with no start cell moved and no clock-tree cell or sink changed"
 
 # Runs at the edges of idle: samples as the input gates close, reference
 # pulses around ticks, resets and register access in idle, and long idle
@@ -42,7 +31,18 @@ plusargs = [
 ]
 
 # Each reset alone in mid-traffic at every port, at offsets of 0 to 3 cycles
-# (reset bench entry to come)
+# from the handshake or beat that it cuts
+[[extra_bench]]
+top = "asrc_reset_tb"
+files = ["tests/asrc_reset_tb.sv"]
+plusargs = [
+  "+test=core_axi +limit_ns=1000000",
+  "+test=core_registers +limit_ns=4000000",
+  "+test=core_output +limit_ns=1000000",
+  "+test=core_input +limit_ns=600000",
+  "+test=ain_input +limit_ns=1500000",
+  "+test=cfg_axi +limit_ns=1000000",
+]
 
 # The ECO's own targets: the closure margins of port skew and clock pins, and
 # the cells that the netlist change may touch
@@ -61,3 +61,28 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Faults in the reset patch: each is planted in eco/reset.patch, and the
+# patched copy of the RTL, or its synthesized netlist, must fail the
+# project's own check that stands behind that part of the patch
+[[fault]]
+name = "ready_reset_cfg_only"
+patch = "tests/faults/ready_reset_cfg_only.patch"
+build = "make reset-rtl"
+command = "make check-reset-bench-rtl"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "ready_reset_core_only"
+patch = "tests/faults/ready_reset_core_only.patch"
+build = "make reset-rtl"
+command = "make check-reset-bench-rtl"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "lock_count_async"
+patch = "tests/faults/lock_count_async.patch"
+build = "make reset-rtl reset-synth"
+command = "make check-slave-reads-synth"
+says = "cleared asynchronously"
+needs = ["build/grade/sky130_fd_sc_hd__ss_100C_1v60_long_life.lib"]
