@@ -27,10 +27,13 @@ for bit in range(5):
                   "near": (f"u_control\\/u_stream\\/lock_count\\[{bit}\\]$_DFFE_PN0P_",),
                   "why": f"clears lock_count[{bit}] at the clock edge while core_sreset_n is low"})
 
-# (instance, pin, net before, net after); a net before of None is a new pin
+# (instance, pin, net before, net after); a net before of None is a new pin.
+# The core reset comes from an early branch of its buffer tree, 20 um from
+# the slave: a leaf there ends the tree's 10 ns of buffers, which left the
+# ready flops' recovery check at ss with 0.02 ns.
 CONNECTIONS = [
     ("eco_ready_reset", "A", None, "net4907"),
-    ("eco_ready_reset", "B", None, "net19076"),
+    ("eco_ready_reset", "B", None, "net8997"),
     ("eco_ready_reset", "X", None, "eco_ready_reset_n"),
     ("u_config\\/u_slave\\/write_ready$_DFF_PN0_", "RESET_B", "net4907", "eco_ready_reset_n"),
     ("u_config\\/u_slave\\/read_ready$_DFF_PN0_", "RESET_B", "net4907", "eco_ready_reset_n"),
@@ -52,7 +55,7 @@ for bit, d_net in enumerate(LOCK_D_NETS):
 # netlist through buffers and inverters back to the named register
 SOURCES = {
     "net4907": ("u_clocks\\/u_cfg_reset\\/stages\\[1\\]$_DFF_PN0_", 1),
-    "net19076": ("u_clocks\\/u_core_reset\\/stages\\[1\\]$_DFF_PN0_", 1),
+    "net8997": ("u_clocks\\/u_core_reset\\/stages\\[1\\]$_DFF_PN0_", 1),
     "net9205": ("u_clocks\\/u_core_sreset\\/stages\\[1\\]$_DFF_P_", 1),
 }
 
