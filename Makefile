@@ -158,7 +158,6 @@ eco-run:
 	cp $(ECO_RESULTS)/6_final.odb $(ECO)/$(DESIGN).odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO)/$(DESIGN).def
 	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO)/$(DESIGN).gds $(DESIGN)
-	$(MAKE) --no-print-directory pictures
 
 # The ECO must refuse a start whose routed DEF is not release 1.1's: a copy
 # with one coordinate changed.
@@ -235,6 +234,7 @@ reset-eco-run:
 	cp $(RESET_RESULTS)/6_final.def $(RESET_ECO)/$(DESIGN).def
 	$(PYTHON_EXE) flow/gds_pins.py $(RESET_RESULTS)/6_final.gds $(RESET_ECO)/$(DESIGN).gds $(DESIGN)
 	rm -f $(RESET_WORK)/scratch.def $(RESET_WORK)/patched.def
+	$(MAKE) --no-print-directory pictures
 
 # The reset ECO must refuse a start whose routed DEF is not release 1.2's: a
 # copy with one coordinate changed.
@@ -261,9 +261,11 @@ CHECK_RTL := $(RESET_RTL)
 CHECK_RTL_FILES := $(RESET_RTL_FILES)
 
 # Pictures of the signed-off layout: the block by unit, the root clock nets,
-# and each ECO site before and after
+# each site of the metal ECO of 1.2 and two of the reset ECO of 1.3, before
+# and after
 ECO_SITES := --site free_sink 1754.21 1008.0 --site ain_entry 1238.09 1142.7 \
   --site cfg_gate 1811.0 1074.8 --site free_port_skew 1818.0 1040.74
+RESET_SITES := --site reset_ready 1772.15 1056.72 --site reset_lock 1594.59 1078.48 --radius 10
 .PHONY: pictures
 pictures:
 	$(PYTHON_EXE) scripts/layout_pictures.py units $(LAYOUT)/$(DESIGN).def $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF) \
@@ -271,7 +273,10 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_pictures.py clock $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) \
 	  runs/asrc_clock.png
 	$(PYTHON_EXE) scripts/layout_pictures.py sites $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
-	  $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) runs $(ECO_SITES)
+	  $(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).gds $(TECH_LEF) runs $(ECO_SITES) --after-title "after (release 1.2)"
+	$(PYTHON_EXE) scripts/layout_pictures.py sites $(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).gds \
+	  $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) runs $(RESET_SITES) \
+	  --before-title "before (release 1.2)" --after-title "after (release 1.3)"
 
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer

@@ -22,9 +22,14 @@ CELLS = [
      "near": ("u_control\\/u_stream\\/lock_count\\[3\\]$_DFFE_PN0P_",),
      "why": "holds the asynchronous reset pins of the five lock-count flops inactive"},
 ]
+# Each gate stands beside the weak cell that drives the flop's D input now,
+# and drives the rest of the way itself: 30 um of wire behind an o21ai_0
+# broke the 0.75 ns transition limit at ss.
+LOCK_D_DRIVERS = ["u_control\\/_12050_", "u_control\\/_12052_", "u_control\\/_12054_", "u_control\\/_12057_",
+                  "u_control\\/_12059_"]
 for bit in range(5):
     CELLS.append({"name": f"eco_lock_reset_{bit}", "master": "sky130_fd_sc_hd__and2_1",
-                  "near": (f"u_control\\/u_stream\\/lock_count\\[{bit}\\]$_DFFE_PN0P_",),
+                  "near": (LOCK_D_DRIVERS[bit],),
                   "why": f"clears lock_count[{bit}] at the clock edge while core_sreset_n is low"})
 
 # (instance, pin, net before, net after); a net before of None is a new pin.
@@ -241,8 +246,8 @@ def pin_rects(path, masters):
 
 
 def reachable(bands, band, pins, master, x, y, orient, height, units):
-    """Every pin has a point whose surroundings on met1 and met2 are free,
-    where the router can land a via and leave upwards."""
+    """Every pin has a point whose surroundings on met1 are free, where the
+    router can land its via from li1."""
     reach = round(0.3 * units)
     step = 0.05
     for rects in pins[master].values():
@@ -255,7 +260,7 @@ def reachable(bands, band, pins, master, x, y, orient, height, units):
                     cx = x + round(px * units)
                     cy = y + round((height / units - py if orient == "FS" else py) * units)
                     found = all(clear(bands, band, layer, cx - reach, cy - reach, cx + reach, cy + reach)
-                                for layer in ("met1", "met2"))
+                                for layer in ("met1",))
                     py += step
                 px += step
             if found:
@@ -468,6 +473,10 @@ def main():
             fail(f"{net_name} carries {source} at polarity {found_polarity}, not {register}")
         print(f"source: {net_name} carries {register} through buffers, polarity {polarity:+d}")
 
+    for d_net, driver in zip(LOCK_D_NETS, LOCK_D_DRIVERS):
+        if pins_of.get(driver, {}).get("Y") != d_net:
+            fail(f"{driver} does not drive {d_net}")
+
     # Netlist change
     changed = []
     for inst, pin, before, after in CONNECTIONS:
@@ -499,9 +508,14 @@ def main():
     for cell, x, y, orient, distance in placed:
         print(f"place: {cell['name']} {cell['master']} at ({x / units:.2f}, {y / units:.2f}) {orient}, "
               f"{distance:.1f} um from the cells it serves: {cell['why']}")
-    print(f"fillers: {len(removed)} taken out ({' '.join(removed)}), {len(fillers)} put in")
-    print(f"cells added: {len(CELLS)} logic ({' '.join(c['name'] for c in CELLS)}) and {len(fillers)} fillers; "
-          f"removed: {len(removed)} fillers; resized: 0")
+    # A filler that an earlier new cell put in and a later one took out again
+    # counts in neither list.
+    start_removed = [name for name in removed if name not in fillers]
+    kept_fillers = [name for name in fillers if name not in removed]
+    print(f"fillers: {len(start_removed)} of the start taken out ({' '.join(start_removed)}), "
+          f"{len(kept_fillers)} put in")
+    print(f"cells added: {len(CELLS)} logic ({' '.join(c['name'] for c in CELLS)}) and {len(kept_fillers)} fillers; "
+          f"removed: {len(start_removed)} fillers; resized: 0")
     print(f"nets changed: {len(changed)} ({' '.join(changed)})")
 
     # Patched DEF, the changed nets unrouted

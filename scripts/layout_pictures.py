@@ -555,8 +555,8 @@ def sites_pictures(args):
             layouts[gds] = layout
     print(f"read the DEFs and GDSs in {time.time() - started:.0f} s", file=sys.stderr)
 
-    sides = (("before (release 1.1)", designs[args.before_def], layouts[args.before_gds]),
-             ("after (ECO)", designs[args.after_def], layouts[args.after_gds]))
+    sides = ((args.before_title, designs[args.before_def], layouts[args.before_gds]),
+             (args.after_title, designs[args.after_def], layouts[args.after_gds]))
     outdir = Path(args.outdir)
     outdir.mkdir(parents=True, exist_ok=True)
     for name, x, y in args.site:
@@ -664,6 +664,8 @@ def main():
     sites.add_argument("outdir", metavar="OUTDIR")
     sites.add_argument("--site", nargs=3, action="append", required=True, metavar=("NAME", "X", "Y"))
     sites.add_argument("--radius", type=float, default=4.0)
+    sites.add_argument("--before-title", default="before (release 1.1)")
+    sites.add_argument("--after-title", default="after (ECO)")
 
     args = parser.parse_args()
     try:
