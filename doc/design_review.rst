@@ -133,9 +133,11 @@ Where a run covers only part of a case, the row says which part.
      - ``test=reset_ain``, ``test=reset_core`` and ``test=reset_cfg`` show
        the behaviour, but a fault inside a setup window cannot show in
        simulation. The crossings check of the release build's sign-off
-       checks the structure only. One register that the slave reads still
-       clears at once: the lock count behind ``STATUS.locked``, one bit,
-       which no run reads in the two cycles after ``rst_core_n`` falls.
+       checks the structure only. Up to release 1.2 one register that the
+       slave reads still cleared at once, the lock count behind
+       ``STATUS.locked``. Release 1.3 resets it synchronously (row P2
+       below), and ``make check-slave-reads`` checks the rule on the
+       netlists.
    * - S2
      - The clk_cfg divider's toggle sits in the core domain, so
        ``rst_core_n`` alone stops clk_cfg during an AXI access, and no
@@ -290,3 +292,95 @@ reset, ``rst_ain_n`` and ``rst_cfg_n`` alone in idle, AXI reads in idle,
 the first frame after idle, the wraps of the frame count and the core time
 in a long idle, scan shift with all 20 gates open by ``test_mode``, the
 enable timing of the local gates, and the cycles of the idle beats.
+
+Review of the reset patch
+-------------------------
+
+Release 1.3 answers a requirement that releases up to 1.2 met only in part:
+no port accepts a transfer while the logic behind it is in reset, with each
+reset tested alone, in mid-traffic, at every port. The reset section of
+*Fulda-ASRC interface* was written first, for every handshake step and every
+port. The reset bench (``tests/asrc_reset_tb.sv``) was then written from
+that section alone, apart from the patch, and run on the RTL of 1.2 before
+the patch existed. The rows below are what that work found. Each run
+named here passed on the patched RTL, on its synthesized netlist and on the
+routed netlist of the reset ECO (``make check-reset-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``rst_core_n`` falls while an AXI access is offered. The slave sees
+       the reset only through ``core_sreset_n``, two clk_core edges late, so
+       a handshake still completes in the reset. With the ready signal
+       already high the access is performed and answered OKAY during the
+       reset with the values from before the fall; with the ready signal
+       rising at the second edge it is taken, not performed, and answered
+       SLVERR, so a write offered just after the fall is lost.
+     - high
+     - The slave's two ready flops clear asynchronously on the core reset's
+       synchronizer output, combined with the configuration reset. The
+       master holds the access through the reset, and the slave takes it
+       once the core is out of reset.
+     - ``test=core_axi`` of the reset bench: 24 of 56 cases failed on 1.2;
+       fault ``ready_reset_cfg_only`` of the ECO's configuration
+   * - P2
+     - The lock count behind ``STATUS.locked`` clears at the fall of
+       ``rst_core_n`` while the state clears two edges later, so a STATUS
+       read in those edges returns 0x00000023, PLAY without lock (S1).
+     - high
+     - The lock count takes its reset synchronously from ``core_sreset_n``.
+       With P1 fixed no access reaches STATUS in those edges, so no run can
+       tell the two apart at the ports, and the rule is checked on the
+       netlist instead.
+     - ``test=core_registers`` (19 of 50 cases failed on 1.2, with P1);
+       ``make check-slave-reads``, which finds the five lock-count flops on
+       1.2's netlist and none on 1.3's; fault ``lock_count_async``
+   * - P3
+     - The combined reset of the ready flops could drop the configuration
+       reset, and the ready signals would then stay high through
+       ``rst_cfg_n``.
+     - medium
+     - Both resets stay in the combination.
+     - ``test=cfg_axi`` (56 cases); fault ``ready_reset_core_only``
+   * - P4
+     - A window write cut by the core reset could leave either word, and the
+       document did not say which.
+     - medium
+     - With P1 fixed, every window write handshaken before the fall reaches
+       its SRAM before the core sees the reset, so the word is the new one
+       whatever the answer. One SRAM write of all four bytes makes a mix of
+       words impossible.
+     - ``test=core_axi`` (window writes at every step and offset, words read
+       back); ``test=cfg_axi`` for the configuration reset
+   * - P5
+     - A receiver on the east port had no rule to tell a frame cut by the
+       core reset from a whole one.
+     - low
+     - No design change: a cut frame ends without ``out_last``, and the
+       first beat after the reset is channel 0 of a new frame. The interface
+       now says so.
+     - ``test=core_output`` (24 cases, waiting and flowing beats)
+   * - P6
+     - A fall of ``rst_core_n`` or ``rst_cfg_n`` within the recovery time of a
+       clk_cfg edge: the ready flops and the master may see that edge's
+       handshake differently.
+     - medium
+     - No design change can decide an asynchronous fall at the edge. The
+       interface calls that handshake undefined, and the integration notes
+       ask the chip to assert those resets from a clock flop or while the
+       master is idle.
+     - none: no simulation shows it, and the bench keeps every fall away
+       from the clock edges
+
+The review found no fault in: ``rst_ain_n`` and ``rst_core_n`` at the west
+port at offsets of 0 to 3 clk_ain cycles (``test=ain_input`` and
+``test=core_input``, both passed on 1.2), the response that waits across
+either reset, the window access already passed to the coefficient store
+when ``rst_cfg_n`` falls, and the first access after each reset ends.

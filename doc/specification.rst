@@ -827,10 +827,11 @@ all clocks running. At power-up all three are asserted together.
    * - ``rst_core_n``
      - Controller, input capture core side, MAC array, output stage and
        coefficient path are reset. ``out_valid`` is low. The input FIFO is
-       flushed as one unit. The AXI slave holds its ready signals low, and an
-       access it has accepted completes with SLVERR. The register file keeps
-       its values. clk_cfg keeps running. SRAM contents are kept, but the
-       history counts as empty.
+       flushed as one unit. The AXI slave's ready flops clear as the reset
+       falls, so no handshake completes during it, and a window access that
+       it took before the fall and that is not yet acknowledged completes
+       with SLVERR. The register file keeps its values. clk_cfg keeps
+       running. SRAM contents are kept, but the history counts as empty.
    * - ``rst_ain_n``
      - The clk_ain side of input capture is reset and the FIFO is flushed as
        one unit. Samples that arrive during the reset are dropped, and capture
@@ -863,7 +864,15 @@ pointers afterwards:
 Registers that the other synchronous domain reads (core status read by the AXI
 slave, register file fields read by the core) change only at clock edges: their
 reset is applied synchronously, so an asynchronous reset of one domain never
-changes the other domain's inputs between edges.
+changes the other domain's inputs between edges. Release 1.3 brings the lock
+count behind ``STATUS.locked`` under this rule, which release 1.2 cleared
+asynchronously. The reverse holds for the slave's two ready flops alone: they
+take the core reset asynchronously, combined with the configuration reset,
+because the synchronous copy ``core_sreset_n`` arrives two clk_core edges
+after the fall, too late for the first edge of the reset. They drive the
+ready ports and the register file's access enables, so a fall within their
+recovery time before a clk_cfg edge leaves the handshake at that edge
+undefined, as *Fulda-ASRC interface* (Resets) says.
 
 Configuration
 -------------
