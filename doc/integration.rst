@@ -8,24 +8,50 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from the release build of 1.2 (commit
-bd61baa), a fresh clone of that commit built from an empty build folder,
-and from the hand-off views that it wrote. Release 1.2 is a metal-only ECO
-of release 1.1 at three pin accesses and one wire end of the root clock
-nets: its cells, places, netlist, clock trees and pins are those of 1.1, which the
-sign-off's frozen check confirms, and three nets were rerouted on met1 to
-met3. Its sign-off passed every check that it ran, including grid, static
-drop, DRC and LVS, idle power of the standard cells is 13.4% of full load
-against 15%, and the clock-route report finds no fault in the width or the
-spacing of the root clock nets. The sign-off's electrical check does not
-hold the clock trees to the grade's 0.40 ns, so the project's own check of
-clock-network transitions stands in for it. That check finds none of the
-8,957 clock-network pins over 0.40 ns at any corner. Release 1.2 keeps
-every pin of release 1.0, and its function at the ports is that of 1.0 in
-every bench run traced. The drop table names the release builds of 1.0
-and 1.1, whose figures the sign-off of 1.2 repeats (0.193% and 0.191%).
+The figures in this note come from the release build of 1.3 (commit
+b4d8e26), a fresh clone of that commit built from an empty build folder,
+and from the hand-off views that it wrote. Release 1.3 is a functional ECO
+of release 1.2 at the resets: seven cells in filler beside the AXI slave's
+ready flops and the lock count, with no start cell moved, which the
+sign-off's frozen check confirms, and 17 nets rerouted. Release 1.2 itself
+was a metal-only ECO of release 1.1 at the root clock nets. The sign-off of
+1.3 passed every check that it ran, including equivalence with the patched
+RTL, grid, static drop, DRC and LVS. Idle power of the standard cells is
+13.4% of full load against 15%, and the clock-route report finds no fault
+in the width or the spacing of the root clock nets and the port-skew nets.
+The sign-off's electrical check does not hold the clock trees to the grade's
+0.40 ns, so the project's own check of clock-network transitions stands in
+for it. That check finds none of the 8,957 clock-network pins over 0.40 ns
+at any corner. Release 1.3 keeps every pin of release 1.0, and its function
+at the ports is that of 1.0 in every bench run traced, apart from the reset
+behaviour of the AXI port below. The drop table names the release builds of
+1.0 and 1.1, whose figures the sign-offs of 1.2 and 1.3 repeat (0.193% and
+0.191%).
 The tables that scripts write name the run they were written from, and a
 later run replaces them.
+
+Release 1.3 at the ports
+------------------------
+
+Release 1.3 is a functional ECO of release 1.2 at the resets. Chip
+integration sees these changes:
+
+* ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` now fall with
+  ``rst_core_n`` and stay low until the core is out of reset. In 1.2 they
+  could still rise, and a handshake complete, in the first two clk_core
+  cycles after the fall. A master that keeps an access offered through the
+  core reset has it taken once the core is out of reset, and answered
+  normally.
+* A STATUS read around a core reset returns either the value from before
+  the fall or the reset value 0x00000010, never the locked bit cleared
+  beside the old state.
+* The west and east ports, ``clk_cfg_out`` and the scan ports behave as in
+  1.2, and every bench run of the testbench gives the same trace at every
+  port as on release 1.0's RTL.
+* Every pin keeps its layer, shape and place, so the abstract is that of
+  release 1.0 at the pins. The hand-off views were written again from the
+  ECO's layout: the netlists hold seven more cells, and the parasitics,
+  timing models and SDCs are those of the new layout.
 
 Clocks
 ------
@@ -34,12 +60,13 @@ The chip provides two clocks. ``clk_core`` runs at 75 MHz (13.333 ns) and
 enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
-input. Inside the block the registers on port paths see ``clk_core`` 3.769 ns
-after its edge at the port at ss, 2.019 ns at tt and 1.360 ns at ff, and
+input. Inside the block the registers on port paths see ``clk_core`` 3.770 ns
+after its edge at the port at ss, 2.020 ns at tt and 1.361 ns at ff, and
 ``clk_ain`` 2.456, 1.314 and 0.880 ns after its edge (means over the port
-registers, sign-off of the release build of 1.2; release 1.1 had 2.455 and
-1.313 ns for ``clk_ain`` and the rest as 1.2; release 1.0 had 3.974, 2.131
-and 1.436 ns, and 3.085, 1.658 and 1.104 ns).
+registers, sign-off of the release build of 1.3; release 1.2 had 3.769,
+2.019 and 1.360 ns for ``clk_core`` and the same for ``clk_ain``; release 1.1
+had 2.455 and 1.313 ns for ``clk_ain``; release 1.0 had 3.974, 2.131 and
+1.436 ns, and 3.085, 1.658 and 1.104 ns).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
 clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
@@ -111,7 +138,7 @@ release 1.0's abstract connects to release 1.1 unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build of 1.2 (commit bd61baa, ECO of route-41), um, from the abstract
+.. list-table:: Signal pins of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -140,7 +167,7 @@ release 1.0's abstract connects to release 1.1 unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build of 1.2 (commit bd61baa, ECO of route-41), um, from the abstract
+.. list-table:: Supply pins of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -223,7 +250,7 @@ tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build of 1.2 (commit bd61baa, ECO of route-41) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -264,7 +291,7 @@ tables below.
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.484
+     - 11.485
      - 12.614
      - no path
      - no path
@@ -278,10 +305,10 @@ tables below.
    * - north
      - ``ref_pulse``
      - ss_100C_1v60
-     - 1.432
-     - 1.437
+     - 1.433
+     - 1.439
      - 1.408
-     - 1.417
+     - 1.416
    * - north
      - ``ref_pulse``
      - ff_n40C_1v95
@@ -293,7 +320,7 @@ tables below.
      - ``rst_core_n``
      - ss_100C_1v60
      - 10.358
-     - 13.793
+     - 13.794
      - no path
      - no path
    * - north
@@ -306,10 +333,10 @@ tables below.
    * - east
      - ``out_ready``
      - ss_100C_1v60
-     - 1.291
-     - 1.296
-     - 0.858
+     - 1.293
+     - 1.297
      - 0.859
+     - 0.861
    * - east
      - ``out_ready``
      - ff_n40C_1v95
@@ -320,10 +347,10 @@ tables below.
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 3.569
-     - 3.562
-     - 1.962
-     - 1.967
+     - 3.568
+     - 3.560
+     - 1.961
+     - 1.966
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
@@ -335,58 +362,58 @@ tables below.
      - ``cfg_awvalid``
      - ss_100C_1v60
      - 8.449
-     - 8.273
-     - 1.427
-     - 1.324
+     - 8.272
+     - 1.425
+     - 1.322
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
      - 12.355
      - 12.309
      - 0.498
-     - 0.487
+     - 0.486
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.773
-     - 9.616
-     - 2.496
-     - 2.346
+     - 9.770
+     - 9.613
+     - 2.499
+     - 2.349
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.715
-     - 12.683
-     - 0.835
-     - 0.803
+     - 12.714
+     - 12.682
+     - 0.836
+     - 0.804
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.603
-     - 11.018
+     - 8.602
+     - 11.019
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
      - 11.750
-     - 12.567
+     - 12.568
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 3.282
-     - 3.288
-     - 0.929
-     - 0.931
+     - 3.286
+     - 3.291
+     - 0.928
+     - 0.930
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
      - 5.434
-     - 5.435
+     - 5.436
      - 0.354
-     - 0.356
+     - 0.355
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
@@ -402,7 +429,7 @@ tables below.
      - 0.643
      - 0.645
 
-.. list-table:: Slack differences over every timed port of the release build of 1.2 (commit bd61baa, ECO of route-41), ns
+.. list-table:: Slack differences over every timed port of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), ns
    :header-rows: 1
 
    * - Corner
@@ -416,7 +443,7 @@ tables below.
      - 0.000
      - 0.012 (``ref_timecode[15]``)
      - 0.198 (``cfg_wdata[13]``)
-     - 3.435 (``rst_core_n``)
+     - 3.437 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
@@ -436,7 +463,7 @@ tables below.
      - 0.033 (``cfg_rdata[8]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 1.2 (commit bd61baa, ECO of route-41), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
@@ -449,7 +476,7 @@ tables below.
      - 0.761
      - 0.841
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build of 1.2 (commit bd61baa, ECO of route-41), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -464,18 +491,18 @@ tables below.
      - 18.924, 0.836
    * - ``ref_pulse``
      - clk_core
-     - 9.398, 3.441
-     - 7.420, 1.918
+     - 9.396, 3.442
+     - 7.421, 1.919
      - 6.728, 1.292
    * - ``out_ready``
      - clk_core
-     - 10.798, 3.441
-     - 8.820, 1.918
+     - 10.796, 3.442
+     - 8.821, 1.919
      - 8.128, 1.292
    * - ``out_valid``
      - clk_core
-     - 2.602, -3.441
-     - 4.580, -1.918
+     - 2.604, -3.442
+     - 4.579, -1.919
      - 5.272, -1.292
    * - ``cfg_awvalid``
      - clk_cfg_out
@@ -489,8 +516,8 @@ tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 10.765, 3.441
-     - 8.787, 1.918
+     - 10.763, 3.442
+     - 8.788, 1.919
      - 8.095, 1.292
    * - ``scan_out[7]``
      - clk_ain
@@ -615,7 +642,7 @@ scan ports stand on the south edge between x = 184 um and x = 200 um.
 Views
 -----
 
-``make handoff`` writes every view from the routed DEF of the final stage,
+``make handoff`` writes every view from the routed DEF of the reset ECO,
 the database that the sign-off reads, into ``build/handoff/``. A view is
 written again only when the DEF, its script or its inputs change, and each
 corner has sessions of its own with only that corner loaded.
@@ -683,7 +710,10 @@ reading, on any SDC that sources a file, reads the environment or names the
 sign-off's installation, and on any SDC in the folder that it did not
 write. It also reads two spoiled copies, one that sources the sign-off's
 helper and one with a misspelt port, and fails unless both fail. On the
-release build the port check passed 9 of 9 views (354 port bits). The SDC
+release build of 1.3 the port check passed 13 of 13 items: 9 views with 354
+port bits, the abstract's 354 signal pins against release 1.0's table, and
+three spoiled copies of the abstract (a pin moved, one on another layer,
+one dropped), each of which it refused. The SDC
 check's sessions read each of the 12 files without a warning, the copy
 with the misspelt port drew one, and the copy that sources the helper was
 refused before reading.
@@ -692,8 +722,8 @@ refused before reading.
 writes the pin and port timing tables of this note again from the views of
 that run. For this note it ran in the release build's own checkout, on its
 views, with ``DOC`` naming this file, and the run name was quoted twice
-(``HANDOFF_RUN_NAME="'the release build (commit 4bc1f8a, route-36)'"``),
-because the rule passes it to the scripts unquoted.
+(``HANDOFF_RUN_NAME="'the release build of 1.3 (commit b4d8e26, reset ECO
+of release 1.2)'"``), because the rule passes it to the scripts unquoted.
 
 SRAM timing views
 -----------------
