@@ -192,7 +192,7 @@ routed netlist (129 s); the slave-read check found none of the 361 core
 registers behind the slave's read data with a live asynchronous clear; the
 port-trace check found the 12 bench runs identical at every port to release
 1.0's RTL (the reset patch changes nothing that those runs do); each ECO
-refused its changed start. RELEASE_LINE
+refused its changed start. ``make handoff`` found 354 of 354 pins as in release 1.0's table, and ``signoff run signoff/asrc_reset_eco.toml --release`` on the same build ended ``SIGNOFF PASS asrc_reset_eco: 32 passed; not applicable: rebuilt, levels``, the record check among them (22 of 22 figures within 2%).
 
 .. list-table:: Targets, release 1.2 (release build of bd61baa) and release 1.3 (release build of b4d8e26)
    :header-rows: 1

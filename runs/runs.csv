@@ -56,4 +56,4 @@ release-1.2,2026-12-21,eco,0.568,0.00,0.135,,0,493277,fresh clone of bd61baa wit
 reset-eco-1,2026-12-22,reset_eco,0.022,0.00,0.135,,0,493318,functional ECO of release 1.2's rebuilt database: 7 cells and 16 nets routed with every other wire held; the core reset taken from a leaf (net19076) left the AXI ready flops' recovery at 0.022 ns; frozen failed on an except list of fillers that it does not count; equivalence with the patched RTL passes (2026-12-22_release_1_3_reset_eco.rst)
 reset-eco-2,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,core reset from an early branch (net8997): setup back to +0.565 ns; electrical failed with 0.836 ns at ss behind an o21ai_0 that drove a lock gate 33 um away; frozen 5 of 5 (2026-12-22_release_1_3_reset_eco.rst)
 reset-eco-3,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,lock gates beside their drivers, placed where met1 is free at a pin: timing and electrical pass; frozen 5 of 5 with 7 cells added and none moved; equivalence with the patched RTL passes (2026-12-22_release_1_3_reset_eco.rst)
-release-1.3,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,fresh clone of b4d8e26 with empty build: 1.1's routed DEF and 1.2's ECO rebuilt to their hashes and the reset ECO's DEF equal to reset-eco-3; SIGNOFF PASS asrc_reset_eco (31 checks; frozen 7 cells added and none moved; 3 faults caught); reset bench passes on RTL and both netlists; make signoff exit 0 with idle power 13.4%; 354 pins equal to release 1.0's table (2026-12-22_release_1_3_reset_eco.rst)
+release-1.3,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,fresh clone of b4d8e26 with empty build: 1.1's routed DEF and 1.2's ECO rebuilt to their hashes and the reset ECO's DEF equal to reset-eco-3; SIGNOFF PASS asrc_reset_eco (31 checks; frozen 7 cells added and none moved; 3 faults caught); reset bench passes on RTL and both netlists; make signoff exit 0 with idle power 13.4%; 354 pins equal to release 1.0's table; --release: SIGNOFF PASS (32 checks) (2026-12-22_release_1_3_reset_eco.rst)

@@ -17,80 +17,94 @@ width).
 <img src="runs/asrc_units.png" width="600" alt="The block with its standard cells coloured by unit and its SRAMs named by role">
 
 **Status: signed off to every target, with one sign-off item judged by the
-project's own check.** Release 1.2 is a metal-only ECO of release 1.1 at the
-root clock nets. The whole sign-off of its release build ended `SIGNOFF
-PASS asrc: 30 passed`, the frozen check among them (netlist, placement,
-clock tree, pins and outline of 1.1 unchanged; 3 nets rerouted), and every
-project check passed, so `make signoff` exited 0. `signoff run
-signoff/asrc.toml --release` on the same build ended `SIGNOFF PASS asrc: 31
-passed; not applicable: rebuilt, levels, faults`. The one row left in `signoff/pending` starts with `tool:`: the sign-off's electrical
-check does not hold clock-network pins to the grade's 0.40 ns, so the
-project's `make check-clock-slew` stands in, and it passes at every corner.
+project's own check.** Release 1.3 is a functional ECO of release 1.2 at the
+resets: no port now accepts a transfer while the logic behind it is in
+reset, and each reset is tested alone, in mid-traffic, at every port. The
+whole sign-off of its release build, with its own configuration
+(`signoff/asrc_reset_eco.toml`), ended `SIGNOFF PASS asrc_reset_eco: 31
+passed`, the frozen check against release 1.2 (placement, pins, pin order,
+outline and clock tree) and the equivalence with the patched RTL among
+them, and every project check passed, so `make signoff` exited 0. `signoff
+run signoff/asrc_reset_eco.toml --release` on the same build ended
+`SIGNOFF PASS asrc_reset_eco: 32 passed; not applicable: rebuilt, levels`. The one row left in `signoff/pending` starts with `tool:`:
+the sign-off's electrical check does not hold clock-network pins to the
+grade's 0.40 ns, so the project's `make check-clock-slew` stands in, and it
+passes at every corner.
 
 ## Targets and results
 
-Every figure below comes from one clean build of release 1.2: a fresh clone
-of commit bd61baa with an empty `build/`, `make signoff
-SIGNOFF_FLAGS=--record` (recorded in `runs/signoff.csv`), then `make
-handoff`. Its flow rebuilt release 1.1's routed DEF byte for byte, and the
-ECO stage wrote the layout that was signed off.
+Every figure below comes from one clean build of release 1.3: a fresh clone
+of commit b4d8e26 with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--record` (recorded in `runs/signoff.csv` under
+`asrc_reset_eco`), then `make handoff`. Its flow rebuilt release 1.1's
+routed DEF and release 1.2's ECO to their recorded hashes, and the reset ECO
+wrote the layout that was signed off.
 
 | Target | Limit | Measured |
 |---|---|---|
-| clk_core setup, ss_100C_1v60, OCV and aging derate | slack >= 0 | +0.568 ns |
+| clk_core setup, ss_100C_1v60, OCV and aging derate | slack >= 0 | +0.565 ns |
 | Hold, all corners | slack >= 0 | +0.135 ns at ff_n40C_1v95 |
 | Scan shift setup at 25 MHz | slack >= 0 | +4.565 ns |
 | Frame time, 16 x 64 / lanes + 16 cycles | <= 144 cycles | 143 cycles, 8 lanes |
 | Data transition and load, long-life grade | <= 0.75 ns, Liberty loads | 0 pins over |
-| Clock-pin transition at tt (closure margin 140 ps) | <= 150 ps | 127.3 ps |
-| Port-register skew of clk_core at ss (closure margin 0.45 ns) | <= 0.5 ns | 0.186 ns, 710 port registers |
+| Clock-pin transition at tt (closure margin 140 ps) | <= 150 ps | 127.5 ps |
+| Port-register skew of clk_core at ss (closure margin 0.45 ns) | <= 0.5 ns | 0.187 ns, 710 port registers |
 | Clock-network transition, long-life grade (`make check-clock-slew`) | <= 0.40 ns | 0 of 8,957 pins over at ss, tt and ff, slowest 0.357 ns at ss |
-| Root clock nets on met3/met4 at double width and spacing (`make clock-route-report`) | 0 faults | 0 faults on 18 nets, spacing measured on the GDS with fill |
+| Root clock nets on met3/met4 at double width and spacing (`make clock-route-report`) | 0 faults | 0 faults on 18 root nets and 8 port-skew nets, spacing measured on the GDS with fill |
 | Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.193% VDD, 0.191% VSS |
 | Idle standard-cell power (`make check-power`, closure aim 13%) | <= 15% of full load | 13.4% (0.692 against 5.167 mW) |
 | Flops behind clock gates (`make check-gating`) | >= 85% | 99.4% |
-| Synthesized size | <= 55,500 cells (1.5 x 37,000) | 28,379, buffers and ties aside |
+| Synthesized size of the patched RTL | <= 55,500 cells (1.5 x 37,000) | 28,369, buffers and ties aside |
 | Die outline of the freeze | <= 7,239,404 um2 | 7,239,404 um2 (3,289.92 x 2,200.48 um) |
 | Pins against release 1.0's abstract (`make handoff-check`) | every pin equal | 354 of 354 signal pins equal in layer and shape |
-| Metal-only against release 1.1 (sign-off's frozen check) | no cell, place, net or tree change | 0 cells added, removed, resized or moved; 3 nets rerouted on met1 to met3 |
+| Functional ECO against release 1.2 (sign-off's frozen check) | no start cell moved, no pin, outline or tree change | placement, pins, pin order, outline and clock tree kept; 7 cells added, 0 removed, resized or moved; 17 nets rerouted |
+| Reset bench, six runs (`make check-reset-bench`) | pass | pass on the patched RTL, its synthesized netlist and the routed netlist |
+| Registers read by the slave with an asynchronous clear (`make check-slave-reads`) | none | none of 361 on a core clock, on both netlists |
 | DRC, LVS, routing, antennas | clean | 0, clean, 0, 0 |
 | Coverage, lines and branches | >= 90% | 98.7% and 97.9% (98.4% and 95.7% by the sign-off's own bench) |
-| Mutants, all and control logic | >= 85%, >= 70% | 27 of 30, 20 of 20 |
-| Equivalence, crossings, gate-level simulation | pass | pass (6, 6 and 24 items) |
+| Mutants, all and control logic; faults of the patch | >= 85%, >= 70%; caught | 27 of 30, 20 of 20; 3 of 3 |
+| Equivalence with the patched RTL, crossings, gate-level simulation | pass | pass (6, 6 and 24 items) |
 | Port function against release 1.0 (`make check-port-trace`) | identical | 12 of 12 bench runs identical at every port |
 
-## Changes from release 1.1
+## Changes from release 1.2
 
-The clock-route report now also measures, on the GDS that the sign-off
-reads, the distance from every met3 and met4 shape of a root clock net to
-every other shape on its layer (wires, pins, SRAM metal, fill and the
-SRAMs' obstructions). On release 1.1 it found the three pin-access pieces
-and one shortfall, a root wire's end 0.550 um from a port-skew wire's end.
-The ECO (`make eco`, `flow/eco_clock_access.py`) starts from 1.1's routed
-DEF, checked against its recorded hash, and mends the four sites in metal.
+Release 1.2's AXI slave saw `rst_core_n` only through a two-stage
+synchronizer, so handshakes still completed in the first two clk_core
+cycles after the fall, and the lock count behind `STATUS.locked` was cleared
+asynchronously while the slave could read it. The reset section of
+*Fulda-ASRC interface* was written first, for every port and every handshake
+step. The reset bench written from it failed 24 of 56 cases of `core_axi`
+and 19 of 50 of `core_registers` on 1.2's RTL. The patch `eco/reset.patch`
+clears the slave's ready flops as the core reset falls and resets the lock
+count synchronously, and `make reset-eco` puts it into 1.2's routed layout
+with seven cells.
 
-| Item | Release 1.1 | Release 1.2 |
+| Item | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Clock-route faults, width and spacing | 3 and 1 | 0 and 0 |
-| Longest single-width piece at a root net's pin | 1.16 um of met1 | 0.78 um of met2 |
-| Cells, places, netlist, tree, pins | | unchanged (frozen check) |
-| Setup at ss, hold at ff, port skew | +0.568, +0.135, 0.186 ns | the same |
-| Clock pins at tt | 127.1 ps | 127.3 ps |
+| AXI ready signals after the fall of `rst_core_n` | could rise for two clk_core cycles | low from the fall |
+| Lock count behind `STATUS.locked` | cleared asynchronously | cleared synchronously |
+| Reset bench, `core_axi` and `core_registers` | 24 of 56 and 19 of 50 cases fail | pass |
+| Cells of the layout | those of release 1.2 | 7 added in filler (6 and2_1, 1 conb_1), none moved |
+| Setup at ss, hold at ff, shift | +0.568, +0.135, +4.565 ns | +0.565, +0.135, +4.565 ns |
+| Port skew, clock pins at tt | 0.186 ns, 127.3 ps | 0.187 ns, 127.5 ps |
 | Idle power, IR drop, DRC, LVS | 13.4%, 0.193%, 0, clean | the same |
-| Pictures | 400 and 640 pixels | 1,800 pixels by unit, root clock nets, each ECO site before and after |
+| Clock-route report | 18 root nets, 0 faults | 18 root and 8 port-skew nets, 0 faults |
 
-The run record *Release 1.2: metal-only ECO of the root clock nets*
-(`runs/2026-12-21_release_1_2_metal_eco.rst`) gives each site, the
-measurement before and after, and what was left. The pictures are
-`runs/asrc_units.png`, `runs/asrc_clock.png` and `runs/eco_site_*.png`.
+The run record *Release 1.3: functional ECO of release 1.2 at the resets*
+(`runs/2026-12-22_release_1_3_reset_eco.rst`) gives the failures found on
+1.2, their causes and fixes, the cells and nets changed, the placements that
+were tried, and the figures before and after. The reset bench's failures on
+1.2 with their traces are in `runs/2026-12-22_reset_bench_release_1_2.txt`,
+and `runs/eco_site_reset_*.png` show two ECO sites before and after.
 
 ## What is closed and what is open
 
 Closed: every target in the table above; the specification, interface,
-reference model and the twelve-run testbench with its idle bench and the
-port-trace comparison with release 1.0; the RTL of release 1.1; the layout
-of release 1.2, metal-only against 1.1; the hand-off views with release
-1.0's pins. Open, with its figure and cause in `signoff/pending`:
+reference model and testbench with the idle and reset benches and the
+port-trace comparison with release 1.0; the RTL of release 1.2 with the
+reset patch of 1.3; the layout of release 1.3, a functional ECO of 1.2 with
+no start cell moved; the hand-off views with release 1.0's pins. Open, with
+its figure and cause in `signoff/pending`:
 
 - Clock-network transitions, a row that starts with `tool:`: the sign-off's
   electrical check (signoff 1.6d, run again on this build) holds the pins
@@ -99,6 +113,22 @@ of release 1.2, metal-only against 1.1; the hand-off views with release
 
 Weaknesses left listed:
 
+- A fall of `rst_core_n` or `rst_cfg_n` within the recovery time of a
+  `clk_cfg_out` edge leaves the AXI handshake at that edge undefined: the
+  ready flops and the master may see it differently. No simulation shows
+  it, and the bench keeps every fall away from the clock edges. The
+  integration notes ask the chip to assert those resets from a clock flop
+  or while the master is idle.
+- The lock count's synchronous reset cannot be seen at the ports once the
+  ready flops are fixed, so no bench run catches its fault. The netlist
+  check `make check-slave-reads` stands behind it, and the fault
+  `lock_count_async` fails that check.
+- The reset ECO's placement asks only for free met1 around each new cell's
+  pins; it found filler 4 to 15 um from the cells that the new gates serve.
+  The router's scratch run reports 379 violations among the held wires
+  (off-grid points of converted shapes and the clock rule's grown shapes),
+  none on a changed net; the sign-off's routing and DRC checks of the
+  merged layout are clean.
 - The clk_ain entry buffer still reaches its pin by 0.95 um of single-width
   met2 in two pieces, under the report's 1.0 um allowance by little. A via
   stack there needs the met3 track over the pin, which another clock net
@@ -106,19 +136,16 @@ Weaknesses left listed:
   buffer's pin off the track.
 - The sign-off's routing check holds nets of a non-default rule to the
   LEF's spacing (its note says so), so the rule's 0.6 um is judged by the
-  clock-route report alone. The eight port-skew nets carry the root rule
-  but are not root nets; their spacing to root nets is measured, their own
-  is not.
+  clock-route report alone, for the root nets and now the eight port-skew
+  nets too.
 - The free clk_core trunk from the north-edge entry to the root gates still
   runs in idle (0.138 mW). Gating it at the entry is the next step for idle
   power; its estimate and cost are in *Route-37 to route-41: idle power
   under 15% for release 1.1*.
 - Interface cases that no bench run covers, listed in *Fulda-ASRC
   interface*, Where requests meet, and in *Fulda-ASRC design review*. The
-  idle bench runs on the RTL only; the sign-off runs extra benches for
-  coverage and mutants, not on netlists or at a release.
-- The lock count behind `STATUS.locked` is cleared at once by `rst_core_n`,
-  while the configuration slave can still read it for two cycles.
+  sign-off runs the idle and reset benches for coverage and mutants, not at
+  a release; `make check-reset-bench` runs the reset bench on the netlists.
 - The hand-off models read the reset ports up to 3.4 ns better than flat
   timing; the integration notes say to take flat timing for them.
 - The shift SDC keeps clk_ain and clk_core as unrelated tester clocks, and
@@ -126,16 +153,19 @@ Weaknesses left listed:
 - Three mutants survive the sign-off's bench (20, 21, 24): the idle SRAM
   watch (`make check-idle-srams`) catches 21 and 24, and 20 is proved equal
   to the design (`make check-mutant-proof`); both run outside the sign-off,
-  which still counts them.
+  which still counts them. The sign-off's draw has no mutant in the patched
+  lines, so three faults in `eco/reset.patch` stand for them.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit that carries this README. Its RTL, constraints
-and flow are those of release 1.1 (commit 216fea5); the ECO stage, the
-clock-route report and the pictures are those of commit bd61baa, from which
-the release build was made; later commits add records and documents. It
-keeps every pin of release 1.0 and every cell and place of 1.1, so a chip
-routed to 1.0's abstract takes 1.2 unchanged.
+Release 1.3 is the commit that carries this README. `rtl/` is release 1.2's
+RTL (commit 216fea5) and stays as it is, so that `make` rebuilds 1.2's
+layout. What 1.3 adds is the patch `eco/reset.patch`, which `make reset-rtl`
+applies to a copy in `build/`, and the ECO stage `make reset-eco` on 1.2's
+routed layout. The ECO, its configuration and checks are those of commit
+b4d8e26, from which the release build was made; later commits add records
+and documents. It keeps every pin of release 1.0 and every start cell of
+1.2 in place, so a chip routed to 1.0's abstract takes 1.3 unchanged.
 
 To rebuild it, from a fresh clone with an empty `build/`:
 
@@ -143,13 +173,13 @@ To rebuild it, from a fresh clone with an empty `build/`:
     make handoff
 
 The first builds the block from the RTL to release 1.1's GDS (about 7
-minutes with the flow's four threads), applies the ECO and draws the
-pictures (about 3 minutes),
-runs the whole sign-off (about an hour with four jobs) and the project's
-checks; the second writes and checks the hand-off views, the pins against
-release 1.0's table among them. The layout repeats exactly at the flow's
-fixed thread count, and the ECO refuses a start whose routed DEF differs
-from 1.1's.
+minutes with the flow's four threads), applies the metal ECO of 1.2 and the
+reset ECO of 1.3 (about 5 minutes), runs the whole sign-off of the ECO's
+configuration (about 50 minutes with four jobs) and the project's checks;
+the second writes and checks the hand-off views, the pins against release
+1.0's table among them. The layout repeats exactly at the flow's fixed
+thread count, and each ECO refuses a start whose routed DEF differs from
+the recorded one.
 
 ## Building and testing
 
@@ -157,23 +187,25 @@ The test command is
 
     make ci
 
-It runs the sign-off's lock, design, bench, mutant and coverage checks (the
-idle bench of `tests/` among the benches), the flow through global
-placement with its constraint, macro, supply, floorplan and scan checks, an
-equivalence proof of that netlist against the RTL, and the early sign-off of
-the placed design. `.ci/run` installs what it needs and calls it.
+It applies the reset patch, runs the sign-off's lock, design, bench,
+mutant and coverage checks of the ECO's configuration (the idle and reset
+benches of `tests/` among the benches), the flow through global placement
+with its constraint, macro, supply, floorplan and scan checks, an
+equivalence proof of that netlist against the RTL, and the early sign-off
+of the placed design. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds the block to GDS, applies the ECO, runs the whole sign-off and then
-every project check (`make -k checks`: scan shift through all eight chains,
-power-up without unknown control outputs, clock-gating share, idle power on
-extracted parasitics, feed points, the idle SRAM watch, the mutant proof,
-and the port-trace comparison with release 1.0's RTL), the clock-route
-report with its fault copies, the ECO's refusal of a changed start, the
-clock-network transition check, the power breakdown and the scan-enable
-timing. It exits non-zero while any of these fails. `make
-handoff` then writes the hand-off views to `build/handoff/` and checks them
-(see *Fulda-ASRC integration notes*). Results go to `build/`, which may be a
-link to a cache folder.
+`make signoff` builds the block to GDS, applies both ECOs, runs the whole
+sign-off and then every project check (`make -k checks`: scan shift through
+all eight chains, power-up without unknown control outputs, clock-gating
+share, idle power on extracted parasitics, feed points, the idle SRAM
+watch, the mutant proof, the port-trace comparison with release 1.0's RTL,
+the reset bench on the patched RTL and on the synthesized and routed
+netlists, and the slave-read check), the clock-route report with its fault
+copies, each ECO's refusal of a changed start, the clock-network transition
+check, the power breakdown and the scan-enable timing. It exits non-zero
+while any of these fails. `make handoff` then writes the hand-off views to
+`build/handoff/` and checks them (see *Fulda-ASRC integration notes*).
+Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 OpenROAD flow scripts, OpenROAD and OpenSTA, KLayout, Magic, Netgen,
@@ -185,11 +217,12 @@ equivalence tools, and which step each runs, are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/`, `model/`, `tb/` | RTL, reference model and SRAM model, testbench |
+| `rtl/`, `model/`, `tb/` | RTL of release 1.2, reference model and SRAM model, testbench |
+| `eco/` | the reset patch of release 1.3 and the design file of the patched RTL |
 | `constraints/` | functional and scan-shift SDC |
-| `flow/` | floorplan, macros, pin table, grid, scan, clock entry, port skew, routing, routed repair, the metal-only ECO of release 1.2 and hand-off scripts, long-life grade |
+| `flow/` | floorplan, macros, pin table, grid, scan, clock entry, port skew, routing, routed repair, the metal ECO of release 1.2, the reset ECO of release 1.3 and hand-off scripts, long-life grade |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, open items (`pending`) |
+| `signoff/` | sign-off configurations of 1.2 and 1.3 and their shared settings, locked limits, open items (`pending`) |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
 | `tools/` | tool layer and its README |
-| `tests/` | coefficient table, idle bench, port-trace check, idle SRAM watch, mutant proof |
+| `tests/` | coefficient table, idle and reset benches, faults of the reset patch, port-trace check, idle SRAM watch, mutant proof |
