@@ -37,7 +37,7 @@ ROUTE_HOOKS := flow/config_eco.mk flow/eco.tcl flow/clock_widen.tcl tools/layout
 FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 
-.PHONY: grade synth floorplan place cts global-route route final eco signoff ci-flow clean-flow
+.PHONY: grade synth floorplan place cts global-route route final signoff ci-flow clean-flow
 
 # Long-life grade
 grade:
@@ -131,152 +131,20 @@ final-run:
 	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
 
-# Metal-only ECO of release 1.1
-# It starts from the rebuilt database of release 1.1, whose routed DEF must
-# match the one recorded for the release, edits root clock wires and the
-# fill around them, and writes the database, DEF and GDS that the sign-off
-# reads. Cells, places, netlist, tree and pins stay as in 1.1.
-ECO := $(STAGES)/eco
-ECO_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/eco
-ECO_HOOKS := flow/eco_clock_access.py flow/eco_database.tcl flow/release_1_1_def.sha256 flow/gds_tech.py flow/gds_pins.py
-.PHONY: eco eco-run
-eco: final
-	@$(IF_CHANGED) $(ECO)/inputs.sha256 $(FINAL)/inputs.sha256 $(FINAL)/$(DESIGN).def $(ECO_HOOKS) \
-	  -- $(MAKE) --no-print-directory eco-run
+# The layout, configuration and RTL that the sign-off, the checks and the
+# hand-off views read
+LAYOUT := $(FINAL)
+SIGNOFF_CONFIG := $(DESIGN)
+CHECK_RTL := rtl
+CHECK_RTL_FILES := $(RTL_FILES)
 
-eco-run:
-	rm -rf $(ECO) $(ECO_RESULTS)
-	mkdir -p $(ECO) $(ECO_RESULTS) $(STAGES)/flow/logs/sky130hd/$(DESIGN)/eco
-	python3 flow/eco_clock_access.py --start $(FINAL)/$(DESIGN).def --start-sha256 flow/release_1_1_def.sha256 \
-	  --out $(ECO)/edited.def | tee $(ECO)/eco.log
-	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)" ECO_EDITED_DEF=$(ECO)/edited.def \
-	  ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_DEF=$(ECO_RESULTS)/6_final.def \
-	  $(LAYOUT_EXE) -exit flow/eco_database.tcl > $(ECO)/database.log 2>&1 || { tail -20 $(ECO)/database.log; exit 1; }
-	rm -f $(ECO)/edited.def
-	$(PYTHON_EXE) flow/gds_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(abspath $(ECO))/sky130hd_fill.lyt
-	$(FLOW) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(abspath $(ECO))/sky130hd_fill.lyt do-gds
-	cp $(ECO_RESULTS)/6_final.odb $(ECO)/$(DESIGN).odb
-	cp $(ECO_RESULTS)/6_final.def $(ECO)/$(DESIGN).def
-	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO)/$(DESIGN).gds $(DESIGN)
-
-# The ECO must refuse a start whose routed DEF is not release 1.1's: a copy
-# with one coordinate changed.
-.PHONY: eco-start-fault
-eco-start-fault:
-	@mkdir -p $(BUILD)/eco_start_fault
-	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 5 )/' $(FINAL)/$(DESIGN).def > $(BUILD)/eco_start_fault/$(DESIGN).def
-	! python3 flow/eco_clock_access.py --start $(BUILD)/eco_start_fault/$(DESIGN).def \
-	  --start-sha256 flow/release_1_1_def.sha256 --out $(BUILD)/eco_start_fault/edited.def \
-	  > $(BUILD)/eco_start_fault/eco.log 2>&1 || { cat $(BUILD)/eco_start_fault/eco.log; exit 1; }
-	cat $(BUILD)/eco_start_fault/eco.log
-	grep -q "^FAIL: .* has SHA-256" $(BUILD)/eco_start_fault/eco.log
-	rm -rf $(BUILD)/eco_start_fault
-	@echo "the ECO refused a start DEF that is not release 1.1's, as it must"
-
-# Release 1.3: the reset patch in eco/ on a copy of the RTL, its synthesis as
-# the reference of the functional ECO, and the ECO on release 1.2's layout
-RESET_ECO := $(STAGES)/reset_eco
-RESET_RTL := $(RESET_ECO)/rtl
-RESET_RTL_FILES := $(patsubst rtl/%,$(RESET_RTL)/%,$(RTL_FILES))
-RESET_SYNTH := $(RESET_ECO)/synth
-.PHONY: reset-rtl reset-synth reset-synth-run
-reset-rtl:
-	@mkdir -p $(RESET_ECO)
-	@$(IF_CHANGED) $(RESET_ECO)/rtl.sha256 $(RTL_FILES) eco/reset.patch -- sh -c \
-	  'rm -rf $(RESET_RTL) $(RESET_ECO)/patch && mkdir -p $(RESET_ECO)/patch && cp -r rtl $(RESET_ECO)/patch/ && \
-	  patch -d $(RESET_ECO)/patch -p1 --no-backup-if-mismatch -s < eco/reset.patch && \
-	  mv $(RESET_ECO)/patch/rtl $(RESET_RTL) && rm -rf $(RESET_ECO)/patch'
-
-reset-synth: reset-rtl grade
-	@mkdir -p $(RESET_SYNTH)
-	@$(IF_CHANGED) $(RESET_SYNTH)/inputs.sha256 $(RESET_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
-	  $(GRADE)/inputs.sha256 -- $(MAKE) --no-print-directory reset-synth-run
-
-reset-synth-run: RTL_FILES = $(RESET_RTL_FILES)
-reset-synth-run:
-	$(call run_synthesis,$(RESET_SYNTH)/$(DESIGN).v,$(RESET_SYNTH))
-	python3 scripts/cell_counts.py $(RESET_SYNTH)/$(DESIGN).v $(SLOW_GRADE_LIB) > $(RESET_SYNTH)/cell_counts.txt
-	cat $(RESET_SYNTH)/cell_counts.txt
-
-# Functional ECO on release 1.2's routed layout: the patch's netlist change
-# and placement in the DEF, the changed nets routed with every other wire
-# held, then the database, DEF and GDS. It refuses a start that is not 1.2's.
-RESET_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/reset_eco
-RESET_WORK := $(RESET_ECO)/work
-RESET_HOOKS := flow/eco_reset.py flow/eco_reset_route.tcl flow/eco_reset_splice.py flow/release_1_2_def.sha256 \
-  flow/eco_database.tcl flow/fastroute.tcl flow/gds_tech.py flow/gds_pins.py tools/tools.mk
-RESET_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)
-.PHONY: reset-eco reset-eco-run
-reset-eco: eco reset-synth
-	@$(IF_CHANGED) $(RESET_ECO)/layout.sha256 $(ECO)/$(DESIGN).def $(RESET_SYNTH)/inputs.sha256 $(RESET_HOOKS) \
-	  -- $(MAKE) --no-print-directory reset-eco-run
-
-reset-eco-run:
-	rm -rf $(RESET_WORK) $(RESET_RESULTS) $(RESET_ECO)/$(DESIGN).odb $(RESET_ECO)/$(DESIGN).def $(RESET_ECO)/$(DESIGN).gds
-	mkdir -p $(RESET_WORK) $(RESET_RESULTS) $(STAGES)/flow/logs/sky130hd/$(DESIGN)/reset_eco
-	python3 flow/eco_reset.py --start $(ECO)/$(DESIGN).def --start-sha256 flow/release_1_2_def.sha256 \
-	  --lef $(TECH_LEF) $(CELL_LEF) --out $(RESET_WORK)/patched.def --scratch $(RESET_WORK)/scratch.def \
-	  --nets $(RESET_WORK)/nets.txt > $(RESET_ECO)/eco.log || { cat $(RESET_ECO)/eco.log; exit 1; }
-	ECO_LEFS="$(RESET_LEFS)" ECO_SCRATCH_DEF=$(RESET_WORK)/scratch.def ECO_THREADS=$(THREADS) \
-	  ECO_FASTROUTE_TCL=flow/fastroute.tcl ECO_GUIDES=$(RESET_WORK)/guides.txt ECO_DRC_REPORT=$(RESET_WORK)/drc.rpt \
-	  ECO_ANTENNA_REPORT=$(RESET_WORK)/antenna.rpt ECO_ROUTED_DEF=$(RESET_WORK)/routed.def \
-	  $(LAYOUT_EXE) -exit flow/eco_reset_route.tcl > $(RESET_ECO)/route.log 2>&1 || { tail -20 $(RESET_ECO)/route.log; exit 1; }
-	python3 flow/eco_reset_splice.py --patched $(RESET_WORK)/patched.def --routed $(RESET_WORK)/routed.def \
-	  --nets $(RESET_WORK)/nets.txt --out $(RESET_WORK)/edited.def >> $(RESET_ECO)/eco.log \
-	  || { cat $(RESET_ECO)/eco.log; exit 1; }
-	cat $(RESET_ECO)/eco.log
-	ECO_LEFS="$(RESET_LEFS)" ECO_EDITED_DEF=$(RESET_WORK)/edited.def \
-	  ECO_ODB=$(RESET_RESULTS)/6_final.odb ECO_DEF=$(RESET_RESULTS)/6_final.def \
-	  $(LAYOUT_EXE) -exit flow/eco_database.tcl > $(RESET_ECO)/database.log 2>&1 || { tail -20 $(RESET_ECO)/database.log; exit 1; }
-	$(PYTHON_EXE) flow/gds_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(abspath $(RESET_ECO))/sky130hd_fill.lyt
-	$(FLOW) FLOW_VARIANT=reset_eco KLAYOUT_TECH_FILE=$(abspath $(RESET_ECO))/sky130hd_fill.lyt do-gds
-	cp $(RESET_RESULTS)/6_final.odb $(RESET_ECO)/$(DESIGN).odb
-	cp $(RESET_RESULTS)/6_final.def $(RESET_ECO)/$(DESIGN).def
-	$(PYTHON_EXE) flow/gds_pins.py $(RESET_RESULTS)/6_final.gds $(RESET_ECO)/$(DESIGN).gds $(DESIGN)
-	rm -f $(RESET_WORK)/scratch.def $(RESET_WORK)/patched.def
-	$(MAKE) --no-print-directory pictures
-
-# The reset ECO must refuse a start whose routed DEF is not release 1.2's: a
-# copy with one coordinate changed.
-.PHONY: reset-eco-start-fault
-reset-eco-start-fault:
-	@mkdir -p $(BUILD)/reset_eco_start_fault
-	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 5 )/' $(ECO)/$(DESIGN).def > $(BUILD)/reset_eco_start_fault/$(DESIGN).def
-	! python3 flow/eco_reset.py --start $(BUILD)/reset_eco_start_fault/$(DESIGN).def \
-	  --start-sha256 flow/release_1_2_def.sha256 --lef $(TECH_LEF) $(CELL_LEF) \
-	  --out $(BUILD)/reset_eco_start_fault/patched.def --scratch $(BUILD)/reset_eco_start_fault/scratch.def \
-	  --nets $(BUILD)/reset_eco_start_fault/nets.txt > $(BUILD)/reset_eco_start_fault/eco.log 2>&1 \
-	  || { cat $(BUILD)/reset_eco_start_fault/eco.log; exit 1; }
-	cat $(BUILD)/reset_eco_start_fault/eco.log
-	grep -q "^FAIL: .* has SHA-256" $(BUILD)/reset_eco_start_fault/eco.log
-	rm -rf $(BUILD)/reset_eco_start_fault
-	@echo "the reset ECO refused a start DEF that is not release 1.2's, as it must"
-
-# The layout, configuration, RTL and reference netlist that the sign-off, the
-# checks and the hand-off views read: those of the reset ECO
-LAYOUT := $(RESET_ECO)
-SIGNOFF_CONFIG := $(DESIGN)_reset_eco
-SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_CONFIG)
-CHECK_RTL := $(RESET_RTL)
-CHECK_RTL_FILES := $(RESET_RTL_FILES)
-
-# Pictures of the signed-off layout: the block by unit, the root clock nets,
-# each site of the metal ECO of 1.2 and two of the reset ECO of 1.3, before
-# and after
-ECO_SITES := --site free_sink 1754.21 1008.0 --site ain_entry 1238.09 1142.7 \
-  --site cfg_gate 1811.0 1074.8 --site free_port_skew 1818.0 1040.74
-RESET_SITES := --site reset_ready 1772.15 1056.72 --site reset_lock 1594.59 1078.48 --radius 10
+# Pictures of the signed-off layout: the block by unit and the root clock nets
 .PHONY: pictures
 pictures:
 	$(PYTHON_EXE) scripts/layout_pictures.py units $(LAYOUT)/$(DESIGN).def $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF) \
 	  runs/asrc_units.png
 	$(PYTHON_EXE) scripts/layout_pictures.py clock $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) \
 	  runs/asrc_clock.png
-	$(PYTHON_EXE) scripts/layout_pictures.py sites $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
-	  $(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).gds $(TECH_LEF) runs $(ECO_SITES) --after-title "after (release 1.2)"
-	$(PYTHON_EXE) scripts/layout_pictures.py sites $(ECO)/$(DESIGN).def $(ECO)/$(DESIGN).gds \
-	  $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) runs $(RESET_SITES) \
-	  --before-title "before (release 1.2)" --after-title "after (release 1.3)"
 
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer
@@ -307,13 +175,11 @@ clock-route-fault:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?=
-signoff: reset-eco
+signoff: final
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report || status=1; \
 	  $(MAKE) --no-print-directory clock-route-fault || status=1; \
-	  $(MAKE) --no-print-directory eco-start-fault || status=1; \
-	  $(MAKE) --no-print-directory reset-eco-start-fault || status=1; \
 	  $(MAKE) --no-print-directory -k check-clock-slew power-breakdown scan-enable-timing || status=1; \
 	  exit $$status
 
@@ -395,7 +261,7 @@ place-timing:
 
 clean-flow:
 	rm -rf $(STAGES)/flow $(STAGES)/floorplan $(STAGES)/global_place $(STAGES)/place $(STAGES)/cts \
-	  $(STAGES)/global_route $(STAGES)/route $(FINAL) $(ECO) $(RESET_ECO)
+	  $(STAGES)/global_route $(STAGES)/route $(FINAL)
 
 # Checks of scan shift, power-up, clock gating and idle power
 # Each runs on the netlists that exist: the synthesized one and the latest
@@ -403,8 +269,8 @@ clean-flow:
 CHECKS := $(BUILD)/checks
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv
-SYNTH_NETLIST := $(RESET_SYNTH)/$(DESIGN).v
-LAYOUT_STAGE = $(firstword $(foreach stage,reset_eco eco final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
+SYNTH_NETLIST := $(STAGES)/synth/$(DESIGN).v
+LAYOUT_STAGE = $(firstword $(foreach stage,final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
 LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
 LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
 # Parasitics of a routed layout at the typical corner, for power
@@ -420,7 +286,7 @@ checks: check-scan check-xprop check-gating check-power check-power-sources chec
 # release 1.1), and the proof
 # that mutant 20 equals the design
 .PHONY: check-idle-srams check-mutant-proof
-check-idle-srams: reset-rtl
+check-idle-srams:
 	SIMULATE=$(SIMULATE) tests/idle_srams.sh $(CHECKS)/idle_srams "$(KIT_MODELS)" $(SRAM_MODEL) $(CHECK_RTL)
 
 check-mutant-proof:
@@ -431,32 +297,32 @@ check-mutant-proof:
 # the traces must agree in every value. The fault target shows the check
 # failing on a scratch copy with out_chan[0] inverted outside its beats.
 .PHONY: check-port-trace check-port-trace-fault
-check-port-trace: reset-rtl
+check-port-trace:
 	tests/port_trace.sh $(CHECKS)/port_trace $(CHECK_RTL)
 
 check-port-trace-fault:
 	tests/port_trace_fault.sh $(CHECKS)/port_trace_fault
 
-# The reset bench on the patched RTL, its synthesized netlist and the routed
-# netlist of the reset ECO, in four states; the sign-off runs it on the RTL
-# only. The RTL target alone serves the faults of the configuration.
+# The reset bench on the RTL, its synthesized netlist and the routed netlist,
+# in four states; the sign-off runs it on the RTL only. The RTL target alone
+# serves the faults of the configuration.
 RESET_BENCH = SIMULATE=$(SIMULATE) tests/reset_bench.sh $(CHECKS)/reset_bench "$(KIT_MODELS)" $(SRAM_MODEL) \
   signoff/$(SIGNOFF_CONFIG).toml --
 .PHONY: check-reset-bench check-reset-bench-rtl
-check-reset-bench: reset-synth layout-netlist
+check-reset-bench: synth layout-netlist
 	$(RESET_BENCH) "rtl=$(CHECK_RTL_FILES)" "synth=$(SYNTH_NETLIST)" "layout=$(LAYOUT_NETLIST)"
 
-check-reset-bench-rtl: reset-rtl
+check-reset-bench-rtl:
 	$(RESET_BENCH) "rtl=$(CHECK_RTL_FILES)"
 
 # Registers that the configuration slave reads: none on a core clock may be
 # cleared asynchronously, on the synthesized and the routed netlist. The
 # synthesized one alone serves the faults of the configuration.
 .PHONY: check-slave-reads check-slave-reads-synth
-check-slave-reads: reset-synth layout-netlist
+check-slave-reads: synth layout-netlist
 	python3 scripts/check_slave_reads.py "synth=$(SYNTH_NETLIST)" "layout=$(LAYOUT_NETLIST)"
 
-check-slave-reads-synth: reset-synth
+check-slave-reads-synth: synth
 	python3 scripts/check_slave_reads.py "synth=$(SYNTH_NETLIST)"
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
@@ -478,7 +344,7 @@ layout-netlist-run:
 	STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb STAGE_NETLIST=$(LAYOUT_NETLIST) STAGE_DEF=$(LAYOUT_DEF) \
 	  $(LAYOUT_EXE) -exit scripts/write_netlist.tcl > $(CHECKS)/layout/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
-	$(if $(filter reset_eco eco final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
+	$(if $(filter final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
 	  RC_RULES=$(RC_RULES).nom.calibre SPEF=$(LAYOUT_SPEF) \
 	  $(LAYOUT_EXE) -exit scripts/extract_parasitics.tcl > $(CHECKS)/layout/extract.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/extract.log; exit 1; })
@@ -488,11 +354,11 @@ check-scan: layout-netlist
 	python3 scripts/check_scan.py --netlist $(LAYOUT_NETLIST) --kit-models $(KIT_MODELS) \
 	  --macro-models $(SRAM_MODEL) --workdir $(CHECKS)/scan --simulate $(SIMULATE)
 
-check-xprop: reset-synth
+check-xprop: synth
 	SIMULATE=$(SIMULATE) scripts/check_xprop.sh $(CHECKS)/xprop "$(KIT_MODELS)" $(SRAM_MODEL) \
 	  -- "rtl=$(CHECK_RTL_FILES)" "synth=$(SYNTH_NETLIST)"
 
-check-gating: reset-synth $(if $(LAYOUT_STAGE),layout-netlist)
+check-gating: synth $(if $(LAYOUT_STAGE),layout-netlist)
 	python3 scripts/check_gating.py --report $(CHECKS)/gating.txt \
 	  synth=$(SYNTH_NETLIST) $(if $(LAYOUT_STAGE),layout=$(LAYOUT_NETLIST))
 	cat $(CHECKS)/gating.txt
@@ -500,9 +366,9 @@ check-gating: reset-synth $(if $(LAYOUT_STAGE),layout-netlist)
 # Power runs on the latest layout netlist, or on the synthesized one while
 # there is no layout.
 POWER_NETLIST = $(if $(LAYOUT_STAGE),$(LAYOUT_NETLIST),$(SYNTH_NETLIST))
-POWER_SPEF = $(if $(filter reset_eco eco final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
+POWER_SPEF = $(if $(filter final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
 
-check-power: reset-synth $(if $(LAYOUT_STAGE),layout-netlist)
+check-power: synth $(if $(LAYOUT_STAGE),layout-netlist)
 	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	  POWER_LIBS="$(TYPICAL_LIB) $(SRAM_GRADE_LIB)" POWER_LEFS="$(CELL_LEF) $(SRAM_GRADE_LEF)" \
 	  POWER_DEF=$(if $(LAYOUT_STAGE),$(LAYOUT_DEF)) POWER_SPEF=$(POWER_SPEF) POWER_NETLIST=$(POWER_NETLIST) \
@@ -530,8 +396,7 @@ ci-equiv: ci-flow
 # The equivalence step takes the flow of the step before it as it stands.
 ci:
 	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
-	@$(CI_STEP) patch $(MAKE) --no-print-directory reset-rtl
-	@$(CI_STEP) function signoff run signoff/asrc_reset_eco.toml --only lock,design,bench,mutants,coverage \
+	@$(CI_STEP) function signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI)/function
 	@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) equivalence $(MAKE) --no-print-directory -o ci-flow ci-equiv
@@ -578,7 +443,7 @@ handoff_sdc = $(IF_CHANGED) $(HANDOFF_WORK)/$(1)_$(2).sha256 $(HANDOFF_WORK)/$(1
   MODEL_CONTEXT_SDC=$(HANDOFF)/$(DESIGN)_model_$(2)_$(1).sdc $(call HANDOFF_RUN,$(STA) flow/handoff_sdc.tcl,sdc_$(2)_$(1))'
 
 .PHONY: handoff handoff-views handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS)) handoff-check handoff-timing
-handoff: reset-eco
+handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:

@@ -337,6 +337,7 @@ module asrc
     .clk_cfg(clk_cfg),
     .cfg_reset_n(cfg_reset_n),
     .cfg_sreset_n(cfg_sreset_n),
+    .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .clock_enable(enable_config),
     .cfg_awvalid(cfg_awvalid),

@@ -1,11 +1,13 @@
 // AXI4-Lite slave for the configuration bus.
 // It serves one access at a time: the ready signals rise one cycle after an
 // offer is seen, a write (address and data together) before a read, and the
-// register file performs the access in the handshake cycle. An access that
+// register file performs the access in the handshake cycle. The core reset
+// withdraws the ready signals as it falls, and an access already taken that
 // sees the core domain in reset answers SLVERR once the core is out of reset.
 module asrc_axi_slave (
   input  logic        clk_cfg,
   input  logic        cfg_reset_n,
+  input  logic        core_reset_n,
   input  logic        core_sreset_n,
 
   // AXI4-Lite, address bits 1:0 ignored
@@ -40,6 +42,7 @@ module asrc_axi_slave (
   output logic        busy
 );
 
+  logic ready_reset_n;
   logic write_ready;
   logic read_ready;
   logic waiting;
@@ -60,9 +63,13 @@ module asrc_axi_slave (
   assign busy = cfg_awvalid || cfg_wvalid || cfg_arvalid || !idle;
 
   // The master holds its valid signals until the handshake, so the cycle
-  // after an offer is always a handshake.
-  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  // after an offer is always a handshake. The ready flops also clear as the
+  // core reset falls, since the synchronized core_sreset_n would let
+  // handshakes through for two more clk_core edges.
+  assign ready_reset_n = cfg_reset_n && core_reset_n;
+
+  always_ff @(posedge clk_cfg or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin

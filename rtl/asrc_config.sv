@@ -6,6 +6,7 @@ module asrc_config
   input  logic        clk_cfg,
   input  logic        cfg_reset_n,
   input  logic        cfg_sreset_n,
+  input  logic        core_reset_n,
   input  logic        core_sreset_n,
   output logic        clock_enable,
 
@@ -60,6 +61,7 @@ module asrc_config
   asrc_axi_slave u_slave (
     .clk_cfg(clk_cfg),
     .cfg_reset_n(cfg_reset_n),
+    .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),

@@ -178,8 +178,8 @@ module asrc_stream_control
   end
 
   // lock detector
-  always_ff @(posedge gclk_control or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge gclk_control) begin
+    if (!core_sreset_n) begin
       lock_count <= 5'd0;
     end else if (update) begin
       if (streaming && streaming_next && !enter_recentre) begin

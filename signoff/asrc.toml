@@ -1,20 +1,11 @@
 include = ["signoff/asrc.limits.toml", "signoff/asrc_common.toml"]
 design = "design.json"
 
+# Release 2.0 is built in one pass from rtl/ to the routed layout of make final.
 [files]
 synth = "build/asrc/synth/asrc.v"
-def = "build/asrc/eco/asrc.def"
-gds = "build/asrc/eco/asrc.gds"
-
-# Release 1.2 is a metal-only ECO of release 1.1: its start is 1.1's routed
-# DEF as rebuilt, which the ECO stage checks against the recorded hash
-# (flow/release_1_1_def.sha256). The layers listed here must not change, so
-# the ECO's wires and vias stay on met1, via, met2, via2 and met3.
-[frozen]
-start = "build/asrc/final/asrc.def"
-keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["li1", "mcon", "via3", "met4", "via4", "met5"]
-reason = "metal-only ECO of release 1.1 at the root clock nets' pin accesses and one line end"
+def = "build/asrc/final/asrc.def"
+gds = "build/asrc/final/asrc.gds"
 
 # Runs at the edges of idle: samples as the input gates close, reference
 # pulses around ticks, resets and register access in idle, and long idle
@@ -30,3 +21,48 @@ plusargs = [
   "+test=idle_hold +limit_ns=2500000",
   "+test=test_mode +limit_ns=100000",
 ]
+
+# Each reset alone in mid-traffic at every port, at offsets of 0 to 3 cycles
+# from the handshake or beat that it cuts
+[[extra_bench]]
+top = "asrc_reset_tb"
+files = ["tests/asrc_reset_tb.sv"]
+plusargs = [
+  "+test=core_axi +limit_ns=1000000",
+  "+test=core_registers +limit_ns=4000000",
+  "+test=core_output +limit_ns=1000000",
+  "+test=core_input +limit_ns=600000",
+  "+test=ain_input +limit_ns=1500000",
+  "+test=cfg_axi +limit_ns=1000000",
+]
+
+# Closure margins of port skew and clock pins
+[[goal]]
+figure = "port_skew_ns"
+max = 0.45
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 140
+
+# Faults in the reset logic of release 1.3: each must fail the project's own
+# check that stands behind that part of the RTL
+[[fault]]
+name = "ready_reset_cfg_only"
+patch = "tests/faults/ready_reset_cfg_only.patch"
+command = "make check-reset-bench-rtl"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "ready_reset_core_only"
+patch = "tests/faults/ready_reset_core_only.patch"
+command = "make check-reset-bench-rtl"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "lock_count_async"
+patch = "tests/faults/lock_count_async.patch"
+build = "make synth"
+command = "make check-slave-reads-synth"
+says = "cleared asynchronously"
+needs = ["build/grade/sky130_fd_sc_hd__ss_100C_1v60_long_life.lib"]

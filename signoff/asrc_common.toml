@@ -1,4 +1,4 @@
-# Settings that release 1.2 and the reset ECO of release 1.3 share: macros,
+# Settings of the block's sign-off: macros,
 # modes, inserted scan, power feed points, structure and crossings
 
 [[macro]]

@@ -16,20 +16,11 @@ width).
 
 <img src="runs/asrc_units.png" width="600" alt="The block with its standard cells coloured by unit and its SRAMs named by role">
 
-**Status: signed off to every target, with one sign-off item judged by the
-project's own check.** Release 1.3 is a functional ECO of release 1.2 at the
-resets: no port now accepts a transfer while the logic behind it is in
-reset, and each reset is tested alone, in mid-traffic, at every port. The
-whole sign-off of its release build, with its own configuration
-(`signoff/asrc_reset_eco.toml`), ended `SIGNOFF PASS asrc_reset_eco: 31
-passed`, the frozen check against release 1.2 (placement, pins, pin order,
-outline and clock tree) and the equivalence with the patched RTL among
-them, and every project check passed, so `make signoff` exited 0. `signoff
-run signoff/asrc_reset_eco.toml --release` on the same build ended
-`SIGNOFF PASS asrc_reset_eco: 32 passed; not applicable: rebuilt, levels`. The one row left in `signoff/pending` starts with `tool:`:
-the sign-off's electrical check does not hold clock-network pins to the
-grade's 0.40 ns, so the project's `make check-clock-slew` stands in, and it
-passes at every corner.
+**Status: release 2.0 in work; the figures below are release 1.3's.**
+Release 2.0 builds the function of release 1.3 in one pass from `rtl/`,
+which now holds release 1.3's RTL (release 1.2's with the reset patch
+folded in). Its layout is not built or signed off yet. Release 1.3 was
+signed off from commit b4d8e26, and its README is that of commit 0966e80.
 
 ## Targets and results
 
@@ -158,28 +149,12 @@ Weaknesses left listed:
 
 ## Release 1.3
 
-Release 1.3 is the commit that carries this README. `rtl/` is release 1.2's
-RTL (commit 216fea5) and stays as it is, so that `make` rebuilds 1.2's
-layout. What 1.3 adds is the patch `eco/reset.patch`, which `make reset-rtl`
-applies to a copy in `build/`, and the ECO stage `make reset-eco` on 1.2's
-routed layout. The ECO, its configuration and checks are those of commit
-b4d8e26, from which the release build was made; later commits add records
-and documents. It keeps every pin of release 1.0 and every start cell of
-1.2 in place, so a chip routed to 1.0's abstract takes 1.3 unchanged.
-
-To rebuild it, from a fresh clone with an empty `build/`:
-
-    make signoff SIGNOFF_FLAGS=--record
-    make handoff
-
-The first builds the block from the RTL to release 1.1's GDS (about 7
-minutes with the flow's four threads), applies the metal ECO of 1.2 and the
-reset ECO of 1.3 (about 5 minutes), runs the whole sign-off of the ECO's
-configuration (about 50 minutes with four jobs) and the project's checks;
-the second writes and checks the hand-off views, the pins against release
-1.0's table among them. The layout repeats exactly at the flow's fixed
-thread count, and each ECO refuses a start whose routed DEF differs from
-the recorded one.
+Release 1.3 was a functional ECO of release 1.2's layout and is built from
+its own commit: a fresh clone checked out at b4d8e26, then `make signoff
+SIGNOFF_FLAGS=--record` and `make handoff`. It was signed off while the
+locked RTL was release 1.2's, so the lock check of its configuration now
+fails on the four files that the fold changed (`asrc.sv`,
+`asrc_axi_slave.sv`, `asrc_config.sv` and `asrc_stream_control.sv`).
 
 ## Building and testing
 
@@ -187,25 +162,20 @@ The test command is
 
     make ci
 
-It applies the reset patch, runs the sign-off's lock, design, bench,
-mutant and coverage checks of the ECO's configuration (the idle and reset
-benches of `tests/` among the benches), the flow through global placement
-with its constraint, macro, supply, floorplan and scan checks, an
-equivalence proof of that netlist against the RTL, and the early sign-off
-of the placed design. `.ci/run` installs what it needs and calls it.
+It runs the sign-off's lock, design, bench, mutant and coverage checks (the
+idle and reset benches of `tests/` among the benches), the flow through
+global placement with its constraint, macro, supply, floorplan and scan
+checks, an equivalence proof of that netlist against the RTL, and the early
+sign-off of the placed design. `.ci/run` installs what it needs and calls
+it.
 
-`make signoff` builds the block to GDS, applies both ECOs, runs the whole
-sign-off and then every project check (`make -k checks`: scan shift through
-all eight chains, power-up without unknown control outputs, clock-gating
-share, idle power on extracted parasitics, feed points, the idle SRAM
-watch, the mutant proof, the port-trace comparison with release 1.0's RTL,
-the reset bench on the patched RTL and on the synthesized and routed
-netlists, and the slave-read check), the clock-route report with its fault
-copies, each ECO's refusal of a changed start, the clock-network transition
+`make signoff` builds the block from `rtl/` to GDS, runs the whole sign-off
+of `signoff/asrc.toml` and then every project check (`make -k checks`),
+the clock-route report with its fault copies, the clock-network transition
 check, the power breakdown and the scan-enable timing. It exits non-zero
 while any of these fails. `make handoff` then writes the hand-off views to
-`build/handoff/` and checks them (see *Fulda-ASRC integration notes*).
-Results go to `build/`, which may be a link to a cache folder.
+`build/handoff/` and checks them. Results go to `build/`, which may be a
+link to a cache folder.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 OpenROAD flow scripts, OpenROAD and OpenSTA, KLayout, Magic, Netgen,
@@ -217,12 +187,11 @@ equivalence tools, and which step each runs, are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/`, `model/`, `tb/` | RTL of release 1.2, reference model and SRAM model, testbench |
-| `eco/` | the reset patch of release 1.3 and the design file of the patched RTL |
+| `rtl/`, `model/`, `tb/` | RTL of release 1.3, reference model and SRAM model, testbench |
 | `constraints/` | functional and scan-shift SDC |
-| `flow/` | floorplan, macros, pin table, grid, scan, clock entry, port skew, routing, routed repair, the metal ECO of release 1.2, the reset ECO of release 1.3 and hand-off scripts, long-life grade |
+| `flow/` | floorplan, macros, pin table, grid, scan, clock entry, port skew, routing, routed repair and hand-off scripts, long-life grade |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of 1.2 and 1.3 and their shared settings, locked limits, open items (`pending`) |
+| `signoff/` | sign-off configuration and its settings, locked limits, open items (`pending`) |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
 | `tools/` | tool layer and its README |
-| `tests/` | coefficient table, idle and reset benches, faults of the reset patch, port-trace check, idle SRAM watch, mutant proof |
+| `tests/` | coefficient table, idle and reset benches, faults of the reset logic, port-trace check, idle SRAM watch, mutant proof |
