@@ -484,6 +484,21 @@ handoff-check:
 	  --modes $(HANDOFF_MODES) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBS_$(corner))) \
 	  --faults
 
+# Liberty arcs of this build's models against an earlier release's views,
+# at every corner, with a spoiled copy that must be refused. RELEASE_VIEWS
+# names the earlier views folder; DOC=doc/integration.rst HANDOFF_RUN_NAME=...
+# also rewrites the document's table of arcs that moved.
+RELEASE_VIEWS ?=
+RELEASE_NAME ?= release 1.3
+.PHONY: handoff-compare
+handoff-compare:
+	$(if $(RELEASE_VIEWS),,$(error RELEASE_VIEWS must name the hand-off views folder of $(RELEASE_NAME)))
+	@mkdir -p $(HANDOFF_WORK)/compare
+	python3 scripts/compare_liberty.py --views $(HANDOFF) --release $(RELEASE_VIEWS) --release-name "$(RELEASE_NAME)" \
+	  --top $(DESIGN) $(foreach corner,$(HANDOFF_CORNERS),--driver $(corner) $(firstword $(LIBS_$(corner)))) \
+	  --report $(HANDOFF_WORK)/compare/liberty_arcs.tsv --fault $(HANDOFF_WORK)/compare \
+	  $(if $(DOC),--doc $(DOC) --run "$(HANDOFF_RUN_NAME)")
+
 # Port paths of the timing models against flat timing of the netlist with
 # the sign-off's constraints, at the slow and fast corners. With
 # DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN it also rewrites the
