@@ -1,0 +1,325 @@
+Fulda-ASRC release history
+==========================
+
+Every release of ``asrc`` has the outline of the RTL freeze (3,289.92 x
+2,200.48 um) and the 354 signal pins of release 1.0, so a chip routed to
+1.0's abstract takes any of them. Releases 1.0 and 1.1 were full builds
+from ``rtl/``. Releases 1.2 and 1.3 were ECOs on the routed layout of 1.1,
+because the chip had already been routed to it. Release 2.0 builds the
+function of 1.3 again in one pass, with spare cells, for the chip's next
+base-layer tape-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Built from commit
+     - Kind of build
+     - Whole sign-off of the release build
+   * - 1.0
+     - 4bc1f8a (route-36)
+     - full build from ``rtl/``
+     - ``SIGNOFF PASS asrc: 29 passed``, three project rows open
+   * - 1.1
+     - 216fea5 (route-41)
+     - full build, RTL changed for idle power
+     - ``SIGNOFF PASS asrc: 29 passed``, clock-route faults open
+   * - 1.2
+     - bd61baa
+     - metal-only ECO of 1.1
+     - ``SIGNOFF PASS asrc: 30 passed``, signed off
+   * - 1.3
+     - b4d8e26
+     - functional ECO of 1.2, reset patch
+     - ``SIGNOFF PASS asrc_reset_eco: 31 passed``, signed off
+   * - 2.0
+     - FIGURE(commit of the release build of 2.0)
+     - one-pass build from ``rtl/`` with spare cells
+     - FIGURE(sign-off verdict of the release build of 2.0)
+
+Each release is rebuilt the same way, from a fresh clone checked out at its
+commit, with an empty ``build/``::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+The first command builds the layout and runs the whole sign-off and the
+project's checks, and the second writes and checks the hand-off views. The
+layout repeats exactly at the flow's fixed thread count. Every release
+build so far gave the routed DEF of the run that it was made from, byte for
+byte. Each sign-off configuration checks the RTL against the lock that was
+in force when it was signed off. The lock now holds release 1.3's RTL, so
+the lock check of every older commit fails on the files that differ (see
+`Release 1.3`_). Only 1.3's failure has been seen. The older commits were
+not run against the current lock.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as first built and released. The RTL was frozen
+at commit c89c085, and the flow went through route-1 to route-36 before
+the release build. Most of that work was closure of the long-life grade:
+the clock entry and tree latency, port skew against the 0.5 ns limit,
+clock-pin slew, and the reset inputs, which every repair had cut into about
+100 single-fanout buffers until each got one ``buf_16`` and fixed
+repeaters. The run records *Route-22 to route-24: port skew, clock-pin slew
+and the always-on set* and *Route-33 to route-36: clock-network edges and
+the root clock wires* give the last rounds. The pins were placed by the
+placer within each edge, and 1.0's abstract became the table that every
+later release keeps (``flow/pins_release_1_0.tsv``).
+
+The release build of commit 4bc1f8a reproduced route-36's routed DEF. Its
+whole sign-off passed, and ``signoff run signoff/asrc.toml --release`` on
+the same build ended ``SIGNOFF PASS asrc: 30 passed``. Three items stayed
+open as rows of ``signoff/pending``, which the release bars do not judge:
+
+* Idle standard-cell power was 17.5% of full load (0.949 against
+  5.420 mW) against 15%.
+* The clock-route report found 2 single-width met2 pieces of 1.02 um at the
+  root gates' pins, against its 1.0 um allowance.
+* Clock-network transitions are held to the grade's 0.40 ns by the
+  project's ``make check-clock-slew``, because the sign-off's electrical
+  check does not apply the clock limit. This ``tool:`` row is open in every
+  release since.
+
+The figures of the release build are in *Route-33 to route-36:
+clock-network edges and the root clock wires*, The release build.
+
+Release 1.1
+-----------
+
+Release 1.1 brings idle power under the limit. In 1.0 the control and
+output root gates opened in every idle frame, because the frame sequence
+and the slot walk ran, and the always-on registers and the frame timer's
+low count drove a large fan-out. We added four local clock gates
+(presentation and position behind the control gate, beat and output time
+behind the output gate) and an isolation unit that hands the core time to
+its takers only while they may load it. The change was reviewed before the
+RTL was written (*Fulda-ASRC design review*, Review of the idle change).
+The layout took the root gates 50 um apart in rows of the flipped
+orientation, and the always-on flops as one segment at the head of scan
+chain 4. From 1.1 on, the flow places every pin from 1.0's table, and
+``make handoff-check`` compares each abstract with it.
+
+The release is built from route-41. Route-38 had fewer clock-route faults
+but five clock-network pins over 0.40 ns at ss, so route-41 was taken
+(*Route-37 to route-41: idle power under 15% for release 1.1*, Which layout
+the release takes). Its whole sign-off passed, and every project check
+passed. ``make signoff`` exited non-zero on the clock-route report alone.
+
+.. list-table:: Release 1.0 (release build of 4bc1f8a) and 1.1 (release build of 216fea5)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Idle standard-cell power, of full load
+     - 17.5% (0.949 / 5.420 mW)
+     - 13.4% (0.692 / 5.167 mW)
+   * - Local clock gates
+     - 6
+     - 10
+   * - Setup at ss, hold at ff
+     - +0.350, +0.137 ns
+     - +0.568, +0.135 ns
+   * - Scan shift setup
+     - +4.370 ns
+     - +4.565 ns
+   * - Port skew at ss, clock pins at tt
+     - 0.222 ns, 100.8 ps
+     - 0.186 ns, 127.1 ps
+   * - Slowest clock-network pin at ss
+     - 0.370 ns
+     - 0.357 ns
+   * - Clock-route faults
+     - 2
+     - 3
+   * - Synthesized cells, buffers and ties aside
+     - 28,162
+     - 28,379
+   * - Coverage, lines and branches
+     - 98.4%, 96.3%
+     - 98.7%, 97.9%
+   * - Tests
+     - twelve bench runs
+     - the same, an idle bench of seven runs, a port-trace comparison with 1.0
+
+Release 1.2
+-----------
+
+Release 1.2 closes the clock-route report. The report now also measures, on
+the GDS that the sign-off reads, the spacing from every met3 and met4 shape
+of a root clock net to every other shape on its layer. The sign-off's
+routing check holds nets of a non-default rule to the LEF's spacing, so
+nothing had measured the grade's 0.6 um before. On 1.1 the report found
+the three pin-access pieces and one spacing shortfall (a root wire's end
+0.550 um from a port-skew wire's end). The chip was already routed to the
+abstract, so we mended the four sites by a metal-only ECO on 1.1's routed
+database, which the ECO refused to start from unless its DEF had the
+recorded hash.
+
+The release build rebuilt 1.1's routed DEF byte for byte and applied the
+ECO. Its sign-off passed with the frozen check (0 cells added, removed,
+resized or moved, 3 nets rerouted), and every project check passed. The
+details are in *Release 1.2: metal-only ECO of the root clock nets*,
+Results.
+
+.. list-table:: Release 1.1 (release build of 216fea5) and 1.2 (release build of bd61baa)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Clock-route faults, width and spacing
+     - 3 and 1
+     - 0 and 0
+   * - Longest single-width piece at a root net's pin
+     - 1.16 um of met1
+     - 0.78 um of met2
+   * - Clock pins at tt
+     - 127.1 ps
+     - 127.3 ps
+   * - Cells, places, netlist, tree, pins
+     - 
+     - unchanged
+   * - Setup, hold, port skew, idle power, IR drop
+     - +0.568 ns, +0.135 ns, 0.186 ns, 13.4%, 0.193%
+     - the same
+
+Release 1.3
+-----------
+
+Release 1.3 makes the resets meet the requirement that no port accepts a
+transfer while the logic behind it is in reset. The reset section of
+*Fulda-ASRC interface* was written first, for every port and handshake
+step, and a reset bench written from it failed 24 of 56 cases of
+``core_axi`` and 19 of 50 of ``core_registers`` on 1.2's RTL. In 1.2 the
+AXI slave saw ``rst_core_n`` only through its two-stage synchronizer, so
+handshakes still completed in the first two clk_core cycles after the fall,
+and the lock count behind ``STATUS.locked`` was cleared asynchronously while
+the slave could read it. The patch ``eco/reset.patch`` clears the slave's
+ready flops as the core reset falls and resets the lock count
+synchronously. ``rtl/`` stayed 1.2's, so that make could rebuild 1.2's
+layout, and a scripted ECO put the patch into it with seven cells in filler
+(6 ``and2_1`` and 1 ``conb_1``), no start cell moved and 17 nets rerouted.
+The lock-count flops kept their asynchronous-reset cells, with ``RESET_B``
+tied high by the ``conb_1`` and a synchronous clear in front of D.
+
+The release build rebuilt 1.1's routed DEF and 1.2's ECO to their recorded
+hashes and applied the reset ECO. Its sign-off with the ECO's own
+configuration ended ``SIGNOFF PASS asrc_reset_eco: 31 passed``, with the
+frozen check against 1.2 and the equivalence with the patched RTL, and
+every project check passed. The failures found on 1.2, their causes, the
+placements tried and the figures are in *Release 1.3: functional ECO of
+release 1.2 at the resets*, Release build.
+
+.. list-table:: Release 1.2 (release build of bd61baa) and 1.3 (release build of b4d8e26)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - AXI ready signals after the fall of ``rst_core_n``
+     - could rise for two clk_core cycles
+     - low from the fall
+   * - Reset bench, ``core_axi`` and ``core_registers``
+     - 24 of 56 and 19 of 50 cases fail
+     - pass
+   * - Setup at ss, hold at ff, shift
+     - +0.568, +0.135, +4.565 ns
+     - +0.565, +0.135, +4.565 ns
+   * - Port skew, clock pins at tt
+     - 0.186 ns, 127.3 ps
+     - 0.187 ns, 127.5 ps
+   * - Clock-route report
+     - 18 root nets, 0 faults
+     - 18 root and 8 port-skew nets, 0 faults
+   * - Liberty arcs moved by 10 ps or more (``make handoff-compare``)
+     - 
+     - 4 of 1,397 at ss (``cfg_rdata``, at most +0.015 ns), 0 at tt, 2 at ff
+       (the ``clk_core`` period, +0.014 ns)
+
+The last row was measured after the release, by ``make handoff-compare``
+on the hand-off views of both release builds.
+
+To rebuild 1.3, check out b4d8e26 in a fresh clone and run the two commands
+above. Release 1.3 was signed off while the locked RTL was 1.2's. The lock
+now holds 1.3's RTL, so the lock check of 1.3's configuration fails on the
+four files that the patch changes: ``asrc.sv``, ``asrc_axi_slave.sv``,
+``asrc_config.sv`` and ``asrc_stream_control.sv``.
+
+Release 2.0
+-----------
+
+Release 2.0 builds the function of release 1.3 in one pass from ``rtl/``.
+The chip's next tape-out is a base-layer one, and it needs two things that
+1.3 cannot give. A block owner hands over a flow that makes the released
+layout directly, whereas 1.3 takes three passes (1.1's flow, the metal ECO
+of 1.2, the reset ECO of 1.3). And the layout needs spare cells, because
+1.3 has none, so a functional change after tape-out would again touch the
+base layers.
+
+The reset patch is folded into ``rtl/`` (commit 9415658), which now equals
+the lock. The same commit moved CI and the sign-off configuration to
+``rtl/`` with no patch step, and the three faults of the patch became faults
+of ``rtl/``. There is no ECO stage. The routing stage itself puts every
+root clock net on met3 and met4 at double width and spacing, where 1.2
+needed a metal ECO, and keeps the met3 track over every root-net sink pin
+free for its root net. With the patch in ``rtl/``, synthesis maps the lock
+count without the tied ``RESET_B`` of 1.3 (FIGURE(lock-count cells in the
+netlist of 2.0)). Spare-cell islands are placed by the flow from the plan in
+*Fulda-ASRC specification*, Spare cells. Every base layer is new. The
+outline, the pins and the ports are those of release 1.0, and the function
+at the ports is that of 1.3.
+
+.. list-table:: Release 1.3 (release build of b4d8e26) and 2.0 (FIGURE(release build of 2.0: commit))
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - Setup at ss, hold at ff, shift
+     - +0.565, +0.135, +4.565 ns
+     - FIGURE(setup at ss, hold at ff, shift setup, ns)
+   * - Port skew at ss, clock pins at tt
+     - 0.187 ns, 127.5 ps
+     - FIGURE(port skew at ss, ns; slowest clock pin at tt, ps)
+   * - Clock insertion and global skew at ss
+     - 3.77 ns, 3.87 ns
+     - FIGURE(insertion and global skew at ss, ns)
+   * - Slowest clock-network pin at ss
+     - 0.357 ns
+     - FIGURE(slowest clock-network pin at ss, ns; pins over 0.40 ns)
+   * - Clock-route report
+     - 18 root and 8 port-skew nets, 0 faults
+     - FIGURE(root and port-skew nets, faults)
+   * - Longest single-width pin-access piece of a root net
+     - 0.95 um of met2 (clk_ain entry)
+     - FIGURE(longest pin-access piece, um and layer)
+   * - Idle standard-cell power, of full load
+     - 13.4% (0.692 / 5.167 mW)
+     - FIGURE(idle power, percent and mW, spares in)
+   * - Flops behind clock gates
+     - 99.4%
+     - FIGURE(gated flops, percent)
+   * - Static IR drop, VDD and VSS
+     - 0.193%, 0.191%
+     - FIGURE(IR drop, VDD and VSS)
+   * - Synthesized cells, buffers and ties aside
+     - 28,369
+     - FIGURE(synthesized cells)
+   * - Spare cells
+     - none
+     - FIGURE(spare cells and islands)
+   * - Pins against release 1.0's table
+     - 354 of 354
+     - FIGURE(pins equal, of 354)
+   * - Liberty arcs moved against 1.3 by 10 ps or more
+     - 
+     - FIGURE(arcs moved at ss, tt and ff, from make handoff-compare)
+   * - DRC, LVS, antennas
+     - 0, clean, 0
+     - FIGURE(DRC, LVS, antennas)
+
+The closure of 2.0, with the spare plan as built and the attempts that
+failed, is in FIGURE(title of the run record of release 2.0).
