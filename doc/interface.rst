@@ -7,11 +7,20 @@ at the east edge. Software sets it up over an AXI4-Lite slave at the south
 edge. This is what the block shows at those ports and in its registers,
 including what happens where two requests meet and around each reset. The
 numeric formats, loops and frame schedule behind it are in *Fulda-ASRC
-specification*. Bench runs are named by their plusargs (``test=NAME``), and
-every run named here passed on the RTL and, in the sign-off of route-21, on
-the synthesized and routed netlists. The runs whose names begin with
-``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``), which the
-sign-off runs on the RTL only.
+specification*.
+
+Release 2.0 changes no function. What is described here is the function of
+release 1.3, which ``rtl/`` now holds with the reset patch of 1.3 folded in,
+and the port trace of every bench run on 2.0's RTL must equal that of
+release 1.0's RTL (FIGURE(port-trace check of the release build of 2.0,
+runs identical of 12)).
+
+Bench runs are named by their plusargs (``test=NAME``). Every run named
+here passed on the RTL and, in the sign-off's gate-level check, on the
+synthesized and routed netlists (route-21 first, and FIGURE(gate-level
+check of the release build of 2.0, items passed)). The runs whose names
+begin with ``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``),
+which the sign-off runs on the RTL only.
 
 Ports
 -----
@@ -626,23 +635,29 @@ progress, and drops the beats of the cut frame. No other case gives a frame
 of fewer than 16 beats, since a frame dropped for backpressure is dropped
 whole.
 
-Release 1.2 and the reset patch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How the slave meets the reset rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2 the slave saw ``rst_core_n`` only through the two-stage
-synchronizer of ``core_sreset_n``, so handshakes still completed at the
-first two clk_core edges after the fall. An access whose ready signal was
-already high at the fall was performed and answered OKAY during the reset,
-with the RO registers still holding their values from before the fall. One
-whose ready signal rose at the second edge was taken but not performed, and
-answered SLVERR after the reset, so a register or window write offered just
-after the fall was lost. The lock count behind ``STATUS.locked`` was cleared
-at once by the fall, so a STATUS read there showed a locked bit of 0 beside
-a state of PLAY (0x00000023). The reset patch of release 1.3 closes both. The
-ready flops of the slave are cleared asynchronously by the core reset (its
-synchronizer output, ``core_reset_n``, combined with the configuration
-reset), and the lock count takes its reset synchronously from
-``core_sreset_n``, like every other register that the slave reads.
+The slave's ready flops (``cfg_awready``, ``cfg_wready``,
+``cfg_arready``) are cleared asynchronously by the core reset's synchronizer
+output, ``core_reset_n``, combined with the configuration reset, so no
+handshake completes from the fall of either reset. Every register that the
+slave reads takes its reset synchronously from ``core_sreset_n``, the lock
+count behind ``STATUS.locked`` included. STATUS therefore clears its state,
+locked and muted bits together, and a read never sees a locked bit of 0
+beside a state of PLAY.
+
+Releases up to 1.2 did not meet these rules. There the slave saw
+``rst_core_n`` only through the two-stage synchronizer of
+``core_sreset_n``, so handshakes still completed at the first two clk_core
+edges after the fall. An access whose ready signal was already high was
+performed and answered OKAY during the reset, and one whose ready signal
+rose at the second edge was taken but not performed and answered SLVERR, so
+a write offered just after the fall was lost. The lock count was cleared at
+once by the fall, and a STATUS read there could return 0x00000023. A chip
+that still carries release 1.2 sees that behaviour. Release 1.3 corrected it
+with a patch applied to the layout, and from release 2.0 the correction is
+part of ``rtl/``.
 
 Bench runs
 ~~~~~~~~~~
@@ -701,8 +716,9 @@ taken).
 The reset bench (``tests/asrc_reset_tb.sv``) places each reset alone in
 mid-traffic at every port, at offsets of 0 to 3 cycles from the handshake
 or beat that it cuts, and checks every port in the reset window and after
-it against the tables above. Its runs are listed in the run record of
-release 1.3 with the cases that each covers.
+it against the tables above. Its runs and the cases that each covers are
+listed in *Release 1.3: functional ECO of release 1.2 at the resets*, Bench
+on release 1.2.
 
 Where requests meet
 -------------------
