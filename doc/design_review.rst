@@ -3,13 +3,18 @@ Fulda-ASRC design review
 
 The plan was reviewed before any design work, by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan raised five more cases (S1 to S5). Each row below gives the failing case,
-its severity, the fix that the specification now carries, and the test or run
-in this repository that covers it. Bench runs are named by their plusargs
-(``test=NAME``). Every bench run named here, with the longer idle and
-backpressure runs, passed on the RTL in the sign-off's bench check of the
-release build (commit 4bc1f8a, route-36), and in its gate-level check (24
-items) on the synthesized netlist and on the routed netlist of that build.
+plan raised five more cases (S1 to S5). Each change of the architecture
+since then had a review of its own, in the sections below: the idle change
+of release 1.1, the reset patch of release 1.3 and the one-pass build with
+spare cells of release 2.0. Each row gives the failing case, its severity,
+the fix that the specification now carries, and the test or run in this
+repository that covers it. Bench runs are named by their plusargs
+(``test=NAME``). Every bench run named in the first table, with the longer
+idle and backpressure runs, passed on the RTL in the sign-off's bench check
+of release 1.0's build (commit 4bc1f8a, route-36), and in its gate-level
+check (24 items) on the synthesized netlist and on the routed netlist of
+that build. Release 2.0 changes no function, so those runs must pass on its
+build too (FIGURE(bench and gate-level check of the release build of 2.0)).
 Where a run covers only part of a case, the row says which part.
 
 .. list-table::
@@ -186,10 +191,11 @@ Where a run covers only part of a case, the row says which part.
        run checks that held beats stay stable
 
 The plan's review also noted, not as a fault, that the idle ratio rests on
-what stays clocked. It is still open: 17.5% of full load on the routed
-netlist of the release build with parasitics extracted at the typical
+what stays clocked. Release 1.0 missed the limit, with 17.5% of full load on
+the routed netlist of its build with parasitics extracted at the typical
 corner, against 15% (route-31 read 17.3% and route-21 22.2% on the same
-extraction). Two mutants that touch it, ``frame_pass`` held at 1 and one
+extraction). Release 1.1 brought it to 13.4% with the idle change reviewed
+below. Two mutants that touch it, ``frame_pass`` held at 1 and one
 history SRAM's chip select held active, survive the sign-off's bench of the
 release build. ``make check-idle-srams`` (``tests/idle_srams.sh``) caught
 both when they were applied for the run record *Better tests for the five
@@ -384,3 +390,109 @@ port at offsets of 0 to 3 clk_ain cycles (``test=ain_input`` and
 ``test=core_input``, both passed on 1.2), the response that waits across
 either reset, the window access already passed to the coefficient store
 when ``rst_cfg_n`` falls, and the first access after each reset ends.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 builds the function of release 1.3 in one pass from ``rtl/``,
+with spare-cell islands and the root clock nets routed to the grade by the
+routing stage. Its plan was read against the requirements and release 1.3
+alone, by reading only, and the four faults found (R11 to R14) are fixed in
+it. The two rows after them are the plan's own changes of the architecture,
+each with the case that it answers. The runs are those of the release build
+of 2.0, and their results are left as FIGURE marks until that build is
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Spare flops are added after placement as plain flops held by
+       ``dont_touch``. The tree builder stops at a held flop, a flop left
+       off the chains breaks full scan, and a flop on the free clock branch
+       toggles in idle, where the idle ratio has about 0.08 mW to spare.
+     - high
+     - Spare flops are scan flops with reset of the design's own kind,
+       created before the chains are stitched and stitched into their
+       clock's chain, so Q is loaded and no ``dont_touch`` is needed. Each
+       is clocked from a leaf behind a clock gate that is closed in idle,
+       held in its island by a region, with D and ``RESET_B`` tied. The tree
+       must still meet its limits with the added sinks.
+     - the spare check (FIGURE(spare check of the release build of 2.0:
+       islands, spare flops, result)); ``make check-scan`` through every
+       chain (FIGURE(chains and flops per chain with spares)); ``make
+       check-gating`` (FIGURE(gated flops, percent)); ``make check-power``
+       with the spares in (FIGURE(idle power, percent of full load))
+   * - R12
+     - Folding ``eco/reset.patch`` into ``rtl/`` breaks the lock and CI
+       unless it lands whole. CI would apply the patch to files that already
+       carry it, and the three faults, which are edits of the patch file,
+       would apply to nothing, so the first landing fails.
+     - high
+     - One commit (9415658) folds the patch, moves CI and the sign-off
+       configuration to ``rtl/`` with no patch step, and turns the three
+       faults of the patch into faults of ``rtl/``.
+     - ``signoff lock`` before the fold: ``LOCK FAIL``, 4 of 43 locked
+       files changed (``asrc.sv``, ``asrc_axi_slave.sv``,
+       ``asrc_config.sv``, ``asrc_stream_control.sv``); after it:
+       FIGURE(lock check after the fold, items passed); CI on the first
+       landing: FIGURE(CI result and time on commit 9415658)
+   * - R13
+     - Every sky130hd signal pin is on li1, so an open spare output has no
+       mcon. A later metal-only change whose frozen layers include mcon
+       cannot reach it.
+     - high
+     - The spare plan states which layers a later metal-only change may
+       touch and makes every spare pin reachable under that rule
+       (*Fulda-ASRC specification*, Spare cells). A later ECO's frozen
+       table follows it.
+     - the spare check's reach layer for every spare pin
+       (FIGURE(spare pins by reach layer, and pins out of reach))
+   * - R14
+     - Pin access of root clock nets is fixed at one cell. In 1.3 the
+       clk_ain synchronizers' halfway ``clkbuf_16`` is reached by 0.95 um of
+       single-width met2, because another clock net held the met3 track over
+       its pin. A new placement puts another root-net sink under a taken
+       track.
+     - medium
+     - A rule for every root-net sink: the met3 track over the sink pin
+       stays free for its root net (root nets routed first, or the track
+       blocked for other nets).
+     - ``make clock-route-report`` at 0 faults with each root net's longest
+       single-width pin-access piece against 1.3's
+       (FIGURE(clock-route faults; longest pin-access piece, um))
+   * - Spare plan
+     - A logic fix after a base-layer tape-out (one more term in a ready
+       condition, as in 1.3) finds no spare gate. 1.3's reset ECO had to put
+       seven new cells into filler, which changes the base layers.
+     - high
+     - Spare-cell islands by the data flow: beside the AXI slave, the
+       stream control and lock detector, the output stage, the input
+       capture and FIFO, each MAC lane cluster and the history-store logic,
+       none under or against the SRAMs. The mix, count (about 2% of the
+       logic cells), tie cells, distances and the use of a spare are in
+       *Fulda-ASRC specification*, Spare cells.
+     - the spare check, with a copy that has a floating spare input, which
+       it must refuse (FIGURE(spare check: islands, cells by kind against
+       the plan, fault copy refused)); the layout picture with the islands
+   * - One-pass flow
+     - Release 1.3 is made in three passes, and only the metal ECO of 1.2
+       puts the root clock nets at double width and spacing. Built from
+       ``rtl/`` with the flow of 1.1 alone, the block has 1.1's three
+       pin-access pieces and one spacing shortfall.
+     - high
+     - ``make`` builds 2.0 from ``rtl/`` to GDS with no ECO stage. The
+       routing stage routes every root net on met3 and met4 at the rule,
+       and the last violations are fixed by the flow's scripted repair on
+       the routed database.
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+       (FIGURE(sign-off verdict and time of the release build of 2.0));
+       ``make clock-route-report`` on its layout (FIGURE(root and port-skew
+       nets, faults)); ``make handoff``, 354 of 354 pins as in release
+       1.0's table (FIGURE(pins equal, of 354))
