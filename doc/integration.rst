@@ -8,50 +8,84 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from the release build of 1.3 (commit
-b4d8e26), a fresh clone of that commit built from an empty build folder,
-and from the hand-off views that it wrote. Release 1.3 is a functional ECO
-of release 1.2 at the resets: seven cells in filler beside the AXI slave's
-ready flops and the lock count, with no start cell moved, which the
-sign-off's frozen check confirms, and 17 nets rerouted. Release 1.2 itself
-was a metal-only ECO of release 1.1 at the root clock nets. The sign-off of
-1.3 passed every check that it ran, including equivalence with the patched
-RTL, grid, static drop, DRC and LVS. Idle power of the standard cells is
-13.4% of full load against 15%, and the clock-route report finds no fault
-in the width or the spacing of the root clock nets and the port-skew nets.
-The sign-off's electrical check does not hold the clock trees to the grade's
-0.40 ns, so the project's own check of clock-network transitions stands in
-for it. That check finds none of the 8,957 clock-network pins over 0.40 ns
-at any corner. Release 1.3 keeps every pin of release 1.0, and its function
-at the ports is that of 1.0 in every bench run traced, apart from the reset
-behaviour of the AXI port below. The drop table names the release builds of
-1.0 and 1.1, whose figures the sign-offs of 1.2 and 1.3 repeat (0.193% and
-0.191%).
-The tables that scripts write name the run they were written from, and a
-later run replaces them.
+The figures in this note come from the release build of 2.0
+(FIGURE(commit of the release build of 2.0)), a fresh clone of that commit
+built from an empty build folder, and from the hand-off views that it
+wrote. Release 2.0 builds the function of release 1.3 in one pass from its
+RTL, with spare cells, so every layer of the layout is new while the
+outline, pins and ports stay those of release 1.0. The sign-off of 2.0
+FIGURE(sign-off verdict of the release build of 2.0). Idle power of the
+standard cells is FIGURE(idle power, percent of full load, spares in)
+against 15%, and the clock-route report finds FIGURE(clock-route faults on
+the root and port-skew nets) in the width or the spacing of the root clock
+nets and the port-skew nets. The sign-off's electrical check does not hold
+the clock trees to the grade's 0.40 ns, so the project's own check of
+clock-network transitions stands in for it. That check finds
+FIGURE(clock-network pins over 0.40 ns, of all, at ss, tt and ff). The
+tables that scripts write name the run they were written from, and a later
+run replaces them.
 
-Release 1.3 at the ports
+Release 2.0 at the ports
 ------------------------
 
-Release 1.3 is a functional ECO of release 1.2 at the resets. Chip
-integration sees these changes:
+Release 2.0 is a new base-layer build with the function of release 1.3.
+Chip integration sees these changes:
 
-* ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` now fall with
-  ``rst_core_n`` and stay low until the core is out of reset. In 1.2 they
-  could still rise, and a handshake complete, in the first two clk_core
-  cycles after the fall. A master that keeps an access offered through the
-  core reset has it taken once the core is out of reset, and answered
-  normally.
-* A STATUS read around a core reset returns either the value from before
-  the fall or the reset value 0x00000010, never the locked bit cleared
-  beside the old state.
-* The west and east ports, ``clk_cfg_out`` and the scan ports behave as in
-  1.2, and every bench run of the testbench gives the same trace at every
-  port as on release 1.0's RTL.
-* Every pin keeps its layer, shape and place, so the abstract is that of
-  release 1.0 at the pins. The hand-off views were written again from the
-  ECO's layout: the netlists hold seven more cells, and the parasitics,
-  timing models and SDCs are those of the new layout.
+* Every layer of the block is new, the base layers included, so the chip
+  takes the whole GDS of 2.0. No mask of 1.3 can be kept.
+* The pins and ports are unchanged. The abstract has the 354 signal pins
+  of release 1.0's table in the same layer, shape and place
+  (FIGURE(make handoff-check on the release build of 2.0: pins equal, of
+  354)), the supply pins at the same strap ends and the same blockages.
+* The function at the ports is that of release 1.3, including the reset
+  behaviour of the AXI port, and every bench run of the testbench gives the
+  same trace at every port as on release 1.0's RTL.
+* The clock trees, the placement and the routing are new, so the timing
+  models, parasitics and netlists are new too. The chip must time 2.0 again
+  with its own views. The table below lists the arcs of the Liberty models
+  that moved against 1.3's.
+* The block contains spare cells, described below. They change nothing at
+  the ports.
+
+``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
+hand-off Liberty models with those of release 1.3 in ``DIR`` (the
+``build/handoff/`` folder of 1.3's release build), corner by corner, and
+lists the pins and arcs that were added or removed. It fails on a file that
+it can't read, a missing corner or an arc without a table, and it checks
+itself on a copy of the models with one setup arc's tables taken out. An arc
+is a pin, its related pin, a kind (setup, hold, clock-to-output, clock
+insertion, pulse width, period) and a side, min or max. Each arc is read at
+the point that the block's constraints give it: an input at the slew of the
+driving cell (``sky130_fd_sc_hd__buf_4``, from a zero-slew input) into the
+pin's own capacitance, from that cell's Liberty at the same corner, and an
+output at 20 fF past the pin plus the pin's own capacitance. With
+``DOC=doc/integration.rst HANDOFF_RUN_NAME=NAME`` it writes the table
+below, of the arcs that moved by 10 ps or more, grouped by bus, with the arc
+that moved most. Every arc compared goes to
+``build/handoff/work/compare/liberty_arcs.tsv``. As an
+example, release 1.3's models against release 1.2's moved 4 of 1,397 arcs
+at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
++0.015 ns, none at tt, and at ff the ``clk_core`` minimum period by
++0.014 ns. No pin or arc was added or removed.
+
+.. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
+
+FIGURE(table of the Liberty arcs of the release build of 2.0 that moved
+against release 1.3, written by make handoff-compare with DOC set)
+
+.. End of the Liberty arcs.
+
+The spare cells stand in islands beside the logic that is most likely to
+change: the AXI slave, the stream control and lock detector, the output
+stage, the input capture and FIFO, each MAC lane cluster and the
+history-store logic (FIGURE(spare islands and cells of the release build of
+2.0)). Their gate inputs are tied through tie cells of their island and
+their outputs are left open. The spare flops are scan flops on the chains of
+their clock. A later functional change of the block uses them by metal
+alone: the block is changed on the layers that *Fulda-ASRC specification*,
+Spare cells, allows, signed off again with those layers and the rest of the
+layout held frozen, and handed over with the same abstract and pins. The
+chip then replaces only those layers of the block.
 
 Clocks
 ------
@@ -60,13 +94,13 @@ The chip provides two clocks. ``clk_core`` runs at 75 MHz (13.333 ns) and
 enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
-input. Inside the block the registers on port paths see ``clk_core`` 3.770 ns
-after its edge at the port at ss, 2.020 ns at tt and 1.361 ns at ff, and
-``clk_ain`` 2.456, 1.314 and 0.880 ns after its edge (means over the port
-registers, sign-off of the release build of 1.3; release 1.2 had 3.769,
-2.019 and 1.360 ns for ``clk_core`` and the same for ``clk_ain``; release 1.1
-had 2.455 and 1.313 ns for ``clk_ain``; release 1.0 had 3.974, 2.131 and
-1.436 ns, and 3.085, 1.658 and 1.104 ns).
+input. Inside the block the registers on port paths see ``clk_core``
+FIGURE(clk_core latency at the port registers at ss, tt and ff, ns) after
+its edge at the port, and ``clk_ain`` FIGURE(clk_ain latency at the port
+registers at ss, tt and ff, ns) after its edge (means over the port
+registers, sign-off of the release build of 2.0). Release 1.3 had 3.770,
+2.020 and 1.361 ns for ``clk_core``, and 2.456, 1.314 and 0.880 ns for
+``clk_ain``.
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
 clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
@@ -134,7 +168,7 @@ Every signal pin keeps release 1.0's position, layer and size. The flow
 places each pin from a table written from release 1.0's abstract
 (``flow/pins_release_1_0.tsv``), and ``make handoff-check`` compares the
 abstract of each build with that table to 0.005 um, so a chip routed to
-release 1.0's abstract connects to release 1.1 unchanged.
+release 1.0's abstract connects to every later release unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
@@ -243,9 +277,10 @@ the sign-off's own constraints on every port, to the picosecond (table below).
 The timing models are checked against flat timing of the routed netlist with
 its parasitics and the sign-off's constraints, one corner loaded per session
 (``make handoff-timing``). The model is read there through a wrapper netlist,
-with its own hand-off SDC. The flat sessions traced every path of every port,
-and no port path of the release build passes through an SRAM, so none of
-these figures rests on the SRAMs' typical-only view. The script wrote the
+with its own hand-off SDC. The flat sessions traced every path of every port.
+No port path of release 1.3's build passed through an SRAM, so none of its
+figures rested on the SRAMs' typical-only view (FIGURE(port paths through an
+SRAM in the release build of 2.0)). The script wrote the
 tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
@@ -528,13 +563,16 @@ tables below.
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most 0.033 ns better and 0.037 ns worse than flat timing. The two
-differ in three places, each for a known reason:
+model is at most FIGURE(model better than flat, most, ns) better and
+FIGURE(model worse than flat, most, ns) worse than flat timing (release 1.3:
+0.033 and 0.037 ns). The two differ in three places, each for a known
+reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to 3.435 ns at ss). Use flat timing for the resets, or treat them as
+  to FIGURE(model better than flat at the resets, ns, at ss), against 3.437 ns
+  in release 1.3). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
   divided clock, which the model cannot show: it relates them to
@@ -542,16 +580,16 @@ differ in three places, each for a known reason:
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
   ``clk_cfg_out`` and the divided clock share, which the model cannot. The
-  model is therefore worse on these ports, by 0.137 to 0.198 ns in setup
-  and 0.079 to 0.151 ns in hold at ss, and by up to 0.051 ns at ff
-  (release 1.0 had up to 0.209 ns at ss).
+  model is therefore worse on these ports, by FIGURE(setup and hold, ns, at
+  ss and ff) (release 1.3: 0.137 to 0.198 ns in setup and 0.079 to
+  0.151 ns in hold at ss, and up to 0.051 ns at ff).
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
   to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
   therefore puts the corner's cell derates on the model's delay arcs, which
-  brings the outputs of the release build to within 0.037 ns of flat
-  timing.
+  brings the outputs to within FIGURE(outputs, model against flat, most, ns)
+  of flat timing (release 1.3: 0.037 ns).
 
 Supplies
 --------
@@ -562,12 +600,13 @@ last 4 um of each met5 strap at the west and east edges (table under
 every strap. The sign-off analysed the block's static drop with its feed
 points at these strap ends alone (``signoff/asrc.toml``, written from the
 floorplan by ``scripts/power_sources.py``). It took each instance's power from
-the workload run at tt, 57.4 mW in all (31.9 mA), with every SRAM at 5.25 mW:
+the workload run at tt, FIGURE(total power and current of the drop analysis,
+mW and mA) in all (release 1.3: 57.4 mW, 31.9 mA), with every SRAM at 5.25 mW:
 the 5 mW that the requirements set for an active SRAM plus its typical view's
 own figure. The ten SRAMs thus make 52.5 mW of the total by a set figure
 rather than a measured one, so the drop below is an estimate.
 
-.. list-table:: Static drop from the strap ends, sign-off of the release builds of 1.0 and 1.1, estimate
+.. list-table:: Static drop from the strap ends, sign-off of the release build of 2.0, estimate
    :header-rows: 1
 
    * - Rail
@@ -575,13 +614,13 @@ rather than a measured one, so the drop below is an estimate.
      - Worst point
      - Left for the chip's grid, of 3% (54 mV)
    * - VDD
-     - 3.48 mV (0.19%)
-     - history SRAM H5, (1,476.83, 234.48) um
-     - 50.5 mV (2.81%)
+     - FIGURE(VDD drop, mV and percent; releases 1.0 to 1.3: 3.48 mV, 0.19%)
+     - FIGURE(VDD worst point)
+     - FIGURE(VDD left for the chip, mV and percent)
    * - VSS
-     - 3.43 mV (0.19%)
-     - history SRAM H1, (1,476.83, 1,966.38) um
-     - 50.6 mV (2.81%)
+     - FIGURE(VSS drop, mV and percent; releases 1.0 to 1.3: 3.43 mV, 0.19%)
+     - FIGURE(VSS worst point)
+     - FIGURE(VSS left for the chip, mV and percent)
 
 The drops add, so the chip's grid must hold every strap end within the
 remainder on each rail, with the block's current drawn there.
@@ -616,33 +655,30 @@ Scan inputs and outputs have half the shift period, 20.0 ns, as budgets
 against the mean clock arrival, and the hand-off's shift SDCs write them as
 numbers like the functional ones.
 
-.. list-table:: Scan chains of the release build (commit 4bc1f8a, route-36), from its scan shift check
+.. list-table:: Scan chains of the release build of 2.0, from its scan shift check
    :header-rows: 1
 
    * - Chain
      - Ports
      - Clock in shift
      - Flops
-   * - 0 to 5
-     - ``scan_in[0:5]``, ``scan_out[0:5]``
+   * - 0 to 6
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
      - clk_core (clk_core and clk_cfg registers)
-     - 819 each
-   * - 6
-     - ``scan_in[6]``, ``scan_out[6]``
-     - clk_core (clk_core and clk_cfg registers)
-     - 820
+     - FIGURE(flops per chain 0 to 6, spare flops included; release 1.0: 819 each and 820 on chain 6)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ain
-     - 273
+     - FIGURE(flops on chain 7, spare flops included; release 1.0: 273)
 
-A full load of the longest chain takes 820 cycles, 32.8 us at 25 MHz. The
-scan ports stand on the south edge between x = 184 um and x = 200 um.
+A full load of the longest chain takes FIGURE(cycles and us at 25 MHz of
+the longest chain; release 1.0: 820 cycles, 32.8 us). The scan ports stand on the
+south edge between x = 184 um and x = 200 um.
 
 Views
 -----
 
-``make handoff`` writes every view from the routed DEF of the reset ECO,
+``make handoff`` writes every view from the routed DEF of the final stage,
 the database that the sign-off reads, into ``build/handoff/``. A view is
 written again only when the DEF, its script or its inputs change, and each
 corner has sessions of its own with only that corner loaded.
@@ -695,11 +731,13 @@ tool was seen to differ from the sign-off on route-21. Its extraction gave
 same nets, and setup slack of -0.032 ns where the sign-off found +0.187 ns.
 With the sign-off's parasitics its timer read a removal check (from the
 ``clk_ain`` reset synchronizer to ``sample_valid``) at 0.307 ns that the
-sign-off read at 0.825 ns. The openroad extraction of the hand-off gave the
-sign-off's capacitance on each of the 45,763 nets of the release build at
+sign-off read at 0.825 ns. On release 1.0's build, the openroad extraction
+of the hand-off gave the sign-off's capacitance on each of the 45,763 nets at
 all three corners (595.6 pF of wire at ss), and flat timing in sta with the
-hand-off's netlist and parasitics gave the sign-off's worst slacks: setup
-+0.350 ns at ss and hold +0.137 ns at ff.
+hand-off's netlist and parasitics gave the sign-off's worst slacks (setup
++0.350 ns at ss and hold +0.137 ns at ff). On the release build of 2.0:
+FIGURE(nets and wire capacitance against the sign-off's; flat worst setup
+and hold against the sign-off's).
 
 At the end, ``make handoff`` checks the views. The port check compares the
 ports of the LEF, every model, both netlists and every SPEF with those of
@@ -710,20 +748,19 @@ reading, on any SDC that sources a file, reads the environment or names the
 sign-off's installation, and on any SDC in the folder that it did not
 write. It also reads two spoiled copies, one that sources the sign-off's
 helper and one with a misspelt port, and fails unless both fail. On the
-release build of 1.3 the port check passed 13 of 13 items: 9 views with 354
-port bits, the abstract's 354 signal pins against release 1.0's table, and
-three spoiled copies of the abstract (a pin moved, one on another layer,
-one dropped), each of which it refused. The SDC
-check's sessions read each of the 12 files without a warning, the copy
-with the misspelt port drew one, and the copy that sources the helper was
-refused before reading.
+release build of 2.0 the port check passed FIGURE(port check items passed,
+views and port bits, pins against release 1.0's table, spoiled copies
+refused) and the SDC check FIGURE(SDC check: files read without a warning,
+spoiled copies refused). On 1.3's build they passed 13 of 13 items and read
+12 of 12 files.
 
 ``make handoff-timing DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN``
 writes the pin and port timing tables of this note again from the views of
 that run. For this note it ran in the release build's own checkout, on its
 views, with ``DOC`` naming this file, and the run name was quoted twice
-(``HANDOFF_RUN_NAME="'the release build of 1.3 (commit b4d8e26, reset ECO
-of release 1.2)'"``), because the rule passes it to the scripts unquoted.
+(``HANDOFF_RUN_NAME="'the release build of 2.0 (commit FIGURE(commit))'"``),
+because the rule passes it to the scripts unquoted. ``make handoff-compare``
+takes the same two variables for the table of Liberty arcs.
 
 SRAM timing views
 -----------------
@@ -734,9 +771,9 @@ view with 10% of OCV derate on the SRAMs and the 8% aging on top at ss, so
 any figure of a path through an SRAM at ss or ff is an estimate. The run-time
 copy of the view drops the kit's 0.04 ns transition limit on the address and
 mask pins, which no cell of the kit meets, and the SDC's 0.75 ns limit holds
-there instead. No port path of the release build passes through an SRAM, so the
-models' arcs do not depend on that view, but the block's internal timing at
-ss and ff does.
+there instead. Where no port path passes through an SRAM (under `Port
+timing`_), the models' arcs do not depend on that view, but the block's
+internal timing at ss and ff does.
 
 What must not change
 --------------------
