@@ -249,7 +249,7 @@ scan and ``test_mode`` with the new gates.
    * - I2
      - The change was not shown to reach 15%: every saving in the active
        frames also lowers full load, so the idle cut must be 0.160 mW, and
-       the reviewer's estimate was 0.127 mW (15.5%).
+       the estimate of the review was 0.127 mW (15.5%).
      - high
      - Measured on the routed netlist instead of estimated; the scan
        stitch and repair buffers of the always-on outputs and the root

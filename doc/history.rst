@@ -4,8 +4,9 @@ Fulda-ASRC release history
 Every release of ``asrc`` has the outline of the RTL freeze (3,289.92 x
 2,200.48 um) and the 354 signal pins of release 1.0, so a chip routed to
 1.0's abstract takes any of them. Releases 1.0 and 1.1 were full builds
-from ``rtl/``. Releases 1.2 and 1.3 were ECOs on the routed layout of 1.1,
-because the chip had already been routed to it. Release 2.0 builds the
+from ``rtl/``. Release 1.2 was a metal-only ECO on the routed layout of
+1.1, and 1.3 a functional ECO on that of 1.2, because the chip had already
+been routed to it. Release 2.0 builds the
 function of 1.3 again in one pass, with spare cells, for the chip's next
 base-layer tape-out.
 
@@ -47,11 +48,11 @@ The first command builds the layout and runs the whole sign-off and the
 project's checks, and the second writes and checks the hand-off views. The
 layout repeats exactly at the flow's fixed thread count. Every release
 build so far gave the routed DEF of the run that it was made from, byte for
-byte. Each sign-off configuration checks the RTL against the lock that was
-in force when it was signed off. The lock now holds release 1.3's RTL, so
-the lock check of every older commit fails on the files that differ (see
-`Release 1.3`_). Only 1.3's failure has been seen. The older commits were
-not run against the current lock.
+byte. The sign-off's lock check compares the checkout's ``rtl/`` with the
+current lock, which now holds release 1.3's RTL, so the lock check of every
+older commit fails on the files that differ. The failure on 1.3's commit is
+given under `Release 1.3`_. The older commits were not run against the
+current lock.
 
 Release 1.0
 -----------
@@ -79,8 +80,8 @@ open as rows of ``signoff/pending``, which the release bars do not judge:
   root gates' pins, against its 1.0 um allowance.
 * Clock-network transitions are held to the grade's 0.40 ns by the
   project's ``make check-clock-slew``, because the sign-off's electrical
-  check does not apply the clock limit. This ``tool:`` row is open in every
-  release since.
+  check does not apply the clock limit. This ``tool:`` row stayed open up to
+  release 1.3.
 
 The figures of the release build are in *Route-33 to route-36:
 clock-network edges and the root clock wires*, The release build.

@@ -747,7 +747,7 @@ with the model and a wrapper netlist, and fails on any warning or error while
 reading, on any SDC that sources a file, reads the environment or names the
 sign-off's installation, and on any SDC in the folder that it did not
 write. It also reads two spoiled copies, one that sources the sign-off's
-helper and one with a misspelt port, and fails unless both fail. On the
+SDC procedures and one with a misspelt port, and fails unless both fail. On the
 release build of 2.0 the port check passed FIGURE(port check items passed,
 views and port bits, pins against release 1.0's table, spoiled copies
 refused) and the SDC check FIGURE(SDC check: files read without a warning,
