@@ -310,7 +310,12 @@ port. The reset bench (``tests/asrc_reset_tb.sv``) was then written from
 that section alone, apart from the patch, and run on the RTL of 1.2 before
 the patch existed. The rows below are what that work found. Each run
 named here passed on the patched RTL, on its synthesized netlist and on the
-routed netlist of the reset ECO (``make check-reset-bench``).
+routed netlist of the reset ECO (``make check-reset-bench``). From release
+2.0 the patch is part of ``rtl/``, and the same runs and the three faults
+(``ready_reset_cfg_only``, ``ready_reset_core_only``,
+``lock_count_async``) apply to ``rtl/`` and its netlists
+(FIGURE(reset bench on the RTL, synthesized and routed netlists of 2.0; the
+three faults caught)).
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +340,7 @@ routed netlist of the reset ECO (``make check-reset-bench``).
        master holds the access through the reset, and the slave takes it
        once the core is out of reset.
      - ``test=core_axi`` of the reset bench: 24 of 56 cases failed on 1.2;
-       fault ``ready_reset_cfg_only`` of the ECO's configuration
+       fault ``ready_reset_cfg_only``, a fault of the patch in 1.3 and of ``rtl/`` from 2.0
    * - P2
      - The lock count behind ``STATUS.locked`` clears at the fall of
        ``rst_core_n`` while the state clears two edges later, so a STATUS
