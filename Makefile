@@ -490,11 +490,13 @@ handoff-check:
 # also rewrites the document's table of arcs that moved.
 RELEASE_VIEWS ?=
 RELEASE_NAME ?= release 1.3
+HANDOFF_NAME ?= release 2.0
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(RELEASE_VIEWS),,$(error RELEASE_VIEWS must name the hand-off views folder of $(RELEASE_NAME)))
 	@mkdir -p $(HANDOFF_WORK)/compare
 	python3 scripts/compare_liberty.py --views $(HANDOFF) --release $(RELEASE_VIEWS) --release-name "$(RELEASE_NAME)" \
+	  --name "$(HANDOFF_NAME)" \
 	  --top $(DESIGN) $(foreach corner,$(HANDOFF_CORNERS),--driver $(corner) $(firstword $(LIBS_$(corner)))) \
 	  --report $(HANDOFF_WORK)/compare/liberty_arcs.tsv --fault $(HANDOFF_WORK)/compare \
 	  $(if $(DOC),--doc $(DOC) --run "$(HANDOFF_RUN_NAME)")

@@ -381,13 +381,13 @@ def summary(rows):
     return groups
 
 
-def render(groups, notes, run, release_name, load):
+def render(groups, notes, run, name, release_name, load):
     moved = {key: entry for key, entry in groups.items() if entry["moved"]}
     lines = [BEGIN, "", f".. list-table:: Liberty arcs of {run} against {release_name} that moved by "
              f"{MOVED_NS * 1000:.0f} ps or more, ns, at the driver's slew and {load * 1000:.0f} fF past the pin",
              "   :header-rows: 1", "", "   * - Corner", "     - Pins", "     - Related pin", "     - Arc",
              "     - Moved, of arcs", "     - Moved most", f"     - {release_name[:1].upper()}{release_name[1:]}",
-             "     - This build", "     - Change"]
+             f"     - {name[:1].upper()}{name[1:]}", "     - Change"]
     for (corner, pin, related, label, side), entry in sorted(moved.items(), key=lambda item: (
             CORNERS.index(item[0][0]), item[0][1:])):
         name, old, change, new = entry["largest"]
@@ -441,6 +441,7 @@ def main():
     parser.add_argument("--views", required=True, help="hand-off views of this build")
     parser.add_argument("--release", required=True, help="hand-off views of the earlier release")
     parser.add_argument("--release-name", required=True)
+    parser.add_argument("--name", default="this build", help="name of this build in the table's header")
     parser.add_argument("--top", default="asrc")
     parser.add_argument("--driver", nargs=2, action="append", default=[], metavar=("CORNER", "LIB"),
                         help="cell Liberty of a corner, holding the driving cell of the constraints")
@@ -498,7 +499,7 @@ def main():
         print(f"  {corner}: {what} {name}")
 
     if args.doc:
-        write_doc(args.doc, render(groups, notes, args.run, args.release_name, args.load))
+        write_doc(args.doc, render(groups, notes, args.run, args.name, args.release_name, args.load))
         print(f"Liberty arcs of {args.run} written into {args.doc}")
     return 0
 
