@@ -39,7 +39,8 @@ Chip integration sees these changes:
   354)), the supply pins at the same strap ends and the same blockages.
 * The function at the ports is that of release 1.3, including the reset
   behaviour of the AXI port, and every bench run of the testbench gives the
-  same trace at every port as on release 1.0's RTL.
+  same trace at every port as on release 1.0's RTL (FIGURE(port-trace check
+  of the release build of 2.0, runs identical of 12)).
 * The clock trees, the placement and the routing are new, so the timing
   models, parasitics and netlists are new too. The chip must time 2.0 again
   with its own views. The table below lists the arcs of the Liberty models
@@ -62,8 +63,8 @@ output at 20 fF past the pin plus the pin's own capacitance. With
 ``DOC=doc/integration.rst HANDOFF_RUN_NAME=NAME`` it writes the table
 below, of the arcs that moved by 10 ps or more, grouped by bus, with the arc
 that moved most. Every arc compared goes to
-``build/handoff/work/compare/liberty_arcs.tsv``. As an
-example, release 1.3's models against release 1.2's moved 4 of 1,397 arcs
+``build/handoff/work/compare/liberty_arcs.tsv``. As an example, release
+1.3's models against release 1.2's moved 4 of 1,397 arcs
 at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
 +0.015 ns, none at tt, and at ff the ``clk_core`` minimum period by
 +0.014 ns. No pin or arc was added or removed.
@@ -75,10 +76,10 @@ against release 1.3, written by make handoff-compare with DOC set)
 
 .. End of the Liberty arcs.
 
-The spare cells stand in islands beside the logic that is most likely to
-change: the AXI slave, the stream control and lock detector, the output
-stage, the input capture and FIFO, each MAC lane cluster and the
-history-store logic (FIGURE(spare islands and cells of the release build of
+The spare cells stand in islands beside the control and configuration
+logic, where the ECOs of releases 1.2 and 1.3 fell (the AXI slave, the
+stream control and lock detector, the output stage, the input capture and
+FIFO), and beside each MAC lane cluster and the history-store logic (FIGURE(spare islands and cells of the release build of
 2.0)). Their gate inputs are tied through tie cells of their island and
 their outputs are left open. The spare flops are scan flops on the chains of
 their clock. A later functional change of the block uses them by metal
