@@ -29,7 +29,7 @@ FLOW_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/base
 FLOW_REPORTS := $(STAGES)/flow/reports/sky130hd/$(DESIGN)/base
 FLOW_LOGS := $(STAGES)/flow/logs/sky130hd/$(DESIGN)/base
 FLOORPLAN_HOOKS := flow/config.mk flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl flow/fastroute.tcl
-PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl flow/pins_release_1_0.tsv
+PLACE_HOOKS := flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tsv flow/pins.tcl flow/pins_release_1_0.tsv
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
   flow/global_route_repair.tcl flow/port_skew.tcl tools/layout_commands.tcl
@@ -279,7 +279,36 @@ TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
-  check-port-trace check-reset-bench check-slave-reads
+  check-port-trace check-reset-bench check-slave-reads check-spares check-spares-fault
+
+# Spare-cell islands of the latest layout stage against the spare plan. The
+# fault target drops one spare input from its tie net in a copy of the DEF,
+# and the check must fail there on exactly that pin.
+SPARE_STAGE = $(firstword $(foreach stage,final route global_route cts place global_place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).def),$(stage))))
+SPARE_DEF ?= $(STAGES)/$(SPARE_STAGE)/$(DESIGN).def
+SPARE_CHECK = python3 scripts/check_spares.py --plan flow/spare_plan.tsv --config flow/config.mk \
+  --lef $(CELL_LEF) $(SRAM_GRADE_LEF)
+.PHONY: check-spares check-spares-fault
+check-spares:
+	@test -f "$(SPARE_DEF)" || { echo "FAIL: no layout DEF for the spare check"; exit 1; }
+	@mkdir -p $(CHECKS)/spares
+	$(SPARE_CHECK) --def $(SPARE_DEF) --report $(CHECKS)/spares/report.txt
+
+check-spares-fault:
+	@test -f "$(SPARE_DEF)" || { echo "FAIL: no layout DEF for the spare check"; exit 1; }
+	@mkdir -p $(CHECKS)/spares_fault
+	$(SPARE_CHECK) --def $(SPARE_DEF) --report /dev/null --write-fault $(CHECKS)/spares_fault/$(DESIGN).def \
+	  | tee $(CHECKS)/spares_fault/fault.txt
+	@pin=$$(sed -n 's/.*: \(spare_[^ ]*\) left floating$$/\1/p' $(CHECKS)/spares_fault/fault.txt); \
+	  test -n "$$pin" || { echo "FAIL: no fault copy written"; exit 1; }; \
+	  if $(SPARE_CHECK) --def $(CHECKS)/spares_fault/$(DESIGN).def --report $(CHECKS)/spares_fault/report.txt \
+	    > $(CHECKS)/spares_fault/check.log; then \
+	    echo "FAIL: the spare check passed a DEF with $$pin floating"; exit 1; fi; \
+	  grep -q "^FAIL: $$pin is floating$$" $(CHECKS)/spares_fault/report.txt \
+	    || { echo "FAIL: the spare check failed, but not on $$pin"; cat $(CHECKS)/spares_fault/check.log; exit 1; }; \
+	  grep -c "^FAIL: spare" $(CHECKS)/spares_fault/report.txt | grep -qx 1 \
+	    || { echo "FAIL: the spare check found other faults in the copy"; cat $(CHECKS)/spares_fault/check.log; exit 1; }; \
+	  echo "spare check failed as it must on the copy with $$pin floating"
 
 # Mutants that the sign-off's bench cannot catch from the ports: the idle run
 # with the SRAM macros watched (sign-off mutants 21 and 24 of the draw of

@@ -65,6 +65,16 @@ export SYNC_FIRST_REGEX = stages\[0\]
 # (route-39).
 export SCAN_ALWAYS_ON_ORDER = ^u_control/u_timer/time_low ^u_control/u_timer/ ^u_clocks/cfg_phase ^u_input/u_fifo/
 
+# Spare cells
+# The islands of the plan are placed beside their logic after the first
+# global placement, ahead of the chain stitch, which takes their flops.
+# The clearance keeps them off each SRAM's halo and read capture strips.
+export SPARE_TCL = $(PROJECT)/flow/spares.tcl
+export SPARE_PLAN = $(PROJECT)/flow/spare_plan.tsv
+export SPARE_SRAM_CLEARANCE = 40
+export SPARE_DENSITY = 0.5
+export SPARE_TIE_LOADS = 16
+
 # Taps, grid and pins
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl

@@ -4,6 +4,10 @@
 # down the other, so that both its ends lie near the south edge.
 
 global block dbu band
+
+# Spare flops join the chains, so their islands are made first
+source $::env(SPARE_TCL)
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_chains 7
