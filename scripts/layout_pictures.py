@@ -27,6 +27,7 @@ UNIT_COLOURS = (0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
                 0xe377c2, 0x17becf, 0xbcbd22, 0x393b79, 0x637939, 0xad494a)
 OTHER_COLOUR = 0xbdbdbd
 SKIPPED_MASTERS = re.compile(r"__(fill|tapvpwrvgnd|decap)_")
+SPARE_NAME = re.compile(r"^spare_(.+?)_(tie_)?\d+$")
 UNIT_WORDS = {"coef": "coefficients"}
 
 # The detail picture takes the root gates within this distance of their median, so that
@@ -333,10 +334,14 @@ def units_picture(args):
 
     # Cells by unit
     by_unit = defaultdict(list)
+    islands = defaultdict(list)
     macros = []
     unknown = Counter()
     for inst, (master, x, y, orient) in placed.items():
-        if master in srams:
+        spare = SPARE_NAME.match(inst)
+        if spare and master in cells:
+            islands[spare.group(1)].append(placed_box(cells[master], x, y, orient, units))
+        elif master in srams:
             macros.append((inst, placed_box(srams[master], x, y, orient, units)))
         elif master not in cells:
             unknown[master] += 1
@@ -349,7 +354,7 @@ def units_picture(args):
         raise ValueError(f"{len(named)} units, colours for {len(UNIT_COLOURS)}")
 
     # Drawing
-    entries_count = len(named) + 2
+    entries_count = len(named) + (3 if islands else 2)
     columns = 4
     rows = -(-entries_count // columns) + 1
     frame, pixel, margin = block_frame(die, args.width, rows * 34)
@@ -369,6 +374,23 @@ def units_picture(args):
     draw_macros(picture, sorted(macros), pixel, INK)
     macro_swatch = picture.layer(0xf4f4f4, SOLID, 3, frame=INK)
     entries.append((macro_swatch, f"SRAM macro  ({len(macros)})", "box"))
+
+    # Spare islands, each framed a few pixels wide so that it shows at this scale
+    if islands:
+        spare_fill = picture.layer(INK)
+        spare_frame = picture.layer(INK, HOLLOW, 3)
+        spare_text = picture.layer(INK)
+        label_height = 12 * pixel
+        for island, boxes in sorted(islands.items()):
+            outline_box = db.DBox(min(b.left for b in boxes), min(b.bottom for b in boxes),
+                                  max(b.right for b in boxes), max(b.top for b in boxes))
+            for box in boxes:
+                picture.box(spare_fill, box)
+            picture.box(spare_frame, outline_box.enlarged(6 * pixel, 6 * pixel))
+            picture.text(spare_text, island, outline_box.center().x, outline_box.top + 9 * pixel, label_height,
+                         "centre")
+        count = sum(len(boxes) for boxes in islands.values())
+        entries.append((spare_fill, f"spare islands  ({len(islands)}, {count:,} cells)", "box"))
 
     # Title and legend
     text = picture.layer(INK)
