@@ -286,8 +286,10 @@ checks: check-scan check-xprop check-gating check-power check-power-sources chec
 # and the check must fail there on exactly that pin.
 SPARE_STAGE = $(firstword $(foreach stage,final route global_route cts place global_place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).def),$(stage))))
 SPARE_DEF ?= $(STAGES)/$(SPARE_STAGE)/$(DESIGN).def
+# SPARE_USED names a list of the spares that a change has taken.
+SPARE_USED ?=
 SPARE_CHECK = python3 scripts/check_spares.py --plan flow/spare_plan.tsv --config flow/config.mk \
-  --lef $(CELL_LEF) $(SRAM_GRADE_LEF)
+  --lef $(CELL_LEF) $(SRAM_GRADE_LEF) $(if $(SPARE_USED),--used $(SPARE_USED))
 .PHONY: check-spares check-spares-fault
 check-spares:
 	@test -f "$(SPARE_DEF)" || { echo "FAIL: no layout DEF for the spare check"; exit 1; }

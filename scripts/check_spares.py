@@ -239,6 +239,8 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings with SPARE_SRAM_CLEARANCE")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", metavar="FILE",
+                        help="spare cells that a change has taken, one name a line; their pins are not judged")
     parser.add_argument("--write-fault", metavar="DEF",
                         help="write a copy of the DEF with one spare input left floating, and stop")
     args = parser.parse_args()
@@ -253,6 +255,9 @@ def main():
         faults.append(text)
         lines.append(f"FAIL: {text}")
 
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")}
     plan = read_plan(args.plan)
     clearance = float(read_setting(args.config, "SPARE_SRAM_CLEARANCE"))
     macros = read_lef(args.lef)
@@ -370,6 +375,10 @@ def main():
                     if outside:
                         fault(f"island {island}: tie net {net} reaches {outside[0]} outside the island")
         for name in gates:
+            if name in used:
+                reach_lines.append(f"{island:12s} {name:24s} {components[name]['master'][len(PREFIX):]:9s} "
+                                   f"{'-':8s} {'used by a change':28s} -")
+                continue
             master = macros[components[name]["master"]]
             flop = bool(FLOP.search(components[name]["master"]))
             for pin_name, pin in master["pins"].items():
@@ -446,8 +455,11 @@ def main():
     lines.append("island       cell                     kind      pin      state                        reach")
     lines.extend(reach_lines)
     lines.append("")
+    missing = used - set(components)
+    if missing:
+        fault(f"{len(missing)} used spare cells are not in the DEF, such as {sorted(missing)[0]}")
     lines.append(f"{'FAIL' if faults else 'PASS'}: {len(faults)} faults, {sum(total.values())} spare cells in "
-                 f"{len(plan)} islands")
+                 f"{len(plan)} islands, {len(used)} of them used")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     for line in lines:
@@ -488,7 +500,7 @@ def chain_net(net, driver, nets, components, pin_net):
         master = components.get(inst, {}).get("master", "")
         if pin == "SCD" and FLOP.search(master):
             continue
-        if pin == "A" and re.search(r"__(buf|dly)", master):
+        if pin == "A" and re.search(r"__(clk)?(buf|dly)", master):
             output = pin_net.get((inst, "X"))
             if output and chain_net(output, inst, nets, components, pin_net):
                 continue
