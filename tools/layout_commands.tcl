@@ -37,3 +37,12 @@ proc layout_route_violations {report} {
 proc layout_wiring_faults {} {
   return [check_wiring]
 }
+
+# Options of detailed_route that route the given nets first, in the order
+# given, and let them give way last. laypnr lets such nets follow slack in
+# their layers and spacing while timing is on, and holds them to their
+# guides' layers and away from their neighbours only with -no_timing, which
+# holds for the whole call.
+proc layout_first_nets_args {nets} {
+  return [list -first_nets [join $nets] -no_timing]
+}
