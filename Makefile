@@ -33,7 +33,7 @@ PLACE_HOOKS := flow/scan_stitch.tcl flow/pins.tcl flow/pins_release_1_0.tsv
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
   flow/global_route_repair.tcl flow/port_skew.tcl tools/layout_commands.tcl
-ROUTE_HOOKS := flow/config_eco.mk flow/eco.tcl flow/clock_widen.tcl tools/layout_commands.tcl
+ROUTE_HOOKS := flow/config_eco.mk flow/route_clock_root.tcl flow/eco.tcl flow/clock_widen.tcl tools/layout_commands.tcl
 FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 
@@ -151,12 +151,15 @@ pictures:
 # (measured on the GDS, fill included, and against the SRAMs' obstructions).
 # The other nets of the root rule, the port-skew nets, are held to its width
 # and spacing on met3 and met4.
+# Each root net's longest single-width run into a pin is set against that
+# of the net with the same driver in release 1.3's layout.
 # DEF and GDS name the layout; both default to the sign-off's.
 DEF ?= $(LAYOUT)/$(DESIGN).def
 GDS ?= $(basename $(DEF)).gds
+PIN_ACCESS_EARLIER := runs/2026-12-22_release_1_3_pin_access.txt
 .PHONY: clock-route-report
 clock-route-report:
-	$(PYTHON_EXE) scripts/clock_route_report.py $(DEF) $(GDS) $(TECH_LEF) $(SRAM_GRADE_LEF) \
+	$(PYTHON_EXE) scripts/clock_route_report.py --against $(PIN_ACCESS_EARLIER) $(DEF) $(GDS) $(TECH_LEF) $(SRAM_GRADE_LEF) \
 	  > $(dir $(DEF))clock_route_report.txt || { cat $(dir $(DEF))clock_route_report.txt; exit 1; }
 	cat $(dir $(DEF))clock_route_report.txt
 

@@ -143,10 +143,9 @@ def outside(layer, start, end, shapes):
     return total
 
 
-def wire_segments(wiring, units, shapes=()):
-    """(layer, length in microns, tapered) for each routed segment outside the net's port pin shapes;
-    vias and patches are skipped."""
-    segments = []
+def wire_paths(wiring):
+    """(layer, tapered, start, end) for each routed segment, in database units; vias and patches are skipped."""
+    paths = []
     for piece in re.split(r"\bNEW\b", wiring):
         words = piece.split()
         if not words:
@@ -158,10 +157,68 @@ def wire_segments(wiring, units, shapes=()):
             last = points[-1] if points else (0, 0)
             points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
         for start, end in zip(points, points[1:]):
-            length = outside(layer, start, end, shapes) / units
-            if length > 0:
-                segments.append((layer, length, tapered))
+            paths.append((layer, tapered, start, end))
+    return paths
+
+
+def wire_segments(wiring, units, shapes=()):
+    """(layer, length in microns, tapered) for each routed segment outside the net's port pin shapes."""
+    segments = []
+    for layer, tapered, start, end in wire_paths(wiring):
+        length = outside(layer, start, end, shapes) / units
+        if length > 0:
+            segments.append((layer, length, tapered))
     return segments
+
+
+def on_segment(point, start, end):
+    return (min(start[0], end[0]) <= point[0] <= max(start[0], end[0])
+            and min(start[1], end[1]) <= point[1] <= max(start[1], end[1]))
+
+
+def pin_access_pieces(wiring, rule, layers, units, shapes=()):
+    """Connected runs of single-width wire of one net: [(length um, tapered, layers, (x, y) um)].
+    Segments join where they share a point, on one layer or through a via, or where one ends on
+    another; a run ends where it meets wire at the rule's width."""
+    narrow = []
+    for layer, tapered, start, end in wire_paths(wiring):
+        default = layers.get(layer, {}).get("width", 0.0)
+        width = default if tapered else rule.get(layer, (default, None))[0]
+        if layer in ALLOWED_LAYERS and width >= 2 * layers[layer]["width"] - 1e-6:
+            continue
+        length = outside(layer, start, end, shapes) / units
+        if length > 0:
+            narrow.append((layer, tapered, start, end, length))
+    group = list(range(len(narrow)))
+
+    def find(index):
+        while group[index] != index:
+            group[index] = group[group[index]]
+            index = group[index]
+        return index
+
+    for first in range(len(narrow)):
+        layer_a, _, start_a, end_a, _ = narrow[first]
+        for second in range(first + 1, len(narrow)):
+            layer_b, _, start_b, end_b, _ = narrow[second]
+            joined = {start_a, end_a} & {start_b, end_b}
+            if not joined and layer_a == layer_b:
+                joined = (on_segment(start_a, start_b, end_b) or on_segment(end_a, start_b, end_b)
+                          or on_segment(start_b, start_a, end_a) or on_segment(end_b, start_a, end_a))
+            if joined:
+                group[find(first)] = find(second)
+    runs = defaultdict(list)
+    for index, segment in enumerate(narrow):
+        runs[find(index)].append(segment)
+    pieces = []
+    for segments in runs.values():
+        xs = [point[0] for segment in segments for point in segment[2:4]]
+        ys = [point[1] for segment in segments for point in segment[2:4]]
+        pieces.append((sum(segment[4] for segment in segments),
+                       all(segment[1] for segment in segments),
+                       sorted({segment[0] for segment in segments}),
+                       ((min(xs) + max(xs)) / 2 / units, (min(ys) + max(ys)) / 2 / units)))
+    return sorted(pieces, reverse=True)
 
 
 def root_nets(nets, pins_by_port, masters):
@@ -196,8 +253,9 @@ def root_nets(nets, pins_by_port, masters):
 
 
 def wiring_faults(name, net, rule, layers, units, shapes, confined):
-    """Length by layer and width, and the faults, of one net's wiring. Its met3 and met4 are
-    held to the rule's width; a confined net, as a root net is, also to met3 and met4."""
+    """Length by layer and width, the single-width runs and the faults of one net's wiring. Its
+    met3 and met4 are held to the rule's width; a confined net, as a root net is, also to met3 and
+    met4, and its tapered runs to the pin-access allowance as a whole."""
     faults = []
     if not net["wiring"]:
         faults.append(f"{name}: not routed")
@@ -211,14 +269,58 @@ def wiring_faults(name, net, rule, layers, units, shapes, confined):
         default = layers.get(layer, {}).get("width", 0.0)
         width = default if tapered else rule.get(layer, (default, None))[0]
         lengths[(layer, width)] += length
-        if tapered and length <= PIN_ACCESS_UM:
+        if tapered and (confined or length <= PIN_ACCESS_UM):
             continue
         if layer not in ALLOWED_LAYERS:
             if confined:
                 faults.append(f"{name}: {length:.2f} um on {layer}")
         elif width < 2 * layers[layer]["width"] - 1e-6:
             faults.append(f"{name}: {length:.2f} um on {layer} at width {width}")
-    return lengths, faults
+    pieces = pin_access_pieces(net["wiring"], rule, layers, units, shapes)
+    if confined:
+        for length, tapered, piece_layers, (x, y) in pieces:
+            if tapered and length > PIN_ACCESS_UM:
+                faults.append(f"{name}: single-width piece of {length:.2f} um on {'+'.join(piece_layers)} "
+                              f"at ({x:.3f}, {y:.3f}), over the {PIN_ACCESS_UM} um of a pin access")
+    return lengths, pieces, faults
+
+
+# Pin access against an earlier release
+# A net is matched by its role, the driver's name without the number that
+# the tools append (clock_free12174 is driven by clock_free12184, role
+# clock_free X), or the port for a port's net. Names of nets and of the
+# tools' cells change from build to build; drivers keep their stem.
+def net_role(name, net, pins_by_port):
+    for inst, pin in net["pins"]:
+        if inst == "PIN":
+            return f"port {pin}"
+    for inst, pin in net["pins"]:
+        if pin in OUTPUT_PINS:
+            return f"{re.sub(r'_?[0-9]+$', '', inst)} {pin}"
+    return f"undriven {name}"
+
+
+PIECE_HEADER = ["net", "role", "longest", "um"]
+
+
+def read_pieces(path):
+    """{role: (net, longest piece in um)} from the pin-access table of an earlier report."""
+    table = {}
+    rows = False
+    for line in open(path):
+        if line.split()[:4] == PIECE_HEADER[:4]:
+            rows = True
+            continue
+        if rows and not line.strip():
+            break
+        match = re.match(r"^(\S+)\s+(.+?)\s+(\d+\.\d+)\s", line) if rows else None
+        if match:
+            table[match.group(2)] = (match.group(1), float(match.group(3)))
+        elif rows:
+            raise ValueError(f"{path}: unread line of the pin-access table: {line.strip()}")
+    if not table:
+        raise ValueError(f"{path}: no pin-access table")
+    return table
 
 
 # Spacing on the GDS
@@ -439,10 +541,14 @@ def spacing_faults(gds_path, nets, groups, rules, layers, vias, obstructions, un
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: clock_route_report.py DEF GDS TECH_LEF [MACRO_LEF ...]")
-    def_path, gds_path, tech_lef = sys.argv[1:4]
-    macro_lefs = sys.argv[4:]
+    arguments = sys.argv[1:]
+    earlier = None
+    if arguments[:1] == ["--against"] and len(arguments) > 1:
+        earlier, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: clock_route_report.py [--against REPORT] DEF GDS TECH_LEF [MACRO_LEF ...]")
+    def_path, gds_path, tech_lef = arguments[:3]
+    macro_lefs = arguments[3:]
     layers = lef_layers(tech_lef)
     units, sections = def_sections(def_path)
     rules = parse_rules(sections["NONDEFAULTRULES"], units)
@@ -477,19 +583,55 @@ def main():
     # there, and the router draws them at it, so that width is judged.
     print(f"root clock nets: layers, widths and spacing; {len(others)} other nets of rule {ROOT_RULE} "
           f"(found by rule in the DEF): spacing, and width on met3 and met4, where the rule doubles it")
-    print(f"single-width pieces of at most {PIN_ACCESS_UM} um, the router's way into a pin, are listed but not "
-          f"counted; the other nets' wiring on other layers is listed, not judged")
+    print(f"a root net's connected run of single-width wire of at most {PIN_ACCESS_UM} um, the router's way into "
+          f"a pin, is listed but not counted; the other nets' wiring on other layers is listed, not judged")
 
     # Root nets
     table = f"{'net':40} {'rule':12} {'layer':6} {'width um':>9} {'length um':>10}"
     print(table)
+    longest = {}
     for name in found:
         net = nets[name]
         rule = rules.get(net["rule"], {}) if net["rule"] else {}
-        lengths, wiring = wiring_faults(name, net, rule, layers, units, shapes.get(name, ()), True)
+        lengths, pieces, wiring = wiring_faults(name, net, rule, layers, units, shapes.get(name, ()), True)
         faults += wiring
+        longest[name] = pieces[0] if pieces else (0.0, True, [], None)
         for (layer, width), length in sorted(lengths.items()):
             print(f"{name:40} {str(net['rule']):12} {layer:6} {width:9.3f} {length:10.1f}")
+
+    # Pin access
+    roles = {name: net_role(name, nets[name], pins_by_port) for name in found}
+    counted = defaultdict(int)
+    for role in roles.values():
+        counted[role] += 1
+    before = {}
+    if earlier:
+        try:
+            before = read_pieces(earlier)
+        except (OSError, ValueError) as error:
+            faults.append(f"pin access not compared: {error}")
+    print()
+    print(f"pin access: the longest single-width run of each root net, at its sink"
+          + (f"; the earlier figure is that of the net of the same role in {earlier}" if earlier else ""))
+    print(f"{'net':40} {'role':42} {'longest um':>10} {'layers':12} {'at x, y um':20} {'earlier um':>10} "
+          f"{'earlier net':28} sink")
+    for name in found:
+        length, _, piece_layers, where = longest[name]
+        role = roles[name]
+        sink = ""
+        if where:
+            inside = [(abs(placed[inst][1] / units - where[0]) + abs(placed[inst][2] / units - where[1]), inst)
+                      for inst, pin in nets[name]["pins"] if inst in placed]
+            sink = min(inside)[1] if inside else ""
+        if counted[role] > 1:
+            earlier_length, earlier_net = "-", "role not unique"
+        elif role in before:
+            earlier_length, earlier_net = f"{before[role][1]:.2f}", before[role][0]
+        else:
+            earlier_length, earlier_net = "-", "none" if earlier else "-"
+        at = f"{where[0]:.2f}, {where[1]:.2f}" if where else "-"
+        print(f"{name:40} {role:42} {length:10.2f} {'+'.join(piece_layers) or '-':12} {at:20} {earlier_length:>10} "
+              f"{earlier_net:28} {sink}")
 
     # Other nets of the rule
     other_faults = []
@@ -497,7 +639,7 @@ def main():
     for name in others:
         net = nets[name]
         rule = rules.get(net["rule"], {})
-        lengths, wiring = wiring_faults(name, net, rule, layers, units, shapes.get(name, ()), False)
+        lengths, _, wiring = wiring_faults(name, net, rule, layers, units, shapes.get(name, ()), False)
         other_faults += wiring
         for (layer, width), length in sorted(lengths.items()):
             other_rows.append(f"{name:40} {str(net['rule']):12} {layer:6} {width:9.3f} {length:10.1f}")
