@@ -7,13 +7,24 @@
 # then counts the rule violations. A piece whose width breaks a rule, as
 # next to the pins of dense logic, goes back to the router's width, and the
 # clock-route report then lists it.
+#
+# The router's check holds a wire of the rule only to the layer's own
+# spacing, and the router also narrows a wire where it could not keep the
+# rule's spacing, such as at a line end beside another net of the rule or
+# beside the grid's via stack on met3. Before a piece is widened, it is
+# checked once more with a patch around it that reaches as far beyond the
+# rule's width as the rule's spacing exceeds the layer's, so that any shape
+# nearer than the rule's spacing shows as a violation of the layer's.
 
 set block [ord::get_db_block]
 set rule [$block findNonDefaultRule CLOCK_ROOT]
 if {$rule eq "NULL"} { utl::error FLW 972 "no CLOCK_ROOT rule on the routed design" }
 set layer_rules [dict create]
+set clearance [dict create]
 foreach layer_rule [$rule getLayerRules] {
-  dict set layer_rules [[$layer_rule getLayer] getName] $layer_rule
+  set layer [$layer_rule getLayer]
+  dict set layer_rules [$layer getName] $layer_rule
+  dict set clearance [$layer getName] [expr {[$layer_rule getWidth] / 2 + [$layer_rule getSpacing] - [$layer getSpacing]}]
 }
 
 # A net's wire as a list of steps
@@ -81,17 +92,34 @@ proc narrow_paths {steps layer_rules} {
 }
 
 # The wire written again from its steps, the paths at the given indices
-# under the rule
-proc write_wire {net steps layer_rules widened} {
+# under the rule, and the path at index grown, if any, with a patch that
+# reaches the given distance beyond the path's centre line on every side
+proc write_wire {net steps layer_rules widened {grown -1} {reach 0}} {
   set encoder [odb::dbWireEncoder]
   $encoder begin [$net getWire]
   set junctions [dict create]
+  set places [dict create]
+  set last {}
   set index 0
-  foreach step $steps {
+  set patch {}
+  foreach step [concat $steps [list end]] {
     set kind [lindex $step 0]
+    if {[llength $patch] > 2 && $kind ni {point point_ext}} {
+      set xs [lmap point [lrange $patch 1 end] { lindex $point 0 }]
+      set ys [lmap point [lrange $patch 1 end] { lindex $point 1 }]
+      lassign [lindex $patch end] last_x last_y
+      $encoder addRect [expr {[tcl::mathfunc::min {*}$xs] - $last_x - $reach}] \
+        [expr {[tcl::mathfunc::min {*}$ys] - $last_y - $reach}] \
+        [expr {[tcl::mathfunc::max {*}$xs] - $last_x + $reach}] [expr {[tcl::mathfunc::max {*}$ys] - $last_y + $reach}]
+    }
+    if {$kind in {path junction via tech_via rect iterm bterm end}} { set patch {} }
     switch $kind {
       path - junction {
         lassign $step kind from layer type path_rule
+        if {$index == $grown} {
+          set patch [list grow]
+          if {$kind eq "junction"} { lappend patch [dict get $places $from] }
+        }
         if {$index in $widened} { set path_rule [dict get $layer_rules [$layer getName]] }
         set start [expr {$kind eq "path" ? $layer : [dict get $junctions $from]}]
         if {$path_rule eq "NULL"} {
@@ -100,10 +128,20 @@ proc write_wire {net steps layer_rules widened} {
           $encoder newPath $start $type $path_rule
         }
       }
-      point { dict set junctions [lindex $step 1] [$encoder addPoint {*}[lrange $step 2 end]] }
-      point_ext { dict set junctions [lindex $step 1] [$encoder addPoint {*}[lrange $step 2 end]] }
-      via { dict set junctions [lindex $step 1] [$encoder addVia [lindex $step 2]] }
-      tech_via { dict set junctions [lindex $step 1] [$encoder addTechVia [lindex $step 2]] }
+      point - point_ext {
+        dict set junctions [lindex $step 1] [$encoder addPoint {*}[lrange $step 2 end]]
+        set last [lrange $step 2 3]
+        dict set places [lindex $step 1] $last
+        if {[llength $patch]} { lappend patch $last }
+      }
+      via {
+        dict set junctions [lindex $step 1] [$encoder addVia [lindex $step 2]]
+        dict set places [lindex $step 1] $last
+      }
+      tech_via {
+        dict set junctions [lindex $step 1] [$encoder addTechVia [lindex $step 2]]
+        dict set places [lindex $step 1] $last
+      }
       rect { $encoder addRect {*}[lrange $step 1 end] }
       iterm { $encoder addITerm [lindex $step 1] }
       bterm { $encoder addBTerm [lindex $step 1] }
@@ -119,11 +157,19 @@ set before [layout_route_violations $report]
 set faults_before [layout_wiring_faults]
 set widened 0
 set kept_narrow 0
+set crowded 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne $rule || [$net getWire] eq "NULL"} continue
   set steps [wire_steps $net]
   set kept {}
   foreach index [narrow_paths $steps $layer_rules] {
+    set layer [lindex $steps $index 2]
+    write_wire $net $steps $layer_rules [concat $kept $index] $index [dict get $clearance [$layer getName]]
+    if {[layout_route_violations $report] > $before} {
+      write_wire $net $steps $layer_rules $kept
+      incr crowded
+      continue
+    }
     write_wire $net $steps $layer_rules [concat $kept $index]
     if {[layout_route_violations $report] > $before} {
       write_wire $net $steps $layer_rules $kept
@@ -143,4 +189,5 @@ if {$after != $before || $faults_after != $faults_before} {
   utl::error FLW 975 "root clock wires written again with $after routing rule violations and $faults_after\
     wiring faults, against $before and $faults_before before"
 }
-utl::info FLW 976 "$widened root clock paths widened, $kept_narrow left narrow; routing rule violations: $after"
+utl::info FLW 976 "$widened root clock paths widened, $crowded left narrow for the rule's spacing and $kept_narrow\
+  for other rules; routing rule violations: $after"

@@ -1,5 +1,9 @@
-# Repair on the routed design, before the fill cells (flow/eco.tcl)
+# Detailed routing, and repair on the routed design before the fill cells
 
+# Via stacks on the pins of the root clock rule's nets, which are routed first
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_clock_root.tcl
+
+# Repair (flow/eco.tcl)
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_ROUNDS = 3
