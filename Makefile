@@ -165,7 +165,8 @@ clock-route-report:
 
 # The report must flag a root clock wire moved to met2 in a copy of the DEF,
 # a fill shape and a signal wire moved beside root nets in a copy of the
-# GDS, and a signal wire moved beside a port-skew net in another; it
+# GDS, a signal wire moved beside a port-skew net in another, and a root
+# net's pin-access run drawn 1.1 um long in another copy of the DEF; it
 # compares with the layout's own report.
 .PHONY: clock-route-fault
 clock-route-fault:

@@ -8,6 +8,8 @@
 3. In another copy of the GDS, a signal wire moved to 0.50 um beside the
    longest met3 or met4 wire of the other nets of the root rule (the
    port-skew nets), which the report must flag in their own section.
+4. In another copy of the DEF, a root net's single-width met2 run into a
+   pin drawn 1.1 um long, over the report's 1.0 um of a pin access.
 
 usage: clock_route_fault.py REPORT DEF GDS TECH_LEF MACRO_LEF SCRATCH_DIR
 REPORT is the report of the unchanged layout, which each faulty copy's
@@ -22,6 +24,7 @@ PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
 FILL_GAP = 400      # database units between the moved fill shape and the wire's edge
 WIRE_GAP = 450      # the same for the moved signal wire
 RULE_NET_GAP = 500  # the same beside another net of the root rule
+LONG_ACCESS = 1100  # database units of the lengthened pin-access run
 METAL_GDS = {"met3": 70, "met4": 71}
 ROW = re.compile(r"^\S+\s+\S+\s+met\d\s+[\d.]+\s+[\d.]+$")
 
@@ -200,6 +203,29 @@ def main():
     pattern = rf"^FAIL {re.escape(net)}: {layer} spacing {RULE_NET_GAP / 1000:.3f} um to "
     if status == 0 or not any(re.match(pattern, line) for line in new):
         failures.append(f"the report did not flag the signal wire moved beside {net} on {layer}")
+
+    # 4. A long pin-access run, in another copy of the DEF
+    access = re.compile(r"NEW met2 TAPER \( (\d+) (\d+) \) \( \* (\d+) \)")
+    for net in dict.fromkeys(row[0] for row in found[0]):
+        match = re.search(rf"^\s*- {re.escape(net)} .*?;\s*$", text, re.S | re.M)
+        piece = access.search(match.group(0)) if match else None
+        if piece:
+            break
+    else:
+        sys.exit(f"{source}: no root net has a single-width met2 run into a pin")
+    x, y0, y1 = (int(value) for value in piece.groups())
+    y1 = y0 + LONG_ACCESS if y1 >= y0 else y0 - LONG_ACCESS
+    statement = match.group(0)
+    longer = statement.replace(piece.group(0), f"NEW met2 TAPER ( {x} {y0} ) ( * {y1} )", 1)
+    target = os.path.join(scratch, "pin_access_fault.def")
+    open(target, "w").write(text.replace(statement, longer))
+    status, moved_lines = report(target, gds, technology, macro_lef)
+    os.remove(target)
+    new = [line for line in section_faults(moved_lines)[0] if line not in lines]
+    print(f"4. drew {net}'s met2 run at ({x / 1000:.3f}, {y0 / 1000:.3f}) {LONG_ACCESS / 1000:.2f} um long in a copy of the DEF")
+    print("\n".join(new))
+    if status == 0 or not any(re.match(rf"^FAIL {re.escape(net)}: single-width piece of ", line) for line in new):
+        failures.append(f"the report did not flag the long pin-access run of {net}")
 
     if failures:
         sys.exit("\n".join(failures))
