@@ -135,6 +135,7 @@ final-run:
 # hand-off views read
 LAYOUT := $(FINAL)
 SIGNOFF_CONFIG := $(DESIGN)
+SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_CONFIG)
 CHECK_RTL := rtl
 CHECK_RTL_FILES := $(RTL_FILES)
 
