@@ -201,6 +201,26 @@ $(addprefix check-clock-slew-,$(CLOCK_SLEW_CORNERS)): check-clock-slew-%:
 	@grep -q "over $(CLOCK_SLEW_LIMIT) ns: 0$$" $(CHECKS)/clock_slew/$*.log \
 	  || { grep "^OVER" $(CHECKS)/clock_slew/$*.log | head -5; echo "FAIL: clock-network transitions over $(CLOCK_SLEW_LIMIT) ns at $*"; exit 1; }
 
+# Clock insertion and skew by clock and by root-gate tree at each corner, on
+# the latest layout stage or CLOCK_TREE_STAGE. It reads the sign-off's
+# parasitics where a run left them, else it estimates the wires from the
+# stage's global routes, or from placement before routing.
+CLOCK_TREE_STAGE ?= $(LAYOUT_STAGE)
+CLOCK_TREE_SPEF_DIR ?= $(if $(SIGNOFF_OUT),$(wildcard $(SIGNOFF_OUT)/parasitics))
+.PHONY: clock-tree-report $(addprefix clock-tree-report-,$(CLOCK_SLEW_CORNERS))
+clock-tree-report: $(addprefix clock-tree-report-,$(CLOCK_SLEW_CORNERS))
+
+$(addprefix clock-tree-report-,$(CLOCK_SLEW_CORNERS)): clock-tree-report-%:
+	@test -n "$(CLOCK_TREE_STAGE)" || { echo "FAIL: no layout stage to report"; exit 1; }
+	@mkdir -p $(CHECKS)/clock_tree
+	STAGE_ODB=$(STAGES)/$(CLOCK_TREE_STAGE)/$(DESIGN).odb LIBS="$(LIBS_$*)" SDC=$(FUNC_SDC) \
+	  SPEF=$(if $(CLOCK_TREE_SPEF_DIR),$(CLOCK_TREE_SPEF_DIR)/$*.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ESTIMATE=$(if $(filter place cts,$(CLOCK_TREE_STAGE)),-placement,-global_routing) \
+	  SIGNOFF_ROLE=$(ROLE_$*) SIGNOFF_CORNER=$* \
+	  $(LAYOUT_EXE) -exit scripts/clock_tree_report.tcl > $(CHECKS)/clock_tree/$*.log 2>&1 \
+	  || { tail -5 $(CHECKS)/clock_tree/$*.log; echo "FAIL: clock tree report at $*"; exit 1; }
+	@sed -n '/^clock tree report/,$$p' $(CHECKS)/clock_tree/$*.log | grep -v "^macro clock pin"
+
 # Sign-off holds scan_en by case analysis in both modes, so its tree to the
 # scan-mux selects is timed here: the shift constraints with scan_en free,
 # on the sign-off's parasitics at the slow and fast corners.
