@@ -46,8 +46,13 @@ export RESET_INPUT_CELL = sky130_fd_sc_hd__buf_16
 export RESET_REPEATER_SPACING = 600
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_entry.tcl
 export CTS_BUF_DISTANCE = 300
+# Leaf clusters of up to 12 registers within 120 um. Within 60 um the MAC
+# array's clusters held five registers on average, and its 534 leaves made
+# a tree of 15 levels; 303 leaves make 14, and the clk_core mean falls by
+# 0.18 ns at ss. Clusters of 20 took another level off but left clock-pin
+# edges of 158 to 170 ps at tt on global-route parasitics.
 export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 120
 # Strong inverters drive the sink clusters. The tree builder's own choice,
 # down to inv_1, left leaf edges of 0.38 ns at the slow corner in the MAC
 # array's tree, where clkinv_8 and clkinv_16 give 0.17 ns.
