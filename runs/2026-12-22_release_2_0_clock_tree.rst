@@ -24,25 +24,26 @@ same registers, latest less earliest. The report gives both figures
 within 1 ps of the sign-off's on the same parasitics (4.010 and 3.761 ns
 against 4.009 and 3.761 ns on the routed layout below).
 
-The spread compares two sinks that never meet on a path:
-
-- the earliest are the always-on registers gathered beside the root gates
-  (the input FIFO's pointer synchronizers and the ``cfg_phase`` toggle),
-  three cells from the port on ``clock_free`` at 1.34 ns;
-- the latest are the dither LFSR registers of the output stage at 5.10 ns,
-  behind ``u_output/u_dither/u_fill_gate`` inside the output gate's tree,
-  20 cells from the port.
+The spread compares two groups of sinks that never meet on a path. On the
+routed layout of the change below, the earliest are the always-on registers
+gathered beside the root gates (the input FIFO's pointer synchronizers and
+the ``cfg_phase`` toggle), three cells from the port on ``clock_free`` at
+1.34 ns. The latest are the dither LFSR registers of the output stage at
+5.10 ns, behind ``u_output/u_dither/u_fill_gate`` inside the output gate's
+tree and 20 cells from the port.
 
 SRAM clock pins and the clk_cfg registers behind the divider's gate are not
 in the figure. The history SRAMs arrive with the array tree (4.08 to
 4.33 ns) and the coefficient banks with theirs (3.21 ns). clk_cfg is a
-clock of its own, with a mean of 3.37 ns and a spread of 1.42 ns. No limit applies to the global
-spread, and every path between such trees is timed with its real arrivals.
-It costs only through the derates: at ss a late clock path counts 1.134
-times and an early one 0.95 times, so a path between two trees pays about
-18% of the clock latency below their common point, which is the trunk
-repeater at 0.92 ns. A path from the MAC array (4.25 ns mean) into the
-control tree (3.63 ns) pays about 0.6 ns of its 13.33 ns for that.
+clock of its own, with a mean of 3.37 ns and a spread of 1.42 ns.
+
+No limit applies to the global spread, and every path between such trees is
+timed with its real arrivals, so it matters only in two ways. Hold repair
+pads the paths from an early tree into a late one at ff. And every path
+between two trees pays the derates on the clock below their common point,
+the trunk repeater at 0.92 ns. At ss a late clock path counts 1.134 times
+and an early one 0.95 times, so a path from the MAC array (4.25 ns mean)
+into the control tree (3.63 ns) pays about 0.6 ns of its 13.33 ns period.
 
 What sets insertion
 -------------------
@@ -83,16 +84,16 @@ the deepest. The tree builder puts its 534 leaf clusters under a binary
 tree with repeaters, so every one of its paths has 15 cells below the gate,
 whatever its distance. A register 50 um from where the tree first reaches
 it still passes eight more cells, about 2 ns, to be balanced with the far
-corners of the array. Below each leaf level, the cluster diameter of 60 um
-held the leaves to 5.4 registers on average, well below the cluster size
-of 12.
+corners of the array. At the leaves, the cluster diameter of 60 um held
+each cluster to 5.4 registers on average, well below the cluster size of
+12.
 
 Settings tried
 --------------
 
 Each row is a tree built on the same placement, read at global routing. The
-array tree's latency is the tree builder's own line (CTS-0901), measured
-from the gate; the rest comes from ``make clock-tree-report`` and the
+array tree's latency is the one that the tree builder prints, measured
+from the gate, and the rest comes from ``make clock-tree-report`` and the
 functional timing on the global-route estimate.
 
 .. list-table::
