@@ -1,5 +1,5 @@
 Release 2.0: clock insertion, the global skew figure and the sink clusters
-=========================================================================
+==========================================================================
 
 Release 1.3's sign-off gave 3.77 ns of clock latency and 3.87 ns of clock
 skew at ss_100C_1v60. Release 2.0 builds the trees afresh, so we measured
