@@ -127,7 +127,14 @@ functional timing on the global-route estimate.
      - 142
      - +0.16 / +0.14
      - 121
-   * - The same with a skew bound of 0.8 ns in place of 0.4
+   * - Clusters within 150 um
+     - 288, 16
+     - 3.12 to 3.42
+     - 4.574
+     - 147
+     - -0.06 / -0.06
+     - 254
+   * - Clusters within 120 um, with a skew bound of 0.8 ns in place of 0.4
      - 303, 14
      - 2.69 to 2.98
      - 4.187
@@ -172,7 +179,7 @@ functional timing on the global-route estimate.
 
 Fewer leaves took levels off the array tree, as expected, but the level
 count does not follow the leaf count step by step (clusters of 16 and of 20
-within 120 um kept 15 levels), and the repair behind the tree moves setup
+within 120 um kept 15 levels, and 288 leaves within 150 um made 16), and the repair behind the tree moves setup
 by a few tenths either way. Longer buffer spans and a looser skew bound gave
 no shorter tree; the skew bound does not bind at all. Aiming the register
 edges lower made every level slower.
