@@ -1070,6 +1070,13 @@ nets are left alone by every repair, because buffers that repair put on two
 of them could not stand in the strips, were legalized 150 to 300 um away,
 and left the pins driving 37 to 41 fF (route-23 and route-24).
 
+Thirteen spare-cell islands stand beside the logic that a later change is
+most likely to touch (see Spare cells). Each is an exclusive region about
+30 um square for a lane or 37 um for a control unit, at least 40 um from
+every SRAM, so none lies in a halo or a read capture strip. The islands of
+lanes 0 and 4 and of the interpolator stand at the east end of their guides,
+since the west end of the channel is full.
+
 The frame timer has a box of its own beside the root gates. Its low count,
 tick and two clock gates run in idle, and left to the placer it stood
 500 um west of the gates, where its clock branch and the wires of its low
@@ -1357,6 +1364,344 @@ the ``scan_en`` tree to the scan multiplexers is timed by the flow and by
 build, with the shift constraints and ``scan_en`` free, it reaches the 6,007
 scan selects 1.028 to 4.506 ns after the port at ss and 0.456 to 1.413 ns
 after it at ff, against the 40 ns shift period.
+
+The 76 spare flops (see Spare cells) are scan flops clocked behind gates,
+so the stitch takes them like any other register. Each clk_core chain
+carries 10 or 11 of them, and chain 7 none.
+
+Spare cells
+-----------
+
+After tape-out a change of function must be made in metal alone, so the
+block carries spare gates and flops that such a change can wire in. There
+are 566 of them, 2.0% of the 28,369 logic cells of the synthesized netlist
+(buffers and ties aside), in 13 islands beside the logic where a change is
+most likely. The plan is the table ``flow/spare_plan.tsv``, which both the
+flow script ``flow/spares.tcl`` and the spare check read. It names each
+island, the cells whose centre the island stands beside, the clock gate of
+its flops, the largest distance from that centre, and the count of each
+kind.
+
+Mix and count
+~~~~~~~~~~~~~
+
+The kinds are enough for a small change of logic: inverters, NAND2, NOR2,
+AOI21 and OAI21, MUX2, XOR2, buffers of two drives, and scan flops with an
+asynchronous reset. The flop is sky130_fd_sc_hd__sdfrtp_1, the scan twin of
+the dfrtp that the design's reset registers use, so a spare flop can take
+any register of the block, reset or not. We use the drive-2 gates so that
+a spare can drive a few hundred micrometres of new wire (see below).
+
+The control islands sit where releases 1.2 and 1.3 needed changes: the AXI
+slave and register file, the stream control with its lock detector, the
+output stage and the input capture with its FIFO. They get 56 cells with
+ten flops each. The islands of the eight MAC lanes with their history write
+queues, and the one of the interpolator with the sequencer and coefficient
+store, get 38 cells with four flops.
+
+.. list-table:: Spare cells of each island
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Control island
+     - Lane or interpolator island
+     - All 13 islands
+   * - inverter
+     - inv_2
+     - 10
+     - 6
+     - 94
+   * - NAND2
+     - nand2_2
+     - 8
+     - 6
+     - 86
+   * - NOR2
+     - nor2_2
+     - 8
+     - 6
+     - 86
+   * - AOI21
+     - a21oi_2
+     - 4
+     - 3
+     - 43
+   * - OAI21
+     - o21ai_2
+     - 4
+     - 3
+     - 43
+   * - MUX2
+     - mux2_2
+     - 4
+     - 3
+     - 43
+   * - XOR2
+     - xor2_2
+     - 4
+     - 3
+     - 43
+   * - buffer
+     - buf_2
+     - 2
+     - 2
+     - 26
+   * - buffer
+     - buf_8
+     - 2
+     - 2
+     - 26
+   * - scan flop with reset
+     - sdfrtp_1
+     - 10
+     - 4
+     - 76
+   * - all
+     -
+     - 56
+     - 38
+     - 566
+
+The count is 4 x 56 + 9 x 38 = 566 against 2% of 28,369, which is 567.
+The islands also hold 73 tie cells (sky130_fd_sc_hd__conb_1), which are not
+counted as spares.
+
+Islands
+~~~~~~~
+
+``flow/spares.tcl`` runs after the first global placement, ahead of the
+scan stitch. That placement leaves the pins out and runs without timing, so
+its units stood up to 460 um from where the full placement puts them. The
+script therefore fixes the pins from their table and places the cells once
+more with the full placement's options. It then takes the centre of each
+island's logic cells and searches outwards in 5 um steps for the nearest
+free square. The square is sized for the island's cells at a density of
+0.5 and must stay clear of every SRAM by 40 um, which covers the 5 um halo
+and the 30 um read capture strips along the pin edges, and of every guide
+of the floorplan. The square becomes an exclusive region with the island's
+cells as its group, so the later placement keeps them inside it and every
+other cell outside. No coordinate is written into the script.
+
+.. list-table:: Spare islands
+   :header-rows: 1
+
+   * - Island
+     - Logic (cell names)
+     - Clock gate of its flops
+     - Largest distance, um
+   * - config
+     - ``u_config/``
+     - configuration activity gate
+     - 100
+   * - control
+     - ``u_control/u_stream/``
+     - input gate
+     - 100
+   * - output
+     - ``u_output/``
+     - dither fill gate
+     - 200
+   * - input
+     - ``u_input/``
+     - input gate
+     - 100
+   * - interpolator
+     - ``u_array/u_interpolator/``, ``u_array/u_sequencer/``, ``u_coef/``
+     - coefficient gate
+     - 400
+   * - lane0 and lane4
+     - lane k and history write queue k
+     - array gate
+     - 400
+   * - lane1 to lane3, lane5 to lane7
+     - lane k and history write queue k
+     - array gate
+     - 150
+
+A lane and the write queue of its SRAM share one island, since both stand
+at that SRAM's mouth. The distance is measured from the centre of the
+island's cells to the centre of its logic's cells. Most islands stand
+within about 130 um of their logic. The west end of the channel is filled
+by the coefficient banks, the interpolator's guide and the long guides of
+lanes 0 and 4, so those three islands stand at the east end of their
+guides, about 330 to 380 um from their logic's centre. The output stage
+fills its own guide at the east end, and its island stands at the guide's
+west edge.
+
+The limits come from the wire that a change must drive. At 400 um of met1
+and met2 a new net carries about 70 fF (0.17 fF/um, the platform's wire
+figures) plus its pins. At ss with the long-life grade, nand2_2, inv_2,
+mux2_2 and buf_2 drive 80 fF with edges of 0.58 to 0.66 ns, inside the
+0.75 ns limit. The two-stage kinds (nor2_2, xor2_2, a21oi_2, o21ai_2) reach
+0.75 ns at about 40 fF on their rising edge, so on a net longer than about
+200 um they drive the island's buf_8 (0.22 ns at 80 fF), which drives the
+net.
+
+Ties, holding and clocking
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input is tied low through a conb_1 of its own island. Each tie
+cell serves at most 16 inputs and stands ahead of the cells that it serves,
+so a tie net stays within a few rows. The gates, the tie cells and the tie
+nets are dont_touch, so no repair resizes, buffers or removes them. Gate
+outputs are left open.
+
+The spare flops are not dont_touch, because the tree builder stops at a
+register that repair may not change. Instead each one is wired like a
+working register, so that no repair has a reason to touch it:
+
+- D is tied low and RESET_B high, through the island's tie cells.
+- CLK is on the leaf net of a clock gate that stays closed in idle. The
+  gate is the one of the island's own logic where that gate closes in idle,
+  and otherwise the input gate. The control island takes the input gate,
+  since every gate behind the control gate opens in idle (in the idle
+  window of ``make check-power`` on the placed netlist, the ratio loop's
+  gate passed 24 edges and the control gate itself 536).
+- SCE is on ``scan_en``, and the scan stitch puts each spare flop on the
+  chain of its clock by placement, with the other flops, so SCD is driven
+  and Q drives the next scan input.
+
+In functional mode ``scan_en`` is low, so a spare flop loads zero when its
+gate opens and nothing reads its Q. The equivalence proof holds
+``scan_en`` at 0 and finds the spare flops unobservable.
+
+Layers of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of sky130_fd_sc_hd stands on li1, so an open output has no
+contact to met1. A later metal-only change of this block may change mcon,
+met1, via, met2, via2, met3, via3 and the signal wires of met4. li1, every
+layer below it, and the power grid's met4 and met5 straps with their vias
+stay as built. The frozen table of such a change's sign-off configuration
+follows this rule.
+
+Under that rule every spare pin can be reached:
+
+- A connected pin (a tied input, or the flop's CLK, SCE, SCD and Q) keeps
+  the mcon that the router gives its net. A change cuts the met1 wire and
+  uses the same contact.
+- RESET_B of sdfrtp_1 has a met1 pin of its own.
+- An open output takes a new mcon on its li1 pin. The spare check finds
+  for each open output a spot where a 0.17 um contact with its met1 landing
+  (0.06 and 0.03 um of enclosure, at least 0.083 um2) fits 0.14 um clear of
+  the cell's own met1. The inner met1 straps of sdfrtp_1 leave no such spot
+  on D and SCE, which is one more reason why every flop input stays
+  connected.
+
+Using a spare
+~~~~~~~~~~~~~
+
+For a gate:
+
+1. Pick a free spare of the needed kind in the island next to the logic.
+   The spare check's report lists every spare with its island and the
+   point where its output takes a contact.
+2. Disconnect each input that the change uses from its tie net and connect
+   it to its new net. Inputs that the function does not use stay tied.
+3. Connect the output to the net that it must drive, and disconnect the
+   old driver's pin from that net.
+4. Route the changed nets on mcon to met4 only, with the new mcon on the
+   output's li1 pin.
+5. Run the spare check with the used spares listed (``make check-spares
+   SPARE_USED=FILE``), which then judges only the spares still free, and
+   the change's own sign-off with its frozen table.
+
+For a flop:
+
+1. Take a spare flop in the island next to the logic. Its clock is the
+   leaf of the gate in the island table, so it loads only while that gate
+   is open. If the new register must load in other cycles, put a spare
+   mux2_2 in front of D as a hold multiplexer, with Q on its other input.
+2. Move D from its tie net to the new data net. For a register with a
+   reset, move RESET_B from the tie net to the unit's reset net, otherwise
+   leave it tied high.
+3. Leave CLK, SCE and SCD as they are, and add the new loads of Q to its
+   chain net. The flop stays on its chain, so the scan shift still passes
+   through it.
+4. Route, check and sign off as for a gate. The equivalence proof of the
+   change then pairs the spare with the new register of the changed RTL.
+
+A register that must be clocked while its island's gate is closed cannot
+be made from these spares.
+
+The spare check
+~~~~~~~~~~~~~~~
+
+``make check-spares`` (``scripts/check_spares.py``) reads the latest
+layout DEF, the plan and the cell and SRAM LEFs. It lists every island with
+its cells, ties, position and distance, and compares the count of each
+kind with the plan. It fails in these cases:
+
+- A spare input is floating or not on a tie net of its own island, a
+  spare flop's RESET_B is not tied high, or a tie net leaves its island.
+- A spare output drives a net. A flop's Q may drive only scan inputs and
+  ``scan_out``, also through hold and repair buffers.
+- A spare flop's clock does not come from its island's clock gate.
+- A spare cell lies outside its island's region or within 40 um of an
+  SRAM, or an island stands farther from its logic than the plan allows.
+- A spare pin cannot be reached by a metal-only change. On a routed DEF a
+  connected li1 pin must have its contact in the routing.
+
+Spare flops may be resized by repair, so the check counts any drive of
+sdfrtp as the planned kind. ``make check-spares-fault`` takes one spare
+input off its tie net in a copy of the DEF and passes only when the check
+fails on exactly that pin. Both targets belong to ``make checks``.
+
+.. list-table:: Spare check on the placement of release 2.0 (commit 27bb105, ``make place``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Spares by kind against the plan
+     - 566 of 566 in 13 islands, with 73 tie cells
+   * - Distance from the logic's centre
+     - 8.4 to 14.2 um (config, control, input), 157.4 um (output), 103.1
+       to 129.4 um (lanes 1 to 3 and 5 to 7), 332.3 to 375.2 um
+       (interpolator, lanes 0 and 4)
+   * - Inputs tied, outputs open
+     - 1,115 tied inputs, 490 open outputs, 76 chain outputs
+   * - Reach of the 1,909 spare pins
+     - 490 open outputs at a new mcon, 76 RESET_B at their met1 pin, 1,343
+       connected pins at the contact of their net once routed
+   * - Fault copy with ``spare_config_0/A`` floating
+     - check fails on that pin alone
+
+The same commit was taken through ``make route``, and the checks below ran
+on that layout. The clock figures are the flow's own estimates at global
+routing, not the sign-off's, and no sign-off run was made of this layout.
+
+.. list-table:: Spares in the layout of commit 27bb105
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Spare check on the routed DEF
+     - pass, with all 1,300 connected li1 pins on a routed contact
+   * - Scan shift (``make check-scan``, routed netlist)
+     - 8 chains, 6,083 flops, 1,752 bits through each
+   * - Flops behind a clock gate (``make check-gating``)
+     - 6,048 of 6,083 (99.4%)
+   * - Idle and full load (``make check-power``, routed, tt parasitics)
+     - 0.680 and 5.055 mW, 13.5%. The spares draw 0.003 uW in idle
+       (leakage alone) and 16.7 uW at full load
+   * - Spare clock pins at global routing
+     - at most 57 ps at tt and 85 ps at ss
+   * - Port skew of clk_core after the port-skew step, ss
+     - 724 registers from -0.148 to +0.141 ns of the mean
+   * - Equivalence after global placement, early sign-off, flow and
+       floorplan checks (``make ci-flow``, ``make ci-equiv``)
+     - pass
+
+One fault of this layout is open. The clock-tree stage moved the register
+``u_history/gen_sram[0].u_queue/entries[3][18]`` from x = 1,100 um, 5 um
+east of the even coefficient bank, to the east end of its row at
+x = 3,265 um, and resized it. Its leaf net then drives 2.2 mm of wire, and
+six clock pins exceed the limits (0.63 ns at tt on the moved register,
+0.18 ns on the other five). The same build with an empty plan resized that
+register in place, so the islands change the stage's outcome, but the move
+is not one of the placement's legalizations, whose largest displacement in
+that stage was 148 um. The cause has not been found.
 
 Power
 -----
