@@ -1394,10 +1394,16 @@ a spare can drive a few hundred micrometres of new wire (see below).
 
 The control islands sit where releases 1.2 and 1.3 needed changes: the AXI
 slave and register file, the stream control with its lock detector, the
-output stage and the input capture with its FIFO. They get 56 cells with
-ten flops each. The islands of the eight MAC lanes with their history write
+output stage and the input capture with its FIFO. They get 65 cells with
+19 flops each. The islands of the eight MAC lanes with their history write
 queues, and the one of the interpolator with the sequencer and coefficient
-store, get 38 cells with four flops.
+store, get 34 gates and no flop. With four flops in each of those nine
+islands on the array and coefficient gates, the tree builder took the
+array tree from 16 to 21 and 22 levels to reach them, and the mean clk_core
+arrival at ss rose by 0.57 ns at the clock-tree stage (4.441 against
+3.876 ns, ``make clock-tree-report``), so their 36 flops moved to the
+control islands. A change in a lane that needs a register takes a flop
+from the nearest control island, or one of the lane's own registers.
 
 .. list-table:: Spare cells of each island
    :header-rows: 1
@@ -1454,16 +1460,16 @@ store, get 38 cells with four flops.
      - 26
    * - scan flop with reset
      - sdfrtp_1
-     - 10
-     - 4
+     - 19
+     - 0
      - 76
    * - all
      -
-     - 56
-     - 38
+     - 65
+     - 34
      - 566
 
-The count is 4 x 56 + 9 x 38 = 566 against 2% of 28,369, which is 567.
+The count is 4 x 65 + 9 x 34 = 566 against 2% of 28,369, which is 567.
 The islands also hold 73 tie cells (sky130_fd_sc_hd__conb_1), which are not
 counted as spares.
 
@@ -1508,15 +1514,15 @@ other cell outside. No coordinate is written into the script.
      - 100
    * - interpolator
      - ``u_array/u_interpolator/``, ``u_array/u_sequencer/``, ``u_coef/``
-     - coefficient gate
+     - none (no flops)
      - 400
    * - lane0 and lane4
      - lane k and history write queue k
-     - array gate
+     - none (no flops)
      - 400
    * - lane1 to lane3, lane5 to lane7
      - lane k and history write queue k
-     - array gate
+     - none (no flops)
      - 150
 
 A lane and the write queue of its SRAM share one island, since both stand
