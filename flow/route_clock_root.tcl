@@ -23,8 +23,9 @@ if {[llength $ruled] < 3} { utl::error FLW 982 "only [llength $ruled] nets of th
 
 # Grid and distances
 # A stack stands on a met2 track inside the li1 pin, with its mcon fully on
-# li1, and its via2 on the nearest met3 track at most half a met3 pitch
-# away. Two stacks of different nets keep the rule's met3 pitch (width plus
+# li1, and its via2 on the nearest usable met3 track at most one met3
+# pitch away, which keeps the met2 between them well inside a pin access.
+# Two stacks of different nets keep the rule's met3 pitch (width plus
 # spacing) in x or in y, so the rule's wires can leave both.
 set li1 [$tech findLayer li1]
 set met3 [$tech findLayer met3]
@@ -33,9 +34,54 @@ set met3_y [[$block findTrackGrid $met3] getGridY]
 foreach box [[$tech findVia L1M1_PR] getBoxes] {
   if {[$box getTechLayer] eq $li1} { set half_cut [expr {[$box getDX] / 2}] }
 }
-set reach [expr {[$met3 getPitchY] / 2}]
+set reach [$met3 getPitchY]
 foreach layer_rule [$rule getLayerRules] {
-  if {[$layer_rule getLayer] eq $met3} { set pitch [expr {[$layer_rule getWidth] + [$layer_rule getSpacing]}] }
+  if {[$layer_rule getLayer] eq $met3} {
+    set half_width [expr {[$layer_rule getWidth] / 2}]
+    set spacing [$layer_rule getSpacing]
+    set pitch [expr {[$layer_rule getWidth] + $spacing}]
+  }
+}
+
+# Grid metal on met3
+# A pin under a met4 strap sits beside the strap's via stacks at the rails.
+# A stack whose met3 track runs within the rule's spacing of such a via pad
+# has no way out at the rule's width, and the router then drops it and
+# reaches the pin by met2 from a lower track (clock_small0_17967/A, 1.19 um).
+# So the rule wire's first pitch on either side of a stack must clear every
+# met3 shape of the supply nets, kept here in 10 um bins.
+set bin 10000
+set grid_metal [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+      foreach shape $shapes {
+        if {[$shape getTechLayer] ne $met3} continue
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+          for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+            dict lappend grid_metal "$i $j" $box
+          }
+        }
+      }
+    }
+  }
+}
+
+proc clear_of_grid {x_low y_low x_high y_high} {
+  upvar grid_metal grid_metal bin bin
+  for {set i [expr {$x_low / $bin}]} {$i <= $x_high / $bin} {incr i} {
+    for {set j [expr {$y_low / $bin}]} {$j <= $y_high / $bin} {incr j} {
+      if {![dict exists $grid_metal "$i $j"]} continue
+      foreach box [dict get $grid_metal "$i $j"] {
+        lassign $box left bottom right top
+        if {$left < $x_high && $right > $x_low && $bottom < $y_high && $top > $y_low} { return 0 }
+      }
+    }
+  }
+  return 1
 }
 
 # Pins of the root nets, inputs first
@@ -60,6 +106,7 @@ foreach direction {isInputSignal isOutputSignal} {
 
 # Stack places
 set taken {}
+set hemmed 0
 set stacks [dict create]
 set without {}
 foreach iterm $pins {
@@ -84,6 +131,13 @@ foreach iterm $pins {
           if {$other ne $net && abs($other_x - $x) < $pitch && abs($other_y - $y) < $pitch} { set clear 0 }
         }
         if {!$clear} continue
+        set reach_low [expr {$y - $half_width - $spacing}]
+        set reach_high [expr {$y + $half_width + $spacing}]
+        if {![clear_of_grid [expr {$x - $pitch - $spacing}] $reach_low [expr {$x + $half_width + $spacing}] $reach_high]
+            && ![clear_of_grid [expr {$x - $half_width - $spacing}] $reach_low [expr {$x + $pitch + $spacing}] $reach_high]} {
+          incr hemmed
+          continue
+        }
         set cost [expr {abs($y - $pin_y)}]
         if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $x $pin_y $y] }
       }
@@ -113,7 +167,8 @@ dict for {net places} $stacks {
   }
   $encoder end
 }
-utl::info FLW 983 "via stacks on [llength $taken] of [llength $pins] pins of [dict size $stacks] root clock nets"
+utl::info FLW 983 "via stacks on [llength $taken] of [llength $pins] pins of [dict size $stacks] root clock nets,\
+  $hemmed track places passed over beside grid metal"
 if {[llength $without]} {
   utl::warn FLW 984 "no clear met3 track over [llength $without] pins, left to the router: $without"
 }
