@@ -177,3 +177,95 @@ placed on pins of different root nets only, so a stack can still crowd a
 port-skew net or a signal net. The router then routes round it, and the
 report is what catches it. The route-stage hold above is still to be won
 back.
+
+Pin access on the integrated placement
+--------------------------------------
+
+On the placement with the spare islands and the 120 um tree clusters, the
+same flow left one root-net fault, although the hook placed stacks on all
+58 root-net pins::
+
+    FAIL clock_small0_17968: single-width piece of 1.19 um on met2 at (480.010, 1184.135), over the 1.0 um of a pin access
+
+The sink, the A pin of ``clock_small0_17967``, lies under a VSS strap on
+met4 (x 478.52 to 480.12 um), and the strap's via stack at the rail puts a
+met3 pad at y 1185.755 to 1186.085 um. The hook chose the met3 track at
+1184.90 um, right over the pin. A rule wire there stands 0.555 um from
+that pad, and met4 above is the strap, so the stack had no way out at the
+rule's width. The router dropped it, reached the pin at 1184.73 um and ran
+met2 down to the track at 1183.54 um. A scratch route from the global-route
+database reproduced this line for line.
+
+The hook now collects the met3 shapes of the supply nets and takes a stack
+place only where the rule wire's first pitch on at least one side clears
+them by the rule's spacing. It may go up to one met3 pitch from the pin for
+that. Here it took the track at 1184.22 um (0.46 um of met2 in the stack),
+and the router kept it. The hook logs how many places it passed over (29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (integrated placement, ``make route`` and ``make final``)
+     - Before
+     - After
+   * - Clock-route faults, root nets
+     - 1
+     - 0
+   * - Clock-route faults, port-skew nets
+     - 0
+     - 4 (one place, below)
+   * - Longest single-width run of ``clock_small0_17968``
+     - 1.19 um
+     - 0.46 um
+   * - Rule wire written as TAPER; pieces widened, left narrow
+     - 22 um; 9, 3
+     - 21 um; 10, 0
+   * - Detailed-route violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Routed repair's own figures, setup and hold
+     - +0.31, +0.08 ns
+     - +0.32, +0.08 ns
+   * - ``make stage-timing`` on the route stage, setup at ss and hold at ff
+     - +0.16, +0.13 ns
+     - -0.89, +0.14 ns
+
+``make clock-route-fault`` flagged all its drawn faults on the new layout.
+
+The new port-skew fault is one place::
+
+    FAIL port_skew_24839: met3 spacing 0.407 um to net net3759 at (1816.515, 1055.352), rule 0.60 um
+
+It is a via landing of ``port_skew_24839`` at (1815.85, 1055.02) um,
+corner to corner with the end of a met3 wire of ``net3759``. The router's
+check does not count corner spacing. We tightened the check in
+``flow/clock_widen.tcl`` (a patch the full rule spacing wide, and a patch
+on one-point paths too) and ran the route again. The fault stayed, so the
+router itself drew it, and the widening then left 5 pieces narrow instead
+of 0. That change was not kept.
+
+The stage-timing setup of -0.89 ns is on scan-enable pins (``SCE`` of
+``u_control/u_stream/first_frame[*]`` and of the input FIFO) with
+``scan_en`` free at the functional period, estimated from placement. The
+routed repair holds ``scan_en`` at 0 and did not touch these paths, and on
+this run it left ``rebuffer23158/X`` at a 0.65 ns edge. Sign-off times
+that tree in shift mode only. We did not trace which repair move made the
+difference from the earlier run.
+
+The root nets still run as a staircase. ``clock_small0_17968`` has 32
+single-cut via3 over its 426 um of met3 and 239 um of met4. The supply
+straps on met4 alternate VSS and VDD, and each puts a met3 pad at its own
+rail, 2.72 um apart. The gap between the pads is 2.39 um, and a rule wire
+needs 1.8 um of it, so its centre must lie within 0.295 um of the row's
+middle line. The met3 tracks sit 0.34 um off it, so no track passes both
+kinds of strap, and the wire changes track at each strap by a hop on met4.
+The vias add about 110 ohm to about 50 ohm of metal, which is a few
+picoseconds on this net's load, and its average current is a few
+microamperes. We left it as it is, since a mend needs off-track routing or
+a change of the grid's pads.
+
+Not checked on this placement: sign-off, clock-network transitions, port
+skew and the kit's DRC. The other integrated placement (without the tree
+change) was not run again, because its build was no longer at hand. The
+runs here used NUM_CORES=4, and the confirming run at the committed
+setting was not made.
