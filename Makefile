@@ -33,7 +33,8 @@ PLACE_HOOKS := flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tsv flow/pin
 CTS_HOOKS := flow/config_cts.mk flow/clock_entry.tcl flow/post_cts.tcl tools/tools.mk
 GLOBAL_ROUTE_HOOKS := flow/config_route.mk flow/global_route.tcl flow/fastroute.tcl flow/grade/clock_rule.tcl \
   flow/global_route_repair.tcl flow/port_skew.tcl tools/layout_commands.tcl
-ROUTE_HOOKS := flow/config_eco.mk flow/route_clock_root.tcl flow/eco.tcl flow/clock_widen.tcl tools/layout_commands.tcl
+ROUTE_HOOKS := flow/config_eco.mk flow/route_clock_root.tcl flow/eco.tcl flow/clock_clearance.tcl flow/clock_widen.tcl \
+  tools/layout_commands.tcl
 FINAL_HOOKS := flow/config_final.mk flow/gds_tech.py flow/gds_pins.py
 FINAL := $(STAGES)/final
 

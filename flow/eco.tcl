@@ -40,5 +40,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 unset_case_analysis [get_ports scan_en]
 
-# Root clock wires at the rule's width, after the last routing
+# Other nets moved off the root rule's spacing, then the root clock wires
+# at the rule's width, after the last routing
+source $::env(CLOCK_CLEARANCE_TCL)
 source $::env(CLOCK_WIDEN_TCL)
