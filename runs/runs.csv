@@ -57,3 +57,8 @@ reset-eco-1,2026-12-22,reset_eco,0.022,0.00,0.135,,0,493318,functional ECO of re
 reset-eco-2,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,core reset from an early branch (net8997): setup back to +0.565 ns; electrical failed with 0.836 ns at ss behind an o21ai_0 that drove a lock gate 33 um away; frozen 5 of 5 (2026-12-22_release_1_3_reset_eco.rst)
 reset-eco-3,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,lock gates beside their drivers, placed where met1 is free at a pin: timing and electrical pass; frozen 5 of 5 with 7 cells added and none moved; equivalence with the patched RTL passes (2026-12-22_release_1_3_reset_eco.rst)
 release-1.3,2026-12-22,reset_eco,0.565,0.00,0.135,,0,493318,fresh clone of b4d8e26 with empty build: 1.1's routed DEF and 1.2's ECO rebuilt to their hashes and the reset ECO's DEF equal to reset-eco-3; SIGNOFF PASS asrc_reset_eco (31 checks; frozen 7 cells added and none moved; 3 faults caught); reset bench passes on RTL and both netlists; make signoff exit 0 with idle power 13.4%; 354 pins equal to release 1.0's table; --release: SIGNOFF PASS (32 checks) (2026-12-22_release_1_3_reset_eco.rst)
+baseline-2.0,2026-12-22,final,0.249,0.00,0.135,,0,,one-pass flow of release 2.0's RTL without spares and with 1.3's routing hooks; port skew 0.310 ns; clock-route report 19 faults (2026-12-22_release_2_0.rst)
+int-2,2026-12-22,final,0.366,0.00,0.129,,0,,spares with 36 flops in the lane and interpolator islands and clusters within 120 um; clk_core insertion 4.58 ns at ss (2026-12-22_release_2_0.rst)
+int-3,2026-12-22,final,0.503,0.00,0.127,,0,,spare flops in the control islands: insertion 3.884 ns; electrical failed with 0.869 ns at ss on cfg_rready's repeater net; clock-route report 2 faults (2026-12-22_release_2_0.rst)
+int-5,2026-12-22,final,0.658,0.00,0.127,,0,,routed repair's slew margin 25% and root-net stacks clear of the grid's pads: electrical passes; clock-route report 2 faults (trunk against net10884 at 0.545 um) (2026-12-22_release_2_0.rst)
+int-6,2026-12-22,final,0.658,0.00,0.127,,0,492880,net10884 routed again off the trunk's rule spacing by flow/clock_clearance.tcl: clock-route report 0 faults; routed DEF equal to the release build's (2026-12-22_release_2_0.rst)
