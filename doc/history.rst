@@ -34,9 +34,9 @@ base-layer tape-out.
      - functional ECO of 1.2, reset patch
      - ``SIGNOFF PASS asrc_reset_eco: 31 passed``, signed off
    * - 2.0
-     - FIGURE(commit of the release build of 2.0)
+     - ee908ae
      - one-pass build from ``rtl/`` with spare cells
-     - FIGURE(sign-off verdict of the release build of 2.0)
+     - ``SIGNOFF PASS asrc: 29 passed``, signed off
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -267,13 +267,12 @@ of ``rtl/``. There is no ECO stage. The routing stage itself puts every
 root clock net on met3 and met4 at double width and spacing, where 1.2
 needed a metal ECO, and keeps the met3 track over every root-net sink pin
 free for its root net. With the patch in ``rtl/``, synthesis maps the lock
-count without the tied ``RESET_B`` of 1.3 (FIGURE(lock-count cells in the
-netlist of 2.0)). Spare-cell islands are placed by the flow from the plan in
+count without the tied ``RESET_B`` of 1.3 (five dfxtp_1 with the clear in front of D, and no tie cell). Spare-cell islands are placed by the flow from the plan in
 *Fulda-ASRC specification*, Spare cells. Every base layer is new. The
 outline, the pins and the ports are those of release 1.0, and the function
 at the ports is that of 1.3.
 
-.. list-table:: Release 1.3 (release build of b4d8e26) and 2.0 (FIGURE(release build of 2.0: commit))
+.. list-table:: Release 1.3 (release build of b4d8e26) and 2.0 (release build of ee908ae)
    :header-rows: 1
 
    * - Figure
@@ -281,37 +280,37 @@ at the ports is that of 1.3.
      - Release 2.0
    * - Setup at ss, hold at ff, shift
      - +0.565, +0.135, +4.565 ns
-     - FIGURE(setup at ss, hold at ff, shift setup, ns)
+     - +0.658, +0.127, +5.101 ns
    * - Port skew at ss, clock pins at tt
      - 0.187 ns, 127.5 ps
-     - FIGURE(port skew at ss, ns; slowest clock pin at tt, ps)
+     - 0.250 ns, 129.2 ps
    * - Clock insertion and global skew at ss
      - 3.77 ns, 3.87 ns
-     - FIGURE(insertion and global skew at ss, ns)
+     - 3.885 ns, 3.663 ns
    * - Slowest clock-network pin at ss
      - 0.357 ns
-     - FIGURE(slowest clock-network pin at ss, ns; pins over 0.40 ns)
+     - 0 of 8,085 pins over 0.40 ns at ss, tt and ff (the check of 2.0 prints no slowest pin)
    * - Clock-route report
      - 18 root and 8 port-skew nets, 0 faults
-     - FIGURE(root and port-skew nets, faults)
+     - 18 root and 8 port-skew nets, 0 faults
    * - Longest single-width pin-access piece of a root net
      - 0.95 um of met2 (clk_ain entry)
-     - FIGURE(longest pin-access piece, um and layer)
+     - 0.73 um of met2 (``clock_free`` at a port-skew delay cell); the clk_ain entry 0.10 um
    * - Idle standard-cell power, of full load
      - 13.4% (0.692 / 5.167 mW)
-     - FIGURE(idle power, percent and mW, spares in)
+     - 14.3% (0.682 / 4.773 mW), over the 13% aim
    * - Flops behind clock gates
      - 99.4%
-     - FIGURE(gated flops, percent)
+     - 99.4% (6,048 of 6,083)
    * - Static IR drop, VDD and VSS
      - 0.193%, 0.191%
-     - FIGURE(IR drop, VDD and VSS)
+     - 0.193%, 0.190%
    * - Synthesized cells, buffers and ties aside
      - 28,369
-     - FIGURE(synthesized cells)
+     - 28,369
    * - Spare cells
      - none
-     - FIGURE(spare cells and islands)
+     - 566 in 13 islands, 73 tie cells
    * - Pins against release 1.0's table
      - 354 of 354
      - FIGURE(pins equal, of 354)
@@ -320,7 +319,7 @@ at the ports is that of 1.3.
      - FIGURE(arcs moved at ss, tt and ff, from make handoff-compare)
    * - DRC, LVS, antennas
      - 0, clean, 0
-     - FIGURE(DRC, LVS, antennas)
+     - 0, clean, 0
 
 The closure of 2.0, with the spare plan as built and the attempts that
-failed, is in FIGURE(title of the run record of release 2.0).
+failed, is in *Release 2.0: one-pass base-layer build with spare-cell islands*.
