@@ -14,7 +14,7 @@ idle and backpressure runs, passed on the RTL in the sign-off's bench check
 of release 1.0's build (commit 4bc1f8a, route-36), and in its gate-level
 check (24 items) on the synthesized netlist and on the routed netlist of
 that build. Release 2.0 changes no function, so those runs must pass on its
-build too (FIGURE(bench and gate-level check of the release build of 2.0)).
+build too (release build of ee908ae: bench 16 of 16 items and gate-level check 24 of 24 items passed).
 Where a run covers only part of a case, the row says which part.
 
 .. list-table::
@@ -314,8 +314,7 @@ routed netlist of the reset ECO (``make check-reset-bench``). From release
 2.0 the patch is part of ``rtl/``, and the same runs and the three faults
 (``ready_reset_cfg_only``, ``ready_reset_core_only``,
 ``lock_count_async``) apply to ``rtl/`` and its netlists
-(FIGURE(reset bench on the RTL, synthesized and routed netlists of 2.0; the
-three faults caught)).
+(release build of ee908ae: ``make check-reset-bench`` passed, 6 runs on 3 designs; the sign-off's faults check caught 3 of 3).
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +428,10 @@ recorded.
        is clocked from a leaf behind a clock gate that is closed in idle,
        held in its island by a region, with D and ``RESET_B`` tied. The tree
        must still meet its limits with the added sinks.
-     - the spare check (FIGURE(spare check of the release build of 2.0:
-       islands, spare flops, result)); ``make check-scan`` through every
-       chain (FIGURE(chains and flops per chain with spares)); ``make
-       check-gating`` (FIGURE(gated flops, percent)); ``make check-power``
-       with the spares in (FIGURE(idle power, percent of full load))
+     - the spare check (release build of ee908ae: 13 islands, 76 spare flops in the four control islands, 0 faults); ``make check-scan`` through every
+       chain (8 chains, 826 flops on chains 0 to 2 and 4 to 6, 854 on chain 3, 273 on chain 7, 1,752 bits through each); ``make
+       check-gating`` (99.4%, 6,048 of 6,083 on the routed netlist); ``make check-power``
+       with the spares in (14.3%, 0.682 against 4.773 mW: inside the 15% limit, over the 13% aim)
    * - R12
      - Folding ``eco/reset.patch`` into ``rtl/`` breaks the lock and CI
        unless it lands whole. CI would apply the patch to files that already
@@ -446,8 +444,8 @@ recorded.
      - ``signoff lock`` before the fold: ``LOCK FAIL``, 4 of 43 locked
        files changed (``asrc.sv``, ``asrc_axi_slave.sv``,
        ``asrc_config.sv``, ``asrc_stream_control.sv``); after it:
-       FIGURE(lock check after the fold, items passed); CI on the first
-       landing: FIGURE(CI result and time on commit 9415658)
+       ``LOCK PASS``; CI on the first
+       landing: ``.ci/run`` passed in a fresh clone with an empty HOME on 3ada63e, which holds the fold, in 9 min 27 s; it was not run on 9415658 alone
    * - R13
      - Every sky130hd signal pin is on li1, so an open spare output has no
        mcon. A later metal-only change whose frozen layers include mcon
@@ -458,7 +456,7 @@ recorded.
        (*Fulda-ASRC specification*, Spare cells). A later ECO's frozen
        table follows it.
      - the spare check's reach layer for every spare pin
-       (FIGURE(spare pins by reach layer, and pins out of reach))
+       (release build of ee908ae: 490 open outputs at a new mcon, 1,419 pins at met1, none out of reach)
    * - R14
      - Pin access of root clock nets is fixed at one cell. In 1.3 the
        clk_ain synchronizers' halfway ``clkbuf_16`` is reached by 0.95 um of
@@ -471,7 +469,7 @@ recorded.
        blocked for other nets).
      - ``make clock-route-report`` at 0 faults with each root net's longest
        single-width pin-access piece against 1.3's
-       (FIGURE(clock-route faults; longest pin-access piece, um))
+       (release build of ee908ae: 0 faults on 18 root and 8 port-skew nets; longest piece 0.73 um of met2 on ``clock_free``, the clk_ain entry 0.10 um against 0.95 um in 1.3)
    * - Spare plan
      - A logic fix after a base-layer tape-out (one more term in a ready
        condition, as in 1.3) finds no spare gate. 1.3's reset ECO had to put
@@ -484,8 +482,7 @@ recorded.
        logic cells), tie cells, distances and the use of a spare are in
        *Fulda-ASRC specification*, Spare cells.
      - the spare check, with a copy that has a floating spare input, which
-       it must refuse (FIGURE(spare check: islands, cells by kind against
-       the plan, fault copy refused)); the layout picture with the islands
+       it must refuse (release build of ee908ae: 13 islands, 566 of 566 cells by kind as planned, the copy with ``spare_config_0/A`` floating refused); the layout picture with the islands
    * - One-pass flow
      - Release 1.3 is made in three passes, and only the metal ECO of 1.2
        puts the root clock nets at double width and spacing. Built from
@@ -497,7 +494,6 @@ recorded.
        and the last violations are fixed by the flow's scripted repair on
        the routed database.
      - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
-       (FIGURE(sign-off verdict and time of the release build of 2.0));
-       ``make clock-route-report`` on its layout (FIGURE(root and port-skew
-       nets, faults)); ``make handoff``, 354 of 354 pins as in release
+       (``SIGNOFF PASS asrc: 29 passed``, about 50 minutes for the sign-off run and 73 for it with the project checks, after a 13-minute build);
+       ``make clock-route-report`` on its layout (18 root and 8 port-skew nets, 0 faults); ``make handoff``, 354 of 354 pins as in release
        1.0's table (FIGURE(pins equal, of 354))

@@ -12,13 +12,11 @@ specification*.
 Release 2.0 changes no function. What is described here is the function of
 release 1.3, which ``rtl/`` now holds with the reset patch of 1.3 folded in,
 and the port trace of every bench run on 2.0's RTL must equal that of
-release 1.0's RTL (FIGURE(port-trace check of the release build of 2.0,
-runs identical of 12)).
+release 1.0's RTL (release build of ee908ae: 12 of 12 runs identical).
 
 Bench runs are named by their plusargs (``test=NAME``). Every run named
 here passed on the RTL and, in the sign-off's gate-level check, on the
-synthesized and routed netlists (route-21 first, and FIGURE(gate-level
-check of the release build of 2.0, items passed)). The runs whose names
+synthesized and routed netlists (route-21 first, and the release build of ee908ae, 24 of 24 items). The runs whose names
 begin with ``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``),
 which the sign-off runs on the RTL only.
 
