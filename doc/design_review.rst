@@ -496,4 +496,4 @@ recorded.
      - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
        (``SIGNOFF PASS asrc: 29 passed``, about 50 minutes for the sign-off run and 73 for it with the project checks, after a 13-minute build);
        ``make clock-route-report`` on its layout (18 root and 8 port-skew nets, 0 faults); ``make handoff``, 354 of 354 pins as in release
-       1.0's table (FIGURE(pins equal, of 354))
+       1.0's table (release build of ee908ae: 354 of 354)

@@ -313,10 +313,10 @@ at the ports is that of 1.3.
      - 566 in 13 islands, 73 tie cells
    * - Pins against release 1.0's table
      - 354 of 354
-     - FIGURE(pins equal, of 354)
+     - 354 of 354
    * - Liberty arcs moved against 1.3 by 10 ps or more
      - 
-     - FIGURE(arcs moved at ss, tt and ff, from make handoff-compare)
+     - 1,379, 1,348 and 1,326 of 1,397 at ss, tt and ff; largest on the clk_ain data ports (``ain_data[0]`` hold 0.705 to 2.120 ns at ss) and the clk_ain period arc
    * - DRC, LVS, antennas
      - 0, clean, 0
      - 0, clean, 0

@@ -9,19 +9,18 @@ behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
 The figures in this note come from the release build of 2.0
-(FIGURE(commit of the release build of 2.0)), a fresh clone of that commit
+(commit ee908ae), a fresh clone of that commit
 built from an empty build folder, and from the hand-off views that it
 wrote. Release 2.0 builds the function of release 1.3 in one pass from its
 RTL, with spare cells, so every layer of the layout is new while the
 outline, pins and ports stay those of release 1.0. The sign-off of 2.0
-FIGURE(sign-off verdict of the release build of 2.0). Idle power of the
-standard cells is FIGURE(idle power, percent of full load, spares in)
-against 15%, and the clock-route report finds FIGURE(clock-route faults on
-the root and port-skew nets) in the width or the spacing of the root clock
+ended ``SIGNOFF PASS asrc: 29 passed``, and every project check passed. Idle power of the
+standard cells is 14.3% of full load (0.682 against 4.773 mW, spares in)
+against 15%, and the clock-route report finds 0 faults on the 18 root and 8 port-skew nets in the width or the spacing of the root clock
 nets and the port-skew nets. The sign-off's electrical check does not hold
 the clock trees to the grade's 0.40 ns, so the project's own check of
 clock-network transitions stands in for it. That check finds
-FIGURE(clock-network pins over 0.40 ns, of all, at ss, tt and ff). The
+0 of 8,085 clock-network pins over 0.40 ns at ss, tt and ff. The
 tables that scripts write name the run they were written from, and a later
 run replaces them.
 
@@ -35,12 +34,10 @@ Chip integration sees these changes:
   takes the whole GDS of 2.0. No mask of 1.3 can be kept.
 * The pins and ports are unchanged. The abstract has the 354 signal pins
   of release 1.0's table in the same layer, shape and place
-  (FIGURE(make handoff-check on the release build of 2.0: pins equal, of
-  354)), the supply pins at the same strap ends and the same blockages.
+  (``make handoff`` on the release build of 2.0: 354 of 354 pins equal), the supply pins at the same strap ends and the same blockages.
 * The function at the ports is that of release 1.3, including the reset
   behaviour of the AXI port, and every bench run of the testbench gives the
-  same trace at every port as on release 1.0's RTL (FIGURE(port-trace check
-  of the release build of 2.0, runs identical of 12)).
+  same trace at every port as on release 1.0's RTL (release build of 2.0: 12 of 12 runs identical).
 * The clock trees, the placement and the routing are new, so the timing
   models, parasitics and netlists are new too. The chip must time 2.0 again
   with its own views. The table below lists the arcs of the Liberty models
@@ -71,16 +68,2340 @@ at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
 
 .. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
 
-FIGURE(table of the Liberty arcs of the release build of 2.0 that moved
-against release 1.3, written by make handoff-compare with DOC set)
+.. list-table:: Liberty arcs of the release build of 2.0 (commit ee908ae) against release 1.3 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Related pin
+     - Arc
+     - Moved, of arcs
+     - Moved most
+     - Release 1.3
+     - Release 2.0
+     - Change
+   * - ss_100C_1v60
+     - ``ain_chan``
+     - ``clk_ain``
+     - hold, min
+     - 8 of 8
+     - ``ain_chan[1] rise``
+     - 1.050
+     - 1.980
+     - +0.930
+   * - ss_100C_1v60
+     - ``ain_chan``
+     - ``clk_ain``
+     - setup, max
+     - 8 of 8
+     - ``ain_chan[1] rise``
+     - -0.387
+     - -1.310
+     - -0.923
+   * - ss_100C_1v60
+     - ``ain_data``
+     - ``clk_ain``
+     - hold, min
+     - 48 of 48
+     - ``ain_data[0] rise``
+     - 0.705
+     - 2.120
+     - +1.414
+   * - ss_100C_1v60
+     - ``ain_data``
+     - ``clk_ain``
+     - setup, max
+     - 48 of 48
+     - ``ain_data[0] rise``
+     - 0.028
+     - -1.481
+     - -1.509
+   * - ss_100C_1v60
+     - ``ain_valid``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``ain_valid fall``
+     - 1.360
+     - 1.679
+     - +0.320
+   * - ss_100C_1v60
+     - ``ain_valid``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``ain_valid fall``
+     - 3.672
+     - 3.255
+     - -0.417
+   * - ss_100C_1v60
+     - ``cfg_araddr``
+     - ``clk_core``
+     - hold, min
+     - 22 of 22
+     - ``cfg_araddr[10] fall``
+     - -0.224
+     - 0.758
+     - +0.982
+   * - ss_100C_1v60
+     - ``cfg_araddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_araddr[8] rise``
+     - 7.017
+     - 5.486
+     - -1.532
+   * - ss_100C_1v60
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_arready rise``
+     - 5.091
+     - 5.293
+     - +0.202
+   * - ss_100C_1v60
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_arready rise``
+     - 5.089
+     - 5.289
+     - +0.200
+   * - ss_100C_1v60
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.682
+     - -0.047
+     - -0.729
+   * - ss_100C_1v60
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_arvalid rise``
+     - 0.832
+     - 1.067
+     - +0.234
+   * - ss_100C_1v60
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - hold, min
+     - 21 of 22
+     - ``cfg_awaddr[6] fall``
+     - 0.241
+     - 1.201
+     - +0.960
+   * - ss_100C_1v60
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_awaddr[8] rise``
+     - 7.066
+     - 5.455
+     - -1.611
+   * - ss_100C_1v60
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_awready fall``
+     - 5.921
+     - 5.983
+     - +0.062
+   * - ss_100C_1v60
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_awready fall``
+     - 5.920
+     - 5.982
+     - +0.062
+   * - ss_100C_1v60
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 0.817
+     - 0.678
+     - -0.139
+   * - ss_100C_1v60
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_awvalid rise``
+     - 0.923
+     - 1.520
+     - +0.597
+   * - ss_100C_1v60
+     - ``cfg_bready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.482
+     - 1.663
+     - +1.181
+   * - ss_100C_1v60
+     - ``cfg_bready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.889
+     - -0.478
+     - -1.367
+   * - ss_100C_1v60
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 4.969
+     - 5.011
+     - +0.043
+   * - ss_100C_1v60
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 4.964
+     - 5.008
+     - +0.043
+   * - ss_100C_1v60
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 5.168
+     - 4.972
+     - -0.196
+   * - ss_100C_1v60
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 5.165
+     - 4.970
+     - -0.196
+   * - ss_100C_1v60
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, max
+     - 63 of 64
+     - ``cfg_rdata[7] rise``
+     - 6.303
+     - 4.685
+     - -1.619
+   * - ss_100C_1v60
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, min
+     - 63 of 64
+     - ``cfg_rdata[7] rise``
+     - 6.302
+     - 4.683
+     - -1.619
+   * - ss_100C_1v60
+     - ``cfg_rready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_rready rise``
+     - 0.568
+     - -0.100
+     - -0.668
+   * - ss_100C_1v60
+     - ``cfg_rready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_rready rise``
+     - 0.781
+     - 1.610
+     - +0.829
+   * - ss_100C_1v60
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rresp[1] rise``
+     - 4.973
+     - 5.121
+     - +0.148
+   * - ss_100C_1v60
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rresp[1] rise``
+     - 4.970
+     - 5.116
+     - +0.146
+   * - ss_100C_1v60
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 5.016
+     - 5.231
+     - +0.215
+   * - ss_100C_1v60
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 5.013
+     - 5.230
+     - +0.217
+   * - ss_100C_1v60
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 61 of 64
+     - ``cfg_wdata[16] fall``
+     - 0.630
+     - 1.622
+     - +0.992
+   * - ss_100C_1v60
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 64 of 64
+     - ``cfg_wdata[19] rise``
+     - 1.358
+     - 2.866
+     - +1.508
+   * - ss_100C_1v60
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 5.529
+     - 5.985
+     - +0.456
+   * - ss_100C_1v60
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 5.528
+     - 5.984
+     - +0.456
+   * - ss_100C_1v60
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - hold, min
+     - 8 of 8
+     - ``cfg_wstrb[1] fall``
+     - 1.052
+     - 0.494
+     - -0.558
+   * - ss_100C_1v60
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - setup, max
+     - 8 of 8
+     - ``cfg_wstrb[1] rise``
+     - 2.162
+     - 4.251
+     - +2.089
+   * - ss_100C_1v60
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_wvalid rise``
+     - 0.645
+     - 0.777
+     - +0.133
+   * - ss_100C_1v60
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - 3.079
+     - 2.507
+     - -0.572
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_ain rise``
+     - 2.414
+     - 2.811
+     - +0.397
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_ain rise``
+     - 1.173
+     - 1.137
+     - -0.036
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - period, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 8.551
+     - 10.929
+     - +2.378
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 0.965
+     - 1.043
+     - +0.078
+   * - ss_100C_1v60
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, max
+     - 2 of 2
+     - ``clk_cfg_out fall``
+     - 2.032
+     - 2.021
+     - -0.011
+   * - ss_100C_1v60
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, min
+     - 2 of 2
+     - ``clk_cfg_out fall``
+     - 2.030
+     - 2.019
+     - -0.011
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_core rise``
+     - 4.906
+     - 4.667
+     - -0.238
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_core rise``
+     - 1.188
+     - 1.150
+     - -0.038
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 12.769
+     - 12.677
+     - -0.092
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 1.575
+     - 1.662
+     - +0.087
+   * - ss_100C_1v60
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, max
+     - 8 of 8
+     - ``out_chan[3] fall``
+     - 6.115
+     - 5.224
+     - -0.891
+   * - ss_100C_1v60
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, min
+     - 8 of 8
+     - ``out_chan[3] fall``
+     - 6.114
+     - 5.219
+     - -0.895
+   * - ss_100C_1v60
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, max
+     - 48 of 48
+     - ``out_data[4] fall``
+     - 6.349
+     - 5.295
+     - -1.053
+   * - ss_100C_1v60
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, min
+     - 48 of 48
+     - ``out_data[4] fall``
+     - 6.348
+     - 5.291
+     - -1.057
+   * - ss_100C_1v60
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_last fall``
+     - 5.974
+     - 5.189
+     - -0.785
+   * - ss_100C_1v60
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_last fall``
+     - 5.973
+     - 5.185
+     - -0.788
+   * - ss_100C_1v60
+     - ``out_ready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``out_ready rise``
+     - 2.493
+     - 2.420
+     - -0.073
+   * - ss_100C_1v60
+     - ``out_ready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``out_ready fall``
+     - 0.878
+     - 0.713
+     - -0.166
+   * - ss_100C_1v60
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, max
+     - 125 of 128
+     - ``out_time[30] fall``
+     - 6.197
+     - 5.373
+     - -0.824
+   * - ss_100C_1v60
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, min
+     - 126 of 128
+     - ``out_time[1] fall``
+     - 6.184
+     - 5.361
+     - -0.822
+   * - ss_100C_1v60
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_valid rise``
+     - 5.630
+     - 5.300
+     - -0.329
+   * - ss_100C_1v60
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_valid rise``
+     - 5.627
+     - 5.298
+     - -0.329
+   * - ss_100C_1v60
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 5.422
+     - 5.893
+     - +0.471
+   * - ss_100C_1v60
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 5.420
+     - 5.888
+     - +0.468
+   * - ss_100C_1v60
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - hold, min
+     - 125 of 128
+     - ``ref_ptp_time[30] fall``
+     - 2.131
+     - 0.830
+     - -1.301
+   * - ss_100C_1v60
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - setup, max
+     - 125 of 128
+     - ``ref_ptp_time[30] fall``
+     - -0.947
+     - 0.692
+     - +1.639
+   * - ss_100C_1v60
+     - ``ref_pulse``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 1.906
+     - 1.676
+     - -0.230
+   * - ss_100C_1v60
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 2.076
+     - 2.378
+     - +0.302
+   * - ss_100C_1v60
+     - ``ref_timecode``
+     - ``clk_core``
+     - hold, min
+     - 64 of 64
+     - ``ref_timecode[30] rise``
+     - 2.403
+     - 1.435
+     - -0.968
+   * - ss_100C_1v60
+     - ``ref_timecode``
+     - ``clk_core``
+     - setup, max
+     - 64 of 64
+     - ``ref_timecode[30] rise``
+     - -1.396
+     - -0.152
+     - +1.244
+   * - ss_100C_1v60
+     - ``rst_ain_n``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.568
+     - 0.540
+     - -0.028
+   * - ss_100C_1v60
+     - ``rst_ain_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.661
+     - 0.600
+     - -0.061
+   * - ss_100C_1v60
+     - ``rst_cfg_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_cfg_n fall``
+     - -0.216
+     - -0.539
+     - -0.323
+   * - ss_100C_1v60
+     - ``rst_core_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 1
+     - ``rst_core_n rise``
+     - -1.093
+     - -1.355
+     - -0.262
+   * - ss_100C_1v60
+     - ``rst_core_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_core_n rise``
+     - -0.654
+     - -0.812
+     - -0.158
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 1.296
+     - 1.804
+     - +0.508
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_en rise``
+     - 0.895
+     - 1.173
+     - +0.279
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``scan_en rise``
+     - 2.400
+     - 2.032
+     - -0.367
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_core``
+     - setup, max
+     - 1 of 2
+     - ``scan_en rise``
+     - 1.294
+     - 1.713
+     - +0.419
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_in[7] fall``
+     - 1.349
+     - 0.953
+     - -0.396
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_in[7] fall``
+     - -0.517
+     - 0.148
+     - +0.666
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_core``
+     - hold, min
+     - 14 of 14
+     - ``scan_in[4] fall``
+     - 2.265
+     - 1.496
+     - -0.769
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_core``
+     - setup, max
+     - 14 of 14
+     - ``scan_in[4] fall``
+     - -1.038
+     - -0.052
+     - +0.986
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, max
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 4.420
+     - 5.030
+     - +0.610
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, min
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 4.420
+     - 5.026
+     - +0.606
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, max
+     - 14 of 14
+     - ``scan_out[6] fall``
+     - 6.107
+     - 7.920
+     - +1.812
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 14 of 14
+     - ``scan_out[6] fall``
+     - 6.101
+     - 7.912
+     - +1.812
+   * - tt_025C_1v80
+     - ``ain_chan``
+     - ``clk_ain``
+     - hold, min
+     - 8 of 8
+     - ``ain_chan[1] fall``
+     - 0.449
+     - 0.946
+     - +0.497
+   * - tt_025C_1v80
+     - ``ain_chan``
+     - ``clk_ain``
+     - setup, max
+     - 8 of 8
+     - ``ain_chan[1] fall``
+     - -0.187
+     - -0.682
+     - -0.495
+   * - tt_025C_1v80
+     - ``ain_data``
+     - ``clk_ain``
+     - hold, min
+     - 48 of 48
+     - ``ain_data[0] rise``
+     - 0.359
+     - 1.098
+     - +0.739
+   * - tt_025C_1v80
+     - ``ain_data``
+     - ``clk_ain``
+     - setup, max
+     - 48 of 48
+     - ``ain_data[0] rise``
+     - -0.128
+     - -0.895
+     - -0.767
+   * - tt_025C_1v80
+     - ``ain_valid``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``ain_valid fall``
+     - 0.701
+     - 0.861
+     - +0.160
+   * - tt_025C_1v80
+     - ``ain_valid``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``ain_valid fall``
+     - 1.662
+     - 1.521
+     - -0.141
+   * - tt_025C_1v80
+     - ``cfg_araddr``
+     - ``clk_core``
+     - hold, min
+     - 22 of 22
+     - ``cfg_araddr[10] fall``
+     - -0.169
+     - 0.270
+     - +0.438
+   * - tt_025C_1v80
+     - ``cfg_araddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_araddr[8] rise``
+     - 3.100
+     - 2.335
+     - -0.765
+   * - tt_025C_1v80
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 2.711
+     - 2.817
+     - +0.106
+   * - tt_025C_1v80
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 2.710
+     - 2.816
+     - +0.106
+   * - tt_025C_1v80
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.358
+     - -0.003
+     - -0.362
+   * - tt_025C_1v80
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_arvalid rise``
+     - 0.321
+     - 0.462
+     - +0.141
+   * - tt_025C_1v80
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - hold, min
+     - 20 of 22
+     - ``cfg_awaddr[6] fall``
+     - 0.070
+     - 0.522
+     - +0.452
+   * - tt_025C_1v80
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_awaddr[8] rise``
+     - 3.119
+     - 2.323
+     - -0.796
+   * - tt_025C_1v80
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 1 of 2
+     - ``cfg_awready rise``
+     - 3.278
+     - 3.253
+     - -0.025
+   * - tt_025C_1v80
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 1 of 2
+     - ``cfg_awready rise``
+     - 3.276
+     - 3.251
+     - -0.025
+   * - tt_025C_1v80
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_awvalid rise``
+     - 0.399
+     - 0.440
+     - +0.040
+   * - tt_025C_1v80
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 1.217
+     - 0.899
+     - -0.318
+   * - tt_025C_1v80
+     - ``cfg_bready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.286
+     - 0.794
+     - +0.508
+   * - tt_025C_1v80
+     - ``cfg_bready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.145
+     - -0.404
+     - -0.549
+   * - tt_025C_1v80
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 2.777
+     - 2.655
+     - -0.122
+   * - tt_025C_1v80
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 2.774
+     - 2.652
+     - -0.122
+   * - tt_025C_1v80
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, max
+     - 64 of 64
+     - ``cfg_rdata[7] rise``
+     - 3.339
+     - 2.492
+     - -0.847
+   * - tt_025C_1v80
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, min
+     - 64 of 64
+     - ``cfg_rdata[7] rise``
+     - 3.339
+     - 2.492
+     - -0.847
+   * - tt_025C_1v80
+     - ``cfg_rready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_rready fall``
+     - 0.387
+     - -0.034
+     - -0.421
+   * - tt_025C_1v80
+     - ``cfg_rready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_rready fall``
+     - -0.040
+     - 0.429
+     - +0.470
+   * - tt_025C_1v80
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rresp[1] rise``
+     - 2.681
+     - 2.743
+     - +0.063
+   * - tt_025C_1v80
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rresp[1] rise``
+     - 2.678
+     - 2.742
+     - +0.064
+   * - tt_025C_1v80
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 2.668
+     - 2.768
+     - +0.100
+   * - tt_025C_1v80
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 2.667
+     - 2.767
+     - +0.100
+   * - tt_025C_1v80
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 60 of 64
+     - ``cfg_wdata[31] fall``
+     - 0.362
+     - -0.104
+     - -0.465
+   * - tt_025C_1v80
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 64 of 64
+     - ``cfg_wdata[19] rise``
+     - 0.529
+     - 1.253
+     - +0.725
+   * - tt_025C_1v80
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 2.954
+     - 3.156
+     - +0.202
+   * - tt_025C_1v80
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 2.952
+     - 3.153
+     - +0.201
+   * - tt_025C_1v80
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - hold, min
+     - 8 of 8
+     - ``cfg_wstrb[1] fall``
+     - 0.424
+     - 0.167
+     - -0.257
+   * - tt_025C_1v80
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - setup, max
+     - 7 of 8
+     - ``cfg_wstrb[1] rise``
+     - 0.900
+     - 1.741
+     - +0.840
+   * - tt_025C_1v80
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_wvalid rise``
+     - 0.335
+     - 0.378
+     - +0.043
+   * - tt_025C_1v80
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - 1.234
+     - 0.916
+     - -0.318
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_ain rise``
+     - 1.372
+     - 1.576
+     - +0.205
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_ain rise``
+     - 0.665
+     - 0.643
+     - -0.022
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - period, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 4.611
+     - 5.706
+     - +1.095
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_ain rise``
+     - 0.740
+     - 0.760
+     - +0.020
+   * - tt_025C_1v80
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, max
+     - 2 of 2
+     - ``clk_cfg_out rise``
+     - 1.170
+     - 1.152
+     - -0.018
+   * - tt_025C_1v80
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, min
+     - 2 of 2
+     - ``clk_cfg_out rise``
+     - 1.168
+     - 1.151
+     - -0.017
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_core rise``
+     - 2.715
+     - 2.562
+     - -0.153
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_core rise``
+     - 0.675
+     - 0.649
+     - -0.026
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 6.187
+     - 6.269
+     - +0.081
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 1.165
+     - 1.208
+     - +0.043
+   * - tt_025C_1v80
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, max
+     - 8 of 8
+     - ``out_chan[3] fall``
+     - 3.200
+     - 2.787
+     - -0.413
+   * - tt_025C_1v80
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, min
+     - 8 of 8
+     - ``out_chan[3] fall``
+     - 3.197
+     - 2.784
+     - -0.413
+   * - tt_025C_1v80
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, max
+     - 47 of 48
+     - ``out_data[22] fall``
+     - 3.355
+     - 2.873
+     - -0.482
+   * - tt_025C_1v80
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, min
+     - 47 of 48
+     - ``out_data[22] fall``
+     - 3.353
+     - 2.871
+     - -0.481
+   * - tt_025C_1v80
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_last fall``
+     - 3.154
+     - 2.765
+     - -0.389
+   * - tt_025C_1v80
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_last fall``
+     - 3.153
+     - 2.763
+     - -0.391
+   * - tt_025C_1v80
+     - ``out_ready``
+     - ``clk_core``
+     - hold, min
+     - 1 of 2
+     - ``out_ready rise``
+     - 1.282
+     - 1.222
+     - -0.060
+   * - tt_025C_1v80
+     - ``out_ready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``out_ready fall``
+     - 0.149
+     - 0.303
+     - +0.153
+   * - tt_025C_1v80
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, max
+     - 121 of 128
+     - ``out_time[38] rise``
+     - 3.163
+     - 2.732
+     - -0.431
+   * - tt_025C_1v80
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, min
+     - 121 of 128
+     - ``out_time[38] rise``
+     - 3.161
+     - 2.730
+     - -0.432
+   * - tt_025C_1v80
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_valid rise``
+     - 3.085
+     - 2.862
+     - -0.223
+   * - tt_025C_1v80
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_valid rise``
+     - 3.083
+     - 2.861
+     - -0.223
+   * - tt_025C_1v80
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 2.954
+     - 3.182
+     - +0.228
+   * - tt_025C_1v80
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 2.952
+     - 3.179
+     - +0.227
+   * - tt_025C_1v80
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - hold, min
+     - 119 of 128
+     - ``ref_ptp_time[0] fall``
+     - 0.371
+     - 1.091
+     - +0.720
+   * - tt_025C_1v80
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - setup, max
+     - 123 of 128
+     - ``ref_ptp_time[0] fall``
+     - 0.078
+     - -0.688
+     - -0.766
+   * - tt_025C_1v80
+     - ``ref_pulse``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 0.982
+     - 0.863
+     - -0.120
+   * - tt_025C_1v80
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 1.015
+     - 1.113
+     - +0.099
+   * - tt_025C_1v80
+     - ``ref_timecode``
+     - ``clk_core``
+     - hold, min
+     - 63 of 64
+     - ``ref_timecode[6] fall``
+     - 0.497
+     - 0.963
+     - +0.466
+   * - tt_025C_1v80
+     - ``ref_timecode``
+     - ``clk_core``
+     - setup, max
+     - 62 of 64
+     - ``ref_timecode[30] rise``
+     - -0.874
+     - -0.339
+     - +0.535
+   * - tt_025C_1v80
+     - ``rst_ain_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 2
+     - ``rst_ain_n fall``
+     - 0.269
+     - 0.239
+     - -0.029
+   * - tt_025C_1v80
+     - ``rst_ain_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.344
+     - 0.293
+     - -0.051
+   * - tt_025C_1v80
+     - ``rst_cfg_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_cfg_n fall``
+     - -0.157
+     - -0.327
+     - -0.170
+   * - tt_025C_1v80
+     - ``rst_core_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 1
+     - ``rst_core_n rise``
+     - -0.667
+     - -0.782
+     - -0.115
+   * - tt_025C_1v80
+     - ``rst_core_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_core_n rise``
+     - -0.579
+     - -0.632
+     - -0.054
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.670
+     - 0.891
+     - +0.222
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_en rise``
+     - 0.565
+     - 0.730
+     - +0.164
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``scan_en rise``
+     - 1.168
+     - 1.015
+     - -0.153
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``scan_en rise``
+     - 0.759
+     - 0.914
+     - +0.155
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_in[7] fall``
+     - 0.636
+     - 0.437
+     - -0.200
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_in[7] fall``
+     - -0.362
+     - -0.085
+     - +0.276
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_core``
+     - hold, min
+     - 14 of 14
+     - ``scan_in[4] fall``
+     - 1.164
+     - 0.715
+     - -0.449
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_core``
+     - setup, max
+     - 13 of 14
+     - ``scan_in[4] fall``
+     - -0.722
+     - -0.216
+     - +0.506
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, max
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 2.406
+     - 2.739
+     - +0.333
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, min
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 2.405
+     - 2.736
+     - +0.331
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, max
+     - 14 of 14
+     - ``scan_out[6] fall``
+     - 3.431
+     - 4.354
+     - +0.923
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 14 of 14
+     - ``scan_out[6] fall``
+     - 3.428
+     - 4.351
+     - +0.923
+   * - ff_n40C_1v95
+     - ``ain_chan``
+     - ``clk_ain``
+     - hold, min
+     - 8 of 8
+     - ``ain_chan[1] fall``
+     - 0.343
+     - 0.658
+     - +0.316
+   * - ff_n40C_1v95
+     - ``ain_chan``
+     - ``clk_ain``
+     - setup, max
+     - 8 of 8
+     - ``ain_chan[1] fall``
+     - -0.182
+     - -0.496
+     - -0.314
+   * - ff_n40C_1v95
+     - ``ain_data``
+     - ``clk_ain``
+     - hold, min
+     - 48 of 48
+     - ``ain_data[0] rise``
+     - 0.295
+     - 0.775
+     - +0.480
+   * - ff_n40C_1v95
+     - ``ain_data``
+     - ``clk_ain``
+     - setup, max
+     - 48 of 48
+     - ``ain_data[0] rise``
+     - -0.143
+     - -0.640
+     - -0.497
+   * - ff_n40C_1v95
+     - ``ain_valid``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``ain_valid fall``
+     - 0.408
+     - 0.513
+     - +0.105
+   * - ff_n40C_1v95
+     - ``ain_valid``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``ain_valid fall``
+     - 1.051
+     - 0.947
+     - -0.104
+   * - ff_n40C_1v95
+     - ``cfg_araddr``
+     - ``clk_core``
+     - hold, min
+     - 20 of 22
+     - ``cfg_araddr[6] fall``
+     - 0.122
+     - 0.404
+     - +0.282
+   * - ff_n40C_1v95
+     - ``cfg_araddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_araddr[8] rise``
+     - 1.749
+     - 1.311
+     - -0.438
+   * - ff_n40C_1v95
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 1.777
+     - 1.846
+     - +0.069
+   * - ff_n40C_1v95
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 1.777
+     - 1.845
+     - +0.069
+   * - ff_n40C_1v95
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.263
+     - 0.028
+     - -0.235
+   * - ff_n40C_1v95
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_arvalid rise``
+     - 0.176
+     - 0.284
+     - +0.108
+   * - ff_n40C_1v95
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - hold, min
+     - 18 of 22
+     - ``cfg_awaddr[6] fall``
+     - 0.111
+     - 0.423
+     - +0.311
+   * - ff_n40C_1v95
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_awaddr[8] rise``
+     - 1.757
+     - 1.304
+     - -0.453
+   * - ff_n40C_1v95
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_awready fall``
+     - 2.099
+     - 2.085
+     - -0.014
+   * - ff_n40C_1v95
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_awready fall``
+     - 2.098
+     - 2.084
+     - -0.014
+   * - ff_n40C_1v95
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - hold, min
+     - 1 of 2
+     - ``cfg_awvalid rise``
+     - 0.295
+     - 0.317
+     - +0.022
+   * - ff_n40C_1v95
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 0.675
+     - 0.484
+     - -0.191
+   * - ff_n40C_1v95
+     - ``cfg_bready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.251
+     - 0.587
+     - +0.336
+   * - ff_n40C_1v95
+     - ``cfg_bready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.012
+     - -0.359
+     - -0.370
+   * - ff_n40C_1v95
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 1.827
+     - 1.738
+     - -0.089
+   * - ff_n40C_1v95
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 1.825
+     - 1.736
+     - -0.089
+   * - ff_n40C_1v95
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, max
+     - 64 of 64
+     - ``cfg_rdata[7] rise``
+     - 2.165
+     - 1.638
+     - -0.527
+   * - ff_n40C_1v95
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, min
+     - 63 of 64
+     - ``cfg_rdata[7] rise``
+     - 2.165
+     - 1.638
+     - -0.527
+   * - ff_n40C_1v95
+     - ``cfg_rready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_rready fall``
+     - 0.287
+     - 0.005
+     - -0.281
+   * - ff_n40C_1v95
+     - ``cfg_rready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_rready fall``
+     - -0.065
+     - 0.249
+     - +0.314
+   * - ff_n40C_1v95
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 1 of 2
+     - ``cfg_rresp[1] rise``
+     - 1.761
+     - 1.806
+     - +0.044
+   * - ff_n40C_1v95
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 1 of 2
+     - ``cfg_rresp[1] rise``
+     - 1.759
+     - 1.804
+     - +0.045
+   * - ff_n40C_1v95
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 1.755
+     - 1.804
+     - +0.049
+   * - ff_n40C_1v95
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 1.753
+     - 1.803
+     - +0.050
+   * - ff_n40C_1v95
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 58 of 64
+     - ``cfg_wdata[31] fall``
+     - 0.285
+     - -0.025
+     - -0.310
+   * - ff_n40C_1v95
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 62 of 64
+     - ``cfg_wdata[19] rise``
+     - 0.282
+     - 0.750
+     - +0.468
+   * - ff_n40C_1v95
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 1.945
+     - 2.060
+     - +0.115
+   * - ff_n40C_1v95
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 1.945
+     - 2.059
+     - +0.115
+   * - ff_n40C_1v95
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - hold, min
+     - 8 of 8
+     - ``cfg_wstrb[1] fall``
+     - 0.322
+     - 0.164
+     - -0.158
+   * - ff_n40C_1v95
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - setup, max
+     - 8 of 8
+     - ``cfg_wstrb[1] rise``
+     - 0.474
+     - 0.985
+     - +0.511
+   * - ff_n40C_1v95
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - hold, min
+     - 1 of 2
+     - ``cfg_wvalid rise``
+     - 0.260
+     - 0.282
+     - +0.023
+   * - ff_n40C_1v95
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - 0.686
+     - 0.497
+     - -0.189
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_ain fall``
+     - 0.873
+     - 1.016
+     - +0.143
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 0.439
+     - 0.422
+     - -0.017
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - period, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 3.382
+     - 4.031
+     - +0.650
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - pulse width, min
+     - 1 of 2
+     - ``clk_ain rise``
+     - 0.280
+     - 0.294
+     - +0.014
+   * - ff_n40C_1v95
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, max
+     - 2 of 2
+     - ``clk_cfg_out rise``
+     - 0.779
+     - 0.760
+     - -0.020
+   * - ff_n40C_1v95
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, min
+     - 2 of 2
+     - ``clk_cfg_out rise``
+     - 0.779
+     - 0.759
+     - -0.020
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_core rise``
+     - 1.821
+     - 1.716
+     - -0.105
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_core rise``
+     - 0.457
+     - 0.438
+     - -0.019
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 4.063
+     - 4.129
+     - +0.066
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 1.114
+     - 1.136
+     - +0.022
+   * - ff_n40C_1v95
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, max
+     - 8 of 8
+     - ``out_chan[3] fall``
+     - 2.107
+     - 1.835
+     - -0.272
+   * - ff_n40C_1v95
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, min
+     - 8 of 8
+     - ``out_chan[3] fall``
+     - 2.105
+     - 1.834
+     - -0.271
+   * - ff_n40C_1v95
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, max
+     - 47 of 48
+     - ``out_data[22] fall``
+     - 2.175
+     - 1.866
+     - -0.309
+   * - ff_n40C_1v95
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, min
+     - 47 of 48
+     - ``out_data[22] fall``
+     - 2.173
+     - 1.864
+     - -0.309
+   * - ff_n40C_1v95
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_last rise``
+     - 2.113
+     - 1.847
+     - -0.266
+   * - ff_n40C_1v95
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_last fall``
+     - 2.087
+     - 1.822
+     - -0.265
+   * - ff_n40C_1v95
+     - ``out_ready``
+     - ``clk_core``
+     - hold, min
+     - 1 of 2
+     - ``out_ready rise``
+     - 0.896
+     - 0.835
+     - -0.060
+   * - ff_n40C_1v95
+     - ``out_ready``
+     - ``clk_core``
+     - setup, max
+     - 1 of 2
+     - ``out_ready rise``
+     - 0.014
+     - 0.049
+     - +0.035
+   * - ff_n40C_1v95
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, max
+     - 123 of 128
+     - ``out_time[38] rise``
+     - 2.108
+     - 1.802
+     - -0.306
+   * - ff_n40C_1v95
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, min
+     - 123 of 128
+     - ``out_time[38] rise``
+     - 2.107
+     - 1.800
+     - -0.307
+   * - ff_n40C_1v95
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_valid rise``
+     - 2.055
+     - 1.894
+     - -0.160
+   * - ff_n40C_1v95
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_valid rise``
+     - 2.054
+     - 1.893
+     - -0.160
+   * - ff_n40C_1v95
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 1.961
+     - 2.086
+     - +0.124
+   * - ff_n40C_1v95
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 1.960
+     - 2.084
+     - +0.123
+   * - ff_n40C_1v95
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - hold, min
+     - 119 of 128
+     - ``ref_ptp_time[0] fall``
+     - 0.315
+     - 0.757
+     - +0.442
+   * - ff_n40C_1v95
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - setup, max
+     - 122 of 128
+     - ``ref_ptp_time[30] fall``
+     - -0.455
+     - 0.055
+     - +0.509
+   * - ff_n40C_1v95
+     - ``ref_pulse``
+     - ``clk_core``
+     - hold, min
+     - 1 of 2
+     - ``ref_pulse fall``
+     - 0.684
+     - 0.604
+     - -0.080
+   * - ff_n40C_1v95
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 0.640
+     - 0.695
+     - +0.054
+   * - ff_n40C_1v95
+     - ``ref_timecode``
+     - ``clk_core``
+     - hold, min
+     - 57 of 64
+     - ``ref_timecode[6] fall``
+     - 0.388
+     - 0.692
+     - +0.305
+   * - ff_n40C_1v95
+     - ``ref_timecode``
+     - ``clk_core``
+     - setup, max
+     - 57 of 64
+     - ``ref_timecode[6] fall``
+     - -0.133
+     - -0.447
+     - -0.314
+   * - ff_n40C_1v95
+     - ``rst_ain_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 2
+     - ``rst_ain_n fall``
+     - 0.180
+     - 0.156
+     - -0.024
+   * - ff_n40C_1v95
+     - ``rst_ain_n``
+     - ``clk_core``
+     - setup, max
+     - 1 of 2
+     - ``rst_ain_n fall``
+     - 0.231
+     - 0.193
+     - -0.038
+   * - ff_n40C_1v95
+     - ``rst_cfg_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_cfg_n fall``
+     - -0.101
+     - -0.218
+     - -0.117
+   * - ff_n40C_1v95
+     - ``rst_core_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 1
+     - ``rst_core_n rise``
+     - -0.440
+     - -0.511
+     - -0.071
+   * - ff_n40C_1v95
+     - ``rst_core_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_core_n fall``
+     - -0.411
+     - -0.456
+     - -0.044
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.452
+     - 0.606
+     - +0.154
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.225
+     - 0.358
+     - +0.133
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.772
+     - 0.693
+     - -0.079
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``scan_en rise``
+     - 0.461
+     - 0.592
+     - +0.131
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_in[7] fall``
+     - 0.421
+     - 0.299
+     - -0.122
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_in[7] fall``
+     - -0.272
+     - -0.101
+     - +0.172
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_core``
+     - hold, min
+     - 13 of 14
+     - ``scan_in[1] rise``
+     - 0.920
+     - 0.634
+     - -0.286
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_core``
+     - setup, max
+     - 14 of 14
+     - ``scan_in[1] rise``
+     - -0.721
+     - -0.414
+     - +0.307
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, max
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 1.586
+     - 1.802
+     - +0.216
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, min
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 1.586
+     - 1.802
+     - +0.216
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, max
+     - 14 of 14
+     - ``scan_out[6] fall``
+     - 2.307
+     - 2.854
+     - +0.547
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 14 of 14
+     - ``scan_out[6] fall``
+     - 2.305
+     - 2.854
+     - +0.549
+
+No pin or arc was added or removed at any corner.
 
 .. End of the Liberty arcs.
 
 The spare cells stand in islands beside the control and configuration
 logic, where the ECOs of releases 1.2 and 1.3 fell (the AXI slave, the
 stream control and lock detector, the output stage, the input capture and
-FIFO), and beside each MAC lane cluster and the history-store logic (FIGURE(spare islands and cells of the release build of
-2.0)). Their gate inputs are tied through tie cells of their island and
+FIFO), and beside each MAC lane cluster and the history-store logic (release build of 2.0: 566 cells in 13 islands, 65 in each of the four control islands and 34 in each lane and the interpolator island, with 73 tie cells; positions in the run record *Release 2.0: one-pass base-layer build with spare-cell islands*). Their gate inputs are tied through tie cells of their island and
 their outputs are left open. The spare flops are scan flops on the chains of
 their clock. A later functional change of the block uses them by metal
 alone: the block is changed on the layers that *Fulda-ASRC specification*,
@@ -96,9 +2417,8 @@ enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
 input. Inside the block the registers on port paths see ``clk_core``
-FIGURE(clk_core latency at the port registers at ss, tt and ff, ns) after
-its edge at the port, and ``clk_ain`` FIGURE(clk_ain latency at the port
-registers at ss, tt and ff, ns) after its edge (means over the port
+3.885, 2.069 and 1.389 ns after
+its edge at the port, and ``clk_ain`` 2.909, 1.554 and 1.037 ns after its edge (means over the port
 registers, sign-off of the release build of 2.0). Release 1.3 had 3.770,
 2.020 and 1.361 ns for ``clk_core``, and 2.456, 1.314 and 0.880 ns for
 ``clk_ain``.
@@ -173,7 +2493,7 @@ release 1.0's abstract connects to every later release unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), um, from the abstract
+.. list-table:: Signal pins of the release build of 2.0 (commit ee908ae), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -202,7 +2522,7 @@ release 1.0's abstract connects to every later release unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), um, from the abstract
+.. list-table:: Supply pins of the release build of 2.0 (commit ee908ae), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -280,13 +2600,12 @@ its parasitics and the sign-off's constraints, one corner loaded per session
 (``make handoff-timing``). The model is read there through a wrapper netlist,
 with its own hand-off SDC. The flat sessions traced every path of every port.
 No port path of release 1.3's build passed through an SRAM, so none of its
-figures rested on the SRAMs' typical-only view (FIGURE(port paths through an
-SRAM in the release build of 2.0)). The script wrote the
+figures rested on the SRAMs' typical-only view (none at ss or ff in the release build of 2.0 either). The script wrote the
 tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 2.0 (commit ee908ae) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -299,173 +2618,173 @@ tables below.
    * - west
      - ``ain_valid``
      - ss_100C_1v60
-     - 15.167
-     - 15.172
-     - 0.791
-     - 0.793
+     - 15.075
+     - 15.080
+     - 0.897
+     - 0.899
    * - west
      - ``ain_valid``
      - ff_n40C_1v95
-     - 19.509
-     - 19.511
-     - 0.335
-     - 0.336
+     - 19.445
+     - 19.447
+     - 0.387
+     - 0.389
    * - west
      - ``ain_data[23]``
      - ss_100C_1v60
-     - 19.213
-     - 19.220
-     - 0.994
-     - 1.008
+     - 19.326
+     - 19.334
+     - 0.625
+     - 0.638
    * - west
      - ``ain_data[23]``
      - ff_n40C_1v95
-     - 20.817
-     - 20.820
-     - 0.328
-     - 0.333
+     - 20.901
+     - 20.903
+     - 0.201
+     - 0.207
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.485
-     - 12.614
+     - 11.577
+     - 12.672
      - no path
      - no path
    * - west
      - ``rst_ain_n``
      - ff_n40C_1v95
-     - 12.642
-     - 13.077
+     - 12.697
+     - 13.114
      - no path
      - no path
    * - north
      - ``ref_pulse``
      - ss_100C_1v60
-     - 1.433
-     - 1.439
-     - 1.408
-     - 1.416
+     - 1.001
+     - 1.006
+     - 1.589
+     - 1.597
    * - north
      - ``ref_pulse``
      - ff_n40C_1v95
-     - 5.469
-     - 5.471
-     - 0.564
-     - 0.568
+     - 5.429
+     - 5.432
+     - 0.601
+     - 0.604
    * - north
      - ``rst_core_n``
      - ss_100C_1v60
-     - 10.358
-     - 13.794
+     - 10.410
+     - 14.071
      - no path
      - no path
    * - north
      - ``rst_core_n``
      - ff_n40C_1v95
-     - 12.352
-     - 13.672
+     - 12.373
+     - 13.759
      - no path
      - no path
    * - east
      - ``out_ready``
      - ss_100C_1v60
-     - 1.293
-     - 1.297
-     - 0.859
-     - 0.861
+     - 1.059
+     - 1.064
+     - 0.945
+     - 0.947
    * - east
      - ``out_ready``
      - ff_n40C_1v95
-     - 4.798
-     - 4.799
-     - 0.331
-     - 0.332
+     - 4.734
+     - 4.736
+     - 0.380
+     - 0.381
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 3.568
-     - 3.560
-     - 1.961
-     - 1.966
+     - 4.320
+     - 4.309
+     - 1.458
+     - 1.462
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
-     - 5.485
-     - 5.485
-     - 0.599
-     - 0.600
+     - 5.695
+     - 5.694
+     - 0.386
+     - 0.388
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 8.449
-     - 8.272
-     - 1.425
-     - 1.322
+     - 8.914
+     - 8.767
+     - 1.490
+     - 1.377
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
-     - 12.355
-     - 12.309
-     - 0.498
-     - 0.486
+     - 12.540
+     - 12.509
+     - 0.505
+     - 0.485
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.770
-     - 9.613
-     - 2.499
-     - 2.349
+     - 9.308
+     - 9.157
+     - 2.811
+     - 2.669
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.714
-     - 12.682
-     - 0.836
-     - 0.804
+     - 12.563
+     - 12.534
+     - 0.961
+     - 0.929
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.602
-     - 11.019
+     - 8.647
+     - 11.274
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.750
-     - 12.568
+     - 11.804
+     - 12.676
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 3.286
-     - 3.291
-     - 0.928
-     - 0.930
+     - 2.692
+     - 2.698
+     - 1.281
+     - 1.291
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
-     - 5.434
-     - 5.436
-     - 0.354
-     - 0.355
+     - 5.241
+     - 5.243
+     - 0.522
+     - 0.526
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
-     - 16.575
-     - 16.557
-     - 1.961
-     - 1.964
+     - 16.509
+     - 16.496
+     - 2.116
+     - 2.119
    * - scan
      - ``scan_out[7]``
      - ff_n40C_1v95
-     - 18.312
-     - 18.312
-     - 0.643
-     - 0.645
+     - 18.275
+     - 18.275
+     - 0.698
+     - 0.700
 
-.. list-table:: Slack differences over every timed port of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), ns
+.. list-table:: Slack differences over every timed port of the release build of 2.0 (commit ee908ae), ns
    :header-rows: 1
 
    * - Corner
@@ -477,42 +2796,42 @@ tables below.
    * - ss_100C_1v60
      - setup
      - 0.000
-     - 0.012 (``ref_timecode[15]``)
-     - 0.198 (``cfg_wdata[13]``)
-     - 3.437 (``rst_core_n``)
+     - 0.008 (``ain_data[5]``)
+     - 0.168 (``cfg_wdata[16]``)
+     - 3.661 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
-     - 0.033 (``ref_timecode[20]``)
-     - 0.151 (``cfg_rdata[23]``)
+     - 0.016 (``ain_data[19]``)
+     - 0.146 (``cfg_rdata[28]``)
      - none
    * - ff_n40C_1v95
      - setup
      - 0.000
-     - 0.003 (``ref_timecode[7]``)
-     - 0.051 (``cfg_wdata[13]``)
-     - 1.319 (``rst_core_n``)
+     - 0.003 (``ref_pulse``)
+     - 0.037 (``cfg_wdata[19]``)
+     - 1.386 (``rst_core_n``)
    * - ff_n40C_1v95
      - hold
      - 0.000
-     - 0.015 (``ref_timecode[20]``)
-     - 0.033 (``cfg_rdata[8]``)
+     - 0.006 (``ain_data[19]``)
+     - 0.032 (``cfg_rdata[0]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.0 (commit ee908ae), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - ss_100C_1v60
-     - 2.069
-     - 2.461
+     - 2.059
+     - 2.449
    * - ff_n40C_1v95
-     - 0.761
-     - 0.841
+     - 0.742
+     - 0.820
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build of 1.3 (commit b4d8e26, reset ECO of release 1.2), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.0 (commit ee908ae), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -522,24 +2841,24 @@ tables below.
      - ff_n40C_1v95
    * - ``ain_valid``
      - clk_ain
-     - 20.666, 2.244
-     - 19.380, 1.248
-     - 18.924, 0.836
+     - 21.169, 2.663
+     - 19.638, 1.482
+     - 19.089, 0.986
    * - ``ref_pulse``
      - clk_core
-     - 9.396, 3.442
-     - 7.421, 1.919
-     - 6.728, 1.292
+     - 9.523, 3.547
+     - 7.473, 1.966
+     - 6.760, 1.321
    * - ``out_ready``
      - clk_core
-     - 10.796, 3.442
-     - 8.821, 1.919
-     - 8.128, 1.292
+     - 10.922, 3.547
+     - 8.873, 1.966
+     - 8.160, 1.321
    * - ``out_valid``
      - clk_core
-     - 2.604, -3.442
-     - 4.579, -1.919
-     - 5.272, -1.292
+     - 2.478, -3.547
+     - 4.527, -1.966
+     - 5.240, -1.321
    * - ``cfg_awvalid``
      - clk_cfg_out
      - 12.000, 0.000
@@ -552,27 +2871,27 @@ tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 10.763, 3.442
-     - 8.788, 1.919
-     - 8.095, 1.292
+     - 10.889, 3.547
+     - 8.839, 1.966
+     - 8.127, 1.321
    * - ``scan_out[7]``
      - clk_ain
-     - 17.679, -2.244
-     - 18.965, -1.248
-     - 19.421, -0.836
+     - 17.176, -2.663
+     - 18.707, -1.482
+     - 19.256, -0.986
 
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most FIGURE(model better than flat, most, ns) better and
-FIGURE(model worse than flat, most, ns) worse than flat timing (release 1.3:
+model is at most 0.016 ns better and
+0.032 ns worse than flat timing (release 1.3:
 0.033 and 0.037 ns). The two differ in three places, each for a known
 reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to FIGURE(model better than flat at the resets, ns, at ss), against 3.437 ns
+  to 3.661 ns at ss, against 3.437 ns
   in release 1.3). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
@@ -581,15 +2900,14 @@ reason:
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
   ``clk_cfg_out`` and the divided clock share, which the model cannot. The
-  model is therefore worse on these ports, by FIGURE(setup and hold, ns, at
-  ss and ff) (release 1.3: 0.137 to 0.198 ns in setup and 0.079 to
+  model is therefore worse on these ports, by 0.135 to 0.169 ns in setup and 0.099 to 0.146 ns in hold at ss, and up to 0.038 ns at ff (release 1.3: 0.137 to 0.198 ns in setup and 0.079 to
   0.151 ns in hold at ss, and up to 0.051 ns at ff).
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
   to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
   therefore puts the corner's cell derates on the model's delay arcs, which
-  brings the outputs to within FIGURE(outputs, model against flat, most, ns)
+  brings the outputs to within 0.032 ns (``scan_out[6]`` at ss)
   of flat timing (release 1.3: 0.037 ns).
 
 Supplies
@@ -601,8 +2919,7 @@ last 4 um of each met5 strap at the west and east edges (table under
 every strap. The sign-off analysed the block's static drop with its feed
 points at these strap ends alone (``signoff/asrc.toml``, written from the
 floorplan by ``scripts/power_sources.py``). It took each instance's power from
-the workload run at tt, FIGURE(total power and current of the drop analysis,
-mW and mA) in all (release 1.3: 57.4 mW, 31.9 mA), with every SRAM at 5.25 mW:
+the workload run at tt, 57.0 mW and 31.7 mA in all (release 1.3: 57.4 mW, 31.9 mA), with every SRAM at 5.25 mW:
 the 5 mW that the requirements set for an active SRAM plus its typical view's
 own figure. The ten SRAMs thus make 52.5 mW of the total by a set figure
 rather than a measured one, so the drop below is an estimate.
@@ -615,13 +2932,13 @@ rather than a measured one, so the drop below is an estimate.
      - Worst point
      - Left for the chip's grid, of 3% (54 mV)
    * - VDD
-     - FIGURE(VDD drop, mV and percent; releases 1.0 to 1.3: 3.48 mV, 0.19%)
-     - FIGURE(VDD worst point)
-     - FIGURE(VDD left for the chip, mV and percent)
+     - 3.48 mV, 0.193% (releases 1.0 to 1.3: 3.48 mV, 0.19%)
+     - history SRAM 5 (``u_history/gen_sram[5]``) at (1476.83, 234.48) um
+     - 50.5 mV, 2.81%
    * - VSS
-     - FIGURE(VSS drop, mV and percent; releases 1.0 to 1.3: 3.43 mV, 0.19%)
-     - FIGURE(VSS worst point)
-     - FIGURE(VSS left for the chip, mV and percent)
+     - 3.43 mV, 0.190% (releases 1.0 to 1.3: 3.43 mV, 0.19%)
+     - history SRAM 1 (``u_history/gen_sram[1]``) at (1476.83, 1966.38) um
+     - 50.6 mV, 2.81%
 
 The drops add, so the chip's grid must hold every strap end within the
 remainder on each rail, with the block's current drawn there.
@@ -666,14 +2983,13 @@ numbers like the functional ones.
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
      - clk_core (clk_core and clk_cfg registers)
-     - FIGURE(flops per chain 0 to 6, spare flops included; release 1.0: 819 each and 820 on chain 6)
+     - 826 on chains 0 to 2 and 4 to 6, 854 on chain 3 (release 1.0: 819 each and 820 on chain 6)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ain
-     - FIGURE(flops on chain 7, spare flops included; release 1.0: 273)
+     - 273 (release 1.0: 273)
 
-A full load of the longest chain takes FIGURE(cycles and us at 25 MHz of
-the longest chain; release 1.0: 820 cycles, 32.8 us). The scan ports stand on the
+A full load of the longest chain takes 854 cycles, 34.2 us at 25 MHz (release 1.0: 820 cycles, 32.8 us). The scan ports stand on the
 south edge between x = 184 um and x = 200 um.
 
 Views
@@ -737,8 +3053,7 @@ of the hand-off gave the sign-off's capacitance on each of the 45,763 nets at
 all three corners (595.6 pF of wire at ss), and flat timing in sta with the
 hand-off's netlist and parasitics gave the sign-off's worst slacks (setup
 +0.350 ns at ss and hold +0.137 ns at ff). On the release build of 2.0:
-FIGURE(nets and wire capacitance against the sign-off's; flat worst setup
-and hold against the sign-off's).
+flat timing with the hand-off's views (``make handoff-timing``) gave setup +0.658 ns at ss and hold +0.127 ns at ff, the sign-off's figures; the net-by-net capacitance comparison was not run on 2.0.
 
 At the end, ``make handoff`` checks the views. The port check compares the
 ports of the LEF, every model, both netlists and every SPEF with those of
@@ -749,17 +3064,14 @@ reading, on any SDC that sources a file, reads the environment or names the
 sign-off's installation, and on any SDC in the folder that it did not
 write. It also reads two spoiled copies, one that sources the sign-off's
 SDC procedures and one with a misspelt port, and fails unless both fail. On the
-release build of 2.0 the port check passed FIGURE(port check items passed,
-views and port bits, pins against release 1.0's table, spoiled copies
-refused) and the SDC check FIGURE(SDC check: files read without a warning,
-spoiled copies refused). On 1.3's build they passed 13 of 13 items and read
+release build of 2.0 the port check passed 13 of 13 items (354 port bits of ``asrc`` in every view, 354 signal pins as in release 1.0's table, spoiled copies refused) and the SDC check 12 of 12 files read alone, both spoiled copies refused. On 1.3's build they passed 13 of 13 items and read
 12 of 12 files.
 
 ``make handoff-timing DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN``
 writes the pin and port timing tables of this note again from the views of
 that run. For this note it ran in the release build's own checkout, on its
 views, with ``DOC`` naming this file, and the run name was quoted twice
-(``HANDOFF_RUN_NAME="'the release build of 2.0 (commit FIGURE(commit))'"``),
+(``HANDOFF_RUN_NAME="'the release build of 2.0 (commit ee908ae)'"``),
 because the rule passes it to the scripts unquoted. ``make handoff-compare``
 takes the same two variables for the table of Liberty arcs.
 
