@@ -7,154 +7,95 @@ frame rate that is locked to the house video reference and to PTP time, with a
 second-order ratio loop, a slewed phase loop, a 64-tap 32-phase polyphase
 filter with interpolated coefficients, eight MAC lanes and TPDF dither. Every
 output frame carries its presentation time. The block is `asrc` on sky130hd at
-75 MHz, about 28,000 standard cells plus ten sky130_sram_2kbyte_1rw1r_32x512_8
-macros (eight history SRAMs along the north and south edges, four on each, and
-the two coefficient banks between them at the west end), on a 3,289.92 x
-2,200.48 um die, built to the long-life grade (8% aging derate, 0.75 ns data
+75 MHz, 28,369 logic cells plus ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
+and 566 spare cells in 13 islands, on a 3,289.92 x 2,200.48 um die with release
+1.0's 354 pins, built to the long-life grade (8% aging derate, 0.75 ns data
 and 0.40 ns clock transitions, root clock nets on met3 and met4 at double
-width).
+width and spacing).
 
-<img src="runs/asrc_units.png" width="600" alt="The block with its standard cells coloured by unit and its SRAMs named by role">
+<img src="runs/asrc_units.png" width="600" alt="The block with its standard cells coloured by unit, the spare islands and the SRAMs named by role">
 
-**Status: release 2.0 in work; the figures below are release 1.3's.**
-Release 2.0 builds the function of release 1.3 in one pass from `rtl/`,
-which now holds release 1.3's RTL (release 1.2's with the reset patch
-folded in). Its layout is not built or signed off yet. Release 1.3 was
-signed off from commit b4d8e26, and its README is that of commit 0966e80.
+**Release 2.0**: the function of release 1.3 built in one pass from `rtl/`
+for the chip's next base-layer tape-out, with spare cells for later
+metal-only changes. The history of releases 1.0 to 2.0 is in
+`doc/history.rst`, and the run record of 2.0 in
+`runs/2026-12-22_release_2_0.rst`.
 
-## Targets and results
+## Targets and results of release 2.0
 
-Every figure below comes from one clean build of release 1.3: a fresh clone
-of commit b4d8e26 with an empty `build/`, `make signoff
-SIGNOFF_FLAGS=--record` (recorded in `runs/signoff.csv` under
-`asrc_reset_eco`), then `make handoff`. Its flow rebuilt release 1.1's
-routed DEF and release 1.2's ECO to their recorded hashes, and the reset ECO
-wrote the layout that was signed off.
+Every figure comes from the release build: a fresh clone of commit ee908ae
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`, which ended
+`SIGNOFF PASS asrc: 29 passed` (recorded in `runs/signoff.csv`), and the
+project checks of the same command.
 
-| Target | Limit | Measured |
-|---|---|---|
-| clk_core setup, ss_100C_1v60, OCV and aging derate | slack >= 0 | +0.565 ns |
-| Hold, all corners | slack >= 0 | +0.135 ns at ff_n40C_1v95 |
-| Scan shift setup at 25 MHz | slack >= 0 | +4.565 ns |
-| Frame time, 16 x 64 / lanes + 16 cycles | <= 144 cycles | 143 cycles, 8 lanes |
-| Data transition and load, long-life grade | <= 0.75 ns, Liberty loads | 0 pins over |
-| Clock-pin transition at tt (closure margin 140 ps) | <= 150 ps | 127.5 ps |
-| Port-register skew of clk_core at ss (closure margin 0.45 ns) | <= 0.5 ns | 0.187 ns, 710 port registers |
-| Clock-network transition, long-life grade (`make check-clock-slew`) | <= 0.40 ns | 0 of 8,957 pins over at ss, tt and ff, slowest 0.357 ns at ss |
-| Root clock nets on met3/met4 at double width and spacing (`make clock-route-report`) | 0 faults | 0 faults on 18 root nets and 8 port-skew nets, spacing measured on the GDS with fill |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.193% VDD, 0.191% VSS |
-| Idle standard-cell power (`make check-power`, closure aim 13%) | <= 15% of full load | 13.4% (0.692 against 5.167 mW) |
-| Flops behind clock gates (`make check-gating`) | >= 85% | 99.4% |
-| Synthesized size of the patched RTL | <= 55,500 cells (1.5 x 37,000) | 28,369, buffers and ties aside |
-| Die outline of the freeze | <= 7,239,404 um2 | 7,239,404 um2 (3,289.92 x 2,200.48 um) |
-| Pins against release 1.0's abstract (`make handoff-check`) | every pin equal | 354 of 354 signal pins equal in layer and shape |
-| Functional ECO against release 1.2 (sign-off's frozen check) | no start cell moved, no pin, outline or tree change | placement, pins, pin order, outline and clock tree kept; 7 cells added, 0 removed, resized or moved; 17 nets rerouted |
-| Reset bench, six runs (`make check-reset-bench`) | pass | pass on the patched RTL, its synthesized netlist and the routed netlist |
-| Registers read by the slave with an asynchronous clear (`make check-slave-reads`) | none | none of 361 on a core clock, on both netlists |
-| DRC, LVS, routing, antennas | clean | 0, clean, 0, 0 |
-| Coverage, lines and branches | >= 90% | 98.7% and 97.9% (98.4% and 95.7% by the sign-off's own bench) |
-| Mutants, all and control logic; faults of the patch | >= 85%, >= 70%; caught | 27 of 30, 20 of 20; 3 of 3 |
-| Equivalence with the patched RTL, crossings, gate-level simulation | pass | pass (6, 6 and 24 items) |
-| Port function against release 1.0 (`make check-port-trace`) | identical | 12 of 12 bench runs identical at every port |
-
-## Changes from release 1.2
-
-Release 1.2's AXI slave saw `rst_core_n` only through a two-stage
-synchronizer, so handshakes still completed in the first two clk_core
-cycles after the fall, and the lock count behind `STATUS.locked` was cleared
-asynchronously while the slave could read it. The reset section of
-*Fulda-ASRC interface* was written first, for every port and every handshake
-step. The reset bench written from it failed 24 of 56 cases of `core_axi`
-and 19 of 50 of `core_registers` on 1.2's RTL. The patch `eco/reset.patch`
-clears the slave's ready flops as the core reset falls and resets the lock
-count synchronously, and `make reset-eco` puts it into 1.2's routed layout
-with seven cells.
-
-| Item | Release 1.2 | Release 1.3 |
-|---|---|---|
-| AXI ready signals after the fall of `rst_core_n` | could rise for two clk_core cycles | low from the fall |
-| Lock count behind `STATUS.locked` | cleared asynchronously | cleared synchronously |
-| Reset bench, `core_axi` and `core_registers` | 24 of 56 and 19 of 50 cases fail | pass |
-| Cells of the layout | those of release 1.2 | 7 added in filler (6 and2_1, 1 conb_1), none moved |
-| Setup at ss, hold at ff, shift | +0.568, +0.135, +4.565 ns | +0.565, +0.135, +4.565 ns |
-| Port skew, clock pins at tt | 0.186 ns, 127.3 ps | 0.187 ns, 127.5 ps |
-| Idle power, IR drop, DRC, LVS | 13.4%, 0.193%, 0, clean | the same |
-| Clock-route report | 18 root nets, 0 faults | 18 root and 8 port-skew nets, 0 faults |
-
-The run record *Release 1.3: functional ECO of release 1.2 at the resets*
-(`runs/2026-12-22_release_1_3_reset_eco.rst`) gives the failures found on
-1.2, their causes and fixes, the cells and nets changed, the placements that
-were tried, and the figures before and after. The reset bench's failures on
-1.2 with their traces are in `runs/2026-12-22_reset_bench_release_1_2.txt`,
-and `runs/eco_site_reset_*.png` show two ECO sites before and after.
+| Target | Limit | 1.3 | 2.0 |
+|---|---|---|---|
+| clk_core setup, ss_100C_1v60, OCV, aging derate, 3% uncertainty | slack >= 0 | +0.565 ns | +0.658 ns |
+| Hold, all corners, 50 ps | slack >= 0 | +0.135 ns | +0.127 ns at ff_n40C_1v95 |
+| Scan shift setup at 25 MHz, every chain | slack >= 0 | +4.565 ns | +5.101 ns at ss |
+| Frame time at 8 lanes, latency constant | <= 144 cycles | 143 | 143 |
+| Data transition and load | <= 0.75 ns, Liberty loads | 0 pins over | 0 pins over |
+| Clock-pin transition at tt (closure aim 140 ps) | <= 150 ps | 127.5 ps | 129.2 ps |
+| Port-register skew of clk_core at ss (closure aim 0.45 ns) | <= 0.5 ns | 0.187 ns | 0.250 ns |
+| clk_core insertion and global skew at ss (reported) | none | 3.77, 3.87 ns | 3.885, 3.663 ns |
+| Clock-network transition (`make check-clock-slew`) | <= 0.40 ns | 0 of 8,957 over | 0 of 8,085 pins over at ss, tt and ff |
+| Root and port-skew nets at double width and spacing (`make clock-route-report`) | 0 faults | 0 of 18 + 8 | 0 of 18 + 8 |
+| Longest single-width pin-access piece of a root net | listed | 0.95 um (clk_ain entry) | 0.73 um (clock_free, met2); clk_ain entry 0.10 um |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.193% | 0.193% |
+| Idle standard-cell power (`make check-power`, aim 13%) | <= 15% | 13.4% | 14.3% (0.682 against 4.773 mW); the 13% aim is missed |
+| Flops behind clock gates (`make check-gating`) | >= 85% | 99.4% | 99.4% (6,048 of 6,083 flops, routed netlist) |
+| Spare cells (`make check-spares`) | plan, 0 faults | none | 566 of 566 in 13 islands, 0 faults; 490 pins reached at a new mcon, 1,419 at met1 |
+| Synthesized size | <= 55,500 cells | 28,369 | 28,369 logic cells (28,424 with ties) |
+| Die outline; pins against release 1.0 (`make handoff`) | unchanged | 354 of 354 | 354 of 354 signal pins equal; 12 of 12 SDCs read alone |
+| Reset bench on RTL and both netlists; slave-read check | pass | pass | pass on `rtl/`, the synthesized and the routed netlist; slave reads pass on both netlists |
+| Port function against release 1.0 (`make check-port-trace`) | 12 of 12 identical | 12 of 12 | 12 of 12 identical |
+| DRC, LVS, routing, antennas | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Coverage, lines and branches | >= 90% | 98.7%, 97.9% | 98.7%, 97.9% |
+| Mutants, all and control logic | >= 85%, >= 70% | 27 of 30, 20 of 20 | 90%, 100% |
+| Equivalence, crossings, gate-level simulation | pass | pass | pass (6, 6 and 24 items) |
 
 ## What is closed and what is open
 
-Closed: every target in the table above; the specification, interface,
-reference model and testbench with the idle and reset benches and the
-port-trace comparison with release 1.0; the RTL of release 1.2 with the
-reset patch of 1.3; the layout of release 1.3, a functional ECO of 1.2 with
-no start cell moved; the hand-off views with release 1.0's pins. Open, with
-its figure and cause in `signoff/pending`:
+Closed: every target in the table; `signoff lock` passes on `rtl/`.
+`signoff run signoff/asrc.toml --release` on the release build: see the run record.
+
+Open, with its figure and cause in `signoff/pending`:
 
 - Clock-network transitions, a row that starts with `tool:`: the sign-off's
   electrical check (signoff 1.6d, run again on this build) holds the pins
   of a propagated clock tree to the data limit and names no clock-network
-  pin, so `make check-clock-slew` stands in. It passes.
+  pin, so `make check-clock-slew` stands in.
+
+- Idle standard-cell power is 14.3% of full load, inside the 15% limit
+  but over the 13% closure aim. Idle power is about that of 1.3 (0.682 against 0.692 mW); the
+  full load of the new layout is 4.773 mW against 5.167 mW, which raises
+  the ratio. The free clk_core trunk (about 0.14 mW in idle in 1.1) is the
+  next step; no attempt at the aim was made in 2.0.
 
 Weaknesses left listed:
 
-- A fall of `rst_core_n` or `rst_cfg_n` within the recovery time of a
-  `clk_cfg_out` edge leaves the AXI handshake at that edge undefined: the
-  ready flops and the master may see it differently. No simulation shows
-  it, and the bench keeps every fall away from the clock edges. The
-  integration notes ask the chip to assert those resets from a clock flop
-  or while the master is idle.
-- The lock count's synchronous reset cannot be seen at the ports once the
-  ready flops are fixed, so no bench run catches its fault. The netlist
-  check `make check-slave-reads` stands behind it, and the fault
-  `lock_count_async` fails that check.
-- The reset ECO's placement asks only for free met1 around each new cell's
-  pins; it found filler 4 to 15 um from the cells that the new gates serve.
-  The router's scratch run reports 379 violations among the held wires
-  (off-grid points of converted shapes and the clock rule's grown shapes),
-  none on a changed net; the sign-off's routing and DRC checks of the
-  merged layout are clean.
-- The clk_ain entry buffer still reaches its pin by 0.95 um of single-width
-  met2 in two pieces, under the report's 1.0 um allowance by little. A via
-  stack there needs the met3 track over the pin, which another clock net
-  takes and can't leave in metal. The next full build should place that
-  buffer's pin off the track.
-- The sign-off's routing check holds nets of a non-default rule to the
-  LEF's spacing (its note says so), so the rule's 0.6 um is judged by the
-  clock-route report alone, for the root nets and now the eight port-skew
-  nets too.
-- The free clk_core trunk from the north-edge entry to the root gates still
-  runs in idle (0.138 mW). Gating it at the entry is the next step for idle
-  power; its estimate and cost are in *Route-37 to route-41: idle power
-  under 15% for release 1.1*.
-- Interface cases that no bench run covers, listed in *Fulda-ASRC
-  interface*, Where requests meet, and in *Fulda-ASRC design review*. The
-  sign-off runs the idle and reset benches for coverage and mutants, not at
-  a release; `make check-reset-bench` runs the reset bench on the netlists.
-- The hand-off models read the reset ports up to 3.4 ns better than flat
-  timing; the integration notes say to take flat timing for them.
-- The shift SDC keeps clk_ain and clk_core as unrelated tester clocks, and
-  paths through the SRAMs are estimates, since their views are typical only.
-- Three mutants survive the sign-off's bench (20, 21, 24): the idle SRAM
-  watch (`make check-idle-srams`) catches 21 and 24, and 20 is proved equal
-  to the design (`make check-mutant-proof`); both run outside the sign-off,
-  which still counts them. The sign-off's draw has no mutant in the patched
-  lines, so three faults in `eco/reset.patch` stand for them.
-
-## Release 1.3
-
-Release 1.3 was a functional ECO of release 1.2's layout and is built from
-its own commit: a fresh clone checked out at b4d8e26, then `make signoff
-SIGNOFF_FLAGS=--record` and `make handoff`. It was signed off while the
-locked RTL was release 1.2's, so the lock check of its configuration now
-fails on the four files that the fold changed (`asrc.sv`,
-`asrc_axi_slave.sv`, `asrc_config.sv` and `asrc_stream_control.sv`).
+- The routed repair's slew margin is 25%: the sign-off's extraction read a
+  440 um met4 repeater net 0.19 ns slower than the repair's own, and the
+  cause of that difference was not traced.
+- `flow/clock_clearance.tcl` mends rule spacing the router misses at line
+  ends by routing the near net again; it is judged only by the clock-route
+  report, since the sign-off's routing check holds rule nets to the LEF's
+  spacing.
+- Root nets still run as a staircase of met3 and met4 between the grid's
+  via pads (32 via3 on one net), a few picoseconds; a mend needs off-track
+  routing or another pad layout.
+- The Liberty models moved against 1.3's on 1,379 of 1,397 arcs at ss by
+  10 ps or more (`make handoff-compare`, table in the integration notes).
+  The largest are on the clk_ain data ports (`ain_data[0]` hold 0.705 to
+  2.120 ns at ss) and on the clk_ain period arc (+2.378 ns). The chip must
+  time 2.0 with its new views; the cause of the clk_ain moves was not
+  traced.
+- The weaknesses of release 1.3 that a new placement could not fix stand
+  as listed in `doc/history.rst`: the reset recovery window at
+  `clk_cfg_out`, the free clk_core trunk in idle, the hand-off models at
+  the reset ports, typical-only SRAM views, and three mutants that the
+  sign-off's bench leaves (two caught by `make check-idle-srams`, one
+  proved equal by `make check-mutant-proof`).
 
 ## Building and testing
 
@@ -187,7 +128,7 @@ equivalence tools, and which step each runs, are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/`, `model/`, `tb/` | RTL of release 1.3, reference model and SRAM model, testbench |
+| `rtl/`, `model/`, `tb/` | RTL of releases 1.3 and 2.0, reference model and SRAM model, testbench |
 | `constraints/` | functional and scan-shift SDC |
 | `flow/` | floorplan, macros, pin table, grid, scan, clock entry, port skew, routing, routed repair and hand-off scripts, long-life grade |
 | `scripts/` | the project's own checks and reports |
