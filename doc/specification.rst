@@ -1233,7 +1233,7 @@ port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of release 1.1's build
+.. list-table:: Clock latency at the port registers, sign-off of the release build of 2.0 (commit ee908ae)
    :header-rows: 1
 
    * - Clock
@@ -1242,20 +1242,19 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
      - 710
-     - 3.769, 2.019 and 1.360 ns
-     - 0.186, 0.104 and 0.075 ns
+     - 3.885, 2.069 and 1.389 ns
+     - 0.250, 0.153 and 0.107 ns
    * - clk_cfg
-     - 366
-     - 3.267, 1.711 and 1.140 ns
-     - 0.060, 0.030 and 0.017 ns
+     - 365
+     - 3.386, 1.758 and 1.166 ns
+     - 0.037, 0.021 and 0.015 ns
    * - clk_ain
      - 31
-     - 2.455, 1.313 and 0.880 ns
-     - 0.031, 0.016 and 0.011 ns
-   * - clk_cfg_out at its pin, late edge
-     -
-     - 2.461 ns at ss and 0.841 ns at ff
-     -
+     - 2.909, 1.554 and 1.037 ns
+     - 0.043, 0.022 and 0.015 ns
+
+Release 1.1's build had clk_core at 3.769, 2.019 and 1.360 ns with 0.186 ns
+of skew at ss. The ``clk_cfg_out`` edge at its pin was not read again on 2.0.
 
 Every port register is inside its limit at every corner. The latest
 clk_core register at ss is a capture register of lane 5
@@ -1654,60 +1653,40 @@ sdfrtp as the planned kind. ``make check-spares-fault`` takes one spare
 input off its tie net in a copy of the DEF and passes only when the check
 fails on exactly that pin. Both targets belong to ``make checks``.
 
-.. list-table:: Spare check on the placement of release 2.0 (commit 27bb105, ``make place``)
+.. list-table:: Spare check on the routed layout of the release build of 2.0 (commit ee908ae, ``make check-spares``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Spares by kind against the plan
-     - 566 of 566 in 13 islands, with 73 tie cells
+     - 566 of 566 in 13 islands, with 73 tie cells, 0 used
    * - Distance from the logic's centre
-     - 8.4 to 14.2 um (config, control, input), 157.4 um (output), 103.1
-       to 129.4 um (lanes 1 to 3 and 5 to 7), 332.3 to 375.2 um
-       (interpolator, lanes 0 and 4)
-   * - Inputs tied, outputs open
-     - 1,115 tied inputs, 490 open outputs, 76 chain outputs
+     - 4.0 to 10.8 um (config, control, input), 163.0 um (output), 100.9
+       to 118.7 um (lanes 1 to 3 and 5 to 7), 328.5 to 375.4 um
+       (interpolator, lanes 0 and 4), each inside its limit
    * - Reach of the 1,909 spare pins
-     - 490 open outputs at a new mcon, 76 RESET_B at their met1 pin, 1,343
-       connected pins at the contact of their net once routed
+     - 490 open outputs at a new mcon, 1,419 pins at met1 (tied inputs and
+       flop pins at their routed contact)
    * - Fault copy with ``spare_config_0/A`` floating
      - check fails on that pin alone
-
-The same commit was taken through ``make route``, and the checks below ran
-on that layout. The clock figures are the flow's own estimates at global
-routing, not the sign-off's, and no sign-off run was made of this layout.
-
-.. list-table:: Spares in the layout of commit 27bb105
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Spare check on the routed DEF
-     - pass, with all 1,300 connected li1 pins on a routed contact
    * - Scan shift (``make check-scan``, routed netlist)
      - 8 chains, 6,083 flops, 1,752 bits through each
    * - Flops behind a clock gate (``make check-gating``)
      - 6,048 of 6,083 (99.4%)
    * - Idle and full load (``make check-power``, routed, tt parasitics)
-     - 0.680 and 5.055 mW, 13.5%. The spares draw 0.003 uW in idle
-       (leakage alone) and 16.7 uW at full load
-   * - Spare clock pins at global routing
-     - at most 57 ps at tt and 85 ps at ss
-   * - Port skew of clk_core after the port-skew step, ss
-     - 724 registers from -0.148 to +0.141 ns of the mean
-   * - Equivalence after global placement, early sign-off, flow and
-       floorplan checks (``make ci-flow``, ``make ci-equiv``)
-     - pass
+     - 0.682 and 4.773 mW, 14.3%
+   * - Port skew of clk_core at ss (sign-off)
+     - 0.250 ns over 710 registers
 
-One fault of this layout is open. The clock-tree stage moved the register
-``u_history/gen_sram[0].u_queue/entries[3][18]`` from x = 1,100 um, 5 um
-east of the even coefficient bank, to the east end of its row at
-x = 3,265 um, and resized it. Its leaf net then drives 2.2 mm of wire, and
-six clock pins exceed the limits (0.63 ns at tt on the moved register,
-0.18 ns on the other five). The same build with an empty plan resized that
-register in place, so the islands change the stage's outcome, but the move
-is not one of the placement's legalizations, whose largest displacement in
-that stage was 148 um. The cause has not been found.
+
+On an earlier build with the islands (commit 27bb105), the clock-tree
+stage moved the register ``u_history/gen_sram[0].u_queue/entries[3][18]``
+from x = 1,100 um to the east end of its row at x = 3,265 um, and six clock
+pins then broke their limits. In the release build of 2.0 the register
+stands at x = 1,100.32 um, the sign-off's clocks check passed (slowest clock
+pin 129.2 ps at tt) and ``make check-clock-slew`` found 0 of 8,085
+clock-network pins over 0.40 ns. The cause of the earlier move was not
+found.
 
 Power
 -----
