@@ -169,3 +169,125 @@ array tree's 15 levels under a binary tree, which every cluster passes
 whatever its distance; and clusters larger than about 20 registers, which
 broke the 140 ps clock-pin aim. The port-skew step needs the mean to stay
 where the port registers are, so the tree was shortened no further.
+
+Release build
+-------------
+
+A fresh clone of ee908ae with an empty ``build/`` (the machine's cache, no
+``../shared`` beside it, so the lock check there was not applicable).
+``make signoff SIGNOFF_FLAGS="--record --release"`` built the layout in 13
+minutes and then stopped at ``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``; its project
+checks were stopped. ``make signoff SIGNOFF_FLAGS=--record`` then ran on the
+same build and ended ``SIGNOFF PASS asrc: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, record`` (the sign-off run about 50 minutes, DRC
+the longest at 2,979 s), every project check passed, and it exited 0.
+``signoff lock`` in the working checkout: ``LOCK PASS``. ``.ci/run`` in a
+fresh clone of ee908ae with an empty HOME passed in 9 min 47 s.
+
+``make handoff`` on the build passed: 354 signal pins as in release 1.0's
+table, 13 of 13 port items, 12 of 12 SDC files read alone. ``make
+handoff-compare`` ran against the views of release 1.3, rebuilt for this in
+a fresh clone of 0966e80 with ``make handoff`` (its reset ECO's DEF again
+had the recorded SHA-256 bbffff5c...): 1,379, 1,348 and 1,326 of 1,397 arcs
+moved by 10 ps or more at ss, tt and ff.
+
+.. list-table:: Every README target, release 1.3 (release build of b4d8e26) and 2.0 (release build of ee908ae)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.3
+     - 2.0
+   * - clk_core setup, ss_100C_1v60, OCV, aging derate, 3% uncertainty
+     - slack >= 0
+     - +0.565 ns
+     - +0.658 ns
+   * - Hold, all corners, 50 ps
+     - slack >= 0
+     - +0.135 ns
+     - +0.127 ns at ff_n40C_1v95
+   * - Scan shift setup at 25 MHz, every chain
+     - slack >= 0
+     - +4.565 ns
+     - +5.101 ns at ss
+   * - Frame time at 8 lanes, latency constant
+     - <= 144 cycles
+     - 143
+     - 143
+   * - Data transition and load
+     - <= 0.75 ns, Liberty loads
+     - 0 pins over
+     - 0 pins over
+   * - Clock-pin transition at tt (closure aim 140 ps)
+     - <= 150 ps
+     - 127.5 ps
+     - 129.2 ps
+   * - Port-register skew of clk_core at ss (closure aim 0.45 ns)
+     - <= 0.5 ns
+     - 0.187 ns
+     - 0.250 ns
+   * - clk_core insertion and global skew at ss (reported)
+     - none
+     - 3.77, 3.87 ns
+     - 3.885, 3.663 ns
+   * - Clock-network transition (``make check-clock-slew``)
+     - <= 0.40 ns
+     - 0 of 8,957 over
+     - 0 of 8,085 pins over at ss, tt and ff
+   * - Root and port-skew nets at double width and spacing (``make clock-route-report``)
+     - 0 faults
+     - 0 of 18 + 8
+     - 0 of 18 + 8
+   * - Longest single-width pin-access piece of a root net
+     - listed
+     - 0.95 um (clk_ain entry)
+     - 0.73 um (clock_free, met2); clk_ain entry 0.10 um
+   * - Static IR drop per rail, 5 mW per SRAM
+     - <= 3%
+     - 0.193%
+     - 0.193%
+   * - Idle standard-cell power (``make check-power``, aim 13%)
+     - <= 15%
+     - 13.4%
+     - 14.3% (0.682 against 4.773 mW); the 13% aim is missed
+   * - Flops behind clock gates (``make check-gating``)
+     - >= 85%
+     - 99.4%
+     - 99.4% (6,048 of 6,083 flops, routed netlist)
+   * - Spare cells (``make check-spares``)
+     - plan, 0 faults
+     - none
+     - 566 of 566 in 13 islands, 0 faults; 490 pins reached at a new mcon, 1,419 at met1
+   * - Synthesized size
+     - <= 55,500 cells
+     - 28,369
+     - 28,369 logic cells (28,424 with ties)
+   * - Die outline; pins against release 1.0 (``make handoff``)
+     - unchanged
+     - 354 of 354
+     - 354 of 354 signal pins equal; 12 of 12 SDCs read alone
+   * - Reset bench on RTL and both netlists; slave-read check
+     - pass
+     - pass
+     - pass on ``rtl/``, the synthesized and the routed netlist; slave reads pass on both netlists
+   * - Port function against release 1.0 (``make check-port-trace``)
+     - 12 of 12 identical
+     - 12 of 12
+     - 12 of 12 identical
+   * - DRC, LVS, routing, antennas
+     - clean
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+   * - Coverage, lines and branches
+     - >= 90%
+     - 98.7%, 97.9%
+     - 98.7%, 97.9%
+   * - Mutants, all and control logic
+     - >= 85%, >= 70%
+     - 27 of 30, 20 of 20
+     - 90%, 100%
+   * - Equivalence, crossings, gate-level simulation
+     - pass
+     - pass
+     - pass (6, 6 and 24 items)
