@@ -56,21 +56,22 @@ project checks of the same command.
 
 ## What is closed and what is open
 
-Closed: every target in the table; `signoff lock` passes on `rtl/`.
+Closed: every limit in the table; `signoff lock` passes on `rtl/`.
 `signoff run signoff/asrc.toml --release` on the release build: see the run record.
 
-Open, with its figure and cause in `signoff/pending`:
+Open:
 
 - Clock-network transitions, a row that starts with `tool:`: the sign-off's
   electrical check (signoff 1.6d, run again on this build) holds the pins
   of a propagated clock tree to the data limit and names no clock-network
-  pin, so `make check-clock-slew` stands in.
-
+  pin, so `make check-clock-slew` stands in. Its row is in
+  `signoff/pending`.
 - Idle standard-cell power is 14.3% of full load, inside the 15% limit
   but over the 13% closure aim. Idle power is about that of 1.3 (0.682 against 0.692 mW); the
   full load of the new layout is 4.773 mW against 5.167 mW, which raises
   the ratio. The free clk_core trunk (about 0.14 mW in idle in 1.1) is the
-  next step; no attempt at the aim was made in 2.0.
+  next step; no attempt at the aim was made in 2.0. The aim is the
+  project's, not a sign-off bar, so it has no row in `signoff/pending`.
 
 Weaknesses left listed:
 
