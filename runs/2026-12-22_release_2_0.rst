@@ -182,6 +182,9 @@ checks were stopped. ``make signoff SIGNOFF_FLAGS=--record`` then ran on the
 same build and ended ``SIGNOFF PASS asrc: 29 passed; not applicable: lock,
 frozen, rebuilt, levels, record`` (the sign-off run about 50 minutes, DRC
 the longest at 2,979 s), every project check passed, and it exited 0.
+``signoff run signoff/asrc.toml --release -j 4`` on the same build then
+ended ``SIGNOFF PASS asrc: 30 passed; not applicable: lock, frozen,
+rebuilt, levels``.
 ``signoff lock`` in the working checkout: ``LOCK PASS``. ``.ci/run`` in a
 fresh clone of ee908ae with an empty HOME passed in 9 min 47 s.
 

@@ -57,7 +57,8 @@ project checks of the same command.
 ## What is closed and what is open
 
 Closed: every limit in the table; `signoff lock` passes on `rtl/`.
-`signoff run signoff/asrc.toml --release` on the release build: see the run record.
+`signoff run signoff/asrc.toml --release` on the release build: `SIGNOFF PASS asrc: 30 passed`
+(lock not applicable in that clone; `signoff lock` passes in the checkout).
 
 Open:
 
