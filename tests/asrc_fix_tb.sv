@@ -1,0 +1,1156 @@
+`timescale 1ns/1ps
+
+// Fulda-ASRC testbench for the faults of release 2.0 that release 2.1 fixes; the runs are chosen with +test=NAME
+module asrc_fix_tb;
+
+  // register map
+  localparam logic [12:0] CTRL_ADDRESS = 13'h004;
+  localparam logic [12:0] STATUS_ADDRESS = 13'h008;
+  localparam logic [12:0] STICKY_ADDRESS = 13'h00C;
+  localparam logic [12:0] FRAME_STEP_ADDRESS = 13'h010;
+  localparam logic [12:0] TARGET_DELAY_ADDRESS = 13'h014;
+  localparam logic [12:0] IDLE_FRAMES_ADDRESS = 13'h018;
+  localparam logic [12:0] REF_PHASE_ADDRESS = 13'h02C;
+  localparam logic [12:0] PHASE_SLEW_ADDRESS = 13'h030;
+  localparam logic [12:0] NS_PER_CYCLE_ADDRESS = 13'h034;
+  localparam logic [12:0] LATENCY_NS_ADDRESS = 13'h038;
+  localparam logic [12:0] FRAME_POS_ADDRESS = 13'h040;
+  localparam logic [12:0] REF_PTP_LO_ADDRESS = 13'h058;
+  localparam logic [12:0] REF_PTP_HI_ADDRESS = 13'h05C;
+  localparam logic [12:0] REF_CORE_TIME_ADDRESS = 13'h060;
+  localparam logic [12:0] WRITE_FRAME_ADDRESS = 13'h068;
+
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_REF_ALIGN = 32'h8;
+  localparam logic [31:0] STEP_48K = 32'h0029_F16B;
+  localparam logic [31:0] STEP_192K = 32'h00A7_C5AC;
+  localparam logic [31:0] WINDOW_LOST = 32'h10;
+  localparam logic [31:0] QUEUE_OVERFLOW = 32'h4;
+  localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0010;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [2:0] STOPPED = 3'd0;
+  localparam logic [2:0] LOCKING = 3'd1;
+  localparam logic [2:0] PLAY = 3'd3;
+  localparam logic [2:0] IDLE = 3'd4;
+
+  // input frame periods in clk_ain cycles
+  localparam int EDGES_48K = 512;
+  localparam int EDGES_192K = 128;
+
+  real core_period = 13.333;
+  real ain_period = 40.690;
+  real ain_phase = 3.217;
+  logic clk_core = 1'b0;
+  logic clk_ain = 1'b0;
+  string test_name = "";
+
+  // ports
+  logic        rst_core_n = 1'b0;
+  logic        rst_ain_n = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic        ain_valid = 1'b0;
+  logic [3:0]  ain_chan = '0;
+  logic [23:0] ain_data = '0;
+  logic        ref_pulse = 1'b0;
+  logic [31:0] ref_timecode = '0;
+  logic [63:0] ref_ptp_time = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b1;
+  logic [3:0]  out_chan;
+  logic [23:0] out_data;
+  logic        out_last;
+  logic [63:0] out_time;
+  logic        out_wck_strobe;
+  logic        clk_cfg_out;
+  logic        cfg_awvalid = 1'b0;
+  logic        cfg_awready;
+  logic [12:0] cfg_awaddr = '0;
+  logic        cfg_wvalid = 1'b0;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0]  cfg_wstrb = 4'hF;
+  logic        cfg_bvalid;
+  logic        cfg_bready = 1'b1;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid = 1'b0;
+  logic        cfg_arready;
+  logic [12:0] cfg_araddr = '0;
+  logic        cfg_rvalid;
+  logic        cfg_rready = 1'b1;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic [7:0]  scan_out;
+
+  // clk_core from +period_ns; clk_ain asynchronous, with an odd phase
+  initial begin : core_clock
+    real edge_time;
+    void'($value$plusargs("period_ns=%f", core_period));
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + core_period / 2.0;
+      #(edge_time - $realtime);
+      clk_core = !clk_core;
+    end
+  end
+
+  initial begin : ain_clock
+    real edge_time;
+    edge_time = ain_phase;
+    forever begin
+      #(edge_time - $realtime);
+      clk_ain = !clk_ain;
+      edge_time = edge_time + ain_period / 2.0;
+    end
+  end
+
+  asrc dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_ain(clk_ain),
+    .rst_ain_n(rst_ain_n),
+    .ain_valid(ain_valid),
+    .ain_chan(ain_chan),
+    .ain_data(ain_data),
+    .ref_pulse(ref_pulse),
+    .ref_timecode(ref_timecode),
+    .ref_ptp_time(ref_ptp_time),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_chan(out_chan),
+    .out_data(out_data),
+    .out_last(out_last),
+    .out_time(out_time),
+    .out_wck_strobe(out_wck_strobe),
+    .clk_cfg_out(clk_cfg_out),
+    .rst_cfg_n(rst_cfg_n),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Inputs written by a task are copied at the next falling edge of their
+  // clock, so every change lands clear of the edges that sample it.
+  logic        awvalid_drive = 1'b0;
+  logic [12:0] awaddr_drive = '0;
+  logic [31:0] wdata_drive = '0;
+  logic        arvalid_drive = 1'b0;
+  logic [12:0] araddr_drive = '0;
+  logic        pulse_drive = 1'b0;
+  logic [31:0] timecode_drive = '0;
+  logic [63:0] ptp_drive = '0;
+
+  always @(negedge clk_core) begin
+    cfg_awvalid <= awvalid_drive;
+    cfg_wvalid <= awvalid_drive;
+    cfg_awaddr <= awaddr_drive;
+    cfg_wdata <= wdata_drive;
+    cfg_arvalid <= arvalid_drive;
+    cfg_araddr <= araddr_drive;
+    ref_pulse <= pulse_drive;
+    ref_timecode <= timecode_drive;
+    ref_ptp_time <= ptp_drive;
+  end
+
+  // trace and failures
+
+  longint cycle = 0;
+  int failures = 0;
+  string first_failure = "";
+  longint first_failure_cycle = 0;
+  string trace_lines [$];
+  int traces_left = 3;
+
+  bit verbose = 1'b0;
+
+  function automatic void note(string text);
+    trace_lines.push_back($sformatf("  | cycle %0d: %s", cycle, text));
+    if (verbose) begin
+      $display("%s", trace_lines[trace_lines.size() - 1]);
+    end
+    if (trace_lines.size() > 14) begin
+      void'(trace_lines.pop_front());
+    end
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures == 1) begin
+      first_failure = text;
+      first_failure_cycle = cycle;
+    end
+    $display("BENCH FAIL at cycle %0d (%0.1f ns): run %s: %s", cycle, $realtime, test_name, text);
+    if (traces_left > 0) begin
+      traces_left--;
+      foreach (trace_lines[index]) begin
+        $display("%s", trace_lines[index]);
+      end
+    end
+  endfunction
+
+  // A run that hangs fails here; +limit_ns moves the limit.
+  real limit_ns = 3.0e6;
+
+  initial begin : watchdog
+    #1;
+    #(limit_ns);
+    fail($sformatf("watchdog after %0.0f ns", limit_ns));
+    $fatal(1, "BENCH FAIL: run %s: watchdog after %0.0f ns, %0d failures", test_name, limit_ns, failures);
+  end
+
+  // monitor
+  // Outputs are sampled 0.1 ns after each falling edge of clk_core, so a
+  // sample shows what the next rising edge takes. A clk_cfg edge is seen as
+  // clk_cfg_out high just after a rising edge of clk_core.
+
+  typedef struct packed {
+    logic awvalid;
+    logic awready;
+    logic wready;
+    logic bvalid;
+    logic [1:0] bresp;
+    logic arvalid;
+    logic arready;
+    logic rvalid;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+  } axi_sample_t;
+
+  axi_sample_t axi_before;
+  axi_sample_t axi_taken;
+  event cfg_edge;
+  longint cfg_edge_cycle = -1;
+  longint strobes [$];
+  int strobe_count = 0;
+  logic [63:0] frame_times [longint];
+  longint last_cfg_edge = -1;
+
+  initial begin : monitor
+    forever begin
+      @(posedge clk_core);
+      #0.05;
+      cycle++;
+      if (clk_cfg_out) begin
+        last_cfg_edge = cycle;
+        cfg_edge_cycle = cycle;
+        axi_taken = axi_before;
+        ->cfg_edge;
+      end
+      @(negedge clk_core);
+      #0.1;
+      axi_before = '{awvalid: cfg_awvalid, awready: cfg_awready, wready: cfg_wready, bvalid: cfg_bvalid,
+                     bresp: cfg_bresp, arvalid: cfg_arvalid, arready: cfg_arready, rvalid: cfg_rvalid,
+                     rresp: cfg_rresp, rdata: cfg_rdata};
+      if (out_wck_strobe === 1'b1) begin
+        strobes.push_back(cycle);
+        strobe_count++;
+      end
+      if (out_valid === 1'b1 && out_ready && out_chan == 4'd0 && strobes.size() > 0) begin
+        frame_times[strobes[strobes.size() - 1]] = out_time;
+      end
+    end
+  end
+
+  function automatic longint last_strobe();
+    return strobes.size() > 0 ? strobes[strobes.size() - 1] : -1;
+  endfunction
+
+  function automatic bit cfg_edge_at(longint c);
+    return last_cfg_edge >= 0 && ((c - last_cfg_edge) % 2 == 0);
+  endfunction
+
+  // clock waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // the next strobe, then offset cycles into its frame
+  task automatic next_frame(int offset);
+    int seen;
+    seen = strobe_count;
+    wait (strobe_count > seen);
+    wait_until_cycle(last_strobe() + longint'(offset));
+  endtask
+
+  // AXI master, one access at a time
+
+  task automatic wait_cfg_edge();
+    @(cfg_edge);
+  endtask
+
+  task automatic access(bit write, logic [12:0] address, logic [31:0] value, output logic [31:0] data);
+    longint deadline;
+    logic [1:0] response;
+    deadline = cycle + 400;
+    @(negedge clk_core);
+    if (write) begin
+      awaddr_drive = address;
+      wdata_drive = value;
+      awvalid_drive = 1'b1;
+    end else begin
+      araddr_drive = address;
+      arvalid_drive = 1'b1;
+    end
+    forever begin
+      wait_cfg_edge();
+      if (write ? (axi_taken.awvalid && axi_taken.awready && axi_taken.wready) : (axi_taken.arvalid && axi_taken.arready)) begin
+        break;
+      end
+      if (cycle > deadline) begin
+        fail($sformatf("%s of 0x%03h not taken within 400 cycles", write ? "write" : "read", address));
+        awvalid_drive = 1'b0;
+        arvalid_drive = 1'b0;
+        data = 'x;
+        return;
+      end
+    end
+    awvalid_drive = 1'b0;
+    arvalid_drive = 1'b0;
+    forever begin
+      wait_cfg_edge();
+      if (write ? axi_taken.bvalid : axi_taken.rvalid) begin
+        break;
+      end
+      if (cycle > deadline) begin
+        fail($sformatf("no response to the %s of 0x%03h within 400 cycles", write ? "write" : "read", address));
+        data = 'x;
+        return;
+      end
+    end
+    response = write ? axi_taken.bresp : axi_taken.rresp;
+    data = axi_taken.rdata;
+    if (response !== OKAY) begin
+      fail($sformatf("%s of 0x%03h answered %0d", write ? "write" : "read", address, response));
+    end
+  endtask
+
+  task automatic reg_write(logic [12:0] address, logic [31:0] value);
+    logic [31:0] data;
+    access(1'b1, address, value, data);
+    note($sformatf("write 0x%03h = 0x%08h", address, value));
+  endtask
+
+  task automatic reg_read(logic [12:0] address, output logic [31:0] data);
+    access(1'b0, address, '0, data);
+    note($sformatf("read 0x%03h = 0x%08h", address, data));
+  endtask
+
+  task automatic expect_register(logic [12:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic read_state(output logic [2:0] state, output logic [31:0] status);
+    reg_read(STATUS_ADDRESS, status);
+    state = status[2:0];
+  endtask
+
+  // audio source
+  // A frame is channels 0 to 15, one sample every source_spacing clk_ain
+  // cycles, and frames start source_period cycles apart. Stopping lets the
+  // frame in progress end.
+
+  int source_period = EDGES_48K;
+  int source_spacing = 2;
+  bit source_on = 1'b0;
+  longint ain_edge = 0;
+  longint frame_edge = -1;
+  int next_channel = 16;
+  longint next_start = 0;
+  int frames_sent = 0;
+  int frames_completed = 0;
+  real frame_zero_times [$];
+  real frame_last_times [$];
+
+  function automatic logic [23:0] sample_value(int frame, int channel);
+    return 24'(32'h10_0000 + frame * 4099 + channel * 257 + 1);
+  endfunction
+
+  initial begin : source
+    forever begin
+      @(posedge clk_ain);
+      ain_edge++;
+      if (ain_valid) begin
+        if (ain_chan == 4'd0) begin
+          frame_zero_times.push_back($realtime);
+        end
+        if (ain_chan == 4'd15) begin
+          frame_last_times.push_back($realtime);
+          frames_completed++;
+        end
+      end
+      @(negedge clk_ain);
+      ain_valid = 1'b0;
+      if (next_channel == 16 && source_on && ain_edge + 1 >= next_start) begin
+        frame_edge = ain_edge + 1;
+        next_start = frame_edge + source_period;
+        next_channel = 0;
+        frames_sent++;
+      end
+      if (next_channel < 16 && ain_edge + 1 == frame_edge + longint'(next_channel * source_spacing)) begin
+        ain_valid = 1'b1;
+        ain_chan = 4'(next_channel);
+        ain_data = sample_value(frames_sent, next_channel);
+        next_channel++;
+      end
+    end
+  end
+
+  task automatic start_source(int period, int spacing);
+    source_period = period;
+    source_spacing = spacing;
+    next_start = ain_edge + 4;
+    source_on = 1'b1;
+    note($sformatf("input on, a frame every %0d clk_ain cycles", period));
+  endtask
+
+  task automatic stop_source();
+    source_on = 1'b0;
+    wait (next_channel == 16);
+    note($sformatf("input off after %0d frames", frames_sent));
+  endtask
+
+  // frames whose channel 0 came after time t
+  function automatic int stamped_since(real t);
+    int count;
+    count = 0;
+    foreach (frame_zero_times[index]) begin
+      if (frame_zero_times[index] > t) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A deposit is a quiet time of the input: the last channel 15 is in its
+  // SRAM (a pass holds a queue for at most 130 cycles) and the next frame
+  // is at least 40 cycles away.
+  task automatic wait_quiet_input();
+    real since_last;
+    real to_next;
+    forever begin
+      @(negedge clk_core);
+      since_last = frame_last_times.size() > 0 ? $realtime - frame_last_times[frame_last_times.size() - 1] : 1.0e9;
+      to_next = real'(next_start - ain_edge) * ain_period;
+      if (next_channel == 16 && since_last > 260.0 * core_period && (!source_on || to_next > 40.0 * core_period)) begin
+        break;
+      end
+    end
+  endtask
+
+  // resets
+
+  task automatic power_up();
+    repeat (10) @(posedge clk_ain);
+    @(negedge clk_core);
+    #2.0;
+    rst_core_n = 1'b1;
+    rst_ain_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    note("resets released");
+    wait_cycles(12);
+    expect_register(STATUS_ADDRESS, STATUS_AFTER_RESET, "after the power-up reset");
+  endtask
+
+  // The fall comes 2 ns after the falling edge of a cycle that ends at a
+  // clk_cfg edge (cfg_first = 1) or at the edge before one.
+  task automatic core_reset(bit cfg_first);
+    longint fall_cycle;
+    @(negedge clk_core);
+    fall_cycle = cycle;
+    if (cfg_edge_at(fall_cycle + 1) != cfg_first) begin
+      @(negedge clk_core);
+      fall_cycle = cycle;
+    end
+    #2.0;
+    rst_core_n = 1'b0;
+    note($sformatf("rst_core_n falls in cycle %0d, the next clk_core edge %s a clk_cfg edge", fall_cycle,
+                   cfg_first ? "is" : "is not"));
+    wait_cycles(40);
+    #2.0;
+    rst_core_n = 1'b1;
+    note("rst_core_n rises");
+    wait_cycles(6);
+  endtask
+
+  // reference pulses, edge in the cycle after the falling edge that raises ref_pulse
+  longint pulse_cycles [$];
+
+  task automatic send_pulse(logic [31:0] timecode, logic [63:0] ptp);
+    #1.0;
+    timecode_drive = timecode;
+    ptp_drive = ptp;
+    pulse_drive = 1'b1;
+    @(negedge clk_core);
+    pulse_cycles.push_back(cycle);
+    note($sformatf("ref_pulse edge, PTP 0x%016h", ptp));
+    repeat (3) @(negedge clk_core);
+    pulse_drive = 1'b0;
+  endtask
+
+  // deposits
+  // Long stays are shortened by moving a counter close to the point where
+  // the fault shows. On a netlist the include from the netlist run script
+  // defines these tasks on the flops instead.
+`ifdef FIX_BENCH_NETLIST
+  `include "fix_bench_deposit.svh"
+`else
+  task automatic deposit_frames(logic [15:0] written);
+    dut.u_input.wr_frame = written;
+    dut.u_history.complete_frame = written - 16'd1;
+  endtask
+
+  task automatic advance_core_time(logic [27:0] blocks);
+    dut.u_control.u_timer.time_high = dut.u_control.u_timer.time_high + blocks;
+  endtask
+`endif
+
+  // R15: STICKY over a core reset
+
+  // One window loss: a 192 kHz stream starts with the target delay at its
+  // least, and the read position runs past the writer once the input stops.
+  task automatic lose_window();
+    logic [31:0] sticky;
+    logic [2:0] state;
+    logic [31:0] status;
+    reg_write(TARGET_DELAY_ADDRESS, 32'd4);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    start_source(EDGES_192K, 2);
+    for (int frame = 0; frame < 30; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == LOCKING) begin
+        break;
+      end
+    end
+    if (state != LOCKING) begin
+      fail($sformatf("bench: the stream did not reach LOCKING (STATUS 0x%08h)", status));
+    end
+    stop_source();
+    for (int frame = 0; frame < 20; frame++) begin
+      next_frame(150);
+      reg_read(STICKY_ADDRESS, sticky);
+      if (sticky & WINDOW_LOST) begin
+        break;
+      end
+    end
+    if (sticky !== WINDOW_LOST) begin
+      fail($sformatf("bench: STICKY reads 0x%08h after the input stopped, expected the window loss alone (0x10)", sticky));
+    end
+  endtask
+
+  task automatic run_sticky_reset(bit cfg_first);
+    logic [31:0] sticky;
+    power_up();
+    lose_window();
+    reg_write(STICKY_ADDRESS, WINDOW_LOST);
+    expect_register(STICKY_ADDRESS, 32'h0, "STICKY after the clear");
+    wait_cycles(37);
+    core_reset(cfg_first);
+    expect_register(STICKY_ADDRESS, 32'h0, "STICKY after the core reset, which records no core event");
+    expect_register(STATUS_ADDRESS, STATUS_AFTER_RESET, "STATUS after the core reset");
+    for (int frame = 0; frame < 3; frame++) begin
+      next_frame(200);
+      expect_register(STICKY_ADDRESS, 32'h0, "STICKY in the frames after the core reset");
+    end
+  endtask
+
+  // R16: the stream start after a stay in STOPPED
+
+  // Checks the state in every frame from now until the stream leaves
+  // STOPPED. The entry to STOPPED came after the first time given and
+  // before the second (or before the first read here that finds STOPPED,
+  // when the second is negative). The stream must stay while fewer than 17
+  // frames have channel 0 after the first, and must leave within three
+  // frames once 17 have it after the second.
+  task automatic expect_start(real entry_not_before, real entry_not_after, int frame_limit, string what);
+    logic [2:0] state;
+    logic [31:0] status;
+    int late;
+    late = 0;
+    for (int frame = 0; frame < frame_limit; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == IDLE && status === 32'h0000_0014 && entry_not_after < 0.0) begin
+        continue;
+      end
+      if (state == STOPPED && entry_not_after < 0.0) begin
+        entry_not_after = $realtime;
+      end
+      if (state != STOPPED) begin
+        if (stamped_since(entry_not_before) < 17) begin
+          fail($sformatf("%s: the stream left STOPPED (STATUS 0x%08h) with at most %0d frames stamped since the entry, 17 are needed",
+                         what, status, stamped_since(entry_not_before)));
+        end else if (state != LOCKING || status !== 32'h0000_0011) begin
+          fail($sformatf("%s: STATUS 0x%08h as the stream starts, expected LOCKING (0x00000011)", what, status));
+        end else begin
+          note($sformatf("%s: LOCKING with %0d to %0d frames stamped since the entry", what, stamped_since(entry_not_after),
+                         stamped_since(entry_not_before)));
+        end
+        return;
+      end
+      if (status !== STATUS_AFTER_RESET) begin
+        fail($sformatf("%s: STATUS 0x%08h in STOPPED, expected 0x00000010", what, status));
+      end
+      if (stamped_since(entry_not_after) >= 17) begin
+        late++;
+        if (late > 3) begin
+          fail($sformatf("%s: still STOPPED with %0d frames stamped since the entry, 17 are needed", what,
+                         stamped_since(entry_not_after)));
+          return;
+        end
+      end
+    end
+    fail($sformatf("%s: still STOPPED after %0d frames", what, frame_limit));
+  endtask
+
+  // CTRL.enable held low with a 48 kHz input for more than 32,768 frames,
+  // then the stream starts. The input frame counters are moved to 0x7FF8 in
+  // a quiet time of the input instead of sending 32,760 frames (0.68 s);
+  // the index then passes 0x8000 with frames sent after the deposit.
+  task automatic long_stop(int frame_limit);
+    logic [31:0] written;
+    real enable_time;
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    start_source(EDGES_48K, 2);
+    wait (frames_completed >= 20);
+    wait_quiet_input();
+    deposit_frames(16'h7FF8);
+    note("input frame counters moved to 0x7FF8");
+    wait (frames_completed >= 34);
+    wait_quiet_input();
+    reg_read(WRITE_FRAME_ADDRESS, written);
+    if (written[15:0] < 16'h8004 || written[15:0] > 16'h8010 || written[31:16] !== written[15:0] - 16'd1) begin
+      fail($sformatf("bench: WRITE_FRAME reads 0x%08h after the deposit, expected wr_frame 0x8004 to 0x8010 and the frame before it",
+                     written));
+    end
+    enable_time = $realtime;
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    expect_start(0.0, 0.0, frame_limit, "start after a long stop");
+  endtask
+
+  task automatic run_long_stop();
+    power_up();
+    long_stop(8);
+  endtask
+
+  // Stop and restart after 2 frames, once the long stop has left its mark.
+  task automatic run_restart_short();
+    logic [2:0] state;
+    logic [31:0] status;
+    real stop_time;
+    real entered_by;
+    power_up();
+    long_stop(8);
+    next_frame(150);
+    next_frame(150);
+    stop_time = $realtime;
+    reg_write(CTRL_ADDRESS, 32'h0);
+    do begin
+      next_frame(150);
+      read_state(state, status);
+    end while (state != STOPPED && $realtime - stop_time < 10.0 * 1562.5 * core_period);
+    if (state != STOPPED) begin
+      fail($sformatf("bench: the stream did not stop (STATUS 0x%08h)", status));
+    end
+    entered_by = $realtime;
+    while (stamped_since(entered_by) < 2) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(200);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    note("restart with 2 frames stamped");
+    expect_start(stop_time, entered_by, 26, "restart after 2 frames");
+  endtask
+
+  // Wake from IDLE. Output frames at 192 kHz leave three ticks with no
+  // sample between 48 kHz input frames, so IDLE_FRAMES of 2 idles the block
+  // between two frames of a steady input, whose period stays measured.
+  task automatic run_idle_wake();
+    logic [2:0] state;
+    logic [31:0] status;
+    real idle_time;
+    power_up();
+    reg_write(FRAME_STEP_ADDRESS, STEP_192K);
+    long_stop(16);
+    repeat (8) begin
+      next_frame(150);
+    end
+    reg_write(IDLE_FRAMES_ADDRESS, 32'd2);
+    for (int frame = 0; frame < 20; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == IDLE) begin
+        break;
+      end
+    end
+    idle_time = $realtime;
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    if (state != IDLE || status !== 32'h0000_0014) begin
+      fail($sformatf("bench: no IDLE between input frames (STATUS 0x%08h, expected 0x00000014)", status));
+      return;
+    end
+    note("IDLE between two input frames");
+    expect_start(idle_time, -1.0, 100, "wake from IDLE");
+  endtask
+
+  // R17: phase corrections around a change of CTRL.ref_align
+  // The frame timer is observed through the out_wck_strobe intervals. A
+  // correction c at a tick moves the phase by c, so the next tick comes
+  // c / FRAME_STEP cycles early: over the ticks from a start strobe, the sum
+  // of 2^32 - interval x FRAME_STEP is the sum of the corrections applied,
+  // give or take one step of the phase left at the start tick. The model
+  // below follows the specification: a pulse with ref_align set measures
+  // REF_PHASE - phase, and the error is removed at the ticks that follow,
+  // clamped to PHASE_SLEW in FILL and PLAY and whole otherwise. No tick
+  // corrects while ref_align is clear, and clearing it drops what is left.
+
+  localparam logic [31:0] SLEW = 32'h0400_0000;
+  localparam longint STEP = 64'h0029_F16B;
+
+  longint model_remaining = 0;
+  bit model_align = 1'b0;
+  bit model_whole = 1'b0;
+  longint model_tick_correction [longint];
+  longint check_from_strobe = -1;
+  longint checked_strobes = 0;
+
+  // The phase in the cycle of a pulse edge, from the last strobe (cycle 0 is
+  // the third after the tick) with half a step for the part left at the tick.
+  function automatic longint phase_at(longint pulse_cycle);
+    longint tick;
+    longint after_tick;
+    tick = last_strobe() - 3;
+    after_tick = model_tick_correction.exists(last_strobe()) ? model_tick_correction[last_strobe()] : 0;
+    return (pulse_cycle - tick) * STEP + STEP / 2 + after_tick;
+  endfunction
+
+  function automatic longint clamp_correction(longint remaining);
+    if (model_whole) begin
+      return remaining;
+    end
+    if (remaining > longint'(SLEW)) begin
+      return longint'(SLEW);
+    end
+    if (remaining < -longint'(SLEW)) begin
+      return -longint'(SLEW);
+    end
+    return remaining;
+  endfunction
+
+  // Model of the tick that starts the frame of the strobe just seen
+  initial begin : correction_model
+    int seen;
+    longint correction;
+    seen = 0;
+    forever begin
+      wait (strobe_count > seen);
+      seen = strobe_count;
+      correction = model_align ? clamp_correction(model_remaining) : 0;
+      model_remaining -= correction;
+      model_tick_correction[last_strobe()] = correction;
+    end
+  end
+
+  // Sum of the corrections of the ticks from the check's start strobe,
+  // measured and modelled, after each new interval.
+  initial begin : correction_check
+    longint measured;
+    longint modelled;
+    longint interval;
+    forever begin
+      do begin
+        @(negedge clk_core);
+      end while (!(check_from_strobe >= 0 && strobes.size() > 0 && last_strobe() > check_from_strobe
+                   && longint'(strobes.size()) > checked_strobes));
+      measured = 0;
+      modelled = 0;
+      interval = 0;
+      foreach (strobes[position]) begin
+        if (strobes[position] > check_from_strobe) begin
+          interval = strobes[position] - strobes[position - 1];
+          measured += 64'd4294967296 - interval * STEP;
+          modelled += model_tick_correction.exists(strobes[position - 1]) ? model_tick_correction[strobes[position - 1]] : 0;
+        end
+      end
+      checked_strobes = longint'(strobes.size());
+      note($sformatf("strobe interval %0d cycles; corrections since the start strobe %0.2f steps, model %0.2f",
+                     interval, real'(measured) / real'(STEP), real'(modelled) / real'(STEP)));
+      if (measured - modelled > 5 * STEP || modelled - measured > 5 * STEP) begin
+        fail($sformatf("frame timer: the ticks since cycle %0d moved its phase by %0.1f cycles of FRAME_STEP, the specification gives %0.1f",
+                       check_from_strobe, real'(measured) / real'(STEP), real'(modelled) / real'(STEP)));
+        check_from_strobe = last_strobe();
+      end
+    end
+  end
+
+  // REF_PHASE for an error of about wanted at a pulse offset cycles after a strobe
+  logic [31:0] ref_phase_value = '0;
+
+  task automatic aim_pulse(int offset, longint wanted);
+    ref_phase_value = 32'((longint'(offset) + 4) * STEP + STEP / 2 + wanted);
+    reg_write(REF_PHASE_ADDRESS, ref_phase_value);
+  endtask
+
+  task automatic pulse_at(int offset, logic [31:0] ptp_low);
+    longint error;
+    next_frame(offset);
+    send_pulse(32'(pulse_cycles.size()), {32'd0, ptp_low});
+    error = longint'($signed(ref_phase_value - 32'(phase_at(pulse_cycles[pulse_cycles.size() - 1]))));
+    if (model_align) begin
+      model_remaining = error;
+    end
+    note($sformatf("pulse measures an error of %0.1f steps, ref_align %0d", real'(error) / real'(STEP), model_align));
+  endtask
+
+  task automatic set_align(bit align, logic [31:0] control);
+    reg_write(CTRL_ADDRESS, control | (align ? CTRL_REF_ALIGN : 32'h0));
+    model_align = align;
+    if (!align) begin
+      model_remaining = 0;
+    end
+    note($sformatf("ref_align %0d", align));
+  endtask
+
+  // A 192 kHz stream plays into 48 kHz frames.
+  task automatic reach_play();
+    logic [2:0] state;
+    logic [31:0] status;
+    reg_write(TARGET_DELAY_ADDRESS, 32'd64);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(PHASE_SLEW_ADDRESS, SLEW);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    start_source(EDGES_192K, 2);
+    for (int frame = 0; frame < 120; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == PLAY && status[4] == 1'b0) begin
+        break;
+      end
+    end
+    if (state != PLAY || status[4] !== 1'b0) begin
+      fail($sformatf("bench: the stream did not reach PLAY (STATUS 0x%08h)", status));
+    end
+  endtask
+
+  // In PLAY a pulse measures an error of 12 slews; ref_align is cleared
+  // after three of them, two pulses pass, and ref_align is set again.
+  task automatic clear_during_slew();
+    next_frame(200);
+    aim_pulse(600, 64'sh3000_0000);
+    set_align(1'b1, CTRL_ENABLE);
+    check_from_strobe = last_strobe();
+    pulse_at(600, 32'h1000_0000);
+    repeat (3) begin
+      next_frame(300);
+    end
+    set_align(1'b0, CTRL_ENABLE);
+  endtask
+
+  task automatic pass_pulses_and_realign();
+    pulse_at(600, 32'h2000_0000);
+    pulse_at(600, 32'h3000_0000);
+    next_frame(900);
+    set_align(1'b1, CTRL_ENABLE);
+    repeat (3) begin
+      next_frame(300);
+    end
+  endtask
+
+  task automatic run_reenable_play();
+    power_up();
+    reach_play();
+    model_whole = 1'b0;
+    clear_during_slew();
+    pass_pulses_and_realign();
+    next_frame(200);
+    aim_pulse(600, -64'sh0C00_0000);
+    pulse_at(600, 32'h4000_0000);
+    repeat (6) begin
+      next_frame(300);
+    end
+  endtask
+
+  // The same with the input stopped, where STOPPED applies an error whole.
+  // Last, a pulse is measured and ref_align cleared before its tick.
+  task automatic run_reenable_stopped();
+    logic [2:0] state;
+    logic [31:0] status;
+    power_up();
+    reach_play();
+    model_whole = 1'b0;
+    clear_during_slew();
+    stop_source();
+    for (int frame = 0; frame < 40; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == STOPPED) begin
+        break;
+      end
+    end
+    if (state != STOPPED) begin
+      fail($sformatf("bench: the stream did not stop with the input (STATUS 0x%08h)", status));
+      return;
+    end
+    next_frame(150);
+    model_whole = 1'b1;
+    pass_pulses_and_realign();
+    next_frame(200);
+    aim_pulse(600, -64'sh1000_0000);
+    pulse_at(600, 32'h4000_0000);
+    repeat (3) begin
+      next_frame(300);
+    end
+    aim_pulse(400, 64'sh0800_0000);
+    pulse_at(400, 32'h5000_0000);
+    wait_cycles(300);
+    set_align(1'b0, CTRL_ENABLE);
+    repeat (3) begin
+      next_frame(300);
+    end
+  endtask
+
+  // R18: presentation time without a reference pulse for 2^32 cycles
+  // out_time of frame n is ref_ptp + LATENCY_NS + ((t_n - ref_core_time) x
+  // NS_PER_CYCLE >> 24), with t_n the core time of the cycle before the
+  // frame's strobe and the difference kept wide. Instead of 57 s of
+  // simulation the core time is moved forward by 2^32 - 16,384 cycles two
+  // frames after the pulse, so the 32-bit difference wraps 8 frames later.
+
+  localparam logic [27:0] TIME_BLOCKS = 28'hFFF_FC00;
+  localparam logic [31:0] LATENCY = 32'h0000_1000;
+  localparam longint NS_PER_CYCLE = 64'h0D55_5555;
+
+  task automatic run_lost_reference();
+    logic [63:0] ptp;
+    logic [31:0] value;
+    longint pulse_cycle;
+    longint deposit_cycle;
+    longint elapsed;
+    longint offset;
+    logic [63:0] expected;
+    logic [63:0] previous;
+    longint previous_strobe;
+    bit calibrated;
+    int frames_checked;
+    power_up();
+    reg_write(IDLE_FRAMES_ADDRESS, 32'd2);
+    reg_write(LATENCY_NS_ADDRESS, LATENCY);
+    repeat (4) begin
+      next_frame(200);
+    end
+    expect_register(STATUS_ADDRESS, 32'h0000_0014, "STATUS in IDLE");
+    ptp = 64'h0000_1234_5678_9ABC;
+    next_frame(700);
+    send_pulse(32'h0102_0304, ptp);
+    pulse_cycle = pulse_cycles[0];
+    expect_register(STATUS_ADDRESS, 32'h0000_0034, "STATUS in IDLE after a pulse");
+    reg_read(REF_PTP_LO_ADDRESS, value);
+    if (value !== ptp[31:0]) begin
+      fail($sformatf("REF_PTP_LO reads 0x%08h, expected 0x%08h", value, ptp[31:0]));
+    end
+    calibrated = 1'b0;
+    offset = 0;
+    previous = '0;
+    previous_strobe = -1;
+    frames_checked = 0;
+    deposit_cycle = -1;
+    elapsed = 0;
+    while (frames_checked < 16) begin
+      next_frame(160);
+      if (last_strobe() - 1 <= pulse_cycle) begin
+        continue;
+      end
+      if (!frame_times.exists(last_strobe())) begin
+        fail($sformatf("no beat of the frame of the strobe in cycle %0d", last_strobe()));
+        continue;
+      end
+      elapsed = last_strobe() - 1 - pulse_cycle;
+      if (deposit_cycle >= 0 && last_strobe() - 1 > deposit_cycle) begin
+        elapsed += 64'(TIME_BLOCKS) * 16;
+      end
+      if (!calibrated) begin
+        // t_n and the edge cycle are counted from the port, which may place
+        // them a cycle or two off the core's own count
+        for (longint shift = -3; shift <= 3; shift++) begin
+          if (frame_times[last_strobe()] == ptp + LATENCY + (((elapsed + shift) * NS_PER_CYCLE) >> 24)) begin
+            offset = shift;
+            calibrated = 1'b1;
+          end
+        end
+        if (!calibrated) begin
+          fail($sformatf("out_time 0x%016h of the first frame after the pulse is not ref_ptp + LATENCY_NS + elapsed x NS_PER_CYCLE for %0d cycles",
+                         frame_times[last_strobe()], elapsed));
+          return;
+        end
+      end
+      expected = ptp + LATENCY + (((elapsed + offset) * NS_PER_CYCLE) >> 24);
+      note($sformatf("frame of strobe %0d: out_time 0x%016h, expected 0x%016h", last_strobe(), frame_times[last_strobe()],
+                     expected));
+      if (previous_strobe >= 0 && frame_times[last_strobe()] < previous) begin
+        fail($sformatf("out_time stepped back by %0.6f s, from 0x%016h to 0x%016h, %0d cycles after the last pulse",
+                       real'(previous - frame_times[last_strobe()]) * 1.0e-9, previous, frame_times[last_strobe()],
+                       elapsed));
+      end else if (frame_times[last_strobe()] !== expected) begin
+        fail($sformatf("out_time 0x%016h, expected 0x%016h, %0d cycles after the last pulse", frame_times[last_strobe()],
+                       expected, elapsed));
+      end
+      previous = frame_times[last_strobe()];
+      previous_strobe = last_strobe();
+      frames_checked++;
+      if (frames_checked == 2) begin
+        @(negedge clk_core);
+        advance_core_time(TIME_BLOCKS);
+        deposit_cycle = cycle;
+        note($sformatf("core time moved forward by 0x%08h cycles", 64'(TIME_BLOCKS) * 16));
+      end
+    end
+    if (elapsed <= 64'd4294967296 + 3000) begin
+      fail($sformatf("bench: the last frame checked came only %0d cycles after the pulse", elapsed));
+    end
+    expect_register(STATUS_ADDRESS, 32'h0000_0034, "STATUS in IDLE past 2^32 cycles");
+  endtask
+
+  // R19: WRITE_FRAME after a queue overflow drops a channel-15 sample
+  // A burst of frames with a sample on every clk_ain edge brings a sample
+  // to queue 7 (channels 7 and 15) every 24.4 cycles, and a pass holds the
+  // queue for 128 cycles, so the fifth and any sixth sample of each pass
+  // are dropped. At 176.4 kHz frames the passes fall at changing points of
+  // the burst, and channel-15 samples are among those dropped.
+
+  task automatic expect_written_frames(string what);
+    logic [31:0] written;
+    wait_quiet_input();
+    reg_read(WRITE_FRAME_ADDRESS, written);
+    if (written[15:0] !== 16'(frames_completed)) begin
+      fail($sformatf("%s: WRITE_FRAME bits 15:0 read 0x%04h after %0d whole frames", what, written[15:0], frames_completed));
+    end
+    if (written[31:16] !== written[15:0] - 16'd1) begin
+      fail($sformatf("%s: WRITE_FRAME reads 0x%08h, so the newest complete frame is 0x%04h, expected 0x%04h", what,
+                     written, written[31:16], written[15:0] - 16'd1));
+    end
+  endtask
+
+  task automatic run_overflow_last();
+    logic [31:0] sticky;
+    logic [31:0] position;
+    logic [31:0] written;
+    logic [31:0] status;
+    logic [2:0] state;
+    logic [15:0] newest;
+    bit lost;
+    power_up();
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(FRAME_STEP_ADDRESS, 32'h009A_2403);
+    start_source(EDGES_48K, 2);
+    wait (frames_completed >= 3);
+    expect_written_frames("before the burst");
+    start_source(16, 1);
+    wait (frames_completed >= 3 + 150);
+    stop_source();
+    reg_read(STICKY_ADDRESS, sticky);
+    if ((sticky & QUEUE_OVERFLOW) == 0) begin
+      fail($sformatf("bench: no queue overflow in the burst (STICKY 0x%08h)", sticky));
+    end
+    reg_write(FRAME_STEP_ADDRESS, STEP_48K);
+    start_source(EDGES_48K, 2);
+    wait (frames_completed >= 3 + 150 + 3);
+    expect_written_frames("after the overflow");
+
+    // the window check against the newest complete frame
+    reg_write(STICKY_ADDRESS, 32'h1F);
+    reg_write(TARGET_DELAY_ADDRESS, 32'd4);
+    wait (frames_completed >= 3 + 150 + 20);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    for (int frame = 0; frame < 20; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == LOCKING) begin
+        break;
+      end
+    end
+    if (state != LOCKING) begin
+      fail($sformatf("bench: the stream did not reach LOCKING (STATUS 0x%08h)", status));
+      return;
+    end
+    stop_source();
+    expect_written_frames("with the input stopped");
+    reg_read(WRITE_FRAME_ADDRESS, written);
+    newest = 16'(frames_completed) - 16'd1;
+    lost = 1'b0;
+    for (int frame = 0; frame < 20 && !lost; frame++) begin
+      next_frame(150);
+      reg_read(FRAME_POS_ADDRESS, position);
+      reg_read(STICKY_ADDRESS, sticky);
+      lost = (sticky & WINDOW_LOST) != 0;
+      if (position[24:17] == newest[7:0] && lost) begin
+        fail($sformatf("the window of the frame at rd_ptr[7:0] 0x%02h, the newest complete frame, was judged invalid (FRAME_POS 0x%08h)",
+                       position[24:17], position));
+      end else if (lost && position[24:17] != 8'(newest + 16'd1)) begin
+        fail($sformatf("window lost at rd_ptr[7:0] 0x%02h, expected at 0x%02h, one past the newest complete frame 0x%04h",
+                       position[24:17], 8'(newest + 16'd1), newest));
+      end
+    end
+    if (!lost) begin
+      fail("bench: the window was not lost with the input stopped");
+    end
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    verbose = $test$plusargs("verbose");
+    #1;
+    case (test_name)
+      "r15_sticky_reset_phase0": run_sticky_reset(1'b1);
+      "r15_sticky_reset_phase1": run_sticky_reset(1'b0);
+      "r16_long_stop": run_long_stop();
+      "r16_restart_short": run_restart_short();
+      "r16_idle_wake": run_idle_wake();
+      "r17_reenable_play": run_reenable_play();
+      "r17_reenable_stopped": run_reenable_stopped();
+      "r18_lost_reference": run_lost_reference();
+      "r19_overflow_last": run_overflow_last();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    $display("run %s: %0d frames in, %0d strobes, %0d pulses, %0.1f us simulated", test_name, frames_completed,
+             strobe_count, pulse_cycles.size(), $realtime / 1000.0);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL: run %s: %0d failures, the first at cycle %0d: %s", test_name, failures,
+             first_failure_cycle, first_failure);
+    end
+  end
+
+endmodule
