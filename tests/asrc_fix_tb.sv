@@ -1074,7 +1074,7 @@ module asrc_fix_tb;
     wait (frames_completed >= 3);
     expect_written_frames("before the burst");
     start_source(16, 1);
-    wait (frames_completed >= 3 + 150);
+    wait (frames_completed >= 3 + 16);
     stop_source();
     reg_read(STICKY_ADDRESS, sticky);
     if ((sticky & QUEUE_OVERFLOW) == 0) begin
@@ -1082,13 +1082,13 @@ module asrc_fix_tb;
     end
     reg_write(FRAME_STEP_ADDRESS, STEP_48K);
     start_source(EDGES_48K, 2);
-    wait (frames_completed >= 3 + 150 + 3);
+    wait (frames_completed >= 3 + 16 + 3);
     expect_written_frames("after the overflow");
 
     // the window check against the newest complete frame
     reg_write(STICKY_ADDRESS, 32'h1F);
     reg_write(TARGET_DELAY_ADDRESS, 32'd4);
-    wait (frames_completed >= 3 + 150 + 20);
+    wait (frames_completed >= 3 + 16 + 20);
     reg_write(CTRL_ADDRESS, CTRL_ENABLE);
     for (int frame = 0; frame < 20; frame++) begin
       next_frame(150);
