@@ -1,0 +1,37 @@
+# Fix bench: the failing cases of release 2.0's faults, on the fixed RTL and
+# its netlists, and on release 2.0's RTL, where they must fail
+
+FIX_BENCH_CONFIG ?= signoff/asrc_fix_eco.toml
+FIX_BENCH_JSON ?= eco/asrc_fix_eco.json
+FIX_CHECK_RTL_FILES ?= $(if $(wildcard $(FIX_BENCH_JSON)),$(shell python3 -c \
+  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(FIX_BENCH_JSON)))
+FIX_SYNTH_NETLIST ?= $(STAGES)/fix_eco/synth/$(DESIGN).v
+FIX_LAYOUT_NETLIST ?= $(CHECKS)/fix_eco_layout/$(DESIGN).v
+
+# Runs that the configuration leaves out, such as the run of a fix that waits
+# for a base-layer build (plusargs of each run, separated by ';')
+FIX_BENCH_MORE ?=
+
+# Release 2.0 sees the core in reset at the clk_cfg edge after the toggles
+# clear when the first clk_core edge after the fall is a clk_cfg edge, so
+# that run of the pair passes there and stands as its control.
+FIX_BENCH_2_0_CONTROL ?= r15_sticky_reset_phase0
+
+FIX_BENCH = SIMULATE=$(SIMULATE) FIX_BENCH_MORE="$(FIX_BENCH_MORE)" tests/fix_bench.sh
+
+.PHONY: check-fix-bench check-fix-bench-rtl fix-bench-release-2-0
+
+check-fix-bench-rtl:
+	@test -n "$(FIX_CHECK_RTL_FILES)" || { echo "FAIL: no fixed RTL; $(FIX_BENCH_JSON) lists its files"; exit 1; }
+	$(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(FIX_CHECK_RTL_FILES)"
+
+check-fix-bench:
+	@test -n "$(FIX_CHECK_RTL_FILES)" || { echo "FAIL: no fixed RTL; $(FIX_BENCH_JSON) lists its files"; exit 1; }
+	$(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(FIX_CHECK_RTL_FILES)" \
+	  "synth=$(FIX_SYNTH_NETLIST)" "layout=$(FIX_LAYOUT_NETLIST)"
+
+# Every run must fail on rtl/, its control aside; the verdicts and traces are
+# kept in fix_bench_2_0/ for the run record.
+fix-bench-release-2-0:
+	FIX_BENCH_EXPECT=fail FIX_BENCH_CONTROL="$(FIX_BENCH_2_0_CONTROL)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_0 "$(KIT_MODELS)" \
+	  $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RTL_FILES)"
