@@ -518,8 +518,18 @@ module asrc_fix_tb;
   // deposits
   // Long stays are shortened by moving a counter close to the point where
   // the fault shows. On a netlist the include from the netlist run script
-  // defines these tasks on the flops instead.
-`ifdef FIX_BENCH_NETLIST
+  // defines these tasks on the flops instead. A build for a copy of the
+  // design that keeps no names inside (the sign-off's mutants) leaves them
+  // out, and the runs that need them then fail.
+`ifdef FIX_BENCH_NO_DEPOSIT
+  task automatic deposit_frames(logic [15:0] written);
+    fail("bench: this build has no deposits");
+  endtask
+
+  task automatic advance_core_time(logic [27:0] blocks);
+    fail("bench: this build has no deposits");
+  endtask
+`elsif FIX_BENCH_NETLIST
   `include "fix_bench_deposit.svh"
 `else
   task automatic deposit_frames(logic [15:0] written);
