@@ -572,3 +572,6 @@ handoff-timing:
 	  $(if $(DOC),--doc $(DOC) --run $(HANDOFF_RUN_NAME))
 	$(if $(DOC),python3 scripts/handoff_pins.py --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) \
 	  --run $(HANDOFF_RUN_NAME) --doc $(DOC))
+
+# Metal-only change of release 2.0
+include eco/fix_eco.mk
