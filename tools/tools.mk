@@ -39,9 +39,8 @@ SIMULATE := tools/simulate.sh
 
 # Equivalence
 # eqcheck proves a stage's netlist against a reference that gatesyn writes
-# from the RTL, guided by the stages and hints of synthesis (those of make
-# synth, or the folder of a third argument). The scan enable and test mode
-# are held at 0, and the scan outputs are cut.
+# from the RTL, guided by the stages and hints of synthesis. The scan
+# enable and test mode are held at 0, and the scan outputs are cut.
 EQUIV_EXE := eqcheck
 EQUIV_THREADS := 4
 EQUIV_BUDGET := 300
@@ -52,7 +51,7 @@ define run_equivalence
 	EQUIV_FILES="$(RTL_FILES)" \
 	EQUIV_LIBS="$(SLOW_GRADE_LIB) $(SRAM_GRADE_LIB)" \
 	EQUIV_BOXES=sky130_sram_2kbyte_1rw1r_32x512_8 \
-	EQUIV_HINTS=$(or $(3),$(STAGES)/synth/hints) \
+	EQUIV_HINTS=$(STAGES)/synth/hints \
 	EQUIV_CLOCKS="clk_core clk_ain" \
 	EQUIV_HOLD="scan_en test_mode" \
 	EQUIV_CUT_PORTS=scan_out \
