@@ -68,9 +68,12 @@ fix-connect-run:
 	  || { tail -20 $(FIX_CONNECT)/read_def.log; exit 1; }
 
 # The connected netlist against the synthesis of the fixed copy
+# The equivalence macro takes its hints from STAGES/synth, so the proof runs
+# in a make of its own with STAGES on the change's folder. tools/tools.mk
+# stays as it is, since it is an input of 2.0's synthesis stamp.
 fix-netlist-equiv: fix-synth fix-connect
-	$(MAKE) --no-print-directory fix-netlist-equiv-run
+	$(MAKE) --no-print-directory fix-netlist-equiv-run STAGES=$(FIX_ECO) FIX_EQUIV_ODB=$(FIX_CONNECT)/$(DESIGN).odb \
+	  FIX_EQUIV_DIR=$(FIX_ECO)/equiv 'RTL_FILES=$(FIX_RTL_FILES)'
 
-fix-netlist-equiv-run: RTL_FILES = $(FIX_RTL_FILES)
 fix-netlist-equiv-run:
-	$(call run_equivalence,$(FIX_CONNECT)/$(DESIGN).odb,$(FIX_ECO)/equiv,$(FIX_ECO)/synth/hints)
+	$(call run_equivalence,$(FIX_EQUIV_ODB),$(FIX_EQUIV_DIR))
