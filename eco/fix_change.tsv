@@ -27,7 +27,9 @@ spare_config_32	B1	net15353
 spare_config_32	Y	eco_r17_clear
 spare_config_2	A	eco_r17_clear
 spare_config_2	Y	eco_r17_clear_n
-spare_config_44	A	eco_r17_clear_n
+spare_config_43	A	eco_r17_clear_n
+spare_config_43	X	eco_r17_clear_late
+spare_config_44	A	eco_r17_clear_late
 spare_config_44	X	eco_r17_reset_n
 rebuffer15348	A	eco_r17_reset_n
 rebuffer15322	A	eco_r17_reset_n
@@ -45,7 +47,11 @@ spare_input_26	Y	eco_r19_pending_n
 spare_input_23	A	net4699
 spare_input_23	B	eco_r19_pending_n
 spare_input_23	Y	eco_r19_extra
-spare_input_35	S	eco_r19_extra
+spare_input_38	A	eco_r19_extra
+spare_input_38	X	eco_r19_extra_delay
+spare_input_41	A	eco_r19_extra_delay
+spare_input_41	X	eco_r19_extra_late
+spare_input_35	S	eco_r19_extra_late
 spare_input_35	A0	net17427
 spare_input_35	X	eco_r19_written_n
 u_history/_2294_	A	eco_r19_written_n
