@@ -132,13 +132,94 @@ final-run:
 	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
 
+# Release 2.1: a metal-only change of release 2.0's routed layout
+# eco/fix_eco.mk makes the fixed RTL, its synthesis and the connected DEF, in
+# which the spare cells are wired in and the changed nets are unrouted. The
+# changed nets are routed here on met1 to met3 in a scratch copy that holds
+# every other wire and the fill near them, and their wiring goes back into
+# the connected DEF.
+FIX_ECO := $(STAGES)/fix_eco
+include eco/fix_eco.mk
+FIX_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/fix_eco
+FIX_WORK := $(FIX_ECO)/work
+FIX_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)
+FIX_HOOKS := flow/fix_scratch.py flow/fix_route.tcl flow/fix_splice.py flow/fix_database.tcl flow/gds_tech.py \
+  flow/gds_pins.py tools/tools.mk
+.PHONY: fix-eco fix-eco-run
+fix-eco: fix-connect
+	@$(IF_CHANGED) $(FIX_ECO)/layout.sha256 $(FIX_ECO)/connect/$(DESIGN).def $(FIX_ECO)/connect/changed_nets.txt \
+	  $(FIX_HOOKS) -- $(MAKE) --no-print-directory fix-eco-run
+
+fix-eco-run:
+	rm -rf $(FIX_WORK) $(FIX_RESULTS) $(FIX_ECO)/$(DESIGN).odb $(FIX_ECO)/$(DESIGN).def $(FIX_ECO)/$(DESIGN).gds
+	mkdir -p $(FIX_WORK) $(FIX_RESULTS) $(STAGES)/flow/logs/sky130hd/$(DESIGN)/fix_eco
+	python3 flow/fix_scratch.py --def $(FIX_ECO)/connect/$(DESIGN).def --nets $(FIX_ECO)/connect/changed_nets.txt \
+	  --lef $(FIX_LEFS) --scratch $(FIX_WORK)/scratch.def > $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
+	ECO_LEFS="$(FIX_LEFS)" ECO_SCRATCH_DEF=$(FIX_WORK)/scratch.def ECO_THREADS=$(THREADS) \
+	  ECO_GUIDES=$(FIX_WORK)/guides.txt ECO_DRC_REPORT=$(FIX_WORK)/drc.rpt ECO_ANTENNA_REPORT=$(FIX_WORK)/antenna.rpt \
+	  ECO_ROUTED_DEF=$(FIX_WORK)/routed.def \
+	  $(LAYOUT_EXE) -exit flow/fix_route.tcl > $(FIX_ECO)/route.log 2>&1 || { tail -20 $(FIX_ECO)/route.log; exit 1; }
+	python3 flow/fix_splice.py --connected $(FIX_ECO)/connect/$(DESIGN).def --routed $(FIX_WORK)/routed.def \
+	  --nets $(FIX_ECO)/connect/changed_nets.txt --drc $(FIX_WORK)/drc.rpt --antenna $(FIX_WORK)/antenna.rpt \
+	  --lef $(TECH_LEF) --out $(FIX_WORK)/edited.def >> $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
+	cat $(FIX_ECO)/eco.log
+	ECO_LEFS="$(FIX_LEFS)" ECO_EDITED_DEF=$(FIX_WORK)/edited.def \
+	  ECO_ODB=$(FIX_RESULTS)/6_final.odb ECO_DEF=$(FIX_RESULTS)/6_final.def \
+	  $(LAYOUT_EXE) -exit flow/fix_database.tcl > $(FIX_ECO)/database.log 2>&1 || { tail -20 $(FIX_ECO)/database.log; exit 1; }
+	$(PYTHON_EXE) flow/gds_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(abspath $(FIX_ECO))/sky130hd_fill.lyt
+	$(FLOW) FLOW_VARIANT=fix_eco KLAYOUT_TECH_FILE=$(abspath $(FIX_ECO))/sky130hd_fill.lyt do-gds
+	cp $(FIX_RESULTS)/6_final.odb $(FIX_ECO)/$(DESIGN).odb
+	cp $(FIX_RESULTS)/6_final.def $(FIX_ECO)/$(DESIGN).def
+	$(PYTHON_EXE) flow/gds_pins.py $(FIX_RESULTS)/6_final.gds $(FIX_ECO)/$(DESIGN).gds $(DESIGN)
+	rm -f $(FIX_WORK)/scratch.def $(FIX_WORK)/edited.def
+
+# The change's GDS against release 2.0's, layer by layer: every layer below
+# mcon, and via3, met4, via4 and met5, must be equal. The fault target moves
+# one cell in a copy, and the check must fail there.
+.PHONY: check-base-layers check-base-layers-fault
+check-base-layers:
+	@mkdir -p $(CHECKS)/base_layers
+	$(PYTHON_EXE) scripts/check_base_layers.py --start $(FINAL)/$(DESIGN).gds --final $(FIX_ECO)/$(DESIGN).gds \
+	  --top $(DESIGN) --report $(CHECKS)/base_layers/report.txt > $(CHECKS)/base_layers/check.log 2>&1 \
+	  || { tail -20 $(CHECKS)/base_layers/check.log; exit 1; }
+	tail -2 $(CHECKS)/base_layers/check.log
+
+check-base-layers-fault:
+	@mkdir -p $(CHECKS)/base_layers_fault
+	$(PYTHON_EXE) scripts/check_base_layers.py --start $(FINAL)/$(DESIGN).gds --final $(FIX_ECO)/$(DESIGN).gds \
+	  --top $(DESIGN) --report /dev/null --write-fault $(CHECKS)/base_layers_fault/$(DESIGN).gds
+	if $(PYTHON_EXE) scripts/check_base_layers.py --start $(FINAL)/$(DESIGN).gds \
+	  --final $(CHECKS)/base_layers_fault/$(DESIGN).gds --top $(DESIGN) --report $(CHECKS)/base_layers_fault/report.txt \
+	  > $(CHECKS)/base_layers_fault/check.log 2>&1; then \
+	  echo "FAIL: the base-layer check passed a copy with one cell moved"; exit 1; fi
+	grep -q "^FAIL: nwell: 1 of" $(CHECKS)/base_layers_fault/report.txt \
+	  || { echo "FAIL: the base-layer check failed, but not on the moved cell"; tail $(CHECKS)/base_layers_fault/check.log; exit 1; }
+	rm -f $(CHECKS)/base_layers_fault/$(DESIGN).gds
+	@echo "base-layer check failed as it must on the copy with one cell moved"
+
+# The change must refuse a start whose routed DEF is not release 2.0's: a
+# copy with one coordinate changed must stop it.
+.PHONY: fix-start-fault
+fix-start-fault:
+	@mkdir -p $(BUILD)/fix_start_fault
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 5 )/' $(FINAL)/$(DESIGN).def > $(BUILD)/fix_start_fault/$(DESIGN).def
+	! python3 flow/fix_connect.py --def $(BUILD)/fix_start_fault/$(DESIGN).def --sha256 $(FIX_START_SHA) \
+	  --change eco/fix_change.tsv --plan flow/spare_plan.tsv --lef $(CELL_LEF) $(SRAM_GRADE_LEF) \
+	  --out $(BUILD)/fix_start_fault/connected.def > $(BUILD)/fix_start_fault/connect.log 2>&1 \
+	  || { cat $(BUILD)/fix_start_fault/connect.log; exit 1; }
+	cat $(BUILD)/fix_start_fault/connect.log
+	grep -q "SHA-256" $(BUILD)/fix_start_fault/connect.log
+	rm -rf $(BUILD)/fix_start_fault
+	@echo "the change refused a start DEF that is not release 2.0's, as it must"
+
 # The layout, configuration and RTL that the sign-off, the checks and the
-# hand-off views read
-LAYOUT := $(FINAL)
-SIGNOFF_CONFIG := $(DESIGN)
+# hand-off views read: release 2.1, the change on 2.0's layout
+LAYOUT := $(FIX_ECO)
+SIGNOFF_CONFIG := $(DESIGN)_fix_eco
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_CONFIG)
-CHECK_RTL := rtl
-CHECK_RTL_FILES := $(RTL_FILES)
+CHECK_RTL := $(FIX_RTL)
+CHECK_RTL_FILES = $(FIX_RTL_FILES)
+CHECK_SYNTH := fix-synth
 
 # Pictures of the signed-off layout: the block by unit and the root clock nets
 .PHONY: pictures
@@ -181,7 +262,7 @@ clock-route-fault:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: fix-eco fix-synth
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report || status=1; \
@@ -295,8 +376,8 @@ clean-flow:
 CHECKS := $(BUILD)/checks
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv
-SYNTH_NETLIST := $(STAGES)/synth/$(DESIGN).v
-LAYOUT_STAGE = $(firstword $(foreach stage,final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
+SYNTH_NETLIST := $(FIX_ECO)/synth/$(DESIGN).v
+LAYOUT_STAGE = $(firstword $(foreach stage,fix_eco final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
 LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
 LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
 # Parasitics of a routed layout at the typical corner, for power
@@ -305,15 +386,16 @@ TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
-  check-port-trace check-reset-bench check-slave-reads check-spares check-spares-fault
+  check-port-trace check-reset-bench check-slave-reads check-spares check-spares-fault check-fix-bench \
+  check-fix-bench-deferred fix-bench-release-2-0 check-base-layers check-base-layers-fault fix-start-fault
 
 # Spare-cell islands of the latest layout stage against the spare plan. The
 # fault target drops one spare input from its tie net in a copy of the DEF,
 # and the check must fail there on exactly that pin.
-SPARE_STAGE = $(firstword $(foreach stage,final route global_route cts place global_place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).def),$(stage))))
+SPARE_STAGE = $(firstword $(foreach stage,fix_eco final route global_route cts place global_place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).def),$(stage))))
 SPARE_DEF ?= $(STAGES)/$(SPARE_STAGE)/$(DESIGN).def
 # SPARE_USED names a list of the spares that a change has taken.
-SPARE_USED ?=
+SPARE_USED ?= $(if $(filter fix_eco,$(SPARE_STAGE)),eco/fixed_spares.txt)
 SPARE_CHECK = python3 scripts/check_spares.py --plan flow/spare_plan.tsv --config flow/config.mk \
   --lef $(CELL_LEF) $(SRAM_GRADE_LEF) $(if $(SPARE_USED),--used $(SPARE_USED))
 .PHONY: check-spares check-spares-fault
@@ -366,7 +448,7 @@ check-port-trace-fault:
 RESET_BENCH = SIMULATE=$(SIMULATE) tests/reset_bench.sh $(CHECKS)/reset_bench "$(KIT_MODELS)" $(SRAM_MODEL) \
   signoff/$(SIGNOFF_CONFIG).toml --
 .PHONY: check-reset-bench check-reset-bench-rtl
-check-reset-bench: synth layout-netlist
+check-reset-bench: $(CHECK_SYNTH) layout-netlist
 	$(RESET_BENCH) "rtl=$(CHECK_RTL_FILES)" "synth=$(SYNTH_NETLIST)" "layout=$(LAYOUT_NETLIST)"
 
 check-reset-bench-rtl:
@@ -376,10 +458,10 @@ check-reset-bench-rtl:
 # cleared asynchronously, on the synthesized and the routed netlist. The
 # synthesized one alone serves the faults of the configuration.
 .PHONY: check-slave-reads check-slave-reads-synth
-check-slave-reads: synth layout-netlist
+check-slave-reads: $(CHECK_SYNTH) layout-netlist
 	python3 scripts/check_slave_reads.py "synth=$(SYNTH_NETLIST)" "layout=$(LAYOUT_NETLIST)"
 
-check-slave-reads-synth: synth
+check-slave-reads-synth: $(CHECK_SYNTH)
 	python3 scripts/check_slave_reads.py "synth=$(SYNTH_NETLIST)"
 
 # The sign-off's feed points against the strap-end pins of the floorplan;
@@ -401,7 +483,7 @@ layout-netlist-run:
 	STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb STAGE_NETLIST=$(LAYOUT_NETLIST) STAGE_DEF=$(LAYOUT_DEF) \
 	  $(LAYOUT_EXE) -exit scripts/write_netlist.tcl > $(CHECKS)/layout/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
-	$(if $(filter final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
+	$(if $(filter fix_eco final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
 	  RC_RULES=$(RC_RULES).nom.calibre SPEF=$(LAYOUT_SPEF) \
 	  $(LAYOUT_EXE) -exit scripts/extract_parasitics.tcl > $(CHECKS)/layout/extract.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/extract.log; exit 1; })
@@ -411,11 +493,11 @@ check-scan: layout-netlist
 	python3 scripts/check_scan.py --netlist $(LAYOUT_NETLIST) --kit-models $(KIT_MODELS) \
 	  --macro-models $(SRAM_MODEL) --workdir $(CHECKS)/scan --simulate $(SIMULATE)
 
-check-xprop: synth
+check-xprop: $(CHECK_SYNTH)
 	SIMULATE=$(SIMULATE) scripts/check_xprop.sh $(CHECKS)/xprop "$(KIT_MODELS)" $(SRAM_MODEL) \
 	  -- "rtl=$(CHECK_RTL_FILES)" "synth=$(SYNTH_NETLIST)"
 
-check-gating: synth $(if $(LAYOUT_STAGE),layout-netlist)
+check-gating: $(CHECK_SYNTH) $(if $(LAYOUT_STAGE),layout-netlist)
 	python3 scripts/check_gating.py --report $(CHECKS)/gating.txt \
 	  synth=$(SYNTH_NETLIST) $(if $(LAYOUT_STAGE),layout=$(LAYOUT_NETLIST))
 	cat $(CHECKS)/gating.txt
@@ -423,9 +505,9 @@ check-gating: synth $(if $(LAYOUT_STAGE),layout-netlist)
 # Power runs on the latest layout netlist, or on the synthesized one while
 # there is no layout.
 POWER_NETLIST = $(if $(LAYOUT_STAGE),$(LAYOUT_NETLIST),$(SYNTH_NETLIST))
-POWER_SPEF = $(if $(filter final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
+POWER_SPEF = $(if $(filter fix_eco final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
 
-check-power: synth $(if $(LAYOUT_STAGE),layout-netlist)
+check-power: $(CHECK_SYNTH) $(if $(LAYOUT_STAGE),layout-netlist)
 	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	  POWER_LIBS="$(TYPICAL_LIB) $(SRAM_GRADE_LIB)" POWER_LEFS="$(CELL_LEF) $(SRAM_GRADE_LEF)" \
 	  POWER_DEF=$(if $(LAYOUT_STAGE),$(LAYOUT_DEF)) POWER_SPEF=$(POWER_SPEF) POWER_NETLIST=$(POWER_NETLIST) \
@@ -573,5 +655,5 @@ handoff-timing:
 	$(if $(DOC),python3 scripts/handoff_pins.py --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) \
 	  --run $(HANDOFF_RUN_NAME) --doc $(DOC))
 
-# Metal-only change of release 2.0
-include eco/fix_eco.mk
+include tests/fix_bench.mk
+include scripts/worst_paths.mk

@@ -196,6 +196,9 @@ def main():
     if len(nets) != int(net_match.group(1)):
         fail(f"NETS declares {net_match.group(1)} and holds {len(nets)}")
 
+    # The list may name nets without the DEF's escapes
+    plain = {name.replace("\\", ""): name for name in nets}
+    changed = [plain.get(name.replace("\\", ""), name) for name in changed]
     windows = []
     margin = round(WINDOW_UM * units)
     for name in changed:

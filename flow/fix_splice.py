@@ -118,10 +118,14 @@ def main():
         via_names |= set(re.findall(r"^VIA\s+(\S+)", open(path).read(), re.M))
 
     # Router and antenna faults on the changed nets
-    faults = violations(args.drc, set(changed))
+    _, named = net_statements(text)
+    plain = {name.replace("\\", ""): name for name in named}
+    changed = [plain.get(name.replace("\\", ""), name) for name in changed]
+    faults = violations(args.drc, set(changed) | {name.replace("\\", "") for name in changed})
     for fault in faults:
         print(f"router violation on a changed net: {fault}")
-    antenna = [net for net in antenna_nets(args.antenna) if net in changed]
+    antenna = [net for net in antenna_nets(args.antenna) if net in changed or net.replace("\\", "") in
+               {name.replace("\\", "") for name in changed}]
     for net in antenna:
         print(f"antenna violation on a changed net: {net}")
     if faults or antenna:

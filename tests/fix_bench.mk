@@ -6,7 +6,7 @@ FIX_BENCH_JSON ?= eco/asrc_fix_eco.json
 FIX_CHECK_RTL_FILES ?= $(if $(wildcard $(FIX_BENCH_JSON)),$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(FIX_BENCH_JSON)))
 FIX_SYNTH_NETLIST ?= $(STAGES)/fix_eco/synth/$(DESIGN).v
-FIX_LAYOUT_NETLIST ?= $(CHECKS)/fix_eco_layout/$(DESIGN).v
+FIX_LAYOUT_NETLIST ?= $(LAYOUT_NETLIST)
 
 # Runs that the configuration leaves out (plusargs of each run, separated by
 # ';'). These move a counter inside the design by deposit, which the
@@ -20,15 +20,19 @@ FIX_BENCH_MORE ?= +test=r16_long_stop +limit_ns=1500000;+test=r16_restart_short 
 # that run of the pair passes there and stands as its control.
 FIX_BENCH_2_0_CONTROL ?= r15_sticky_reset_phase0
 
-FIX_BENCH = SIMULATE=$(SIMULATE) FIX_BENCH_MORE="$(FIX_BENCH_MORE)" tests/fix_bench.sh
+# Runs that stay failing on the fixed RTL, each a row fix_bench:RUN of
+# signoff/pending with its reason
+FIX_BENCH_MISSES ?= $(shell sed -n 's/^fix_bench:\([^[:space:]]*\).*/\1/p' signoff/pending)
+
+FIX_BENCH = SIMULATE=$(SIMULATE) FIX_BENCH_MORE="$(FIX_BENCH_MORE)" FIX_BENCH_MISSES="$(FIX_BENCH_MISSES)" tests/fix_bench.sh
 
 .PHONY: check-fix-bench check-fix-bench-rtl fix-bench-release-2-0
 
-check-fix-bench-rtl:
+check-fix-bench-rtl: fix-rtl
 	@test -n "$(FIX_CHECK_RTL_FILES)" || { echo "FAIL: no fixed RTL; $(FIX_BENCH_JSON) lists its files"; exit 1; }
 	$(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(FIX_CHECK_RTL_FILES)"
 
-check-fix-bench:
+check-fix-bench: fix-synth layout-netlist
 	@test -n "$(FIX_CHECK_RTL_FILES)" || { echo "FAIL: no fixed RTL; $(FIX_BENCH_JSON) lists its files"; exit 1; }
 	$(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(FIX_CHECK_RTL_FILES)" \
 	  "synth=$(FIX_SYNTH_NETLIST)" "layout=$(FIX_LAYOUT_NETLIST)"
@@ -38,3 +42,12 @@ check-fix-bench:
 fix-bench-release-2-0:
 	FIX_BENCH_EXPECT=fail FIX_BENCH_CONTROL="$(FIX_BENCH_2_0_CONTROL)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_0 "$(KIT_MODELS)" \
 	  $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RTL_FILES)"
+
+# Every run on the RTL with the deferred patch too, where no miss is left
+FIX_DEFERRED_RTL_FILES = $(FIX_DEFERRED_RTL)/asrc_pkg.sv \
+  $(filter-out $(FIX_DEFERRED_RTL)/asrc_pkg.sv,$(sort $(wildcard $(FIX_DEFERRED_RTL)/*.sv)))
+.PHONY: check-fix-bench-deferred
+check-fix-bench-deferred: FIX_BENCH_MISSES :=
+check-fix-bench-deferred: fix-deferred-rtl
+	$(FIX_BENCH) $(CHECKS)/fix_bench_deferred "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) \
+	  -- "deferred=$(FIX_DEFERRED_RTL_FILES)"

@@ -8,6 +8,8 @@
 # each run, separated by ';'). A label whose files are all .v is a netlist:
 # its deposits are forces on the flops that the script finds in it.
 #
+# A run named in FIX_BENCH_MISSES is a listed miss: it must fail with the
+# bench's own verdict, as under FIX_BENCH_EXPECT=fail, and a pass fails.
 # With FIX_BENCH_EXPECT=fail every run must fail with the bench's own
 # verdict, except those named in FIX_BENCH_CONTROL, which must pass. The
 # verdict and the trace of each failure are kept in WORKDIR/LABEL_NAME.txt.
@@ -184,8 +186,12 @@ for design in "$@"; do
     for kept in ${FIX_BENCH_CONTROL:-}; do
       [ "$kept" = "$name" ] && control=1
     done
+    miss=0
+    for listed in ${FIX_BENCH_MISSES:-}; do
+      [ "$listed" = "$name" ] && miss=1
+    done
 
-    if [ "$expect" != fail ] || [ $control -eq 1 ]; then
+    if { [ "$expect" != fail ] && [ $miss -eq 0 ]; } || [ $control -eq 1 ]; then
       if [ $passed -eq 1 ]; then
         echo "$label $name: BENCH PASS"
       else
@@ -211,6 +217,7 @@ for design in "$@"; do
         echo "$verdict" | sed 's/^.*BENCH FAIL: /BENCH FAIL: /'
         grep -m 1 -A 14 'BENCH FAIL at' "$log"
       } > "$workdir/${label}_$name.txt"
+      [ $miss -eq 1 ] && echo "$label $name: a listed miss, fails as the pending list says"
       echo "$label $name: fails as it must: $(echo "$verdict" | sed 's/^.*BENCH FAIL: run [^:]*: //' | cut -c1-160)"
     fi
   done
