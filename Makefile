@@ -136,14 +136,14 @@ final-run:
 # eco/fix_eco.mk makes the fixed RTL, its synthesis and the connected DEF, in
 # which the spare cells are wired in and the changed nets are unrouted. The
 # changed nets are routed here on met1 to met3 in a scratch copy that holds
-# every other wire and the fill near them, and their wiring goes back into
-# the connected DEF.
+# every other wire and the fill near them. Each keeps its wiring above met3,
+# joined at its via3s, and the wiring goes back into the connected DEF.
 FIX_ECO := $(STAGES)/fix_eco
 include eco/fix_eco.mk
 FIX_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/fix_eco
 FIX_WORK := $(FIX_ECO)/work
 FIX_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)
-FIX_HOOKS := flow/fix_scratch.py flow/fix_route.tcl flow/fix_splice.py flow/fix_database.tcl flow/gds_tech.py \
+FIX_HOOKS := flow/fix_scratch.py flow/fix_wiring.py flow/fix_route.tcl flow/fix_splice.py flow/fix_database.tcl flow/gds_tech.py \
   flow/gds_pins.py tools/tools.mk
 .PHONY: fix-eco fix-eco-run
 fix-eco: fix-connect
@@ -153,14 +153,16 @@ fix-eco: fix-connect
 fix-eco-run:
 	rm -rf $(FIX_WORK) $(FIX_RESULTS) $(FIX_ECO)/$(DESIGN).odb $(FIX_ECO)/$(DESIGN).def $(FIX_ECO)/$(DESIGN).gds
 	mkdir -p $(FIX_WORK) $(FIX_RESULTS) $(STAGES)/flow/logs/sky130hd/$(DESIGN)/fix_eco
-	python3 flow/fix_scratch.py --def $(FIX_ECO)/connect/$(DESIGN).def --nets $(FIX_ECO)/connect/changed_nets.txt \
-	  --lef $(FIX_LEFS) --scratch $(FIX_WORK)/scratch.def > $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
+	python3 flow/fix_scratch.py --start $(FINAL)/$(DESIGN).def --def $(FIX_ECO)/connect/$(DESIGN).def \
+	  --nets $(FIX_ECO)/connect/changed_nets.txt --lef $(FIX_LEFS) --scratch $(FIX_WORK)/scratch.def \
+	  --plan $(FIX_WORK)/plan.json > $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
 	ECO_LEFS="$(FIX_LEFS)" ECO_SCRATCH_DEF=$(FIX_WORK)/scratch.def ECO_THREADS=$(THREADS) \
 	  ECO_GUIDES=$(FIX_WORK)/guides.txt ECO_DRC_REPORT=$(FIX_WORK)/drc.rpt ECO_ANTENNA_REPORT=$(FIX_WORK)/antenna.rpt \
 	  ECO_ROUTED_DEF=$(FIX_WORK)/routed.def \
 	  $(LAYOUT_EXE) -exit flow/fix_route.tcl > $(FIX_ECO)/route.log 2>&1 || { tail -20 $(FIX_ECO)/route.log; exit 1; }
 	python3 flow/fix_splice.py --connected $(FIX_ECO)/connect/$(DESIGN).def --routed $(FIX_WORK)/routed.def \
-	  --nets $(FIX_ECO)/connect/changed_nets.txt --drc $(FIX_WORK)/drc.rpt --antenna $(FIX_WORK)/antenna.rpt \
+	  --nets $(FIX_ECO)/connect/changed_nets.txt --plan $(FIX_WORK)/plan.json --drc $(FIX_WORK)/drc.rpt \
+	  --antenna $(FIX_WORK)/antenna.rpt \
 	  --lef $(TECH_LEF) --out $(FIX_WORK)/edited.def >> $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
 	cat $(FIX_ECO)/eco.log
 	ECO_LEFS="$(FIX_LEFS)" ECO_EDITED_DEF=$(FIX_WORK)/edited.def \
@@ -192,7 +194,7 @@ check-base-layers-fault:
 	  --final $(CHECKS)/base_layers_fault/$(DESIGN).gds --top $(DESIGN) --report $(CHECKS)/base_layers_fault/report.txt \
 	  > $(CHECKS)/base_layers_fault/check.log 2>&1; then \
 	  echo "FAIL: the base-layer check passed a copy with one cell moved"; exit 1; fi
-	grep -q "^FAIL: nwell: 1 of" $(CHECKS)/base_layers_fault/report.txt \
+	grep -q "^FAIL: poly: 1 of" $(CHECKS)/base_layers_fault/report.txt \
 	  || { echo "FAIL: the base-layer check failed, but not on the moved cell"; tail $(CHECKS)/base_layers_fault/check.log; exit 1; }
 	rm -f $(CHECKS)/base_layers_fault/$(DESIGN).gds
 	@echo "base-layer check failed as it must on the copy with one cell moved"

@@ -3,11 +3,18 @@
 
 Every net that the change leaves alone becomes special wiring, so the router
 takes it as fixed metal, and the fill near the changed nets becomes routing
-blockage, so the new wires keep clear of it and the fill stays as built.
+blockage, so the new wires keep clear of it and the fill stays as built. A
+net of the start that the change touches keeps its wiring, less the
+parts above met3, which stay as built, and is routed again on met1 to met3
+between its pins and those parts. The plan written beside the scratch DEF
+tells the splice what each net keeps.
 """
 import argparse
+import json
 import re
 import sys
+
+from fix_wiring import frozen_parts, parse_pieces
 
 # Fill shapes within this distance of a changed net's cells are held
 WINDOW_UM = 60.0
@@ -159,10 +166,12 @@ def held_wiring(net, widths, ndr_widths, vias, units):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start", required=True, help="routed DEF before the change")
+    parser.add_argument("--def", dest="def_file", required=True, help="connected DEF, changed nets unrouted")
     parser.add_argument("--nets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scratch", required=True)
+    parser.add_argument("--plan", required=True)
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -180,25 +189,33 @@ def main():
     if not changed:
         fail(f"{args.nets} names no net")
 
-    # Cell origins, for the windows around the changed nets
-    origins = {}
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+.*?\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+    # Cells: origin, master and orientation
+    cells = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                              section(text, "COMPONENTS").group(2), re.M):
-        origins[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+        cells[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
 
-    net_match = section(text, "NETS")
-    nets = {}
-    order = []
-    for statement in split_statements(net_match.group(2)):
-        net = parse_net(statement)
-        nets[net["name"]] = net
-        order.append(net["name"])
-    if len(nets) != int(net_match.group(1)):
-        fail(f"NETS declares {net_match.group(1)} and holds {len(nets)}")
+    def nets_of(source):
+        match = section(source, "NETS")
+        found, order = {}, []
+        for statement in split_statements(match.group(2)):
+            net = parse_net(statement)
+            found[net["name"]] = net
+            order.append(net["name"])
+        if len(found) != int(match.group(1)):
+            fail(f"NETS declares {match.group(1)} and holds {len(found)}")
+        return found, order
+
+    nets, order = nets_of(text)
+    start_nets, _ = nets_of(open(args.start).read())
 
     # The list may name nets without the DEF's escapes
     plain = {name.replace("\\", ""): name for name in nets}
     changed = [plain.get(name.replace("\\", ""), name) for name in changed]
+
+    plan = {}
+    scratch_held = {}
+    scratch_joins = {}
     windows = []
     margin = round(WINDOW_UM * units)
     for name in changed:
@@ -206,12 +223,44 @@ def main():
             fail(f"{name} is not a net of {args.def_file}")
         if nets[name]["wiring"]:
             fail(f"{name} still has wiring in {args.def_file}")
-        points = [origins[inst] for inst, pin in nets[name]["pins"] if inst != "PIN" and inst in origins]
-        if not points:
-            fail(f"{name} has no placed cell")
+        pins = [tuple(pin) for pin in nets[name]["pins"]]
+        if any(inst == "PIN" for inst, _ in pins):
+            fail(f"{name} reaches a port, which a change of its wiring may not do here")
+        points = [cells[inst][1:3] for inst, _ in pins]
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
         windows.append((min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin))
+        start = start_nets.get(name)
+        if start is None or not start["wiring"]:
+            plan[name] = {"kept": "", "route": pins, "joins": 0}
+            print(f"net {name}: new, {len(pins)} pins to route")
+            continue
+        before = [tuple(pin) for pin in start["pins"]]
+        removed = [pin for pin in before if pin not in pins]
+        added = [pin for pin in pins if pin not in before]
+        # A net keeps its wiring above met3 and is routed again on met1 to
+        # met3 between its pins and one via3 of each group of that wiring,
+        # where a pin of the scratch copy stands
+        kept, stubs, joins, hanging = frozen_parts(parse_pieces(start["wiring"]))
+        texts = [piece["text"] for piece in kept] + stubs
+        plan[name] = {"kept": "+ ROUTED " + "\n      NEW ".join(texts) if texts else "", "route": pins,
+                      "joins": len(joins)}
+        # In the scratch copy the kept wiring is another net's, and the met3
+        # of one cluster of via3s in each group is a pin of the net
+        held_shapes = []
+        for piece in kept:
+            if piece["kind"] == "via" and piece["layers"][0] == "met3":
+                x, y = piece["points"][0]
+                held_shapes.append(f"+ RECT met4 ( {x - 165} {y - 165} ) ( {x + 165} {y + 165} )")
+            else:
+                held_shapes += held_wiring({"name": name, "props": "", "wiring": "+ ROUTED " + piece["text"]},
+                                           widths, ndr_widths, vias, units)
+        for rects in hanging:
+            held_shapes += [f"+ RECT met3 ( {x0} {y0} ) ( {x1} {y1} )" for x0, y0, x1, y1 in rects]
+        scratch_held[name] = held_shapes
+        scratch_joins[name] = joins
+        print(f"net {name}: {len(removed)} pins leave, {len(added)} join; routed again on met1 to met3"
+              + (f", joined to {len(kept)} pieces above met3 at {len(joins)} places" if kept else ""))
 
     # Fill near the changed nets as routing blockage
     blockages = []
@@ -232,25 +281,42 @@ def main():
     fills = section(text, "FILLS")
     text = text[:fills.start()] + text[fills.end():]
 
-    # Every other routed net held as special wiring
+    # Every other routed net, and what the changed ones keep, held as special
+    # wiring; the changed nets' pins that the router joins stay regular
     held = []
-    kept = []
+    kept_nets = []
+    joins = []
     for name in order:
         net = nets[name]
-        if name in changed:
-            kept.append(net)
+        if name in plan:
+            if scratch_held.get(name):
+                held.append(f"    - {name}_held + USE SIGNAL" + "".join(f"\n      {shape}" for shape in scratch_held[name])
+                            + " ;\n")
+            first = len(joins)
+            for rects in scratch_joins.get(name, []):
+                x, y = rects[0][0] + 190, rects[0][1] + 160
+                ports = "".join(f"\n        + LAYER met3 ( {x0 - x} {y0 - y} ) ( {x1 - x} {y1 - y} )"
+                                for x0, y0, x1, y1 in rects)
+                joins.append(f"    - eco_join_{len(joins)} + NET {name} + DIRECTION INOUT + USE SIGNAL\n"
+                             f"      + PORT{ports}\n        + FIXED ( {x} {y} ) N ;\n")
+            kept_nets.append({**net, "pins": net["pins"] + [("PIN", f"eco_join_{index}")
+                                                          for index in range(first, len(joins))], "wiring": ""})
             continue
         shapes = held_wiring(net, widths, ndr_widths, vias, units) if net["wiring"] else []
         pins = " ".join(f"( {inst} {pin} )" for inst, pin in net["pins"])
         held.append(f"    - {name} {pins} + USE SIGNAL" + "".join(f"\n      {shape}" for shape in shapes) + " ;\n")
+    ports = section(text, "PINS")
+    text = text[:ports.start()] + f"PINS {int(ports.group(1)) + len(joins)} ;\n" + ports.group(2) + "".join(joins) + \
+        "END PINS\n" + text[ports.end():]
     special = section(text, "SPECIALNETS")
     text = text[:special.start()] + f"SPECIALNETS {int(special.group(1)) + len(held)} ;\n" + special.group(2) + \
         "".join(held) + "END SPECIALNETS\n" + text[special.end():]
     net_match = section(text, "NETS")
-    text = text[:net_match.start()] + f"NETS {len(kept)} ;\n" + \
-        "".join(net_text({**net, "wiring": ""}) for net in kept) + "END NETS\n" + text[net_match.end():]
+    text = text[:net_match.start()] + f"NETS {len(kept_nets)} ;\n" + \
+        "".join(net_text(net) for net in kept_nets) + "END NETS\n" + text[net_match.end():]
     open(args.scratch, "w").write(text)
-    print(f"scratch: {args.scratch}, {len(held)} nets held as special wiring, {len(kept)} to route, "
+    json.dump(plan, open(args.plan, "w"), indent=1)
+    print(f"scratch: {args.scratch}, {len(held)} nets held as special wiring, {len(kept_nets)} to route, "
           f"{len(blockages)} fill shapes held as blockage")
 
 

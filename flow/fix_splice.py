@@ -1,6 +1,11 @@
 #!/usr/bin/env python3
-"""Wiring of a metal-only change's nets into the connected DEF."""
+"""Wiring of a metal-only change's nets into the connected DEF.
+
+Each changed net takes the router's wiring and what the plan says it keeps
+from the start: its wiring above met3 with a met3 stub at each via3.
+"""
 import argparse
+import json
 import re
 import sys
 
@@ -33,7 +38,9 @@ def net_statements(text):
 
 
 def pin_set(statement):
-    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0]))
+    """Cell pins of a net; the scratch copy's join pins are left out."""
+    return sorted(pin for pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
+                  if not (pin[0] == "PIN" and pin[1].startswith("eco_join_")))
 
 
 def check_wiring(name, wiring, via_names):
@@ -91,6 +98,7 @@ def main():
     parser.add_argument("--connected", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True)
+    parser.add_argument("--plan", required=True)
     parser.add_argument("--drc", required=True)
     parser.add_argument("--antenna", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -98,6 +106,7 @@ def main():
     args = parser.parse_args()
 
     changed = open(args.nets).read().split()
+    plan = json.load(open(args.plan))
     routed_text = open(args.routed).read()
     _, routed = net_statements(routed_text)
     text = open(args.connected).read()
@@ -146,6 +155,11 @@ def main():
         wiring = routed[name].split("+ ROUTED", 1)[1].rstrip().rstrip(";").rstrip()
         length = check_wiring(name, "+ ROUTED" + wiring, via_names)
         total += length
+        if name not in plan:
+            fail(f"{name} is not in the plan {args.plan}")
+        kept = plan[name]["kept"]
+        if kept:
+            wiring += "\n      NEW " + kept.split("+ ROUTED", 1)[1].strip()
         statements[name] = f"{head}\n      + ROUTED{wiring} ;\n"
         print(f"wired: {name}, {len(pin_set(routed[name]))} pins, {length / units:.1f} um")
     print(f"wire of the changed nets: {total / units:.1f} um on {len(changed)} nets")

@@ -86,6 +86,35 @@ def top_content(layout, top, layers):
     return content
 
 
+def item_box(layout, index, item):
+    """Box of a differing top-cell item on one layer, from its key."""
+    if index is None:
+        return None
+    if item.startswith("P "):
+        return kdb.Polygon.from_s(item[2:]).bbox()
+    if item.startswith("T "):
+        return None
+    name, transformation = item.split(" ", 1)[0], item.split(" ", 1)[1]
+    cell = layout.cell(name)
+    if cell is None:
+        return None
+    trans = kdb.ICplxTrans.from_s(" ".join(transformation.split()[:3]))
+    return cell.bbox(index).transformed(trans)
+
+
+def same_shapes(start_top, start_index, final_top, final_index, boxes):
+    """Whether the merged shapes of one layer agree inside every box."""
+    if start_index is None or final_index is None:
+        return False
+    for box in boxes:
+        window = box.enlarged(10, 10)
+        before = kdb.Region(start_top.begin_shapes_rec_touching(start_index, window)) & kdb.Region(window)
+        after = kdb.Region(final_top.begin_shapes_rec_touching(final_index, window)) & kdb.Region(window)
+        if not (before ^ after).is_empty():
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
@@ -143,6 +172,16 @@ def main():
         label = NAMES.get(key, f"{key[0]}/{key[1]}")
         count = sum(before.values())
         if gone or new:
+            # An item may differ while the layer's shapes do not, such as a
+            # contact whose li1 landing lies inside the pin it lands on, so
+            # the merged shapes are compared around every differing item
+            boxes = [item_box(start, start_layers.get(key), item) for item in gone.elements()] + \
+                [item_box(final, final_layers.get(key), item) for item in new.elements()]
+            if all(box is not None for box in boxes) and same_shapes(start_top, start_layers.get(key), final_top,
+                                                 final_layers.get(key), boxes):
+                lines.append(f"same: {label}, {count} items; {sum(gone.values())} gone and {sum(new.values())} new "
+                             f"with the merged shapes equal around them")
+                continue
             faults += 1
             lines.append(f"FAIL: {label}: {sum(gone.values())} of {count} items gone, {sum(new.values())} new")
             for item in list(gone)[:3]:
