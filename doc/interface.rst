@@ -9,16 +9,23 @@ including what happens where two requests meet and around each reset. The
 numeric formats, loops and frame schedule behind it are in *Fulda-ASRC
 specification*.
 
-Release 2.0 changes no function. What is described here is the function of
-release 1.3, which ``rtl/`` now holds with the reset patch of 1.3 folded in,
-and the port trace of every bench run on 2.0's RTL must equal that of
-release 1.0's RTL (release build of ee908ae: 12 of 12 runs identical).
+What is described here is the function of release 2.1. Release 2.0 built
+the function of release 1.3 again from ``rtl/``, and 2.1 is a metal-only
+change of 2.0's layout that fixes four faults of that function and states
+the behaviour of a fifth. ``rtl/`` stays 2.0's, and the fixes that 2.1 makes
+stand in ``eco/fixes.patch``, which every check of 2.1 applies to a copy of
+it. What differs from 2.0 is listed under `Changes in release 2.1`_. The
+port trace of every bench run on the patched RTL must equal that of release
+1.0's RTL, except in runs that the trace check lists with the fault that
+explains them (release build of 2.1: FIGURE(port trace of 2.1 against 1.0:
+runs identical, runs listed)).
 
 Bench runs are named by their plusargs (``test=NAME``). Every run named
 here passed on the RTL and, in the sign-off's gate-level check, on the
-synthesized and routed netlists (route-21 first, and the release build of ee908ae, 24 of 24 items). The runs whose names
+synthesized and routed netlists (route-21 first, the release build of ee908ae, 24 of 24 items, and the release build of 2.1, FIGURE(gate-level items of 2.1)). The runs whose names
 begin with ``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``),
-which the sign-off runs on the RTL only.
+which the sign-off runs on the RTL only, and those whose names begin with
+``r15_`` to ``r19_`` to the fix bench (``tests/asrc_fix_tb.sv``).
 
 Ports
 -----
@@ -207,8 +214,10 @@ is at least one clk_ain cycle with ``ain_valid`` low, and input frames start
 at least 128 clk_ain cycles apart (192 kHz). The input has no back-pressure.
 A sample whose channel breaks the order of a frame in progress drops that
 frame and sets ``STICKY.capture_error``, and capture waits for the next
-channel 0. Samples of other channels that come before the first channel 0
-after a reset are dropped without an error.
+channel 0. An early channel 0 breaks the order too, so it is dropped with the
+frame that it would start, and capture takes the channel 0 after it. Samples
+of other channels that come before the first channel 0 after a reset are
+dropped without an error.
 
 Reference input
 ---------------
@@ -219,6 +228,18 @@ cycle in which it was low is a pulse edge. The block takes ``ref_timecode``,
 need only be valid in that cycle. ``ref_pulse`` must be low for at least one
 cycle between pulses. The captures show in ``REF_TIMECODE``, ``REF_PTP_LO``,
 ``REF_PTP_HI`` and ``REF_CORE_TIME``, and ``STATUS.ref_seen`` is set.
+
+``out_time`` counts from the last pulse edge with the 32-bit difference of
+core time, so it is right for 2^32 clk_core cycles (57.27 s at 75 MHz)
+after that edge. If no pulse comes for longer, ``out_time`` falls back by
+2^32 periods of ``NS_PER_CYCLE`` (57.27 s) at that point, and again every
+2^32 cycles after it, idle frames included, and then rises as usual until
+the next pulse edge sets it right. No STATUS bit shows the loss, and
+``STATUS.ref_seen`` stays set. The chip must keep the reference running, or
+not use ``out_time`` once it has been lost for a minute. The next
+base-layer build widens the difference to 44 bits, so that ``out_time``
+steps back only after 2^44 cycles (65.2 h), with ``REF_CORE_TIME`` and the
+stamps still 32 bits wide and no new STATUS bit.
 
 Output frames
 -------------
@@ -534,7 +555,8 @@ Each reset alone
        the second clk_core edge after the fall, all together.
      - A beat on the east port is withdrawn without a transfer. The input
        frame in progress is lost. An AXI access is handled as the next table
-       says. Events in the core are not recorded in STICKY.
+       says. Events in the core are not recorded in STICKY, and the reset
+       itself sets no STICKY bit in either phase of clk_cfg.
      - The core leaves reset at the second clk_core edge after the rise, and
        the RO registers read their reset values. A pending SLVERR is given
        at the next ``clk_cfg_out`` edge, and a new access is taken after it
@@ -784,17 +806,43 @@ Where requests meet
    * - History write and a MAC read of the same SRAM
      - The MAC read has the cycle, and the write waits in its SRAM's
        4-entry queue. A fifth waiting sample is dropped and sets
-       ``STICKY.queue_overflow``.
+       ``STICKY.queue_overflow``. A dropped channel-15 sample still
+       completes its frame in ``WRITE_FRAME`` bits 31:16, although its word
+       in the SRAM is the old one.
      - ``test=registers`` (33 samples pushed across the reads, and three
        frames back to back); the runs at 192 kHz in and 176.4 kHz out move
        the input across the reads and check the played samples against the
        model
+   * - A push to a full write queue in a cycle in which the queue writes
+       its oldest entry
+     - The push is dropped and sets ``STICKY.queue_overflow``. Fullness is
+       judged before that cycle's write, so the entry that the write frees
+       is not used.
+     - ``test=r19_overflow_last`` (pushes dropped while a pass holds the
+       queue); no run aims a push at the first free cycle
    * - A sample at a full input FIFO
      - The sample is dropped and ``STICKY.fifo_overflow`` is set.
      - none
    * - A sample out of channel order
      - The frame is dropped and ``STICKY.capture_error`` is set.
      - ``test=registers``
+   * - A channel 0 before channel 15 of the frame in progress
+     - The channel 0 is dropped with the frame in progress, and so is the
+       frame that it starts: capture waits for the next channel 0. The
+       ``T16`` window starts again there, and the last ``T16`` stays valid.
+     - none
+   * - The input comes back after a stop of k x 2^32 clk_core cycles
+       (k of 1 or more) to within two input frame periods (4,096 cycles
+       while no ``T16`` is known)
+     - The stamps either side of the stop differ by less than the gap
+       limit modulo 2^32, so the stop is not seen as a gap. The ``T16``
+       window in progress runs on across the stop and reads up to one input
+       frame period long or short, and the measurement stays valid. A stop
+       of 57 s has taken the block to IDLE at any ``IDLE_FRAMES``, so the
+       stream starts again through STOPPED with its 17 stamped frames, and
+       its increment may come from that ``T16``, up to 6.25% off, which the
+       ratio loop must take out before the stream locks.
+     - none (it would need 57 s of simulation or a deposit)
    * - The first beat of a frame (cycle 70) while beats of the previous
        frame still wait, on the port or in the buffer
      - The new frame is dropped whole, the held beats stay stable, and
@@ -804,3 +852,82 @@ Where requests meet
      - The phase error is measured net of that tick's correction.
      - ``test=idle_reference`` (in idle, edges from two cycles before to
        two cycles after the tick that applies a correction)
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 changes five behaviours of release 2.0 at the ports and in the
+registers. It adds no port, no register and no STATUS bit. Each has a run of
+the fix bench that fails on 2.0's RTL and passes on 2.1's. ``make
+check-fix-bench`` runs them on the patched RTL and on its synthesized and
+routed netlists, and ``make fix-bench-release-2-0`` runs them on 2.0's RTL,
+where every run fails except ``test=r15_sticky_reset_phase0``. That run
+cuts the clock at a phase in which 2.0 was already right, so it is the
+control of its pair. Where a case needs more cycles than a run can take,
+the bench moves a counter close to its wrap by deposit, and the sign-off's
+bench, which cannot deposit, runs the other three fixes' runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 30
+
+   * - Id
+     - Release 2.0
+     - Release 2.1
+     - Bench run
+   * - R15
+     - A STICKY bit whose events since the last core reset were odd in
+       number is set as ``rst_core_n`` falls, when the first clk_core edge
+       after the fall is not a clk_cfg edge.
+     - No STICKY bit is set by a core reset, in either clk_cfg phase.
+     - ``test=r15_sticky_reset_phase0`` and ``test=r15_sticky_reset_phase1``
+   * - R16
+     - After a stay in STOPPED of more than 32,768 input frames (about
+       0.68 s at 48 kHz) the stream waits until the 16-bit frame index
+       wraps, up to 32,768 more frames, before it starts.
+     - The stream leaves STOPPED once 17 input frames have been stamped
+       since it entered, however long the stay. A stop and restart, and a
+       wake from IDLE, still need 17 new stamped frames.
+     - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by deposit),
+       ``test=r16_restart_short``, ``test=r16_idle_wake``
+   * - R17
+     - With ``CTRL.ref_align`` cleared, the remaining phase error is kept
+       and applied at the first tick after the bit is set again, whole in
+       STOPPED, LOCKING and IDLE, although it may have been measured many
+       video frames earlier. The correction registered at the clear is
+       applied at one more tick.
+     - Clearing ``CTRL.ref_align`` drops the remaining error and the next
+       correction at once. No tick corrects while the bit is 0, and after
+       it is set again the first correction comes from the next pulse edge.
+     - ``test=r17_reenable_play``, ``test=r17_reenable_stopped`` (input
+       stopped), each with a new pulse after the re-enable
+   * - R18
+     - ``out_time`` falls back by 57.27 s every 2^32 clk_core cycles
+       without a reference pulse.
+     - Unchanged (see `Reference input`_). The fix waits for the next
+       base-layer build.
+     - ``test=r18_lost_reference`` (core time moved 2^32 - 16,384 cycles
+       ahead by deposit); fails on 2.1 as a listed miss, passes on the RTL
+       with the deferred patch (``make check-fix-bench-deferred``)
+   * - R19
+     - When a full write queue drops a channel-15 sample, ``WRITE_FRAME``
+       bits 31:16 stay one frame behind until the next core reset, and the
+       window check judges every frame one too old.
+     - The dropped sample still completes its frame in the count.
+     - ``test=r19_overflow_last``
+
+R16 leaves one case open. The start is kept by a flag that is set while
+the state is STOPPED with 16 or more frames stamped, and cleared by the
+first input sample in another state. If the state leaves STOPPED and comes
+back to it with no sample in between, which happens only while the input
+has stopped, the flag of the earlier stay is still set and the stream can
+start again without 17 new stamped frames. When the input returns, its
+first stamp shows the gap, ``T16`` is cleared, and the stream goes back to
+STOPPED and starts through the whole sequence. No run covers this case.
+
+R19 counts a frame as complete although the word of its dropped
+channel-15 sample in the SRAM is the old one, so channel 15 of that frame
+plays what the address last held, the sample of 256 frames earlier. A dropped sample sets
+``STICKY.queue_overflow``, and with the sender limits of `Audio input`_ no
+queue overflows.
+
