@@ -20,6 +20,12 @@ route-36). Release 1.1 changed the idle scheme's RTL, the root gates'
 spacing and the scan order of the always-on flops, so the cells and places
 of the two layouts differ in detail.
 
+Release 2.1 is a metal-only change of release 2.0's routed layout. ``rtl/``
+stays 2.0's, and the function that this document gives for 2.1 is that of
+``rtl/`` with ``eco/fixes.patch`` applied. ``eco/deferred.patch`` holds the
+fix that must wait for the next base-layer build (see `What the next
+base-layer build needs`_).
+
 Data flow
 ---------
 
@@ -321,15 +327,21 @@ sample of channel ``c`` in frame ``j`` is written to SRAM ``c mod 8`` at
 address ``{c[3], j[7:0]}``. ``wr_frame`` advances when channel 15 is popped.
 When the channel-0 sample of frame ``j`` is popped, the core time of that
 cycle is the frame's time stamp ``s_j``. The newest complete frame is the last
-frame whose channel-15 sample has been written to its SRAM. Because every
-queue drains at the same rate and samples are pushed in channel order, all
-other channels of that frame are written by then.
+frame whose channel-15 sample has been written to its SRAM, or dropped by a
+full queue (from release 2.1). Because every queue drains at the same rate
+and samples are pushed in channel order, all other channels of that frame
+are written by then. A dropped channel-15 sample is counted in its push
+cycle. When a queued channel-15 sample of SRAM 7 is written in that same
+cycle, the second count is owed by one flop and added at the next push to
+SRAM 7.
 
 The input period is measured as ``T16``, the difference of two stamps 16 input
 frames apart (20 bits, saturating), in back-to-back windows of 16 frames. A
 gap of more than two input frame periods between two stamps (more than 4,096
 cycles while no ``T16`` is known yet) restarts the window and clears the
 measurement, so that a restart never uses a period measured across a gap.
+The stamps are 32 bits wide, so a stop of k x 2^32 cycles to within the gap
+limit is not seen as a gap (*Fulda-ASRC interface*, Where requests meet).
 
 History write queues
 --------------------
@@ -580,6 +592,16 @@ Stream states
      - muted, no MAC pass
      - an input sample is pending: go to STOPPED
 
+The count of stamped frames is ``frame_index - first_frame``, read as a
+signed 16-bit value, so it turns negative after 32,768 frames in STOPPED.
+From release 2.1 a flag keeps the start: it is set while the state is
+STOPPED and the count reads 16 or more, holds while the state stays
+STOPPED, and is ORed with the count. It is clocked by the input gate, which
+opens only while a sample moves, so it follows levels that last across
+samples, and the first sample popped in any other state clears it.
+*Fulda-ASRC interface* (Changes in release 2.1) gives the case that it
+leaves open.
+
 Re-centring sets ``R = P - TARGET_DELAY``, with ``P`` computed from the
 increment that the frame ends with. ``first_frame`` is the index of the
 first input frame stamped after entering STOPPED. The window of a frame at
@@ -617,7 +639,11 @@ tick the frame timer's phase is moved by the remaining error, clamped to
 ``PHASE_SLEW``. In STOPPED, LOCKING and IDLE the whole error is applied at the
 next tick. A correction never makes a frame shorter than half a frame period,
 and a negative correction that takes the phase below zero delays the next
-tick by the borrow instead of firing one at once.
+tick by the borrow instead of firing one at once. While ``CTRL.ref_align``
+is 0 the remaining error and the correction are held at zero by an
+asynchronous clear (from release 2.1), so an error measured before the bit
+was cleared never reaches the timer. In scan test the clear is the core
+reset alone.
 
 The presentation time of frame ``n`` is
 
@@ -630,6 +656,16 @@ where ``NS_PER_CYCLE`` is unsigned 8.24 (13.333 ns is 0x0D555555) and
 before the first). Both are read in the ``frame_start`` cycle, together with
 t_n, so a pulse later in the frame's sequence counts from the next frame on.
 It is the same for the 16 beats of a frame.
+
+The difference ``t_n - ref_core_time`` is 32 bits wide, so without a pulse
+for 2^32 cycles it wraps and ``out_time`` falls back by 2^32 x 13.333 ns =
+57.27 s. Release 2.1 keeps this. ``eco/deferred.patch`` carries the core
+time and the captured reference time at 44 bits and makes their difference
+the multiplier's 44-bit operand, with ``NS_PER_CYCLE`` as the 32-bit
+multiplier and the product sliced at [63:12] (52 bits), so the frame
+sequence keeps its steps and ``out_time`` steps back only after 2^44 cycles
+(65.2 h at 75 MHz). ``REF_CORE_TIME`` and the input stamps stay 32 bits
+wide. It adds 48 flops and no STATUS bit.
 
 Output stage
 ------------
@@ -873,6 +909,16 @@ after the fall, too late for the first edge of the reset. They drive the
 ready ports and the register file's access enables, so a fall within their
 recovery time before a clk_cfg edge leaves the handshake at that edge
 undefined, as *Fulda-ASRC interface* (Resets) says.
+
+From release 2.1 a configuration bit also drives an asynchronous clear:
+``CTRL.ref_align`` clears the phase loop's 64 flops of ``remaining`` and
+``correction`` through ``align_reset_n = core_reset_n && (ref_align ||
+test_mode)``. The bit changes only at a clk_cfg edge, which is also a
+clk_core edge, so its release is timed as recovery and removal against the
+correction gate's clock. Synthesis warns that the AND may glitch, and the
+equivalence proof of 2.1 runs with its glitch checks off. A pulse on the
+clear needs the core reset and the bit to change in the same cycle, and the
+flops end cleared either way.
 
 Configuration
 -------------
@@ -1575,11 +1621,20 @@ Layers of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every signal pin of sky130_fd_sc_hd stands on li1, so an open output has no
-contact to met1. A later metal-only change of this block may change mcon,
-met1, via, met2, via2, met3, via3 and the signal wires of met4. li1, every
-layer below it, and the power grid's met4 and met5 straps with their vias
-stay as built. The frozen table of such a change's sign-off configuration
-follows this rule.
+contact to met1. A metal-only change of this block may draw mcon, met1, via,
+met2, via2 and met3. li1 and every layer below it, via3, met4, via4 and met5
+stay as built, and so does the metal fill. met4 carries the power grid's
+straps and the root clock trunks, and the sign-off's frozen check compares
+whole layers, so met4 cannot be open to a change and held for the grid at
+the same time. The frozen table of such a change lists li1, via3, met4, via4
+and met5 as frozen layers and keeps the base layers, the clock tree, the
+pins, their order and the outline. The project's base-layer check (``make
+check-base-layers``, ``scripts/check_base_layers.py``) compares the
+change's GDS with the start's, shape for shape and instance for instance,
+on every layer below mcon and on via3, met4, via4 and met5, and ``make
+check-base-layers-fault`` shows it failing on a copy with one cell moved.
+Release 2.0's plan also gave via3 and met4's signal wires to a change, which
+neither check can hold. Release 2.1 is the first change under the rule.
 
 Under that rule every spare pin can be reached:
 
@@ -1606,8 +1661,10 @@ For a gate:
    it to its new net. Inputs that the function does not use stay tied.
 3. Connect the output to the net that it must drive, and disconnect the
    old driver's pin from that net.
-4. Route the changed nets on mcon to met4 only, with the new mcon on the
-   output's li1 pin.
+4. Route the changed nets on met1 to met3 only (mcon, via and via2), with
+   the new mcon on the output's li1 pin. Every other net is held as special
+   wiring and the fill near the change as a blockage, so that neither
+   moves.
 5. Run the spare check with the used spares listed (``make check-spares
    SPARE_USED=FILE``), which then judges only the spares still free, and
    the change's own sign-off with its frozen table.
@@ -1629,6 +1686,101 @@ For a flop:
 
 A register that must be clocked while its island's gate is closed cannot
 be made from these spares.
+
+The spares in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 takes 18 of the 566 spares, in the config and input islands,
+for four fixes (``eco/fixed_spares.txt``). ``eco/fix_change.tsv`` lists the
+change as pins moved to nets on 2.0's routed DEF. ``flow/fix_connect.py``
+applies it once the DEF has shown the recorded hash of 2.0, and the changed
+nets are routed on met1 to met3 in a scratch session with every other net
+held (``flow/fix_scratch.py``, ``flow/fix_route.tcl``,
+``flow/fix_splice.py``). No cell is added, removed, moved or resized.
+
+.. list-table:: Spares taken by release 2.1
+   :header-rows: 1
+   :widths: 8 10 34 48
+
+   * - Fix
+     - Island
+     - Spares
+     - New nets
+   * - R15
+     - config
+     - 1 mux2_2
+     - ``eco_r15_running``: the mux passes ``core_running`` only while
+       ``core_sreset_n`` is high, into the five STICKY set gates
+   * - R16
+     - input
+     - 3 nor2_2, 1 inv_2, 1 sdfrtp_1 (``spare_input_54``)
+     - ``eco_r16_held_n``, ``eco_r16_held``, ``eco_r16_short`` and
+       ``eco_r16_counted_next``: the flag on the input gate, reset by
+       ``core_reset_n``, ORed into the start compare
+   * - R17
+     - config
+     - 1 o21ai_2, 1 inv_2, 1 buf_2, 1 buf_8
+     - ``eco_r17_clear``, ``eco_r17_clear_n``, ``eco_r17_clear_late`` and
+       ``eco_r17_reset_n``: the clear of ``remaining`` and ``correction``,
+       whose 64 flops the buffers reach through the old reset buffers, with
+       removal margin
+   * - R19
+     - input
+     - 1 a21oi_2, 2 nor2_2, 2 mux2_2, 2 xor2_2, 1 sdfrtp_1
+       (``spare_input_60``)
+     - ``eco_r19_pending_n``, ``eco_r19_extra``, ``eco_r19_extra_delay``,
+       ``eco_r19_extra_late``, ``eco_r19_written_n``, ``eco_r19_owed_next``
+       and ``eco_r19_owed_d``: the owed count on the input gate, with the
+       two XOR2 as delay for hold at ff
+
+R16 and R19 need a register, and both fit on the input island's flops
+because their registers change only while a sample moves, when the input
+gate is open. R19's owed bit changes only in a push cycle of SRAM 7, when
+the input and array gates are both open. R15 and R17 need no register.
+The new wire of each fix and the slack of each changed path at ss are in
+the run record FIGURE(title of the run record of release 2.1). The spare
+check with the used spares listed (``make check-spares
+SPARE_USED=eco/fixed_spares.txt``) judges the 548 spares still free
+(release build of 2.1: FIGURE(spare check of 2.1 with 18 used)).
+
+R17 is the fix that the spares nearly could not hold. Its state must change
+in the ``take_error`` cycle, which opens the correction gate and not the
+input gate, and with the input stopped or in IDLE no spare flop gets an edge
+at all. Three ways failed before the clear was chosen:
+
+* A synchronous clear of ``remaining`` puts 32 irregular data cones beside
+  2.0's worst setup path (``u_control/u_phase/edge_every_cycle`` to
+  ``correction[1]``), more than the config island holds.
+* Gating only the frame timer's use of the correction leaves ``remaining``
+  in place for the next re-enable.
+* A spare flop misses the cycles in which it must load, because no spare
+  gate opens at ``take_error`` or in idle.
+
+R18 could not be made in metal. It needs state beyond 32 bits, so no
+change without a new register can hold it, and the datapath is too narrow
+to take it. The carry of the wider core time and the pulse edge happen on
+the free clock and the reference gate, while the spare flops sit on the
+input, configuration activity and dither fill gates, all closed in idle. A
+hold multiplexer cannot make the missing edges, and no existing register
+has spare bits. The fix waits in ``eco/deferred.patch``, and its run stays
+in as a listed miss.
+
+What the next base-layer build needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 showed where the plan is short. The fixes that needed a
+register fitted only where the register loads while a sample moves. The
+next base-layer build should take ``eco/deferred.patch`` into ``rtl/`` and
+add to the plan:
+
+* spare flops on the leaves of the correction gate and of the control gate,
+  so that a register can load in the ``take_error`` cycle or at a frame
+  start, in idle too;
+* a small island of spare flops on the free clock, for state that must
+  change in every cycle or across idle.
+
+Each added flop on a gate that opens in idle counts against the idle
+ratio, which had 0.7 points to spare in 2.0 (14.3% against 15%).
 
 The spare check
 ~~~~~~~~~~~~~~~
