@@ -5,8 +5,8 @@ The plan was reviewed before any design work, by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan raised five more cases (S1 to S5). Each change of the architecture
 since then had a review of its own, in the sections below: the idle change
-of release 1.1, the reset patch of release 1.3 and the one-pass build with
-spare cells of release 2.0. Each row gives the failing case, its severity,
+of release 1.1, the reset patch of release 1.3, the one-pass build with
+spare cells of release 2.0 and the metal-only fixes of release 2.1. Each row gives the failing case, its severity,
 the fix that the specification now carries, and the test or run in this
 repository that covers it. Bench runs are named by their plusargs
 (``test=NAME``). Every bench run named in the first table, with the longer
@@ -404,8 +404,7 @@ routing stage. Its plan was read against the requirements and release 1.3
 alone, by reading only, and the four faults found (R11 to R14) are fixed in
 it. The two rows after them are the plan's own changes of the architecture,
 each with the case that it answers. The runs are those of the release build
-of 2.0, and their results are left as FIGURE marks until that build is
-recorded.
+of 2.0 (commit ee908ae).
 
 .. list-table::
    :header-rows: 1
@@ -497,3 +496,163 @@ recorded.
        (``SIGNOFF PASS asrc: 29 passed``, about 50 minutes for the sign-off run and 73 for it with the project checks, after a 13-minute build);
        ``make clock-route-report`` on its layout (18 root and 8 port-skew nets, 0 faults); ``make handoff``, 354 of 354 pins as in release
        1.0's table (release build of ee908ae: 354 of 354)
+
+Review of release 2.1
+---------------------
+
+Release 2.1 is a metal-only change of release 2.0's routed layout, made
+with 2.0's spare cells. A reading of ``rtl/`` against *Fulda-ASRC
+interface* found five faults of function (R15 to R19), none of which the
+benches of 2.0 caught. Each has a run of the fix bench
+(``tests/asrc_fix_tb.sv``), written from the interface and the
+specification, that fails on 2.0's RTL (``make fix-bench-release-2-0``:
+every run but ``test=r15_sticky_reset_phase0``, the control of its pair)
+and passes on the RTL with ``eco/fixes.patch`` and on its synthesized and
+routed netlists (``make check-fix-bench``). Each fix that 2.1 makes has a
+fault, ``tests/faults/fix_r15.patch`` and so on, that takes it out of the
+patch, and the sign-off's faults check must then see that fix's runs fail.
+The plan of the change was read against the requirements and release 2.0,
+by reading only, and its five findings (R20 to R24) are fixed in it. The
+runs are those of the release build of 2.1 (FIGURE(release build of 2.1:
+commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - One event after the last core reset (one window loss, so its toggle
+       is odd), STICKY cleared with 0x10, then ``rst_core_n`` falls so that
+       the first clk_core edge after the fall is not a clk_cfg edge. The
+       units clear their event toggles at that edge while ``core_running``,
+       sampled on clk_cfg, is still 1, so ``event_set`` sets the bit with
+       no event.
+     - medium
+     - ``event_set`` also needs ``core_sreset_n``, so nothing is recorded
+       at a core reset's entry in either clk_cfg phase. One spare mux2_2 of
+       the config island.
+     - ``test=r15_sticky_reset_phase1`` (fails on 2.0) and
+       ``test=r15_sticky_reset_phase0`` (the other phase, passes on 2.0);
+       fault ``fix_r15``
+   * - R16
+     - ``CTRL.enable`` held at 0 with a 48 kHz input for more than 32,768
+       frames (0.68 s), then set, or PLAY stopped that long for a
+       coefficient load. ``frame_index - first_frame`` is read as a signed
+       16-bit value, so the start waits until the index wraps, up to 0.74 s
+       at 44.1 kHz.
+     - medium
+     - A flag on the input gate, set while STOPPED with 16 or more frames
+       stamped and held until the state leaves STOPPED, is ORed with 2.0's
+       compare. Input island: three nor2_2, one inv_2 and the flop
+       ``spare_input_54``.
+     - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by
+       deposit), ``test=r16_restart_short``, ``test=r16_idle_wake``; fault
+       ``fix_r16``. The case that the flag leaves open, the state back in
+       STOPPED with no sample in between, has no run.
+   * - R17
+     - In PLAY with ``CTRL.ref_align`` set, a pulse measures a large error,
+       the bit is cleared before the error is slewed out, pulses pass, and
+       the bit is set again between pulses. ``remaining`` was never cleared
+       while the bit was 0, so the first tick after the re-enable moves the
+       timer by a measurement many video frames old, whole in STOPPED,
+       LOCKING and IDLE. The correction registered at the clear is applied
+       at one more tick.
+     - medium
+     - ``remaining`` and ``correction`` are cleared asynchronously while
+       the bit is 0, with no new flop. Config island: o21ai_2, inv_2, and
+       buf_2 and buf_8 that carry the clear to 64 flops with removal
+       margin.
+     - ``test=r17_reenable_play``, ``test=r17_reenable_stopped``, each
+       with a new pulse after the re-enable; fault ``fix_r17``; the slack
+       of the changed paths beside 2.0's worst setup path at ss in the run
+       record (FIGURE(slack of R17's changed paths at ss))
+   * - R18
+     - No reference pulse for 2^32 clk_core cycles. ``asrc_controller.sv``
+       multiplies a 32-bit wrapping difference of core times, so
+       ``out_time`` falls back by 57.27 s every 2^32 cycles, idle frames
+       included. The interface said nothing of a lost reference.
+     - medium
+     - Not fixed in 2.1, which keeps the behaviour, now stated in
+       *Fulda-ASRC interface* (Reference input). ``eco/deferred.patch``
+       widens core time and the captured reference time to 44 bits for the
+       next base-layer build. Four ways in metal failed
+       (*Fulda-ASRC specification*, The spares in release 2.1).
+     - ``test=r18_lost_reference`` (core time moved ahead by deposit), a
+       listed miss of 2.1 in ``signoff/pending`` with its reason; ``make
+       check-fix-bench-deferred`` passes it on the RTL with both patches
+   * - R19
+     - A write-queue overflow drops a channel-15 sample with its ``last``
+       flag, and the history store counts only channel-15 writes, so
+       ``WRITE_FRAME`` bits 31:16 read ``wr_frame - 2`` from then until a
+       core reset, and the window check judges every frame one too old.
+     - low
+     - The dropped sample counts its frame in its push cycle, and a count
+       that meets a written channel-15 sample in that cycle is owed by the
+       flop ``spare_input_60`` on the input gate until the next push to
+       SRAM 7. Input island: a21oi_2, two nor2_2, two mux2_2, and two
+       xor2_2 as delay for hold.
+     - ``test=r19_overflow_last``; fault ``fix_r19``
+   * - R20
+     - A flag for R16 cleared where ``first_frame`` loads misses its clear,
+       because that is an ``update`` cycle of the control gate, and a spare
+       flop of the control island is clocked by the input gate, which opens
+       only while a sample moves. The stream could then start after 2
+       stamped frames on a stop and restart or an IDLE wake.
+     - high
+     - The flag follows levels that last across samples: set while STOPPED
+       with 16 or more frames stamped, cleared by the first sample in any
+       other state.
+     - ``test=r16_restart_short`` and ``test=r16_idle_wake``, which need
+       17 stamped frames
+   * - R21
+     - No spare flop sees R17's ``take_error`` cycle, which opens the
+       correction gate and not the input gate, or any edge in idle.
+     - high
+     - R17 is made with no new register, as a clear of the registers that
+       the correction gate already clocks.
+     - ``test=r17_reenable_play`` and ``test=r17_reenable_stopped`` (input
+       stopped), each with a new pulse after the re-enable, on the change
+       as made
+   * - R22
+     - R18's difference is sampled in the frame-start cycle of the control
+       gate, in idle too, where no spare flop is clocked. A STATUS bit for
+       it would need a synchronous reset, because clk_cfg reads it, and
+       must read 0 wherever the locked benches compare STATUS exactly
+       (0x00000010 after a core reset).
+     - medium
+     - No STATUS bit. The interface states the behaviour of 2.1, and the
+       fix is deferred.
+     - *Fulda-ASRC interface* (Reference input); the reset bench, the idle
+       bench and ``make check-slave-reads`` unchanged and passing on the
+       patched RTL and both netlists; ``test=r18_lost_reference`` as a
+       listed miss
+   * - R23
+     - A fix that could not be made in metal, left in the patch that every
+       check reads, would make the equivalence proof compare the changed
+       netlist with RTL that it does not implement, so the fixes that were
+       made would stand unproven.
+     - high
+     - Two patches: ``eco/fixes.patch``, which the metal change implements
+       and every check of 2.1 reads, and ``eco/deferred.patch`` apart, for
+       the next base-layer build.
+     - equivalence of the changed netlist against the synthesis of the
+       implemented patch (``make fix-netlist-equiv`` and the sign-off's
+       equivalence of ``signoff/asrc_fix_eco.toml``); ``make
+       check-fix-bench-deferred`` on both patches
+   * - R24
+     - The frozen check compares whole layers, so met4 cannot be both open
+       to the change and held for the grid's straps and the root clock
+       trunks. 2.0's plan gave met4's signal wires to a change.
+     - medium
+     - A metal-only change draws mcon to met3 only
+       (*Fulda-ASRC specification*, Layers of a metal-only change).
+     - the ``[frozen]`` table of ``signoff/asrc_fix_eco.toml`` with li1,
+       via3, met4, via4 and met5 frozen and no cell added, removed, moved
+       or resized; ``make check-base-layers`` at 0 differences, and ``make
+       check-base-layers-fault`` failing on the copy with one cell moved
+
