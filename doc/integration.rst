@@ -24,6 +24,94 @@ clock-network transitions stands in for it. That check finds
 tables that scripts write name the run they were written from, and a later
 run replaces them.
 
+Release 2.1 changes the layout of 2.0 in metal only, on the layers from
+mcon to met3, so the figures of the base layers, the clock trees and the
+grid above still hold for it. Where 2.1 differs, the text names its release
+build (FIGURE(commit of the release build of 2.1)).
+
+Release 2.1 at the ports
+------------------------
+
+Release 2.1 is a metal-only change of release 2.0. It fixes four faults of
+2.0's function with 18 of the block's 566 spare cells and states a fifth
+behaviour as 2.0 has it. Chip integration sees these changes:
+
+* Five behaviours at the ports and in the registers change or are stated,
+  as the table below says. *Fulda-ASRC interface* (Changes in release 2.1)
+  gives each case with its bench run. There is no new port, register or
+  STATUS bit, and every reset value is that of 2.0.
+* The base layers are those of 2.0. ``make check-base-layers`` compares the
+  GDS of 2.1 with that of 2.0, shape for shape and instance for instance,
+  on every layer below mcon and on via3, met4, via4 and met5, and finds
+  FIGURE(base-layer differences of 2.1 against 2.0) differences. The
+  sign-off's frozen check of 2.1 holds the cells, the clock tree, the pins,
+  their order and the outline, with no cell added, removed, moved or
+  resized. A chip that has taken 2.0's base layers takes only the block's
+  mcon, met1, via, met2, via2 and met3 from 2.1.
+* The pins and the abstract are those of 2.0 (``make handoff`` on the
+  release build of 2.1: FIGURE(pins of 2.1 against release 1.0's table)).
+* The new wires change the parasitics and, a little, the timing models. The
+  chip times 2.1 with its own views. The Liberty arcs that moved against
+  2.0 are listed below.
+
+.. list-table:: What the chip sees change in release 2.1
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Id
+     - Release 2.0
+     - Release 2.1
+   * - R15
+     - A fall of ``rst_core_n`` in one of the two clk_cfg phases can set a
+       STICKY bit with no event.
+     - A core reset sets no STICKY bit.
+   * - R16
+     - After more than 32,768 input frames in STOPPED, the stream waits up
+       to 32,768 more frames before it starts.
+     - The stream starts once 17 input frames have been stamped, however
+       long the stay.
+   * - R17
+     - An error measured before ``CTRL.ref_align`` was cleared moves the
+       frame timer once the bit is set again.
+     - Clearing ``CTRL.ref_align`` drops the remaining error and the next
+       correction, and only pulses after the re-enable move the timer.
+   * - R18
+     - ``out_time`` falls back by 57.27 s every 2^32 clk_core cycles
+       without a reference pulse.
+     - The same. The chip must keep ``ref_pulse`` running wherever
+       ``out_time`` is used.
+   * - R19
+     - ``WRITE_FRAME`` bits 31:16 stay one frame behind, until the next
+       core reset, once a full write queue drops a channel-15 sample.
+     - The dropped sample still completes its frame.
+
+``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
+hand-off Liberty models with those of an earlier release in ``DIR`` (the
+``build/handoff/`` folder of that release's build), corner by corner, and
+lists the pins and arcs that were added or removed. It fails on a file that
+it can't read, a missing corner or an arc without a table, and it checks
+itself on a copy of the models with one setup arc's tables taken out. An arc
+is a pin, its related pin, a kind (setup, hold, clock-to-output, clock
+insertion, pulse width, period) and a side, min or max. Each arc is read at
+the point that the block's constraints give it: an input at the slew of the
+driving cell (``sky130_fd_sc_hd__buf_4``, from a zero-slew input) into the
+pin's own capacitance, from that cell's Liberty at the same corner, and an
+output at 20 fF past the pin plus the pin's own capacitance. With
+``DOC=doc/integration.rst HANDOFF_RUN_NAME=NAME`` it writes the table
+below, of the arcs that moved by 10 ps or more, grouped by bus, with the arc
+that moved most. Every arc compared goes to
+``build/handoff/work/compare/liberty_arcs.tsv``. As an example, release
+1.3's models against release 1.2's moved 4 of 1,397 arcs
+at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
++0.015 ns, none at tt, and at ff the ``clk_core`` minimum period by
++0.014 ns. No pin or arc was added or removed.
+
+.. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
+
+FIGURE(arcs)
+
+.. End of the Liberty arcs.
+
 Release 2.0 at the ports
 ------------------------
 
@@ -45,28 +133,8 @@ Chip integration sees these changes:
 * The block contains spare cells, described below. They change nothing at
   the ports.
 
-``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
-hand-off Liberty models with those of release 1.3 in ``DIR`` (the
-``build/handoff/`` folder of 1.3's release build), corner by corner, and
-lists the pins and arcs that were added or removed. It fails on a file that
-it can't read, a missing corner or an arc without a table, and it checks
-itself on a copy of the models with one setup arc's tables taken out. An arc
-is a pin, its related pin, a kind (setup, hold, clock-to-output, clock
-insertion, pulse width, period) and a side, min or max. Each arc is read at
-the point that the block's constraints give it: an input at the slew of the
-driving cell (``sky130_fd_sc_hd__buf_4``, from a zero-slew input) into the
-pin's own capacitance, from that cell's Liberty at the same corner, and an
-output at 20 fF past the pin plus the pin's own capacitance. With
-``DOC=doc/integration.rst HANDOFF_RUN_NAME=NAME`` it writes the table
-below, of the arcs that moved by 10 ps or more, grouped by bus, with the arc
-that moved most. Every arc compared goes to
-``build/handoff/work/compare/liberty_arcs.tsv``. As an example, release
-1.3's models against release 1.2's moved 4 of 1,397 arcs
-at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
-+0.015 ns, none at tt, and at ff the ``clk_core`` minimum period by
-+0.014 ns. No pin or arc was added or removed.
-
-.. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
+It comes from ``make handoff-compare`` on the hand-off views of 2.0's
+release build against those of release 1.3.
 
 .. list-table:: Liberty arcs of the release build of 2.0 (commit ee908ae) against release 1.3 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
    :header-rows: 1
@@ -2396,8 +2464,6 @@ at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
 
 No pin or arc was added or removed at any corner.
 
-.. End of the Liberty arcs.
-
 The spare cells stand in islands beside the control and configuration
 logic, where the ECOs of releases 1.2 and 1.3 fell (the AXI slave, the
 stream control and lock detector, the output stage, the input capture and
@@ -2407,7 +2473,75 @@ their clock. A later functional change of the block uses them by metal
 alone: the block is changed on the layers that *Fulda-ASRC specification*,
 Spare cells, allows, signed off again with those layers and the rest of the
 layout held frozen, and handed over with the same abstract and pins. The
-chip then replaces only those layers of the block.
+chip then replaces only those layers of the block. Release 2.1 is the first
+such change. It took 18 spares of the config and input islands, so 548
+remain.
+
+clk_ain arcs against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The audio input arcs moved most from 1.3 to 2.0. Each is the clock arrival
+at the capture register less the data path from the port, counted from the
+``clk_ain`` edge at the block's pin. We split them in sta on each release's
+hand-off netlist and parasitics at ss, one corner in each session, with the
+models' own constraints and no input delay. Without the 50 ps hold
+uncertainty, which the models leave out, the sums equal the models' tables
+at their smallest slews to 1 ps. The table above reads them at buf_4's
+slew, so ``ain_data[0]`` shows 0.705 and 2.120 ns there and 0.688 and
+2.185 ns here.
+
+.. list-table:: clk_ain arcs at ss_100C_1v60 in ns, release 1.3 rebuilt from commit 0966e80 and release 2.0 rebuilt to the routed DEF of its release build
+   :header-rows: 1
+
+   * - Arc
+     - Clock at the register, 1.3 / 2.0
+     - Data path, 1.3 / 2.0
+     - Arc, 1.3 / 2.0
+   * - ``ain_data[0]`` hold
+     - 2.594 / 3.084
+     - 1.369 / 0.362
+     - 0.688 / 2.185
+   * - ``ain_data[0]`` setup
+     - 2.179 / 2.588
+     - 1.451 / 0.453
+     - 0.220 / -1.200
+   * - ``ain_data[14]`` hold
+     - 2.560 / 3.070
+     - 0.487 / 0.512
+     - 1.618 / 2.076
+   * - ``ain_chan[1]`` hold
+     - 2.584 / 3.084
+     - 0.933 / 0.566
+     - 1.099 / 1.993
+   * - ``clk_ain`` period (input FIFO write path)
+     - 2.687 / 3.139 at launch
+     - 6.476 / 8.832
+     - 8.551 / 10.929
+
+Two things moved. The clk_ain tree below the input gate has two more levels
+in 2.0 (8 cells from the gate to the sample registers against 6), so the
+clock reaches them about 0.5 ns later. That adds about 0.5 ns to every ain
+hold arc and takes about 0.4 ns from every setup arc. The data paths were
+also buffered anew. ``ain_data[0]`` ran through four cells in 1.3, one of
+them a buf_1 of 0.47 ns, and now runs through two large inverters on met3
+and met4, so its shortest delay fell by 1.0 ns. Its first cell now stands
+at the end of 314 um of wire from the pin, and the pin's own capacitance in
+the model rose from 8.2 to 52.5 fF. Across the 24 data bits the hold arc
+moved by -0.61 to +1.41 ns.
+
+The period arc is not a port path. It is the input FIFO's write path from
+the core-release synchronizer to the FIFO entries. In 2.0 it has 2.94 ns of
+hold delay cells against 1.51 ns, a write-enable fan-out of six repeaters
+against three, and a launch clock 0.45 ns later through the port-skew
+delay chain. At 10.93 ns it stays far below the 40.69 ns of clk_ain.
+
+The chip takes each bit's window from the models. For ``ain_data[0]``, the
+bit that moved most, the data must be held up to 2.12 ns after the
+``clk_ain`` edge at the block's pin at ss (0.71 ns in 1.3), and may arrive
+up to 1.48 ns after that edge. The block's own sign-off is unchanged,
+because its budgets count from the mean clk_ain arrival at its registers
+(2.811 ns at ss, 2.356 ns in 1.3), which moved with the tree. Release 2.1
+reroutes none of these nets (FIGURE(clk_ain arcs of 2.1 against 2.0)).
 
 Clocks
 ------
