@@ -8,7 +8,8 @@ from ``rtl/``. Release 1.2 was a metal-only ECO on the routed layout of
 1.1, and 1.3 a functional ECO on that of 1.2, because the chip had already
 been routed to it. Release 2.0 builds the
 function of 1.3 again in one pass, with spare cells, for the chip's next
-base-layer tape-out.
+base-layer tape-out, and 2.1 is a metal-only change of 2.0 that fixes four
+faults of that function with 2.0's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,11 @@ base-layer tape-out.
      - ee908ae
      - one-pass build from ``rtl/`` with spare cells
      - ``SIGNOFF PASS asrc: 29 passed``, signed off
+   * - 2.1
+     - FIGURE(commit of the release build of 2.1)
+     - metal-only ECO of 2.0 with its spare cells, four fixes
+     - FIGURE(whole sign-off verdict of 2.1 with asrc_fix_eco); R18 a
+       listed miss
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -323,3 +329,80 @@ at the ports is that of 1.3.
 
 The closure of 2.0, with the spare plan as built and the attempts that
 failed, is in *Release 2.0: one-pass base-layer build with spare-cell islands*.
+
+Release 2.1
+-----------
+
+From release 2.0 on, the block's base layers are frozen, and every change
+is made in metal with the spare cells. A reading of ``rtl/`` against
+*Fulda-ASRC interface* found five faults of function that no bench of 2.0
+caught (*Fulda-ASRC design review*, Review of release 2.1). Release 2.1
+fixes four of them as a metal-only change of 2.0's routed layout, the first
+use of the spare plan. The fifth, ``out_time`` falling back by 57.27 s
+after 2^32 cycles without a reference pulse, needs registers that no spare
+flop of 2.0 can give, so 2.1 keeps it, the interface states it, and its run
+stays in as a listed miss.
+
+``rtl/`` stays 2.0's and equal to the lock, so ``make`` still rebuilds
+2.0's layout to its recorded hash. ``eco/fixes.patch`` holds the fixes that
+the change makes (R15, R16, R17 and R19) and is applied to a copy, whose
+synthesis is the reference of the change's equivalence proof and whose RTL
+every check of 2.1 reads. ``eco/deferred.patch`` holds R18 for the next
+base-layer build. The change wires 18 spares of the config and input
+islands into 2.0's routed DEF and routes the changed nets on met1 to met3,
+with every other net held, so no cell is added, removed, moved or resized.
+The spare plan's layer rule was corrected to what the sign-off's frozen
+check can hold: met4 carries the grid's straps and the root clock trunks
+and is frozen with li1, via3, via4 and met5 (*Fulda-ASRC specification*,
+Layers of a metal-only change). The spares taken and what the next
+base-layer build needs are in *Fulda-ASRC specification*, The spares in
+release 2.1. The run record is FIGURE(title of the run record of release
+2.1).
+
+.. list-table:: Release 2.0 (release build of ee908ae) and 2.1 (release build of FIGURE(commit of the release build of 2.1))
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Fix bench (R15 to R19)
+     - FIGURE(make fix-bench-release-2-0: runs failed on 2.0, control
+       r15_sticky_reset_phase0 passed)
+     - FIGURE(fix bench on 2.1: runs passed on RTL and both netlists,
+       r18_lost_reference listed)
+   * - Cells, places, clock tree, pins, outline
+     -
+     - unchanged (frozen check: 0 cells added, removed, moved or resized)
+   * - Layers below mcon, via3, met4, via4, met5 against 2.0
+     -
+     - FIGURE(base-layer differences of 2.1 against 2.0)
+   * - Spare cells used
+     - 0 of 566
+     - 18 of 566 (config and input islands)
+   * - Changed nets, new wire
+     -
+     - FIGURE(changed nets and their wire length)
+   * - Setup at ss, hold at ff, shift
+     - +0.658, +0.127, +5.101 ns
+     - FIGURE(setup at ss, hold at ff, shift of 2.1)
+   * - Port skew at ss, clock pins at tt
+     - 0.250 ns, 129.2 ps
+     - FIGURE(port skew at ss and clock pins at tt of 2.1)
+   * - Idle standard-cell power, of full load
+     - 14.3% (0.682 / 4.773 mW)
+     - FIGURE(idle power of 2.1)
+   * - Pins against release 1.0's table
+     - 354 of 354
+     - FIGURE(pins of 2.1 against release 1.0's table)
+   * - Liberty arcs moved against the release before by 10 ps or more
+     - 1,379, 1,348 and 1,326 of 1,397 at ss, tt and ff (against 1.3)
+     - FIGURE(arcs of 2.1 moved against 2.0 at ss, tt and ff)
+   * - DRC, LVS, antennas
+     - 0, clean, 0
+     - FIGURE(DRC, LVS and antennas of 2.1)
+
+To rebuild 2.1, check out its commit in a fresh clone and run the two
+commands above. The first builds 2.0's layout, checks its routed DEF
+against the recorded hash and then makes the change. Release 2.0 stays
+buildable from its own commit.
+
