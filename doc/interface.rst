@@ -235,8 +235,8 @@ after that edge. If no pulse comes for longer, ``out_time`` falls back by
 2^32 periods of ``NS_PER_CYCLE`` (57.27 s) at that point, and again every
 2^32 cycles after it, idle frames included, and then rises as usual until
 the next pulse edge sets it right. No STATUS bit shows the loss, and
-``STATUS.ref_seen`` stays set. The chip must keep the reference running, or
-not use ``out_time`` once it has been lost for a minute. The next
+``STATUS.ref_seen`` stays set. A receiver must not rely on ``out_time``
+once the reference has been lost for 57 s or more. The next
 base-layer build widens the difference to 44 bits, so that ``out_time``
 steps back only after 2^44 cycles (65.2 h), with ``REF_CORE_TIME`` and the
 stamps still 32 bits wide and no new STATUS bit.

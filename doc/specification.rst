@@ -1743,14 +1743,14 @@ check with the used spares listed (``make check-spares
 SPARE_USED=eco/fixed_spares.txt``) judges the 548 spares still free
 (release build of 2.1: FIGURE(spare check of 2.1 with 18 used)).
 
-R17 is the fix that the spares nearly could not hold. Its state must change
+R17 could not take a spare flop. Its state must change
 in the ``take_error`` cycle, which opens the correction gate and not the
 input gate, and with the input stopped or in IDLE no spare flop gets an edge
 at all. Three ways failed before the clear was chosen:
 
 * A synchronous clear of ``remaining`` puts 32 irregular data cones beside
   2.0's worst setup path (``u_control/u_phase/edge_every_cycle`` to
-  ``correction[1]``), more than the config island holds.
+  ``correction[1]``), too large a change for the spares.
 * Gating only the frame timer's use of the correction leaves ``remaining``
   in place for the next re-enable.
 * A spare flop misses the cycles in which it must load, because no spare
