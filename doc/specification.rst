@@ -22,9 +22,9 @@ of the two layouts differ in detail.
 
 Release 2.1 is a metal-only change of release 2.0's routed layout. ``rtl/``
 stays 2.0's, and the function that this document gives for 2.1 is that of
-``rtl/`` with ``eco/fixes.patch`` applied. ``eco/deferred.patch`` holds the
-fix that must wait for the next base-layer build (see `What the next
-base-layer build needs`_).
+``rtl/`` with ``eco/fixes.patch`` applied, which fixes R15 and R17.
+``eco/deferred.patch`` holds the fixes of R16, R18 and R19, which wait for
+the next base-layer build (see `What the next base-layer build needs`_).
 
 Data flow
 ---------
@@ -327,13 +327,14 @@ sample of channel ``c`` in frame ``j`` is written to SRAM ``c mod 8`` at
 address ``{c[3], j[7:0]}``. ``wr_frame`` advances when channel 15 is popped.
 When the channel-0 sample of frame ``j`` is popped, the core time of that
 cycle is the frame's time stamp ``s_j``. The newest complete frame is the last
-frame whose channel-15 sample has been written to its SRAM, or dropped by a
-full queue (from release 2.1). Because every queue drains at the same rate
-and samples are pushed in channel order, all other channels of that frame
-are written by then. A dropped channel-15 sample is counted in its push
-cycle. When a queued channel-15 sample of SRAM 7 is written in that same
-cycle, the second count is owed by one flop and added at the next push to
-SRAM 7.
+frame whose channel-15 sample has been written to its SRAM. Because every
+queue drains at the same rate and samples are pushed in channel order, all
+other channels of that frame are written by then. A channel-15 sample that
+a full queue drops is not counted, so in release 2.1 the count stays one
+frame behind from then until a core reset (R19). ``eco/deferred.patch``
+counts it in its push cycle. When a queued channel-15 sample of SRAM 7 is
+written in that same cycle, the second count is owed by one flop on the
+input gate and added at the next push to SRAM 7.
 
 The input period is measured as ``T16``, the difference of two stamps 16 input
 frames apart (20 bits, saturating), in back-to-back windows of 16 frames. A
@@ -593,12 +594,13 @@ Stream states
      - an input sample is pending: go to STOPPED
 
 The count of stamped frames is ``frame_index - first_frame``, read as a
-signed 16-bit value, so it turns negative after 32,768 frames in STOPPED.
-From release 2.1 a flag keeps the start: it is set while the state is
-STOPPED and the count reads 16 or more, holds while the state stays
-STOPPED, and is ORed with the count. It is clocked by the input gate, which
-opens only while a sample moves, so it follows levels that last across
-samples, and the first sample popped in any other state clears it.
+signed 16-bit value, so it turns negative after 32,768 frames in STOPPED,
+and release 2.1 then starts only once the count has wrapped (R16).
+``eco/deferred.patch`` adds a flag that keeps the start. It is set while the
+state is STOPPED and the count reads 16 or more, holds while the state
+stays STOPPED, and is ORed with the count. It is clocked by the input gate,
+which opens only while a sample moves, so it follows levels that last
+across samples, and the first sample popped in any other state clears it.
 *Fulda-ASRC interface* (Changes in release 2.1) gives the case that it
 leaves open.
 
@@ -1587,7 +1589,10 @@ mux2_2 and buf_2 drive 80 fF with edges of 0.58 to 0.66 ns, inside the
 0.75 ns limit. The two-stage kinds (nor2_2, xor2_2, a21oi_2, o21ai_2) reach
 0.75 ns at about 40 fF on their rising edge, so on a net longer than about
 200 um they drive the island's buf_8 (0.22 ns at 80 fF), which drives the
-net.
+net. The wire from the logic to a spare's input is driven by a cell of the
+logic, which a metal change cannot resize, so a small driver far from the
+island needs a spare buffer near it as a repeater (see `The spares in
+release 2.1`_).
 
 Ties, holding and clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1626,15 +1631,30 @@ met2, via2 and met3. li1 and every layer below it, via3, met4, via4 and met5
 stay as built, and so does the metal fill. met4 carries the power grid's
 straps and the root clock trunks, and the sign-off's frozen check compares
 whole layers, so met4 cannot be open to a change and held for the grid at
-the same time. The frozen table of such a change lists li1, via3, met4, via4
-and met5 as frozen layers and keeps the base layers, the clock tree, the
-pins, their order and the outline. The project's base-layer check (``make
-check-base-layers``, ``scripts/check_base_layers.py``) compares the
+the same time. A net that the change touches keeps its via3s and its wiring
+on met4 and above, with a 0.6 um stub of met3 at each via3
+(``flow/fix_wiring.py``), and is routed again on met1 to met3 between its
+pins and those via3s. The frozen table of such a change lists li1, via3,
+met4, via4 and met5 as frozen layers and keeps the base layers, the clock
+tree, the pins, their order and the outline.
+
+The frozen check passes via3, met4, via4 and met5, but it counts every new
+contact (``L1M1_PR``) as a change of li1, because the contact's definition
+carries a 0.17 um li1 landing. Each landing lies inside the li1 pin that it
+lands on, so li1's shapes stay as built. A change that uses a spare gate
+needs a new contact on the gate's open output, so no such change can pass
+that item, and it stands as a row of ``signoff/pending`` (layer li1 of the
+frozen check). The project's base-layer check (``make check-base-layers``,
+``scripts/check_base_layers.py``) stands in for it. It compares the
 change's GDS with the start's, shape for shape and instance for instance,
-on every layer below mcon and on via3, met4, via4 and met5, and ``make
-check-base-layers-fault`` shows it failing on a copy with one cell moved.
-Release 2.0's plan also gave via3 and met4's signal wires to a change, which
-neither check can hold. Release 2.1 is the first change under the rule.
+on every layer below mcon and on via3, met4, via4 and met5. Where an item
+differs, it compares the merged shapes of that layer around the item, so a
+contact whose landing lies inside its pin is no change. On release 2.1 it
+finds 17 contacts gone and 22 new on li1 with the shapes equal, and every
+other layer equal. ``make check-base-layers-fault`` shows it failing on
+poly on a copy with one cell moved. Release 2.0's plan also gave via3 and
+met4's signal wires to a change, which neither check can hold. Release 2.1
+is the first change under the rule.
 
 Under that rule every spare pin can be reached:
 
@@ -1662,12 +1682,13 @@ For a gate:
 3. Connect the output to the net that it must drive, and disconnect the
    old driver's pin from that net.
 4. Route the changed nets on met1 to met3 only (mcon, via and via2), with
-   the new mcon on the output's li1 pin. Every other net is held as special
-   wiring and the fill near the change as a blockage, so that neither
-   moves.
+   the new mcon on the output's li1 pin. A changed net keeps its via3s and
+   what lies above, and the new wiring joins the met3 stubs left at those
+   via3s. Every other net is held as special wiring and the fill near the
+   change as a blockage, so that neither moves.
 5. Run the spare check with the used spares listed (``make check-spares
-   SPARE_USED=FILE``), which then judges only the spares still free, and
-   the change's own sign-off with its frozen table.
+   SPARE_USED=FILE``), which then judges only the spares still free, the
+   change's own sign-off with its frozen table, and the base-layer check.
 
 For a flop:
 
@@ -1690,13 +1711,17 @@ be made from these spares.
 The spares in release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 takes 18 of the 566 spares, in the config and input islands,
-for four fixes (``eco/fixed_spares.txt``). ``eco/fix_change.tsv`` lists the
-change as pins moved to nets on 2.0's routed DEF. ``flow/fix_connect.py``
-applies it once the DEF has shown the recorded hash of 2.0, and the changed
-nets are routed on met1 to met3 in a scratch session with every other net
-held (``flow/fix_scratch.py``, ``flow/fix_route.tcl``,
-``flow/fix_splice.py``). No cell is added, removed, moved or resized.
+Release 2.1 takes 5 of the 566 spares, all in the config island, for R15
+and R17 (``eco/fixed_spares.txt``). ``eco/fix_change.tsv`` lists the change
+as pins moved to nets on 2.0's routed DEF. ``flow/fix_connect.py`` applies
+it once the DEF has shown the recorded hash of 2.0, and the changed nets are
+routed on met1 to met3 in a scratch session with every other net held
+(``flow/fix_scratch.py``, ``flow/fix_wiring.py``, ``flow/fix_route.tcl``,
+``flow/fix_splice.py``). No cell is added, removed, moved or resized. The
+change touches 16 nets: the five new nets below, five old nets that a
+spare input joins, the two old reset nets that R17's flops leave, and four
+tie nets that the used spare inputs leave. Their wire on met1 to met3 is
+2,558.7 um, as routed in the first stage of the release build of 2.1.
 
 .. list-table:: Spares taken by release 2.1
    :header-rows: 1
@@ -1708,40 +1733,24 @@ held (``flow/fix_scratch.py``, ``flow/fix_route.tcl``,
      - New nets
    * - R15
      - config
-     - 1 mux2_2
+     - mux2_2 ``spare_config_34``
      - ``eco_r15_running``: the mux passes ``core_running`` only while
        ``core_sreset_n`` is high, into the five STICKY set gates
-   * - R16
-     - input
-     - 3 nor2_2, 1 inv_2, 1 sdfrtp_1 (``spare_input_54``)
-     - ``eco_r16_held_n``, ``eco_r16_held``, ``eco_r16_short`` and
-       ``eco_r16_counted_next``: the flag on the input gate, reset by
-       ``core_reset_n``, ORed into the start compare
    * - R17
      - config
-     - 1 o21ai_2, 1 inv_2, 1 buf_2, 1 buf_8
+     - o21ai_2 ``spare_config_32``, inv_2 ``spare_config_2``, buf_2
+       ``spare_config_43``, buf_8 ``spare_config_44``
      - ``eco_r17_clear``, ``eco_r17_clear_n``, ``eco_r17_clear_late`` and
        ``eco_r17_reset_n``: the clear of ``remaining`` and ``correction``,
        whose 64 flops the buffers reach through the old reset buffers, with
        removal margin
-   * - R19
-     - input
-     - 1 a21oi_2, 2 nor2_2, 2 mux2_2, 2 xor2_2, 1 sdfrtp_1
-       (``spare_input_60``)
-     - ``eco_r19_pending_n``, ``eco_r19_extra``, ``eco_r19_extra_delay``,
-       ``eco_r19_extra_late``, ``eco_r19_written_n``, ``eco_r19_owed_next``
-       and ``eco_r19_owed_d``: the owed count on the input gate, with the
-       two XOR2 as delay for hold at ff
 
-R16 and R19 need a register, and both fit on the input island's flops
-because their registers change only while a sample moves, when the input
-gate is open. R19's owed bit changes only in a push cycle of SRAM 7, when
-the input and array gates are both open. R15 and R17 need no register.
-The new wire of each fix and the slack of each changed path at ss are in
-the run record FIGURE(title of the run record of release 2.1). The spare
-check with the used spares listed (``make check-spares
-SPARE_USED=eco/fixed_spares.txt``) judges the 548 spares still free
-(release build of 2.1: FIGURE(spare check of 2.1 with 18 used)).
+R15 and R17 need no register. The new wire of each fix and the slack of
+each changed path at ss are in the run record FIGURE(title of the run
+record of release 2.1). The spare check with the used spares listed
+(``make check-spares SPARE_USED=eco/fixed_spares.txt``) judges the 561
+spares still free (release build of 2.1: FIGURE(spare check of 2.1 with 5
+used)).
 
 R17 could not take a spare flop. Its state must change
 in the ``take_error`` cycle, which opens the correction gate and not the
@@ -1756,6 +1765,53 @@ at all. Three ways failed before the clear was chosen:
 * A spare flop misses the cycles in which it must load, because no spare
   gate opens at ``take_error`` or in idle.
 
+R16 and R19 were made in metal, proved equivalent, routed and timed on
+2.0's layout, and then left out of 2.1. Each needs a register that loads
+while a sample moves, so each took a spare flop on the input gate. R16 took
+``spare_input_54`` with four gates of the input island (three nor2_2 and an
+inv_2), and R19 took ``spare_input_60`` with seven (an a21oi_2, two nor2_2,
+two mux2_2, and two xor2_2 as hold delay). The input island is the only
+island whose flops are on the input gate near that logic, but it stands
+114 to 280 um from the stream control's and the history store's cells that
+the fixes read, so those nets had to reach it. At ss_100C_1v60 four of them
+broke the sign-off's 0.75 ns data transition limit:
+
+.. list-table:: Nets over the transition limit in the metal versions of R16 and R19 (2.0's layout, ss_100C_1v60)
+   :header-rows: 1
+
+   * - Net
+     - Fix
+     - Driver
+     - Transition (ns)
+   * - ``net6812``
+     - R16
+     - ``remap19833``, nor2_1 of the start compare
+     - 0.914
+   * - ``u_control/_00741_``
+     - R16
+     - ``u_control/_08439_``, nand2_1 of stream control
+     - 0.836
+   * - ``net17427``
+     - R19
+     - ``rebuffer17436``, inv_2 of the history store, about 280 um from
+       the island
+     - 0.837
+   * - ``net5828``
+     - R19
+     - ``rebuffer5828``, inv_8 of the queue-full net, which runs 604 um in
+       2.0 already
+     - 0.826
+
+A metal change cannot resize a driver, so the only way left is a repeater
+made from a spare buffer near the driver. The config island's free buf_8
+(``spare_config_45``) stands about 60 um from ``rebuffer17436``, and the
+control island's buffers about 70 um from ``u_control/_08439_``. These
+repeaters were not tried for 2.1, for lack of time, and no repeater was
+found for ``net6812``, because ``remap19833`` stands about 180 um from the
+control island. So R16 and R19 have not been shown impossible in metal.
+Their fixes wait in ``eco/deferred.patch`` with R18's, and their runs stay
+in as listed misses.
+
 R18 could not be made in metal. It needs state beyond 32 bits, so no
 change without a new register can hold it, and the datapath is too narrow
 to take it. The carry of the wider core time and the pulse edge happen on
@@ -1769,13 +1825,18 @@ What the next base-layer build needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 showed where the plan is short. The fixes that needed a
-register fitted only where the register loads while a sample moves. The
-next base-layer build should take ``eco/deferred.patch`` into ``rtl/`` and
-add to the plan:
+register fitted only where the register loads while a sample moves, and
+even there the only flops on the right gate stood too far from the logic
+for its small drivers. The next base-layer build should take
+``eco/deferred.patch`` into ``rtl/`` and add to the plan:
 
 * spare flops on the leaves of the correction gate and of the control gate,
   so that a register can load in the ``take_error`` cycle or at a frame
-  start, in idle too;
+  start, in idle too (changes like R17 and R18);
+* spare flops on the input gate next to the stream control and the history
+  store, or spare buffers placed beside their logic, so that a change there
+  does not make drive-1 cells drive 100 to 300 um of new wire (changes like
+  R16 and R19);
 * a small island of spare flops on the free clock, for state that must
   change in every cycle or across idle.
 
