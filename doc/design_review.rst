@@ -506,13 +506,19 @@ interface* found five faults of function (R15 to R19), none of which the
 benches of 2.0 caught. Each has a run of the fix bench
 (``tests/asrc_fix_tb.sv``), written from the interface and the
 specification, that fails on 2.0's RTL (``make fix-bench-release-2-0``:
-every run but ``test=r15_sticky_reset_phase0``, the control of its pair)
-and passes on the RTL with ``eco/fixes.patch`` and on its synthesized and
-routed netlists (``make check-fix-bench``). Each fix that 2.1 makes has a
-fault, ``tests/faults/fix_r15.patch`` and so on, that takes it out of the
-patch, and the sign-off's faults check must then see that fix's runs fail.
+every run but ``test=r15_sticky_reset_phase0``, the control of its pair).
+Release 2.1 fixes R15 and R17, whose runs pass on the RTL with
+``eco/fixes.patch`` and on its synthesized and routed netlists (``make
+check-fix-bench``). R16, R18 and R19 wait in ``eco/deferred.patch`` for the
+next base-layer build. Their runs are listed misses of 2.1 in
+``signoff/pending``, which ``make check-fix-bench`` needs to fail, and
+``make check-fix-bench-deferred`` passes every run on the RTL with both
+patches. Each fix that 2.1 makes has a fault (``tests/faults/fix_r15.patch``
+and ``fix_r17.patch``) that takes it out of the patch, and the sign-off's
+faults check must then see that fix's runs fail.
 The plan of the change was read against the requirements and release 2.0,
-by reading only, and its five findings (R20 to R24) are fixed in it. The
+by reading only, and its five findings (R20 to R24) are fixed in it, R20
+in the deferred fix of R16. The
 runs are those of the release build of 2.1 (FIGURE(release build of 2.1:
 commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
 
@@ -535,7 +541,7 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
      - medium
      - ``event_set`` also needs ``core_sreset_n``, so nothing is recorded
        at a core reset's entry in either clk_cfg phase. One spare mux2_2 of
-       the config island.
+       the config island (``spare_config_34``).
      - ``test=r15_sticky_reset_phase1`` (fails on 2.0) and
        ``test=r15_sticky_reset_phase0`` (the other phase, passes on 2.0);
        fault ``fix_r15``
@@ -546,14 +552,21 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        16-bit value, so the start waits until the index wraps, up to 0.74 s
        at 44.1 kHz.
      - medium
-     - A flag on the input gate, set while STOPPED with 16 or more frames
-       stamped and held until the state leaves STOPPED, is ORed with 2.0's
-       compare. Input island: three nor2_2, one inv_2 and the flop
-       ``spare_input_54``.
+     - Not fixed in 2.1. ``eco/deferred.patch`` ORs 2.0's compare with a
+       flag on the input gate, set while STOPPED with 16 or more frames
+       stamped and held until the state leaves STOPPED. Its metal version
+       (the flop ``spare_input_54`` with three nor2_2 and an inv_2 of the
+       input island) broke the 0.75 ns transition limit at ss on the
+       compare's and the stream control's nets to that island (0.914 and
+       0.836 ns). A repeater from the control island was found for the
+       second and not tried, and none for the first. R16 is deferred,
+       though not shown impossible in metal (*Fulda-ASRC specification*,
+       The spares in release 2.1).
      - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by
-       deposit), ``test=r16_restart_short``, ``test=r16_idle_wake``; fault
-       ``fix_r16``. The case that the flag leaves open, the state back in
-       STOPPED with no sample in between, has no run.
+       deposit), ``test=r16_restart_short``, ``test=r16_idle_wake``; listed
+       misses of 2.1, passed by ``make check-fix-bench-deferred``. The case
+       that the flag leaves open, the state back in STOPPED with no sample
+       in between, has no run.
    * - R17
      - In PLAY with ``CTRL.ref_align`` set, a pulse measures a large error,
        the bit is cleared before the error is slewed out, pulses pass, and
@@ -591,12 +604,18 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        ``WRITE_FRAME`` bits 31:16 read ``wr_frame - 2`` from then until a
        core reset, and the window check judges every frame one too old.
      - low
-     - The dropped sample counts its frame in its push cycle, and a count
-       that meets a written channel-15 sample in that cycle is owed by the
-       flop ``spare_input_60`` on the input gate until the next push to
-       SRAM 7. Input island: a21oi_2, two nor2_2, two mux2_2, and two
-       xor2_2 as delay for hold.
-     - ``test=r19_overflow_last``; fault ``fix_r19``
+     - Not fixed in 2.1. In ``eco/deferred.patch`` the dropped sample
+       counts its frame in its push cycle, and a count that meets a written
+       channel-15 sample in that cycle is owed by a flop on the input gate
+       until the next push to SRAM 7. Its metal version (the flop
+       ``spare_input_60`` with an a21oi_2, two nor2_2, two mux2_2 and two
+       xor2_2 as hold delay, in the input island) broke the 0.75 ns
+       transition limit at ss on two nets of the history store (0.837 and
+       0.826 ns). A repeater from the config island's free buf_8 was found
+       for the first and not tried. R19 is deferred, though not shown
+       impossible in metal.
+     - ``test=r19_overflow_last``, a listed miss of 2.1, passed by ``make
+       check-fix-bench-deferred``
    * - R20
      - A flag for R16 cleared where ``first_frame`` loads misses its clear,
        because that is an ``update`` cycle of the control gate, and a spare
@@ -608,7 +627,9 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        with 16 or more frames stamped, cleared by the first sample in any
        other state.
      - ``test=r16_restart_short`` and ``test=r16_idle_wake``, which need
-       17 stamped frames
+       17 stamped frames. R16 is deferred, so both are listed misses of
+       2.1, and they pass only on the RTL with the deferred patch (``make
+       check-fix-bench-deferred``).
    * - R21
      - No spare flop sees R17's ``take_error`` cycle, which opens the
        correction gate and not the input gate, or any edge in idle.
@@ -617,7 +638,8 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        the correction gate already clocks.
      - ``test=r17_reenable_play`` and ``test=r17_reenable_stopped`` (input
        stopped), each with a new pulse after the re-enable, on the change
-       as made
+       as made, in ``make check-fix-bench`` and the sign-off's bench; fault
+       ``fix_r17``
    * - R22
      - R18's difference is sampled in the frame-start cycle of the control
        gate, in idle too, where no spare flop is clocked. A STATUS bit for
@@ -639,7 +661,8 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
      - high
      - Two patches: ``eco/fixes.patch``, which the metal change implements
        and every check of 2.1 reads, and ``eco/deferred.patch`` apart, for
-       the next base-layer build.
+       the next base-layer build. R16 and R19 moved to the second once
+       their metal versions failed on transition.
      - equivalence of the changed netlist against the synthesis of the
        implemented patch (``make fix-netlist-equiv`` and the sign-off's
        equivalence of ``signoff/asrc_fix_eco.toml``); ``make
@@ -649,10 +672,15 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        to the change and held for the grid's straps and the root clock
        trunks. 2.0's plan gave met4's signal wires to a change.
      - medium
-     - A metal-only change draws mcon to met3 only
-       (*Fulda-ASRC specification*, Layers of a metal-only change).
+     - A metal-only change draws mcon to met3 only, and a net that it
+       touches keeps its via3s, met4 and above with a met3 stub at each
+       via3 (*Fulda-ASRC specification*, Layers of a metal-only change).
      - the ``[frozen]`` table of ``signoff/asrc_fix_eco.toml`` with li1,
        via3, met4, via4 and met5 frozen and no cell added, removed, moved
-       or resized; ``make check-base-layers`` at 0 differences, and ``make
-       check-base-layers-fault`` failing on the copy with one cell moved
+       or resized, whose via3, met4, via4 and met5 items pass; its li1
+       item fails on the new contacts and is a tool row of
+       ``signoff/pending``, with ``make check-base-layers`` standing in
+       (li1's merged shapes equal around every differing item, every other
+       layer equal) and ``make check-base-layers-fault`` failing on poly on
+       the copy with one cell moved
 

@@ -32,22 +32,28 @@ build (FIGURE(commit of the release build of 2.1)).
 Release 2.1 at the ports
 ------------------------
 
-Release 2.1 is a metal-only change of release 2.0. It fixes four faults of
-2.0's function with 18 of the block's 566 spare cells and states a fifth
-behaviour as 2.0 has it. Chip integration sees these changes:
+Release 2.1 is a metal-only change of release 2.0. It fixes two faults of
+2.0's function (R15 and R17) with 5 of the block's 566 spare cells, and
+states three more (R16, R18 and R19) as 2.0 has them. Their fixes wait for
+the next base-layer build. Chip integration sees these changes:
 
-* Five behaviours at the ports and in the registers change or are stated,
-  as the table below says. *Fulda-ASRC interface* (Changes in release 2.1)
-  gives each case with its bench run. There is no new port, register or
-  STATUS bit, and every reset value is that of 2.0.
+* Two behaviours at the ports and in the registers change, and three are
+  stated, as the table below says. *Fulda-ASRC interface* (Changes in
+  release 2.1) gives each case with its bench run. There is no new port,
+  register or STATUS bit, and every reset value is that of 2.0.
 * The base layers are those of 2.0. ``make check-base-layers`` compares the
   GDS of 2.1 with that of 2.0, shape for shape and instance for instance,
-  on every layer below mcon and on via3, met4, via4 and met5, and finds
-  FIGURE(base-layer differences of 2.1 against 2.0) differences. The
-  sign-off's frozen check of 2.1 holds the cells, the clock tree, the pins,
-  their order and the outline, with no cell added, removed, moved or
-  resized. A chip that has taken 2.0's base layers takes only the block's
-  mcon, met1, via, met2, via2 and met3 from 2.1.
+  on every layer below mcon and on via3, met4, via4 and met5. Where an item
+  differs, it compares the merged shapes around it, so a new contact whose
+  li1 landing lies inside its pin is no change (FIGURE(base-layer
+  differences of 2.1 against 2.0)). The sign-off's frozen check of 2.1
+  holds the cells, the clock tree, the pins, their order, the outline and
+  via3, met4, via4 and met5, with no cell added, removed, moved or resized.
+  Its li1 item counts the new contacts as changes and stays open as a tool
+  row of the sign-off. Every net that the change touches keeps its
+  via3s and its wiring on met4 and above, so a chip that has taken 2.0's
+  base layers takes only the block's mcon, met1, via, met2, via2 and met3
+  from 2.1.
 * The pins and the abstract are those of 2.0 (``make handoff`` on the
   release build of 2.1: FIGURE(pins of 2.1 against release 1.0's table)).
 * The new wires change the parasitics and, a little, the timing models. The
@@ -68,8 +74,8 @@ behaviour as 2.0 has it. Chip integration sees these changes:
    * - R16
      - After more than 32,768 input frames in STOPPED, the stream waits up
        to 32,768 more frames before it starts.
-     - The stream starts once 17 input frames have been stamped, however
-       long the stay.
+     - The same. The next base-layer build starts the stream once 17 input
+       frames have been stamped, however long the stay.
    * - R17
      - An error measured before ``CTRL.ref_align`` was cleared moves the
        frame timer once the bit is set again.
@@ -79,11 +85,14 @@ behaviour as 2.0 has it. Chip integration sees these changes:
      - ``out_time`` falls back by 57.27 s every 2^32 clk_core cycles
        without a reference pulse.
      - The same. The chip must keep ``ref_pulse`` running wherever
-       ``out_time`` is used.
+       ``out_time`` is used. The next base-layer build steps back only
+       after 2^44 cycles.
    * - R19
      - ``WRITE_FRAME`` bits 31:16 stay one frame behind, until the next
        core reset, once a full write queue drops a channel-15 sample.
-     - The dropped sample still completes its frame.
+     - The same. No queue overflows within the sender limits of
+       *Fulda-ASRC interface* (Audio input). In the next base-layer build
+       the dropped sample still completes its frame.
 
 ``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
 hand-off Liberty models with those of an earlier release in ``DIR`` (the
@@ -2474,8 +2483,7 @@ alone: the block is changed on the layers that *Fulda-ASRC specification*,
 Spare cells, allows, signed off again with those layers and the rest of the
 layout held frozen, and handed over with the same abstract and pins. The
 chip then replaces only those layers of the block. Release 2.1 is the first
-such change. It took 18 spares of the config and input islands, so 548
-remain.
+such change. It took 5 spares of the config island, so 561 remain.
 
 clk_ain arcs against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -932,8 +932,8 @@ R16 and R19 were made in metal for 2.1 and then left out. Each needs a
 register that loads while a sample moves, and the only spare flops on the
 input gate near that logic are those of the input island. Routed and timed
 on 2.0's layout, the two changes broke the 0.75 ns transition limit at ss
-on four nets that they stretch to that island, whose drivers are small
-cells that a metal change cannot resize. Spare buffers of nearer islands
+on four nets that they stretch to that island, and a metal change cannot
+resize their drivers. Spare buffers of nearer islands
 could repeat two of those nets and were not tried, and no way was found for
 a third, so neither fix has been shown impossible in metal. *Fulda-ASRC
 specification* (The spares in release 2.1) gives the nets.

@@ -1772,8 +1772,8 @@ while a sample moves, so each took a spare flop on the input gate. R16 took
 inv_2), and R19 took ``spare_input_60`` with seven (an a21oi_2, two nor2_2,
 two mux2_2, and two xor2_2 as hold delay). The input island is the only
 island whose flops are on the input gate near that logic, but it stands
-114 to 280 um from the stream control's and the history store's cells that
-the fixes read, so those nets had to reach it. At ss_100C_1v60 four of them
+114 to 280 um from most of the stream control's and the history store's
+cells that the fixes read, so those nets had to reach it. At ss_100C_1v60 four of them
 broke the sign-off's 0.75 ns data transition limit:
 
 .. list-table:: Nets over the transition limit in the metal versions of R16 and R19 (2.0's layout, ss_100C_1v60)
@@ -1827,7 +1827,7 @@ What the next base-layer build needs
 Release 2.1 showed where the plan is short. The fixes that needed a
 register fitted only where the register loads while a sample moves, and
 even there the only flops on the right gate stood too far from the logic
-for its small drivers. The next base-layer build should take
+for its drivers. The next base-layer build should take
 ``eco/deferred.patch`` into ``rtl/`` and add to the plan:
 
 * spare flops on the leaves of the correction gate and of the control gate,
