@@ -199,6 +199,23 @@ check-base-layers-fault:
 	rm -f $(CHECKS)/base_layers_fault/$(DESIGN).gds
 	@echo "base-layer check failed as it must on the copy with one cell moved"
 
+# Worst path and slowest transition through each changed net, setup at the
+# slow corner and hold at the fast one, on the sign-off's database,
+# parasitics and effective constraints
+FIX_PATH_CORNERS := ss_100C_1v60:max ff_n40C_1v95:min
+KIT_SRAM_LIB := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+.PHONY: fix-eco-paths
+fix-eco-paths:
+	@mkdir -p $(CHECKS)/fix_eco_paths
+	@test -f $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || { echo "FAIL: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	for entry in $(FIX_PATH_CORNERS); do corner=$${entry%%:*}; delay=$${entry##*:}; \
+	  LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" \
+	  STAGE_ODB=$$(ls $(SIGNOFF_OUT)/layout/*.odb | head -1) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  SDC=$(SIGNOFF_OUT)/timing/func/$$corner/effective.sdc NETS=$(FIX_ECO)/connect/changed_nets.txt PATH_DELAY=$$delay \
+	  $(LAYOUT_EXE) -exit scripts/changed_paths.tcl > $(CHECKS)/fix_eco_paths/$$corner.log 2>&1 \
+	  || { tail -5 $(CHECKS)/fix_eco_paths/$$corner.log; exit 1; }; \
+	  grep "^changed net\|^worst" $(CHECKS)/fix_eco_paths/$$corner.log | sed "s/^/$$corner: /"; done
+
 # The change must refuse a start whose routed DEF is not release 2.0's: a
 # copy with one coordinate changed must stop it.
 .PHONY: fix-start-fault

@@ -18,6 +18,7 @@ if {[llength $names] == 0} { error "no changed net named" }
 set worst ""
 foreach name $names {
   set net [get_nets -quiet $name]
+  if {[llength $net] == 0} { set net [get_nets -quiet [string map {/ \\/} $name]] }
   if {[llength $net] != 1} { error "net $name not found" }
   set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -28,7 +29,13 @@ foreach name $names {
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts [format "changed net %s: %s slack %.3f ns, %s -> %s" $name $delay $slack $start $end]
+  set slew 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set value [get_property $pin slew_max]
+    if {$value ne "" && $value ne "INF" && $value > $slew} { set slew $value }
+  }
+  puts [format "changed net %s: %s slack %.3f ns, slowest transition %.3f ns, %s -> %s" $name $delay $slack $slew \
+    $start $end]
   if {$worst eq "" || $slack < $worst} { set worst $slack }
 }
 puts [format "worst %s slack through the changed nets: %.3f ns" $delay $worst]
