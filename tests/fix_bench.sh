@@ -217,7 +217,7 @@ for design in "$@"; do
         echo "$verdict" | sed 's/^.*BENCH FAIL: /BENCH FAIL: /'
         grep -m 1 -A 14 'BENCH FAIL at' "$log"
       } > "$workdir/${label}_$name.txt"
-      [ $miss -eq 1 ] && echo "$label $name: a listed miss, fails as the pending list says"
+      [ $miss -eq 1 ] && [ "$expect" != fail ] && echo "$label $name: a listed miss, fails as the pending list says"
       echo "$label $name: fails as it must: $(echo "$verdict" | sed 's/^.*BENCH FAIL: run [^:]*: //' | cut -c1-160)"
     fi
   done
