@@ -8,7 +8,7 @@ u_config/_1397_	B2	eco_r15_running
 u_config/_1400_	B2	eco_r15_running
 u_config/_1403_	B2	eco_r15_running
 spare_config_32	A1	_0733_
-spare_config_32	A2	net22432
+spare_config_32	A2	net22434
 spare_config_32	B1	net15353
 spare_config_32	Y	eco_r17_clear
 spare_config_2	A	eco_r17_clear
