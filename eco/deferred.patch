@@ -1,32 +1,6 @@
---- a/rtl/asrc.sv
-+++ b/rtl/asrc.sv
-@@ -214,6 +214,7 @@
- 
-   asrc_history_store u_history (
-     .gclk_array(gclk_array),
-+    .gclk_input(gclk_input),
-     .core_reset_n(core_reset_n),
-     .core_sreset_n(core_sreset_n),
-     .hist_push(hist_push),
-@@ -233,6 +234,7 @@
-     .clk_core(clk_core),
-     .gclk_control(gclk_control),
-     .gclk_reference(gclk_reference),
-+    .gclk_input(gclk_input),
-     .core_reset_n(core_reset_n),
-     .core_sreset_n(core_sreset_n),
-     .test_mode(test_mode),
 --- a/rtl/asrc_controller.sv
 +++ b/rtl/asrc_controller.sv
-@@ -11,6 +11,7 @@
-   input  logic                  clk_core,
-   input  logic                  gclk_control,
-   input  logic                  gclk_reference,
-+  input  logic                  gclk_input,
-   input  logic                  core_reset_n,
-   input  logic                  core_sreset_n,
-   input  logic                  test_mode,
-@@ -60,15 +61,15 @@
+@@ -61,15 +61,15 @@
    logic [31:0]       phase_held;
    logic [31:0]       step_held;
    logic              every_edge;
@@ -45,7 +19,7 @@
    logic              ref_seen;
    logic              input_arrival;
  
-@@ -79,10 +80,10 @@
+@@ -80,10 +80,10 @@
    logic              multiply_load;
    logic              multiply_hold;
    logic              multiply_step;
@@ -59,7 +33,7 @@
    logic [27:0]       dt_out;
  
    logic [31:0]       stamp_difference;
-@@ -219,26 +220,29 @@
+@@ -220,26 +220,29 @@
    assign multiply_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_DIVIDE) || (step == (divide_valid ? STEP_DT_OUT_LATE : STEP_DT_OUT)));
    assign multiply_hold = divide_valid && (step >= STEP_DT_OUT) && (step < STEP_DT_OUT_LATE);
    assign multiply_step = running && !multiply_load && !multiply_hold && (step < step_dt_in);
@@ -96,7 +70,7 @@
          multiplier = {1'b0, dt_in_increment};
        end
      endcase
-@@ -268,7 +272,7 @@
+@@ -269,7 +272,7 @@
    // stamp and reference taken at the start of the sequence, the age saturating
    // t_n, the core time of the frame_start cycle, comes from the timer and is
    // zero in every other cycle.
@@ -105,7 +79,7 @@
  
    always_ff @(posedge gclk_presentation) begin
      if (running && step == STEP_CAPTURE) begin
-@@ -284,7 +288,7 @@
+@@ -285,7 +288,7 @@
        time_high <= ref_ptp_captured[63:32];
      end else if (running && step == STEP_TIME_SUM) begin
        time_low <= {1'b0, time_low[32:0]} + {2'b00, product_slice[31:0]};
@@ -114,7 +88,7 @@
      end else if (running && step == STEP_TIME_CARRY) begin
        time_high <= time_high + {30'd0, time_low[33:32]};
      end
-@@ -322,7 +326,7 @@
+@@ -323,7 +326,7 @@
      .read_position(read_position),
      .filter_enable(filter_enable),
      .divide_start(running && step == STEP_DIVIDE && divide_valid),
@@ -123,15 +97,7 @@
      .start_load(start_load),
      .start_increment(start_increment),
      .incr(incr),
-@@ -335,6 +339,7 @@
- 
-   asrc_stream_control u_stream (
-     .gclk_control(gclk_control),
-+    .gclk_input(gclk_input),
-     .core_reset_n(core_reset_n),
-     .core_sreset_n(core_sreset_n),
-     .enable(config_fields.enable),
-@@ -393,7 +398,7 @@
+@@ -395,7 +398,7 @@
    assign status.frame_count = frame_count;
    assign status.ref_timecode = ref_timecode_captured;
    assign status.ref_ptp = ref_ptp_captured;
@@ -187,61 +153,6 @@
      end
    end
  
---- a/rtl/asrc_history_store.sv
-+++ b/rtl/asrc_history_store.sv
-@@ -8,6 +8,7 @@
-   import asrc_pkg::*;
- (
-   input  logic                                   gclk_array,
-+  input  logic                                   gclk_input,
-   input  logic                                   core_reset_n,
-   input  logic                                   core_sreset_n,
- 
-@@ -32,6 +33,10 @@
-   logic [HIST_SRAMS-1:0] waiting;
-   logic [HIST_SRAMS-1:0] overflow;
-   logic [HIST_SRAMS-1:0] last_written;
-+  logic                  last_push;
-+  logic                  last_dropped;
-+  logic                  last_owed;
-+  logic                  frame_written;
- 
-   for (genvar sram = 0; sram < HIST_SRAMS; sram++) begin : gen_sram
-     logic write;
-@@ -69,6 +74,24 @@
-     );
-   end
- 
-+  // dropped channel-15 sample
-+  // A channel-15 sample that a full queue drops still ends its frame, which
-+  // counts in the push cycle. A frame that a queued last sample ends in that
-+  // cycle comes first, and the dropped one is then owed to the next push to
-+  // SRAM 7. The owed bit changes only in those push cycles, when both the
-+  // input and the array clock are open.
-+  assign last_push = hist_push && hist_push_sram == 3'(HIST_SRAMS - 1);
-+  assign last_dropped = overflow[HIST_SRAMS - 1] && hist_push_last;
-+  assign frame_written = (|last_written) || (last_push && last_owed) || last_dropped;
-+
-+  always_ff @(posedge gclk_input or negedge core_reset_n) begin
-+    if (!core_reset_n) begin
-+      last_owed <= 1'b0;
-+    end else if (last_push) begin
-+      last_owed <= (|last_written) && (last_owed || last_dropped);
-+    end
-+  end
-+
-   // status read by the controller and the configuration unit
-   // The MAC array holds the array gate open while the core reset is
-   // asserted, so these synchronous resets take effect with no queue traffic.
-@@ -77,7 +100,7 @@
-       complete_frame <= '1;
-       event_queue_overflow <= 1'b0;
-     end else begin
--      if (|last_written) begin
-+      if (frame_written) begin
-         complete_frame <= complete_frame + 1'b1;
-       end
-       if (|overflow) begin
 --- a/rtl/asrc_phase_loop.sv
 +++ b/rtl/asrc_phase_loop.sv
 @@ -14,7 +14,7 @@
@@ -322,56 +233,6 @@
        product_low <= {sum[1:0], product_low[43:2]};
      end
    end
---- a/rtl/asrc_stream_control.sv
-+++ b/rtl/asrc_stream_control.sv
-@@ -10,6 +10,7 @@
-   import asrc_pkg::*;
- (
-   input  logic          gclk_control,
-+  input  logic          gclk_input,
-   input  logic          core_reset_n,
-   input  logic          core_sreset_n,
-   input  logic          enable,
-@@ -62,6 +63,8 @@
-   logic [4:0]    lock_next;
-   logic [15:0]   first_frame;
-   logic [15:0]   frames_stamped;
-+  logic          frames_enough;
-+  logic          frames_counted;
-   logic          start_ready;
-   logic [15:0]   ahead_of_writer;
-   logic [15:0]   behind_writer;
-@@ -102,7 +105,8 @@
- 
-   // frame index differences are read as signed
-   assign frames_stamped = frame_index - first_frame;
--  assign start_ready = start_valid && stamp_valid && ($signed(frames_stamped) >= 16);
-+  assign frames_enough = $signed(frames_stamped) >= 16;
-+  assign start_ready = start_valid && stamp_valid && (frames_enough || frames_counted);
-   assign ahead_of_writer = read_pointer - complete_frame;
-   assign behind_writer = wr_frame - read_pointer;
-   assign window_invalid = (!ahead_of_writer[15] && (ahead_of_writer != 16'd0)) || (!behind_writer[15] && (behind_writer >= WINDOW_SPAN));
-@@ -192,6 +196,20 @@
- 
-   assign locked = lock_count == LOCK_FRAMES;
- 
-+  // long stay in STOPPED
-+  // The count of stamped frames reads negative after 32,768 frames, so a
-+  // flag keeps the start once 16 have been counted, until the state leaves
-+  // STOPPED. It runs on the input clock, which opens with every sample, and
-+  // follows only levels that hold across samples. The first sample in any
-+  // other state clears it, so a restart counts 17 new frames.
-+  always_ff @(posedge gclk_input or negedge core_reset_n) begin
-+    if (!core_reset_n) begin
-+      frames_counted <= 1'b0;
-+    end else begin
-+      frames_counted <= stopped && (frames_enough || frames_counted);
-+    end
-+  end
-+
-   // first frame stamped after entering STOPPED
-   always_ff @(posedge gclk_control or negedge core_reset_n) begin
-     if (!core_reset_n) begin
 --- a/rtl/asrc_time_isolation.sv
 +++ b/rtl/asrc_time_isolation.sv
 @@ -10,17 +10,17 @@

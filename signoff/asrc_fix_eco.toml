@@ -58,6 +58,7 @@ plusargs = [
   "+test=r15_sticky_reset_phase1 +limit_ns=500000",
   "+test=r17_reenable_play +limit_ns=2500000",
   "+test=r17_reenable_stopped +limit_ns=3000000",
+  "+test=r19_overflow_last +limit_ns=1200000",
 ]
 
 # The change's own targets: the closure margins of port skew and clock pins,
@@ -118,6 +119,12 @@ build = "make fix-rtl"
 command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r15_sticky_reset_phase0 r15_sticky_reset_phase1'"
 says = "BENCH FAIL"
 
+[[fault]]
+name = "fix_r16"
+patch = "tests/faults/fix_r16.patch"
+build = "make fix-rtl"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r16_long_stop r16_restart_short r16_idle_wake'"
+says = "BENCH FAIL"
 
 [[fault]]
 name = "fix_r17"
@@ -126,3 +133,9 @@ build = "make fix-rtl"
 command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r17_reenable_play r17_reenable_stopped'"
 says = "BENCH FAIL"
 
+[[fault]]
+name = "fix_r19"
+patch = "tests/faults/fix_r19.patch"
+build = "make fix-rtl"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r19_overflow_last'"
+says = "BENCH FAIL"

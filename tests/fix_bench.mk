@@ -10,11 +10,10 @@ FIX_LAYOUT_NETLIST ?= $(LAYOUT_NETLIST)
 
 # Runs that the configuration leaves out (plusargs of each run, separated by
 # ';'). These move a counter inside the design by deposit, which the
-# sign-off's mutants cannot build against their flattened copy, and the
-# fixes of R16, R18 and R19 wait for a base-layer build.
+# sign-off's mutants cannot build against their flattened copy, and R18's
+# fix waits for a base-layer build.
 FIX_BENCH_MORE ?= +test=r16_long_stop +limit_ns=1500000;+test=r16_restart_short +limit_ns=2500000;\
-  +test=r16_idle_wake +limit_ns=2500000;+test=r18_lost_reference +limit_ns=1000000;\
-  +test=r19_overflow_last +limit_ns=1200000
+  +test=r16_idle_wake +limit_ns=2500000;+test=r18_lost_reference +limit_ns=1000000
 
 # Release 2.0 sees the core in reset at the clk_cfg edge after the toggles
 # clear when the first clk_core edge after the fall is a clk_cfg edge, so
