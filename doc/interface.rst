@@ -11,9 +11,9 @@ specification*.
 
 What is described here is the function of release 2.1. Release 2.0 built
 the function of release 1.3 again from ``rtl/``, and 2.1 is a metal-only
-change of 2.0's layout that fixes two faults of that function (R15 and
-R17) and states the behaviour of three more (R16, R18 and R19), which wait
-for the next base-layer build. ``rtl/`` stays 2.0's, and the fixes that 2.1
+change of 2.0's layout that fixes four faults of that function (R15, R16,
+R17 and R19) and states the behaviour of a fifth (R18), whose fix waits for
+the next base-layer build. ``rtl/`` stays 2.0's, and the fixes that 2.1
 makes stand in ``eco/fixes.patch``, which every check of 2.1 applies to a
 copy of it. What differs from 2.0 is listed under `Changes in release 2.1`_. The
 port trace of every bench run on the patched RTL must equal that of release
@@ -26,9 +26,10 @@ here passed on the RTL and, in the sign-off's gate-level check, on the
 synthesized and routed netlists (route-21 first, the release build of ee908ae, 24 of 24 items, and the release build of 2.1, FIGURE(gate-level items of 2.1)). The runs whose names
 begin with ``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``),
 which the sign-off runs on the RTL only, and those whose names begin with
-``r15_`` to ``r19_`` to the fix bench (``tests/asrc_fix_tb.sv``). The fix
-bench's runs of R16, R18 and R19 are the exception. They fail on 2.1 as
-listed misses and pass on the RTL with the deferred patch.
+``r15_`` to ``r19_`` to the fix bench (``tests/asrc_fix_tb.sv``). The runs
+of R16 and R18 move a counter by deposit, so ``make check-fix-bench`` runs
+them on the netlists in place of the sign-off. The run of R18 fails on 2.1
+as a listed miss and passes on the RTL with the deferred patch.
 
 Ports
 -----
@@ -809,10 +810,9 @@ Where requests meet
    * - History write and a MAC read of the same SRAM
      - The MAC read has the cycle, and the write waits in its SRAM's
        4-entry queue. A fifth waiting sample is dropped and sets
-       ``STICKY.queue_overflow``. A dropped channel-15 sample does not
-       complete its frame, so ``WRITE_FRAME`` bits 31:16 stay one frame
-       behind until the next core reset (R19 under `Changes in release
-       2.1`_).
+       ``STICKY.queue_overflow``. A dropped channel-15 sample still
+       completes its frame in ``WRITE_FRAME`` bits 31:16, although its word
+       in the SRAM is the old one.
      - ``test=registers`` (33 samples pushed across the reads, and three
        frames back to back); the runs at 192 kHz in and 176.4 kHz out move
        the input across the reads and check the played samples against the
@@ -823,8 +823,7 @@ Where requests meet
        judged before that cycle's write, so the entry that the write frees
        is not used.
      - ``test=r19_overflow_last`` (pushes dropped while a pass holds the
-       queue), a listed miss of 2.1 for its ``WRITE_FRAME`` check; no run
-       aims a push at the first free cycle
+       queue); no run aims a push at the first free cycle
    * - A sample at a full input FIFO
      - The sample is dropped and ``STICKY.fifo_overflow`` is set.
      - none
@@ -861,21 +860,21 @@ Where requests meet
 Changes in release 2.1
 ----------------------
 
-Release 2.1 changes two behaviours of release 2.0 at the ports and in the
-registers (R15 and R17). It adds no port, no register and no STATUS bit.
-Three more faults of 2.0 (R16, R18 and R19) stay in 2.1 as 2.0 has them,
-and the table gives what the next base-layer build will do instead. Each
-fault has runs of the fix bench that fail on 2.0's RTL. ``make
-fix-bench-release-2-0`` runs them on 2.0's RTL, where every run fails except
-``test=r15_sticky_reset_phase0``. That run cuts the clock at a phase in
-which 2.0 was already right, so it is the control of its pair. ``make
-check-fix-bench`` runs them on the patched RTL and on its synthesized and
-routed netlists. The runs of R15 and R17 must pass there, and those of R16,
-R18 and R19 are listed misses, which must still fail. ``make
-check-fix-bench-deferred`` runs all nine on the RTL with the deferred patch
-as well, and every run must pass there. Where a case needs more cycles than
-a run can take, the bench moves a counter close to its wrap by deposit. The
-sign-off's bench, which cannot deposit, runs the four runs of R15 and R17.
+Release 2.1 changes four behaviours of release 2.0 at the ports and in the
+registers and states a fifth (R18) as 2.0 has it. It adds no port, no
+register and no STATUS bit. Each fault has runs of the fix bench that fail
+on 2.0's RTL. ``make fix-bench-release-2-0`` runs them there, and every run
+fails except ``test=r15_sticky_reset_phase0``. That run cuts the clock at a
+phase in which 2.0 was already right, so it is the control of its pair.
+``make check-fix-bench`` runs all nine on the patched RTL and on its
+synthesized and routed netlists. The runs of R15, R16, R17 and R19 must
+pass there, and ``test=r18_lost_reference`` is a listed miss, which must
+still fail. ``make check-fix-bench-deferred`` runs all nine on the RTL with
+the deferred patch as well, and every run must pass there. Where a case
+needs more cycles than a run can take, the bench moves a counter close to
+its wrap by deposit. The sign-off's bench cannot deposit, so it runs the
+five runs of R15, R17 and R19, and the runs of R16 and R18 are left to
+``make check-fix-bench``.
 
 .. list-table::
    :header-rows: 1
@@ -895,13 +894,11 @@ sign-off's bench, which cannot deposit, runs the four runs of R15 and R17.
      - After a stay in STOPPED of more than 32,768 input frames (about
        0.68 s at 48 kHz) the stream waits until the 16-bit frame index
        wraps, up to 32,768 more frames, before it starts.
-     - Unchanged. In the next base-layer build the stream leaves STOPPED
-       once 17 input frames have been stamped since it entered, however
-       long the stay, and a stop and restart or a wake from IDLE still
-       needs 17 new stamped frames.
+     - The stream leaves STOPPED once 17 input frames have been stamped
+       since it entered, however long the stay. A stop and restart, and a
+       wake from IDLE, still need 17 new stamped frames.
      - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by deposit),
-       ``test=r16_restart_short``, ``test=r16_idle_wake``; listed misses
-       of 2.1
+       ``test=r16_restart_short``, ``test=r16_idle_wake``
    * - R17
      - With ``CTRL.ref_align`` cleared, the remaining phase error is kept
        and applied at the first tick after the bit is set again, whole in
@@ -917,45 +914,29 @@ sign-off's bench, which cannot deposit, runs the four runs of R15 and R17.
      - ``out_time`` falls back by 57.27 s every 2^32 clk_core cycles
        without a reference pulse.
      - Unchanged. `Reference input`_ gives the behaviour and the wider
-       difference of the next base-layer build.
+       difference that ``eco/deferred.patch`` brings in the next
+       base-layer build.
      - ``test=r18_lost_reference`` (core time moved 2^32 - 16,384 cycles
-       ahead by deposit); listed miss of 2.1
+       ahead by deposit); listed miss of 2.1, passes on the RTL with the
+       deferred patch
    * - R19
      - When a full write queue drops a channel-15 sample, ``WRITE_FRAME``
        bits 31:16 stay one frame behind until the next core reset, and the
        window check judges every frame one too old.
-     - Unchanged. In the next base-layer build the dropped sample still
-       completes its frame in the count.
-     - ``test=r19_overflow_last``; listed miss of 2.1
+     - The dropped sample still completes its frame in the count.
+     - ``test=r19_overflow_last``
 
-R16 and R19 were made in metal for 2.1 and then left out. Each needs a
-register that loads while a sample moves, and the only spare flops on the
-input gate near that logic are those of the input island. Routed and timed
-on 2.0's layout, the two changes broke the 0.75 ns transition limit at ss
-on four nets that they stretch to that island, and a metal change cannot
-resize their drivers. Spare buffers of nearer islands
-could repeat two of those nets and were not tried, and no way was found for
-a third, so neither fix has been shown impossible in metal. *Fulda-ASRC
-specification* (The spares in release 2.1) gives the nets.
+R16 leaves one case open. The start is kept by a flag that is set while
+the state is STOPPED with 16 or more frames stamped, and cleared by the
+first input sample in another state. If the state leaves STOPPED and comes
+back to it with no sample in between, which happens only while the input
+has stopped, the flag of the earlier stay is still set and the stream can
+start again without 17 new stamped frames. When the input returns, its
+first stamp shows the gap, ``T16`` is cleared, and the stream goes back to
+STOPPED and starts through the whole sequence. No run covers this case.
 
-Until then, a stream that has stayed in STOPPED for more than 32,768 input
-frames, for example with ``CTRL.enable`` at 0 and the input running, can
-start up to 32,768 frames late (0.74 s at 44.1 kHz). After a dropped
-channel-15 sample only a core reset sets ``WRITE_FRAME`` bits 31:16 right.
-A dropped sample sets ``STICKY.queue_overflow``, and with the sender limits
+R19 counts a frame as complete although the word of its dropped
+channel-15 sample in the SRAM is the old one, so channel 15 of that frame
+plays what the address last held, the sample of 256 frames earlier. A
+dropped sample sets ``STICKY.queue_overflow``, and with the sender limits
 of `Audio input`_ no queue overflows.
-
-The fix of R16 in the deferred patch leaves one case open. The start is
-kept by a flag that is set while the state is STOPPED with 16 or more
-frames stamped, and cleared by the first input sample in another state. If
-the state leaves STOPPED and comes back to it with no sample in between,
-which happens only while the input has stopped, the flag of the earlier
-stay is still set and the stream can start again without 17 new stamped
-frames. When the input returns, its first stamp shows the gap, ``T16`` is
-cleared, and the stream goes back to STOPPED and starts through the whole
-sequence. No run covers this case.
-
-The fix of R19 in the deferred patch counts a frame as complete although
-the word of its dropped channel-15 sample in the SRAM is the old one, so
-channel 15 of that frame plays what the address last held, the sample of
-256 frames earlier.
