@@ -554,6 +554,7 @@ ci-equiv: ci-flow
 # The equivalence step takes the flow of the step before it as it stands.
 ci:
 	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
+	@$(CI_STEP) fixed-rtl $(MAKE) --no-print-directory fix-rtl
 	@$(CI_STEP) function signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI)/function
 	@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
@@ -647,8 +648,8 @@ handoff-check:
 # names the earlier views folder; DOC=doc/integration.rst HANDOFF_RUN_NAME=...
 # also rewrites the document's table of arcs that moved.
 RELEASE_VIEWS ?=
-RELEASE_NAME ?= release 1.3
-HANDOFF_NAME ?= release 2.0
+RELEASE_NAME ?= release 2.0
+HANDOFF_NAME ?= release 2.1
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(RELEASE_VIEWS),,$(error RELEASE_VIEWS must name the hand-off views folder of $(RELEASE_NAME)))

@@ -52,7 +52,7 @@ fix-synth-run:
 
 # The change on 2.0's routed DEF, connectivity only
 # The changed nets lose their routing, and the router routes them again.
-fix-connect: grade
+fix-connect: final
 	@test -f $(FINAL)/$(DESIGN).def || { echo "FAIL: no routed DEF of release 2.0 in $(FINAL)"; exit 1; }
 	@$(IF_CHANGED) $(FIX_CONNECT)/inputs.sha256 $(FINAL)/$(DESIGN).def eco/fix_change.tsv flow/fix_connect.py \
 	  flow/spare_plan.tsv $(FIX_START_SHA) -- $(MAKE) --no-print-directory fix-connect-run
