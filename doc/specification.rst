@@ -22,9 +22,9 @@ of the two layouts differ in detail.
 
 Release 2.1 is a metal-only change of release 2.0's routed layout. ``rtl/``
 stays 2.0's, and the function that this document gives for 2.1 is that of
-``rtl/`` with ``eco/fixes.patch`` applied, which fixes R15 and R17.
-``eco/deferred.patch`` holds the fixes of R16, R18 and R19, which wait for
-the next base-layer build (see `What the next base-layer build needs`_).
+``rtl/`` with ``eco/fixes.patch`` applied, which fixes R15, R16, R17 and
+R19. ``eco/deferred.patch`` holds the fix of R18, which must wait for the
+next base-layer build (see `What the next base-layer build needs`_).
 
 Data flow
 ---------
@@ -327,14 +327,13 @@ sample of channel ``c`` in frame ``j`` is written to SRAM ``c mod 8`` at
 address ``{c[3], j[7:0]}``. ``wr_frame`` advances when channel 15 is popped.
 When the channel-0 sample of frame ``j`` is popped, the core time of that
 cycle is the frame's time stamp ``s_j``. The newest complete frame is the last
-frame whose channel-15 sample has been written to its SRAM. Because every
-queue drains at the same rate and samples are pushed in channel order, all
-other channels of that frame are written by then. A channel-15 sample that
-a full queue drops is not counted, so in release 2.1 the count stays one
-frame behind from then until a core reset (R19). ``eco/deferred.patch``
-counts it in its push cycle. When a queued channel-15 sample of SRAM 7 is
-written in that same cycle, the second count is owed by one flop on the
-input gate and added at the next push to SRAM 7.
+frame whose channel-15 sample has been written to its SRAM, or dropped by a
+full queue (from release 2.1). Because every queue drains at the same rate
+and samples are pushed in channel order, all other channels of that frame
+are written by then. A dropped channel-15 sample is counted in its push
+cycle. When a queued channel-15 sample of SRAM 7 is written in that same
+cycle, the second count is owed by one flop on the input gate and added at
+the next push to SRAM 7.
 
 The input period is measured as ``T16``, the difference of two stamps 16 input
 frames apart (20 bits, saturating), in back-to-back windows of 16 frames. A
@@ -594,13 +593,12 @@ Stream states
      - an input sample is pending: go to STOPPED
 
 The count of stamped frames is ``frame_index - first_frame``, read as a
-signed 16-bit value, so it turns negative after 32,768 frames in STOPPED,
-and release 2.1 then starts only once the count has wrapped (R16).
-``eco/deferred.patch`` adds a flag that keeps the start. It is set while the
-state is STOPPED and the count reads 16 or more, holds while the state
-stays STOPPED, and is ORed with the count. It is clocked by the input gate,
-which opens only while a sample moves, so it follows levels that last
-across samples, and the first sample popped in any other state clears it.
+signed 16-bit value, so it turns negative after 32,768 frames in STOPPED.
+From release 2.1 a flag keeps the start. It is set while the state is
+STOPPED and the count reads 16 or more, holds while the state stays
+STOPPED, and is ORed with the count. It is clocked by the input gate, which
+opens only while a sample moves, so it follows levels that last across
+samples, and the first sample popped in any other state clears it.
 *Fulda-ASRC interface* (Changes in release 2.1) gives the case that it
 leaves open.
 
@@ -1650,8 +1648,9 @@ change's GDS with the start's, shape for shape and instance for instance,
 on every layer below mcon and on via3, met4, via4 and met5. Where an item
 differs, it compares the merged shapes of that layer around the item, so a
 contact whose landing lies inside its pin is no change. On release 2.1 it
-finds 17 contacts gone and 22 new on li1 with the shapes equal, and every
-other layer equal. ``make check-base-layers-fault`` shows it failing on
+finds li1's shapes equal around every contact gone or new (FIGURE(contacts
+gone and new on li1 in the base-layer check of 2.1)) and every other layer
+equal. ``make check-base-layers-fault`` shows it failing on
 poly on a copy with one cell moved. Release 2.0's plan also gave via3 and
 met4's signal wires to a change, which neither check can hold. Release 2.1
 is the first change under the rule.
@@ -1711,17 +1710,19 @@ be made from these spares.
 The spares in release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 takes 5 of the 566 spares, all in the config island, for R15
-and R17 (``eco/fixed_spares.txt``). ``eco/fix_change.tsv`` lists the change
-as pins moved to nets on 2.0's routed DEF. ``flow/fix_connect.py`` applies
-it once the DEF has shown the recorded hash of 2.0, and the changed nets are
-routed on met1 to met3 in a scratch session with every other net held
-(``flow/fix_scratch.py``, ``flow/fix_wiring.py``, ``flow/fix_route.tcl``,
-``flow/fix_splice.py``). No cell is added, removed, moved or resized. The
-change touches 16 nets: the five new nets below, five old nets that a
-spare input joins, the two old reset nets that R17's flops leave, and four
-tie nets that the used spare inputs leave. Their wire on met1 to met3 is
-2,558.7 um, as routed in the first stage of the release build of 2.1.
+Release 2.1 takes 20 of the 566 spares for R15, R16, R17 and R19
+(``eco/fixed_spares.txt``): 5 of the config island, 2 of the control
+island and 13 of the input island. R16 also takes one cell that is not a
+spare, the repair buffer ``rebuffer13554``, as a repeater.
+``eco/fix_change.tsv`` lists the change as pins moved to nets on 2.0's
+routed DEF. ``flow/fix_connect.py`` applies it once the DEF has shown the
+recorded hash of 2.0, and the changed nets are routed on met1 to met3 in a
+scratch session with every other net held (``flow/fix_scratch.py``,
+``flow/fix_wiring.py``, ``flow/fix_route.tcl``, ``flow/fix_splice.py``). No
+cell is added, removed, moved or resized. The change touches the new nets
+below, the old nets that a moved pin joins or leaves, and the tie nets that
+the used spare inputs leave (release build of 2.1: FIGURE(changed nets and
+their wire length)).
 
 .. list-table:: Spares taken by release 2.1
    :header-rows: 1
@@ -1736,6 +1737,15 @@ tie nets that the used spare inputs leave. Their wire on met1 to met3 is
      - mux2_2 ``spare_config_34``
      - ``eco_r15_running``: the mux passes ``core_running`` only while
        ``core_sreset_n`` is high, into the five STICKY set gates
+   * - R16
+     - input, control
+     - nor2_2 ``spare_input_21``, ``spare_input_22`` and
+       ``spare_input_24``, inv_2 ``spare_input_5``, sdfrtp_1
+       ``spare_input_54``, buf_2 ``spare_control_43``
+     - ``eco_r16_held_n``, ``eco_r16_held``, ``eco_r16_short``,
+       ``eco_r16_stopped_n`` and ``eco_r16_counted_next``: the flag on the
+       input gate, reset by ``core_reset_n`` and ORed into the start
+       compare
    * - R17
      - config
      - o21ai_2 ``spare_config_32``, inv_2 ``spare_config_2``, buf_2
@@ -1744,13 +1754,62 @@ tie nets that the used spare inputs leave. Their wire on met1 to met3 is
        ``eco_r17_reset_n``: the clear of ``remaining`` and ``correction``,
        whose 64 flops the buffers reach through the old reset buffers, with
        removal margin
+   * - R19
+     - input, control
+     - a21oi_2 ``spare_input_27``, nor2_2 ``spare_input_23`` and
+       ``spare_input_25``, mux2_2 ``spare_input_35`` and
+       ``spare_input_37``, xor2_2 ``spare_input_38`` and
+       ``spare_input_41``, sdfrtp_1 ``spare_input_60``, buf_8
+       ``spare_control_45``
+     - ``eco_r19_written_far``, ``eco_r19_pending_n``, ``eco_r19_extra``,
+       ``eco_r19_extra_delay``, ``eco_r19_extra_late``,
+       ``eco_r19_written_n``, ``eco_r19_owed_next`` and ``eco_r19_owed_d``:
+       the owed count on the input gate, with the two xor2_2 as delay for
+       hold at ff
 
-R15 and R17 need no register. The new wire of each fix and the slack of
-each changed path at ss are in the run record FIGURE(title of the run
-record of release 2.1). The spare check with the used spares listed
-(``make check-spares SPARE_USED=eco/fixed_spares.txt``) judges the 561
-spares still free (release build of 2.1: FIGURE(spare check of 2.1 with 5
-used)).
+R16 and R19 need a register, and both fit on the input island's flops
+because their registers change only while a sample moves, when the input
+gate is open. R19's owed bit changes only in a push cycle of SRAM 7, when
+the input and array gates are both open. R15 and R17 need no register.
+
+The input island stands 114 to 280 um from several of the stream
+control's and history store's cells that R16 and R19 read, and their
+drivers are small cells that cannot drive that wire alone at ss. Three nets
+reach the island through a repeater:
+
+* The start compare's ``net6812`` (nor2_1 ``remap19833``) drives the
+  repair buffer ``rebuffer13554`` (buf_1, 50 um away), whose output
+  ``net13545`` carries the compare to ``spare_input_24``. The buffer's two
+  former loads were moved to its input net ``net5290``, where the o31ai_1
+  drives them directly over 12.5 um.
+* The state decode ``u_control/_00741_`` (nand2_1 ``u_control/_08439_``)
+  drives ``spare_control_43``.
+* The history store's ``net17427`` (inv_2 ``rebuffer17436``) drives
+  ``spare_control_45``, which drives the 280 um or so to the input island.
+
+R19's dropped-sample term takes ``u_history/_1291_``, the overflow of queue
+7 or queue 0, in place of the queue-full net ``net5828``. Every use of the
+term is ANDed with a push to SRAM 7, so the queue-0 part never counts, and
+the equivalence proof accepts the change. ``net5828`` keeps 2.0's routing
+(see `Attempts that failed in release 2.1`_).
+
+The spare check judges spare cells only, so it does not see that
+``rebuffer13554`` now serves R16. A later metal change of 2.1 must take it
+as used, as this section records. The spare check with the used spares
+listed (``make check-spares SPARE_USED=eco/fixed_spares.txt``) judges the
+546 spares still free (release build of 2.1: FIGURE(spare check of 2.1 with
+20 used)). The new wire of each fix and the slack of each changed path at
+ss are in the run record FIGURE(title of the run record of release 2.1).
+The slowest transition on a changed net is FIGURE(slowest transition on a
+changed net of 2.1) against the 0.75 ns limit. That margin is thin, because
+the same net (``net19787``) read 0.624 and 0.666 ns in two routes of the
+same change. The worst setup path at ss now runs through R19's logic, from
+``net17427`` through its mux to ``complete_frame[8]`` (FIGURE(setup at ss
+of 2.1)), where 2.0's worst was +0.658 ns from
+``u_control/u_phase/edge_every_cycle`` to ``correction[1]``.
+
+Attempts that failed in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 R17 could not take a spare flop. Its state must change
 in the ``take_error`` cycle, which opens the correction gate and not the
@@ -1765,18 +1824,17 @@ at all. Three ways failed before the clear was chosen:
 * A spare flop misses the cycles in which it must load, because no spare
   gate opens at ``take_error`` or in idle.
 
-R16 and R19 were made in metal, proved equivalent, routed and timed on
-2.0's layout, and then left out of 2.1. Each needs a register that loads
-while a sample moves, so each took a spare flop on the input gate. R16 took
-``spare_input_54`` with four gates of the input island (three nor2_2 and an
-inv_2), and R19 took ``spare_input_60`` with seven (an a21oi_2, two nor2_2,
-two mux2_2, and two xor2_2 as hold delay). The input island is the only
-island whose flops are on the input gate near that logic, but it stands
-114 to 280 um from most of the stream control's and the history store's
-cells that the fixes read, so those nets had to reach it. At ss_100C_1v60 four of them
-broke the sign-off's 0.75 ns data transition limit:
+The clear holds off in scan through ``test_mode``, which R17 takes from the
+clkbuf_2 branch ``net22434`` by the configuration gate. The first choice
+was the buf_4 branch ``net22432``. Routed again with the new load, it
+reached 0.837 ns at ss at the SCE pins of two clock gates, so it keeps
+2.0's routing.
 
-.. list-table:: Nets over the transition limit in the metal versions of R16 and R19 (2.0's layout, ss_100C_1v60)
+The first metal versions of R16 and R19 had no repeaters. Routed and timed
+on 2.0's layout, they broke the sign-off's 0.75 ns data transition limit
+at ss_100C_1v60 on four nets that they stretched to the input island:
+
+.. list-table:: Nets over the transition limit in the first metal versions of R16 and R19 (2.0's layout, ss_100C_1v60)
    :header-rows: 1
 
    * - Net
@@ -1802,15 +1860,15 @@ broke the sign-off's 0.75 ns data transition limit:
        2.0 already
      - 0.826
 
-A metal change cannot resize a driver, so the only way left is a repeater
-made from a spare buffer near the driver. The config island's free buf_8
-(``spare_config_45``) stands about 60 um from ``rebuffer17436``, and the
-control island's buffers about 70 um from ``u_control/_08439_``. These
-repeaters were not tried for 2.1, for lack of time, and no repeater was
-found for ``net6812``, because ``remap19833`` stands about 180 um from the
-control island. So R16 and R19 have not been shown impossible in metal.
-Their fixes wait in ``eco/deferred.patch`` with R18's, and their runs stay
-in as listed misses.
+A metal change cannot resize a driver, so the first three nets now reach
+the island through the repeaters given in `The spares in release 2.1`_.
+For ``net6812`` the inverter ``remap19974`` was tried first as the
+repeater, and its route left a met3 spacing fault on ``u_control/_00820_``
+twice. No
+repeater helps ``net5828``. Any change to it made the router drop the met3
+jogs between its met4 pieces and lay a second trunk on met2, which took
+the net from 118 to 283 fF, and it read 0.844 ns at ss even through a
+buf_8. R19 therefore reads ``u_history/_1291_`` instead.
 
 R18 could not be made in metal. It needs state beyond 32 bits, so no
 change without a new register can hold it, and the datapath is too narrow
@@ -1826,19 +1884,19 @@ What the next base-layer build needs
 
 Release 2.1 showed where the plan is short. The fixes that needed a
 register fitted only where the register loads while a sample moves, and
-even there the only flops on the right gate stood too far from the logic
-for its drivers. The next base-layer build should take
-``eco/deferred.patch`` into ``rtl/`` and add to the plan:
+even there the flops on the right gate stood too far from the logic for
+its drivers, so R16 and R19 needed repeaters and a reused repair buffer.
+The next base-layer build should take ``eco/deferred.patch`` into ``rtl/``
+and add to the plan:
 
 * spare flops on the leaves of the correction gate and of the control gate,
   so that a register can load in the ``take_error`` cycle or at a frame
   start, in idle too (changes like R17 and R18);
-* spare flops on the input gate next to the stream control and the history
-  store, or spare buffers placed beside their logic, so that a change there
-  does not make drive-1 cells drive 100 to 300 um of new wire (changes like
-  R16 and R19);
 * a small island of spare flops on the free clock, for state that must
-  change in every cycle or across idle.
+  change in every cycle or across idle (R18);
+* spare buffers placed beside the logic that stands far from the islands,
+  the stream control's start compare and the history store among it, so
+  that a change there has its repeaters at hand (changes like R16 and R19).
 
 Each added flop on a gate that opens in idle counts against the idle
 ratio, which had 0.7 points to spare in 2.0 (14.3% against 15%).
