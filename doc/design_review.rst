@@ -507,18 +507,20 @@ benches of 2.0 caught. Each has a run of the fix bench
 (``tests/asrc_fix_tb.sv``), written from the interface and the
 specification, that fails on 2.0's RTL (``make fix-bench-release-2-0``:
 every run but ``test=r15_sticky_reset_phase0``, the control of its pair).
-Release 2.1 fixes R15 and R17, whose runs pass on the RTL with
-``eco/fixes.patch`` and on its synthesized and routed netlists (``make
-check-fix-bench``). R16, R18 and R19 wait in ``eco/deferred.patch`` for the
-next base-layer build. Their runs are listed misses of 2.1 in
-``signoff/pending``, which ``make check-fix-bench`` needs to fail, and
-``make check-fix-bench-deferred`` passes every run on the RTL with both
-patches. Each fix that 2.1 makes has a fault (``tests/faults/fix_r15.patch``
-and ``fix_r17.patch``) that takes it out of the patch, and the sign-off's
-faults check must then see that fix's runs fail.
+Release 2.1 fixes R15, R16, R17 and R19 in metal, and their runs pass on
+the RTL with ``eco/fixes.patch`` and on its synthesized and routed
+netlists (``make check-fix-bench``). The sign-off's bench runs those of
+R15, R17 and R19. R16's runs move a counter by deposit, which the
+sign-off's bench cannot do, so only ``make check-fix-bench`` runs them.
+R18 waits in ``eco/deferred.patch`` for the next base-layer build. Its run
+is the one listed miss of 2.1 in ``signoff/pending``, which ``make
+check-fix-bench`` needs to fail, and ``make check-fix-bench-deferred``
+passes every run on the RTL with both patches. Each fix that 2.1 makes has
+a fault (``tests/faults/fix_r15.patch``, ``fix_r16.patch``,
+``fix_r17.patch`` and ``fix_r19.patch``) that takes it out of the patch,
+and the sign-off's faults check must then see that fix's runs fail.
 The plan of the change was read against the requirements and release 2.0,
-by reading only, and its five findings (R20 to R24) are fixed in it, R20
-in the deferred fix of R16. The
+by reading only, and its five findings (R20 to R24) are fixed in it. The
 runs are those of the release build of 2.1 (FIGURE(release build of 2.1:
 commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
 
@@ -552,21 +554,20 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        16-bit value, so the start waits until the index wraps, up to 0.74 s
        at 44.1 kHz.
      - medium
-     - Not fixed in 2.1. ``eco/deferred.patch`` ORs 2.0's compare with a
-       flag on the input gate, set while STOPPED with 16 or more frames
-       stamped and held until the state leaves STOPPED. Its metal version
-       (the flop ``spare_input_54`` with three nor2_2 and an inv_2 of the
-       input island) broke the 0.75 ns transition limit at ss on the
-       compare's and the stream control's nets to that island (0.914 and
-       0.836 ns). A repeater from the control island was found for the
-       second and not tried, and none for the first. R16 is deferred,
-       though not shown impossible in metal (*Fulda-ASRC specification*,
+     - A flag on the input gate, set while STOPPED with 16 or more frames
+       stamped and held until the state leaves STOPPED, is ORed with 2.0's
+       compare. Input island: three nor2_2, one inv_2 and the flop
+       ``spare_input_54``. The first metal version broke the 0.75 ns
+       transition limit at ss on the compare's and the stream control's
+       nets to that island (0.914 and 0.836 ns). They now reach it through
+       repeaters, the reused repair buffer ``rebuffer13554`` and the control
+       island's buf_2 ``spare_control_43`` (*Fulda-ASRC specification*,
        The spares in release 2.1).
      - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by
-       deposit), ``test=r16_restart_short``, ``test=r16_idle_wake``; listed
-       misses of 2.1, passed by ``make check-fix-bench-deferred``. The case
-       that the flag leaves open, the state back in STOPPED with no sample
-       in between, has no run.
+       deposit), ``test=r16_restart_short``, ``test=r16_idle_wake``, in
+       ``make check-fix-bench``; fault ``fix_r16``. The case that the flag
+       leaves open, the state back in STOPPED with no sample in between,
+       has no run.
    * - R17
      - In PLAY with ``CTRL.ref_align`` set, a pulse measures a large error,
        the bit is cleared before the error is slewed out, pulses pass, and
@@ -579,7 +580,9 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
      - ``remaining`` and ``correction`` are cleared asynchronously while
        the bit is 0, with no new flop. Config island: o21ai_2, inv_2, and
        buf_2 and buf_8 that carry the clear to 64 flops with removal
-       margin.
+       margin. ``test_mode`` comes from the clkbuf_2 branch ``net22434``,
+       because the buf_4 branch tried first drove two clock gates' SCE pins
+       at 0.837 ns once routed with the new load.
      - ``test=r17_reenable_play``, ``test=r17_reenable_stopped``, each
        with a new pulse after the re-enable; fault ``fix_r17``; the slack
        of the changed paths beside 2.0's worst setup path at ss in the run
@@ -594,7 +597,7 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        *Fulda-ASRC interface* (Reference input). ``eco/deferred.patch``
        widens core time and the captured reference time to 44 bits for the
        next base-layer build. Four ways in metal failed
-       (*Fulda-ASRC specification*, The spares in release 2.1).
+       (*Fulda-ASRC specification*, Attempts that failed in release 2.1).
      - ``test=r18_lost_reference`` (core time moved ahead by deposit), a
        listed miss of 2.1 in ``signoff/pending`` with its reason; ``make
        check-fix-bench-deferred`` passes it on the RTL with both patches
@@ -604,18 +607,20 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        ``WRITE_FRAME`` bits 31:16 read ``wr_frame - 2`` from then until a
        core reset, and the window check judges every frame one too old.
      - low
-     - Not fixed in 2.1. In ``eco/deferred.patch`` the dropped sample
-       counts its frame in its push cycle, and a count that meets a written
-       channel-15 sample in that cycle is owed by a flop on the input gate
-       until the next push to SRAM 7. Its metal version (the flop
-       ``spare_input_60`` with an a21oi_2, two nor2_2, two mux2_2 and two
-       xor2_2 as hold delay, in the input island) broke the 0.75 ns
-       transition limit at ss on two nets of the history store (0.837 and
-       0.826 ns). A repeater from the config island's free buf_8 was found
-       for the first and not tried. R19 is deferred, though not shown
-       impossible in metal.
-     - ``test=r19_overflow_last``, a listed miss of 2.1, passed by ``make
-       check-fix-bench-deferred``
+     - The dropped sample counts its frame in its push cycle, and a count
+       that meets a written channel-15 sample in that cycle is owed by a
+       flop on the input gate until the next push to SRAM 7. Input island:
+       the flop ``spare_input_60`` with an a21oi_2, two nor2_2, two mux2_2
+       and two xor2_2 as hold delay. The first metal version broke the
+       0.75 ns transition limit at ss on two nets of the history store
+       (0.837 and 0.826 ns). ``net17427`` now drives the control island's
+       buf_8 ``spare_control_45`` as a repeater, and the dropped-sample term
+       reads ``u_history/_1291_`` in place of ``net5828``, whose route no
+       change could keep.
+     - ``test=r19_overflow_last``, in the sign-off's bench and ``make
+       check-fix-bench``; fault ``fix_r19``; the equivalence proof of the
+       change against the patched RTL, with ``u_history/_1291_`` in the
+       term
    * - R20
      - A flag for R16 cleared where ``first_frame`` loads misses its clear,
        because that is an ``update`` cycle of the control gate, and a spare
@@ -627,9 +632,8 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
        with 16 or more frames stamped, cleared by the first sample in any
        other state.
      - ``test=r16_restart_short`` and ``test=r16_idle_wake``, which need
-       17 stamped frames. R16 is deferred, so both are listed misses of
-       2.1, and they pass only on the RTL with the deferred patch (``make
-       check-fix-bench-deferred``).
+       17 stamped frames, on the patched RTL and both netlists in ``make
+       check-fix-bench``; fault ``fix_r16``
    * - R21
      - No spare flop sees R17's ``take_error`` cycle, which opens the
        correction gate and not the input gate, or any edge in idle.
@@ -661,8 +665,9 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
      - high
      - Two patches: ``eco/fixes.patch``, which the metal change implements
        and every check of 2.1 reads, and ``eco/deferred.patch`` apart, for
-       the next base-layer build. R16 and R19 moved to the second once
-       their metal versions failed on transition.
+       the next base-layer build. R16 and R19 stood in the second while
+       their first metal versions failed on transition, and came back to
+       the first with repeaters.
      - equivalence of the changed netlist against the synthesis of the
        implemented patch (``make fix-netlist-equiv`` and the sign-off's
        equivalence of ``signoff/asrc_fix_eco.toml``); ``make
