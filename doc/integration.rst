@@ -32,12 +32,13 @@ build (FIGURE(commit of the release build of 2.1)).
 Release 2.1 at the ports
 ------------------------
 
-Release 2.1 is a metal-only change of release 2.0. It fixes two faults of
-2.0's function (R15 and R17) with 5 of the block's 566 spare cells, and
-states three more (R16, R18 and R19) as 2.0 has them. Their fixes wait for
-the next base-layer build. Chip integration sees these changes:
+Release 2.1 is a metal-only change of release 2.0. It fixes four faults of
+2.0's function (R15, R16, R17 and R19) with 20 of the block's 566 spare
+cells and one of 2.0's repair buffers, and states a fifth (R18) as 2.0 has
+it. The fix of R18 waits for the next base-layer build. Chip integration
+sees these changes:
 
-* Two behaviours at the ports and in the registers change, and three are
+* Four behaviours at the ports and in the registers change, and a fifth is
   stated, as the table below says. *Fulda-ASRC interface* (Changes in
   release 2.1) gives each case with its bench run. There is no new port,
   register or STATUS bit, and every reset value is that of 2.0.
@@ -74,8 +75,8 @@ the next base-layer build. Chip integration sees these changes:
    * - R16
      - After more than 32,768 input frames in STOPPED, the stream waits up
        to 32,768 more frames before it starts.
-     - The same. The next base-layer build starts the stream once 17 input
-       frames have been stamped, however long the stay.
+     - The stream starts once 17 input frames have been stamped, however
+       long the stay.
    * - R17
      - An error measured before ``CTRL.ref_align`` was cleared moves the
        frame timer once the bit is set again.
@@ -90,9 +91,8 @@ the next base-layer build. Chip integration sees these changes:
    * - R19
      - ``WRITE_FRAME`` bits 31:16 stay one frame behind, until the next
        core reset, once a full write queue drops a channel-15 sample.
-     - The same. No queue overflows within the sender limits of
-       *Fulda-ASRC interface* (Audio input). In the next base-layer build
-       the dropped sample still completes its frame.
+     - The dropped sample still completes its frame. No queue overflows
+       within the sender limits of *Fulda-ASRC interface* (Audio input).
 
 ``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
 hand-off Liberty models with those of an earlier release in ``DIR`` (the
@@ -2483,7 +2483,9 @@ alone: the block is changed on the layers that *Fulda-ASRC specification*,
 Spare cells, allows, signed off again with those layers and the rest of the
 layout held frozen, and handed over with the same abstract and pins. The
 chip then replaces only those layers of the block. Release 2.1 is the first
-such change. It took 5 spares of the config island, so 561 remain.
+such change. It took 20 spares of the config, control and input islands,
+so 546 remain, and reused the repair buffer ``rebuffer13554`` as a
+repeater, which the spare check does not see.
 
 clk_ain arcs against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
