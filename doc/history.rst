@@ -8,7 +8,7 @@ from ``rtl/``. Release 1.2 was a metal-only ECO on the routed layout of
 1.1, and 1.3 a functional ECO on that of 1.2, because the chip had already
 been routed to it. Release 2.0 builds the
 function of 1.3 again in one pass, with spare cells, for the chip's next
-base-layer tape-out, and 2.1 is a metal-only change of 2.0 that fixes two
+base-layer tape-out, and 2.1 is a metal-only change of 2.0 that fixes four
 faults of that function with 2.0's spare cells.
 
 .. list-table::
@@ -40,9 +40,9 @@ faults of that function with 2.0's spare cells.
      - ``SIGNOFF PASS asrc: 29 passed``, signed off
    * - 2.1
      - FIGURE(commit of the release build of 2.1)
-     - metal-only ECO of 2.0 with its spare cells, two fixes
-     - FIGURE(whole sign-off verdict of 2.1 with asrc_fix_eco); R16, R18
-       and R19 listed misses, the frozen check's li1 item a tool row
+     - metal-only ECO of 2.0 with its spare cells, four fixes
+     - FIGURE(whole sign-off verdict of 2.1 with asrc_fix_eco); R18 a
+       listed miss, the frozen check's li1 item a tool row
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -337,37 +337,43 @@ From release 2.0 on, the block's base layers are frozen, and every change
 is made in metal with the spare cells. A reading of ``rtl/`` against
 *Fulda-ASRC interface* found five faults of function that no bench of 2.0
 caught (*Fulda-ASRC design review*, Review of release 2.1). Release 2.1
-fixes two of them, R15 and R17, as a metal-only change of 2.0's routed
-layout, the first use of the spare plan. R18, ``out_time`` falling back by
-57.27 s after 2^32 cycles without a reference pulse, needs registers that
-no spare flop of 2.0 can give. R16 and R19 were made in metal with spare
-flops of the input island, but their routed versions broke the 0.75 ns
-transition limit at ss on four nets of the logic that had to reach that
-island, and a metal change cannot resize their drivers. Repeaters from
-spare buffers of nearer islands were found for two of those nets and not
-tried, so these two fixes are deferred without having been shown
-impossible in metal. Release 2.1 keeps all three
-faults, the interface states them, and their runs stay in as listed
-misses.
+fixes four of them, R15, R16, R17 and R19, as a metal-only change of 2.0's
+routed layout, the first use of the spare plan. The fifth, R18, is
+``out_time`` falling back by 57.27 s after 2^32 cycles without a reference
+pulse. Its fix needs registers that no spare flop of 2.0 can give, so 2.1
+keeps the behaviour, the interface states it, and its run stays in as a
+listed miss.
+
+R16 and R19 each take a spare flop of the input island, which stands 114 to
+280 um from some of the logic that they read. Their first metal versions
+broke the 0.75 ns transition limit at ss on four nets whose small drivers
+had to reach that island, and a metal change cannot resize a driver. For a
+time the two fixes were left out of 2.1. They came back with repeaters: two
+spare buffers of the control island, and a repair buffer of 2.0
+(``rebuffer13554``) whose two loads moved to its own input net. The fourth
+net, the history store's queue-full net, is no longer tapped, because any
+change to it made the router lay a second trunk on met2 and more than
+double its load. R19 reads an equivalent overflow term instead.
 
 ``rtl/`` stays 2.0's and equal to the lock, so ``make`` still rebuilds
 2.0's layout to its recorded hash. ``eco/fixes.patch`` holds the fixes that
-the change makes (R15 and R17) and is applied to a copy, whose synthesis is
-the reference of the change's equivalence proof and whose RTL every check
-of 2.1 reads. ``eco/deferred.patch`` holds R16, R18 and R19 for the next
-base-layer build. The change wires 5 spares of the config island into
-2.0's routed DEF and routes the 16 changed nets on met1 to met3, with every
-other net held, so no cell is added, removed, moved or resized. The spare
-plan's layer rule was corrected to what the sign-off's frozen check can
-hold: met4 carries the grid's straps and the root clock trunks and is
-frozen with li1, via3, via4 and met5, and a changed net keeps its via3s
-and its wiring above them (*Fulda-ASRC specification*, Layers of a
-metal-only change). The frozen check still counts each new contact as a
-change of li1, so that item is a tool row of the sign-off, and ``make
-check-base-layers`` stands in for it. The spares taken and what the next
-base-layer build needs are in *Fulda-ASRC specification*, The spares in
-release 2.1. The run record is FIGURE(title of the run record of release
-2.1).
+the change makes (R15, R16, R17 and R19) and is applied to a copy, whose
+synthesis is the reference of the change's equivalence proof and whose RTL
+every check of 2.1 reads. ``eco/deferred.patch`` holds R18 for the next
+base-layer build. The change wires 20 spares of the config, control and
+input islands and the reused repair buffer into 2.0's routed DEF and routes
+the changed nets on met1 to met3, with every other net held, so no cell is
+added, removed, moved or resized. The spare plan's layer rule was corrected
+to what the sign-off's frozen check can hold: met4 carries the grid's
+straps and the root clock trunks and is frozen with li1, via3, via4 and
+met5, and a changed net keeps its via3s and its wiring above them
+(*Fulda-ASRC specification*, Layers of a metal-only change). The frozen
+check still counts each new contact as a change of li1, so that item is a
+tool row of the sign-off, and ``make check-base-layers`` stands in for it.
+The spares taken, the attempts that failed and what the next base-layer
+build needs are in *Fulda-ASRC specification*, The spares in release 2.1
+and the sections after it. The run record is FIGURE(title of the run record
+of release 2.1).
 
 .. list-table:: Release 2.0 (release build of ee908ae) and 2.1 (release build of FIGURE(commit of the release build of 2.1))
    :header-rows: 1
@@ -378,8 +384,8 @@ release 2.1. The run record is FIGURE(title of the run record of release
    * - Fix bench (R15 to R19)
      - FIGURE(make fix-bench-release-2-0: runs failed on 2.0, control
        r15_sticky_reset_phase0 passed)
-     - FIGURE(fix bench on 2.1: R15 and R17 runs passed on RTL and both
-       netlists, R16, R18 and R19 runs listed)
+     - FIGURE(fix bench on 2.1: runs passed on RTL and both netlists,
+       r18_lost_reference listed)
    * - Cells, places, clock tree, pins, outline
      -
      - unchanged (frozen check: 0 cells added, removed, moved or resized)
@@ -388,13 +394,17 @@ release 2.1. The run record is FIGURE(title of the run record of release
      - FIGURE(base-layer differences of 2.1 against 2.0)
    * - Spare cells used
      - 0 of 566
-     - 5 of 566 (config island)
+     - 20 of 566 (config, control and input islands), and the repair
+       buffer ``rebuffer13554`` as a repeater
    * - Changed nets, new wire
      -
-     - 16 nets, 2,558.7 um on met1 to met3
+     - FIGURE(changed nets and their wire length)
    * - Setup at ss, hold at ff, shift
      - +0.658, +0.127, +5.101 ns
      - FIGURE(setup at ss, hold at ff, shift of 2.1)
+   * - Slowest transition on a changed net at ss
+     -
+     - FIGURE(slowest transition on a changed net of 2.1)
    * - Port skew at ss, clock pins at tt
      - 0.250 ns, 129.2 ps
      - FIGURE(port skew at ss and clock pins at tt of 2.1)
