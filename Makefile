@@ -210,7 +210,7 @@ fix-eco-paths:
 	@test -f $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || { echo "FAIL: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
 	for entry in $(FIX_PATH_CORNERS); do corner=$${entry%%:*}; delay=$${entry##*:}; \
 	  LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" \
-	  STAGE_ODB=$$(ls $(SIGNOFF_OUT)/layout/*.odb | head -1) SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  STAGE_ODB=$(LAYOUT)/$(DESIGN).odb SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	  SDC=$(SIGNOFF_OUT)/timing/func/$$corner/effective.sdc NETS=$(FIX_ECO)/connect/changed_nets.txt PATH_DELAY=$$delay \
 	  $(LAYOUT_EXE) -exit scripts/changed_paths.tcl > $(CHECKS)/fix_eco_paths/$$corner.log 2>&1 \
 	  || { tail -5 $(CHECKS)/fix_eco_paths/$$corner.log; exit 1; }; \

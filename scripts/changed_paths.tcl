@@ -3,9 +3,7 @@
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(STAGE_ODB)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
-sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
