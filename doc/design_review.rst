@@ -521,8 +521,7 @@ a fault (``tests/faults/fix_r15.patch``, ``fix_r16.patch``,
 and the sign-off's faults check must then see that fix's runs fail.
 The plan of the change was read against the requirements and release 2.0,
 by reading only, and its five findings (R20 to R24) are fixed in it. The
-runs are those of the release build of 2.1 (FIGURE(release build of 2.1:
-commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
+runs are those of the release build of 2.1 (commit b2f7952; ``make fix-bench-release-2-0``: 8 of 9 runs fail on 2.0 with their own verdict and the control passes; ``make check-fix-bench``: 8 of 9 runs pass on the fixed RTL, the synthesized and the routed netlist, and ``r18_lost_reference`` fails on each, listed; the sign-off's faults check: 7 of 7 faults caught).
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +585,7 @@ commit, fix bench items on 3 designs, runs failed on 2.0, faults caught)).
      - ``test=r17_reenable_play``, ``test=r17_reenable_stopped``, each
        with a new pulse after the re-enable; fault ``fix_r17``; the slack
        of the changed paths beside 2.0's worst setup path at ss in the run
-       record (FIGURE(slack of R17's changed paths at ss))
+       record (release build of b2f7952: recovery slack +4.360 ns at ss, removal slack +0.106 ns at ff, the block's worst hold)
    * - R18
      - No reference pulse for 2^32 clk_core cycles. ``asrc_controller.sv``
        multiplies a 32-bit wrapping difference of core times, so

@@ -39,9 +39,9 @@ faults of that function with 2.0's spare cells.
      - one-pass build from ``rtl/`` with spare cells
      - ``SIGNOFF PASS asrc: 29 passed``, signed off
    * - 2.1
-     - FIGURE(commit of the release build of 2.1)
+     - b2f7952
      - metal-only ECO of 2.0 with its spare cells, four fixes
-     - FIGURE(whole sign-off verdict of 2.1 with asrc_fix_eco); R18 a
+     - ``SIGNOFF OPEN asrc_fix_eco: 30 passed; open: frozen``; R18 a
        listed miss, the frozen check's li1 item a tool row
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
@@ -372,54 +372,51 @@ check still counts each new contact as a change of li1, so that item is a
 tool row of the sign-off, and ``make check-base-layers`` stands in for it.
 The spares taken, the attempts that failed and what the next base-layer
 build needs are in *Fulda-ASRC specification*, The spares in release 2.1
-and the sections after it. The run record is FIGURE(title of the run record
-of release 2.1).
+and the sections after it. The run record is *Release 2.1: metal-only change of release 2.0 with its spare cells*.
 
-.. list-table:: Release 2.0 (release build of ee908ae) and 2.1 (release build of FIGURE(commit of the release build of 2.1))
+.. list-table:: Release 2.0 (release build of ee908ae) and 2.1 (release build of b2f7952)
    :header-rows: 1
 
    * - Figure
      - Release 2.0
      - Release 2.1
    * - Fix bench (R15 to R19)
-     - FIGURE(make fix-bench-release-2-0: runs failed on 2.0, control
-       r15_sticky_reset_phase0 passed)
-     - FIGURE(fix bench on 2.1: runs passed on RTL and both netlists,
-       r18_lost_reference listed)
+     - 8 of 9 runs fail with their own verdict; the control ``r15_sticky_reset_phase0`` passes
+     - 8 of 9 runs pass on the fixed RTL, the synthesized and the routed netlist; ``r18_lost_reference`` fails on each, a listed miss
    * - Cells, places, clock tree, pins, outline
      -
      - unchanged (frozen check: 0 cells added, removed, moved or resized)
    * - Layers below mcon, via3, met4, via4, met5 against 2.0
      -
-     - FIGURE(base-layer differences of 2.1 against 2.0)
+     - 0 differences on 44 layers; on li1, 36 contacts gone and 54 new with the merged shapes equal around them
    * - Spare cells used
      - 0 of 566
      - 20 of 566 (config, control and input islands), and the repair
        buffer ``rebuffer13554`` as a repeater
    * - Changed nets, new wire
      -
-     - FIGURE(changed nets and their wire length)
+     - 50 nets, 5,093.4 um on met1 to met3
    * - Setup at ss, hold at ff, shift
      - +0.658, +0.127, +5.101 ns
-     - FIGURE(setup at ss, hold at ff, shift of 2.1)
+     - +0.402, +0.106, +5.097 ns
    * - Slowest transition on a changed net at ss
      -
-     - FIGURE(slowest transition on a changed net of 2.1)
+     - 0.665 ns (``net19787``)
    * - Port skew at ss, clock pins at tt
      - 0.250 ns, 129.2 ps
-     - FIGURE(port skew at ss and clock pins at tt of 2.1)
+     - 0.249 ns, 129.2 ps
    * - Idle standard-cell power, of full load
      - 14.3% (0.682 / 4.773 mW)
-     - FIGURE(idle power of 2.1)
+     - 14.3% (0.682 / 4.773 mW)
    * - Pins against release 1.0's table
      - 354 of 354
-     - FIGURE(pins of 2.1 against release 1.0's table)
+     - 354 of 354
    * - Liberty arcs moved against the release before by 10 ps or more
      - 1,379, 1,348 and 1,326 of 1,397 at ss, tt and ff (against 1.3)
-     - FIGURE(arcs of 2.1 moved against 2.0 at ss, tt and ff)
+     - 4, 0 and 0 of 1,397 at ss, tt and ff (against 2.0); the largest the clk_core period arc at ss, +0.255 ns
    * - DRC, LVS, antennas
      - 0, clean, 0
-     - FIGURE(DRC, LVS and antennas of 2.1)
+     - 0, clean, 0
 
 To rebuild 2.1, check out its commit in a fresh clone and run the two
 commands above. The first builds 2.0's layout, checks its routed DEF

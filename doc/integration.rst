@@ -27,7 +27,7 @@ run replaces them.
 Release 2.1 changes the layout of 2.0 in metal only, on the layers from
 mcon to met3, so the figures of the base layers, the clock trees and the
 grid above still hold for it. Where 2.1 differs, the text names its release
-build (FIGURE(commit of the release build of 2.1)).
+build (b2f7952).
 
 Release 2.1 at the ports
 ------------------------
@@ -46,8 +46,7 @@ sees these changes:
   GDS of 2.1 with that of 2.0, shape for shape and instance for instance,
   on every layer below mcon and on via3, met4, via4 and met5. Where an item
   differs, it compares the merged shapes around it, so a new contact whose
-  li1 landing lies inside its pin is no change (FIGURE(base-layer
-  differences of 2.1 against 2.0)). The sign-off's frozen check of 2.1
+  li1 landing lies inside its pin is no change (0 differences on 44 layers; on li1, 36 contacts gone and 54 new with the merged shapes equal around them). The sign-off's frozen check of 2.1
   holds the cells, the clock tree, the pins, their order, the outline and
   via3, met4, via4 and met5, with no cell added, removed, moved or resized.
   Its li1 item counts the new contacts as changes and stays open as a tool
@@ -56,7 +55,7 @@ sees these changes:
   base layers takes only the block's mcon, met1, via, met2, via2 and met3
   from 2.1.
 * The pins and the abstract are those of 2.0 (``make handoff`` on the
-  release build of 2.1: FIGURE(pins of 2.1 against release 1.0's table)).
+  release build of 2.1: 354 of 354).
 * The new wires change the parasitics and, a little, the timing models. The
   chip times 2.1 with its own views. The Liberty arcs that moved against
   2.0 are listed below.
@@ -117,7 +116,47 @@ at ss, the clock-to-output arcs of two ``cfg_rdata`` bits by at most
 
 .. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
 
-FIGURE(arcs)
+.. list-table:: Liberty arcs of the release build of 2.1 (commit b2f7952) against release 2.0 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Related pin
+     - Arc
+     - Moved, of arcs
+     - Moved most
+     - Release 2.0
+     - Release 2.1
+     - Change
+   * - ss_100C_1v60
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 1 of 64
+     - ``cfg_wdata[19] rise``
+     - 0.043
+     - 0.053
+     - +0.011
+   * - ss_100C_1v60
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 1 of 64
+     - ``cfg_wdata[19] rise``
+     - 2.866
+     - 2.855
+     - -0.011
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 12.677
+     - 12.931
+     - +0.255
+
+No pin or arc was added or removed at any corner.
 
 .. End of the Liberty arcs.
 
@@ -2551,7 +2590,7 @@ bit that moved most, the data must be held up to 2.12 ns after the
 up to 1.48 ns after that edge. The block's own sign-off is unchanged,
 because its budgets count from the mean clk_ain arrival at its registers
 (2.811 ns at ss, 2.356 ns in 1.3), which moved with the tree. Release 2.1
-reroutes none of these nets (FIGURE(clk_ain arcs of 2.1 against 2.0)).
+reroutes none of these nets (``make handoff-compare`` against 2.0's views moved no clk_ain arc by 10 ps or more).
 
 Clocks
 ------
@@ -2637,7 +2676,7 @@ release 1.0's abstract connects to every later release unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build of 2.0 (commit ee908ae), um, from the abstract
+.. list-table:: Signal pins of the release build of 2.1 (commit b2f7952), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -2666,7 +2705,7 @@ release 1.0's abstract connects to every later release unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build of 2.0 (commit ee908ae), um, from the abstract
+.. list-table:: Supply pins of the release build of 2.1 (commit b2f7952), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -2749,7 +2788,7 @@ tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build of 2.0 (commit ee908ae) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 2.1 (commit b2f7952) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -2790,15 +2829,15 @@ tables below.
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.577
+     - 11.576
      - 12.672
      - no path
      - no path
    * - west
      - ``rst_ain_n``
      - ff_n40C_1v95
-     - 12.697
-     - 13.114
+     - 12.696
+     - 13.113
      - no path
      - no path
    * - north
@@ -2818,15 +2857,15 @@ tables below.
    * - north
      - ``rst_core_n``
      - ss_100C_1v60
-     - 10.410
-     - 14.071
+     - 10.409
+     - 14.070
      - no path
      - no path
    * - north
      - ``rst_core_n``
      - ff_n40C_1v95
-     - 12.373
-     - 13.759
+     - 12.372
+     - 13.758
      - no path
      - no path
    * - east
@@ -2861,34 +2900,34 @@ tables below.
      - ``cfg_awvalid``
      - ss_100C_1v60
      - 8.914
-     - 8.767
-     - 1.490
-     - 1.377
+     - 8.768
+     - 1.487
+     - 1.374
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
      - 12.540
      - 12.509
-     - 0.505
+     - 0.504
      - 0.485
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.308
-     - 9.157
-     - 2.811
-     - 2.669
+     - 9.305
+     - 9.154
+     - 2.814
+     - 2.672
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.563
-     - 12.534
-     - 0.961
-     - 0.929
+     - 12.562
+     - 12.533
+     - 0.962
+     - 0.930
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.647
+     - 8.646
      - 11.274
      - no path
      - no path
@@ -2902,10 +2941,10 @@ tables below.
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 2.692
-     - 2.698
-     - 1.281
-     - 1.291
+     - 2.693
+     - 2.699
+     - 1.280
+     - 1.290
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
@@ -2928,7 +2967,7 @@ tables below.
      - 0.698
      - 0.700
 
-.. list-table:: Slack differences over every timed port of the release build of 2.0 (commit ee908ae), ns
+.. list-table:: Slack differences over every timed port of the release build of 2.1 (commit b2f7952), ns
    :header-rows: 1
 
    * - Corner
@@ -2941,7 +2980,7 @@ tables below.
      - setup
      - 0.000
      - 0.008 (``ain_data[5]``)
-     - 0.168 (``cfg_wdata[16]``)
+     - 0.169 (``cfg_wdata[16]``)
      - 3.661 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
@@ -2962,7 +3001,7 @@ tables below.
      - 0.032 (``cfg_rdata[0]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.0 (commit ee908ae), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.1 (commit b2f7952), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
@@ -2975,7 +3014,7 @@ tables below.
      - 0.742
      - 0.820
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.0 (commit ee908ae), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.1 (commit b2f7952), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -2995,12 +3034,12 @@ tables below.
      - 6.760, 1.321
    * - ``out_ready``
      - clk_core
-     - 10.922, 3.547
+     - 10.923, 3.547
      - 8.873, 1.966
      - 8.160, 1.321
    * - ``out_valid``
      - clk_core
-     - 2.478, -3.547
+     - 2.477, -3.547
      - 4.527, -1.966
      - 5.240, -1.321
    * - ``cfg_awvalid``
@@ -3015,8 +3054,8 @@ tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 10.889, 3.547
-     - 8.839, 1.966
+     - 10.890, 3.547
+     - 8.840, 1.966
      - 8.127, 1.321
    * - ``scan_out[7]``
      - clk_ain
@@ -3213,10 +3252,10 @@ release build of 2.0 the port check passed 13 of 13 items (354 port bits of ``as
 
 ``make handoff-timing DOC=doc/integration.rst HANDOFF_RUN_NAME=route-NN``
 writes the pin and port timing tables of this note again from the views of
-that run. For this note it ran in the release build's own checkout, on its
-views, with ``DOC`` naming this file, and the run name was quoted twice
-(``HANDOFF_RUN_NAME="'the release build of 2.0 (commit ee908ae)'"``),
-because the rule passes it to the scripts unquoted. ``make handoff-compare``
+that run. For this note it ran on the views of the release build of 2.1
+(``HANDOFF=`` naming that checkout's ``build/handoff``), with ``DOC``
+naming this file, and the run name written without spaces and spelled out
+afterwards, because the rule passes it to the scripts unquoted. ``make handoff-compare``
 takes the same two variables for the table of Liberty arcs.
 
 SRAM timing views

@@ -1648,8 +1648,7 @@ change's GDS with the start's, shape for shape and instance for instance,
 on every layer below mcon and on via3, met4, via4 and met5. Where an item
 differs, it compares the merged shapes of that layer around the item, so a
 contact whose landing lies inside its pin is no change. On release 2.1 it
-finds li1's shapes equal around every contact gone or new (FIGURE(contacts
-gone and new on li1 in the base-layer check of 2.1)) and every other layer
+finds li1's shapes equal around every contact gone or new (release build of b2f7952: 36 contacts gone and 54 new) and every other layer
 equal. ``make check-base-layers-fault`` shows it failing on
 poly on a copy with one cell moved. Release 2.0's plan also gave via3 and
 met4's signal wires to a change, which neither check can hold. Release 2.1
@@ -1721,8 +1720,7 @@ scratch session with every other net held (``flow/fix_scratch.py``,
 ``flow/fix_wiring.py``, ``flow/fix_route.tcl``, ``flow/fix_splice.py``). No
 cell is added, removed, moved or resized. The change touches the new nets
 below, the old nets that a moved pin joins or leaves, and the tie nets that
-the used spare inputs leave (release build of 2.1: FIGURE(changed nets and
-their wire length)).
+the used spare inputs leave (release build of 2.1: 50 nets, 5,093.4 um on met1 to met3).
 
 .. list-table:: Spares taken by release 2.1
    :header-rows: 1
@@ -1797,15 +1795,12 @@ The spare check judges spare cells only, so it does not see that
 ``rebuffer13554`` now serves R16. A later metal change of 2.1 must take it
 as used, as this section records. The spare check with the used spares
 listed (``make check-spares SPARE_USED=eco/fixed_spares.txt``) judges the
-546 spares still free (release build of 2.1: FIGURE(spare check of 2.1 with
-20 used)). The new wire of each fix and the slack of each changed path at
-ss are in the run record FIGURE(title of the run record of release 2.1).
-The slowest transition on a changed net is FIGURE(slowest transition on a
-changed net of 2.1) against the 0.75 ns limit. That margin is thin, because
+546 spares still free (release build of 2.1: 0 faults, 20 of 566 used, 472 free pins reached at a new mcon and 1,372 at met1). The new wire of each fix and the slack of each changed path at
+ss are in the run record *Release 2.1: metal-only change of release 2.0 with its spare cells*.
+The slowest transition on a changed net is 0.665 ns (``net19787``) against the 0.75 ns limit. That margin is thin, because
 the same net (``net19787``) read 0.624 and 0.666 ns in two routes of the
 same change. The worst setup path at ss now runs through R19's logic, from
-``net17427`` through its mux to ``complete_frame[8]`` (FIGURE(setup at ss
-of 2.1)), where 2.0's worst was +0.658 ns from
+``net17427`` through its mux to ``complete_frame[8]`` (+0.402 ns in the release build of b2f7952), where 2.0's worst was +0.658 ns from
 ``u_control/u_phase/edge_every_cycle`` to ``correction[1]``.
 
 Attempts that failed in release 2.1

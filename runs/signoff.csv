@@ -19,3 +19,23 @@ asrc,setup_slack_ns,0.658412
 asrc,synth_cells,28424
 asrc,timed_endpoints,31692
 asrc,wire_length_um,3.23637e+06
+asrc_fix_eco,bench_frame_cycles,143
+asrc_fix_eco,bench_idle_end_ns,646304
+asrc_fix_eco,bench_idle_start_ns,479641
+asrc_fix_eco,bench_lanes,8
+asrc_fix_eco,bench_play_end_ns,2.04516e+06
+asrc_fix_eco,bench_play_start_ns,1.71183e+06
+asrc_fix_eco,cell_area_um2,492880
+asrc_fix_eco,core_area_um2,7.12372e+06
+asrc_fix_eco,die_area_um2,7.2394e+06
+asrc_fix_eco,excepted_endpoints,858
+asrc_fix_eco,exceptions,15
+asrc_fix_eco,frame_cycles_over_bound,-1
+asrc_fix_eco,hold_slack_ns,0.106176
+asrc_fix_eco,max_delays_ns,13.333
+asrc_fix_eco,period_ns,13.333
+asrc_fix_eco,power_mw,57.0158
+asrc_fix_eco,setup_slack_ns,0.402391
+asrc_fix_eco,synth_cells,28579
+asrc_fix_eco,timed_endpoints,31698
+asrc_fix_eco,wire_length_um,3.23947e+06
