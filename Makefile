@@ -240,13 +240,19 @@ CHECK_RTL := $(FIX_RTL)
 CHECK_RTL_FILES = $(FIX_RTL_FILES)
 CHECK_SYNTH := fix-synth
 
-# Pictures of the signed-off layout: the block by unit and the root clock nets
+# Pictures of the signed-off layout: the block by unit, the root clock nets,
+# and the spare islands that the change of 2.1 wires in, before and after
+FIX_SITES := --site fix_config_island 1465.2 931.3 --site fix_input_island 1374.3 1195.1 \
+  --site fix_control_buffers 1452.0 1064.9 --radius 22
 .PHONY: pictures
 pictures:
 	$(PYTHON_EXE) scripts/layout_pictures.py units $(LAYOUT)/$(DESIGN).def $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF) \
 	  runs/asrc_units.png
 	$(PYTHON_EXE) scripts/layout_pictures.py clock $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) \
 	  runs/asrc_clock.png
+	$(PYTHON_EXE) scripts/layout_pictures.py sites $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
+	  $(FIX_ECO)/$(DESIGN).def $(FIX_ECO)/$(DESIGN).gds $(TECH_LEF) runs $(FIX_SITES) \
+	  --before-title "before (release 2.0)" --after-title "after (release 2.1)"
 
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer
