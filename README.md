@@ -33,18 +33,82 @@ base-layer build. The history of releases 1.0 to 2.1 is in
 ## Targets and results of release 2.1
 
 Every figure of 2.1 comes from its release build: a fresh clone of commit
-FIGURE(release commit) with an empty `build/`, `make signoff
-SIGNOFF_FLAGS=--record`, which ended FIGURE(verdict line) (recorded in
-`runs/signoff.csv`), and the project checks of the same command. The 2.0
-column is 2.0's release build.
+b2f7952 with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--record`, which ended `SIGNOFF OPEN asrc_fix_eco: 30 passed; open: frozen` (recorded in
+`runs/signoff.csv`), and the project checks of the same command. Later
+commits change documents and two report targets (`make fix-eco-paths`,
+`make pictures`), which `make signoff` does not run. The 2.0 column is
+2.0's release build.
 
 | Target | Limit | 2.0 | 2.1 |
 |---|---|---|---|
-FIGURE(targets rows)
+| clk_core setup, ss_100C_1v60, OCV, aging derate, 3% uncertainty | slack >= 0 | +0.658 ns | +0.402 ns (R19's new path) |
+| Hold, all corners, 50 ps | slack >= 0 | +0.127 ns at ff_n40C_1v95 | +0.106 ns at ff_n40C_1v95 (R17's new clear) |
+| Scan shift setup at 25 MHz, every chain | slack >= 0 | +5.101 ns | +5.097 ns at ss |
+| Frame time at 8 lanes, latency constant | <= 144 cycles | 143 | 143 |
+| Data transition and load | <= 0.75 ns, Liberty loads | 0 pins over | 0 pins over; slowest changed net 0.665 ns |
+| Clock-pin transition at tt (closure aim 140 ps) | <= 150 ps | 129.2 ps | 129.2 ps |
+| Port-register skew of clk_core at ss (closure aim 0.45 ns) | <= 0.5 ns | 0.250 ns | 0.249 ns |
+| clk_core insertion and global skew at ss (reported) | none | 3.885, 3.663 ns | 3.885, 3.663 ns (tree unchanged) |
+| Clock-network transition (`make check-clock-slew`) | <= 0.40 ns | 0 of 8,085 pins over | 0 of 8,085 pins over at ss, tt and ff |
+| Root and port-skew nets at double width and spacing (`make clock-route-report`) | 0 faults | 0 of 18 + 8 | 0 of 18 + 8 |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.193% | 0.193% |
+| Idle standard-cell power (`make check-power`, aim 13%) | <= 15% | 14.3% | 14.3% (0.682 against 4.773 mW); the 13% aim is missed |
+| Flops behind clock gates (`make check-gating`) | >= 85% | 99.4% | 99.4% (6,048 of 6,083 flops, routed netlist) |
+| Cells added, removed, moved, resized (frozen check) | 0 | not applicable | 0, 0, 0, 0; 50 nets routed again on met1 to met3, 5,093.4 um |
+| Layers below mcon, via3, met4, via4, met5 against 2.0 (`make check-base-layers`) | equal | not applicable | 0 differences on 44 layers |
+| Spare cells (`make check-spares`) | plan, 0 faults | 0 of 566 used | 20 of 566 used, 0 faults |
+| Fix bench (`make check-fix-bench`) | pass | 8 of 9 runs fail (`make fix-bench-release-2-0`) | 8 of 9 pass on the fixed RTL and both netlists; R18's run listed |
+| Reset bench on RTL and both netlists; slave-read check | pass | pass | pass (fixed RTL, synthesized and routed netlist) |
+| Port function against release 1.0 (`make check-port-trace`) | identical or listed | 12 of 12 identical | 12 of 12 identical |
+| Synthesized size | <= 55,500 cells | 28,424 | 28,579 (synthesis of the fixed RTL, the reference) |
+| Die outline; pins against release 1.0 (`make handoff`) | unchanged | 354 of 354 | 354 of 354; 12 of 12 SDCs read alone |
+| Liberty arcs moved by 10 ps or more (`make handoff-compare`) | listed | 1,379 of 1,397 at ss against 1.3 | 4 of 1,397 at ss, 0 at tt and ff, against 2.0 |
+| DRC, LVS, routing, antennas | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Coverage, lines and branches | >= 90% | 98.7%, 97.9% | 98.9%, 98.2% |
+| Mutants, all and control logic | >= 85%, >= 70% | 90%, 100% | 90%, 100% |
+| Equivalence, crossings, gate-level simulation | pass | pass | pass (6, 6 and 24 items) |
 
 ## What is closed and what is open
 
-FIGURE(closed and open)
+Closed: every limit in the table, and the fixes of R15, R16, R17 and R19
+in metal with 2.0's spare cells; `signoff lock` passes. The sign-off ends
+OPEN, not PASS, on one item that the tool cannot judge (below), so 2.1 is
+not signed off, and `signoff run ... --release` was not run.
+
+Open:
+
+- R18 is not fixed. Without a reference pulse `out_time` still steps back
+  by 57.27 s every 2^32 clk_core cycles. Its fix needs new flops on clocks
+  that no spare flop has, and waits for the next base-layer build in
+  `eco/deferred.patch`, on whose RTL all nine fix-bench runs pass
+  (`make check-fix-bench-deferred`). Its run is the listed miss
+  `fix_bench:r18_lost_reference` in `signoff/pending`.
+- The frozen check's li1 item, a row that starts with `tool:`: the check
+  counts every new contact of the change as a change of li1, though each
+  contact's li1 landing lies inside its pin. `make check-base-layers`
+  stands in and finds every layer below mcon, and via3, met4, via4 and
+  met5, equal to 2.0's.
+- Clock-network transitions, a row that starts with `tool:` since 1.0:
+  the sign-off's electrical check names no clock-network pin, so `make
+  check-clock-slew` stands in.
+- Idle standard-cell power is 14.3%, inside the 15% limit but over the 13%
+  closure aim, as in 2.0. The aim has no row in `signoff/pending`.
+
+Weaknesses left listed (run record of 2.1, What is open):
+
+- The changed nets' transition margin is thin: `net19787` read 0.624 and
+  0.665 ns in two routes of the same change, against 0.75 ns.
+- R16's flag can stay set if the stream leaves STOPPED and comes back with
+  no input sample between, and the stream can then start without 17 new
+  stamps; R19 counts a dropped frame as complete although its channel-15
+  word in the SRAM is old; R17 clears two registers asynchronously from a
+  configuration bit. No run aims at the first; the others are documented.
+- R16 reuses the repair buffer `rebuffer13554` as a repeater, which the
+  spare check does not see.
+- The weaknesses of 2.0 stand as listed in `doc/history.rst`; of them, the
+  routed repair's slew margin and the clk_ain Liberty arcs against 1.3 are
+  now traced (run record of 2.1 and the integration notes).
 
 ## Building and testing
 
