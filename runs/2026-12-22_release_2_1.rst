@@ -335,22 +335,67 @@ sign-off's worst setup and hold exactly.
      - ``u_coef/window_read_data[11]``
      - 1.173 / 1.345
 
-On release 2.1 (release build of b2f7952, ``make fix-eco-paths`` and the
-sign-off's reports), the worst setup path at ss is R19's new path, +0.402
-ns from ``u_history/gen_sram[0].u_queue/read_pointer[0]`` through
-``net17427``, the control island's buf_8 and R19's mux to
-``u_history/complete_frame[8]``. 2.0's worst path
-(``edge_every_cycle`` to ``correction[1]``, +0.658 ns) is untouched. The
-worst hold at ff is R17's removal check, +0.106 ns from
-``CTRL.ref_align`` (``u_config/u_registers/u_ctrl/value[3]``) through the
-new clear to the ``RESET_B`` of ``u_control/u_phase/remaining[30]``; 2.0's
-worst, the scan hop into ``carry_held[15]`` (+0.127 ns), is unchanged. The
-clock tree is 2.0's, so the clock arrivals of the paths above are those of
-2.0 (port skew 0.249 ns, global skew 3.663 ns at ss in both). The ranked
-lists of five paths of 2.1 were not run with ``make worst-paths``; the
-release build's sign-off reports ``timing/func/*/setup.rpt`` and
-``hold.rpt`` hold them.
+On release 2.1 (``make worst-paths`` on the release build of b2f7952),
+R19's new path is the worst setup path at ss and R17's new clear takes the
+five worst hold checks at ff, as removal checks on ``remaining``. 2.0's
+worst setup path (``edge_every_cycle`` to ``correction[1]``, +0.658 ns) is
+untouched. The clock tree is 2.0's, so 2.0's arrivals hold.
 
+.. list-table:: Release 2.1, setup at ss_100C_1v60 (clock arrival at launch / capture, ns)
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Start
+     - End
+     - Arrivals
+   * - +0.402
+     - ``u_history/gen_sram[0].u_queue/read_pointer[0]``
+     - ``u_history/complete_frame[8]`` (R19)
+     - 4.607 / 3.826
+   * - +0.469
+     - ``u_clocks/u_core_sreset/stages[1]``
+     - ``u_config/u_registers/u_ns_per_cycle/value[23]`` (clk_cfg; ``_1272_`` routed again for R15)
+     - 4.421 / 3.112
+   * - +0.545
+     - ``u_history/gen_sram[0].u_queue/read_pointer[0]``
+     - ``u_history/complete_frame[7]`` (R19)
+     - 4.607 / 3.826
+   * - +0.563
+     - ``u_clocks/u_core_sreset/stages[1]``
+     - ``u_config/u_registers/u_ns_per_cycle/value[10]`` (clk_cfg)
+     - 4.421 / 3.101
+   * - +0.644
+     - ``u_clocks/u_core_sreset/stages[1]``
+     - ``u_config/u_registers/u_loop_slew/value[22]`` (clk_cfg)
+     - 4.421 / 3.118
+
+.. list-table:: Release 2.1, hold at ff_n40C_1v95 (removal checks of R17's clear, from clk_cfg)
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Start
+     - End
+     - Arrivals
+   * - +0.106
+     - ``u_config/u_registers/u_ctrl/value[3]`` (``CTRL.ref_align``)
+     - ``u_control/u_phase/remaining[30]`` RESET_B
+     - 1.119 / 1.332
+   * - +0.107
+     - the same
+     - ``remaining[29]`` RESET_B
+     - 1.119 / 1.332
+   * - +0.107
+     - the same
+     - ``remaining[31]`` RESET_B
+     - 1.119 / 1.332
+   * - +0.109
+     - the same
+     - ``remaining[27]`` RESET_B
+     - 1.119 / 1.331
+   * - +0.109
+     - the same
+     - ``remaining[26]`` RESET_B
+     - 1.119 / 1.331
 
 Release build
 -------------
