@@ -214,6 +214,7 @@ module asrc
 
   asrc_history_store u_history (
     .gclk_array(gclk_array),
+    .gclk_input(gclk_input),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .hist_push(hist_push),
@@ -233,6 +234,7 @@ module asrc
     .clk_core(clk_core),
     .gclk_control(gclk_control),
     .gclk_reference(gclk_reference),
+    .gclk_input(gclk_input),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .test_mode(test_mode),

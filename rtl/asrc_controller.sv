@@ -11,6 +11,7 @@ module asrc_controller
   input  logic                  clk_core,
   input  logic                  gclk_control,
   input  logic                  gclk_reference,
+  input  logic                  gclk_input,
   input  logic                  core_reset_n,
   input  logic                  core_sreset_n,
   input  logic                  test_mode,
@@ -60,15 +61,15 @@ module asrc_controller
   logic [31:0]       phase_held;
   logic [31:0]       step_held;
   logic              every_edge;
-  logic [31:0]       frame_core_time;
-  logic [31:0]       reference_core_time;
+  logic [43:0]       frame_core_time;
+  logic [43:0]       reference_core_time;
   logic              tick;
   logic              frame_check;
   logic [31:0]       correction;
   logic              ref_event;
   logic [31:0]       ref_timecode_captured;
   logic [63:0]       ref_ptp_captured;
-  logic [31:0]       ref_core_time_captured;
+  logic [43:0]       ref_core_time_captured;
   logic              ref_seen;
   logic              input_arrival;
 
@@ -79,10 +80,10 @@ module asrc_controller
   logic              multiply_load;
   logic              multiply_hold;
   logic              multiply_step;
-  logic [31:0]       multiplicand;
+  logic [43:0]       multiplicand;
   logic [43:0]       multiplier;
-  logic [51:0]       product;
-  logic [39:0]       product_slice;
+  logic [63:0]       product;
+  logic [51:0]       product_slice;
   logic [27:0]       dt_out;
 
   logic [31:0]       stamp_difference;
@@ -219,26 +220,29 @@ module asrc_controller
   assign multiply_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_DIVIDE) || (step == (divide_valid ? STEP_DT_OUT_LATE : STEP_DT_OUT)));
   assign multiply_hold = divide_valid && (step >= STEP_DT_OUT) && (step < STEP_DT_OUT_LATE);
   assign multiply_step = running && !multiply_load && !multiply_hold && (step < step_dt_in);
-  assign product_slice = product[51:12];
-  assign dt_out = (product_slice[39:28] != 12'd0) ? 28'hFFF_FFFF : product_slice[27:0];
+  assign product_slice = product[63:12];
+  assign dt_out = (product_slice[51:28] != 24'd0) ? 28'hFFF_FFFF : product_slice[27:0];
   assign dt_in_increment = start_next ? start_increment : incr;
 
+  // The time since the reference takes the 44-bit operand, so that its 16
+  // steps over NS_PER_CYCLE fit in the schedule. The product of the other
+  // steps is unchanged in product[51:0].
   always_comb begin
     case (step)
       STEP_CAPTURE: begin
-        multiplicand = config_fields.ns_per_cycle;
-        multiplier = {12'd0, frame_core_time - ref_core_time_captured};
+        multiplicand = frame_core_time - ref_core_time_captured;
+        multiplier = {12'd0, config_fields.ns_per_cycle};
       end
       STEP_TIME_SUM: begin
-        multiplicand = config_fields.frame_step;
+        multiplicand = {12'd0, config_fields.frame_step};
         multiplier = {24'd0, input_period};
       end
       STEP_DIVIDE: begin
-        multiplicand = config_fields.frame_step;
+        multiplicand = {12'd0, config_fields.frame_step};
         multiplier = {28'd0, stamp_age};
       end
       default: begin
-        multiplicand = {4'd0, dt_out};
+        multiplicand = {16'd0, dt_out};
         multiplier = {1'b0, dt_in_increment};
       end
     endcase
@@ -268,7 +272,7 @@ module asrc_controller
   // stamp and reference taken at the start of the sequence, the age saturating
   // t_n, the core time of the frame_start cycle, comes from the timer and is
   // zero in every other cycle.
-  assign stamp_difference = frame_core_time - stamp_time;
+  assign stamp_difference = frame_core_time[31:0] - stamp_time;
 
   always_ff @(posedge gclk_presentation) begin
     if (running && step == STEP_CAPTURE) begin
@@ -284,7 +288,7 @@ module asrc_controller
       time_high <= ref_ptp_captured[63:32];
     end else if (running && step == STEP_TIME_SUM) begin
       time_low <= {1'b0, time_low[32:0]} + {2'b00, product_slice[31:0]};
-      time_high <= time_high + {24'd0, product_slice[39:32]};
+      time_high <= time_high + {12'd0, product_slice[51:32]};
     end else if (running && step == STEP_TIME_CARRY) begin
       time_high <= time_high + {30'd0, time_low[33:32]};
     end
@@ -322,7 +326,7 @@ module asrc_controller
     .read_position(read_position),
     .filter_enable(filter_enable),
     .divide_start(running && step == STEP_DIVIDE && divide_valid),
-    .divisor_product(product),
+    .divisor_product(product[51:0]),
     .start_load(start_load),
     .start_increment(start_increment),
     .incr(incr),
@@ -335,6 +339,7 @@ module asrc_controller
 
   asrc_stream_control u_stream (
     .gclk_control(gclk_control),
+    .gclk_input(gclk_input),
     .core_reset_n(core_reset_n),
     .core_sreset_n(core_sreset_n),
     .enable(config_fields.enable),
@@ -393,7 +398,7 @@ module asrc_controller
   assign status.frame_count = frame_count;
   assign status.ref_timecode = ref_timecode_captured;
   assign status.ref_ptp = ref_ptp_captured;
-  assign status.ref_core_time = ref_core_time_captured;
+  assign status.ref_core_time = ref_core_time_captured[31:0];
 
   // every source is a register
   assign clock_enable = tick || frame_check || ref_event || running || loop_busy || input_arrival || !core_sreset_n;

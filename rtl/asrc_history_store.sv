@@ -8,6 +8,7 @@ module asrc_history_store
   import asrc_pkg::*;
 (
   input  logic                                   gclk_array,
+  input  logic                                   gclk_input,
   input  logic                                   core_reset_n,
   input  logic                                   core_sreset_n,
 
@@ -32,6 +33,10 @@ module asrc_history_store
   logic [HIST_SRAMS-1:0] waiting;
   logic [HIST_SRAMS-1:0] overflow;
   logic [HIST_SRAMS-1:0] last_written;
+  logic                  last_push;
+  logic                  last_dropped;
+  logic                  last_owed;
+  logic                  frame_written;
 
   for (genvar sram = 0; sram < HIST_SRAMS; sram++) begin : gen_sram
     logic write;
@@ -69,6 +74,24 @@ module asrc_history_store
     );
   end
 
+  // dropped channel-15 sample
+  // A channel-15 sample that a full queue drops still ends its frame, which
+  // counts in the push cycle. A frame that a queued last sample ends in that
+  // cycle comes first, and the dropped one is then owed to the next push to
+  // SRAM 7. The owed bit changes only in those push cycles, when both the
+  // input and the array clock are open.
+  assign last_push = hist_push && hist_push_sram == 3'(HIST_SRAMS - 1);
+  assign last_dropped = overflow[HIST_SRAMS - 1] && hist_push_last;
+  assign frame_written = (|last_written) || (last_push && last_owed) || last_dropped;
+
+  always_ff @(posedge gclk_input or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      last_owed <= 1'b0;
+    end else if (last_push) begin
+      last_owed <= (|last_written) && (last_owed || last_dropped);
+    end
+  end
+
   // status read by the controller and the configuration unit
   // The MAC array holds the array gate open while the core reset is
   // asserted, so these synchronous resets take effect with no queue traffic.
@@ -77,7 +100,7 @@ module asrc_history_store
       complete_frame <= '1;
       event_queue_overflow <= 1'b0;
     end else begin
-      if (|last_written) begin
+      if (frame_written) begin
         complete_frame <= complete_frame + 1'b1;
       end
       if (|overflow) begin

@@ -14,7 +14,7 @@ module asrc_phase_loop (
   input  logic        ref_pulse,
   input  logic [31:0] ref_timecode,
   input  logic [63:0] ref_ptp_time,
-  input  logic [31:0] edge_core_time,
+  input  logic [43:0] edge_core_time,
   input  logic [31:0] phase_held,
   input  logic [31:0] step_held,
   input  logic        every_edge,
@@ -31,7 +31,7 @@ module asrc_phase_loop (
   output logic [31:0] correction,
   output logic [31:0] ref_timecode_captured,
   output logic [63:0] ref_ptp_captured,
-  output logic [31:0] ref_core_time_captured,
+  output logic [43:0] ref_core_time_captured,
   output logic        ref_seen
 );
 
@@ -55,6 +55,7 @@ module asrc_phase_loop (
   logic        above_slew;
   logic        below_slew;
   logic [31:0] limited;
+  logic        align_reset_n;
 
   // pulse edge
   assign ref_rise = ref_pulse && !ref_level;
@@ -78,7 +79,7 @@ module asrc_phase_loop (
     if (!core_sreset_n) begin
       ref_timecode_captured <= 32'd0;
       ref_ptp_captured <= 64'd0;
-      ref_core_time_captured <= 32'd0;
+      ref_core_time_captured <= 44'd0;
     end else if (ref_rise) begin
       ref_timecode_captured <= ref_timecode;
       ref_ptp_captured <= ref_ptp_time;
@@ -135,11 +136,16 @@ module asrc_phase_loop (
     .gated_clk(gclk_correction)
   );
 
+  // While CTRL.ref_align is 0 the remaining error and the correction are
+  // held clear, so nothing measured before the bit was cleared reaches the
+  // timer after it is set again. Scan test keeps only the core reset.
+  assign align_reset_n = core_reset_n && (ref_align || test_mode);
+
   // The error was measured before the correction of a tick in this or the
   // previous cycle reached the phase, so that correction is taken off. The
   // sequence started by that tick sets the next correction.
-  always_ff @(posedge gclk_correction or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge gclk_correction or negedge align_reset_n) begin
+    if (!align_reset_n) begin
       remaining <= 32'd0;
       correction <= 32'd0;
     end else if (take_error) begin

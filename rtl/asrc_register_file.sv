@@ -214,10 +214,11 @@ module asrc_register_file
 
   // STICKY
   // The copies follow the toggles, also in reset. Bits are set only when the
-  // core was out of reset at the previous edge as well, because the units
-  // clear their toggles at the edge where the core reset ends.
+  // core is out of reset now and was at the previous edge, because the units
+  // clear their toggles at the first clk_core edge with core_sreset_n low,
+  // which need not be a clk_cfg edge.
   assign event_change = events ^ event_copy;
-  assign event_set = core_running ? event_change : '0;
+  assign event_set = (core_running && core_sreset_n) ? event_change : '0;
   assign sticky_write = register_write && offset == STICKY && access_strobe[0];
   assign sticky_clear = sticky_write ? access_data[EVENTS-1:0] : '0;
 
