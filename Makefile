@@ -132,127 +132,22 @@ final-run:
 	$(MAKE) --no-print-directory stage-copy STAGE=final ODB=6_final.odb
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds $(DESIGN)
 
-# Release 2.1: a metal-only change of release 2.0's routed layout
-# eco/fix_eco.mk makes the fixed RTL, its synthesis and the connected DEF, in
-# which the spare cells are wired in and the changed nets are unrouted. The
-# changed nets are routed here on met1 to met3 in a scratch copy that holds
-# every other wire and the fill near them. Each keeps its wiring above met3,
-# joined at its via3s, and the wiring goes back into the connected DEF.
-FIX_ECO := $(STAGES)/fix_eco
-include eco/fix_eco.mk
-FIX_RESULTS := $(STAGES)/flow/results/sky130hd/$(DESIGN)/fix_eco
-FIX_WORK := $(FIX_ECO)/work
-FIX_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF)
-FIX_HOOKS := flow/fix_scratch.py flow/fix_wiring.py flow/fix_route.tcl flow/fix_splice.py flow/fix_database.tcl flow/gds_tech.py \
-  flow/gds_pins.py tools/tools.mk
-.PHONY: fix-eco fix-eco-run
-fix-eco: fix-connect
-	@$(IF_CHANGED) $(FIX_ECO)/layout.sha256 $(FIX_ECO)/connect/$(DESIGN).def $(FIX_ECO)/connect/changed_nets.txt \
-	  $(FIX_HOOKS) -- $(MAKE) --no-print-directory fix-eco-run
-
-fix-eco-run:
-	rm -rf $(FIX_WORK) $(FIX_RESULTS) $(FIX_ECO)/$(DESIGN).odb $(FIX_ECO)/$(DESIGN).def $(FIX_ECO)/$(DESIGN).gds
-	mkdir -p $(FIX_WORK) $(FIX_RESULTS) $(STAGES)/flow/logs/sky130hd/$(DESIGN)/fix_eco
-	python3 flow/fix_scratch.py --start $(FINAL)/$(DESIGN).def --def $(FIX_ECO)/connect/$(DESIGN).def \
-	  --nets $(FIX_ECO)/connect/changed_nets.txt --lef $(FIX_LEFS) --scratch $(FIX_WORK)/scratch.def \
-	  --plan $(FIX_WORK)/plan.json > $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
-	ECO_LEFS="$(FIX_LEFS)" ECO_SCRATCH_DEF=$(FIX_WORK)/scratch.def ECO_THREADS=$(THREADS) \
-	  ECO_GUIDES=$(FIX_WORK)/guides.txt ECO_DRC_REPORT=$(FIX_WORK)/drc.rpt ECO_ANTENNA_REPORT=$(FIX_WORK)/antenna.rpt \
-	  ECO_ROUTED_DEF=$(FIX_WORK)/routed.def \
-	  $(LAYOUT_EXE) -exit flow/fix_route.tcl > $(FIX_ECO)/route.log 2>&1 || { tail -20 $(FIX_ECO)/route.log; exit 1; }
-	python3 flow/fix_splice.py --connected $(FIX_ECO)/connect/$(DESIGN).def --routed $(FIX_WORK)/routed.def \
-	  --nets $(FIX_ECO)/connect/changed_nets.txt --plan $(FIX_WORK)/plan.json --drc $(FIX_WORK)/drc.rpt \
-	  --antenna $(FIX_WORK)/antenna.rpt \
-	  --lef $(TECH_LEF) --out $(FIX_WORK)/edited.def >> $(FIX_ECO)/eco.log || { cat $(FIX_ECO)/eco.log; exit 1; }
-	cat $(FIX_ECO)/eco.log
-	ECO_LEFS="$(FIX_LEFS)" ECO_EDITED_DEF=$(FIX_WORK)/edited.def \
-	  ECO_ODB=$(FIX_RESULTS)/6_final.odb ECO_DEF=$(FIX_RESULTS)/6_final.def \
-	  $(LAYOUT_EXE) -exit flow/fix_database.tcl > $(FIX_ECO)/database.log 2>&1 || { tail -20 $(FIX_ECO)/database.log; exit 1; }
-	$(PYTHON_EXE) flow/gds_tech.py $(PLATFORM_DIR)/sky130hd.lyt $(abspath $(FIX_ECO))/sky130hd_fill.lyt
-	$(FLOW) FLOW_VARIANT=fix_eco KLAYOUT_TECH_FILE=$(abspath $(FIX_ECO))/sky130hd_fill.lyt do-gds
-	cp $(FIX_RESULTS)/6_final.odb $(FIX_ECO)/$(DESIGN).odb
-	cp $(FIX_RESULTS)/6_final.def $(FIX_ECO)/$(DESIGN).def
-	$(PYTHON_EXE) flow/gds_pins.py $(FIX_RESULTS)/6_final.gds $(FIX_ECO)/$(DESIGN).gds $(DESIGN)
-	rm -f $(FIX_WORK)/scratch.def $(FIX_WORK)/edited.def
-
-# The change's GDS against release 2.0's, layer by layer: every layer below
-# mcon, and via3, met4, via4 and met5, must be equal. The fault target moves
-# one cell in a copy, and the check must fail there.
-.PHONY: check-base-layers check-base-layers-fault
-check-base-layers:
-	@mkdir -p $(CHECKS)/base_layers
-	$(PYTHON_EXE) scripts/check_base_layers.py --start $(FINAL)/$(DESIGN).gds --final $(FIX_ECO)/$(DESIGN).gds \
-	  --top $(DESIGN) --report $(CHECKS)/base_layers/report.txt > $(CHECKS)/base_layers/check.log 2>&1 \
-	  || { tail -20 $(CHECKS)/base_layers/check.log; exit 1; }
-	tail -2 $(CHECKS)/base_layers/check.log
-
-check-base-layers-fault:
-	@mkdir -p $(CHECKS)/base_layers_fault
-	$(PYTHON_EXE) scripts/check_base_layers.py --start $(FINAL)/$(DESIGN).gds --final $(FIX_ECO)/$(DESIGN).gds \
-	  --top $(DESIGN) --report /dev/null --write-fault $(CHECKS)/base_layers_fault/$(DESIGN).gds
-	if $(PYTHON_EXE) scripts/check_base_layers.py --start $(FINAL)/$(DESIGN).gds \
-	  --final $(CHECKS)/base_layers_fault/$(DESIGN).gds --top $(DESIGN) --report $(CHECKS)/base_layers_fault/report.txt \
-	  > $(CHECKS)/base_layers_fault/check.log 2>&1; then \
-	  echo "FAIL: the base-layer check passed a copy with one cell moved"; exit 1; fi
-	grep -q "^FAIL: poly: 1 of" $(CHECKS)/base_layers_fault/report.txt \
-	  || { echo "FAIL: the base-layer check failed, but not on the moved cell"; tail $(CHECKS)/base_layers_fault/check.log; exit 1; }
-	rm -f $(CHECKS)/base_layers_fault/$(DESIGN).gds
-	@echo "base-layer check failed as it must on the copy with one cell moved"
-
-# Worst path and slowest transition through each changed net, setup at the
-# slow corner and hold at the fast one, on the sign-off's database,
-# parasitics and effective constraints
-FIX_PATH_CORNERS := ss_100C_1v60:max ff_n40C_1v95:min
-KIT_SRAM_LIB := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-.PHONY: fix-eco-paths
-fix-eco-paths:
-	@mkdir -p $(CHECKS)/fix_eco_paths
-	@test -f $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || { echo "FAIL: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
-	for entry in $(FIX_PATH_CORNERS); do corner=$${entry%%:*}; delay=$${entry##*:}; \
-	  LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" \
-	  STAGE_ODB=$(LAYOUT)/$(DESIGN).odb SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-	  SDC=$(SIGNOFF_OUT)/timing/func/$$corner/effective.sdc NETS=$(FIX_ECO)/connect/changed_nets.txt PATH_DELAY=$$delay \
-	  $(LAYOUT_EXE) -exit scripts/changed_paths.tcl > $(CHECKS)/fix_eco_paths/$$corner.log 2>&1 \
-	  || { tail -5 $(CHECKS)/fix_eco_paths/$$corner.log; exit 1; }; \
-	  grep "^changed net\|^worst" $(CHECKS)/fix_eco_paths/$$corner.log | sed "s/^/$$corner: /"; done
-
-# The change must refuse a start whose routed DEF is not release 2.0's: a
-# copy with one coordinate changed must stop it.
-.PHONY: fix-start-fault
-fix-start-fault:
-	@mkdir -p $(BUILD)/fix_start_fault
-	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 5 )/' $(FINAL)/$(DESIGN).def > $(BUILD)/fix_start_fault/$(DESIGN).def
-	! python3 flow/fix_connect.py --def $(BUILD)/fix_start_fault/$(DESIGN).def --sha256 $(FIX_START_SHA) \
-	  --change eco/fix_change.tsv --plan flow/spare_plan.tsv --lef $(CELL_LEF) $(SRAM_GRADE_LEF) \
-	  --out $(BUILD)/fix_start_fault/connected.def > $(BUILD)/fix_start_fault/connect.log 2>&1 \
-	  || { cat $(BUILD)/fix_start_fault/connect.log; exit 1; }
-	cat $(BUILD)/fix_start_fault/connect.log
-	grep -q "SHA-256" $(BUILD)/fix_start_fault/connect.log
-	rm -rf $(BUILD)/fix_start_fault
-	@echo "the change refused a start DEF that is not release 2.0's, as it must"
-
 # The layout, configuration and RTL that the sign-off, the checks and the
-# hand-off views read: release 2.1, the change on 2.0's layout
-LAYOUT := $(FIX_ECO)
-SIGNOFF_CONFIG := $(DESIGN)_fix_eco
+# hand-off views read
+LAYOUT := $(FINAL)
+SIGNOFF_CONFIG := $(DESIGN)
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_CONFIG)
-CHECK_RTL := $(FIX_RTL)
-CHECK_RTL_FILES = $(FIX_RTL_FILES)
-CHECK_SYNTH := fix-synth
+CHECK_RTL := rtl
+CHECK_RTL_FILES := $(RTL_FILES)
+CHECK_SYNTH := synth
 
-# Pictures of the signed-off layout: the block by unit, the root clock nets,
-# and the spare islands that the change of 2.1 wires in, before and after
-FIX_SITES := --site fix_config_island 1465.2 931.3 --site fix_input_island 1374.3 1195.1 \
-  --site fix_control_buffers 1452.0 1064.9 --radius 22
+# Pictures of the signed-off layout: the block by unit and the root clock nets
 .PHONY: pictures
 pictures:
 	$(PYTHON_EXE) scripts/layout_pictures.py units $(LAYOUT)/$(DESIGN).def $(TECH_LEF) $(CELL_LEF) $(SRAM_GRADE_LEF) \
 	  runs/asrc_units.png
 	$(PYTHON_EXE) scripts/layout_pictures.py clock $(LAYOUT)/$(DESIGN).def $(LAYOUT)/$(DESIGN).gds $(TECH_LEF) \
 	  runs/asrc_clock.png
-	$(PYTHON_EXE) scripts/layout_pictures.py sites $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
-	  $(FIX_ECO)/$(DESIGN).def $(FIX_ECO)/$(DESIGN).gds $(TECH_LEF) runs $(FIX_SITES) \
-	  --before-title "before (release 2.0)" --after-title "after (release 2.1)"
 
 # Root clock nets of a routed layout: met3 and met4 only, at double width
 # (from the DEF), and at double spacing to every other shape on the layer
@@ -287,7 +182,7 @@ clock-route-fault:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS ?=
-signoff: fix-eco fix-synth
+signoff: final
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory clock-route-report || status=1; \
@@ -401,8 +296,8 @@ clean-flow:
 CHECKS := $(BUILD)/checks
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv
-SYNTH_NETLIST := $(FIX_ECO)/synth/$(DESIGN).v
-LAYOUT_STAGE = $(firstword $(foreach stage,fix_eco final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
+SYNTH_NETLIST := $(STAGES)/synth/$(DESIGN).v
+LAYOUT_STAGE = $(firstword $(foreach stage,final route global_route cts place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).odb),$(stage))))
 LAYOUT_NETLIST := $(CHECKS)/layout/$(DESIGN).v
 LAYOUT_DEF := $(CHECKS)/layout/$(DESIGN).def
 # Parasitics of a routed layout at the typical corner, for power
@@ -412,15 +307,15 @@ TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
   check-port-trace check-reset-bench check-slave-reads check-spares check-spares-fault check-fix-bench \
-  check-fix-bench-deferred fix-bench-release-2-0 check-base-layers check-base-layers-fault fix-start-fault
+  fix-bench-release-2-1
 
 # Spare-cell islands of the latest layout stage against the spare plan. The
 # fault target drops one spare input from its tie net in a copy of the DEF,
 # and the check must fail there on exactly that pin.
-SPARE_STAGE = $(firstword $(foreach stage,fix_eco final route global_route cts place global_place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).def),$(stage))))
+SPARE_STAGE = $(firstword $(foreach stage,final route global_route cts place global_place,$(if $(wildcard $(STAGES)/$(stage)/$(DESIGN).def),$(stage))))
 SPARE_DEF ?= $(STAGES)/$(SPARE_STAGE)/$(DESIGN).def
 # SPARE_USED names a list of the spares that a change has taken.
-SPARE_USED ?= $(if $(filter fix_eco,$(SPARE_STAGE)),eco/fixed_spares.txt)
+SPARE_USED ?=
 SPARE_CHECK = python3 scripts/check_spares.py --plan flow/spare_plan.tsv --config flow/config.mk \
   --lef $(CELL_LEF) $(SRAM_GRADE_LEF) $(if $(SPARE_USED),--used $(SPARE_USED))
 .PHONY: check-spares check-spares-fault
@@ -508,7 +403,7 @@ layout-netlist-run:
 	STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb STAGE_NETLIST=$(LAYOUT_NETLIST) STAGE_DEF=$(LAYOUT_DEF) \
 	  $(LAYOUT_EXE) -exit scripts/write_netlist.tcl > $(CHECKS)/layout/write_netlist.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/write_netlist.log; exit 1; }
-	$(if $(filter fix_eco final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
+	$(if $(filter final route,$(LAYOUT_STAGE)),STAGE_ODB=$(STAGES)/$(LAYOUT_STAGE)/$(DESIGN).odb \
 	  RC_RULES=$(RC_RULES).nom.calibre SPEF=$(LAYOUT_SPEF) \
 	  $(LAYOUT_EXE) -exit scripts/extract_parasitics.tcl > $(CHECKS)/layout/extract.log 2>&1 \
 	  || { tail -20 $(CHECKS)/layout/extract.log; exit 1; })
@@ -530,7 +425,7 @@ check-gating: $(CHECK_SYNTH) $(if $(LAYOUT_STAGE),layout-netlist)
 # Power runs on the latest layout netlist, or on the synthesized one while
 # there is no layout.
 POWER_NETLIST = $(if $(LAYOUT_STAGE),$(LAYOUT_NETLIST),$(SYNTH_NETLIST))
-POWER_SPEF = $(if $(filter fix_eco final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
+POWER_SPEF = $(if $(filter final route,$(LAYOUT_STAGE)),$(LAYOUT_SPEF))
 
 check-power: $(CHECK_SYNTH) $(if $(LAYOUT_STAGE),layout-netlist)
 	DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
@@ -560,7 +455,6 @@ ci-equiv: ci-flow
 # The equivalence step takes the flow of the step before it as it stands.
 ci:
 	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
-	@$(CI_STEP) fixed-rtl $(MAKE) --no-print-directory fix-rtl
 	@$(CI_STEP) function signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI)/function
 	@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
@@ -654,8 +548,8 @@ handoff-check:
 # names the earlier views folder; DOC=doc/integration.rst HANDOFF_RUN_NAME=...
 # also rewrites the document's table of arcs that moved.
 RELEASE_VIEWS ?=
-RELEASE_NAME ?= release 2.0
-HANDOFF_NAME ?= release 2.1
+RELEASE_NAME ?= release 2.1
+HANDOFF_NAME ?= release 2.2
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(RELEASE_VIEWS),,$(error RELEASE_VIEWS must name the hand-off views folder of $(RELEASE_NAME)))

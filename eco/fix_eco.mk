@@ -1,4 +1,6 @@
 # Metal-only change of release 2.0 with its spare cells
+# It runs at commit a55db06, whose Makefile includes it; release 2.2 is a
+# base-layer build from rtl/ and needs none of it.
 # The fixes that the change makes stand in eco/fixes.patch and those that
 # wait for a base-layer build in eco/deferred.patch, both on a copy of rtl/,
 # which stays release 2.0's. The change itself is eco/fix_change.tsv on the

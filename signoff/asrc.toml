@@ -1,7 +1,7 @@
 include = ["signoff/asrc.limits.toml", "signoff/asrc_common.toml"]
 design = "design.json"
 
-# Release 2.0 is built in one pass from rtl/ to the routed layout of make final.
+# Release 2.2 is built in one pass from rtl/ to the routed layout of make final.
 [files]
 synth = "build/asrc/synth/asrc.v"
 def = "build/asrc/final/asrc.def"
@@ -36,6 +36,20 @@ plusargs = [
   "+test=cfg_axi +limit_ns=1000000",
 ]
 
+# Failing cases of the faults that releases 2.1 and 2.2 fix, those that need
+# no deposit into the design (make check-fix-bench runs the rest)
+[[extra_bench]]
+top = "asrc_fix_tb"
+files = ["tests/asrc_fix_tb.sv"]
+defines = ["FIX_BENCH_NO_DEPOSIT"]
+plusargs = [
+  "+test=r15_sticky_reset_phase0 +limit_ns=500000",
+  "+test=r15_sticky_reset_phase1 +limit_ns=500000",
+  "+test=r17_reenable_play +limit_ns=2500000",
+  "+test=r17_reenable_stopped +limit_ns=3000000",
+  "+test=r19_overflow_last +limit_ns=1200000",
+]
+
 # Closure margins of port skew and clock pins
 [[goal]]
 figure = "port_skew_ns"
@@ -45,8 +59,9 @@ max = 0.45
 figure = "clock_slew_ps"
 max = 140
 
-# Faults in the reset logic of release 1.3: each must fail the project's own
-# check that stands behind that part of the RTL
+# Faults in the reset logic of release 1.3, and faults that take one fix of
+# releases 2.1 and 2.2 out of rtl/: each must fail the project's own check
+# that stands behind that part of the RTL
 [[fault]]
 name = "ready_reset_cfg_only"
 patch = "tests/faults/ready_reset_cfg_only.patch"
@@ -66,3 +81,27 @@ build = "make synth"
 command = "make check-slave-reads-synth"
 says = "cleared asynchronously"
 needs = ["build/grade/sky130_fd_sc_hd__ss_100C_1v60_long_life.lib"]
+
+[[fault]]
+name = "fix_r15"
+patch = "tests/faults/fix_r15.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r15_sticky_reset_phase0 r15_sticky_reset_phase1'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_r16"
+patch = "tests/faults/fix_r16.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r16_long_stop r16_restart_short r16_idle_wake'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_r17"
+patch = "tests/faults/fix_r17.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r17_reenable_play r17_reenable_stopped'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_r19"
+patch = "tests/faults/fix_r19.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r19_overflow_last'"
+says = "BENCH FAIL"
