@@ -2623,10 +2623,11 @@ counts from the rising edge of ``clk_cfg_out`` at the block's pin:
   master's hold time, plus its clock insertion delay, less its wire delay,
   must not exceed 0 ns.
 * ``clk_cfg_out`` stops low while ``rst_core_n`` and ``rst_cfg_n`` are both
-  asserted (as the block sees them, two ``clk_core`` edges late). A reset of
-  one domain alone never stops it. The master gets no clock edge during the
-  joint reset, so it must reset asynchronously or stay in reset until
-  ``clk_cfg_out`` runs again.
+  asserted (as the block sees them, two ``clk_core`` edges late). Its last
+  rising edge comes at most three ``clk_core`` edges after the later of the
+  two falls. A reset of one domain alone never stops it. The master gets no
+  clock edge during the joint reset, so it must reset asynchronously or stay
+  in reset until ``clk_cfg_out`` runs again.
 
 Resets
 ------

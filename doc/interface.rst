@@ -250,8 +250,9 @@ Output frames
 Each output frame is 16 beats, channels 0 to 15, with ``out_last`` on channel
 15 and the same ``out_time`` on all 16. A beat is transferred at a rising edge
 of clk_core with ``out_valid`` and ``out_ready`` both high. While ``out_valid``
-is high and ``out_ready`` low, all ``out_*`` outputs are stable. ``out_valid``
-never waits for ``out_ready``.
+is high and ``out_ready`` low, ``out_chan``, ``out_data``, ``out_last`` and
+``out_time`` are stable, and ``out_wck_strobe`` keeps its schedule.
+``out_valid`` never waits for ``out_ready``.
 
 ``out_wck_strobe`` is high for one cycle at cycle 0 of every frame. With
 ``out_ready`` held high, channel ``c`` of the frame is on the port in cycle
@@ -348,7 +349,8 @@ the core domain.
      - IDLE_FRAMES
      - RW
      - 0x00000400
-     - bits 15:0, frame ticks without input before idle
+     - bits 15:0, frame ticks without input before idle, more than the
+       output rate divided by the input rate, rounded up
    * - 0x01C
      - LOOP_GAIN
      - RW
@@ -441,7 +443,9 @@ the core domain.
      - INPUT_PERIOD
      - RO
      - 0x00000000
-     - bits 19:0, clk_core cycles per 16 input frames (``T16``)
+     - bits 19:0, clk_core cycles per 16 input frames (``T16``). Keeps the
+       last ``T16`` when the measurement is dropped, until a new one is
+       taken. Only the core reset clears it.
    * - 0x068
      - WRITE_FRAME
      - RO
@@ -451,8 +455,10 @@ the core domain.
 The state field reads 0 STOPPED, 1 LOCKING, 2 FILL, 3 PLAY and 4 IDLE.
 Writing 1 to a STICKY bit clears it. FRAME_POS, INCR, LOOP_ERROR,
 FRAME_COUNT and the state, locked and muted bits of STATUS are stable from
-cycle 110 of a frame to its next tick. The REF registers and
-``STATUS.ref_seen`` change only after a pulse edge.
+cycle 110 of a frame to its next tick. Before cycle 110 the muted bit may
+already show the new frame, which sets it in the cycle after its tick, while
+the state and locked bits still show the previous frame's update. The REF
+registers and ``STATUS.ref_seen`` change only after a pulse edge.
 
 Coefficient window
 ------------------
@@ -487,7 +493,8 @@ edge of its own clock after its reset port rises. A reset must be held for at
 least 8 clk_ain cycles with all clocks running. At power-up all three are
 asserted together. A reset of one domain alone never stops or speeds up
 ``clk_cfg_out``. It stays low only while ``rst_core_n`` and ``rst_cfg_n`` are
-both asserted, as seen two clk_core edges late.
+both asserted, as seen two clk_core edges late. Its last rising edge comes at
+most three clk_core edges after the later of the two falls.
 
 No port accepts a transfer while the logic behind it is in reset. The logic
 behind the west port is the clk_ain capture and the input FIFO, which both
@@ -615,12 +622,13 @@ can be in the third step.
        and then takes the reset value with the other registers.
    * - Window access handshaken, response not yet given
      - Answered SLVERR at the first ``clk_cfg_out`` edge after the core
-       leaves reset when the fall comes 0 to 3 clk_core cycles after the
-       handshake. A fall in the fourth cycle, the last before the normal
-       response, finds the access acknowledged by the coefficient store,
-       and it answers OKAY at its normal time, a read with the word. A
-       window write always reaches its SRAM before the core sees the reset,
-       so the word is the new one. A window read leaves the word unchanged,
+       leaves reset when the fall comes 0 to 2 clk_core cycles after the
+       handshake, or 0 to 3 when the store waits for a sequencer read. A
+       fall in the next cycle, the last before the normal response, finds
+       the access acknowledged by the coefficient store, and it answers
+       OKAY at its normal time, a read with the word. A window write always
+       reaches its SRAM before the core sees the reset, so the word is the
+       new one. A window read leaves the word unchanged,
        and the data of a SLVERR response is undefined.
      - No response. The store completes the access, so a window write
        leaves the new word.
@@ -849,10 +857,12 @@ Where requests meet
    * - The first beat of a frame (cycle 70) while beats of the previous
        frame still wait, on the port or in the buffer
      - The new frame is dropped whole, the held beats stay stable, and
-       ``STICKY.frame_dropped`` is set.
+       ``STICKY.frame_dropped`` is set. A beat on the port that is
+       transferred at the end of cycle 70 does not count.
      - ``test=backpressure``
-   * - A pulse edge in a tick cycle or the cycle after it
-     - The phase error is measured net of that tick's correction.
+   * - A pulse edge in a tick cycle or the cycle before it
+     - The phase of that cycle does not yet hold the tick's correction, so
+       the correction is taken off the measured error.
      - ``test=idle_reference`` (in idle, edges from two cycles before to
        two cycles after the tick that applies a correction)
 
@@ -931,8 +941,9 @@ first input sample in another state. If the state leaves STOPPED and comes
 back to it with no sample in between, which happens only while the input
 has stopped, the flag of the earlier stay is still set and the stream can
 start again without 17 new stamped frames. When the input returns, its
-first stamp shows the gap, ``T16`` is cleared, and the stream goes back to
-STOPPED and starts through the whole sequence. No run covers this case.
+first stamp shows the gap, the ``T16`` measurement is dropped, and the
+stream goes back to STOPPED and starts through the whole sequence. No run
+covers this case.
 
 R19 counts a frame as complete although the word of its dropped
 channel-15 sample in the SRAM is the old one, so channel 15 of that frame

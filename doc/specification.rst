@@ -338,10 +338,12 @@ the next push to SRAM 7.
 The input period is measured as ``T16``, the difference of two stamps 16 input
 frames apart (20 bits, saturating), in back-to-back windows of 16 frames. A
 gap of more than two input frame periods between two stamps (more than 4,096
-cycles while no ``T16`` is known yet) restarts the window and clears the
+cycles while no ``T16`` is known yet) restarts the window and drops the
 measurement, so that a restart never uses a period measured across a gap.
-The stamps are 32 bits wide, so a stop of k x 2^32 cycles to within the gap
-limit is not seen as a gap (*Fulda-ASRC interface*, Where requests meet).
+Every order error restarts the window at the next channel 0 that capture
+takes, and the last ``T16`` stays valid. The stamps are 32 bits wide, so a
+stop of k x 2^32 cycles to within the gap limit is not seen as a gap
+(*Fulda-ASRC interface*, Where requests meet).
 
 History write queues
 --------------------
@@ -358,9 +360,10 @@ Frame timer and output frames
 -----------------------------
 
 The frame timer adds ``FRAME_STEP`` to its 32-bit phase every clk_core cycle.
-A carry out of the phase is a frame tick. For 48 kHz ``FRAME_STEP`` is
-round(2^32 x 48000 / 75e6) = 2748779 (0x0029F16B). Supported output rates are
-44.1 kHz to 192 kHz.
+The phase of a cycle is the value that the phase register holds in it, and a
+frame tick is the first cycle that holds a phase after a carry. For 48 kHz
+``FRAME_STEP`` is round(2^32 x 48000 / 75e6) = 2748779 (0x0029F16B).
+Supported output rates are 44.1 kHz to 192 kHz.
 
 The timer does not actually add on every cycle, because a 32-bit add and
 register toggling at 75 MHz would be most of the idle power. We split time
@@ -577,8 +580,9 @@ Stream states
      - Leaves when
    * - STOPPED
      - muted
-     - 17 input frames have been stamped since entry: set the increment from
-       ``T16``, re-centre, note ``first_frame``, go to LOCKING
+     - 17 input frames have been stamped since entry, one more for each
+       capture error: set the increment from ``T16``, re-centre, note
+       ``first_frame``, go to LOCKING
    * - LOCKING
      - muted
      - ``|e| >= 2`` frames: re-centre and stay; locked: go to FILL
@@ -592,8 +596,28 @@ Stream states
      - muted, no MAC pass
      - an input sample is pending: go to STOPPED
 
+The controller judges each frame in one update between its tick and cycle
+110. The update forms the loop error and runs the filter, sets the state
+from the stamped-frame and idle counts, ``CTRL.enable`` and the window
+check, and sets the next phase correction with ``PHASE_SLEW``. The state
+from before the update decides whether the filter runs, so the filter also
+runs in a frame that leaves LOCKING, FILL or PLAY. ``CTRL.enable`` low at
+the update takes LOCKING, FILL and PLAY to STOPPED without setting
+``window_lost``, even in a frame whose window is invalid. The update reads
+each register field that it uses in cycles of its own within that span, so
+the fields of one register, such as KP and KI of ``LOOP_GAIN`` or enable and
+manual of ``CTRL``, are read in different cycles. The presentation time
+takes ``NS_PER_CYCLE`` and ``LATENCY_NS`` whole in cycle -1. A register
+written, or a sample popped, between the tick and cycle 110 can therefore
+count for that frame or only from the next, and a field that is read in
+more than one cycle can count at one read and not at another.
+
 The count of stamped frames is ``frame_index - first_frame``, read as a
 signed 16-bit value, so it turns negative after 32,768 frames in STOPPED.
+The frame whose channel 0 wakes the block from IDLE is stamped before the
+update that enters STOPPED, so it does not count. A capture error drops a
+frame that has been stamped, and the next frame that capture takes is
+stamped with the same index, so it adds nothing to the count.
 From release 2.1 a flag keeps the start. It is set while the state is
 STOPPED and the count reads 16 or more, holds while the state stays
 STOPPED, and is ORed with the count. It is clocked by the input gate, which
@@ -618,9 +642,14 @@ reset, or a gap between stamps) mutes the next frame and returns the state to
 STOPPED. Other state changes take effect at the next tick.
 
 From any state the block goes to IDLE after ``IDLE_FRAMES`` consecutive frame
-ticks with no sample popped from the FIFO. With ``CTRL.enable`` low the state
-is STOPPED and the loop holds its increment, unless the block is idle: IDLE
-takes priority.
+ticks with no sample popped from the FIFO. ``IDLE_FRAMES`` must be larger
+than the output rate divided by the input rate, rounded up (6 or more at
+192 kHz out and 44.1 kHz in), so that the pause of nearly an input frame
+period between two input frames never reaches it, even with a frame that a
+phase correction shortens. Smaller values, 0 included, can let the block go
+idle between input frames and are not supported. With ``CTRL.enable`` low
+the state is STOPPED and the loop holds its increment, unless the block is
+idle: IDLE takes priority.
 
 Example: input and output at 48 kHz, ``TARGET_DELAY`` of 96. The stream starts
 after reset, 17 input frames later the increment is set near 1.0 and the read
@@ -633,7 +662,10 @@ Phase loop and presentation time
 
 ``ref_pulse`` is sampled on clk_core. At its rising edge the controller
 captures the core time, ``ref_timecode`` and ``ref_ptp_time``, and the phase
-error ``REF_PHASE - phase`` of the frame timer as a signed 32-bit value. With
+error of the frame timer as a signed 32-bit value. A pulse edge in cycle
+``P`` measures ``REF_PHASE`` minus the phase of cycle ``P``, so an edge that
+finds the timer aligned to a ``REF_PHASE`` of 0 falls in a tick, and
+``out_wck_strobe`` comes three cycles after it. With
 ``CTRL.ref_align`` set, the error is removed at the ticks that follow: at each
 tick the frame timer's phase is moved by the remaining error, clamped to
 ``PHASE_SLEW``. In STOPPED, LOCKING and IDLE the whole error is applied at the
@@ -678,7 +710,8 @@ The output buffer holds one frame. When the first result of a new frame is
 ready (cycle 70) and beats of the previous frame are still waiting, the new
 frame is dropped whole: none of its beats is sent, the held beats stay stable,
 the read position, loops and times advance as usual, and the sticky bit
-``frame_dropped`` is set. A frame is never cut or mixed with another.
+``frame_dropped`` is set. A beat on the port that is transferred at the end of
+cycle 70 does not count. A frame is never cut or mixed with another.
 
 Idle and clock gating
 ---------------------
