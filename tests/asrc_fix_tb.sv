@@ -1134,6 +1134,103 @@ module asrc_fix_tb;
     end
   endtask
 
+  // Faults of release 2.1 (items 1, 2, 5, 6 and 7)
+
+  localparam logic [12:0] INPUT_PERIOD_ADDRESS = 13'h064;
+  localparam logic [31:0] CAPTURE_ERROR = 32'h8;
+
+  function automatic string state_name(logic [2:0] state);
+    case (state)
+      STOPPED: return "STOPPED";
+      LOCKING: return "LOCKING";
+      3'd2: return "FILL";
+      PLAY: return "PLAY";
+      IDLE: return "IDLE";
+      default: return $sformatf("state %0d", state);
+    endcase
+  endfunction
+
+  // A quiet time of the input as wait_quiet_input gives it, but not in the
+  // clk_ain half cycle in which channel 15 is on the port and not yet taken.
+  task automatic wait_input_settled();
+    do begin
+      wait_quiet_input();
+    end while (ain_valid);
+  endtask
+
+  // Item 1: an early channel 0 in PLAY
+  // The source's frame in progress ends after channel last, and the next
+  // frame still starts on time with its channel 0.
+  task automatic cut_frame_after(int last);
+    wait (next_channel == 16);
+    wait (next_channel == last + 1);
+    next_channel = 16;
+    note($sformatf("input frame %0d cut after channel %0d", frames_sent, last));
+  endtask
+
+  // A 48 kHz stream plays into 48 kHz frames, and every 40 input frames one
+  // frame stops after channel k, k from 0 to 13. clk_ain runs 135 ppm slow,
+  // so two input periods are 3125.5 clk_core cycles and the stamps of the
+  // frames either side of a cut fall on both sides of two measured periods.
+  task automatic run_early_channel0();
+    logic [2:0] state;
+    logic [31:0] status;
+    logic [31:0] sticky;
+    logic [31:0] written;
+    logic [31:0] period;
+    int offset;
+    int cut_frame;
+    ain_period = 40.6956;
+    power_up();
+    reg_write(TARGET_DELAY_ADDRESS, 32'd64);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    start_source(EDGES_48K, 2);
+    for (int frame = 0; frame < 300; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == PLAY && status[4] == 1'b0) begin
+        break;
+      end
+    end
+    if (state != PLAY || status[4] !== 1'b0) begin
+      fail($sformatf("bench: the stream did not reach PLAY (STATUS 0x%08h)", status));
+      return;
+    end
+    wait_input_settled();
+    reg_read(WRITE_FRAME_ADDRESS, written);
+    offset = frames_completed - int'(written[15:0]);
+    for (int last = 0; last <= 13; last++) begin
+      reg_write(STICKY_ADDRESS, 32'h1F);
+      cut_frame_after(last);
+      cut_frame = frames_sent;
+      offset++;
+      for (int frame = 0; frame < 40; frame++) begin
+        next_frame(150);
+        read_state(state, status);
+        if (state != PLAY || status[4] !== 1'b0) begin
+          reg_read(STICKY_ADDRESS, sticky);
+          reg_read(INPUT_PERIOD_ADDRESS, period);
+          fail($sformatf("input frame %0d cut after channel %0d and frame %0d on time: %0d frames later STATUS reads 0x%08h (%s%s), STICKY 0x%08h, INPUT_PERIOD 0x%05h; expected PLAY with the output playing and the last T16 kept",
+                         cut_frame, last, cut_frame + 1, frame + 1, status, state_name(state), status[4] ? ", muted" : "",
+                         sticky, period[19:0]));
+          return;
+        end
+      end
+      reg_read(STICKY_ADDRESS, sticky);
+      if ((sticky & CAPTURE_ERROR) == 0 || (sticky & WINDOW_LOST) != 0) begin
+        fail($sformatf("input frame %0d cut after channel %0d: STICKY reads 0x%08h, expected capture_error set and window_lost clear",
+                       cut_frame, last, sticky));
+      end
+      wait_input_settled();
+      reg_read(WRITE_FRAME_ADDRESS, written);
+      if (written[15:0] !== 16'(frames_completed - offset)) begin
+        fail($sformatf("input frame %0d cut after channel %0d: WRITE_FRAME bits 15:0 read 0x%04h, expected 0x%04h with the cut frame and the one after it dropped",
+                       cut_frame, last, written[15:0], 16'(frames_completed - offset)));
+      end
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1149,6 +1246,7 @@ module asrc_fix_tb;
       "r17_reenable_stopped": run_reenable_stopped();
       "r18_lost_reference": run_lost_reference();
       "r19_overflow_last": run_overflow_last();
+      "i1_early_channel0": run_early_channel0();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
