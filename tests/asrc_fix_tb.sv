@@ -1231,6 +1231,51 @@ module asrc_fix_tb;
     end
   endtask
 
+  localparam logic [31:0] STEP_44K1 = 32'h0026_8901;
+
+  // Item 2: 33,000 input frames at 192 kHz with CTRL.enable low, then a
+  // start into 44.1 kHz frames. The stream must play about 160 input frames
+  // after the start, as after a short stay; 400 frames are allowed.
+  task automatic run_long_stop_fill();
+    logic [2:0] state;
+    logic [31:0] status;
+    logic [2:0] last_state;
+    int enabled_at;
+    power_up();
+    reg_write(FRAME_STEP_ADDRESS, STEP_44K1);
+    reg_write(TARGET_DELAY_ADDRESS, 32'd96);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    start_source(EDGES_192K, 2);
+    wait (frames_completed >= 33000);
+    next_frame(150);
+    expect_register(STATUS_ADDRESS, STATUS_AFTER_RESET, "STATUS after 33,000 input frames with CTRL.enable low");
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    enabled_at = frames_completed;
+    note($sformatf("CTRL.enable set after %0d input frames", enabled_at));
+    last_state = STOPPED;
+    forever begin
+      next_frame(150);
+      read_state(state, status);
+      if (state != last_state) begin
+        note($sformatf("%s after %0d input frames", state_name(state), frames_completed - enabled_at));
+      end
+      if (state == PLAY && status[4] == 1'b0) begin
+        return;
+      end
+      if (state == STOPPED && last_state != STOPPED) begin
+        fail($sformatf("the stream went back to STOPPED (STATUS 0x%08h) %0d input frames after the start, expected PLAY",
+                       status, frames_completed - enabled_at));
+        return;
+      end
+      if (frames_completed - enabled_at > 400) begin
+        fail($sformatf("%0d input frames after CTRL.enable was set the stream is in %s (STATUS 0x%08h), expected PLAY about 160 input frames after the start",
+                       frames_completed - enabled_at, state_name(state), status));
+        return;
+      end
+      last_state = state;
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1247,6 +1292,7 @@ module asrc_fix_tb;
       "r18_lost_reference": run_lost_reference();
       "r19_overflow_last": run_overflow_last();
       "i1_early_channel0": run_early_channel0();
+      "i2_long_stop_fill": run_long_stop_fill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
