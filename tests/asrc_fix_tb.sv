@@ -1276,6 +1276,62 @@ module asrc_fix_tb;
     end
   endtask
 
+  // Item 5: a second stay in STOPPED with no input since the first
+  // 20 input frames, then none. The stream starts, stops again three frames
+  // later, and is enabled once more; it must wait for 17 new stamped frames.
+  task automatic run_reenter_stopped();
+    logic [2:0] state;
+    logic [31:0] status;
+    real entered;
+    power_up();
+    reg_write(TARGET_DELAY_ADDRESS, 32'd64);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    start_source(EDGES_48K, 2);
+    wait (frames_completed >= 20);
+    stop_source();
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    for (int frame = 0; frame < 4; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == LOCKING) begin
+        break;
+      end
+    end
+    if (state != LOCKING) begin
+      fail($sformatf("bench: the stream did not start after 20 input frames (STATUS 0x%08h)", status));
+      return;
+    end
+    repeat (3) begin
+      next_frame(150);
+    end
+    reg_write(CTRL_ADDRESS, 32'h0);
+    for (int frame = 0; frame < 3; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (state == STOPPED) begin
+        break;
+      end
+    end
+    if (state != STOPPED) begin
+      fail($sformatf("bench: the stream did not stop with CTRL.enable cleared (STATUS 0x%08h)", status));
+      return;
+    end
+    entered = $realtime;
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    note("CTRL.enable set again with no input");
+    for (int frame = 0; frame < 20; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      if (status !== STATUS_AFTER_RESET) begin
+        fail($sformatf("%0d frames after CTRL.enable was set again, with no input frame stamped since the state came back to STOPPED, STATUS reads 0x%08h (%s), expected STOPPED (0x00000010) until 17 input frames are stamped",
+                       frame + 1, status, state_name(state)));
+        return;
+      end
+    end
+    start_source(EDGES_48K, 2);
+    expect_start(entered, entered, 40, "input back after the second stay");
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1293,6 +1349,7 @@ module asrc_fix_tb;
       "r19_overflow_last": run_overflow_last();
       "i1_early_channel0": run_early_channel0();
       "i2_long_stop_fill": run_long_stop_fill();
+      "i5_reenter_stopped": run_reenter_stopped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
