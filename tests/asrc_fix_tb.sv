@@ -1332,6 +1332,71 @@ module asrc_fix_tb;
     expect_start(entered, entered, 40, "input back after the second stay");
   endtask
 
+  localparam logic [12:0] LOOP_ERROR_ADDRESS = 13'h04C;
+
+  // Item 6: LOOP_ERROR after a reset
+  // Reads LOOP_ERROR in the first frames after a reset, with no input.
+  task automatic loop_errors_after_reset(output logic [31:0] errors [3], input string what);
+    for (int frame = 0; frame < 3; frame++) begin
+      next_frame(150);
+      reg_read(LOOP_ERROR_ADDRESS, errors[frame]);
+      if ($isunknown(errors[frame])) begin
+        fail($sformatf("LOOP_ERROR reads 0x%08h in frame %0d after %s with no input, expected a value that depends on nothing from before the reset",
+                       errors[frame], frame + 1, what));
+      end
+    end
+  endtask
+
+  task automatic compare_loop_errors(logic [31:0] first [3], logic [31:0] second [3], string first_case, string second_case);
+    for (int frame = 0; frame < 3; frame++) begin
+      if (first[frame] !== second[frame]) begin
+        fail($sformatf("LOOP_ERROR reads 0x%08h in frame %0d after %s and 0x%08h after %s, expected the same value, since it must depend on nothing from before the reset",
+                       second[frame], frame + 1, second_case, first[frame], first_case));
+        return;
+      end
+    end
+  endtask
+
+  // power-up with no input, then a core reset with none either
+  task automatic run_loop_error_power();
+    logic [31:0] powered [3];
+    logic [31:0] reset [3];
+    power_up();
+    loop_errors_after_reset(powered, "the power-up reset");
+    repeat (4) begin
+      next_frame(150);
+    end
+    core_reset(1'b1);
+    loop_errors_after_reset(reset, "a core reset");
+    compare_loop_errors(powered, reset, "the power-up reset", "a core reset");
+  endtask
+
+  // N input frames at 48 kHz, no input, a core reset; N of 40 and then 77
+  task automatic run_loop_error_core();
+    logic [31:0] errors [2][3];
+    int counts [2] = '{40, 77};
+    int sent;
+    power_up();
+    reg_write(TARGET_DELAY_ADDRESS, 32'd20);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    for (int round = 0; round < 2; round++) begin
+      sent = frames_completed;
+      start_source(EDGES_48K, 2);
+      wait (frames_completed >= sent + counts[round]);
+      stop_source();
+      repeat (2) begin
+        next_frame(150);
+      end
+      core_reset(1'b1);
+      loop_errors_after_reset(errors[round], $sformatf("a core reset that followed %0d input frames", counts[round]));
+      repeat (2) begin
+        next_frame(150);
+      end
+    end
+    compare_loop_errors(errors[0], errors[1], "a core reset that followed 40 input frames",
+                        "a core reset that followed 77 input frames");
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1350,6 +1415,8 @@ module asrc_fix_tb;
       "i1_early_channel0": run_early_channel0();
       "i2_long_stop_fill": run_long_stop_fill();
       "i5_reenter_stopped": run_reenter_stopped();
+      "i6_loop_error_reset_power": run_loop_error_power();
+      "i6_loop_error_reset_core": run_loop_error_core();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
