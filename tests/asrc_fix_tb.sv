@@ -1397,6 +1397,233 @@ module asrc_fix_tb;
                         "a core reset that followed 77 input frames");
   endtask
 
+  localparam logic [12:0] INCR_LO_ADDRESS = 13'h044;
+  localparam logic [12:0] INCR_HI_ADDRESS = 13'h048;
+  localparam logic [42:0] INCREMENT_ONE = 43'h100_0000_0000;
+  localparam logic [42:0] INCREMENT_MIN = 43'h03A_9FBE_76C9;
+  localparam logic [42:0] INCREMENT_MAX = 43'h45C_28F5_C28F;
+
+  // cycle of the bench count in which a port event at time t falls
+  function automatic longint cycle_at(real t);
+    return longint'($floor(t / core_period + 0.5));
+  endfunction
+
+  // cycle of the clk_cfg edge that took the last write
+  longint write_taken_cycle = -1;
+
+  initial begin : write_handshakes
+    forever begin
+      @(cfg_edge);
+      if (axi_taken.awvalid && axi_taken.awready && axi_taken.wready) begin
+        write_taken_cycle = cfg_edge_cycle;
+      end
+    end
+  end
+
+  // Item 7: CTRL.enable cleared in the frame of a start
+  // P is j + dt_in, with dt_in = ((age x FRAME_STEP) >> 8) x incr >> 40 for a
+  // stamp age in cycles. Its fraction is that of dt_in, since j is whole.
+  function automatic logic [31:0] writer_offset(longint age, logic [42:0] increment);
+    logic [127:0] dt_out;
+    logic [127:0] dt_in;
+    dt_out = (128'(age > 65535 ? 65535 : age) * 128'(STEP_48K)) >> 8;
+    if (dt_out > 128'h0FFF_FFFF) begin
+      dt_out = 128'h0FFF_FFFF;
+    end
+    dt_in = (dt_out * 128'(increment)) >> 40;
+    return dt_in[31:0];
+  endfunction
+
+  function automatic logic [42:0] startup_increment(logic [19:0] period);
+    logic [127:0] quotient;
+    quotient = (128'd1 << 76) / (128'(STEP_48K) * 128'(period));
+    if (quotient < 128'(INCREMENT_MIN)) begin
+      return INCREMENT_MIN;
+    end
+    if (quotient > 128'(INCREMENT_MAX)) begin
+      return INCREMENT_MAX;
+    end
+    return quotient[42:0];
+  endfunction
+
+  // The stamp age for which the frame's error e, read position and target
+  // delay give P = j + dt_in with this increment, and j within three frames
+  // of the writer read after it; -1 if none. FRAME_POS holds R to 2^-17, so
+  // P is known to 2^-17 from below.
+  function automatic longint age_for_error(logic [31:0] error, logic [31:0] position, logic [7:0] delay,
+                                           logic [42:0] increment, longint frame_start, logic [7:0] writer);
+    logic [31:0] writer_seen;
+    logic [31:0] offset;
+    logic [31:0] rest;
+    logic [7:0] stamped;
+    longint arrival;
+    writer_seen = error + {delay, 24'd0} + {position[24:0], 7'd0};
+    for (int back = 1; back <= 3 && back <= frame_zero_times.size(); back++) begin
+      arrival = cycle_at(frame_zero_times[frame_zero_times.size() - back]);
+      for (longint age = frame_start - arrival - 24; age <= frame_start - arrival + 2; age++) begin
+        if (age < 0) begin
+          continue;
+        end
+        offset = writer_offset(age, increment);
+        rest = offset - writer_seen;
+        if (rest[23:0] < 24'd128) begin
+          stamped = 8'((writer_seen + rest[23:0] - offset) >> 24);
+          if (8'(writer - stamped) <= 8'd3) begin
+            return age;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // One trial: the core reset, a start due after seven 48 kHz frames of
+  // 192 kHz input, CTRL.enable seen high from about cycle 150 of frame n - 1
+  // and low from cycle k of frame n (k < 0 keeps it high). Returns k as the
+  // bench saw it.
+  task automatic enable_cut_trial(int target, int lead, int frames, output int seen);
+    int base;
+    longint previous;
+    longint start;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] error;
+    logic [31:0] position;
+    logic [31:0] written;
+    logic [31:0] period;
+    logic [42:0] increment;
+    logic [42:0] other;
+    logic [42:0] startup;
+    longint age;
+    longint other_age;
+    bit startup_seen;
+    string trial;
+    core_reset(1'b1);
+    base = strobe_count;
+    wait (strobe_count >= base + frames - 1);
+    previous = last_strobe();
+    wait_until_cycle(previous + 146);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    if (write_taken_cycle + 1 - previous < 112) begin
+      fail($sformatf("bench: CTRL.enable set in cycle %0d of frame n - 1", write_taken_cycle + 1 - previous));
+    end
+    wait (strobe_count >= base + frames);
+    start = last_strobe();
+    seen = -1;
+    if (target >= 0) begin
+      wait_until_cycle(start + target - lead);
+      reg_write(CTRL_ADDRESS, 32'h0);
+      seen = int'(write_taken_cycle + 1 - start);
+    end
+    wait_until_cycle(start + 150);
+    reg_read(STATUS_ADDRESS, status);
+    reg_read(INCR_LO_ADDRESS, low);
+    reg_read(INCR_HI_ADDRESS, high);
+    reg_read(LOOP_ERROR_ADDRESS, error);
+    reg_read(FRAME_POS_ADDRESS, position);
+    reg_read(WRITE_FRAME_ADDRESS, written);
+    reg_read(INPUT_PERIOD_ADDRESS, period);
+    if (cycle >= start + 1500) begin
+      fail("bench: the reads of frame n ran into the next frame");
+    end
+    trial = seen >= 0 ? $sformatf("CTRL.enable low from cycle %0d of the frame", seen) : "CTRL.enable kept high";
+    increment = {high[10:0], low};
+    startup = INCREMENT_ONE;
+    startup_seen = 1'b0;
+    for (int delta = -2; delta <= 2; delta++) begin
+      if (increment == startup_increment(20'(int'(period[19:0]) + delta))) begin
+        startup_seen = 1'b1;
+      end
+    end
+    startup = startup_increment(period[19:0]);
+    if (status[2:0] == STOPPED) begin
+      other = startup;
+      if (increment !== INCREMENT_ONE) begin
+        fail($sformatf("%s: STOPPED with INCR 0x%011h, expected the old increment 0x%011h", trial, increment, INCREMENT_ONE));
+        return;
+      end
+    end else if (status[2:0] == LOCKING) begin
+      other = INCREMENT_ONE;
+      if (!startup_seen) begin
+        fail($sformatf("%s: LOCKING with INCR 0x%011h, expected the start-up increment 2^76 / (FRAME_STEP x T16), 0x%011h for INPUT_PERIOD 0x%05h",
+                       trial, increment, startup, period[19:0]));
+        return;
+      end
+    end else begin
+      fail($sformatf("%s: STATUS 0x%08h in the frame of a start, expected STOPPED or LOCKING", trial, status));
+      return;
+    end
+    if (error == 32'h7FFF_FFFF || error == 32'h8000_0000) begin
+      fail($sformatf("bench: LOOP_ERROR saturated (0x%08h)", error));
+      return;
+    end
+    age = age_for_error(error, position, 8'd128, increment, start - 1, written[7:0]);
+    note($sformatf("%s: %s, INCR 0x%011h, LOOP_ERROR 0x%08h, stamp age %0d", trial, state_name(status[2:0]), increment, error, age));
+    if (age < 0) begin
+      other_age = age_for_error(error, position, 8'd128, other, start - 1, written[7:0]);
+      if (other_age >= 0) begin
+        fail($sformatf("%s: %s with INCR 0x%011h, but LOOP_ERROR 0x%08h is formed with the increment 0x%011h (stamp age %0d cycles); the frame's increment gives 0x%08h",
+                       trial, state_name(status[2:0]), increment, error, other, other_age,
+                       error + writer_offset(other_age, increment) - writer_offset(other_age, other)));
+      end else begin
+        fail($sformatf("%s: %s with INCR 0x%011h, but LOOP_ERROR 0x%08h is formed with neither that increment nor 0x%011h",
+                       trial, state_name(status[2:0]), increment, error, other));
+      end
+    end
+  endtask
+
+  // k from 70 to 111: frames n of both parities against clk_cfg, each
+  // aimed at the first k not yet seen; last, a start with CTRL.enable kept
+  // high must be taken.
+  task automatic run_enable_cut();
+    bit covered [70:111];
+    int lead;
+    int seen;
+    int target;
+    int left;
+    logic [31:0] status;
+    power_up();
+    reg_write(TARGET_DELAY_ADDRESS, 32'd128);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    start_source(EDGES_192K, 2);
+    wait (frames_completed >= 4);
+    lead = 4;
+    for (int attempt = 0; attempt < 120; attempt++) begin
+      target = -1;
+      for (int k = 111; k >= 70; k--) begin
+        if (!covered[k]) begin
+          target = k;
+        end
+      end
+      if (target < 0) begin
+        break;
+      end
+      enable_cut_trial(target, lead, 7 + attempt % 2, seen);
+      lead = seen - (target - lead);
+      if (seen >= 70 && seen <= 111) begin
+        covered[seen] = 1'b1;
+      end
+      if (failures > 0) begin
+        return;
+      end
+    end
+    left = 0;
+    foreach (covered[k]) begin
+      if (!covered[k]) begin
+        left++;
+      end
+    end
+    if (left > 0) begin
+      fail($sformatf("bench: %0d of the cycles 70 to 111 were not reached", left));
+    end
+    enable_cut_trial(-1, lead, 7, seen);
+    reg_read(STATUS_ADDRESS, status);
+    if (status[2:0] != LOCKING) begin
+      fail($sformatf("bench: no start with CTRL.enable kept high (STATUS 0x%08h)", status));
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1417,6 +1644,7 @@ module asrc_fix_tb;
       "i5_reenter_stopped": run_reenter_stopped();
       "i6_loop_error_reset_power": run_loop_error_power();
       "i6_loop_error_reset_core": run_loop_error_core();
+      "i7_enable_cut": run_enable_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
