@@ -172,14 +172,16 @@ module asrc_input_capture
   // An order error drops a frame, so the count starts again with the next
   // stamp. A gap in the input also restarts it and drops the old T16,
   // because a count across the gap would set a wrong increment at the next
-  // stream start. The gap limit is two frame periods once T16 is known, and
-  // 4096 cycles before.
+  // stream start. The gap limit is 2.5 frame periods (T16 / 8 + T16 / 32)
+  // once T16 is known, and 4096 cycles before. An early channel 0 drops two
+  // frames, so its stamps lie two periods apart, and the half period keeps
+  // the jitter of those stamps clear of the limit.
   localparam logic [31:0] GAP_LIMIT_START = 32'd4096;
 
   assign frame_begins = accept && channel == 4'd0;
   assign period_cycles = arrival_time - period_base;
   assign stamp_gap = arrival_time - stamp_time;
-  assign gap_limit = input_period_valid ? {15'd0, input_period[19:3]} : GAP_LIMIT_START;
+  assign gap_limit = input_period_valid ? {15'd0, input_period[19:3]} + {17'd0, input_period[19:5]} : GAP_LIMIT_START;
   assign input_resumed = !stamp_valid || (stamp_gap > gap_limit);
 
   always_ff @(posedge gclk_input or negedge core_reset_n) begin
