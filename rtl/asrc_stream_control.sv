@@ -47,6 +47,7 @@ module asrc_stream_control
 
   localparam logic [4:0] LOCK_FRAMES = 5'd16;
   localparam logic [15:0] WINDOW_SPAN = 16'd193;
+  localparam logic [15:0] FIRST_FRAME_SPAN = 16'd512;
 
   logic [15:0]   idle_count;
   logic          input_seen;
@@ -62,6 +63,7 @@ module asrc_stream_control
   logic [4:0]    lock_count;
   logic [4:0]    lock_next;
   logic [15:0]   first_frame;
+  logic          first_frame_old;
   logic [15:0]   frames_stamped;
   logic          frames_enough;
   logic          frames_counted;
@@ -106,6 +108,7 @@ module asrc_stream_control
   // frame index differences are read as signed
   assign frames_stamped = frame_index - first_frame;
   assign frames_enough = $signed(frames_stamped) >= 16;
+  assign first_frame_old = $signed(frames_stamped) >= $signed(FIRST_FRAME_SPAN);
   assign start_ready = start_valid && stamp_valid && (frames_enough || frames_counted);
   assign ahead_of_writer = read_pointer - complete_frame;
   assign behind_writer = wr_frame - read_pointer;
@@ -211,6 +214,10 @@ module asrc_stream_control
   end
 
   // first frame stamped after entering STOPPED
+  // The frame differences are read as signed 16-bit values, so first_frame
+  // is kept at most FIRST_FRAME_SPAN frames behind frame_index. Both checks
+  // on it already hold once it is 256 frames old, so moving it up changes
+  // no decision.
   always_ff @(posedge gclk_control or negedge core_reset_n) begin
     if (!core_reset_n) begin
       first_frame <= 16'd0;
@@ -220,6 +227,8 @@ module asrc_stream_control
       end else begin
         first_frame <= wr_frame;
       end
+    end else if (update && first_frame_old) begin
+      first_frame <= frame_index - FIRST_FRAME_SPAN;
     end
   end
 
