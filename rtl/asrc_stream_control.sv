@@ -66,7 +66,6 @@ module asrc_stream_control
   logic          first_frame_old;
   logic [15:0]   frames_stamped;
   logic          frames_enough;
-  logic          frames_counted;
   logic          start_ready;
   logic [15:0]   ahead_of_writer;
   logic [15:0]   behind_writer;
@@ -109,7 +108,7 @@ module asrc_stream_control
   assign frames_stamped = frame_index - first_frame;
   assign frames_enough = $signed(frames_stamped) >= 16;
   assign first_frame_old = $signed(frames_stamped) >= $signed(FIRST_FRAME_SPAN);
-  assign start_ready = start_valid && stamp_valid && (frames_enough || frames_counted);
+  assign start_ready = start_valid && stamp_valid && frames_enough;
   assign ahead_of_writer = read_pointer - complete_frame;
   assign behind_writer = wr_frame - read_pointer;
   assign window_invalid = (!ahead_of_writer[15] && (ahead_of_writer != 16'd0)) || (!behind_writer[15] && (behind_writer >= WINDOW_SPAN));
@@ -198,20 +197,6 @@ module asrc_stream_control
   end
 
   assign locked = lock_count == LOCK_FRAMES;
-
-  // long stay in STOPPED
-  // The count of stamped frames reads negative after 32,768 frames, so a
-  // flag keeps the start once 16 have been counted, until the state leaves
-  // STOPPED. It runs on the input clock, which opens with every sample, and
-  // follows only levels that hold across samples. The first sample in any
-  // other state clears it, so a restart counts 17 new frames.
-  always_ff @(posedge gclk_input or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      frames_counted <= 1'b0;
-    end else begin
-      frames_counted <= stopped && (frames_enough || frames_counted);
-    end
-  end
 
   // first frame stamped after entering STOPPED
   // The frame differences are read as signed 16-bit values, so first_frame
