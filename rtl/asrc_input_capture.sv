@@ -151,8 +151,13 @@ module asrc_input_capture
   assign time_request = read_valid;
   assign arrival_time = core_time;
 
-  always_ff @(posedge gclk_input) begin
-    if (frame_begins) begin
+  // The controller forms the loop error from these in every frame, so until
+  // the first stamp after a core reset they read as frame 0 at core time 0.
+  always_ff @(posedge gclk_input or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stamp_time <= 32'd0;
+      stamp_frame <= 16'd0;
+    end else if (frame_begins) begin
       stamp_time <= arrival_time;
       stamp_frame <= wr_frame;
     end
