@@ -128,16 +128,16 @@ module asrc_stream_control
       if (wake) begin
         next_state = STATE_STOPPED;
       end
+    end else if (start_chosen) begin
+      enter_start = 1'b1;
+      enter_recentre = 1'b1;
+      next_state = STATE_LOCKING;
     end else if (idle_now) begin
       next_state = STATE_IDLE;
     end else if (!enable) begin
       next_state = STATE_STOPPED;
     end else if (state == STATE_STOPPED) begin
-      if (start_ready && start_chosen) begin
-        enter_start = 1'b1;
-        enter_recentre = 1'b1;
-        next_state = STATE_LOCKING;
-      end
+      next_state = STATE_STOPPED;
     end else if (frame_window_invalid) begin
       window_lost = 1'b1;
       next_state = STATE_STOPPED;
@@ -160,9 +160,11 @@ module asrc_stream_control
   assign recentre = update && enter_recentre;
   assign start_load = update && enter_start;
 
-  // The ratio loop forms P for the re-centring with the start-up increment
-  // only when the start is due at start_check. A start that becomes due
-  // later in the frame waits for the next frame, whose P is right.
+  // start_check is the step at which the multiplier takes the increment
+  // for dt_in, the start-up one when start_next is set. start_chosen keeps
+  // that one decision for the update, so that P, the error and the state
+  // agree. A change of CTRL.enable, or a start that becomes due, later in
+  // the frame counts from the next frame.
   assign start_next = (state == STATE_STOPPED) && !idle_now && enable && start_ready;
 
   always_ff @(posedge gclk_control or negedge core_reset_n) begin
