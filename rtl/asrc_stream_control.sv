@@ -47,6 +47,7 @@ module asrc_stream_control
 
   localparam logic [4:0] LOCK_FRAMES = 5'd16;
   localparam logic [15:0] WINDOW_SPAN = 16'd193;
+  localparam logic [15:0] FIRST_FRAME_SPAN = 16'd512;
 
   logic [15:0]   idle_count;
   logic          input_seen;
@@ -62,9 +63,9 @@ module asrc_stream_control
   logic [4:0]    lock_count;
   logic [4:0]    lock_next;
   logic [15:0]   first_frame;
+  logic          first_frame_old;
   logic [15:0]   frames_stamped;
   logic          frames_enough;
-  logic          frames_counted;
   logic          start_ready;
   logic [15:0]   ahead_of_writer;
   logic [15:0]   behind_writer;
@@ -106,7 +107,8 @@ module asrc_stream_control
   // frame index differences are read as signed
   assign frames_stamped = frame_index - first_frame;
   assign frames_enough = $signed(frames_stamped) >= 16;
-  assign start_ready = start_valid && stamp_valid && (frames_enough || frames_counted);
+  assign first_frame_old = $signed(frames_stamped) >= $signed(FIRST_FRAME_SPAN);
+  assign start_ready = start_valid && stamp_valid && frames_enough;
   assign ahead_of_writer = read_pointer - complete_frame;
   assign behind_writer = wr_frame - read_pointer;
   assign window_invalid = (!ahead_of_writer[15] && (ahead_of_writer != 16'd0)) || (!behind_writer[15] && (behind_writer >= WINDOW_SPAN));
@@ -126,16 +128,16 @@ module asrc_stream_control
       if (wake) begin
         next_state = STATE_STOPPED;
       end
+    end else if (start_chosen) begin
+      enter_start = 1'b1;
+      enter_recentre = 1'b1;
+      next_state = STATE_LOCKING;
     end else if (idle_now) begin
       next_state = STATE_IDLE;
     end else if (!enable) begin
       next_state = STATE_STOPPED;
     end else if (state == STATE_STOPPED) begin
-      if (start_ready && start_chosen) begin
-        enter_start = 1'b1;
-        enter_recentre = 1'b1;
-        next_state = STATE_LOCKING;
-      end
+      next_state = STATE_STOPPED;
     end else if (frame_window_invalid) begin
       window_lost = 1'b1;
       next_state = STATE_STOPPED;
@@ -158,9 +160,11 @@ module asrc_stream_control
   assign recentre = update && enter_recentre;
   assign start_load = update && enter_start;
 
-  // The ratio loop forms P for the re-centring with the start-up increment
-  // only when the start is due at start_check. A start that becomes due
-  // later in the frame waits for the next frame, whose P is right.
+  // start_check is the step at which the multiplier takes the increment
+  // for dt_in, the start-up one when start_next is set. start_chosen keeps
+  // that one decision for the update, so that P, the error and the state
+  // agree. A change of CTRL.enable, or a start that becomes due, later in
+  // the frame counts from the next frame.
   assign start_next = (state == STATE_STOPPED) && !idle_now && enable && start_ready;
 
   always_ff @(posedge gclk_control or negedge core_reset_n) begin
@@ -196,21 +200,11 @@ module asrc_stream_control
 
   assign locked = lock_count == LOCK_FRAMES;
 
-  // long stay in STOPPED
-  // The count of stamped frames reads negative after 32,768 frames, so a
-  // flag keeps the start once 16 have been counted, until the state leaves
-  // STOPPED. It runs on the input clock, which opens with every sample, and
-  // follows only levels that hold across samples. The first sample in any
-  // other state clears it, so a restart counts 17 new frames.
-  always_ff @(posedge gclk_input or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      frames_counted <= 1'b0;
-    end else begin
-      frames_counted <= stopped && (frames_enough || frames_counted);
-    end
-  end
-
   // first frame stamped after entering STOPPED
+  // The frame differences are read as signed 16-bit values, so first_frame
+  // is kept at most FIRST_FRAME_SPAN frames behind frame_index. Both checks
+  // on it already hold once it is 256 frames old, so moving it up changes
+  // no decision.
   always_ff @(posedge gclk_control or negedge core_reset_n) begin
     if (!core_reset_n) begin
       first_frame <= 16'd0;
@@ -220,6 +214,8 @@ module asrc_stream_control
       end else begin
         first_frame <= wr_frame;
       end
+    end else if (update && first_frame_old) begin
+      first_frame <= frame_index - FIRST_FRAME_SPAN;
     end
   end
 
