@@ -37,6 +37,8 @@ module asrc_frame_timer (
   logic [31:0] advance;
   logic [31:0] applied;
   logic [32:0] phase_sum;
+  logic        phase_cut;
+  logic [31:0] phase_next;
   logic [36:0] block_reach;
   logic        carry;
   logic        borrow;
@@ -95,6 +97,13 @@ module asrc_frame_timer (
   assign phase_sum = {1'b0, phase_held} + {1'b0, fold[31:0]} + {1'b0, advance} + {applied[31], applied};
   assign carry = phase_load && phase_sum[32];
 
+  // A correction may leave the phase at most a quarter turn past zero at its
+  // tick, so the next frame lasts at least three quarters of a frame period
+  // (293 cycles at 192 kHz), enough for a frame of four lanes. The cut part
+  // is lost, and the next pulse edge measures it again.
+  assign phase_cut = tick && !phase_sum[32] && (phase_sum[31:30] != 2'b00);
+  assign phase_next = phase_cut ? 32'h4000_0000 : phase_sum[31:0];
+
   // A carry can fall in the next block when its last phase reaches 2^32.
   // The reach is taken from the registers alone, to keep FRAME_STEP and the
   // phase add off its path, so it only holds while the step stays.
@@ -112,7 +121,7 @@ module asrc_frame_timer (
       borrow <= 1'b0;
       every_edge <= 1'b1;
     end else if (phase_load) begin
-      phase_held <= phase_sum[31:0];
+      phase_held <= phase_next;
       step_held <= frame_step;
       if (tick) begin
         borrow <= phase_sum[32];

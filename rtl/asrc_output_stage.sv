@@ -180,10 +180,16 @@ module asrc_output_stage
     .gated_clk(gclk_out_time)
   );
 
+  // Each taken frame numbers its beats from channel 0, so a frame that was
+  // cut short leaves no offset in the numbering of the frames after it.
   always_ff @(posedge gclk_beat or negedge core_reset_n) begin
     if (!core_reset_n) begin
       send_channel <= '0;
       out_chan <= '0;
+      out_last <= 1'b0;
+    end else if (frame_take) begin
+      send_channel <= 4'd1;
+      out_chan <= 4'd0;
       out_last <= 1'b0;
     end else if (load_beat) begin
       send_channel <= send_channel + 1'b1;
