@@ -121,17 +121,30 @@ package asrc_model_pkg;
     return signed_difference[31:0];
   endfunction
 
-  // one loop-filter step; integrator and increment are updated in place
+  // (e <<< 16) >>> K, saturated to 45 bits like the loop's adder input
+  function automatic longint scaled_error(logic signed [31:0] error, logic [4:0] shift);
+    longint scaled;
+    scaled = (longint'(error) <<< 16) >>> shift;
+    if (scaled > (64'sd1 <<< 44) - 1) begin
+      return (64'sd1 <<< 44) - 1;
+    end
+    if (scaled < -(64'sd1 <<< 44)) begin
+      return -(64'sd1 <<< 44);
+    end
+    return scaled;
+  endfunction
+
+  // One loop-filter step; integrator and increment are updated in place.
+  // The integrator holds in a step that the slew limit cuts.
   function automatic void loop_step(input logic signed [31:0] error, input logic [4:0] kp, input logic [4:0] ki,
                                     input logic [31:0] slew, input bit manual, input logic [42:0] ratio,
                                     inout longint integrator, inout logic [42:0] incr);
-    longint scaled;
     longint target;
     longint step;
-    scaled = longint'(error) <<< 16;
-    integrator = longint'(clamp_ratio(integrator + (scaled >>> ki)));
-    target = manual ? longint'(ratio) : integrator + (scaled >>> kp);
+    bit cut;
+    target = manual ? longint'(ratio) : integrator + scaled_error(error, kp);
     step = target - longint'(incr);
+    cut = step > longint'(slew) || step < -longint'(slew);
     if (step > longint'(slew)) begin
       step = longint'(slew);
     end
@@ -141,6 +154,8 @@ package asrc_model_pkg;
     incr = clamp_ratio(longint'(incr) + step);
     if (manual) begin
       integrator = longint'(incr);
+    end else if (!cut) begin
+      integrator = longint'(clamp_ratio(integrator + scaled_error(error, ki)));
     end
   endfunction
 

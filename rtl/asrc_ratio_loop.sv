@@ -1,7 +1,8 @@
 // Loop error, second-order loop filter and start-up increment.
-// After dt_in arrives we form the loop error, then run the integrator, the
-// target, the slew limit and the clamp through one shared 48-bit adder that
-// takes two cycles a sum, low half first. At stream start the divider gives
+// After dt_in arrives we form the loop error, then run the target, the slew
+// limit, the increment and last the integrator through one shared 48-bit
+// adder that takes two cycles a sum, low half first. The integrator holds in
+// a frame whose step the slew limit cut. At stream start the divider gives
 // the increment from T16, and the final stage waits for it.
 module asrc_ratio_loop
   import asrc_pkg::*;
@@ -34,18 +35,18 @@ module asrc_ratio_loop
 );
 
   localparam logic [3:0] STAGE_ERROR = 4'd1;
-  localparam logic [3:0] STAGE_SHIFT_I = 4'd2;
-  localparam logic [3:0] STAGE_INTEGRATE_LOW = 4'd3;
-  localparam logic [3:0] STAGE_INTEGRATE_HIGH = 4'd4;
-  localparam logic [3:0] STAGE_CLAMP_I = 4'd5;
-  localparam logic [3:0] STAGE_TARGET_LOW = 4'd6;
-  localparam logic [3:0] STAGE_TARGET_HIGH = 4'd7;
-  localparam logic [3:0] STAGE_DIFF_LOW = 4'd8;
-  localparam logic [3:0] STAGE_DIFF_HIGH = 4'd9;
-  localparam logic [3:0] STAGE_SLEW = 4'd10;
-  localparam logic [3:0] STAGE_INCR_LOW = 4'd11;
-  localparam logic [3:0] STAGE_INCR_HIGH = 4'd12;
-  localparam logic [3:0] STAGE_INCR_CLAMP = 4'd13;
+  localparam logic [3:0] STAGE_SHIFT_P = 4'd2;
+  localparam logic [3:0] STAGE_TARGET_LOW = 4'd3;
+  localparam logic [3:0] STAGE_TARGET_HIGH = 4'd4;
+  localparam logic [3:0] STAGE_DIFF_LOW = 4'd5;
+  localparam logic [3:0] STAGE_DIFF_HIGH = 4'd6;
+  localparam logic [3:0] STAGE_SLEW = 4'd7;
+  localparam logic [3:0] STAGE_INCR_LOW = 4'd8;
+  localparam logic [3:0] STAGE_INCR_HIGH = 4'd9;
+  localparam logic [3:0] STAGE_INCR_CLAMP = 4'd10;
+  localparam logic [3:0] STAGE_INTEGRATE_LOW = 4'd11;
+  localparam logic [3:0] STAGE_INTEGRATE_HIGH = 4'd12;
+  localparam logic [3:0] STAGE_CLAMP_I = 4'd13;
   localparam logic [3:0] STAGE_DONE = 4'd14;
 
   // 2^76 / D has a quotient inside the ratio range only for 2^33 < D < 2^39
@@ -85,6 +86,7 @@ module asrc_ratio_loop
 
   logic              slew_above;
   logic              slew_below;
+  logic              slew_cut;
 
   logic              divider_busy;
   logic [INCR_W-1:0] quotient;
@@ -112,7 +114,7 @@ module asrc_ratio_loop
   assign error_saturated = error_fits ? {error_frames[7:0], fraction_difference[23:0]} : {error_frames[15], {31{!error_frames[15]}}};
 
   // (e <<< 16) >>> K, limited to 45 bits, which leaves every clamp exact
-  assign shift = (stage == STAGE_SHIFT_I) ? ki : kp;
+  assign shift = (stage == STAGE_INCR_CLAMP) ? ki : kp;
   assign error_scaled = {loop_error, 16'd0};
   assign error_shifted = $signed(error_scaled) >>> shift;
   assign error_limited = (error_shifted[47:44] == {4{error_shifted[44]}}) ? error_shifted : {{4{error_shifted[47]}}, {44{!error_shifted[47]}}};
@@ -204,9 +206,9 @@ module asrc_ratio_loop
     end
   end
 
-  // shifted error, later the slew-limited step
+  // shifted error, the slew-limited step, then the integrator's term
   always_ff @(posedge gclk_loop) begin
-    if (stage == STAGE_SHIFT_I || stage == STAGE_CLAMP_I) begin
+    if (stage == STAGE_SHIFT_P || stage == STAGE_INCR_CLAMP) begin
       shifted <= error_limited;
     end else if (stage == STAGE_SLEW) begin
       if (slew_above) begin
@@ -217,6 +219,7 @@ module asrc_ratio_loop
         shifted <= alu;
       end
       negate <= slew_below;
+      slew_cut <= slew_above || slew_below;
     end
   end
 
@@ -230,12 +233,14 @@ module asrc_ratio_loop
   end
 
   // integrator, clamped like the increment
+  // It holds while the slew limit cuts the step, because adding the error
+  // there winds it up and the loop then overshoots further each half cycle.
   always_ff @(posedge gclk_loop or negedge core_reset_n) begin
     if (!core_reset_n) begin
       integrator <= RATIO_ONE;
     end else if (start_load) begin
       integrator <= start_increment;
-    end else if (stage == STAGE_CLAMP_I && !manual) begin
+    end else if (stage == STAGE_CLAMP_I && !manual && !slew_cut) begin
       integrator <= alu_clamped;
     end else if (stage == STAGE_INCR_CLAMP && manual) begin
       integrator <= alu_clamped;
