@@ -185,13 +185,16 @@ package asrc_model_pkg;
         || (from == STREAM_FILL && to == STREAM_PLAY);
   endfunction
 
-  // presentation time of the frame at core time tick_time
-  function automatic logic [63:0] presentation_time(logic [63:0] ref_ptp, logic [31:0] tick_time,
-                                                    logic [31:0] ref_core_time, logic [31:0] ns_per_cycle,
+  // Presentation time of the frame at core time tick_time. Core time is 56
+  // bits wide, so the time since the pulse wraps only after 2^56 cycles.
+  function automatic logic [63:0] presentation_time(logic [63:0] ref_ptp, logic [55:0] tick_time,
+                                                    logic [55:0] ref_core_time, logic [31:0] ns_per_cycle,
                                                     logic [31:0] latency_ns);
-    logic [63:0] product;
-    product = 64'(tick_time - ref_core_time) * 64'(ns_per_cycle);
-    return ref_ptp + (product >> 24) + 64'(latency_ns);
+    logic [55:0] elapsed;
+    logic [87:0] product;
+    elapsed = tick_time - ref_core_time;
+    product = 88'(elapsed) * 88'(ns_per_cycle);
+    return ref_ptp + 64'(product >> 24) + 64'(latency_ns);
   endfunction
 
   class asrc_model;

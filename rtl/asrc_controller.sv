@@ -61,15 +61,15 @@ module asrc_controller
   logic [31:0]       phase_held;
   logic [31:0]       step_held;
   logic              every_edge;
-  logic [43:0]       frame_core_time;
-  logic [43:0]       reference_core_time;
+  logic [55:0]       frame_core_time;
+  logic [55:0]       reference_core_time;
   logic              tick;
   logic              frame_check;
   logic [31:0]       correction;
   logic              ref_event;
   logic [31:0]       ref_timecode_captured;
   logic [63:0]       ref_ptp_captured;
-  logic [43:0]       ref_core_time_captured;
+  logic [55:0]       ref_core_time_captured;
   logic              ref_seen;
   logic              input_arrival;
 
@@ -80,10 +80,10 @@ module asrc_controller
   logic              multiply_load;
   logic              multiply_hold;
   logic              multiply_step;
-  logic [43:0]       multiplicand;
+  logic [55:0]       multiplicand;
   logic [43:0]       multiplier;
-  logic [63:0]       product;
-  logic [51:0]       product_slice;
+  logic [75:0]       product;
+  logic [63:0]       product_slice;
   logic [27:0]       dt_out;
 
   logic [31:0]       stamp_difference;
@@ -220,11 +220,11 @@ module asrc_controller
   assign multiply_load = running && ((step == STEP_CAPTURE) || (step == STEP_TIME_SUM) || (step == STEP_DIVIDE) || (step == (divide_valid ? STEP_DT_OUT_LATE : STEP_DT_OUT)));
   assign multiply_hold = divide_valid && (step >= STEP_DT_OUT) && (step < STEP_DT_OUT_LATE);
   assign multiply_step = running && !multiply_load && !multiply_hold && (step < step_dt_in);
-  assign product_slice = product[63:12];
-  assign dt_out = (product_slice[51:28] != 24'd0) ? 28'hFFF_FFFF : product_slice[27:0];
+  assign product_slice = product[75:12];
+  assign dt_out = (product_slice[39:28] != 12'd0) ? 28'hFFF_FFFF : product_slice[27:0];
   assign dt_in_increment = start_next ? start_increment : incr;
 
-  // The time since the reference takes the 44-bit operand, so that its 16
+  // The time since the reference takes the 56-bit operand, so that its 16
   // steps over NS_PER_CYCLE fit in the schedule. The product of the other
   // steps is unchanged in product[51:0].
   always_comb begin
@@ -234,15 +234,15 @@ module asrc_controller
         multiplier = {12'd0, config_fields.ns_per_cycle};
       end
       STEP_TIME_SUM: begin
-        multiplicand = {12'd0, config_fields.frame_step};
+        multiplicand = {24'd0, config_fields.frame_step};
         multiplier = {24'd0, input_period};
       end
       STEP_DIVIDE: begin
-        multiplicand = {12'd0, config_fields.frame_step};
+        multiplicand = {24'd0, config_fields.frame_step};
         multiplier = {28'd0, stamp_age};
       end
       default: begin
-        multiplicand = {16'd0, dt_out};
+        multiplicand = {28'd0, dt_out};
         multiplier = {1'b0, dt_in_increment};
       end
     endcase
@@ -288,7 +288,7 @@ module asrc_controller
       time_high <= ref_ptp_captured[63:32];
     end else if (running && step == STEP_TIME_SUM) begin
       time_low <= {1'b0, time_low[32:0]} + {2'b00, product_slice[31:0]};
-      time_high <= time_high + {12'd0, product_slice[51:32]};
+      time_high <= time_high + product_slice[63:32];
     end else if (running && step == STEP_TIME_CARRY) begin
       time_high <= time_high + {30'd0, time_low[33:32]};
     end

@@ -13,9 +13,9 @@ module asrc_frame_timer (
   input  logic [31:0] correction,
   input  logic        input_take,
   input  logic        reference_take,
-  output logic [43:0] frame_core_time,
+  output logic [55:0] frame_core_time,
   output logic [31:0] input_core_time,
-  output logic [43:0] reference_core_time,
+  output logic [55:0] reference_core_time,
   output logic [31:0] phase_held,
   output logic [31:0] step_held,
   output logic        every_edge,
@@ -24,9 +24,9 @@ module asrc_frame_timer (
   output logic        frame_start
 );
 
-  logic [43:0] core_time;
+  logic [55:0] core_time;
   logic [3:0]  time_low;
-  logic [39:0] time_high;
+  logic [51:0] time_high;
   logic        time_carry;
   logic        gclk_time_high;
   logic        step_changed;
@@ -44,8 +44,8 @@ module asrc_frame_timer (
   logic        borrow;
 
   // core time
-  // 44 bits, so that a presentation time counted from the last reference
-  // pulse runs on for 2^44 cycles (65 hours at 75 MHz) before it wraps.
+  // 56 bits, so that a presentation time counted from the last reference
+  // pulse runs on for 2^56 cycles (30.4 years at 75 MHz) before it wraps.
   assign core_time = {time_high, time_low};
   assign time_carry = time_low == 4'hF;
 
@@ -68,9 +68,9 @@ module asrc_frame_timer (
   // here as well.
   always_ff @(posedge gclk_time_high or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      time_high <= 40'd0;
+      time_high <= 52'd0;
     end else if (time_carry) begin
-      time_high <= time_high + 40'd1;
+      time_high <= time_high + 52'd1;
     end
   end
 

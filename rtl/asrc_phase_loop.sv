@@ -14,7 +14,7 @@ module asrc_phase_loop (
   input  logic        ref_pulse,
   input  logic [31:0] ref_timecode,
   input  logic [63:0] ref_ptp_time,
-  input  logic [43:0] edge_core_time,
+  input  logic [55:0] edge_core_time,
   input  logic [31:0] phase_held,
   input  logic [31:0] step_held,
   input  logic        every_edge,
@@ -31,7 +31,7 @@ module asrc_phase_loop (
   output logic [31:0] correction,
   output logic [31:0] ref_timecode_captured,
   output logic [63:0] ref_ptp_captured,
-  output logic [43:0] ref_core_time_captured,
+  output logic [55:0] ref_core_time_captured,
   output logic        ref_seen
 );
 
@@ -79,7 +79,7 @@ module asrc_phase_loop (
     if (!core_sreset_n) begin
       ref_timecode_captured <= 32'd0;
       ref_ptp_captured <= 64'd0;
-      ref_core_time_captured <= 44'd0;
+      ref_core_time_captured <= 56'd0;
     end else if (ref_rise) begin
       ref_timecode_captured <= ref_timecode;
       ref_ptp_captured <= ref_ptp_time;

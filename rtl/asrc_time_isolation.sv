@@ -10,17 +10,17 @@
 // which also wakes the reference gate within the port budget, carries no
 // load of ours.
 module asrc_time_isolation (
-  input  logic [43:0] core_time,
+  input  logic [55:0] core_time,
   input  logic        frame_start,
   input  logic        input_take,
   input  logic        reference_take,
-  output logic [43:0] frame_core_time,
+  output logic [55:0] frame_core_time,
   output logic [31:0] input_core_time,
-  output logic [43:0] reference_core_time
+  output logic [55:0] reference_core_time
 );
 
-  assign frame_core_time = frame_start ? core_time : 44'd0;
+  assign frame_core_time = frame_start ? core_time : 56'd0;
   assign input_core_time = input_take ? core_time[31:0] : 32'd0;
-  assign reference_core_time = reference_take ? core_time : 44'd0;
+  assign reference_core_time = reference_take ? core_time : 56'd0;
 
 endmodule
