@@ -121,17 +121,30 @@ package asrc_model_pkg;
     return signed_difference[31:0];
   endfunction
 
-  // one loop-filter step; integrator and increment are updated in place
+  // (e <<< 16) >>> K, saturated to 45 bits like the loop's adder input
+  function automatic longint scaled_error(logic signed [31:0] error, logic [4:0] shift);
+    longint scaled;
+    scaled = (longint'(error) <<< 16) >>> shift;
+    if (scaled > (64'sd1 <<< 44) - 1) begin
+      return (64'sd1 <<< 44) - 1;
+    end
+    if (scaled < -(64'sd1 <<< 44)) begin
+      return -(64'sd1 <<< 44);
+    end
+    return scaled;
+  endfunction
+
+  // One loop-filter step; integrator and increment are updated in place.
+  // The integrator holds in a step that the slew limit cuts.
   function automatic void loop_step(input logic signed [31:0] error, input logic [4:0] kp, input logic [4:0] ki,
                                     input logic [31:0] slew, input bit manual, input logic [42:0] ratio,
                                     inout longint integrator, inout logic [42:0] incr);
-    longint scaled;
     longint target;
     longint step;
-    scaled = longint'(error) <<< 16;
-    integrator = longint'(clamp_ratio(integrator + (scaled >>> ki)));
-    target = manual ? longint'(ratio) : integrator + (scaled >>> kp);
+    bit cut;
+    target = manual ? longint'(ratio) : integrator + scaled_error(error, kp);
     step = target - longint'(incr);
+    cut = step > longint'(slew) || step < -longint'(slew);
     if (step > longint'(slew)) begin
       step = longint'(slew);
     end
@@ -141,6 +154,8 @@ package asrc_model_pkg;
     incr = clamp_ratio(longint'(incr) + step);
     if (manual) begin
       integrator = longint'(incr);
+    end else if (!cut) begin
+      integrator = longint'(clamp_ratio(integrator + scaled_error(error, ki)));
     end
   endfunction
 
@@ -170,13 +185,16 @@ package asrc_model_pkg;
         || (from == STREAM_FILL && to == STREAM_PLAY);
   endfunction
 
-  // presentation time of the frame at core time tick_time
-  function automatic logic [63:0] presentation_time(logic [63:0] ref_ptp, logic [31:0] tick_time,
-                                                    logic [31:0] ref_core_time, logic [31:0] ns_per_cycle,
+  // Presentation time of the frame at core time tick_time. Core time is 56
+  // bits wide, so the time since the pulse wraps only after 2^56 cycles.
+  function automatic logic [63:0] presentation_time(logic [63:0] ref_ptp, logic [55:0] tick_time,
+                                                    logic [55:0] ref_core_time, logic [31:0] ns_per_cycle,
                                                     logic [31:0] latency_ns);
-    logic [63:0] product;
-    product = 64'(tick_time - ref_core_time) * 64'(ns_per_cycle);
-    return ref_ptp + (product >> 24) + 64'(latency_ns);
+    logic [55:0] elapsed;
+    logic [87:0] product;
+    elapsed = tick_time - ref_core_time;
+    product = 88'(elapsed) * 88'(ns_per_cycle);
+    return ref_ptp + 64'(product >> 24) + 64'(latency_ns);
   endfunction
 
   class asrc_model;

@@ -13,9 +13,9 @@ module asrc_frame_timer (
   input  logic [31:0] correction,
   input  logic        input_take,
   input  logic        reference_take,
-  output logic [43:0] frame_core_time,
+  output logic [55:0] frame_core_time,
   output logic [31:0] input_core_time,
-  output logic [43:0] reference_core_time,
+  output logic [55:0] reference_core_time,
   output logic [31:0] phase_held,
   output logic [31:0] step_held,
   output logic        every_edge,
@@ -24,9 +24,9 @@ module asrc_frame_timer (
   output logic        frame_start
 );
 
-  logic [43:0] core_time;
+  logic [55:0] core_time;
   logic [3:0]  time_low;
-  logic [39:0] time_high;
+  logic [51:0] time_high;
   logic        time_carry;
   logic        gclk_time_high;
   logic        step_changed;
@@ -37,13 +37,15 @@ module asrc_frame_timer (
   logic [31:0] advance;
   logic [31:0] applied;
   logic [32:0] phase_sum;
+  logic        phase_cut;
+  logic [31:0] phase_next;
   logic [36:0] block_reach;
   logic        carry;
   logic        borrow;
 
   // core time
-  // 44 bits, so that a presentation time counted from the last reference
-  // pulse runs on for 2^44 cycles (65 hours at 75 MHz) before it wraps.
+  // 56 bits, so that a presentation time counted from the last reference
+  // pulse runs on for 2^56 cycles (30.4 years at 75 MHz) before it wraps.
   assign core_time = {time_high, time_low};
   assign time_carry = time_low == 4'hF;
 
@@ -66,9 +68,9 @@ module asrc_frame_timer (
   // here as well.
   always_ff @(posedge gclk_time_high or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      time_high <= 40'd0;
+      time_high <= 52'd0;
     end else if (time_carry) begin
-      time_high <= time_high + 40'd1;
+      time_high <= time_high + 52'd1;
     end
   end
 
@@ -95,6 +97,13 @@ module asrc_frame_timer (
   assign phase_sum = {1'b0, phase_held} + {1'b0, fold[31:0]} + {1'b0, advance} + {applied[31], applied};
   assign carry = phase_load && phase_sum[32];
 
+  // A correction may leave the phase at most a quarter turn past zero at its
+  // tick, so the next frame lasts at least three quarters of a frame period
+  // (293 cycles at 192 kHz), enough for a frame of four lanes. The cut part
+  // is lost, and the next pulse edge measures it again.
+  assign phase_cut = tick && !phase_sum[32] && (phase_sum[31:30] != 2'b00);
+  assign phase_next = phase_cut ? 32'h4000_0000 : phase_sum[31:0];
+
   // A carry can fall in the next block when its last phase reaches 2^32.
   // The reach is taken from the registers alone, to keep FRAME_STEP and the
   // phase add off its path, so it only holds while the step stays.
@@ -112,7 +121,7 @@ module asrc_frame_timer (
       borrow <= 1'b0;
       every_edge <= 1'b1;
     end else if (phase_load) begin
-      phase_held <= phase_sum[31:0];
+      phase_held <= phase_next;
       step_held <= frame_step;
       if (tick) begin
         borrow <= phase_sum[32];
