@@ -48,6 +48,11 @@ plusargs = [
   "+test=r17_reenable_play +limit_ns=2500000",
   "+test=r17_reenable_stopped +limit_ns=3000000",
   "+test=r19_overflow_last +limit_ns=1200000",
+  "+test=i1_early_channel0 +limit_ns=20000000",
+  "+test=i5_reenter_stopped +limit_ns=2000000",
+  "+test=i6_loop_error_reset_power +limit_ns=1000000",
+  "+test=i6_loop_error_reset_core +limit_ns=4000000",
+  "+test=i7_enable_cut +limit_ns=30000000",
 ]
 
 # Closure margins of port skew and clock pins

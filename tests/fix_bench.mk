@@ -8,9 +8,11 @@ FIX_LAYOUT_NETLIST ?= $(LAYOUT_NETLIST)
 
 # Runs that the configuration leaves out (plusargs of each run, separated by
 # ';'). These move a counter inside the design by deposit, which the
-# sign-off's mutants cannot build against their flattened copy.
+# sign-off's mutants cannot build against their flattened copy, or run for
+# 170 ms of core time.
 FIX_BENCH_MORE ?= +test=r16_long_stop +limit_ns=1500000;+test=r16_restart_short +limit_ns=2500000;\
-  +test=r16_idle_wake +limit_ns=2500000;+test=r18_lost_reference +limit_ns=1000000
+  +test=r16_idle_wake +limit_ns=2500000;+test=r18_lost_reference +limit_ns=1000000;\
+  +test=i2_long_stop_fill +limit_ns=200000000
 
 # Runs that stay failing on the RTL, each a row fix_bench:RUN of
 # signoff/pending with its reason
@@ -40,7 +42,8 @@ release-2-1-rtl:
 
 # Every run of 2.2's fixes must fail on release 2.1's RTL; the verdicts and
 # traces are kept in fix_bench_2_1/ for the run record.
-FIX_BENCH_2_2_RUNS ?=
+FIX_BENCH_2_2_RUNS ?= i1_early_channel0 i2_long_stop_fill i5_reenter_stopped i6_loop_error_reset_power \
+  i6_loop_error_reset_core i7_enable_cut r18_lost_reference
 fix-bench-release-2-1: release-2-1-rtl
 	$(if $(FIX_BENCH_2_2_RUNS),,$(error FIX_BENCH_2_2_RUNS must name the runs of release 2.2's fixes))
 	FIX_BENCH_EXPECT=fail FIX_BENCH_RUNS="$(FIX_BENCH_2_2_RUNS)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_1 "$(KIT_MODELS)" \
