@@ -94,12 +94,6 @@ command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r15_sticky_reset_phase0 r15_
 says = "BENCH FAIL"
 
 [[fault]]
-name = "fix_r16"
-patch = "tests/faults/fix_r16.patch"
-command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r16_long_stop r16_restart_short r16_idle_wake'"
-says = "BENCH FAIL"
-
-[[fault]]
 name = "fix_r17"
 patch = "tests/faults/fix_r17.patch"
 command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r17_reenable_play r17_reenable_stopped'"
@@ -109,4 +103,34 @@ says = "BENCH FAIL"
 name = "fix_r19"
 patch = "tests/faults/fix_r19.patch"
 command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r19_overflow_last'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item1"
+patch = "tests/faults/fix_item1.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i1_early_channel0'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item2"
+patch = "tests/faults/fix_item2.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r16_long_stop r16_restart_short i2_long_stop_fill'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item5"
+patch = "tests/faults/fix_item5.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i5_reenter_stopped'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item6"
+patch = "tests/faults/fix_item6.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i6_loop_error_reset_power i6_loop_error_reset_core'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item7"
+patch = "tests/faults/fix_item7.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i7_enable_cut'"
 says = "BENCH FAIL"
