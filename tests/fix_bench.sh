@@ -8,6 +8,9 @@
 # each run, separated by ';'). A label whose files are all .v is a netlist:
 # its deposits are forces on the flops that the script finds in it.
 #
+# A run with +lanes=N runs on a copy of the RTL with LANES = N in its
+# package, and fails on a netlist.
+#
 # A run named in FIX_BENCH_MISSES is a listed miss: it must fail with the
 # bench's own verdict, as under FIX_BENCH_EXPECT=fail, and a pass fails.
 # With FIX_BENCH_EXPECT=fail every run must fail with the bench's own
@@ -173,8 +176,30 @@ for design in "$@"; do
     name=${run%% *}
     name=${name#+test=}
     log=$workdir/${label}_$name.log
+
+    # a copy of the package for +lanes=N
+    runlist=$filelist
+    lanes=$(echo " $run " | sed -n 's/.* +lanes=\([0-9]*\) .*/\1/p')
+    if [ -n "$lanes" ]; then
+      package=$(grep -m 1 '/asrc_pkg\.sv$' "$filelist")
+      runlist=$workdir/${label}_lanes$lanes.f
+      if [ $netlist -eq 1 ] || [ -z "$package" ]; then
+        echo "FAIL: $label $name: +lanes=$lanes needs the RTL, and $label has no asrc_pkg.sv"
+        status=1
+        continue
+      fi
+      mkdir -p "$workdir/${label}_lanes$lanes"
+      sed -E "s/^( *localparam int LANES = )[0-9]+;/\1$lanes;/" "$package" > "$workdir/${label}_lanes$lanes/asrc_pkg.sv"
+      if ! grep -q "^ *localparam int LANES = $lanes;" "$workdir/${label}_lanes$lanes/asrc_pkg.sv"; then
+        echo "FAIL: $label $name: no LANES line to set in $package"
+        status=1
+        continue
+      fi
+      sed "s|^$package\$|$workdir/${label}_lanes$lanes/asrc_pkg.sv|" "$filelist" > "$runlist"
+    fi
+
     # shellcheck disable=SC2086
-    "$simulate" "$filelist" asrc_fix_tb "$log" $run "+period_ns=$period"
+    "$simulate" "$runlist" asrc_fix_tb "$log" $run "+period_ns=$period"
     code=$?
     verdict=$(grep -m 1 'BENCH FAIL: run ' "$log")
     failures=$(grep -c 'BENCH FAIL' "$log")
