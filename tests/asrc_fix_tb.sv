@@ -1134,6 +1134,205 @@ module asrc_fix_tb;
     end
   endtask
 
+  // Faults of release 2.1
+
+  // lane count of the design, from +lanes
+  int lanes = 8;
+
+  initial begin
+    void'($value$plusargs("lanes=%d", lanes));
+  end
+
+  // Netlists and the sign-off's copies of the design have 8 lanes.
+`ifdef FIX_BENCH_NETLIST
+  function automatic int design_lanes();
+    return 8;
+  endfunction
+`elsif FIX_BENCH_NO_DEPOSIT
+  function automatic int design_lanes();
+    return 8;
+  endfunction
+`else
+  function automatic int design_lanes();
+    return asrc_pkg::LANES;
+  endfunction
+`endif
+
+  task automatic expect_lanes(int wanted);
+    if (lanes != wanted || design_lanes() != wanted) begin
+      fail($sformatf("bench: the run needs LANES = %0d, and has +lanes=%0d on a design of %0d lanes", wanted, lanes,
+                     design_lanes()));
+    end
+  endtask
+
+  // frame watch
+  // Every strobe starts a frame of 16 beats, channel c in cycle
+  // 71 + 64 (c / LANES) + c mod LANES of the frame, out_last on channel 15
+  // alone and one out_time for all 16. With out_ready held high nothing
+  // waits, so a frame also ends before the next strobe, and no frame may be
+  // shorter than half a frame period. A frame reports its first wrong beat.
+
+  typedef struct {
+    longint strobe;
+    int beats;
+    bit reported;
+    logic [63:0] time_value;
+  } watched_frame_t;
+
+  bit watching = 1'b0;
+  watched_frame_t watched [$];
+  longint watch_strobe = -1;
+  longint watch_step = 0;
+  int watch_frames = 0;
+  int watch_moved = 0;
+  longint watch_shortest = 0;
+
+  function automatic int beat_cycle(int channel);
+    return 71 + 64 * (channel / lanes) + channel % lanes;
+  endfunction
+
+  function automatic longint half_frame_cycles();
+    return (64'd2147483648 + watch_step - 1) / watch_step;
+  endfunction
+
+  task automatic start_watch(logic [31:0] step);
+    watch_step = longint'(step);
+    watch_strobe = -1;
+    watch_frames = 0;
+    watch_moved = 0;
+    watch_shortest = 0;
+    watched.delete();
+    watching = 1'b1;
+  endtask
+
+  task automatic stop_watch();
+    wait_cycles(beat_cycle(15) + 2);
+    watching = 1'b0;
+    note($sformatf("%0d frames watched, %0d moved by a correction, the shortest %0d cycles", watch_frames, watch_moved,
+                   watch_shortest));
+  endtask
+
+  function automatic void watch_strobe_seen();
+    longint interval;
+    if (watch_strobe >= 0) begin
+      interval = cycle - watch_strobe;
+      watch_frames++;
+      if (watch_shortest == 0 || interval < watch_shortest) begin
+        watch_shortest = interval;
+      end
+      if (interval * watch_step < 64'd4294967296 - watch_step * 2 || interval * watch_step > 64'd4294967296 + watch_step * 2) begin
+        watch_moved++;
+        note($sformatf("frame of the strobe in cycle %0d: %0d cycles", watch_strobe, interval));
+      end
+      if (interval < longint'(beat_cycle(15) + 1)) begin
+        fail($sformatf("the frame of the strobe in cycle %0d ended after %0d cycles, at the next strobe; a whole frame at LANES = %0d takes %0d cycles, channel 15 in cycle %0d",
+                       watch_strobe, interval, lanes, beat_cycle(15) + 1, beat_cycle(15)));
+      end
+      if (interval < half_frame_cycles()) begin
+        fail($sformatf("the frame of the strobe in cycle %0d lasted %0d cycles, less than half a frame period (%0.2f cycles at FRAME_STEP 0x%08h)",
+                       watch_strobe, interval, 2147483648.0 / real'(watch_step), watch_step));
+      end
+    end
+    watch_strobe = cycle;
+    watched.push_back('{strobe: cycle, beats: 0, reported: 1'b0, time_value: '0});
+  endfunction
+
+  function automatic void watch_beat_seen();
+    int channel;
+    longint due;
+    if (watched.size() == 0) begin
+      if (watch_strobe >= 0) begin
+        fail($sformatf("beat of out_chan %0d in cycle %0d, with no frame due", out_chan, cycle));
+      end
+      return;
+    end
+    channel = watched[0].beats;
+    due = watched[0].strobe + longint'(beat_cycle(channel));
+    if ((out_chan !== 4'(channel) || out_last !== (channel == 15) || cycle != due) && !watched[0].reported) begin
+      watched[0].reported = 1'b1;
+      fail($sformatf("beat in cycle %0d of the frame of the strobe in cycle %0d carries out_chan %0d, out_last %0d; expected channel %0d in cycle %0d, out_last %0d",
+                     cycle, watched[0].strobe, out_chan, out_last, channel, due, channel == 15));
+    end
+    if (channel == 0) begin
+      watched[0].time_value = out_time;
+    end else if (out_time !== watched[0].time_value && !watched[0].reported) begin
+      watched[0].reported = 1'b1;
+      fail($sformatf("out_time 0x%016h on the beat of channel %0d of the frame of the strobe in cycle %0d, 0x%016h on its channel 0",
+                     out_time, channel, watched[0].strobe, watched[0].time_value));
+    end
+    watched[0].beats++;
+    if (watched[0].beats == 16) begin
+      void'(watched.pop_front());
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    #0.1;
+    if (watching) begin
+      while (watched.size() > 0 && cycle > watched[0].strobe + longint'(beat_cycle(15))) begin
+        fail($sformatf("the frame of the strobe in cycle %0d sent %0d of its 16 beats, channels %0d to 15 missing",
+                       watched[0].strobe, watched[0].beats, watched[0].beats));
+        void'(watched.pop_front());
+      end
+      if (out_wck_strobe === 1'b1) begin
+        watch_strobe_seen();
+      end
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        watch_beat_seen();
+      end
+    end
+  end
+
+  // Phase corrections in STOPPED, each applied whole at the next tick. A
+  // pulse edge comes d cycles after a tick, for each d of the list, one
+  // pulse every five frames so that the phase left at the tick varies.
+  task automatic sweep_pulses(int first, int last, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        next_frame(offset - 5);
+        send_pulse(32'(offset), {32'd0, 32'(offset)});
+        repeat (4) begin
+          next_frame(10);
+        end
+      end
+    end
+  endtask
+
+  task automatic corrections_in_stopped(logic [31:0] step, int first, int last);
+    logic [2:0] state;
+    logic [31:0] status;
+    power_up();
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(FRAME_STEP_ADDRESS, step);
+    reg_write(REF_PHASE_ADDRESS, 32'h0);
+    reg_write(CTRL_ADDRESS, CTRL_REF_ALIGN);
+    repeat (3) begin
+      next_frame(10);
+    end
+    read_state(state, status);
+    if (status !== 32'h0000_0010) begin
+      fail($sformatf("bench: STATUS 0x%08h with CTRL.enable clear, expected STOPPED (0x00000010)", status));
+    end
+    start_watch(step);
+    sweep_pulses(first, last, 2);
+    stop_watch();
+    if (watch_moved == 0) begin
+      fail("bench: no correction moved a tick");
+    end
+  endtask
+
+  // Item: LANES = 4 at 192 kHz, errors just under +1/2 frame
+  task automatic run_lanes4_short_frame();
+    expect_lanes(4);
+    corrections_in_stopped(STEP_192K, 188, 204);
+  endtask
+
+  // Item: LANES = 8 at 48 kHz, edges around half a frame (781.25 cycles)
+  task automatic run_half_frame_limit();
+    expect_lanes(8);
+    corrections_in_stopped(STEP_48K, 775, 788);
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1149,6 +1348,8 @@ module asrc_fix_tb;
       "r17_reenable_stopped": run_reenable_stopped();
       "r18_lost_reference": run_lost_reference();
       "r19_overflow_last": run_overflow_last();
+      "i3_lanes4_short_frame": run_lanes4_short_frame();
+      "i3_half_frame_limit": run_half_frame_limit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
