@@ -1333,6 +1333,137 @@ module asrc_fix_tb;
     corrections_in_stopped(STEP_48K, 775, 788);
   endtask
 
+  // One input frame without channel 5 at 192 kHz in and out, in PLAY with
+  // the loop at its reset settings. The error steps by about one frame. It
+  // must never grow past that step (plus 1/32 frame of stamp jitter), the
+  // stream must stay in PLAY, and the loop must lock again: the last 100
+  // frames of the 1,600 after the loss read |e| below LOCK_TOL and locked.
+
+  localparam logic [12:0] LOOP_GAIN_OFFSET = 13'h01C;
+  localparam logic [12:0] LOOP_SLEW_OFFSET = 13'h020;
+  localparam logic [12:0] INCR_LO_OFFSET = 13'h044;
+  localparam logic [12:0] INCR_HI_OFFSET = 13'h048;
+  localparam logic [12:0] LOOP_ERROR_OFFSET = 13'h04C;
+  localparam logic [31:0] LOCK_TOLERANCE = 32'h0010_0000;
+  localparam logic [31:0] STATUS_PLAY_LOCKED = 32'h0000_000B;
+
+  localparam int LOOP_FRAMES = 1600;
+
+  function automatic real frames_of(logic [31:0] error);
+    return real'($signed(error)) / 16777216.0;
+  endfunction
+
+  function automatic longint magnitude(logic [31:0] error);
+    longint value;
+    value = longint'($signed(error));
+    return value < 0 ? -value : value;
+  endfunction
+
+  task automatic drop_channel(int frame, int channel);
+    forever begin
+      @(negedge clk_ain);
+      #0.01;
+      if (ain_valid && ain_chan == 4'(channel) && frames_sent == frame) begin
+        ain_valid = 1'b0;
+        note($sformatf("channel %0d of input frame %0d left out", channel, frame));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_loop_lost_frame();
+    logic [2:0] state;
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] sticky;
+    logic [31:0] incr_low;
+    logic [31:0] incr_high;
+    logic [31:0] step_error;
+    longint largest;
+    int steady;
+    int lost_frame;
+    int stepped;
+    bit exceeded;
+    power_up();
+    expect_register(LOOP_GAIN_OFFSET, 32'h0000_0E06, "LOOP_GAIN at reset");
+    expect_register(LOOP_SLEW_OFFSET, 32'h0100_0000, "LOOP_SLEW at reset");
+    reg_write(FRAME_STEP_ADDRESS, STEP_192K);
+    reg_write(TARGET_DELAY_ADDRESS, 32'd96);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    start_source(EDGES_192K, 2);
+
+    // locked in PLAY with |e| under 1/256 frame for 16 frames
+    steady = 0;
+    for (int frame = 0; frame < 3000 && steady < 16; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      reg_read(LOOP_ERROR_OFFSET, error);
+      steady = (status === STATUS_PLAY_LOCKED && magnitude(error) < 64'h1_0000) ? steady + 1 : 0;
+    end
+    if (steady < 16) begin
+      fail($sformatf("bench: the stream did not settle in PLAY (STATUS 0x%08h, LOOP_ERROR 0x%08h)", status, error));
+      return;
+    end
+    reg_write(STICKY_ADDRESS, 32'h1F);
+    note($sformatf("PLAY, LOOP_ERROR %0.4f frames", frames_of(error)));
+
+    // the lost frame
+    lost_frame = frames_sent + 2;
+    drop_channel(lost_frame, 5);
+    largest = 0;
+    stepped = -1;
+    step_error = '0;
+    exceeded = 1'b0;
+    for (int frame = 0; frame < LOOP_FRAMES; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      reg_read(LOOP_ERROR_OFFSET, error);
+      if (state != PLAY || status[4] !== 1'b0) begin
+        fail($sformatf("STATUS 0x%08h %0d frames after the lost frame, expected PLAY unmuted (0x00000003 or 0x0000000b); LOOP_ERROR %0.4f frames",
+                       status, frame, frames_of(error)));
+        break;
+      end
+      if (stepped < 0) begin
+        if (magnitude(error) > 64'h80_0000) begin
+          stepped = frame;
+          step_error = error;
+          note($sformatf("the error steps to %0.4f frames", frames_of(error)));
+        end else if (frame >= 8) begin
+          fail($sformatf("bench: no step of the loop error within 8 frames of the lost frame (LOOP_ERROR 0x%08h)", error));
+          return;
+        end
+        continue;
+      end
+      if (magnitude(error) > largest) begin
+        largest = magnitude(error);
+      end
+      if (!exceeded && magnitude(error) > magnitude(step_error) + 64'h8_0000) begin
+        exceeded = 1'b1;
+        reg_read(INCR_LO_OFFSET, incr_low);
+        reg_read(INCR_HI_OFFSET, incr_high);
+        fail($sformatf("LOOP_ERROR 0x%08h (%0.4f frames) %0d frames after the lost frame, past the step of %0.4f frames; INCR %0.6f",
+                       error, frames_of(error), frame, frames_of(step_error),
+                       real'({incr_high[10:0], incr_low}) / 1099511627776.0));
+      end
+      if (frame >= LOOP_FRAMES - 100) begin
+        if (magnitude(error) >= longint'(LOCK_TOLERANCE) || status[3] !== 1'b1) begin
+          fail($sformatf("not locked again %0d frames after the lost frame: LOOP_ERROR 0x%08h (%0.4f frames), STATUS 0x%08h, expected |e| under 1/16 frame and locked",
+                         frame, error, frames_of(error), status));
+          break;
+        end
+      end
+    end
+    reg_read(STICKY_ADDRESS, sticky);
+    if ((sticky & 32'h8) == 0) begin
+      fail($sformatf("bench: STICKY 0x%08h after the lost frame, no capture_error", sticky));
+    end
+    if ((sticky & WINDOW_LOST) != 0) begin
+      fail($sformatf("STICKY 0x%08h after the lost frame, window_lost set", sticky));
+    end
+    note($sformatf("step %0.4f frames, largest |e| after it %0.4f frames", frames_of(step_error), real'(largest) / 16777216.0));
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1350,6 +1481,7 @@ module asrc_fix_tb;
       "r19_overflow_last": run_overflow_last();
       "i3_lanes4_short_frame": run_lanes4_short_frame();
       "i3_half_frame_limit": run_half_frame_limit();
+      "i4_loop_lost_frame": run_loop_lost_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
