@@ -1464,6 +1464,116 @@ module asrc_fix_tb;
     note($sformatf("step %0.4f frames, largest |e| after it %0.4f frames", frames_of(step_error), real'(largest) / 16777216.0));
   endtask
 
+  // Presentation time long after the last pulse
+  // The check of R18 continued: out_time of every frame checked must be
+  // ref_ptp + LATENCY_NS + ((t_n - ref_core_time) x NS_PER_CYCLE >> 24),
+  // with the difference counted without a wrap. Core time is moved forward
+  // by deposit to four frames before 2^32 and 2^33 cycles after the pulse in
+  // STOPPED, then in IDLE to four frames before 2^44 cycles and to 15 years.
+
+  localparam longint FIFTEEN_YEARS = 64'd35_502_300_000_000_000;
+
+  task automatic move_core_time(longint blocks);
+`ifdef FIX_BENCH_NETLIST
+    if (blocks >= 64'h1000_0000) begin
+      fail($sformatf("bench: a netlist deposit moves core time by less than 2^32 cycles, not 0x%0h blocks", blocks));
+      return;
+    end
+    advance_core_time(28'(blocks));
+`elsif FIX_BENCH_NO_DEPOSIT
+    advance_core_time(28'(blocks));
+`else
+    dut.u_control.u_timer.time_high = dut.u_control.u_timer.time_high + blocks;
+`endif
+  endtask
+
+  task automatic run_lost_reference_long();
+    logic [63:0] ptp;
+    logic [63:0] expected;
+    logic [127:0] product;
+    longint pulse_cycle;
+    longint moved;
+    longint elapsed;
+    longint offset;
+    longint targets [4];
+    string stages [4];
+    bit stage_failed;
+    bit calibrated;
+    power_up();
+    reg_write(FRAME_STEP_ADDRESS, STEP_192K);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(LATENCY_NS_ADDRESS, LATENCY);
+    repeat (4) begin
+      next_frame(200);
+    end
+    ptp = 64'h0000_1234_5678_9ABC;
+    next_frame(200);
+    send_pulse(32'h0102_0304, ptp);
+    pulse_cycle = pulse_cycles[0];
+    targets = '{64'd4294967296, 64'd8589934592, 64'd17592186044416, FIFTEEN_YEARS};
+    stages = '{"2^32 cycles", "2^33 cycles", "2^44 cycles", "15 years"};
+    moved = 0;
+    offset = 0;
+    calibrated = 1'b0;
+    for (int stage = -1; stage < 4; stage++) begin
+      if (stage == 2) begin
+        reg_write(IDLE_FRAMES_ADDRESS, 32'd2);
+        repeat (4) begin
+          next_frame(200);
+        end
+        expect_register(STATUS_ADDRESS, 32'h0000_0034, "STATUS in IDLE");
+      end
+      if (stage >= 0) begin
+        @(negedge clk_core);
+        elapsed = cycle - pulse_cycle + moved;
+        move_core_time((targets[stage] - 4 * 391 - elapsed) / 16);
+        moved += (targets[stage] - 4 * 391 - elapsed) / 16 * 16;
+        note($sformatf("core time moved to %0d cycles after the pulse", cycle - pulse_cycle + moved));
+      end
+      stage_failed = 1'b0;
+      for (int frame = 0; frame < 10; frame++) begin
+        next_frame(160);
+        if (last_strobe() - 1 <= pulse_cycle) begin
+          frame--;
+          continue;
+        end
+        if (!frame_times.exists(last_strobe())) begin
+          fail($sformatf("no beat of the frame of the strobe in cycle %0d", last_strobe()));
+          continue;
+        end
+        elapsed = last_strobe() - 1 - pulse_cycle + moved;
+        if (!calibrated) begin
+          // the cycle counts of the port may lie a cycle or two off the core's
+          for (longint shift = -3; shift <= 3; shift++) begin
+            product = 128'(elapsed + shift) * 128'(NS_PER_CYCLE);
+            if (frame_times[last_strobe()] == ptp + LATENCY + 64'(product >> 24)) begin
+              offset = shift;
+              calibrated = 1'b1;
+            end
+          end
+          if (!calibrated) begin
+            fail($sformatf("out_time 0x%016h of the first frame after the pulse is not ref_ptp + LATENCY_NS + elapsed x NS_PER_CYCLE for %0d cycles",
+                           frame_times[last_strobe()], elapsed));
+            return;
+          end
+        end
+        product = 128'(elapsed + offset) * 128'(NS_PER_CYCLE);
+        expected = ptp + LATENCY + 64'(product >> 24);
+        note($sformatf("frame of strobe %0d: out_time 0x%016h, expected 0x%016h", last_strobe(), frame_times[last_strobe()],
+                       expected));
+        if (frame_times[last_strobe()] !== expected && !stage_failed) begin
+          stage_failed = 1'b1;
+          fail($sformatf("%s: out_time 0x%016h, expected 0x%016h, %0d cycles (%0.1f s) after the last pulse edge, %0.6f s %s",
+                         stage >= 0 ? stages[stage] : "after the pulse", frame_times[last_strobe()], expected, elapsed,
+                         real'(elapsed) * real'(NS_PER_CYCLE) / 16777216.0 * 1.0e-9,
+                         frame_times[last_strobe()] < expected ? real'(expected - frame_times[last_strobe()]) * 1.0e-9
+                                                               : real'(frame_times[last_strobe()] - expected) * 1.0e-9,
+                         frame_times[last_strobe()] < expected ? "behind" : "ahead"));
+        end
+      end
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1482,6 +1592,7 @@ module asrc_fix_tb;
       "i3_lanes4_short_frame": run_lanes4_short_frame();
       "i3_half_frame_limit": run_half_frame_limit();
       "i4_loop_lost_frame": run_loop_lost_frame();
+      "i8_lost_reference_long": run_lost_reference_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
