@@ -53,6 +53,8 @@ plusargs = [
   "+test=i6_loop_error_reset_power +limit_ns=1000000",
   "+test=i6_loop_error_reset_core +limit_ns=4000000",
   "+test=i7_enable_cut +limit_ns=30000000",
+  "+test=i3_half_frame_limit +limit_ns=6000000",
+  "+test=i4_loop_lost_frame +limit_ns=20000000",
 ]
 
 # Closure margins of port skew and clock pins
@@ -133,4 +135,22 @@ says = "BENCH FAIL"
 name = "fix_item7"
 patch = "tests/faults/fix_item7.patch"
 command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i7_enable_cut'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item3"
+patch = "tests/faults/fix_item3.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i3_lanes4_short_frame i3_half_frame_limit'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item4"
+patch = "tests/faults/fix_item4.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='i4_loop_lost_frame'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_item8"
+patch = "tests/faults/fix_item8.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r18_lost_reference i8_lost_reference_long'"
 says = "BENCH FAIL"

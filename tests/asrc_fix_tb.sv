@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Fulda-ASRC testbench for the faults of release 2.0 that release 2.1 fixes; the runs are chosen with +test=NAME
+// Fulda-ASRC testbench for the faults that releases 2.1 and 2.2 fix; the runs are chosen with +test=NAME
 module asrc_fix_tb;
 
   // register map
@@ -1624,6 +1624,446 @@ module asrc_fix_tb;
     end
   endtask
 
+  // Faults of release 2.1
+
+  // lane count of the design, from +lanes
+  int lanes = 8;
+
+  initial begin
+    void'($value$plusargs("lanes=%d", lanes));
+  end
+
+  // Netlists and the sign-off's copies of the design have 8 lanes.
+`ifdef FIX_BENCH_NETLIST
+  function automatic int design_lanes();
+    return 8;
+  endfunction
+`elsif FIX_BENCH_NO_DEPOSIT
+  function automatic int design_lanes();
+    return 8;
+  endfunction
+`else
+  function automatic int design_lanes();
+    return asrc_pkg::LANES;
+  endfunction
+`endif
+
+  task automatic expect_lanes(int wanted);
+    if (lanes != wanted || design_lanes() != wanted) begin
+      fail($sformatf("bench: the run needs LANES = %0d, and has +lanes=%0d on a design of %0d lanes", wanted, lanes,
+                     design_lanes()));
+    end
+  endtask
+
+  // frame watch
+  // Every strobe starts a frame of 16 beats, channel c in cycle
+  // 71 + 64 (c / LANES) + c mod LANES of the frame, out_last on channel 15
+  // alone and one out_time for all 16. With out_ready held high nothing
+  // waits, so a frame also ends before the next strobe, and no frame may be
+  // shorter than half a frame period. A frame reports its first wrong beat.
+
+  typedef struct {
+    longint strobe;
+    int beats;
+    bit reported;
+    logic [63:0] time_value;
+  } watched_frame_t;
+
+  bit watching = 1'b0;
+  watched_frame_t watched [$];
+  longint watch_strobe = -1;
+  longint watch_step = 0;
+  int watch_frames = 0;
+  int watch_moved = 0;
+  longint watch_shortest = 0;
+
+  function automatic int beat_cycle(int channel);
+    return 71 + 64 * (channel / lanes) + channel % lanes;
+  endfunction
+
+  function automatic longint half_frame_cycles();
+    return (64'd2147483648 + watch_step - 1) / watch_step;
+  endfunction
+
+  task automatic start_watch(logic [31:0] step);
+    watch_step = longint'(step);
+    watch_strobe = -1;
+    watch_frames = 0;
+    watch_moved = 0;
+    watch_shortest = 0;
+    watched.delete();
+    watching = 1'b1;
+  endtask
+
+  task automatic stop_watch();
+    wait_cycles(beat_cycle(15) + 2);
+    watching = 1'b0;
+    note($sformatf("%0d frames watched, %0d moved by a correction, the shortest %0d cycles", watch_frames, watch_moved,
+                   watch_shortest));
+  endtask
+
+  function automatic void watch_strobe_seen();
+    longint interval;
+    if (watch_strobe >= 0) begin
+      interval = cycle - watch_strobe;
+      watch_frames++;
+      if (watch_shortest == 0 || interval < watch_shortest) begin
+        watch_shortest = interval;
+      end
+      if (interval * watch_step < 64'd4294967296 - watch_step * 2 || interval * watch_step > 64'd4294967296 + watch_step * 2) begin
+        watch_moved++;
+        note($sformatf("frame of the strobe in cycle %0d: %0d cycles", watch_strobe, interval));
+      end
+      if (interval < longint'(beat_cycle(15) + 1)) begin
+        fail($sformatf("the frame of the strobe in cycle %0d ended after %0d cycles, at the next strobe; a whole frame at LANES = %0d takes %0d cycles, channel 15 in cycle %0d",
+                       watch_strobe, interval, lanes, beat_cycle(15) + 1, beat_cycle(15)));
+      end
+      if (interval < half_frame_cycles()) begin
+        fail($sformatf("the frame of the strobe in cycle %0d lasted %0d cycles, less than half a frame period (%0.2f cycles at FRAME_STEP 0x%08h)",
+                       watch_strobe, interval, 2147483648.0 / real'(watch_step), watch_step));
+      end
+    end
+    watch_strobe = cycle;
+    watched.push_back('{strobe: cycle, beats: 0, reported: 1'b0, time_value: '0});
+  endfunction
+
+  function automatic void watch_beat_seen();
+    int channel;
+    longint due;
+    if (watched.size() == 0) begin
+      if (watch_strobe >= 0) begin
+        fail($sformatf("beat of out_chan %0d in cycle %0d, with no frame due", out_chan, cycle));
+      end
+      return;
+    end
+    channel = watched[0].beats;
+    due = watched[0].strobe + longint'(beat_cycle(channel));
+    if ((out_chan !== 4'(channel) || out_last !== (channel == 15) || cycle != due) && !watched[0].reported) begin
+      watched[0].reported = 1'b1;
+      fail($sformatf("beat in cycle %0d of the frame of the strobe in cycle %0d carries out_chan %0d, out_last %0d; expected channel %0d in cycle %0d, out_last %0d",
+                     cycle, watched[0].strobe, out_chan, out_last, channel, due, channel == 15));
+    end
+    if (channel == 0) begin
+      watched[0].time_value = out_time;
+    end else if (out_time !== watched[0].time_value && !watched[0].reported) begin
+      watched[0].reported = 1'b1;
+      fail($sformatf("out_time 0x%016h on the beat of channel %0d of the frame of the strobe in cycle %0d, 0x%016h on its channel 0",
+                     out_time, channel, watched[0].strobe, watched[0].time_value));
+    end
+    watched[0].beats++;
+    if (watched[0].beats == 16) begin
+      void'(watched.pop_front());
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    #0.1;
+    if (watching) begin
+      while (watched.size() > 0 && cycle > watched[0].strobe + longint'(beat_cycle(15))) begin
+        fail($sformatf("the frame of the strobe in cycle %0d sent %0d of its 16 beats, channels %0d to 15 missing",
+                       watched[0].strobe, watched[0].beats, watched[0].beats));
+        void'(watched.pop_front());
+      end
+      if (out_wck_strobe === 1'b1) begin
+        watch_strobe_seen();
+      end
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        watch_beat_seen();
+      end
+    end
+  end
+
+  // Phase corrections in STOPPED, each applied whole at the next tick. A
+  // pulse edge comes d cycles after a tick, for each d of the list, one
+  // pulse every five frames so that the phase left at the tick varies.
+  task automatic sweep_pulses(int first, int last, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        next_frame(offset - 5);
+        send_pulse(32'(offset), {32'd0, 32'(offset)});
+        repeat (4) begin
+          next_frame(10);
+        end
+      end
+    end
+  endtask
+
+  task automatic corrections_in_stopped(logic [31:0] step, int first, int last);
+    logic [2:0] state;
+    logic [31:0] status;
+    power_up();
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(FRAME_STEP_ADDRESS, step);
+    reg_write(REF_PHASE_ADDRESS, 32'h0);
+    reg_write(CTRL_ADDRESS, CTRL_REF_ALIGN);
+    repeat (3) begin
+      next_frame(10);
+    end
+    read_state(state, status);
+    if (status !== 32'h0000_0010) begin
+      fail($sformatf("bench: STATUS 0x%08h with CTRL.enable clear, expected STOPPED (0x00000010)", status));
+    end
+    start_watch(step);
+    sweep_pulses(first, last, 2);
+    stop_watch();
+    if (watch_moved == 0) begin
+      fail("bench: no correction moved a tick");
+    end
+  endtask
+
+  // Item: LANES = 4 at 192 kHz, errors just under +1/2 frame
+  task automatic run_lanes4_short_frame();
+    expect_lanes(4);
+    corrections_in_stopped(STEP_192K, 188, 204);
+  endtask
+
+  // Item: LANES = 8 at 48 kHz, edges around half a frame (781.25 cycles)
+  task automatic run_half_frame_limit();
+    expect_lanes(8);
+    corrections_in_stopped(STEP_48K, 775, 788);
+  endtask
+
+  // One input frame without channel 5 at 192 kHz in and out, in PLAY with
+  // the loop at its reset settings. The error steps by about one frame. It
+  // must never grow past that step (plus 1/32 frame of stamp jitter), the
+  // stream must stay in PLAY, and the loop must lock again: the last 100
+  // frames of the 1,600 after the loss read |e| below LOCK_TOL and locked.
+
+  localparam logic [12:0] LOOP_GAIN_OFFSET = 13'h01C;
+  localparam logic [12:0] LOOP_SLEW_OFFSET = 13'h020;
+  localparam logic [12:0] INCR_LO_OFFSET = 13'h044;
+  localparam logic [12:0] INCR_HI_OFFSET = 13'h048;
+  localparam logic [12:0] LOOP_ERROR_OFFSET = 13'h04C;
+  localparam logic [31:0] LOCK_TOLERANCE = 32'h0010_0000;
+  localparam logic [31:0] STATUS_PLAY_LOCKED = 32'h0000_000B;
+
+  localparam int LOOP_FRAMES = 1600;
+
+  function automatic real frames_of(logic [31:0] error);
+    return real'($signed(error)) / 16777216.0;
+  endfunction
+
+  function automatic longint magnitude(logic [31:0] error);
+    longint value;
+    value = longint'($signed(error));
+    return value < 0 ? -value : value;
+  endfunction
+
+  task automatic drop_channel(int frame, int channel);
+    forever begin
+      @(negedge clk_ain);
+      #0.01;
+      if (ain_valid && ain_chan == 4'(channel) && frames_sent == frame) begin
+        ain_valid = 1'b0;
+        note($sformatf("channel %0d of input frame %0d left out", channel, frame));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_loop_lost_frame();
+    logic [2:0] state;
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] sticky;
+    logic [31:0] incr_low;
+    logic [31:0] incr_high;
+    logic [31:0] step_error;
+    longint largest;
+    int steady;
+    int lost_frame;
+    int stepped;
+    bit exceeded;
+    power_up();
+    expect_register(LOOP_GAIN_OFFSET, 32'h0000_0E06, "LOOP_GAIN at reset");
+    expect_register(LOOP_SLEW_OFFSET, 32'h0100_0000, "LOOP_SLEW at reset");
+    reg_write(FRAME_STEP_ADDRESS, STEP_192K);
+    reg_write(TARGET_DELAY_ADDRESS, 32'd96);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE);
+    start_source(EDGES_192K, 2);
+
+    // locked in PLAY with |e| under 1/256 frame for 16 frames
+    steady = 0;
+    for (int frame = 0; frame < 3000 && steady < 16; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      reg_read(LOOP_ERROR_OFFSET, error);
+      steady = (status === STATUS_PLAY_LOCKED && magnitude(error) < 64'h1_0000) ? steady + 1 : 0;
+    end
+    if (steady < 16) begin
+      fail($sformatf("bench: the stream did not settle in PLAY (STATUS 0x%08h, LOOP_ERROR 0x%08h)", status, error));
+      return;
+    end
+    reg_write(STICKY_ADDRESS, 32'h1F);
+    note($sformatf("PLAY, LOOP_ERROR %0.4f frames", frames_of(error)));
+
+    // the lost frame
+    lost_frame = frames_sent + 2;
+    drop_channel(lost_frame, 5);
+    largest = 0;
+    stepped = -1;
+    step_error = '0;
+    exceeded = 1'b0;
+    for (int frame = 0; frame < LOOP_FRAMES; frame++) begin
+      next_frame(150);
+      read_state(state, status);
+      reg_read(LOOP_ERROR_OFFSET, error);
+      if (state != PLAY || status[4] !== 1'b0) begin
+        fail($sformatf("STATUS 0x%08h %0d frames after the lost frame, expected PLAY unmuted (0x00000003 or 0x0000000b); LOOP_ERROR %0.4f frames",
+                       status, frame, frames_of(error)));
+        break;
+      end
+      if (stepped < 0) begin
+        if (magnitude(error) > 64'h80_0000) begin
+          stepped = frame;
+          step_error = error;
+          note($sformatf("the error steps to %0.4f frames", frames_of(error)));
+        end else if (frame >= 8) begin
+          fail($sformatf("bench: no step of the loop error within 8 frames of the lost frame (LOOP_ERROR 0x%08h)", error));
+          return;
+        end
+        continue;
+      end
+      if (magnitude(error) > largest) begin
+        largest = magnitude(error);
+      end
+      if (!exceeded && magnitude(error) > magnitude(step_error) + 64'h8_0000) begin
+        exceeded = 1'b1;
+        reg_read(INCR_LO_OFFSET, incr_low);
+        reg_read(INCR_HI_OFFSET, incr_high);
+        fail($sformatf("LOOP_ERROR 0x%08h (%0.4f frames) %0d frames after the lost frame, past the step of %0.4f frames; INCR %0.6f",
+                       error, frames_of(error), frame, frames_of(step_error),
+                       real'({incr_high[10:0], incr_low}) / 1099511627776.0));
+      end
+      if (frame >= LOOP_FRAMES - 100) begin
+        if (magnitude(error) >= longint'(LOCK_TOLERANCE) || status[3] !== 1'b1) begin
+          fail($sformatf("not locked again %0d frames after the lost frame: LOOP_ERROR 0x%08h (%0.4f frames), STATUS 0x%08h, expected |e| under 1/16 frame and locked",
+                         frame, error, frames_of(error), status));
+          break;
+        end
+      end
+    end
+    reg_read(STICKY_ADDRESS, sticky);
+    if ((sticky & 32'h8) == 0) begin
+      fail($sformatf("bench: STICKY 0x%08h after the lost frame, no capture_error", sticky));
+    end
+    if ((sticky & WINDOW_LOST) != 0) begin
+      fail($sformatf("STICKY 0x%08h after the lost frame, window_lost set", sticky));
+    end
+    note($sformatf("step %0.4f frames, largest |e| after it %0.4f frames", frames_of(step_error), real'(largest) / 16777216.0));
+  endtask
+
+  // Presentation time long after the last pulse
+  // The check of R18 continued: out_time of every frame checked must be
+  // ref_ptp + LATENCY_NS + ((t_n - ref_core_time) x NS_PER_CYCLE >> 24),
+  // with the difference counted without a wrap. Core time is moved forward
+  // by deposit to four frames before 2^32 and 2^33 cycles after the pulse in
+  // STOPPED, then in IDLE to four frames before 2^44 cycles and to 15 years.
+
+  localparam longint FIFTEEN_YEARS = 64'd35_502_300_000_000_000;
+
+  task automatic move_core_time(longint blocks);
+`ifdef FIX_BENCH_NETLIST
+    if (blocks >= 64'h1000_0000) begin
+      fail($sformatf("bench: a netlist deposit moves core time by less than 2^32 cycles, not 0x%0h blocks", blocks));
+      return;
+    end
+    advance_core_time(28'(blocks));
+`elsif FIX_BENCH_NO_DEPOSIT
+    advance_core_time(28'(blocks));
+`else
+    dut.u_control.u_timer.time_high = dut.u_control.u_timer.time_high + blocks;
+`endif
+  endtask
+
+  task automatic run_lost_reference_long();
+    logic [63:0] ptp;
+    logic [63:0] expected;
+    logic [127:0] product;
+    longint pulse_cycle;
+    longint moved;
+    longint elapsed;
+    longint offset;
+    longint targets [4];
+    string stages [4];
+    bit stage_failed;
+    bit calibrated;
+    power_up();
+    reg_write(FRAME_STEP_ADDRESS, STEP_192K);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(LATENCY_NS_ADDRESS, LATENCY);
+    repeat (4) begin
+      next_frame(200);
+    end
+    ptp = 64'h0000_1234_5678_9ABC;
+    next_frame(200);
+    send_pulse(32'h0102_0304, ptp);
+    pulse_cycle = pulse_cycles[0];
+    targets = '{64'd4294967296, 64'd8589934592, 64'd17592186044416, FIFTEEN_YEARS};
+    stages = '{"2^32 cycles", "2^33 cycles", "2^44 cycles", "15 years"};
+    moved = 0;
+    offset = 0;
+    calibrated = 1'b0;
+    for (int stage = -1; stage < 4; stage++) begin
+      if (stage == 2) begin
+        reg_write(IDLE_FRAMES_ADDRESS, 32'd2);
+        repeat (4) begin
+          next_frame(200);
+        end
+        expect_register(STATUS_ADDRESS, 32'h0000_0034, "STATUS in IDLE");
+      end
+      if (stage >= 0) begin
+        @(negedge clk_core);
+        elapsed = cycle - pulse_cycle + moved;
+        move_core_time((targets[stage] - 4 * 391 - elapsed) / 16);
+        moved += (targets[stage] - 4 * 391 - elapsed) / 16 * 16;
+        note($sformatf("core time moved to %0d cycles after the pulse", cycle - pulse_cycle + moved));
+      end
+      stage_failed = 1'b0;
+      for (int frame = 0; frame < 10; frame++) begin
+        next_frame(160);
+        if (last_strobe() - 1 <= pulse_cycle) begin
+          frame--;
+          continue;
+        end
+        if (!frame_times.exists(last_strobe())) begin
+          fail($sformatf("no beat of the frame of the strobe in cycle %0d", last_strobe()));
+          continue;
+        end
+        elapsed = last_strobe() - 1 - pulse_cycle + moved;
+        if (!calibrated) begin
+          // the cycle counts of the port may lie a cycle or two off the core's
+          for (longint shift = -3; shift <= 3; shift++) begin
+            product = 128'(elapsed + shift) * 128'(NS_PER_CYCLE);
+            if (frame_times[last_strobe()] == ptp + LATENCY + 64'(product >> 24)) begin
+              offset = shift;
+              calibrated = 1'b1;
+            end
+          end
+          if (!calibrated) begin
+            fail($sformatf("out_time 0x%016h of the first frame after the pulse is not ref_ptp + LATENCY_NS + elapsed x NS_PER_CYCLE for %0d cycles",
+                           frame_times[last_strobe()], elapsed));
+            return;
+          end
+        end
+        product = 128'(elapsed + offset) * 128'(NS_PER_CYCLE);
+        expected = ptp + LATENCY + 64'(product >> 24);
+        note($sformatf("frame of strobe %0d: out_time 0x%016h, expected 0x%016h", last_strobe(), frame_times[last_strobe()],
+                       expected));
+        if (frame_times[last_strobe()] !== expected && !stage_failed) begin
+          stage_failed = 1'b1;
+          fail($sformatf("%s: out_time 0x%016h, expected 0x%016h, %0d cycles (%0.1f s) after the last pulse edge, %0.6f s %s",
+                         stage >= 0 ? stages[stage] : "after the pulse", frame_times[last_strobe()], expected, elapsed,
+                         real'(elapsed) * real'(NS_PER_CYCLE) / 16777216.0 * 1.0e-9,
+                         frame_times[last_strobe()] < expected ? real'(expected - frame_times[last_strobe()]) * 1.0e-9
+                                                               : real'(frame_times[last_strobe()] - expected) * 1.0e-9,
+                         frame_times[last_strobe()] < expected ? "behind" : "ahead"));
+        end
+      end
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -1645,6 +2085,10 @@ module asrc_fix_tb;
       "i6_loop_error_reset_power": run_loop_error_power();
       "i6_loop_error_reset_core": run_loop_error_core();
       "i7_enable_cut": run_enable_cut();
+      "i3_lanes4_short_frame": run_lanes4_short_frame();
+      "i3_half_frame_limit": run_half_frame_limit();
+      "i4_loop_lost_frame": run_loop_lost_frame();
+      "i8_lost_reference_long": run_lost_reference_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

@@ -18,15 +18,22 @@ FIX_BENCH_MORE ?= +test=r16_long_stop +limit_ns=1500000;+test=r16_restart_short 
 # signoff/pending with its reason
 FIX_BENCH_MISSES ?= $(shell sed -n 's/^fix_bench:\([^[:space:]]*\).*/\1/p' signoff/pending)
 
-FIX_BENCH = SIMULATE=$(SIMULATE) FIX_BENCH_MORE="$(FIX_BENCH_MORE)" FIX_BENCH_MISSES="$(FIX_BENCH_MISSES)" tests/fix_bench.sh
+FIX_BENCH = SIMULATE=$(SIMULATE) FIX_BENCH_MISSES="$(FIX_BENCH_MISSES)" tests/fix_bench.sh
 
 .PHONY: check-fix-bench check-fix-bench-rtl fix-bench-release-2-1 release-2-1-rtl
 
+# Runs on the RTL alone: a copy of the design at LANES = 4, and core time
+# moved by 2^44 cycles and more, which a netlist deposit cannot reach
+FIX_BENCH_RTL_MORE ?= +test=i3_lanes4_short_frame +lanes=4 +limit_ns=2000000;\
+  +test=i8_lost_reference_long +limit_ns=1000000
+
 check-fix-bench-rtl:
-	$(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RTL_FILES)"
+	FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) \
+	  $(FIX_BENCH_CONFIG) -- "rtl=$(RTL_FILES)"
 
 check-fix-bench: synth layout-netlist
-	$(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RTL_FILES)" \
+	$(MAKE) --no-print-directory check-fix-bench-rtl
+	FIX_BENCH_MORE="$(FIX_BENCH_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- \
 	  "synth=$(FIX_SYNTH_NETLIST)" "layout=$(FIX_LAYOUT_NETLIST)"
 
 # Release 2.1's RTL: rtl/ of its release build with its fixes patched in.
@@ -42,9 +49,10 @@ release-2-1-rtl:
 
 # Every run of 2.2's fixes must fail on release 2.1's RTL; the verdicts and
 # traces are kept in fix_bench_2_1/ for the run record.
-FIX_BENCH_2_2_RUNS ?= i1_early_channel0 i2_long_stop_fill i5_reenter_stopped i6_loop_error_reset_power \
-  i6_loop_error_reset_core i7_enable_cut r18_lost_reference
+FIX_BENCH_2_2_RUNS ?= i1_early_channel0 i2_long_stop_fill i3_lanes4_short_frame i3_half_frame_limit \
+  i4_loop_lost_frame i5_reenter_stopped i6_loop_error_reset_power i6_loop_error_reset_core i7_enable_cut \
+  r18_lost_reference i8_lost_reference_long
 fix-bench-release-2-1: release-2-1-rtl
 	$(if $(FIX_BENCH_2_2_RUNS),,$(error FIX_BENCH_2_2_RUNS must name the runs of release 2.2's fixes))
-	FIX_BENCH_EXPECT=fail FIX_BENCH_RUNS="$(FIX_BENCH_2_2_RUNS)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_1 "$(KIT_MODELS)" \
+	FIX_BENCH_EXPECT=fail FIX_BENCH_RUNS="$(FIX_BENCH_2_2_RUNS)" FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_1 "$(KIT_MODELS)" \
 	  $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RELEASE_2_1_RTL_FILES)"
