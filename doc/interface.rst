@@ -9,26 +9,26 @@ including what happens where two requests meet and around each reset. The
 numeric formats, loops and frame schedule behind it are in *Fulda-ASRC
 specification*.
 
-What is described here is the function of release 2.1. Release 2.0 built
-the function of release 1.3 again from ``rtl/``, and 2.1 is a metal-only
-change of 2.0's layout that fixes four faults of that function (R15, R16,
-R17 and R19) and states the behaviour of a fifth (R18), whose fix waits for
-the next base-layer build. ``rtl/`` stays 2.0's, and the fixes that 2.1
-makes stand in ``eco/fixes.patch``, which every check of 2.1 applies to a
-copy of it. What differs from 2.0 is listed under `Changes in release 2.1`_. The
-port trace of every bench run on the patched RTL must equal that of release
-1.0's RTL, except in runs that the trace check lists with the fault that
-explains them (release build of 2.1: 12 of 12 runs identical, none listed).
+What is described here is the function of release 2.2, a base-layer build
+from ``rtl/``. It holds the four fixes that release 2.1 made in metal (R15,
+R16, R17 and R19) and fixes R18 and R25 to R31. What differs from 2.1 is
+listed under `Changes in release 2.2`_. The port trace of every bench run
+on the RTL must equal that of release 1.0's RTL, except in runs that the
+trace check lists with the fault that explains them (release build of 2.1:
+12 of 12 runs identical, none listed). On the RTL of 2.2 (e9df4db), 11 of
+the 12 runs differ, ten of them first in a register read on ``cfg_rdata``
+and ``test=idle`` first in a frame tick, and the check lists none of them
+yet.
 
 Bench runs are named by their plusargs (``test=NAME``). Every run named
-here passed on the RTL and, in the sign-off's gate-level check, on the
-synthesized and routed netlists (route-21 first, the release build of ee908ae, 24 of 24 items, and the release build of 2.1, 24 of 24 items). The runs whose names
-begin with ``idle_`` belong to the idle bench (``tests/asrc_idle_tb.sv``),
-which the sign-off runs on the RTL only, and those whose names begin with
-``r15_`` to ``r19_`` to the fix bench (``tests/asrc_fix_tb.sv``). The runs
-of R16 and R18 move a counter by deposit, so ``make check-fix-bench`` runs
-them on the netlists in place of the sign-off. The run of R18 fails on 2.1
-as a listed miss and passes on the RTL with the deferred patch.
+here must pass on the RTL and, in the sign-off's gate-level check, on the
+synthesized and routed netlists. Those outside the fix bench passed there
+on route-21 first and on the release builds of 2.0 (ee908ae) and 2.1, 24 of
+24 items each. The runs whose names begin with ``idle_`` belong to the idle
+bench (``tests/asrc_idle_tb.sv``), which the sign-off runs on the RTL only,
+and those whose names begin with ``r15_`` to ``r19_`` or ``i1_`` to ``i8_``
+to the fix bench (``tests/asrc_fix_tb.sv``), whose runs are given under
+`Changes in release 2.2`_.
 
 Ports
 -----
@@ -214,7 +214,9 @@ Audio input
 A sample is taken at a rising edge of ``clk_ain`` with ``ain_valid`` high. An
 input frame is 16 samples in channel order 0 to 15. Between two samples there
 is at least one clk_ain cycle with ``ain_valid`` low, and input frames start
-at least 128 clk_ain cycles apart (192 kHz). The input has no back-pressure.
+at least 128 clk_ain cycles apart (192 kHz). clk_ain and the sample rate of
+the source are each within 1000 ppm of their nominal values. The input has
+no back-pressure.
 A sample whose channel breaks the order of a frame in progress drops that
 frame and sets ``STICKY.capture_error``, and capture waits for the next
 channel 0. An early channel 0 breaks the order too, so it is dropped with the
@@ -232,17 +234,12 @@ need only be valid in that cycle. ``ref_pulse`` must be low for at least one
 cycle between pulses. The captures show in ``REF_TIMECODE``, ``REF_PTP_LO``,
 ``REF_PTP_HI`` and ``REF_CORE_TIME``, and ``STATUS.ref_seen`` is set.
 
-``out_time`` counts from the last pulse edge with the 32-bit difference of
-core time, so it is right for 2^32 clk_core cycles (57.27 s at 75 MHz)
-after that edge. If no pulse comes for longer, ``out_time`` falls back by
-2^32 periods of ``NS_PER_CYCLE`` (57.27 s) at that point, and again every
-2^32 cycles after it, idle frames included, and then rises as usual until
-the next pulse edge sets it right. No STATUS bit shows the loss, and
-``STATUS.ref_seen`` stays set. A receiver must not rely on ``out_time``
-once the reference has been lost for 57 s or more. The next
-base-layer build widens the difference to 44 bits, so that ``out_time``
-steps back only after 2^44 cycles (65.2 h), with ``REF_CORE_TIME`` and the
-stamps still 32 bits wide and no new STATUS bit.
+``out_time`` counts on from the last pulse edge with core time for as long
+as no new edge comes, idle frames included. The difference of core time is
+56 bits wide and wraps only after 2^56 clk_core cycles (30.4 years at
+75 MHz). No STATUS bit shows a lost reference, and ``STATUS.ref_seen``
+stays set. ``REF_CORE_TIME`` holds bits 31:0 of the core time at the last
+edge.
 
 Output frames
 -------------
@@ -355,12 +352,14 @@ the core domain.
      - LOOP_GAIN
      - RW
      - 0x00000E06
-     - bits 4:0 KP, bits 12:8 KI (shifts)
+     - bits 4:0 KP, bits 12:8 KI (shifts); the loop recovers from a
+       one-frame step for KP 2 to 8 and KI from KP + 2 to 20
    * - 0x020
      - LOOP_SLEW
      - RW
      - 0x01000000
-     - largest change of the increment per frame, in units of 2^-40
+     - largest change of the increment per frame, in units of 2^-40;
+       2^(26 - KP) to 2^31 for the loop to recover from a one-frame step
    * - 0x024
      - RATIO_LO
      - RW
@@ -413,7 +412,8 @@ the core domain.
      - LOOP_ERROR
      - RO
      - 0x00000000
-     - loop error ``e`` of the latest frame, signed 8.24
+     - loop error ``e`` of the latest frame, signed 8.24 (0 until the
+       first frame after the core reset)
    * - 0x050
      - FRAME_COUNT
      - RO
@@ -438,7 +438,7 @@ the core domain.
      - REF_CORE_TIME
      - RO
      - 0x00000000
-     - core time at the latest reference pulse
+     - bits 31:0 of the core time at the latest reference pulse
    * - 0x064
      - INPUT_PERIOD
      - RO
@@ -459,6 +459,14 @@ cycle 110 of a frame to its next tick. Before cycle 110 the muted bit may
 already show the new frame, which sets it in the cycle after its tick, while
 the state and locked bits still show the previous frame's update. The REF
 registers and ``STATUS.ref_seen`` change only after a pulse edge.
+
+Until the first input frame is stamped after a core reset, LOOP_ERROR is
+formed as if input frame 0 had been stamped at core time 0, the first cycle
+after the reset. The stamp age is then the core time of the frame's
+``frame_start`` cycle, saturating at 65,535 cycles, so the value follows
+from the registers and the time since the reset alone, the same on every
+part and at every power-up. A reset of ``rst_ain_n`` alone keeps the last
+stamp, and LOOP_ERROR is formed from it until the next one.
 
 Coefficient window
 ------------------
@@ -583,7 +591,8 @@ Each reset alone
      - RW registers, STICKY and the window state take their reset values at
        the third clk_cfg edge after the fall. The core then sees
        ``CTRL.enable`` low, so the stream returns to STOPPED at the next
-       frame update (IDLE stays IDLE) and the output is muted, and the frame
+       frame update (IDLE stays IDLE), or one update later when the frame
+       had decided to start before the clear, and the output is muted, and the frame
        rate follows the reset ``FRAME_STEP`` (48 kHz). Core status and SRAM
        contents are kept.
      - An AXI access is handled as the next table says. Events during the
@@ -662,9 +671,10 @@ and is not transferred. After the reset the first beat on the port is channel
 0 of a new frame, and every frame is whole again: 16 beats, channels 0 to 15
 in order, ``out_last`` on channel 15 and one ``out_time``. A receiver tells a
 cut frame by a channel 0 that arrives before the ``out_last`` of the frame in
-progress, and drops the beats of the cut frame. No other case gives a frame
-of fewer than 16 beats, since a frame dropped for backpressure is dropped
-whole.
+progress, and drops the beats of the cut frame. At the supported output
+rates (44.1 to 192 kHz) no other case gives a frame of fewer than 16
+beats, since a frame dropped for backpressure is dropped whole and no phase
+correction makes a frame shorter than its passes.
 
 How the slave meets the reset rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -835,24 +845,32 @@ Where requests meet
      - The sample is dropped and ``STICKY.fifo_overflow`` is set.
      - none
    * - A sample out of channel order
-     - The frame is dropped and ``STICKY.capture_error`` is set.
-     - ``test=registers``
+     - The frame is dropped and ``STICKY.capture_error`` is set. In PLAY
+       the loop error steps by about one frame, and the ratio loop takes
+       the step out while the stream plays on.
+     - ``test=registers``; ``test=i4_loop_lost_frame`` (192 kHz in PLAY at
+       the reset ``LOOP_GAIN`` and ``LOOP_SLEW``, channel 5 of one frame
+       missing)
    * - A channel 0 before channel 15 of the frame in progress
      - The channel 0 is dropped with the frame in progress, and so is the
        frame that it starts: capture waits for the next channel 0. The
        ``T16`` window starts again there, and the last ``T16`` stays valid.
-     - none
+       The stamps either side of the two dropped frames are two periods
+       apart, inside the gap limit, so the stream plays on.
+     - ``test=i1_early_channel0`` (48 kHz in PLAY, a frame cut after
+       channel 0 to 13 every 40 frames, clk_ain 135 ppm slow)
    * - The input comes back after a stop of k x 2^32 clk_core cycles
-       (k of 1 or more) to within two input frame periods (4,096 cycles
-       while no ``T16`` is known)
-     - The stamps either side of the stop differ by less than the gap
+       (k of 1 or more) to within 2.5 input frame periods (``T16 / 8 +
+       T16 / 32``, or 4,096 cycles while no ``T16`` is known)
+     - The stamps either side of the stop differ by no more than the gap
        limit modulo 2^32, so the stop is not seen as a gap. The ``T16``
-       window in progress runs on across the stop and reads up to one input
-       frame period long or short, and the measurement stays valid. A stop
-       of 57 s has taken the block to IDLE at any ``IDLE_FRAMES``, so the
-       stream starts again through STOPPED with its 17 stamped frames, and
-       its increment may come from that ``T16``, up to 6.25% off, which the
-       ratio loop must take out before the stream locks.
+       window in progress runs on across the stop and reads up to 1.5 input
+       frame periods long or one period short, and the measurement stays
+       valid. A stop of 57 s has taken the block to IDLE at any
+       ``IDLE_FRAMES``, so the stream starts again through STOPPED with its
+       17 stamped frames, and its increment may come from that ``T16``, up
+       to 9.4% off, which the ratio loop must take out before the stream
+       locks.
      - none (it would need 57 s of simulation or a deposit)
    * - The first beat of a frame (cycle 70) while beats of the previous
        frame still wait, on the port or in the buffer
@@ -860,29 +878,39 @@ Where requests meet
        ``STICKY.frame_dropped`` is set. A beat on the port that is
        transferred at the end of cycle 70 does not count.
      - ``test=backpressure``
+   * - ``CTRL.enable`` cleared while a start is due, in the frame that
+       starts the stream
+     - A clear that the core sees from cycle 72 of the frame on does not
+       stop that frame's start. The state goes to LOCKING with the start-up
+       ``INCR``, LOOP_ERROR is formed with it, and the state returns to
+       STOPPED at the next update. A clear seen in cycle 71 or earlier
+       stops the start, and the frame stays STOPPED with the old ``INCR``
+       and a LOOP_ERROR formed with it. A set of ``CTRL.enable`` seen after
+       cycle 71 starts the stream one frame later.
+     - ``test=i7_enable_cut`` (clears seen from every cycle of 70 to 111)
    * - A pulse edge in a tick cycle or the cycle before it
      - The phase of that cycle does not yet hold the tick's correction, so
        the correction is taken off the measured error.
      - ``test=idle_reference`` (in idle, edges from two cycles before to
        two cycles after the tick that applies a correction)
 
-Changes in release 2.1
+Changes in release 2.2
 ----------------------
 
-Release 2.1 changes four behaviours of release 2.0 at the ports and in the
-registers and states a fifth (R18) as 2.0 has it. It adds no port, no
-register and no STATUS bit. Each fault has runs of the fix bench that fail
-on 2.0's RTL. ``make fix-bench-release-2-0`` runs them there, and every run
-fails except ``test=r15_sticky_reset_phase0``. That run cuts the clock at a
-phase in which 2.0 was already right, so it is the control of its pair.
-``make check-fix-bench`` runs all nine on the patched RTL and on its
-synthesized and routed netlists. The runs of R15, R16, R17 and R19 must
-pass there, and ``test=r18_lost_reference`` is a listed miss, which must
-still fail. ``make check-fix-bench-deferred`` runs all nine on the RTL with
-the deferred patch as well, and every run must pass there. Where a case
-needs more cycles than a run can take, the bench moves a counter close to
-its wrap by deposit. The sign-off's bench cannot deposit, so it runs the
-five runs of R15, R17 and R19, and the runs of R16 and R18 are left to
+Release 2.2 changes eight behaviours of release 2.1 at the ports and in the
+registers. It adds no port, no register and no STATUS bit, and every reset
+value is that of 2.1. Each fault has runs of the fix bench that fail on
+2.1's RTL (``rtl/`` of b2f7952 with ``eco/fixes.patch``), where ``make
+fix-bench-release-2-1`` runs them and expects every one to fail. ``make
+check-fix-bench`` runs every run of the fix bench on the RTL and on its
+synthesized and routed netlists, and each must pass. Two runs go on the RTL
+alone: ``test=i3_lanes4_short_frame`` needs a copy of the RTL with
+``LANES`` = 4, and ``test=i8_lost_reference_long`` moves core time beyond
+what a deposit on a netlist reaches. Where a case needs more cycles than a
+run can take, the bench moves a counter close to its wrap by deposit. The
+sign-off's bench cannot deposit, so it runs the twelve runs of R15, R17,
+R19, R25, R27 (at ``LANES`` = 8), R28, R29, R30 and R31, and leaves the
+runs of R16, R18 and ``test=i2_long_stop_fill`` (170 ms of core time) to
 ``make check-fix-bench``.
 
 .. list-table::
@@ -890,60 +918,92 @@ five runs of R15, R17 and R19, and the runs of R16 and R18 are left to
    :widths: 6 32 32 30
 
    * - Id
-     - Release 2.0
      - Release 2.1
+     - Release 2.2
      - Bench run
-   * - R15
-     - A STICKY bit whose events since the last core reset were odd in
-       number is set as ``rst_core_n`` falls, when the first clk_core edge
-       after the fall is not a clk_cfg edge.
-     - No STICKY bit is set by a core reset, in either clk_cfg phase.
-     - ``test=r15_sticky_reset_phase0`` and ``test=r15_sticky_reset_phase1``
-   * - R16
-     - After a stay in STOPPED of more than 32,768 input frames (about
-       0.68 s at 48 kHz) the stream waits until the 16-bit frame index
-       wraps, up to 32,768 more frames, before it starts.
-     - The stream leaves STOPPED once 17 input frames have been stamped
-       since it entered, however long the stay. A stop and restart, and a
-       wake from IDLE, still need 17 new stamped frames.
-     - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by deposit),
-       ``test=r16_restart_short``, ``test=r16_idle_wake``
-   * - R17
-     - With ``CTRL.ref_align`` cleared, the remaining phase error is kept
-       and applied at the first tick after the bit is set again, whole in
-       STOPPED, LOCKING and IDLE, although it may have been measured many
-       video frames earlier. The correction registered at the clear is
-       applied at one more tick.
-     - Clearing ``CTRL.ref_align`` drops the remaining error and the next
-       correction at once. No tick corrects while the bit is 0, and after
-       it is set again the first correction comes from the next pulse edge.
-     - ``test=r17_reenable_play``, ``test=r17_reenable_stopped`` (input
-       stopped), each with a new pulse after the re-enable
    * - R18
      - ``out_time`` falls back by 57.27 s every 2^32 clk_core cycles
        without a reference pulse.
-     - Unchanged. `Reference input`_ gives the behaviour and the wider
-       difference that ``eco/deferred.patch`` brings in the next
-       base-layer build.
+     - ``out_time`` counts on from the last pulse edge, and the time since
+       it wraps only after 2^56 cycles (30.4 years).
      - ``test=r18_lost_reference`` (core time moved 2^32 - 16,384 cycles
-       ahead by deposit); listed miss of 2.1, passes on the RTL with the
-       deferred patch
-   * - R19
-     - When a full write queue drops a channel-15 sample, ``WRITE_FRAME``
-       bits 31:16 stay one frame behind until the next core reset, and the
-       window check judges every frame one too old.
-     - The dropped sample still completes its frame in the count.
-     - ``test=r19_overflow_last``
+       ahead by deposit), ``test=i8_lost_reference_long`` (core time moved
+       to 2^32 and 2^33 cycles after the pulse, and on the RTL to 2^44
+       cycles and to 15 years)
+   * - R25
+     - An early channel 0 in PLAY can drop the input period measurement,
+       depending on the clock phases, and the stream then goes through the
+       whole start sequence again, muted.
+     - The two dropped frames keep the measurement, and the stream plays
+       on. The gap limit is 2.5 input frame periods.
+     - ``test=i1_early_channel0``
+   * - R26
+     - After a stay in STOPPED of more than 32,768 input frames the stream
+       starts but stays muted in FILL until ``rd_ptr`` has gone round, up
+       to 32,768 more input frames (0.17 s at 192 kHz, up to 0.74 s at
+       44.1 kHz).
+     - After a stay of any length the stream leaves STOPPED once 17 input
+       frames have been stamped since the entry, and leaves FILL once
+       ``rd_ptr - 63`` has reached the first of them. After a long stay the
+       output plays as soon as the loop has locked.
+     - ``test=i2_long_stop_fill`` (33,000 input frames at 192 kHz in
+       STOPPED), ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by
+       deposit)
+   * - R27
+     - A phase correction can make a frame shorter than its passes. At
+       ``LANES`` = 4 and 192 kHz a frame of 196 cycles loses channels 8 to
+       15, and every later beat carries a channel number 8 higher than its
+       data's until the next core reset. At ``LANES`` = 8 a frame can be
+       one cycle shorter than half a frame period.
+     - No frame is shorter than three quarters of a frame period (294
+       cycles at 192 kHz), and every frame numbers its beats from channel
+       0.
+     - ``test=i3_lanes4_short_frame`` (``LANES`` = 4, 192 kHz),
+       ``test=i3_half_frame_limit`` (48 kHz)
+   * - R28
+     - At the reset ``LOOP_GAIN`` and ``LOOP_SLEW``, one lost input frame
+       in PLAY starts a swing of the loop error that grows until the window
+       is lost.
+     - The loop takes the step out with the error never past the step and
+       locks again, for ``LOOP_GAIN`` and ``LOOP_SLEW`` in the range of
+       `Register map`_.
+     - ``test=i4_loop_lost_frame``
+   * - R29
+     - A stream that leaves STOPPED and comes back to it while the input
+       has stopped can start again one frame later, re-centred on the old
+       stamp, with no frame stamped since it came back.
+     - Every entry to STOPPED, a stop and restart and a wake from IDLE
+       included, needs 17 new stamped frames, also when the input has
+       stopped in between.
+     - ``test=i5_reenter_stopped``, ``test=r16_restart_short``,
+       ``test=r16_idle_wake``
+   * - R30
+     - After power-up LOOP_ERROR depends on the power-up state of the stamp
+       registers (unknown in a four-state simulation), and after a core
+       reset it is formed from the last stamp before the reset.
+     - Until the first stamp after a core reset, LOOP_ERROR is formed from
+       a stamp of frame 0 at core time 0 (`Register map`_).
+     - ``test=i6_loop_error_reset_power``,
+       ``test=i6_loop_error_reset_core``
+   * - R31
+     - When ``CTRL.enable`` is cleared in a frame after it has decided to
+       start, the frame stays STOPPED with the old ``INCR``, but LOOP_ERROR
+       is formed with the start-up increment.
+     - Each frame either starts (LOCKING, start-up ``INCR``, LOOP_ERROR
+       formed with it) or does not (STOPPED, old ``INCR``), as `Where
+       requests meet`_ gives.
+     - ``test=i7_enable_cut``
 
-R16 leaves one case open. The start is kept by a flag that is set while
-the state is STOPPED with 16 or more frames stamped, and cleared by the
-first input sample in another state. If the state leaves STOPPED and comes
-back to it with no sample in between, which happens only while the input
-has stopped, the flag of the earlier stay is still set and the stream can
-start again without 17 new stamped frames. When the input returns, its
-first stamp shows the gap, the ``T16`` measurement is dropped, and the
-stream goes back to STOPPED and starts through the whole sequence. No run
-covers this case.
+Release 2.1's four changes against release 2.0 (R15, R16, R17 and R19)
+stand, and their runs of the fix bench (``test=r15_*``, ``test=r16_*``,
+``test=r17_*`` and ``test=r19_overflow_last``) pass on the RTL of 2.2 as
+well.
+
+A stay in STOPPED counts only the frames stamped since its own entry. When
+the state leaves STOPPED and comes back to it with no input sample in
+between, which happens only while the input has stopped, the count starts
+again at the new entry, so the stream stays in STOPPED until 17 new frames
+have been stamped.
 
 R19 counts a frame as complete although the word of its dropped
 channel-15 sample in the SRAM is the old one, so channel 15 of that frame

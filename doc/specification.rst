@@ -20,18 +20,17 @@ route-36). Release 1.1 changed the idle scheme's RTL, the root gates'
 spacing and the scan order of the always-on flops, so the cells and places
 of the two layouts differ in detail.
 
-Release 2.1 is a metal-only change of release 2.0's routed layout. ``rtl/``
-stays 2.0's, and the function that this document gives for 2.1 is that of
-``rtl/`` with ``eco/fixes.patch`` applied, which fixes R15, R16, R17 and
-R19. ``eco/deferred.patch`` holds the fix of R18, which must wait for the
-next base-layer build (see `What the next base-layer build needs`_).
+Release 2.2 is a base-layer build from ``rtl/``, and this document gives
+its function. ``rtl/`` holds the four fixes that release 2.1 made in metal
+(R15, R16, R17 and R19) and the fixes of R18 and R25 to R31 (*Fulda-ASRC
+design review*, Review of release 2.2).
 
 Data flow
 ---------
 
 A sample enters on ``ain_*`` in the clk_ain domain and crosses into clk_core
 through an 8-entry FIFO. The input capture unit pops it, stamps the start of
-each input frame with the 32-bit core time, and pushes the sample into the
+each input frame with bits 31:0 of the core time, and pushes the sample into the
 write queue of its history SRAM. Eight history SRAMs each hold two channels of
 256 input frames.
 
@@ -290,8 +289,9 @@ Numeric formats
      - unsigned 3.40 (43 bits)
      - input frames per output frame
    * - core time
-     - unsigned 32-bit, clk_core cycles
-     - free running, wraps
+     - unsigned 56-bit, clk_core cycles
+     - free running, wraps after 2^56 cycles (30.4 years); the input stamps
+       and ``REF_CORE_TIME`` take bits 31:0
    * - frame timer phase
      - unsigned 0.32
      - fraction of an output frame
@@ -328,7 +328,7 @@ address ``{c[3], j[7:0]}``. ``wr_frame`` advances when channel 15 is popped.
 When the channel-0 sample of frame ``j`` is popped, the core time of that
 cycle is the frame's time stamp ``s_j``. The newest complete frame is the last
 frame whose channel-15 sample has been written to its SRAM, or dropped by a
-full queue (from release 2.1). Because every queue drains at the same rate
+full queue. Because every queue drains at the same rate
 and samples are pushed in channel order, all other channels of that frame
 are written by then. A dropped channel-15 sample is counted in its push
 cycle. When a queued channel-15 sample of SRAM 7 is written in that same
@@ -336,14 +336,49 @@ cycle, the second count is owed by one flop on the input gate and added at
 the next push to SRAM 7.
 
 The input period is measured as ``T16``, the difference of two stamps 16 input
-frames apart (20 bits, saturating), in back-to-back windows of 16 frames. A
-gap of more than two input frame periods between two stamps (more than 4,096
-cycles while no ``T16`` is known yet) restarts the window and drops the
-measurement, so that a restart never uses a period measured across a gap.
-Every order error restarts the window at the next channel 0 that capture
-takes, and the last ``T16`` stays valid. The stamps are 32 bits wide, so a
-stop of k x 2^32 cycles to within the gap limit is not seen as a gap
-(*Fulda-ASRC interface*, Where requests meet).
+frames apart (20 bits, saturating), in back-to-back windows of 16 frames.
+Two stamps more than 2.5 input frame periods apart (``T16 / 8 + T16 / 32``,
+each term rounded down) are a gap, and while no ``T16`` is known yet the
+limit is 4,096 cycles. A gap restarts the window and drops the measurement,
+so that a restart never uses a period measured across a gap. Every order
+error restarts the window at the next channel 0 that capture takes, and the
+last ``T16`` stays valid. The stamps are 32 bits wide, so a stop of k x 2^32
+cycles to within the gap limit is not seen as a gap (*Fulda-ASRC
+interface*, Where requests meet).
+
+The limit lies halfway between the two cases that it must tell apart. An
+early channel 0 drops the frame in progress and the frame that it starts,
+so the stamps either side of it are two periods apart and must not count as
+a gap. An input that misses two whole frames or more puts its stamps three
+periods or more apart and must count. With ``F`` the input frame period in
+clk_core cycles, the stamps of a sender whose clk_ain and source are each
+within 1000 ppm move by up to one clk_ain cycle (3.06 cycles) and one cycle
+of the synchronizer, 4.1 cycles in all. ``T16`` carries the same 4.1
+cycles, which are 0.64 cycles in the limit, and the two roundings lose less
+than 2 cycles. We allow the period 0.4% of drift between the ``T16`` window
+and the gap. The margins are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stamp difference
+     - Margin to the limit
+     - 192 kHz + 1000 ppm (F = 390.2)
+     - 44.1 kHz - 1000 ppm (F = 1702.4)
+   * - early channel 0, two frames dropped
+     - at most 2 x 1.004 F + 4.1
+     - 0.492 F - 6.7 cycles under
+     - 185 cycles
+     - 831 cycles
+   * - input missing two frames or more
+     - at least 3 x 0.996 F - 4.1
+     - 0.488 F - 4.7 cycles over
+     - 186 cycles
+     - 826 cycles
+
+Before ``T16`` is known, two dropped frames at 44.1 kHz - 1000 ppm give at
+most 3,409 cycles, 687 under the 4,096-cycle limit.
 
 History write queues
 --------------------
@@ -501,7 +536,8 @@ to the lane's registered result is 4 cycles, against the limit of 10, and it is
 the same for every channel and frame, so the presentation time includes it.
 With ``LANES = 4`` a frame runs four passes, lane ``k`` reads SRAM ``k`` in
 passes 0 and 2 and SRAM ``k + 4`` in passes 1 and 3, and a frame takes 267
-cycles against the limit of 272.
+cycles against the limit of 272. The shortest frame that a phase correction
+can make at 192 kHz is 294 cycles (see Phase loop and presentation time).
 
 Dither
 ------
@@ -526,7 +562,10 @@ Ratio loop
 
 After each tick ``n`` the controller computes the loop error from the newest
 time stamp ``s_j`` of input frame ``j``. ``t_n`` is the core time in cycle -1
-of the frame, the cycle of ``frame_start``.
+of the frame, the cycle of ``frame_start``, and the stamp age ``t_n - s_j``
+is taken on its bits 31:0. The stamp registers clear with the core reset,
+so until the first frame is stamped after it, ``j`` is 0 and ``s_j`` is 0,
+the core time at which the reset ends.
 
 .. code-block:: text
 
@@ -543,14 +582,28 @@ The loop filter is a second-order loop on the increment:
 
 .. code-block:: text
 
-   I      = I + ((e <<< 16) >>> KI)
    target = I + ((e <<< 16) >>> KP)
-   incr   = incr + clamp(target - incr, -SLEW, +SLEW)
-   incr   = clamp(incr, RATIO_MIN, RATIO_MAX)
+   step   = clamp(target - incr, -SLEW, +SLEW)
+   incr   = clamp(incr + step, RATIO_MIN, RATIO_MAX)
+   I      = clamp(I + ((e <<< 16) >>> KI), RATIO_MIN, RATIO_MAX)   only if step = target - incr
 
 with ``RATIO_MIN = 0.229`` and ``RATIO_MAX = 4.36`` as 3.40 constants
-(0x3A9FBE76C9 and 0x45C28F5C28F). ``I`` is a 3.40 value, clamped the same way
-as the increment. The error is computed in every frame, but the filter runs
+(0x3A9FBE76C9 and 0x45C28F5C28F). The shifted errors are saturated to 45
+bits. The integrator holds in every frame in which the slew limit cuts the
+step, because adding the error there winds it up, and the loop would then
+overshoot further in each half cycle.
+
+From a step of one input frame in either direction, at ratios of 0.23 to
+4.35, the loop recovers for ``KP`` from 2 to 8, ``KI`` from ``KP + 2`` to 20
+and ``LOOP_SLEW`` from 2^(26 - KP) to 2^31: the error never grows past the
+step, the swing to the other side is at most 0.96 frame, and ``|e|`` stays
+below ``LOCK_TOL`` within 16,200 frames. At the reset values (``KP`` 6,
+``KI`` 14, ``LOOP_SLEW`` 2^24) the swing to the other side is 0.41 frame,
+and ``|e|`` stays below ``LOCK_TOL`` from frame 1,386. Other settings are
+not supported. ``scripts/loop_step.py`` runs the filter bit for bit over
+that range.
+
+The error is computed in every frame, but the filter runs
 only in LOCKING, FILL and PLAY with ``CTRL.enable`` set. At the stream start
 the integrator is set to the start-up increment. ``KP``, ``KI`` and ``SLEW`` come from
 ``LOOP_GAIN`` and ``LOOP_SLEW``. With ``CTRL.manual`` set, ``target`` is the
@@ -566,6 +619,16 @@ This is the only step of the increment, and it is made while the output is
 muted. In every other frame the increment moves by at most ``SLEW``. The
 re-centring that goes with it computes ``P`` with the new increment.
 
+Whether a frame starts the stream is decided once, at step 72 of its
+sequence (cycle 71 of the frame), where the multiplier takes the increment
+for ``dt_in``. The start is taken when the state is STOPPED, ``T16`` is
+valid, the block is not idle, ``CTRL.enable`` is set and 17 frames have
+been stamped at that step. A frame that starts forms ``P`` and ``e`` with
+the start-up increment and goes to LOCKING at its update, even when
+``CTRL.enable`` has been cleared since. A frame that does not start forms
+them with its own increment and stays in STOPPED, even when the start
+becomes due later in the frame.
+
 Lock: the loop is locked after 16 consecutive frames with ``|e|`` below
 ``LOCK_TOL`` (1/16 input frame, 0x00100000 in 8.24).
 
@@ -580,9 +643,10 @@ Stream states
      - Leaves when
    * - STOPPED
      - muted
-     - 17 input frames have been stamped since entry, one more for each
-       capture error: set the increment from ``T16``, re-centre, note
-       ``first_frame``, go to LOCKING
+     - 17 input frames have been stamped since entry
+       (``frame_index - first_frame >= 16``), one more for each capture
+       error, and the frame decides to start: set the increment from
+       ``T16``, re-centre, go to LOCKING
    * - LOCKING
      - muted
      - ``|e| >= 2`` frames: re-centre and stay; locked: go to FILL
@@ -598,37 +662,42 @@ Stream states
 
 The controller judges each frame in one update between its tick and cycle
 110. The update forms the loop error and runs the filter, sets the state
-from the stamped-frame and idle counts, ``CTRL.enable`` and the window
-check, and sets the next phase correction with ``PHASE_SLEW``. The state
+from the frame's start decision (see Ratio loop), the idle count,
+``CTRL.enable`` and the window check, and sets the next phase correction
+with ``PHASE_SLEW``. The state
 from before the update decides whether the filter runs, so the filter also
 runs in a frame that leaves LOCKING, FILL or PLAY. ``CTRL.enable`` low at
 the update takes LOCKING, FILL and PLAY to STOPPED without setting
 ``window_lost``, even in a frame whose window is invalid. The update reads
 each register field that it uses in cycles of its own within that span, so
 the fields of one register, such as KP and KI of ``LOOP_GAIN`` or enable and
-manual of ``CTRL``, are read in different cycles. The presentation time
+manual of ``CTRL``, are read in different cycles. ``CTRL.enable`` is read
+for the start at step 72 alone, and for a stop at the update. The presentation time
 takes ``NS_PER_CYCLE`` and ``LATENCY_NS`` whole in cycle -1. A register
 written, or a sample popped, between the tick and cycle 110 can therefore
 count for that frame or only from the next, and a field that is read in
 more than one cycle can count at one read and not at another.
 
-The count of stamped frames is ``frame_index - first_frame``, read as a
-signed 16-bit value, so it turns negative after 32,768 frames in STOPPED.
-The frame whose channel 0 wakes the block from IDLE is stamped before the
-update that enters STOPPED, so it does not count. A capture error drops a
-frame that has been stamped, and the next frame that capture takes is
-stamped with the same index, so it adds nothing to the count.
-From release 2.1 a flag keeps the start. It is set while the state is
-STOPPED and the count reads 16 or more, holds while the state stays
-STOPPED, and is ORed with the count. It is clocked by the input gate, which
-opens only while a sample moves, so it follows levels that last across
-samples, and the first sample popped in any other state clears it.
-*Fulda-ASRC interface* (Changes in release 2.1) gives the case that it
-leaves open.
+``first_frame`` is the index of the first input frame stamped after the
+state enters STOPPED. The update that enters STOPPED sets it to
+``wr_frame``, or to ``wr_frame + 1`` when the frame in progress has already
+been stamped, so the frame whose channel 0 wakes the block from IDLE does
+not count. ``frame_index`` is the frame of the newest stamp. A capture error
+drops a frame that has been stamped, and the next frame that capture takes
+is stamped with the same index, so it adds nothing to the count. Both
+``frame_index - first_frame`` and ``rd_ptr - 63 - first_frame`` are 16-bit
+differences read as signed, so ``first_frame`` is kept in range: every
+update, in any state, that finds ``frame_index - first_frame`` at 512 or
+more sets ``first_frame`` to ``frame_index - 512``. Once ``first_frame`` is
+256 frames old, the start count is past 16 and the window of any valid read
+position lies wholly after it, so the move changes no decision, and both
+checks read as they would with indices that never wrap. Every entry to
+STOPPED, from a stop, a lost window, a lost period or a wake from IDLE,
+therefore needs 17 new stamped frames however long or short the stay, and
+no state waits for an index to wrap.
 
 Re-centring sets ``R = P - TARGET_DELAY``, with ``P`` computed from the
-increment that the frame ends with. ``first_frame`` is the index of the
-first input frame stamped after entering STOPPED. The window of a frame at
+increment that the frame ends with. The window of a frame at
 read position ``R`` covers input frames ``rd_ptr - 63`` to ``rd_ptr``. It is
 invalid when ``rd_ptr`` is newer than the newest complete frame, or when
 ``wr_frame - rd_ptr >= 193``, which would let the writer overwrite the oldest
@@ -648,14 +717,20 @@ than the output rate divided by the input rate, rounded up (6 or more at
 period between two input frames never reaches it, even with a frame that a
 phase correction shortens. Smaller values, 0 included, can let the block go
 idle between input frames and are not supported. With ``CTRL.enable`` low
-the state is STOPPED and the loop holds its increment, unless the block is
-idle: IDLE takes priority.
+the state is STOPPED from the next update and the loop holds its increment,
+unless the block is idle (IDLE takes priority). A start decided in the
+frame before the clear still goes to LOCKING, and the state returns to
+STOPPED one update later.
 
 Example: input and output at 48 kHz, ``TARGET_DELAY`` of 96. The stream starts
 after reset, 17 input frames later the increment is set near 1.0 and the read
 position is re-centred 96 frames behind the writer. About 16 frames later the
 loop is locked, and the output plays once ``rd_ptr - 63`` reaches the first
-frame, about 160 input frames after the first sample.
+frame, about 160 input frames after the first sample. After a stay in
+STOPPED of more than ``TARGET_DELAY + 63`` stamped frames, the first read
+window after the re-centring already lies in frames stamped since the
+entry. The stream then starts at the next update and plays as soon as the
+loop has locked, about 16 output frames after ``CTRL.enable`` is set.
 
 Phase loop and presentation time
 --------------------------------
@@ -669,11 +744,16 @@ finds the timer aligned to a ``REF_PHASE`` of 0 falls in a tick, and
 ``CTRL.ref_align`` set, the error is removed at the ticks that follow: at each
 tick the frame timer's phase is moved by the remaining error, clamped to
 ``PHASE_SLEW``. In STOPPED, LOCKING and IDLE the whole error is applied at the
-next tick. A correction never makes a frame shorter than half a frame period,
-and a negative correction that takes the phase below zero delays the next
-tick by the borrow instead of firing one at once. While ``CTRL.ref_align``
-is 0 the remaining error and the correction are held at zero by an
-asynchronous clear (from release 2.1), so an error measured before the bit
+next tick, up to the limit below. At the tick that applies a correction the
+frame timer's phase after the add is at most 2^30, so a correction never
+makes a frame shorter than three quarters of a frame period (294 cycles at
+192 kHz, 1,173 at 48 kHz). That holds a whole frame at ``LANES`` = 8 (143
+cycles) and at ``LANES`` = 4 (267 cycles). The part of a correction above
+the limit is dropped, and the next pulse edge measures it again. A negative
+correction that takes the phase below zero delays the next tick by the
+borrow instead of firing one at once. While ``CTRL.ref_align`` is 0 the
+remaining error and the correction are held at zero by an asynchronous
+clear, so an error measured before the bit
 was cleared never reaches the timer. In scan test the clear is the core
 reset alone.
 
@@ -689,21 +769,23 @@ before the first). Both are read in the ``frame_start`` cycle, together with
 t_n, so a pulse later in the frame's sequence counts from the next frame on.
 It is the same for the 16 beats of a frame.
 
-The difference ``t_n - ref_core_time`` is 32 bits wide, so without a pulse
-for 2^32 cycles it wraps and ``out_time`` falls back by 2^32 x 13.333 ns =
-57.27 s. Release 2.1 keeps this. ``eco/deferred.patch`` carries the core
-time and the captured reference time at 44 bits and makes their difference
-the multiplier's 44-bit operand, with ``NS_PER_CYCLE`` as the 32-bit
-multiplier and the product sliced at [63:12] (52 bits), so the frame
-sequence keeps its steps and ``out_time`` steps back only after 2^44 cycles
-(65.2 h at 75 MHz). ``REF_CORE_TIME`` and the input stamps stay 32 bits
-wide. It adds 48 flops and no STATUS bit.
+Core time, its capture at the pulse edge and the difference ``t_n -
+ref_core_time`` are 56 bits wide, so the difference wraps only after 2^56
+cycles (30.4 years at 75 MHz), beyond 15 years of continuous duty. The
+difference is the shared multiplier's 56-bit operand, with ``NS_PER_CYCLE``
+as the 32-bit multiplier, so step 0 still takes 16 steps of two bits, and
+the 64 bits of the product above bit 23 go to the time sum.
+``REF_CORE_TIME`` shows bits 31:0 of the captured core time, and the input
+stamps stay 32 bits wide.
 
 Output stage
 ------------
 
 Every tick produces one output frame of 16 beats, channel 0 first, with
-``out_last`` on channel 15. A beat is held stable while ``out_valid`` is high
+``out_last`` on channel 15. The channel number of a beat is counted from
+the channel 0 beat of its own frame, so a frame cut short (possible only
+with a ``FRAME_STEP`` beyond 192 kHz) never shifts the numbering of the
+frames after it. A beat is held stable while ``out_valid`` is high
 and ``out_ready`` is low. Muted and idle frames carry zero data and no dither.
 
 The output buffer holds one frame. When the first result of a new frame is
@@ -785,7 +867,7 @@ Always clocked are the low four bits of the core time, the frame timer's
 tick, ``frame_check`` and ``frame_start`` registers, the reference pulse edge,
 the clock divider, the clk_core synchronizers of the input FIFO and of the
 resets, and on clk_ain the reset and flush synchronizers, 35 flops in all. The
-upper 28 bits of the core time sit behind a local gate that opens when the low
+upper 52 bits of the core time sit behind a local gate that opens when the low
 bits are about to carry, so they see one edge in 16. The frame timer's held
 phase has a gate of its own, which opens at the same edge, when
 ``FRAME_STEP`` changes and for the blocks that run on every cycle. The two-stage delay of the core reset in front of the FIFO flush
@@ -833,8 +915,9 @@ capture while the FIFO offers a sample, and to the reference captures while
 loads the core time only in those cycles, so the copies change nothing that a
 register sees. The reference copy follows ``ref_pulse`` and not its edge term,
 because that term also opens the reference gate within the 5.3 ns input
-budget, and with the 32 selections on it that path kept 0.012 ns of slack at
-ss, against more than 0.35 ns in release 1.0 (route-37). Without the unit,
+budget. In release 1.1's build, with the 32 selections of a 32-bit core
+time on it, that path kept 0.012 ns of slack at ss, against more than
+0.35 ns in release 1.0 (route-37). The reference copy now takes 56 bits. Without the unit,
 synthesis merged the selection into the takers' arithmetic, and the low
 count's nets with their buffers ran to about 30 gates each over the controller
 and drew about 0.09 mW in idle (release 1.0). The timer phase is never formed
@@ -901,6 +984,9 @@ all clocks running. At power-up all three are asserted together.
        it took before the fall and that is not yet acknowledged completes
        with SLVERR. The register file keeps its values. clk_cfg keeps
        running. SRAM contents are kept, but the history counts as empty.
+       The stamp registers clear, so until the first input frame is
+       stamped the loop error is formed from a stamp of frame 0 at core
+       time 0.
    * - ``rst_ain_n``
      - The clk_ain side of input capture is reset and the FIFO is flushed as
        one unit. Samples that arrive during the reset are dropped, and capture
@@ -943,13 +1029,13 @@ ready ports and the register file's access enables, so a fall within their
 recovery time before a clk_cfg edge leaves the handshake at that edge
 undefined, as *Fulda-ASRC interface* (Resets) says.
 
-From release 2.1 a configuration bit also drives an asynchronous clear:
+A configuration bit also drives an asynchronous clear:
 ``CTRL.ref_align`` clears the phase loop's 64 flops of ``remaining`` and
 ``correction`` through ``align_reset_n = core_reset_n && (ref_align ||
 test_mode)``. The bit changes only at a clk_cfg edge, which is also a
 clk_core edge, so its release is timed as recovery and removal against the
 correction gate's clock. Synthesis warns that the AND may glitch, and the
-equivalence proof of 2.1 runs with its glitch checks off. A pulse on the
+equivalence proof runs with its glitch checks off. A pulse on the
 clear needs the core reset and the bit to change in the same cycle, and the
 flops end cleared either way.
 
@@ -1452,7 +1538,7 @@ Spare cells
 
 After tape-out a change of function must be made in metal alone, so the
 block carries spare gates and flops that such a change can wire in. There
-are 566 of them, 2.0% of the 28,369 logic cells of the synthesized netlist
+are 566 of them, 2.0% of the 28,369 logic cells of release 2.0's synthesized netlist
 (buffers and ties aside), in 13 islands beside the logic where a change is
 most likely. The plan is the table ``flow/spare_plan.tsv``, which both the
 flow script ``flow/spares.tcl`` and the spare check read. It names each
@@ -1622,8 +1708,7 @@ mux2_2 and buf_2 drive 80 fF with edges of 0.58 to 0.66 ns, inside the
 200 um they drive the island's buf_8 (0.22 ns at 80 fF), which drives the
 net. The wire from the logic to a spare's input is driven by a cell of the
 logic, which a metal change cannot resize, so a small driver far from the
-island needs a spare buffer near it as a repeater (see `The spares in
-release 2.1`_).
+island needs a spare buffer near it as a repeater.
 
 Ties, holding and clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1675,17 +1760,13 @@ carries a 0.17 um li1 landing. Each landing lies inside the li1 pin that it
 lands on, so li1's shapes stay as built. A change that uses a spare gate
 needs a new contact on the gate's open output, so no such change can pass
 that item, and it stands as a row of ``signoff/pending`` (layer li1 of the
-frozen check). The project's base-layer check (``make check-base-layers``,
-``scripts/check_base_layers.py``) stands in for it. It compares the
+frozen check). The project's base-layer check
+(``scripts/check_base_layers.py``) stands in for it. It compares the
 change's GDS with the start's, shape for shape and instance for instance,
 on every layer below mcon and on via3, met4, via4 and met5. Where an item
 differs, it compares the merged shapes of that layer around the item, so a
-contact whose landing lies inside its pin is no change. On release 2.1 it
-finds li1's shapes equal around every contact gone or new (release build of b2f7952: 36 contacts gone and 54 new) and every other layer
-equal. ``make check-base-layers-fault`` shows it failing on
-poly on a copy with one cell moved. Release 2.0's plan also gave via3 and
-met4's signal wires to a change, which neither check can hold. Release 2.1
-is the first change under the rule.
+contact whose landing lies inside its pin is no change. A copy with one
+cell moved must fail it on poly.
 
 Under that rule every spare pin can be reached:
 
@@ -1739,195 +1820,19 @@ For a flop:
 A register that must be clocked while its island's gate is closed cannot
 be made from these spares.
 
-The spares in release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.1's change
+~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 takes 20 of the 566 spares for R15, R16, R17 and R19
-(``eco/fixed_spares.txt``): 5 of the config island, 2 of the control
-island and 13 of the input island. R16 also takes one cell that is not a
-spare, the repair buffer ``rebuffer13554``, as a repeater.
-``eco/fix_change.tsv`` lists the change as pins moved to nets on 2.0's
-routed DEF. ``flow/fix_connect.py`` applies it once the DEF has shown the
-recorded hash of 2.0, and the changed nets are routed on met1 to met3 in a
-scratch session with every other net held (``flow/fix_scratch.py``,
-``flow/fix_wiring.py``, ``flow/fix_route.tcl``, ``flow/fix_splice.py``). No
-cell is added, removed, moved or resized. The change touches the new nets
-below, the old nets that a moved pin joins or leaves, and the tie nets that
-the used spare inputs leave (release build of 2.1: 50 nets, 5,093.4 um on met1 to met3).
-
-.. list-table:: Spares taken by release 2.1
-   :header-rows: 1
-   :widths: 8 10 34 48
-
-   * - Fix
-     - Island
-     - Spares
-     - New nets
-   * - R15
-     - config
-     - mux2_2 ``spare_config_34``
-     - ``eco_r15_running``: the mux passes ``core_running`` only while
-       ``core_sreset_n`` is high, into the five STICKY set gates
-   * - R16
-     - input, control
-     - nor2_2 ``spare_input_21``, ``spare_input_22`` and
-       ``spare_input_24``, inv_2 ``spare_input_5``, sdfrtp_1
-       ``spare_input_54``, buf_2 ``spare_control_43``
-     - ``eco_r16_held_n``, ``eco_r16_held``, ``eco_r16_short``,
-       ``eco_r16_stopped_n`` and ``eco_r16_counted_next``: the flag on the
-       input gate, reset by ``core_reset_n`` and ORed into the start
-       compare
-   * - R17
-     - config
-     - o21ai_2 ``spare_config_32``, inv_2 ``spare_config_2``, buf_2
-       ``spare_config_43``, buf_8 ``spare_config_44``
-     - ``eco_r17_clear``, ``eco_r17_clear_n``, ``eco_r17_clear_late`` and
-       ``eco_r17_reset_n``: the clear of ``remaining`` and ``correction``,
-       whose 64 flops the buffers reach through the old reset buffers, with
-       removal margin
-   * - R19
-     - input, control
-     - a21oi_2 ``spare_input_27``, nor2_2 ``spare_input_23`` and
-       ``spare_input_25``, mux2_2 ``spare_input_35`` and
-       ``spare_input_37``, xor2_2 ``spare_input_38`` and
-       ``spare_input_41``, sdfrtp_1 ``spare_input_60``, buf_8
-       ``spare_control_45``
-     - ``eco_r19_written_far``, ``eco_r19_pending_n``, ``eco_r19_extra``,
-       ``eco_r19_extra_delay``, ``eco_r19_extra_late``,
-       ``eco_r19_written_n``, ``eco_r19_owed_next`` and ``eco_r19_owed_d``:
-       the owed count on the input gate, with the two xor2_2 as delay for
-       hold at ff
-
-R16 and R19 need a register, and both fit on the input island's flops
-because their registers change only while a sample moves, when the input
-gate is open. R19's owed bit changes only in a push cycle of SRAM 7, when
-the input and array gates are both open. R15 and R17 need no register.
-
-The input island stands 114 to 280 um from several of the stream
-control's and history store's cells that R16 and R19 read, and their
-drivers are small cells that cannot drive that wire alone at ss. Three nets
-reach the island through a repeater:
-
-* The start compare's ``net6812`` (nor2_1 ``remap19833``) drives the
-  repair buffer ``rebuffer13554`` (buf_1, 50 um away), whose output
-  ``net13545`` carries the compare to ``spare_input_24``. The buffer's two
-  former loads were moved to its input net ``net5290``, where the o31ai_1
-  drives them directly over 12.5 um.
-* The state decode ``u_control/_00741_`` (nand2_1 ``u_control/_08439_``)
-  drives ``spare_control_43``.
-* The history store's ``net17427`` (inv_2 ``rebuffer17436``) drives
-  ``spare_control_45``, which drives the 280 um or so to the input island.
-
-R19's dropped-sample term takes ``u_history/_1291_``, the overflow of queue
-7 or queue 0, in place of the queue-full net ``net5828``. Every use of the
-term is ANDed with a push to SRAM 7, so the queue-0 part never counts, and
-the equivalence proof accepts the change. ``net5828`` keeps 2.0's routing
-(see `Attempts that failed in release 2.1`_).
-
-The spare check judges spare cells only, so it does not see that
-``rebuffer13554`` now serves R16. A later metal change of 2.1 must take it
-as used, as this section records. The spare check with the used spares
-listed (``make check-spares SPARE_USED=eco/fixed_spares.txt``) judges the
-546 spares still free (release build of 2.1: 0 faults, 20 of 566 used, 472 free pins reached at a new mcon and 1,372 at met1). The new wire of each fix and the slack of each changed path at
-ss are in the run record *Release 2.1: metal-only change of release 2.0 with its spare cells*.
-The slowest transition on a changed net is 0.665 ns (``net19787``) against the 0.75 ns limit. That margin is thin, because
-the same net (``net19787``) read 0.624 and 0.666 ns in two routes of the
-same change. The worst setup path at ss now runs through R19's logic, from
-``net17427`` through its mux to ``complete_frame[8]`` (+0.402 ns in the release build of b2f7952), where 2.0's worst was +0.658 ns from
-``u_control/u_phase/edge_every_cycle`` to ``correction[1]``.
-
-Attempts that failed in release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-R17 could not take a spare flop. Its state must change
-in the ``take_error`` cycle, which opens the correction gate and not the
-input gate, and with the input stopped or in IDLE no spare flop gets an edge
-at all. Three ways failed before the clear was chosen:
-
-* A synchronous clear of ``remaining`` puts 32 irregular data cones beside
-  2.0's worst setup path (``u_control/u_phase/edge_every_cycle`` to
-  ``correction[1]``), too large a change for the spares.
-* Gating only the frame timer's use of the correction leaves ``remaining``
-  in place for the next re-enable.
-* A spare flop misses the cycles in which it must load, because no spare
-  gate opens at ``take_error`` or in idle.
-
-The clear holds off in scan through ``test_mode``, which R17 takes from the
-clkbuf_2 branch ``net22434`` by the configuration gate. The first choice
-was the buf_4 branch ``net22432``. Routed again with the new load, it
-reached 0.837 ns at ss at the SCE pins of two clock gates, so it keeps
-2.0's routing.
-
-The first metal versions of R16 and R19 had no repeaters. Routed and timed
-on 2.0's layout, they broke the sign-off's 0.75 ns data transition limit
-at ss_100C_1v60 on four nets that they stretched to the input island:
-
-.. list-table:: Nets over the transition limit in the first metal versions of R16 and R19 (2.0's layout, ss_100C_1v60)
-   :header-rows: 1
-
-   * - Net
-     - Fix
-     - Driver
-     - Transition (ns)
-   * - ``net6812``
-     - R16
-     - ``remap19833``, nor2_1 of the start compare
-     - 0.914
-   * - ``u_control/_00741_``
-     - R16
-     - ``u_control/_08439_``, nand2_1 of stream control
-     - 0.836
-   * - ``net17427``
-     - R19
-     - ``rebuffer17436``, inv_2 of the history store, about 280 um from
-       the island
-     - 0.837
-   * - ``net5828``
-     - R19
-     - ``rebuffer5828``, inv_8 of the queue-full net, which runs 604 um in
-       2.0 already
-     - 0.826
-
-A metal change cannot resize a driver, so the first three nets now reach
-the island through the repeaters given in `The spares in release 2.1`_.
-For ``net6812`` the inverter ``remap19974`` was tried first as the
-repeater, and its route left a met3 spacing fault on ``u_control/_00820_``
-twice. No
-repeater helps ``net5828``. Any change to it made the router drop the met3
-jogs between its met4 pieces and lay a second trunk on met2, which took
-the net from 118 to 283 fF, and it read 0.844 ns at ss even through a
-buf_8. R19 therefore reads ``u_history/_1291_`` instead.
-
-R18 could not be made in metal. It needs state beyond 32 bits, so no
-change without a new register can hold it, and the datapath is too narrow
-to take it. The carry of the wider core time and the pulse edge happen on
-the free clock and the reference gate, while the spare flops sit on the
-input, configuration activity and dither fill gates, all closed in idle. A
-hold multiplexer cannot make the missing edges, and no existing register
-has spare bits. The fix waits in ``eco/deferred.patch``, and its run stays
-in as a listed miss.
-
-What the next base-layer build needs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.1 showed where the plan is short. The fixes that needed a
-register fitted only where the register loads while a sample moves, and
-even there the flops on the right gate stood too far from the logic for
-its drivers, so R16 and R19 needed repeaters and a reused repair buffer.
-The next base-layer build should take ``eco/deferred.patch`` into ``rtl/``
-and add to the plan:
-
-* spare flops on the leaves of the correction gate and of the control gate,
-  so that a register can load in the ``take_error`` cycle or at a frame
-  start, in idle too (changes like R17 and R18);
-* a small island of spare flops on the free clock, for state that must
-  change in every cycle or across idle (R18);
-* spare buffers placed beside the logic that stands far from the islands,
-  the stream control's start compare and the history store among it, so
-  that a change there has its repeaters at hand (changes like R16 and R19).
-
-Each added flop on a gate that opens in idle counts against the idle
-ratio, which had 0.7 points to spare in 2.0 (14.3% against 15%).
+Release 2.1 was made under these rules, with 20 spares of the config,
+control and input islands and one reused repair buffer on 2.0's layout.
+Release 2.2 is a new layout, so none of that wiring is in it. The spares
+taken, the nets and paths that changed and the attempts that failed are in
+the run record *Release 2.1: metal-only change of release 2.0 with its
+spare cells*, and the release in *Fulda-ASRC release history*, Release 2.1.
+The scripts of that change (``eco/``, ``flow/fix_*.py``,
+``flow/fix_*.tcl`` and ``scripts/check_base_layers.py``) stay in the tree,
+outside the build and CI, and run at commit a55db06, whose Makefile has
+their targets.
 
 The spare check
 ~~~~~~~~~~~~~~~
