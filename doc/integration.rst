@@ -24,10 +24,84 @@ clock-network transitions stands in for it. That check finds
 tables that scripts write name the run they were written from, and a later
 run replaces them.
 
-Release 2.1 changes the layout of 2.0 in metal only, on the layers from
+Release 2.1 changed the layout of 2.0 in metal only, on the layers from
 mcon to met3, so the figures of the base layers, the clock trees and the
-grid above still hold for it. Where 2.1 differs, the text names its release
-build (b2f7952).
+grid above hold for it too. Where 2.1 differs, the text names its release
+build (b2f7952). Release 2.2 is a new base-layer build from ``rtl/``, so
+every layer is new again. No figure or table in this note comes from a
+layout of 2.2 yet, and its release build writes them again.
+
+Release 2.2 at the ports
+------------------------
+
+Release 2.2 is built in one pass from ``rtl/``, which holds 2.1's four
+fixes (R15, R16, R17 and R19) and the fixes of R18 and R25 to R31. Chip
+integration sees these changes:
+
+* Eight behaviours at the ports and in the registers change against 2.1,
+  as the table below says. *Fulda-ASRC interface* (Changes in release 2.2)
+  gives each case with its bench runs. The four changes of 2.1 against 2.0
+  stand. There is no new port, register or STATUS bit, and every reset
+  value is that of 2.1.
+* Core time is 56 bits wide inside the block, where 2.1 had 32 bits and
+  2.1's notes announced 44 bits for this build. No port or pin changes
+  with it, ``REF_CORE_TIME`` still reads bits 31:0 of the core time at the
+  last pulse edge, and the input stamps stay 32 bits wide.
+* Every layer of the block is new, the base layers included, so the chip
+  takes the whole GDS of 2.2. No mask of 2.0 or 2.1 can be kept.
+* The outline, the pins and the ports are those of release 1.0, and the
+  flow places every pin from 1.0's table.
+* The clock trees, the placement and the routing are new, so the timing
+  models, parasitics and netlists are new too. The chip must time 2.2
+  again with its own views.
+
+.. list-table:: What the chip sees change in release 2.2
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Id
+     - Release 2.1
+     - Release 2.2
+   * - R18
+     - ``out_time`` falls back by 57.27 s every 2^32 clk_core cycles
+       without a reference pulse.
+     - ``out_time`` counts on from the last pulse edge, and the time since
+       it wraps only after 2^56 cycles (30.4 years), so ``out_time`` never
+       steps back while the reference is lost.
+   * - R25
+     - An early channel 0 can drop the input period measurement, and the
+       stream restarts, muted through the whole start sequence.
+     - The stream plays on with the last ``T16``. The sender's clk_ain and
+       sample rate must each be within 1000 ppm.
+   * - R26
+     - After more than 32,768 input frames in STOPPED, the stream starts
+       but stays muted in FILL for up to 32,768 more input frames.
+     - After a long stay the output plays as soon as the loop has locked.
+   * - R27
+     - A phase correction can make a frame one cycle shorter than half a
+       frame period. At ``LANES`` = 4 it can cut a frame, and the channel
+       numbers of every later beat are then off by 8.
+     - No frame is shorter than three quarters of a frame period, and
+       every frame numbers its beats from channel 0.
+   * - R28
+     - At the reset loop settings one lost input frame can start a growing
+       swing of the ratio loop, until the stream restarts.
+     - The loop takes the step out and locks again, within the range of
+       ``LOOP_GAIN`` and ``LOOP_SLEW`` that the interface gives.
+   * - R29
+     - A stream that comes back to STOPPED while the input has stopped can
+       start again with no new stamped frame.
+     - Every entry to STOPPED needs 17 new stamped frames.
+   * - R30
+     - LOOP_ERROR after power-up or a core reset depends on stamps from
+       before the reset, or is unknown.
+     - Until the first stamp after a core reset, LOOP_ERROR follows from
+       the registers and the time since the reset alone.
+   * - R31
+     - ``CTRL.enable`` cleared late in a frame that decided to start can
+       leave STOPPED with a LOOP_ERROR of the start-up increment.
+     - Each frame either starts or does not, with ``INCR``, LOOP_ERROR and
+       the state in agreement.
 
 Release 2.1 at the ports
 ------------------------
@@ -2521,10 +2595,9 @@ their clock. A later functional change of the block uses them by metal
 alone: the block is changed on the layers that *Fulda-ASRC specification*,
 Spare cells, allows, signed off again with those layers and the rest of the
 layout held frozen, and handed over with the same abstract and pins. The
-chip then replaces only those layers of the block. Release 2.1 is the first
-such change. It took 20 spares of the config, control and input islands,
-so 546 remain, and reused the repair buffer ``rebuffer13554`` as a
-repeater, which the spare check does not see.
+chip then replaces only those layers of the block. Release 2.1 was such a
+change, with 20 spares on 2.0's layout. Release 2.2 places the islands
+again from the same plan, with every spare free.
 
 clk_ain arcs against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
