@@ -6,7 +6,8 @@ requirements and working concrete cases through it. A second reading of the
 plan raised five more cases (S1 to S5). Each change of the architecture
 since then had a review of its own, in the sections below: the idle change
 of release 1.1, the reset patch of release 1.3, the one-pass build with
-spare cells of release 2.0 and the metal-only fixes of release 2.1. Each row gives the failing case, its severity,
+spare cells of release 2.0, the metal-only fixes of release 2.1 and the
+base-layer build of release 2.2. Each row gives the failing case, its severity,
 the fix that the specification now carries, and the test or run in this
 repository that covers it. Bench runs are named by their plusargs
 (``test=NAME``). Every bench run named in the first table, with the longer
@@ -560,8 +561,8 @@ runs are those of the release build of 2.1 (commit b2f7952; ``make fix-bench-rel
        transition limit at ss on the compare's and the stream control's
        nets to that island (0.914 and 0.836 ns). They now reach it through
        repeaters, the reused repair buffer ``rebuffer13554`` and the control
-       island's buf_2 ``spare_control_43`` (*Fulda-ASRC specification*,
-       The spares in release 2.1).
+       island's buf_2 ``spare_control_43`` (run record *Release 2.1:
+       metal-only change of release 2.0 with its spare cells*, The change).
      - ``test=r16_long_stop`` (frame counters moved to 0x7FF8 by
        deposit), ``test=r16_restart_short``, ``test=r16_idle_wake``, in
        ``make check-fix-bench``; fault ``fix_r16``. The case that the flag
@@ -596,7 +597,8 @@ runs are those of the release build of 2.1 (commit b2f7952; ``make fix-bench-rel
        *Fulda-ASRC interface* (Reference input). ``eco/deferred.patch``
        widens core time and the captured reference time to 44 bits for the
        next base-layer build. Four ways in metal failed
-       (*Fulda-ASRC specification*, Attempts that failed in release 2.1).
+       (run record *Release 2.1: metal-only change of release 2.0 with its
+       spare cells*, Attempts that failed).
      - ``test=r18_lost_reference`` (core time moved ahead by deposit), a
        listed miss of 2.1 in ``signoff/pending`` with its reason; ``make
        check-fix-bench-deferred`` passes it on the RTL with both patches
@@ -688,3 +690,131 @@ runs are those of the release build of 2.1 (commit b2f7952; ``make fix-bench-rel
        layer equal) and ``make check-base-layers-fault`` failing on poly on
        the copy with one cell moved
 
+
+Review of release 2.2
+---------------------
+
+Release 2.2 is a base-layer build from ``rtl/``, which takes in 2.1's fixes
+of R15, R16, R17 and R19 and the 44-bit core time of R18's deferred fix.
+Simulation of release 2.1's RTL (``rtl/`` of b2f7952 with
+``eco/fixes.patch``) through its ports, at ``LANES`` = 8 and ``LANES`` = 4,
+found seven more faults (R25 to R31) and showed that R18 needed more than
+44 bits. Each has runs of the fix bench that fail on 2.1's RTL (``make
+fix-bench-release-2-1``) and pass on ``rtl/`` (``make check-fix-bench``),
+and a fault patch (``tests/faults/fix_item1.patch`` to
+``fix_item8.patch``) that takes its fix out of ``rtl/``, so that the
+sign-off's faults check must see those runs fail. Item 2's fault also
+stands for R16, whose flag R29 removes. The runs without deposit join the
+sign-off's fix bench. No limit or target was relaxed, and the register map
+and its reset values are those of 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - 48 kHz in PLAY, one input frame cut after channel 0 to 13 and the
+       next starting on time, every 40 frames. The stamps either side of
+       the two dropped frames are two periods apart, and the gap limit was
+       ``T16 / 8`` rounded down, exactly two periods, so stamp jitter
+       decided whether the case was a gap. When it was, ``T16`` was
+       dropped, and the stream went back to STOPPED, muted through the
+       whole start sequence.
+     - high
+     - The gap limit is 2.5 input frame periods (``T16 / 8 + T16 / 32``),
+       about 0.49 periods clear of both the early channel 0 and an input
+       that misses two frames, for a sender within 1000 ppm. No flop.
+     - ``test=i1_early_channel0`` (clk_ain 135 ppm slow, so the stamps
+       fall either side of two measured periods); fault ``fix_item1``
+   * - R26
+     - ``CTRL.enable`` low for 33,000 input frames at 192 kHz, then set.
+       The stream started (R16's flag), but FILL compared ``rd_ptr - 63``
+       with a ``first_frame`` noted on entry to STOPPED, as a signed 16-bit
+       difference, so the output stayed muted until ``rd_ptr`` went round,
+       up to 0.74 s at 44.1 kHz.
+     - high
+     - ``first_frame`` is kept at most 512 frames behind the frame index,
+       which changes no decision once it is 256 frames old, so both checks
+       read as with indices that never wrap.
+     - ``test=i2_long_stop_fill`` (33,000 frames sent, in ``make
+       check-fix-bench``), ``test=r16_long_stop``; fault ``fix_item2``
+   * - R27
+     - ``LANES`` = 4, 192 kHz, STOPPED with ``CTRL.ref_align`` set and
+       pulse edges just under +1/2 frame after a tick. The limit on the
+       32-bit error let a frame of 196 cycles start while the passes of the
+       last one ran, and the output stage numbered beats with a free count,
+       so channels 8 to 15 never came and every later beat carried a
+       channel number 8 too high. At ``LANES`` = 8 and 48 kHz the same
+       limit gave a frame of 781 cycles, one short of half a period.
+     - high (``LANES`` = 4), low (``LANES`` = 8)
+     - The frame timer cuts the phase after the tick's add to 2^30, so no
+       frame is shorter than three quarters of a period (294 cycles at
+       192 kHz), and each taken frame numbers its beats from channel 0. No
+       flop.
+     - ``test=i3_lanes4_short_frame`` (a copy of the RTL at ``LANES`` = 4,
+       RTL only), ``test=i3_half_frame_limit``; fault ``fix_item3``
+   * - R28
+     - 192 kHz in and out, locked in PLAY at the reset ``LOOP_GAIN`` and
+       ``LOOP_SLEW``, one input frame without channel 5. The error stepped
+       by one frame, and while the slew limit held the increment the
+       integrator kept adding the error, so it wound up and each half cycle
+       overshot further, until the window was lost.
+     - high
+     - The integrator holds in every frame in which the slew limit cuts the
+       step (one flop). The reference model follows. The specification
+       gives the range of ``KP``, ``KI`` and ``LOOP_SLEW`` in which the
+       loop recovers from a one-frame step.
+     - ``test=i4_loop_lost_frame``; ``scripts/loop_step.py``, bit for bit
+       over 1,050 settings and five ratios; fault ``fix_item4``
+   * - R29
+     - ``CTRL.enable`` low, 20 input frames, then no input, enable set
+       (LOCKING), cleared three frames later and set again. R16's flag ran
+       on the input gate and was cleared only by a sample in another
+       state, so it outlived its stay, and the stream went to LOCKING one
+       frame later, re-centred on the old stamp.
+     - low
+     - The flag is removed (one flop less), and the start follows the
+       count of frames stamped since the entry to STOPPED alone, which R26
+       keeps in range.
+     - ``test=i5_reenter_stopped``, ``test=r16_restart_short``,
+       ``test=r16_idle_wake``; fault ``fix_item5``
+   * - R30
+     - LOOP_ERROR after power-up with no input, and in the first frame
+       after a core reset. ``stamp_time`` and ``stamp_frame`` had no reset,
+       and the error is formed from them in every frame, so it read the
+       power-up state of the stamp registers, or the last stamp before the
+       reset.
+     - low
+     - Both registers clear with the core reset, and the interface states
+       what LOOP_ERROR reads until the first stamp. No flop added.
+     - ``test=i6_loop_error_reset_power``,
+       ``test=i6_loop_error_reset_core``; fault ``fix_item6``
+   * - R31
+     - A start due, ``CTRL.enable`` set and then cleared so that the core
+       sees it low from cycle 73 to 97 of the frame. The multiplier took the
+       start-up increment at step 72, but the update read ``CTRL.enable``
+       again and stayed STOPPED, so LOOP_ERROR came from the start-up
+       increment beside the old ``INCR``.
+     - low
+     - The start is decided once, at step 72, and that decision sets the
+       state at the update. No flop added.
+     - ``test=i7_enable_cut`` (clears seen from every cycle of 70 to 111);
+       fault ``fix_item7``
+   * - R18
+     - No reference pulse for 2^32 clk_core cycles and longer. 2.1 kept
+       the 32-bit difference of core times, and the 44-bit width of the
+       deferred fix still steps ``out_time`` back after 2^44 cycles
+       (65.2 h), short of 15 years of duty.
+     - high
+     - Core time, its capture at the pulse edge and the multiplier's
+       operand are 56 bits wide, so the difference wraps after 30.4 years.
+       The schedule of the frame sequence is unchanged. The reference
+       model follows, and R18's row of ``signoff/pending`` is gone.
+     - ``test=r18_lost_reference``, ``test=i8_lost_reference_long`` (core
+       time moved to 2^32 and 2^33 cycles, and on the RTL to 2^44 cycles
+       and 15 years, after the pulse); fault ``fix_item8``
