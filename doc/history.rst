@@ -9,7 +9,8 @@ from ``rtl/``. Release 1.2 was a metal-only ECO on the routed layout of
 been routed to it. Release 2.0 builds the
 function of 1.3 again in one pass, with spare cells, for the chip's next
 base-layer tape-out, and 2.1 is a metal-only change of 2.0 that fixes four
-faults of that function with 2.0's spare cells.
+faults of that function with 2.0's spare cells. Release 2.2 is a new
+base-layer build from ``rtl/`` with 2.1's fixes, R18's and seven more.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +44,10 @@ faults of that function with 2.0's spare cells.
      - metal-only ECO of 2.0 with its spare cells, four fixes
      - ``SIGNOFF OPEN asrc_fix_eco: 30 passed; open: frozen``; R18 a
        listed miss, the frozen check's li1 item a tool row
+   * - 2.2
+     - TBD-BUILD
+     - base-layer build from ``rtl/``, fixes of 2.1 and R18, R25 to R31
+     - TBD-BUILD
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -54,9 +59,11 @@ The first command builds the layout and runs the whole sign-off and the
 project's checks, and the second writes and checks the hand-off views. The
 layout repeats exactly at the flow's fixed thread count. Every release
 build so far gave the routed DEF of the run that it was made from, byte for
-byte. The sign-off's lock check compares the checkout's ``rtl/`` with the
-current lock, which now holds release 1.3's RTL, so the lock check of every
-older commit fails on the files that differ. The failure on 1.3's commit is
+byte. The sign-off's lock check compares the checkout with the current
+lock. Up to release 2.1 the lock held release 1.3's RTL, so the lock check
+of every older commit fails on the files that differ. From release 2.2 it
+holds the benches, the SRAM model and the sign-off limits, and no file of
+``rtl/`` or the reference model package. The failure on 1.3's commit is
 given under `Release 1.3`_. The older commits were not run against the
 current lock.
 
@@ -333,8 +340,8 @@ failed, is in *Release 2.0: one-pass base-layer build with spare-cell islands*.
 Release 2.1
 -----------
 
-From release 2.0 on, the block's base layers are frozen, and every change
-is made in metal with the spare cells. A reading of ``rtl/`` against
+After release 2.0 the block's base layers were to stay frozen, with every
+change made in metal with the spare cells. A reading of ``rtl/`` against
 *Fulda-ASRC interface* found five faults of function that no bench of 2.0
 caught (*Fulda-ASRC design review*, Review of release 2.1). Release 2.1
 fixes four of them, R15, R16, R17 and R19, as a metal-only change of 2.0's
@@ -370,9 +377,8 @@ met5, and a changed net keeps its via3s and its wiring above them
 (*Fulda-ASRC specification*, Layers of a metal-only change). The frozen
 check still counts each new contact as a change of li1, so that item is a
 tool row of the sign-off, and ``make check-base-layers`` stands in for it.
-The spares taken, the attempts that failed and what the next base-layer
-build needs are in *Fulda-ASRC specification*, The spares in release 2.1
-and the sections after it. The run record is *Release 2.1: metal-only change of release 2.0 with its spare cells*.
+The spares taken and the attempts that failed are in the run record,
+*Release 2.1: metal-only change of release 2.0 with its spare cells*.
 
 .. list-table:: Release 2.0 (release build of ee908ae) and 2.1 (release build of b2f7952)
    :header-rows: 1
@@ -423,3 +429,25 @@ commands above. The first builds 2.0's layout, checks its routed DEF
 against the recorded hash and then makes the change. Release 2.0 stays
 buildable from its own commit.
 
+Release 2.2
+-----------
+
+Simulation of release 2.1's RTL through its ports, at ``LANES`` = 8 and
+``LANES`` = 4, found seven more faults of function (R25 to R31), four of
+them high, and R18 still open (*Fulda-ASRC design review*, Review of
+release 2.2). Several fixes need new flops, and R18 needs 56-bit core
+time, so 2.2 is a base-layer build, laid out once for all of them.
+
+``rtl/`` now holds ``eco/fixes.patch`` and ``eco/deferred.patch`` applied
+to 2.0's RTL, with the core time then widened from 44 to 56 bits, and the
+fixes of R25 to R31. ``make`` builds 2.2 from ``rtl/`` to GDS with no ECO
+stage, and ``make signoff`` signs off ``signoff/asrc.toml`` again. The
+scripts of 2.1's metal change (``eco/``, ``flow/fix_*.py``,
+``flow/fix_*.tcl`` and ``scripts/check_base_layers.py``) stay in the tree,
+outside the build and CI, and run at commit a55db06. The fix bench runs on
+``rtl/`` and its netlists (``make check-fix-bench``), and ``make
+fix-bench-release-2-1`` runs the cases of 2.2's fixes on 2.1's RTL, where
+each must fail. R18's row of ``signoff/pending`` and 2.1's li1 tool row
+are gone, and the reference model package has left the lock so that its
+loop filter and presentation time follow R28 and R18. The register map,
+its reset values, the outline, the pins and the ports are unchanged.
