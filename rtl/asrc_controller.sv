@@ -95,6 +95,8 @@ module asrc_controller
   logic [31:0]       frame_count;
   logic              presentation_load;
   logic              gclk_presentation;
+  logic              gclk_multiplier;
+  logic              multiply_clock;
   logic              position_load;
   logic              gclk_position;
 
@@ -248,8 +250,19 @@ module asrc_controller
     endcase
   end
 
-  asrc_sequential_multiplier u_multiplier (
+  // The multiplier's registers change only in its load and step cycles, so
+  // a gate of their own keeps them still for the rest of the sequence.
+  assign multiply_clock = multiply_load || multiply_step;
+
+  asrc_clock_gate u_multiplier_gate (
     .clk(gclk_control),
+    .enable(multiply_clock),
+    .test_mode(test_mode),
+    .gated_clk(gclk_multiplier)
+  );
+
+  asrc_sequential_multiplier u_multiplier (
+    .clk(gclk_multiplier),
     .load(multiply_load),
     .step(multiply_step),
     .multiplicand(multiplicand),

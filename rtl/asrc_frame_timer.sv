@@ -26,9 +26,12 @@ module asrc_frame_timer (
 
   logic [55:0] core_time;
   logic [3:0]  time_low;
-  logic [51:0] time_high;
+  logic [27:0] time_high;
+  logic [23:0] time_top;
   logic        time_carry;
+  logic        top_carry;
   logic        gclk_time_high;
+  logic        gclk_time_top;
   logic        step_changed;
   logic        phase_load;
   logic        gclk_phase;
@@ -46,14 +49,24 @@ module asrc_frame_timer (
   // core time
   // 56 bits, so that a presentation time counted from the last reference
   // pulse runs on for 2^56 cycles (30.4 years at 75 MHz) before it wraps.
-  assign core_time = {time_high, time_low};
+  // The top 24 bits change once in 2^32 cycles and have a gate of their own,
+  // so that idle does not clock them every 16 cycles.
+  assign core_time = {time_top, time_high, time_low};
   assign time_carry = time_low == 4'hF;
+  assign top_carry = time_carry && (time_high == 28'hFFF_FFFF);
 
   asrc_clock_gate u_time_gate (
     .clk(clk_core),
     .enable(time_carry),
     .test_mode(test_mode),
     .gated_clk(gclk_time_high)
+  );
+
+  asrc_clock_gate u_time_top_gate (
+    .clk(clk_core),
+    .enable(top_carry),
+    .test_mode(test_mode),
+    .gated_clk(gclk_time_top)
   );
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
@@ -64,13 +77,21 @@ module asrc_frame_timer (
     end
   end
 
-  // In scan test the gate is open on every edge, so the carry is checked
-  // here as well.
+  // In scan test the gates are open on every edge, so the carries are
+  // checked here as well.
   always_ff @(posedge gclk_time_high or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      time_high <= 52'd0;
+      time_high <= 28'd0;
     end else if (time_carry) begin
-      time_high <= time_high + 52'd1;
+      time_high <= time_high + 28'd1;
+    end
+  end
+
+  always_ff @(posedge gclk_time_top or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      time_top <= 24'd0;
+    end else if (top_carry) begin
+      time_top <= time_top + 24'd1;
     end
   end
 

@@ -538,7 +538,8 @@ module asrc_fix_tb;
   endtask
 
   task automatic advance_core_time(logic [27:0] blocks);
-    dut.u_control.u_timer.time_high = dut.u_control.u_timer.time_high + blocks;
+    {dut.u_control.u_timer.time_top, dut.u_control.u_timer.time_high} =
+        {dut.u_control.u_timer.time_top, dut.u_control.u_timer.time_high} + 52'(blocks);
   endtask
 `endif
 
@@ -1973,7 +1974,8 @@ module asrc_fix_tb;
 `elsif FIX_BENCH_NO_DEPOSIT
     advance_core_time(28'(blocks));
 `else
-    dut.u_control.u_timer.time_high = dut.u_control.u_timer.time_high + blocks;
+    {dut.u_control.u_timer.time_top, dut.u_control.u_timer.time_high} =
+        {dut.u_control.u_timer.time_top, dut.u_control.u_timer.time_high} + 52'(blocks);
 `endif
   endtask
 

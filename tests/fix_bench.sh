@@ -114,7 +114,7 @@ def release(lines, bits):
 
 written = flops("u_input/wr_frame", 16)
 complete = flops("u_history/complete_frame", 16)
-time_high = flops("u_control/u_timer/time_high", 52)
+time_high = flops("u_control/u_timer/time_high", 28)
 lines = ["  task automatic deposit_frames(logic [15:0] written);",
          "    logic [15:0] complete;",
          "    complete = written - 16'd1;"]
@@ -126,10 +126,14 @@ lines += ["      end", "      begin", f"        @(posedge {pin(complete[0][1], '
 release(lines, complete)
 lines += ["      end", "    join", "  endtask", "",
           "  task automatic advance_core_time(logic [27:0] blocks);",
-          "    logic [51:0] now;",
-          "    logic [51:0] moved;"]
+          "    logic [27:0] now;",
+          "    logic [28:0] moved;"]
 lines += [f"    now[{bit}] = {pin(name, 'Q')};" for bit, (cell, name) in enumerate(time_high)]
-lines.append("    moved = now + 52'd1 + 52'(blocks);")
+lines.append("    moved = 29'(now) + 29'd1 + 29'(blocks);")
+lines += ["    if (moved[28]) begin",
+          "      fail(\"bench: a netlist deposit of core time cannot carry into its top 24 bits\");",
+          "      return;",
+          "    end"]
 force(lines, time_high, "moved")
 lines += [f"    @(posedge {pin(time_high[0][1], 'CLK')});", "    #0.5;"]
 release(lines, time_high)

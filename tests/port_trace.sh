@@ -6,16 +6,29 @@
 # list comes from its own design.json, since the working list may grow.
 # PORT_TRACE_RUNS picks runs by test name, PORT_TRACE_JOBS the number of
 # simulations side by side (4).
+#
+# A run listed in PORT_TRACE_LISTED (tests/port_trace_listed.tsv: test name,
+# fault patches, reason) must differ, and its trace must equal the release's
+# again on a copy of the RTL with those patches, which take the fixes that
+# explain the difference out.
 set -uo pipefail
 
 release=11e4259
 work=${1:?work folder}
 rtl_dir=${2:-rtl}
 jobs=${PORT_TRACE_JOBS:-4}
+listed=${PORT_TRACE_LISTED:-tests/port_trace_listed.tsv}
 started=$(date +%s)
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
-rm -rf "$work/release" "$work/working" "$work/runs.txt"
+rm -rf "$work/release" "$work/working" "$work/runs.txt" "$work/explain" "$work/explain.txt"
+if [ ! -r "$listed" ]; then
+  echo "FAIL: no list of runs that differ ($listed)"
+  exit 1
+fi
+listed_faults() {
+  awk -F'\t' -v test="$1" '$1 == test {print $2}' "$listed"
+}
 mkdir -p "$work/release/rtl" "$work/working"
 
 json() {
@@ -115,13 +128,24 @@ while read -r name; do
   done
   if [ -z "$verdict" ]; then
     # Byte-equal traces need no walk; any other pair is compared port by port.
+    differs=0
     if cmp -s <(sed '1,/^\$enddefinitions/d' "$work/release/$name.vcd") \
               <(sed '1,/^\$enddefinitions/d' "$work/working/$name.vcd") \
        && [ "$(sed -n '/^\$enddefinitions/,$p' "$work/release/$name.vcd" | grep -c '^#')" -gt 1 ]; then
       result="identical ($(grep -c '^#' "$work/release/$name.vcd") time steps, byte for byte)"
     else
       result=$(python3 tests/port_trace_compare.py "$work/release/$name.vcd" "$work/working/$name.vcd")
-      [ $? -eq 0 ] || verdict="; $result"
+      [ $? -eq 0 ] || differs=1
+    fi
+    test=$(echo "$name" | sed -n 's/^test=\([^,]*\).*/\1/p')
+    faults=$(listed_faults "$test")
+    if [ $differs -eq 1 ] && [ -n "$faults" ]; then
+      echo "$test	$faults" >> "$work/explain.txt"
+      result="differs as listed, to be explained by $faults; $result"
+    elif [ $differs -eq 1 ]; then
+      verdict="; $result"
+    elif [ -n "$faults" ]; then
+      verdict="; listed with $faults, but identical to the release"
     fi
   fi
   if [ -n "$verdict" ]; then
@@ -134,5 +158,40 @@ while read -r name; do
   fi
 done < <(awk '$1 == "release" {print $2}' "$work/runs.txt")
 
-echo "port trace check: $compared runs identical, $failed failed, $(( $(date +%s) - started )) s"
+# each listed difference on a copy of the RTL with its faults
+explained=0
+if [ -s "$work/explain.txt" ]; then
+  while read -r faults; do
+    set_runs=$(awk -F'\t' -v faults="$faults" '$2 == faults {print $1}' "$work/explain.txt" | tr '\n' ' ')
+    copy=$work/explain/$(echo "$faults" | tr ' /' '+_')
+    mkdir -p "$copy/rtl"
+    cp "$rtl_dir"/*.sv "$copy/rtl/"
+    for fault in $faults; do
+      if ! patch -s -p1 -d "$copy" < "tests/faults/$fault.patch" > "$copy/patch.log" 2>&1; then
+        echo "FAIL: tests/faults/$fault.patch does not apply to the RTL; see $copy/patch.log"
+        failed=$((failed + 1))
+        continue 2
+      fi
+    done
+    PORT_TRACE_LISTED=/dev/null PORT_TRACE_RUNS="$set_runs" tests/port_trace.sh "$copy/check" "$copy/rtl" > "$copy/check.txt" 2>&1
+    if [ $? -eq 0 ]; then
+      echo "explained: $set_runs with $faults taken out: $(tail -1 "$copy/check.txt")"
+      explained=$((explained + $(echo "$set_runs" | wc -w)))
+    else
+      echo "FAIL: $set_runs: not explained by $faults; with them taken out:"
+      grep '^FAIL' "$copy/check.txt" | cut -c1-200 | sed 's/^/  /'
+      failed=$((failed + 1))
+    fi
+  done < <(cut -f2 "$work/explain.txt" | sort -u)
+fi
+awk -F'\t' '!/^#/ && NF {print $1}' "$listed" | while read -r test; do
+  grep -q "^test=$test\(,\| \|$\)" <(awk '$1 == "release" {print $2}' "$work/runs.txt") || [ -n "${PORT_TRACE_RUNS:-}" ] \
+    || echo "FAIL: $listed names $test, which is not a run of the bench"
+done | tee "$work/unknown.txt"
+[ -s "$work/unknown.txt" ] && failed=$((failed + 1))
+
+differing=0
+[ -s "$work/explain.txt" ] && differing=$(wc -l < "$work/explain.txt")
+echo "port trace check: $((compared - differing)) runs identical, $differing differ as listed ($explained explained), $failed failed," \
+  "$(( $(date +%s) - started )) s"
 [ $failed -eq 0 ] && [ $compared -gt 0 ]

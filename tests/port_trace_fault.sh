@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The port trace check must fail on a scratch copy of the RTL with one port bit changed
+# The port trace check must fail on a scratch copy of the RTL with one port bit changed,
+# and on a list that explains a difference by the wrong fix
 #   tests/port_trace_fault.sh WORKDIR
 #
 # The copy renames the top and puts a shell of the same ports around it that
@@ -62,3 +63,17 @@ if grep -q "does not end BENCH PASS" "$work/check.txt"; then
   exit 1
 fi
 echo "the port trace check caught out_chan[0] inverted in cycle 0 of each frame, as it must"
+
+# test=idle differs by R27; a list that blames R28 must fail
+printf 'idle\tfix_item4\twrong fix, deliberately\n' > "$work/listed_wrong.tsv"
+PORT_TRACE_RUNS=idle PORT_TRACE_LISTED="$work/listed_wrong.tsv" tests/port_trace.sh "$work/wrong" rtl | tee "$work/wrong.txt"
+status=${PIPESTATUS[0]}
+if [ "$status" -eq 0 ]; then
+  echo "FAIL: the port trace check passed a list that explains test=idle by the wrong fix"
+  exit 1
+fi
+if ! grep -q "not explained by fix_item4" "$work/wrong.txt"; then
+  echo "FAIL: the port trace check failed on the wrong list, but not on its explanation"
+  exit 1
+fi
+echo "the port trace check refused a difference explained by the wrong fix, as it must"
