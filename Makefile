@@ -306,8 +306,8 @@ TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
-  check-port-trace check-reset-bench check-slave-reads check-spares check-spares-fault check-fix-bench \
-  fix-bench-release-2-1
+  check-port-trace check-port-trace-fault check-reset-bench check-slave-reads check-spares check-spares-fault \
+  check-fix-bench fix-bench-release-2-1 check-loop-step
 
 # Spare-cell islands of the latest layout stage against the spare plan. The
 # fault target drops one spare input from its tie net in a copy of the DEF,
@@ -355,6 +355,18 @@ check-mutant-proof:
 # traced at the design's ports on the RTL of 1.0 and on the working RTL, and
 # the traces must agree in every value. The fault target shows the check
 # failing on a scratch copy with out_chan[0] inverted outside its beats.
+# Step response of the ratio loop's filter over the range of LOOP_GAIN and
+# LOOP_SLEW that the specification gives; release 2.1's filter, which winds
+# up while the slew limit acts, must fail it.
+.PHONY: check-loop-step
+check-loop-step:
+	@mkdir -p $(CHECKS)
+	python3 scripts/loop_step.py > $(CHECKS)/loop_step.txt 2>&1 || { tail -5 $(CHECKS)/loop_step.txt; exit 1; }
+	tail -2 $(CHECKS)/loop_step.txt
+	! python3 scripts/loop_step.py --filter release-2.1 > $(CHECKS)/loop_step_2_1.txt 2>&1
+	grep -q "^reset settings: FAIL" $(CHECKS)/loop_step_2_1.txt
+	@echo "release 2.1's filter fails the step response at the reset settings, as it must"
+
 .PHONY: check-port-trace check-port-trace-fault
 check-port-trace:
 	tests/port_trace.sh $(CHECKS)/port_trace $(CHECK_RTL)
