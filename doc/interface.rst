@@ -14,11 +14,11 @@ from ``rtl/``. It holds the four fixes that release 2.1 made in metal (R15,
 R16, R17 and R19) and fixes R18 and R25 to R31. What differs from 2.1 is
 listed under `Changes in release 2.2`_. The port trace of every bench run
 on the RTL must equal that of release 1.0's RTL, except in runs that the
-trace check lists with the fault that explains them (release build of 2.1:
-12 of 12 runs identical, none listed). On the RTL of 2.2 (e9df4db), 11 of
-the 12 runs differ, ten of them first in a register read on ``cfg_rdata``
-and ``test=idle`` first in a frame tick, and the check lists none of them
-yet.
+trace check lists with the fixes that explain them
+(``tests/port_trace_listed.tsv``). Ten runs differ by R28, first in a read
+of the loop's registers on ``cfg_rdata``, and ``test=idle`` differs by R27,
+first in a frame tick. With those fixes taken out of a copy of the RTL,
+each of the eleven traces equals release 1.0's again.
 
 Bench runs are named by their plusargs (``test=NAME``). Every run named
 here must pass on the RTL and, in the sign-off's gate-level check, on the
