@@ -48,6 +48,7 @@ plusargs = [
   "+test=r17_reenable_play +limit_ns=2500000",
   "+test=r17_reenable_stopped +limit_ns=3000000",
   "+test=r19_overflow_last +limit_ns=1200000",
+  "+test=r19_overflow_owed +limit_ns=1000000",
   "+test=i1_early_channel0 +limit_ns=20000000",
   "+test=i5_reenter_stopped +limit_ns=2000000",
   "+test=i6_loop_error_reset_power +limit_ns=1000000",
@@ -104,7 +105,7 @@ says = "BENCH FAIL"
 [[fault]]
 name = "fix_r19"
 patch = "tests/faults/fix_r19.patch"
-command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r19_overflow_last'"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r19_overflow_last r19_overflow_owed'"
 says = "BENCH FAIL"
 
 [[fault]]

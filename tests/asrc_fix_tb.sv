@@ -1135,6 +1135,39 @@ module asrc_fix_tb;
     end
   endtask
 
+  // R19 with the dropped last sample owed: bursts at several frame periods,
+  // so that a channel 15 that a full queue drops meets the push of a queued
+  // channel 15 to SRAM 7 in some of them. The complete-frame count must stay
+  // one behind the written one after every burst.
+  task automatic run_overflow_owed();
+    logic [31:0] sticky;
+    int bursts_overflowed;
+    int base;
+    power_up();
+    reg_write(IDLE_FRAMES_ADDRESS, 32'h0000_FFFF);
+    reg_write(FRAME_STEP_ADDRESS, 32'h009A_2403);
+    bursts_overflowed = 0;
+    for (int period = 15; period <= 22; period++) begin
+      base = frames_completed;
+      start_source(EDGES_48K, 2);
+      wait (frames_completed >= base + 2);
+      expect_written_frames($sformatf("before the burst of period %0d", period));
+      reg_write(STICKY_ADDRESS, 32'h1F);
+      base = frames_completed;
+      start_source(period, 1);
+      wait (frames_completed >= base + 12);
+      stop_source();
+      reg_read(STICKY_ADDRESS, sticky);
+      if ((sticky & QUEUE_OVERFLOW) != 0) begin
+        bursts_overflowed++;
+      end
+      expect_written_frames($sformatf("after the burst of period %0d", period));
+    end
+    if (bursts_overflowed == 0) begin
+      fail("bench: no burst overflowed the queue");
+    end
+  endtask
+
   // Faults of release 2.1 (items 1, 2, 5, 6 and 7)
 
   localparam logic [12:0] INPUT_PERIOD_ADDRESS = 13'h064;
@@ -2081,6 +2114,7 @@ module asrc_fix_tb;
       "r17_reenable_stopped": run_reenable_stopped();
       "r18_lost_reference": run_lost_reference();
       "r19_overflow_last": run_overflow_last();
+      "r19_overflow_owed": run_overflow_owed();
       "i1_early_channel0": run_early_channel0();
       "i2_long_stop_fill": run_long_stop_fill();
       "i5_reenter_stopped": run_reenter_stopped();
