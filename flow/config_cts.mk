@@ -32,8 +32,13 @@ export OWN_TREE_MID_COLUMN = 120
 export GATHER_OFFSET_X = -60
 export GATHER_OFFSET_Y = 40
 export GATHER_PITCH_X = 16
-# Registers left where placement put them
-export GATHER_EXCLUDE = ^u_control/u_timer/
+# Registers left where placement put them: the frame timer's, but for the
+# gate of core time's top bits. That gate's clock pin is on the ungated
+# net and its gated side switches once in 2^32 cycles. Left in the timer's
+# box it stretched the ungated net from 72 x 55 um to 119 x 93 um, and its
+# clkbuf_8 gave the registers 0.160 ns edges at the typical corner, over
+# the 0.150 ns limit (layout lay1 of release 2.2).
+export GATHER_EXCLUDE = ^u_control/u_timer/(?!u_time_top_gate/)
 # Ungated registers on a small clock net farther than this from its gate,
 # in um, are moved to the gate
 export GATHER_RADIUS = 100
