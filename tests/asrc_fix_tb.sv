@@ -531,6 +531,16 @@ module asrc_fix_tb;
   endtask
 `elsif FIX_BENCH_NETLIST
   `include "fix_bench_deposit.svh"
+`elsif FIX_BENCH_CORE_TIME_32
+  // Release 2.1's core time: 32 bits, so a move wraps at 2^28 blocks
+  task automatic deposit_frames(logic [15:0] written);
+    dut.u_input.wr_frame = written;
+    dut.u_history.complete_frame = written - 16'd1;
+  endtask
+
+  task automatic advance_core_time(logic [27:0] blocks);
+    dut.u_control.u_timer.time_high = dut.u_control.u_timer.time_high + blocks;
+  endtask
 `else
   task automatic deposit_frames(logic [15:0] written);
     dut.u_input.wr_frame = written;
@@ -2005,6 +2015,8 @@ module asrc_fix_tb;
     end
     advance_core_time(28'(blocks));
 `elsif FIX_BENCH_NO_DEPOSIT
+    advance_core_time(28'(blocks));
+`elsif FIX_BENCH_CORE_TIME_32
     advance_core_time(28'(blocks));
 `else
     {dut.u_control.u_timer.time_top, dut.u_control.u_timer.time_high} =

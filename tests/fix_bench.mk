@@ -48,11 +48,12 @@ release-2-1-rtl:
 	cd $(BUILD)/release_2_1 && patch -s -p1 --no-backup-if-mismatch < eco/fixes.patch
 
 # Every run of 2.2's fixes must fail on release 2.1's RTL; the verdicts and
-# traces are kept in fix_bench_2_1/ for the run record.
+# traces are kept in fix_bench_2_1/ for the run record. Core time there is
+# 32 bits, without the top bits that the bench's deposits move in 2.2.
 FIX_BENCH_2_2_RUNS ?= i1_early_channel0 i2_long_stop_fill i3_lanes4_short_frame i3_half_frame_limit \
   i4_loop_lost_frame i5_reenter_stopped i6_loop_error_reset_power i6_loop_error_reset_core i7_enable_cut \
   r18_lost_reference i8_lost_reference_long
 fix-bench-release-2-1: release-2-1-rtl
 	$(if $(FIX_BENCH_2_2_RUNS),,$(error FIX_BENCH_2_2_RUNS must name the runs of release 2.2's fixes))
-	FIX_BENCH_EXPECT=fail FIX_BENCH_RUNS="$(FIX_BENCH_2_2_RUNS)" FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_1 "$(KIT_MODELS)" \
+	FIX_BENCH_EXPECT=fail FIX_BENCH_DEFINES=FIX_BENCH_CORE_TIME_32 FIX_BENCH_RUNS="$(FIX_BENCH_2_2_RUNS)" FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_1 "$(KIT_MODELS)" \
 	  $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RELEASE_2_1_RTL_FILES)"

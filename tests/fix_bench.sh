@@ -10,6 +10,8 @@
 #
 # A run with +lanes=N runs on a copy of the RTL with LANES = N in its
 # package, and fails on a netlist.
+# FIX_BENCH_DEFINES names macros for the bench (FIX_BENCH_CORE_TIME_32 for
+# an RTL with release 2.1's 32-bit core time).
 #
 # A run named in FIX_BENCH_MISSES is a listed miss: it must fail with the
 # bench's own verdict, as under FIX_BENCH_EXPECT=fail, and a pass fails.
@@ -167,6 +169,9 @@ for design in "$@"; do
       echo "+define+FIX_BENCH_NETLIST"
       echo "+incdir+$workdir/$label"
     fi
+    for define in ${FIX_BENCH_DEFINES:-}; do
+      echo "+define+$define"
+    done
     for file in $kit_models $macro_model $files "${bench_files[@]}"; do
       if [ ! -f "$file" ]; then
         echo "FAIL: $label: missing $file" >&2
