@@ -6,9 +6,12 @@ export OTHER_CLOCK_PORTS = clk_ain
 export FORWARDED_CLOCK_PORTS = clk_cfg_out
 export CLOCK_ENTRY_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
-# The buffer of the ungated registers drives about 40 pins within 200 um.
-# As a clkbuf_16 it drew 32 uW in idle, most of it its own (release 1.0).
-export CLOCK_FREE_CELL = sky130_fd_sc_hd__clkbuf_8
+# The buffer of the ungated registers and gates. Its net reaches the
+# timer's port-skew delay chain too, and as a clkbuf_8 on 0.079 pF it gave
+# 142.4 ps edges at tt, over the 140 ps closure aim (release build of
+# 8eb6699). A clkbuf_16 gives 96 ps there, and idle standard-cell power
+# rose from 0.704 to 0.720 mW (layout lay3).
+export CLOCK_FREE_CELL = sky130_fd_sc_hd__clkbuf_16
 # The entry buffer stands far enough below the met4 pin that the port net
 # runs down on met4 and not on the router's short way over met2.
 export CLOCK_ENTRY_DEPTH = 40
