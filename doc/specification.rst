@@ -12,13 +12,9 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from, and the plan of the block as it was built. The
 ports and registers are specified in *Fulda-ASRC interface*. Figures of the
 built block stand in tables, and each table names the run that gave them.
-A table that names release 1.1 comes from its release build, a fresh clone
-of commit 216fea5 built from an empty build folder through sign-off and the
-project's checks, whose routed DEF is identical to that of route-41. A table
-that names release 1.0 comes from that release's build (commit 4bc1f8a,
-route-36). Release 1.1 changed the idle scheme's RTL, the root gates'
-spacing and the scan order of the always-on flops, so the cells and places
-of the two layouts differ in detail.
+The release build of 2.2 is a fresh clone of commit a9b2318 built from an
+empty build folder through sign-off, the project's checks and the hand-off
+views (``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``).
 
 Release 2.2 is a base-layer build from ``rtl/``, and this document gives
 its function. ``rtl/`` holds the four fixes that release 2.1 made in metal
@@ -157,10 +153,9 @@ them. These files apply it:
      - ``flow/grade/clock_rule.tcl`` sets rule ``CLOCK_ROOT`` (0.6 um
        width and spacing on met3 and met4) and the layer range on each of
        these nets after the clock tree. ``flow/clock_widen.tcl`` widens the
-       router's narrow pieces after the routed repair,
-       ``flow/eco_clock_access.py`` mends three pin accesses and a wire
-       end of release 1.1 in metal, and ``scripts/clock_route_report.py`` checks the
-       routed nets' layers, widths and spacing.
+       router's narrow pieces after the routed repair, and
+       ``scripts/clock_route_report.py`` checks the routed nets' layers,
+       widths and spacing.
 
 The derates are written once in each SDC and chosen by the corner's role,
 so the flow times setup with the slow-corner figures at both of its corners.
@@ -174,13 +169,13 @@ sees the nets into the macros.
 
 The sign-off writes the constraints as it read them and the views it used
 for each mode and corner (``effective.sdc`` and ``sta.tcl`` in its timing
-folder). The whole sign-off of each release build read the kit's own
+folder). The whole sign-off of the release build read the kit's own
 Liberty files of each corner and the kit's typical SRAM view, with
 parasitics of its own extraction, the routed DEF and the grade's SRAM
 abstract. So the derates and limits that it applied came from the two SDC
 files, and the Liberty copies served the flow alone.
 
-.. list-table:: The grade as the sign-offs of the release builds read it (the constraints are the same for 1.0 and 1.1)
+.. list-table:: The grade as the sign-off of the release build of 2.2 read it
    :header-rows: 1
 
    * - Corner, both modes
@@ -212,12 +207,11 @@ The table is read from the ``effective.sdc`` of each corner and mode of
 that run. The sign-off's own SDC check found the same derates and limits
 in force at all three corners of both modes.
 
-The electrical checks of the release builds of 1.0 and 1.1 found no pin over
-its limits.
-The slowest edges that it names at ss are SRAM address inputs, 0.590 ns at
-``addr0[8]`` of C0 and 0.541 ns at ``addr0[4]`` of H0. The routed repair
-works to a 0.70 ns data limit, so that data edges stay under 0.75 ns in the
-sign-off's own extraction (route-30 read 0.7513 ns at an SRAM data
+The electrical check of the release build of 2.2 found no pin over its
+limits. The slowest edges that it names at ss are SRAM address inputs, 0.562
+ns at ``addr0[3]`` of C0 and 0.512 ns at ``addr0[8]`` of H6. The routed
+repair works to a 0.70 ns data limit, so that data edges stay under 0.75 ns
+in the sign-off's own extraction (route-30 read 0.7513 ns at an SRAM data
 input).
 
 That check does not hold the clock trees to 0.40 ns, though. The timing
@@ -225,35 +219,24 @@ tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
 so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
-holds it to 0.40 ns. On the release build of 1.1 none of the 8,957
+holds it to 0.40 ns. On the release build of 2.2 none of the 8,287
 clock-network pins is over 0.40 ns at ss, tt or ff. The check names no
-slowest pin when none is over, so the check was run once more with a limit
-of 0.30 ns for the figure: the slowest is 0.357 ns at ss, at the leaf
-buffers of the ratio loop's gate (release 1.0: 0.370 ns of 8,849 pins).
-Route-38 had 5 pins over, up to 0.409 ns, at port-skew delay cells and one
-tree net, and was not released. Route-31, whose trunk had no repeater and whose trees took
-cells from the whole library, had 90 of 9,783 pins over at ss (up to
-0.658 ns).
+slowest pin when none is over, and it was not run again with a lower limit
+on 2.2, so the slowest clock-network pin of 2.2 was not measured.
 
-The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The
-router narrows a wire of the rule to the default width for its last 1.5 to
-1.8 um into a pin. ``flow/clock_widen.tcl`` runs after the routed repair and
-writes each narrow met3 or met4 piece of a root clock net again under the
-rule, one at a time. It keeps a piece narrow only where widening it adds a
-rule violation or a wiring fault. In the release build of 1.1 it widened 5
-pieces and left none narrow. The root gates stand in rows of the flipped
-orientation, where their clock pins lie under a met3 track, and no gate has
-had a fault since (route-38 to route-41). The clock-route report also
+The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
+narrows a wire of the rule to the default width for its last 1.5 to 1.8 um
+into a pin. ``flow/clock_widen.tcl`` runs after the routed repair and writes
+each narrow met3 or met4 piece of a root clock net again under the rule, one
+at a time. It keeps a piece narrow only where widening it adds a rule
+violation or a wiring fault. In the release build of 2.2 it widened 3
+pieces, one on each clock port's net and one on a port-skew net, and left
+none narrow. The root gates stand in rows of the flipped orientation, where
+their clock pins lie under a met3 track. The clock-route report also
 measures spacing on the GDS, fill included: every met3 and met4 shape of a
-root net must stand 0.6 um from every other shape on its layer. On release
-1.1 it found three single-width pieces of 1.02 to 1.16 um where the router
-reached a cell's li1 pin from a track 1.5 pitches away, and one line end at
-0.550 um. Release 1.2 mends all four in metal (``make eco``): the via2 of
-two sinks moves onto a jog of the root wire, the configuration gate's
-output is reached by a via stack from a wire one track up, and the root
-wire's end at one via stops at the via's pad. The report finds no fault on
-release 1.2. Release 1.0 had two, at root gates in unflipped rows, and
-route-31 six.
+root net must stand 0.6 um from every other shape on its layer. On the
+release build of 2.2 it finds no fault on the 18 root nets or on the 8
+port-skew nets of the rule.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -866,16 +849,19 @@ edges, because its count only moves at ticks.
 Always clocked are the low four bits of the core time, the frame timer's
 tick, ``frame_check`` and ``frame_start`` registers, the reference pulse edge,
 the clock divider, the clk_core synchronizers of the input FIFO and of the
-resets, and on clk_ain the reset and flush synchronizers, 35 flops in all. The
-upper 52 bits of the core time sit behind a local gate that opens when the low
-bits are about to carry, so they see one edge in 16. The frame timer's held
-phase has a gate of its own, which opens at the same edge, when
+resets, and on clk_ain the reset and flush synchronizers, 35 flops in all.
+Bits 31:4 of the core time sit behind a local gate that opens when the low
+bits are about to carry, so they see one edge in 16. Bits 55:32 have a gate
+of their own that opens only for the carry out of bit 31, once in 2^32
+cycles, and this gate stands with the always-on registers beside the root
+gates (see Clock structure). The frame timer's held phase has a gate of its
+own, which opens at the same edge, when
 ``FRAME_STEP`` changes and for the blocks that run on every cycle. The two-stage delay of the core reset in front of the FIFO flush
 is not a crossing, and it runs on the input gate, which the core reset opens
 and the flush holds open. The two configuration reset synchronizers run on
 the divided clock ahead of the activity gate.
 
-Four more local gates sit behind the control gate, because the control gate
+Five more local gates sit behind the control gate, because the control gate
 stays open for the whole frame sequence while most of its registers load in
 a few cycles of it. Each opens in every cycle in which one of its registers
 loads, so its registers see the same loads as on the control gate. The
@@ -904,6 +890,9 @@ core reset opens for that reset, the control gate included.
    * - position
      - read position, frame position, frame count
      - tick, ``frame_check``, recentre, core synchronous reset
+   * - multiplier
+     - the shared multiplier's operand and product (156 flops, no reset)
+     - the multiplier's load and step cycles
 
 In idle the core time still changes on every clock, so no logic outside the
 frame timer may take it directly. A small isolation unit beside the timer,
@@ -916,9 +905,9 @@ loads the core time only in those cycles, so the copies change nothing that a
 register sees. The reference copy follows ``ref_pulse`` and not its edge term,
 because that term also opens the reference gate within the 5.3 ns input
 budget. In release 1.1's build, with the 32 selections of a 32-bit core
-time on it, that path kept 0.012 ns of slack at ss, against more than
-0.35 ns in release 1.0 (route-37). The reference copy now takes 56 bits. Without the unit,
-synthesis merged the selection into the takers' arithmetic, and the low
+time on it, that path kept 0.012 ns of slack at ss. The reference copy now
+takes 56 bits, and the slack of that path was not read on 2.2. Without the
+unit, synthesis merged the selection into the takers' arithmetic, and the low
 count's nets with their buffers ran to about 30 gates each over the controller
 and drew about 0.09 mW in idle (release 1.0). The timer phase is never formed
 in the frame timer, because the product of the block offset and ``FRAME_STEP``
@@ -938,18 +927,18 @@ opens in every frame, idle frames included, for the slot walk that places
 the 16 zero beats of an idle frame on the same cycles as in a run frame, and
 behind it only the slot count, the buffer count, the handshake flags, the
 take flag, ``out_wck_strobe`` and the frame-dropped event toggle see every
-edge. In idle the SRAMs are deselected and their clocks stop. All 20
-gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root gates and ten
-local ones.
+edge. In idle the SRAMs are deselected and their clocks stop. All 22
+gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root gates and
+twelve local ones.
 
-.. list-table:: Clock gating of release 1.1's build (``scripts/check_gating.py`` on the routed netlist)
+.. list-table:: Clock gating of the release build of 2.2 (``make check-gating`` on the routed netlist)
    :header-rows: 1
 
    * - Figure
      - Value
      - Target
    * - Flops behind a clock gate
-     - 5,972 of 6,007 (99.4%)
+     - 6,146 of 6,181 (99.4%)
      - at least 85%
    * - Always clocked on clk_core
      - 28: clock divider and reset synchronizers 7, frame timer 7,
@@ -960,7 +949,7 @@ local ones.
      - 7: reset synchronizer 2, FIFO release synchronizers 5
      -
    * - Idle standard-cell power
-     - 13.4% of full load (see Power)
+     - 14.8% of full load (see Power)
      - at most 15%
 
 Resets
@@ -1174,7 +1163,7 @@ pins drive at most 27.6 fF. The output stage sits at the east end of the
 channel. ``flow/macros.tcl`` finds the macros and the members of each guide
 by name and places them from these rules.
 
-.. list-table:: Floorplan of release 1.1's build (um, from the routed DEF)
+.. list-table:: Floorplan of the release build of 2.2 (um, from the routed DEF)
    :header-rows: 1
 
    * - Item
@@ -1209,45 +1198,49 @@ by name and places them from these rules.
      -
    * - root clock gates
      - eight boxes of 24 x 2.72, each one row of the flipped orientation, in
-       two rows of four, 50 apart, centred at (1,838.4, 1,100.4)
-     - release 1.0: 14 x 11 boxes, 100 apart
+       two rows of four, 50 apart, centred at (1,838.4, 1,100.2)
+     -
    * - trunk repeater
-     - a clkbuf_16 at (1,835.4, 1,101.6)
-     - within 3 of the root gates' centre
+     - a clkbuf_16 at (1,850.6, 1,127.4)
+     - 31 from the mean of the eight root gates' centres, (1,835.3, 1,100.2)
    * - frame timer box
-     - 88 x 88 with its north-east corner at (1,768.4, 1,040.4), 266 cells,
-       35 of them taking the low count
+     - 101 x 101 with its north-east corner at (1,768.4, 1,040.4), 349 cells,
+       46 of them taking the low count
      - north-east corner 70 west and 60 south of the root gates' centre
-   * - always-on registers and gates outside the timer
-     - 21, in four columns 16 apart from 60 west and 40 south of the root
-       gates' centre; their clkbuf_8 at (1,808.3, 1,044.5)
+   * - always-on registers and gates beside the root gates
+     - 22, the gate of core time's bits 55:32 among them, in four columns
+       16 apart from 60 west and 40 south of the root gates' centre; their
+       clkbuf_16 at (1,810.6, 1,064.9)
      -
    * - utilization
-     - 45.0% at the start, 47.9% routed with the macros and tap cells
-       (493,277 um2 in 43,489 other cells)
+     - 44.6% at the floorplan, 48.0% routed with the macros and tap cells
+       (507,046 um2 in 45,135 other cells)
      -
 
-The capture strips keep the SRAM read pins well inside their load limit.
-In the sign-off of release 1.1's build the largest load on an SRAM output is
-15.63 fF (``dout0[20]`` of the odd bank at ss) against the pins' 27.56 fF
-(release 1.0: 17.16 fF). Those read
-nets are left alone by every repair, because buffers that repair put on two
-of them could not stand in the strips, were legalized 150 to 300 um away,
-and left the pins driving 37 to 41 fF (route-23 and route-24).
+The capture strips keep the SRAM read pins well inside their load limit. In
+the sign-off of the release build of 2.2 the largest load on an SRAM output
+is 16.81 fF (``dout0[16]`` of the even bank at ss) against the pins' 27.56
+fF. Those read nets are left alone by every repair, because buffers that
+repair put on two of them could not stand in the strips, were legalized 150
+to 300 um away, and left the pins driving 37 to 41 fF (route-23 and
+route-24).
 
 Thirteen spare-cell islands stand beside the logic that a later change is
 most likely to touch (see Spare cells). Each is an exclusive region about
-30 um square for a lane or 37 um for a control unit, at least 40 um from
+24 um square for a lane or the interpolator and 44 um for a control unit
+(release build of 2.2), at least 40 um from
 every SRAM, so none lies in a halo or a read capture strip. The islands of
 lanes 0 and 4 and of the interpolator stand at the east end of their guides,
 since the west end of the channel is full.
 
 The frame timer has a box of its own beside the root gates. Its low count,
-tick and two clock gates run in idle, and left to the placer it stood
+tick and three clock gates run in idle, and left to the placer it stood
 500 um west of the gates, where its clock branch and the wires of its low
 count drew power in every idle cycle. The box takes the timer's own cells
 with the core-time isolation unit, and the cells that take the low count
-(35 in release 1.1, against 70 before the isolation unit), at half density.
+(46 in the release build of 2.2), at half density. The gate of core
+time's bits 55:32 is gathered with the always-on registers instead (see
+Clock structure).
 
 Every signal pin stands where it stood in release 1.0, since the chip routes
 to that abstract. ``flow/pins.tcl`` places each pin with its layer and shape
@@ -1271,8 +1264,8 @@ Clock structure
 ``clk_core`` enters at the north edge straight above the root gates. A
 clkbuf_16 40 um inside the edge drives the trunk, about 1 mm of the root
 rule's met4 down the clock corridor (a 10 um strip that the power grid keeps
-free of met4 straps), to a second clkbuf_16, the repeater, at the centre of
-the eight clk_core root gates in the middle of the channel. The repeater
+free of met4 straps), to a second clkbuf_16, the repeater, beside the
+eight clk_core root gates in the middle of the channel. The repeater
 drives the short branches to the gates and to the ungated buffer. With the
 entry buffer driving all of it, 0.27 pF, the gates' clock pins saw 0.49 ns
 edges at ss (route-31), and a repeater halfway down the trunk still left
@@ -1281,14 +1274,18 @@ for the grade's 0.40 ns. Both buffers and both trunk nets are dont_touch,
 because clock net repair had put a second clkbuf_16 beside the entry buffer
 (route-21). ``flow/clock_entry.tcl`` builds all of this before the tree.
 
-The 30 clk_core sinks that no root gate serves hang on one clkbuf_16 beside
+The 31 clk_core sinks that no root gate serves hang on one clkbuf_16 beside
 the gates, with no tree of their own (the tree builder had given them an
 inv_16 root and two levels of leaves, which drew 0.16 mW in idle in
 route-22). That buffer drives the input FIFO's synchronizers and the clk_cfg
 divider's toggle directly. The toggle stands between the two root gates
 that it enables, and the other always-on registers stand in rows next to
-the buffer. The frame timer's seven ungated registers and its two clock
-gates stand in the timer's box (see Floorplan). The port-skew step holds
+the buffer. The frame timer's seven ungated registers and the gates of its
+held phase and of core time's bits 31:4 stand in the timer's box (see
+Floorplan). The gate of bits 55:32 stands with the other always-on
+registers, since its clock pin is on the ungated net. Left in the timer's
+box, it stretched that net and gave 13 register clock pins edges of up to
+159 ps at tt (layout lay1 of 2.2). The port-skew step holds
 the timer's registers and gates, the reset synchronizers and the reference
 pulse edge to the mean clock arrival, since the timer's core time is
 captured by port registers on reference pulses. Behind so short a path
@@ -1318,12 +1315,12 @@ to 0.66 ns at ss (route-31). The tree builder places a tree's first buffer
 at the centre of its sinks, and a gate, at most an sdlclkp_4, then drove up
 to 240 um of wire to it (0.36 ns at ss in route-35). So the flow moves every
 first buffer that stands farther than 60 um from its gate onto the line
-between them, 60 um from the gate. Release 1.0's build moved six. The 360
-held output words get a tree from the flow instead, since the tree builder
-gave them 1.65 ns of tree in a 250 um region. Their tree has 33 clkbuf_8
-leaves behind six clkbuf_16 middle buffers and one clkbuf_16 trunk buffer,
-because the trunk buffer alone drove the leaves with 0.51 ns edges
-(route-31).
+between them, 60 um from the gate. The release build of 2.2 moved four. The
+360 held output words get a tree from the flow instead, since the tree
+builder gave them 1.65 ns of tree in a 250 um region. In the release build
+of 2.2 their tree has 32 clkbuf_8 leaves behind five clkbuf_16 middle buffers
+and one clkbuf_16 trunk buffer. Middle buffers are needed because the
+trunk buffer alone drove the leaves with 0.51 ns edges (route-31).
 
 Behind global routing, ``flow/port_skew.tcl`` draws every register on a
 port path of clk_core, and then of clk_ain, towards the mean clock arrival
@@ -1336,11 +1333,15 @@ one clkbuf_16 for every six, and the net's driver takes the strongest cell
 of its kind. Eighteen taps on one clkbuf_8 net had left 0.60 ns edges on
 773 um of wire (route-34). An early group gets a buffer of its own, a
 clkbuf_4 or, for more than six registers, a clkbuf_16, and delay cells in
-front of it until it reaches the mean. Results of the step in the release
-build, at ss on global-route parasitics, are given below. No net took more
-than six taps, so it placed no hub.
+front of it until it reaches the mean. Where the port registers behind a
+local gate are late on the whole, the gate's own clock pin climbs its
+parent tree by their mean lateness instead. In the release build of 2.2
+this moved the beat gate 1.054 ns earlier for 33 port registers and the
+output time gate 0.877 ns earlier for 64. Results of the step in the
+release build of 2.2, at ss on global-route parasitics, are given below.
+No net took more than six taps, so it placed no hub.
 
-.. list-table:: Port-skew step of release 1.1's build, ss, global-route parasitics
+.. list-table:: Port-skew step of the release build of 2.2, ss, global-route parasitics
    :header-rows: 1
 
    * - Clock
@@ -1348,15 +1349,15 @@ than six taps, so it placed no hub.
      - Spread around the mean, before and after
      - Cells added
    * - clk_core
-     - 724
-     - -2.435 to +1.325 ns, -0.105 to +0.181 ns
-     - 127 on 45 groups
+     - 748
+     - -2.549 to +1.059 ns, -0.193 to +0.119 ns
+     - 98 on 38 groups
    * - clk_ain
      - 33
-     - -1.234 to +0.061 ns, +0.015 to +0.052 ns
+     - -1.296 to +0.078 ns, -0.031 to +0.069 ns
      - 3 on one group
 
-.. list-table:: Clock trees of release 1.1's build (clock-tree stage)
+.. list-table:: Clock trees of the release build of 2.2 (clock-tree stage)
    :header-rows: 1
 
    * - Gate
@@ -1367,11 +1368,11 @@ than six taps, so it placed no hub.
      - 2,893
    * - output
      - clk_core
-     - 384, with the held words (360), the dither fill (191), the beat (33)
+     - 384, with the held words (360), the dither fill (210), the beat (33)
        and the output time (64) behind local gates
    * - configuration activity, behind the divider gate
      - clk_cfg
-     - 373
+     - 392
    * - coefficient
      - clk_core
      - 351
@@ -1380,25 +1381,25 @@ than six taps, so it placed no hub.
      - 266
    * - reference
      - clk_core
-     - 229
+     - 253
    * - input
      - clk_core
-     - 175
+     - 214
    * - control
      - clk_core
-     - 168, with the loop (417), presentation (162), position (120) and
-       correction (65) gates behind it
+     - 61, with the loop (418), presentation (162), multiplier (156),
+       position (120) and correction (65) gates behind it
    * - none (the ungated buffer, no tree)
      - clk_core
-     - 30, with the frame timer's phase (66) and core time (28) gates
-       behind it
+     - 31, with the frame timer's phase (66), core time bits 31:4 (28) and
+       core time bits 55:32 (24) gates behind it
 
 Port budgets count from the mean clock arrival at the registers on the
 port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of the release build of 2.0 (commit ee908ae)
+.. list-table:: Clock latency at the port registers, sign-off of the release build of 2.2
    :header-rows: 1
 
    * - Clock
@@ -1406,36 +1407,35 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Mean arrival at ss, tt, ff
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
-     - 710
-     - 3.885, 2.069 and 1.389 ns
-     - 0.250, 0.153 and 0.107 ns
+     - 734
+     - 3.859, 2.077 and 1.406 ns
+     - 0.153, 0.128 and 0.109 ns
    * - clk_cfg
-     - 365
-     - 3.386, 1.758 and 1.166 ns
-     - 0.037, 0.021 and 0.015 ns
+     - 366
+     - 3.260, 1.712 and 1.142 ns
+     - 0.029, 0.019 and 0.016 ns
    * - clk_ain
      - 31
-     - 2.909, 1.554 and 1.037 ns
-     - 0.043, 0.022 and 0.015 ns
+     - 2.511, 1.344 and 0.898 ns
+     - 0.048, 0.031 and 0.017 ns
 
-Release 1.1's build had clk_core at 3.769, 2.019 and 1.360 ns with 0.186 ns
-of skew at ss. The ``clk_cfg_out`` edge at its pin was not read again on 2.0.
+The ``clk_cfg_out`` edge at its pin is given in *Fulda-ASRC integration*,
+Port timing.
 
-Every port register is inside its limit at every corner. The latest
-clk_core register at ss is a capture register of lane 5
-(``u_array/gen_lane[5].u_lane/captured[0]``), 0.186 ns after the mean
-(release 1.0: ``u_output/taking``, 0.222 ns). On clk_ain the first stage of
-``u_input/u_fifo/u_core_release_write``, which takes ``rst_core_n`` on
-clk_ain and hangs with the other ungated clk_ain registers ahead of the
-gate's tree, arrived 1.064 ns before the mean at ss with only clk_core
-balanced (route-31). The port-skew step holds it to the clk_ain mean as
-well, and the largest distance on clk_ain is now 0.031 ns at ss.
+Every port register is inside its limit at every corner. The clk_core
+register farthest from the mean at ss is a held output word
+(``u_output/held_data[13][15]``), 0.153 ns before it. On clk_ain the first
+stage of ``u_input/u_fifo/u_core_release_write``, which takes
+``rst_core_n`` on clk_ain and hangs with the other ungated clk_ain
+registers ahead of the gate's tree, arrived 1.064 ns before the mean at ss
+with only clk_core balanced (route-31). The port-skew step holds it to the
+clk_ain mean as well, and the largest distance on clk_ain is 0.048 ns at
+ss (``u_input/sample_data[18]``).
 
-The slowest clock edge at a register pin is 100.8 ps at tt, at
-``u_array/u_interpolator/neighbour_carry_held[15]``, against the sign-off's
-150 ps on all 6,007 register clock pins. The two misses of route-21 at
-scan-chain ends (0.545 ns and 152.1 ps) are gone, now that the taps stand
-beside their registers, and their rows have left ``signoff/pending``.
+The slowest clock edge at a register pin is 118.1 ps at tt, at
+``u_array/u_interpolator/phase_carry_held[11]``, against the sign-off's
+150 ps on all 6,181 register clock pins and the goal of 140 ps in its
+configuration.
 
 Power grid
 ----------
@@ -1464,19 +1464,18 @@ the sign-off configuration from the floorplan and checks again.
        and 53 VSS from y = 31.58 um
    * - supply pins and feed points
      - 104 VDD and 106 VSS, both ends of each met5 strap
-   * - static drop, sign-off of the release builds of 1.0 and 1.1
-     - VDD 3.48 mV (0.193%) at H5, VSS 3.43 mV (0.191%) at H1 in both,
-       against 54 mV (3% of 1.8 V)
+   * - static drop, sign-off of the release build of 2.2
+     - VDD 3.48 mV (0.193%) at H5, VSS 3.43 mV (0.190%) at H1, against
+       54 mV (3% of 1.8 V)
 
 ``make check-power-sources`` finds the sign-off's feed points equal to the
-strap-end pins of the floorplan of each release build. Both builds passed
-the sign-off's grid, drop, DRC and LVS checks, and every figure in the
-table holds for both.
+strap-end pins of the floorplan of the release build of 2.2, and that
+build passed the sign-off's grid, drop, DRC and LVS checks.
 
 The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
 the die and 1,477 um from the west feeds. The analysis takes each instance's
 power from the sign-off's own power check over the whole workload run,
-57.6 mW in all, with every SRAM at 5.25 mW (the 5 mW of the requirements
+57.1 mW in all, with every SRAM at 5.25 mW (the 5 mW of the requirements
 plus its typical view's own figure). Since 52.5 mW of that is set rather than
 measured, the drop is an estimate. The block's own drop uses 0.19 points of
 the 3%, so the chip's grid has 2.8% up to the strap ends.
@@ -1492,53 +1491,52 @@ registers evenly. The clk_cfg registers shift on clk_core, since
 ``test_mode`` holds every gate open. No chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Scan chains of release 1.1's build
+.. list-table:: Scan chains of the release build of 2.2
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0 to 3 and 5
+   * - 0 to 2 and 4 to 6
      - clk_core and clk_cfg
-     - 815 each
-   * - 4
+     - 840 each
+   * - 3
      - clk_core and clk_cfg, with the 28 always-on flops at its head
-     - 843
-   * - 6
-     - clk_core and clk_cfg
-     - 816
+     - 868
    * - 7
      - clk_ain
      - 273
    * - all
      -
-     - 6,007
+     - 6,181
 
-The always-on flops form one segment at the head of chain 4, the clock
-gates' enable toggle and the low count first, so that the outputs that
-switch in idle feed near neighbours on their own clock net and keep no
-repair buffer. At 25 MHz a full load of the longest chain takes 843
-cycles, 33.7 us. The scan shift simulation (``scripts/check_scan.py``,
-which ``make check-scan`` runs) shifted 1,728 bits of ones, 0011 and 0101
-through each chain of the routed netlist of release 1.1's build, and the
-sign-off of that build met shift setup with +4.565 ns at ss and hold with
-+0.135 ns at ff. Both SDCs hold ``scan_en`` by case analysis at sign-off, so
-the ``scan_en`` tree to the scan multiplexers is timed by the flow and by
-``scripts/scan_enable_timing.tcl`` under ``make signoff``. On release 1.1's
-build, with the shift constraints and ``scan_en`` free, it reaches the 6,007
-scan selects 1.028 to 4.506 ns after the port at ss and 0.456 to 1.413 ns
-after it at ff, against the 40 ns shift period.
+The always-on flops form one segment at the head of chain 3, the low count
+first, so that the outputs that switch in idle feed near neighbours on
+their own clock net and keep no repair buffer. At 25 MHz a full load of
+the longest chain takes 868 cycles, 34.7 us. The scan shift simulation
+(``scripts/check_scan.py``, which ``make check-scan`` runs) shifted 1,776
+bits of ones, 0011 and 0101 through each chain of the routed netlist of
+the release build of 2.2, and the sign-off of that build met shift setup
+with +4.508 ns at ss and hold with +0.144 ns at ff. Both SDCs hold
+``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to the
+scan multiplexers is timed by the flow and by
+``scripts/scan_enable_timing.tcl`` under ``make signoff``. On the release
+build of 2.2, with the shift constraints and ``scan_en`` free, it reaches
+the 6,181 scan selects 0.972 to 5.792 ns after the port at ss. At ff it
+reports 5,908 of them, 0.509 to 1.751 ns after the port. Both are far
+inside the 40 ns shift period.
 
 The 76 spare flops (see Spare cells) are scan flops clocked behind gates,
-so the stitch takes them like any other register. Each clk_core chain
-carries 10 or 11 of them, and chain 7 none.
+so the stitch takes them like any other register. They are all on the
+clk_core chains, since no spare flop is on clk_ain. How they spread over
+chains 0 to 6 was not counted on 2.2.
 
 Spare cells
 -----------
 
 After tape-out a change of function must be made in metal alone, so the
 block carries spare gates and flops that such a change can wire in. There
-are 566 of them, 2.0% of the 28,369 logic cells of release 2.0's synthesized netlist
+are 566 of them, 1.9% of the 29,545 logic cells of 2.2's synthesized netlist
 (buffers and ties aside), in 13 islands beside the logic where a change is
 most likely. The plan is the table ``flow/spare_plan.tsv``, which both the
 flow script ``flow/spares.tcl`` and the spare check read. It names each
@@ -1633,9 +1631,10 @@ from the nearest control island, or one of the lane's own registers.
      - 34
      - 566
 
-The count is 4 x 65 + 9 x 34 = 566 against 2% of 28,369, which is 567.
-The islands also hold 73 tie cells (sky130_fd_sc_hd__conb_1), which are not
-counted as spares.
+The count is 4 x 65 + 9 x 34 = 566. The plan was sized at 2% of the
+28,369 logic cells of release 2.0 (567) and kept for 2.2, whose
+29,545 logic cells would give 591. The islands also hold 81 tie cells
+(sky130_fd_sc_hd__conb_1), which are not counted as spares.
 
 Islands
 ~~~~~~~
@@ -1695,7 +1694,7 @@ island's cells to the centre of its logic's cells. Most islands stand
 within about 130 um of their logic. The west end of the channel is filled
 by the coefficient banks, the interpolator's guide and the long guides of
 lanes 0 and 4, so those three islands stand at the east end of their
-guides, about 330 to 380 um from their logic's centre. The output stage
+guides, about 330 to 370 um from their logic's centre. The output stage
 fills its own guide at the east end, and its island stands at the guide's
 west edge.
 
@@ -1857,16 +1856,16 @@ sdfrtp as the planned kind. ``make check-spares-fault`` takes one spare
 input off its tie net in a copy of the DEF and passes only when the check
 fails on exactly that pin. Both targets belong to ``make checks``.
 
-.. list-table:: Spare check on the routed layout of the release build of 2.0 (commit ee908ae, ``make check-spares``)
+.. list-table:: Spare check on the routed layout of the release build of 2.2 (``make check-spares``)
    :header-rows: 1
 
    * - Check
      - Result
    * - Spares by kind against the plan
-     - 566 of 566 in 13 islands, with 73 tie cells, 0 used
+     - 566 of 566 in 13 islands, with 81 tie cells, 0 used
    * - Distance from the logic's centre
-     - 4.0 to 10.8 um (config, control, input), 163.0 um (output), 100.9
-       to 118.7 um (lanes 1 to 3 and 5 to 7), 328.5 to 375.4 um
+     - 4.2 to 20.6 um (config, control, input), 147.0 um (output), 100.3
+       to 125.9 um (lanes 1 to 3 and 5 to 7), 334.9 to 368.3 um
        (interpolator, lanes 0 and 4), each inside its limit
    * - Reach of the 1,909 spare pins
      - 490 open outputs at a new mcon, 1,419 pins at met1 (tied inputs and
@@ -1874,23 +1873,22 @@ fails on exactly that pin. Both targets belong to ``make checks``.
    * - Fault copy with ``spare_config_0/A`` floating
      - check fails on that pin alone
    * - Scan shift (``make check-scan``, routed netlist)
-     - 8 chains, 6,083 flops, 1,752 bits through each
+     - 8 chains, 6,181 flops, 1,776 bits through each
    * - Flops behind a clock gate (``make check-gating``)
-     - 6,048 of 6,083 (99.4%)
+     - 6,146 of 6,181 (99.4%)
    * - Idle and full load (``make check-power``, routed, tt parasitics)
-     - 0.682 and 4.773 mW, 14.3%
+     - 0.720 and 4.864 mW, 14.8%
    * - Port skew of clk_core at ss (sign-off)
-     - 0.250 ns over 710 registers
-
+     - 0.153 ns over 734 registers
 
 On an earlier build with the islands (commit 27bb105), the clock-tree
 stage moved the register ``u_history/gen_sram[0].u_queue/entries[3][18]``
 from x = 1,100 um to the east end of its row at x = 3,265 um, and six clock
-pins then broke their limits. In the release build of 2.0 the register
-stands at x = 1,100.32 um, the sign-off's clocks check passed (slowest clock
-pin 129.2 ps at tt) and ``make check-clock-slew`` found 0 of 8,085
-clock-network pins over 0.40 ns. The cause of the earlier move was not
-found.
+pins then broke their limits. In the release build of 2.2 the register
+stands at x = 385.94 um in the west column, 26 um from its SRAM, the
+sign-off's clocks check passed (slowest clock pin 118.1 ps at tt) and
+``make check-clock-slew`` found 0 of 8,287 clock-network pins over
+0.40 ns. The cause of the earlier move was not found.
 
 Power
 -----
@@ -1905,7 +1903,7 @@ is 16 frames of ``test=workload`` once the output plays (48 kHz in and out,
 dither on), and the idle window is 8 frames of ``test=idle`` after the block
 has gone idle and the coefficients have been loaded and read back.
 
-.. list-table:: Standard-cell power of release 1.1's build (``make check-power``)
+.. list-table:: Standard-cell power of the release build of 2.2 (``make check-power``)
    :header-rows: 1
 
    * - Run and window
@@ -1913,81 +1911,63 @@ has gone idle and the coefficients have been loaded and read back.
      - Clock
      - Registers
      - Logic
-     - Leakage
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 5.167 mW
-     - 1.867 mW (36.1%)
-     - 1.775 mW (34.4%)
-     - 1.524 mW (29.5%)
-     - 0.2 uW
+     - 4.864 mW
+     - 1.524 mW (31.3%)
+     - 1.772 mW (36.4%)
+     - 1.568 mW (32.2%)
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 0.692 mW (13.4%)
-     - 0.412 mW (59.5%)
-     - 0.195 mW (28.2%)
-     - 0.085 mW (12.3%)
-     - 0.2 uW
+     - 0.720 mW (14.8%)
+     - 0.412 mW (57.2%)
+     - 0.196 mW (27.2%)
+     - 0.112 mW (15.6%)
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
 the routed one of the release build, and every one of its cell pins carries
 activity. The wires are those of the routed layout, extracted at the
 typical RC corner (``scripts/extract_parasitics.tcl``). Clock means the
 tree buffers, inverters, delay cells and gates, registers the flops with
-their clock pins, and logic everything else. Leakage is part of each of the
-three and is shown apart only for scale. Release 1.0 read 17.5% (0.949
-against 5.420 mW) with the same measurement. The local gates also lower full
-load, and full load moves by up to 4% between layouts of the same RTL, so
-the ratio moved between 13.4% and 14.6% over route-37 to route-41.
+their clock pins, and logic everything else. Full load moves by up to 4%
+between layouts of the same RTL (route-37 to route-41), and the ratio with
+it, so 14.8% leaves little margin to the 15%.
 
 ``make power-breakdown`` splits the idle figure by clock group, traced from
 the clock ports:
 
-.. list-table:: Idle standard-cell power by clock group (``make power-breakdown``)
+.. list-table:: Idle standard-cell power of the release build of 2.2 by clock group (``make power-breakdown``)
    :header-rows: 1
 
    * - Group
-     - Release 1.0
-     - Release 1.1
-   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
-     - 0.204 mW
-     - 0.142 mW
+     - Idle
    * - free clk_core trunk, with the entry buffer, the repeater and the
        other buffers up to the gates
-     - 0.168 mW
-     - 0.138 mW
-   * - gated registers
-     - 0.153 mW
-     - 0.079 mW
-   * - fan-out of the always-on registers up to the next register
-     - 0.149 mW
-     - 0.060 mW
+     - 0.148 mW
+   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
+     - 0.129 mW
    * - always-on registers
-     - 0.109 mW
-     - 0.116 mW
+     - 0.112 mW
+   * - fan-out of the always-on registers up to the next register
+     - 0.087 mW
+   * - gated registers
+     - 0.084 mW
    * - tree of the ungated clk_core registers (port-skew buffer and delays)
-     - 0.054 mW
-     - 0.053 mW
-   * - gates on the free clocks (the eight clk_core root gates, the clk_ain
-       gate and the timer's two gates)
-     - 0.041 mW
-     - 0.037 mW
+     - 0.055 mW
    * - clk_ain trunk and ungated tree
-     - 0.041 mW
-     - 0.042 mW
+     - 0.040 mW
+   * - gates on the free clocks (the eight clk_core root gates, the clk_ain
+       gate and the timer's three gates)
+     - 0.039 mW
    * - other logic
-     - 0.030 mW
      - 0.025 mW
 
-The local gates behind the control and output gates took the registers of
-the frame sequence and the slot walk off the edges they do not load on, and
-with them half of the gated registers' power and a third of the gated trees'.
-The core-time isolation, the always-on scan segment and the outputs of the
-low count and the toggle kept free of repair buffers took the fan-out of the
-always-on registers from 0.149 to 0.060 mW. The root gates, 50 um apart
-instead of 100 um, shortened the repeater's branches. What stays clocked in
-idle is the free trunk, about 1 mm from the clock entry to the root gates,
-the output and control gates' own trees for the slot walk and the sequence
-of every frame, the forwarded configuration clock and the clk_cfg divider,
-and the always-on registers. Gating the trunk at the entry is the next step
+The local gates behind the control and output gates keep the registers of
+the frame sequence and the slot walk off the edges they do not load on,
+and the gates of core time's top bits and of the multiplier keep those
+registers still between their loads. What stays clocked in idle is the
+free trunk, about 1 mm from the clock entry to the root gates, the output
+and control gates' own trees for the slot walk and the sequence of every
+frame, the forwarded configuration clock and the clk_cfg divider, and the
+always-on registers. Gating the trunk at the entry is the next step
 (run record *Route-37 to route-41: idle power under 15% for release 1.1*).
 
 The SRAMs are counted apart, at 5 mW for each active SRAM as the
@@ -2005,11 +1985,12 @@ because a lane of 24x16 Booth multiplier, carry-save accumulator and capture
 registers is about 1,430 cells rather than 3,000. ``LANES = 4`` would give
 about 20,500, so 8 stays the nearer value. The idle-power rework added about
 2,200 cells, mostly in the controller, and the local gates and the
-core-time isolation of release 1.1 about 200 more. ``LANES`` in the package
-takes 4 or 8,
-the values in the required range that divide the 16 channels evenly.
+core-time isolation of release 1.1 about 200 more. The fixes of 2.2 and
+its 56-bit core time add 1,176 cells against the 28,424 of release 2.0's
+synthesis, 913 of them in the controller. ``LANES`` in the package takes 4
+or 8, the values in the required range that divide the 16 channels evenly.
 
-.. list-table:: Size by unit, synthesis of the RTL of release 1.1
+.. list-table:: Size by unit, synthesis in the release build of 2.2
    :header-rows: 1
 
    * - Unit
@@ -2018,43 +1999,44 @@ the values in the required range that divide the 16 channels evenly.
      - Area um2
    * - MAC array with interpolator and sequencer, 8 lanes (u_array)
      - 26,000
-     - 12,671
-     - 138,448
+     - 12,625
+     - 138,163
    * - history store with write queues (u_history)
      - in the MAC array
-     - 2,186
-     - 42,117
+     - 2,238
+     - 42,301
    * - coefficient store (u_coef)
      - in the MAC array
-     - 208
-     - 2,853
+     - 219
+     - 2,878
    * - ratio and phase controller (u_control)
      - 5,000
-     - 8,760
-     - 81,446
+     - 9,605
+     - 88,366
    * - input capture (u_input)
      - 2,000
-     - 1,484
-     - 17,830
+     - 1,753
+     - 19,246
    * - output stage (u_output)
      - 2,500
-     - 1,522
-     - 25,354
+     - 1,517
+     - 25,339
    * - configuration (u_config)
      - 1,500
-     - 1,545
-     - 16,062
+     - 1,575
+     - 16,211
    * - clocks, resets and top level
      -
-     - 58
-     - 699
+     - 68
+     - 739
    * - total
      - 37,000
-     - 28,434
-     - 324,807
+     - 29,600
+     - 333,242
 
-The synthesized netlist has 6,032 flops. After scan, the clock tree, repair
-and routing, release 1.1's build holds 43,489 cells besides the fill and tap
-cells (release 1.0 held 43,422), with 6,007 flops. The flow removed
-the 25 flops of lane 0's result register, which drive nothing, because lane 0
-hands its rounded value to the output stage directly.
+The synthesized netlist has 6,130 flops. After scan, the clock tree, repair
+and routing, the release build of 2.2 holds 45,135 cells besides the fill,
+decap and tap cells and the macros, with 6,181 flops, the 76 spare flops
+among them. The flow removed the 25 flops of lane 0's result register,
+which drive nothing, because lane 0 hands its rounded value to the output
+stage directly.
