@@ -18,16 +18,17 @@ trace check lists with the fixes that explain them
 (``tests/port_trace_listed.tsv``). Ten runs differ by R28, first in a read
 of the loop's registers on ``cfg_rdata``, and ``test=idle`` differs by R27,
 first in a frame tick. With those fixes taken out of a copy of the RTL,
-each of the eleven traces equals release 1.0's again.
+each of the eleven traces equals release 1.0's again (``make
+check-port-trace`` in the release build of 2.2).
 
-Bench runs are named by their plusargs (``test=NAME``). Every run named
-here must pass on the RTL and, in the sign-off's gate-level check, on the
-synthesized and routed netlists. Those outside the fix bench passed there
-on route-21 first and on the release builds of 2.0 (ee908ae) and 2.1, 24 of
-24 items each. The runs whose names begin with ``idle_`` belong to the idle
-bench (``tests/asrc_idle_tb.sv``), which the sign-off runs on the RTL only,
-and those whose names begin with ``r15_`` to ``r19_`` or ``i1_`` to ``i8_``
-to the fix bench (``tests/asrc_fix_tb.sv``), whose runs are given under
+Bench runs are named by their plusargs (``test=NAME``). Every run named here
+must pass on the RTL and, in the sign-off's gate-level check, on the
+synthesized and routed netlists. Those outside the fix bench passed there on
+the release build of 2.2 (commit a9b2318), 24 of 24 items. The runs whose
+names begin with ``idle_`` belong to the idle bench
+(``tests/asrc_idle_tb.sv``), which the sign-off runs on the RTL only, and
+those whose names begin with ``r15_`` to ``r19_`` or ``i1_`` to ``i8_`` to
+the fix bench (``tests/asrc_fix_tb.sv``), whose runs are given under
 `Changes in release 2.2`_.
 
 Ports
@@ -911,7 +912,9 @@ run can take, the bench moves a counter close to its wrap by deposit. The
 sign-off's bench cannot deposit, so it runs the twelve runs of R15, R17,
 R19, R25, R27 (at ``LANES`` = 8), R28, R29, R30 and R31, and leaves the
 runs of R16, R18 and ``test=i2_long_stop_fill`` (170 ms of core time) to
-``make check-fix-bench``.
+``make check-fix-bench``. In the release build of 2.2 all 20 runs passed
+on the RTL and the 18 netlist runs on both netlists, and the 11 runs of
+2.2's fixes on 2.1's RTL each failed by its own checks.
 
 .. list-table::
    :header-rows: 1
