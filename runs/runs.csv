@@ -62,3 +62,9 @@ int-2,2026-12-22,final,0.366,0.00,0.129,,0,,spares with 36 flops in the lane and
 int-3,2026-12-22,final,0.503,0.00,0.127,,0,,spare flops in the control islands: insertion 3.884 ns; electrical failed with 0.869 ns at ss on cfg_rready's repeater net; clock-route report 2 faults (2026-12-22_release_2_0.rst)
 int-5,2026-12-22,final,0.658,0.00,0.127,,0,,routed repair's slew margin 25% and root-net stacks clear of the grid's pads: electrical passes; clock-route report 2 faults (trunk against net10884 at 0.545 um) (2026-12-22_release_2_0.rst)
 int-6,2026-12-22,final,0.658,0.00,0.127,,0,492880,net10884 routed again off the trunk's rule spacing by flow/clock_clearance.tcl: clock-route report 0 faults; routed DEF equal to the release build's (2026-12-22_release_2_0.rst)
+rel22-1,2026-12-23,final,0.613,0.00,0.137,,,,release 2.1's fixes and R18 at 44 bits in rtl/; slack and electrical only (2026-12-23_release_2_2.rst)
+rel22-2,2026-12-23,final,0.385,0.00,0.134,,,,every fix of 2.2 with 56-bit core time: idle 15.1% over the 15% limit (2026-12-23_release_2_2.rst)
+rel22-3,2026-12-23,final,0.203,0.00,0.151,,,,core time's top bits and the multiplier on gates of their own: idle 14.6%; its release build failed clocks at 159.04 ps at tt (2026-12-23_release_2_2.rst)
+lay1,2026-12-23,final,0.203,0.00,0.151,,,,rel22-3 built again on the next machine: same slack and the same 13 clock pins over 150 ps at tt (2026-12-23_release_2_2.rst)
+lay2,2026-12-23,final,0.318,0.00,0.142,,,,top bits' gate gathered beside the root gates: worst clock pin 142.4 ps at tt; its release build (8eb6699) failed the 140 ps goal (2026-12-23_release_2_2.rst)
+lay3,2026-12-23,final,0.283,0.00,0.144,,0,507046,clkbuf_16 on the ungated net: worst clock pin 118.1 ps; port skew 0.153 ns; idle 14.8%; routed DEF equal to the release build's (a9b2318) (2026-12-23_release_2_2.rst)
