@@ -45,9 +45,9 @@ base-layer build from ``rtl/`` with 2.1's fixes, R18's and seven more.
      - ``SIGNOFF OPEN asrc_fix_eco: 30 passed; open: frozen``; R18 a
        listed miss, the frozen check's li1 item a tool row
    * - 2.2
-     - TBD-BUILD
+     - a9b2318 (lay3)
      - base-layer build from ``rtl/``, fixes of 2.1 and R18, R25 to R31
-     - TBD-BUILD
+     - ``SIGNOFF PASS asrc: 30 passed``, signed off
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -59,7 +59,7 @@ The first command builds the layout and runs the whole sign-off and the
 project's checks, and the second writes and checks the hand-off views. The
 layout repeats exactly at the flow's fixed thread count. Every release
 build so far gave the routed DEF of the run that it was made from, byte for
-byte. The sign-off's lock check compares the checkout with the current
+byte, and 2.2's layout of rel22-3 came out the same on another machine. The sign-off's lock check compares the checkout with the current
 lock. Up to release 2.1 the lock held release 1.3's RTL, so the lock check
 of every older commit fails on the files that differ. From release 2.2 it
 holds the benches, the SRAM model and the sign-off limits, and no file of
@@ -451,3 +451,18 @@ each must fail. R18's row of ``signoff/pending`` and 2.1's li1 tool row
 are gone, and the reference model package has left the lock so that its
 loop filter and presentation time follow R28 and R18. The register map,
 its reset values, the outline, the pins and the ports are unchanged.
+
+Two release builds came before the one that was signed off. The first, of
+rel22-3, failed the clocks check at the typical corner (159.04 ps against
+150 ps on 13 clock pins of the ungated net, which the new gate of core
+time's top bits had stretched from the timer's box). With that gate
+gathered beside the root gates, the second, of 8eb6699, failed only the
+140 ps closure aim (142.44 ps). A clkbuf_16 on the ungated net took the
+worst clock pin to 118.1 ps and the port skew of ``clk_core`` to 0.153 ns,
+for 16 uW of idle power. The release build of a9b2318 ended
+``SIGNOFF PASS asrc: 30 passed`` with every project check passing. Setup
+at ss is +0.283 ns and hold at ff +0.144 ns, and idle standard-cell power
+is 14.8% of full load (0.720 against 4.864 mW), over the 13% aim. The
+weaknesses left open are listed in the run record *Release 2.2:
+base-layer build with the fixes of 2.1, R18 and R25 to R31*, What is
+open.

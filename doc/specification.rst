@@ -220,9 +220,9 @@ so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
 holds it to 0.40 ns. On the release build of 2.2 none of the 8,287
-clock-network pins is over 0.40 ns at ss, tt or ff. The check names no
-slowest pin when none is over, and it was not run again with a lower limit
-on 2.2, so the slowest clock-network pin of 2.2 was not measured.
+clock-network pins is over 0.40 ns at ss, tt or ff. Run again at ss with
+a 0.30 ns limit to name the slowest, it gives 0.387 ns at
+``port_skew_tap_27287/A``, so the margin is 13 ps.
 
 The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
 narrows a wire of the rule to the default width for its last 1.5 to 1.8 um
@@ -1290,7 +1290,8 @@ the timer's registers and gates, the reset synchronizers and the reference
 pulse edge to the mean clock arrival, since the timer's core time is
 captured by port registers on reference pulses. Behind so short a path
 these arrive early, so the step puts the registers behind a clkbuf_16 with
-delay cells in front of it, and the two gates behind a buffer of their own.
+delay cells in front of it, and the gates of the held phase and of bits
+31:4 behind a clkbuf_4 of their own.
 
 The forwarded ``clk_cfg_out`` leaves its own gate through a clkbuf_16
 halfway and a clkbuf_8 at the pin. ``clk_ain`` enters at the west edge and
