@@ -538,7 +538,10 @@ One dither value is made by stepping both registers 15 times and taking
 in which the MAC array runs takes 16 values, in channel order, whether the
 frame is muted, dropped or played. Lane ``k`` in pass ``q`` gets value
 ``8 q + k`` of its frame. When ``CTRL.dither`` is 0 the lanes get zero, but the
-registers still advance. The MAC array runs in every frame except in idle.
+registers still advance. Pass ``q`` takes its values in cycle ``6 + 64 q`` of
+the frame, and ``CTRL.dither`` as the core sees it in that cycle decides
+whether they are zero. A write during a frame can therefore change the dither
+of its later passes only. The MAC array runs in every frame except in idle.
 
 Ratio loop
 ----------
