@@ -93,11 +93,20 @@ module asrc_fix_tb;
     end
   end
 
+  // ain_held stops clk_ain low before its next rising edge; the first
+  // rising edge after the release comes half a period later.
+  bit ain_held = 1'b0;
+
   initial begin : ain_clock
     real edge_time;
     edge_time = ain_phase;
     forever begin
       #(edge_time - $realtime);
+      if (ain_held && !clk_ain) begin
+        wait (!ain_held);
+        edge_time = $realtime + ain_period / 2.0;
+        #(edge_time - $realtime);
+      end
       clk_ain = !clk_ain;
       edge_time = edge_time + ain_period / 2.0;
     end
