@@ -1487,9 +1487,9 @@ module asrc_fix_tb;
     return dt_in[31:0];
   endfunction
 
-  function automatic logic [42:0] startup_increment(logic [19:0] period);
+  function automatic logic [42:0] startup_increment(logic [19:0] period, logic [31:0] step = STEP_48K);
     logic [127:0] quotient;
-    quotient = (128'd1 << 76) / (128'(STEP_48K) * 128'(period));
+    quotient = (128'd1 << 76) / (128'(step) * 128'(period));
     if (quotient < 128'(INCREMENT_MIN)) begin
       return INCREMENT_MIN;
     end
@@ -2120,6 +2120,272 @@ module asrc_fix_tb;
     end
   endtask
 
+  // R32: a start-up increment a few percent off
+  // In LOCKING the stream re-centres whenever |e| reaches 2 frames, so with
+  // an increment off by d the error runs up to 2 frames every 2 / d frames
+  // until the loop has moved the increment itself. A re-centring shows as a
+  // LOCKING frame with |e| of 1.5 to 4 frames and the next one under 0.5
+  // (the start's own re-centring comes from further away).
+
+  localparam logic [31:0] CTRL_ENABLE_DITHER = 32'h3;
+  localparam logic [12:0] COEFFICIENT_WINDOW = 13'h1000;
+
+  // The increment moves by at most LOOP_SLEW (2^-16 at reset) per frame, so
+  // the 9.4% start-up error that the interface allows takes at least 6,161
+  // frames to remove, and this run's 3.0% at least 1,983. From a one-frame
+  // step the loop holds |e| under LOCK_TOL from frame 1,386 at these
+  // settings, and lock takes 16 frames more; FILL ends at once, because the
+  // read position has long passed first_frame. 8,000 frames covers that sum
+  // of 7,563.
+  localparam int START_PLAY_FRAMES = 8000;
+  localparam int PLAY_HOLD_FRAMES = 400;
+
+  // A T16 taken after a gap spans 16 whole periods, so after a restart the
+  // loop locks about 16 frames after the start, and FILL ends some 160 input
+  // frames after the first new stamp. 1,920 frames (40 ms at 48 kHz) leaves
+  // ten times that.
+  localparam int STOP_CYCLES = 100000;
+  localparam int RESTART_PLAY_FRAMES = 1920;
+  localparam int RESTART_HOLD_FRAMES = 200;
+
+  logic [31:0] coefficient_image [1024];
+  logic [31:0] stream_status = STATUS_AFTER_RESET;
+  logic [31:0] stream_error = '0;
+  logic [42:0] stream_increment = INCREMENT_ONE;
+  logic [42:0] lowest_increment = INCREMENT_ONE;
+  logic [42:0] highest_increment = INCREMENT_ONE;
+  int recentrings = 0;
+
+  task automatic load_coefficients();
+    logic [31:0] data;
+    $readmemh("tests/cases/asrc_coefficients.hex", coefficient_image);
+    if ($isunknown(coefficient_image[0]) || $isunknown(coefficient_image[1023])) begin
+      fail("bench: no coefficient table in tests/cases/asrc_coefficients.hex");
+      return;
+    end
+    for (int word = 0; word < 1024; word++) begin
+      access(1'b1, 13'(COEFFICIENT_WINDOW + 4 * word), coefficient_image[word], data);
+    end
+    note("coefficient table loaded");
+  endtask
+
+  // power-up, coefficients, and the loop at its reset settings
+  task automatic configure_stream(logic [31:0] step);
+    power_up();
+    expect_register(LOOP_GAIN_OFFSET, 32'h0000_0E06, "LOOP_GAIN at reset");
+    expect_register(LOOP_SLEW_OFFSET, 32'h0100_0000, "LOOP_SLEW at reset");
+    load_coefficients();
+    reg_write(FRAME_STEP_ADDRESS, step);
+    reg_write(TARGET_DELAY_ADDRESS, 32'd96);
+    reg_write(IDLE_FRAMES_ADDRESS, 32'd1024);
+    reg_write(CTRL_ADDRESS, CTRL_ENABLE_DITHER);
+  endtask
+
+  // Frame number frame of the source (from 0) starts delay clk_ain cycles
+  // late, and the frames after it keep their period from there.
+  task automatic delay_frame(int frame, int delay);
+    wait (frames_sent == frame);
+    next_start += delay;
+    note($sformatf("input frame %0d starts %0d clk_ain cycles late", frame, delay));
+  endtask
+
+  // input frames per output frame of the bench's clocks
+  function automatic real input_ratio(logic [31:0] step);
+    return core_period * 4294967296.0 / real'(step) / (real'(source_period) * ain_period);
+  endfunction
+
+  function automatic real ratio_of(logic [42:0] increment);
+    return real'(increment) / 1099511627776.0;
+  endfunction
+
+  function automatic void mark_stream_start();
+    lowest_increment = stream_increment;
+    highest_increment = stream_increment;
+    recentrings = 0;
+  endfunction
+
+  // STATUS, LOOP_ERROR and INCR of the next frame, read from its cycle 150
+  task automatic read_stream_frame();
+    logic [2:0] previous_state;
+    logic [31:0] previous_error;
+    logic [31:0] low;
+    logic [31:0] high;
+    previous_state = stream_status[2:0];
+    previous_error = stream_error;
+    next_frame(150);
+    access(1'b0, STATUS_ADDRESS, '0, stream_status);
+    access(1'b0, LOOP_ERROR_OFFSET, '0, stream_error);
+    access(1'b0, INCR_LO_OFFSET, '0, low);
+    access(1'b0, INCR_HI_OFFSET, '0, high);
+    stream_increment = {high[10:0], low};
+    note($sformatf("%s%s, LOOP_ERROR %0.4f frames, INCR %0.6f", state_name(stream_status[2:0]),
+                   stream_status[4] ? ", muted" : "", frames_of(stream_error), ratio_of(stream_increment)));
+    if (stream_increment < lowest_increment) begin
+      lowest_increment = stream_increment;
+    end
+    if (stream_increment > highest_increment) begin
+      highest_increment = stream_increment;
+    end
+    if (previous_state == LOCKING && stream_status[2:0] == LOCKING && magnitude(previous_error) >= 64'h180_0000
+        && magnitude(previous_error) < 64'h400_0000 && magnitude(stream_error) < 64'h80_0000) begin
+      recentrings++;
+      note($sformatf("re-centring %0d", recentrings));
+    end
+  endtask
+
+  function automatic string stream_summary();
+    return $sformatf("STATUS 0x%08h (%s%s%s), LOOP_ERROR 0x%08h (%0.4f frames), INCR 0x%011h (%0.6f, %0.6f to %0.6f since the start), %0d re-centrings",
+                     stream_status, state_name(stream_status[2:0]), stream_status[3] ? ", locked" : "",
+                     stream_status[4] ? ", muted" : "", stream_error, frames_of(stream_error), stream_increment,
+                     ratio_of(stream_increment), ratio_of(lowest_increment), ratio_of(highest_increment), recentrings);
+  endfunction
+
+  function automatic bit playing();
+    return stream_status[2:0] == PLAY && stream_status[4] == 1'b0;
+  endfunction
+
+  // Every frame of the hold must play, locked with |e| under LOCK_TOL.
+  task automatic hold_play(int frames, string what);
+    logic [31:0] sticky;
+    reg_write(STICKY_ADDRESS, 32'h1F);
+    for (int frame = 1; frame <= frames; frame++) begin
+      read_stream_frame();
+      if (!playing() || stream_status[3] !== 1'b1 || magnitude(stream_error) >= longint'(LOCK_TOLERANCE)) begin
+        fail($sformatf("%s, then in frame %0d of PLAY %s; expected PLAY unmuted and locked with |LOOP_ERROR| under LOCK_TOL",
+                       what, frame, stream_summary()));
+        return;
+      end
+    end
+    reg_read(STICKY_ADDRESS, sticky);
+    if ((sticky & WINDOW_LOST) != 0) begin
+      fail($sformatf("%s, and STICKY reads 0x%08h after %0d frames in PLAY, window_lost set", what, sticky, frames));
+    end
+  endtask
+
+  // The start with the first T16, its window stretched by a late frame, and
+  // the way to PLAY from there.
+  task automatic run_start_late_frame(int wanted_lanes);
+    logic [31:0] period;
+    logic [42:0] startup;
+    real ratio;
+    int played;
+    expect_lanes(wanted_lanes);
+    configure_stream(STEP_192K);
+    start_source(EDGES_192K, 2);
+    delay_frame(6, EDGES_192K / 2);
+    for (int frame = 0; frame < 60 && stream_status[2:0] == STOPPED; frame++) begin
+      read_stream_frame();
+    end
+    if (stream_status[2:0] != LOCKING) begin
+      fail($sformatf("bench: the stream did not start on %0d input frames (STATUS 0x%08h)", frames_completed,
+                     stream_status));
+      return;
+    end
+
+    // the start-up increment from the stretched T16
+    reg_read(INPUT_PERIOD_ADDRESS, period);
+    if (period[19:0] < 20'd6441 || period[19:0] > 20'd6450) begin
+      fail($sformatf("bench: INPUT_PERIOD reads %0d at the start, expected about 6,445 (16.5 input frame periods)",
+                     period[19:0]));
+      return;
+    end
+    startup = startup_increment(period[19:0], STEP_192K);
+    ratio = input_ratio(STEP_192K);
+    note($sformatf("start with T16 %0d: INCR 0x%011h (%0.6f), %0.2f%% below the input's %0.6f", period[19:0],
+                   stream_increment, ratio_of(stream_increment), 100.0 * (1.0 - ratio_of(stream_increment) / ratio), ratio));
+    if (stream_increment !== startup) begin
+      fail($sformatf("the start set INCR 0x%011h, expected 2^76 / (FRAME_STEP x T16) = 0x%011h for INPUT_PERIOD %0d",
+                     stream_increment, startup, period[19:0]));
+    end
+    mark_stream_start();
+
+    // PLAY within the bound
+    played = -1;
+    for (int frame = 1; frame <= START_PLAY_FRAMES; frame++) begin
+      read_stream_frame();
+      if (stream_status[2:0] == STOPPED || stream_status[2:0] == IDLE) begin
+        fail($sformatf("%0d output frames after the start %s; expected LOCKING, FILL and PLAY on a steady input", frame,
+                       stream_summary()));
+        return;
+      end
+      if (playing()) begin
+        played = frame;
+        break;
+      end
+    end
+    if (played < 0) begin
+      fail($sformatf("%0d output frames after a start with INCR 0x%011h, %0.2f%% below the input's ratio: %s; expected PLAY unmuted",
+                     START_PLAY_FRAMES, startup, 100.0 * (1.0 - ratio_of(startup) / ratio), stream_summary()));
+      return;
+    end
+    note($sformatf("PLAY %0d output frames after the start", played));
+    hold_play(PLAY_HOLD_FRAMES, $sformatf("PLAY %0d output frames after the start", played));
+  endtask
+
+  // 48 kHz in PLAY, clk_ain stopped for 100,000 clk_core cycles with channel
+  // 7 of a frame on the port, then the input goes on where it stopped. The
+  // stop is a gap, so the stream must start again with a new T16 and play.
+  task automatic run_clock_stop_restart();
+    logic [31:0] period;
+    int steady;
+    int left;
+    int played;
+    configure_stream(STEP_48K);
+    start_source(EDGES_48K, 2);
+    steady = 0;
+    for (int frame = 0; frame < 600 && steady < 16; frame++) begin
+      read_stream_frame();
+      steady = stream_status === STATUS_PLAY_LOCKED ? steady + 1 : 0;
+    end
+    if (steady < 16) begin
+      fail($sformatf("bench: the stream did not settle in PLAY (%s)", stream_summary()));
+      return;
+    end
+
+    // the stop
+    wait (next_channel == 8);
+    ain_held = 1'b1;
+    note($sformatf("clk_ain stops in input frame %0d with channel 7 on the port", frames_sent));
+    wait_cycles(STOP_CYCLES);
+    ain_held = 1'b0;
+    note("clk_ain restarts");
+
+    // out of PLAY, a new start and PLAY again
+    left = -1;
+    played = -1;
+    period = '0;
+    for (int frame = 1; frame <= RESTART_PLAY_FRAMES; frame++) begin
+      read_stream_frame();
+      if (left < 0) begin
+        if (!playing()) begin
+          left = frame;
+        end else if (frame >= 8) begin
+          fail($sformatf("%0d output frames after clk_ain restarted from a stop of %0d cycles, a gap: %s; expected a new start through STOPPED",
+                         frame, STOP_CYCLES, stream_summary()));
+          return;
+        end
+        continue;
+      end
+      if (period == '0 && stream_status[2:0] == LOCKING) begin
+        reg_read(INPUT_PERIOD_ADDRESS, period);
+        note($sformatf("start with T16 %0d: INCR 0x%011h (%0.6f), the input's ratio %0.6f", period[19:0],
+                       stream_increment, ratio_of(stream_increment), input_ratio(STEP_48K)));
+        mark_stream_start();
+      end
+      if (playing()) begin
+        played = frame;
+        break;
+      end
+    end
+    if (played < 0) begin
+      fail($sformatf("%0d output frames after clk_ain restarted: %s, start-up T16 %0d; expected PLAY unmuted",
+                     RESTART_PLAY_FRAMES, stream_summary(), period[19:0]));
+      return;
+    end
+    note($sformatf("PLAY %0d output frames after the restart", played));
+    hold_play(RESTART_HOLD_FRAMES, $sformatf("PLAY %0d output frames after clk_ain restarted", played));
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("limit_ns=%f", limit_ns));
@@ -2146,6 +2412,9 @@ module asrc_fix_tb;
       "i3_half_frame_limit": run_half_frame_limit();
       "i4_loop_lost_frame": run_loop_lost_frame();
       "i8_lost_reference_long": run_lost_reference_long();
+      "r32_start_late_frame": run_start_late_frame(8);
+      "r32_start_late_frame_lanes4": run_start_late_frame(4);
+      "r32_clock_stop_restart": run_clock_stop_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
