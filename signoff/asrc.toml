@@ -36,8 +36,9 @@ plusargs = [
   "+test=cfg_axi +limit_ns=1000000",
 ]
 
-# Failing cases of the faults that releases 2.1 and 2.2 fix, those that need
-# no deposit into the design (make check-fix-bench runs the rest)
+# Failing cases of the faults that releases 2.1 and 2.2 fix and of R32, and
+# R32's restart after a clock stop, those that need no deposit into the
+# design (make check-fix-bench runs the rest)
 [[extra_bench]]
 top = "asrc_fix_tb"
 files = ["tests/asrc_fix_tb.sv"]
@@ -56,6 +57,8 @@ plusargs = [
   "+test=i7_enable_cut +limit_ns=30000000",
   "+test=i3_half_frame_limit +limit_ns=6000000",
   "+test=i4_loop_lost_frame +limit_ns=20000000",
+  "+test=r32_start_late_frame +limit_ns=50000000",
+  "+test=r32_clock_stop_restart +limit_ns=55000000",
 ]
 
 # Closure margins of port skew and clock pins

@@ -20,12 +20,12 @@ FIX_BENCH_MISSES ?= $(shell sed -n 's/^fix_bench:\([^[:space:]]*\).*/\1/p' signo
 
 FIX_BENCH = SIMULATE=$(SIMULATE) FIX_BENCH_MISSES="$(FIX_BENCH_MISSES)" tests/fix_bench.sh
 
-.PHONY: check-fix-bench check-fix-bench-rtl fix-bench-release-2-1 release-2-1-rtl
+.PHONY: check-fix-bench check-fix-bench-rtl fix-bench-release-2-1 release-2-1-rtl fix-bench-release-2-2 release-2-2-rtl
 
 # Runs on the RTL alone: a copy of the design at LANES = 4, and core time
 # moved by 2^44 cycles and more, which a netlist deposit cannot reach
 FIX_BENCH_RTL_MORE ?= +test=i3_lanes4_short_frame +lanes=4 +limit_ns=2000000;\
-  +test=i8_lost_reference_long +limit_ns=1000000
+  +test=i8_lost_reference_long +limit_ns=1000000;+test=r32_start_late_frame_lanes4 +lanes=4 +limit_ns=50000000
 
 check-fix-bench-rtl:
 	FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench "$(KIT_MODELS)" $(SRAM_MODEL) \
@@ -57,3 +57,22 @@ fix-bench-release-2-1: release-2-1-rtl
 	$(if $(FIX_BENCH_2_2_RUNS),,$(error FIX_BENCH_2_2_RUNS must name the runs of release 2.2's fixes))
 	FIX_BENCH_EXPECT=fail FIX_BENCH_DEFINES=FIX_BENCH_CORE_TIME_32 FIX_BENCH_RUNS="$(FIX_BENCH_2_2_RUNS)" FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_1 "$(KIT_MODELS)" \
 	  $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RELEASE_2_1_RTL_FILES)"
+
+# Release 2.2's RTL: rtl/ of its release build as it stands
+RELEASE_2_2_COMMIT := a9b2318
+RELEASE_2_2_RTL := $(BUILD)/release_2_2/rtl
+RELEASE_2_2_RTL_FILES = $(RELEASE_2_2_RTL)/asrc_pkg.sv \
+  $(filter-out $(RELEASE_2_2_RTL)/asrc_pkg.sv,$(sort $(wildcard $(RELEASE_2_2_RTL)/*.sv)))
+release-2-2-rtl:
+	rm -rf $(BUILD)/release_2_2 && mkdir -p $(BUILD)/release_2_2
+	git archive $(RELEASE_2_2_COMMIT) rtl | tar -x -C $(BUILD)/release_2_2
+
+# Every run of the faults fixed since release 2.2 must fail on its RTL; the
+# verdicts and traces are kept in fix_bench_2_2/ for the run record. The
+# restart after a clock stop (r32_clock_stop_restart) plays on 2.2's RTL, so
+# it is not among them.
+FIX_BENCH_SINCE_2_2_RUNS ?= r32_start_late_frame r32_start_late_frame_lanes4
+fix-bench-release-2-2: release-2-2-rtl
+	$(if $(FIX_BENCH_SINCE_2_2_RUNS),,$(error FIX_BENCH_SINCE_2_2_RUNS must name the runs of the faults fixed since release 2.2))
+	FIX_BENCH_EXPECT=fail FIX_BENCH_RUNS="$(FIX_BENCH_SINCE_2_2_RUNS)" FIX_BENCH_MORE="$(FIX_BENCH_MORE);$(FIX_BENCH_RTL_MORE)" $(FIX_BENCH) $(CHECKS)/fix_bench_2_2 "$(KIT_MODELS)" \
+	  $(SRAM_MODEL) $(FIX_BENCH_CONFIG) -- "rtl=$(RELEASE_2_2_RTL_FILES)"
