@@ -135,10 +135,12 @@ package asrc_model_pkg;
   endfunction
 
   // One loop-filter step; integrator and increment are updated in place.
-  // The integrator holds in a step that the slew limit cuts.
+  // The integrator holds in a step that the slew limit cuts. A frame that
+  // re-centres clears the error, so the integrator then takes the increment
+  // that the frame ends with and the proportional term's share is kept.
   function automatic void loop_step(input logic signed [31:0] error, input logic [4:0] kp, input logic [4:0] ki,
                                     input logic [31:0] slew, input bit manual, input logic [42:0] ratio,
-                                    inout longint integrator, inout logic [42:0] incr);
+                                    inout longint integrator, inout logic [42:0] incr, input bit recentre = 1'b0);
     longint target;
     longint step;
     bit cut;
@@ -152,7 +154,7 @@ package asrc_model_pkg;
       step = -longint'(slew);
     end
     incr = clamp_ratio(longint'(incr) + step);
-    if (manual) begin
+    if (manual || recentre) begin
       integrator = longint'(incr);
     end else if (!cut) begin
       integrator = longint'(clamp_ratio(integrator + scaled_error(error, ki)));

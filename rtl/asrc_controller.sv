@@ -341,6 +341,7 @@ module asrc_controller
     .divide_start(running && step == STEP_DIVIDE && divide_valid),
     .divisor_product(product[51:0]),
     .start_load(start_load),
+    .recentre(recentre),
     .start_increment(start_increment),
     .incr(incr),
     .loop_error(loop_error),

@@ -2,8 +2,9 @@
 // After dt_in arrives we form the loop error, then run the target, the slew
 // limit, the increment and last the integrator through one shared 48-bit
 // adder that takes two cycles a sum, low half first. The integrator holds in
-// a frame whose step the slew limit cut. At stream start the divider gives
-// the increment from T16, and the final stage waits for it.
+// a frame whose step the slew limit cut, and a re-centring sets it to the
+// increment. At stream start the divider gives the increment from T16, and
+// the final stage waits for it.
 module asrc_ratio_loop
   import asrc_pkg::*;
 (
@@ -25,6 +26,7 @@ module asrc_ratio_loop
   input  logic              divide_start,
   input  logic [51:0]       divisor_product,
   input  logic              start_load,
+  input  logic              recentre,
   output logic [INCR_W-1:0] start_increment,
   output logic [INCR_W-1:0] incr,
   output logic [31:0]       loop_error,
@@ -235,11 +237,18 @@ module asrc_ratio_loop
   // integrator, clamped like the increment
   // It holds while the slew limit cuts the step, because adding the error
   // there winds it up and the loop then overshoots further each half cycle.
+  // A re-centring clears the error and with it the proportional term, so it
+  // moves that term's share of the increment into the integrator. Otherwise
+  // the increment falls back towards the integrator after each re-centring,
+  // and in LOCKING a start-up increment more than about 2^(1 - KP) off
+  // would never be taken out.
   always_ff @(posedge gclk_loop or negedge core_reset_n) begin
     if (!core_reset_n) begin
       integrator <= RATIO_ONE;
     end else if (start_load) begin
       integrator <= start_increment;
+    end else if (recentre) begin
+      integrator <= incr;
     end else if (stage == STAGE_CLAMP_I && !manual && !slew_cut) begin
       integrator <= alu_clamped;
     end else if (stage == STAGE_INCR_CLAMP && manual) begin

@@ -71,7 +71,7 @@ figure = "clock_slew_ps"
 max = 140
 
 # Faults in the reset logic of release 1.3, and faults that take one fix of
-# releases 2.1 and 2.2 out of rtl/: each must fail the project's own check
+# releases 2.1 to 2.3 out of rtl/: each must fail the project's own check
 # that stands behind that part of the RTL
 [[fault]]
 name = "ready_reset_cfg_only"
@@ -157,4 +157,10 @@ says = "BENCH FAIL"
 name = "fix_item8"
 patch = "tests/faults/fix_item8.patch"
 command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r18_lost_reference i8_lost_reference_long'"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "fix_r32"
+patch = "tests/faults/fix_r32.patch"
+command = "make check-fix-bench-rtl FIX_BENCH_RUNS='r32_start_late_frame'"
 says = "BENCH FAIL"
