@@ -355,17 +355,24 @@ check-mutant-proof:
 # traced at the design's ports on the RTL of 1.0 and on the working RTL, and
 # the traces must agree in every value. The fault target shows the check
 # failing on a scratch copy with out_chan[0] inverted outside its beats.
-# Step response of the ratio loop's filter over the range of LOOP_GAIN and
-# LOOP_SLEW that the specification gives; release 2.1's filter, which winds
-# up while the slew limit acts, must fail it.
+# Step and start-up response of the ratio loop's filter over the range of
+# LOOP_GAIN and LOOP_SLEW that the specification gives. Release 2.1's
+# filter, which winds up while the slew limit acts, must fail the step, and
+# release 2.2's, which never takes out a start-up increment a few percent
+# off, must fail the start at the reset settings.
+LOOP_STEP_JOBS ?= 4
 .PHONY: check-loop-step
 check-loop-step:
 	@mkdir -p $(CHECKS)
-	python3 scripts/loop_step.py > $(CHECKS)/loop_step.txt 2>&1 || { tail -5 $(CHECKS)/loop_step.txt; exit 1; }
-	tail -2 $(CHECKS)/loop_step.txt
-	! python3 scripts/loop_step.py --filter release-2.1 > $(CHECKS)/loop_step_2_1.txt 2>&1
-	grep -q "^reset settings: FAIL" $(CHECKS)/loop_step_2_1.txt
+	python3 scripts/loop_step.py --jobs $(LOOP_STEP_JOBS) > $(CHECKS)/loop_step.txt 2>&1 || { tail -5 $(CHECKS)/loop_step.txt; exit 1; }
+	grep "^step: [0-9]\|^start: [0-9]\|reset settings" $(CHECKS)/loop_step.txt
+	! python3 scripts/loop_step.py --filter release-2.1 --case step > $(CHECKS)/loop_step_2_1.txt 2>&1
+	grep -q "^step, reset settings: FAIL" $(CHECKS)/loop_step_2_1.txt
 	@echo "release 2.1's filter fails the step response at the reset settings, as it must"
+	! python3 scripts/loop_step.py --filter release-2.2 --case start --kp 6 --ki 14 --slew 24 --start-frames 40000 \
+	  > $(CHECKS)/loop_step_2_2.txt 2>&1
+	grep -q "^start, reset settings: FAIL" $(CHECKS)/loop_step_2_2.txt
+	@echo "release 2.2's filter fails the start-up response at the reset settings, as it must"
 
 .PHONY: check-port-trace check-port-trace-fault
 check-port-trace:
