@@ -1888,6 +1888,7 @@ module asrc_fix_tb;
   localparam logic [12:0] INCR_HI_OFFSET = 13'h048;
   localparam logic [12:0] LOOP_ERROR_OFFSET = 13'h04C;
   localparam logic [31:0] LOCK_TOLERANCE = 32'h0010_0000;
+  localparam logic [31:0] FRAME_ONE = 32'h0100_0000;
   localparam logic [31:0] STATUS_PLAY_LOCKED = 32'h0000_000B;
 
   localparam int LOOP_FRAMES = 1600;
@@ -2138,6 +2139,14 @@ module asrc_fix_tb;
   // read position has long passed first_frame. 8,000 frames covers that sum
   // of 7,563.
   localparam int START_PLAY_FRAMES = 8000;
+
+  // The lock can come as the error crosses zero with the increment still
+  // moving, and the error then swings as after a step of the writer
+  // position, at most 0.96 frame, before it settles (Ratio loop). So the
+  // first PLAY frames need only keep |e| under one frame, and the stream
+  // must be locked, with |e| under LOCK_TOL, in every one of the 400 frames
+  // after those 2,000.
+  localparam int PLAY_SETTLE_FRAMES = 2000;
   localparam int PLAY_HOLD_FRAMES = 400;
 
   // A T16 taken after a gap spans 16 whole periods, so after a restart the
@@ -2262,6 +2271,18 @@ module asrc_fix_tb;
     end
   endtask
 
+  // PLAY unmuted with |e| under one frame while the loop settles
+  task automatic settle_play(int frames, string what);
+    for (int frame = 1; frame <= frames; frame++) begin
+      read_stream_frame();
+      if (!playing() || magnitude(stream_error) >= longint'(FRAME_ONE)) begin
+        fail($sformatf("%s, then in frame %0d of PLAY %s; expected PLAY unmuted with |LOOP_ERROR| under one frame",
+                       what, frame, stream_summary()));
+        return;
+      end
+    end
+  endtask
+
   // The start with the first T16, its window stretched by a late frame, and
   // the way to PLAY from there.
   task automatic run_start_late_frame(int wanted_lanes);
@@ -2319,7 +2340,12 @@ module asrc_fix_tb;
       return;
     end
     note($sformatf("PLAY %0d output frames after the start", played));
-    hold_play(PLAY_HOLD_FRAMES, $sformatf("PLAY %0d output frames after the start", played));
+    reg_write(STICKY_ADDRESS, 32'h1F);
+    settle_play(PLAY_SETTLE_FRAMES, $sformatf("PLAY %0d output frames after the start", played));
+    if (failures == 0) begin
+      hold_play(PLAY_HOLD_FRAMES, $sformatf("PLAY %0d output frames after the start and %0d more", played,
+                                            PLAY_SETTLE_FRAMES));
+    end
   endtask
 
   // 48 kHz in PLAY, clk_ain stopped for 100,000 clk_core cycles with channel
