@@ -572,12 +572,18 @@ The loop filter is a second-order loop on the increment:
    step   = clamp(target - incr, -SLEW, +SLEW)
    incr   = clamp(incr + step, RATIO_MIN, RATIO_MAX)
    I      = clamp(I + ((e <<< 16) >>> KI), RATIO_MIN, RATIO_MAX)   only if step = target - incr
+   I      = incr                                                   instead, in a frame that re-centres
 
 with ``RATIO_MIN = 0.229`` and ``RATIO_MAX = 4.36`` as 3.40 constants
 (0x3A9FBE76C9 and 0x45C28F5C28F). The shifted errors are saturated to 45
 bits. The integrator holds in every frame in which the slew limit cuts the
 step, because adding the error there winds it up, and the loop would then
-overshoot further in each half cycle.
+overshoot further in each half cycle. A re-centring clears the error and
+with it the proportional term, so the frame that re-centres hands that
+term's share of the increment to the integrator. Without this, the
+increment would fall back towards the integrator after each re-centring in
+LOCKING, and a start-up increment more than about 2^(1 - KP) off would
+never be taken out.
 
 From a step of one input frame in either direction, at ratios of 0.23 to
 4.35, the loop recovers for ``KP`` from 2 to 8, ``KI`` from ``KP + 2`` to 20
@@ -586,8 +592,19 @@ step, the swing to the other side is at most 0.96 frame, and ``|e|`` stays
 below ``LOCK_TOL`` within 16,200 frames. At the reset values (``KP`` 6,
 ``KI`` 14, ``LOOP_SLEW`` 2^24) the swing to the other side is 0.41 frame,
 and ``|e|`` stays below ``LOCK_TOL`` from frame 1,386. Other settings are
-not supported. ``scripts/loop_step.py`` runs the filter bit for bit over
-that range.
+not supported.
+
+From a start-up increment up to 9.4% off in either direction (see Input
+capture), at the same ratios and settings, the loop locks in LOCKING. It
+takes at most a little longer than the slew limit needs to move the
+increment that far: at the reset values 7,381 frames at a ratio of 1 and
+27,304 frames at 4.35, and over the range up to 1,700,443 frames (``KP`` 8,
+``LOOP_SLEW`` 2^18, ratio 4.35). The lock can come as the error crosses zero
+while the increment still moves, and ``|e|`` then swings by up to 0.69 frame
+at the reset values, up to 1.9 frames with ``LOOP_SLEW`` of 2^22 or more and
+up to 32 frames at 2^18 before it settles. A ``TARGET_DELAY`` smaller than
+that swing can lose the window after a start. ``scripts/loop_step.py`` runs
+the filter bit for bit over the range, for the step and for the start.
 
 The error is computed in every frame, but the filter runs
 only in LOCKING, FILL and PLAY with ``CTRL.enable`` set. At the stream start
