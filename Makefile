@@ -307,7 +307,7 @@ TYPICAL_LIB := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 .PHONY: checks check-scan check-xprop check-gating check-power check-power-sources power-breakdown layout-netlist layout-netlist-run
 checks: check-scan check-xprop check-gating check-power check-power-sources check-idle-srams check-mutant-proof \
   check-port-trace check-port-trace-fault check-reset-bench check-slave-reads check-spares check-spares-fault \
-  check-fix-bench fix-bench-release-2-1 check-loop-step
+  check-fix-bench fix-bench-release-2-1 fix-bench-release-2-2 check-loop-step
 
 # Spare-cell islands of the latest layout stage against the spare plan. The
 # fault target drops one spare input from its tie net in a copy of the DEF,
