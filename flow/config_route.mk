@@ -22,6 +22,10 @@ export PORT_SKEW_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_4
 # group, 15 registers in the timer's box and the rows beside it, had edges
 # of 159 ps at the typical corner behind a clkbuf_8 (route-27).
 export PORT_SKEW_DRIVER_SINKS = 6
+# Driver of an early group spread wider than this, as the half perimeter
+# in um. Three reference captures 159 um apart behind a clkbuf_4 had edges
+# of 136 ps at the typical corner (rel23-1).
+export PORT_SKEW_DRIVER_SPAN = 100
 export PORT_SKEW_LARGE_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_16
 export PORT_SKEW_DRIVER_DELAY = 0.25
 export PORT_SKEW_TAP_CELL = sky130_fd_sc_hd__clkbuf_8

@@ -197,6 +197,21 @@ proc port_skew::location {pins} {
   return [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
 }
 
+# Half perimeter of the box round the instances of some sta pins, in microns
+proc port_skew::span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {($width + $height) / double($dbu)}]
+}
+
 # The instance that now drives an sta pin
 proc port_skew::driver {pin} {
   return [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
@@ -299,6 +314,17 @@ proc port_skew::move {pins net} {
 # about 0.2 ns, which keeps a group that climbed to 0.1 ns ahead of the mean
 # within the window. Returns the hubs.
 proc port_skew::hubs {taps} {
+  # The net's own driver takes the strongest cell of its kind, since it
+  # drives the taps' or hubs' wires besides its own loads. Three single
+  # history-queue taps on a clkbuf_8 net of the array tree, without hubs,
+  # left 0.466 ns edges at the slow corner (rel23-1); a clkbuf_16 gives 0.29.
+  set driver [[[[lindex $taps 0] findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set strong [regsub {_[0-9]+$} [[[$driver getInst] getMaster] getName] _16]
+    set master [[ord::get_db] findMaster $strong]
+    if {$master ne "NULL"} { [$driver getInst] swapMaster $master }
+  }
+
   set limit $::env(PORT_SKEW_HUB_TAPS)
   if {[llength $taps] <= $limit} { return {} }
   set placed {}
@@ -308,14 +334,6 @@ proc port_skew::hubs {taps} {
   }
   set placed [lsort -integer -index 0 $placed]
 
-  # The net's own driver takes the strongest cell of its kind, since it
-  # drives the hubs' wires besides its own loads
-  set driver [[[[lindex $taps 0] findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    set strong [regsub {_[0-9]+$} [[[$driver getInst] getMaster] getName] _16]
-    set master [[ord::get_db] findMaster $strong]
-    if {$master ne "NULL"} { [$driver getInst] swapMaster $master }
-  }
   set count [expr {int(ceil([llength $placed] / double($limit)))}]
   set each [expr {int(ceil([llength $placed] / double($count)))}]
   set hubs {}
@@ -420,7 +438,8 @@ proc port_skew::balance {} {
       # A clkbuf_4 across the always-on group of 15 registers in two boxes
       # left edges of 272 ps at the typical corner (route-23), a clkbuf_8
       # 159 ps (route-27).
-      set cell [expr {[llength $pins] > $::env(PORT_SKEW_DRIVER_SINKS) ? $::env(PORT_SKEW_LARGE_DRIVER_CELL) : $driver_cell}]
+      set large [expr {[llength $pins] > $::env(PORT_SKEW_DRIVER_SINKS) || [span $pins] > $::env(PORT_SKEW_DRIVER_SPAN)}]
+      set cell [expr {$large ? $::env(PORT_SKEW_LARGE_DRIVER_CELL) : $driver_cell}]
       insert_buffer -load_pins $pins -buffer_cell $cell -location [location $pins] \
         -buffer_name port_skew_driver_ -net_name port_skew_
       set head [driver [lindex $pins 0]]
