@@ -448,7 +448,10 @@ proc port_skew::balance {} {
     }
 
     # Then rounds of delay cells in front of each group's first cell, each
-    # the longest that does not carry the group past the mean.
+    # the longest that carries the group's latest register no more than
+    # half the window past the mean. Short of the mean only, the trim took
+    # two clkbuf_2 on the always-on group of rel23-2, whose cells switch in
+    # every idle cycle (6.7 uW of idle power).
     for {set round 1} {$round <= $rounds} {incr round} {
       estimate_parasitics $port_skew::parasitics
       lassign [latencies] mean times means all
@@ -464,7 +467,7 @@ proc port_skew::balance {} {
         }
         set chosen [lindex $delay_cells end-1]
         foreach {cell delay} $delay_cells {
-          if {$delay <= $short} { set chosen $cell; break }
+          if {$delay <= $short + $window / 2.0} { set chosen $cell; break }
         }
         set input [get_pins $name/A]
         insert_buffer -load_pins $input -buffer_cell $chosen -location [location $input] \
