@@ -1349,12 +1349,16 @@ of its clock. A late group of registers on one leaf net climbs to an earlier
 net of its tree behind a clkbuf_8 of its own, placed at the centre of the
 registers. Placed halfway to the tree (route-21), such a buffer left 315 um
 of wire to a scan-chain end, which came out 0.545 ns late with a 152 ps
-edge. Where more than six of these taps climb to one net, they share hubs,
-one clkbuf_16 for every six, and the net's driver takes the strongest cell
-of its kind. Eighteen taps on one clkbuf_8 net had left 0.60 ns edges on
-773 um of wire (route-34). An early group gets a buffer of its own, a
-clkbuf_4 or, for more than six registers, a clkbuf_16, and delay cells in
-front of it until it reaches the mean. Where the port registers behind a
+edge. The net that taps climb to takes the strongest driver of its kind,
+because it now drives their wires too. Three single taps on a clkbuf_8 net
+of the MAC array's tree left 0.466 ns edges at ss (rel23-1). Where more
+than six taps climb to one net, they also share hubs, one clkbuf_16 for
+every six. Eighteen taps on one clkbuf_8 net had left 0.60 ns edges on 773
+um of wire (route-34). An early group gets a buffer of its own, a clkbuf_4
+or, for more than six registers or a spread of more than 100 um (half
+perimeter), a clkbuf_16. Delay cells go in front of it, each the longest
+that carries the group's latest register no more than 0.1 ns past the
+mean, until the group is within 0.1 ns of it. Where the port registers behind a
 local gate are late on the whole, the gate's own clock pin climbs its
 parent tree by their mean lateness instead. In the release build of 2.2
 this moved the beat gate 1.054 ns earlier for 33 port registers and the
