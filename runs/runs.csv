@@ -68,3 +68,6 @@ rel22-3,2026-12-23,final,0.203,0.00,0.151,,,,core time's top bits and the multip
 lay1,2026-12-23,final,0.203,0.00,0.151,,,,rel22-3 built again on the next machine: same slack and the same 13 clock pins over 150 ps at tt (2026-12-23_release_2_2.rst)
 lay2,2026-12-23,final,0.318,0.00,0.142,,,,top bits' gate gathered beside the root gates: worst clock pin 142.4 ps at tt; its release build (8eb6699) failed the 140 ps goal (2026-12-23_release_2_2.rst)
 lay3,2026-12-23,final,0.283,0.00,0.144,,0,507046,clkbuf_16 on the ungated net: worst clock pin 118.1 ps; port skew 0.153 ns; idle 14.8%; routed DEF equal to the release build's (a9b2318) (2026-12-23_release_2_2.rst)
+rel23-1,2026-12-23,final,0.382,0.00,0.073,,,,R32's RTL with 2.2's flow: 12 clock-network pins over 0.40 ns at ss (0.466 ns on array-tree nets that taps climbed to); idle 14.9% (2026-12-24_release_2_3.rst)
+rel23-2,2026-12-23,final,0.369,0.00,0.070,,,,strongest driver on nets that taps climb to and on early groups over 100 um: 0 clock-network pins over; worst clock pin 127.9 ps; idle 15.0% at the limit (2026-12-24_release_2_3.rst)
+rel23-3,2026-12-24,final,0.439,0.00,0.118,,,,delay cells may pass the mean by half the window: 178 port-skew cells instead of 208; idle 14.8%; worst clock pin 127.7 ps; port skew 0.238 ns (2026-12-24_release_2_3.rst)
