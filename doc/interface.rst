@@ -9,27 +9,29 @@ including what happens where two requests meet and around each reset. The
 numeric formats, loops and frame schedule behind it are in *Fulda-ASRC
 specification*.
 
-What is described here is the function of release 2.2, a base-layer build
+What is described here is the function of release 2.3, a base-layer build
 from ``rtl/``. It holds the four fixes that release 2.1 made in metal (R15,
-R16, R17 and R19) and fixes R18 and R25 to R31. What differs from 2.1 is
-listed under `Changes in release 2.2`_. The port trace of every bench run
+R16, R17 and R19) and fixes R18, R25 to R31 and R32. What differs from 2.2
+is listed under `Changes in release 2.3`_, and what 2.2 changed against 2.1
+under `Changes in release 2.2`_. The port trace of every bench run
 on the RTL must equal that of release 1.0's RTL, except in runs that the
 trace check lists with the fixes that explain them
 (``tests/port_trace_listed.tsv``). Ten runs differ by R28, first in a read
 of the loop's registers on ``cfg_rdata``, and ``test=idle`` differs by R27,
 first in a frame tick. With those fixes taken out of a copy of the RTL,
 each of the eleven traces equals release 1.0's again (``make
-check-port-trace`` in the release build of 2.2).
+check-port-trace`` in the release build of 2.3). The check lists no run for
+R32.
 
 Bench runs are named by their plusargs (``test=NAME``). Every run named here
 must pass on the RTL and, in the sign-off's gate-level check, on the
 synthesized and routed netlists. Those outside the fix bench passed there on
-the release build of 2.2 (commit a9b2318), 24 of 24 items. The runs whose
+the release build of 2.3 (commit 8518b18), 24 of 24 items. The runs whose
 names begin with ``idle_`` belong to the idle bench
 (``tests/asrc_idle_tb.sv``), which the sign-off runs on the RTL only, and
-those whose names begin with ``r15_`` to ``r19_`` or ``i1_`` to ``i8_`` to
-the fix bench (``tests/asrc_fix_tb.sv``), whose runs are given under
-`Changes in release 2.2`_.
+those whose names begin with ``r15_`` to ``r19_``, ``r32_`` or ``i1_`` to
+``i8_`` to the fix bench (``tests/asrc_fix_tb.sv``), whose runs are given
+under `Changes in release 2.3`_ and `Changes in release 2.2`_.
 
 Ports
 -----
@@ -354,13 +356,15 @@ the core domain.
      - RW
      - 0x00000E06
      - bits 4:0 KP, bits 12:8 KI (shifts); the loop recovers from a
-       one-frame step for KP 2 to 8 and KI from KP + 2 to 20
+       one-frame step, and locks from a start-up increment up to 9.4%
+       off, for KP 2 to 8 and KI from KP + 2 to 20
    * - 0x020
      - LOOP_SLEW
      - RW
      - 0x01000000
      - largest change of the increment per frame, in units of 2^-40;
        2^(26 - KP) to 2^31 for the loop to recover from a one-frame step
+       and to lock from a start-up increment up to 9.4% off
    * - 0x024
      - RATIO_LO
      - RW
@@ -870,9 +874,11 @@ Where requests meet
        valid. A stop of 57 s has taken the block to IDLE at any
        ``IDLE_FRAMES``, so the stream starts again through STOPPED with its
        17 stamped frames, and its increment may come from that ``T16``, up
-       to 9.4% off, which the ratio loop must take out before the stream
+       to 9.4% off, which the ratio loop takes out before the stream
        locks.
-     - none (it would need 57 s of simulation or a deposit)
+     - none for the stop (it would need 57 s of simulation or a deposit);
+       the start from such a ``T16``: ``test=r32_start_late_frame`` and
+       ``make check-loop-step``
    * - The first beat of a frame (cycle 70) while beats of the previous
        frame still wait, on the port or in the buffer
      - The new frame is dropped whole, the held beats stay stable, and
@@ -894,6 +900,43 @@ Where requests meet
        the correction is taken off the measured error.
      - ``test=idle_reference`` (in idle, edges from two cycles before to
        two cycles after the tick that applies a correction)
+
+Changes in release 2.3
+----------------------
+
+Release 2.3 changes one behaviour of release 2.2, in the ratio loop. It
+adds no port, no register and no STATUS bit, and every reset value is that
+of 2.2. The runs of R32's start fail on 2.2's RTL (``rtl/`` of a9b2318),
+where ``make fix-bench-release-2-2`` runs them and expects each to fail.
+``test=r32_start_late_frame`` and ``test=r32_clock_stop_restart`` join the
+sign-off's fix bench, and ``test=r32_start_late_frame_lanes4`` runs on a
+copy of the RTL with ``LANES`` = 4 in ``make check-fix-bench``. In the
+release build of 2.3 all 23 runs of the fix bench passed on the RTL and the
+20 netlist runs on both netlists, and the two R32 start runs failed on
+2.2's RTL by their own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 30
+
+   * - Id
+     - Release 2.2
+     - Release 2.3
+     - Bench run
+   * - R32
+     - A stream whose start-up increment is more than about 2.5% off (at
+       ``KP`` 6), as after a ``T16`` that spans a short pause of the input,
+       stays muted in LOCKING for good and re-centres whenever ``|e|``
+       reaches 2 frames.
+     - The loop takes out a start-up increment up to 9.4% off at every
+       supported ``LOOP_GAIN`` and ``LOOP_SLEW``, and the stream goes on to
+       FILL and PLAY. The error can swing after the lock before it settles
+       (*Fulda-ASRC specification*, Ratio loop).
+     - ``test=r32_start_late_frame`` (192 kHz, input frame 6 half a period
+       late, start-up ``INCR`` 3.0% low, PLAY 2,550 output frames after the
+       start), ``test=r32_start_late_frame_lanes4``;
+       ``test=r32_clock_stop_restart`` (48 kHz, clk_ain held for 100,000
+       cycles in a frame) plays on 2.2 as well
 
 Changes in release 2.2
 ----------------------
