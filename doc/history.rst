@@ -10,7 +10,8 @@ been routed to it. Release 2.0 builds the
 function of 1.3 again in one pass, with spare cells, for the chip's next
 base-layer tape-out, and 2.1 is a metal-only change of 2.0 that fixes four
 faults of that function with 2.0's spare cells. Release 2.2 is a new
-base-layer build from ``rtl/`` with 2.1's fixes, R18's and seven more.
+base-layer build from ``rtl/`` with 2.1's fixes, R18's and seven more, and
+2.3 another, with one more fix in the ratio loop (R32).
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +49,11 @@ base-layer build from ``rtl/`` with 2.1's fixes, R18's and seven more.
      - a9b2318 (lay3)
      - base-layer build from ``rtl/``, fixes of 2.1 and R18, R25 to R31
      - ``SIGNOFF PASS asrc: 30 passed``, signed off
+   * - 2.3
+     - 8518b18 (rel23-3)
+     - base-layer build from ``rtl/``, fix of R32
+     - ``SIGNOFF PASS asrc: 30 passed``, signed off; spare and clock-route
+       checks open
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -466,3 +472,26 @@ is 14.8% of full load (0.720 against 4.864 mW), over the 13% aim. The
 weaknesses left open are listed in the run record *Release 2.2:
 base-layer build with the fixes of 2.1, R18 and R25 to R31*, What is
 open.
+
+Release 2.3
+-----------
+
+Simulation of release 2.2's RTL through its ports found that a stream
+whose start-up increment is a few percent off, as after a ``T16`` that
+spans a short pause of the input, never leaves LOCKING at the reset loop
+settings (R32). R28's integrator held in every frame whose step the slew
+limit cut, and in LOCKING that is nearly every frame. A frame that
+re-centres now sets the integrator to the increment, and the loop locks
+from a start-up increment up to 9.4% off at every supported setting. The
+change is a base-layer change, so 2.3 is laid out again from ``rtl/``, with
+the port-skew step's drivers and delay cells changed for the clock-network
+transitions and idle power of the new layout. ``make
+fix-bench-release-2-2`` runs the cases of R32 on 2.2's RTL, where each
+must fail. The register map, its reset values, the outline, the pins and
+the ports are unchanged. The release build of 8518b18 ended ``SIGNOFF
+PASS asrc: 30 passed``, and its routed DEF is rel23-3's. Two project
+checks stay open on it: spare island lane4 stands 433 um from its logic
+against the plan's 400 um, and the ungated clock net comes within 0.44 um
+of supply metal on met3 at one place. The run record is *Release 2.3:
+the ratio loop takes out a start-up increment (R32)*.
+
