@@ -12,14 +12,15 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from, and the plan of the block as it was built. The
 ports and registers are specified in *Fulda-ASRC interface*. Figures of the
 built block stand in tables, and each table names the run that gave them.
-The release build of 2.2 is a fresh clone of commit a9b2318 built from an
+The release build of 2.3 is a fresh clone of commit 8518b18 built from an
 empty build folder through sign-off, the project's checks and the hand-off
 views (``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``).
 
-Release 2.2 is a base-layer build from ``rtl/``, and this document gives
+Release 2.3 is a base-layer build from ``rtl/``, and this document gives
 its function. ``rtl/`` holds the four fixes that release 2.1 made in metal
-(R15, R16, R17 and R19) and the fixes of R18 and R25 to R31 (*Fulda-ASRC
-design review*, Review of release 2.2).
+(R15, R16, R17 and R19), the fixes of R18 and R25 to R31 (*Fulda-ASRC
+design review*, Review of release 2.2) and the fix of R32 (see Ratio
+loop).
 
 Data flow
 ---------
@@ -175,7 +176,7 @@ parasitics of its own extraction, the routed DEF and the grade's SRAM
 abstract. So the derates and limits that it applied came from the two SDC
 files, and the Liberty copies served the flow alone.
 
-.. list-table:: The grade as the sign-off of the release build of 2.2 read it
+.. list-table:: The grade as the sign-off of the release build of 2.3 read it
    :header-rows: 1
 
    * - Corner, both modes
@@ -207,9 +208,9 @@ The table is read from the ``effective.sdc`` of each corner and mode of
 that run. The sign-off's own SDC check found the same derates and limits
 in force at all three corners of both modes.
 
-The electrical check of the release build of 2.2 found no pin over its
-limits. The slowest edges that it names at ss are SRAM address inputs, 0.562
-ns at ``addr0[3]`` of C0 and 0.512 ns at ``addr0[8]`` of H6. The routed
+The electrical check of the release build of 2.3 found no pin over its
+limits. The slowest edges that it names at ss are SRAM address inputs, 0.532
+ns at ``addr0[5]`` of H0 and 0.506 ns at ``addr0[6]`` of H7. The routed
 repair works to a 0.70 ns data limit, so that data edges stay under 0.75 ns
 in the sign-off's own extraction (route-30 read 0.7513 ns at an SRAM data
 input).
@@ -219,24 +220,27 @@ tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
 so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
-holds it to 0.40 ns. On the release build of 2.2 none of the 8,287
-clock-network pins is over 0.40 ns at ss, tt or ff. Run again at ss with
-a 0.30 ns limit to name the slowest, it gives 0.387 ns at
-``port_skew_tap_27287/A``, so the margin is 13 ps.
+holds it to 0.40 ns. On the release build of 2.3 none of the 8,585
+clock-network pins is over 0.40 ns at ss, tt or ff. The check names only
+pins over its limit, and the slowest pin, with its margin to 0.40 ns, was
+not measured on 2.3.
 
 The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
 narrows a wire of the rule to the default width for its last 1.5 to 1.8 um
 into a pin. ``flow/clock_widen.tcl`` runs after the routed repair and writes
 each narrow met3 or met4 piece of a root clock net again under the rule, one
 at a time. It keeps a piece narrow only where widening it adds a rule
-violation or a wiring fault. In the release build of 2.2 it widened 3
-pieces, one on each clock port's net and one on a port-skew net, and left
-none narrow. The root gates stand in rows of the flipped orientation, where
-their clock pins lie under a met3 track. The clock-route report also
-measures spacing on the GDS, fill included: every met3 and met4 shape of a
-root net must stand 0.6 um from every other shape on its layer. On the
-release build of 2.2 it finds no fault on the 18 root nets or on the 8
-port-skew nets of the rule.
+violation or a wiring fault. In the release build of 2.3 it widened 6
+pieces, one on each clock port's net, one on the net of the ungated buffer
+and three on two port-skew nets, and left 4 narrow for the rule's spacing.
+The root gates stand in rows of the flipped orientation, where their clock
+pins lie under a met3 track. The clock-route report also measures spacing
+on the GDS, fill included: every met3 and met4 shape of a root net must
+stand 0.6 um from every other shape on its layer. On the release build of
+2.3 it finds no fault on the 8 port-skew nets of the rule, but 4 on the 18
+root nets, so the report fails. All 4 lie on met3 of the ungated buffer's
+net at (1,777.5, 1,031.2) um, next to the clock pin of a port-skew delay
+cell, 0.00 to 0.47 um from other metal.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -926,7 +930,7 @@ register sees. The reference copy follows ``ref_pulse`` and not its edge term,
 because that term also opens the reference gate within the 5.3 ns input
 budget. In release 1.1's build, with the 32 selections of a 32-bit core
 time on it, that path kept 0.012 ns of slack at ss. The reference copy now
-takes 56 bits, and the slack of that path was not read on 2.2. Without the
+takes 56 bits, and the slack of that path was not read on 2.3. Without the
 unit, synthesis merged the selection into the takers' arithmetic, and the low
 count's nets with their buffers ran to about 30 gates each over the controller
 and drew about 0.09 mW in idle (release 1.0). The timer phase is never formed
@@ -951,7 +955,7 @@ edge. In idle the SRAMs are deselected and their clocks stop. All 22
 gates are sky130_fd_sc_hd__sdlclkp_4 cells, ten of them root gates and
 twelve local ones.
 
-.. list-table:: Clock gating of the release build of 2.2 (``make check-gating`` on the routed netlist)
+.. list-table:: Clock gating of the release build of 2.3 (``make check-gating`` on the routed netlist)
    :header-rows: 1
 
    * - Figure
@@ -1183,7 +1187,7 @@ pins drive at most 27.6 fF. The output stage sits at the east end of the
 channel. ``flow/macros.tcl`` finds the macros and the members of each guide
 by name and places them from these rules.
 
-.. list-table:: Floorplan of the release build of 2.2 (um, from the routed DEF)
+.. list-table:: Floorplan of the release build of 2.3 (um, from the routed DEF)
    :header-rows: 1
 
    * - Item
@@ -1221,25 +1225,25 @@ by name and places them from these rules.
        two rows of four, 50 apart, centred at (1,838.4, 1,100.2)
      -
    * - trunk repeater
-     - a clkbuf_16 at (1,850.6, 1,127.4)
-     - 31 from the mean of the eight root gates' centres, (1,835.3, 1,100.2)
+     - a clkbuf_16 at (1,847.4, 1,103.0)
+     - 12 from the mean of the eight root gates' centres, (1,835.9, 1,100.2)
    * - frame timer box
-     - 101 x 101 with its north-east corner at (1,768.4, 1,040.4), 349 cells,
-       46 of them taking the low count
+     - 100 x 100 with its north-east corner at (1,768.4, 1,040.4), 346 cells,
+       45 of them taking the low count
      - north-east corner 70 west and 60 south of the root gates' centre
    * - always-on registers and gates beside the root gates
      - 22, the gate of core time's bits 55:32 among them, in four columns
        16 apart from 60 west and 40 south of the root gates' centre; their
-       clkbuf_16 at (1,810.6, 1,064.9)
+       clkbuf_16 at (1,818.8, 1,037.7)
      -
    * - utilization
      - 44.6% at the floorplan, 48.0% routed with the macros and tap cells
-       (507,046 um2 in 45,135 other cells)
+       (509,014 um2 in 45,743 other cells)
      -
 
 The capture strips keep the SRAM read pins well inside their load limit. In
-the sign-off of the release build of 2.2 the largest load on an SRAM output
-is 16.81 fF (``dout0[16]`` of the even bank at ss) against the pins' 27.56
+the sign-off of the release build of 2.3 the largest load on an SRAM output
+is 17.33 fF (``dout0[8]`` of the odd bank at ss) against the pins' 27.56
 fF. Those read nets are left alone by every repair, because buffers that
 repair put on two of them could not stand in the strips, were legalized 150
 to 300 um away, and left the pins driving 37 to 41 fF (route-23 and
@@ -1248,17 +1252,18 @@ route-24).
 Thirteen spare-cell islands stand beside the logic that a later change is
 most likely to touch (see Spare cells). Each is an exclusive region about
 24 um square for a lane or the interpolator and 44 um for a control unit
-(release build of 2.2), at least 40 um from
-every SRAM, so none lies in a halo or a read capture strip. The islands of
-lanes 0 and 4 and of the interpolator stand at the east end of their guides,
-since the west end of the channel is full.
+(release build of 2.3), at least 40 um from
+every SRAM, so none lies in a halo or a read capture strip. The west end of
+the channel is full, so the islands of lane 0 and of the interpolator stand
+at the east end of their guides. In the release build of 2.3 the island of
+lane 4 stands in the west column instead, south-west of C1 (see Islands).
 
 The frame timer has a box of its own beside the root gates. Its low count,
 tick and three clock gates run in idle, and left to the placer it stood
 500 um west of the gates, where its clock branch and the wires of its low
 count drew power in every idle cycle. The box takes the timer's own cells
 with the core-time isolation unit, and the cells that take the low count
-(46 in the release build of 2.2), at half density. The gate of core
+(45 in the release build of 2.3), at half density. The gate of core
 time's bits 55:32 is gathered with the always-on registers instead (see
 Clock structure).
 
@@ -1336,10 +1341,10 @@ to 0.66 ns at ss (route-31). The tree builder places a tree's first buffer
 at the centre of its sinks, and a gate, at most an sdlclkp_4, then drove up
 to 240 um of wire to it (0.36 ns at ss in route-35). So the flow moves every
 first buffer that stands farther than 60 um from its gate onto the line
-between them, 60 um from the gate. The release build of 2.2 moved four. The
+between them, 60 um from the gate. The release build of 2.3 moved ten. The
 360 held output words get a tree from the flow instead, since the tree
 builder gave them 1.65 ns of tree in a 250 um region. In the release build
-of 2.2 their tree has 32 clkbuf_8 leaves behind five clkbuf_16 middle buffers
+of 2.3 their tree has 33 clkbuf_8 leaves behind six clkbuf_16 middle buffers
 and one clkbuf_16 trunk buffer. Middle buffers are needed because the
 trunk buffer alone drove the leaves with 0.51 ns edges (route-31).
 
@@ -1360,13 +1365,13 @@ perimeter), a clkbuf_16. Delay cells go in front of it, each the longest
 that carries the group's latest register no more than 0.1 ns past the
 mean, until the group is within 0.1 ns of it. Where the port registers behind a
 local gate are late on the whole, the gate's own clock pin climbs its
-parent tree by their mean lateness instead. In the release build of 2.2
-this moved the beat gate 1.054 ns earlier for 33 port registers and the
-output time gate 0.877 ns earlier for 64. Results of the step in the
-release build of 2.2, at ss on global-route parasitics, are given below.
+parent tree by their mean lateness instead. In the release build of 2.3
+this moved the beat gate 0.792 ns earlier for 33 port registers and the
+output time gate 0.844 ns earlier for 64. Results of the step in the
+release build of 2.3, at ss on global-route parasitics, are given below.
 No net took more than six taps, so it placed no hub.
 
-.. list-table:: Port-skew step of the release build of 2.2, ss, global-route parasitics
+.. list-table:: Port-skew step of the release build of 2.3, ss, global-route parasitics
    :header-rows: 1
 
    * - Clock
@@ -1375,14 +1380,14 @@ No net took more than six taps, so it placed no hub.
      - Cells added
    * - clk_core
      - 748
-     - -2.549 to +1.059 ns, -0.193 to +0.119 ns
-     - 98 on 38 groups
+     - -2.780 to +1.034 ns, -0.138 to +0.075 ns
+     - 178 on 72 groups
    * - clk_ain
      - 33
-     - -1.296 to +0.078 ns, -0.031 to +0.069 ns
+     - -1.375 to +0.096 ns, +0.011 to +0.085 ns
      - 3 on one group
 
-.. list-table:: Clock trees of the release build of 2.2 (clock-tree stage)
+.. list-table:: Clock trees of the release build of 2.3 (clock-tree stage)
    :header-rows: 1
 
    * - Gate
@@ -1424,7 +1429,7 @@ port paths, so these means are the block's clock latencies as the chip sees
 them. The sign-off allows each port register 0.5 ns from the mean on
 clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
 
-.. list-table:: Clock latency at the port registers, sign-off of the release build of 2.2
+.. list-table:: Clock latency at the port registers, sign-off of the release build of 2.3
    :header-rows: 1
 
    * - Clock
@@ -1433,32 +1438,32 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
      - 734
-     - 3.859, 2.077 and 1.406 ns
-     - 0.153, 0.128 and 0.109 ns
+     - 4.130, 2.206 and 1.481 ns
+     - 0.238, 0.233 and 0.155 ns
    * - clk_cfg
      - 366
-     - 3.260, 1.712 and 1.142 ns
-     - 0.029, 0.019 and 0.016 ns
+     - 3.500, 1.838 and 1.225 ns
+     - 0.043, 0.028 and 0.018 ns
    * - clk_ain
      - 31
-     - 2.511, 1.344 and 0.898 ns
-     - 0.048, 0.031 and 0.017 ns
+     - 2.593, 1.400 and 0.937 ns
+     - 0.054, 0.030 and 0.017 ns
 
 The ``clk_cfg_out`` edge at its pin is given in *Fulda-ASRC integration*,
 Port timing.
 
 Every port register is inside its limit at every corner. The clk_core
-register farthest from the mean at ss is a held output word
-(``u_output/held_data[13][15]``), 0.153 ns before it. On clk_ain the first
-stage of ``u_input/u_fifo/u_core_release_write``, which takes
+register farthest from the mean at ss is bit 0 of the frame timer's low
+count (``u_control/u_timer/time_low[0]``), 0.238 ns after it. On clk_ain
+the first stage of ``u_input/u_fifo/u_core_release_write``, which takes
 ``rst_core_n`` on clk_ain and hangs with the other ungated clk_ain
 registers ahead of the gate's tree, arrived 1.064 ns before the mean at ss
 with only clk_core balanced (route-31). The port-skew step holds it to the
-clk_ain mean as well, and the largest distance on clk_ain is 0.048 ns at
-ss (``u_input/sample_data[18]``).
+clk_ain mean as well, and the largest distance on clk_ain is 0.054 ns at
+ss (``u_input/sample_data[13]``).
 
-The slowest clock edge at a register pin is 118.1 ps at tt, at
-``u_array/u_interpolator/phase_carry_held[11]``, against the sign-off's
+The slowest clock edge at a register pin is 127.7 ps at tt, at
+``u_array/u_interpolator/complement_held[2]``, against the sign-off's
 150 ps on all 6,181 register clock pins and the goal of 140 ps in its
 configuration.
 
@@ -1489,18 +1494,18 @@ the sign-off configuration from the floorplan and checks again.
        and 53 VSS from y = 31.58 um
    * - supply pins and feed points
      - 104 VDD and 106 VSS, both ends of each met5 strap
-   * - static drop, sign-off of the release build of 2.2
+   * - static drop, sign-off of the release build of 2.3
      - VDD 3.48 mV (0.193%) at H5, VSS 3.43 mV (0.190%) at H1, against
        54 mV (3% of 1.8 V)
 
 ``make check-power-sources`` finds the sign-off's feed points equal to the
-strap-end pins of the floorplan of the release build of 2.2, and that
+strap-end pins of the floorplan of the release build of 2.3, and that
 build passed the sign-off's grid, drop, DRC and LVS checks.
 
 The worst points lie in the SRAM rows at x = 1,476.8 um, near the middle of
 the die and 1,477 um from the west feeds. The analysis takes each instance's
 power from the sign-off's own power check over the whole workload run,
-57.1 mW in all, with every SRAM at 5.25 mW (the 5 mW of the requirements
+57.2 mW in all, with every SRAM at 5.25 mW (the 5 mW of the requirements
 plus its typical view's own figure). Since 52.5 mW of that is set rather than
 measured, the drop is an estimate. The block's own drop uses 0.19 points of
 the 3%, so the chip's grid has 2.8% up to the strap ends.
@@ -1516,7 +1521,7 @@ registers evenly. The clk_cfg registers shift on clk_core, since
 ``test_mode`` holds every gate open. No chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Scan chains of the release build of 2.2
+.. list-table:: Scan chains of the release build of 2.3
    :header-rows: 1
 
    * - Chain
@@ -1541,27 +1546,27 @@ their own clock net and keep no repair buffer. At 25 MHz a full load of
 the longest chain takes 868 cycles, 34.7 us. The scan shift simulation
 (``scripts/check_scan.py``, which ``make check-scan`` runs) shifted 1,776
 bits of ones, 0011 and 0101 through each chain of the routed netlist of
-the release build of 2.2, and the sign-off of that build met shift setup
-with +4.508 ns at ss and hold with +0.144 ns at ff. Both SDCs hold
+the release build of 2.3, and the sign-off of that build met shift setup
+with +4.765 ns at ss and hold with +0.118 ns at ff. Both SDCs hold
 ``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to the
 scan multiplexers is timed by the flow and by
 ``scripts/scan_enable_timing.tcl`` under ``make signoff``. On the release
-build of 2.2, with the shift constraints and ``scan_en`` free, it reaches
-the 6,181 scan selects 0.972 to 5.792 ns after the port at ss. At ff it
-reports 5,908 of them, 0.509 to 1.751 ns after the port. Both are far
+build of 2.3, with the shift constraints and ``scan_en`` free, it reaches
+the 6,181 scan selects 0.959 to 5.272 ns after the port at ss. At ff it
+reports 5,908 of them, 0.513 to 1.594 ns after the port. Both are far
 inside the 40 ns shift period.
 
 The 76 spare flops (see Spare cells) are scan flops clocked behind gates,
 so the stitch takes them like any other register. They are all on the
 clk_core chains, since no spare flop is on clk_ain. How they spread over
-chains 0 to 6 was not counted on 2.2.
+chains 0 to 6 was not counted on 2.3.
 
 Spare cells
 -----------
 
 After tape-out a change of function must be made in metal alone, so the
 block carries spare gates and flops that such a change can wire in. There
-are 566 of them, 1.9% of the 29,545 logic cells of 2.2's synthesized netlist
+are 566 of them, 1.9% of the 29,421 logic cells of 2.3's synthesized netlist
 (buffers and ties aside), in 13 islands beside the logic where a change is
 most likely. The plan is the table ``flow/spare_plan.tsv``, which both the
 flow script ``flow/spares.tcl`` and the spare check read. It names each
@@ -1657,8 +1662,8 @@ from the nearest control island, or one of the lane's own registers.
      - 566
 
 The count is 4 x 65 + 9 x 34 = 566. The plan was sized at 2% of the
-28,369 logic cells of release 2.0 (567) and kept for 2.2, whose
-29,545 logic cells would give 591. The islands also hold 81 tie cells
+28,369 logic cells of release 2.0 (567) and kept since. The 29,421
+logic cells of 2.3 would give 588. The islands also hold 81 tie cells
 (sky130_fd_sc_hd__conb_1), which are not counted as spares.
 
 Islands
@@ -1718,8 +1723,12 @@ at that SRAM's mouth. The distance is measured from the centre of the
 island's cells to the centre of its logic's cells. Most islands stand
 within about 130 um of their logic. The west end of the channel is filled
 by the coefficient banks, the interpolator's guide and the long guides of
-lanes 0 and 4, so those three islands stand at the east end of their
-guides, about 330 to 370 um from their logic's centre. The output stage
+lanes 0 and 4, so those three islands stand outside it. In the release
+build of 2.3 the islands of lane 0 and of the interpolator stand at the
+east end of their guides, 356 and 315 um from their logic's centre. The
+island of lane 4 stands in the west column at (393, 517) um, 433 um from
+its logic, which is over the plan's 400 um, so the spare check fails on
+that build. The output stage
 fills its own guide at the east end, and its island stands at the guide's
 west edge.
 
@@ -1849,10 +1858,11 @@ Release 2.1's change
 
 Release 2.1 was made under these rules, with 20 spares of the config,
 control and input islands and one reused repair buffer on 2.0's layout.
-Release 2.2 is a new layout, so none of that wiring is in it. The spares
-taken, the nets and paths that changed and the attempts that failed are in
-the run record *Release 2.1: metal-only change of release 2.0 with its
-spare cells*, and the release in *Fulda-ASRC release history*, Release 2.1.
+Releases 2.2 and 2.3 are new layouts, so none of that wiring is in them.
+The spares taken, the nets and paths that changed and the attempts that
+failed are in the run record *Release 2.1: metal-only change of release
+2.0 with its spare cells*, and the release in *Fulda-ASRC release
+history*, Release 2.1.
 The scripts of that change (``eco/``, ``flow/fix_*.py``,
 ``flow/fix_*.tcl`` and ``scripts/check_base_layers.py``) stay in the tree,
 outside the build and CI, and run at commit a55db06, whose Makefile has
@@ -1881,7 +1891,7 @@ sdfrtp as the planned kind. ``make check-spares-fault`` takes one spare
 input off its tie net in a copy of the DEF and passes only when the check
 fails on exactly that pin. Both targets belong to ``make checks``.
 
-.. list-table:: Spare check on the routed layout of the release build of 2.2 (``make check-spares``)
+.. list-table:: Spare check on the routed layout of the release build of 2.3 (``make check-spares``)
    :header-rows: 1
 
    * - Check
@@ -1889,30 +1899,32 @@ fails on exactly that pin. Both targets belong to ``make checks``.
    * - Spares by kind against the plan
      - 566 of 566 in 13 islands, with 81 tie cells, 0 used
    * - Distance from the logic's centre
-     - 4.2 to 20.6 um (config, control, input), 147.0 um (output), 100.3
-       to 125.9 um (lanes 1 to 3 and 5 to 7), 334.9 to 368.3 um
-       (interpolator, lanes 0 and 4), each inside its limit
+     - 4.1 to 9.2 um (config, control, input), 161.5 um (output), 103.6
+       to 126.3 um (lanes 1 to 3 and 5 to 7), 315.3 and 356.4 um
+       (interpolator, lane 0), each inside its limit. Lane 4 at 433.4 um,
+       over its 400 um, so the check fails
    * - Reach of the 1,909 spare pins
      - 490 open outputs at a new mcon, 1,419 pins at met1 (tied inputs and
        flop pins at their routed contact)
    * - Fault copy with ``spare_config_0/A`` floating
-     - check fails on that pin alone
+     - check fails on that pin, and on the island of lane 4 as on the
+       layout
    * - Scan shift (``make check-scan``, routed netlist)
      - 8 chains, 6,181 flops, 1,776 bits through each
    * - Flops behind a clock gate (``make check-gating``)
      - 6,146 of 6,181 (99.4%)
    * - Idle and full load (``make check-power``, routed, tt parasitics)
-     - 0.720 and 4.864 mW, 14.8%
+     - 0.732 and 4.949 mW, 14.8%
    * - Port skew of clk_core at ss (sign-off)
-     - 0.153 ns over 734 registers
+     - 0.238 ns over 734 registers
 
 On an earlier build with the islands (commit 27bb105), the clock-tree
 stage moved the register ``u_history/gen_sram[0].u_queue/entries[3][18]``
 from x = 1,100 um to the east end of its row at x = 3,265 um, and six clock
-pins then broke their limits. In the release build of 2.2 the register
-stands at x = 385.94 um in the west column, 26 um from its SRAM, the
-sign-off's clocks check passed (slowest clock pin 118.1 ps at tt) and
-``make check-clock-slew`` found 0 of 8,287 clock-network pins over
+pins then broke their limits. In the release build of 2.3 the register
+stands at x = 393.30 um in the west column, 19 um from its SRAM, the
+sign-off's clocks check passed (slowest clock pin 127.7 ps at tt) and
+``make check-clock-slew`` found 0 of 8,585 clock-network pins over
 0.40 ns. The cause of the earlier move was not found.
 
 Power
@@ -1928,7 +1940,7 @@ is 16 frames of ``test=workload`` once the output plays (48 kHz in and out,
 dither on), and the idle window is 8 frames of ``test=idle`` after the block
 has gone idle and the coefficients have been loaded and read back.
 
-.. list-table:: Standard-cell power of the release build of 2.2 (``make check-power``)
+.. list-table:: Standard-cell power of the release build of 2.3 (``make check-power``)
    :header-rows: 1
 
    * - Run and window
@@ -1937,15 +1949,15 @@ has gone idle and the coefficients have been loaded and read back.
      - Registers
      - Logic
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 4.864 mW
-     - 1.524 mW (31.3%)
-     - 1.772 mW (36.4%)
-     - 1.568 mW (32.2%)
+     - 4.949 mW
+     - 1.615 mW (32.6%)
+     - 1.776 mW (35.9%)
+     - 1.558 mW (31.5%)
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 0.720 mW (14.8%)
-     - 0.412 mW (57.2%)
-     - 0.196 mW (27.2%)
-     - 0.112 mW (15.6%)
+     - 0.732 mW (14.8%)
+     - 0.426 mW (58.2%)
+     - 0.199 mW (27.2%)
+     - 0.107 mW (14.6%)
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
 the routed one of the release build, and every one of its cell pins carries
@@ -1959,31 +1971,31 @@ it, so 14.8% leaves little margin to the 15%.
 ``make power-breakdown`` splits the idle figure by clock group, traced from
 the clock ports:
 
-.. list-table:: Idle standard-cell power of the release build of 2.2 by clock group (``make power-breakdown``)
+.. list-table:: Idle standard-cell power of the release build of 2.3 by clock group (``make power-breakdown``)
    :header-rows: 1
 
    * - Group
      - Idle
    * - free clk_core trunk, with the entry buffer, the repeater and the
        other buffers up to the gates
-     - 0.148 mW
+     - 0.151 mW
    * - clk_core gated trees, with the forwarded ``clk_cfg_out``
-     - 0.129 mW
+     - 0.132 mW
    * - always-on registers
-     - 0.112 mW
-   * - fan-out of the always-on registers up to the next register
-     - 0.087 mW
+     - 0.116 mW
    * - gated registers
      - 0.084 mW
+   * - fan-out of the always-on registers up to the next register
+     - 0.081 mW
    * - tree of the ungated clk_core registers (port-skew buffer and delays)
-     - 0.055 mW
+     - 0.061 mW
    * - clk_ain trunk and ungated tree
-     - 0.040 mW
+     - 0.042 mW
    * - gates on the free clocks (the eight clk_core root gates, the clk_ain
        gate and the timer's three gates)
      - 0.039 mW
    * - other logic
-     - 0.025 mW
+     - 0.026 mW
 
 The local gates behind the control and output gates keep the registers of
 the frame sequence and the slot walk off the edges they do not load on,
@@ -2010,12 +2022,13 @@ because a lane of 24x16 Booth multiplier, carry-save accumulator and capture
 registers is about 1,430 cells rather than 3,000. ``LANES = 4`` would give
 about 20,500, so 8 stays the nearer value. The idle-power rework added about
 2,200 cells, mostly in the controller, and the local gates and the
-core-time isolation of release 1.1 about 200 more. The fixes of 2.2 and
-its 56-bit core time add 1,176 cells against the 28,424 of release 2.0's
-synthesis, 913 of them in the controller. ``LANES`` in the package takes 4
-or 8, the values in the required range that divide the 16 channels evenly.
+core-time isolation of release 1.1 about 200 more. The fixes since release
+2.0 and the 56-bit core time add 1,052 cells against the 28,424 of release
+2.0's synthesis, 892 of them in the controller. ``LANES`` in the package
+takes 4 or 8, the values in the required range that divide the 16 channels
+evenly.
 
-.. list-table:: Size by unit, synthesis in the release build of 2.2
+.. list-table:: Size by unit, synthesis in the release build of 2.3
    :header-rows: 1
 
    * - Unit
@@ -2024,43 +2037,43 @@ or 8, the values in the required range that divide the 16 channels evenly.
      - Area um2
    * - MAC array with interpolator and sequencer, 8 lanes (u_array)
      - 26,000
-     - 12,625
-     - 138,163
+     - 12,588
+     - 137,860
    * - history store with write queues (u_history)
      - in the MAC array
-     - 2,238
-     - 42,301
+     - 2,215
+     - 42,219
    * - coefficient store (u_coef)
      - in the MAC array
      - 219
-     - 2,878
+     - 2,880
    * - ratio and phase controller (u_control)
      - 5,000
-     - 9,605
-     - 88,366
+     - 9,584
+     - 88,788
    * - input capture (u_input)
      - 2,000
-     - 1,753
-     - 19,246
+     - 1,702
+     - 18,729
    * - output stage (u_output)
      - 2,500
-     - 1,517
-     - 25,339
+     - 1,488
+     - 25,244
    * - configuration (u_config)
      - 1,500
-     - 1,575
-     - 16,211
+     - 1,574
+     - 16,412
    * - clocks, resets and top level
      -
-     - 68
-     - 739
+     - 106
+     - 879
    * - total
      - 37,000
-     - 29,600
-     - 333,242
+     - 29,476
+     - 333,011
 
 The synthesized netlist has 6,130 flops. After scan, the clock tree, repair
-and routing, the release build of 2.2 holds 45,135 cells besides the fill,
+and routing, the release build of 2.3 holds 45,743 cells besides the fill,
 decap and tap cells and the macros, with 6,181 flops, the 76 spare flops
 among them. The flow removed the 25 flops of lane 0's result register,
 which drive nothing, because lane 0 hands its rounded value to the output
