@@ -8,48 +8,2407 @@ and parasitics, or through its Liberty timing models. The ports and their
 behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
-The figures in this note come from the release build of 2.2 (commit
-a9b2318), a fresh clone of that commit built from an empty build folder,
-and from the hand-off views that it wrote. Release 2.2 is a base-layer
+The figures in this note come from the release build of 2.3 (commit
+8518b18), a fresh clone of that commit built from an empty build folder,
+and from the hand-off views that it wrote. Release 2.3 is a base-layer
 build from ``rtl/``, so every layer of the layout is new, while the
 outline, the pins and the ports stay those of release 1.0. The sign-off of
-that build ended ``SIGNOFF PASS asrc: 30 passed``, and every project check
-that ``make signoff`` runs passed. Idle power of the standard cells is
-14.8% of full load (0.720 against 4.864 mW, spares in) against 15%, and
-the clock-route report finds 0 faults in the width or the spacing of the
-18 root clock nets and the 8 port-skew nets. The sign-off's electrical
-check does not hold the clock trees to the grade's 0.40 ns, so the
-project's own check of clock-network transitions stands in for it. That
-check finds 0 of 8,287 clock-network pins over 0.40 ns at ss, tt and ff.
+that build ended ``SIGNOFF PASS asrc: 30 passed``. Two of the project
+checks that ``make signoff`` runs failed on it, and every other passed:
+
+* The spare check finds the island of lane 4 433.4 um from its logic,
+  where the plan allows 400 um (*Fulda-ASRC specification*, Islands).
+* The clock-route report finds 4 met3 spacing faults on the net of the
+  ungated clk_core buffer, all at one clock pin (*Fulda-ASRC
+  specification*, Long-life grade). The 8 port-skew nets of the rule have
+  no fault.
+
+Idle power of the standard cells is 14.8% of full load (0.732 against
+4.949 mW, spares in) against 15%. The sign-off's electrical check does not
+hold the clock trees to the grade's 0.40 ns, so the project's own check of
+clock-network transitions stands in for it. That check finds 0 of 8,585
+clock-network pins over 0.40 ns at ss, tt and ff.
 The tables that scripts write name the run they were written from, and a later
-run replaces them. What releases 2.0 and 2.1 changed at the ports is kept
+run replaces them. What releases 2.0 to 2.2 changed at the ports is kept
 below for a chip that carries one of them. Their layouts are described in
 *Fulda-ASRC release history*.
 
-Release 2.2 at the ports
+Release 2.3 at the ports
 ------------------------
 
-Release 2.2 is built in one pass from ``rtl/``, which holds 2.1's four
-fixes (R15, R16, R17 and R19) and the fixes of R18 and R25 to R31. Chip
-integration sees these changes:
+Release 2.3 is built in one pass from ``rtl/``, which holds every fix of
+release 2.2 and the fix of R32. Chip integration sees these changes against
+2.2:
 
-* Eight behaviours at the ports and in the registers change against 2.1,
-  as the table below says. *Fulda-ASRC interface* (Changes in release 2.2)
-  gives each case with its bench runs. The four changes of 2.1 against 2.0
-  stand. There is no new port, register or STATUS bit, and every reset
-  value is that of 2.1.
-* Core time is 56 bits wide inside the block, where 2.1 had 32 bits and
-  2.1's notes announced 44 bits for this build. No port or pin changes
-  with it, ``REF_CORE_TIME`` still reads bits 31:0 of the core time at the
-  last pulse edge, and the input stamps stay 32 bits wide.
+* One behaviour at the ports and in the registers changes, as the table
+  below says. There is no new port, register or STATUS bit, and every reset
+  value is that of 2.2.
 * Every layer of the block is new, the base layers included, so the chip
-  takes the whole GDS of 2.2. No mask of 2.0 or 2.1 can be kept.
+  takes the whole GDS of 2.3. No mask of an earlier release can be kept.
 * The outline, the pins and the ports are those of release 1.0. The flow
   places every pin from 1.0's table, and ``make handoff`` found 354 of 354
   signal pins equal to it.
 * The clock trees, the placement and the routing are new, so the timing
-  models, parasitics and netlists are new too. The chip must time 2.2
+  models, parasitics and netlists are new too. The chip must time 2.3
   again with its own views.
+
+.. list-table:: What the chip sees change in release 2.3
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Id
+     - Release 2.2
+     - Release 2.3
+   * - R32
+     - A start-up increment more than about 2.5% off the input's ratio, at
+       the reset loop settings, is never taken out. Such an increment comes
+       from a first ``T16`` that reads long, after a late input frame or a
+       stop of ``clk_ain``. The stream then stays muted in LOCKING and
+       re-centres again and again until ``CTRL.enable`` is cleared.
+     - The loop takes out a start-up increment up to 9.4% off, and the
+       stream goes on to FILL and PLAY (*Fulda-ASRC specification*, Ratio
+       loop).
+
+``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
+hand-off Liberty models with those of an earlier release in ``DIR`` (the
+``build/handoff/`` folder of that release's build), corner by corner, and
+lists the pins and arcs that were added or removed. It fails on a file that
+it can't read, a missing corner or an arc without a table, and it checks
+itself on a copy of the models with one setup arc's tables taken out. An arc
+is a pin, its related pin, a kind (setup, hold, clock-to-output, clock
+insertion, pulse width, period) and a side, min or max. Each arc is read at
+the point that the block's constraints give it: an input at the slew of the
+driving cell (``sky130_fd_sc_hd__buf_4``, from a zero-slew input) into the
+pin's own capacitance, from that cell's Liberty at the same corner, and an
+output at 20 fF past the pin plus the pin's own capacitance. With
+``DOC=doc/integration.rst HANDOFF_RUN_NAME=NAME`` it writes the table
+below, of the arcs that moved by 10 ps or more, grouped by bus, with the arc
+that moved most. Every arc compared goes to
+``build/handoff/work/compare/liberty_arcs.tsv``.
+
+The table compares 2.3's models with the hand-off views of the release
+build of 2.2 (commit a9b2318). Since every layer is new, most arcs moved:
+1,372, 1,352 and 1,328 of 1,397 at ss, tt and ff. The largest change at ss
+is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
+
+.. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
+
+.. list-table:: Liberty arcs of the release build of 2.3 (commit 8518b18) against release 2.2 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Related pin
+     - Arc
+     - Moved, of arcs
+     - Moved most
+     - Release 2.2
+     - Release 2.3
+     - Change
+   * - ss_100C_1v60
+     - ``ain_chan``
+     - ``clk_ain``
+     - hold, min
+     - 8 of 8
+     - ``ain_chan[0] rise``
+     - 0.053
+     - 1.875
+     - +1.821
+   * - ss_100C_1v60
+     - ``ain_chan``
+     - ``clk_ain``
+     - setup, max
+     - 8 of 8
+     - ``ain_chan[0] rise``
+     - 0.830
+     - -1.283
+     - -2.114
+   * - ss_100C_1v60
+     - ``ain_data``
+     - ``clk_ain``
+     - hold, min
+     - 48 of 48
+     - ``ain_data[7] rise``
+     - 1.058
+     - 1.938
+     - +0.880
+   * - ss_100C_1v60
+     - ``ain_data``
+     - ``clk_ain``
+     - setup, max
+     - 48 of 48
+     - ``ain_data[7] rise``
+     - -0.383
+     - -1.359
+     - -0.976
+   * - ss_100C_1v60
+     - ``ain_valid``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``ain_valid rise``
+     - 1.306
+     - 1.269
+     - -0.036
+   * - ss_100C_1v60
+     - ``ain_valid``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``ain_valid fall``
+     - 2.805
+     - 2.488
+     - -0.317
+   * - ss_100C_1v60
+     - ``cfg_araddr``
+     - ``clk_core``
+     - hold, min
+     - 21 of 22
+     - ``cfg_araddr[5] rise``
+     - 0.669
+     - -0.323
+     - -0.992
+   * - ss_100C_1v60
+     - ``cfg_araddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_araddr[11] fall``
+     - 6.955
+     - 5.402
+     - -1.554
+   * - ss_100C_1v60
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 4.830
+     - 5.114
+     - +0.284
+   * - ss_100C_1v60
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 4.826
+     - 5.113
+     - +0.287
+   * - ss_100C_1v60
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.531
+     - -0.066
+     - -0.598
+   * - ss_100C_1v60
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 1.998
+     - 1.635
+     - -0.362
+   * - ss_100C_1v60
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - hold, min
+     - 21 of 22
+     - ``cfg_awaddr[5] rise``
+     - 0.544
+     - -0.309
+     - -0.853
+   * - ss_100C_1v60
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_awaddr[7] fall``
+     - 5.717
+     - 7.040
+     - +1.322
+   * - ss_100C_1v60
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_awready rise``
+     - 5.784
+     - 5.932
+     - +0.148
+   * - ss_100C_1v60
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_awready fall``
+     - 5.994
+     - 5.847
+     - -0.147
+   * - ss_100C_1v60
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 1.619
+     - 0.356
+     - -1.263
+   * - ss_100C_1v60
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 2.582
+     - 1.335
+     - -1.247
+   * - ss_100C_1v60
+     - ``cfg_bready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_bready fall``
+     - 0.940
+     - 0.387
+     - -0.553
+   * - ss_100C_1v60
+     - ``cfg_bready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_bready fall``
+     - 0.195
+     - 0.952
+     - +0.757
+   * - ss_100C_1v60
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 5.736
+     - 4.991
+     - -0.746
+   * - ss_100C_1v60
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 5.730
+     - 4.987
+     - -0.744
+   * - ss_100C_1v60
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 4.598
+     - 4.857
+     - +0.260
+   * - ss_100C_1v60
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 4.594
+     - 4.856
+     - +0.262
+   * - ss_100C_1v60
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, max
+     - 64 of 64
+     - ``cfg_rdata[18] fall``
+     - 4.903
+     - 5.835
+     - +0.932
+   * - ss_100C_1v60
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, min
+     - 64 of 64
+     - ``cfg_rdata[18] fall``
+     - 4.901
+     - 5.830
+     - +0.929
+   * - ss_100C_1v60
+     - ``cfg_rready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_rready rise``
+     - 0.367
+     - 0.239
+     - -0.128
+   * - ss_100C_1v60
+     - ``cfg_rready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_rready rise``
+     - 1.009
+     - 1.272
+     - +0.263
+   * - ss_100C_1v60
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rresp[1] fall``
+     - 5.732
+     - 5.136
+     - -0.596
+   * - ss_100C_1v60
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rresp[1] fall``
+     - 5.726
+     - 5.131
+     - -0.595
+   * - ss_100C_1v60
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 4.590
+     - 5.624
+     - +1.034
+   * - ss_100C_1v60
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 4.588
+     - 5.620
+     - +1.033
+   * - ss_100C_1v60
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 64 of 64
+     - ``cfg_wdata[18] fall``
+     - 0.524
+     - 1.467
+     - +0.943
+   * - ss_100C_1v60
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 62 of 64
+     - ``cfg_wdata[15] fall``
+     - 1.193
+     - 3.468
+     - +2.274
+   * - ss_100C_1v60
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 5.589
+     - 5.087
+     - -0.502
+   * - ss_100C_1v60
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 5.589
+     - 5.087
+     - -0.502
+   * - ss_100C_1v60
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - hold, min
+     - 8 of 8
+     - ``cfg_wstrb[0] fall``
+     - 0.727
+     - 0.251
+     - -0.476
+   * - ss_100C_1v60
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - setup, max
+     - 8 of 8
+     - ``cfg_wstrb[0] fall``
+     - 2.898
+     - 5.005
+     - +2.106
+   * - ss_100C_1v60
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_wvalid rise``
+     - 0.274
+     - -0.177
+     - -0.451
+   * - ss_100C_1v60
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - 4.577
+     - 1.811
+     - -2.765
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_ain rise``
+     - 2.405
+     - 2.621
+     - +0.216
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_ain rise``
+     - 1.155
+     - 1.190
+     - +0.035
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - period, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 8.436
+     - 8.933
+     - +0.497
+   * - ss_100C_1v60
+     - ``clk_ain``
+     - ``clk_ain``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 1.025
+     - 1.071
+     - +0.046
+   * - ss_100C_1v60
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, max
+     - 1 of 2
+     - ``clk_cfg_out rise``
+     - 2.104
+     - 2.120
+     - +0.016
+   * - ss_100C_1v60
+     - ``clk_cfg_out``
+     - ``clk_core``
+     - combinational, min
+     - 1 of 2
+     - ``clk_cfg_out rise``
+     - 2.103
+     - 2.120
+     - +0.017
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_core rise``
+     - 4.913
+     - 5.010
+     - +0.097
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_core rise``
+     - 1.131
+     - 1.150
+     - +0.019
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 12.757
+     - 12.877
+     - +0.120
+   * - ss_100C_1v60
+     - ``clk_core``
+     - ``clk_core``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 1.636
+     - 1.739
+     - +0.103
+   * - ss_100C_1v60
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, max
+     - 8 of 8
+     - ``out_chan[0] rise``
+     - 4.818
+     - 5.053
+     - +0.235
+   * - ss_100C_1v60
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, min
+     - 8 of 8
+     - ``out_chan[0] rise``
+     - 4.816
+     - 5.049
+     - +0.234
+   * - ss_100C_1v60
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, max
+     - 48 of 48
+     - ``out_data[14] fall``
+     - 5.023
+     - 5.890
+     - +0.867
+   * - ss_100C_1v60
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, min
+     - 48 of 48
+     - ``out_data[14] fall``
+     - 5.020
+     - 5.884
+     - +0.864
+   * - ss_100C_1v60
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_last rise``
+     - 4.723
+     - 5.050
+     - +0.328
+   * - ss_100C_1v60
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_last rise``
+     - 4.718
+     - 5.047
+     - +0.329
+   * - ss_100C_1v60
+     - ``out_ready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``out_ready rise``
+     - 2.437
+     - 2.678
+     - +0.242
+   * - ss_100C_1v60
+     - ``out_ready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``out_ready rise``
+     - 1.690
+     - 0.521
+     - -1.169
+   * - ss_100C_1v60
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, max
+     - 126 of 128
+     - ``out_time[62] rise``
+     - 6.206
+     - 5.215
+     - -0.991
+   * - ss_100C_1v60
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, min
+     - 126 of 128
+     - ``out_time[62] rise``
+     - 6.200
+     - 5.211
+     - -0.990
+   * - ss_100C_1v60
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_valid fall``
+     - 5.439
+     - 5.343
+     - -0.096
+   * - ss_100C_1v60
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_valid fall``
+     - 5.438
+     - 5.339
+     - -0.098
+   * - ss_100C_1v60
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, max
+     - 1 of 2
+     - ``out_wck_strobe fall``
+     - 5.283
+     - 5.134
+     - -0.149
+   * - ss_100C_1v60
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, min
+     - 1 of 2
+     - ``out_wck_strobe fall``
+     - 5.278
+     - 5.133
+     - -0.145
+   * - ss_100C_1v60
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - hold, min
+     - 123 of 128
+     - ``ref_ptp_time[13] rise``
+     - 1.462
+     - 2.395
+     - +0.934
+   * - ss_100C_1v60
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - setup, max
+     - 124 of 128
+     - ``ref_ptp_time[13] rise``
+     - -0.229
+     - -1.202
+     - -0.973
+   * - ss_100C_1v60
+     - ``ref_pulse``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 2.274
+     - 1.874
+     - -0.400
+   * - ss_100C_1v60
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse rise``
+     - 3.061
+     - 2.639
+     - -0.421
+   * - ss_100C_1v60
+     - ``ref_timecode``
+     - ``clk_core``
+     - hold, min
+     - 63 of 64
+     - ``ref_timecode[11] rise``
+     - 1.952
+     - 2.732
+     - +0.779
+   * - ss_100C_1v60
+     - ``ref_timecode``
+     - ``clk_core``
+     - setup, max
+     - 62 of 64
+     - ``ref_timecode[11] rise``
+     - -0.808
+     - -1.600
+     - -0.792
+   * - ss_100C_1v60
+     - ``rst_ain_n``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.547
+     - 0.589
+     - +0.042
+   * - ss_100C_1v60
+     - ``rst_ain_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.624
+     - 0.654
+     - +0.030
+   * - ss_100C_1v60
+     - ``rst_cfg_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_cfg_n rise``
+     - -0.462
+     - -0.497
+     - -0.035
+   * - ss_100C_1v60
+     - ``rst_core_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 1
+     - ``rst_core_n rise``
+     - -0.762
+     - -1.034
+     - -0.272
+   * - ss_100C_1v60
+     - ``rst_core_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_core_n fall``
+     - 1.051
+     - -1.264
+     - -2.314
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 1.430
+     - 1.573
+     - +0.143
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_en fall``
+     - 1.150
+     - 0.878
+     - -0.272
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 2.598
+     - 2.388
+     - -0.210
+   * - ss_100C_1v60
+     - ``scan_en``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``scan_en fall``
+     - 2.333
+     - 1.803
+     - -0.530
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_in[7] rise``
+     - 1.209
+     - 1.510
+     - +0.301
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_in[7] rise``
+     - -0.460
+     - -0.791
+     - -0.330
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_core``
+     - hold, min
+     - 13 of 14
+     - ``scan_in[0] fall``
+     - 1.832
+     - 1.254
+     - -0.578
+   * - ss_100C_1v60
+     - ``scan_in``
+     - ``clk_core``
+     - setup, max
+     - 14 of 14
+     - ``scan_in[0] fall``
+     - -0.687
+     - 0.138
+     - +0.826
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, max
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 4.615
+     - 5.139
+     - +0.523
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, min
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 4.610
+     - 5.135
+     - +0.525
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, max
+     - 14 of 14
+     - ``scan_out[0] fall``
+     - 5.261
+     - 6.121
+     - +0.860
+   * - ss_100C_1v60
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 14 of 14
+     - ``scan_out[0] fall``
+     - 5.261
+     - 6.118
+     - +0.858
+   * - tt_025C_1v80
+     - ``ain_chan``
+     - ``clk_ain``
+     - hold, min
+     - 8 of 8
+     - ``ain_chan[0] rise``
+     - 0.027
+     - 1.021
+     - +0.994
+   * - tt_025C_1v80
+     - ``ain_chan``
+     - ``clk_ain``
+     - setup, max
+     - 8 of 8
+     - ``ain_chan[0] rise``
+     - 0.246
+     - -0.834
+     - -1.080
+   * - tt_025C_1v80
+     - ``ain_data``
+     - ``clk_ain``
+     - hold, min
+     - 48 of 48
+     - ``ain_data[7] rise``
+     - 0.537
+     - 1.055
+     - +0.518
+   * - tt_025C_1v80
+     - ``ain_data``
+     - ``clk_ain``
+     - setup, max
+     - 48 of 48
+     - ``ain_data[7] rise``
+     - -0.322
+     - -0.872
+     - -0.549
+   * - tt_025C_1v80
+     - ``ain_valid``
+     - ``clk_ain``
+     - hold, min
+     - 1 of 2
+     - ``ain_valid rise``
+     - 0.864
+     - 0.847
+     - -0.017
+   * - tt_025C_1v80
+     - ``ain_valid``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``ain_valid rise``
+     - 0.971
+     - 1.092
+     - +0.121
+   * - tt_025C_1v80
+     - ``cfg_araddr``
+     - ``clk_core``
+     - hold, min
+     - 22 of 22
+     - ``cfg_araddr[5] rise``
+     - 0.284
+     - -0.166
+     - -0.449
+   * - tt_025C_1v80
+     - ``cfg_araddr``
+     - ``clk_core``
+     - setup, max
+     - 22 of 22
+     - ``cfg_araddr[7] fall``
+     - 2.362
+     - 3.185
+     - +0.822
+   * - tt_025C_1v80
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 2.569
+     - 2.707
+     - +0.138
+   * - tt_025C_1v80
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 2.568
+     - 2.706
+     - +0.138
+   * - tt_025C_1v80
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.278
+     - 0.034
+     - -0.244
+   * - tt_025C_1v80
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.772
+     - 0.456
+     - -0.316
+   * - tt_025C_1v80
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - hold, min
+     - 22 of 22
+     - ``cfg_awaddr[5] rise``
+     - 0.203
+     - -0.160
+     - -0.363
+   * - tt_025C_1v80
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - setup, max
+     - 20 of 22
+     - ``cfg_awaddr[7] fall``
+     - 2.360
+     - 3.163
+     - +0.803
+   * - tt_025C_1v80
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_awready rise``
+     - 3.112
+     - 3.212
+     - +0.100
+   * - tt_025C_1v80
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_awready rise``
+     - 3.110
+     - 3.210
+     - +0.099
+   * - tt_025C_1v80
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 0.828
+     - 0.185
+     - -0.643
+   * - tt_025C_1v80
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 1.061
+     - 0.432
+     - -0.629
+   * - tt_025C_1v80
+     - ``cfg_bready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.383
+     - 0.140
+     - -0.243
+   * - tt_025C_1v80
+     - ``cfg_bready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.038
+     - 0.347
+     - +0.309
+   * - tt_025C_1v80
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 3.049
+     - 2.673
+     - -0.375
+   * - tt_025C_1v80
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 3.046
+     - 2.672
+     - -0.374
+   * - tt_025C_1v80
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 2.492
+     - 2.615
+     - +0.123
+   * - tt_025C_1v80
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 2.492
+     - 2.614
+     - +0.123
+   * - tt_025C_1v80
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, max
+     - 62 of 64
+     - ``cfg_rdata[29] rise``
+     - 2.594
+     - 3.077
+     - +0.483
+   * - tt_025C_1v80
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, min
+     - 61 of 64
+     - ``cfg_rdata[29] rise``
+     - 2.594
+     - 3.076
+     - +0.483
+   * - tt_025C_1v80
+     - ``cfg_rready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_rready fall``
+     - 0.250
+     - 0.301
+     - +0.051
+   * - tt_025C_1v80
+     - ``cfg_rready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_rready rise``
+     - 0.261
+     - 0.342
+     - +0.081
+   * - tt_025C_1v80
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rresp[1] fall``
+     - 3.037
+     - 2.752
+     - -0.286
+   * - tt_025C_1v80
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rresp[1] fall``
+     - 3.035
+     - 2.749
+     - -0.286
+   * - tt_025C_1v80
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 2.453
+     - 2.974
+     - +0.521
+   * - tt_025C_1v80
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 2.453
+     - 2.973
+     - +0.520
+   * - tt_025C_1v80
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 61 of 64
+     - ``cfg_wdata[18] fall``
+     - 0.240
+     - 0.664
+     - +0.424
+   * - tt_025C_1v80
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 64 of 64
+     - ``cfg_wdata[15] fall``
+     - 0.370
+     - 1.500
+     - +1.130
+   * - tt_025C_1v80
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 2.971
+     - 2.720
+     - -0.251
+   * - tt_025C_1v80
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 2.969
+     - 2.718
+     - -0.251
+   * - tt_025C_1v80
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - hold, min
+     - 8 of 8
+     - ``cfg_wstrb[0] fall``
+     - 0.269
+     - 0.094
+     - -0.175
+   * - tt_025C_1v80
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - setup, max
+     - 8 of 8
+     - ``cfg_wstrb[0] fall``
+     - 1.233
+     - 2.076
+     - +0.843
+   * - tt_025C_1v80
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_wvalid rise``
+     - 0.071
+     - -0.042
+     - -0.113
+   * - tt_025C_1v80
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - 2.056
+     - 0.604
+     - -1.451
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_ain rise``
+     - 1.347
+     - 1.483
+     - +0.136
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_ain rise``
+     - 0.653
+     - 0.677
+     - +0.023
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - period, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 4.638
+     - 4.776
+     - +0.138
+   * - tt_025C_1v80
+     - ``clk_ain``
+     - ``clk_ain``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 0.466
+     - 0.499
+     - +0.033
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_core rise``
+     - 2.700
+     - 2.759
+     - +0.060
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 6.253
+     - 6.561
+     - +0.308
+   * - tt_025C_1v80
+     - ``clk_core``
+     - ``clk_core``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 1.204
+     - 1.242
+     - +0.039
+   * - tt_025C_1v80
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, max
+     - 8 of 8
+     - ``out_chan[0] rise``
+     - 2.606
+     - 2.721
+     - +0.115
+   * - tt_025C_1v80
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, min
+     - 8 of 8
+     - ``out_chan[0] rise``
+     - 2.604
+     - 2.719
+     - +0.116
+   * - tt_025C_1v80
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, max
+     - 48 of 48
+     - ``out_data[14] fall``
+     - 2.640
+     - 3.064
+     - +0.424
+   * - tt_025C_1v80
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, min
+     - 48 of 48
+     - ``out_data[14] fall``
+     - 2.639
+     - 3.060
+     - +0.421
+   * - tt_025C_1v80
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_last rise``
+     - 2.554
+     - 2.722
+     - +0.168
+   * - tt_025C_1v80
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_last rise``
+     - 2.552
+     - 2.719
+     - +0.167
+   * - tt_025C_1v80
+     - ``out_ready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``out_ready rise``
+     - 1.197
+     - 1.341
+     - +0.143
+   * - tt_025C_1v80
+     - ``out_ready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``out_ready rise``
+     - 0.665
+     - -0.005
+     - -0.670
+   * - tt_025C_1v80
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, max
+     - 124 of 128
+     - ``out_time[62] rise``
+     - 3.340
+     - 2.837
+     - -0.503
+   * - tt_025C_1v80
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, min
+     - 124 of 128
+     - ``out_time[62] rise``
+     - 3.338
+     - 2.835
+     - -0.502
+   * - tt_025C_1v80
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_valid fall``
+     - 2.924
+     - 2.878
+     - -0.046
+   * - tt_025C_1v80
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_valid fall``
+     - 2.921
+     - 2.877
+     - -0.044
+   * - tt_025C_1v80
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, max
+     - 1 of 2
+     - ``out_wck_strobe fall``
+     - 2.842
+     - 2.772
+     - -0.070
+   * - tt_025C_1v80
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, min
+     - 1 of 2
+     - ``out_wck_strobe fall``
+     - 2.840
+     - 2.772
+     - -0.068
+   * - tt_025C_1v80
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - hold, min
+     - 123 of 128
+     - ``ref_ptp_time[13] rise``
+     - 0.687
+     - 1.220
+     - +0.533
+   * - tt_025C_1v80
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - setup, max
+     - 122 of 128
+     - ``ref_ptp_time[13] rise``
+     - -0.307
+     - -0.843
+     - -0.537
+   * - tt_025C_1v80
+     - ``ref_pulse``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 1.203
+     - 0.913
+     - -0.291
+   * - tt_025C_1v80
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse rise``
+     - 1.509
+     - 1.198
+     - -0.310
+   * - tt_025C_1v80
+     - ``ref_timecode``
+     - ``clk_core``
+     - hold, min
+     - 63 of 64
+     - ``ref_timecode[11] rise``
+     - 0.939
+     - 1.408
+     - +0.469
+   * - tt_025C_1v80
+     - ``ref_timecode``
+     - ``clk_core``
+     - setup, max
+     - 61 of 64
+     - ``ref_timecode[11] rise``
+     - -0.581
+     - -1.053
+     - -0.472
+   * - tt_025C_1v80
+     - ``rst_ain_n``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.248
+     - 0.284
+     - +0.036
+   * - tt_025C_1v80
+     - ``rst_ain_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.303
+     - 0.329
+     - +0.026
+   * - tt_025C_1v80
+     - ``rst_cfg_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_cfg_n rise``
+     - -0.282
+     - -0.296
+     - -0.014
+   * - tt_025C_1v80
+     - ``rst_core_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 1
+     - ``rst_core_n rise``
+     - -0.489
+     - -0.612
+     - -0.122
+   * - tt_025C_1v80
+     - ``rst_core_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_core_n fall``
+     - 0.269
+     - -0.857
+     - -1.126
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.728
+     - 0.785
+     - +0.057
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_en rise``
+     - 0.574
+     - 0.450
+     - -0.124
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 1.312
+     - 1.163
+     - -0.148
+   * - tt_025C_1v80
+     - ``scan_en``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``scan_en rise``
+     - 1.342
+     - 1.074
+     - -0.268
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_in[7] rise``
+     - 0.576
+     - 0.744
+     - +0.168
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_in[7] rise``
+     - -0.335
+     - -0.509
+     - -0.174
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_core``
+     - hold, min
+     - 14 of 14
+     - ``scan_in[0] fall``
+     - 1.025
+     - 0.723
+     - -0.302
+   * - tt_025C_1v80
+     - ``scan_in``
+     - ``clk_core``
+     - setup, max
+     - 13 of 14
+     - ``scan_in[0] fall``
+     - -0.662
+     - -0.296
+     - +0.366
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, max
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 2.531
+     - 2.805
+     - +0.275
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, min
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 2.529
+     - 2.805
+     - +0.276
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, max
+     - 13 of 14
+     - ``scan_out[3] fall``
+     - 3.323
+     - 3.777
+     - +0.455
+   * - tt_025C_1v80
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 13 of 14
+     - ``scan_out[3] fall``
+     - 3.320
+     - 3.770
+     - +0.450
+   * - ff_n40C_1v95
+     - ``ain_chan``
+     - ``clk_ain``
+     - hold, min
+     - 8 of 8
+     - ``ain_chan[0] rise``
+     - 0.081
+     - 0.717
+     - +0.636
+   * - ff_n40C_1v95
+     - ``ain_chan``
+     - ``clk_ain``
+     - setup, max
+     - 8 of 8
+     - ``ain_chan[0] rise``
+     - 0.097
+     - -0.594
+     - -0.692
+   * - ff_n40C_1v95
+     - ``ain_data``
+     - ``clk_ain``
+     - hold, min
+     - 48 of 48
+     - ``ain_data[7] rise``
+     - 0.401
+     - 0.737
+     - +0.336
+   * - ff_n40C_1v95
+     - ``ain_data``
+     - ``clk_ain``
+     - setup, max
+     - 48 of 48
+     - ``ain_data[7] rise``
+     - -0.259
+     - -0.617
+     - -0.359
+   * - ff_n40C_1v95
+     - ``ain_valid``
+     - ``clk_ain``
+     - hold, min
+     - 1 of 2
+     - ``ain_valid rise``
+     - 0.505
+     - 0.489
+     - -0.016
+   * - ff_n40C_1v95
+     - ``ain_valid``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``ain_valid rise``
+     - 0.645
+     - 0.720
+     - +0.075
+   * - ff_n40C_1v95
+     - ``cfg_araddr``
+     - ``clk_core``
+     - hold, min
+     - 20 of 22
+     - ``cfg_araddr[5] rise``
+     - 0.228
+     - -0.061
+     - -0.290
+   * - ff_n40C_1v95
+     - ``cfg_araddr``
+     - ``clk_core``
+     - setup, max
+     - 20 of 22
+     - ``cfg_araddr[11] rise``
+     - 1.945
+     - 1.435
+     - -0.510
+   * - ff_n40C_1v95
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 1.691
+     - 1.781
+     - +0.090
+   * - ff_n40C_1v95
+     - ``cfg_arready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_arready fall``
+     - 1.690
+     - 1.780
+     - +0.090
+   * - ff_n40C_1v95
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_arvalid rise``
+     - 0.267
+     - 0.077
+     - -0.191
+   * - ff_n40C_1v95
+     - ``cfg_arvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_arvalid fall``
+     - 0.425
+     - 0.243
+     - -0.183
+   * - ff_n40C_1v95
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - hold, min
+     - 20 of 22
+     - ``cfg_awaddr[11] fall``
+     - 0.077
+     - -0.167
+     - -0.244
+   * - ff_n40C_1v95
+     - ``cfg_awaddr``
+     - ``clk_core``
+     - setup, max
+     - 21 of 22
+     - ``cfg_awaddr[7] fall``
+     - 1.398
+     - 1.825
+     - +0.428
+   * - ff_n40C_1v95
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 1 of 2
+     - ``cfg_awready rise``
+     - 2.047
+     - 2.126
+     - +0.080
+   * - ff_n40C_1v95
+     - ``cfg_awready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 1 of 2
+     - ``cfg_awready rise``
+     - 2.046
+     - 2.124
+     - +0.079
+   * - ff_n40C_1v95
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 0.586
+     - 0.140
+     - -0.446
+   * - ff_n40C_1v95
+     - ``cfg_awvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_awvalid fall``
+     - 0.606
+     - 0.249
+     - -0.358
+   * - ff_n40C_1v95
+     - ``cfg_bready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_bready rise``
+     - 0.307
+     - 0.131
+     - -0.175
+   * - ff_n40C_1v95
+     - ``cfg_bready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_bready rise``
+     - -0.050
+     - 0.171
+     - +0.221
+   * - ff_n40C_1v95
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 1.988
+     - 1.767
+     - -0.221
+   * - ff_n40C_1v95
+     - ``cfg_bresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bresp[1] fall``
+     - 1.987
+     - 1.765
+     - -0.221
+   * - ff_n40C_1v95
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 1.648
+     - 1.727
+     - +0.078
+   * - ff_n40C_1v95
+     - ``cfg_bvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_bvalid rise``
+     - 1.648
+     - 1.726
+     - +0.079
+   * - ff_n40C_1v95
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, max
+     - 61 of 64
+     - ``cfg_rdata[29] rise``
+     - 1.712
+     - 2.012
+     - +0.300
+   * - ff_n40C_1v95
+     - ``cfg_rdata``
+     - ``clk_core``
+     - clock-to-output, min
+     - 61 of 64
+     - ``cfg_rdata[29] rise``
+     - 1.711
+     - 2.011
+     - +0.300
+   * - ff_n40C_1v95
+     - ``cfg_rready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_rready rise``
+     - 0.188
+     - 0.136
+     - -0.052
+   * - ff_n40C_1v95
+     - ``cfg_rready``
+     - ``clk_core``
+     - setup, max
+     - 1 of 2
+     - ``cfg_rready rise``
+     - 0.074
+     - 0.158
+     - +0.085
+   * - ff_n40C_1v95
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rresp[1] fall``
+     - 1.979
+     - 1.817
+     - -0.162
+   * - ff_n40C_1v95
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rresp[1] fall``
+     - 1.977
+     - 1.816
+     - -0.162
+   * - ff_n40C_1v95
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 1.621
+     - 1.945
+     - +0.324
+   * - ff_n40C_1v95
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 1.621
+     - 1.943
+     - +0.322
+   * - ff_n40C_1v95
+     - ``cfg_wdata``
+     - ``clk_core``
+     - hold, min
+     - 60 of 64
+     - ``cfg_wdata[18] fall``
+     - 0.204
+     - 0.489
+     - +0.284
+   * - ff_n40C_1v95
+     - ``cfg_wdata``
+     - ``clk_core``
+     - setup, max
+     - 62 of 64
+     - ``cfg_wdata[15] rise``
+     - 0.123
+     - 0.801
+     - +0.678
+   * - ff_n40C_1v95
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 1.959
+     - 1.798
+     - -0.161
+   * - ff_n40C_1v95
+     - ``cfg_wready``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_wready fall``
+     - 1.959
+     - 1.798
+     - -0.161
+   * - ff_n40C_1v95
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - hold, min
+     - 5 of 8
+     - ``cfg_wstrb[0] rise``
+     - 0.221
+     - 0.092
+     - -0.129
+   * - ff_n40C_1v95
+     - ``cfg_wstrb``
+     - ``clk_core``
+     - setup, max
+     - 8 of 8
+     - ``cfg_wstrb[0] fall``
+     - 0.719
+     - 1.279
+     - +0.560
+   * - ff_n40C_1v95
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - -0.055
+     - 0.019
+     - +0.075
+   * - ff_n40C_1v95
+     - ``cfg_wvalid``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``cfg_wvalid fall``
+     - 1.285
+     - 0.382
+     - -0.903
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_ain rise``
+     - 0.895
+     - 0.982
+     - +0.086
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - clock insertion, min
+     - 2 of 2
+     - ``clk_ain rise``
+     - 0.435
+     - 0.450
+     - +0.015
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - period, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 3.352
+     - 3.397
+     - +0.045
+   * - ff_n40C_1v95
+     - ``clk_ain``
+     - ``clk_ain``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_ain fall``
+     - 0.235
+     - 0.266
+     - +0.031
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - clock insertion, max
+     - 2 of 2
+     - ``clk_core rise``
+     - 1.802
+     - 1.852
+     - +0.051
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - period, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 4.218
+     - 4.149
+     - -0.069
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - ``clk_core``
+     - pulse width, min
+     - 2 of 2
+     - ``clk_core fall``
+     - 1.144
+     - 1.172
+     - +0.028
+   * - ff_n40C_1v95
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, max
+     - 8 of 8
+     - ``out_chan[0] rise``
+     - 1.720
+     - 1.797
+     - +0.077
+   * - ff_n40C_1v95
+     - ``out_chan``
+     - ``clk_core``
+     - clock-to-output, min
+     - 8 of 8
+     - ``out_chan[0] rise``
+     - 1.718
+     - 1.795
+     - +0.077
+   * - ff_n40C_1v95
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, max
+     - 48 of 48
+     - ``out_data[14] fall``
+     - 1.720
+     - 1.988
+     - +0.269
+   * - ff_n40C_1v95
+     - ``out_data``
+     - ``clk_core``
+     - clock-to-output, min
+     - 48 of 48
+     - ``out_data[14] fall``
+     - 1.718
+     - 1.987
+     - +0.268
+   * - ff_n40C_1v95
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_last rise``
+     - 1.690
+     - 1.797
+     - +0.108
+   * - ff_n40C_1v95
+     - ``out_last``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_last rise``
+     - 1.688
+     - 1.795
+     - +0.107
+   * - ff_n40C_1v95
+     - ``out_ready``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``out_ready rise``
+     - 0.818
+     - 0.927
+     - +0.109
+   * - ff_n40C_1v95
+     - ``out_ready``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``out_ready rise``
+     - 0.362
+     - -0.056
+     - -0.418
+   * - ff_n40C_1v95
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, max
+     - 121 of 128
+     - ``out_time[62] rise``
+     - 2.185
+     - 1.885
+     - -0.300
+   * - ff_n40C_1v95
+     - ``out_time``
+     - ``clk_core``
+     - clock-to-output, min
+     - 121 of 128
+     - ``out_time[62] rise``
+     - 2.184
+     - 1.884
+     - -0.300
+   * - ff_n40C_1v95
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``out_valid rise``
+     - 1.906
+     - 1.941
+     - +0.035
+   * - ff_n40C_1v95
+     - ``out_valid``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``out_valid rise``
+     - 1.904
+     - 1.940
+     - +0.036
+   * - ff_n40C_1v95
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, max
+     - 1 of 2
+     - ``out_wck_strobe fall``
+     - 1.873
+     - 1.841
+     - -0.032
+   * - ff_n40C_1v95
+     - ``out_wck_strobe``
+     - ``clk_core``
+     - clock-to-output, min
+     - 1 of 2
+     - ``out_wck_strobe fall``
+     - 1.872
+     - 1.841
+     - -0.031
+   * - ff_n40C_1v95
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - hold, min
+     - 122 of 128
+     - ``ref_ptp_time[13] rise``
+     - 0.488
+     - 0.858
+     - +0.370
+   * - ff_n40C_1v95
+     - ``ref_ptp_time``
+     - ``clk_core``
+     - setup, max
+     - 125 of 128
+     - ``ref_ptp_time[13] rise``
+     - -0.246
+     - -0.619
+     - -0.372
+   * - ff_n40C_1v95
+     - ``ref_pulse``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 0.819
+     - 0.636
+     - -0.182
+   * - ff_n40C_1v95
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse rise``
+     - 0.960
+     - 0.762
+     - -0.198
+   * - ff_n40C_1v95
+     - ``ref_timecode``
+     - ``clk_core``
+     - hold, min
+     - 63 of 64
+     - ``ref_timecode[11] rise``
+     - 0.678
+     - 0.986
+     - +0.308
+   * - ff_n40C_1v95
+     - ``ref_timecode``
+     - ``clk_core``
+     - setup, max
+     - 59 of 64
+     - ``ref_timecode[11] rise``
+     - -0.454
+     - -0.760
+     - -0.306
+   * - ff_n40C_1v95
+     - ``rst_ain_n``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``rst_ain_n fall``
+     - 0.163
+     - 0.193
+     - +0.030
+   * - ff_n40C_1v95
+     - ``rst_ain_n``
+     - ``clk_core``
+     - setup, max
+     - 1 of 2
+     - ``rst_ain_n fall``
+     - 0.197
+     - 0.219
+     - +0.022
+   * - ff_n40C_1v95
+     - ``rst_core_n``
+     - ``clk_ain``
+     - setup, max
+     - 1 of 1
+     - ``rst_core_n rise``
+     - -0.330
+     - -0.382
+     - -0.053
+   * - ff_n40C_1v95
+     - ``rst_core_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_core_n fall``
+     - 0.150
+     - -0.584
+     - -0.733
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.485
+     - 0.532
+     - +0.048
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.339
+     - 0.206
+     - -0.133
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_core``
+     - hold, min
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.859
+     - 0.785
+     - -0.075
+   * - ff_n40C_1v95
+     - ``scan_en``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``scan_en fall``
+     - 0.662
+     - 0.519
+     - -0.143
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_ain``
+     - hold, min
+     - 2 of 2
+     - ``scan_in[7] rise``
+     - 0.407
+     - 0.518
+     - +0.111
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_ain``
+     - setup, max
+     - 2 of 2
+     - ``scan_in[7] rise``
+     - -0.259
+     - -0.374
+     - -0.115
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_core``
+     - hold, min
+     - 14 of 14
+     - ``scan_in[0] rise``
+     - 0.798
+     - 0.554
+     - -0.245
+   * - ff_n40C_1v95
+     - ``scan_in``
+     - ``clk_core``
+     - setup, max
+     - 13 of 14
+     - ``scan_in[0] rise``
+     - -0.600
+     - -0.311
+     - +0.288
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, max
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 1.670
+     - 1.822
+     - +0.152
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_ain``
+     - clock-to-output, min
+     - 2 of 2
+     - ``scan_out[7] fall``
+     - 1.669
+     - 1.821
+     - +0.152
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, max
+     - 13 of 14
+     - ``scan_out[3] fall``
+     - 2.209
+     - 2.486
+     - +0.277
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 13 of 14
+     - ``scan_out[3] fall``
+     - 2.207
+     - 2.485
+     - +0.278
+
+No pin or arc was added or removed at any corner.
+
+.. End of the Liberty arcs.
+
+Release 2.2 at the ports
+------------------------
+
+Release 2.2 was built in one pass from ``rtl/`` with 2.1's four fixes
+(R15, R16, R17 and R19) and the fixes of R18 and R25 to R31, and each of
+them stands in 2.3. It changed eight behaviours at the ports and in the
+registers against 2.1, as the table below says. *Fulda-ASRC interface*
+(Changes in release 2.2) gives each case with its bench runs. There was no
+new port, register or STATUS bit, and every reset value was that of 2.1.
+Core time became 56 bits wide inside the block, where 2.1 had 32 bits. No
+port or pin changed with it, ``REF_CORE_TIME`` still reads bits 31:0 of
+the core time at the last pulse edge, and the input stamps stay 32 bits
+wide.
 
 .. list-table:: What the chip sees change in release 2.2
    :header-rows: 1
@@ -99,2332 +2458,13 @@ integration sees these changes:
      - Each frame either starts or does not, with ``INCR``, LOOP_ERROR and
        the state in agreement.
 
-``make handoff-compare RELEASE_VIEWS=DIR`` compares every arc of the three
-hand-off Liberty models with those of an earlier release in ``DIR`` (the
-``build/handoff/`` folder of that release's build), corner by corner, and
-lists the pins and arcs that were added or removed. It fails on a file that
-it can't read, a missing corner or an arc without a table, and it checks
-itself on a copy of the models with one setup arc's tables taken out. An arc
-is a pin, its related pin, a kind (setup, hold, clock-to-output, clock
-insertion, pulse width, period) and a side, min or max. Each arc is read at
-the point that the block's constraints give it: an input at the slew of the
-driving cell (``sky130_fd_sc_hd__buf_4``, from a zero-slew input) into the
-pin's own capacitance, from that cell's Liberty at the same corner, and an
-output at 20 fF past the pin plus the pin's own capacitance. With
-``DOC=doc/integration.rst HANDOFF_RUN_NAME=NAME`` it writes the table
-below, of the arcs that moved by 10 ps or more, grouped by bus, with the arc
-that moved most. Every arc compared goes to
-``build/handoff/work/compare/liberty_arcs.tsv``.
-
-The table compares 2.2's models with the views of release 2.1 that a
-rebuild of 2.1 at commit a55db06 wrote. Since every layer is new, most arcs
-moved: 1,365, 1,331 and 1,313 of 1,397 at ss, tt and ff. The largest
-change at ss is the minimum period of ``clk_ain``, from 10.929 to 8.436 ns,
-still far below its 40.690 ns.
-
-.. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
-
-.. list-table:: Liberty arcs of the release build of 2.2 (commit a9b2318) against release 2.1 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
-   :header-rows: 1
-
-   * - Corner
-     - Pins
-     - Related pin
-     - Arc
-     - Moved, of arcs
-     - Moved most
-     - Release 2.1
-     - Release 2.2
-     - Change
-   * - ss_100C_1v60
-     - ``ain_chan``
-     - ``clk_ain``
-     - hold, min
-     - 8 of 8
-     - ``ain_chan[0] rise``
-     - 1.543
-     - 0.053
-     - -1.489
-   * - ss_100C_1v60
-     - ``ain_chan``
-     - ``clk_ain``
-     - setup, max
-     - 8 of 8
-     - ``ain_chan[0] rise``
-     - -0.789
-     - 0.830
-     - +1.620
-   * - ss_100C_1v60
-     - ``ain_data``
-     - ``clk_ain``
-     - hold, min
-     - 48 of 48
-     - ``ain_data[7] rise``
-     - 2.145
-     - 1.058
-     - -1.087
-   * - ss_100C_1v60
-     - ``ain_data``
-     - ``clk_ain``
-     - setup, max
-     - 48 of 48
-     - ``ain_data[7] rise``
-     - -1.501
-     - -0.383
-     - +1.117
-   * - ss_100C_1v60
-     - ``ain_valid``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``ain_valid fall``
-     - 1.679
-     - 1.557
-     - -0.123
-   * - ss_100C_1v60
-     - ``ain_valid``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``ain_valid rise``
-     - 2.867
-     - 2.042
-     - -0.824
-   * - ss_100C_1v60
-     - ``cfg_araddr``
-     - ``clk_core``
-     - hold, min
-     - 22 of 22
-     - ``cfg_araddr[6] fall``
-     - 1.158
-     - 0.157
-     - -1.001
-   * - ss_100C_1v60
-     - ``cfg_araddr``
-     - ``clk_core``
-     - setup, max
-     - 22 of 22
-     - ``cfg_araddr[10] rise``
-     - 5.177
-     - 6.447
-     - +1.270
-   * - ss_100C_1v60
-     - ``cfg_arready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_arready fall``
-     - 5.287
-     - 4.830
-     - -0.457
-   * - ss_100C_1v60
-     - ``cfg_arready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_arready fall``
-     - 5.286
-     - 4.826
-     - -0.459
-   * - ss_100C_1v60
-     - ``cfg_arvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_arvalid fall``
-     - -0.044
-     - 0.531
-     - +0.575
-   * - ss_100C_1v60
-     - ``cfg_arvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_arvalid fall``
-     - 2.672
-     - 1.998
-     - -0.675
-   * - ss_100C_1v60
-     - ``cfg_awaddr``
-     - ``clk_core``
-     - hold, min
-     - 22 of 22
-     - ``cfg_awaddr[6] fall``
-     - 1.204
-     - 0.179
-     - -1.025
-   * - ss_100C_1v60
-     - ``cfg_awaddr``
-     - ``clk_core``
-     - setup, max
-     - 22 of 22
-     - ``cfg_awaddr[10] rise``
-     - 5.194
-     - 6.479
-     - +1.285
-   * - ss_100C_1v60
-     - ``cfg_awready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 1 of 2
-     - ``cfg_awready rise``
-     - 6.048
-     - 5.784
-     - -0.264
-   * - ss_100C_1v60
-     - ``cfg_awready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 1 of 2
-     - ``cfg_awready rise``
-     - 6.045
-     - 5.783
-     - -0.262
-   * - ss_100C_1v60
-     - ``cfg_awvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_awvalid fall``
-     - 0.681
-     - 1.619
-     - +0.938
-   * - ss_100C_1v60
-     - ``cfg_awvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_awvalid rise``
-     - 1.518
-     - 2.106
-     - +0.589
-   * - ss_100C_1v60
-     - ``cfg_bready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_bready rise``
-     - 1.667
-     - 0.661
-     - -1.005
-   * - ss_100C_1v60
-     - ``cfg_bready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_bready rise``
-     - -0.481
-     - 0.670
-     - +1.151
-   * - ss_100C_1v60
-     - ``cfg_bresp``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_bresp[1] fall``
-     - 5.014
-     - 5.736
-     - +0.722
-   * - ss_100C_1v60
-     - ``cfg_bresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_bresp[1] fall``
-     - 5.010
-     - 5.730
-     - +0.720
-   * - ss_100C_1v60
-     - ``cfg_bvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_bvalid fall``
-     - 4.977
-     - 4.590
-     - -0.387
-   * - ss_100C_1v60
-     - ``cfg_bvalid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_bvalid fall``
-     - 4.974
-     - 4.585
-     - -0.388
-   * - ss_100C_1v60
-     - ``cfg_rdata``
-     - ``clk_core``
-     - clock-to-output, max
-     - 63 of 64
-     - ``cfg_rdata[18] fall``
-     - 5.931
-     - 4.903
-     - -1.028
-   * - ss_100C_1v60
-     - ``cfg_rdata``
-     - ``clk_core``
-     - clock-to-output, min
-     - 63 of 64
-     - ``cfg_rdata[18] fall``
-     - 5.926
-     - 4.901
-     - -1.025
-   * - ss_100C_1v60
-     - ``cfg_rready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_rready rise``
-     - -0.097
-     - 0.367
-     - +0.464
-   * - ss_100C_1v60
-     - ``cfg_rready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_rready rise``
-     - 1.607
-     - 1.009
-     - -0.599
-   * - ss_100C_1v60
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 5.032
-     - 5.732
-     - +0.700
-   * - ss_100C_1v60
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 5.028
-     - 5.726
-     - +0.698
-   * - ss_100C_1v60
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 5.234
-     - 4.590
-     - -0.644
-   * - ss_100C_1v60
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 5.233
-     - 4.588
-     - -0.646
-   * - ss_100C_1v60
-     - ``cfg_wdata``
-     - ``clk_core``
-     - hold, min
-     - 63 of 64
-     - ``cfg_wdata[16] rise``
-     - 1.669
-     - 0.390
-     - -1.278
-   * - ss_100C_1v60
-     - ``cfg_wdata``
-     - ``clk_core``
-     - setup, max
-     - 64 of 64
-     - ``cfg_wdata[7] fall``
-     - 0.921
-     - 2.821
-     - +1.900
-   * - ss_100C_1v60
-     - ``cfg_wready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_wready fall``
-     - 5.988
-     - 5.589
-     - -0.398
-   * - ss_100C_1v60
-     - ``cfg_wready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_wready fall``
-     - 5.987
-     - 5.589
-     - -0.398
-   * - ss_100C_1v60
-     - ``cfg_wstrb``
-     - ``clk_core``
-     - hold, min
-     - 7 of 8
-     - ``cfg_wstrb[3] rise``
-     - 0.887
-     - 0.532
-     - -0.355
-   * - ss_100C_1v60
-     - ``cfg_wstrb``
-     - ``clk_core``
-     - setup, max
-     - 8 of 8
-     - ``cfg_wstrb[1] rise``
-     - 4.249
-     - 2.636
-     - -1.613
-   * - ss_100C_1v60
-     - ``cfg_wvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_wvalid fall``
-     - 0.609
-     - -0.118
-     - -0.726
-   * - ss_100C_1v60
-     - ``cfg_wvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_wvalid fall``
-     - 2.506
-     - 4.577
-     - +2.070
-   * - ss_100C_1v60
-     - ``clk_ain``
-     - ``clk_ain``
-     - clock insertion, max
-     - 2 of 2
-     - ``clk_ain rise``
-     - 2.811
-     - 2.405
-     - -0.406
-   * - ss_100C_1v60
-     - ``clk_ain``
-     - ``clk_ain``
-     - clock insertion, min
-     - 2 of 2
-     - ``clk_ain rise``
-     - 1.137
-     - 1.155
-     - +0.018
-   * - ss_100C_1v60
-     - ``clk_ain``
-     - ``clk_ain``
-     - period, min
-     - 2 of 2
-     - ``clk_ain fall``
-     - 10.929
-     - 8.436
-     - -2.493
-   * - ss_100C_1v60
-     - ``clk_ain``
-     - ``clk_ain``
-     - pulse width, min
-     - 2 of 2
-     - ``clk_ain rise``
-     - 1.957
-     - 1.865
-     - -0.092
-   * - ss_100C_1v60
-     - ``clk_cfg_out``
-     - ``clk_core``
-     - combinational, max
-     - 1 of 2
-     - ``clk_cfg_out rise``
-     - 2.115
-     - 2.104
-     - -0.011
-   * - ss_100C_1v60
-     - ``clk_cfg_out``
-     - ``clk_core``
-     - combinational, min
-     - 1 of 2
-     - ``clk_cfg_out rise``
-     - 2.114
-     - 2.103
-     - -0.011
-   * - ss_100C_1v60
-     - ``clk_core``
-     - ``clk_core``
-     - clock insertion, max
-     - 2 of 2
-     - ``clk_core rise``
-     - 4.668
-     - 4.913
-     - +0.245
-   * - ss_100C_1v60
-     - ``clk_core``
-     - ``clk_core``
-     - clock insertion, min
-     - 1 of 2
-     - ``clk_core rise``
-     - 1.150
-     - 1.131
-     - -0.019
-   * - ss_100C_1v60
-     - ``clk_core``
-     - ``clk_core``
-     - period, min
-     - 2 of 2
-     - ``clk_core fall``
-     - 12.931
-     - 12.757
-     - -0.174
-   * - ss_100C_1v60
-     - ``clk_core``
-     - ``clk_core``
-     - pulse width, min
-     - 2 of 2
-     - ``clk_core rise``
-     - 2.249
-     - 2.365
-     - +0.116
-   * - ss_100C_1v60
-     - ``out_chan``
-     - ``clk_core``
-     - clock-to-output, max
-     - 8 of 8
-     - ``out_chan[1] rise``
-     - 5.188
-     - 4.758
-     - -0.430
-   * - ss_100C_1v60
-     - ``out_chan``
-     - ``clk_core``
-     - clock-to-output, min
-     - 8 of 8
-     - ``out_chan[1] rise``
-     - 5.183
-     - 4.754
-     - -0.429
-   * - ss_100C_1v60
-     - ``out_data``
-     - ``clk_core``
-     - clock-to-output, max
-     - 48 of 48
-     - ``out_data[18] fall``
-     - 6.266
-     - 4.996
-     - -1.269
-   * - ss_100C_1v60
-     - ``out_data``
-     - ``clk_core``
-     - clock-to-output, min
-     - 48 of 48
-     - ``out_data[18] fall``
-     - 6.260
-     - 4.992
-     - -1.268
-   * - ss_100C_1v60
-     - ``out_last``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_last rise``
-     - 5.170
-     - 4.723
-     - -0.448
-   * - ss_100C_1v60
-     - ``out_last``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_last rise``
-     - 5.165
-     - 4.718
-     - -0.448
-   * - ss_100C_1v60
-     - ``out_ready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``out_ready fall``
-     - 2.516
-     - 2.661
-     - +0.145
-   * - ss_100C_1v60
-     - ``out_ready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``out_ready fall``
-     - 0.712
-     - 1.782
-     - +1.069
-   * - ss_100C_1v60
-     - ``out_time``
-     - ``clk_core``
-     - clock-to-output, max
-     - 123 of 128
-     - ``out_time[62] rise``
-     - 5.330
-     - 6.206
-     - +0.876
-   * - ss_100C_1v60
-     - ``out_time``
-     - ``clk_core``
-     - clock-to-output, min
-     - 124 of 128
-     - ``out_time[62] rise``
-     - 5.326
-     - 6.200
-     - +0.875
-   * - ss_100C_1v60
-     - ``out_valid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 1 of 2
-     - ``out_valid fall``
-     - 5.318
-     - 5.439
-     - +0.122
-   * - ss_100C_1v60
-     - ``out_valid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 1 of 2
-     - ``out_valid fall``
-     - 5.313
-     - 5.438
-     - +0.124
-   * - ss_100C_1v60
-     - ``out_wck_strobe``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_wck_strobe rise``
-     - 5.893
-     - 5.154
-     - -0.739
-   * - ss_100C_1v60
-     - ``out_wck_strobe``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_wck_strobe rise``
-     - 5.888
-     - 5.151
-     - -0.737
-   * - ss_100C_1v60
-     - ``ref_ptp_time``
-     - ``clk_core``
-     - hold, min
-     - 124 of 128
-     - ``ref_ptp_time[30] fall``
-     - 0.831
-     - 2.190
-     - +1.360
-   * - ss_100C_1v60
-     - ``ref_ptp_time``
-     - ``clk_core``
-     - setup, max
-     - 124 of 128
-     - ``ref_ptp_time[30] fall``
-     - 0.691
-     - -0.969
-     - -1.660
-   * - ss_100C_1v60
-     - ``ref_pulse``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``ref_pulse fall``
-     - 1.676
-     - 2.274
-     - +0.598
-   * - ss_100C_1v60
-     - ``ref_pulse``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``ref_pulse rise``
-     - 2.297
-     - 3.061
-     - +0.764
-   * - ss_100C_1v60
-     - ``ref_timecode``
-     - ``clk_core``
-     - hold, min
-     - 62 of 64
-     - ``ref_timecode[23] rise``
-     - 1.837
-     - 2.622
-     - +0.785
-   * - ss_100C_1v60
-     - ``ref_timecode``
-     - ``clk_core``
-     - setup, max
-     - 64 of 64
-     - ``ref_timecode[23] rise``
-     - -0.638
-     - -1.614
-     - -0.976
-   * - ss_100C_1v60
-     - ``rst_ain_n``
-     - ``clk_ain``
-     - setup, max
-     - 1 of 2
-     - ``rst_ain_n rise``
-     - 0.437
-     - 0.463
-     - +0.025
-   * - ss_100C_1v60
-     - ``rst_ain_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_ain_n rise``
-     - 0.496
-     - 0.538
-     - +0.042
-   * - ss_100C_1v60
-     - ``rst_cfg_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_cfg_n fall``
-     - -0.540
-     - -0.302
-     - +0.238
-   * - ss_100C_1v60
-     - ``rst_core_n``
-     - ``clk_ain``
-     - setup, max
-     - 1 of 1
-     - ``rst_core_n rise``
-     - -1.354
-     - -0.762
-     - +0.592
-   * - ss_100C_1v60
-     - ``rst_core_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_core_n fall``
-     - -0.951
-     - 1.051
-     - +2.002
-   * - ss_100C_1v60
-     - ``scan_en``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``scan_en fall``
-     - 1.804
-     - 1.430
-     - -0.374
-   * - ss_100C_1v60
-     - ``scan_en``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``scan_en rise``
-     - 1.173
-     - 0.943
-     - -0.230
-   * - ss_100C_1v60
-     - ``scan_en``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``scan_en rise``
-     - 2.032
-     - 2.416
-     - +0.384
-   * - ss_100C_1v60
-     - ``scan_en``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``scan_en fall``
-     - 1.603
-     - 2.333
-     - +0.730
-   * - ss_100C_1v60
-     - ``scan_in``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``scan_in[7] fall``
-     - 0.953
-     - 1.190
-     - +0.237
-   * - ss_100C_1v60
-     - ``scan_in``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``scan_in[7] fall``
-     - 0.148
-     - -0.302
-     - -0.451
-   * - ss_100C_1v60
-     - ``scan_in``
-     - ``clk_core``
-     - hold, min
-     - 14 of 14
-     - ``scan_in[4] fall``
-     - 1.496
-     - 2.322
-     - +0.826
-   * - ss_100C_1v60
-     - ``scan_in``
-     - ``clk_core``
-     - setup, max
-     - 13 of 14
-     - ``scan_in[4] fall``
-     - -0.052
-     - -1.065
-     - -1.013
-   * - ss_100C_1v60
-     - ``scan_out``
-     - ``clk_ain``
-     - clock-to-output, max
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 5.030
-     - 4.615
-     - -0.415
-   * - ss_100C_1v60
-     - ``scan_out``
-     - ``clk_ain``
-     - clock-to-output, min
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 5.026
-     - 4.610
-     - -0.415
-   * - ss_100C_1v60
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, max
-     - 14 of 14
-     - ``scan_out[0] rise``
-     - 6.778
-     - 5.089
-     - -1.690
-   * - ss_100C_1v60
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, min
-     - 14 of 14
-     - ``scan_out[0] rise``
-     - 6.771
-     - 5.083
-     - -1.688
-   * - tt_025C_1v80
-     - ``ain_chan``
-     - ``clk_ain``
-     - hold, min
-     - 7 of 8
-     - ``ain_chan[0] rise``
-     - 0.800
-     - 0.027
-     - -0.773
-   * - tt_025C_1v80
-     - ``ain_chan``
-     - ``clk_ain``
-     - setup, max
-     - 8 of 8
-     - ``ain_chan[0] rise``
-     - -0.565
-     - 0.246
-     - +0.811
-   * - tt_025C_1v80
-     - ``ain_data``
-     - ``clk_ain``
-     - hold, min
-     - 48 of 48
-     - ``ain_data[7] rise``
-     - 1.140
-     - 0.537
-     - -0.603
-   * - tt_025C_1v80
-     - ``ain_data``
-     - ``clk_ain``
-     - setup, max
-     - 48 of 48
-     - ``ain_data[7] rise``
-     - -0.938
-     - -0.322
-     - +0.616
-   * - tt_025C_1v80
-     - ``ain_valid``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``ain_valid fall``
-     - 0.861
-     - 0.822
-     - -0.039
-   * - tt_025C_1v80
-     - ``ain_valid``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``ain_valid rise``
-     - 1.390
-     - 0.971
-     - -0.419
-   * - tt_025C_1v80
-     - ``cfg_araddr``
-     - ``clk_core``
-     - hold, min
-     - 20 of 22
-     - ``cfg_araddr[6] fall``
-     - 0.497
-     - 0.034
-     - -0.463
-   * - tt_025C_1v80
-     - ``cfg_araddr``
-     - ``clk_core``
-     - setup, max
-     - 22 of 22
-     - ``cfg_araddr[10] rise``
-     - 2.212
-     - 2.921
-     - +0.709
-   * - tt_025C_1v80
-     - ``cfg_arready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_arready fall``
-     - 2.819
-     - 2.569
-     - -0.250
-   * - tt_025C_1v80
-     - ``cfg_arready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_arready fall``
-     - 2.818
-     - 2.568
-     - -0.250
-   * - tt_025C_1v80
-     - ``cfg_arvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_arvalid fall``
-     - -0.002
-     - 0.278
-     - +0.280
-   * - tt_025C_1v80
-     - ``cfg_arvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_arvalid fall``
-     - 0.994
-     - 0.772
-     - -0.222
-   * - tt_025C_1v80
-     - ``cfg_awaddr``
-     - ``clk_core``
-     - hold, min
-     - 20 of 22
-     - ``cfg_awaddr[6] fall``
-     - 0.524
-     - 0.051
-     - -0.473
-   * - tt_025C_1v80
-     - ``cfg_awaddr``
-     - ``clk_core``
-     - setup, max
-     - 22 of 22
-     - ``cfg_awaddr[10] rise``
-     - 2.221
-     - 2.939
-     - +0.718
-   * - tt_025C_1v80
-     - ``cfg_awready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_awready rise``
-     - 3.254
-     - 3.112
-     - -0.142
-   * - tt_025C_1v80
-     - ``cfg_awready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_awready rise``
-     - 3.253
-     - 3.110
-     - -0.142
-   * - tt_025C_1v80
-     - ``cfg_awvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_awvalid fall``
-     - 0.359
-     - 0.828
-     - +0.469
-   * - tt_025C_1v80
-     - ``cfg_awvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_awvalid rise``
-     - 0.432
-     - 0.885
-     - +0.453
-   * - tt_025C_1v80
-     - ``cfg_bready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_bready rise``
-     - 0.796
-     - 0.383
-     - -0.412
-   * - tt_025C_1v80
-     - ``cfg_bready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_bready rise``
-     - -0.406
-     - 0.038
-     - +0.444
-   * - tt_025C_1v80
-     - ``cfg_bresp``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_bresp[1] fall``
-     - 2.655
-     - 3.049
-     - +0.394
-   * - tt_025C_1v80
-     - ``cfg_bresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_bresp[1] fall``
-     - 2.653
-     - 3.046
-     - +0.392
-   * - tt_025C_1v80
-     - ``cfg_bvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_bvalid fall``
-     - 2.644
-     - 2.456
-     - -0.188
-   * - tt_025C_1v80
-     - ``cfg_bvalid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_bvalid fall``
-     - 2.643
-     - 2.455
-     - -0.188
-   * - tt_025C_1v80
-     - ``cfg_rdata``
-     - ``clk_core``
-     - clock-to-output, max
-     - 62 of 64
-     - ``cfg_rdata[13] fall``
-     - 3.231
-     - 2.716
-     - -0.515
-   * - tt_025C_1v80
-     - ``cfg_rdata``
-     - ``clk_core``
-     - clock-to-output, min
-     - 61 of 64
-     - ``cfg_rdata[13] fall``
-     - 3.228
-     - 2.715
-     - -0.513
-   * - tt_025C_1v80
-     - ``cfg_rready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_rready rise``
-     - -0.154
-     - 0.175
-     - +0.329
-   * - tt_025C_1v80
-     - ``cfg_rready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_rready rise``
-     - 0.634
-     - 0.261
-     - -0.373
-   * - tt_025C_1v80
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 2.664
-     - 3.037
-     - +0.373
-   * - tt_025C_1v80
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 2.662
-     - 3.035
-     - +0.373
-   * - tt_025C_1v80
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 2.769
-     - 2.453
-     - -0.316
-   * - tt_025C_1v80
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 2.769
-     - 2.453
-     - -0.316
-   * - tt_025C_1v80
-     - ``cfg_wdata``
-     - ``clk_core``
-     - hold, min
-     - 58 of 64
-     - ``cfg_wdata[16] rise``
-     - 0.809
-     - 0.227
-     - -0.582
-   * - tt_025C_1v80
-     - ``cfg_wdata``
-     - ``clk_core``
-     - setup, max
-     - 62 of 64
-     - ``cfg_wdata[7] fall``
-     - 0.295
-     - 1.213
-     - +0.918
-   * - tt_025C_1v80
-     - ``cfg_wready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_wready rise``
-     - 3.212
-     - 3.019
-     - -0.193
-   * - tt_025C_1v80
-     - ``cfg_wready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_wready rise``
-     - 3.210
-     - 3.017
-     - -0.192
-   * - tt_025C_1v80
-     - ``cfg_wstrb``
-     - ``clk_core``
-     - hold, min
-     - 7 of 8
-     - ``cfg_wstrb[3] rise``
-     - 0.363
-     - 0.174
-     - -0.188
-   * - tt_025C_1v80
-     - ``cfg_wstrb``
-     - ``clk_core``
-     - setup, max
-     - 7 of 8
-     - ``cfg_wstrb[1] rise``
-     - 1.739
-     - 1.024
-     - -0.715
-   * - tt_025C_1v80
-     - ``cfg_wvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_wvalid fall``
-     - 0.319
-     - -0.110
-     - -0.429
-   * - tt_025C_1v80
-     - ``cfg_wvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_wvalid rise``
-     - 0.500
-     - 1.692
-     - +1.192
-   * - tt_025C_1v80
-     - ``clk_ain``
-     - ``clk_ain``
-     - clock insertion, max
-     - 2 of 2
-     - ``clk_ain rise``
-     - 1.576
-     - 1.347
-     - -0.230
-   * - tt_025C_1v80
-     - ``clk_ain``
-     - ``clk_ain``
-     - clock insertion, min
-     - 1 of 2
-     - ``clk_ain rise``
-     - 0.643
-     - 0.653
-     - +0.010
-   * - tt_025C_1v80
-     - ``clk_ain``
-     - ``clk_ain``
-     - period, min
-     - 2 of 2
-     - ``clk_ain fall``
-     - 5.706
-     - 4.638
-     - -1.068
-   * - tt_025C_1v80
-     - ``clk_ain``
-     - ``clk_ain``
-     - pulse width, min
-     - 1 of 2
-     - ``clk_ain rise``
-     - 0.760
-     - 0.738
-     - -0.023
-   * - tt_025C_1v80
-     - ``clk_core``
-     - ``clk_core``
-     - clock insertion, max
-     - 2 of 2
-     - ``clk_core rise``
-     - 2.562
-     - 2.700
-     - +0.138
-   * - tt_025C_1v80
-     - ``clk_core``
-     - ``clk_core``
-     - period, min
-     - 2 of 2
-     - ``clk_core fall``
-     - 6.267
-     - 6.253
-     - -0.014
-   * - tt_025C_1v80
-     - ``clk_core``
-     - ``clk_core``
-     - pulse width, min
-     - 1 of 2
-     - ``clk_core rise``
-     - 1.239
-     - 1.298
-     - +0.060
-   * - tt_025C_1v80
-     - ``out_chan``
-     - ``clk_core``
-     - clock-to-output, max
-     - 8 of 8
-     - ``out_chan[1] rise``
-     - 2.797
-     - 2.570
-     - -0.227
-   * - tt_025C_1v80
-     - ``out_chan``
-     - ``clk_core``
-     - clock-to-output, min
-     - 8 of 8
-     - ``out_chan[1] rise``
-     - 2.796
-     - 2.568
-     - -0.227
-   * - tt_025C_1v80
-     - ``out_data``
-     - ``clk_core``
-     - clock-to-output, max
-     - 48 of 48
-     - ``out_data[18] fall``
-     - 3.229
-     - 2.650
-     - -0.579
-   * - tt_025C_1v80
-     - ``out_data``
-     - ``clk_core``
-     - clock-to-output, min
-     - 48 of 48
-     - ``out_data[18] fall``
-     - 3.228
-     - 2.648
-     - -0.580
-   * - tt_025C_1v80
-     - ``out_last``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_last rise``
-     - 2.787
-     - 2.554
-     - -0.232
-   * - tt_025C_1v80
-     - ``out_last``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_last rise``
-     - 2.785
-     - 2.552
-     - -0.233
-   * - tt_025C_1v80
-     - ``out_ready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``out_ready fall``
-     - 1.275
-     - 1.315
-     - +0.039
-   * - tt_025C_1v80
-     - ``out_ready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``out_ready rise``
-     - 0.188
-     - 0.665
-     - +0.477
-   * - tt_025C_1v80
-     - ``out_time``
-     - ``clk_core``
-     - clock-to-output, max
-     - 118 of 128
-     - ``out_time[62] rise``
-     - 2.887
-     - 3.340
-     - +0.453
-   * - tt_025C_1v80
-     - ``out_time``
-     - ``clk_core``
-     - clock-to-output, min
-     - 119 of 128
-     - ``out_time[62] rise``
-     - 2.886
-     - 3.338
-     - +0.451
-   * - tt_025C_1v80
-     - ``out_valid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_valid fall``
-     - 2.844
-     - 2.924
-     - +0.080
-   * - tt_025C_1v80
-     - ``out_valid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_valid fall``
-     - 2.842
-     - 2.921
-     - +0.079
-   * - tt_025C_1v80
-     - ``out_wck_strobe``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_wck_strobe rise``
-     - 3.182
-     - 2.805
-     - -0.377
-   * - tt_025C_1v80
-     - ``out_wck_strobe``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_wck_strobe rise``
-     - 3.179
-     - 2.802
-     - -0.377
-   * - tt_025C_1v80
-     - ``ref_ptp_time``
-     - ``clk_core``
-     - hold, min
-     - 124 of 128
-     - ``ref_ptp_time[30] fall``
-     - 0.317
-     - 1.028
-     - +0.711
-   * - tt_025C_1v80
-     - ``ref_ptp_time``
-     - ``clk_core``
-     - setup, max
-     - 121 of 128
-     - ``ref_ptp_time[30] fall``
-     - 0.169
-     - -0.636
-     - -0.805
-   * - tt_025C_1v80
-     - ``ref_pulse``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``ref_pulse fall``
-     - 0.863
-     - 1.203
-     - +0.341
-   * - tt_025C_1v80
-     - ``ref_pulse``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``ref_pulse rise``
-     - 1.134
-     - 1.509
-     - +0.375
-   * - tt_025C_1v80
-     - ``ref_timecode``
-     - ``clk_core``
-     - hold, min
-     - 63 of 64
-     - ``ref_timecode[23] rise``
-     - 0.914
-     - 1.294
-     - +0.381
-   * - tt_025C_1v80
-     - ``ref_timecode``
-     - ``clk_core``
-     - setup, max
-     - 60 of 64
-     - ``ref_timecode[23] rise``
-     - -0.539
-     - -0.974
-     - -0.435
-   * - tt_025C_1v80
-     - ``rst_ain_n``
-     - ``clk_ain``
-     - setup, max
-     - 1 of 2
-     - ``rst_ain_n rise``
-     - 0.186
-     - 0.203
-     - +0.017
-   * - tt_025C_1v80
-     - ``rst_ain_n``
-     - ``clk_core``
-     - setup, max
-     - 1 of 2
-     - ``rst_ain_n rise``
-     - 0.234
-     - 0.251
-     - +0.016
-   * - tt_025C_1v80
-     - ``rst_cfg_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_cfg_n fall``
-     - -0.327
-     - -0.187
-     - +0.140
-   * - tt_025C_1v80
-     - ``rst_core_n``
-     - ``clk_ain``
-     - setup, max
-     - 1 of 1
-     - ``rst_core_n rise``
-     - -0.782
-     - -0.489
-     - +0.293
-   * - tt_025C_1v80
-     - ``rst_core_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_core_n fall``
-     - -0.669
-     - 0.269
-     - +0.939
-   * - tt_025C_1v80
-     - ``scan_en``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``scan_en rise``
-     - 0.939
-     - 0.768
-     - -0.171
-   * - tt_025C_1v80
-     - ``scan_en``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``scan_en rise``
-     - 0.730
-     - 0.574
-     - -0.156
-   * - tt_025C_1v80
-     - ``scan_en``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``scan_en fall``
-     - 1.028
-     - 1.312
-     - +0.284
-   * - tt_025C_1v80
-     - ``scan_en``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``scan_en rise``
-     - 0.914
-     - 1.342
-     - +0.428
-   * - tt_025C_1v80
-     - ``scan_in``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``scan_in[7] fall``
-     - 0.437
-     - 0.554
-     - +0.118
-   * - tt_025C_1v80
-     - ``scan_in``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``scan_in[7] fall``
-     - -0.085
-     - -0.261
-     - -0.176
-   * - tt_025C_1v80
-     - ``scan_in``
-     - ``clk_core``
-     - hold, min
-     - 14 of 14
-     - ``scan_in[4] fall``
-     - 0.715
-     - 1.132
-     - +0.417
-   * - tt_025C_1v80
-     - ``scan_in``
-     - ``clk_core``
-     - setup, max
-     - 14 of 14
-     - ``scan_in[4] fall``
-     - -0.216
-     - -0.693
-     - -0.477
-   * - tt_025C_1v80
-     - ``scan_out``
-     - ``clk_ain``
-     - clock-to-output, max
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 2.739
-     - 2.531
-     - -0.208
-   * - tt_025C_1v80
-     - ``scan_out``
-     - ``clk_ain``
-     - clock-to-output, min
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 2.736
-     - 2.529
-     - -0.207
-   * - tt_025C_1v80
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, max
-     - 14 of 14
-     - ``scan_out[0] rise``
-     - 3.686
-     - 2.803
-     - -0.883
-   * - tt_025C_1v80
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, min
-     - 14 of 14
-     - ``scan_out[0] rise``
-     - 3.682
-     - 2.800
-     - -0.882
-   * - ff_n40C_1v95
-     - ``ain_chan``
-     - ``clk_ain``
-     - hold, min
-     - 8 of 8
-     - ``ain_chan[0] rise``
-     - 0.579
-     - 0.081
-     - -0.498
-   * - ff_n40C_1v95
-     - ``ain_chan``
-     - ``clk_ain``
-     - setup, max
-     - 7 of 8
-     - ``ain_chan[0] rise``
-     - -0.424
-     - 0.097
-     - +0.521
-   * - ff_n40C_1v95
-     - ``ain_data``
-     - ``clk_ain``
-     - hold, min
-     - 48 of 48
-     - ``ain_data[7] rise``
-     - 0.790
-     - 0.401
-     - -0.389
-   * - ff_n40C_1v95
-     - ``ain_data``
-     - ``clk_ain``
-     - setup, max
-     - 47 of 48
-     - ``ain_data[7] rise``
-     - -0.658
-     - -0.259
-     - +0.399
-   * - ff_n40C_1v95
-     - ``ain_valid``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``ain_valid rise``
-     - 0.534
-     - 0.505
-     - -0.030
-   * - ff_n40C_1v95
-     - ``ain_valid``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``ain_valid rise``
-     - 0.919
-     - 0.645
-     - -0.274
-   * - ff_n40C_1v95
-     - ``cfg_araddr``
-     - ``clk_core``
-     - hold, min
-     - 19 of 22
-     - ``cfg_araddr[6] fall``
-     - 0.405
-     - 0.125
-     - -0.280
-   * - ff_n40C_1v95
-     - ``cfg_araddr``
-     - ``clk_core``
-     - setup, max
-     - 21 of 22
-     - ``cfg_araddr[10] rise``
-     - 1.146
-     - 1.675
-     - +0.528
-   * - ff_n40C_1v95
-     - ``cfg_arready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_arready fall``
-     - 1.847
-     - 1.691
-     - -0.157
-   * - ff_n40C_1v95
-     - ``cfg_arready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_arready fall``
-     - 1.846
-     - 1.690
-     - -0.156
-   * - ff_n40C_1v95
-     - ``cfg_arvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_arvalid fall``
-     - 0.028
-     - 0.215
-     - +0.187
-   * - ff_n40C_1v95
-     - ``cfg_arvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_arvalid fall``
-     - 0.538
-     - 0.425
-     - -0.113
-   * - ff_n40C_1v95
-     - ``cfg_awaddr``
-     - ``clk_core``
-     - hold, min
-     - 20 of 22
-     - ``cfg_awaddr[6] fall``
-     - 0.423
-     - 0.143
-     - -0.280
-   * - ff_n40C_1v95
-     - ``cfg_awaddr``
-     - ``clk_core``
-     - setup, max
-     - 22 of 22
-     - ``cfg_awaddr[10] rise``
-     - 1.153
-     - 1.681
-     - +0.529
-   * - ff_n40C_1v95
-     - ``cfg_awready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_awready rise``
-     - 2.136
-     - 2.047
-     - -0.089
-   * - ff_n40C_1v95
-     - ``cfg_awready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_awready rise``
-     - 2.134
-     - 2.046
-     - -0.088
-   * - ff_n40C_1v95
-     - ``cfg_awvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_awvalid fall``
-     - 0.261
-     - 0.586
-     - +0.325
-   * - ff_n40C_1v95
-     - ``cfg_awvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_awvalid rise``
-     - 0.252
-     - 0.512
-     - +0.260
-   * - ff_n40C_1v95
-     - ``cfg_bready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_bready rise``
-     - 0.588
-     - 0.307
-     - -0.281
-   * - ff_n40C_1v95
-     - ``cfg_bready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_bready rise``
-     - -0.359
-     - -0.050
-     - +0.309
-   * - ff_n40C_1v95
-     - ``cfg_bresp``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_bresp[1] fall``
-     - 1.741
-     - 1.988
-     - +0.247
-   * - ff_n40C_1v95
-     - ``cfg_bresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_bresp[1] fall``
-     - 1.740
-     - 1.987
-     - +0.247
-   * - ff_n40C_1v95
-     - ``cfg_bvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_bvalid fall``
-     - 1.738
-     - 1.622
-     - -0.117
-   * - ff_n40C_1v95
-     - ``cfg_bvalid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_bvalid fall``
-     - 1.737
-     - 1.620
-     - -0.117
-   * - ff_n40C_1v95
-     - ``cfg_rdata``
-     - ``clk_core``
-     - clock-to-output, max
-     - 61 of 64
-     - ``cfg_rdata[13] fall``
-     - 2.083
-     - 1.752
-     - -0.331
-   * - ff_n40C_1v95
-     - ``cfg_rdata``
-     - ``clk_core``
-     - clock-to-output, min
-     - 61 of 64
-     - ``cfg_rdata[13] fall``
-     - 2.082
-     - 1.752
-     - -0.330
-   * - ff_n40C_1v95
-     - ``cfg_rready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_rready rise``
-     - -0.051
-     - 0.188
-     - +0.240
-   * - ff_n40C_1v95
-     - ``cfg_rready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_rready rise``
-     - 0.342
-     - 0.074
-     - -0.268
-   * - ff_n40C_1v95
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 1.747
-     - 1.979
-     - +0.233
-   * - ff_n40C_1v95
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 1.745
-     - 1.977
-     - +0.233
-   * - ff_n40C_1v95
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 1.805
-     - 1.621
-     - -0.183
-   * - ff_n40C_1v95
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 1.804
-     - 1.621
-     - -0.183
-   * - ff_n40C_1v95
-     - ``cfg_wdata``
-     - ``clk_core``
-     - hold, min
-     - 60 of 64
-     - ``cfg_wdata[16] rise``
-     - 0.590
-     - 0.203
-     - -0.387
-   * - ff_n40C_1v95
-     - ``cfg_wdata``
-     - ``clk_core``
-     - setup, max
-     - 61 of 64
-     - ``cfg_wdata[7] fall``
-     - 0.116
-     - 0.692
-     - +0.575
-   * - ff_n40C_1v95
-     - ``cfg_wready``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_wready rise``
-     - 2.108
-     - 1.991
-     - -0.118
-   * - ff_n40C_1v95
-     - ``cfg_wready``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_wready rise``
-     - 2.107
-     - 1.989
-     - -0.118
-   * - ff_n40C_1v95
-     - ``cfg_wstrb``
-     - ``clk_core``
-     - hold, min
-     - 8 of 8
-     - ``cfg_wstrb[3] rise``
-     - 0.294
-     - 0.162
-     - -0.131
-   * - ff_n40C_1v95
-     - ``cfg_wstrb``
-     - ``clk_core``
-     - setup, max
-     - 7 of 8
-     - ``cfg_wstrb[1] rise``
-     - 0.984
-     - 0.571
-     - -0.413
-   * - ff_n40C_1v95
-     - ``cfg_wvalid``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``cfg_wvalid fall``
-     - 0.235
-     - -0.055
-     - -0.291
-   * - ff_n40C_1v95
-     - ``cfg_wvalid``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``cfg_wvalid rise``
-     - 0.297
-     - 1.108
-     - +0.811
-   * - ff_n40C_1v95
-     - ``clk_ain``
-     - ``clk_ain``
-     - clock insertion, max
-     - 2 of 2
-     - ``clk_ain rise``
-     - 1.045
-     - 0.895
-     - -0.150
-   * - ff_n40C_1v95
-     - ``clk_ain``
-     - ``clk_ain``
-     - period, min
-     - 2 of 2
-     - ``clk_ain fall``
-     - 4.031
-     - 3.352
-     - -0.679
-   * - ff_n40C_1v95
-     - ``clk_ain``
-     - ``clk_ain``
-     - pulse width, min
-     - 1 of 2
-     - ``clk_ain rise``
-     - 0.294
-     - 0.277
-     - -0.017
-   * - ff_n40C_1v95
-     - ``clk_core``
-     - ``clk_core``
-     - clock insertion, max
-     - 2 of 2
-     - ``clk_core rise``
-     - 1.716
-     - 1.802
-     - +0.086
-   * - ff_n40C_1v95
-     - ``clk_core``
-     - ``clk_core``
-     - period, min
-     - 2 of 2
-     - ``clk_core fall``
-     - 4.128
-     - 4.218
-     - +0.091
-   * - ff_n40C_1v95
-     - ``clk_core``
-     - ``clk_core``
-     - pulse width, min
-     - 1 of 2
-     - ``clk_core rise``
-     - 1.143
-     - 1.182
-     - +0.038
-   * - ff_n40C_1v95
-     - ``out_chan``
-     - ``clk_core``
-     - clock-to-output, max
-     - 8 of 8
-     - ``out_chan[1] rise``
-     - 1.852
-     - 1.698
-     - -0.155
-   * - ff_n40C_1v95
-     - ``out_chan``
-     - ``clk_core``
-     - clock-to-output, min
-     - 8 of 8
-     - ``out_chan[1] rise``
-     - 1.851
-     - 1.696
-     - -0.155
-   * - ff_n40C_1v95
-     - ``out_data``
-     - ``clk_core``
-     - clock-to-output, max
-     - 48 of 48
-     - ``out_data[18] fall``
-     - 2.079
-     - 1.733
-     - -0.345
-   * - ff_n40C_1v95
-     - ``out_data``
-     - ``clk_core``
-     - clock-to-output, min
-     - 48 of 48
-     - ``out_data[18] fall``
-     - 2.078
-     - 1.732
-     - -0.347
-   * - ff_n40C_1v95
-     - ``out_last``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_last rise``
-     - 1.847
-     - 1.690
-     - -0.157
-   * - ff_n40C_1v95
-     - ``out_last``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_last rise``
-     - 1.846
-     - 1.688
-     - -0.158
-   * - ff_n40C_1v95
-     - ``out_ready``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``out_ready fall``
-     - 0.876
-     - 0.895
-     - +0.019
-   * - ff_n40C_1v95
-     - ``out_ready``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``out_ready fall``
-     - 0.022
-     - 0.392
-     - +0.371
-   * - ff_n40C_1v95
-     - ``out_time``
-     - ``clk_core``
-     - clock-to-output, max
-     - 117 of 128
-     - ``out_time[62] rise``
-     - 1.912
-     - 2.185
-     - +0.273
-   * - ff_n40C_1v95
-     - ``out_time``
-     - ``clk_core``
-     - clock-to-output, min
-     - 118 of 128
-     - ``out_time[62] rise``
-     - 1.911
-     - 2.184
-     - +0.273
-   * - ff_n40C_1v95
-     - ``out_valid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_valid fall``
-     - 1.881
-     - 1.926
-     - +0.046
-   * - ff_n40C_1v95
-     - ``out_valid``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_valid fall``
-     - 1.879
-     - 1.926
-     - +0.047
-   * - ff_n40C_1v95
-     - ``out_wck_strobe``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``out_wck_strobe rise``
-     - 2.086
-     - 1.854
-     - -0.232
-   * - ff_n40C_1v95
-     - ``out_wck_strobe``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``out_wck_strobe rise``
-     - 2.084
-     - 1.852
-     - -0.232
-   * - ff_n40C_1v95
-     - ``ref_ptp_time``
-     - ``clk_core``
-     - hold, min
-     - 120 of 128
-     - ``ref_ptp_time[30] fall``
-     - 0.248
-     - 0.714
-     - +0.467
-   * - ff_n40C_1v95
-     - ``ref_ptp_time``
-     - ``clk_core``
-     - setup, max
-     - 118 of 128
-     - ``ref_ptp_time[30] fall``
-     - 0.054
-     - -0.474
-     - -0.529
-   * - ff_n40C_1v95
-     - ``ref_pulse``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``ref_pulse fall``
-     - 0.604
-     - 0.819
-     - +0.215
-   * - ff_n40C_1v95
-     - ``ref_pulse``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``ref_pulse rise``
-     - 0.723
-     - 0.960
-     - +0.237
-   * - ff_n40C_1v95
-     - ``ref_timecode``
-     - ``clk_core``
-     - hold, min
-     - 60 of 64
-     - ``ref_timecode[25] rise``
-     - 0.811
-     - 0.580
-     - -0.232
-   * - ff_n40C_1v95
-     - ``ref_timecode``
-     - ``clk_core``
-     - setup, max
-     - 60 of 64
-     - ``ref_timecode[23] rise``
-     - -0.451
-     - -0.698
-     - -0.247
-   * - ff_n40C_1v95
-     - ``rst_ain_n``
-     - ``clk_ain``
-     - setup, max
-     - 1 of 2
-     - ``rst_ain_n rise``
-     - 0.095
-     - 0.106
-     - +0.011
-   * - ff_n40C_1v95
-     - ``rst_cfg_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_cfg_n fall``
-     - -0.218
-     - -0.129
-     - +0.088
-   * - ff_n40C_1v95
-     - ``rst_core_n``
-     - ``clk_ain``
-     - setup, max
-     - 1 of 1
-     - ``rst_core_n rise``
-     - -0.511
-     - -0.330
-     - +0.181
-   * - ff_n40C_1v95
-     - ``rst_core_n``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``rst_core_n fall``
-     - -0.456
-     - 0.150
-     - +0.605
-   * - ff_n40C_1v95
-     - ``scan_en``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``scan_en fall``
-     - 0.606
-     - 0.485
-     - -0.121
-   * - ff_n40C_1v95
-     - ``scan_en``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``scan_en rise``
-     - 0.395
-     - 0.341
-     - -0.054
-   * - ff_n40C_1v95
-     - ``scan_en``
-     - ``clk_core``
-     - hold, min
-     - 2 of 2
-     - ``scan_en rise``
-     - 0.670
-     - 0.855
-     - +0.185
-   * - ff_n40C_1v95
-     - ``scan_en``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``scan_en fall``
-     - 0.469
-     - 0.662
-     - +0.193
-   * - ff_n40C_1v95
-     - ``scan_in``
-     - ``clk_ain``
-     - hold, min
-     - 2 of 2
-     - ``scan_in[7] fall``
-     - 0.299
-     - 0.367
-     - +0.068
-   * - ff_n40C_1v95
-     - ``scan_in``
-     - ``clk_ain``
-     - setup, max
-     - 2 of 2
-     - ``scan_in[7] fall``
-     - -0.101
-     - -0.206
-     - -0.105
-   * - ff_n40C_1v95
-     - ``scan_in``
-     - ``clk_core``
-     - hold, min
-     - 13 of 14
-     - ``scan_in[4] rise``
-     - 0.582
-     - 0.838
-     - +0.256
-   * - ff_n40C_1v95
-     - ``scan_in``
-     - ``clk_core``
-     - setup, max
-     - 13 of 14
-     - ``scan_in[4] rise``
-     - -0.329
-     - -0.625
-     - -0.296
-   * - ff_n40C_1v95
-     - ``scan_out``
-     - ``clk_ain``
-     - clock-to-output, max
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 1.802
-     - 1.670
-     - -0.132
-   * - ff_n40C_1v95
-     - ``scan_out``
-     - ``clk_ain``
-     - clock-to-output, min
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 1.802
-     - 1.669
-     - -0.133
-   * - ff_n40C_1v95
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, max
-     - 14 of 14
-     - ``scan_out[0] rise``
-     - 2.419
-     - 1.864
-     - -0.555
-   * - ff_n40C_1v95
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, min
-     - 14 of 14
-     - ``scan_out[0] rise``
-     - 2.418
-     - 1.863
-     - -0.555
-
-No pin or arc was added or removed at any corner.
-
-.. End of the Liberty arcs.
-
 Release 2.1 at the ports
 ------------------------
 
 Release 2.1 was a metal-only change of release 2.0. It fixed four faults of
 2.0's function (R15, R16, R17 and R19) with spare cells of 2.0's layout,
 and stated a fifth, R18, which 2.2 fixes. Each of the four fixes stands in
-2.2. Release 2.1 added no port, register or STATUS bit, kept every reset
+2.3. Release 2.1 added no port, register or STATUS bit, kept every reset
 value of 2.0, and kept 2.0's pins and abstract. *Fulda-ASRC interface*
 (Changes in release 2.2) names the bench runs of the four fixes.
 
@@ -2470,9 +2510,11 @@ The spare cells stand in islands beside the control and configuration
 logic, where the ECOs of releases 1.2 and 1.3 fell (the AXI slave, the
 stream control and lock detector, the output stage, the input capture and
 FIFO), and beside each MAC lane cluster and the history-store logic. The
-release build of 2.2 has 566 of them in 13 islands, 65 in each of the four
+release build of 2.3 has 566 of them in 13 islands, 65 in each of the four
 control islands and 34 in each lane island and in the interpolator island,
-with 81 tie cells, and every spare is free (``make check-spares``). Their
+with 81 tie cells, and every spare is free. The spare check (``make
+check-spares``) fails on that build only because the island of lane 4
+stands 433.4 um from its logic, against the plan's 400 um. Their
 gate inputs are tied through tie cells of their island and their outputs
 are left open. The spare flops are scan flops on the chains of their clock.
 A later functional change of the block uses them by metal alone: the block
@@ -2480,7 +2522,7 @@ is changed on the layers that *Fulda-ASRC specification*, Spare cells,
 allows, signed off again with those layers and the rest of the layout held
 frozen, and handed over with the same abstract and pins. The chip then
 replaces only those layers of the block. Release 2.1 was such a change on
-2.0's layout, and none of its wiring is in 2.2.
+2.0's layout, and none of its wiring is in 2.2 or 2.3.
 
 Clocks
 ------
@@ -2490,9 +2532,9 @@ enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
 input. Inside the block the registers on port paths see ``clk_core``
-3.859, 2.077 and 1.406 ns after its edge at the port at ss, tt and ff,
-and ``clk_ain`` 2.511, 1.344 and 0.898 ns after its edge (means over the
-port registers, sign-off of the release build of 2.2).
+4.130, 2.206 and 1.481 ns after its edge at the port at ss, tt and ff,
+and ``clk_ain`` 2.593, 1.400 and 0.937 ns after its edge (means over the
+port registers, sign-off of the release build of 2.3).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
 clock out on ``clk_cfg_out`` at the south edge (37.5 MHz, 26.667 ns). Its
@@ -2565,7 +2607,7 @@ release 1.0's abstract connects to every later release unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build of 2.2 (commit a9b2318), um, from the abstract
+.. list-table:: Signal pins of the release build of 2.3 (commit 8518b18), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -2594,7 +2636,7 @@ release 1.0's abstract connects to every later release unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build of 2.2 (commit a9b2318), um, from the abstract
+.. list-table:: Supply pins of the release build of 2.3 (commit 8518b18), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -2662,8 +2704,8 @@ The hand-off SDC writes each budget as a plain number that counts from the
 clock edge at the port. An input's -max delay is the budget plus the late
 clock arrival at the port register nearest the mean, and its -min delay the
 budget plus the early arrival there. An output's delays take the same
-arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.197 ns
-give 9.497 ns. The numbers therefore differ by corner, and each corner has an
+arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.488 ns
+give 9.788 ns. The numbers therefore differ by corner, and each corner has an
 SDC of its own. Flat timing of the netlist with these SDCs gave the slack of
 the sign-off's own constraints on every port, to the picosecond (table below).
 
@@ -2671,13 +2713,13 @@ The timing models are checked against flat timing of the routed netlist with
 its parasitics and the sign-off's constraints, one corner loaded per session
 (``make handoff-timing``). The model is read there through a wrapper netlist,
 with its own hand-off SDC. The flat sessions traced every path of every port.
-No port path of the release build of 2.2 passes through an SRAM at ss or
+No port path of the release build of 2.3 passes through an SRAM at ss or
 ff, so none of these figures rests on the SRAMs' typical-only view. The
 script wrote the tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build of 2.2 (commit a9b2318) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 2.3 (commit 8518b18) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -2690,173 +2732,173 @@ script wrote the tables below.
    * - west
      - ``ain_valid``
      - ss_100C_1v60
-     - 15.965
-     - 15.969
-     - 0.651
-     - 0.653
+     - 16.190
+     - 16.194
+     - 0.745
+     - 0.748
    * - west
      - ``ain_valid``
      - ff_n40C_1v95
-     - 19.770
      - 19.772
-     - 0.282
-     - 0.284
+     - 19.774
+     - 0.336
+     - 0.338
    * - west
      - ``ain_data[23]``
      - ss_100C_1v60
-     - 19.230
-     - 19.236
-     - 0.710
-     - 0.712
+     - 19.503
+     - 19.510
+     - 0.555
+     - 0.568
    * - west
      - ``ain_data[23]``
      - ff_n40C_1v95
-     - 20.847
-     - 20.848
-     - 0.221
-     - 0.222
+     - 20.955
+     - 20.957
+     - 0.167
+     - 0.173
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.583
-     - 12.658
+     - 11.528
+     - 12.623
      - no path
      - no path
    * - west
      - ``rst_ain_n``
      - ff_n40C_1v95
-     - 12.696
-     - 13.115
+     - 12.667
+     - 13.090
      - no path
      - no path
    * - north
      - ``ref_pulse``
      - ss_100C_1v60
-     - 0.284
-     - 0.289
-     - 1.215
-     - 1.222
+     - 0.439
+     - 0.443
+     - 1.808
+     - 1.810
    * - north
      - ``ref_pulse``
      - ff_n40C_1v95
-     - 5.182
-     - 5.185
-     - 0.461
-     - 0.465
+     - 5.302
+     - 5.303
+     - 0.697
+     - 0.698
    * - north
      - ``rst_core_n``
      - ss_100C_1v60
-     - 8.662
-     - 12.228
+     - 10.480
+     - 14.291
      - no path
      - no path
    * - north
      - ``rst_core_n``
      - ff_n40C_1v95
-     - 11.790
-     - 13.161
+     - 12.360
+     - 13.684
      - no path
      - no path
    * - east
      - ``out_ready``
      - ss_100C_1v60
-     - 0.283
-     - 0.288
-     - 0.777
-     - 0.779
+     - 1.120
+     - 1.125
+     - 0.900
+     - 0.902
    * - east
      - ``out_ready``
      - ff_n40C_1v95
-     - 4.388
-     - 4.390
-     - 0.365
-     - 0.366
+     - 4.689
+     - 4.691
+     - 0.357
+     - 0.358
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 4.712
-     - 4.704
-     - 1.049
-     - 1.054
+     - 4.780
+     - 4.773
+     - 1.004
+     - 1.009
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
-     - 5.867
-     - 5.867
-     - 0.280
-     - 0.282
+     - 5.885
+     - 5.884
+     - 0.264
+     - 0.265
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 8.850
-     - 8.703
-     - 0.645
-     - 0.524
+     - 9.258
+     - 9.102
+     - 1.892
+     - 1.779
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
-     - 12.413
-     - 12.382
-     - 0.187
-     - 0.165
+     - 12.641
+     - 12.611
+     - 0.608
+     - 0.588
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.621
-     - 9.464
-     - 2.458
-     - 2.312
+     - 9.195
+     - 9.036
+     - 2.824
+     - 2.675
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.658
-     - 12.627
-     - 0.839
-     - 0.808
+     - 12.512
+     - 12.481
+     - 0.990
+     - 0.959
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.953
-     - 11.128
+     - 8.976
+     - 11.144
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.875
-     - 12.608
+     - 11.869
+     - 12.616
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 2.651
-     - 2.658
-     - 1.532
-     - 1.549
+     - 1.587
+     - 1.593
+     - 2.181
+     - 2.192
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
-     - 5.259
-     - 5.262
-     - 0.543
-     - 0.549
+     - 4.927
+     - 4.929
+     - 0.833
+     - 0.838
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
-     - 16.387
-     - 16.364
-     - 2.085
-     - 2.091
+     - 16.081
+     - 16.062
+     - 2.315
+     - 2.319
    * - scan
      - ``scan_out[7]``
      - ff_n40C_1v95
-     - 18.240
-     - 18.240
-     - 0.705
-     - 0.706
+     - 18.171
+     - 18.171
+     - 0.762
+     - 0.762
 
-.. list-table:: Slack differences over every timed port of the release build of 2.2 (commit a9b2318), ns
+.. list-table:: Slack differences over every timed port of the release build of 2.3 (commit 8518b18), ns
    :header-rows: 1
 
    * - Corner
@@ -2868,42 +2910,42 @@ script wrote the tables below.
    * - ss_100C_1v60
      - setup
      - 0.000
-     - 0.010 (``ref_ptp_time[16]``)
-     - 0.180 (``cfg_wdata[29]``)
-     - 3.566 (``rst_core_n``)
+     - 0.012 (``ref_ptp_time[44]``)
+     - 0.202 (``cfg_wdata[24]``)
+     - 3.811 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
-     - 0.021 (``ain_data[13]``)
-     - 0.150 (``cfg_awaddr[8]``)
+     - 0.028 (``ain_data[1]``)
+     - 0.151 (``cfg_rdata[25]``)
      - none
    * - ff_n40C_1v95
      - setup
      - 0.000
-     - 0.004 (``ref_ptp_time[16]``)
-     - 0.046 (``cfg_wdata[3]``)
-     - 1.370 (``rst_core_n``)
+     - 0.005 (``ref_timecode[21]``)
+     - 0.052 (``cfg_wdata[24]``)
+     - 1.324 (``rst_core_n``)
    * - ff_n40C_1v95
      - hold
      - 0.000
-     - 0.007 (``ain_data[13]``)
-     - 0.033 (``cfg_arready``)
+     - 0.009 (``ref_ptp_time[47]``)
+     - 0.034 (``cfg_bvalid``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.2 (commit a9b2318), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.3 (commit 8518b18), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - ss_100C_1v60
-     - 2.049
-     - 2.437
+     - 2.064
+     - 2.456
    * - ff_n40C_1v95
-     - 0.749
-     - 0.828
+     - 0.753
+     - 0.832
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.2 (commit a9b2318), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.3 (commit 8518b18), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -2913,24 +2955,24 @@ script wrote the tables below.
      - ff_n40C_1v95
    * - ``ain_valid``
      - clk_ain
-     - 20.733, 2.298
-     - 19.413, 1.278
-     - 18.943, 0.853
+     - 20.822, 2.374
+     - 19.470, 1.330
+     - 18.984, 0.890
    * - ``ref_pulse``
      - clk_core
-     - 9.497, 3.524
-     - 7.473, 1.966
-     - 6.764, 1.325
+     - 9.788, 3.768
+     - 7.615, 2.095
+     - 6.856, 1.407
    * - ``out_ready``
      - clk_core
-     - 10.897, 3.524
-     - 8.873, 1.966
-     - 8.164, 1.325
+     - 11.188, 3.768
+     - 9.015, 2.095
+     - 8.256, 1.407
    * - ``out_valid``
      - clk_core
-     - 2.503, -3.524
-     - 4.527, -1.966
-     - 5.236, -1.325
+     - 2.212, -3.768
+     - 4.385, -2.095
+     - 5.144, -1.407
    * - ``cfg_awvalid``
      - clk_cfg_out
      - 12.000, 0.000
@@ -2943,25 +2985,25 @@ script wrote the tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 10.864, 3.524
-     - 8.840, 1.966
-     - 8.131, 1.325
+     - 11.155, 3.768
+     - 8.982, 2.095
+     - 8.223, 1.407
    * - ``scan_out[7]``
      - clk_ain
-     - 17.612, -2.298
-     - 18.932, -1.278
-     - 19.402, -0.853
+     - 17.523, -2.374
+     - 18.875, -1.330
+     - 19.361, -0.890
 
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most 0.021 ns better and 0.029 ns worse than flat timing. The
+model is at most 0.028 ns better and 0.035 ns worse than flat timing. The
 two differ in three places, each for a known reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to 3.566 ns at ss). Use flat timing for the resets, or treat them as
+  to 3.811 ns at ss). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
   divided clock, which the model cannot show: it relates them to
@@ -2969,14 +3011,14 @@ two differ in three places, each for a known reason:
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
   ``clk_cfg_out`` and the divided clock share, which the model cannot. The
-  model is therefore worse on these ports, by 0.139 to 0.180 ns in setup and
-  0.092 to 0.150 ns in hold at ss, and by up to 0.046 ns at ff.
+  model is therefore worse on these ports, by 0.141 to 0.202 ns in setup and
+  0.081 to 0.151 ns in hold at ss, and by up to 0.052 ns at ff.
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
   to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
   therefore puts the corner's cell derates on the model's delay arcs, which
-  brings the outputs to within 0.029 ns (``scan_out[6]`` at ss) of flat
+  brings the outputs to within 0.035 ns (``scan_out[6]`` at ss) of flat
   timing.
 
 Supplies
@@ -2988,12 +3030,12 @@ last 4 um of each met5 strap at the west and east edges (table under
 every strap. The sign-off analysed the block's static drop with its feed
 points at these strap ends alone (``signoff/asrc.toml``, written from the
 floorplan by ``scripts/power_sources.py``). It took each instance's power from
-the workload run at tt, 57.1 mW and 31.7 mA in all, with every SRAM at 5.25 mW:
+the workload run at tt, 57.2 mW and 31.8 mA in all, with every SRAM at 5.25 mW:
 the 5 mW that the requirements set for an active SRAM plus its typical view's
 own figure. The ten SRAMs thus make 52.5 mW of the total by a set figure
 rather than a measured one, so the drop below is an estimate.
 
-.. list-table:: Static drop from the strap ends, sign-off of the release build of 2.2, estimate
+.. list-table:: Static drop from the strap ends, sign-off of the release build of 2.3, estimate
    :header-rows: 1
 
    * - Rail
@@ -3042,7 +3084,7 @@ Scan inputs and outputs have half the shift period, 20.0 ns, as budgets
 against the mean clock arrival, and the hand-off's shift SDCs write them as
 numbers like the functional ones.
 
-.. list-table:: Scan chains of the release build of 2.2, from its scan shift check
+.. list-table:: Scan chains of the release build of 2.3, from its scan shift check
    :header-rows: 1
 
    * - Chain
@@ -3121,10 +3163,10 @@ sign-off read at 0.825 ns. On release 1.0's build, the openroad extraction
 of the hand-off gave the sign-off's capacitance on each of the 45,763 nets at
 all three corners (595.6 pF of wire at ss), and flat timing in sta with the
 hand-off's netlist and parasitics gave the sign-off's worst slacks (setup
-+0.350 ns at ss and hold +0.137 ns at ff). On the release build of 2.2,
++0.350 ns at ss and hold +0.137 ns at ff). On the release build of 2.3,
 flat timing with the hand-off's views (``make handoff-timing``) gave
-setup +0.283 ns at ss and hold +0.144 ns at ff, the sign-off's figures.
-The net-by-net capacitance comparison was not run on 2.2.
+setup +0.439 ns at ss and hold +0.118 ns at ff, the sign-off's figures.
+The net-by-net capacitance comparison was not run on 2.3.
 
 At the end, ``make handoff`` checks the views. The port check compares the
 ports of the LEF, every model, both netlists and every SPEF with those of
@@ -3135,7 +3177,7 @@ while reading, on any SDC that sources a file, reads the environment or
 names the sign-off's installation, and on any SDC in the folder that it did
 not write. It also reads two spoiled copies, one that sources the sign-off's
 SDC procedures and one with a misspelt port, and fails unless both fail. On
-the release build of 2.2 the port check passed 13 of 13 items (354 port bits
+the release build of 2.3 the port check passed 13 of 13 items (354 port bits
 of ``asrc`` in every view, 354 signal pins as in release 1.0's table,
 spoiled copies refused), and the SDC check read 12 of 12 files alone and
 refused both spoiled copies.
@@ -3145,9 +3187,11 @@ writes the pin and port timing tables of this note again from the views of
 that run. For this note it ran in the checkout of the release build, with
 ``DOC`` naming this file. The rule passes the run name to the scripts
 unquoted, so a name with spaces is given in single quotes inside the
-variable (``HANDOFF_RUN_NAME="'the release build of 2.2 (commit a9b2318)'"``).
+variable (``HANDOFF_RUN_NAME="'the release build of 2.3 (commit 8518b18)'"``).
 ``make handoff-compare`` takes the same two variables for the table of
-Liberty arcs and quotes the name itself.
+Liberty arcs and quotes the name itself. Its ``RELEASE_NAME`` and
+``HANDOFF_NAME`` name the earlier release and this one in the table's
+header.
 
 SRAM timing views
 -----------------
