@@ -60,8 +60,8 @@ release 2.2 and the fix of R32. Chip integration sees these changes against
      - Release 2.2
      - Release 2.3
    * - R32
-     - A start-up increment more than about 2.5% off the input's ratio, at
-       the reset loop settings, is never taken out. Such an increment comes
+     - A start-up increment a few percent off the input's ratio, more
+       than about 2^(1 - KP), is never taken out. Such an increment comes
        from a first ``T16`` that reads long, after a late input frame or a
        stop of ``clk_ain``. The stream then stays muted in LOCKING and
        re-centres again and again until ``CTRL.enable`` is cleared.
