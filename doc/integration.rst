@@ -19,7 +19,7 @@ checks that ``make signoff`` runs failed on it, and every other passed:
 * The spare check finds the island of lane 4 433.4 um from its logic,
   where the plan allows 400 um (*Fulda-ASRC specification*, Islands).
 * The clock-route report finds 4 met3 spacing faults on the net of the
-  ungated clk_core buffer, all at one clock pin (*Fulda-ASRC
+  ungated clk_core buffer, all beside one pin (*Fulda-ASRC
   specification*, Long-life grade). The 8 port-skew nets of the rule have
   no fault.
 

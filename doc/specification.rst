@@ -239,8 +239,8 @@ on the GDS, fill included: every met3 and met4 shape of a root net must
 stand 0.6 um from every other shape on its layer. On the release build of
 2.3 it finds no fault on the 8 port-skew nets of the rule, but 4 on the 18
 root nets, so the report fails. All 4 lie on met3 of the ungated buffer's
-net at (1,777.5, 1,031.2) um, next to the clock pin of a port-skew delay
-cell, 0.00 to 0.47 um from other metal.
+net at (1,777.5, 1,031.2) um, where it enters the input of a port-skew
+delay cell, 0.00 to 0.47 um from other metal.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
