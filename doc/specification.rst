@@ -221,9 +221,9 @@ so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
 holds it to 0.40 ns. On the release build of 2.3 none of the 8,585
-clock-network pins is over 0.40 ns at ss, tt or ff. The check names only
-pins over its limit, and the slowest pin, with its margin to 0.40 ns, was
-not measured on 2.3.
+clock-network pins is over 0.40 ns at ss, tt or ff. Read again with a
+0.30 ns limit, the slowest is ``clkbuf_leaf_16__1268_/A`` at 0.370 ns at
+ss, 30 ps under the limit.
 
 The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
 narrows a wire of the rule to the default width for its last 1.5 to 1.8 um
