@@ -567,8 +567,8 @@ handoff-check:
 # names the earlier views folder; DOC=doc/integration.rst HANDOFF_RUN_NAME=...
 # also rewrites the document's table of arcs that moved.
 RELEASE_VIEWS ?=
-RELEASE_NAME ?= release 2.1
-HANDOFF_NAME ?= release 2.2
+RELEASE_NAME ?= release 2.2
+HANDOFF_NAME ?= release 2.3
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(RELEASE_VIEWS),,$(error RELEASE_VIEWS must name the hand-off views folder of $(RELEASE_NAME)))
