@@ -40,7 +40,8 @@ which ended `SIGNOFF PASS asrc: 30 passed; not applicable: frozen, rebuilt,
 levels, record` (recorded in `runs/signoff.csv`, excerpts in
 `runs/2026-12-24_release_2_3_signoff.txt`), the project checks of the same
 command, which exited 2 on two of them (below), and `make handoff` (exit
-0). Later commits change documents only. The 2.2 column is 2.2's release
+0). Later commits change documents, and the default release names of
+`make handoff-compare`, only. The 2.2 column is 2.2's release
 build (a9b2318).
 
 | Target | Limit | 2.2 | 2.3 |
