@@ -20,8 +20,12 @@
 # net, the unmarked nets' wires stay legal and are not touched. Rounds
 # repeat while a rerouted net comes near again, up to CLOCK_CLEARANCE_ROUNDS.
 #
-# Supply nets and macro metal are not moved here; a fault against them is
-# only logged, and the clock-route report judges what is left.
+# Supply and macro metal cannot move, so a rule net that comes too near it
+# is marked itself, as where its wire jogs into a pin beside a grid via pad
+# under a met4 strap. The obstruction is then the fixed shape, grown as
+# below, within a few microns of the rule net's shape, and the net's via
+# stacks that stand within the rule's spacing of such metal go with its
+# wires, so that the router finds another way into the pin.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -40,6 +44,80 @@ foreach layer_rule [$rule getLayerRules] {
 }
 if {[dict size $rule_spacing] != 2} {
   utl::error FLW 961 "the CLOCK_ROOT rule has no spacing on met3 and met4"
+}
+
+# Supply and macro metal on met3 and met4, in bins, as {x_low y_low x_high y_high name}
+# The bins reach no further than the shapes; the rule nets' bins carry the
+# rule's reach. An obstruction grows such a shape by the rule's spacing less
+# the layer's, and by half the difference of the widths as well, since the
+# router reaches a pin at the layer's width and clock_widen.tcl widens the
+# piece afterwards only where the rule's spacing stays kept.
+set fixed_grow [dict create]
+foreach layer_rule [$rule getLayerRules] {
+  set layer [$layer_rule getLayer]
+  if {[$layer getName] ni {met3 met4}} continue
+  dict set fixed_grow [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing] \
+    + ([$layer_rule getWidth] - [$layer getWidth]) / 2}]
+}
+set fixed_bins [dict create]
+proc fixed_add {layer x_low y_low x_high y_high name} {
+  upvar fixed_bins fixed_bins bin bin
+  for {set bx [expr {$x_low / $bin}]} {$bx <= $x_high / $bin} {incr bx} {
+    for {set by [expr {$y_low / $bin}]} {$by <= $y_high / $bin} {incr by} {
+      dict lappend fixed_bins "$layer,$bx,$by" [list $x_low $y_low $x_high $y_high $name]
+    }
+  }
+}
+set fixed_count 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+      foreach shape $shapes {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {met3 met4}} continue
+        fixed_add [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]
+        incr fixed_count
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} continue
+  set transform [$inst getTransform]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {met3 met4}} continue
+    set rect [odb::Rect]
+    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $transform apply $rect
+    fixed_add [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] "macro [$inst getName]"
+    incr fixed_count
+  }
+}
+utl::info FLW 966 "$fixed_count shapes of supply and macro metal on met3 and met4"
+
+# Whether a box stands within the given distance of supply or macro metal
+proc fixed_near {layer x_low y_low x_high y_high distance} {
+  upvar fixed_bins fixed_bins bin bin
+  for {set bx [expr {($x_low - $distance) / $bin}]} {$bx <= ($x_high + $distance) / $bin} {incr bx} {
+    for {set by [expr {($y_low - $distance) / $bin}]} {$by <= ($y_high + $distance) / $bin} {incr by} {
+      if {![dict exists $fixed_bins "$layer,$bx,$by"]} continue
+      foreach entry [dict get $fixed_bins "$layer,$bx,$by"] {
+        lassign $entry f_x_low f_y_low f_x_high f_y_high
+        set dx [expr {max(0, $x_low - $f_x_high, $f_x_low - $x_high)}]
+        set dy [expr {max(0, $y_low - $f_y_high, $f_y_low - $y_high)}]
+        if {hypot($dx, $dy) < $distance} { return 1 }
+      }
+    }
+  }
+  return 0
 }
 
 # Boxes of a net's wire on met3 and met4, as {layer x_low y_low x_high y_high}
@@ -110,15 +188,47 @@ proc via_centre_y {via_boxes} {
 }
 
 # Shapes within the rule's spacing of another net's rule shape, as
-# {net layer obstruction_box distance rule_net}. Between two rule nets the
-# one with fewer shapes on met3 and met4 is the one to move.
+# {net layer obstruction_box distance other_name}. Between two rule nets the
+# one with fewer shapes on met3 and met4 is the one to move; against supply
+# or macro metal, the rule net.
 proc clearance_faults {block rule rule_spacing bin} {
+  upvar fixed_bins fixed_bins fixed_grow fixed_grow
   set bins [dict create]
   set sizes [dict create]
+  set faults {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne $rule} continue
     set boxes [clearance_boxes $net]
     dict set sizes $net [llength $boxes]
+
+    # Fixed metal, its obstruction within 3 um of the rule net's shape
+    set seen {}
+    foreach box $boxes {
+      lassign $box layer x_low y_low x_high y_high
+      set spacing [dict get $rule_spacing $layer]
+      set grow [dict get $fixed_grow $layer]
+      set window [expr {$spacing + 3000}]
+      for {set bx [expr {($x_low - $spacing) / $bin}]} {$bx <= ($x_high + $spacing) / $bin} {incr bx} {
+        for {set by [expr {($y_low - $spacing) / $bin}]} {$by <= ($y_high + $spacing) / $bin} {incr by} {
+          if {![dict exists $fixed_bins "$layer,$bx,$by"]} continue
+          foreach entry [dict get $fixed_bins "$layer,$bx,$by"] {
+            lassign $entry f_x_low f_y_low f_x_high f_y_high name
+            set dx [expr {max(0, $x_low - $f_x_high, $f_x_low - $x_high)}]
+            set dy [expr {max(0, $y_low - $f_y_high, $f_y_low - $y_high)}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance >= $spacing} continue
+            set o_x_low [expr {max($f_x_low - $grow, $x_low - $window)}]
+            set o_y_low [expr {max($f_y_low - $grow, $y_low - $window)}]
+            set o_x_high [expr {min($f_x_high + $grow, $x_high + $window)}]
+            set o_y_high [expr {min($f_y_high + $grow, $y_high + $window)}]
+            set key "$layer $o_x_low $o_y_low $o_x_high $o_y_high"
+            if {$key in $seen} continue
+            lappend seen $key
+            lappend faults [list $net $layer [list $o_x_low $o_y_low $o_x_high $o_y_high] $distance $name]
+          }
+        }
+      }
+    }
     foreach box $boxes {
       lassign $box layer x_low y_low x_high y_high
       set reach [dict get $rule_spacing $layer]
@@ -129,7 +239,6 @@ proc clearance_faults {block rule rule_spacing bin} {
       }
     }
   }
-  set faults {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set ruled [dict exists $sizes $net]
@@ -161,7 +270,7 @@ proc clearance_faults {block rule rule_spacing bin} {
             set key "$layer $o_x_low $o_y_low $o_x_high $o_y_high"
             if {$key in $seen} continue
             lappend seen $key
-            lappend faults [list $net $layer [list $o_x_low $o_y_low $o_x_high $o_y_high] $distance $other]
+            lappend faults [list $net $layer [list $o_x_low $o_y_low $o_x_high $o_y_high] $distance [$other getName]]
           }
         }
       }
@@ -237,6 +346,13 @@ proc clearance_point {dbu x y} {
   return [format "(%.3f, %.3f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# met3 pad of a stack's M2M3_PR, relative to the stack's point
+foreach box [[$tech findVia M2M3_PR] getBoxes] {
+  if {[$box getTechLayer] eq [$tech findLayer met3]} {
+    set stack_pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set moved_total {}
 for {set round 1} {1} {incr round} {
@@ -246,12 +362,13 @@ for {set round 1} {1} {incr round} {
     lassign $fault net layer box distance other
     lassign $box x_low y_low x_high y_high
     utl::info FLW 962 "round $round: [$net getName] on $layer [format %.3f [expr {$distance / $dbu}]] um from\
-      [$other getName] at [clearance_point $dbu $x_low $y_low], rule\
+      $other at [clearance_point $dbu $x_low $y_low], rule\
       [format %.2f [expr {double([dict get $rule_spacing $layer]) / $dbu}]] um"
     if {$net ni $nets} { lappend nets $net }
   }
   if {![llength $faults]} {
-    utl::info FLW 963 "round $round: no net within the CLOCK_ROOT rule's spacing of a rule net on met3 and met4;\
+    utl::info FLW 963 "round $round: no net within the CLOCK_ROOT rule's spacing of a rule net, and no rule net within it of\
+      supply or macro metal, on met3 and met4;\
       [llength $moved_total] nets routed again in all"
     break
   }
@@ -269,7 +386,17 @@ for {set round 1} {1} {incr round} {
   foreach net $nets {
     set stacks {}
     if {[$net getNonDefaultRule] eq $rule} { set stacks [clearance_stacks $net] }
-    utl::info FLW 965 "[$net getName] routed again from [llength $stacks] via stacks"
+    set kept {}
+    foreach place $stacks {
+      lassign $place x pin_y y
+      lassign $stack_pad pad_x_low pad_y_low pad_x_high pad_y_high
+      if {[fixed_near met3 [expr {$x + $pad_x_low}] [expr {$y + $pad_y_low}] [expr {$x + $pad_x_high}] \
+            [expr {$y + $pad_y_high}] [dict get $rule_spacing met3]]} continue
+      lappend kept $place
+    }
+    utl::info FLW 965 "[$net getName] routed again from [llength $kept] via stacks,\
+      [expr {[llength $stacks] - [llength $kept]}] given up beside fixed metal"
+    set stacks $kept
     clearance_strip $net $stacks
   }
   global_route -end_incremental
