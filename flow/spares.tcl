@@ -1,6 +1,6 @@
 # Spare-cell islands from the plan, placed beside their logic after the first global placement
 
-global block dbu blocked core_box
+global block dbu blocked core_box guide_members
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -28,20 +28,41 @@ foreach kind $kinds {
 
 # Blocked areas
 # Every SRAM grown by the clearance, which covers its halo and the read
-# capture strips along its pin edge, and every guide of the floorplan.
+# capture strips along its pin edge, and every guide of the floorplan but
+# those that hold the island's own logic. A lane's guide fills the channel
+# between two SRAMs, and outside it the nearest free box can stand a few
+# hundred micrometres from the lane's logic.
 set clearance $::env(SPARE_SRAM_CLEARANCE)
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
   lappend blocked [list [expr {[um [$box xMin]] - $clearance}] [expr {[um [$box yMin]] - $clearance}] \
-    [expr {[um [$box xMax]] + $clearance}] [expr {[um [$box yMax]] + $clearance}]]
+    [expr {[um [$box xMax]] + $clearance}] [expr {[um [$box yMax]] + $clearance}] ""]
 }
+set guide_members [dict create]
 foreach region [$block getRegions] {
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { lappend members [plain $inst] }
+  }
+  dict set guide_members [$region getName] $members
   foreach box [$region getBoundaries] {
     lappend blocked [list [expr {[um [$box xMin]] - 2}] [expr {[um [$box yMin]] - 2}] \
-      [expr {[um [$box xMax]] + 2}] [expr {[um [$box yMax]] + 2}]]
+      [expr {[um [$box xMax]] + 2}] [expr {[um [$box yMax]] + 2}] [$region getName]]
   }
+}
+
+# Guides that hold cells of the given logic
+proc own_guides {logic} {
+  global guide_members
+  set own {}
+  dict for {name members} $guide_members {
+    foreach member $members {
+      if {[regexp $logic $member]} { lappend own $name; break }
+    }
+  }
+  return $own
 }
 set core [$block getCoreArea]
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
@@ -53,8 +74,8 @@ proc overlaps {a b} {
 }
 
 # Nearest free box of the given size to a point, searched in square rings
-# of 5 um steps
-proc free_box {x y width height} {
+# of 5 um steps, inside the given guides if need be
+proc free_box {x y width height own} {
   global blocked core_box
   lassign $core_box cx0 cy0 cx1 cy1
   set step 5.0
@@ -73,7 +94,7 @@ proc free_box {x y width height} {
       set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
       set free 1
       foreach other $blocked {
-        if {[overlaps $box $other]} { set free 0; break }
+        if {[lindex $other 4] ni $own && [overlaps $box $other]} { set free 0; break }
       }
       if {!$free} continue
       set distance [expr {hypot($i, $j)}]
@@ -161,9 +182,10 @@ foreach entry $plan {
 
   # Island box, square at the plan's density
   set side [expr {sqrt($area / $density)}]
-  set box [free_box $centre_x $centre_y $side $side]
+  set own [own_guides $logic]
+  set box [free_box $centre_x $centre_y $side $side $own]
   lappend blocked [list [expr {[lindex $box 0] - 10}] [expr {[lindex $box 1] - 10}] \
-    [expr {[lindex $box 2] + 10}] [expr {[lindex $box 3] + 10}]]
+    [expr {[lindex $box 2] + 10}] [expr {[lindex $box 3] + 10}] ""]
   lassign $box x0 y0 x1 y1
 
   set region [odb::dbRegion_create $block spare_$island]
@@ -255,8 +277,9 @@ foreach entry $plan {
   foreach object $held { $object setDoNotTouch 1 }
 
   set distance [expr {hypot(($x0 + $x1) / 2.0 - $centre_x, ($y0 + $y1) / 2.0 - $centre_y)}]
-  lappend report [format "island %s box %.1f %.1f %.1f %.1f logic %d cells centre %.1f %.1f distance %.1f limit %s spares %d ties %d gate %s" \
-    $island $x0 $y0 $x1 $y1 $members $centre_x $centre_y $distance $limit $number $ties [plain $gate]]
+  lappend report [format "island %s box %.1f %.1f %.1f %.1f logic %d cells centre %.1f %.1f distance %.1f limit %s spares %d ties %d gate %s guides %s" \
+    $island $x0 $y0 $x1 $y1 $members $centre_x $centre_y $distance $limit $number $ties [plain $gate] \
+    [expr {[llength $own] ? [join $own ,] : "none"}]]
   utl::info FLW 936 [lindex $report end]
 }
 
