@@ -4,6 +4,11 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
 export CLOCK_RULE_TCL = $(PROJECT)/flow/grade/clock_rule.tcl
 
+# Tree cells whose output net has an edge over this, in ns at the slow
+# corner on global-route parasitics, take the strongest cell of their kind.
+# The sign-off's extraction read about 1.2 times the edge found here.
+export CLOCK_TREE_EDGE = 0.30
+
 # Port skew
 # Every register on a port path within 0.2 ns of the mean clock arrival at
 # the slow corner (the grade allows 0.5), on global-route parasitics;

@@ -8,6 +8,32 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 
+# Tree cells with slow edges
+# The tree builder sizes its cells on its own estimate. A clkinv_8 of the
+# array's tree that drove four leaves across 870 um of wire had edges of
+# 0.341 ns at the slow corner here and 0.410 ns on the sign-off's
+# extraction (lay40-1), over the grade's 0.40 ns. Every tree cell with an
+# edge on its output net over CLOCK_TREE_EDGE ns takes the strongest cell
+# of its kind, ahead of the port-skew balance that times the new arrivals.
+set strengthened {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || $master ni $::env(CTS_TREE_CELLS)} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set edge 0.0
+  foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $edge} { set edge $slew }
+  }
+  if {$edge <= $::env(CLOCK_TREE_EDGE)} continue
+  set strong [[ord::get_db] findMaster [regsub {_[0-9]+$} $master _16]]
+  if {$strong eq "NULL" || [$strong getName] eq $master} continue
+  $inst swapMaster $strong
+  lappend strengthened [format "%s (%.3f ns)" [$inst getName] $edge]
+}
+utl::info FLW 979 "[llength $strengthened] tree cells strengthened: [join $strengthened {, }]"
+
 # Port registers against the mean clock arrival, on global-route
 # parasitics, ahead of the repairs that then time the new clock arrivals
 source $::env(PORT_SKEW_TCL)
