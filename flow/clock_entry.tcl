@@ -184,6 +184,18 @@ foreach inst $switching {
   }
   if {[llength $buffers]} { remove_buffers {*}$buffers }
   set_dont_touch [list [$net getName]]
+
+  # Their logic takers keep their size as well, since an upsized taker
+  # loads a net that switches in every idle cycle. Repair made the lowest
+  # bit's inverter an inv_4 (lay40-2); kept at its inv_1, that inverter
+  # drew 1.6 uW less in idle (lay40-3). Registers stay free, since the tree
+  # builder passes over a register that repair may not touch.
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master getType] eq "CORE" && ![$master isSequential]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
 }
 
 # Reset inputs
