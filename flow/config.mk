@@ -74,6 +74,14 @@ export SPARE_PLAN = $(PROJECT)/flow/spare_plan.tsv
 export SPARE_SRAM_CLEARANCE = 40
 export SPARE_DENSITY = 0.5
 export SPARE_TIE_LOADS = 16
+# Islands that may stand inside the guide of their own logic. The lanes and
+# the interpolator fill guides between SRAMs and stop in idle. The output
+# stage also sends the beats of idle frames, and an island in its midst
+# lengthens nets that switch then: the output gate's tree drew 33.7 uW in
+# idle with the island inside (lay40-3), 26.5 and 29.6 uW with it outside
+# (rel23-3, lay40-5). Outside, the island stands 175 um from the logic's
+# trial centre, inside the plan's 200 um.
+export SPARE_GUIDE_ISLANDS = ^(lane[0-9]+|interpolator)$$
 
 # Taps, grid and pins
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl

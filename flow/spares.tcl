@@ -28,8 +28,9 @@ foreach kind $kinds {
 
 # Blocked areas
 # Every SRAM grown by the clearance, which covers its halo and the read
-# capture strips along its pin edge, and every guide of the floorplan but
-# those that hold the island's own logic. A lane's guide fills the channel
+# capture strips along its pin edge, and every guide of the floorplan but,
+# for the islands of SPARE_GUIDE_ISLANDS, those that hold the island's own
+# logic. A lane's guide fills the channel
 # between two SRAMs, and outside it the nearest free box can stand a few
 # hundred micrometres from the lane's logic.
 set clearance $::env(SPARE_SRAM_CLEARANCE)
@@ -182,7 +183,7 @@ foreach entry $plan {
 
   # Island box, square at the plan's density
   set side [expr {sqrt($area / $density)}]
-  set own [own_guides $logic]
+  set own [expr {[regexp $::env(SPARE_GUIDE_ISLANDS) $island] ? [own_guides $logic] : {}}]
   set box [free_box $centre_x $centre_y $side $side $own]
   lappend blocked [list [expr {[lindex $box 0] - 10}] [expr {[lindex $box 1] - 10}] \
     [expr {[lindex $box 2] + 10}] [expr {[lindex $box 3] + 10}] ""]
@@ -191,6 +192,47 @@ foreach entry $plan {
   set region [odb::dbRegion_create $block spare_$island]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+
+  # A guide gives up the island's box, since the island's cells are no
+  # members of it: left inside, the legality check counted every spare cell
+  # of the islands in guides as out of its region (427 cells on lay40-3). The
+  # database keeps a region's boxes, so the guide is made again.
+  lassign [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] i_x0 i_y0 i_x1 i_y1
+  foreach name $own {
+    set guide [$block findRegion $name]
+    set boxes [lmap box [$guide getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set overlapped 0
+    foreach box $boxes {
+      lassign $box g_x0 g_y0 g_x1 g_y1
+      if {$i_x0 < $g_x1 && $i_x1 > $g_x0 && $i_y0 < $g_y1 && $i_y1 > $g_y0} { set overlapped 1 }
+    }
+    if {!$overlapped} continue
+    set type [$guide getRegionType]
+    set guide_cells {}
+    foreach group [$guide getGroups] {
+      lappend guide_cells {*}[$group getInsts]
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $guide
+    set guide [odb::dbRegion_create $block $name]
+    $guide setRegionType $type
+    foreach box $boxes {
+      lassign $box g_x0 g_y0 g_x1 g_y1
+      if {$i_x0 >= $g_x1 || $i_x1 <= $g_x0 || $i_y0 >= $g_y1 || $i_y1 <= $g_y0} {
+        odb::dbBox_create $guide $g_x0 $g_y0 $g_x1 $g_y1
+        continue
+      }
+      foreach piece [list [list $g_x0 $g_y0 $i_x0 $g_y1] [list $i_x1 $g_y0 $g_x1 $g_y1] \
+          [list [expr {max($g_x0, $i_x0)}] $g_y0 [expr {min($g_x1, $i_x1)}] $i_y0] \
+          [list [expr {max($g_x0, $i_x0)}] $i_y1 [expr {min($g_x1, $i_x1)}] $g_y1]] {
+        lassign $piece p_x0 p_y0 p_x1 p_y1
+        if {$p_x1 > $p_x0 && $p_y1 > $p_y0} { odb::dbBox_create $guide $p_x0 $p_y0 $p_x1 $p_y1 }
+      }
+    }
+    set group [odb::dbGroup_create $guide $name]
+    foreach cell $guide_cells { $group addInst $cell }
+  }
+
   set group [odb::dbGroup_create $region spare_$island]
 
   # Rows inside the box
