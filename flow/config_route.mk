@@ -9,6 +9,10 @@ export CLOCK_RULE_TCL = $(PROJECT)/flow/grade/clock_rule.tcl
 # The sign-off's extraction read about 1.2 times the edge found here.
 export CLOCK_TREE_EDGE = 0.30
 
+# Farthest move in x, in um, of a root clock sink into a free gap of a
+# flipped row after legalization
+export ROOT_SINK_REACH = 20
+
 # Port skew
 # Every register on a port path within 0.2 ns of the mean clock arrival at
 # the slow corner (the grade allows 0.5), on global-route parasitics;

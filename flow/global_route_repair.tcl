@@ -118,6 +118,80 @@ utl::info FLW 978 "$flipped root clock sinks moved into flipped rows"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# The legalizer puts a moved sink back into an unflipped row where the row
+# above has no room, 33 of them on lay40-4, and the router reached one
+# port-skew delay cell there by 1.43 um of met1 and met2. Each such sink now
+# takes the nearest free gap of a flipped row, one row up or down and within
+# ROOT_SINK_REACH um in x, if there is one.
+set site_width [[[lindex [$top_block getRows] 0] getSite] getWidth]
+set reach [expr {round($::env(ROOT_SINK_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set taken_in_row [dict create]
+proc row_take {row_y x_low x_high} {
+  upvar taken_in_row taken_in_row
+  dict lappend taken_in_row $row_y [list $x_low $x_high]
+}
+foreach inst [$top_block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  foreach row [$top_block getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} { row_take [$row_box yMin] [$box xMin] [$box xMax] }
+  }
+}
+foreach region [$top_block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} continue
+  foreach box [$region getBoundaries] {
+    foreach row [$top_block getRows] {
+      set row_box [$row getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} { row_take [$row_box yMin] [$box xMin] [$box xMax] }
+    }
+  }
+}
+set placed_again {}
+set left {}
+foreach net $root {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getOrient] ni {R0 MY} || [$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set best {}
+    foreach row [$top_block getRows] {
+      set row_box [$row getBBox]
+      if {[$row getOrient] ni {MX R180} || abs([$row_box yMin] - [$box yMin]) != $row_height} continue
+      set row_x0 [$row_box xMin]
+      set row_x1 [$row_box xMax]
+      set taken [expr {[dict exists $taken_in_row [$row_box yMin]] ? [dict get $taken_in_row [$row_box yMin]] : {}}]
+      set start $row_x0
+      foreach interval [concat [lsort -integer -index 0 $taken] [list [list $row_x1 $row_x1]]] {
+        lassign $interval low high
+        set low [expr {min($low, $row_x1)}]
+        # The site of the gap from start to low nearest the cell's x
+        set x [expr {max($start, min([$box xMin], $low - $width))}]
+        set x [expr {$row_x0 + (($x - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+        if {$x >= $start && $x + $width <= $low && abs($x - [$box xMin]) <= $reach} {
+          if {$best eq {} || abs($x - [$box xMin]) < [lindex $best 0]} { set best [list [expr {abs($x - [$box xMin])}] $x [$row_box yMin]] }
+        }
+        set start [expr {max($start, $high)}]
+        if {$start >= $row_x1} break
+      }
+    }
+    if {$best eq {}} {
+      lappend left [$inst getName]
+      continue
+    }
+    lassign $best cost x y
+    $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MX" : "R180"}]
+    $inst setLocation $x $y
+    row_take $y $x [expr {$x + $width}]
+    lappend placed_again [$inst getName]
+  }
+}
+utl::info FLW 940 "[llength $placed_again] root clock sinks placed again in flipped rows: $placed_again;\
+  [llength $left] without a free gap: $left"
+check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # The incremental pass routes the nets that repair touched within the
