@@ -598,17 +598,24 @@ below ``LOCK_TOL`` within 16,200 frames. At the reset values (``KP`` 6,
 and ``|e|`` stays below ``LOCK_TOL`` from frame 1,386. Other settings are
 not supported.
 
-From a start-up increment up to 9.4% off in either direction (see Input
+From every start-up increment up to 9.4% off in either direction (see Input
 capture), at the same ratios and settings, the loop locks in LOCKING. It
 takes at most a little longer than the slew limit needs to move the
-increment that far: at the reset values 7,381 frames at a ratio of 1 and
-27,304 frames at 4.35, and over the range up to 1,700,443 frames (``KP`` 8,
-``LOOP_SLEW`` 2^18, ratio 4.35). The lock can come as the error crosses zero
-while the increment still moves, and ``|e|`` then swings by up to 0.69 frame
-at the reset values, up to 1.9 frames with ``LOOP_SLEW`` of 2^22 or more and
-up to 32 frames at 2^18 before it settles. A ``TARGET_DELAY`` smaller than
-that swing can lose the window after a start. ``scripts/loop_step.py`` runs
-the filter bit for bit over the range, for the step and for the start.
+increment that far: at the reset values up to about 7,410 frames at a ratio
+of 1 and 27,800 frames at 4.35, and over the range up to about 1,710,000
+frames (``KP`` 8, ``LOOP_SLEW`` 2^18, ratio 4.35, a start 9.4% low). The
+lock can come as the error crosses zero while the increment is still up to
+about 2^-8 off, and ``|e|`` then swings before it settles. At the reset
+values the swing is up to about 0.8 frame. With ``LOOP_SLEW`` of 2^22 or
+less the slew limit alone takes out the rest of the increment, so the swing
+comes close to 2^23 / ``LOOP_SLEW`` frames at every ``KP`` and ``KI``. It is
+up to about 2.1 frames with ``LOOP_SLEW`` of 2^22 or more, reached at 2^22,
+and up to about 33 frames at 2^18. A ``TARGET_DELAY`` smaller than that
+swing can lose the window after a start. ``scripts/loop_step.py`` runs the
+filter bit for bit over the range, for the step and for the start. The
+bounds above are the maxima of ``scripts/loop_start_sweep.c``, rounded up,
+which runs the start in the same way over finely stepped start-up
+increments.
 
 The error is computed in every frame, but the filter runs
 only in LOCKING, FILL and PLAY with ``CTRL.enable`` set. At the stream start

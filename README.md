@@ -111,9 +111,9 @@ Open:
 Weaknesses left listed (run records of 2.2 and 2.3, What is open):
 
 - R32: the 16-frame lock can come while the error crosses zero with the
-  increment still moving, and `|e|` then swings, up to 0.69 frame at the
-  reset loop settings and up to 32 frames at LOOP_SLEW 2^18, where a
-  smaller TARGET_DELAY can lose the window after a start. The issue's
+  increment still moving, and `|e|` then swings, up to about 0.8 frame at
+  the reset loop settings and up to about 33 frames at LOOP_SLEW 2^18,
+  where a smaller TARGET_DELAY can lose the window after a start. The issue's
   second case (clk_ain stopped in a 48 kHz frame, a T16 1% short) was not
   reproduced: `test=r32_clock_stop_restart` plays on 2.2 as well.
 - R27: the part of a correction above the quarter-turn limit is dropped
