@@ -27,8 +27,9 @@ START_ERRORS = [-0.094, -0.05, -0.025, -0.01, 0.01, 0.025, 0.05, 0.094]
 # increment can still be off by up to 2^-8 then, since |e| stayed under
 # 1/16 frame for 16 frames, and the slew limit takes 2^32 / LOOP_SLEW frames
 # to move it that far, so the swing that follows has passed well within
-# twice that. The swing limit is the largest swing over the range (32.0
-# frames at LOOP_SLEW 2^18), so that a change that widens it fails.
+# twice that. The swing limit lies just above the largest swing over every
+# start-up increment of the range (32.03 frames at LOOP_SLEW 2^18, from
+# scripts/loop_start_sweep.c), so that a change that widens it fails.
 AFTER_LOCK = 4096
 START_FRAMES = 1 << 21
 SWING_LIMIT = 33 * FRAME
