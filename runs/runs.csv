@@ -71,3 +71,9 @@ lay3,2026-12-23,final,0.283,0.00,0.144,,0,507046,clkbuf_16 on the ungated net: w
 rel23-1,2026-12-23,final,0.382,0.00,0.073,,,,R32's RTL with 2.2's flow: 12 clock-network pins over 0.40 ns at ss (0.466 ns on array-tree nets that taps climbed to); idle 14.9% (2026-12-24_release_2_3.rst)
 rel23-2,2026-12-23,final,0.369,0.00,0.070,,,,strongest driver on nets that taps climb to and on early groups over 100 um: 0 clock-network pins over; worst clock pin 127.9 ps; idle 15.0% at the limit (2026-12-24_release_2_3.rst)
 rel23-3,2026-12-24,final,0.439,0.00,0.118,,,,delay cells may pass the mean by half the window: 178 port-skew cells instead of 208; idle 14.8%; worst clock pin 127.7 ps; port skew 0.238 ns (2026-12-24_release_2_3.rst)
+rel23-4,2026-12-24,final,,,,,,,route stage again on rel23-3's placement with the clearance against supply and macro metal: the 4 spacing faults gone; 1 single-width pin access of 1.89 um (2026-12-24_release_2_3_layout.rst)
+lay40-1,2026-12-24,final,0.407,0.00,0.124,,,,islands in the guides of their logic: spare check passes; 5 clock-network pins at 0.410 ns at ss; idle 15.1% (2026-12-24_release_2_3_layout.rst)
+lay40-2,2026-12-24,final,0.250,0.00,0.123,,,,tree cells over 0.30 ns at global routing take the _16 cell: 0 clock pins over 0.40 ns; 3 single-width pin accesses; idle 15.1% (2026-12-24_release_2_3_layout.rst)
+lay40-3,2026-12-24,final,0.244,0.00,0.129,,,,takers of the low count keep their size: clock-route 0 faults; idle 15.0%; the release build of f34da78 failed the placement check, 427 spare cells inside guides (2026-12-24_release_2_3_layout.rst)
+lay40-4,2026-12-24,final,-0.745,,0.137,,,,output island outside its guide: idle 14.9%; setup miss through hold cells from frame_start to the sequencer; 1 pin access of 1.43 um (2026-12-24_release_2_3_layout.rst)
+lay40-5,2026-12-24,final,0.236,0.00,0.125,,,,guides cut round the islands and root sinks into free gaps of flipped rows: placement check passes; clock-route 0 faults; idle 15.2% (2026-12-24_release_2_3_layout.rst)

@@ -5,20 +5,20 @@ asrc,bench_idle_start_ns,479641
 asrc,bench_lanes,8
 asrc,bench_play_end_ns,2.04516e+06
 asrc,bench_play_start_ns,1.71183e+06
-asrc,cell_area_um2,509014
+asrc,cell_area_um2,500540
 asrc,core_area_um2,7.12372e+06
 asrc,die_area_um2,7.2394e+06
 asrc,excepted_endpoints,858
 asrc,exceptions,15
 asrc,frame_cycles_over_bound,-1
-asrc,hold_slack_ns,0.11838
+asrc,hold_slack_ns,0.124571
 asrc,max_delays_ns,13.333
 asrc,period_ns,13.333
-asrc,power_mw,57.2055
-asrc,setup_slack_ns,0.438824
+asrc,power_mw,57.2053
+asrc,setup_slack_ns,0.236241
 asrc,synth_cells,29476
 asrc,timed_endpoints,32067
-asrc,wire_length_um,3.32878e+06
+asrc,wire_length_um,3.32806e+06
 asrc_fix_eco,bench_frame_cycles,143
 asrc_fix_eco,bench_idle_end_ns,646304
 asrc_fix_eco,bench_idle_start_ns,479641
