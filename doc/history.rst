@@ -50,10 +50,10 @@ base-layer build from ``rtl/`` with 2.1's fixes, R18's and seven more, and
      - base-layer build from ``rtl/``, fixes of 2.1 and R18, R25 to R31
      - ``SIGNOFF PASS asrc: 30 passed``, signed off
    * - 2.3
-     - 8518b18 (rel23-3)
-     - base-layer build from ``rtl/``, fix of R32
-     - ``SIGNOFF PASS asrc: 30 passed``, signed off; spare and clock-route
-       checks open
+     - 40c5f33 (lay40-5)
+     - base-layer build from ``rtl/``, fix of R32, laid out twice
+     - ``SIGNOFF PASS asrc: 30 passed``; idle power check open (15.2%),
+       not signed off
 
 Each release is rebuilt the same way, from a fresh clone checked out at its
 commit, with an empty ``build/``::
@@ -488,10 +488,20 @@ the port-skew step's drivers and delay cells changed for the clock-network
 transitions and idle power of the new layout. ``make
 fix-bench-release-2-2`` runs the cases of R32 on 2.2's RTL, where each
 must fail. The register map, its reset values, the outline, the pins and
-the ports are unchanged. The release build of 8518b18 ended ``SIGNOFF
-PASS asrc: 30 passed``, and its routed DEF is rel23-3's. Two project
-checks stay open on it: spare island lane4 stands 433 um from its logic
-against the plan's 400 um, and the ungated clock net comes within 0.44 um
-of supply metal on met3 at one place. The run record is *Release 2.3:
-the ratio loop takes out a start-up increment (R32)*.
+the ports are unchanged.
+
+The first release build, of 8518b18, ended ``SIGNOFF PASS asrc: 30
+passed``, but two project checks failed on it: spare island lane4 stood
+433 um from its logic against the plan's 400 um, and the ungated clock net
+came within 0.44 um of supply metal on met3. That layout is withdrawn. The
+flow now routes a root-rule net again around supply and macro metal that
+it comes too near, places the islands of the lanes and the interpolator
+inside their guides, gives slow tree cells their strongest size and puts
+root clock sinks into free gaps of flipped rows. The release build of
+40c5f33 ended ``SIGNOFF PASS asrc: 30 passed`` with both checks clean, but
+idle standard-cell power came to 15.2% of full load against the limit of
+15%, so 2.3 is not signed off. The run records are *Release 2.3: the ratio
+loop takes out a start-up increment (R32)* and *Release 2.3, second
+layout: root clock spacing against supply metal and spare islands in their
+guides*.
 

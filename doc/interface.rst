@@ -26,7 +26,7 @@ R32.
 Bench runs are named by their plusargs (``test=NAME``). Every run named here
 must pass on the RTL and, in the sign-off's gate-level check, on the
 synthesized and routed netlists. Those outside the fix bench passed there on
-the release build of 2.3 (commit 8518b18), 24 of 24 items. The runs whose
+the release build of 2.3 (commit 40c5f33), 24 of 24 items. The runs whose
 names begin with ``idle_`` belong to the idle bench
 (``tests/asrc_idle_tb.sv``), which the sign-off runs on the RTL only, and
 those whose names begin with ``r15_`` to ``r19_``, ``r32_`` or ``i1_`` to

@@ -226,21 +226,26 @@ clock-network pins is over 0.40 ns at ss, tt or ff. Read again with a
 ss, 30 ps under the limit.
 
 The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
-narrows a wire of the rule to the default width for its last 1.5 to 1.8 um
-into a pin. ``flow/clock_widen.tcl`` runs after the routed repair and writes
-each narrow met3 or met4 piece of a root clock net again under the rule, one
-at a time. It keeps a piece narrow only where widening it adds a rule
-violation or a wiring fault. In the release build of 2.3 it widened 6
-pieces, one on each clock port's net, one on the net of the ungated buffer
-and three on two port-skew nets, and left 4 narrow for the rule's spacing.
-The root gates stand in rows of the flipped orientation, where their clock
-pins lie under a met3 track. The clock-route report also measures spacing
+keeps the rule's spacing along a wire but not at a line end or a corner.
+``flow/clock_clearance.tcl`` runs after the routed repair. It routes again
+every net with metal within the rule's spacing of a rule net, and every
+rule net that comes within it of supply or macro metal, which cannot move,
+around an obstruction over that metal. The router also narrows a wire of
+the rule to the default width for its last 1.5 to 1.8 um into a pin.
+``flow/clock_widen.tcl`` then writes each narrow met3 or met4 piece of a
+root clock net again under the rule, one at a time, and keeps a piece
+narrow only where widening it adds a rule violation or a wiring fault.
+In the release build of 2.3 the clearance step found no shape to move,
+and the widening step widened 2 pieces, one on each clock port's net, and
+left 2 narrow for the rule's spacing. Each root clock sink moves into a row
+of the flipped orientation, where its clock pin lies under a met3 track,
+and where the legalizer puts it back, into a free gap of such a row within
+20 um. In the release build of 2.3, 5 clk_ain synchronizer stages beside
+the root gates found no gap. The clock-route report also measures spacing
 on the GDS, fill included: every met3 and met4 shape of a root net must
-stand 0.6 um from every other shape on its layer. On the release build of
-2.3 it finds no fault on the 8 port-skew nets of the rule, but 4 on the 18
-root nets, so the report fails. All 4 lie on met3 of the ungated buffer's
-net at (1,777.5, 1,031.2) um, where it enters the input of a port-skew
-delay cell, 0.00 to 0.47 um from other metal.
+stand 0.6 um from every other shape on its layer.
+On the release build of 2.3 it finds no fault on the 18 root nets or on
+the 8 port-skew nets of the rule.
 
 Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95.
@@ -1260,10 +1265,9 @@ Thirteen spare-cell islands stand beside the logic that a later change is
 most likely to touch (see Spare cells). Each is an exclusive region about
 24 um square for a lane or the interpolator and 44 um for a control unit
 (release build of 2.3), at least 40 um from
-every SRAM, so none lies in a halo or a read capture strip. The west end of
-the channel is full, so the islands of lane 0 and of the interpolator stand
-at the east end of their guides. In the release build of 2.3 the island of
-lane 4 stands in the west column instead, south-west of C1 (see Islands).
+every SRAM, so none lies in a halo or a read capture strip. The islands of
+the lanes, the interpolator and the output stage stand inside the guides of
+their own logic (see Islands).
 
 The frame timer has a box of its own beside the root gates. Its low count,
 tick and three clock gates run in idle, and left to the placer it stood
@@ -1685,9 +1689,13 @@ island's logic cells and searches outwards in 5 um steps for the nearest
 free square. The square is sized for the island's cells at a density of
 0.5 and must stay clear of every SRAM by 40 um, which covers the 5 um halo
 and the 30 um read capture strips along the pin edges, and of every guide
-of the floorplan. The square becomes an exclusive region with the island's
-cells as its group, so the later placement keeps them inside it and every
-other cell outside. No coordinate is written into the script.
+of the floorplan except the guides that hold the island's own logic. The
+logic of a lane or of the interpolator fills a guide between two SRAMs, and
+outside it the nearest free square lay up to 427 um away, so these islands
+and the output island stand inside their guides, on the logic's centre. The
+square becomes an exclusive region with the island's cells as its group, so
+the later placement keeps them inside it and every other cell outside. No
+coordinate is written into the script.
 
 .. list-table:: Spare islands
    :header-rows: 1
