@@ -15,19 +15,27 @@ width and spacing).
 
 <img src="runs/asrc_units.png" width="600" alt="The block with its standard cells coloured by unit, the spare islands and the SRAMs named by role">
 
-**Release 2.3**: a base-layer build from `rtl/`, laid out once. It holds
-the four fixes that release 2.1 made in metal (design review R15, R16, R17
-and R19), fixes R18 and R25 to R31 of release 2.2, and R32: a frame that
-re-centres sets the ratio loop's integrator to the increment, so the loop
-takes out a start-up increment up to 9.4% off (2.2 stayed muted in LOCKING
-from about 2.5% at the reset loop settings). The register map, its reset
-values, the outline, the pins and the ports are 2.2's. The history of
-releases 1.0 to 2.3 is in `doc/history.rst`, and the run record of 2.3 in
-`runs/2026-12-24_release_2_3.rst`.
+**Release 2.3**: a base-layer build from `rtl/`. It holds the four fixes
+that release 2.1 made in metal (design review R15, R16, R17 and R19),
+fixes R18 and R25 to R31 of release 2.2, and R32: a frame that re-centres
+sets the ratio loop's integrator to the increment, so the loop takes out a
+start-up increment up to 9.4% off (2.2 stayed muted in LOCKING from about
+2.5% at the reset loop settings). The register map, its reset values, the
+outline, the pins and the ports are 2.2's. The layout of 2.3 was built a
+second time, with a flow that keeps the root clock nets off supply metal
+and places the spare islands of the lanes and the interpolator inside
+their guides; the first build's layout (8518b18) is withdrawn. The history
+of releases 1.0 to 2.3 is in `doc/history.rst`, and the run records of 2.3
+in `runs/2026-12-24_release_2_3.rst` (R32) and
+`runs/2026-12-24_release_2_3_layout.rst` (the second layout).
+
+**2.3 is not signed off.** The sign-off ends `SIGNOFF PASS`, but one of the
+project's own checks, idle standard-cell power, misses its limit (15.2%
+against 15%), and it stands in `signoff/pending`.
 
 | Release | Built by |
 |---|---|
-| 2.3 | this commit: `make signoff` builds `rtl/` to GDS and signs off `signoff/asrc.toml` |
+| 2.3 | commit 40c5f33: `make signoff` builds `rtl/` to GDS and signs off `signoff/asrc.toml`; later commits change documents and comments only |
 | 2.2 | commit a9b2318: `make signoff` there |
 | 2.1 | commit a55db06: `make signoff` there builds 2.0's layout and makes the metal-only change; the scripts of that change (`eco/`, `flow/fix_*`, `scripts/check_base_layers.py`, `scripts/changed_paths.tcl`, `signoff/asrc_fix_eco.toml`) stay in the tree, outside the build and CI |
 | 2.0 | commit bef0709 (layout of ee908ae): `make signoff` there |
@@ -35,78 +43,83 @@ releases 1.0 to 2.3 is in `doc/history.rst`, and the run record of 2.3 in
 ## Targets and results of release 2.3
 
 Every figure of 2.3 comes from its release build: a fresh clone of commit
-8518b18 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`,
+40c5f33 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`,
 which ended `SIGNOFF PASS asrc: 30 passed; not applicable: frozen, rebuilt,
 levels, record` (recorded in `runs/signoff.csv`, excerpts in
-`runs/2026-12-24_release_2_3_signoff.txt`), the project checks of the same
-command, which exited 2 on two of them (below), and `make handoff` (exit
-0). Later commits change documents, and the default release names of
-`make handoff-compare`, only. The 2.2 column is 2.2's release
-build (a9b2318).
+`runs/2026-12-24_release_2_3_layout_signoff.txt`), the project checks of
+the same command, which exited 2 on `make check-power` alone, and `make
+handoff` (exit 0). Its routed DEF is that of layout run lay40-5. The
+8518b18 column is the withdrawn first build of 2.3, and the 2.2 column
+2.2's release build (a9b2318).
 
-| Target | Limit | 2.2 | 2.3 |
-|---|---|---|---|
-| clk_core setup, ss_100C_1v60, OCV, aging derate, 3% uncertainty | slack >= 0 | +0.283 ns | +0.439 ns |
-| Hold, all corners, 50 ps | slack >= 0 | +0.144 ns at ff_n40C_1v95 | +0.118 ns at ff_n40C_1v95 |
-| Scan shift setup at 25 MHz, every chain | slack >= 0 | +4.508 ns at ss | +4.765 ns at ss |
-| Frame time at 8 lanes, latency constant | <= 144 cycles | 143 | 143 |
-| Data transition and load | <= 0.75 ns, Liberty loads | 0 pins over; slowest 0.562 ns at an SRAM address pin | 0 pins over; slowest 0.532 ns at an SRAM address pin |
-| Clock-pin transition at tt (closure aim 140 ps) | <= 150 ps | 118.1 ps | 127.7 ps |
-| Port-register skew of clk_core at ss (closure aim 0.45 ns) | <= 0.5 ns | 0.153 ns | 0.238 ns |
-| Clock-network transition (`make check-clock-slew`) | <= 0.40 ns | 0 of 8,287 pins over; slowest 0.387 ns at ss | 0 of 8,585 pins over at ss, tt and ff; slowest 0.370 ns at ss |
-| Root and port-skew nets at double width and spacing (`make clock-route-report`) | 0 faults | 0 of 18 + 8 | **4 faults on 1 of 18 root nets**, 0 on the 8 port-skew nets |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.193% | 0.193% |
-| Idle standard-cell power (`make check-power`, aim 13%) | <= 15% | 14.8% (0.720 against 4.864 mW) | 14.8% (0.732 against 4.949 mW); the 13% aim is missed |
-| Flops behind clock gates (`make check-gating`) | >= 85% | 99.4% | 99.4% (6,146 of 6,181 flops, routed netlist) |
-| Spare cells (`make check-spares`) | plan, 0 faults | 0 of 566 used, 0 faults | 0 of 566 used, **1 fault**: island lane4 433.4 um from its logic, plan 400 um |
-| Fix bench (`make check-fix-bench`) | pass | 20 of 20 on the RTL, 18 of 18 on each netlist | 23 of 23 on the RTL, 20 of 20 on each netlist (the LANES = 4 runs and `i8_lost_reference_long` on the RTL only) |
-| Cases of 2.2's fixes on 2.1's RTL, of R32 on 2.2's (`make fix-bench-release-2-1`, `fix-bench-release-2-2`) | every run fails | 11 of 11 | 11 of 11; 2 of 2 |
-| Ratio loop step and start (`make check-loop-step`) | every setting recovers and locks | step 1,050 of 1,050 | step 1,050 of 1,050; start 1,050 of 1,050 from increments up to 9.4% off; 2.1's filter fails the step, 2.2's the start |
-| Reset bench on RTL and both netlists; slave-read check | pass | pass | pass |
-| Port function against release 1.0 (`make check-port-trace`) | identical or listed and explained | 1 identical, 11 explained | 1 identical, 11 differ as listed, 11 explained |
-| Synthesized size | <= 55,500 cells | 29,600 | 29,476 (29,421 logic cells placed) |
-| Die outline; pins against release 1.0 (`make handoff`) | unchanged | 354 of 354 | 354 of 354; 12 of 12 SDCs read alone |
-| DRC, LVS, routing, antennas | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| Coverage, lines and branches, all benches | >= 90% | 98.7%, 98.0% | 98.7%, 98.0% (own bench 97.8%, 94.5%) |
-| Mutants, all and control logic | >= 85%, >= 70% | 86.7%, 100% | 90.0%, 100% (own bench 86.7%) |
-| Equivalence, crossings, gate-level simulation | pass | pass | pass (6, 6 and 24 items) |
+| Target | Limit | 2.2 | 2.3, 8518b18 | 2.3, 40c5f33 |
+|---|---|---|---|---|
+| clk_core setup, ss_100C_1v60, OCV, aging derate, 3% uncertainty | slack >= 0 | +0.283 ns | +0.439 ns | +0.236 ns |
+| Hold, all corners, 50 ps | slack >= 0 | +0.144 ns at ff | +0.118 ns at ff | +0.125 ns at ff |
+| Scan shift setup at 25 MHz, every chain | slack >= 0 | +4.508 ns at ss | +4.765 ns at ss | +4.615 ns at ss |
+| Frame time at 8 lanes, latency constant | <= 144 cycles | 143 | 143 | 143 |
+| Data transition and load | <= 0.75 ns, Liberty loads | 0 pins over; slowest 0.562 ns | 0 pins over; slowest 0.532 ns | 0 pins over; slowest 0.518 ns, at an SRAM address pin |
+| Clock-pin transition at tt (closure aim 140 ps) | <= 150 ps | 118.1 ps | 127.7 ps | 109.4 ps |
+| Port-register skew of clk_core at ss (closure aim 0.45 ns) | <= 0.5 ns | 0.153 ns | 0.238 ns | 0.257 ns |
+| Clock-network transition (`make check-clock-slew`) | <= 0.40 ns | 0 of 8,287 pins over; slowest 0.387 ns | 0 of 8,585 over; slowest 0.370 ns | 0 of 8,465 pins over at ss, tt and ff; slowest 0.368 ns at ss |
+| Root and port-skew nets at double width and spacing (`make clock-route-report`) | 0 faults | 0 of 18 + 8 | 4 faults on 1 root net | 0 faults on 18 root and 8 port-skew nets |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.193% | 0.193% | 0.193% |
+| Idle standard-cell power (`make check-power`, aim 13%) | <= 15% | 14.8% (0.720 of 4.864 mW) | 14.8% (0.732 of 4.949 mW) | **15.2% (0.752 of 4.953 mW), over the limit** |
+| Flops behind clock gates (`make check-gating`) | >= 85% | 99.4% | 99.4% | 99.4% (6,146 of 6,181 flops, routed netlist) |
+| Spare cells (`make check-spares`) | plan, 0 faults | 0 faults | 1 fault (island lane4 433.4 um from its logic, plan 400) | 0 of 566 used, 0 faults; largest distances 83.3 um (lane 0, plan 400) and 164.8 um (output, plan 200) |
+| Placement legality (sign-off) | legal | legal | legal | legal (the build of f34da78, withdrawn, had 427 spare cells inside guides) |
+| Fix bench (`make check-fix-bench`) | pass | 20 of 20 on the RTL, 18 of 18 on each netlist | 23 of 23, 20 of 20 | 23 of 23 on the RTL, 20 of 20 on each netlist (the LANES = 4 runs and `i8_lost_reference_long` on the RTL only) |
+| Cases of 2.2's fixes on 2.1's RTL, of R32 on 2.2's (`make fix-bench-release-2-1`, `fix-bench-release-2-2`) | every run fails | 11 of 11 | 11 of 11; 2 of 2 | 11 of 11; 2 of 2 |
+| Ratio loop step and start (`make check-loop-step`) | every setting recovers and locks | step 1,050 of 1,050 | step and start 1,050 of 1,050 | step 1,050 of 1,050; start 1,050 of 1,050 from increments up to 9.4% off; 2.1's filter fails the step, 2.2's the start |
+| Reset bench on RTL and both netlists; slave-read check | pass | pass | pass | pass |
+| Port function against release 1.0 (`make check-port-trace`) | identical or listed and explained | 1 identical, 11 explained | 1 identical, 11 explained | 1 identical, 11 differ as listed, 11 explained |
+| Synthesized size | <= 55,500 cells | 29,600 | 29,476 | 29,476 (29,421 logic cells placed) |
+| Die outline; pins against release 1.0 (`make handoff`) | unchanged | 354 of 354 | 354 of 354 | 354 of 354; 12 of 12 SDCs read alone |
+| DRC, LVS, routing, antennas | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Coverage, lines and branches, all benches | >= 90% | 98.7%, 98.0% | 98.7%, 98.0% | 98.7%, 98.0% (own bench 97.8%, 94.5%) |
+| Mutants, all and control logic | >= 85%, >= 70% | 86.7%, 100% | 90.0%, 100% | 86.7%, 100% (own bench 83.3%, 100%) |
+| Equivalence, crossings, gate-level simulation | pass | pass | pass | pass (6, 6 and 24 items) |
 
 ## What is closed and what is open
 
 Closed: R32, with its case failing on 2.2's RTL and passing on 2.3's, the
 loop's step response unchanged over the supported range and its start-up
 response over the same range; the specification's Dither section (when
-CTRL.dither is taken); every sign-off check, so the sign-off ends `SIGNOFF
-PASS` and 2.3 is signed off; every limit and closure aim of the table but
-the two project checks and the idle aim below; `signoff lock`.
-`signoff run ... --release` was not run: it allows no open row, and
-`signoff/pending` holds one.
+CTRL.dither is taken) and its Ratio loop figures after a start, now bounds
+over every start-up increment; the root clock nets' spacing to supply
+metal (`make clock-route-report`, 0 faults) and the spare islands'
+distances (`make check-spares`, 0 faults); every sign-off check, so the
+sign-off ends `SIGNOFF PASS`; every other limit and closure aim of the
+table; `signoff lock`. `signoff run ... --release` was not run: it allows
+no open row, and `signoff/pending` holds two.
 
 Open:
 
-- `make check-spares`: spare island lane4 stands 433.4 um from lane 4's
-  logic against the spare plan's 400 um. The flow places the island
-  beside the logic of a trial placement, where the nearest free box was
-  370 um away at the west edge; the final placement moved the logic 63 um
-  the other way. Two rules that prefer a box on the inward side were tried
-  on the same RTL: one still chose the west box for lane 4, the other put
-  five other islands past their limits at the trial placement, so neither
-  was kept (run record, What is open).
-- `make clock-route-report`: the ungated clock net `clock_free18365` comes
-  within 0.44 um, and at one corner 0 um, of supply or other unnamed metal
-  on met3 at (1777.5, 1031.2), beside the head of the always-on
-  port-skew chain, against the rule's 0.60 um. The flow's clearance step
-  moves signal nets only and logs faults against supplies. DRC and LVS
-  are clean there.
+- **Idle standard-cell power, `make check-power`: 15.2% of full load
+  against the limit of 15%**, so 2.3 is not signed off. Over the six
+  layouts of the new flow the idle power came to 0.730 to 0.766 mW and the
+  full load to 4.850 to 4.979 mW, so the ratio lay between 14.9% and
+  15.5%. Three changes were tried against it (fixed takers of the low
+  count, a denser frame timer box, the output island outside its guide),
+  and none brought a layout that met every other check under 15% (run
+  record of the second layout, Clock edges and idle power). The 13% aim is
+  missed as well. The row in `signoff/pending` gives the figure.
 - Clock-network transitions, a row that starts with `tool:` since 1.0 and
   tried again on 2.3: the sign-off's electrical check names no
   clock-network pin, so `make check-clock-slew` stands in.
-- Idle standard-cell power is 14.8%, inside the 15% limit but over the 13%
-  closure aim, which has no row in `signoff/pending`.
-- Mutant survivors of the release build: 22 and 24 (a root gate's enable
-  and an SRAM select held on, which change power and not the ports) and
-  28 (bit 32 of the reference capture, which a bench reaches only after
-  2^32 cycles or with a deposit).
+- Mutants: the release build's own bench kills 83.3% of all mutants, under
+  the 85% that `signoff run --release` holds the own bench to. Survivors
+  21 (bit 8 of the interpolator's phase sum, which `make
+  check-mutant-proof` proves equal to the design; the first build of 2.3
+  classed it as equivalent), 22 and 24 (a root gate's enable and an SRAM
+  select held on, which change power and not the ports) and 28 (bit 32 of
+  the reference capture, which a bench reaches only after 2^32 cycles or
+  with a deposit).
+- Five root clock sinks, clk_ain synchronizer stages beside the root
+  gates, stay in unflipped rows for want of a free gap; the router reached
+  them at rule width on this layout, but nothing holds it to that. The
+  clearance step can also route a rule net again with a narrow pin access
+  over 1.0 um, which the clock-route report then lists.
 
 Weaknesses left listed (run records of 2.2 and 2.3, What is open):
 
