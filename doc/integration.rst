@@ -93,7 +93,7 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
 
 .. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
 
-.. list-table:: Liberty arcs of the release build of 2.3 (commit 8518b18) against release 2.2 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
+.. list-table:: Liberty arcs of the release build of 2.3 (commit 40c5f33) against release 2.2 that moved by 10 ps or more, ns, at the driver's slew and 20 fF past the pin
    :header-rows: 1
 
    * - Corner
@@ -112,8 +112,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 8 of 8
      - ``ain_chan[0] rise``
      - 0.053
-     - 1.875
-     - +1.821
+     - 1.842
+     - +1.789
    * - ss_100C_1v60
      - ``ain_chan``
      - ``clk_ain``
@@ -121,26 +121,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 8 of 8
      - ``ain_chan[0] rise``
      - 0.830
-     - -1.283
-     - -2.114
+     - -1.269
+     - -2.100
    * - ss_100C_1v60
      - ``ain_data``
      - ``clk_ain``
      - hold, min
-     - 48 of 48
+     - 45 of 48
      - ``ain_data[7] rise``
      - 1.058
-     - 1.938
-     - +0.880
+     - 1.845
+     - +0.787
    * - ss_100C_1v60
      - ``ain_data``
      - ``clk_ain``
      - setup, max
-     - 48 of 48
-     - ``ain_data[7] rise``
-     - -0.383
-     - -1.359
-     - -0.976
+     - 46 of 48
+     - ``ain_data[17] fall``
+     - -0.107
+     - -1.009
+     - -0.902
    * - ss_100C_1v60
      - ``ain_valid``
      - ``clk_ain``
@@ -148,26 +148,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``ain_valid rise``
      - 1.306
-     - 1.269
-     - -0.036
+     - 1.113
+     - -0.193
    * - ss_100C_1v60
      - ``ain_valid``
      - ``clk_ain``
      - setup, max
      - 2 of 2
-     - ``ain_valid fall``
-     - 2.805
-     - 2.488
-     - -0.317
+     - ``ain_valid rise``
+     - 2.042
+     - 2.534
+     - +0.491
    * - ss_100C_1v60
      - ``cfg_araddr``
      - ``clk_core``
      - hold, min
-     - 21 of 22
-     - ``cfg_araddr[5] rise``
-     - 0.669
-     - -0.323
-     - -0.992
+     - 22 of 22
+     - ``cfg_araddr[11] fall``
+     - -0.272
+     - 0.539
+     - +0.812
    * - ss_100C_1v60
      - ``cfg_araddr``
      - ``clk_core``
@@ -175,26 +175,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 22 of 22
      - ``cfg_araddr[11] fall``
      - 6.955
-     - 5.402
-     - -1.554
+     - 4.898
+     - -2.058
    * - ss_100C_1v60
      - ``cfg_arready``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_arready fall``
-     - 4.830
-     - 5.114
-     - +0.284
+     - ``cfg_arready rise``
+     - 4.948
+     - 4.694
+     - -0.254
    * - ss_100C_1v60
      - ``cfg_arready``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``cfg_arready fall``
-     - 4.826
-     - 5.113
-     - +0.287
+     - ``cfg_arready rise``
+     - 4.947
+     - 4.690
+     - -0.257
    * - ss_100C_1v60
      - ``cfg_arvalid``
      - ``clk_core``
@@ -202,8 +202,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_arvalid fall``
      - 0.531
-     - -0.066
-     - -0.598
+     - 0.356
+     - -0.176
    * - ss_100C_1v60
      - ``cfg_arvalid``
      - ``clk_core``
@@ -211,35 +211,35 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_arvalid fall``
      - 1.998
-     - 1.635
-     - -0.362
+     - 1.088
+     - -0.910
    * - ss_100C_1v60
      - ``cfg_awaddr``
      - ``clk_core``
      - hold, min
-     - 21 of 22
-     - ``cfg_awaddr[5] rise``
-     - 0.544
-     - -0.309
-     - -0.853
+     - 22 of 22
+     - ``cfg_awaddr[10] rise``
+     - 0.114
+     - 0.865
+     - +0.752
    * - ss_100C_1v60
      - ``cfg_awaddr``
      - ``clk_core``
      - setup, max
      - 22 of 22
-     - ``cfg_awaddr[7] fall``
-     - 5.717
-     - 7.040
-     - +1.322
+     - ``cfg_awaddr[11] fall``
+     - 6.569
+     - 4.758
+     - -1.811
    * - ss_100C_1v60
      - ``cfg_awready``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_awready rise``
-     - 5.784
-     - 5.932
-     - +0.148
+     - ``cfg_awready fall``
+     - 5.995
+     - 5.901
+     - -0.094
    * - ss_100C_1v60
      - ``cfg_awready``
      - ``clk_core``
@@ -247,8 +247,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awready fall``
      - 5.994
-     - 5.847
-     - -0.147
+     - 5.900
+     - -0.094
    * - ss_100C_1v60
      - ``cfg_awvalid``
      - ``clk_core``
@@ -256,8 +256,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awvalid fall``
      - 1.619
-     - 0.356
-     - -1.263
+     - 0.560
+     - -1.059
    * - ss_100C_1v60
      - ``cfg_awvalid``
      - ``clk_core``
@@ -265,8 +265,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awvalid fall``
      - 2.582
-     - 1.335
-     - -1.247
+     - 1.101
+     - -1.481
    * - ss_100C_1v60
      - ``cfg_bready``
      - ``clk_core``
@@ -274,8 +274,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_bready fall``
      - 0.940
-     - 0.387
-     - -0.553
+     - 0.696
+     - -0.244
    * - ss_100C_1v60
      - ``cfg_bready``
      - ``clk_core``
@@ -283,8 +283,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_bready fall``
      - 0.195
-     - 0.952
-     - +0.757
+     - 0.542
+     - +0.348
    * - ss_100C_1v60
      - ``cfg_bresp``
      - ``clk_core``
@@ -292,8 +292,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_bresp[1] fall``
      - 5.736
-     - 4.991
-     - -0.746
+     - 5.614
+     - -0.122
    * - ss_100C_1v60
      - ``cfg_bresp``
      - ``clk_core``
@@ -301,62 +301,62 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_bresp[1] fall``
      - 5.730
-     - 4.987
-     - -0.744
+     - 5.609
+     - -0.122
    * - ss_100C_1v60
      - ``cfg_bvalid``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_bvalid rise``
-     - 4.598
-     - 4.857
-     - +0.260
+     - ``cfg_bvalid fall``
+     - 4.590
+     - 5.343
+     - +0.753
    * - ss_100C_1v60
      - ``cfg_bvalid``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``cfg_bvalid rise``
-     - 4.594
-     - 4.856
-     - +0.262
+     - ``cfg_bvalid fall``
+     - 4.585
+     - 5.342
+     - +0.757
    * - ss_100C_1v60
      - ``cfg_rdata``
      - ``clk_core``
      - clock-to-output, max
-     - 64 of 64
-     - ``cfg_rdata[18] fall``
-     - 4.903
-     - 5.835
-     - +0.932
+     - 62 of 64
+     - ``cfg_rdata[15] rise``
+     - 4.992
+     - 6.682
+     - +1.690
    * - ss_100C_1v60
      - ``cfg_rdata``
      - ``clk_core``
      - clock-to-output, min
-     - 64 of 64
-     - ``cfg_rdata[18] fall``
-     - 4.901
-     - 5.830
-     - +0.929
+     - 62 of 64
+     - ``cfg_rdata[15] rise``
+     - 4.989
+     - 6.679
+     - +1.689
    * - ss_100C_1v60
      - ``cfg_rready``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``cfg_rready rise``
-     - 0.367
-     - 0.239
-     - -0.128
+     - ``cfg_rready fall``
+     - 0.562
+     - 0.350
+     - -0.212
    * - ss_100C_1v60
      - ``cfg_rready``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``cfg_rready rise``
-     - 1.009
-     - 1.272
-     - +0.263
+     - ``cfg_rready fall``
+     - 0.622
+     - 0.936
+     - +0.314
    * - ss_100C_1v60
      - ``cfg_rresp``
      - ``clk_core``
@@ -364,8 +364,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rresp[1] fall``
      - 5.732
-     - 5.136
-     - -0.596
+     - 5.608
+     - -0.124
    * - ss_100C_1v60
      - ``cfg_rresp``
      - ``clk_core``
@@ -373,8 +373,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rresp[1] fall``
      - 5.726
-     - 5.131
-     - -0.595
+     - 5.602
+     - -0.124
    * - ss_100C_1v60
      - ``cfg_rvalid``
      - ``clk_core``
@@ -382,8 +382,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rvalid fall``
      - 4.590
-     - 5.624
-     - +1.034
+     - 5.651
+     - +1.061
    * - ss_100C_1v60
      - ``cfg_rvalid``
      - ``clk_core``
@@ -391,26 +391,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rvalid fall``
      - 4.588
-     - 5.620
-     - +1.033
+     - 5.650
+     - +1.063
    * - ss_100C_1v60
      - ``cfg_wdata``
      - ``clk_core``
      - hold, min
-     - 64 of 64
-     - ``cfg_wdata[18] fall``
-     - 0.524
-     - 1.467
-     - +0.943
+     - 63 of 64
+     - ``cfg_wdata[22] fall``
+     - 0.623
+     - 1.824
+     - +1.201
    * - ss_100C_1v60
      - ``cfg_wdata``
      - ``clk_core``
      - setup, max
-     - 62 of 64
-     - ``cfg_wdata[15] fall``
-     - 1.193
-     - 3.468
-     - +2.274
+     - 64 of 64
+     - ``cfg_wdata[30] rise``
+     - 1.427
+     - 3.678
+     - +2.251
    * - ss_100C_1v60
      - ``cfg_wready``
      - ``clk_core``
@@ -418,8 +418,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_wready fall``
      - 5.589
-     - 5.087
-     - -0.502
+     - 5.785
+     - +0.196
    * - ss_100C_1v60
      - ``cfg_wready``
      - ``clk_core``
@@ -427,35 +427,35 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_wready fall``
      - 5.589
-     - 5.087
-     - -0.502
+     - 5.785
+     - +0.196
    * - ss_100C_1v60
      - ``cfg_wstrb``
      - ``clk_core``
      - hold, min
      - 8 of 8
-     - ``cfg_wstrb[0] fall``
-     - 0.727
-     - 0.251
-     - -0.476
+     - ``cfg_wstrb[1] rise``
+     - 0.643
+     - 0.973
+     - +0.330
    * - ss_100C_1v60
      - ``cfg_wstrb``
      - ``clk_core``
      - setup, max
      - 8 of 8
-     - ``cfg_wstrb[0] fall``
-     - 2.898
-     - 5.005
-     - +2.106
+     - ``cfg_wstrb[0] rise``
+     - 3.317
+     - 2.665
+     - -0.652
    * - ss_100C_1v60
      - ``cfg_wvalid``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``cfg_wvalid rise``
-     - 0.274
-     - -0.177
-     - -0.451
+     - ``cfg_wvalid fall``
+     - -0.118
+     - 0.588
+     - +0.706
    * - ss_100C_1v60
      - ``cfg_wvalid``
      - ``clk_core``
@@ -463,17 +463,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_wvalid fall``
      - 4.577
-     - 1.811
-     - -2.765
+     - 1.067
+     - -3.510
    * - ss_100C_1v60
      - ``clk_ain``
      - ``clk_ain``
      - clock insertion, max
-     - 2 of 2
+     - 1 of 2
      - ``clk_ain rise``
      - 2.405
-     - 2.621
-     - +0.216
+     - 2.448
+     - +0.043
    * - ss_100C_1v60
      - ``clk_ain``
      - ``clk_ain``
@@ -481,8 +481,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain rise``
      - 1.155
-     - 1.190
-     - +0.035
+     - 1.204
+     - +0.049
    * - ss_100C_1v60
      - ``clk_ain``
      - ``clk_ain``
@@ -490,8 +490,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain fall``
      - 8.436
-     - 8.933
-     - +0.497
+     - 9.326
+     - +0.890
    * - ss_100C_1v60
      - ``clk_ain``
      - ``clk_ain``
@@ -499,26 +499,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain fall``
      - 1.025
-     - 1.071
-     - +0.046
+     - 0.962
+     - -0.063
    * - ss_100C_1v60
      - ``clk_cfg_out``
      - ``clk_core``
      - combinational, max
-     - 1 of 2
+     - 2 of 2
      - ``clk_cfg_out rise``
      - 2.104
-     - 2.120
-     - +0.016
+     - 2.124
+     - +0.020
    * - ss_100C_1v60
      - ``clk_cfg_out``
      - ``clk_core``
      - combinational, min
-     - 1 of 2
+     - 2 of 2
      - ``clk_cfg_out rise``
      - 2.103
-     - 2.120
-     - +0.017
+     - 2.123
+     - +0.020
    * - ss_100C_1v60
      - ``clk_core``
      - ``clk_core``
@@ -526,8 +526,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core rise``
      - 4.913
-     - 5.010
-     - +0.097
+     - 5.024
+     - +0.111
    * - ss_100C_1v60
      - ``clk_core``
      - ``clk_core``
@@ -535,8 +535,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core rise``
      - 1.131
-     - 1.150
-     - +0.019
+     - 1.156
+     - +0.025
    * - ss_100C_1v60
      - ``clk_core``
      - ``clk_core``
@@ -544,53 +544,53 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core fall``
      - 12.757
-     - 12.877
-     - +0.120
+     - 12.829
+     - +0.072
    * - ss_100C_1v60
      - ``clk_core``
      - ``clk_core``
      - pulse width, min
-     - 2 of 2
-     - ``clk_core fall``
-     - 1.636
-     - 1.739
-     - +0.103
+     - 1 of 2
+     - ``clk_core rise``
+     - 2.365
+     - 2.217
+     - -0.148
    * - ss_100C_1v60
      - ``out_chan``
      - ``clk_core``
      - clock-to-output, max
-     - 8 of 8
-     - ``out_chan[0] rise``
-     - 4.818
-     - 5.053
-     - +0.235
+     - 6 of 8
+     - ``out_chan[3] fall``
+     - 4.922
+     - 4.840
+     - -0.082
    * - ss_100C_1v60
      - ``out_chan``
      - ``clk_core``
      - clock-to-output, min
-     - 8 of 8
-     - ``out_chan[0] rise``
-     - 4.816
-     - 5.049
-     - +0.234
+     - 6 of 8
+     - ``out_chan[3] fall``
+     - 4.918
+     - 4.836
+     - -0.082
    * - ss_100C_1v60
      - ``out_data``
      - ``clk_core``
      - clock-to-output, max
-     - 48 of 48
-     - ``out_data[14] fall``
-     - 5.023
-     - 5.890
-     - +0.867
+     - 44 of 48
+     - ``out_data[16] fall``
+     - 4.992
+     - 5.472
+     - +0.480
    * - ss_100C_1v60
      - ``out_data``
      - ``clk_core``
      - clock-to-output, min
-     - 48 of 48
-     - ``out_data[14] fall``
-     - 5.020
-     - 5.884
-     - +0.864
+     - 43 of 48
+     - ``out_data[16] fall``
+     - 4.987
+     - 5.467
+     - +0.480
    * - ss_100C_1v60
      - ``out_last``
      - ``clk_core``
@@ -598,8 +598,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_last rise``
      - 4.723
-     - 5.050
-     - +0.328
+     - 4.888
+     - +0.166
    * - ss_100C_1v60
      - ``out_last``
      - ``clk_core``
@@ -607,44 +607,44 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_last rise``
      - 4.718
-     - 5.047
-     - +0.329
+     - 4.886
+     - +0.169
    * - ss_100C_1v60
      - ``out_ready``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``out_ready rise``
-     - 2.437
-     - 2.678
-     - +0.242
+     - ``out_ready fall``
+     - 2.661
+     - 1.577
+     - -1.084
    * - ss_100C_1v60
      - ``out_ready``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``out_ready rise``
-     - 1.690
-     - 0.521
-     - -1.169
+     - ``out_ready fall``
+     - 1.782
+     - 2.050
+     - +0.268
    * - ss_100C_1v60
      - ``out_time``
      - ``clk_core``
      - clock-to-output, max
-     - 126 of 128
+     - 127 of 128
      - ``out_time[62] rise``
      - 6.206
-     - 5.215
-     - -0.991
+     - 4.782
+     - -1.424
    * - ss_100C_1v60
      - ``out_time``
      - ``clk_core``
      - clock-to-output, min
-     - 126 of 128
+     - 127 of 128
      - ``out_time[62] rise``
      - 6.200
-     - 5.211
-     - -0.990
+     - 4.779
+     - -1.421
    * - ss_100C_1v60
      - ``out_valid``
      - ``clk_core``
@@ -652,8 +652,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_valid fall``
      - 5.439
-     - 5.343
-     - -0.096
+     - 4.898
+     - -0.541
    * - ss_100C_1v60
      - ``out_valid``
      - ``clk_core``
@@ -661,107 +661,107 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_valid fall``
      - 5.438
-     - 5.339
-     - -0.098
+     - 4.898
+     - -0.540
    * - ss_100C_1v60
      - ``out_wck_strobe``
      - ``clk_core``
      - clock-to-output, max
-     - 1 of 2
+     - 2 of 2
      - ``out_wck_strobe fall``
      - 5.283
-     - 5.134
-     - -0.149
+     - 5.215
+     - -0.069
    * - ss_100C_1v60
      - ``out_wck_strobe``
      - ``clk_core``
      - clock-to-output, min
-     - 1 of 2
+     - 2 of 2
      - ``out_wck_strobe fall``
      - 5.278
-     - 5.133
-     - -0.145
+     - 5.214
+     - -0.065
    * - ss_100C_1v60
      - ``ref_ptp_time``
      - ``clk_core``
      - hold, min
-     - 123 of 128
-     - ``ref_ptp_time[13] rise``
-     - 1.462
-     - 2.395
-     - +0.934
+     - 122 of 128
+     - ``ref_ptp_time[27] fall``
+     - 2.389
+     - 1.172
+     - -1.218
    * - ss_100C_1v60
      - ``ref_ptp_time``
      - ``clk_core``
      - setup, max
-     - 124 of 128
-     - ``ref_ptp_time[13] rise``
-     - -0.229
-     - -1.202
-     - -0.973
+     - 125 of 128
+     - ``ref_ptp_time[27] fall``
+     - -1.191
+     - 0.201
+     - +1.392
    * - ss_100C_1v60
      - ``ref_pulse``
      - ``clk_core``
      - hold, min
-     - 2 of 2
-     - ``ref_pulse fall``
-     - 2.274
-     - 1.874
-     - -0.400
-   * - ss_100C_1v60
-     - ``ref_pulse``
-     - ``clk_core``
-     - setup, max
      - 2 of 2
      - ``ref_pulse rise``
-     - 3.061
-     - 2.639
-     - -0.421
+     - 2.158
+     - 2.484
+     - +0.325
+   * - ss_100C_1v60
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 3.125
+     - 3.353
+     - +0.228
    * - ss_100C_1v60
      - ``ref_timecode``
      - ``clk_core``
      - hold, min
      - 63 of 64
-     - ``ref_timecode[11] rise``
-     - 1.952
-     - 2.732
-     - +0.779
+     - ``ref_timecode[23] rise``
+     - 2.622
+     - 1.682
+     - -0.940
    * - ss_100C_1v60
      - ``ref_timecode``
      - ``clk_core``
      - setup, max
-     - 62 of 64
-     - ``ref_timecode[11] rise``
-     - -0.808
-     - -1.600
-     - -0.792
+     - 63 of 64
+     - ``ref_timecode[23] rise``
+     - -1.614
+     - -0.540
+     - +1.074
    * - ss_100C_1v60
      - ``rst_ain_n``
      - ``clk_ain``
      - setup, max
      - 2 of 2
-     - ``rst_ain_n fall``
-     - 0.547
-     - 0.589
-     - +0.042
+     - ``rst_ain_n rise``
+     - 0.463
+     - 0.415
+     - -0.048
    * - ss_100C_1v60
      - ``rst_ain_n``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``rst_ain_n fall``
-     - 0.624
-     - 0.654
-     - +0.030
+     - ``rst_ain_n rise``
+     - 0.538
+     - 0.503
+     - -0.035
    * - ss_100C_1v60
      - ``rst_cfg_n``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``rst_cfg_n rise``
-     - -0.462
-     - -0.497
-     - -0.035
+     - ``rst_cfg_n fall``
+     - -0.302
+     - -0.418
+     - -0.115
    * - ss_100C_1v60
      - ``rst_core_n``
      - ``clk_ain``
@@ -769,8 +769,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 1 of 1
      - ``rst_core_n rise``
      - -0.762
-     - -1.034
-     - -0.272
+     - -0.981
+     - -0.219
    * - ss_100C_1v60
      - ``rst_core_n``
      - ``clk_core``
@@ -778,17 +778,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``rst_core_n fall``
      - 1.051
-     - -1.264
-     - -2.314
+     - -0.981
+     - -2.032
    * - ss_100C_1v60
      - ``scan_en``
      - ``clk_ain``
      - hold, min
      - 2 of 2
-     - ``scan_en fall``
-     - 1.430
-     - 1.573
-     - +0.143
+     - ``scan_en rise``
+     - 1.328
+     - 1.520
+     - +0.192
    * - ss_100C_1v60
      - ``scan_en``
      - ``clk_ain``
@@ -796,8 +796,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 1.150
-     - 0.878
-     - -0.272
+     - 0.841
+     - -0.309
    * - ss_100C_1v60
      - ``scan_en``
      - ``clk_core``
@@ -805,8 +805,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 2.598
-     - 2.388
-     - -0.210
+     - 2.062
+     - -0.536
    * - ss_100C_1v60
      - ``scan_en``
      - ``clk_core``
@@ -814,8 +814,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 2.333
-     - 1.803
-     - -0.530
+     - 2.022
+     - -0.311
    * - ss_100C_1v60
      - ``scan_in``
      - ``clk_ain``
@@ -823,8 +823,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_in[7] rise``
      - 1.209
-     - 1.510
-     - +0.301
+     - 1.028
+     - -0.181
    * - ss_100C_1v60
      - ``scan_in``
      - ``clk_ain``
@@ -832,17 +832,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_in[7] rise``
      - -0.460
-     - -0.791
-     - -0.330
+     - -0.205
+     - +0.255
    * - ss_100C_1v60
      - ``scan_in``
      - ``clk_core``
      - hold, min
-     - 13 of 14
+     - 14 of 14
      - ``scan_in[0] fall``
      - 1.832
-     - 1.254
-     - -0.578
+     - 2.366
+     - +0.533
    * - ss_100C_1v60
      - ``scan_in``
      - ``clk_core``
@@ -850,8 +850,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 14 of 14
      - ``scan_in[0] fall``
      - -0.687
-     - 0.138
-     - +0.826
+     - -1.322
+     - -0.634
    * - ss_100C_1v60
      - ``scan_out``
      - ``clk_ain``
@@ -859,8 +859,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_out[7] fall``
      - 4.615
-     - 5.139
-     - +0.523
+     - 4.647
+     - +0.032
    * - ss_100C_1v60
      - ``scan_out``
      - ``clk_ain``
@@ -868,26 +868,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_out[7] fall``
      - 4.610
-     - 5.135
-     - +0.525
+     - 4.646
+     - +0.036
    * - ss_100C_1v60
      - ``scan_out``
      - ``clk_core``
      - clock-to-output, max
-     - 14 of 14
-     - ``scan_out[0] fall``
-     - 5.261
-     - 6.121
-     - +0.860
+     - 13 of 14
+     - ``scan_out[2] rise``
+     - 6.896
+     - 5.981
+     - -0.915
    * - ss_100C_1v60
      - ``scan_out``
      - ``clk_core``
      - clock-to-output, min
-     - 14 of 14
-     - ``scan_out[0] fall``
-     - 5.261
-     - 6.118
-     - +0.858
+     - 13 of 14
+     - ``scan_out[2] rise``
+     - 6.891
+     - 5.977
+     - -0.914
    * - tt_025C_1v80
      - ``ain_chan``
      - ``clk_ain``
@@ -895,8 +895,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 8 of 8
      - ``ain_chan[0] rise``
      - 0.027
-     - 1.021
-     - +0.994
+     - 1.009
+     - +0.982
    * - tt_025C_1v80
      - ``ain_chan``
      - ``clk_ain``
@@ -904,8 +904,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 8 of 8
      - ``ain_chan[0] rise``
      - 0.246
-     - -0.834
-     - -1.080
+     - -0.827
+     - -1.074
    * - tt_025C_1v80
      - ``ain_data``
      - ``clk_ain``
@@ -913,26 +913,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 48 of 48
      - ``ain_data[7] rise``
      - 0.537
-     - 1.055
-     - +0.518
+     - 0.992
+     - +0.455
    * - tt_025C_1v80
      - ``ain_data``
      - ``clk_ain``
      - setup, max
-     - 48 of 48
+     - 46 of 48
      - ``ain_data[7] rise``
      - -0.322
-     - -0.872
-     - -0.549
+     - -0.810
+     - -0.488
    * - tt_025C_1v80
      - ``ain_valid``
      - ``clk_ain``
      - hold, min
-     - 1 of 2
+     - 2 of 2
      - ``ain_valid rise``
      - 0.864
-     - 0.847
-     - -0.017
+     - 0.749
+     - -0.115
    * - tt_025C_1v80
      - ``ain_valid``
      - ``clk_ain``
@@ -940,44 +940,44 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``ain_valid rise``
      - 0.971
-     - 1.092
-     - +0.121
+     - 1.228
+     - +0.256
    * - tt_025C_1v80
      - ``cfg_araddr``
      - ``clk_core``
      - hold, min
-     - 22 of 22
-     - ``cfg_araddr[5] rise``
-     - 0.284
-     - -0.166
-     - -0.449
+     - 21 of 22
+     - ``cfg_araddr[11] fall``
+     - -0.161
+     - 0.198
+     - +0.359
    * - tt_025C_1v80
      - ``cfg_araddr``
      - ``clk_core``
      - setup, max
      - 22 of 22
-     - ``cfg_araddr[7] fall``
-     - 2.362
-     - 3.185
-     - +0.822
+     - ``cfg_araddr[11] fall``
+     - 3.088
+     - 2.008
+     - -1.080
    * - tt_025C_1v80
      - ``cfg_arready``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_arready fall``
-     - 2.569
-     - 2.707
-     - +0.138
+     - ``cfg_arready rise``
+     - 2.671
+     - 2.515
+     - -0.156
    * - tt_025C_1v80
      - ``cfg_arready``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``cfg_arready fall``
-     - 2.568
-     - 2.706
-     - +0.138
+     - ``cfg_arready rise``
+     - 2.671
+     - 2.514
+     - -0.157
    * - tt_025C_1v80
      - ``cfg_arvalid``
      - ``clk_core``
@@ -985,8 +985,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_arvalid fall``
      - 0.278
-     - 0.034
-     - -0.244
+     - 0.150
+     - -0.128
    * - tt_025C_1v80
      - ``cfg_arvalid``
      - ``clk_core``
@@ -994,26 +994,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_arvalid fall``
      - 0.772
-     - 0.456
-     - -0.316
+     - 0.347
+     - -0.426
    * - tt_025C_1v80
      - ``cfg_awaddr``
      - ``clk_core``
      - hold, min
-     - 22 of 22
-     - ``cfg_awaddr[5] rise``
-     - 0.203
-     - -0.160
-     - -0.363
+     - 21 of 22
+     - ``cfg_awaddr[10] rise``
+     - 0.007
+     - 0.361
+     - +0.354
    * - tt_025C_1v80
      - ``cfg_awaddr``
      - ``clk_core``
      - setup, max
-     - 20 of 22
-     - ``cfg_awaddr[7] fall``
-     - 2.360
-     - 3.163
-     - +0.803
+     - 21 of 22
+     - ``cfg_awaddr[11] fall``
+     - 2.895
+     - 1.937
+     - -0.958
    * - tt_025C_1v80
      - ``cfg_awready``
      - ``clk_core``
@@ -1021,8 +1021,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awready rise``
      - 3.112
-     - 3.212
-     - +0.100
+     - 3.138
+     - +0.026
    * - tt_025C_1v80
      - ``cfg_awready``
      - ``clk_core``
@@ -1030,8 +1030,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awready rise``
      - 3.110
-     - 3.210
-     - +0.099
+     - 3.136
+     - +0.025
    * - tt_025C_1v80
      - ``cfg_awvalid``
      - ``clk_core``
@@ -1039,8 +1039,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awvalid fall``
      - 0.828
-     - 0.185
-     - -0.643
+     - 0.214
+     - -0.614
    * - tt_025C_1v80
      - ``cfg_awvalid``
      - ``clk_core``
@@ -1048,89 +1048,89 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awvalid fall``
      - 1.061
-     - 0.432
-     - -0.629
+     - 0.340
+     - -0.721
    * - tt_025C_1v80
      - ``cfg_bready``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``cfg_bready rise``
-     - 0.383
-     - 0.140
-     - -0.243
+     - ``cfg_bready fall``
+     - 0.434
+     - 0.337
+     - -0.097
    * - tt_025C_1v80
      - ``cfg_bready``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``cfg_bready rise``
-     - 0.038
-     - 0.347
-     - +0.309
+     - ``cfg_bready fall``
+     - -0.096
+     - 0.028
+     - +0.123
    * - tt_025C_1v80
      - ``cfg_bresp``
      - ``clk_core``
      - clock-to-output, max
-     - 2 of 2
+     - 1 of 2
      - ``cfg_bresp[1] fall``
      - 3.049
-     - 2.673
-     - -0.375
+     - 2.970
+     - -0.079
    * - tt_025C_1v80
      - ``cfg_bresp``
      - ``clk_core``
      - clock-to-output, min
-     - 2 of 2
+     - 1 of 2
      - ``cfg_bresp[1] fall``
      - 3.046
-     - 2.672
-     - -0.374
+     - 2.967
+     - -0.078
    * - tt_025C_1v80
      - ``cfg_bvalid``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_bvalid rise``
-     - 2.492
-     - 2.615
-     - +0.123
+     - ``cfg_bvalid fall``
+     - 2.456
+     - 2.834
+     - +0.378
    * - tt_025C_1v80
      - ``cfg_bvalid``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``cfg_bvalid rise``
-     - 2.492
-     - 2.614
-     - +0.123
+     - ``cfg_bvalid fall``
+     - 2.455
+     - 2.831
+     - +0.375
    * - tt_025C_1v80
      - ``cfg_rdata``
      - ``clk_core``
      - clock-to-output, max
-     - 62 of 64
-     - ``cfg_rdata[29] rise``
-     - 2.594
-     - 3.077
-     - +0.483
+     - 61 of 64
+     - ``cfg_rdata[15] rise``
+     - 2.707
+     - 3.512
+     - +0.805
    * - tt_025C_1v80
      - ``cfg_rdata``
      - ``clk_core``
      - clock-to-output, min
      - 61 of 64
-     - ``cfg_rdata[29] rise``
-     - 2.594
-     - 3.076
-     - +0.483
+     - ``cfg_rdata[15] rise``
+     - 2.705
+     - 3.509
+     - +0.804
    * - tt_025C_1v80
      - ``cfg_rready``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``cfg_rready fall``
-     - 0.250
-     - 0.301
-     - +0.051
+     - ``cfg_rready rise``
+     - 0.175
+     - 0.116
+     - -0.059
    * - tt_025C_1v80
      - ``cfg_rready``
      - ``clk_core``
@@ -1138,8 +1138,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rready rise``
      - 0.261
-     - 0.342
-     - +0.081
+     - 0.343
+     - +0.082
    * - tt_025C_1v80
      - ``cfg_rresp``
      - ``clk_core``
@@ -1147,8 +1147,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rresp[1] fall``
      - 3.037
-     - 2.752
-     - -0.286
+     - 2.970
+     - -0.068
    * - tt_025C_1v80
      - ``cfg_rresp``
      - ``clk_core``
@@ -1156,8 +1156,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rresp[1] fall``
      - 3.035
-     - 2.749
-     - -0.286
+     - 2.967
+     - -0.068
    * - tt_025C_1v80
      - ``cfg_rvalid``
      - ``clk_core``
@@ -1165,8 +1165,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rvalid fall``
      - 2.453
-     - 2.974
-     - +0.521
+     - 3.000
+     - +0.547
    * - tt_025C_1v80
      - ``cfg_rvalid``
      - ``clk_core``
@@ -1174,71 +1174,71 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rvalid fall``
      - 2.453
-     - 2.973
-     - +0.520
+     - 2.999
+     - +0.547
    * - tt_025C_1v80
      - ``cfg_wdata``
      - ``clk_core``
      - hold, min
-     - 61 of 64
-     - ``cfg_wdata[18] fall``
-     - 0.240
-     - 0.664
-     - +0.424
+     - 59 of 64
+     - ``cfg_wdata[22] fall``
+     - 0.296
+     - 0.887
+     - +0.591
    * - tt_025C_1v80
      - ``cfg_wdata``
      - ``clk_core``
      - setup, max
-     - 64 of 64
-     - ``cfg_wdata[15] fall``
-     - 0.370
-     - 1.500
-     - +1.130
+     - 62 of 64
+     - ``cfg_wdata[30] rise``
+     - 0.514
+     - 1.631
+     - +1.117
    * - tt_025C_1v80
      - ``cfg_wready``
      - ``clk_core``
      - clock-to-output, max
-     - 2 of 2
+     - 1 of 2
      - ``cfg_wready fall``
      - 2.971
-     - 2.720
-     - -0.251
+     - 3.085
+     - +0.114
    * - tt_025C_1v80
      - ``cfg_wready``
      - ``clk_core``
      - clock-to-output, min
-     - 2 of 2
+     - 1 of 2
      - ``cfg_wready fall``
      - 2.969
-     - 2.718
-     - -0.251
+     - 3.085
+     - +0.116
    * - tt_025C_1v80
      - ``cfg_wstrb``
      - ``clk_core``
      - hold, min
      - 8 of 8
-     - ``cfg_wstrb[0] fall``
-     - 0.269
-     - 0.094
-     - -0.175
+     - ``cfg_wstrb[3] rise``
+     - 0.174
+     - 0.367
+     - +0.193
    * - tt_025C_1v80
      - ``cfg_wstrb``
      - ``clk_core``
      - setup, max
      - 8 of 8
-     - ``cfg_wstrb[0] fall``
-     - 1.233
-     - 2.076
-     - +0.843
+     - ``cfg_wstrb[3] rise``
+     - 1.099
+     - 0.750
+     - -0.349
    * - tt_025C_1v80
      - ``cfg_wvalid``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``cfg_wvalid rise``
-     - 0.071
-     - -0.042
-     - -0.113
+     - ``cfg_wvalid fall``
+     - -0.110
+     - 0.232
+     - +0.342
    * - tt_025C_1v80
      - ``cfg_wvalid``
      - ``clk_core``
@@ -1246,17 +1246,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_wvalid fall``
      - 2.056
-     - 0.604
-     - -1.451
+     - 0.320
+     - -1.736
    * - tt_025C_1v80
      - ``clk_ain``
      - ``clk_ain``
      - clock insertion, max
-     - 2 of 2
+     - 1 of 2
      - ``clk_ain rise``
      - 1.347
-     - 1.483
-     - +0.136
+     - 1.371
+     - +0.024
    * - tt_025C_1v80
      - ``clk_ain``
      - ``clk_ain``
@@ -1264,8 +1264,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain rise``
      - 0.653
-     - 0.677
-     - +0.023
+     - 0.683
+     - +0.029
    * - tt_025C_1v80
      - ``clk_ain``
      - ``clk_ain``
@@ -1273,17 +1273,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain fall``
      - 4.638
-     - 4.776
-     - +0.138
+     - 4.871
+     - +0.233
    * - tt_025C_1v80
      - ``clk_ain``
      - ``clk_ain``
      - pulse width, min
      - 2 of 2
-     - ``clk_ain fall``
-     - 0.466
-     - 0.499
-     - +0.033
+     - ``clk_ain rise``
+     - 0.738
+     - 0.756
+     - +0.019
    * - tt_025C_1v80
      - ``clk_core``
      - ``clk_core``
@@ -1291,8 +1291,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core rise``
      - 2.700
-     - 2.759
-     - +0.060
+     - 2.786
+     - +0.086
    * - tt_025C_1v80
      - ``clk_core``
      - ``clk_core``
@@ -1300,53 +1300,53 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core fall``
      - 6.253
-     - 6.561
-     - +0.308
+     - 6.311
+     - +0.057
    * - tt_025C_1v80
      - ``clk_core``
      - ``clk_core``
      - pulse width, min
      - 2 of 2
-     - ``clk_core fall``
-     - 1.204
-     - 1.242
-     - +0.039
+     - ``clk_core rise``
+     - 1.298
+     - 1.205
+     - -0.094
    * - tt_025C_1v80
      - ``out_chan``
      - ``clk_core``
      - clock-to-output, max
-     - 8 of 8
-     - ``out_chan[0] rise``
-     - 2.606
-     - 2.721
-     - +0.115
+     - 5 of 8
+     - ``out_chan[3] fall``
+     - 2.628
+     - 2.573
+     - -0.055
    * - tt_025C_1v80
      - ``out_chan``
      - ``clk_core``
      - clock-to-output, min
-     - 8 of 8
-     - ``out_chan[0] rise``
-     - 2.604
-     - 2.719
-     - +0.116
+     - 5 of 8
+     - ``out_chan[3] fall``
+     - 2.627
+     - 2.572
+     - -0.055
    * - tt_025C_1v80
      - ``out_data``
      - ``clk_core``
      - clock-to-output, max
-     - 48 of 48
-     - ``out_data[14] fall``
-     - 2.640
-     - 3.064
-     - +0.424
+     - 39 of 48
+     - ``out_data[16] fall``
+     - 2.653
+     - 2.828
+     - +0.175
    * - tt_025C_1v80
      - ``out_data``
      - ``clk_core``
      - clock-to-output, min
-     - 48 of 48
-     - ``out_data[14] fall``
-     - 2.639
-     - 3.060
-     - +0.421
+     - 38 of 48
+     - ``out_data[16] fall``
+     - 2.651
+     - 2.826
+     - +0.175
    * - tt_025C_1v80
      - ``out_last``
      - ``clk_core``
@@ -1354,8 +1354,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_last rise``
      - 2.554
-     - 2.722
-     - +0.168
+     - 2.647
+     - +0.093
    * - tt_025C_1v80
      - ``out_last``
      - ``clk_core``
@@ -1363,44 +1363,44 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_last rise``
      - 2.552
-     - 2.719
-     - +0.167
+     - 2.646
+     - +0.094
    * - tt_025C_1v80
      - ``out_ready``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``out_ready rise``
-     - 1.197
-     - 1.341
-     - +0.143
+     - ``out_ready fall``
+     - 1.315
+     - 0.814
+     - -0.500
    * - tt_025C_1v80
      - ``out_ready``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``out_ready rise``
-     - 0.665
-     - -0.005
-     - -0.670
+     - ``out_ready fall``
+     - 0.664
+     - 0.801
+     - +0.137
    * - tt_025C_1v80
      - ``out_time``
      - ``clk_core``
      - clock-to-output, max
-     - 124 of 128
+     - 125 of 128
      - ``out_time[62] rise``
      - 3.340
-     - 2.837
-     - -0.503
+     - 2.594
+     - -0.746
    * - tt_025C_1v80
      - ``out_time``
      - ``clk_core``
      - clock-to-output, min
-     - 124 of 128
+     - 126 of 128
      - ``out_time[62] rise``
      - 3.338
-     - 2.835
-     - -0.502
+     - 2.592
+     - -0.746
    * - tt_025C_1v80
      - ``out_valid``
      - ``clk_core``
@@ -1408,8 +1408,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_valid fall``
      - 2.924
-     - 2.878
-     - -0.046
+     - 2.643
+     - -0.281
    * - tt_025C_1v80
      - ``out_valid``
      - ``clk_core``
@@ -1417,89 +1417,89 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_valid fall``
      - 2.921
-     - 2.877
-     - -0.044
+     - 2.641
+     - -0.280
    * - tt_025C_1v80
      - ``out_wck_strobe``
      - ``clk_core``
      - clock-to-output, max
-     - 1 of 2
-     - ``out_wck_strobe fall``
-     - 2.842
-     - 2.772
-     - -0.070
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 2.805
+     - 2.832
+     - +0.026
    * - tt_025C_1v80
      - ``out_wck_strobe``
      - ``clk_core``
      - clock-to-output, min
-     - 1 of 2
-     - ``out_wck_strobe fall``
-     - 2.840
-     - 2.772
-     - -0.068
+     - 2 of 2
+     - ``out_wck_strobe rise``
+     - 2.802
+     - 2.830
+     - +0.028
    * - tt_025C_1v80
      - ``ref_ptp_time``
      - ``clk_core``
      - hold, min
-     - 123 of 128
-     - ``ref_ptp_time[13] rise``
-     - 0.687
-     - 1.220
-     - +0.533
+     - 117 of 128
+     - ``ref_ptp_time[27] fall``
+     - 1.154
+     - 0.530
+     - -0.624
    * - tt_025C_1v80
      - ``ref_ptp_time``
      - ``clk_core``
      - setup, max
-     - 122 of 128
-     - ``ref_ptp_time[13] rise``
-     - -0.307
-     - -0.843
-     - -0.537
+     - 126 of 128
+     - ``ref_ptp_time[27] fall``
+     - -0.772
+     - -0.093
+     - +0.679
    * - tt_025C_1v80
      - ``ref_pulse``
      - ``clk_core``
      - hold, min
+     - 1 of 2
+     - ``ref_pulse rise``
+     - 1.083
+     - 1.274
+     - +0.191
+   * - tt_025C_1v80
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
      - 2 of 2
      - ``ref_pulse fall``
-     - 1.203
-     - 0.913
-     - -0.291
-   * - tt_025C_1v80
-     - ``ref_pulse``
-     - ``clk_core``
-     - setup, max
-     - 2 of 2
-     - ``ref_pulse rise``
-     - 1.509
-     - 1.198
-     - -0.310
+     - 1.281
+     - 1.589
+     - +0.307
    * - tt_025C_1v80
      - ``ref_timecode``
      - ``clk_core``
      - hold, min
-     - 63 of 64
-     - ``ref_timecode[11] rise``
-     - 0.939
-     - 1.408
-     - +0.469
+     - 62 of 64
+     - ``ref_timecode[23] fall``
+     - 1.231
+     - 0.728
+     - -0.503
    * - tt_025C_1v80
      - ``ref_timecode``
      - ``clk_core``
      - setup, max
-     - 61 of 64
-     - ``ref_timecode[11] rise``
-     - -0.581
-     - -1.053
-     - -0.472
+     - 62 of 64
+     - ``ref_timecode[23] fall``
+     - -0.856
+     - -0.316
+     - +0.539
    * - tt_025C_1v80
      - ``rst_ain_n``
      - ``clk_ain``
      - setup, max
      - 2 of 2
-     - ``rst_ain_n fall``
-     - 0.248
-     - 0.284
-     - +0.036
+     - ``rst_ain_n rise``
+     - 0.203
+     - 0.174
+     - -0.028
    * - tt_025C_1v80
      - ``rst_ain_n``
      - ``clk_core``
@@ -1507,17 +1507,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``rst_ain_n fall``
      - 0.303
-     - 0.329
-     - +0.026
+     - 0.285
+     - -0.019
    * - tt_025C_1v80
      - ``rst_cfg_n``
      - ``clk_core``
      - setup, max
      - 2 of 2
-     - ``rst_cfg_n rise``
-     - -0.282
-     - -0.296
-     - -0.014
+     - ``rst_cfg_n fall``
+     - -0.187
+     - -0.261
+     - -0.074
    * - tt_025C_1v80
      - ``rst_core_n``
      - ``clk_ain``
@@ -1525,8 +1525,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 1 of 1
      - ``rst_core_n rise``
      - -0.489
-     - -0.612
-     - -0.122
+     - -0.584
+     - -0.095
    * - tt_025C_1v80
      - ``rst_core_n``
      - ``clk_core``
@@ -1534,8 +1534,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``rst_core_n fall``
      - 0.269
-     - -0.857
-     - -1.126
+     - -0.673
+     - -0.942
    * - tt_025C_1v80
      - ``scan_en``
      - ``clk_ain``
@@ -1543,17 +1543,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 0.728
-     - 0.785
-     - +0.057
+     - 0.755
+     - +0.027
    * - tt_025C_1v80
      - ``scan_en``
      - ``clk_ain``
      - setup, max
      - 2 of 2
-     - ``scan_en rise``
-     - 0.574
-     - 0.450
-     - -0.124
+     - ``scan_en fall``
+     - 0.541
+     - 0.378
+     - -0.163
    * - tt_025C_1v80
      - ``scan_en``
      - ``clk_core``
@@ -1561,8 +1561,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 1.312
-     - 1.163
-     - -0.148
+     - 1.065
+     - -0.247
    * - tt_025C_1v80
      - ``scan_en``
      - ``clk_core``
@@ -1570,8 +1570,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en rise``
      - 1.342
-     - 1.074
-     - -0.268
+     - 1.080
+     - -0.262
    * - tt_025C_1v80
      - ``scan_in``
      - ``clk_ain``
@@ -1579,71 +1579,71 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_in[7] rise``
      - 0.576
-     - 0.744
-     - +0.168
+     - 0.506
+     - -0.071
    * - tt_025C_1v80
      - ``scan_in``
      - ``clk_ain``
      - setup, max
-     - 2 of 2
+     - 1 of 2
      - ``scan_in[7] rise``
      - -0.335
-     - -0.509
-     - -0.174
+     - -0.243
+     - +0.092
    * - tt_025C_1v80
      - ``scan_in``
      - ``clk_core``
      - hold, min
-     - 14 of 14
-     - ``scan_in[0] fall``
-     - 1.025
-     - 0.723
-     - -0.302
+     - 13 of 14
+     - ``scan_in[5] rise``
+     - 1.087
+     - 0.816
+     - -0.271
    * - tt_025C_1v80
      - ``scan_in``
      - ``clk_core``
      - setup, max
-     - 13 of 14
-     - ``scan_in[0] fall``
-     - -0.662
-     - -0.296
-     - +0.366
+     - 12 of 14
+     - ``scan_in[5] rise``
+     - -0.736
+     - -0.468
+     - +0.269
    * - tt_025C_1v80
      - ``scan_out``
      - ``clk_ain``
      - clock-to-output, max
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 2.531
-     - 2.805
-     - +0.275
+     - 1 of 2
+     - ``scan_out[7] rise``
+     - 2.622
+     - 2.598
+     - -0.024
    * - tt_025C_1v80
      - ``scan_out``
      - ``clk_ain``
      - clock-to-output, min
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 2.529
-     - 2.805
-     - +0.276
+     - 1 of 2
+     - ``scan_out[7] rise``
+     - 2.619
+     - 2.596
+     - -0.023
    * - tt_025C_1v80
      - ``scan_out``
      - ``clk_core``
      - clock-to-output, max
-     - 13 of 14
-     - ``scan_out[3] fall``
-     - 3.323
-     - 3.777
-     - +0.455
+     - 14 of 14
+     - ``scan_out[2] rise``
+     - 3.801
+     - 3.301
+     - -0.499
    * - tt_025C_1v80
      - ``scan_out``
      - ``clk_core``
      - clock-to-output, min
-     - 13 of 14
-     - ``scan_out[3] fall``
-     - 3.320
-     - 3.770
-     - +0.450
+     - 14 of 14
+     - ``scan_out[2] rise``
+     - 3.796
+     - 3.298
+     - -0.498
    * - ff_n40C_1v95
      - ``ain_chan``
      - ``clk_ain``
@@ -1651,8 +1651,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 8 of 8
      - ``ain_chan[0] rise``
      - 0.081
-     - 0.717
-     - +0.636
+     - 0.709
+     - +0.629
    * - ff_n40C_1v95
      - ``ain_chan``
      - ``clk_ain``
@@ -1660,8 +1660,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 8 of 8
      - ``ain_chan[0] rise``
      - 0.097
-     - -0.594
-     - -0.692
+     - -0.590
+     - -0.688
    * - ff_n40C_1v95
      - ``ain_data``
      - ``clk_ain``
@@ -1669,8 +1669,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 48 of 48
      - ``ain_data[7] rise``
      - 0.401
-     - 0.737
-     - +0.336
+     - 0.697
+     - +0.295
    * - ff_n40C_1v95
      - ``ain_data``
      - ``clk_ain``
@@ -1678,17 +1678,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 48 of 48
      - ``ain_data[7] rise``
      - -0.259
-     - -0.617
-     - -0.359
+     - -0.577
+     - -0.318
    * - ff_n40C_1v95
      - ``ain_valid``
      - ``clk_ain``
      - hold, min
-     - 1 of 2
+     - 2 of 2
      - ``ain_valid rise``
      - 0.505
-     - 0.489
-     - -0.016
+     - 0.436
+     - -0.069
    * - ff_n40C_1v95
      - ``ain_valid``
      - ``clk_ain``
@@ -1696,44 +1696,44 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``ain_valid rise``
      - 0.645
-     - 0.720
-     - +0.075
+     - 0.810
+     - +0.164
    * - ff_n40C_1v95
      - ``cfg_araddr``
      - ``clk_core``
      - hold, min
-     - 20 of 22
-     - ``cfg_araddr[5] rise``
-     - 0.228
-     - -0.061
-     - -0.290
+     - 19 of 22
+     - ``cfg_araddr[6] rise``
+     - 0.224
+     - -0.011
+     - -0.235
    * - ff_n40C_1v95
      - ``cfg_araddr``
      - ``clk_core``
      - setup, max
-     - 20 of 22
-     - ``cfg_araddr[11] rise``
-     - 1.945
-     - 1.435
-     - -0.510
+     - 22 of 22
+     - ``cfg_araddr[11] fall``
+     - 1.852
+     - 1.193
+     - -0.660
    * - ff_n40C_1v95
      - ``cfg_arready``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_arready fall``
-     - 1.691
-     - 1.781
-     - +0.090
+     - ``cfg_arready rise``
+     - 1.755
+     - 1.658
+     - -0.097
    * - ff_n40C_1v95
      - ``cfg_arready``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``cfg_arready fall``
-     - 1.690
-     - 1.780
-     - +0.090
+     - ``cfg_arready rise``
+     - 1.755
+     - 1.656
+     - -0.098
    * - ff_n40C_1v95
      - ``cfg_arvalid``
      - ``clk_core``
@@ -1741,8 +1741,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_arvalid rise``
      - 0.267
-     - 0.077
-     - -0.191
+     - 0.176
+     - -0.092
    * - ff_n40C_1v95
      - ``cfg_arvalid``
      - ``clk_core``
@@ -1750,26 +1750,26 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_arvalid fall``
      - 0.425
-     - 0.243
-     - -0.183
+     - 0.178
+     - -0.247
    * - ff_n40C_1v95
      - ``cfg_awaddr``
      - ``clk_core``
      - hold, min
-     - 20 of 22
-     - ``cfg_awaddr[11] fall``
-     - 0.077
-     - -0.167
-     - -0.244
+     - 21 of 22
+     - ``cfg_awaddr[6] rise``
+     - 0.222
+     - -0.004
+     - -0.226
    * - ff_n40C_1v95
      - ``cfg_awaddr``
      - ``clk_core``
      - setup, max
      - 21 of 22
-     - ``cfg_awaddr[7] fall``
-     - 1.398
-     - 1.825
-     - +0.428
+     - ``cfg_awaddr[11] fall``
+     - 1.762
+     - 1.145
+     - -0.617
    * - ff_n40C_1v95
      - ``cfg_awready``
      - ``clk_core``
@@ -1777,8 +1777,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 1 of 2
      - ``cfg_awready rise``
      - 2.047
-     - 2.126
-     - +0.080
+     - 2.062
+     - +0.016
    * - ff_n40C_1v95
      - ``cfg_awready``
      - ``clk_core``
@@ -1786,8 +1786,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 1 of 2
      - ``cfg_awready rise``
      - 2.046
-     - 2.124
-     - +0.079
+     - 2.061
+     - +0.015
    * - ff_n40C_1v95
      - ``cfg_awvalid``
      - ``clk_core``
@@ -1795,8 +1795,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awvalid fall``
      - 0.586
-     - 0.140
-     - -0.446
+     - 0.154
+     - -0.432
    * - ff_n40C_1v95
      - ``cfg_awvalid``
      - ``clk_core``
@@ -1804,8 +1804,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_awvalid fall``
      - 0.606
-     - 0.249
-     - -0.358
+     - 0.185
+     - -0.421
    * - ff_n40C_1v95
      - ``cfg_bready``
      - ``clk_core``
@@ -1813,8 +1813,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_bready rise``
      - 0.307
-     - 0.131
-     - -0.175
+     - 0.219
+     - -0.088
    * - ff_n40C_1v95
      - ``cfg_bready``
      - ``clk_core``
@@ -1822,62 +1822,62 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_bready rise``
      - -0.050
-     - 0.171
-     - +0.221
+     - 0.057
+     - +0.107
    * - ff_n40C_1v95
      - ``cfg_bresp``
      - ``clk_core``
      - clock-to-output, max
-     - 2 of 2
+     - 1 of 2
      - ``cfg_bresp[1] fall``
      - 1.988
-     - 1.767
-     - -0.221
+     - 1.944
+     - -0.044
    * - ff_n40C_1v95
      - ``cfg_bresp``
      - ``clk_core``
      - clock-to-output, min
-     - 2 of 2
+     - 1 of 2
      - ``cfg_bresp[1] fall``
      - 1.987
-     - 1.765
-     - -0.221
+     - 1.942
+     - -0.045
    * - ff_n40C_1v95
      - ``cfg_bvalid``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_bvalid rise``
-     - 1.648
-     - 1.727
-     - +0.078
+     - ``cfg_bvalid fall``
+     - 1.622
+     - 1.853
+     - +0.231
    * - ff_n40C_1v95
      - ``cfg_bvalid``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``cfg_bvalid rise``
-     - 1.648
-     - 1.726
-     - +0.079
+     - ``cfg_bvalid fall``
+     - 1.620
+     - 1.853
+     - +0.233
    * - ff_n40C_1v95
      - ``cfg_rdata``
      - ``clk_core``
      - clock-to-output, max
-     - 61 of 64
-     - ``cfg_rdata[29] rise``
-     - 1.712
-     - 2.012
-     - +0.300
+     - 57 of 64
+     - ``cfg_rdata[15] rise``
+     - 1.792
+     - 2.298
+     - +0.506
    * - ff_n40C_1v95
      - ``cfg_rdata``
      - ``clk_core``
      - clock-to-output, min
-     - 61 of 64
-     - ``cfg_rdata[29] rise``
-     - 1.711
-     - 2.011
-     - +0.300
+     - 57 of 64
+     - ``cfg_rdata[15] rise``
+     - 1.790
+     - 2.297
+     - +0.507
    * - ff_n40C_1v95
      - ``cfg_rready``
      - ``clk_core``
@@ -1885,44 +1885,44 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rready rise``
      - 0.188
-     - 0.136
-     - -0.052
+     - 0.101
+     - -0.087
    * - ff_n40C_1v95
      - ``cfg_rready``
      - ``clk_core``
      - setup, max
-     - 1 of 2
+     - 2 of 2
      - ``cfg_rready rise``
      - 0.074
-     - 0.158
-     - +0.085
+     - 0.180
+     - +0.106
    * - ff_n40C_1v95
      - ``cfg_rresp``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 1.979
-     - 1.817
-     - -0.162
-   * - ff_n40C_1v95
-     - ``cfg_rresp``
-     - ``clk_core``
-     - clock-to-output, min
-     - 2 of 2
-     - ``cfg_rresp[1] fall``
-     - 1.977
-     - 1.816
-     - -0.162
-   * - ff_n40C_1v95
-     - ``cfg_rvalid``
-     - ``clk_core``
-     - clock-to-output, max
-     - 2 of 2
-     - ``cfg_rvalid fall``
-     - 1.621
+     - ``cfg_rresp[1] rise``
+     - 1.896
      - 1.945
-     - +0.324
+     - +0.050
+   * - ff_n40C_1v95
+     - ``cfg_rresp``
+     - ``clk_core``
+     - clock-to-output, min
+     - 2 of 2
+     - ``cfg_rresp[1] rise``
+     - 1.894
+     - 1.945
+     - +0.051
+   * - ff_n40C_1v95
+     - ``cfg_rvalid``
+     - ``clk_core``
+     - clock-to-output, max
+     - 2 of 2
+     - ``cfg_rvalid fall``
+     - 1.621
+     - 1.966
+     - +0.345
    * - ff_n40C_1v95
      - ``cfg_rvalid``
      - ``clk_core``
@@ -1930,62 +1930,62 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_rvalid fall``
      - 1.621
-     - 1.943
-     - +0.322
+     - 1.966
+     - +0.345
    * - ff_n40C_1v95
      - ``cfg_wdata``
      - ``clk_core``
      - hold, min
-     - 60 of 64
-     - ``cfg_wdata[18] fall``
-     - 0.204
-     - 0.489
-     - +0.284
+     - 58 of 64
+     - ``cfg_wdata[22] fall``
+     - 0.240
+     - 0.637
+     - +0.397
    * - ff_n40C_1v95
      - ``cfg_wdata``
      - ``clk_core``
      - setup, max
-     - 62 of 64
-     - ``cfg_wdata[15] rise``
-     - 0.123
-     - 0.801
-     - +0.678
+     - 61 of 64
+     - ``cfg_wdata[30] rise``
+     - 0.266
+     - 0.977
+     - +0.710
    * - ff_n40C_1v95
      - ``cfg_wready``
      - ``clk_core``
      - clock-to-output, max
-     - 2 of 2
+     - 1 of 2
      - ``cfg_wready fall``
      - 1.959
-     - 1.798
-     - -0.161
+     - 2.025
+     - +0.066
    * - ff_n40C_1v95
      - ``cfg_wready``
      - ``clk_core``
      - clock-to-output, min
-     - 2 of 2
+     - 1 of 2
      - ``cfg_wready fall``
      - 1.959
-     - 1.798
-     - -0.161
+     - 2.025
+     - +0.066
    * - ff_n40C_1v95
      - ``cfg_wstrb``
      - ``clk_core``
      - hold, min
-     - 5 of 8
-     - ``cfg_wstrb[0] rise``
-     - 0.221
-     - 0.092
-     - -0.129
+     - 8 of 8
+     - ``cfg_wstrb[3] rise``
+     - 0.162
+     - 0.300
+     - +0.137
    * - ff_n40C_1v95
      - ``cfg_wstrb``
      - ``clk_core``
      - setup, max
-     - 8 of 8
-     - ``cfg_wstrb[0] fall``
-     - 0.719
-     - 1.279
-     - +0.560
+     - 7 of 8
+     - ``cfg_wstrb[3] rise``
+     - 0.647
+     - 0.380
+     - -0.267
    * - ff_n40C_1v95
      - ``cfg_wvalid``
      - ``clk_core``
@@ -1993,8 +1993,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_wvalid fall``
      - -0.055
-     - 0.019
-     - +0.075
+     - 0.167
+     - +0.223
    * - ff_n40C_1v95
      - ``cfg_wvalid``
      - ``clk_core``
@@ -2002,8 +2002,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``cfg_wvalid fall``
      - 1.285
-     - 0.382
-     - -0.903
+     - 0.171
+     - -1.114
    * - ff_n40C_1v95
      - ``clk_ain``
      - ``clk_ain``
@@ -2011,17 +2011,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain rise``
      - 0.895
-     - 0.982
-     - +0.086
+     - 0.912
+     - +0.017
    * - ff_n40C_1v95
      - ``clk_ain``
      - ``clk_ain``
      - clock insertion, min
      - 2 of 2
-     - ``clk_ain rise``
-     - 0.435
-     - 0.450
-     - +0.015
+     - ``clk_ain fall``
+     - 0.429
+     - 0.449
+     - +0.021
    * - ff_n40C_1v95
      - ``clk_ain``
      - ``clk_ain``
@@ -2029,17 +2029,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_ain fall``
      - 3.352
-     - 3.397
-     - +0.045
-   * - ff_n40C_1v95
-     - ``clk_ain``
-     - ``clk_ain``
-     - pulse width, min
-     - 2 of 2
-     - ``clk_ain fall``
-     - 0.235
-     - 0.266
-     - +0.031
+     - 3.467
+     - +0.114
    * - ff_n40C_1v95
      - ``clk_core``
      - ``clk_core``
@@ -2047,8 +2038,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core rise``
      - 1.802
-     - 1.852
-     - +0.051
+     - 1.872
+     - +0.070
    * - ff_n40C_1v95
      - ``clk_core``
      - ``clk_core``
@@ -2056,80 +2047,80 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``clk_core fall``
      - 4.218
-     - 4.149
-     - -0.069
+     - 4.140
+     - -0.078
    * - ff_n40C_1v95
      - ``clk_core``
      - ``clk_core``
      - pulse width, min
      - 2 of 2
-     - ``clk_core fall``
-     - 1.144
-     - 1.172
-     - +0.028
+     - ``clk_core rise``
+     - 1.182
+     - 1.122
+     - -0.060
    * - ff_n40C_1v95
      - ``out_chan``
      - ``clk_core``
      - clock-to-output, max
-     - 8 of 8
-     - ``out_chan[0] rise``
-     - 1.720
-     - 1.797
-     - +0.077
+     - 5 of 8
+     - ``out_chan[3] fall``
+     - 1.727
+     - 1.693
+     - -0.034
    * - ff_n40C_1v95
      - ``out_chan``
      - ``clk_core``
      - clock-to-output, min
-     - 8 of 8
-     - ``out_chan[0] rise``
-     - 1.718
-     - 1.795
-     - +0.077
+     - 5 of 8
+     - ``out_chan[3] fall``
+     - 1.726
+     - 1.692
+     - -0.034
    * - ff_n40C_1v95
      - ``out_data``
      - ``clk_core``
      - clock-to-output, max
-     - 48 of 48
-     - ``out_data[14] fall``
-     - 1.720
-     - 1.988
-     - +0.269
+     - 35 of 48
+     - ``out_data[16] fall``
+     - 1.735
+     - 1.830
+     - +0.095
    * - ff_n40C_1v95
      - ``out_data``
      - ``clk_core``
      - clock-to-output, min
-     - 48 of 48
-     - ``out_data[14] fall``
-     - 1.718
-     - 1.987
-     - +0.268
+     - 35 of 48
+     - ``out_data[16] fall``
+     - 1.733
+     - 1.828
+     - +0.095
    * - ff_n40C_1v95
      - ``out_last``
      - ``clk_core``
      - clock-to-output, max
-     - 2 of 2
+     - 1 of 2
      - ``out_last rise``
      - 1.690
-     - 1.797
-     - +0.108
+     - 1.751
+     - +0.062
    * - ff_n40C_1v95
      - ``out_last``
      - ``clk_core``
      - clock-to-output, min
-     - 2 of 2
+     - 1 of 2
      - ``out_last rise``
      - 1.688
-     - 1.795
-     - +0.107
+     - 1.750
+     - +0.062
    * - ff_n40C_1v95
      - ``out_ready``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``out_ready rise``
-     - 0.818
-     - 0.927
-     - +0.109
+     - ``out_ready fall``
+     - 0.895
+     - 0.578
+     - -0.317
    * - ff_n40C_1v95
      - ``out_ready``
      - ``clk_core``
@@ -2137,134 +2128,143 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``out_ready rise``
      - 0.362
-     - -0.056
-     - -0.418
+     - 0.466
+     - +0.104
    * - ff_n40C_1v95
      - ``out_time``
      - ``clk_core``
      - clock-to-output, max
-     - 121 of 128
+     - 125 of 128
      - ``out_time[62] rise``
      - 2.185
-     - 1.885
-     - -0.300
+     - 1.722
+     - -0.463
    * - ff_n40C_1v95
      - ``out_time``
      - ``clk_core``
      - clock-to-output, min
-     - 121 of 128
+     - 125 of 128
      - ``out_time[62] rise``
      - 2.184
-     - 1.884
-     - -0.300
+     - 1.720
+     - -0.464
    * - ff_n40C_1v95
      - ``out_valid``
      - ``clk_core``
      - clock-to-output, max
      - 2 of 2
-     - ``out_valid rise``
-     - 1.906
-     - 1.941
-     - +0.035
+     - ``out_valid fall``
+     - 1.926
+     - 1.746
+     - -0.181
    * - ff_n40C_1v95
      - ``out_valid``
      - ``clk_core``
      - clock-to-output, min
      - 2 of 2
-     - ``out_valid rise``
-     - 1.904
-     - 1.940
-     - +0.036
+     - ``out_valid fall``
+     - 1.926
+     - 1.745
+     - -0.181
    * - ff_n40C_1v95
      - ``out_wck_strobe``
      - ``clk_core``
      - clock-to-output, max
      - 1 of 2
-     - ``out_wck_strobe fall``
-     - 1.873
-     - 1.841
-     - -0.032
+     - ``out_wck_strobe rise``
+     - 1.854
+     - 1.878
+     - +0.024
    * - ff_n40C_1v95
      - ``out_wck_strobe``
      - ``clk_core``
      - clock-to-output, min
      - 1 of 2
-     - ``out_wck_strobe fall``
-     - 1.872
-     - 1.841
-     - -0.031
+     - ``out_wck_strobe rise``
+     - 1.852
+     - 1.876
+     - +0.025
    * - ff_n40C_1v95
      - ``ref_ptp_time``
      - ``clk_core``
      - hold, min
-     - 122 of 128
-     - ``ref_ptp_time[13] rise``
-     - 0.488
-     - 0.858
-     - +0.370
+     - 123 of 128
+     - ``ref_ptp_time[27] fall``
+     - 0.804
+     - 0.429
+     - -0.375
    * - ff_n40C_1v95
      - ``ref_ptp_time``
      - ``clk_core``
      - setup, max
-     - 125 of 128
-     - ``ref_ptp_time[13] rise``
-     - -0.246
-     - -0.619
-     - -0.372
+     - 126 of 128
+     - ``ref_ptp_time[27] fall``
+     - -0.572
+     - -0.161
+     - +0.411
    * - ff_n40C_1v95
      - ``ref_pulse``
      - ``clk_core``
      - hold, min
-     - 2 of 2
-     - ``ref_pulse fall``
-     - 0.819
-     - 0.636
-     - -0.182
-   * - ff_n40C_1v95
-     - ``ref_pulse``
-     - ``clk_core``
-     - setup, max
      - 2 of 2
      - ``ref_pulse rise``
-     - 0.960
-     - 0.762
-     - -0.198
+     - 0.757
+     - 0.870
+     - +0.112
+   * - ff_n40C_1v95
+     - ``ref_pulse``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``ref_pulse fall``
+     - 0.777
+     - 1.007
+     - +0.230
    * - ff_n40C_1v95
      - ``ref_timecode``
      - ``clk_core``
      - hold, min
      - 63 of 64
-     - ``ref_timecode[11] rise``
-     - 0.678
-     - 0.986
-     - +0.308
+     - ``ref_timecode[23] fall``
+     - 0.860
+     - 0.551
+     - -0.309
    * - ff_n40C_1v95
      - ``ref_timecode``
      - ``clk_core``
      - setup, max
-     - 59 of 64
-     - ``ref_timecode[11] rise``
-     - -0.454
-     - -0.760
-     - -0.306
+     - 62 of 64
+     - ``ref_timecode[23] fall``
+     - -0.631
+     - -0.298
+     - +0.333
    * - ff_n40C_1v95
      - ``rst_ain_n``
      - ``clk_ain``
      - setup, max
      - 2 of 2
-     - ``rst_ain_n fall``
-     - 0.163
-     - 0.193
-     - +0.030
+     - ``rst_ain_n rise``
+     - 0.106
+     - 0.086
+     - -0.020
    * - ff_n40C_1v95
      - ``rst_ain_n``
      - ``clk_core``
      - setup, max
      - 1 of 2
-     - ``rst_ain_n fall``
-     - 0.197
-     - 0.219
-     - +0.022
+     - ``rst_ain_n rise``
+     - 0.133
+     - 0.119
+     - -0.013
+   * - ff_n40C_1v95
+     - ``rst_cfg_n``
+     - ``clk_core``
+     - setup, max
+     - 2 of 2
+     - ``rst_cfg_n fall``
+     - -0.129
+     - -0.177
+     - -0.048
    * - ff_n40C_1v95
      - ``rst_core_n``
      - ``clk_ain``
@@ -2272,7 +2272,7 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 1 of 1
      - ``rst_core_n rise``
      - -0.330
-     - -0.382
+     - -0.383
      - -0.053
    * - ff_n40C_1v95
      - ``rst_core_n``
@@ -2281,17 +2281,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``rst_core_n fall``
      - 0.150
-     - -0.584
-     - -0.733
+     - -0.457
+     - -0.607
    * - ff_n40C_1v95
      - ``scan_en``
      - ``clk_ain``
      - hold, min
      - 2 of 2
-     - ``scan_en fall``
-     - 0.485
-     - 0.532
-     - +0.048
+     - ``scan_en rise``
+     - 0.460
+     - 0.537
+     - +0.077
    * - ff_n40C_1v95
      - ``scan_en``
      - ``clk_ain``
@@ -2299,17 +2299,17 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 0.339
-     - 0.206
-     - -0.133
+     - 0.167
+     - -0.171
    * - ff_n40C_1v95
      - ``scan_en``
      - ``clk_core``
      - hold, min
      - 2 of 2
-     - ``scan_en fall``
-     - 0.859
-     - 0.785
-     - -0.075
+     - ``scan_en rise``
+     - 0.855
+     - 0.716
+     - -0.139
    * - ff_n40C_1v95
      - ``scan_en``
      - ``clk_core``
@@ -2317,8 +2317,8 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_en fall``
      - 0.662
-     - 0.519
-     - -0.143
+     - 0.594
+     - -0.068
    * - ff_n40C_1v95
      - ``scan_in``
      - ``clk_ain``
@@ -2326,71 +2326,71 @@ is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
      - 2 of 2
      - ``scan_in[7] rise``
      - 0.407
-     - 0.518
-     - +0.111
+     - 0.378
+     - -0.028
    * - ff_n40C_1v95
      - ``scan_in``
      - ``clk_ain``
      - setup, max
-     - 2 of 2
+     - 1 of 2
      - ``scan_in[7] rise``
      - -0.259
-     - -0.374
-     - -0.115
+     - -0.220
+     - +0.039
    * - ff_n40C_1v95
      - ``scan_in``
      - ``clk_core``
      - hold, min
-     - 14 of 14
-     - ``scan_in[0] rise``
-     - 0.798
-     - 0.554
-     - -0.245
+     - 13 of 14
+     - ``scan_in[5] fall``
+     - 0.702
+     - 0.523
+     - -0.179
    * - ff_n40C_1v95
      - ``scan_in``
      - ``clk_core``
      - setup, max
-     - 13 of 14
-     - ``scan_in[0] rise``
-     - -0.600
-     - -0.311
-     - +0.288
+     - 11 of 14
+     - ``scan_in[5] fall``
+     - -0.460
+     - -0.287
+     - +0.174
    * - ff_n40C_1v95
      - ``scan_out``
      - ``clk_ain``
      - clock-to-output, max
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 1.670
-     - 1.822
-     - +0.152
+     - 1 of 2
+     - ``scan_out[7] rise``
+     - 1.717
+     - 1.706
+     - -0.011
    * - ff_n40C_1v95
      - ``scan_out``
      - ``clk_ain``
      - clock-to-output, min
-     - 2 of 2
-     - ``scan_out[7] fall``
-     - 1.669
-     - 1.821
-     - +0.152
+     - 1 of 2
+     - ``scan_out[7] rise``
+     - 1.715
+     - 1.704
+     - -0.011
    * - ff_n40C_1v95
      - ``scan_out``
      - ``clk_core``
      - clock-to-output, max
      - 13 of 14
-     - ``scan_out[3] fall``
+     - ``scan_out[2] rise``
+     - 2.521
+     - 2.212
+     - -0.309
+   * - ff_n40C_1v95
+     - ``scan_out``
+     - ``clk_core``
+     - clock-to-output, min
+     - 14 of 14
+     - ``scan_out[2] rise``
+     - 2.519
      - 2.209
-     - 2.486
-     - +0.277
-   * - ff_n40C_1v95
-     - ``scan_out``
-     - ``clk_core``
-     - clock-to-output, min
-     - 13 of 14
-     - ``scan_out[3] fall``
-     - 2.207
-     - 2.485
-     - +0.278
+     - -0.310
 
 No pin or arc was added or removed at any corner.
 
@@ -2607,7 +2607,7 @@ release 1.0's abstract connects to every later release unchanged.
 
 .. Pins: written by scripts/handoff_pins.py, do not edit by hand.
 
-.. list-table:: Signal pins of the release build of 2.3 (commit 8518b18), um, from the abstract
+.. list-table:: Signal pins of the release build of 2.3 (commit 40c5f33), um, from the abstract
    :header-rows: 1
 
    * - Edge
@@ -2636,7 +2636,7 @@ release 1.0's abstract connects to every later release unchanged.
      - 1,278.74 to 1,474.58
      - 1.36
 
-.. list-table:: Supply pins of the release build of 2.3 (commit 8518b18), um, from the abstract
+.. list-table:: Supply pins of the release build of 2.3 (commit 40c5f33), um, from the abstract
    :header-rows: 1
 
    * - Net
@@ -2719,7 +2719,7 @@ script wrote the tables below.
 
 .. Port timing: written by scripts/handoff_timing.py, do not edit by hand.
 
-.. list-table:: Port slack of the release build of 2.3 (commit 8518b18) in ns, mode func: flat timing of the netlist and the timing model
+.. list-table:: Port slack of the release build of 2.3 (commit 40c5f33) in ns, mode func: flat timing of the netlist and the timing model
    :header-rows: 1
 
    * - Interface
@@ -2732,173 +2732,173 @@ script wrote the tables below.
    * - west
      - ``ain_valid``
      - ss_100C_1v60
-     - 16.190
-     - 16.194
-     - 0.745
-     - 0.748
+     - 16.073
+     - 16.076
+     - 0.842
+     - 0.845
    * - west
      - ``ain_valid``
      - ff_n40C_1v95
-     - 19.772
-     - 19.774
-     - 0.336
-     - 0.338
+     - 19.710
+     - 19.712
+     - 0.366
+     - 0.368
    * - west
      - ``ain_data[23]``
      - ss_100C_1v60
-     - 19.503
-     - 19.510
-     - 0.555
-     - 0.568
+     - 19.394
+     - 19.395
+     - 0.704
+     - 0.721
    * - west
      - ``ain_data[23]``
      - ff_n40C_1v95
-     - 20.955
-     - 20.957
-     - 0.167
-     - 0.173
+     - 20.936
+     - 20.936
+     - 0.195
+     - 0.200
    * - west
      - ``rst_ain_n``
      - ss_100C_1v60
-     - 11.528
-     - 12.623
+     - 11.550
+     - 12.651
      - no path
      - no path
    * - west
      - ``rst_ain_n``
      - ff_n40C_1v95
-     - 12.667
-     - 13.090
+     - 12.687
+     - 13.112
      - no path
      - no path
    * - north
      - ``ref_pulse``
      - ss_100C_1v60
-     - 0.439
-     - 0.443
-     - 1.808
-     - 1.810
+     - 0.326
+     - 0.331
+     - 0.782
+     - 0.785
    * - north
      - ``ref_pulse``
      - ff_n40C_1v95
-     - 5.302
-     - 5.303
-     - 0.697
-     - 0.698
+     - 5.242
+     - 5.244
+     - 0.329
+     - 0.330
    * - north
      - ``rst_core_n``
      - ss_100C_1v60
-     - 10.480
-     - 14.291
+     - 10.560
+     - 14.048
      - no path
      - no path
    * - north
      - ``rst_core_n``
      - ff_n40C_1v95
-     - 12.360
-     - 13.684
+     - 12.421
+     - 13.678
      - no path
      - no path
    * - east
      - ``out_ready``
      - ss_100C_1v60
-     - 1.120
-     - 1.125
-     - 0.900
-     - 0.902
+     - 0.237
+     - 0.242
+     - 1.333
+     - 1.334
    * - east
      - ``out_ready``
      - ff_n40C_1v95
-     - 4.689
-     - 4.691
-     - 0.357
-     - 0.358
+     - 4.387
+     - 4.388
+     - 0.494
+     - 0.496
    * - east
      - ``out_data[23]``
      - ss_100C_1v60
-     - 4.780
-     - 4.773
-     - 1.004
-     - 1.009
+     - 4.537
+     - 4.527
+     - 1.265
+     - 1.268
    * - east
      - ``out_data[23]``
      - ff_n40C_1v95
-     - 5.885
-     - 5.884
-     - 0.264
-     - 0.265
+     - 5.771
+     - 5.771
+     - 0.331
+     - 0.333
    * - south
      - ``cfg_awvalid``
      - ss_100C_1v60
-     - 9.258
-     - 9.102
-     - 1.892
-     - 1.779
+     - 10.232
+     - 10.064
+     - 1.688
+     - 1.580
    * - south
      - ``cfg_awvalid``
      - ff_n40C_1v95
-     - 12.641
-     - 12.611
-     - 0.608
-     - 0.588
+     - 12.847
+     - 12.805
+     - 0.607
+     - 0.593
    * - south
      - ``cfg_rdata[0]``
      - ss_100C_1v60
-     - 9.195
-     - 9.036
-     - 2.824
-     - 2.675
+     - 9.950
+     - 9.788
+     - 2.150
+     - 2.000
    * - south
      - ``cfg_rdata[0]``
      - ff_n40C_1v95
-     - 12.512
-     - 12.481
-     - 0.990
-     - 0.959
+     - 12.757
+     - 12.726
+     - 0.749
+     - 0.717
    * - south
      - ``rst_cfg_n``
      - ss_100C_1v60
-     - 8.976
-     - 11.144
+     - 8.991
+     - 11.228
      - no path
      - no path
    * - south
      - ``rst_cfg_n``
      - ff_n40C_1v95
-     - 11.869
-     - 12.616
+     - 11.899
+     - 12.651
      - no path
      - no path
    * - scan
      - ``scan_in[0]``
      - ss_100C_1v60
-     - 1.587
-     - 1.593
-     - 2.181
-     - 2.192
+     - 3.558
+     - 3.563
+     - 0.894
+     - 0.906
    * - scan
      - ``scan_in[0]``
      - ff_n40C_1v95
-     - 4.927
-     - 4.929
-     - 0.833
-     - 0.838
+     - 5.455
+     - 5.457
+     - 0.394
+     - 0.398
    * - scan
      - ``scan_out[7]``
      - ss_100C_1v60
-     - 16.081
-     - 16.062
-     - 2.315
-     - 2.319
+     - 16.464
+     - 16.446
+     - 2.076
+     - 2.080
    * - scan
      - ``scan_out[7]``
      - ff_n40C_1v95
-     - 18.171
-     - 18.171
-     - 0.762
-     - 0.762
+     - 18.270
+     - 18.270
+     - 0.683
+     - 0.684
 
-.. list-table:: Slack differences over every timed port of the release build of 2.3 (commit 8518b18), ns
+.. list-table:: Slack differences over every timed port of the release build of 2.3 (commit 40c5f33), ns
    :header-rows: 1
 
    * - Corner
@@ -2910,42 +2910,42 @@ script wrote the tables below.
    * - ss_100C_1v60
      - setup
      - 0.000
-     - 0.012 (``ref_ptp_time[44]``)
-     - 0.202 (``cfg_wdata[24]``)
-     - 3.811 (``rst_core_n``)
+     - 0.011 (``ref_timecode[7]``)
+     - 0.198 (``cfg_wstrb[0]``)
+     - 3.488 (``rst_core_n``)
    * - ss_100C_1v60
      - hold
      - 0.000
-     - 0.028 (``ain_data[1]``)
-     - 0.151 (``cfg_rdata[25]``)
+     - 0.029 (``ref_timecode[15]``)
+     - 0.154 (``cfg_rdata[24]``)
      - none
    * - ff_n40C_1v95
      - setup
      - 0.000
-     - 0.005 (``ref_timecode[21]``)
-     - 0.052 (``cfg_wdata[24]``)
-     - 1.324 (``rst_core_n``)
+     - 0.005 (``ref_timecode[7]``)
+     - 0.047 (``cfg_wstrb[0]``)
+     - 1.257 (``rst_core_n``)
    * - ff_n40C_1v95
      - hold
      - 0.000
-     - 0.009 (``ref_ptp_time[47]``)
-     - 0.034 (``cfg_bvalid``)
+     - 0.010 (``ref_timecode[20]``)
+     - 0.038 (``cfg_araddr[10]``)
      - none
 
-.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.3 (commit 8518b18), ns after the clk_core edge
+.. list-table:: Rising edge of clk_cfg_out at its pin in the release build of 2.3 (commit 40c5f33), ns after the clk_core edge
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - ss_100C_1v60
-     - 2.064
-     - 2.456
+     - 2.068
+     - 2.461
    * - ff_n40C_1v95
-     - 0.753
-     - 0.832
+     - 0.755
+     - 0.835
 
-.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.3 (commit 8518b18), max and min in ns
+.. list-table:: Port delays of the functional hand-off SDC of the release build of 2.3 (commit 40c5f33), max and min in ns
    :header-rows: 1
 
    * - Port
@@ -2955,24 +2955,24 @@ script wrote the tables below.
      - ff_n40C_1v95
    * - ``ain_valid``
      - clk_ain
-     - 20.822, 2.374
-     - 19.470, 1.330
-     - 18.984, 0.890
+     - 20.785, 2.342
+     - 19.439, 1.302
+     - 18.960, 0.869
    * - ``ref_pulse``
      - clk_core
-     - 9.788, 3.768
-     - 7.615, 2.095
-     - 6.856, 1.407
+     - 9.274, 3.337
+     - 7.358, 1.862
+     - 6.690, 1.258
    * - ``out_ready``
      - clk_core
-     - 11.188, 3.768
-     - 9.015, 2.095
-     - 8.256, 1.407
+     - 10.674, 3.337
+     - 8.758, 1.862
+     - 8.090, 1.258
    * - ``out_valid``
      - clk_core
-     - 2.212, -3.768
-     - 4.385, -2.095
-     - 5.144, -1.407
+     - 2.726, -3.337
+     - 4.642, -1.862
+     - 5.310, -1.258
    * - ``cfg_awvalid``
      - clk_cfg_out
      - 12.000, 0.000
@@ -2985,14 +2985,14 @@ script wrote the tables below.
      - 12.000, 0.000
    * - ``scan_in[0]``
      - clk_core
-     - 11.155, 3.768
-     - 8.982, 2.095
-     - 8.223, 1.407
+     - 10.641, 3.337
+     - 8.725, 1.862
+     - 8.057, 1.258
    * - ``scan_out[7]``
      - clk_ain
-     - 17.523, -2.374
-     - 18.875, -1.330
-     - 19.361, -0.890
+     - 17.560, -2.342
+     - 18.906, -1.302
+     - 19.384, -0.869
 
 .. End of the port timing.
 
