@@ -9,25 +9,18 @@ behaviour are specified in *Fulda-ASRC interface*, and the floorplan, clock
 structure and power grid in *Fulda-ASRC specification*.
 
 The figures in this note come from the release build of 2.3 (commit
-8518b18), a fresh clone of that commit built from an empty build folder,
+40c5f33), a fresh clone of that commit built from an empty build folder,
 and from the hand-off views that it wrote. Release 2.3 is a base-layer
 build from ``rtl/``, so every layer of the layout is new, while the
 outline, the pins and the ports stay those of release 1.0. The sign-off of
-that build ended ``SIGNOFF PASS asrc: 30 passed``. Two of the project
-checks that ``make signoff`` runs failed on it, and every other passed:
-
-* The spare check finds the island of lane 4 433.4 um from its logic,
-  where the plan allows 400 um (*Fulda-ASRC specification*, Islands).
-* The clock-route report finds 4 met3 spacing faults on the net of the
-  ungated clk_core buffer, all beside one pin (*Fulda-ASRC
-  specification*, Long-life grade). The 8 port-skew nets of the rule have
-  no fault.
-
-Idle power of the standard cells is 14.8% of full load (0.732 against
-4.949 mW, spares in) against 15%. The sign-off's electrical check does not
-hold the clock trees to the grade's 0.40 ns, so the project's own check of
-clock-network transitions stands in for it. That check finds 0 of 8,585
-clock-network pins over 0.40 ns at ss, tt and ff.
+that build ended ``SIGNOFF PASS asrc: 30 passed``. Every project check
+that ``make signoff`` runs passed on it except the idle power check. Idle
+power of the standard cells is 15.2% of full load (0.752 against 4.953 mW,
+spares in), over the 15% limit, so ``make check-power`` fails. The
+sign-off's electrical check does not hold the clock trees to the grade's
+0.40 ns, so the project's own check of clock-network transitions stands
+in for it. That check finds 0 of 8,465 clock-network pins over 0.40 ns at
+ss, tt and ff.
 The tables that scripts write name the run they were written from, and a later
 run replaces them. What releases 2.0 to 2.2 changed at the ports is kept
 below for a chip that carries one of them. Their layouts are described in
@@ -51,6 +44,11 @@ release 2.2 and the fix of R32. Chip integration sees these changes against
 * The clock trees, the placement and the routing are new, so the timing
   models, parasitics and netlists are new too. The chip must time 2.3
   again with its own views.
+* These views replace those of the first release build of 2.3 (commit
+  8518b18). Only the layout flow changed between the two, so every layer
+  of the GDS is new again, while the ports, pins, outline, registers and
+  function are those of 8518b18. A chip that took the views of 8518b18
+  takes every view again.
 
 .. list-table:: What the chip sees change in release 2.3
    :header-rows: 1
@@ -88,8 +86,8 @@ that moved most. Every arc compared goes to
 
 The table compares 2.3's models with the hand-off views of the release
 build of 2.2 (commit a9b2318). Since every layer is new, most arcs moved:
-1,372, 1,352 and 1,328 of 1,397 at ss, tt and ff. The largest change at ss
-is the setup arc of ``cfg_wvalid``, from 4.577 to 1.811 ns.
+1,357, 1,314 and 1,293 of 1,397 at ss, tt and ff. The largest change at ss
+is the setup arc of ``cfg_wvalid``, from 4.577 to 1.067 ns.
 
 .. Liberty arcs: written by scripts/compare_liberty.py, do not edit by hand.
 
@@ -2513,10 +2511,9 @@ FIFO), and beside each MAC lane cluster and the history-store logic. The
 release build of 2.3 has 566 of them in 13 islands, 65 in each of the four
 control islands and 34 in each lane island and in the interpolator island,
 with 81 tie cells, and every spare is free. The spare check (``make
-check-spares``) fails on that build only because the island of lane 4
-stands 433.4 um from its logic, against the plan's 400 um. Their
-gate inputs are tied through tie cells of their island and their outputs
-are left open. The spare flops are scan flops on the chains of their clock.
+check-spares``) passes on that build. Their gate inputs are tied through
+tie cells of their island and their outputs are left open. The spare flops
+are scan flops on the chains of their clock.
 A later functional change of the block uses them by metal alone: the block
 is changed on the layers that *Fulda-ASRC specification*, Spare cells,
 allows, signed off again with those layers and the rest of the layout held
@@ -2532,8 +2529,8 @@ enters on the north edge. ``clk_ain`` runs at 24.576 MHz (40.690 ns), enters
 on the west edge and may be asynchronous to ``clk_core``. The constraints
 assume that a sky130_fd_sc_hd__buf_4 drives each clock port, as every other
 input. Inside the block the registers on port paths see ``clk_core``
-4.130, 2.206 and 1.481 ns after its edge at the port at ss, tt and ff,
-and ``clk_ain`` 2.593, 1.400 and 0.937 ns after its edge (means over the
+3.655, 1.960 and 1.324 ns after its edge at the port at ss, tt and ff,
+and ``clk_ain`` 2.560, 1.369 and 0.915 ns after its edge (means over the
 port registers, sign-off of the release build of 2.3).
 
 The block divides ``clk_core`` by two for its configuration bus and sends that
@@ -2704,8 +2701,8 @@ The hand-off SDC writes each budget as a plain number that counts from the
 clock edge at the port. An input's -max delay is the budget plus the late
 clock arrival at the port register nearest the mean, and its -min delay the
 budget plus the early arrival there. An output's delays take the same
-arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 4.488 ns
-give 9.788 ns. The numbers therefore differ by corner, and each corner has an
+arrivals off. For ``ref_pulse`` at ss, 5.3 ns and a late arrival of 3.974 ns
+give 9.274 ns. The numbers therefore differ by corner, and each corner has an
 SDC of its own. Flat timing of the netlist with these SDCs gave the slack of
 the sign-off's own constraints on every port, to the picosecond (table below).
 
@@ -2997,13 +2994,13 @@ script wrote the tables below.
 .. End of the port timing.
 
 On the data ports of ``clk_core`` and ``clk_ain``, inputs and outputs, the
-model is at most 0.028 ns better and 0.035 ns worse than flat timing. The
+model is at most 0.029 ns better and 0.033 ns worse than flat timing. The
 two differ in three places, each for a known reason:
 
 * The resets. Their bound of 13.333 ns counts without clock latency, while
   the model has the clock latency of the synchronizers folded into its setup
   arcs, so the model reads better than flat timing by about that latency (up
-  to 3.811 ns at ss). Use flat timing for the resets, or treat them as
+  to 3.488 ns at ss). Use flat timing for the resets, or treat them as
   asynchronous at the chip, as the block does.
 * The configuration ports. Inside the block their registers run on the
   divided clock, which the model cannot show: it relates them to
@@ -3011,14 +3008,14 @@ two differ in three places, each for a known reason:
   and the divided clock's uncertainty from ``clk_cfg_out`` to ``clk_core``.
   Flat timing also takes back the pessimism of the ``clk_core`` trunk that
   ``clk_cfg_out`` and the divided clock share, which the model cannot. The
-  model is therefore worse on these ports, by 0.141 to 0.202 ns in setup and
-  0.081 to 0.151 ns in hold at ss, and by up to 0.052 ns at ff.
+  model is therefore worse on these ports, by 0.143 to 0.198 ns in setup and
+  0.088 to 0.154 ns in hold at ss, and by up to 0.047 ns at ff.
 * The outputs, before a correction. Both model writers that were tried left
   the aging and OCV derates out of the clock-to-output and clock arcs, though
   their setup and hold arcs carry them. On route-21 that made the models up
   to 1.013 ns better than flat timing at ss (``scan_out``). Each model's SDC
   therefore puts the corner's cell derates on the model's delay arcs, which
-  brings the outputs to within 0.035 ns (``scan_out[6]`` at ss) of flat
+  brings the outputs to within 0.033 ns (``scan_out[5]`` at ss) of flat
   timing.
 
 Supplies
@@ -3165,7 +3162,8 @@ all three corners (595.6 pF of wire at ss), and flat timing in sta with the
 hand-off's netlist and parasitics gave the sign-off's worst slacks (setup
 +0.350 ns at ss and hold +0.137 ns at ff). On the release build of 2.3,
 flat timing with the hand-off's views (``make handoff-timing``) gave
-setup +0.439 ns at ss and hold +0.118 ns at ff, the sign-off's figures.
+setup +0.237 ns at ss and hold +0.125 ns at ff, within 1 ps of the
+sign-off's +0.236 and +0.125 ns.
 The net-by-net capacitance comparison was not run on 2.3.
 
 At the end, ``make handoff`` checks the views. The port check compares the
@@ -3187,7 +3185,7 @@ writes the pin and port timing tables of this note again from the views of
 that run. For this note it ran in the checkout of the release build, with
 ``DOC`` naming this file. The rule passes the run name to the scripts
 unquoted, so a name with spaces is given in single quotes inside the
-variable (``HANDOFF_RUN_NAME="'the release build of 2.3 (commit 8518b18)'"``).
+variable (``HANDOFF_RUN_NAME="'the release build of 2.3 (commit 40c5f33)'"``).
 ``make handoff-compare`` takes the same two variables for the table of
 Liberty arcs and quotes the name itself. Its ``RELEASE_NAME`` and
 ``HANDOFF_NAME`` name the earlier release and this one in the table's
