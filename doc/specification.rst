@@ -12,7 +12,7 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from, and the plan of the block as it was built. The
 ports and registers are specified in *Fulda-ASRC interface*. Figures of the
 built block stand in tables, and each table names the run that gave them.
-The release build of 2.3 is a fresh clone of commit 8518b18 built from an
+The release build of 2.3 is a fresh clone of commit 40c5f33 built from an
 empty build folder through sign-off, the project's checks and the hand-off
 views (``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``).
 
@@ -1225,8 +1225,8 @@ by name and places them from these rules.
        two rows of four, 50 apart, centred at (1,838.4, 1,100.2)
      -
    * - trunk repeater
-     - a clkbuf_16 at (1,847.4, 1,103.0)
-     - 12 from the mean of the eight root gates' centres, (1,835.9, 1,100.2)
+     - a clkbuf_16 at (1,841.8, 1,103.0)
+     - 5.9 from the mean of the eight root gates' centres, (1,836.6, 1,100.2)
    * - frame timer box
      - 100 x 100 with its north-east corner at (1,768.4, 1,040.4), 346 cells,
        45 of them taking the low count
@@ -1234,16 +1234,16 @@ by name and places them from these rules.
    * - always-on registers and gates beside the root gates
      - 22, the gate of core time's bits 55:32 among them, in four columns
        16 apart from 60 west and 40 south of the root gates' centre; their
-       clkbuf_16 at (1,818.8, 1,037.7)
+       clkbuf_16 at (1,824.8, 1,054.0)
      -
    * - utilization
-     - 44.6% at the floorplan, 48.0% routed with the macros and tap cells
-       (509,014 um2 in 45,743 other cells)
+     - 44.6% at the floorplan, 47.9% routed with the macros and tap cells
+       (500,540 um2 in 44,912 other cells)
      -
 
 The capture strips keep the SRAM read pins well inside their load limit. In
 the sign-off of the release build of 2.3 the largest load on an SRAM output
-is 17.33 fF (``dout0[8]`` of the odd bank at ss) against the pins' 27.56
+is 17.79 fF (``dout0[29]`` of the odd bank at ss) against the pins' 27.56
 fF. Those read nets are left alone by every repair, because buffers that
 repair put on two of them could not stand in the strips, were legalized 150
 to 300 um away, and left the pins driving 37 to 41 fF (route-23 and
@@ -1253,10 +1253,9 @@ Thirteen spare-cell islands stand beside the logic that a later change is
 most likely to touch (see Spare cells). Each is an exclusive region about
 24 um square for a lane or the interpolator and 44 um for a control unit
 (release build of 2.3), at least 40 um from
-every SRAM, so none lies in a halo or a read capture strip. The west end of
-the channel is full, so the islands of lane 0 and of the interpolator stand
-at the east end of their guides. In the release build of 2.3 the island of
-lane 4 stands in the west column instead, south-west of C1 (see Islands).
+every SRAM, so none lies in a halo or a read capture strip. The islands of
+the lanes and of the interpolator stand inside the guides of their own
+logic, and the output island stands just west of its guide (see Islands).
 
 The frame timer has a box of its own beside the root gates. Its low count,
 tick and three clock gates run in idle, and left to the placer it stood
@@ -1341,12 +1340,20 @@ to 0.66 ns at ss (route-31). The tree builder places a tree's first buffer
 at the centre of its sinks, and a gate, at most an sdlclkp_4, then drove up
 to 240 um of wire to it (0.36 ns at ss in route-35). So the flow moves every
 first buffer that stands farther than 60 um from its gate onto the line
-between them, 60 um from the gate. The release build of 2.3 moved ten. The
+between them, 60 um from the gate. The release build of 2.3 moved six. The
 360 held output words get a tree from the flow instead, since the tree
 builder gave them 1.65 ns of tree in a 250 um region. In the release build
 of 2.3 their tree has 33 clkbuf_8 leaves behind six clkbuf_16 middle buffers
 and one clkbuf_16 trunk buffer. Middle buffers are needed because the
 trunk buffer alone drove the leaves with 0.51 ns edges (route-31).
+
+The tree builder sizes its cells on its own estimate of the wires. After
+global routing, ``flow/global_route_repair.tcl`` therefore gives every tree
+cell whose output edge is over 0.30 ns at ss on global-route parasitics
+(``CLOCK_TREE_EDGE``, about 0.36 ns in the sign-off's extraction) the _16
+cell of its kind. In the release build of 2.3 it strengthened seven cells,
+four on the array tree, two on the reference tree and one on the output
+tree, with edges of 0.304 to 0.419 ns.
 
 Behind global routing, ``flow/port_skew.tcl`` draws every register on a
 port path of clk_core, and then of clk_ain, towards the mean clock arrival
@@ -1366,10 +1373,12 @@ that carries the group's latest register no more than 0.1 ns past the
 mean, until the group is within 0.1 ns of it. Where the port registers behind a
 local gate are late on the whole, the gate's own clock pin climbs its
 parent tree by their mean lateness instead. In the release build of 2.3
-this moved the beat gate 0.792 ns earlier for 33 port registers and the
-output time gate 0.844 ns earlier for 64. Results of the step in the
+this moved the beat gate 1.269 ns earlier for 33 port registers and the
+output time gate 1.044 ns earlier for 64. Results of the step in the
 release build of 2.3, at ss on global-route parasitics, are given below.
-No net took more than six taps, so it placed no hub.
+No net took more than six taps, so it placed no hub. It found no earlier
+tap for the 294 port registers on 25 leaves of the held words' own tree,
+so it left them as they were.
 
 .. list-table:: Port-skew step of the release build of 2.3, ss, global-route parasitics
    :header-rows: 1
@@ -1380,11 +1389,11 @@ No net took more than six taps, so it placed no hub.
      - Cells added
    * - clk_core
      - 748
-     - -2.780 to +1.034 ns, -0.138 to +0.075 ns
-     - 178 on 72 groups
+     - -2.309 to +1.271 ns, -0.112 to +0.243 ns
+     - 96 on 34 groups
    * - clk_ain
      - 33
-     - -1.375 to +0.096 ns, +0.011 to +0.085 ns
+     - -1.301 to +0.086 ns, -0.044 to +0.077 ns
      - 3 on one group
 
 .. list-table:: Clock trees of the release build of 2.3 (clock-tree stage)
@@ -2073,7 +2082,7 @@ evenly.
      - 333,011
 
 The synthesized netlist has 6,130 flops. After scan, the clock tree, repair
-and routing, the release build of 2.3 holds 45,743 cells besides the fill,
+and routing, the release build of 2.3 holds 44,912 cells besides the fill,
 decap and tap cells and the macros, with 6,181 flops, the 76 spare flops
 among them. The flow removed the 25 flops of lane 0's result register,
 which drive nothing, because lane 0 hands its rounded value to the output
