@@ -209,8 +209,8 @@ that run. The sign-off's own SDC check found the same derates and limits
 in force at all three corners of both modes.
 
 The electrical check of the release build of 2.3 found no pin over its
-limits. The slowest edges that it names at ss are SRAM address inputs, 0.532
-ns at ``addr0[5]`` of H0 and 0.506 ns at ``addr0[6]`` of H7. The routed
+limits. The slowest edges that it names at ss are SRAM address inputs, 0.518
+ns at ``addr0[6]`` of H1 and 0.506 ns at ``addr0[8]`` of C0. The routed
 repair works to a 0.70 ns data limit, so that data edges stay under 0.75 ns
 in the sign-off's own extraction (route-30 read 0.7513 ns at an SRAM data
 input).
@@ -220,10 +220,11 @@ tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
 so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
-holds it to 0.40 ns. On the release build of 2.3 none of the 8,585
+holds it to 0.40 ns. On the release build of 2.3 none of the 8,465
 clock-network pins is over 0.40 ns at ss, tt or ff. Read again with a
-0.30 ns limit, the slowest is ``clkbuf_leaf_16__1268_/A`` at 0.370 ns at
-ss, 30 ps under the limit.
+0.30 ns limit, the slowest are ``clkbuf_leaf_17__1268_/A`` and
+``clkbuf_leaf_18__1268_/A`` of the coefficient tree at 0.368 ns at ss,
+32 ps under the limit.
 
 The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
 narrows a wire of the rule to the default width for its last 1.5 to 1.8 um
@@ -1447,32 +1448,33 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
      - 734
-     - 4.130, 2.206 and 1.481 ns
-     - 0.238, 0.233 and 0.155 ns
+     - 3.655, 1.960 and 1.324 ns
+     - 0.257, 0.183 and 0.112 ns
    * - clk_cfg
      - 366
-     - 3.500, 1.838 and 1.225 ns
-     - 0.043, 0.028 and 0.018 ns
+     - 3.433, 1.799 and 1.200 ns
+     - 0.068, 0.037 and 0.027 ns
    * - clk_ain
      - 31
-     - 2.593, 1.400 and 0.937 ns
-     - 0.054, 0.030 and 0.017 ns
+     - 2.560, 1.369 and 0.915 ns
+     - 0.025, 0.028 and 0.020 ns
 
 The ``clk_cfg_out`` edge at its pin is given in *Fulda-ASRC integration*,
 Port timing.
 
 Every port register is inside its limit at every corner. The clk_core
-register farthest from the mean at ss is bit 0 of the frame timer's low
-count (``u_control/u_timer/time_low[0]``), 0.238 ns after it. On clk_ain
+register farthest from the mean at ss is ``u_output/held_data[8][15]``, one
+of the held output words, 0.257 ns after it. At tt and ff it is bit 0 of
+the frame timer's low count (``u_control/u_timer/time_low[0]``). On clk_ain
 the first stage of ``u_input/u_fifo/u_core_release_write``, which takes
 ``rst_core_n`` on clk_ain and hangs with the other ungated clk_ain
 registers ahead of the gate's tree, arrived 1.064 ns before the mean at ss
 with only clk_core balanced (route-31). The port-skew step holds it to the
-clk_ain mean as well, and the largest distance on clk_ain is 0.054 ns at
-ss (``u_input/sample_data[13]``).
+clk_ain mean as well, and the largest distance on clk_ain is 0.025 ns at
+ss (``u_input/sample_data[2]``).
 
-The slowest clock edge at a register pin is 127.7 ps at tt, at
-``u_array/u_interpolator/complement_held[2]``, against the sign-off's
+The slowest clock edge at a register pin is 109.4 ps at tt, at
+``u_control/u_timer/frame_start``, against the sign-off's
 150 ps on all 6,181 register clock pins and the goal of 140 ps in its
 configuration.
 
@@ -1556,13 +1558,13 @@ the longest chain takes 868 cycles, 34.7 us. The scan shift simulation
 (``scripts/check_scan.py``, which ``make check-scan`` runs) shifted 1,776
 bits of ones, 0011 and 0101 through each chain of the routed netlist of
 the release build of 2.3, and the sign-off of that build met shift setup
-with +4.765 ns at ss and hold with +0.118 ns at ff. Both SDCs hold
+with +4.615 ns at ss and hold with +0.125 ns at ff. Both SDCs hold
 ``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to the
 scan multiplexers is timed by the flow and by
 ``scripts/scan_enable_timing.tcl`` under ``make signoff``. On the release
 build of 2.3, with the shift constraints and ``scan_en`` free, it reaches
-the 6,181 scan selects 0.959 to 5.272 ns after the port at ss. At ff it
-reports 5,908 of them, 0.513 to 1.594 ns after the port. Both are far
+the 6,181 scan selects 0.958 to 5.462 ns after the port at ss. At ff it
+reports 5,908 of them, 0.515 to 1.638 ns after the port. Both are far
 inside the 40 ns shift period.
 
 The 76 spare flops (see Spare cells) are scan flops clocked behind gates,
@@ -1908,32 +1910,30 @@ fails on exactly that pin. Both targets belong to ``make checks``.
    * - Spares by kind against the plan
      - 566 of 566 in 13 islands, with 81 tie cells, 0 used
    * - Distance from the logic's centre
-     - 4.1 to 9.2 um (config, control, input), 161.5 um (output), 103.6
-       to 126.3 um (lanes 1 to 3 and 5 to 7), 315.3 and 356.4 um
-       (interpolator, lane 0), each inside its limit. Lane 4 at 433.4 um,
-       over its 400 um, so the check fails
+     - 8.1 to 12.7 um (config, control, input), 164.8 um (output), 20.5
+       to 61.1 um (lanes 1 to 3 and 5 to 7), 21.3, 83.3 and 67.5 um
+       (interpolator, lanes 0 and 4), each inside its limit
    * - Reach of the 1,909 spare pins
      - 490 open outputs at a new mcon, 1,419 pins at met1 (tied inputs and
        flop pins at their routed contact)
    * - Fault copy with ``spare_config_0/A`` floating
-     - check fails on that pin, and on the island of lane 4 as on the
-       layout
+     - check fails on that pin alone
    * - Scan shift (``make check-scan``, routed netlist)
      - 8 chains, 6,181 flops, 1,776 bits through each
    * - Flops behind a clock gate (``make check-gating``)
      - 6,146 of 6,181 (99.4%)
    * - Idle and full load (``make check-power``, routed, tt parasitics)
-     - 0.732 and 4.949 mW, 14.8%
+     - 0.752 and 4.953 mW, 15.2%, over the 15% limit
    * - Port skew of clk_core at ss (sign-off)
-     - 0.238 ns over 734 registers
+     - 0.257 ns over 734 registers
 
 On an earlier build with the islands (commit 27bb105), the clock-tree
 stage moved the register ``u_history/gen_sram[0].u_queue/entries[3][18]``
 from x = 1,100 um to the east end of its row at x = 3,265 um, and six clock
 pins then broke their limits. In the release build of 2.3 the register
-stands at x = 393.30 um in the west column, 19 um from its SRAM, the
-sign-off's clocks check passed (slowest clock pin 127.7 ps at tt) and
-``make check-clock-slew`` found 0 of 8,585 clock-network pins over
+stands at x = 369.38 um in the west column, 43 um from its SRAM, the
+sign-off's clocks check passed (slowest clock pin 109.4 ps at tt) and
+``make check-clock-slew`` found 0 of 8,465 clock-network pins over
 0.40 ns. The cause of the earlier move was not found.
 
 Power
