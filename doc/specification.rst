@@ -974,7 +974,7 @@ twelve local ones.
      - 7: reset synchronizer 2, FIFO release synchronizers 5
      -
    * - Idle standard-cell power
-     - 14.8% of full load (see Power)
+     - 15.2% of full load (see Power), over the limit
      - at most 15%
 
 Resets
@@ -1958,24 +1958,25 @@ has gone idle and the coefficients have been loaded and read back.
      - Registers
      - Logic
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 4.949 mW
-     - 1.615 mW (32.6%)
-     - 1.776 mW (35.9%)
-     - 1.558 mW (31.5%)
+     - 4.953 mW
+     - 1.653 mW (33.4%)
+     - 1.775 mW (35.8%)
+     - 1.524 mW (30.8%)
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 0.732 mW (14.8%)
-     - 0.426 mW (58.2%)
-     - 0.199 mW (27.2%)
-     - 0.107 mW (14.6%)
+     - 0.752 mW (15.2%)
+     - 0.440 mW (58.5%)
+     - 0.199 mW (26.5%)
+     - 0.112 mW (14.9%)
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
 the routed one of the release build, and every one of its cell pins carries
 activity. The wires are those of the routed layout, extracted at the
 typical RC corner (``scripts/extract_parasitics.tcl``). Clock means the
 tree buffers, inverters, delay cells and gates, registers the flops with
-their clock pins, and logic everything else. Full load moves by up to 4%
-between layouts of the same RTL (route-37 to route-41), and the ratio with
-it, so 14.8% leaves little margin to the 15%.
+their clock pins, and logic everything else. Idle power is 15.2% of full
+load, over the 15% limit, so ``make check-power`` fails on the release
+build of 2.3. Full load moves by up to 4% between layouts of the same RTL
+(route-37 to route-41), and the ratio with it.
 
 ``make power-breakdown`` splits the idle figure by clock group, traced from
 the clock ports:
@@ -1985,26 +1986,26 @@ the clock ports:
 
    * - Group
      - Idle
+   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
+     - 0.151 mW
    * - free clk_core trunk, with the entry buffer, the repeater and the
        other buffers up to the gates
-     - 0.151 mW
-   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
-     - 0.132 mW
+     - 0.150 mW
    * - always-on registers
-     - 0.116 mW
+     - 0.115 mW
+   * - fan-out of the always-on registers up to the next register
+     - 0.088 mW
    * - gated registers
      - 0.084 mW
-   * - fan-out of the always-on registers up to the next register
-     - 0.081 mW
    * - tree of the ungated clk_core registers (port-skew buffer and delays)
-     - 0.061 mW
+     - 0.058 mW
    * - clk_ain trunk and ungated tree
      - 0.042 mW
    * - gates on the free clocks (the eight clk_core root gates, the clk_ain
        gate and the timer's three gates)
      - 0.039 mW
    * - other logic
-     - 0.026 mW
+     - 0.024 mW
 
 The local gates behind the control and output gates keep the registers of
 the frame sequence and the slot walk off the edges they do not load on,
