@@ -1216,7 +1216,8 @@ by name and places them from these rules.
      - C1 (MX) y 585.11 to 1,001.65, C0 (R0) y 1,199.21 to 1,615.75
      - 197.56 slot between them, 142.36 lane bands above C0 and below C1
    * - lane guides
-     - lanes 0 and 4 703 x 112, the others 703 or 723 x 230
+     - lanes 0 and 4 703 x 112, the others 703 or 723 x 230, each less
+       the 24 um box of its island
      -
    * - output stage guide
      - 400 x 500 at the east end of the channel
