@@ -12,7 +12,7 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from, and the plan of the block as it was built. The
 ports and registers are specified in *Fulda-ASRC interface*. Figures of the
 built block stand in tables, and each table names the run that gave them.
-The release build of 2.3 is a fresh clone of commit 8518b18 built from an
+The release build of 2.3 is a fresh clone of commit 40c5f33 built from an
 empty build folder through sign-off, the project's checks and the hand-off
 views (``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``).
 
@@ -209,8 +209,8 @@ that run. The sign-off's own SDC check found the same derates and limits
 in force at all three corners of both modes.
 
 The electrical check of the release build of 2.3 found no pin over its
-limits. The slowest edges that it names at ss are SRAM address inputs, 0.532
-ns at ``addr0[5]`` of H0 and 0.506 ns at ``addr0[6]`` of H7. The routed
+limits. The slowest edges that it names at ss are SRAM address inputs, 0.518
+ns at ``addr0[6]`` of H1 and 0.506 ns at ``addr0[8]`` of C0. The routed
 repair works to a 0.70 ns data limit, so that data edges stay under 0.75 ns
 in the sign-off's own extraction (route-30 read 0.7513 ns at an SRAM data
 input).
@@ -220,10 +220,11 @@ tool does not apply a clock's ``-clock_path`` limit to a propagated tree,
 so every pin there is held to the 0.75 ns design limit.
 ``make check-clock-slew`` stands in for it. It reads the slew of every
 clock-network pin with the sign-off's views, constraints and parasitics and
-holds it to 0.40 ns. On the release build of 2.3 none of the 8,585
+holds it to 0.40 ns. On the release build of 2.3 none of the 8,465
 clock-network pins is over 0.40 ns at ss, tt or ff. Read again with a
-0.30 ns limit, the slowest is ``clkbuf_leaf_16__1268_/A`` at 0.370 ns at
-ss, 30 ps under the limit.
+0.30 ns limit, the slowest are ``clkbuf_leaf_17__1268_/A`` and
+``clkbuf_leaf_18__1268_/A`` of the coefficient tree at 0.368 ns at ss,
+32 ps under the limit.
 
 The routed DEF carries ``CLOCK_ROOT`` on all 18 root clock nets. The router
 keeps the rule's spacing along a wire but not at a line end or a corner.
@@ -985,7 +986,7 @@ twelve local ones.
      - 7: reset synchronizer 2, FIFO release synchronizers 5
      -
    * - Idle standard-cell power
-     - 14.8% of full load (see Power)
+     - 15.2% of full load (see Power), over the limit
      - at most 15%
 
 Resets
@@ -1227,7 +1228,8 @@ by name and places them from these rules.
      - C1 (MX) y 585.11 to 1,001.65, C0 (R0) y 1,199.21 to 1,615.75
      - 197.56 slot between them, 142.36 lane bands above C0 and below C1
    * - lane guides
-     - lanes 0 and 4 703 x 112, the others 703 or 723 x 230
+     - lanes 0 and 4 703 x 112, the others 703 or 723 x 230, each less
+       the 24 um box of its island
      -
    * - output stage guide
      - 400 x 500 at the east end of the channel
@@ -1237,8 +1239,8 @@ by name and places them from these rules.
        two rows of four, 50 apart, centred at (1,838.4, 1,100.2)
      -
    * - trunk repeater
-     - a clkbuf_16 at (1,847.4, 1,103.0)
-     - 12 from the mean of the eight root gates' centres, (1,835.9, 1,100.2)
+     - a clkbuf_16 at (1,841.8, 1,103.0)
+     - 5.9 from the mean of the eight root gates' centres, (1,836.6, 1,100.2)
    * - frame timer box
      - 100 x 100 with its north-east corner at (1,768.4, 1,040.4), 346 cells,
        45 of them taking the low count
@@ -1246,16 +1248,16 @@ by name and places them from these rules.
    * - always-on registers and gates beside the root gates
      - 22, the gate of core time's bits 55:32 among them, in four columns
        16 apart from 60 west and 40 south of the root gates' centre; their
-       clkbuf_16 at (1,818.8, 1,037.7)
+       clkbuf_16 at (1,824.8, 1,054.0)
      -
    * - utilization
-     - 44.6% at the floorplan, 48.0% routed with the macros and tap cells
-       (509,014 um2 in 45,743 other cells)
+     - 44.6% at the floorplan, 47.9% routed with the macros and tap cells
+       (500,540 um2 in 44,912 other cells)
      -
 
 The capture strips keep the SRAM read pins well inside their load limit. In
 the sign-off of the release build of 2.3 the largest load on an SRAM output
-is 17.33 fF (``dout0[8]`` of the odd bank at ss) against the pins' 27.56
+is 17.79 fF (``dout0[29]`` of the odd bank at ss) against the pins' 27.56
 fF. Those read nets are left alone by every repair, because buffers that
 repair put on two of them could not stand in the strips, were legalized 150
 to 300 um away, and left the pins driving 37 to 41 fF (route-23 and
@@ -1266,8 +1268,8 @@ most likely to touch (see Spare cells). Each is an exclusive region about
 24 um square for a lane or the interpolator and 44 um for a control unit
 (release build of 2.3), at least 40 um from
 every SRAM, so none lies in a halo or a read capture strip. The islands of
-the lanes, the interpolator and the output stage stand inside the guides of
-their own logic (see Islands).
+the lanes and of the interpolator stand inside the guides of their own
+logic, and the output island stands just west of its guide (see Islands).
 
 The frame timer has a box of its own beside the root gates. Its low count,
 tick and three clock gates run in idle, and left to the placer it stood
@@ -1352,12 +1354,20 @@ to 0.66 ns at ss (route-31). The tree builder places a tree's first buffer
 at the centre of its sinks, and a gate, at most an sdlclkp_4, then drove up
 to 240 um of wire to it (0.36 ns at ss in route-35). So the flow moves every
 first buffer that stands farther than 60 um from its gate onto the line
-between them, 60 um from the gate. The release build of 2.3 moved ten. The
+between them, 60 um from the gate. The release build of 2.3 moved six. The
 360 held output words get a tree from the flow instead, since the tree
 builder gave them 1.65 ns of tree in a 250 um region. In the release build
 of 2.3 their tree has 33 clkbuf_8 leaves behind six clkbuf_16 middle buffers
 and one clkbuf_16 trunk buffer. Middle buffers are needed because the
 trunk buffer alone drove the leaves with 0.51 ns edges (route-31).
+
+The tree builder sizes its cells on its own estimate of the wires. After
+global routing, ``flow/global_route_repair.tcl`` therefore gives every tree
+cell whose output edge is over 0.30 ns at ss on global-route parasitics
+(``CLOCK_TREE_EDGE``, about 0.36 ns in the sign-off's extraction) the _16
+cell of its kind. In the release build of 2.3 it strengthened seven cells,
+four on the array tree, two on the reference tree and one on the output
+tree, with edges of 0.304 to 0.419 ns.
 
 Behind global routing, ``flow/port_skew.tcl`` draws every register on a
 port path of clk_core, and then of clk_ain, towards the mean clock arrival
@@ -1377,10 +1387,12 @@ that carries the group's latest register no more than 0.1 ns past the
 mean, until the group is within 0.1 ns of it. Where the port registers behind a
 local gate are late on the whole, the gate's own clock pin climbs its
 parent tree by their mean lateness instead. In the release build of 2.3
-this moved the beat gate 0.792 ns earlier for 33 port registers and the
-output time gate 0.844 ns earlier for 64. Results of the step in the
+this moved the beat gate 1.269 ns earlier for 33 port registers and the
+output time gate 1.044 ns earlier for 64. Results of the step in the
 release build of 2.3, at ss on global-route parasitics, are given below.
-No net took more than six taps, so it placed no hub.
+No net took more than six taps, so it placed no hub. It found no earlier
+tap for the 294 port registers on 25 leaves of the held words' own tree,
+so it left them as they were.
 
 .. list-table:: Port-skew step of the release build of 2.3, ss, global-route parasitics
    :header-rows: 1
@@ -1391,11 +1403,11 @@ No net took more than six taps, so it placed no hub.
      - Cells added
    * - clk_core
      - 748
-     - -2.780 to +1.034 ns, -0.138 to +0.075 ns
-     - 178 on 72 groups
+     - -2.309 to +1.271 ns, -0.112 to +0.243 ns
+     - 96 on 34 groups
    * - clk_ain
      - 33
-     - -1.375 to +0.096 ns, +0.011 to +0.085 ns
+     - -1.301 to +0.086 ns, -0.044 to +0.077 ns
      - 3 on one group
 
 .. list-table:: Clock trees of the release build of 2.3 (clock-tree stage)
@@ -1449,32 +1461,33 @@ clk_core, 0.800 ns on clk_cfg and 1.221 ns on clk_ain.
      - Largest distance from the mean at ss, tt, ff
    * - clk_core
      - 734
-     - 4.130, 2.206 and 1.481 ns
-     - 0.238, 0.233 and 0.155 ns
+     - 3.655, 1.960 and 1.324 ns
+     - 0.257, 0.183 and 0.112 ns
    * - clk_cfg
      - 366
-     - 3.500, 1.838 and 1.225 ns
-     - 0.043, 0.028 and 0.018 ns
+     - 3.433, 1.799 and 1.200 ns
+     - 0.068, 0.037 and 0.027 ns
    * - clk_ain
      - 31
-     - 2.593, 1.400 and 0.937 ns
-     - 0.054, 0.030 and 0.017 ns
+     - 2.560, 1.369 and 0.915 ns
+     - 0.025, 0.028 and 0.020 ns
 
 The ``clk_cfg_out`` edge at its pin is given in *Fulda-ASRC integration*,
 Port timing.
 
 Every port register is inside its limit at every corner. The clk_core
-register farthest from the mean at ss is bit 0 of the frame timer's low
-count (``u_control/u_timer/time_low[0]``), 0.238 ns after it. On clk_ain
+register farthest from the mean at ss is ``u_output/held_data[8][15]``, one
+of the held output words, 0.257 ns after it. At tt and ff it is bit 0 of
+the frame timer's low count (``u_control/u_timer/time_low[0]``). On clk_ain
 the first stage of ``u_input/u_fifo/u_core_release_write``, which takes
 ``rst_core_n`` on clk_ain and hangs with the other ungated clk_ain
 registers ahead of the gate's tree, arrived 1.064 ns before the mean at ss
 with only clk_core balanced (route-31). The port-skew step holds it to the
-clk_ain mean as well, and the largest distance on clk_ain is 0.054 ns at
-ss (``u_input/sample_data[13]``).
+clk_ain mean as well, and the largest distance on clk_ain is 0.025 ns at
+ss (``u_input/sample_data[2]``).
 
-The slowest clock edge at a register pin is 127.7 ps at tt, at
-``u_array/u_interpolator/complement_held[2]``, against the sign-off's
+The slowest clock edge at a register pin is 109.4 ps at tt, at
+``u_control/u_timer/frame_start``, against the sign-off's
 150 ps on all 6,181 register clock pins and the goal of 140 ps in its
 configuration.
 
@@ -1558,13 +1571,13 @@ the longest chain takes 868 cycles, 34.7 us. The scan shift simulation
 (``scripts/check_scan.py``, which ``make check-scan`` runs) shifted 1,776
 bits of ones, 0011 and 0101 through each chain of the routed netlist of
 the release build of 2.3, and the sign-off of that build met shift setup
-with +4.765 ns at ss and hold with +0.118 ns at ff. Both SDCs hold
+with +4.615 ns at ss and hold with +0.125 ns at ff. Both SDCs hold
 ``scan_en`` by case analysis at sign-off, so the ``scan_en`` tree to the
 scan multiplexers is timed by the flow and by
 ``scripts/scan_enable_timing.tcl`` under ``make signoff``. On the release
 build of 2.3, with the shift constraints and ``scan_en`` free, it reaches
-the 6,181 scan selects 0.959 to 5.272 ns after the port at ss. At ff it
-reports 5,908 of them, 0.513 to 1.594 ns after the port. Both are far
+the 6,181 scan selects 0.958 to 5.462 ns after the port at ss. At ff it
+reports 5,908 of them, 0.515 to 1.638 ns after the port. Both are far
 inside the 40 ns shift period.
 
 The 76 spare flops (see Spare cells) are scan flops clocked behind gates,
@@ -1689,13 +1702,16 @@ island's logic cells and searches outwards in 5 um steps for the nearest
 free square. The square is sized for the island's cells at a density of
 0.5 and must stay clear of every SRAM by 40 um, which covers the 5 um halo
 and the 30 um read capture strips along the pin edges, and of every guide
-of the floorplan except the guides that hold the island's own logic. The
-logic of a lane or of the interpolator fills a guide between two SRAMs, and
-outside it the nearest free square lay up to 427 um away, so these islands
-and the output island stand inside their guides, on the logic's centre. The
-square becomes an exclusive region with the island's cells as its group, so
-the later placement keeps them inside it and every other cell outside. No
-coordinate is written into the script.
+of the floorplan, except that an island of a lane or of the interpolator
+may stand inside the guides of its own logic. Their logic fills a guide
+between two SRAMs, and outside it the nearest free square lay up to 427 um
+away. Such a guide gives up the island's box, since the island's cells are
+no members of it. The output island stays outside the output guide: the
+output stage also sends the beats of idle frames, and an island in its
+midst lengthens nets that switch then. The square becomes an exclusive
+region with the island's cells as its group, so the later placement keeps
+them inside it and every other cell outside. No coordinate is written into
+the script.
 
 .. list-table:: Spare islands
    :header-rows: 1
@@ -1735,17 +1751,11 @@ coordinate is written into the script.
 
 A lane and the write queue of its SRAM share one island, since both stand
 at that SRAM's mouth. The distance is measured from the centre of the
-island's cells to the centre of its logic's cells. Most islands stand
-within about 130 um of their logic. The west end of the channel is filled
-by the coefficient banks, the interpolator's guide and the long guides of
-lanes 0 and 4, so those three islands stand outside it. In the release
-build of 2.3 the islands of lane 0 and of the interpolator stand at the
-east end of their guides, 356 and 315 um from their logic's centre. The
-island of lane 4 stands in the west column at (393, 517) um, 433 um from
-its logic, which is over the plan's 400 um, so the spare check fails on
-that build. The output stage
-fills its own guide at the east end, and its island stands at the guide's
-west edge.
+island's cells to the centre of its logic's cells. In the release build of
+2.3 the islands of the lanes and of the interpolator stand 20 to 84 um from
+their logic, inside their guides. The output stage fills its own guide at
+the east end, and its island stands just west of the guide, 165 um from its
+logic.
 
 The limits come from the wire that a change must drive. At 400 um of met1
 and met2 a new net carries about 70 fF (0.17 fF/um, the platform's wire
@@ -1914,32 +1924,30 @@ fails on exactly that pin. Both targets belong to ``make checks``.
    * - Spares by kind against the plan
      - 566 of 566 in 13 islands, with 81 tie cells, 0 used
    * - Distance from the logic's centre
-     - 4.1 to 9.2 um (config, control, input), 161.5 um (output), 103.6
-       to 126.3 um (lanes 1 to 3 and 5 to 7), 315.3 and 356.4 um
-       (interpolator, lane 0), each inside its limit. Lane 4 at 433.4 um,
-       over its 400 um, so the check fails
+     - 8.1 to 12.7 um (config, control, input), 164.8 um (output), 20.5
+       to 61.1 um (lanes 1 to 3 and 5 to 7), 21.3, 83.3 and 67.5 um
+       (interpolator, lanes 0 and 4), each inside its limit
    * - Reach of the 1,909 spare pins
      - 490 open outputs at a new mcon, 1,419 pins at met1 (tied inputs and
        flop pins at their routed contact)
    * - Fault copy with ``spare_config_0/A`` floating
-     - check fails on that pin, and on the island of lane 4 as on the
-       layout
+     - check fails on that pin alone
    * - Scan shift (``make check-scan``, routed netlist)
      - 8 chains, 6,181 flops, 1,776 bits through each
    * - Flops behind a clock gate (``make check-gating``)
      - 6,146 of 6,181 (99.4%)
    * - Idle and full load (``make check-power``, routed, tt parasitics)
-     - 0.732 and 4.949 mW, 14.8%
+     - 0.752 and 4.953 mW, 15.2%, over the 15% limit
    * - Port skew of clk_core at ss (sign-off)
-     - 0.238 ns over 734 registers
+     - 0.257 ns over 734 registers
 
 On an earlier build with the islands (commit 27bb105), the clock-tree
 stage moved the register ``u_history/gen_sram[0].u_queue/entries[3][18]``
 from x = 1,100 um to the east end of its row at x = 3,265 um, and six clock
 pins then broke their limits. In the release build of 2.3 the register
-stands at x = 393.30 um in the west column, 19 um from its SRAM, the
-sign-off's clocks check passed (slowest clock pin 127.7 ps at tt) and
-``make check-clock-slew`` found 0 of 8,585 clock-network pins over
+stands at x = 369.38 um in the west column, 43 um from its SRAM, the
+sign-off's clocks check passed (slowest clock pin 109.4 ps at tt) and
+``make check-clock-slew`` found 0 of 8,465 clock-network pins over
 0.40 ns. The cause of the earlier move was not found.
 
 Power
@@ -1964,24 +1972,25 @@ has gone idle and the coefficients have been loaded and read back.
      - Registers
      - Logic
    * - ``test=workload``, 1,711,830 to 2,045,156 ns
-     - 4.949 mW
-     - 1.615 mW (32.6%)
-     - 1.776 mW (35.9%)
-     - 1.558 mW (31.5%)
+     - 4.953 mW
+     - 1.653 mW (33.4%)
+     - 1.775 mW (35.8%)
+     - 1.524 mW (30.8%)
    * - ``test=idle``, 479,641 to 646,304 ns
-     - 0.732 mW (14.8%)
-     - 0.426 mW (58.2%)
-     - 0.199 mW (27.2%)
-     - 0.107 mW (14.6%)
+     - 0.752 mW (15.2%)
+     - 0.440 mW (58.5%)
+     - 0.199 mW (26.5%)
+     - 0.112 mW (14.9%)
 
 The corner is tt_025C_1v80 with the kit's typical library. The netlist is
 the routed one of the release build, and every one of its cell pins carries
 activity. The wires are those of the routed layout, extracted at the
 typical RC corner (``scripts/extract_parasitics.tcl``). Clock means the
 tree buffers, inverters, delay cells and gates, registers the flops with
-their clock pins, and logic everything else. Full load moves by up to 4%
-between layouts of the same RTL (route-37 to route-41), and the ratio with
-it, so 14.8% leaves little margin to the 15%.
+their clock pins, and logic everything else. Idle power is 15.2% of full
+load, over the 15% limit, so ``make check-power`` fails on the release
+build of 2.3. Full load moves by up to 4% between layouts of the same RTL
+(route-37 to route-41), and the ratio with it.
 
 ``make power-breakdown`` splits the idle figure by clock group, traced from
 the clock ports:
@@ -1991,26 +2000,26 @@ the clock ports:
 
    * - Group
      - Idle
+   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
+     - 0.151 mW
    * - free clk_core trunk, with the entry buffer, the repeater and the
        other buffers up to the gates
-     - 0.151 mW
-   * - clk_core gated trees, with the forwarded ``clk_cfg_out``
-     - 0.132 mW
+     - 0.150 mW
    * - always-on registers
-     - 0.116 mW
+     - 0.115 mW
+   * - fan-out of the always-on registers up to the next register
+     - 0.088 mW
    * - gated registers
      - 0.084 mW
-   * - fan-out of the always-on registers up to the next register
-     - 0.081 mW
    * - tree of the ungated clk_core registers (port-skew buffer and delays)
-     - 0.061 mW
+     - 0.058 mW
    * - clk_ain trunk and ungated tree
      - 0.042 mW
    * - gates on the free clocks (the eight clk_core root gates, the clk_ain
        gate and the timer's three gates)
      - 0.039 mW
    * - other logic
-     - 0.026 mW
+     - 0.024 mW
 
 The local gates behind the control and output gates keep the registers of
 the frame sequence and the slot walk off the edges they do not load on,
@@ -2088,7 +2097,7 @@ evenly.
      - 333,011
 
 The synthesized netlist has 6,130 flops. After scan, the clock tree, repair
-and routing, the release build of 2.3 holds 45,743 cells besides the fill,
+and routing, the release build of 2.3 holds 44,912 cells besides the fill,
 decap and tap cells and the macros, with 6,181 flops, the 76 spare flops
 among them. The flow removed the 25 flops of lane 0's result register,
 which drive nothing, because lane 0 hands its rounded value to the output
