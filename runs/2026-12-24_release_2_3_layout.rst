@@ -1,5 +1,5 @@
 Release 2.3, second layout: root clock spacing against supply metal and spare islands in their guides
-====================================================================================================
+=====================================================================================================
 
 The first release build of 2.3 (8518b18) ended ``SIGNOFF PASS``, but two
 project checks of the same command failed: the clock-route report found 4
